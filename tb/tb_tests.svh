@@ -1303,6 +1303,9 @@ task automatic test_full_reference();
   final_checks();
 endtask
 
+`include "tb_tests_faults.svh"
+`include "tb_tests_upsets.svh"
+
 task automatic run_test(input string name);
   if (name == "encoders")           test_encoders();
   else if (name == "smoke")         test_smoke();
@@ -1333,5 +1336,10 @@ task automatic run_test(input string name);
   else if (name == "fourstate")     test_fourstate();
   else if (name == "netlist_smoke") test_netlist_smoke();
   else if (name == "full_reference") test_full_reference();
-  else check(0, $sformatf("unknown test %s", name));
+  else begin
+    bit found;
+    run_fault_test(name, found);
+    if (!found) run_upset_test(name, found);
+    if (!found) check(0, $sformatf("unknown test %s", name));
+  end
 endtask
