@@ -309,3 +309,27 @@ Found while building the design
        buffer would cut BUSY to 0.009% at a worst wait of 957 ns but takes the packer past its LUT budget.
        Open.
      - Packer model (``runs/packer_model/README.md``). ``full_reference`` counts BUSY results.
+
+Review of the amendments
+------------------------
+
+The plan's amendments after the first full-size build were reviewed against the requirements, the amended plan and
+the run records of that build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A5
+     - A referenced 1.8 V input standard for the response bus does not fit the pin plan. The VREF pins of banks 6
+       and 7 (N2, H5) carry response bits, bank 7 has no spare pin, and nextpnr refuses a referenced 1.8 V input
+       in bank 6, which has 2.5 V outputs. At most 30 inputs could change, and ten would still need translators.
+     - Medium
+     - The 40 inputs stay LVCMOS25 with level translators on the board. The translator delay (1.0 to 2.8 ns,
+       assumed) is in the response budget.
+     - Specification, response input standard and TCAM port budget. ``make lpf-check``.

@@ -63,7 +63,7 @@ Sites, banks and pair partners of every port are in the pin table of the specifi
    * - ``tcam_rsp``
      - in
      - 40
-     - TCAM response beat. The inputs are LVCMOS25, so the board translates the TCAM's 1.8 V outputs to 2.5 V.
+     - TCAM response beat. The inputs are LVCMOS25, so the board must translate the TCAM's 1.8 V outputs to 2.5 V. The response budget assumes a translator delay of 1.0 to 2.8 ns.
    * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
      - in
      - 1, 1, 1

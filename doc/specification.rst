@@ -443,6 +443,11 @@ min = VDDQ - 0.45 V at 2 mA with VDDQ min 1.71 V, so VOH min 1.26 V, and VOL max
      - Electrically usable, but nextpnr rejects a 1.8 V referenced input in a bank whose outputs are 2.5 V
        (``incompatible IO voltages 1V8 and 2V5``), so no image can be built with it
 
+Changing only some of the inputs does not help either. A referenced input needs its bank's VREF pin, and in the
+pin plan the VREF pins of banks 6 and 7 (N2 and H5) carry response bits themselves, while bank 7 has no spare pin
+to move them to. Bank 6 also drives 2.5 V outputs, which nextpnr refuses beside a referenced 1.8 V input. At most
+30 of the 40 inputs could be moved to a referenced standard, and the other ten would still need translators.
+
 No standard that the flow can build gives margin, so the hand-off requires level translation on the 40 response
 lines, from the TCAM's 1.8 V to 2.5 V. The inputs are LVCMOS25. A translator output at 2.5 V (VOH min 2.0 V and
 VOL max 0.4 V at 100 uA, assumed translator figures) gives 0.3 V margin at both levels against VIH min 1.7 V and
