@@ -12,7 +12,7 @@ const
   SKIP_WITHIN_TAG   : true;   -- case 1: time out lanes skipped inside one tag
   FLUSH_UNISSUED    : true;   -- case 2: on link loss remove only requests with nothing issued
   LOST_COUNT        : true;   -- case 3: link control packets add lost requests to the freed count
-  CREDIT_REPEAT     : true;   -- every link control packet is answered with a credit word
+  CREDIT_REPEAT     : true;   -- the transmitter repeats an unchanged count on its own timer
 
 type
   Context : scalarset(CONTEXTS);
@@ -476,6 +476,17 @@ begin
   credit_due := false;
 end;
 
+-- The repeat timer runs on the transmit clock whatever the traffic, so it can expire in
+-- any state in which the transmitter has no credit word queued or on the line. The
+-- liveness check needs no forced expiry: it asks only that idle stay reachable, and the
+-- RTL bounds the wait to 1,250 transmit cycles.
+rule "repeat timer expires"
+  CREDITS & CREDIT_REPEAT & !credit_valid & !credit_due
+==>
+begin
+  credit_due := true;
+end;
+
 rule "credit word lost (bit error)"
   credit_valid
 ==>
@@ -508,9 +519,6 @@ begin
       assert lost <= SLOTS "link control reports more lost requests than credits";
       freed := add(freed, lost);
       received := wire.count;
-    end;
-    if CREDIT_REPEAT then
-      credit_due := true;
     end;
   else
     c := wire.ctx;

@@ -3,6 +3,7 @@ set -u
 
 out=${1:-build/murphi}
 limit=${MODEL_TIME_LIMIT:-300}
+threads=${MODEL_THREADS:-}
 here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$out"
 
@@ -22,11 +23,13 @@ runs=(
   "context_pipeline.m|SCRUB_GUARD=false|table matches ownership"
   "request_lifecycle.m|CONTEXTS=1|pass"
   "request_lifecycle.m|CREDITS=false|pass"
+  "request_lifecycle.m|SEGMENTS=1|pass"
   "request_lifecycle.m|CONTEXTS=1,MARK_RETURN_ORDER=false|result sent before all its lanes returned"
   "request_lifecycle.m|CONTEXTS=1,SKIP_WITHIN_TAG=false|result carries another request's index"
   "request_lifecycle.m|CONTEXTS=1,FLUSH_UNISSUED=false|liveness property"
   "request_lifecycle.m|CONTEXTS=1,LOST_COUNT=false|liveness property"
   "request_lifecycle.m|CONTEXTS=1,CREDIT_REPEAT=false|liveness property"
+  "request_lifecycle.m|SEGMENTS=1,CREDIT_REPEAT=false|liveness property"
 )
 
 passed=0
@@ -36,13 +39,13 @@ for entry in "${runs[@]}"; do
   IFS='|' read -r model overrides expect <<< "$entry"
   name=${model%.m}
   src="$here/$model"
-  threads=""
+  thread_option=${threads:+--threads $threads}
   if [ -n "$overrides" ]; then
     name="$name-$(echo "$overrides" | tr ',=' '-_')"
   fi
   # One thread gives the shortest counterexample
   if [ "$expect" != "pass" ]; then
-    threads="--threads 1"
+    thread_option="--threads 1"
   fi
   work="$out/$name"
   mkdir -p "$work"
@@ -67,7 +70,7 @@ for entry in "${runs[@]}"; do
   fi
 
   # Generate, compile, run
-  if ! rumur $threads --deadlock-detection stuck --output "$work/model.c" "$work/model.m" > "$work/rumur.log" 2>&1; then
+  if ! rumur $thread_option --deadlock-detection stuck --output "$work/model.c" "$work/model.m" > "$work/rumur.log" 2>&1; then
     echo "FAIL $name: rumur could not generate the verifier (see $work/rumur.log)"
     failed=$((failed + 1))
     continue
