@@ -1,34 +1,63 @@
 # Murphi model runs
 
 `make model` with rumur 2025.02.02 (Debian package), verifiers compiled with `cc -O2 -mcx16`, on the 15-core
-build machine. Each run has a 300 s limit. The whole target took 328 s and ended with `model: 12 passed, 0 failed`.
-A run of a fault variant passes only when the verifier fails with the error that the fault should cause.
+build machine. Each run has a 300 s limit. A run of a fault variant passes only when the verifier fails with the
+error that the fault should cause.
+
+The transmitter repeats an unchanged credit count on its own timer (`CREDIT_REPEAT` in `link_tx_fabric`, 1,250
+transmit cycles), and the lifecycle model now checks that form. The earlier model answered every link control
+packet with a credit word instead. The figures below are from `make model MODEL_THREADS=1` on commit 7d720d0, which ran the passing
+configurations on one thread because the machine was shared. It ended with `model: 13 passed, 1 failed` in 519 s.
+The one failure is the two-context run without credits, which is the same model as before (the timer rule is
+off without credits) and stopped at the 300 s limit on one thread. It took 184 s with every core in the earlier
+record, and 271 s on two threads in a separate run of the same model, with the same 5,224,264 states. That run
+is close to the limit on a machine with few free cores.
 
 ## Results
 
 | Model and constants | States | Time | Result |
 |---|---|---|---|
-| context_pipeline | 81,552 | 8 s | no error, liveness holds |
+| context_pipeline | 81,552 | 14 s | no error, liveness holds |
 | context_pipeline, BYPASS_DEPTH=0 | 153 | <1 s | "context admitted twice while busy" |
 | context_pipeline, BYPASS_DEPTH=1 | 481 | <1 s | "context admitted twice while busy" |
 | context_pipeline, BYPASS_DEPTH=2 | 1,225 | <1 s | "context admitted twice while busy" |
 | context_pipeline, SCRUB_GUARD=false | 1,458 | <1 s | invariant "table matches ownership when the pipeline is empty" failed |
-| request_lifecycle, CONTEXTS=1 | 625,728 | 11 s | no error, liveness holds |
-| request_lifecycle, CREDITS=false (two contexts) | 5,224,264 | 184 s | no error, liveness holds |
-| request_lifecycle, CONTEXTS=1, MARK_RETURN_ORDER=false | 106 | <1 s | "result sent before all its lanes returned" |
-| request_lifecycle, CONTEXTS=1, SKIP_WITHIN_TAG=false | 8,324 | <1 s | "result carries another request's index" |
-| request_lifecycle, CONTEXTS=1, FLUSH_UNISSUED=false | 672,832 | 12 s | liveness violated |
-| request_lifecycle, CONTEXTS=1, LOST_COUNT=false | 674,688 | 12 s | liveness violated |
-| request_lifecycle, CONTEXTS=1, CREDIT_REPEAT=false | 316,512 | 11 s | liveness violated |
+| request_lifecycle, CONTEXTS=1 | 518,112 | 18 s | no error, liveness holds |
+| request_lifecycle, CREDITS=false (two contexts) | 5,224,264 | 271 s, two threads | no error, liveness holds |
+| request_lifecycle, SEGMENTS=1 (two contexts, credits) | 662,112 | 33 s | no error, liveness holds |
+| request_lifecycle, CONTEXTS=1, MARK_RETURN_ORDER=false | 138 | <1 s | "result sent before all its lanes returned" |
+| request_lifecycle, CONTEXTS=1, SKIP_WITHIN_TAG=false | 9,587 | <1 s | "result carries another request's index" |
+| request_lifecycle, CONTEXTS=1, FLUSH_UNISSUED=false | 562,272 | 24 s | liveness violated |
+| request_lifecycle, CONTEXTS=1, LOST_COUNT=false | 506,016 | 27 s | liveness violated |
+| request_lifecycle, CONTEXTS=1, CREDIT_REPEAT=false | 316,512 | 12 s | liveness violated |
+| request_lifecycle, SEGMENTS=1, CREDIT_REPEAT=false | 398,400 | 23 s | liveness violated |
 
-The lifecycle model with both contexts and the credit counts together did not finish. Its first version stopped
-at the 300 s limit with 126 M states reported and growing, and after the reductions below a second attempt was
-stopped at 600 s, still in the search. It was cut down into the two passing configurations above: credit counts,
-link control packets and credit words are checked with one context, and the sharing of commands, tags and slots
-between two requests is checked with ideal credits, where the processor sends only into a free slot. The
-reductions that were kept are a relative one-bit generation and epoch, counts shifted so that the processor's
-freed count is always zero, the tag timer allowed only after the TCAM has sent or lost every beat of its tag, and
-idle fields undefined.
+The context pipeline model did not change, and its figures match the earlier record apart from time. The
+one-context lifecycle runs have new state counts because the repeat timer is a rule of its own now.
+
+| Credit repeat in the lifecycle model | One context | Two contexts, one segment each |
+|---|---|---|
+| Every link control packet answered (earlier record) | 625,728 states, pass | not run |
+| Own timer, as built | 518,112 states, pass | 662,112 states, pass |
+| No repeat (CREDIT_REPEAT=false) | liveness violated | liveness violated |
+
+The lifecycle model with both contexts, two segments per request and the credit counts together did not finish.
+Its first version stopped at the 300 s limit with 126 M states reported and growing, and after the reductions
+below a second attempt was stopped at 600 s, still in the search. It was cut down into three passing
+configurations: credit counts, link control packets and credit words with one context, the sharing of commands,
+tags and slots between two requests of up to two segments with ideal credits (the processor sends only into a free
+slot), and two contexts with credits and one segment per request. The last is the smallest size at which two
+requests meet on slots, credit words, commands and tags, so the credit repeat is checked there as well as with one
+context. The reductions that were kept are a relative one-bit generation and epoch, counts shifted so that the
+processor's freed count is always zero, the tag timer allowed only after the TCAM has sent or lost every beat of
+its tag, and idle fields undefined.
+
+The repeat timer is a rule that can fire in any state in which the transmitter has no credit word queued or on
+the return link. The timer has no period in the model. Rumur's liveness check asks that the idle state with full
+credit stay reachable from every state, so the model needs no forced expiry: a path on which the timer fires
+exists wherever it is enabled, and the RTL bounds the wait to 1,250 transmit cycles. The model shows that a repeat
+is needed and that it is enough. It does not show that 10 us is short enough for the processor, which is a
+property of the processor's timeouts.
 
 ## Counterexamples
 
@@ -53,9 +82,9 @@ from which the idle state can no longer be reached.
   processor can send nothing after two such losses.
 - Credit word only on change. The processor spends both credits, both slots are freed, and the one credit word
   with the final count is corrupted on the return link. The count never changes again, so no other word follows,
-  and a link control packet finds nothing lost. The fix in the model answers every link control packet with a
-  credit word. The RTL instead repeats an unchanged count every 1,250 transmit cycles (10 us), and that periodic
-  variant was not model-checked.
+  and a link control packet finds nothing lost. With two contexts the trace ends the same way, with one request on
+  each context issued and its slot freed before the word with the final count is lost. With the repeat timer the lost count is sent again
+  and both runs pass.
 
 ## Testbench cases
 
@@ -68,7 +97,7 @@ from which the idle state can no longer be reached.
 | Case 1 | drop only the lane 0 beat of a two-lane tag, on the second request of a context |
 | Case 2 | link loss between the first and the second command of one request |
 | Case 3 | CRC errors on search packets, then a link control packet restores the credits |
-| Credit word | corrupt the last credit word with no further traffic, the next link control packet restores the credit |
+| Credit word | corrupt the last credit word with no further traffic, the repeated word restores the credit within 10 us (planned) |
 
 ## Not checked
 
