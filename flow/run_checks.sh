@@ -1,37 +1,64 @@
 #!/usr/bin/env bash
 # Runs make targets as checks and closes with the pass and fail counts. Checks between two "--"
-# separators run side by side; each group waits for the one before it.
+# separators run side by side, and each group waits for the one before it. Checks joined by commas
+# (synth,pack) run one after the other in their own slot, and the first failure there fails the rest
+# of that chain without running them.
 set -u
 build=${BUILD:-build}
+began=$(date +%s)
 mkdir -p "$build/checks"
 passed=0
 failed=0
 failed_names=()
 
+run_chain() {
+  local chain=$1
+  local blocked=""
+  local target start
+  for target in ${chain//,/ }; do
+    if [ -n "$blocked" ]; then
+      echo "$blocked" > "$build/checks/$target.log"
+      echo "FAIL 0" > "$build/checks/$target.result"
+      continue
+    fi
+    start=$(date +%s)
+    if make --no-print-directory "$target" > "$build/checks/$target.log" 2>&1; then
+      echo "pass $(( $(date +%s) - start ))" > "$build/checks/$target.result"
+    else
+      echo "FAIL $(( $(date +%s) - start ))" > "$build/checks/$target.result"
+      blocked="not run, because $target before it in its chain failed"
+    fi
+  done
+}
+
 run_group() {
-  local names=("$@")
+  local chains=("$@")
   local pids=()
-  for target in "${names[@]}"; do
-    ( start=$(date +%s)
-      if make --no-print-directory "$target" > "$build/checks/$target.log" 2>&1; then
-        echo "pass $(( $(date +%s) - start ))" > "$build/checks/$target.result"
-      else
-        echo "FAIL $(( $(date +%s) - start ))" > "$build/checks/$target.result"
-      fi ) &
+  local chain target verdict seconds
+  for chain in "${chains[@]}"; do
+    for target in ${chain//,/ }; do
+      rm -f "$build/checks/$target.result"
+    done
+    run_chain "$chain" &
     pids+=($!)
   done
   for pid in "${pids[@]}"; do wait "$pid"; done
-  for target in "${names[@]}"; do
-    read -r verdict seconds < "$build/checks/$target.result"
-    if [ "$verdict" = pass ]; then
-      passed=$((passed + 1))
-      echo "check $target: pass (${seconds} s)"
-    else
-      failed=$((failed + 1))
-      failed_names+=("$target")
-      echo "check $target: FAIL (${seconds} s), last lines of $build/checks/$target.log:"
-      tail -n 25 "$build/checks/$target.log" | sed 's/^/    /'
-    fi
+  for chain in "${chains[@]}"; do
+    for target in ${chain//,/ }; do
+      # A check that left no verdict did not finish, which is a failure
+      verdict=FAIL
+      seconds=0
+      [ -f "$build/checks/$target.result" ] && read -r verdict seconds < "$build/checks/$target.result"
+      if [ "$verdict" = pass ]; then
+        passed=$((passed + 1))
+        echo "check $target: pass (${seconds} s)"
+      else
+        failed=$((failed + 1))
+        failed_names+=("$target")
+        echo "check $target: FAIL (${seconds} s), last lines of $build/checks/$target.log:"
+        tail -n 25 "$build/checks/$target.log" 2>/dev/null | sed 's/^/    /'
+      fi
+    done
   done
 }
 
@@ -46,8 +73,13 @@ for argument in "$@"; do
 done
 [ "${#group[@]}" -gt 0 ] && run_group "${group[@]}"
 
-if [ "$failed" -ne 0 ]; then
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no checks given"
+  failed=1
+fi
+if [ "${#failed_names[@]}" -ne 0 ]; then
   echo "failed checks: ${failed_names[*]}"
 fi
+echo "wall time $(( $(date +%s) - began )) s"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
