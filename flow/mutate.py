@@ -7,6 +7,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -681,7 +682,7 @@ def run_baseline(work, files, check):
     return check, status, seconds
 
 
-def run_row(work, files, row, baseline_errors):
+def run_row(work, files, row, baseline_errors, start_baseline):
     tree = work / f"m{row['id']}"
     copy_tree(tree, files)
     error = apply_row(row, tree)
@@ -700,6 +701,7 @@ def run_row(work, files, row, baseline_errors):
     # fault that its unit check missed.
     ran = []
     for check in checks:
+        start_baseline(check)
         status, seconds = run_check(tree, check, work / f"m{row['id']}_{check}.log")
         ran.append((check, status, seconds))
         if status != "pass":
@@ -729,7 +731,6 @@ def run(args):
         shutil.rmtree(work)
     work.mkdir(parents=True)
     files = tree_files(args.commit, work)
-    checks = sorted({c for r in live for c in r["checks"].split()})
     base_tree = work / "base_rtl"
     copy_tree(base_tree, files)
     baseline_errors = elaboration_errors(base_tree) if any(r["file"].endswith(".sv") for r in live) else None
@@ -741,25 +742,37 @@ def run(args):
 
     results = {}
     baseline = {}
+    baseline_jobs = {}
+    lock = threading.Lock()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        # The smoke test is the longest check, so its run without faults starts first
-        ordered = sorted(checks, key=lambda c: c != SMOKE_CHECK)
-        futures = {pool.submit(run_baseline, work, files, c): ("check", c) for c in ordered}
-        futures.update({pool.submit(run_row, work, files, r, baseline_errors): ("row", r["id"]) for r in live})
-        for future in concurrent.futures.as_completed(futures):
-            kind, key = futures[future]
+        # A check runs without faults only once a row reaches it, so the smoke test, the longest
+        # check, runs only for a fault that its unit check missed.
+        def start_baseline(check):
+            with lock:
+                if check not in baseline_jobs:
+                    baseline_jobs[check] = pool.submit(run_baseline, work, files, check)
+
+        row_jobs = {pool.submit(run_row, work, files, r, baseline_errors, start_baseline): r["id"] for r in live}
+        for future in concurrent.futures.as_completed(row_jobs):
+            key = row_jobs[future]
             try:
                 value = future.result()
-            except Exception as error:  # a crash of the runner is a failure of that row or check
-                value = ("crash", str(error)) if kind == "check" else {"outcome": "crash", "detail": str(error)}
-            if kind == "check":
-                status, seconds = (value[1], value[2]) if len(value) == 3 else ("crash", 0)
-                baseline[key] = status
-                print(f"done: check {key} without faults: {status} ({seconds} s)", flush=True)
-            else:
-                results[key] = value
-                print(f"done: fault {key}: {value['outcome']}" + (f" by {' '.join(value['by'])}" if "by" in value else ""),
-                      flush=True)
+            except Exception as error:  # a crash of the runner is a failure of that row
+                value = {"outcome": "crash", "detail": str(error)}
+            results[key] = value
+            print(f"done: fault {key}: {value['outcome']}" + (f" by {' '.join(value['by'])}" if "by" in value else ""),
+                  flush=True)
+
+        # Every row has finished, so no baseline is added from here on
+        check_jobs = {future: check for check, future in baseline_jobs.items()}
+        for future in concurrent.futures.as_completed(check_jobs):
+            key = check_jobs[future]
+            try:
+                _check, status, seconds = future.result()
+            except Exception as error:  # a crash of the runner is a failure of that check
+                status, seconds = f"crash ({error})", 0
+            baseline[key] = status
+            print(f"done: check {key} without faults: {status} ({seconds} s)", flush=True)
 
     passed = 0
     failed = 0
