@@ -88,10 +88,16 @@ lpf-check:
 -include mk/*.mk
 
 # CI SUITE
-CI_CHECKS ?= lpf-check lint unit-common model-test regport-test \
-  -- core-test link-test tcam-test packer-test synth \
-  -- pack cdc-check cdc-selftest voted-selftest tb-short \
-  -- mutants
+# Every chain starts at once and runs its checks in order. The top-level testbench links the model
+# library that model-test builds, and pack and cdc-check read the netlist of synth. The allocator's
+# planted testbench faults (core-selftest, about 14 minutes on one core) run only under core-test.
+CI_CHECKS ?= model-test,tb-short \
+  synth,pack,cdc-check \
+  tcam-test \
+  core-test-ci,link-test \
+  lpf-check,lint,unit-common,regport-test,packer-test \
+  cdc-selftest,voted-selftest \
+  mutants
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
 

@@ -18,7 +18,8 @@ CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core
 
-core-test: core-lint core-test-verilator core-test-late core-test-icarus core-selftest
+core-test: core-test-ci core-selftest
+core-test-ci: core-lint core-test-verilator core-test-late core-test-icarus
 
 # Each run must end with "N passed, 0 failed"
 core-test-verilator:
