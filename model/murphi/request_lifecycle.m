@@ -477,8 +477,8 @@ begin
 end;
 
 -- The repeat timer runs on the transmit clock whatever the traffic, so it can expire in
--- any state in which the transmitter has no credit word queued or on the line. The
--- liveness check needs no forced expiry: it asks only that idle stay reachable, and the
+-- any state in which the transmitter has no credit word queued or on the line. It is
+-- never forced, because the liveness check asks only that idle stay reachable, and the
 -- RTL bounds the wait to 1,250 transmit cycles.
 rule "repeat timer expires"
   CREDITS & CREDIT_REPEAT & !credit_valid & !credit_due
