@@ -49,15 +49,13 @@ module ecc_ram #(
   logic          user_pipe;
   logic          scrub_pipe;
   logic [AW-1:0] scrub_addr_d1;
-  logic          last_we;
-  logic [AW-1:0] last_waddr;
-  logic          last2_we;
-  logic [AW-1:0] last2_waddr;
-  logic          wb_cancel;
   logic [DW-1:0] dec_data;
   logic          dec_corr;
   logic          dec_uncorr;
   logic [CW-1:0] fixed_code;
+  logic          fix_valid;
+  logic [AW-1:0] fix_addr;
+  logic [DW-1:0] fix_data;
   logic          corr_event;
   logic          uncorr_event;
   logic [3:0]    corr_bin;
@@ -116,7 +114,6 @@ module ecc_ram #(
   end
 
   secded_dec #(.DW(DW)) u_dec (.code(q_dec), .data(dec_data), .corrected(dec_corr), .uncorrectable(dec_uncorr));
-  secded_enc #(.DW(DW)) u_fix (.data(dec_data), .code(fixed_code));
 
   // The scrubber state needs no reset: any address and phase is a valid place to start
   always_ff @(posedge clk_b) begin
@@ -146,26 +143,49 @@ module ecc_ram #(
   end
 
   // SCRUB WRITE-BACK
-  // A user write to the scrubbed word in the cycle of its read or later cancels the write-back, because
-  // the RAM then holds newer data than the corrected copy.
-  assign wb_cancel = (we_a && addr_a == scrub_addr_late) || (last_we && last_waddr == scrub_addr_late)
-                     || (READ_LATENCY == 3 && last2_we && last2_waddr == scrub_addr_late);
+  // The corrected word is registered before it is encoded again, so the write-back is decided a cycle after
+  // the decoder. A user write to the scrubbed word from the cycle of its read until the write-back leaves
+  // cancels it, because the RAM then holds newer data than the corrected copy.
+  if (SCRUB_WRITEBACK) begin : g_fix
+    logic          last_we;
+    logic [AW-1:0] last_waddr;
+    logic          last2_we;
+    logic [AW-1:0] last2_waddr;
+    logic          wb_cancel;
 
-  always_ff @(posedge clk_a) begin
-    last_we     <= we_a;
-    last_waddr  <= addr_a;
-    last2_we    <= last_we;
-    last2_waddr <= last_waddr;
+    assign wb_cancel = (we_a && addr_a == scrub_addr_late) || (last_we && last_waddr == scrub_addr_late)
+                       || (READ_LATENCY == 3 && last2_we && last2_waddr == scrub_addr_late);
+
+    initial fix_valid = 1'b0;
+
+    always_ff @(posedge clk_a) begin
+      last_we     <= we_a;
+      last_waddr  <= addr_a;
+      last2_we    <= last_we;
+      last2_waddr <= last_waddr;
+      fix_valid   <= !rst_a && scrub_late && dec_corr && !wb_cancel;
+      fix_addr    <= scrub_addr_late;
+      fix_data    <= dec_data;
+    end
+  end else begin : g_no_fix
+    logic [AW-1:0] scrub_addr_unused;
+
+    assign scrub_addr_unused = scrub_addr_late;
+    assign fix_valid = 1'b0;
+    assign fix_addr  = '0;
+    assign fix_data  = '0;
   end
+
+  secded_enc #(.DW(DW)) u_fix (.data(fix_data), .code(fixed_code));
 
   always_ff @(posedge clk_a) begin
     if (rst_a) begin
       wb_pending <= 1'b0;
       wb_addr    <= '0;
       wb_code    <= '0;
-    end else if (SCRUB_WRITEBACK && scrub_late && dec_corr && !wb_cancel) begin
+    end else if (fix_valid && !(we_a && addr_a == fix_addr)) begin
       wb_pending <= 1'b1;
-      wb_addr    <= scrub_addr_late;
+      wb_addr    <= fix_addr;
       wb_code    <= fixed_code;
     end else if (wb_pending && (wb_go || (we_a && addr_a == wb_addr))) begin
       wb_pending <= 1'b0;
@@ -173,9 +193,12 @@ module ecc_ram #(
   end
 
   // ERROR EVENTS INTO THE WRITE-SIDE COUNTERS
-  // Gray counters step at most once per read cycle, so the counting side never misses an event.
-  assign corr_event   = (user_late || scrub_late) && dec_corr;
-  assign uncorr_event = (user_late || scrub_late) && dec_uncorr;
+  // The events are registered before the counters, to keep the decoder off the counter enables. Gray
+  // counters step at most once per read cycle, so the counting side never misses an event.
+  always_ff @(posedge clk_b) begin
+    corr_event   <= (user_late || scrub_late) && dec_corr;
+    uncorr_event <= (user_late || scrub_late) && dec_uncorr;
+  end
 
   always_ff @(posedge clk_b) begin
     if (corr_event)   corr_bin   <= corr_bin + 1'b1;
@@ -189,6 +212,8 @@ module ecc_ram #(
     uncorr_bin  = '0;
     corr_gray   = '0;
     uncorr_gray = '0;
+    corr_event   = 1'b0;
+    uncorr_event = 1'b0;
     user_pipe   = '0;
     scrub_pipe  = '0;
     scrub_due   = 1'b0;

@@ -14,7 +14,7 @@ module secded_dec #(
   logic [P-1:0]  check;
   logic [P-1:0]  syndrome;
   logic          overall;
-  logic          data_hit;
+  logic          in_range;
 
   assign raw     = code[DW-1:0];
   assign check   = code[DW+P-1:DW];
@@ -29,25 +29,20 @@ module secded_dec #(
   end
 
   // CORRECTION
+  // A data bit is flipped on its syndrome alone, without the overall parity, to keep that wide XOR off the
+  // data path. A double error whose syndrome names a data bit then flips it, but that word is flagged
+  // uncorrectable and its data is not used.
   always_comb begin
-    data     = raw;
-    data_hit = 1'b0;
+    data = raw;
     for (int i = 0; i < DW; i++)
-      if (overall && syndrome == P'(kt_pkg::secded_pos(i))) begin
-        data[i]  = ~raw[i];
-        data_hit = 1'b1;
-      end
+      if (syndrome == P'(kt_pkg::secded_pos(i))) data[i] = ~raw[i];
   end
 
-  // A syndrome that names no data or check position with odd overall parity is a multi-bit error
-  logic check_hit;
-  always_comb begin
-    check_hit = (syndrome == '0);
-    for (int j = 0; j < P; j++)
-      if (syndrome == P'(1 << j)) check_hit = 1'b1;
-  end
-
-  assign corrected     = overall && (data_hit || check_hit);
-  assign uncorrectable = (!overall && syndrome != '0) || (overall && !data_hit && !check_hit);
+  // ERROR FLAGS
+  // Positions 1 to DW + P are all data or check bits, so with odd overall parity a syndrome in that range
+  // (or zero, the overall bit itself) is a single error, and anything above it is a multi-bit error.
+  assign in_range      = syndrome <= P'(DW + P);
+  assign corrected     = overall && in_range;
+  assign uncorrectable = (!overall && syndrome != '0) || (overall && !in_range);
 
 endmodule

@@ -26,11 +26,34 @@ module tb_common;
   secded_enc #(.DW(DW)) u_enc (.data(enc_data), .code(enc_code));
   secded_dec #(.DW(DW)) u_dec (.code(dec_code), .data(dec_data), .corrected(dec_corr), .uncorrectable(dec_uncorr));
 
+  // Encoder written out bit by bit, as the reference for the tree-structured one
+  function automatic logic [CW-1:0] reference_code(input logic [DW-1:0] data);
+    logic [CW-DW-2:0] parity;
+    parity = '0;
+    for (int i = 0; i < DW; i++)
+      for (int j = 0; j < CW - DW - 1; j++)
+        if (((kt_pkg::secded_pos(i) >> j) & 1) == 1) parity[j] = parity[j] ^ data[i];
+    return {^{parity, data}, parity, data};
+  endfunction
+
   task automatic secded_tests();
     int single_ok;
     int double_ok;
+    int double_total;
+    int encoder_bad;
     single_ok = 0;
     double_ok = 0;
+    double_total = 0;
+    encoder_bad = 0;
+
+    // The code is linear, so agreement on zero and on every one-hot word covers every word
+    for (int b = -1; b < DW; b++) begin
+      enc_data = b < 0 ? '0 : DW'(1) << b;
+      #1;
+      if (enc_code != reference_code(enc_data)) encoder_bad++;
+    end
+    check(encoder_bad == 0, $sformatf("secded encoder against the reference, %0d words differ", encoder_bad));
+
     for (int trial = 0; trial < 4; trial++) begin
       enc_data = {$urandom, $urandom, $urandom};
       #1;
@@ -41,16 +64,17 @@ module tb_common;
         dec_code = enc_code ^ (CW'(1) << b);
         #1;
         if (dec_data == enc_data && dec_corr && !dec_uncorr) single_ok++;
-        for (int c = b + 1; c < CW; c += 7) begin
+        for (int c = b + 1; c < CW; c += (trial == 0 ? 1 : 7)) begin
           dec_code = enc_code ^ (CW'(1) << b) ^ (CW'(1) << c);
           #1;
+          double_total++;
           if (dec_uncorr && !dec_corr) double_ok++;
           else $display("double miss b=%0d c=%0d", b, c);
         end
       end
     end
     check(single_ok == 4 * CW, $sformatf("secded single errors corrected %0d of %0d", single_ok, 4 * CW));
-    check(double_ok > 0, "secded double errors detected");
+    check(double_ok == double_total, $sformatf("secded double errors detected %0d of %0d", double_ok, double_total));
   endtask
 
   // CRC CHECK VALUES
@@ -140,6 +164,180 @@ module tb_common;
     end
   end
 
+  // DEEP FIFO WITH FREEZE AND FLUSH
+  // The block RAM build with its registered encoder and decoder stages.
+  logic        f9_we = 0;
+  logic [63:0] f9_wdata = 0;
+  logic        f9_commit = 0;
+  logic        f9_wfrozen = 0;
+  logic        f9_re = 0;
+  logic        f9_rfrozen = 0;
+  logic        f9_rflush = 0;
+  logic [63:0] f9_rdata;
+  logic        f9_full;
+  logic        f9_empty;
+  logic        f9_rerr;
+  logic [9:0]  f9_wlevel;
+
+  async_fifo #(.DW(64), .AW(9)) u_f9 (
+    .wclk(wclk), .wrst_dev(wrst), .w_frozen(f9_wfrozen), .we(f9_we), .wdata(f9_wdata), .wcommit(f9_commit),
+    .full(f9_full), .wlevel(f9_wlevel), .w_flush(1'b0),
+    .rclk(rclk), .rrst_dev(rrst), .r_frozen(f9_rfrozen), .re(f9_re), .rdata(f9_rdata), .empty(f9_empty),
+    .rerr(f9_rerr), .r_flush(f9_rflush)
+  );
+
+  function automatic logic [63:0] f9_word(input int n);
+    return {32'(n), ~32'(n * 3)};
+  endfunction
+
+  task automatic f9_write(input int n, input bit commit);
+    @(posedge wclk);
+    #1;
+    while (f9_full) begin
+      @(posedge wclk);
+      #1;
+    end
+    f9_we     = 1'b1;
+    f9_wdata  = f9_word(n);
+    f9_commit = commit;
+    @(posedge wclk);
+    #1;
+    f9_we     = 1'b0;
+    f9_commit = 1'b0;
+  endtask
+
+  // Waits for a word and takes it, returning it with its error flag
+  task automatic f9_read(output logic [63:0] word, output logic err, output bit got);
+    got = 1'b0;
+    for (int i = 0; i < 40 && !got; i++) begin
+      @(posedge rclk);
+      #1;
+      if (!f9_empty) begin
+        word = f9_rdata;
+        err  = f9_rerr;
+        got  = 1'b1;
+        f9_re = 1'b1;
+        @(posedge rclk);
+        #1;
+        f9_re = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic fifo9_tests();
+    int          next_write;
+    int          next_read;
+    int          bad;
+    int          peak;
+    bit          full_seen;
+    logic [63:0] word;
+    logic        err;
+    bit          got;
+    int          addr;
+
+    // Stream with a stalled reader, so the FIFO fills and must hold full
+    next_write = 0;
+    next_read  = 0;
+    bad        = 0;
+    peak       = 0;
+    full_seen  = 0;
+    fork
+      // Inputs change 1 ns after an edge, and full and empty are registered, so a request made while the flag
+      // is clear is taken at the next edge.
+      while (next_write < 1500) begin
+        @(posedge wclk);
+        #1;
+        if (f9_we) next_write++;
+        if (f9_full) full_seen = 1'b1;
+        if (int'(f9_wlevel) > peak) peak = int'(f9_wlevel);
+        f9_we     = next_write < 1500 && ($urandom % 4) != 0 && !f9_full;
+        f9_wdata  = f9_word(next_write);
+        f9_commit = 1'b1;
+      end
+      begin
+        repeat (700) @(posedge rclk);
+        while (next_read < 1500) begin
+          @(posedge rclk);
+          #1;
+          f9_re = ($urandom % 3) != 0 && !f9_empty;
+          if (f9_re) begin
+            if (f9_rdata != f9_word(next_read) || f9_rerr) bad++;
+            next_read++;
+          end
+        end
+        @(posedge rclk);
+        #1;
+        f9_re = 1'b0;
+      end
+    join
+    f9_we     = 1'b0;
+    f9_commit = 1'b0;
+    check(bad == 0, $sformatf("deep fifo order and data, %0d bad of %0d", bad, next_read));
+    check(full_seen && peak == 512, $sformatf("deep fifo fills to 512 and holds (peak %0d)", peak));
+    repeat (20) @(posedge rclk);
+    check(f9_empty, "deep fifo empty after the stream");
+
+    // Show-ahead: the head word is on rdata before it is taken
+    f9_write(2000, 1'b1);
+    f9_write(2001, 1'b1);
+    repeat (12) @(posedge rclk);
+    #1;
+    check(!f9_empty && f9_rdata == f9_word(2000), "deep fifo shows the head before it is read");
+    f9_read(word, err, got);
+    f9_read(word, err, got);
+    check(got && word == f9_word(2001) && !err, "deep fifo second word after the first is taken");
+
+    // One and two flipped bits in stored words, written while the reader is frozen
+    f9_rfrozen = 1'b1;
+    addr = int'(u_f9.wptr[8:0]);
+    f9_write(3000, 1'b1);
+    f9_write(3001, 1'b1);
+    repeat (3) @(posedge wclk);
+    u_f9.mem[addr]           = u_f9.mem[addr] ^ 72'h0_0000_0100_0000_0000;
+    u_f9.mem[(addr + 1) % 512] = u_f9.mem[(addr + 1) % 512] ^ 72'h0_0000_0000_0000_0005;
+    @(posedge rclk);
+    #1;
+    f9_rfrozen = 1'b0;
+    f9_read(word, err, got);
+    check(got && word == f9_word(3000) && !err, "deep fifo corrects a single flipped bit");
+    f9_read(word, err, got);
+    check(got && err, "deep fifo flags a double flipped bit");
+
+    // A freeze of the writer drops its unpublished words and reports full while it settles
+    f9_write(4000, 1'b1);
+    f9_write(4001, 1'b0);
+    f9_write(4002, 1'b0);
+    @(posedge wclk);
+    #1;
+    f9_wfrozen = 1'b1;
+    @(posedge wclk);
+    #1;
+    f9_wfrozen = 1'b0;
+    @(posedge wclk);
+    #1;
+    check(f9_full, "deep fifo reports full while the writer settles");
+    f9_write(4003, 1'b1);
+    f9_read(word, err, got);
+    check(got && word == f9_word(4000), "deep fifo keeps the published word over a freeze");
+    f9_read(word, err, got);
+    check(got && word == f9_word(4003), "deep fifo drops the unpublished words of a frozen writer");
+
+    // A reader flush discards every published word, including those already in its read stages
+    for (int n = 5000; n < 5004; n++) f9_write(n, 1'b1);
+    repeat (12) @(posedge rclk);
+    #1;
+    check(!f9_empty && u_f9.ram_valid && u_f9.code_valid, "deep fifo read stages full before the flush");
+    f9_rflush = 1'b1;
+    @(posedge rclk);
+    #1;
+    f9_rflush = 1'b0;
+    repeat (8) @(posedge rclk);
+    check(f9_empty, "deep fifo empty after a reader flush");
+    f9_write(5004, 1'b1);
+    f9_read(word, err, got);
+    check(got && word == f9_word(5004), "deep fifo delivers the first word after a reader flush");
+  endtask
+
   // ECC RAM WITH SCRUBBER
   logic          ram_we = 0;
   logic [5:0]    ram_waddr = 0;
@@ -175,6 +373,56 @@ module tb_common;
     .rcorr_b(ram3_rcorr), .runcorr_b(ram3_runcorr), .scrub_interval(24'd4),
     .corr_count(ram3_corr_count), .uncorr_count(ram3_uncorr_count)
   );
+
+  logic [28:0]   ram2_rdata;
+  logic          ram2_rvalid;
+  logic          ram2_rcorr;
+  logic          ram2_runcorr;
+
+  ecc_ram #(.DW(29), .AW(6)) u_ram2 (
+    .clk_a(wclk), .rst_a(wrst), .we_a(ram_we), .addr_a(ram_waddr), .wdata_a(ram_wdata),
+    .clk_b(wclk), .re_b(1'b0), .addr_b(6'd0), .rdata_b(ram2_rdata), .rvalid_b(ram2_rvalid),
+    .rcorr_b(ram2_rcorr), .runcorr_b(ram2_runcorr), .scrub_interval(24'd4),
+    .corr_count(), .uncorr_count()
+  );
+
+  // A user write to a word that the scrubber has just read with a flipped bit, in the read cycle or up to
+  // five cycles after it. The write-back of the corrected old word must never overwrite the new data.
+  task automatic cancel_tests();
+    int kept2;
+    int kept3;
+    kept2 = 0;
+    kept3 = 0;
+    for (int d = 0; d < 6; d++) begin
+      for (int unit = 2; unit <= 3; unit++) begin
+        int word;
+        word = 40 + d;
+        @(posedge wclk);
+        #1;
+        if (unit == 2) u_ram2.mem[word] = u_ram2.mem[word] ^ 36'h0_0000_0400;
+        else           u_ram3.mem[word] = u_ram3.mem[word] ^ 36'h0_0000_0400;
+        while (!(unit == 2 ? u_ram2.scrub_rd && u_ram2.scrub_addr == 6'(word)
+                           : u_ram3.scrub_rd && u_ram3.scrub_addr == 6'(word))) begin
+          @(posedge wclk);
+          #1;
+        end
+        repeat (d) @(posedge wclk);
+        #0.5;
+        ram_we    = 1'b1;
+        ram_waddr = 6'(word);
+        ram_wdata = 29'(1000 + 10 * d + unit);
+        @(posedge wclk);
+        #1;
+        ram_we = 1'b0;
+        repeat (12) @(posedge wclk);
+        #1;
+        if (unit == 2 && u_ram2.mem[word][28:0] == 29'(1000 + 10 * d + unit)) kept2++;
+        if (unit == 3 && u_ram3.mem[word][28:0] == 29'(1000 + 10 * d + unit)) kept3++;
+      end
+    end
+    check(kept2 == 6 && kept3 == 6,
+          $sformatf("user write after a scrub read survives the write-back (%0d and %0d of 6)", kept2, kept3));
+  endtask
 
   task automatic ram_tests();
     logic [28:0] got;
@@ -219,6 +467,8 @@ module tb_common;
     wrst = 0;
     rrst = 0;
     ram_tests();
+    cancel_tests();
+    fifo9_tests();
     #20000;
     check(sent == 500 && received == 500, $sformatf("fifo moved %0d of %0d", received, sent));
     check(order_errors == 0, "fifo order");
