@@ -90,6 +90,11 @@ module tb_link_tx;
   int          written = 0;
   int          dropped_at_writer = 0;
   bit          writer_run = 1'b0;
+  int          line_rate_left = 0;        // four-word packets still to write back to back
+  int          line_rate_first = -1;      // sequence numbers of the line-rate burst
+  int          line_rate_last = -1;
+  int          line_rate_drops = 0;
+  int          line_rate_peak = 0;
 
   sync_2ff #(.W(1)) u_down_sync (.clk(tcam_clk), .d(tx_in_reset), .q(tx_down));
   assign res_w_flush = tx_down;
@@ -111,8 +116,14 @@ module tb_link_tx;
       res_wcommit = 1'b0;
       first_after_reset = was_down && !tx_down;
       was_down          = tx_down;
-      if (first_after_reset || (writer_run && $urandom_range(0, 3) == 0)) begin
-        length = $urandom_range(1, 8);
+      if (line_rate_left > 0 && int'(res_wlevel) > line_rate_peak) line_rate_peak = int'(res_wlevel);
+      if (first_after_reset || line_rate_left > 0 || (writer_run && $urandom_range(0, 3) == 0)) begin
+        length = line_rate_left > 0 ? 4 : $urandom_range(1, 8);
+        if (line_rate_left > 0) begin
+          if (line_rate_first < 0) line_rate_first = next_seq;
+          line_rate_last = next_seq;
+          line_rate_left--;
+        end
         words[0] = {2'b00, 18'(next_seq)};
         for (int i = 1; i < length; i++) words[i] = 20'($urandom);
         if (first_after_reset) begin
@@ -122,6 +133,7 @@ module tb_link_tx;
         end
         if (tx_down || 2048 - res_wlevel < length || res_full) begin
           dropped_at_writer++;
+          if (line_rate_last == next_seq) line_rate_drops++;
         end else begin
           for (int i = 0; i < length; i++) begin
             res_we      = 1'b1;
@@ -213,6 +225,8 @@ module tb_link_tx;
   int          credits_after_reset = 0;
   logic [19:0] packet [$];
   bit          in_result = 1'b0;
+  realtime     line_rate_start = -1.0;   // first and last header of the burst at the pins
+  realtime     line_rate_end = -1.0;
 
   task automatic finish_result();
     int          seq;
@@ -249,6 +263,8 @@ module tb_link_tx;
       check(1'b0, $sformatf("result %0d never written", seq));
     end
     if (expect_seq == seq && !(packet.size() < sent_length[seq])) results_seen++;
+    if (seq == line_rate_first) line_rate_start = $realtime;
+    if (seq == line_rate_last)  line_rate_end = $realtime;
     expect_seq = seq + 1;
   endtask
 
@@ -371,6 +387,26 @@ module tb_link_tx;
     #200;
     check(parity_errors == 16'd1, "bad-parity event bundle counted");
     check(freed_count == 12'(freed_model), "bad-parity event bundle dropped");
+
+    // ONE-SEGMENT RESULTS AT LINE RATE
+    // Four-word results written back to back, one word per tcam cycle, which is what one-segment searches
+    // at the full receive rate need (100 M words/s). The path must take every word and deliver at that rate.
+    while (res_wlevel != 0) #1000;
+    #2000;
+    line_rate_left = 500;
+    while (line_rate_left > 0) #1000;
+    while (res_wlevel != 0) #1000;
+    #2000;
+    finish_result();
+    begin
+      real words_per_us;
+      words_per_us = 4.0 * (line_rate_last - line_rate_first) * 1000.0 / (line_rate_end - line_rate_start);
+      $display("line rate: %0d results back to back, %0d dropped, %.1f M words/s at the pins, store level at most %0d",
+               line_rate_last - line_rate_first + 1, line_rate_drops, words_per_us, line_rate_peak);
+      check(line_rate_drops == 0 && line_rate_start > 0.0 && line_rate_end > line_rate_start,
+            "line-rate results all taken and delivered");
+      check(words_per_us > 99.0, $sformatf("line-rate results leave at %.1f M words/s", words_per_us));
+    end
 
     // DRAIN
     while (res_wlevel != 0) #1000;
