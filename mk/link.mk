@@ -149,3 +149,17 @@ $(LINK_BUILD)/ooc_zoned/%.timing: $(LINK_BUILD)/ooc/$$(basename $$*).json mk/lin
 	grep -E "Max frequency for clock" $(basename $@).pnr.log | awk '{last[$$6] = $$0} END {for (c in last) print last[c]}' > $@.tmp
 	@if grep -q "FAIL" $@.tmp; then echo "$@: a clock misses its target"; cat $@.tmp; mv $@.tmp $@.failed; exit 1; fi
 	mv $@.tmp $@
+
+# SEEDS SIDE BY SIDE
+# The receiver with its packet FIFO and zoned state machine, and the transmitter, on each seed in a build folder
+# of its own. Run with -j to take the seeds in parallel; the target fails when any clock of any seed misses.
+LINK_SEEDS ?= 1 2 3
+
+.PHONY: link-ooc
+link-ooc: $(foreach seed,$(LINK_SEEDS),link-ooc-seed$(seed))
+	@for seed in $(LINK_SEEDS); do for f in $(LINK_BUILD)/seed$$seed/ooc_zoned/link_rx_fabric.rx_fsm_a.timing \
+	  $(LINK_BUILD)/seed$$seed/ooc/link_tx_fabric.timing; do echo "== seed $$seed $$f"; cat $$f; done; done
+
+link-ooc-seed%:
+	$(MAKE) -f mk/link.mk LINK_BUILD=$(LINK_BUILD)/seed$* LINK_SEED=$* \
+	  $(LINK_BUILD)/seed$*/ooc_zoned/link_rx_fabric.rx_fsm_a.timing $(LINK_BUILD)/seed$*/ooc/link_tx_fabric.timing
