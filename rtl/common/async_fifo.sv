@@ -191,9 +191,11 @@ module async_fifo #(
       if (w_settle != 0) w_settle <= w_settle - 1'b1;
       w_settling <= w_settle > 3'd1;
       wptr       <= wptr_next;
-      // The level never exceeds the depth, so full is its top bit, or all lower bits set with a push
+      // The level never exceeds the depth, so full compares the pointers for a level of exactly the depth,
+      // or one less with a push, and needs no subtractor
       level_reg  <= w_push ? level_inc : level_now;
-      full_reg   <= level_now[AW] || (w_push && &level_now[AW-1:0]);
+      full_reg   <= wptr == {~rptr_w[AW], rptr_w[AW-1:0]}
+                    || (w_push && wptr == {~rptr_w_less[AW], rptr_w_less[AW-1:0]});
       if (wcommit) begin
         wptr_pub      <= wptr_next;
         wptr_pub_gray <= wgray_next;

@@ -14,8 +14,8 @@ module link_rx_fsm (
 );
 
   logic [2:0]        rst_copy;
-  logic [2:0][31:0]  state_copy;
-  logic [2:0]        voted;
+  logic [2:0][33:0]  state_copy;
+  logic [3:0]        flags;
   logic              mismatch_unused;
 
   (* keep_hierarchy *) link_rx_fsm_copy u_copy0 (
@@ -37,14 +37,23 @@ module link_rx_fsm (
   );
 
   // OUTPUT VOTE
-  tmr_vote #(.W(3)) u_vote (
-    .a(state_copy[0][31:29]), .b(state_copy[1][31:29]), .c(state_copy[2][31:29]), .y(voted),
+  // The copies keep one flag per state (align, retry, locking, locked, lost), coded here as 0 to 4. Align
+  // is the code left when no other flag is set, so its flag is not voted here.
+  tmr_vote #(.W(4)) u_vote (
+    .a(state_copy[0][32:29]), .b(state_copy[1][32:29]), .c(state_copy[2][32:29]), .y(flags),
     .mismatch(mismatch_unused)
   );
 
-  assign state       = voted;
-  assign align_start = (state != 3'd1);   // the aligner holds its result until a retry
-  assign locked      = (state == 3'd3);
-  assign lost        = (state == 3'd4);
+  always_comb begin
+    if (flags[0])      state = 3'd4;
+    else if (flags[1]) state = 3'd3;
+    else if (flags[2]) state = 3'd2;
+    else if (flags[3]) state = 3'd1;
+    else               state = 3'd0;
+  end
+
+  assign align_start = !flags[3];   // the aligner holds its result until a retry
+  assign locked      = flags[1];
+  assign lost        = flags[0];
 
 endmodule

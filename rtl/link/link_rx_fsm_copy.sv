@@ -7,95 +7,114 @@ module link_rx_fsm_copy (
   output logic        rst_own,            // this copy's reset synchronizer
   input  logic        rst_b,
   input  logic        rst_c,
-  output logic [31:0] state_own,
-  input  logic [31:0] state_b,
-  input  logic [31:0] state_c,
+  output logic [33:0] state_own,
+  input  logic [33:0] state_b,
+  input  logic [33:0] state_c,
   input  logic        align_done,
   input  logic        align_fail,
   input  logic        illegal,            // registered framing check of the current word
   output logic [15:0] mismatches
 );
 
-  localparam logic [2:0] ST_ALIGN   = 3'd0;
-  localparam logic [2:0] ST_RETRY   = 3'd1;
-  localparam logic [2:0] ST_LOCKING = 3'd2;
-  localparam logic [2:0] ST_LOCKED  = 3'd3;
-  localparam logic [2:0] ST_LOST    = 3'd4;
-
   localparam int LOSS_ERRORS  = 4;        // illegal symbols within 16 words, this one included
 
   logic        rst_voted;
   logic        rst_count;
   logic        rst_mismatch_unused;
-  logic [31:0] voted;
+  logic [33:0] voted;
   logic        mismatch;
   logic        mismatch_seen;
-  logic [2:0]  st;
+  logic        in_align;             // one flag per state, so no state is decoded inside the voted loop
+  logic        in_retry;
+  logic        in_locking;
+  logic        in_locked;
+  logic        in_lost;
   logic [6:0]  run;
   logic [15:0] history;              // illegal flags of the last 16 words, oldest in bit 15
   logic [4:0]  errors;               // ones in history
   logic        over;                 // errors reached the loss limit, a cycle late
   logic [15:0] history_next;
   logic [4:0]  errors_next;
+  logic        count_up;
+  logic        count_down;
   logic        limit;
-  logic [31:0] next;
-  logic [2:0]  st_next;
+  logic        no_state;
+  logic        lock_now;
+  logic [33:0] next;
   logic        window;               // the error window advances
   logic        run_step;
+  logic        illegal_own;          // inputs registered in this copy's zone
+  logic        align_done_own;
+  logic        align_fail_own;
 
   // RESET
   reset_sync u_rst (.clk(clk), .arst(arst), .rst(rst_own));
   tmr_vote #(.W(1)) u_rst_vote (.a(rst_own), .b(rst_b), .c(rst_c), .y(rst_voted), .mismatch(rst_mismatch_unused));
 
+  // INPUTS
+  // Each copy registers the aligner and framing flags in its own zone, so their long routes from the
+  // receiver logic end at a flip-flop and not in the voted loop. The state machine sees them a cycle late.
+  always_ff @(posedge clk) begin
+    illegal_own    <= illegal;
+    align_done_own <= align_done;
+    align_fail_own <= align_fail;
+  end
+
   // STATE VOTE
-  tmr_vote #(.W(32)) u_vote (.a(state_own), .b(state_b), .c(state_c), .y(voted), .mismatch(mismatch));
+  tmr_vote #(.W(34)) u_vote (.a(state_own), .b(state_b), .c(state_c), .y(voted), .mismatch(mismatch));
 
-  assign {st, run, history, errors, over} = voted;
+  assign {in_align, in_retry, in_locking, in_locked, in_lost, run, history, errors, over} = voted;
 
-  // The window count is kept running rather than summed, to keep the loop short
-  assign history_next = {history[14:0], illegal};
-  assign errors_next  = errors + {4'd0, illegal} - {4'd0, history[15]};
-  // The limit is taken from errors before the step, so it does not wait for the adder
+  // The window count is kept running rather than summed, to keep the loop short. It steps by one at most,
+  // so each bit toggles when the bits below it are all ones (up) or all zeros (down). Written this way it
+  // maps to LUTs behind the vote instead of a carry chain.
+  assign history_next = {history[14:0], illegal_own};
+  assign count_up     = illegal_own && !history[15];
+  assign count_down   = !illegal_own && history[15];
+
   always_comb begin
-    if (illegal && !history[15])      limit = errors >= 5'(LOSS_ERRORS - 1);
-    else if (!illegal && history[15]) limit = errors >= 5'(LOSS_ERRORS + 1);
-    else                              limit = errors >= 5'(LOSS_ERRORS);
+    for (int i = 0; i < 5; i++)
+      errors_next[i] = errors[i] ^ ((count_up && &(errors | ~5'((1 << i) - 1)))
+                                    || (count_down && ~|(errors & 5'((1 << i) - 1))));
+  end
+
+  // The limit is taken from errors before the step, so it does not wait for the count
+  always_comb begin
+    if (count_up)        limit = errors >= 5'(LOSS_ERRORS - 1);
+    else if (count_down) limit = errors >= 5'(LOSS_ERRORS + 1);
+    else                 limit = errors >= 5'(LOSS_ERRORS);
   end
 
   // NEXT STATE
   // Each field has its own short condition, so no field waits for a decision it does not need. The
   // counters and the error window are zero in align and retry, so those states need not hold them.
   // A few cycles in retry let the aligner's registered flags clear before it restarts. Locking needs
-  // 64 legal symbols in a row, counted in run until its bit 6 sets.
-  assign window    = st == ST_LOCKED || (st == ST_LOCKING && !over);
-  assign run_step  = (st == ST_RETRY && !run[2]) || (st == ST_LOCKING && !over && !illegal && !run[6]);
-
-  always_comb begin
-    case (st)
-      ST_ALIGN:   st_next = align_fail ? ST_RETRY : (align_done ? ST_LOCKING : ST_ALIGN);
-      ST_RETRY:   st_next = run[2] ? ST_ALIGN : ST_RETRY;
-      ST_LOCKING: st_next = over ? ST_RETRY : ((!illegal && run[6]) ? ST_LOCKED : ST_LOCKING);
-      ST_LOCKED:  st_next = over ? ST_LOST : ST_LOCKED;
-      ST_LOST:    st_next = ST_LOST;
-      default:    st_next = ST_RETRY;
-    endcase
-  end
+  // 64 legal symbols in a row, counted in run until its bit 6 sets. A state vector with no flag set
+  // goes to retry.
+  assign no_state = !(in_align || in_retry || in_locking || in_locked || in_lost);
+  assign lock_now = in_locking && !over && !illegal_own && run[6];
+  assign window   = in_locked || (in_locking && !over);
+  assign run_step = (in_retry && !run[2]) || (in_locking && !over && !illegal_own && !run[6]);
 
   always_comb begin
     next = '0;
-    next[31:29] = st_next;
+    next[33] = (in_align && !align_fail_own && !align_done_own) || (in_retry && run[2]);
+    next[32] = (in_align && align_fail_own) || (in_retry && !run[2]) || (in_locking && over) || no_state;
+    next[31] = (in_align && !align_fail_own && align_done_own) || (in_locking && !over && !lock_now);
+    next[30] = lock_now || (in_locked && !over);
+    next[29] = (in_locked && over) || in_lost;
     next[28:22] = run_step ? run + 1'b1 : 7'd0;
     if (window) begin
       next[21:6] = history_next;
       next[5:1]  = errors_next;
       next[0]    = limit;
-    end else if (st == ST_LOST) begin
+    end else if (in_lost) begin
       next[21:0] = voted[21:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_voted) state_own <= {ST_RETRY, 7'd0, 16'd0, 5'd0, 1'b0};
+    if (rst_voted) state_own <= {5'b01000, 7'd0, 16'd0, 5'd0, 1'b0};
     else           state_own <= next;
   end
 
