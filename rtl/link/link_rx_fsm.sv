@@ -44,13 +44,17 @@ module link_rx_fsm (
     .mismatch(mismatch_unused)
   );
 
-  always_comb begin
-    if (flags[0])      state = 3'd4;
-    else if (flags[1]) state = 3'd3;
-    else if (flags[2]) state = 3'd2;
-    else if (flags[3]) state = 3'd1;
-    else               state = 3'd0;
+  // The code is registered because it leaves for the core clock through a synchronizer, which must see a
+  // flip-flop and no logic. It is reloaded every cycle, so an upset in it lasts one cycle.
+  always_ff @(posedge clk) begin
+    if (flags[0])      state <= 3'd4;
+    else if (flags[1]) state <= 3'd3;
+    else if (flags[2]) state <= 3'd2;
+    else if (flags[3]) state <= 3'd1;
+    else               state <= 3'd0;
   end
+
+  initial state = 3'd1;
 
   assign align_start = !flags[3];   // the aligner holds its result until a retry
   assign locked      = flags[1];
