@@ -15,18 +15,19 @@ module secded_dec #(
   logic [P-1:0]  syndrome;
   logic          overall;
   logic          in_range;
+  logic [kt_pkg::secded_cw(DW)-1:0] recoded;
+  logic          recoded_overall_unused;
 
   assign raw     = code[DW-1:0];
   assign check   = code[DW+P-1:DW];
   assign overall = ^code;
 
   // SYNDROME
-  always_comb begin
-    syndrome = check;
-    for (int i = 0; i < DW; i++)
-      for (int j = 0; j < P; j++)
-        if (((kt_pkg::secded_pos(i) >> j) & 1) == 1) syndrome[j] = syndrome[j] ^ raw[i];
-  end
+  // The check bits are formed again by the encoder, whose trees are kept balanced
+  secded_enc #(.DW(DW), .OVERALL(1'b0)) u_recode (.data(raw), .code(recoded));
+
+  assign syndrome               = check ^ recoded[DW+P-1:DW];
+  assign recoded_overall_unused = recoded[DW+P];
 
   // CORRECTION
   // A data bit is flipped on its syndrome alone, without the overall parity, to keep that wide XOR off the
@@ -40,8 +41,17 @@ module secded_dec #(
 
   // ERROR FLAGS
   // Positions 1 to DW + P are all data or check bits, so with odd overall parity a syndrome in that range
-  // (or zero, the overall bit itself) is a single error, and anything above it is a multi-bit error.
-  assign in_range      = syndrome <= P'(DW + P);
+  // (or zero, the overall bit itself) is a single error, and anything above it is a multi-bit error. The
+  // range is a table lookup on the syndrome, which maps to LUTs rather than a carry chain.
+  function automatic logic [2**P-1:0] single_table();
+    logic [2**P-1:0] table_bits;
+    for (int s = 0; s < 2**P; s++) table_bits[s] = s <= DW + P;
+    return table_bits;
+  endfunction
+
+  localparam logic [2**P-1:0] SINGLE = single_table();
+
+  assign in_range      = SINGLE[syndrome];
   assign corrected     = overall && in_range;
   assign uncorrectable = (!overall && syndrome != '0) || (overall && !in_range);
 

@@ -1,6 +1,7 @@
 // Hamming SECDED encoder, data bits first, then check bits, overall parity on top.
 module secded_enc #(
-  parameter int DW = 64
+  parameter int DW      = 64,
+  parameter bit OVERALL = 1'b1   // 0 leaves the overall parity bit zero, for the decoder's own use
 ) (
   input  logic [DW-1:0]                   data,
   output logic [kt_pkg::secded_cw(DW)-1:0] code
@@ -30,20 +31,24 @@ module secded_enc #(
   // Each check bit is its own tree of kept four-input XORs, over groups of four data bits and then blocks of four
   // groups. Without the keeps, synthesis shares terms between check bits and chains the trees six LUTs deep.
   for (genvar j = 0; j <= P; j++) begin : g_check
-    localparam logic [GROUPS*4-1:0] MASK = feeds(j);
-    (* keep *) logic [BLOCKS*4-1:0] group_xor;
-    (* keep *) logic [BLOCKS-1:0]   block_xor;
-    for (genvar g = 0; g < BLOCKS * 4; g++) begin : g_group
-      if (g < GROUPS) begin : g_used
-        assign group_xor[g] = ^(padded[4*g +: 4] & MASK[4*g +: 4]);
-      end else begin : g_pad
-        assign group_xor[g] = 1'b0;
+    if (j < P || OVERALL) begin : g_tree
+      localparam logic [GROUPS*4-1:0] MASK = feeds(j);
+      (* keep *) logic [BLOCKS*4-1:0] group_xor;
+      (* keep *) logic [BLOCKS-1:0]   block_xor;
+      for (genvar g = 0; g < BLOCKS * 4; g++) begin : g_group
+        if (g < GROUPS) begin : g_used
+          assign group_xor[g] = ^(padded[4*g +: 4] & MASK[4*g +: 4]);
+        end else begin : g_pad
+          assign group_xor[g] = 1'b0;
+        end
       end
+      for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+        assign block_xor[b] = ^group_xor[4*b +: 4];
+      end
+      assign check[j] = ^block_xor;
+    end else begin : g_none
+      assign check[j] = 1'b0;
     end
-    for (genvar b = 0; b < BLOCKS; b++) begin : g_block
-      assign block_xor[b] = ^group_xor[4*b +: 4];
-    end
-    assign check[j] = ^block_xor;
   end
 
   assign code = {check[P], check[P-1:0], data};
