@@ -22,6 +22,14 @@ package tcam_pkg;
     logic [INDEX_BITS-1:0] write_index;
   } tag_entry_t;                         // 76 bits
 
+  // TAG MAP NAME WORD
+  // A second codeword per lane that repeats what the completion needs, so a lane whose entry is
+  // uncorrectable can still end its request with ECC_ERROR status.
+  typedef struct packed {
+    tag_lane_t             info;
+    logic [1:0]            nseg_minus1;
+  } tag_name_t;                          // 24 bits
+
   // TRACKER COPY STATE
   // Only what the decision needs is voted. The lane and beat data sit beside it in each copy.
   typedef struct packed {
@@ -30,7 +38,7 @@ package tcam_pkg;
     logic                 last;
     logic                 check;         // waits for its beat
     logic                 local_done;    // completes without a beat (nothing was sent)
-    logic                 bad;           // tag map word was uncorrectable
+    logic                 bad;           // both tag map words were uncorrectable
   } lane_ctl_t;                          // 14 bits, all zero in a free slot 0
 
   typedef struct packed {

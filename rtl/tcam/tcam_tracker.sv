@@ -20,6 +20,8 @@ module tcam_tracker
   output logic [TAGMAP_AW-1:0] tm_raddr,
   input  tag_entry_t           tm_rdata,
   input  logic                 tm_runcorr,
+  input  tag_name_t            tm_name,
+  input  logic                 tm_name_uncorr,
 
   // RESPONSE BEAT, tcam_clk
   input  logic [39:0]          rsp,
@@ -71,6 +73,7 @@ module tcam_tracker
     .clk(clk), .arst(arst), .rst_sync(rst_sync[0]), .rst_other({rst_sync[2], rst_sync[1]}),
     .state_q(state[0]), .state_other0(state[1]), .state_other1(state[2]),
     .timeout(timeout), .issue_event(issue_event), .tm_rdata(tm_rdata), .tm_runcorr(tm_runcorr),
+    .tm_name(tm_name), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp), .cmp_ready(cmp_ready),
     .tm_wp(c_wp[0]), .next_tag(c_next_tag[0]), .now(c_now[0]), .issue_room(c_room[0]),
     .credit_gray(c_credit[0]), .tm_re(c_tm_re[0]), .tm_raddr(c_tm_raddr[0]),
@@ -84,6 +87,7 @@ module tcam_tracker
     .clk(clk), .arst(arst), .rst_sync(rst_sync[1]), .rst_other({rst_sync[0], rst_sync[2]}),
     .state_q(state[1]), .state_other0(state[2]), .state_other1(state[0]),
     .timeout(timeout), .issue_event(issue_event), .tm_rdata(tm_rdata), .tm_runcorr(tm_runcorr),
+    .tm_name(tm_name), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp), .cmp_ready(cmp_ready),
     .tm_wp(c_wp[1]), .next_tag(c_next_tag[1]), .now(c_now[1]), .issue_room(c_room[1]),
     .credit_gray(c_credit[1]), .tm_re(c_tm_re[1]), .tm_raddr(c_tm_raddr[1]),
@@ -97,6 +101,7 @@ module tcam_tracker
     .clk(clk), .arst(arst), .rst_sync(rst_sync[2]), .rst_other({rst_sync[1], rst_sync[0]}),
     .state_q(state[2]), .state_other0(state[0]), .state_other1(state[1]),
     .timeout(timeout), .issue_event(issue_event), .tm_rdata(tm_rdata), .tm_runcorr(tm_runcorr),
+    .tm_name(tm_name), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp), .cmp_ready(cmp_ready),
     .tm_wp(c_wp[2]), .next_tag(c_next_tag[2]), .now(c_now[2]), .issue_room(c_room[2]),
     .credit_gray(c_credit[2]), .tm_re(c_tm_re[2]), .tm_raddr(c_tm_raddr[2]),

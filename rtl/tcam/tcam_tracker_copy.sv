@@ -15,6 +15,8 @@ module tcam_tracker_copy
   input  logic [4:0]           issue_event,     // {parity, entry, tag, credit[1:0]}
   input  tag_entry_t           tm_rdata,
   input  logic                 tm_runcorr,
+  input  tag_name_t            tm_name,
+  input  logic                 tm_name_uncorr,
   input  logic [39:0]          rsp,
   input  logic                 cmp_ready,
 
@@ -151,9 +153,16 @@ module tcam_tracker_copy
   assign tm_raddr = v.rp;
   assign arrive   = v.rd_pipe[TM_LATENCY-1];
 
-  // A free slot holds zeros unless a lane arrives, so the head flags need no occupancy term
-  assign arrive_key = arrive ? {tm_rdata.tag, tm_rdata.lane, tm_rdata.info.last, !tm_runcorr && !tm_rdata.no_response,
-                                !tm_runcorr && tm_rdata.no_response, tm_runcorr} : '0;
+  // A free slot holds zeros unless a lane arrives, so the head flags need no occupancy term. A lane whose
+  // entry is uncorrectable completes at once from its name word, and its beat, if one comes, is counted late.
+  logic entry_good;
+  logic name_only;
+
+  assign entry_good = !tm_runcorr;
+  assign name_only  = tm_runcorr && !tm_name_uncorr;
+  assign arrive_key = arrive ? {tm_rdata.tag, tm_rdata.lane, entry_good ? tm_rdata.info.last : tm_name.info.last,
+                                entry_good && !tm_rdata.no_response, name_only || (entry_good && tm_rdata.no_response),
+                                tm_runcorr && tm_name_uncorr} : '0;
 
   // HEADS
   // Lanes and beats shift towards slot 0, so the head pair is read without a multiplexer
@@ -350,9 +359,16 @@ module tcam_tracker_copy
   lane_data_t       d;
   beat_data_t       bd;
 
-  assign arrive_data = {tm_rdata.info.link, tm_rdata.info.context_id, tm_rdata.info.seg, tm_rdata.info.gen,
-                        tm_rdata.info.epoch, tm_rdata.info.is_write, tm_rdata.nseg_minus1, tm_rdata.ecc_mark,
-                        tm_rdata.write_index};
+  always_comb begin
+    if (entry_good) begin
+      arrive_data = {tm_rdata.info.link, tm_rdata.info.context_id, tm_rdata.info.seg, tm_rdata.info.gen,
+                     tm_rdata.info.epoch, tm_rdata.info.is_write, tm_rdata.nseg_minus1, tm_rdata.ecc_mark,
+                     tm_rdata.write_index};
+    end else begin
+      arrive_data = {tm_name.info.link, tm_name.info.context_id, tm_name.info.seg, tm_name.info.gen,
+                     tm_name.info.epoch, tm_name.info.is_write, tm_name.nseg_minus1, 1'b1, INDEX_BITS'(0)};
+    end
+  end
 
   // The slot writes are registered once more, which keeps the slot decoding off the intake paths. A lane or
   // beat is read no earlier than two cycles after it arrived.

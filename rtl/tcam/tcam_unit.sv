@@ -161,6 +161,11 @@ module tcam_unit
   logic [TAGMAP_AW-1:0] tm_raddr;
   logic [$bits(tag_entry_t)-1:0] tm_rbits;
   logic                 tm_runcorr;
+  logic [$bits(tag_name_t)-1:0] tm_name_bits;
+  logic                 tm_name_uncorr;
+  tag_name_t            tm_name_wdata;
+  logic [1:0][15:0]     tm_corr_count;
+  logic [1:0][15:0]     tm_uncorr_count;
 
   // A tag map word is read back within the response timeout of being written, so the scrubber only counts
   // errors here. Writing back would put a decoder and an encoder of 76 bits in one cycle.
@@ -168,8 +173,34 @@ module tcam_unit
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_wdata),
     .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_rbits), .rvalid_b(),
     .rcorr_b(), .runcorr_b(tm_runcorr), .scrub_interval(scrub_interval),
-    .corr_count(ram_corr_count[4]), .uncorr_count(ram_uncorr_count[4])
+    .corr_count(tm_corr_count[0]), .uncorr_count(tm_uncorr_count[0])
   );
+
+  // Name words in a block RAM of their own, written and read with the entries
+  assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1};
+
+  ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_name (
+    .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_name_wdata),
+    .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_name_bits), .rvalid_b(),
+    .rcorr_b(), .runcorr_b(tm_name_uncorr), .scrub_interval(scrub_interval),
+    .corr_count(tm_corr_count[1]), .uncorr_count(tm_uncorr_count[1])
+  );
+
+  logic [15:0] tm_corr_total;
+  logic [15:0] tm_uncorr_total;
+
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) begin
+      tm_corr_total   <= '0;
+      tm_uncorr_total <= '0;
+    end else begin
+      tm_corr_total   <= sat_add(tm_corr_count[0], tm_corr_count[1], '0, '0, '0);
+      tm_uncorr_total <= sat_add(tm_uncorr_count[0], tm_uncorr_count[1], '0, '0, '0);
+    end
+  end
+
+  assign ram_corr_count[4]   = tm_corr_total;
+  assign ram_uncorr_count[4] = tm_uncorr_total;
 
   // RESPONSE INTAKE
   // One tcam_clk register retimes the beat from the tcam_cap_clk I/O registers. Both clocks come
@@ -195,6 +226,7 @@ module tcam_unit
     .issue_event(issue_event), .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),
     .credit_gray(credit_gray),
     .tm_re(tm_re), .tm_raddr(tm_raddr), .tm_rdata(tag_entry_t'(tm_rbits)), .tm_runcorr(tm_runcorr),
+    .tm_name(tag_name_t'(tm_name_bits)), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp_q),
     .rb_we(rb_we), .rb_wdata(rb_wdata), .rb_parity(rb_parity),
     .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_parity(cmp_parity), .cmp_ready(cmp_ready),
