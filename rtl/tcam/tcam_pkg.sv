@@ -84,6 +84,7 @@ package tcam_pkg;
     logic [TIME_BITS-1:0] age;           // of the head lane, a cycle behind
     logic                 age_ok;
     logic                 expired;
+    logic                 give_up;       // skip or expired, for the decision
     logic [2:0]           credit;        // Gray, kept in the low bits
   } trk_state_t;
 

@@ -77,6 +77,15 @@ module tcam_tracker_copy
 
   assign v = trk_state_t'(v_bits);
 
+  // The pairwise key compares and the tag differences are derived afresh every cycle and voted before they
+  // are used, so they are taken from this copy's own registers. That keeps the vote and the route from the
+  // other zones off those paths.
+  /* verilator lint_off UNUSEDSIGNAL */
+  trk_state_t own;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign own = trk_state_t'(state_q);
+
   // BUILDER EVENTS
   logic       ev_ok;
   logic       ev_entry;
@@ -169,7 +178,6 @@ module tcam_tracker_copy
   lane_ctl_t [WIN_DEPTH-1:0] win;
   beat_ctl_t [BQ_DEPTH-1:0]  bq;
   lane_ctl_t e;
-  beat_ctl_t b;
   logic      have_e;
   logic      have_b;
   logic      h_go;      // the head lane completes without a beat
@@ -178,7 +186,6 @@ module tcam_tracker_copy
   assign win    = v.win;
   assign bq     = v.bq;
   assign e      = win[0];
-  assign b      = bq[0];
   assign have_e = v.win_occ[0];
   assign have_b = v.bq_occ[0];
   assign h_go   = e.local_done;
@@ -213,24 +220,24 @@ module tcam_tracker_copy
   logic drop_entry;
   logic stray;
 
-  logic [2:0] cls;
+  logic [2:1] cls;          // unexpected, late
   logic       ready;
 
   // A completion needs room in the splitter's queue, otherwise the lane waits. Each copy registers the
   // splitter's ready flag itself, which the splitter's threshold allows for.
   always_ff @(posedge clk) ready <= cmp_ready;
 
-  assign cls          = v.cls_ok ? v.cls : 3'b000;
+  assign cls          = v.cls_ok ? v.cls[2:1] : 2'b00;
   assign go_on        = !e.last || ready;
   assign take_beat    = h_chk && v.match;
-  assign write_lane   = (h_go || (h_chk && (v.match || cls[0] || v.expired))) && go_on;
+  assign write_lane   = (h_go || (h_chk && (v.match || v.give_up))) && go_on;
   assign drop_entry   = e.bad;
   assign pop_entry    = drop_entry || write_lane;
   assign stray        = (h_chk && !v.match) || (!have_e && !v.pending);
   assign a_late       = stray && cls[1];
   assign a_unexpected = stray && cls[2];
   assign pop_beat     = (take_beat && go_on) || a_late || a_unexpected;
-  assign a_timeout    = h_chk && !v.match && (cls[0] || v.expired) && go_on;
+  assign a_timeout    = h_chk && !v.match && v.give_up && go_on;
 
   // NEXT HEAD PAIR
   // The keys of the first three lane and beat slots are compared pairwise into registers. The head pair
@@ -242,7 +249,7 @@ module tcam_tracker_copy
 
   for (genvar i = 0; i < 3; i++) begin : g_eq_lane
     for (genvar j = 0; j < 3; j++) begin : g_eq_beat
-      assign eq_now[i][j] = {win[i].tag, win[i].lane} == {bq[j].tag, bq[j].lane};
+      assign eq_now[i][j] = {own.win[i].tag, own.win[i].lane} == {own.bq[j].tag, own.bq[j].lane};
     end
   end
 
@@ -332,7 +339,8 @@ module tcam_tracker_copy
 
     // The heads stay put when nothing pops and no lane arrives into an empty window
     steady      = have_b && !pop_beat && !pop_entry && !(arrive && !have_e);
-    n.cls_stage = {steady, have_e, b.lane > e.lane, b.tag - e.tag, v.next_tag - e.tag, b.tag - v.next_tag};
+    n.cls_stage = {steady, have_e, bq[0].lane > e.lane, own.bq[0].tag - own.win[0].tag,
+                   own.next_tag - own.win[0].tag, own.bq[0].tag - own.next_tag};
     n.cls       = v.cls_stage.valid ? cls_now : 3'b000;
     n.cls_ok    = steady;
 
@@ -342,6 +350,7 @@ module tcam_tracker_copy
     n.age     = v.now - head_time;
     n.age_ok  = have_e && !pop_entry && v.stable >= 2'd2;
     n.expired = v.age_ok && v.age >= timeout && !pop_entry;
+    n.give_up = (steady && n.cls[0]) || n.expired;
   end
 
   always_ff @(posedge clk) begin
