@@ -49,12 +49,14 @@ module tcam_splitter
 
   localparam int RES_DEPTH = 2048;
   localparam int RES_LIMIT = RES_DEPTH - 12;  // largest packet, the words in flight and two cycles of lag
+  localparam int CQ_AW     = 6;
+  localparam int CQ_READY  = 57;              // below 64 less the five completions on their way
 
   // COMPLETION QUEUES, ONE PER LINK
   logic [1:0]              cq_empty;
   logic [1:0]              cq_re;
   completion_t [1:0]       cq_head;
-  logic [1:0][5:0]         cq_level;
+  logic [1:0][CQ_AW:0]     cq_level;
   logic                    cmp_good;
   logic                    cmp_bad;
 
@@ -63,7 +65,7 @@ module tcam_splitter
 
   for (genvar l = 0; l < 2; l++) begin : g_cq
     logic [19:0] head_bits;
-    tcam_small_fifo #(.DW(20), .AW(5)) u_cq (
+    tcam_small_fifo #(.DW(20), .AW(CQ_AW)) u_cq (
       .clk   (clk),
       .rst   (rst),
       .we    (cmp_good && cmp_data.link == 1'(l)),
@@ -78,11 +80,12 @@ module tcam_splitter
 
   // Registered here and again in each tracker copy, so up to five completions are already on their way
   // when it drops. While it is low the tracker holds its head lane, and TCAM beats that keep arriving can
-  // overflow its beat queue and time lanes of both links out, so the queues are deep enough to take a burst
-  // of completions (four per command) while one link's emitter works through them.
+  // overflow its beat queue and time lanes of both links out. Each queue therefore takes every completion
+  // that the admission limit lets into one link at once (13 commands of four one-segment requests) without
+  // reaching the threshold, even with its emitter stopped.
   always_ff @(posedge clk) begin
     if (rst) cmp_ready <= 1'b0;
-    else     cmp_ready <= cq_level[0] < 6'd24 && cq_level[1] < 6'd24;
+    else     cmp_ready <= cq_level[0] < (CQ_AW + 1)'(CQ_READY) && cq_level[1] < (CQ_AW + 1)'(CQ_READY);
   end
 
   // SOURCE SELECTION
