@@ -357,8 +357,9 @@ module tb_tcam_unit #(
       if (stale)                       ls = LS_FLUSH;
       else if (flt == 1 || flt == 2 || flt == 4) ls = LS_TIMEOUT;
       else if (flt == 5)               ls = LS_TCAM_ERROR;
+      else if (flt == 6)               ls = LS_ECC_ERROR;
       else                             ls = LS_OK;
-      if (stale || (!r_write[r] && ls == LS_TIMEOUT)) hx = '0;
+      if (stale || (!r_write[r] && (ls == LS_TIMEOUT || ls == LS_ECC_ERROR))) hx = '0;
       f[s] = {ls, hx};
       if (ls != LS_OK) any = 1'b1;
     end
@@ -455,6 +456,32 @@ module tb_tcam_unit #(
     check(!busy, "every request completed");
     for (int r = 0; r < r_count; r++) if (r_wait[r]) $display("  request %0d context %0d waiting", r, r_ctx[r]);
   endtask
+
+  // TAG MAP UPSETS
+  // Two bits are flipped in the tag map entry (mode 1), the name word (2) or both (3) of a listed lane, in the
+  // cycle after the builder writes it and before the tracker can read it
+  int          tm_upset [2][4096][4];
+  int          upset_mode = 0;
+  logic [8:0]  upset_addr;
+  int          lost_count = 0;
+
+  always @(negedge tcam_clk) begin
+    if (upset_mode[0]) dut.u_tag_map.mem[upset_addr] = dut.u_tag_map.mem[upset_addr] ^ 84'h100_0000_0000_0000_0008;
+    if (upset_mode[1]) dut.u_tag_name.mem[upset_addr] = dut.u_tag_name.mem[upset_addr] ^ 30'h0010_0004;
+    upset_mode = 0;
+    if (dut.tm_we) begin
+      tag_entry_t e;
+      e = dut.tm_wdata;
+      upset_mode = tm_upset[e.info.link][e.info.context_id][e.info.seg];
+      upset_addr = dut.tm_waddr;
+      tm_upset[e.info.link][e.info.context_id][e.info.seg] = 0;
+    end
+  end
+
+  // Cycles in which the splitter held the tracker back
+  int not_ready_cycles = 0;
+
+  always @(posedge tcam_clk) if (!tcam_rst && !dut.u_splitter.cmp_ready) not_ready_cycles++;
 
   // COMMAND SPACING
   int min_spacing = 1000;
@@ -672,12 +699,112 @@ module tb_tcam_unit #(
             "no timeout or late beat at full rate");
     end
 
+    // UNCORRECTABLE TAG MAP WORDS
+    // An entry with a double error ends its lane with ECC_ERROR from the name word, and the beat that still
+    // comes is counted late. A name word alone with a double error changes nothing.
+    begin
+      int q [8];
+      int late_before;
+      int unexpected_before;
+      int uncorr_before;
+      late_before = late_count;
+      unexpected_before = unexpected_count;
+      uncorr_before = ram_uncorr_count[4];
+      for (int i = 0; i < 8; i++) new_request(i % 2, 700 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      tm_upset[r_link[q[1]]][r_ctx[q[1]]][0] = 1;
+      tm_upset[r_link[q[2]]][r_ctx[q[2]]][0] = 2;
+      lanes(q[0], 0, q[1], 0, q[2], 0, q[3], 0);
+      fl[1] = 6;
+      send_search();
+      tm_upset[r_link[q[4]]][r_ctx[q[4]]][0] = 1;
+      lanes(q[4], 0, -1, 0, -1, 0, -1, 0);
+      fl[0] = 6;
+      send_search();
+      lanes(q[5], 0, q[6], 0, q[7], 0, -1, 0);
+      send_search();
+      wait_all(3000);
+      repeat (100) @(posedge tcam_clk);
+      check(late_count == 16'(late_before + 2), $sformatf("late beats after tag map errors %0d, want %0d",
+                                                           late_count, late_before + 2));
+      check(unexpected_count == 16'(unexpected_before), "no lane dropped for a single bad tag map word");
+      check(ram_uncorr_count[4] >= 16'(uncorr_before + 3), "tag map uncorrectable words counted");
+
+      // Both words of one lane bad: the request cannot be named, so its lane is dropped and counted
+      new_request(0, 710, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[0]);
+      new_request(1, 711, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[1]);
+      tm_upset[0][710][0] = 3;
+      lanes(q[0], 0, q[1], 0, -1, 0, -1, 0);
+      send_search();
+      wait_done(q[1], 2000);
+      repeat (200) @(posedge tcam_clk);
+      check(!r_done[q[0]], "request with both tag map words bad gets no result");
+      check(unexpected_count == 16'(unexpected_before + 1), "lane with both tag map words bad counted");
+      r_wait[q[0]] = 1'b0;
+      ctx_owner[0][710] = -1;
+      lost_count++;
+    end
+
+    // RESPONSES THAT NEVER COME, BAD PARITY AND A BEAT PAST THE TIMEOUT, EACH IN THE LAST COMMAND
+    // Only the timer can end these lanes, and the traffic after them must come back untouched
+    tcam_timeout <= 16'd100;
+    repeat (300) @(posedge tcam_clk);
+    for (int k = 0; k < 3; k++) begin
+      int q [8];
+      int late_before;
+      late_before = late_count;
+      for (int i = 0; i < 8; i++) new_request(i % 2, 720 + 8 * k + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      lanes(q[0], 0, q[1], 0, q[2], 0, q[3], 0);
+      if (k == 0) begin
+        fl[0] = 1; fl[1] = 1; fl[2] = 1; fl[3] = 1;
+      end else if (k == 1) begin
+        fl[2] = 2;
+      end else begin
+        fl[1] = 4;
+        u_tcam.late_delay = 300;
+      end
+      send_search();
+      for (int i = 0; i < 4; i++) wait_done(q[i], 2000);
+      repeat (400) @(posedge tcam_clk);
+      u_tcam.late_delay = 40;
+      if (k == 2) check(late_count == 16'(late_before + 1), "beat past the timeout counted late");
+      lanes(q[4], 0, q[5], 0, q[6], 0, q[7], 0);
+      send_search();
+      wait_all(2000);
+    end
+    tcam_timeout <= 16'd256;
+
+    // ONE-SEGMENT BURST AT THE ADMISSION LIMIT ON ONE LINK
+    // Thirteen full commands of link 0 complete faster than its emitter writes them, and the completion
+    // queue must take them all without holding the tracker back, so link 1's result is not delayed
+    begin
+      int q [52];
+      int other;
+      int c1;
+      for (int i = 0; i < 52; i++) new_request(0, 800 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      new_request(1, 900, 1, 1'b0, 1'b0, 1'b0, 1'b0, other);
+      not_ready_cycles = 0;
+      for (int c = 0; c < 13; c++) begin
+        lanes(q[4*c], 0, q[4*c+1], 0, q[4*c+2], 0, q[4*c+3], 0);
+        send_search();
+      end
+      lanes(other, 0, -1, 0, -1, 0, -1, 0);
+      send_search();
+      while (u_tcam.commands != cmd_count) @(posedge tcam_clk);
+      c1 = cycle;
+      wait_all(5000);
+      check(not_ready_cycles == 0, $sformatf("tracker held back for %0d cycles by a one-link burst",
+                                             not_ready_cycles));
+      check(result_cycle[other] - c1 < 50, $sformatf("link 1 result %0d cycles after its command reached the TCAM",
+                                                     result_cycle[other] - c1));
+    end
+
     repeat (50) @(posedge tcam_clk);
     check(u_tcam.cmd_errors == 0, "TCAM saw no command error");
     check(u_tcam.commands == cmd_count, $sformatf("TCAM commands %0d, want %0d", u_tcam.commands, cmd_count));
-    check(credit_gray == 3'(cmd_count ^ (cmd_count >> 1)), "credit count");
+    // The tracker keeps a three-bit Gray count, which is the Gray code of the count modulo eight
+    check(credit_gray == (3'(cmd_count) ^ (3'(cmd_count) >> 1)), "credit count");
     check(release_seen == release_expected, $sformatf("slot releases %0d, want %0d", release_seen, release_expected));
-    check(retire_seen == r_count, $sformatf("retires %0d, want %0d", retire_seen, r_count));
+    check(retire_seen == r_count - lost_count, $sformatf("retires %0d, want %0d", retire_seen, r_count - lost_count));
     check(overflow_count == 16'd0, "no beat queue overflow");
     check(mismatch_count == '0, "no voter mismatch");
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output", unknown_cycles));
