@@ -139,9 +139,11 @@ module tcam_tracker_copy
 
   logic [3:0] win_count;
 
-  assign win_count = ones(v.win_occ);
+  assign win_count = ones(own.win_occ);
 
-  // The tag map level is taken from the cycle before and corrected by that cycle's read and write
+  // The tag map level is taken from the cycle before and corrected by that cycle's read and write. It comes
+  // from this copy's own pointers, since a wrong read enable from one copy is outvoted at the RAM and in the
+  // pointers of the next cycle.
   logic tm_many_q;     // two entries or more were waiting
   logic tm_one_q;      // exactly one
   logic entry_q;
@@ -149,8 +151,8 @@ module tcam_tracker_copy
   logic win_room;
 
   always_ff @(posedge clk) begin
-    tm_many_q <= v.wp - v.rp >= TAGMAP_AW'(2);
-    tm_one_q  <= v.wp - v.rp == TAGMAP_AW'(1);
+    tm_many_q <= own.wp - own.rp >= TAGMAP_AW'(2);
+    tm_one_q  <= own.wp - own.rp == TAGMAP_AW'(1);
     entry_q   <= ev_entry;
   end
 
@@ -164,14 +166,16 @@ module tcam_tracker_copy
 
   // A free slot holds zeros unless a lane arrives, so the head flags need no occupancy term. A lane whose
   // entry is uncorrectable completes at once from its name word, and its beat, if one comes, is counted late.
+  // With both words bad the lane leaves the same way but writes nothing.
   logic entry_good;
   logic name_only;
 
   assign entry_good = !tm_runcorr;
   assign name_only  = tm_runcorr && !tm_name_uncorr;
-  assign arrive_key = arrive ? {tm_rdata.tag, tm_rdata.lane, entry_good ? tm_rdata.info.last : tm_name.info.last,
-                                entry_good && !tm_rdata.no_response, name_only || (entry_good && tm_rdata.no_response),
-                                tm_runcorr && tm_name_uncorr} : '0;
+  assign arrive_key = arrive ? {tm_rdata.tag, tm_rdata.lane,
+                                entry_good ? tm_rdata.info.last : name_only && tm_name.info.last,
+                                entry_good && !tm_rdata.no_response, !entry_good || tm_rdata.no_response,
+                                !entry_good && !name_only} : '0;
 
   // HEADS
   // Lanes and beats shift towards slot 0, so the head pair is read without a multiplexer
@@ -231,8 +235,8 @@ module tcam_tracker_copy
   assign go_on        = !e.last || ready;
   assign take_beat    = h_chk && v.match;
   assign write_lane   = (h_go || (h_chk && (v.match || v.give_up))) && go_on;
-  assign drop_entry   = e.bad;
-  assign pop_entry    = drop_entry || write_lane;
+  assign drop_entry   = e.bad && write_lane;
+  assign pop_entry    = write_lane;
   assign stray        = (h_chk && !v.match) || (!have_e && !v.pending);
   assign a_late       = stray && cls[1];
   assign a_unexpected = stray && cls[2];
@@ -425,7 +429,7 @@ module tcam_tracker_copy
       out_write <= 1'b0;
       out_last  <= 1'b0;
     end else begin
-      out_write <= write_lane;
+      out_write <= write_lane && !e.bad;
       out_last  <= write_lane && e.last;
     end
     out_lane_slot   <= v.win_head;
@@ -460,7 +464,8 @@ module tcam_tracker_copy
 
   // Lanes and tags in flight stay below what the tag map and the tag distance compare can hold. The
   // room is three registers late and judged when a frame starts, up to three commands before their lanes
-  // are counted, which the margins of sixteen lanes and of the tag window absorb.
+  // are counted, which the margins of sixteen lanes and of the tag window absorb. The room is worked out from
+  // this copy's own registers, because the output vote masks a wrong answer from one copy.
   logic [TAGMAP_AW-1:0] wp_q;
   logic [TAGMAP_AW-1:0] rp_q;
   logic [3:0]           window_q;     // lanes read from the tag map and not yet retired
@@ -471,11 +476,11 @@ module tcam_tracker_copy
   logic [TAG_BITS-1:0]  tags_out_q;
 
   always_ff @(posedge clk) begin
-    wp_q          <= v.wp;
-    rp_q          <= v.rp;
-    window_q      <= win_count + ones(8'(v.rd_pipe));
-    have_e_q      <= have_e;
-    next_tag_q    <= v.next_tag;
+    wp_q          <= own.wp;
+    rp_q          <= own.rp;
+    window_q      <= win_count + ones(8'(own.rd_pipe));
+    have_e_q      <= own.win_occ[0];
+    next_tag_q    <= own.next_tag;
     head_tag_q    <= e.tag;
     outstanding_q <= wp_q - rp_q + TAGMAP_AW'(window_q);
     tags_out_q    <= have_e_q ? next_tag_q - head_tag_q : TAG_BITS'(wp_q - rp_q + TAGMAP_AW'(window_q));
