@@ -7,12 +7,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 import zones  # noqa: E402
 
 # TRACKER ZONES
-# A triangle in the upper left corner, under the command pins and beside the response pins of bank 7
+# A triangle in the upper left corner, under the command pins and beside the response pins of bank 7. Each zone
+# holds 440 logic tiles, so a copy of about 2,260 LUT4 equivalents fills 64% of its LUTs.
 TRACKER = {
     "name": "tracker",
     "instance": "u_tcam_unit.u_tracker",
-    "zones": [(2, 2, 22, 21), (31, 2, 51, 21), (19, 30, 39, 49)],
+    "zones": [(2, 2, 23, 23), (26, 2, 47, 23), (14, 26, 35, 47)],
 }
+
+# One configuration upset changes one routing multiplexer output, so two tiles between copies keep them apart
+MIN_GAP = 2
+zones.MIN_GAP = MIN_GAP
 
 BEL_PATTERN = re.compile(r"^X(\d+)/Y(\d+)/")
 
