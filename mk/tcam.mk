@@ -13,6 +13,7 @@ TCAM_TESTS  := tb_cmd_builder:tb_cmd_builder:2:2 tb_cmd_builder_l3:tb_cmd_builde
 TCAM_NAMES  := $(foreach t,$(TCAM_TESTS),$(word 1,$(subst :, ,$(t))))
 
 VERILATOR   ?= verilator
+VL_JOBS     ?= 2
 IVERILOG    ?= iverilog
 VVP         ?= vvp
 
@@ -37,7 +38,7 @@ tcam-test-verilator:
 	@for spec in $(TCAM_TESTS); do \
 	  set -- $$(echo $$spec | tr : " "); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
 	  [ "$$ks" = "-" ] || gen="-GKS_LATENCY=$$ks -GDR_LATENCY=$$dr"; \
-	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --Mdir $(TCAM_BUILD)/obj_$$t \
+	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VL_JOBS) --Mdir $(TCAM_BUILD)/obj_$$t \
 	    --top-module $$top $$gen $(TCAM_COMMON) $(TCAM_RTL) \
 	    tb/unit/tcam/tcam_responder.sv tb/unit/tcam/$$top.sv -o $$t > $(TCAM_BUILD)/$$t.build.log 2>&1 \
 	    || { cat $(TCAM_BUILD)/$$t.build.log; exit 1; }; \

@@ -87,15 +87,21 @@ module tcam_tracker_copy
   assign own = trk_state_t'(state_q);
 
   // BUILDER EVENTS
+  // Each copy registers the event word before its parity check, so the builder's logic stays off the
+  // pointer updates. The pointers then step a cycle late, and the write pointer and next tag that go back
+  // to the builder add the registered event, so it still sees them step in the cycle after its write.
+  logic [4:0] event_q;
   logic       ev_ok;
   logic       ev_entry;
   logic       ev_tag;
   logic [1:0] ev_credit;
 
-  assign ev_ok     = (^{1'b1, issue_event}) == 1'b0;
-  assign ev_entry  = ev_ok && issue_event[3];
-  assign ev_tag    = ev_ok && issue_event[2];
-  assign ev_credit = ev_ok ? issue_event[1:0] : 2'd0;
+  always_ff @(posedge clk) event_q <= issue_event;
+
+  assign ev_ok     = (^{1'b1, event_q}) == 1'b0;
+  assign ev_entry  = ev_ok && event_q[3];
+  assign ev_tag    = ev_ok && event_q[2];
+  assign ev_credit = ev_ok ? event_q[1:0] : 2'd0;
 
   // RESPONSE BEAT INTAKE
   // Each copy registers the beat and its parity check itself, so the check stays off the queue logic
@@ -457,8 +463,8 @@ module tcam_tracker_copy
   end
 
   // OUTPUTS
-  assign tm_wp       = v.wp;
-  assign next_tag    = v.next_tag;
+  assign tm_wp       = v.wp + TAGMAP_AW'(ev_entry);
+  assign next_tag    = v.next_tag + TAG_BITS'(ev_tag);
   assign now         = v.now;
   assign credit_gray = state_q[2:0];
 
