@@ -27,10 +27,13 @@ module tcam_resp_buffer
 
   logic [3:0] bank_rvalid;
 
+  // Every lane of a request writes its row before the splitter reads it, so a word that is used is at most
+  // microseconds old and the scrubber only counts. A write-back would put the decoder and a second encoder
+  // in one cycle behind the deep RAM's output.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [28:0] bank_q;
 
-    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b1), .READ_LATENCY(READ_LATENCY)) u_bank (
+    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY)) u_bank (
       .clk_a          (clk),
       .rst_a          (rst),
       .we_a           (we && wdata.bank == 2'(b)),
