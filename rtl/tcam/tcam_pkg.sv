@@ -50,9 +50,10 @@ package tcam_pkg;
     logic                 valid;         // the head pair stayed put
     logic                 have_lane;
     logic                 lane_ahead;
-    logic [TAG_BITS-1:0]  dtag;          // beat tag - head lane tag
-    logic [TAG_BITS-1:0]  span;          // next tag - head lane tag
-    logic [TAG_BITS-1:0]  dnew;          // beat tag - next tag
+    logic                 same_tag;      // beat tag equals head lane tag
+    logic                 behind;        // beat tag is behind the head lane tag
+    logic                 in_span;       // beat tag - head lane tag < next tag - head lane tag
+    logic                 new_behind;    // beat tag is behind the next tag
   } cls_stage_t;
 
   typedef struct packed {

@@ -202,18 +202,25 @@ module tcam_tracker_copy
   assign h_chk  = e.check;
 
   // CLASSIFIER
-  // A beat that is not the expected one is classified over two cycles (tag differences, then their
-  // compare) and acted on in the third, which keeps the tag arithmetic out of the voted loop. Faults
-  // are rare, so the extra cycles cost nothing.
-  logic       steady;
-  logic [2:0] cls_now;
+  // A beat that is not the expected one is classified over two cycles (tag differences and their compares
+  // from this copy's own registers, then the class from the voted compares) and acted on in the third, which
+  // keeps the tag arithmetic out of the voted loop. Faults are rare, so the extra cycles cost nothing.
+  logic                steady;
+  logic [2:0]          cls_now;
+  logic [TAG_BITS-1:0] dtag;      // beat tag - head lane tag
+  logic [TAG_BITS-1:0] span;      // next tag - head lane tag
+  logic [TAG_BITS-1:0] dnew;      // beat tag - next tag
+
+  assign dtag = own.bq[0].tag - own.win[0].tag;
+  assign span = own.next_tag - own.win[0].tag;
+  assign dnew = own.bq[0].tag - own.next_tag;
 
   always_comb begin
-    if (!v.cls_stage.have_lane)                    cls_now = v.cls_stage.dnew[TAG_BITS-1] ? 3'b010 : 3'b100;
-    else if (v.cls_stage.dtag == '0)               cls_now = v.cls_stage.lane_ahead ? 3'b001 : 3'b010;
-    else if (v.cls_stage.dtag[TAG_BITS-1])         cls_now = 3'b010;
-    else if (v.cls_stage.dtag < v.cls_stage.span)  cls_now = 3'b001;
-    else                                           cls_now = 3'b100;
+    if (!v.cls_stage.have_lane)      cls_now = v.cls_stage.new_behind ? 3'b010 : 3'b100;
+    else if (v.cls_stage.same_tag)   cls_now = v.cls_stage.lane_ahead ? 3'b001 : 3'b010;
+    else if (v.cls_stage.behind)     cls_now = 3'b010;
+    else if (v.cls_stage.in_span)    cls_now = 3'b001;
+    else                             cls_now = 3'b100;
   end
 
   // DECISION
@@ -349,8 +356,8 @@ module tcam_tracker_copy
 
     // The heads stay put when nothing pops and no lane arrives into an empty window
     steady      = have_b && !pop_beat && !pop_entry && !(arrive && !have_e);
-    n.cls_stage = {steady, have_e, bq[0].lane > e.lane, own.bq[0].tag - own.win[0].tag,
-                   own.next_tag - own.win[0].tag, own.bq[0].tag - own.next_tag};
+    n.cls_stage = {steady, have_e, bq[0].lane > e.lane, dtag == '0, dtag[TAG_BITS-1], dtag < span,
+                   dnew[TAG_BITS-1]};
     n.cls       = v.cls_stage.valid ? cls_now : 3'b000;
     n.cls_ok    = steady;
 
