@@ -83,6 +83,17 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit.log > /dev/null || \
 	    { echo "tb_tcam_unit did not fail with a late beat inside a tag taken as a skip"; exit 1; }
+	@sed "s/assign name_only  = tm_runcorr \&\& !tm_name_uncorr;/assign name_only  = 1'b0;/" rtl/tcam/tcam_tracker_copy.sv \
+	  > $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv
+	@! cmp -s rtl/tcam/tcam_tracker_copy.sv $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv || \
+	  { echo "the name word mutant did not change the tracker"; exit 1; }
+	@$(IVERILOG) -g2012 -o $(TCAM_BUILD)/mutant/tb_tcam_unit_name.vvp -s tb_tcam_unit $(TCAM_COMMON) \
+	  $(subst rtl/tcam/tcam_tracker_copy.sv,$(TCAM_BUILD)/mutant/tcam_tracker_copy.sv,$(TCAM_RTL)) \
+	  tb/unit/tcam/tcam_responder.sv tb/unit/tcam/tb_tcam_unit.sv 2> /dev/null || { echo "name word mutant did not build"; exit 1; }
+	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_tcam_unit_name.vvp > $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log | tail -n 1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log > /dev/null || \
+	    { echo "tb_tcam_unit did not fail with the tag map name word ignored"; exit 1; }
 
 # OUT-OF-CONTEXT TIMING, A THIRD ABOVE THE 100 MHz tcam_clk
 TCAM_OOC_FREQ  ?= 133
