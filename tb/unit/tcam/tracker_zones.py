@@ -8,7 +8,7 @@ import zones  # noqa: E402
 
 # TRACKER ZONES
 # A triangle in the upper left corner, under the command pins and beside the response pins of bank 7. Each zone
-# holds 440 logic tiles, so a copy of about 2,260 LUT4 equivalents fills 64% of its LUTs.
+# holds 440 logic tiles, so a copy of about 2,250 LUT4 equivalents fills 64% of its LUTs.
 TRACKER = {
     "name": "tracker",
     "instance": "u_tcam_unit.u_tracker",

@@ -1,0 +1,104 @@
+# Tag tracker out of context at 133 MHz with its zones
+
+The tag tracker (rtl/tcam/tcam_tracker.sv and its three copies) is synthesized alone and placed and routed out
+of context on the LFE5U-85F at 133 MHz, a third above tcam_clk. The copies are held in the zones of
+tb/unit/tcam/tracker_zones.py: a triangle of 22 x 22 tiles with two tiles between zones, 440 logic tiles each.
+The post-route zone check of the same script reads every routed netlist.
+
+```
+make -f mk/tcam.mk tcam-tracker-timing TCAM_TRACKER_SEEDS="1 2"    # then seed 3, so that two runs share the machine
+```
+
+## Result
+
+Commit fe777bf meets 133 MHz on all three seeds, and no cell sits outside its zone.
+
+| seed | Fmax placed | Fmax routed | zone check |
+|---|---|---|---|
+| 1 | 122.34 MHz | 138.81 MHz | 3609 / 3608 / 3608 cells, 0 outside |
+| 2 | 120.25 MHz | 138.08 MHz | 3609 / 3608 / 3608 cells, 0 outside |
+| 3 | 121.29 MHz | 140.79 MHz | 3609 / 3608 / 3608 cells, 0 outside |
+
+Each copy holds 2,082 LUT4s, 84 carry cells and 1,359 flip-flops (about 2,250 LUT4 equivalents, 64% of its
+zone), and the wrapper 164 LUT4s, 48 carry cells and 96 flip-flops.
+
+The critical paths start at a voted register of another copy, 2.2 to 2.3 ns away, and end in the lane decision
+(seed 1) or in the timeout compare behind the merged skip-or-expiry bit (seed 2):
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_copy0.state_q_TRELLIS_FF_Q_25.Q
+Info:    routing  2.23  2.69 Net state[17] (22,13) -> (24,35)
+Info:    routing  0.56  6.91 Net u_copy2.n[4] (28,26) -> (28,26)
+Info:      setup  0.00  7.24 Source u_copy2.state_q_TRELLIS_FF_Q_11.DI
+Info: 2.20 ns logic, 5.04 ns routing
+```
+
+## Before and after
+
+| netlist and zones | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| earlier record: commit 6115378, zones 8 tiles apart | 118 to 126 MHz over the three seeds | | |
+| commit 60ea2fd, 2-tile zones | 130.84 MHz | 131.80 MHz | not run |
+| 94aa00c (own-register compares, merged skip bit) | 132.26 MHz | 130.26 MHz | not run |
+| e41afb4 (own-register level and room) | 134.30 MHz | 140.83 MHz | 134.10 MHz |
+| fb0acb7 (builder event registered in each copy) | 136.54 MHz | 127.63 MHz | stopped |
+| fe777bf (voted tag compares) | 138.81 MHz | 138.08 MHz | 140.79 MHz |
+
+## Cause and fix
+
+With the zones two tiles apart a voted bit still takes 1.5 to 2.5 ns to reach another zone, and the worst paths
+put four to six LUT levels behind that route. They were the lane decision into the window shift, the pairwise
+lane and beat key compares, the window count behind `issue_room`, the tag map level compare behind the read
+enable and the classifier's tag compare.
+
+- The key compares, the classifier's tag differences, the tag map level and the registers behind `issue_room`
+  are derived afresh every cycle and voted, or outvoted at the output, before anything acts on them. They are now
+  taken from the copy's own registers, so the vote and the route from the other zones are gone from those paths.
+  A wrong value in one copy lasts one cycle in that copy and is outvoted.
+- Skip and expiry are merged into one voted bit, computed in the cycle before, and a lane whose two tag map words
+  are both bad leaves through the local completion path. Both take inputs out of the pop decision.
+- The builder's event word is registered in each copy before its parity check (needed for the whole unit, see
+  below). The seed 2 path of that netlist was the classifier's 8-bit compare behind the vote, so the copies
+  now compare the tags themselves and vote four compare bits.
+
+## Whole TCAM unit
+
+`tcam_unit` (command builder, descriptor FIFO, tag map, tracker, response buffer and splitter) was also placed and
+routed out of context at 133 MHz, seed 1, without zones:
+
+```
+make -f mk/tcam.mk tcam-timing TCAM_OOC_UNITS=tcam_unit
+```
+
+| tree | tcam_clk | core_clk | worst tcam_clk path |
+|---|---|---|---|
+| e41afb4 | 83.90 MHz | 201.86 MHz | builder assembly state, event parity, tracker parity check, write pointer adder, 11.92 ns |
+| fb0acb7 | 85.75 MHz | 208.16 MHz | response buffer decoder into the scrubber's event counter enable (inside `ecc_ram`), 11.66 ns |
+| fb0acb7, event counters registered in a build copy of `ecc_ram` | 82.75 MHz | 202.35 MHz | response buffer decoder and scrub re-encode into `wb_code` (inside `ecc_ram`), 12.08 ns |
+| 241b7b2, the same build copy of `ecc_ram` | 93.75 MHz | 201.45 MHz | response buffer block RAM output (5.05 ns) across the die into the depth multiplexer, 10.67 ns |
+
+The builder's event word now enters a register in each tracker copy before its parity check (fb0acb7), and the
+response buffer banks no longer write back scrubbed words (241b7b2), because every word that is used was written
+by the same request microseconds earlier. The two `ecc_ram` rows use a build copy that registers the corrected and
+uncorrectable events ahead of the counters; that change belongs to the common library and is not in the tree.
+
+The remaining path sits in the common library too. Each response buffer bank is 8,192 words, sixteen block RAMs
+spread over the die, and the output of the farthest one reaches the depth multiplexer after 5.05 ns in the RAM and
+4.54 ns of routing:
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_resp_buffer.g_bank[1].u_bank.mem.0.10.DOB3
+Info:    routing  4.54  9.59 Net u_resp_buffer.g_bank[1].u_bank.mem.0.10_DOB9[3] (75,46) -> (43,5)
+Info:      setup  0.00 10.67 Source u_resp_buffer.g_bank[1].u_bank.q_dec_TRELLIS_FF_Q_20.DI
+```
+
+This path also misses 100 MHz. It needs either the block RAM's own output register or a register after each
+group of block RAMs ahead of the multiplexer, that is a fourth read stage in `ecc_ram` for deep RAMs, with
+`RB_READ_LATENCY` raised to match.
+
+## Not checked
+
+The tracker was not timed with the command
+builder's and splitter's own zones beside it, so the routes between the tracker and those units are not in these
+figures. The zone edges were not matched to the clock tap strips, which the amendment asks for where the layout
+allows. `flow/zones.py` still requires 8 tiles between zones, so tracker_zones.py sets its own gap of 2 for this run.
