@@ -77,9 +77,9 @@ module tcam_tracker_copy
 
   assign v = trk_state_t'(v_bits);
 
-  // The pairwise key compares and the tag differences are derived afresh every cycle and voted before they
-  // are used, so they are taken from this copy's own registers. That keeps the vote and the route from the
-  // other zones off those paths.
+  // Values that are derived afresh every cycle and then voted, or outvoted at the outputs, before anything
+  // acts on them are taken from this copy's own registers. That keeps the vote and the route from the other
+  // zones off those paths, and a wrong value in one copy lasts one cycle.
   /* verilator lint_off UNUSEDSIGNAL */
   trk_state_t own;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -476,7 +476,7 @@ module tcam_tracker_copy
   assign credit_gray = state_q[2:0];
 
   // Lanes and tags in flight stay below what the tag map and the tag distance compare can hold. The
-  // room is three registers late and judged when a frame starts, up to three commands before their lanes
+  // room is four registers late and judged when a frame starts, up to three commands before their lanes
   // are counted, which the margins of sixteen lanes and of the tag window absorb. The room is worked out from
   // this copy's own registers, because the output vote masks a wrong answer from one copy.
   logic [TAGMAP_AW-1:0] wp_q;

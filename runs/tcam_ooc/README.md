@@ -76,13 +76,14 @@ make -f mk/tcam.mk tcam-timing TCAM_OOC_UNITS=tcam_unit
 | fb0acb7 | 85.75 MHz | 208.16 MHz | response buffer decoder into the scrubber's event counter enable (inside `ecc_ram`), 11.66 ns |
 | fb0acb7, event counters registered in a build copy of `ecc_ram` | 82.75 MHz | 202.35 MHz | response buffer decoder and scrub re-encode into `wb_code` (inside `ecc_ram`), 12.08 ns |
 | 241b7b2, the same build copy of `ecc_ram` | 93.75 MHz | 201.45 MHz | response buffer block RAM output (5.05 ns) across the die into the depth multiplexer, 10.67 ns |
+| f41b111 | 85.39 MHz | 152.42 MHz | tracker reset vote, read enable vote, the tag map's scrub arbitration into the block RAM clock enable, 11.71 ns with 9.91 ns of routing |
 
 The builder's event word now enters a register in each tracker copy before its parity check (fb0acb7), and the
 response buffer banks no longer write back scrubbed words (241b7b2), because every word that is used was written
 by the same request microseconds earlier. The two `ecc_ram` rows use a build copy that registers the corrected and
 uncorrectable events ahead of the counters; that change belongs to the common library and is not in the tree.
 
-The remaining path sits in the common library too. Each response buffer bank is 8,192 words, sixteen block RAMs
+With the event counters registered, the remaining path sits in the common library too. Each response buffer bank is 8,192 words, sixteen block RAMs
 spread over the die, and the output of the farthest one reaches the depth multiplexer after 5.05 ns in the RAM and
 4.54 ns of routing:
 
@@ -92,9 +93,15 @@ Info:    routing  4.54  9.59 Net u_resp_buffer.g_bank[1].u_bank.mem.0.10_DOB9[3]
 Info:      setup  0.00 10.67 Source u_resp_buffer.g_bank[1].u_bank.q_dec_TRELLIS_FF_Q_20.DI
 ```
 
-This path also misses 100 MHz. It needs either the block RAM's own output register or a register after each
+This path misses 100 MHz as well. It needs either the block RAM's own output register or a register after each
 group of block RAMs ahead of the multiplexer, that is a fourth read stage in `ecc_ram` for deep RAMs, with
 `RB_READ_LATENCY` raised to match.
+
+The last row, on the final tree with the committed library, ended instead in the tag map's read enable: the
+tracker's reset vote, the voted enable and the scrubber's arbitration inside `ecc_ram`, with 3.36 ns of routing
+to one of the tag map's block RAMs, which the out-of-context placement put far from the tracker. The read enable
+leaves the tracker unregistered because the pointers step with it. In the full design the tracker zones sit
+beside the tag map, which this run does not model.
 
 ## Not checked
 
