@@ -94,6 +94,17 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log > /dev/null || \
 	    { echo "tb_tcam_unit did not fail with the tag map name word ignored"; exit 1; }
+	@sed "s/    paired  = rd_stage.cmp.is_write ? 4'b0000 :/    paired  = 4'b0000; if (1'b0) paired =/" rtl/tcam/tcam_splitter.sv \
+	  > $(TCAM_BUILD)/mutant/tcam_splitter.sv
+	@! cmp -s rtl/tcam/tcam_splitter.sv $(TCAM_BUILD)/mutant/tcam_splitter.sv || \
+	  { echo "the pair mutant did not change the splitter"; exit 1; }
+	@$(IVERILOG) -g2012 -o $(TCAM_BUILD)/mutant/tb_splitter_pair.vvp -s tb_splitter $(TCAM_COMMON) \
+	  $(subst rtl/tcam/tcam_splitter.sv,$(TCAM_BUILD)/mutant/tcam_splitter.sv,$(TCAM_RTL)) \
+	  tb/unit/tcam/tcam_responder.sv tb/unit/tcam/tb_splitter.sv 2> /dev/null || { echo "pair mutant did not build"; exit 1; }
+	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_splitter_pair.vvp > $(TCAM_BUILD)/mutant/tb_splitter_pair.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_splitter_pair.log | tail -n 1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_splitter_pair.log > /dev/null || \
+	    { echo "tb_splitter did not fail with the halves of a 160-bit key reported apart"; exit 1; }
 
 # OUT-OF-CONTEXT TIMING, A THIRD ABOVE THE 100 MHz tcam_clk
 TCAM_OOC_FREQ  ?= 133

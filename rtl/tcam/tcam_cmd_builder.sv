@@ -349,6 +349,7 @@ module tcam_cmd_builder
     assign entry_new[k].info.last       = ph_write ? 1'b1 : lane_last[k];
     assign entry_new[k].info.is_write   = ph_write;
     assign entry_new[k].nseg_minus1     = ph_write ? 2'd0 : lane_desc[k].nseg_minus1;
+    assign entry_new[k].pairs           = ph_write ? 2'b00 : {lane_desc[k].pair23, lane_desc[k].pair01};
     assign entry_new[k].ecc_mark        = ph_write ? write_kerr : lane_kerr[k];
     assign entry_new[k].no_response     = asm_local;
     assign entry_new[k].issue_time      = now;

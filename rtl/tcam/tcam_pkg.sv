@@ -16,11 +16,12 @@ package tcam_pkg;
     logic [1:0]            lane;
     tag_lane_t             info;
     logic [1:0]            nseg_minus1;
+    logic [1:0]            pairs;        // the request's 160-bit keys, {segments 2 and 3, segments 0 and 1}
     logic                  ecc_mark;     // key store word was uncorrectable
     logic                  no_response;  // nothing was sent, complete without a beat
     logic [TIME_BITS-1:0]  issue_time;
     logic [INDEX_BITS-1:0] write_index;
-  } tag_entry_t;                         // 76 bits
+  } tag_entry_t;                         // 78 bits
 
   // TAG MAP NAME WORD
   // A second codeword per lane that repeats what the completion needs, so a lane whose entry is
@@ -28,7 +29,8 @@ package tcam_pkg;
   typedef struct packed {
     tag_lane_t             info;
     logic [1:0]            nseg_minus1;
-  } tag_name_t;                          // 24 bits
+    logic [1:0]            pairs;
+  } tag_name_t;                          // 26 bits
 
   // TRACKER COPY STATE
   // Only what the decision needs is voted. The lane and beat data sit beside it in each copy.
@@ -100,6 +102,7 @@ package tcam_pkg;
     logic [EPOCH_BITS-1:0]   epoch;
     logic                    is_write;
     logic [1:0]              nseg_minus1;
+    logic [1:0]              pairs;
     logic                    ecc_mark;
     logic [INDEX_BITS-1:0]   write_index;
   } lane_data_t;

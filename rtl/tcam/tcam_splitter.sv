@@ -11,6 +11,7 @@ module tcam_splitter
   // COMPLETIONS FROM THE TAG TRACKER
   input  logic                   cmp_valid,
   input  completion_t            cmp_data,
+  input  logic [1:0]             cmp_pairs,      // {segments 2 and 3, segments 0 and 1} hold one 160-bit key
   input  logic                   cmp_parity,
   output logic                   cmp_ready,
 
@@ -56,26 +57,28 @@ module tcam_splitter
   logic [1:0]              cq_empty;
   logic [1:0]              cq_re;
   completion_t [1:0]       cq_head;
+  logic [1:0][1:0]         cq_pairs;
   logic [1:0][CQ_AW:0]     cq_level;
   logic                    cmp_good;
   logic                    cmp_bad;
 
-  assign cmp_good = cmp_valid && (^{cmp_valid, cmp_data, cmp_parity}) == 1'b0;
+  assign cmp_good = cmp_valid && (^{cmp_valid, cmp_data, cmp_pairs, cmp_parity}) == 1'b0;
   assign cmp_bad  = cmp_valid && !cmp_good;
 
   for (genvar l = 0; l < 2; l++) begin : g_cq
-    logic [19:0] head_bits;
-    tcam_small_fifo #(.DW(20), .AW(CQ_AW)) u_cq (
+    logic [21:0] head_bits;
+    tcam_small_fifo #(.DW(22), .AW(CQ_AW)) u_cq (
       .clk   (clk),
       .rst   (rst),
       .we    (cmp_good && cmp_data.link == 1'(l)),
-      .wdata (cmp_data),
+      .wdata ({cmp_pairs, cmp_data}),
       .re    (cq_re[l]),
       .rdata (head_bits),
       .empty (cq_empty[l]),
       .level (cq_level[l])
     );
-    assign cq_head[l] = completion_t'(head_bits);
+    assign cq_head[l]  = completion_t'(head_bits[19:0]);
+    assign cq_pairs[l] = head_bits[21:20];
   end
 
   // Registered here and again in each tracker copy, so up to five completions are already on their way
@@ -129,6 +132,7 @@ module tcam_splitter
     logic        is_imm;
     logic        imm_bad;
     logic        link;
+    logic [1:0]  pairs;
     completion_t cmp;
     immediate_t  imm;
   } sel_t;
@@ -143,6 +147,7 @@ module tcam_splitter
     sel_now.is_imm  = pick[1];
     sel_now.link    = pick[0];
     sel_now.cmp     = cq_head[pick[0]];
+    sel_now.pairs   = cq_pairs[pick[0]];
     sel_now.imm     = imm_head[pick[0]];
     sel_now.imm_bad = imm_bad[pick[0]];
   end
@@ -198,6 +203,10 @@ module tcam_splitter
 
   always_comb begin
     logic [3:0][2:0]  ls;
+    logic [3:0][2:0]  own_ls;
+    logic [3:0][2:0]  partner;
+    logic [3:0]       paired;
+    logic [3:0]       fresh;
     logic [3:0][27:0] fields;
     logic             stale;
     logic             any_error;
@@ -213,16 +222,29 @@ module tcam_splitter
     any_error = 1'b0;
 
     for (int i = 0; i < 4; i++) begin
-      logic            fresh;
-      fresh = !stale && !rb_runcorr[i] && rb_rdata[i].gen == rd_stage.cmp.gen;
-      if (stale)               ls[i] = LS_FLUSH;
-      else if (rb_runcorr[i])  ls[i] = LS_ECC_ERROR;
-      else if (!fresh)         ls[i] = LS_TIMEOUT;
-      else                     ls[i] = rb_rdata[i].lane_status;
+      fresh[i] = !stale && !rb_runcorr[i] && rb_rdata[i].gen == rd_stage.cmp.gen;
+      if (stale)               own_ls[i] = LS_FLUSH;
+      else if (rb_runcorr[i])  own_ls[i] = LS_ECC_ERROR;
+      else if (!fresh[i])      own_ls[i] = LS_TIMEOUT;
+      else                     own_ls[i] = rb_rdata[i].lane_status;
+    end
 
+    // A 160-bit key is one search in two lanes, so a half that failed takes the other half's hit away
+    paired  = rd_stage.cmp.is_write ? 4'b0000 : {{2{rd_stage.pairs[1]}}, {2{rd_stage.pairs[0]}}};
+    partner = {own_ls[2], own_ls[3], own_ls[0], own_ls[1]};
+    for (int i = 0; i < 4; i++) begin
+      if (paired[i] && own_ls[i] == LS_OK && partner[i] != LS_OK) begin
+        ls[i]    = partner[i];
+        fresh[i] = 1'b0;
+      end else begin
+        ls[i]    = own_ls[i];
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
       fields[i] = {ls[i],
-                        fresh && !rd_stage.cmp.is_write ? rb_rdata[i].hit : 1'b0,
-                        fresh ? rb_rdata[i].index : 24'd0};
+                   fresh[i] && !rd_stage.cmp.is_write ? rb_rdata[i].hit : 1'b0,
+                   fresh[i] ? rb_rdata[i].index : 24'd0};
       if (i <= int'(nfield) && ls[i] != LS_OK) any_error = 1'b1;
     end
     b_now.field = fields;

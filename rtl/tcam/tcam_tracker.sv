@@ -32,6 +32,7 @@ module tcam_tracker
   output logic                 rb_parity,
   output logic                 cmp_valid,
   output completion_t          cmp_data,
+  output logic [1:0]           cmp_pairs,
   output logic                 cmp_parity,
   input  logic                 cmp_ready,
 
@@ -46,7 +47,7 @@ module tcam_tracker
 );
 
   localparam int OUT_BITS = TAGMAP_AW + TAG_BITS + TIME_BITS + 1 + 3 + 1 + TAGMAP_AW
-                            + 1 + $bits(rb_write_t) + 1 + 1 + $bits(completion_t) + 1 + 6;
+                            + 1 + $bits(rb_write_t) + 1 + 1 + $bits(completion_t) + 2 + 1 + 6;
 
   logic [2:0]               rst_sync;
   logic [2:0][TRK_BITS-1:0] state;
@@ -65,6 +66,7 @@ module tcam_tracker
   logic [2:0]                c_rb_parity;
   logic [2:0]                c_cmp_valid;
   completion_t [2:0]         c_cmp_data;
+  logic [2:0][1:0]           c_cmp_pairs;
   logic [2:0]                c_cmp_parity;
   logic [2:0][5:0]           c_events;
 
@@ -78,7 +80,7 @@ module tcam_tracker
     .tm_wp(c_wp[0]), .next_tag(c_next_tag[0]), .now(c_now[0]), .issue_room(c_room[0]),
     .credit_gray(c_credit[0]), .tm_re(c_tm_re[0]), .tm_raddr(c_tm_raddr[0]),
     .rb_we(c_rb_we[0]), .rb_wdata(c_rb_wdata[0]), .rb_parity(c_rb_parity[0]),
-    .cmp_valid(c_cmp_valid[0]), .cmp_data(c_cmp_data[0]), .cmp_parity(c_cmp_parity[0]),
+    .cmp_valid(c_cmp_valid[0]), .cmp_data(c_cmp_data[0]), .cmp_pairs(c_cmp_pairs[0]), .cmp_parity(c_cmp_parity[0]),
     .events(c_events[0]), .mismatch_count(mismatch_count[0])
   );
 
@@ -92,7 +94,7 @@ module tcam_tracker
     .tm_wp(c_wp[1]), .next_tag(c_next_tag[1]), .now(c_now[1]), .issue_room(c_room[1]),
     .credit_gray(c_credit[1]), .tm_re(c_tm_re[1]), .tm_raddr(c_tm_raddr[1]),
     .rb_we(c_rb_we[1]), .rb_wdata(c_rb_wdata[1]), .rb_parity(c_rb_parity[1]),
-    .cmp_valid(c_cmp_valid[1]), .cmp_data(c_cmp_data[1]), .cmp_parity(c_cmp_parity[1]),
+    .cmp_valid(c_cmp_valid[1]), .cmp_data(c_cmp_data[1]), .cmp_pairs(c_cmp_pairs[1]), .cmp_parity(c_cmp_parity[1]),
     .events(c_events[1]), .mismatch_count(mismatch_count[1])
   );
 
@@ -106,13 +108,13 @@ module tcam_tracker
     .tm_wp(c_wp[2]), .next_tag(c_next_tag[2]), .now(c_now[2]), .issue_room(c_room[2]),
     .credit_gray(c_credit[2]), .tm_re(c_tm_re[2]), .tm_raddr(c_tm_raddr[2]),
     .rb_we(c_rb_we[2]), .rb_wdata(c_rb_wdata[2]), .rb_parity(c_rb_parity[2]),
-    .cmp_valid(c_cmp_valid[2]), .cmp_data(c_cmp_data[2]), .cmp_parity(c_cmp_parity[2]),
+    .cmp_valid(c_cmp_valid[2]), .cmp_data(c_cmp_data[2]), .cmp_pairs(c_cmp_pairs[2]), .cmp_parity(c_cmp_parity[2]),
     .events(c_events[2]), .mismatch_count(mismatch_count[2])
   );
 
   for (genvar k = 0; k < 3; k++) begin : g_out
     assign out[k] = {c_wp[k], c_next_tag[k], c_now[k], c_room[k], c_credit[k], c_tm_re[k], c_tm_raddr[k],
-                     c_rb_we[k], c_rb_wdata[k], c_rb_parity[k], c_cmp_valid[k], c_cmp_data[k], c_cmp_parity[k],
+                     c_rb_we[k], c_rb_wdata[k], c_rb_parity[k], c_cmp_valid[k], c_cmp_data[k], c_cmp_pairs[k], c_cmp_parity[k],
                      c_events[k]};
   end
 
@@ -123,7 +125,7 @@ module tcam_tracker
   tmr_vote #(.W(OUT_BITS)) u_out_vote (.a(out[0]), .b(out[1]), .c(out[2]), .y(voted), .mismatch());
 
   assign {tm_wp, next_tag, now, issue_room, credit_gray, tm_re, tm_raddr,
-          rb_we, rb_wdata, rb_parity, cmp_valid, cmp_data, cmp_parity, events} = voted;
+          rb_we, rb_wdata, rb_parity, cmp_valid, cmp_data, cmp_pairs, cmp_parity, events} = voted;
 
   // EVENT COUNTERS
   // The counts are diagnostics read on the register port, so one set counts the voted events.

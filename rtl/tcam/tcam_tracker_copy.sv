@@ -37,6 +37,7 @@ module tcam_tracker_copy
   output logic                 rb_parity,
   output logic                 cmp_valid,
   output completion_t          cmp_data,
+  output logic [1:0]           cmp_pairs,
   output logic                 cmp_parity,
 
   output logic [5:0]           events,          // bad parity, late, timeout, unexpected, overflow, event error
@@ -388,11 +389,12 @@ module tcam_tracker_copy
   always_comb begin
     if (entry_good) begin
       arrive_data = {tm_rdata.info.link, tm_rdata.info.context_id, tm_rdata.info.seg, tm_rdata.info.gen,
-                     tm_rdata.info.epoch, tm_rdata.info.is_write, tm_rdata.nseg_minus1, tm_rdata.ecc_mark,
+                     tm_rdata.info.epoch, tm_rdata.info.is_write, tm_rdata.nseg_minus1, tm_rdata.pairs, tm_rdata.ecc_mark,
                      tm_rdata.write_index};
     end else begin
       arrive_data = {tm_name.info.link, tm_name.info.context_id, tm_name.info.seg, tm_name.info.gen,
-                     tm_name.info.epoch, tm_name.info.is_write, tm_name.nseg_minus1, 1'b1, INDEX_BITS'(0)};
+                     tm_name.info.epoch, tm_name.info.is_write, tm_name.nseg_minus1, tm_name.pairs, 1'b1,
+                     INDEX_BITS'(0)};
     end
   end
 
@@ -520,11 +522,12 @@ module tcam_tracker_copy
     cmp_data.gen         <= d.gen;
     cmp_data.epoch       <= d.epoch;
     cmp_data.is_write    <= d.is_write;
+    cmp_pairs            <= d.pairs;
   end
 
   // Parity is formed from the output registers, which keeps the XOR trees off the decision path
   assign rb_parity  = ^{1'b1, rb_wdata};
-  assign cmp_parity = ^{1'b1, cmp_data};
+  assign cmp_parity = ^{1'b1, cmp_data, cmp_pairs};
 
   // VOTER MISMATCHES OF THIS COPY
   always_ff @(posedge clk) begin

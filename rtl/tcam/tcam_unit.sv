@@ -177,7 +177,7 @@ module tcam_unit
   );
 
   // Name words in a block RAM of their own, written and read with the entries
-  assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1};
+  assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1, tm_wdata.pairs};
 
   ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_name (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_name_wdata),
@@ -217,6 +217,7 @@ module tcam_unit
   logic        rb_write_bad;
   logic        cmp_valid;
   completion_t cmp_data;
+  logic [1:0]  cmp_pairs;
   logic        cmp_parity;
   logic        cmp_ready;
   logic [15:0] event_error_count;
@@ -229,7 +230,8 @@ module tcam_unit
     .tm_name(tag_name_t'(tm_name_bits)), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp_q),
     .rb_we(rb_we), .rb_wdata(rb_wdata), .rb_parity(rb_parity),
-    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_parity(cmp_parity), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_pairs(cmp_pairs), .cmp_parity(cmp_parity),
+    .cmp_ready(cmp_ready),
     .bad_parity_count(bad_parity_count), .late_count(late_count), .timeout_count(timeout_count),
     .unexpected_count(unexpected_count), .overflow_count(overflow_count),
     .event_error_count(event_error_count), .mismatch_count(mismatch_count)
@@ -243,6 +245,7 @@ module tcam_unit
   logic        rb_parity_q;
   logic        cmp_valid_q;
   completion_t cmp_data_q;
+  logic [1:0]  cmp_pairs_q;
   logic        cmp_parity_q;
 
   always_ff @(posedge tcam_clk) begin
@@ -256,6 +259,7 @@ module tcam_unit
     rb_wdata_q   <= rb_wdata;
     rb_parity_q  <= rb_parity;
     cmp_data_q   <= cmp_data;
+    cmp_pairs_q  <= cmp_pairs;
     cmp_parity_q <= cmp_parity;
   end
 
@@ -285,7 +289,8 @@ module tcam_unit
 
   tcam_splitter #(.RB_READ_LATENCY(RB_READ_LATENCY)) u_splitter (
     .clk(tcam_clk), .rst(tcam_rst),
-    .cmp_valid(cmp_valid_q), .cmp_data(cmp_data_q), .cmp_parity(cmp_parity_q), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid_q), .cmp_data(cmp_data_q), .cmp_pairs(cmp_pairs_q), .cmp_parity(cmp_parity_q),
+    .cmp_ready(cmp_ready),
     .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(imm_rerr), .imm_re(imm_re),
     .epoch(epoch), .tx_down(tx_down),
     .rb_re(rb_re), .rb_raddr(rb_raddr), .rb_rdata(rb_rdata), .rb_runcorr(rb_runcorr),

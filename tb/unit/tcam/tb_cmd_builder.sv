@@ -293,6 +293,7 @@ module tb_cmd_builder #(
         te.info.epoch      = dd.epoch;
         te.info.last       = last[k];
         te.nseg_minus1     = dd.nseg_minus1;
+        te.pairs           = {dd.pair23, dd.pair01};
         te.ecc_mark        = exp_ecc[q_tail][k];
         te.write_index     = dd.info[23:0];
         exp_entry[q_tail][k] = te;

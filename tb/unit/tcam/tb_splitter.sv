@@ -23,6 +23,7 @@ module tb_splitter;
   // DUT
   logic                   cmp_valid = 1'b0;
   completion_t            cmp_data = '0;
+  logic [1:0]             cmp_pairs = 2'b00;
   logic                   cmp_parity = 1'b0;
   logic                   cmp_ready;
   immediate_t [1:0]       imm_rdata;
@@ -51,7 +52,7 @@ module tb_splitter;
 
   tcam_splitter dut (
     .clk(clk), .rst(rst),
-    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_parity(cmp_parity), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_pairs(cmp_pairs), .cmp_parity(cmp_parity), .cmp_ready(cmp_ready),
     .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(imm_rerr), .imm_re(imm_re),
     .epoch(epoch), .tx_down(tx_down),
     .rb_re(rb_re), .rb_raddr(rb_raddr), .rb_rdata(rb_rdata), .rb_runcorr(rb_runcorr),
@@ -189,12 +190,15 @@ module tb_splitter;
     #1;
   endtask
 
+  logic [1:0] req_pairs = 2'b00;   // 160-bit keys of the next run_request
+
   task automatic complete(input completion_t c, input bit bad_parity);
     while (!cmp_ready) @(posedge clk);
     @(posedge clk);
     cmp_valid <= 1'b1;
     cmp_data <= c;
-    cmp_parity <= ^{1'b1, c} ^ bad_parity;
+    cmp_pairs <= req_pairs;
+    cmp_parity <= ^{1'b1, c, req_pairs} ^ bad_parity;
     @(posedge clk);
     cmp_valid <= 1'b0;
   endtask
@@ -210,41 +214,57 @@ module tb_splitter;
     nf = is_write ? 1 : nseg_minus1 + 1;
     any = 1'b0;
     f = '0;
-    for (int b = 0; b < 4; b++) begin
-      logic [2:0] st;
-      resp_word_t wb;
-      wb.gen = gen;
-      st = ($urandom_range(0, 5) == 0) ? LS_TCAM_ERROR : LS_OK;
-      if ($urandom_range(0, 7) == 0) st = LS_TIMEOUT;
-      wb.lane_status = st;
-      wb.hit = is_write ? 1'b0 : 1'($urandom_range(0, 1));
-      wb.index = 24'($urandom);
-      if (b < nf) begin
-        if (b == skip_bank) begin
-          resp_word_t old;
-          old = wb;
-          old.gen = !gen;
-          rb_write(l, ctx, b, old);
-        end else begin
-          rb_write(l, ctx, b, wb);
+    begin
+      logic [3:0][2:0] ls;
+      logic [3:0]      fresh;
+      resp_word_t [3:0] wbs;
+      for (int b = 0; b < 4; b++) begin
+        logic [2:0] st;
+        resp_word_t wb;
+        wb.gen = gen;
+        st = ($urandom_range(0, 5) == 0) ? LS_TCAM_ERROR : LS_OK;
+        if ($urandom_range(0, 7) == 0) st = LS_TIMEOUT;
+        wb.lane_status = st;
+        wb.hit = is_write ? 1'b0 : 1'($urandom_range(0, 1));
+        wb.index = 24'($urandom);
+        wbs[b] = wb;
+        if (b < nf) begin
+          if (b == skip_bank) begin
+            resp_word_t old;
+            old = wb;
+            old.gen = !gen;
+            rb_write(l, ctx, b, old);
+          end else begin
+            rb_write(l, ctx, b, wb);
+          end
+        end
+        if (b == ecc_bank) begin
+          if (b == 0) u_rb.g_bank[0].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+          if (b == 1) u_rb.g_bank[1].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+          if (b == 2) u_rb.g_bank[2].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+          if (b == 3) u_rb.g_bank[3].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+        end
+        fresh[b] = !stale && b != skip_bank && b != ecc_bank;
+        if (stale) ls[b] = LS_FLUSH;
+        else if (b == ecc_bank) ls[b] = LS_ECC_ERROR;
+        else if (!fresh[b]) ls[b] = LS_TIMEOUT;
+        else ls[b] = wb.lane_status;
+      end
+      // Both halves of a 160-bit key report the failed half's status
+      for (int p = 0; p < 2; p++) begin
+        if (!is_write && req_pairs[p]) begin
+          if (ls[2*p] == LS_OK && ls[2*p+1] != LS_OK) begin
+            ls[2*p] = ls[2*p+1];
+            fresh[2*p] = 1'b0;
+          end else if (ls[2*p+1] == LS_OK && ls[2*p] != LS_OK) begin
+            ls[2*p+1] = ls[2*p];
+            fresh[2*p+1] = 1'b0;
+          end
         end
       end
-      if (b == ecc_bank) begin
-        if (b == 0) u_rb.g_bank[0].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
-        if (b == 1) u_rb.g_bank[1].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
-        if (b == 2) u_rb.g_bank[2].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
-        if (b == 3) u_rb.g_bank[3].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
-      end
-      if (b < nf) begin
-        logic [2:0] ls;
-        logic fresh;
-        fresh = !stale && b != skip_bank && b != ecc_bank;
-        if (stale) ls = LS_FLUSH;
-        else if (b == ecc_bank) ls = LS_ECC_ERROR;
-        else if (!fresh) ls = LS_TIMEOUT;
-        else ls = wb.lane_status;
-        f[111 - 28*b -: 28] = {ls, fresh ? wb.hit : 1'b0, fresh ? wb.index : 24'd0};
-        if (ls != LS_OK) any = 1'b1;
+      for (int b = 0; b < nf; b++) begin
+        f[111 - 28*b -: 28] = {ls[b], fresh[b] ? wbs[b].hit : 1'b0, fresh[b] ? wbs[b].index : 24'd0};
+        if (ls[b] != LS_OK) any = 1'b1;
       end
     end
     c.link = 1'(l);
@@ -304,6 +324,18 @@ module tb_splitter;
     run_request(1, 9, 3, 1'b0, 1'b0, 2, -1, 1'b0, 1'b0);
     run_request(0, 10, 2, 1'b0, 1'b1, -1, 1, 1'b0, 1'b0);
     run_request(1, 11, 3, 1'b0, 1'b1, -1, -1, 1'b1, 1'b0);
+    drain();
+
+    // 160-BIT KEYS WITH ONE HALF STALE, UNCORRECTABLE OR STALE IN THE OTHER PAIR
+    for (int i = 0; i < 8; i++) begin
+      req_pairs = (i < 4) ? 2'b01 : 2'b11;
+      run_request(i % 2, 20 + i, (i < 4) ? 1 + i % 3 : 3, 1'b0, 1'(i % 2), i % 4, -1, 1'b0, 1'b0);
+      run_request(i % 2, 40 + i, 3, 1'b0, 1'(i % 2), -1, 3 - i % 4, 1'b0, 1'b0);
+    end
+    req_pairs = 2'b11;
+    for (int i = 0; i < 12; i++)
+      run_request(i % 2, 60 + i, 3, 1'b0, 1'($urandom_range(0, 1)), -1, -1, 1'b0, 1'b0);
+    req_pairs = 2'b00;
     drain();
 
     // IMMEDIATE RESULTS BESIDE COMPLETIONS
@@ -386,7 +418,8 @@ module tb_splitter;
             while (!cmp_ready) @(negedge clk);
             cmp_valid = 1'b1;
             cmp_data = c;
-            cmp_parity = ^{1'b1, c};
+            cmp_pairs = 2'b00;
+            cmp_parity = ^{1'b1, c, 2'b00};
           end
           @(negedge clk);
           cmp_valid = 1'b0;

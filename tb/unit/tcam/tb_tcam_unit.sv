@@ -361,8 +361,15 @@ module tb_tcam_unit #(
       else                             ls = LS_OK;
       if (stale || (!r_write[r] && (ls == LS_TIMEOUT || ls == LS_ECC_ERROR))) hx = '0;
       f[s] = {ls, hx};
-      if (ls != LS_OK) any = 1'b1;
     end
+    // Both halves of a 160-bit key carry the failed half's status and no hit
+    for (int p = 0; p < 2; p++) begin
+      if (!r_write[r] && (p == 0 ? r_pair01[r] : r_pair23[r])) begin
+        if (f[2*p][27:25] == LS_OK && f[2*p+1][27:25] != LS_OK) f[2*p] = {f[2*p+1][27:25], 25'd0};
+        else if (f[2*p+1][27:25] == LS_OK && f[2*p][27:25] != LS_OK) f[2*p+1] = {f[2*p][27:25], 25'd0};
+      end
+    end
+    for (int s = 0; s < nf; s++) if (f[s][27:25] != LS_OK) any = 1'b1;
     v = '0;
     v[159 -: 20] = {r_write[r] ? RES_WRITE : RES_SEARCH, 12'(r_ctx[r]), any ? ST_LANE_ERROR : ST_OK,
                     r_write[r] ? 2'd0 : 2'(r_nseg[r] - 1)};
@@ -698,6 +705,27 @@ module tb_tcam_unit #(
       check(timeout_count == 16'(timeouts_before) && late_count == 16'(late_before),
             "no timeout or late beat at full rate");
     end
+
+    // 160-BIT KEYS WITH ONE HALF LOST, WITH BAD PARITY, LATE, WITH THE ERROR BIT OR UNCORRECTABLE IN THE TAG MAP
+    for (int h = 0; h < 2; h++)
+      for (int f = 0; f < 5; f++) begin
+        new_request(h, 600 + 8 * h + f, 2, 1'b1, 1'b0, 1'b0, 1'b0, a);
+        new_request(1 - h, 620 + 8 * h + f, 1, 1'b0, 1'b0, 1'b0, 1'b0, b);
+        lanes(a, 0, a, 1, b, 0, -1, 0);
+        case (f)
+          0: fl[h] = 1;
+          1: fl[h] = 2;
+          2: fl[h] = 4;
+          3: fl[h] = 5;
+          default: begin
+            fl[h] = 6;
+            tm_upset[h][600 + 8 * h + f][h] = 1;
+          end
+        endcase
+        send_search();
+      end
+    wait_all(5000);
+    repeat (600) @(posedge tcam_clk);
 
     // UNCORRECTABLE TAG MAP WORDS
     // An entry with a double error ends its lane with ECC_ERROR from the name word, and the beat that still
