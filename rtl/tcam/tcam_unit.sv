@@ -143,6 +143,7 @@ module tcam_unit
   logic [4:0]           issue_event;
   logic [15:0]          desc_error_count;
   logic [15:0]          lane_drop_count;
+  logic                 builder_rst_n;
 
   tcam_cmd_builder #(.KS_READ_LATENCY(KS_READ_LATENCY), .DR_READ_LATENCY(DR_READ_LATENCY)) u_builder (
     .clk(tcam_clk), .rst(tcam_rst), .hold(tcam_hold),
@@ -153,8 +154,33 @@ module tcam_unit
     .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),
     .tm_we(tm_we), .tm_addr(tm_waddr), .tm_wdata(tm_wdata), .issue_event(issue_event),
     .tcam_cmd(tcam_cmd), .tcam_first(tcam_first), .tcam_valid(tcam_valid), .tcam_par(tcam_par),
-    .tcam_rst_n(tcam_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
+    .tcam_rst_n(builder_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
   );
+
+  // TCAM RESET PIN
+  // CONTROL.tcam_reset stops new frames at once, but a frame that has started still leaves all six beats.
+  // The pin is asserted only once the hold has lasted longer than a frame takes from its start to its
+  // last beat at the output register, so no beat leaves with the pin low and no command is cut.
+  localparam int FRAME_CYCLES = (KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY) + 12;
+  localparam int DRAIN_CYCLES = FRAME_CYCLES + 4;
+
+  logic [5:0] hold_cycles;
+  logic       drained;
+
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) begin
+      hold_cycles <= '0;
+      drained     <= 1'b0;
+    end else if (!tcam_hold) begin
+      hold_cycles <= '0;
+      drained     <= 1'b0;
+    end else begin
+      if (!drained) hold_cycles <= hold_cycles + 1'b1;
+      drained <= drained || hold_cycles == 6'(DRAIN_CYCLES - 1);
+    end
+  end
+
+  assign tcam_rst_n = builder_rst_n || (tcam_hold && !drained);
 
   // TAG MAP
   logic                 tm_re;

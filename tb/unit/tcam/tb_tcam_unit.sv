@@ -501,6 +501,28 @@ module tb_tcam_unit #(
     end
   end
 
+  // TCAM RESET PIN
+  // No beat may leave while the pin is asserted, and every command leaves as six beats in a row
+  int beats_in_reset = 0;
+  int cut_commands = 0;
+  int beat_number = 6;
+
+  always @(posedge tcam_clk) begin
+    if (!tcam_rst) begin
+      if (tcam_valid && !tcam_rst_n) beats_in_reset++;
+      if (tcam_valid && tcam_first) begin
+        if (beat_number != 6) cut_commands++;
+        beat_number = 1;
+      end else if (tcam_valid) begin
+        if (beat_number >= 6) cut_commands++;
+        beat_number++;
+      end else if (beat_number != 6) begin
+        cut_commands++;
+        beat_number = 6;
+      end
+    end
+  end
+
   // SEQUENCE
   int a;
   int b;
@@ -825,6 +847,30 @@ module tb_tcam_unit #(
       check(result_cycle[other] - c1 < 50, $sformatf("link 1 result %0d cycles after its command reached the TCAM",
                                                      result_cycle[other] - c1));
     end
+
+    // CONTROL.tcam_reset SET AT EVERY POINT OF A COMMAND
+    // The command in progress leaves whole before the pin is asserted, and the next one waits for the release
+    for (int offset = 0; offset < 24; offset++) begin
+      int q [4];
+      int low_cycles;
+      for (int i = 0; i < 4; i++) new_request(i % 2, 950 + 4 * (offset % 8) + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      lanes(q[0], 0, q[1], 0, -1, 0, -1, 0);
+      send_search();
+      lanes(q[2], 0, q[3], 0, -1, 0, -1, 0);
+      send_search();
+      repeat (offset) @(posedge tcam_clk);
+      tcam_hold <= 1'b1;
+      low_cycles = 0;
+      repeat (60) begin
+        @(posedge tcam_clk);
+        if (!tcam_rst_n) low_cycles++;
+      end
+      check(low_cycles > 20, $sformatf("reset pin asserted for %0d of 60 cycles of CONTROL.tcam_reset", low_cycles));
+      tcam_hold <= 1'b0;
+      wait_all(3000);
+    end
+    check(beats_in_reset == 0, $sformatf("%0d command beats left with the reset pin asserted", beats_in_reset));
+    check(cut_commands == 0, $sformatf("%0d commands left cut short", cut_commands));
 
     repeat (50) @(posedge tcam_clk);
     check(u_tcam.cmd_errors == 0, "TCAM saw no command error");
