@@ -5,11 +5,13 @@ TCAM_COMMON := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/sync_2ff.s
 TCAM_RTL    := rtl/tcam/tcam_pkg.sv rtl/tcam/tcam_small_fifo.sv rtl/tcam/tcam_crc16.sv rtl/tcam/tcam_cmd_builder.sv \
                rtl/tcam/tcam_resp_buffer.sv rtl/tcam/tcam_splitter.sv rtl/tcam/tcam_tracker_copy.sv \
                rtl/tcam/tcam_tracker.sv rtl/tcam/tcam_unit.sv
+TCAM_PINS   := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv rtl/top/tcam_io.sv
 TCAM_TOPS   := tcam_cmd_builder tcam_resp_buffer tcam_splitter tcam_tracker tcam_unit
 # name:top:key store latency:descriptor RAM latency (- for a testbench without them)
 TCAM_TESTS  := tb_cmd_builder:tb_cmd_builder:2:2 tb_cmd_builder_l3:tb_cmd_builder:3:3 \
                tb_cmd_builder_l23:tb_cmd_builder:2:3 tb_cmd_builder_l32:tb_cmd_builder:3:2 \
-               tb_splitter:tb_splitter:-:- tb_tcam_unit:tb_tcam_unit:2:2 tb_tcam_unit_l3:tb_tcam_unit:3:3
+               tb_splitter:tb_splitter:-:- tb_tcam_unit:tb_tcam_unit:2:2 tb_tcam_unit_l3:tb_tcam_unit:3:3 \
+               tb_tcam_io:tb_tcam_io:-:-
 TCAM_NAMES  := $(foreach t,$(TCAM_TESTS),$(word 1,$(subst :, ,$(t))))
 
 VERILATOR   ?= verilator
@@ -39,7 +41,7 @@ tcam-test-verilator:
 	  set -- $$(echo $$spec | tr : " "); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
 	  [ "$$ks" = "-" ] || gen="-GKS_LATENCY=$$ks -GDR_LATENCY=$$dr"; \
 	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VL_JOBS) --Mdir $(TCAM_BUILD)/obj_$$t \
-	    --top-module $$top $$gen $(TCAM_COMMON) $(TCAM_RTL) \
+	    --top-module $$top $$gen $(TCAM_COMMON) $(TCAM_RTL) $(TCAM_PINS) \
 	    tb/unit/tcam/tcam_responder.sv tb/unit/tcam/$$top.sv -o $$t > $(TCAM_BUILD)/$$t.build.log 2>&1 \
 	    || { cat $(TCAM_BUILD)/$$t.build.log; exit 1; }; \
 	  echo "$$t"; \
@@ -53,7 +55,7 @@ tcam-test-icarus:
 	  set -- $$(echo $$spec | tr : " "); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
 	  [ "$$ks" = "-" ] || gen="-P$$top.KS_LATENCY=$$ks -P$$top.DR_LATENCY=$$dr"; \
 	  $(IVERILOG) -g2012 -o $(TCAM_BUILD)/$$t.vvp -s $$top $$gen \
-	    $(TCAM_COMMON) $(TCAM_RTL) tb/unit/tcam/tcam_responder.sv tb/unit/tcam/$$top.sv || exit 1; \
+	    $(TCAM_COMMON) $(TCAM_RTL) $(TCAM_PINS) tb/unit/tcam/tcam_responder.sv tb/unit/tcam/$$top.sv || exit 1; \
 	  echo "$$t"; \
 	  $(VVP) -n $(TCAM_BUILD)/$$t.vvp | tee $(TCAM_BUILD)/$$t.icarus.log; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.icarus.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$' || exit 1; \

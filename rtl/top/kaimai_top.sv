@@ -351,7 +351,7 @@ module kaimai_top
   );
 
   tcam_io u_tcam_io (
-    .tcam_clk(tcam_core_clk), .tcam_fwd_clk(tcam_fwd_clk), .tcam_cap_clk(tcam_cap_clk),
+    .tcam_clk(tcam_core_clk), .tcam_fwd_clk(tcam_fwd_clk), .tcam_cap_clk(tcam_cap_clk), .tcam_rst(tcam_rst),
     .cmd(unit_cmd), .first(unit_first), .valid(unit_valid), .par(unit_par), .reset_n(unit_rst_n),
     .response(rsp_captured),
     .pad_cmd(tcam_cmd), .pad_first(tcam_first), .pad_valid(tcam_valid), .pad_par(tcam_par),

@@ -3,6 +3,7 @@ module tcam_io (
   input  logic        tcam_clk,
   input  logic        tcam_fwd_clk,
   input  logic        tcam_cap_clk,
+  input  logic        tcam_rst,      // asserted asynchronously, released on tcam_clk
 
   input  logic [71:0] cmd,
   input  logic        first,
@@ -21,16 +22,30 @@ module tcam_io (
 );
 
   // COMMAND OUTPUTS
-  // Single-rate data through ODDRX1F keeps every one of the 78 outputs in its I/O cell register.
-  logic [77:0] out_bits;
-  logic [77:0] out_pads;
+  // Single-rate data through ODDRX1F keeps every one of the 77 outputs in its I/O cell register.
+  logic [76:0] out_bits;
+  logic [76:0] out_pads;
 
-  assign out_bits = {reset_n, par, valid, first, cmd};
-  assign {pad_rst_n, pad_par, pad_valid, pad_first, pad_cmd} = out_pads;
+  assign out_bits = {par, valid, first, cmd};
+  assign {pad_par, pad_valid, pad_first, pad_cmd} = out_pads;
 
-  for (genvar i = 0; i < 78; i++) begin : g_out
+  for (genvar i = 0; i < 77; i++) begin : g_out
     ODDRX1F u_oddr (.SCLK(tcam_clk), .RST(1'b0), .D0(out_bits[i]), .D1(out_bits[i]), .Q(out_pads[i]));
   end
+
+  // RESET PIN
+  // A fabric flop with an asynchronous clear drives the pin, so the pin goes low as soon as the domain
+  // reset asserts, also when PLL_C has lost lock and tcam_clk has stopped. An I/O cell register on
+  // tcam_clk would hold its last level. The release follows tcam_clk, and no command leaves for
+  // several cycles after it.
+  logic rst_n_pin;
+
+  always_ff @(posedge tcam_clk or posedge tcam_rst) begin
+    if (tcam_rst) rst_n_pin <= 1'b0;
+    else          rst_n_pin <= reset_n;
+  end
+
+  assign pad_rst_n = rst_n_pin;
 
   // FORWARDED CLOCK
   ODDRX1F u_clk_oddr (.SCLK(tcam_fwd_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(pad_clk));
