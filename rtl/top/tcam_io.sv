@@ -3,7 +3,7 @@ module tcam_io (
   input  logic        tcam_clk,
   input  logic        tcam_fwd_clk,
   input  logic        tcam_cap_clk,
-  input  logic        tcam_rst,      // asserted asynchronously, released on tcam_clk
+  input  logic        tcam_arst,     // device reset, asynchronous
 
   input  logic [71:0] cmd,
   input  logic        first,
@@ -34,15 +34,16 @@ module tcam_io (
   end
 
   // RESET PIN
-  // A fabric flop with an asynchronous clear drives the pin, so the pin goes low as soon as the domain
+  // A fabric flop with an asynchronous clear drives the pin, so the pin goes low as soon as the device
   // reset asserts, also when PLL_C has lost lock and tcam_clk has stopped. An I/O cell register on
-  // tcam_clk would hold its last level. The release follows tcam_clk, and no command leaves for
-  // several cycles after it.
+  // tcam_clk would hold its last level. The clear is released without a synchronizer, which is safe
+  // because reset_n stays low until the tcam domain's own synchronized reset has ended, so the pin
+  // rises only on a tcam_clk edge.
   logic rst_n_pin;
 
-  always_ff @(posedge tcam_clk or posedge tcam_rst) begin
-    if (tcam_rst) rst_n_pin <= 1'b0;
-    else          rst_n_pin <= reset_n;
+  always_ff @(posedge tcam_clk or posedge tcam_arst) begin
+    if (tcam_arst) rst_n_pin <= 1'b0;
+    else           rst_n_pin <= reset_n;
   end
 
   assign pad_rst_n = rst_n_pin;

@@ -24,7 +24,7 @@ module tb_tcam_io;
   end
 
   // DUT
-  logic        tcam_rst = 1'b1;
+  logic        tcam_arst = 1'b1;
   logic [71:0] cmd = '0;
   logic        first = 1'b0;
   logic        valid = 1'b0;
@@ -39,7 +39,7 @@ module tb_tcam_io;
   logic        pad_clk;
 
   tcam_io dut (
-    .tcam_clk(tcam_clk), .tcam_fwd_clk(tcam_clk), .tcam_cap_clk(tcam_clk), .tcam_rst(tcam_rst),
+    .tcam_clk(tcam_clk), .tcam_fwd_clk(tcam_clk), .tcam_cap_clk(tcam_clk), .tcam_arst(tcam_arst),
     .cmd(cmd), .first(first), .valid(valid), .par(par), .reset_n(reset_n), .response(response),
     .pad_cmd(pad_cmd), .pad_first(pad_first), .pad_valid(pad_valid), .pad_par(pad_par),
     .pad_rst_n(pad_rst_n), .pad_clk(pad_clk), .pad_rsp(40'd0)
@@ -64,7 +64,7 @@ module tb_tcam_io;
 
     // Out of reset, the pin follows the unit's reset_n on tcam_clk
     repeat (3) @(posedge tcam_clk);
-    #1 tcam_rst = 1'b0;
+    #1 tcam_arst = 1'b0;
     repeat (3) @(posedge tcam_clk);
     #1 reset_n = 1'b1;
     repeat (3) @(posedge tcam_clk);
@@ -90,7 +90,7 @@ module tb_tcam_io;
       running = 1'b0;
       #20;
       changes_before = pin_changes;
-      if (plant != 1) tcam_rst = 1'b1;
+      if (plant != 1) tcam_arst = 1'b1;
       #2;
       check(pad_rst_n === 1'b0, $sformatf("reset pin low within 2 ns with tcam_clk stopped %s",
                                           level ? "low" : "high"));
@@ -99,12 +99,12 @@ module tb_tcam_io;
       check(pin_changes - changes_before == 1, $sformatf("reset pin changed %0d times, want 1",
                                                          pin_changes - changes_before));
 
-      // Relock: the clock runs again, the synchronizer releases on an edge, and the unit raises reset_n later
+      // Relock: the clock runs again, the device reset ends, and the unit raises reset_n some cycles later
       reset_n = 1'b0;
       running = 1'b1;
       repeat (3) @(posedge tcam_clk);
-      #1 tcam_rst = 1'b0;
-      check(pad_rst_n === 1'b0, "reset pin low in the first cycle after the domain reset");
+      #1 tcam_arst = 1'b0;
+      check(pad_rst_n === 1'b0, "reset pin low in the first cycle after the device reset");
       repeat (2) @(posedge tcam_clk);
       #1 reset_n = 1'b1;
       repeat (2) @(posedge tcam_clk);
