@@ -168,7 +168,7 @@ module kaimai_top
 
   logic [1:0]                 tx_in_reset;
   logic [1:0]                 res_we;
-  logic [1:0][20:0]           res_wdata;
+  logic [1:0][41:0]           res_wdata;
   logic [1:0]                 res_wcommit;
   logic [1:0][11:0]           res_wlevel;
   logic [1:0]                 res_full;
@@ -351,7 +351,7 @@ module kaimai_top
   );
 
   tcam_io u_tcam_io (
-    .tcam_clk(tcam_core_clk), .tcam_fwd_clk(tcam_fwd_clk), .tcam_cap_clk(tcam_cap_clk), .tcam_rst(tcam_rst),
+    .tcam_clk(tcam_core_clk), .tcam_fwd_clk(tcam_fwd_clk), .tcam_cap_clk(tcam_cap_clk), .tcam_arst(device_arst),
     .cmd(unit_cmd), .first(unit_first), .valid(unit_valid), .par(unit_par), .reset_n(unit_rst_n),
     .response(rsp_captured),
     .pad_cmd(tcam_cmd), .pad_first(tcam_first), .pad_valid(tcam_valid), .pad_par(tcam_par),
