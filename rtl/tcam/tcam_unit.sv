@@ -49,7 +49,7 @@ module tcam_unit
   // RESULT FIFOS IN THE LINK TRANSMITTERS
   input  logic [1:0]               tx_in_reset,      // asynchronous
   output logic [1:0]               res_we,
-  output logic [1:0][20:0]         res_wdata,
+  output logic [1:0][41:0]         res_wdata,       // two words per entry
   output logic [1:0]               res_wcommit,
   input  logic [1:0][11:0]         res_wlevel,
   input  logic [1:0]               res_full,
@@ -143,6 +143,7 @@ module tcam_unit
   logic [4:0]           issue_event;
   logic [15:0]          desc_error_count;
   logic [15:0]          lane_drop_count;
+  logic                 builder_rst_n;
 
   tcam_cmd_builder #(.KS_READ_LATENCY(KS_READ_LATENCY), .DR_READ_LATENCY(DR_READ_LATENCY)) u_builder (
     .clk(tcam_clk), .rst(tcam_rst), .hold(tcam_hold),
@@ -153,8 +154,33 @@ module tcam_unit
     .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),
     .tm_we(tm_we), .tm_addr(tm_waddr), .tm_wdata(tm_wdata), .issue_event(issue_event),
     .tcam_cmd(tcam_cmd), .tcam_first(tcam_first), .tcam_valid(tcam_valid), .tcam_par(tcam_par),
-    .tcam_rst_n(tcam_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
+    .tcam_rst_n(builder_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
   );
+
+  // TCAM RESET PIN
+  // CONTROL.tcam_reset stops new frames at once, but a frame that has started still leaves all six beats.
+  // The pin is asserted only once the hold has lasted longer than a frame takes from its start to its
+  // last beat at the output register, so no beat leaves with the pin low and no command is cut.
+  localparam int FRAME_CYCLES = (KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY) + 12;
+  localparam int DRAIN_CYCLES = FRAME_CYCLES + 4;
+
+  logic [5:0] hold_cycles;
+  logic       drained;
+
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) begin
+      hold_cycles <= '0;
+      drained     <= 1'b0;
+    end else if (!tcam_hold) begin
+      hold_cycles <= '0;
+      drained     <= 1'b0;
+    end else begin
+      if (!drained) hold_cycles <= hold_cycles + 1'b1;
+      drained <= drained || hold_cycles == 6'(DRAIN_CYCLES - 1);
+    end
+  end
+
+  assign tcam_rst_n = builder_rst_n || (tcam_hold && !drained);
 
   // TAG MAP
   logic                 tm_re;
@@ -177,7 +203,7 @@ module tcam_unit
   );
 
   // Name words in a block RAM of their own, written and read with the entries
-  assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1};
+  assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1, tm_wdata.pairs};
 
   ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_name (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_name_wdata),
@@ -217,6 +243,7 @@ module tcam_unit
   logic        rb_write_bad;
   logic        cmp_valid;
   completion_t cmp_data;
+  logic [1:0]  cmp_pairs;
   logic        cmp_parity;
   logic        cmp_ready;
   logic [15:0] event_error_count;
@@ -229,7 +256,8 @@ module tcam_unit
     .tm_name(tag_name_t'(tm_name_bits)), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp_q),
     .rb_we(rb_we), .rb_wdata(rb_wdata), .rb_parity(rb_parity),
-    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_parity(cmp_parity), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_pairs(cmp_pairs), .cmp_parity(cmp_parity),
+    .cmp_ready(cmp_ready),
     .bad_parity_count(bad_parity_count), .late_count(late_count), .timeout_count(timeout_count),
     .unexpected_count(unexpected_count), .overflow_count(overflow_count),
     .event_error_count(event_error_count), .mismatch_count(mismatch_count)
@@ -243,6 +271,7 @@ module tcam_unit
   logic        rb_parity_q;
   logic        cmp_valid_q;
   completion_t cmp_data_q;
+  logic [1:0]  cmp_pairs_q;
   logic        cmp_parity_q;
 
   always_ff @(posedge tcam_clk) begin
@@ -256,6 +285,7 @@ module tcam_unit
     rb_wdata_q   <= rb_wdata;
     rb_parity_q  <= rb_parity;
     cmp_data_q   <= cmp_data;
+    cmp_pairs_q  <= cmp_pairs;
     cmp_parity_q <= cmp_parity;
   end
 
@@ -285,7 +315,8 @@ module tcam_unit
 
   tcam_splitter #(.RB_READ_LATENCY(RB_READ_LATENCY)) u_splitter (
     .clk(tcam_clk), .rst(tcam_rst),
-    .cmp_valid(cmp_valid_q), .cmp_data(cmp_data_q), .cmp_parity(cmp_parity_q), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid_q), .cmp_data(cmp_data_q), .cmp_pairs(cmp_pairs_q), .cmp_parity(cmp_parity_q),
+    .cmp_ready(cmp_ready),
     .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(imm_rerr), .imm_re(imm_re),
     .epoch(epoch), .tx_down(tx_down),
     .rb_re(rb_re), .rb_raddr(rb_raddr), .rb_rdata(rb_rdata), .rb_runcorr(rb_runcorr),

@@ -61,7 +61,7 @@ module tb_tcam_unit #(
 
   logic [1:0]        tx_in_reset = '0;
   logic [1:0]        res_we;
-  logic [1:0][20:0]  res_wdata;
+  logic [1:0][41:0]  res_wdata;
   logic [1:0]        res_wcommit;
   logic [1:0]        res_w_flush;
 
@@ -162,7 +162,7 @@ module tb_tcam_unit #(
   end
 
   // REQUESTS
-  localparam int RN = 512;
+  localparam int RN = 1024;
   int          r_link   [RN];
   int          r_ctx    [RN];
   logic        r_gen    [RN];
@@ -361,8 +361,15 @@ module tb_tcam_unit #(
       else                             ls = LS_OK;
       if (stale || (!r_write[r] && (ls == LS_TIMEOUT || ls == LS_ECC_ERROR))) hx = '0;
       f[s] = {ls, hx};
-      if (ls != LS_OK) any = 1'b1;
     end
+    // Both halves of a 160-bit key carry the failed half's status and no hit
+    for (int p = 0; p < 2; p++) begin
+      if (!r_write[r] && (p == 0 ? r_pair01[r] : r_pair23[r])) begin
+        if (f[2*p][27:25] == LS_OK && f[2*p+1][27:25] != LS_OK) f[2*p] = {f[2*p+1][27:25], 25'd0};
+        else if (f[2*p+1][27:25] == LS_OK && f[2*p][27:25] != LS_OK) f[2*p+1] = {f[2*p][27:25], 25'd0};
+      end
+    end
+    for (int s = 0; s < nf; s++) if (f[s][27:25] != LS_OK) any = 1'b1;
     v = '0;
     v[159 -: 20] = {r_write[r] ? RES_WRITE : RES_SEARCH, 12'(r_ctx[r]), any ? ST_LANE_ERROR : ST_OK,
                     r_write[r] ? 2'd0 : 2'(r_nseg[r] - 1)};
@@ -398,14 +405,18 @@ module tb_tcam_unit #(
       if (rel_we != 0) release_seen += $countones(rel_we);
       for (int l = 0; l < 2; l++) begin
         if (res_we[l]) begin
-          logic [20:0] wd;
+          logic [41:0] wd;
           wd = res_wdata[l];
-          if (wd[20]) begin
+          if (wd[41]) begin
             got_words[l] = 0;
             got_bits[l] = '0;
           end
-          got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+          got_bits[l][159 - 20*got_words[l] -: 20] = wd[39:20];
           got_words[l]++;
+          if (wd[40]) begin
+            got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+            got_words[l]++;
+          end
           if (res_wcommit[l]) begin
             logic [159:0] want;
             int           words;
@@ -491,6 +502,28 @@ module tb_tcam_unit #(
     if (tcam_valid && tcam_first) begin
       if (cycle - last_first < min_spacing) min_spacing = cycle - last_first;
       last_first = cycle;
+    end
+  end
+
+  // TCAM RESET PIN
+  // No beat may leave while the pin is asserted, and every command leaves as six beats in a row
+  int beats_in_reset = 0;
+  int cut_commands = 0;
+  int beat_number = 6;
+
+  always @(posedge tcam_clk) begin
+    if (!tcam_rst) begin
+      if (tcam_valid && !tcam_rst_n) beats_in_reset++;
+      if (tcam_valid && tcam_first) begin
+        if (beat_number != 6) cut_commands++;
+        beat_number = 1;
+      end else if (tcam_valid) begin
+        if (beat_number >= 6) cut_commands++;
+        beat_number++;
+      end else if (beat_number != 6) begin
+        cut_commands++;
+        beat_number = 6;
+      end
     end
   end
 
@@ -699,6 +732,27 @@ module tb_tcam_unit #(
             "no timeout or late beat at full rate");
     end
 
+    // 160-BIT KEYS WITH ONE HALF LOST, WITH BAD PARITY, LATE, WITH THE ERROR BIT OR UNCORRECTABLE IN THE TAG MAP
+    for (int h = 0; h < 2; h++)
+      for (int f = 0; f < 5; f++) begin
+        new_request(h, 600 + 8 * h + f, 2, 1'b1, 1'b0, 1'b0, 1'b0, a);
+        new_request(1 - h, 620 + 8 * h + f, 1, 1'b0, 1'b0, 1'b0, 1'b0, b);
+        lanes(a, 0, a, 1, b, 0, -1, 0);
+        case (f)
+          0: fl[h] = 1;
+          1: fl[h] = 2;
+          2: fl[h] = 4;
+          3: fl[h] = 5;
+          default: begin
+            fl[h] = 6;
+            tm_upset[h][600 + 8 * h + f][h] = 1;
+          end
+        endcase
+        send_search();
+      end
+    wait_all(5000);
+    repeat (600) @(posedge tcam_clk);
+
     // UNCORRECTABLE TAG MAP WORDS
     // An entry with a double error ends its lane with ECC_ERROR from the name word, and the beat that still
     // comes is counted late. A name word alone with a double error changes nothing.
@@ -797,6 +851,67 @@ module tb_tcam_unit #(
       check(result_cycle[other] - c1 < 50, $sformatf("link 1 result %0d cycles after its command reached the TCAM",
                                                      result_cycle[other] - c1));
     end
+
+    // ONE-SEGMENT SEARCHES AT LINE RATE ON ONE LINK WITH A BURST AT THE ADMISSION LIMIT
+    // Four results every 16 cycles are 100 M words/s. The burst of 13 full commands leaves a backlog in
+    // link 0's completion queue, which must drain while the line-rate traffic goes on.
+    begin
+      int q [228];
+      int peak;
+      int late_low;
+      for (int i = 0; i < 228; i++) new_request(0, 1100 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      not_ready_cycles = 0;
+      peak = 0;
+      late_low = 64;
+      for (int c = 0; c < 57; c++) begin
+        int start;
+        start = cycle;
+        if (c == 10) begin
+          for (int b = 0; b < 13; b++) begin
+            lanes(q[4 * (44 + b)], 0, q[4 * (44 + b) + 1], 0, q[4 * (44 + b) + 2], 0, q[4 * (44 + b) + 3], 0);
+            send_search();
+          end
+        end
+        lanes(q[4 * c], 0, q[4 * c + 1], 0, q[4 * c + 2], 0, q[4 * c + 3], 0);
+        if (c < 44) send_search();
+        while (cycle - start < 16) begin
+          @(posedge tcam_clk);
+          if (int'(dut.u_splitter.cq_level[0]) > peak) peak = int'(dut.u_splitter.cq_level[0]);
+          if (c >= 34 && c < 44 && int'(dut.u_splitter.cq_level[0]) < late_low)
+            late_low = int'(dut.u_splitter.cq_level[0]);
+        end
+      end
+      wait_all(5000);
+      $display("line rate with a burst: completion queue peak %0d, lowest level in the last 10 commands %0d",
+               peak, late_low);
+      check(not_ready_cycles == 0, $sformatf("tracker held back for %0d cycles at line rate", not_ready_cycles));
+      check(late_low <= 2, $sformatf("completion queue still holds %0d entries 24 commands after the burst",
+                                     late_low));
+    end
+
+    // CONTROL.tcam_reset SET AT EVERY POINT OF A COMMAND
+    // The command in progress leaves whole before the pin is asserted, and the next one waits for the release
+    for (int offset = 0; offset < 24; offset++) begin
+      int q [4];
+      int low_cycles;
+      for (int i = 0; i < 4; i++) new_request(i % 2, 950 + 4 * (offset % 8) + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      lanes(q[0], 0, q[1], 0, -1, 0, -1, 0);
+      send_search();
+      lanes(q[2], 0, q[3], 0, -1, 0, -1, 0);
+      send_search();
+      repeat (offset) @(posedge tcam_clk);
+      tcam_hold <= 1'b1;
+      low_cycles = 0;
+      repeat (60) begin
+        @(posedge tcam_clk);
+        if (!tcam_rst_n) low_cycles++;
+      end
+      check(low_cycles > 20, $sformatf("reset pin asserted for %0d of 60 cycles of CONTROL.tcam_reset", low_cycles));
+      tcam_hold <= 1'b0;
+      wait_all(3000);
+    end
+    check(beats_in_reset == 0, $sformatf("%0d command beats left with the reset pin asserted", beats_in_reset));
+    check(cut_commands == 0, $sformatf("%0d commands left cut short", cut_commands));
 
     repeat (50) @(posedge tcam_clk);
     check(u_tcam.cmd_errors == 0, "TCAM saw no command error");
