@@ -2,6 +2,10 @@ PACKER_BUILD   ?= build/packer
 PACKER_RTL     := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
                   rtl/core/packer_pkg.sv rtl/core/packer_copy.sv rtl/core/packer.sv rtl/core/packer_credit.sv
 PACKER_TB      := tb/unit/packer/tb_packer.sv
+DESC_RAM_RTL   := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
+                  rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/cdc_static.sv rtl/common/ecc_ram.sv \
+                  rtl/core/core_pkg.sv rtl/core/desc_ram.sv
+DESC_RAM_TB    := tb/unit/packer/tb_desc_ram.sv
 PACKER_WAIVERS := tb/unit/packer/lint.vlt
 PACKER_SEEDS   ?= 1 2 3
 PACKER_FREQ    ?= 100
@@ -19,7 +23,7 @@ PACKER_PASS = tail -n 20 $(1) | grep -E '^[1-9][0-9]* passed, 0 failed$$' > /dev
               { echo "packer test failed: $(1)"; tail -n 20 $(1); exit 1; }
 
 .PHONY: packer-lint packer-test packer-test-verilator packer-test-icarus packer-selftest packer-model \
-        packer-ooc packer-zone-selftest
+        packer-ooc packer-zone-selftest desc-ram-test
 
 packer-lint:
 	$(VERILATOR) --lint-only -Wall --top-module packer $(PACKER_WAIVERS) $(PACKER_RTL)
@@ -43,17 +47,35 @@ packer-test-icarus: $(PACKER_RTL) $(PACKER_TB)
 	@$(call PACKER_PASS,$(PACKER_BUILD)/icarus/run.log)
 	@grep -E 'passed, [0-9]+ failed' $(PACKER_BUILD)/icarus/run.log | tail -n 1
 
-packer-test: packer-lint packer-test-verilator packer-test-icarus
+packer-test: packer-lint packer-test-verilator packer-test-icarus desc-ram-test
 
-# The checker must reject a descriptor stream whose last marks are flipped, and the upset test must fail when
-# two copies' stores take the same upsets, which no vote can mask
-packer-selftest: $(PACKER_BUILD)/verilator/tb_packer
+# DESCRIPTOR RAM
+$(PACKER_BUILD)/desc_ram/tb_desc_ram: $(DESC_RAM_RTL) $(DESC_RAM_TB)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_desc_ram \
+	  -Mdir $(PACKER_BUILD)/desc_ram -o tb_desc_ram $(DESC_RAM_RTL) $(DESC_RAM_TB)
+
+desc-ram-test: $(PACKER_BUILD)/desc_ram/tb_desc_ram
+	$(PACKER_BUILD)/desc_ram/tb_desc_ram > $(PACKER_BUILD)/desc_ram/run.log 2>&1 || true
+	@$(call PACKER_PASS,$(PACKER_BUILD)/desc_ram/run.log)
+	$(IVERILOG) -g2012 -o $(PACKER_BUILD)/desc_ram/tb_desc_ram.vvp $(DESC_RAM_RTL) $(DESC_RAM_TB)
+	$(VVP) -n $(PACKER_BUILD)/desc_ram/tb_desc_ram.vvp > $(PACKER_BUILD)/desc_ram/icarus.log 2>&1 || true
+	@$(call PACKER_PASS,$(PACKER_BUILD)/desc_ram/icarus.log)
+	@grep -hE 'passed, [0-9]+ failed' $(PACKER_BUILD)/desc_ram/run.log $(PACKER_BUILD)/desc_ram/icarus.log
+
+# The checker must reject a descriptor stream whose last marks are flipped, the upset test must fail when
+# two copies' stores take the same upsets, which no vote can mask, and the descriptor RAM test must fail when
+# both codewords of a slot are lost where it expects one
+packer-selftest: $(PACKER_BUILD)/verilator/tb_packer $(PACKER_BUILD)/desc_ram/tb_desc_ram
 	$(PACKER_BUILD)/verilator/tb_packer +corrupt_last > $(PACKER_BUILD)/verilator/selftest.log 2>&1 || true
 	@tail -n 20 $(PACKER_BUILD)/verilator/selftest.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
 	  { echo "planted fault not caught: +corrupt_last"; exit 1; }
 	$(PACKER_BUILD)/verilator/tb_packer +upset_same_bit > $(PACKER_BUILD)/verilator/selftest_upset.log 2>&1 || true
 	@tail -n 20 $(PACKER_BUILD)/verilator/selftest_upset.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
 	  { echo "planted fault not caught: +upset_same_bit"; exit 1; }
+	$(PACKER_BUILD)/desc_ram/tb_desc_ram +plant=1 > $(PACKER_BUILD)/desc_ram/selftest.log 2>&1 || true
+	@tail -n 20 $(PACKER_BUILD)/desc_ram/selftest.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+	  { echo "planted fault not caught: desc_ram +plant=1"; exit 1; }
 
 # PACKER MODEL
 $(PACKER_BUILD)/model/packer_model: model/cpp/packer_model.cpp model/cpp/traffic.cpp model/cpp/kt_formats.cpp \

@@ -28,6 +28,7 @@ module packer
   input  logic [1:0]                 pack_valid,
   input  pack_req_t [1:0]            pack_req,
   input  logic [1:0]                 pack_par,
+  input  logic [1:0][23:0]           pack_db,         // segment databases {db3, db2, db1, db0}
 
   // REMOVED UNISSUED REQUESTS, per link
   output logic [1:0]                 flush_valid,
@@ -38,6 +39,7 @@ module packer
   // COMMAND DESCRIPTORS
   output logic                       cmd_we,
   output cmd_desc_t                  cmd_desc,
+  output logic [3:0][5:0]            cmd_db,          // database of each lane
   output logic                       cmd_par,
 
   // STATISTICS
@@ -66,7 +68,7 @@ module packer
     .clk, .arst, .rst_own(rst_all[0]), .rst_all, .status_own(status_all[0]), .status_all,
     .state_own(state_all[0]), .state_all, .flags_own(flags_all[0]), .flags_all,
     .read_own(read_all[0]), .read_all, .mismatch_count(mismatch_count[0]),
-    .link_down, .sent_gray, .pack_valid, .pack_req, .pack_par, .adm_req, .adm_lanes, .adm_write, .adm_par,
+    .link_down, .sent_gray, .pack_valid, .pack_req, .pack_par, .pack_db, .adm_req, .adm_lanes, .adm_write, .adm_par,
     .flush_ready, .hold_limit, .admit_limit, .out(out_all[0])
   );
 
@@ -75,7 +77,7 @@ module packer
     .clk, .arst, .rst_own(rst_all[1]), .rst_all, .status_own(status_all[1]), .status_all,
     .state_own(state_all[1]), .state_all, .flags_own(flags_all[1]), .flags_all,
     .read_own(read_all[1]), .read_all, .mismatch_count(mismatch_count[1]),
-    .link_down, .sent_gray, .pack_valid, .pack_req, .pack_par, .adm_req, .adm_lanes, .adm_write, .adm_par,
+    .link_down, .sent_gray, .pack_valid, .pack_req, .pack_par, .pack_db, .adm_req, .adm_lanes, .adm_write, .adm_par,
     .flush_ready, .hold_limit, .admit_limit, .out(out_all[1])
   );
 
@@ -84,7 +86,7 @@ module packer
     .clk, .arst, .rst_own(rst_all[2]), .rst_all, .status_own(status_all[2]), .status_all,
     .state_own(state_all[2]), .state_all, .flags_own(flags_all[2]), .flags_all,
     .read_own(read_all[2]), .read_all, .mismatch_count(mismatch_count[2]),
-    .link_down, .sent_gray, .pack_valid, .pack_req, .pack_par, .adm_req, .adm_lanes, .adm_write, .adm_par,
+    .link_down, .sent_gray, .pack_valid, .pack_req, .pack_par, .pack_db, .adm_req, .adm_lanes, .adm_write, .adm_par,
     .flush_ready, .hold_limit, .admit_limit, .out(out_all[2])
   );
 
@@ -95,7 +97,8 @@ module packer
 
   assign cmd_we      = out.cmd_we;
   assign cmd_desc    = out.cmd_desc;
-  assign cmd_par     = ^{out.cmd_we, out.cmd_desc};
+  assign cmd_db      = out.cmd_db;
+  assign cmd_par     = ^{out.cmd_we, out.cmd_db, out.cmd_desc};
   assign adm_ack     = out.adm_ack;
   assign adm_grant   = out.adm_grant;
   assign flush_valid = out.flush_valid;

@@ -22,6 +22,7 @@ module packer_copy
   input  logic [1:0]            pack_valid,
   input  pack_req_t [1:0]       pack_req,
   input  logic [1:0]            pack_par,
+  input  logic [1:0][23:0]      pack_db,        // databases of segments 3 to 0, not covered by the parity
   input  logic [1:0]            adm_req,
   input  logic [1:0][2:0]       adm_lanes,
   input  logic [1:0]            adm_write,
@@ -154,7 +155,8 @@ module packer_copy
     assign arrival[l] = {pack_req[l].link, pack_req[l].slot,
                          pack_req[l].seg_mask[3] ? 2'd3 : pack_req[l].seg_mask[2] ? 2'd2 :
                          pack_req[l].seg_mask[1] ? 2'd1 : 2'd0,
-                         pack_req[l].pair01, pack_req[l].pair23, pack_req[l].is_write, v.now[6:2]};
+                         pack_req[l].pair01, pack_req[l].pair23, pack_req[l].is_write, v.now[6:2],
+                         pack_db[l]};
   end
 
   // ARRIVALS
@@ -255,8 +257,10 @@ module packer_copy
   logic [4:0]                  read_stamp_next;
   logic [3:0]                  read_link_next;
   logic [3:0][SLOT_BITS-1:0]   read_slot_next;
+  logic [3:0][23:0]            read_db_next;
   logic [3:0]                  read_link;
   logic [3:0][SLOT_BITS-1:0]   read_slot;
+  logic [3:0][23:0]            read_db;
   logic [AW:0]                 read_count;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -274,6 +278,7 @@ module packer_copy
                                  p.is_write};
     assign read_link_next[j]  = p.link;
     assign read_slot_next[j]  = p.slot;
+    assign read_db_next[j]    = p.db;
     if (j == 0) begin : g_first
       assign read_stamp_next = p.stamp;
     end
@@ -286,11 +291,13 @@ module packer_copy
       read_own   <= '0;
       read_link  <= '0;
       read_slot  <= '0;
+      read_db    <= '0;
       read_count <= '0;
     end else if (state_own.phase == 2'd3) begin
       read_own   <= read_next;
       read_link  <= read_link_next;
       read_slot  <= read_slot_next;
+      read_db    <= read_db_next;
       read_count <= own_tail - read_base;
     end
   end
@@ -340,6 +347,8 @@ module packer_copy
   logic                       win_more;
   logic [3:0]                 win_link;
   logic [3:0][SLOT_BITS-1:0]  win_slot;
+  logic [3:0][23:0]           win_db;
+  logic [95:0]                win_db_bits;      // segment databases of key k at 6 k
   logic [3:0][1:0]            win_nseg;
   logic [3:0]                 win_pair01;
   logic [3:0]                 win_pair23;
@@ -362,6 +371,7 @@ module packer_copy
   logic                       expired;
   logic                       credit_ok;
   cmd_desc_t                  desc;
+  logic [3:0][5:0]            desc_db;
   logic signed [9:0]          threshold [2];    // per link, for its pending request
   logic [DEPTH-1:0]           kill_mask;
 
@@ -370,6 +380,7 @@ module packer_copy
   // highest lane of each request that finishes here, because responses return in lane order. Each key's lane
   // comes from counts of the keys ahead of it, so no lane waits for the one before.
   cmd_desc_t                  desc_next;
+  logic [3:0][5:0]            db_next;
   logic [15:0]                key_pair_next;
   logic [15:0]                key_single_next;
   logic [3:0]                 entry_done_next;
@@ -495,6 +506,8 @@ module packer_copy
   end
 
   // Third cycle: gather each lane's key
+  assign win_db_bits = win_db;
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_on[lane]   = 1'b0;
@@ -515,6 +528,10 @@ module packer_copy
         lane_seg[lane]  = 2'd0;
         lane_last[lane] = lane == 0;
       end
+      // A pair's database is that of its first segment, which is the key's own segment
+      db_next[lane] = '0;
+      for (int k = 0; k < 16; k++)
+        if (sel_hot[4*k + lane] && !sel_write) db_next[lane] = db_next[lane] | win_db_bits[6*k +: 6];
       lane_link[lane] = 1'b0;
       lane_slot[lane] = '0;
       for (int j = 0; j < 4; j++) begin
@@ -949,6 +966,7 @@ module packer_copy
       win_more     <= 1'b0;
       win_link     <= '0;
       win_slot     <= '0;
+      win_db       <= '0;
       win_nseg     <= '0;
       win_pair01   <= '0;
       win_pair23   <= '0;
@@ -972,6 +990,7 @@ module packer_copy
       expired      <= 1'b0;
       credit_ok    <= 1'b0;
       desc         <= '0;
+      desc_db      <= '0;
       threshold[0] <= '0;
       threshold[1] <= '0;
     end else begin
@@ -982,6 +1001,7 @@ module packer_copy
         win_more  <= read_count > (AW+1)'(4);
         win_link  <= read_link;
         win_slot  <= read_slot;
+        win_db    <= read_db;
         win_nseg    <= wn_nseg;
         win_pair01  <= wn_pair01;
         win_pair23  <= wn_pair23;
@@ -1009,7 +1029,10 @@ module packer_copy
       if (state_own.phase == 2'd2) begin
         freed        <= freed_now;
       end
-      if (state_own.phase == 2'd0) desc <= desc_next;
+      if (state_own.phase == 2'd0) begin
+        desc    <= desc_next;
+        desc_db <= db_next;
+      end
     end
   end
 
@@ -1048,6 +1071,7 @@ module packer_copy
     out             = '0;
     out.cmd_we      = push;
     out.cmd_desc    = desc;
+    out.cmd_db      = desc_db;
     out.adm_ack     = ack;
     out.adm_grant   = grant;
     out.flush_valid = {report && head_link, report && !head_link};

@@ -20,7 +20,8 @@ package packer_pkg;
     logic                 pair23;
     logic                 is_write;
     logic [4:0]           stamp;          // entry time in units of 4 core cycles, modulo 32
-  } payload_t;  // 20 bits
+    logic [3:0][5:0]      db;             // database of each segment, by segment
+  } payload_t;  // 44 bits
 
   // Selection fields of one window entry as read from a copy's payload and flags
   typedef struct packed {
@@ -88,6 +89,7 @@ package packer_pkg;
   typedef struct packed {
     logic                       cmd_we;
     cmd_desc_t                  cmd_desc;
+    logic [3:0][5:0]            cmd_db;         // database of each lane, zero for a write
     logic [1:0]                 adm_ack;
     logic [1:0]                 adm_grant;
     logic [1:0]                 flush_valid;

@@ -36,6 +36,7 @@ module req_core
   output logic                     pack_valid,
   output pack_req_t                pack_req,
   output logic                     pack_par,
+  output logic [23:0]              pack_db,        // segment databases of a search, beside pack_req
   input  logic                     flush_valid,
   input  logic [SLOT_BITS-1:0]     flush_slot,
   input  logic                     flush_par,
@@ -58,6 +59,7 @@ module req_core
   output logic                     dr_rvalid,
   output logic                     dr_rcorr,
   output logic                     dr_runcorr,
+  output logic                     dr_rlost,
 
   // TCAM SIDE FIFOS, TCAM_CLK
   input  logic                     imm_re,
@@ -184,6 +186,7 @@ module req_core
   assign pack_valid = out.pk_valid;
   assign pack_req   = out.pk_valid ? out.pk : '0;
   assign pack_par   = out.pk_valid && out.pk_par;
+  assign pack_db    = out.pk_valid && !desc.is_write ? desc.info[23:0] : '0;
 
   // CREDIT EVENTS
 
@@ -234,7 +237,7 @@ module req_core
   desc_ram #(.READ_LATENCY(DR_READ_LATENCY)) u_desc (
     .core_clk, .core_rst, .we(dw_we_q), .waddr(dw_slot_q), .wdata(desc_q),
     .tcam_clk, .re(dr_re), .raddr(dr_raddr), .rdata(dr_rdata), .rvalid(dr_rvalid),
-    .rcorr(dr_rcorr), .runcorr(dr_runcorr),
+    .rcorr(dr_rcorr), .runcorr(dr_runcorr), .rlost(dr_rlost),
     .flush_re(out.fv_re), .flush_raddr(state.fl_slot), .flush_ctx(fv_ctx),
     .flush_nseg_minus1(fv_nseg_minus1), .flush_is_write(fv_is_write), .flush_unc(fv_unc),
     .scrub_interval, .corr_count(ram_corr[3]), .uncorr_count(ram_uncorr[3]),

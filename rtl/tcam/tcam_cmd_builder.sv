@@ -11,7 +11,7 @@ module tcam_cmd_builder
   input  logic                 hold,            // CONTROL tcam_reset
 
   // DESCRIPTOR FIFO, SHOW-AHEAD
-  input  logic [59:0]          desc_rdata,      // {parity, cmd_desc_t}
+  input  logic [83:0]          desc_rdata,      // {parity, lane databases, cmd_desc_t}
   input  logic                 desc_empty,
   input  logic                 desc_rerr,
   output logic                 desc_re,
@@ -20,7 +20,8 @@ module tcam_cmd_builder
   output logic [1:0]           dram_re,
   output logic [1:0][8:0]      dram_addr,
   input  desc_t [1:0]          dram_rdata,
-  input  logic [1:0]           dram_runcorr,
+  input  logic [1:0]           dram_runcorr,    // lane fields lost, the request is still named
+  input  logic [1:0]           dram_rlost,      // request cannot be named
   output logic [1:0]           ks_re,
   output logic [1:0][10:0]     ks_addr,
   input  logic [1:0][79:0]     ks_rdata,
@@ -56,10 +57,13 @@ module tcam_cmd_builder
   localparam int LAST_LATENCY = KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY;
 
   // DESCRIPTOR INTAKE
-  // Tag map room and hold are judged when a frame starts. Assembly then follows at a fixed distance, which
-  // the send register always allows because frames start at least six cycles apart.
-  cmd_desc_t  cur;
-  logic       cur_valid;
+  // Tag map room and hold are judged when a frame starts. A search leaves at a fixed distance behind its
+  // start, beat 0 from the descriptor and each key beat as its read returns, so frames six cycles apart
+  // follow each other on the pins. A table write leaves only after all its words were read and checked, and
+  // the next frame waits for it.
+  cmd_desc_t        cur;
+  logic [3:0][5:0]  cur_db;
+  logic             cur_valid;
   logic       cur_bad;
   logic [2:0] f;
   logic       asm_fire;
@@ -67,9 +71,11 @@ module tcam_cmd_builder
   logic       drop_cur;
   logic       active;
   logic       cur_consumed;
-  logic [2:0] send_left;
 
-  assign start    = f == 3'd0 && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold;
+  logic       write_busy;
+
+  assign start    = f == 3'd0 && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold &&
+                    !write_busy;
   assign drop_cur = f == 3'd0 && cur_valid && cur_bad;
   assign active   = start || (f >= 3'd1 && f <= 3'd3);
 
@@ -81,9 +87,11 @@ module tcam_cmd_builder
       cur_valid <= 1'b0;
       cur_bad   <= 1'b0;
       cur       <= '0;
+      cur_db    <= '0;
     end else if (desc_re) begin
       cur_valid <= 1'b1;
       cur       <= cmd_desc_t'(desc_rdata[58:0]);
+      cur_db    <= desc_rdata[82:59];
       cur_bad   <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
     end else if (cur_consumed) begin
       cur_valid <= 1'b0;
@@ -179,30 +187,33 @@ module tcam_cmd_builder
   assign asm_fire = rd_done.frame && rd_done.k == 2'd3;
 
   // FRAME HEADER
-  logic       fh_write;
-  logic       fh_pair01;
-  logic       fh_pair23;
-  logic       ph_write;
-  logic       ph_pair01;
-  logic       ph_pair23;
+  // A search takes its tag at the start and stamps its lanes with the time beat 0 reaches the pins
+  logic                 fh_write;
+  logic [TAG_BITS-1:0]  fh_tag;
+  logic [TIME_BITS-1:0] fh_time;
+  logic                 ph_write;
+  logic [TAG_BITS-1:0]  ph_tag;
+  logic [TIME_BITS-1:0] ph_time;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      fh_write  <= cur.is_write;
-      fh_pair01 <= cur.pair01;
-      fh_pair23 <= cur.pair23;
+      fh_write <= cur.is_write;
+      fh_tag   <= next_tag;
+      fh_time  <= now + TIME_BITS'(KS_READ_LATENCY + 1);
     end
     if (f == 3'd5) begin
-      ph_write  <= fh_write;
-      ph_pair01 <= fh_pair01;
-      ph_pair23 <= fh_pair23;
+      ph_write <= fh_write;
+      ph_tag   <= fh_tag;
+      ph_time  <= fh_time;
     end
   end
 
   // LANE CAPTURE
-  // Every lane of a frame is captured, read or not, so nothing has to be cleared between frames.
+  // Every lane of a frame is captured, read or not, so nothing has to be cleared between frames. Keys of
+  // lanes that were not read are zero, which is what their beats carry.
   logic [3:0][79:0]           lane_key;
-  logic [3:0]                 lane_ok;
+  logic [3:0]                 lane_named;
+  logic [3:0]                 lane_unc;
   logic [3:0]                 lane_kerr;
   logic [3:0]                 lane_link;
   logic [3:0][1:0]            lane_seg;
@@ -210,22 +221,24 @@ module tcam_cmd_builder
   desc_t [3:0]                lane_desc;
   logic                       drop_lane;
 
-  assign drop_lane = rd_desc.valid && rd_desc.desc_read && dram_runcorr[rd_desc.link];
+  assign drop_lane = rd_desc.valid && rd_desc.desc_read && dram_rlost[rd_desc.link];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_ok   <= '0;
-      lane_kerr <= '0;
+      lane_named <= '0;
+      lane_unc   <= '0;
+      lane_kerr  <= '0;
     end else begin
       if (rd_key.frame) begin
         lane_key[rd_key.k]  <= rd_key.key_read ? ks_rdata[rd_key.link] : '0;
         lane_kerr[rd_key.k] <= rd_key.key_read && ks_runcorr[rd_key.link];
       end
       if (rd_desc.frame) begin
-        lane_ok[rd_desc.k]   <= rd_desc.desc_read && !dram_runcorr[rd_desc.link];
-        lane_link[rd_desc.k] <= rd_desc.link;
-        lane_seg[rd_desc.k]  <= rd_desc.seg;
-        lane_last[rd_desc.k] <= rd_desc.last;
+        lane_named[rd_desc.k] <= rd_desc.desc_read && !dram_rlost[rd_desc.link];
+        lane_unc[rd_desc.k]   <= dram_runcorr[rd_desc.link];
+        lane_link[rd_desc.k]  <= rd_desc.link;
+        lane_seg[rd_desc.k]   <= rd_desc.seg;
+        lane_last[rd_desc.k]  <= rd_desc.last;
         if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
       end
     end
@@ -238,75 +251,98 @@ module tcam_cmd_builder
     if (rd_key.valid && rd_key.release_slot) release_we[rd_key.link] = 1'b1;
   end
 
-  // ASSEMBLY
-  logic [3:0]      send_lanes;
-  logic            asm_send;
-  logic            asm_local;      // write with a bad key: complete it without sending
-  logic [3:0][5:0] lane_db;
-  logic [71:0]     beat0;
-  logic [431:0]    frame_bits;
+  // SEARCH BEAT 0
+  logic [71:0] beat0_q;
+  logic [71:0] search_beat0;
+  logic [3:0]  cur_lanes_on;
 
-  for (genvar k = 0; k < 4; k++) begin : g_db
-    logic [1:0]  dbseg;
-    logic [29:0] info;
-    assign info     = lane_desc[k].info;
-    assign dbseg    = ((k < 2) ? ph_pair01 : ph_pair23) ? {lane_seg[k][1], 1'b0} : lane_seg[k];
-    assign lane_db[k] = info[6*dbseg +: 6];
-  end
+  assign cur_lanes_on = cur.is_write ? 4'b0000 : cur.lane_valid;
+  assign search_beat0 = {OP_SEARCH, next_tag, cur_lanes_on, cur.pair01, cur.pair23,
+                         cur_lanes_on[3] ? cur_db[3] : 6'd0, cur_lanes_on[2] ? cur_db[2] : 6'd0,
+                         cur_lanes_on[1] ? cur_db[1] : 6'd0, cur_lanes_on[0] ? cur_db[0] : 6'd0, 30'b0};
 
-  // A narrow write ignores the key words it read beyond its data and mask
+  // TABLE WRITE ASSEMBLY
+  // A write is sent only when its descriptor and every key word it uses are correct. A write with an
+  // uncorrectable word is completed without sending, and one whose request cannot be named is dropped.
   logic       write_wide;
   logic       write_kerr;
-  logic [3:0] write_keys;
+  logic       write_send;
+  logic       write_local;
+  logic       write_go;
+  logic       asm_search;
+  logic [3:0] entry_lanes;
 
-  assign write_wide = lane_desc[0].wide;
-  assign write_kerr = lane_kerr[0] || lane_kerr[1] || (write_wide && (lane_kerr[2] || lane_kerr[3]));
-  assign write_keys = {write_wide, write_wide, 2'b11};
-
-  always_comb begin
-    if (ph_write) begin
-      send_lanes = {3'b000, lane_ok[0] && !write_kerr};
-      asm_local  = lane_ok[0] && write_kerr;
-    end else begin
-      send_lanes = lane_ok;
-      asm_local  = 1'b0;
-    end
-    asm_send = asm_fire && send_lanes != 4'b0000;
-
-    if (ph_write)
-      beat0 = {OP_WRITE, next_tag, 4'b0001, lane_desc[0].wide, 1'b0, lane_desc[0].info, 24'b0};
-    else
-      beat0 = {OP_SEARCH, next_tag, send_lanes, ph_pair01, ph_pair23,
-               send_lanes[3] ? lane_db[3] : 6'd0, send_lanes[2] ? lane_db[2] : 6'd0,
-               send_lanes[1] ? lane_db[1] : 6'd0, send_lanes[0] ? lane_db[0] : 6'd0, 30'b0};
-
-    frame_bits = {beat0,
-                  send_lanes[0] || (ph_write && write_keys[0]) ? lane_key[0] : 80'd0,
-                  send_lanes[1] || (ph_write && write_keys[1]) ? lane_key[1] : 80'd0,
-                  send_lanes[2] || (ph_write && write_keys[2]) ? lane_key[2] : 80'd0,
-                  send_lanes[3] || (ph_write && write_keys[3]) ? lane_key[3] : 80'd0,
-                  40'd0};
-  end
-
-  // SEND SHIFT REGISTER AND OUTPUT REGISTERS
-  // The output registers drive nothing but the pins, so the top level can place them in the I/O cells.
-  logic [431:0] send_bits;
-  logic [71:0]  next_beat;
-
-  assign next_beat = send_bits[431:360];
+  assign write_wide  = lane_desc[0].wide;
+  assign write_kerr  = lane_kerr[0] || lane_kerr[1] || (write_wide && (lane_kerr[2] || lane_kerr[3]));
+  assign write_send  = asm_fire && ph_write && lane_named[0] && !lane_unc[0] && !write_kerr;
+  assign write_local = asm_fire && ph_write && lane_named[0] && (lane_unc[0] || write_kerr);
+  assign asm_search  = asm_fire && !ph_write;
+  assign entry_lanes = write_local ? 4'b0001 : write_send ? 4'b0001 : asm_search ? lane_named : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      send_left <= '0;
-      send_bits <= '0;
-    end else if (asm_send) begin
-      send_left <= 3'd6;
-      send_bits <= frame_bits;
-    end else if (send_left != 3'd0) begin
-      send_left <= send_left - 1'b1;
-      send_bits <= {send_bits[359:0], 72'd0};
+      write_go <= 1'b0;
+    end else begin
+      write_go <= write_send;
+    end
+    if (start && !cur.is_write)
+      beat0_q <= search_beat0;
+    else if (write_send)
+      beat0_q <= {OP_WRITE, next_tag, 4'b0001, write_wide, 1'b0, lane_desc[0].info, 24'b0};
+  end
+
+  // SEND SEQUENCE AND OUTPUT REGISTERS
+  // Beat 0 is loaded from its register, then beats 1 to 5 are cut from the captured keys, each the cycle
+  // after the key it ends in was captured. The output registers drive nothing but the pins, so the top
+  // level can place them in the I/O cells.
+  logic         launch_search;
+  logic         launch;
+  logic [2:0]   send_next;        // next key beat, 0 when idle
+  logic         send_write;
+  logic         send_narrow;      // write of 80 bits, whose last two key words are not sent
+  logic [359:0] key_stream;
+  logic [71:0]  key_beat;
+
+  assign launch_search = rd_key.frame && rd_key.k == 2'd0 && !rd_key.is_write;
+  assign launch        = launch_search || write_go;
+  assign key_stream    = {lane_key[0], lane_key[1], send_narrow ? 160'd0 : {lane_key[2], lane_key[3]}, 40'd0};
+
+  always_comb begin
+    case (send_next)
+      3'd1:    key_beat = key_stream[359:288];
+      3'd2:    key_beat = key_stream[287:216];
+      3'd3:    key_beat = key_stream[215:144];
+      3'd4:    key_beat = key_stream[143:72];
+      default: key_beat = key_stream[71:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_next   <= '0;
+      send_write  <= 1'b0;
+      send_narrow <= 1'b0;
+      write_busy  <= 1'b0;
+    end else begin
+      if (launch) begin
+        send_next   <= 3'd1;
+        send_write  <= write_go;
+        send_narrow <= write_go && !write_wide;
+      end else if (send_next == 3'd5) begin
+        send_next   <= 3'd0;
+      end else if (send_next != 3'd0) begin
+        send_next   <= send_next + 3'd1;
+      end
+      if (start && cur.is_write)
+        write_busy <= 1'b1;
+      else if ((asm_fire && ph_write && !write_send) || (send_write && send_next == 3'd5))
+        write_busy <= 1'b0;
     end
   end
+
+  logic [71:0] out_beat;
+
+  assign out_beat = launch ? beat0_q : key_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,11 +353,11 @@ module tcam_cmd_builder
       tcam_rst_n <= 1'b0;
     end else begin
       tcam_rst_n <= !hold;
-      if (send_left != 3'd0) begin
-        tcam_cmd   <= next_beat;
-        tcam_first <= send_left == 3'd6;
+      if (launch || send_next != 3'd0) begin
+        tcam_cmd   <= out_beat;
+        tcam_first <= launch;
         tcam_valid <= 1'b1;
-        tcam_par   <= {^next_beat[71:48], ^next_beat[47:24], ^next_beat[23:0]};
+        tcam_par   <= {^out_beat[71:48], ^out_beat[47:24], ^out_beat[23:0]};
       end else begin
         tcam_cmd   <= '0;
         tcam_first <= 1'b0;
@@ -332,13 +368,15 @@ module tcam_cmd_builder
   end
 
   // TAG MAP ENTRIES
+  // A search lane whose descriptor word was uncorrectable has already left with its key, so it is answered
+  // ECC_ERROR through the fields of the naming codeword.
   tag_entry_t [3:0] entry_buf;
   tag_entry_t [3:0] entry_new;
   logic [3:0]       entry_pending;
   logic [1:0]       entry_k;
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
-    assign entry_new[k].tag             = next_tag;
+    assign entry_new[k].tag             = ph_write ? next_tag : ph_tag;
     assign entry_new[k].lane            = 2'(k);
     assign entry_new[k].info.valid      = 1'b1;
     assign entry_new[k].info.link       = lane_link[k];
@@ -349,9 +387,9 @@ module tcam_cmd_builder
     assign entry_new[k].info.last       = ph_write ? 1'b1 : lane_last[k];
     assign entry_new[k].info.is_write   = ph_write;
     assign entry_new[k].nseg_minus1     = ph_write ? 2'd0 : lane_desc[k].nseg_minus1;
-    assign entry_new[k].ecc_mark        = ph_write ? write_kerr : lane_kerr[k];
-    assign entry_new[k].no_response     = asm_local;
-    assign entry_new[k].issue_time      = now;
+    assign entry_new[k].ecc_mark        = ph_write ? write_local : lane_kerr[k] || lane_unc[k];
+    assign entry_new[k].no_response     = write_local;
+    assign entry_new[k].issue_time      = ph_write ? now : ph_time;
     assign entry_new[k].write_index     = lane_desc[k].info[23:0];
   end
 
@@ -366,9 +404,9 @@ module tcam_cmd_builder
       entry_pending <= '0;
     end else begin
       if (tm_we) entry_pending[entry_k] <= 1'b0;
-      if (asm_fire && (asm_send || asm_local)) begin
-        entry_pending <= asm_local ? 4'b0001 : send_lanes;
-        entry_buf <= entry_new;
+      if (entry_lanes != 4'b0000) begin
+        entry_pending <= entry_lanes;
+        entry_buf     <= entry_new;
       end
     end
   end
@@ -384,8 +422,8 @@ module tcam_cmd_builder
 
   // A credit goes back when beat 0 leaves, or when a command is dropped without being sent
   assign ev_entry  = tm_we;
-  assign ev_tag    = asm_send;
-  assign ev_credit = 2'(send_left == 3'd6) + 2'(drop_cur) + 2'(asm_fire && !asm_send);
+  assign ev_tag    = (start && !cur.is_write) || write_send;
+  assign ev_credit = 2'(launch) + 2'(drop_cur) + 2'(asm_fire && ph_write && !write_send);
   assign issue_event = {^{1'b1, ev_entry, ev_tag, ev_credit}, ev_entry, ev_tag, ev_credit};
 
   // COUNTERS

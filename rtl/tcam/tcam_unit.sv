@@ -19,7 +19,7 @@ module tcam_unit
 
   // PACKER, core_clk
   input  logic                     cmd_we,
-  input  logic [59:0]              cmd_wdata,        // {parity, cmd_desc_t}
+  input  logic [83:0]              cmd_wdata,        // {parity, lane databases, cmd_desc_t}
   output logic                     cmd_full,
   output logic [2:0]               credit_gray,      // tcam_clk register, Gray count of returned slots
   input  logic [1:0][EPOCH_BITS-1:0] epoch_core,     // link epochs, core_clk
@@ -33,6 +33,7 @@ module tcam_unit
   output logic [1:0][8:0]          dr_raddr,
   input  desc_t [1:0]              dr_rdata,
   input  logic [1:0]               dr_runcorr,
+  input  logic [1:0]               dr_rlost,
 
   // CROSSING FIFOS OWNED BY THE ALLOCATORS, tcam_clk SIDE
   output logic [1:0]               imm_re,
@@ -77,18 +78,33 @@ module tcam_unit
 );
 
   // DESCRIPTOR FIFO FROM THE PACKER
-  logic [59:0] desc_rdata;
+  logic [83:0] desc_rdata;
+  logic [1:0]  desc_empty_part;
+  logic [1:0]  desc_rerr_part;
   logic        desc_empty;
   logic        desc_rerr;
   logic        desc_re;
 
-  // Deep enough for every command the packer may hold uncredited (six), since it never looks at full
+  // Deep enough for every command the packer may hold uncredited (six), since it never looks at full. The
+  // lane databases travel in a FIFO of their own beside the descriptor, because one SECDED word over all
+  // 84 bits exceeds the elaboration loop limit of the Yosys front end. Both FIFOs are written and read
+  // together on the same clocks, so their flags agree and either empty flag stops the read.
   async_fifo #(.DW(60), .AW(3)) u_desc_fifo (
-    .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata(cmd_wdata),
+    .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata({cmd_wdata[83], cmd_wdata[58:0]}),
     .wcommit(cmd_we), .full(cmd_full), .wlevel(), .w_flush(1'b0),
-    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata(desc_rdata),
-    .empty(desc_empty), .rerr(desc_rerr), .r_flush(1'b0)
+    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata({desc_rdata[83], desc_rdata[58:0]}),
+    .empty(desc_empty_part[0]), .rerr(desc_rerr_part[0]), .r_flush(1'b0)
   );
+
+  async_fifo #(.DW(24), .AW(3)) u_db_fifo (
+    .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata(cmd_wdata[82:59]),
+    .wcommit(cmd_we), .full(), .wlevel(), .w_flush(1'b0),
+    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata(desc_rdata[82:59]),
+    .empty(desc_empty_part[1]), .rerr(desc_rerr_part[1]), .r_flush(1'b0)
+  );
+
+  assign desc_empty = desc_empty_part != 2'b00;
+  assign desc_rerr  = desc_rerr_part != 2'b00;
 
   // EPOCHS AND TRANSMITTER RESETS
   // The epoch only ever steps by one, so its Gray code crosses safely through two flops.
@@ -148,6 +164,7 @@ module tcam_unit
     .clk(tcam_clk), .rst(tcam_rst), .hold(tcam_hold),
     .desc_rdata(desc_rdata), .desc_empty(desc_empty), .desc_rerr(desc_rerr), .desc_re(desc_re),
     .dram_re(dr_re), .dram_addr(dr_raddr), .dram_rdata(dr_rdata), .dram_runcorr(dr_runcorr),
+    .dram_rlost(dr_rlost),
     .ks_re(ks_re), .ks_addr(ks_raddr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),
     .release_we(release_we), .release_wdata(release_wdata), .release_room(release_room),
     .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),

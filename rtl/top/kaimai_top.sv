@@ -132,6 +132,7 @@ module kaimai_top
   logic [1:0]                 pack_valid;
   pack_req_t [1:0]            pack_req;
   logic [1:0]                 pack_par;
+  logic [1:0][23:0]           pack_db;
   logic [1:0]                 flush_valid;
   logic [1:0][SLOT_BITS-1:0]  flush_slot;
   logic [1:0]                 flush_par;
@@ -151,6 +152,7 @@ module kaimai_top
   logic [1:0]                 dr_re;
   logic [1:0][8:0]            dr_raddr;
   logic [1:0]                 dr_runcorr;
+  logic [1:0]                 dr_rlost;
   logic [1:0]                 imm_re;
   immediate_t [1:0]           imm_rdata;
   logic [1:0]                 imm_empty;
@@ -222,14 +224,14 @@ module kaimai_top
       .link_status_par(link_status_parity[l]),
       .adm_req(adm_req[l]), .adm_lanes(adm_lanes[l]), .adm_write(adm_write[l]), .adm_par(adm_par[l]),
       .adm_ack(adm_ack[l]), .adm_grant(adm_grant[l]), .adm_ack_par(adm_ack_par[l]),
-      .pack_valid(pack_valid[l]), .pack_req(pack_req[l]), .pack_par(pack_par[l]),
+      .pack_valid(pack_valid[l]), .pack_req(pack_req[l]), .pack_par(pack_par[l]), .pack_db(pack_db[l]),
       .flush_valid(flush_valid[l]), .flush_slot(flush_slot[l]), .flush_par(flush_par[l]),
       .flush_ready(flush_ready[l]),
       .credit_events(credit_events[l]), .credit_events_par(credit_events_par[l]),
       .ks_re(ks_re[l]), .ks_raddr(ks_raddr[l]), .ks_rdata(ks_rdata[l]), .ks_rvalid(), .ks_rcorr(),
       .ks_runcorr(ks_runcorr[l]),
       .dr_re(dr_re[l]), .dr_raddr(dr_raddr[l]), .dr_rdata(dr_rdata[l]), .dr_rvalid(), .dr_rcorr(),
-      .dr_runcorr(dr_runcorr[l]),
+      .dr_runcorr(dr_runcorr[l]), .dr_rlost(dr_rlost[l]),
       .imm_re(imm_re[l]), .imm_rdata(imm_rdata[l]), .imm_empty(imm_empty[l]), .imm_rerr(imm_rerr[l]),
       .ret_we(ret_we[l]), .ret_ctx(ret_ctx), .ret_full(ret_full[l]),
       .rel_we(rel_we[l]), .rel_slot(rel_slot[l]), .rel_full(rel_full[l]),
@@ -277,6 +279,7 @@ module kaimai_top
 
   // PACKER
   cmd_desc_t   cmd_desc;
+  logic [23:0] cmd_db;
   logic        cmd_we;
   logic        cmd_par;
   logic        cmd_full_unused;
@@ -296,9 +299,9 @@ module kaimai_top
     .hold_limit(hold_limit), .admit_limit({2'b00, admit_limit}), .prio_in(1'b0),
     .adm_req(adm_req), .adm_lanes(adm_lanes), .adm_write(adm_write), .adm_par(adm_par),
     .adm_ack(adm_ack), .adm_grant(adm_grant), .adm_ack_par(adm_ack_par),
-    .pack_valid(pack_valid), .pack_req(pack_req), .pack_par(pack_par),
+    .pack_valid(pack_valid), .pack_req(pack_req), .pack_par(pack_par), .pack_db(pack_db),
     .flush_valid(flush_valid), .flush_slot(flush_slot), .flush_par(flush_par), .flush_ready(flush_ready),
-    .cmd_we(cmd_we), .cmd_desc(cmd_desc), .cmd_par(cmd_par),
+    .cmd_we(cmd_we), .cmd_desc(cmd_desc), .cmd_db(cmd_db), .cmd_par(cmd_par),
     .stat_commands(stat_commands), .stat_lanes(stat_lanes), .stat_busy(stat_busy), .stat_errors(stat_errors),
     .stat_entries(), .stat_charge(), .mismatch_count(packer_mismatch), .out_mismatch(packer_out_mismatch)
   );
@@ -333,10 +336,10 @@ module kaimai_top
     .tcam_clk(tcam_core_clk), .tcam_arst(device_arst), .tcam_rst(tcam_rst),
     .core_clk(core_clk), .core_rst(core_rst),
     .tcam_hold(tcam_hold), .tcam_timeout({5'd0, tcam_timeout_tcam}), .scrub_interval(scrub_interval_tcam),
-    .cmd_we(cmd_we), .cmd_wdata({cmd_par, cmd_desc}), .cmd_full(cmd_full_unused), .credit_gray(credit_gray),
+    .cmd_we(cmd_we), .cmd_wdata({cmd_par, cmd_db, cmd_desc}), .cmd_full(cmd_full_unused), .credit_gray(credit_gray),
     .epoch_core(epoch),
     .ks_re(ks_re), .ks_raddr(ks_raddr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),
-    .dr_re(dr_re), .dr_raddr(dr_raddr), .dr_rdata(dr_rdata), .dr_runcorr(dr_runcorr),
+    .dr_re(dr_re), .dr_raddr(dr_raddr), .dr_rdata(dr_rdata), .dr_runcorr(dr_runcorr), .dr_rlost(dr_rlost),
     .imm_re(imm_re), .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(imm_rerr),
     .ret_we(ret_we), .ret_ctx(ret_ctx), .ret_full(ret_full),
     .rel_we(rel_we), .rel_slot(rel_slot), .rel_full(rel_full),

@@ -24,12 +24,14 @@ module tb_packer;
   logic [1:0]                 pack_valid = 2'b00;
   pack_req_t [1:0]            pack_req = '0;
   logic [1:0]                 pack_par = 2'b00;
+  logic [1:0][23:0]           pack_db = '0;
   logic [1:0]                 flush_valid;
   logic [1:0][SLOT_BITS-1:0]  flush_slot;
   logic [1:0]                 flush_par;
   logic [1:0]                 flush_ready = 2'b11;
   logic                       cmd_we;
   cmd_desc_t                  cmd_desc;
+  logic [3:0][5:0]            cmd_db;
   logic                       cmd_par;
   logic [31:0]                stat_commands;
   logic [31:0]                stat_lanes;
@@ -46,8 +48,8 @@ module tb_packer;
   packer dut (
     .clk, .arst, .link_down, .sent_gray, .hold_limit, .admit_limit, .prio_in(1'b0),
     .adm_req, .adm_lanes, .adm_write, .adm_par, .adm_ack, .adm_grant, .adm_ack_par,
-    .pack_valid, .pack_req, .pack_par, .flush_valid, .flush_slot, .flush_par, .flush_ready,
-    .cmd_we, .cmd_desc, .cmd_par, .stat_commands, .stat_lanes, .stat_busy, .stat_errors, .stat_entries,
+    .pack_valid, .pack_req, .pack_par, .pack_db, .flush_valid, .flush_slot, .flush_par, .flush_ready,
+    .cmd_we, .cmd_desc, .cmd_db, .cmd_par, .stat_commands, .stat_lanes, .stat_busy, .stat_errors, .stat_entries,
     .stat_charge, .mismatch_count, .out_mismatch
   );
 
@@ -71,6 +73,7 @@ module tb_packer;
   int  r_nseg [MAX_REQ];
   bit  r_p01 [MAX_REQ];
   bit  r_p23 [MAX_REQ];
+  logic [23:0] r_db [MAX_REQ];    // database of each segment
   bit  r_write [MAX_REQ];
   bit  r_granted [MAX_REQ];
   bit  r_arrived [MAX_REQ];
@@ -111,6 +114,7 @@ module tb_packer;
     r_p01[id] = p01;
     r_p23[id] = p23;
     r_write[id] = wr;
+    r_db[id] = {$urandom} & 24'hFFFFFF;
     r_granted[id] = 1'b0;
     r_arrived[id] = 1'b0;
     r_flushed[id] = 1'b0;
@@ -156,10 +160,12 @@ module tb_packer;
       else        pack_req[1] = request;
       pack_valid[l] = 1'b1;
       pack_par[l]   = ^{1'b1, request};
+      pack_db[l]    = r_write[id] ? 24'd0 : r_db[id];
       @(negedge clk);
       if (l == 0) pack_req[0] = '0;
       else        pack_req[1] = '0;
       pack_valid[l] = 1'b0;
+      pack_db[l]    = '0;
       pack_par[l]   = 1'b0;
     end
   endtask
@@ -247,7 +253,21 @@ module tb_packer;
     {l_link[3], l_slot[3], l_seg[3], l_last[3]} = {32'(lane_word.link), 32'(lane_word.slot), 32'(lane_word.seg), 32'(lane_word.last)};
     for (int lane = 0; lane < 4; lane++) l_valid[lane] = (d.lane_valid >> lane) & 1;
     commands_seen++;
-    check(cmd_par == ^{1'b1, d}, "command descriptor parity");
+    check(cmd_par == ^{1'b1, cmd_db, d}, "command descriptor parity");
+
+    // each search lane carries the database of its key's first segment, a write none
+    for (int lane = 0; lane < 4; lane++) begin
+      int owner;
+      int first_seg;
+      logic [5:0] want_db;
+      want_db = '0;
+      if (l_valid[lane] != 0 && !d.is_write) begin
+        owner = slot_owner[l_link[lane]][l_slot[lane]];
+        first_seg = ((lane < 2 && d.pair01) || (lane >= 2 && d.pair23)) ? (l_seg[lane] & 2) : l_seg[lane];
+        want_db = r_db[owner][6*first_seg +: 6];
+      end
+      check(cmd_db[lane] == want_db, $sformatf("database of lane %0d", lane));
+    end
 
     // skip flushed and finished requests at the head of the stream
     while (stream_head < stream_len &&
@@ -745,17 +765,20 @@ module tb_packer;
 
   task automatic store_upset();
     for (int i = 0; i < packer_pkg::DEPTH; i++) begin
-      dut.u_copy1.store[i][10] = !dut.u_copy1.store[i][10];     // slot bit 0
-      dut.u_copy1.store[i][8]  = !dut.u_copy1.store[i][8];      // nseg_minus1 bit 0
-      dut.u_copy1.store[i][5]  = !dut.u_copy1.store[i][5];      // is_write
+      dut.u_copy1.store[i][34] = !dut.u_copy1.store[i][34];     // slot bit 0
+      dut.u_copy1.store[i][32] = !dut.u_copy1.store[i][32];     // nseg_minus1 bit 0
+      dut.u_copy1.store[i][29] = !dut.u_copy1.store[i][29];     // is_write
+      dut.u_copy1.store[i][0]  = !dut.u_copy1.store[i][0];      // database of segment 0, bit 0
       if (upset_same_bit) begin
-        dut.u_copy2.store[i][10] = !dut.u_copy2.store[i][10];
-        dut.u_copy2.store[i][8]  = !dut.u_copy2.store[i][8];
-        dut.u_copy2.store[i][5]  = !dut.u_copy2.store[i][5];
+        dut.u_copy2.store[i][34] = !dut.u_copy2.store[i][34];
+        dut.u_copy2.store[i][32] = !dut.u_copy2.store[i][32];
+        dut.u_copy2.store[i][29] = !dut.u_copy2.store[i][29];
+        dut.u_copy2.store[i][0]  = !dut.u_copy2.store[i][0];
       end else begin
-        dut.u_copy2.store[i][11] = !dut.u_copy2.store[i][11];   // slot bit 1
-        dut.u_copy2.store[i][7]  = !dut.u_copy2.store[i][7];    // pair01
-        dut.u_copy2.store[i][19] = !dut.u_copy2.store[i][19];   // link
+        dut.u_copy2.store[i][35] = !dut.u_copy2.store[i][35];   // slot bit 1
+        dut.u_copy2.store[i][31] = !dut.u_copy2.store[i][31];   // pair01
+        dut.u_copy2.store[i][43] = !dut.u_copy2.store[i][43];   // link
+        dut.u_copy2.store[i][6]  = !dut.u_copy2.store[i][6];    // database of segment 1, bit 0
       end
     end
   endtask

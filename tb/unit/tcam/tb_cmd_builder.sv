@@ -30,15 +30,15 @@ module tb_cmd_builder #(
 
   // DESCRIPTOR FIFO
   logic        dq_we = 1'b0;
-  logic [59:0] dq_wdata = '0;
+  logic [83:0] dq_wdata = '0;
   logic        dq_full;
   logic [2:0]  dq_wlevel;
-  logic [59:0] dq_rdata;
+  logic [83:0] dq_rdata;
   logic        dq_empty;
   logic        dq_rerr;
   logic        dq_re;
 
-  async_fifo #(.DW(60), .AW(2)) u_dq (
+  async_fifo #(.DW(84), .AW(2)) u_dq (
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(dq_we), .wdata(dq_wdata),
     .wcommit(dq_we), .full(dq_full), .wlevel(dq_wlevel), .w_flush(1'b0),
     .rclk(tcam_clk), .rrst_dev(rst), .r_frozen(1'b0), .re(dq_re), .rdata(dq_rdata),
@@ -57,19 +57,41 @@ module tb_cmd_builder #(
   logic [1:0][8:0]  dram_addr;
   desc_t [1:0]      dram_rdata;
   logic [1:0]       dram_runcorr;
+  logic [1:0]       dram_rlost;
   logic [1:0]       ks_re;
   logic [1:0][10:0] ks_addr;
   logic [1:0][79:0] ks_rdata;
   logic [1:0]       ks_runcorr;
 
+  // The descriptor RAM as built: the full word and the naming fields in a codeword of their own
   for (genvar l = 0; l < 2; l++) begin : g_link
     logic [$bits(desc_t)-1:0] dq;
+    logic [18:0]              nq;
+    logic                     name_unc;
     ecc_ram #(.DW($bits(desc_t)), .AW(9), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(DR_LATENCY)) u_dram (
       .clk_a(core_clk), .rst_a(core_rst), .we_a(dram_we[l]), .addr_a(dram_waddr), .wdata_a(dram_wdata),
       .clk_b(tcam_clk), .re_b(dram_re[l]), .addr_b(dram_addr[l]), .rdata_b(dq), .rvalid_b(),
       .rcorr_b(), .runcorr_b(dram_runcorr[l]), .scrub_interval(24'd3), .corr_count(), .uncorr_count()
     );
-    assign dram_rdata[l] = desc_t'(dq);
+    ecc_ram #(.DW(19), .AW(9), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(DR_LATENCY)) u_dname (
+      .clk_a(core_clk), .rst_a(core_rst), .we_a(dram_we[l]), .addr_a(dram_waddr),
+      .wdata_a({dram_wdata.context_id, dram_wdata.gen, dram_wdata.epoch, dram_wdata.nseg_minus1,
+                dram_wdata.is_write}),
+      .clk_b(tcam_clk), .re_b(dram_re[l]), .addr_b(dram_addr[l]), .rdata_b(nq), .rvalid_b(),
+      .rcorr_b(), .runcorr_b(name_unc), .scrub_interval(24'd3), .corr_count(), .uncorr_count()
+    );
+    always_comb begin
+      dram_rdata[l] = desc_t'(dq);
+      if (dram_runcorr[l]) begin
+        dram_rdata[l]             = '0;
+        dram_rdata[l].context_id  = nq[18:7];
+        dram_rdata[l].gen         = nq[6];
+        dram_rdata[l].epoch       = nq[5:3];
+        dram_rdata[l].nseg_minus1 = nq[2:1];
+        dram_rdata[l].is_write    = nq[0];
+      end
+    end
+    assign dram_rlost[l] = dram_runcorr[l] && name_unc;
 
     ecc_ram #(.DW(80), .AW(11), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(KS_LATENCY)) u_ks (
       .clk_a(core_clk), .rst_a(core_rst), .we_a(ks_we[l]), .addr_a(ks_waddr), .wdata_a(ks_wdata),
@@ -105,6 +127,7 @@ module tb_cmd_builder #(
     .clk(tcam_clk), .rst(rst), .hold(hold),
     .desc_rdata(dq_rdata), .desc_empty(dq_empty), .desc_rerr(dq_rerr), .desc_re(dq_re),
     .dram_re(dram_re), .dram_addr(dram_addr), .dram_rdata(dram_rdata), .dram_runcorr(dram_runcorr),
+    .dram_rlost(dram_rlost),
     .ks_re(ks_re), .ks_addr(ks_addr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),
     .release_we(release_we), .release_wdata(release_wdata), .release_room(release_room),
     .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),
@@ -170,26 +193,30 @@ module tb_cmd_builder #(
   int           cmds_pushed = 0;
   int           sent_expected = 0;
 
-  bit        batch = 1'b0;
-  cmd_desc_t batch_desc [64];
-  int        batch_n = 0;
+  bit              batch = 1'b0;
+  cmd_desc_t       batch_desc [64];
+  logic [3:0][5:0] batch_db [64];
+  int              batch_n = 0;
+  realtime         push_time = 0;
 
-  task automatic queue_desc(input cmd_desc_t d);
+  task automatic queue_desc(input cmd_desc_t d, input logic [3:0][5:0] db);
     if (batch) begin
       batch_desc[batch_n] = d;
+      batch_db[batch_n]   = db;
       batch_n++;
     end else begin
-      push_desc(d, 1'b0);
+      push_desc(d, db, 1'b0);
     end
   endtask
 
-  task automatic push_desc(input cmd_desc_t d, input bit bad_parity);
+  task automatic push_desc(input cmd_desc_t d, input logic [3:0][5:0] db, input bit bad_parity);
     logic p;
-    p = ^{1'b1, d} ^ bad_parity;
+    p = ^{1'b1, db, d} ^ bad_parity;
     // The FIFO takes the word at the first edge where it is not full
     @(posedge core_clk);
-    dq_we <= 1'b1; dq_wdata <= {p, d};
+    dq_we <= 1'b1; dq_wdata <= {p, db, d};
     @(posedge core_clk);
+    push_time = $realtime;
     while (dq_full) @(posedge core_clk);
     dq_we <= 1'b0;
     cmds_pushed++;
@@ -198,12 +225,15 @@ module tb_cmd_builder #(
   // Builds a command, writes its RAM contents and queues what the pins must show
   task automatic make_search(input logic [3:0] lv, input bit p01, input bit p23,
                              input int key_fault_lane, input int key_fault_bits,
-                             input int desc_fault_lane);
+                             input int desc_fault_lane, input bit desc_fault_both = 1'b0);
     cmd_desc_t  d;
     desc_t      ds [4];
     logic [5:0] dbl [4];
     logic [79:0] keys [4];
     logic [3:0] sent;
+    logic [3:0] named;
+    logic [3:0] desc_ecc;
+    logic [3:0][5:0] db_word;
     int slot [4];
     int link [4];
     int seg  [4];
@@ -214,6 +244,9 @@ module tb_cmd_builder #(
     d = '0;
     lanes_v = '0;
     sent = lv;
+    named = lv;
+    desc_ecc = '0;
+    db_word = '0;
     for (int k = 0; k < 4; k++) begin
       keys[k] = '0;
       dbl[k]  = '0;
@@ -244,6 +277,7 @@ module tb_cmd_builder #(
         dbseg = ((k < 2 && p01) || (k >= 2 && p23)) ? (seg[k] & 2) : seg[k];
         info = dd.info;
         dbl[k] = info[6*dbseg +: 6];
+        db_word[k] = dbl[k];
       end
     end
     d.lane_valid = lv;
@@ -265,7 +299,12 @@ module tb_cmd_builder #(
       dl = desc_fault_lane;
       if (link[dl] == 0) g_link[0].u_dram.mem[slot[dl]] ^= 58'h5;
       else               g_link[1].u_dram.mem[slot[dl]] ^= 58'h5;
-      sent[dl] = 1'b0;
+      if (desc_fault_both) begin
+        if (link[dl] == 0) g_link[0].u_dname.mem[slot[dl]] ^= 25'h11;
+        else               g_link[1].u_dname.mem[slot[dl]] ^= 25'h11;
+        named[dl] = 1'b0;
+      end
+      desc_ecc[dl] = 1'b1;
     end
 
     exp_frame[q_tail] = {OP_SEARCH, 8'(sent_tag), sent, p01, p23,
@@ -275,11 +314,11 @@ module tb_cmd_builder #(
                          sent[2] ? keys[2] : 80'd0, sent[3] ? keys[3] : 80'd0, 40'd0};
     exp_sent[q_tail]  = sent != 0;
     exp_local[q_tail] = 1'b0;
-    exp_lanes[q_tail] = sent;
+    exp_lanes[q_tail] = named;
     exp_releases[q_tail] = 0;
     for (int k = 0; k < 4; k++) begin
       if (lv[k] && last[k]) exp_releases[q_tail]++;
-      if (sent[k]) begin
+      if (named[k]) begin
         tag_entry_t te;
         dd = ds[k];
         te = '0;
@@ -293,8 +332,8 @@ module tb_cmd_builder #(
         te.info.epoch      = dd.epoch;
         te.info.last       = last[k];
         te.nseg_minus1     = dd.nseg_minus1;
-        te.ecc_mark        = exp_ecc[q_tail][k];
-        te.write_index     = dd.info[23:0];
+        te.ecc_mark        = exp_ecc[q_tail][k] || desc_ecc[k];
+        te.write_index     = desc_ecc[k] ? 24'd0 : dd.info[23:0];
         exp_entry[q_tail][k] = te;
       end
     end
@@ -304,10 +343,11 @@ module tb_cmd_builder #(
       sent_expected++;
     end
     q_tail = (q_tail + 1) % QN;
-    queue_desc(d);
+    queue_desc(d, db_word);
   endtask
 
-  task automatic make_write(input bit wide, input int key_fault_bits);
+  // desc_fault: 1 for an uncorrectable full word, 2 for both codewords
+  task automatic make_write(input bit wide, input int key_fault_bits, input int desc_fault = 0);
     cmd_desc_t  d;
     desc_t      ds;
     logic [79:0] keys [4];
@@ -332,6 +372,14 @@ module tb_cmd_builder #(
       if (l == 0) g_link[0].u_ks.mem[slot * 4 + 1] ^= 88'h3 << 40;
       else        g_link[1].u_ks.mem[slot * 4 + 1] ^= 88'h3 << 40;
     end
+    if (desc_fault >= 1) begin
+      if (l == 0) g_link[0].u_dram.mem[slot] ^= 58'h30;
+      else        g_link[1].u_dram.mem[slot] ^= 58'h30;
+    end
+    if (desc_fault == 2) begin
+      if (l == 0) g_link[0].u_dname.mem[slot] ^= 25'h6;
+      else        g_link[1].u_dname.mem[slot] ^= 25'h6;
+    end
 
     ln = '0;
     ln.link = 1'(l);
@@ -345,9 +393,9 @@ module tb_cmd_builder #(
     exp_frame[q_tail] = {OP_WRITE, 8'(sent_tag), 4'b0001, wide, 1'b0, ds.info, 24'd0,
                          keys[0], keys[1], keys[2], keys[3], 40'd0};
     exp_ecc[q_tail]   = '0;
-    exp_sent[q_tail]  = key_fault_bits != 2;
-    exp_local[q_tail] = key_fault_bits == 2;
-    exp_lanes[q_tail] = 4'b0001;
+    exp_sent[q_tail]  = key_fault_bits != 2 && desc_fault == 0;
+    exp_local[q_tail] = (key_fault_bits == 2 && desc_fault == 0) || desc_fault == 1;
+    exp_lanes[q_tail] = desc_fault == 2 ? 4'b0000 : 4'b0001;
     exp_releases[q_tail] = 1;
     te = '0;
     te.tag             = 8'(sent_tag);
@@ -358,17 +406,17 @@ module tb_cmd_builder #(
     te.info.epoch      = ds.epoch;
     te.info.last       = 1'b1;
     te.info.is_write   = 1'b1;
-    te.ecc_mark        = key_fault_bits == 2;
-    te.no_response     = key_fault_bits == 2;
-    te.write_index     = ds.info[23:0];
+    te.ecc_mark        = key_fault_bits == 2 || desc_fault != 0;
+    te.no_response     = key_fault_bits == 2 || desc_fault != 0;
+    te.write_index     = desc_fault != 0 ? 24'd0 : ds.info[23:0];
     exp_entry[q_tail][0] = te;
     release_expected += 1;
-    if (key_fault_bits != 2) begin
+    if (key_fault_bits != 2 && desc_fault == 0) begin
       sent_tag = (sent_tag + 1) % 256;
       sent_expected++;
     end
     q_tail = (q_tail + 1) % QN;
-    queue_desc(d);
+    queue_desc(d, '0);
   endtask
 
   // PIN MONITOR
@@ -376,6 +424,7 @@ module tb_cmd_builder #(
   int           beat_no = -1;
   int           frames_seen = 0;
   int           last_beat0 = -100;
+  realtime      beat0_time = 0;
   int           cycle = 0;
   int           min_spacing = 1000;
   int           entry_cmd = 0;
@@ -396,6 +445,7 @@ module tb_cmd_builder #(
         got_frame = '0;
         if (cycle - last_beat0 < min_spacing) min_spacing = cycle - last_beat0;
         last_beat0 = cycle;
+        beat0_time = $realtime - 5.0;
       end else if (tcam_valid) begin
         check(beat_no >= 0 && beat_no < 5, "valid beat outside a command");
         beat_no++;
@@ -488,13 +538,35 @@ module tb_cmd_builder #(
     make_write(1'b1, 2);
     make_search(4'b1011, 1'b0, 1'b1, -1, 0, -1);
 
+    // BOTH DESCRIPTOR CODEWORDS UNCORRECTABLE, AND TABLE WRITES WITH A BAD DESCRIPTOR
+    make_search(4'b1101, 1'b0, 1'b0, -1, 0, 3, 1'b1);
+    make_search(4'b0001, 1'b0, 1'b0, -1, 0, 0, 1'b1);
+    make_write(1'b0, 0, 1);
+    make_write(1'b1, 0, 2);
+    make_search(4'b1111, 1'b1, 1'b1, -1, 0, 1);
+
+    // DESCRIPTOR PUSH TO BEAT 0, PORT IDLE
+    repeat (100) @(posedge tcam_clk);
+    begin
+      realtime beat0_wait;
+      int      frames_before;
+      frames_before = frames_seen;
+      make_search(4'b1111, 1'b0, 1'b0, -1, 0, -1);
+      wait (frames_seen == frames_before + 1);
+      beat0_wait = beat0_time - push_time;
+      $display("descriptor push to beat 0: %0.1f ns (KS_LATENCY %0d, DR_LATENCY %0d)", beat0_wait, KS_LATENCY,
+               DR_LATENCY);
+      // Beat 0 from the RAM reads, as before, would take five TCAM cycles more than this bound allows
+      check(beat0_wait < 100.0, $sformatf("descriptor push to beat 0 %0.1f ns", beat0_wait));
+    end
+
     // FULL RATE: COMMANDS BACK TO BACK
     repeat (200) @(posedge tcam_clk);
     min_spacing = 1000;
     batch = 1'b1;
     for (int i = 0; i < 24; i++) make_search(4'b1111, 1'(i % 2), 1'(i % 3 == 0), -1, 0, -1);
     batch = 1'b0;
-    for (int i = 0; i < batch_n; i++) push_desc(batch_desc[i], 1'b0);
+    for (int i = 0; i < batch_n; i++) push_desc(batch_desc[i], batch_db[i], 1'b0);
     repeat (400) @(posedge tcam_clk);
     check(min_spacing == 6, $sformatf("beat 0 spacing %0d, want 6", min_spacing));
 
@@ -513,11 +585,11 @@ module tb_cmd_builder #(
       cmd_desc_t d;
       d = '0;
       d.lane_valid = 4'b0001;
-      push_desc(d, 1'b1);
+      push_desc(d, '0, 1'b1);
     end
     repeat (100) @(posedge tcam_clk);
     check(desc_error_count == 16'd1, "descriptor parity error counted");
-    check(lane_drop_count == 16'd2, $sformatf("dropped lanes %0d, want 2", lane_drop_count));
+    check(lane_drop_count == 16'd3, $sformatf("lanes that could not be named %0d, want 3", lane_drop_count));
 
     check(q_head == q_tail, $sformatf("all commands seen (%0d of %0d)", q_head, q_tail));
     check(release_seen == release_expected, $sformatf("slot releases %0d, want %0d", release_seen, release_expected));

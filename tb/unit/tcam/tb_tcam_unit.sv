@@ -36,7 +36,7 @@ module tb_tcam_unit #(
   logic        tcam_hold = 1'b0;
   logic [15:0] tcam_timeout = 16'd256;
   logic        cmd_we = 1'b0;
-  logic [59:0] cmd_wdata = '0;
+  logic [83:0] cmd_wdata = '0;
   logic        cmd_full;
   logic [2:0]  credit_gray;
   logic [1:0][2:0] epoch_core = '0;
@@ -89,7 +89,7 @@ module tb_tcam_unit #(
     .cmd_we(cmd_we), .cmd_wdata(cmd_wdata), .cmd_full(cmd_full), .credit_gray(credit_gray),
     .epoch_core(epoch_core),
     .ks_re(ks_re), .ks_raddr(ks_raddr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),
-    .dr_re(dr_re), .dr_raddr(dr_raddr), .dr_rdata(dr_rdata), .dr_runcorr(dr_runcorr),
+    .dr_re(dr_re), .dr_raddr(dr_raddr), .dr_rdata(dr_rdata), .dr_runcorr(dr_runcorr), .dr_rlost(dr_runcorr),
     .imm_re(imm_re), .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(2'b00),
     .ret_we(ret_we), .ret_ctx(ret_ctx), .ret_full(2'b00),
     .rel_we(rel_we), .rel_slot(rel_slot), .rel_full(rel_full),
@@ -251,6 +251,7 @@ module tb_tcam_unit #(
     logic [3:0]  lv;
     logic        p01;
     logic        p23;
+    logic [3:0][5:0] db;
     lv = '0;
     lanes_v = '0;
     for (int k = 0; k < 4; k++) begin
@@ -280,12 +281,16 @@ module tb_tcam_unit #(
         lanes_v[13*k +: 13] = ln;
       end
     end
+    for (int k = 0; k < 4; k++) begin
+      db[k] = '0;
+      if (rq[k] >= 0) db[k] = r_db[rq[k]][((k < 2 && p01) || (k >= 2 && p23)) ? (sg[k] & 2) : sg[k]];
+    end
     d = '0;
     d.lane_valid = lv;
     d.pair01 = p01;
     d.pair23 = p23;
     d.lane = lanes_v;
-    push_desc(d);
+    push_desc(d, db);
   endtask
 
   task automatic send_write(input int r, input int flt);
@@ -305,13 +310,13 @@ module tb_tcam_unit #(
     d.lane_valid = 4'b0001;
     d.lane = {39'd0, ln};
     release_expected++;
-    push_desc(d);
+    push_desc(d, '0);
   endtask
 
-  task automatic push_desc(input cmd_desc_t d);
+  task automatic push_desc(input cmd_desc_t d, input logic [3:0][5:0] db);
     @(posedge core_clk);
     cmd_we <= 1'b1;
-    cmd_wdata <= {^{1'b1, d}, d};
+    cmd_wdata <= {^{1'b1, db, d}, db, d};
     @(posedge core_clk);
     while (cmd_full) @(posedge core_clk);
     cmd_we <= 1'b0;
