@@ -29,9 +29,13 @@ struct Options {
   int admit_limit = 13;           // command slots
   int depth = 16;                 // request buffer entries
   int admit_cycles = 8;           // last word received to admission request, plus one cycle per segment
-  int build_tcam_cycles = 15;     // descriptor written to beat 0 on the pins, port idle (measured on the RTL)
+  int build_tcam_cycles = 10;     // descriptor written to beat 0 on the pins, port idle
+  int write_port_loss = 2;        // TCAM cycles a table write leaves later than a search, having waited for its
+                                  // words to be read and checked
   int backend_ns = 200;           // beat 0 to result sent, TCAM latency excluded
   int credits = 6;                // commands between the packer and the pins
+  int write_charge = 0;           // charge of a table write, 0 for the default of the charge unit
+  bool quarter = true;            // charge in quarter slots (a lane per key, one more per pair), else thirds
   double rate_scale = 1.0;
   bool csv = false;
 };
@@ -120,6 +124,7 @@ struct LaneOut {
 struct Command {
   bool write = false;
   int lanes = 0;
+  int pairs = 0;
   LaneOut lane[4];
   std::vector<int64_t> ids;
   int64_t write_time = 0;
@@ -134,6 +139,7 @@ void assign_lanes(const Window* window, const int* before, const int* after, con
       if (width == 2) pairs++;
       seg += width;
     }
+  command.pairs = pairs;
   int pair_lane = 0;
   int single_lane = 2 * pairs;
   for (int j = 0; j < 4; j++)
@@ -183,6 +189,8 @@ class Model {
 
  private:
   void admission_side(int64_t cycle);
+  // Two and a half slots in quarters (a write leaves late and may follow a short command), two in thirds
+  int write_charge() const { return opt_.write_charge > 0 ? opt_.write_charge : opt_.quarter ? 10 : 6; }
   void packer_cycle(int64_t cycle);
   void tcam_side(int64_t now);
 
@@ -203,7 +211,7 @@ class Model {
   // packer state
   std::vector<Entry> buffer_;
   int head_ = 0, count_ = 0;
-  int charge_ = 0;                // pending search lanes plus six per pending write (two slots)
+  int charge_ = 0;                // pending charge, two slots per write
   int pending_ = 0;               // admitted requests not yet retired from the buffer
   int issued_ = 0;                // commands issued, modulo 8
   int sent_seen_ = 0;             // synchronized count of commands whose beat 0 left the pins
@@ -260,8 +268,12 @@ void Model::admission_side(int64_t cycle) {
   int pick = !latched_[round_robin_].empty() ? round_robin_ : (round_robin_ ^ 1);
   if (!blocked && !latched_[pick].empty()) {
     int64_t id = latched_[pick].front();
-    int need = track_[id].write ? 6 : track_[id].lanes;
-    bool grant = charge_ + need <= 3 * std::min(opt_.admit_limit, 63) - 3 * threshold_u_ && pending_ < opt_.depth;
+    int scale = opt_.quarter ? 4 : 3;
+    const Entry& request = spec_[id];
+    int need = track_[id].write ? write_charge()
+             : track_[id].lanes + (opt_.quarter ? int(request.pair01) + int(request.pair23) : 0);
+    bool grant = charge_ + need <= scale * std::min(opt_.admit_limit, 63) - scale * threshold_u_ &&
+                 pending_ < opt_.depth;
     latched_[pick].pop_front();
     round_robin_ = pick ^ 1;
     // acknowledgement seen one cycle later, pack request one cycle after that from the allocator's register
@@ -371,7 +383,8 @@ void Model::packer_cycle(int64_t cycle) {
       int freed = 0;
       for (int j = 0; j < decision_.retire; j++) {
         const Entry& e = window_[j].entry;
-        if (e.void_entry) freed += e.write ? 6 : e.nseg;
+        if (e.void_entry)
+          freed += e.write ? write_charge() : e.nseg + (opt_.quarter ? int(e.pair01) + int(e.pair23) : 0);
       }
       if (decision_.issue) {
         Command command;
@@ -381,12 +394,12 @@ void Model::packer_cycle(int64_t cycle) {
         if (write_entry >= 0) {
           command.write = true;
           command.lane[0] = {true, write_entry, 0, true};
-          freed += 6;
+          freed += write_charge();
         } else {
           int after[4];
           for (int j = 0; j < 4; j++) after[j] = decision_.took[j] ? decision_.after[j] : before[j];
           assign_lanes(window_, before, after, complete, command);
-          freed += decision_.lanes;
+          freed += decision_.lanes + (opt_.quarter ? command.pairs : 0);
         }
         for (int lane = 0; lane < 4; lane++)
           if (command.lane[lane].valid) {
@@ -450,8 +463,9 @@ void Model::tcam_side(int64_t now) {
   // PORT: one command per six TCAM cycles, beat 0 on the TCAM clock grid
   while (!fifo_.empty()) {
     Command& command = fifo_.front();
-    int64_t ready = command.write_time + opt_.build_tcam_cycles * kTcamUnits;
-    int64_t beat0 = std::max(ready, port_free_);
+    int loss = command.write ? opt_.write_port_loss : 0;
+    int64_t ready = command.write_time + (opt_.build_tcam_cycles + loss) * kTcamUnits;
+    int64_t beat0 = std::max(ready, port_free_ + loss * kTcamUnits);
     beat0 = (beat0 + kTcamUnits - 1) / kTcamUnits * kTcamUnits;
     if (beat0 > now + 8 * kCoreUnits) break;
     port_free_ = beat0 + 6 * kTcamUnits;
@@ -548,7 +562,7 @@ void Model::report(FILE* out) const {
                device_mean, units_to_ns(stats_.in_device_max));
   std::fprintf(out, "busy %" PRId64 ", partial commands issued on hold %" PRId64 "\n", stats_.busy,
                stats_.expired_issues);
-  std::fprintf(out, "max buffer entries %d, max charge %d lanes, buffer overflow %d\n", stats_.max_entries,
+  std::fprintf(out, "max buffer entries %d, max charge %d, buffer overflow %d\n", stats_.max_entries,
                stats_.max_charge, stats_.overflow);
 }
 
@@ -584,8 +598,11 @@ int main(int argc, char** argv) {
     else if (arg == "--depth") opt.depth = std::atoi(value());
     else if (arg == "--scale") opt.rate_scale = std::atof(value());
     else if (arg == "--build") opt.build_tcam_cycles = std::atoi(value());
+    else if (arg == "--write-loss") opt.write_port_loss = std::atoi(value());
     else if (arg == "--credits") opt.credits = std::atoi(value());
     else if (arg == "--csv") opt.csv = true;
+    else if (arg == "--thirds") opt.quarter = false;
+    else if (arg == "--write-charge") opt.write_charge = std::atoi(value());
     else {
       std::fprintf(stderr, "unknown option %s\n", arg.c_str());
       return 2;

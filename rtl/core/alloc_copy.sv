@@ -280,11 +280,12 @@ module alloc_copy
     n.pend_slot = head.slot;
     n.pend_ctx  = head.context_id;
 
+    // The packer charges a lane per key and one more per 160-bit pair
     if (second_asks) begin
-      o.adm_lanes = second.is_write ? 3'd0 : 3'(second.nseg_minus1) + 3'd1;
+      o.adm_lanes = second.is_write ? 3'd0 : 3'(second.nseg_minus1) + 3'd1 + 3'(second.pair01) + 3'(second.pair23);
       o.adm_write = second.is_write;
     end else begin
-      o.adm_lanes = head.is_write ? 3'd0 : 3'(head.nseg_minus1) + 3'd1;
+      o.adm_lanes = head.is_write ? 3'd0 : 3'(head.nseg_minus1) + 3'd1 + 3'(head.pair01) + 3'(head.pair23);
       o.adm_write = head.is_write;
     end
     o.adm_par   = ^{1'b1, o.adm_lanes, o.adm_write};

@@ -24,7 +24,7 @@ module packer_copy
   input  logic [1:0]            pack_par,
   input  logic [1:0][23:0]      pack_db,        // databases of segments 3 to 0, not covered by the parity
   input  logic [1:0]            adm_req,
-  input  logic [1:0][2:0]       adm_lanes,
+  input  logic [1:0][2:0]       adm_lanes,      // lanes plus one per 160-bit pair
   input  logic [1:0]            adm_write,
   input  logic [1:0]            adm_par,
   input  logic [1:0]            flush_ready,
@@ -101,10 +101,10 @@ module packer_copy
   logic [1:0]       adm_pending_v;
   logic [1:0]       adm_queued_v;
   logic [1:0]       adm_qbad_v;
-  logic [1:0][2:0]  adm_qneed_v;
+  logic [1:0][3:0]  adm_qneed_v;
   logic [1:0]       adm_pending_own;
   logic [1:0]       adm_bad_own;
-  logic [1:0][2:0]  adm_need_own;
+  logic [1:0][3:0]  adm_need_own;
   logic [DEPTH-1:0] flushed_own;
   logic [DEPTH-1:0] old_own;
 
@@ -310,7 +310,7 @@ module packer_copy
   logic [3:0][2:0]  wn_rem;
   logic [111:0]     wn_take;            // per entry and free lane count: {segment after, took, lanes in use}
   logic [3:0][2:0]  wn_full;            // segment after the entry when it is taken whole
-  logic [3:0][2:0]  wn_flushed_lanes;   // charge a flushed entry gives back
+  logic [3:0][3:0]  wn_flushed_lanes;   // charge a flushed entry gives back
   logic [3:0][1:0]  wn_nseg;
   logic [3:0]       wn_pair01;
   logic [3:0]       wn_pair23;
@@ -330,8 +330,8 @@ module packer_copy
     assign wn_rem[j]   = (!wn_valid[j] || e.flushed) ? 3'd0 : e.is_write ? 3'd4 :
                          {1'b0, e.nseg_minus1} + 3'd1 - wn_next[j];
     assign wn_full[j]    = e.is_write ? 3'd4 : {1'b0, e.nseg_minus1} + 3'd1;
-    assign wn_flushed_lanes[j] = !(wn_valid[j] && e.flushed) ? 3'd0 :
-                                 e.is_write ? 3'd6 : {1'b0, e.nseg_minus1} + 3'd1;
+    assign wn_flushed_lanes[j] = !(wn_valid[j] && e.flushed) ? 4'd0 : e.is_write ? WRITE_CHARGE :
+                                 {2'd0, e.nseg_minus1} + 4'd1 + 4'(e.pair01) + 4'(e.pair23);
     for (genvar f = 0; f < 4; f++) begin : g_free
       logic [4:0] part;
       assign part = e.is_write ? {wn_next[j], 2'd0} :
@@ -359,7 +359,7 @@ module packer_copy
   logic [3:0][2:0]            win_rem;          // remaining lanes
   logic [111:0]               win_take;
   logic [3:0][2:0]            win_full;
-  logic [3:0][2:0]            win_flushed_lanes;
+  logic [3:0][3:0]            win_flushed_lanes;
   logic                       win_old;
   logic [2:0]                 mid_lanes;
   logic                       mid_stop;
@@ -367,7 +367,7 @@ module packer_copy
   logic [3:0]                 mid_took;
   logic [3:0]                 mid_full;
   logic [2:0]                 mid_next;
-  logic [4:0][4:0]            mid_flushed_ahead;
+  logic [4:0][5:0]            mid_flushed_ahead;
   logic                       expired;
   logic                       credit_ok;
   cmd_desc_t                  desc;
@@ -558,12 +558,15 @@ module packer_copy
   assign uncredited = state_own.issued - sent_count;
   assign limit      = (admit_limit > 8'd63) ? 6'd63 : admit_limit[5:0];
 
-  // Three lanes per slot of the limit, less three per uncredited command and the pending request's own need
+  // The charge is kept in quarter slots. Keys are taken in order while they fit, so a closed command leaves
+  // a lane empty only when the key that did not fit is a pair with three lanes taken. A key therefore costs
+  // one lane, and a pair one lane more, of four per command. The limit is four per slot, less four per
+  // uncredited command and the pending request's own need.
   logic signed [9:0] limit_lanes;
   logic [4:0]        uncredited_lanes;
 
-  assign limit_lanes      = $signed(10'({limit, 1'b0}) + 10'(limit));
-  assign uncredited_lanes = 5'({uncredited, 1'b0}) + 5'(uncredited);
+  assign limit_lanes      = $signed(10'({limit, 2'b00}));
+  assign uncredited_lanes = {uncredited, 2'b00};
 
   // Ages are kept in units of 4 cycles, the length of a decision round, modulo 128 cycles with a flag for older
   // entries. The hold limit is rounded up to whole units and saturates at 124 cycles.
@@ -655,14 +658,15 @@ module packer_copy
   // FREED CHARGE OF THE ROUND
   // The lanes of flushed entries are summed ahead in the first half, so the second half only picks the sum for
   // its retire count. The result is applied from a local register in the apply cycle.
-  logic [4:0][4:0] flushed_ahead;    // flushed lanes among the first k window entries
-  logic [4:0]      flushed_sum;
+  logic [4:0][5:0] flushed_ahead;    // charge of the flushed entries among the first k window entries
+  logic [5:0]      flushed_sum;
+  logic [1:0]      pairs_taken;
   logic [7:0]      freed_if_issue;
   logic [7:0]      freed_now;
   logic [7:0]      freed;
 
   always_comb begin
-    flushed_sum = 5'd0;
+    flushed_sum = 6'd0;
     for (int j = 0; j < 4; j++) begin
       flushed_ahead[j] = flushed_sum;
       flushed_sum      = flushed_sum + {2'd0, win_flushed_lanes[j]};
@@ -671,9 +675,12 @@ module packer_copy
   end
 
   always_comb begin
-    freed_if_issue = {3'd0, mid_flushed_ahead[retire_if_issue]} +
-                     (((mid_took & win_write) != 4'b0000) ? 8'd6 : {5'd0, mid_lanes});
-    freed_now      = issue_now ? freed_if_issue : head_flushed ? {3'd0, mid_flushed_ahead[retire_if_wait]} : 8'd0;
+    // At most two pairs fit in a command
+    pairs_taken = 2'd0;
+    for (int k = 0; k < 16; k++) pairs_taken = pairs_taken + 2'(key_pair_next[k]);
+    freed_if_issue = {2'd0, mid_flushed_ahead[retire_if_issue]} +
+                     (((mid_took & win_write) != 4'b0000) ? {4'd0, WRITE_CHARGE} : {5'd0, mid_lanes} + {6'd0, pairs_taken});
+    freed_now      = issue_now ? freed_if_issue : head_flushed ? {2'd0, mid_flushed_ahead[retire_if_wait]} : 8'd0;
   end
 
   // NEXT STATE
@@ -688,13 +695,13 @@ module packer_copy
   logic            blocked;
   logic            pick;
   logic            admit;
-  logic [2:0]      need;
+  logic [3:0]      need;
   logic [1:0]      adm_parity_ok;
   logic            kill_now;
   logic            kill_own;
   logic            apply_own;
   logic [1:0]      fits;
-  logic [1:0][2:0] need_next;         // lanes of the request pending next cycle
+  logic [1:0][3:0] need_next;         // charge of the request pending next cycle
 
   logic [DEPTH-1:0] flushed_n;
   logic [DEPTH-1:0] old_n;
@@ -707,9 +714,9 @@ module packer_copy
   logic            applied_n;
   logic [1:0]      kill_pending_n;
   logic [1:0]      adm_pending_n, adm_bad_n, ack_n, grant_n;
-  logic [1:0][2:0] adm_need_n;
+  logic [1:0][3:0] adm_need_n;
   logic [1:0]      adm_queued_n, adm_qbad_n, in_valid, in_bad;
-  logic [1:0][2:0] adm_qneed_n, in_need;
+  logic [1:0][3:0] adm_qneed_n, in_need;
   logic            round_robin_n;
   decision_t       decision_n;
   logic            push_n;
@@ -812,8 +819,8 @@ module packer_copy
     adm_qneed_n   = v.adm_qneed;
     for (int l = 0; l < 2; l++) begin
       in_valid[l] = adm_req[l] || !adm_parity_ok[l];
-      in_bad[l]   = !adm_parity_ok[l] || (!adm_write[l] && (adm_lanes[l] == 3'd0 || adm_lanes[l] > 3'd4));
-      in_need[l]  = adm_write[l] ? 3'd6 : adm_lanes[l];
+      in_bad[l]   = !adm_parity_ok[l] || (!adm_write[l] && (adm_lanes[l] == 3'd0 || adm_lanes[l] > 3'd6));
+      in_need[l]  = adm_write[l] ? WRITE_CHARGE : {1'b0, adm_lanes[l]};
       if (ack_n[l]) begin
         adm_pending_n[l] = adm_queued_v[l] || in_valid[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];

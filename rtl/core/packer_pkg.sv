@@ -9,6 +9,10 @@ package packer_pkg;
   localparam int RW      = AW - 2;         // row bits within a bank
   localparam int CREDITS = 6;              // commands allowed between the packer and the pins
 
+  // A table write is charged in quarter slots for its own command, which leaves two TCAM cycles later than a
+  // search, and for the short command that may leave before it: 60 + 20 + 60 ns, so two and a half slots
+  localparam logic [3:0] WRITE_CHARGE = 4'd10;
+
   // REQUEST PAYLOAD
   // Written once when the request enters the buffer and never changed, so each copy keeps its own and the
   // copies vote only what they read from it.
@@ -59,7 +63,7 @@ package packer_pkg;
     logic [AW:0]          scan;           // first entry of the decision window
     logic [AW:0]          tail;
     logic [2:0]           first_next;     // first segment not yet issued of the entry at scan
-    logic [7:0]           charge;         // pending search lanes plus six per pending write (two slots)
+    logic [7:0]           charge;         // in quarter slots: a lane per key, one more per pair
     logic [AW:0]          pending;        // admitted requests not yet retired
     logic [2:0]           issued;         // commands issued, modulo 8
     logic [7:0]           now;
@@ -68,10 +72,10 @@ package packer_pkg;
     logic [1:0]           kill_pending;
     logic [1:0]           adm_pending;
     logic [1:0]           adm_bad;
-    logic [1:0][2:0]      adm_need;       // lanes, or 6 for a write
+    logic [1:0][3:0]      adm_need;       // quarter slots
     logic [1:0]           adm_queued;     // a second request waiting behind the pending one
     logic [1:0]           adm_qbad;
-    logic [1:0][2:0]      adm_qneed;
+    logic [1:0][3:0]      adm_qneed;
     logic                 round_robin;
     decision_t            decision;
     logic                 push_wait;      // descriptor being gathered

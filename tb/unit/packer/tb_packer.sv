@@ -99,6 +99,11 @@ module tb_packer;
     return r_write[id] ? 0 : r_nseg[id];
   endfunction
 
+  // Charge of a search in quarter slots, as the allocator asks for it: a lane per key, one more per pair
+  function automatic int units_of(input int id);
+    return r_write[id] ? 0 : r_nseg[id] + int'(r_p01[id]) + int'(r_p23[id]);
+  endfunction
+
   function automatic int all_segs(input int id);
     return r_write[id] ? 1 : (1 << r_nseg[id]) - 1;
   endfunction
@@ -134,9 +139,9 @@ module tb_packer;
     l = r_link[id];
     @(negedge clk);
     adm_req[l]   = 1'b1;
-    adm_lanes[l] = 3'(lanes_of(id));
+    adm_lanes[l] = 3'(units_of(id));
     adm_write[l] = r_write[id];
-    adm_par[l]   = ^{1'b1, 3'(lanes_of(id)), r_write[id]};
+    adm_par[l]   = ^{1'b1, 3'(units_of(id)), r_write[id]};
     @(negedge clk);
     adm_req[l]   = 1'b0;
     adm_lanes[l] = 3'd0;
@@ -576,18 +581,20 @@ module tb_packer;
         if (!r_granted[j]) continue;
         if (r_issued[j] != 0) continue;
         if (r_write[j]) writes_pending += (r_issued[j] == 0) ? 1 : 0;
-        else for (int s = 0; s < r_nseg[j]; s++) lanes_pending += ((r_issued[j] >> s) & 1) ? 0 : 1;
+        else for (int s = 0; s < r_nseg[j]; s++)
+          if (((r_issued[j] >> s) & 1) == 0)
+            lanes_pending += ((s == 0 && r_p01[j]) || (s == 2 && r_p23[j])) ? 2 : 1;
         if (r_issued[j] != all_segs(j)) held++;
       end
       if (r_write[id])
-        expect_grant = (lanes_pending + 2) / 3 + 2 * writes_pending + 2 + (pushed - sent) <= limit;
+        expect_grant = (lanes_pending + 10 * writes_pending + 10 + 3) / 4 + (pushed - sent) <= limit;
       else
-        expect_grant = (lanes_pending + lanes_of(id) + 2) / 3 + 2 * writes_pending + (pushed - sent) <= limit;
+        expect_grant = (lanes_pending + 10 * writes_pending + units_of(id) + 3) / 4 + (pushed - sent) <= limit;
       expect_grant = expect_grant && held < packer_pkg::DEPTH;
       admit(id, granted);
       check(granted == expect_grant,
-            $sformatf("charge limit %0d: request %0d (%0d lanes, write %0d) with %0d lanes, %0d writes, %0d uncredited, %0d held: grant %0d expected %0d",
-                      limit, id, lanes_of(id), r_write[id], lanes_pending, writes_pending, pushed - sent, held,
+            $sformatf("charge limit %0d: request %0d (%0d quarter slots, write %0d) with %0d quarter slots, %0d writes, %0d uncredited, %0d held: grant %0d expected %0d",
+                      limit, id, units_of(id), r_write[id], lanes_pending, writes_pending, pushed - sent, held,
                       granted, expect_grant));
     end
     send_budget = -1;

@@ -16,6 +16,9 @@ Packer wait runs from the admission request to beat 0 of the command that carrie
 adds an assumed 200 ns from beat 0 to the result leaving, without the TCAM latency, to the time from the last
 request word to beat 0.
 
+The defaults of the model changed later (charge in quarter slots, descriptor to beat 0 in 10 TCAM cycles, table
+writes two cycles late, see runs/packer_busy/). The figures below are those of `--thirds --build 15 --write-loss 0`.
+
 ```
 make -f mk/packer.mk packer-model        # build/packer/model/packer_model --traffic reference --us 20000
 build/packer/model/packer_model --us 20000 --seed 2
