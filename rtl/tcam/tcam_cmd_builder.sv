@@ -56,11 +56,15 @@ module tcam_cmd_builder
 
   localparam int LAST_LATENCY = KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY;
 
+  // A write may start reading two cycles early, while the frame before it is still being assembled, only if
+  // its captures cannot overtake that assembly, which holds for equal read latencies
+  localparam bit EARLY_WRITE = KS_READ_LATENCY == DR_READ_LATENCY;
+
   // DESCRIPTOR INTAKE
   // Tag map room and hold are judged when a frame starts. A search leaves at a fixed distance behind its
   // start, beat 0 from the descriptor and each key beat as its read returns, so frames six cycles apart
-  // follow each other on the pins. A table write leaves only after all its words were read and checked, and
-  // the next frame waits for it.
+  // follow each other on the pins. A table write leaves only after all its words were read and checked, so
+  // it starts as soon as the key store ports are free and the next frame waits for it.
   cmd_desc_t        cur;
   logic [3:0][5:0]  cur_db;
   logic             cur_valid;
@@ -73,9 +77,12 @@ module tcam_cmd_builder
   logic       cur_consumed;
 
   logic       write_busy;
+  logic [1:0] writes_open;          // started and not yet past the point where a search may follow
 
-  assign start    = f == 3'd0 && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold &&
-                    !write_busy;
+  // A write behind a write may start at the usual time, because its own check delays it past the beats of
+  // the one ahead
+  assign start    = ((f == 3'd0 && (!write_busy || cur.is_write)) || (EARLY_WRITE && cur.is_write && f >= 3'd4 &&
+                     !write_busy)) && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold;
   assign drop_cur = f == 3'd0 && cur_valid && cur_bad;
   assign active   = start || (f >= 3'd1 && f <= 3'd3);
 
@@ -104,12 +111,27 @@ module tcam_cmd_builder
   always_ff @(posedge clk) begin
     if (rst) begin
       f <= '0;
+    end else if (start) begin
+      f <= 3'd1;
     end else if (f == 3'd0) begin
-      if (start) f <= 3'd1;
+      f <= 3'd0;
     end else if (f == 3'd5) begin
       f <= 3'd0;
     end else begin
       f <= f + 1'b1;
+    end
+  end
+
+  // FRAME HEADER
+  // A search takes its tag at the start and stamps its lanes with the time beat 0 reaches the pins. Both
+  // travel with the frame's reads, because a write may start before the frame ahead is assembled.
+  logic [TAG_BITS-1:0]  fh_tag;
+  logic [TIME_BITS-1:0] fh_time;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fh_tag  <= next_tag;
+      fh_time <= now + TIME_BITS'(KS_READ_LATENCY + 1);
     end
   end
 
@@ -126,6 +148,8 @@ module tcam_cmd_builder
     logic       desc_read;
     logic       release_slot;
     logic       is_write;
+    logic [TAG_BITS-1:0]  tag;            // of a search
+    logic [TIME_BITS-1:0] stamp;          // time beat 0 of a search reaches the pins
   } read_t;
 
   read_t      rd_now;
@@ -154,6 +178,8 @@ module tcam_cmd_builder
     rd_now.seg          = cur.is_write ? k_now : lane_now.seg;
     rd_now.last         = cur.is_write ? 1'b1 : lane_now.last;
     rd_now.is_write     = cur.is_write;
+    rd_now.tag          = start ? next_tag : fh_tag;
+    rd_now.stamp        = start ? now + TIME_BITS'(KS_READ_LATENCY + 1) : fh_time;
     rd_now.key_read     = rd_now.valid;
     rd_now.desc_read    = rd_now.valid && (!cur.is_write || k_now == 2'd0);
     rd_now.release_slot = rd_now.valid && (cur.is_write ? k_now == 2'd3 : lane_now.last);
@@ -185,28 +211,6 @@ module tcam_cmd_builder
   assign rd_desc  = rd_pipe[DR_READ_LATENCY];
   assign rd_done  = rd_pipe[LAST_LATENCY+1];
   assign asm_fire = rd_done.frame && rd_done.k == 2'd3;
-
-  // FRAME HEADER
-  // A search takes its tag at the start and stamps its lanes with the time beat 0 reaches the pins
-  logic                 fh_write;
-  logic [TAG_BITS-1:0]  fh_tag;
-  logic [TIME_BITS-1:0] fh_time;
-  logic                 ph_write;
-  logic [TAG_BITS-1:0]  ph_tag;
-  logic [TIME_BITS-1:0] ph_time;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      fh_write <= cur.is_write;
-      fh_tag   <= next_tag;
-      fh_time  <= now + TIME_BITS'(KS_READ_LATENCY + 1);
-    end
-    if (f == 3'd5) begin
-      ph_write <= fh_write;
-      ph_tag   <= fh_tag;
-      ph_time  <= fh_time;
-    end
-  end
 
   // LANE CAPTURE
   // Every lane of a frame is captured, read or not, so nothing has to be cleared between frames. Keys of
@@ -262,29 +266,43 @@ module tcam_cmd_builder
                          cur_lanes_on[1] ? cur_db[1] : 6'd0, cur_lanes_on[0] ? cur_db[0] : 6'd0, 30'b0};
 
   // TABLE WRITE ASSEMBLY
-  // A write is sent only when its descriptor and every key word it uses are correct. A write with an
-  // uncorrectable word is completed without sending, and one whose request cannot be named is dropped.
-  logic       write_wide;
-  logic       write_kerr;
-  logic       write_send;
-  logic       write_local;
-  logic       write_go;
-  logic       asm_search;
-  logic [3:0] entry_lanes;
+  // A write is sent only when its descriptor and every key word it uses are correct, decided as its last
+  // key word returns. A write with an uncorrectable word is completed without sending, and one whose request
+  // cannot be named is dropped.
+  logic                write_wide;
+  logic                write_last_kerr;
+  logic                write_kerr;
+  logic                write_check;
+  logic                write_send;
+  logic                write_sent;       // from the decision to the frame's assembly
+  logic [TAG_BITS-1:0] write_tag;
+  logic                write_local;
+  logic                write_done;
+  logic                write_go;
+  logic                asm_search;
+  logic [3:0]          entry_lanes;
 
-  assign write_wide  = lane_desc[0].wide;
-  assign write_kerr  = lane_kerr[0] || lane_kerr[1] || (write_wide && (lane_kerr[2] || lane_kerr[3]));
-  assign write_send  = asm_fire && ph_write && lane_named[0] && !lane_unc[0] && !write_kerr;
-  assign write_local = asm_fire && ph_write && lane_named[0] && (lane_unc[0] || write_kerr);
-  assign asm_search  = asm_fire && !ph_write;
-  assign entry_lanes = write_local ? 4'b0001 : write_send ? 4'b0001 : asm_search ? lane_named : 4'b0000;
+  assign write_wide      = lane_desc[0].wide;
+  assign write_last_kerr = ks_runcorr[rd_key.link];
+  assign write_kerr      = lane_kerr[0] || lane_kerr[1] || (write_wide && (lane_kerr[2] || write_last_kerr));
+  assign write_check     = rd_key.frame && rd_key.k == 2'd3 && rd_key.is_write;
+  assign write_send      = write_check && lane_named[0] && !lane_unc[0] && !write_kerr;
+  assign write_done      = asm_fire && rd_done.is_write;
+  assign write_local     = write_done && lane_named[0] && !write_sent;
+  assign asm_search      = asm_fire && !rd_done.is_write;
+  assign entry_lanes     = write_done && (write_sent || write_local) ? 4'b0001 :
+                           asm_search ? lane_named : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_go <= 1'b0;
+      write_go   <= 1'b0;
+      write_sent <= 1'b0;
     end else begin
       write_go <= write_send;
+      if (write_send)      write_sent <= 1'b1;
+      else if (write_done) write_sent <= 1'b0;
     end
+    if (write_send) write_tag <= next_tag;
     if (start && !cur.is_write)
       beat0_q <= search_beat0;
     else if (write_send)
@@ -301,6 +319,8 @@ module tcam_cmd_builder
   logic         send_write;
   logic         send_narrow;      // write of 80 bits, whose last two key words are not sent
   logic [359:0] key_stream;
+
+  assign write_busy = writes_open != 2'd0;
   logic [71:0]  key_beat;
 
   assign launch_search = rd_key.frame && rd_key.k == 2'd0 && !rd_key.is_write;
@@ -322,7 +342,7 @@ module tcam_cmd_builder
       send_next   <= '0;
       send_write  <= 1'b0;
       send_narrow <= 1'b0;
-      write_busy  <= 1'b0;
+      writes_open <= '0;
     end else begin
       if (launch) begin
         send_next   <= 3'd1;
@@ -333,10 +353,10 @@ module tcam_cmd_builder
       end else if (send_next != 3'd0) begin
         send_next   <= send_next + 3'd1;
       end
-      if (start && cur.is_write)
-        write_busy <= 1'b1;
-      else if ((asm_fire && ph_write && !write_send) || (send_write && send_next == 3'd5))
-        write_busy <= 1'b0;
+      // The frame after a write may start while the write's last beats go out, so that its beat 0 follows
+      // beat 5 of the write. By then the write no longer reads the key it overwrites first.
+      writes_open <= writes_open + 2'(start && cur.is_write)
+                     - 2'((write_done && !write_sent) || (send_write && send_next == 3'(5 - KS_READ_LATENCY)));
     end
   end
 
@@ -376,20 +396,20 @@ module tcam_cmd_builder
   logic [1:0]       entry_k;
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
-    assign entry_new[k].tag             = ph_write ? next_tag : ph_tag;
+    assign entry_new[k].tag             = !rd_done.is_write ? rd_done.tag : write_sent ? write_tag : next_tag;
     assign entry_new[k].lane            = 2'(k);
     assign entry_new[k].info.valid      = 1'b1;
     assign entry_new[k].info.link       = lane_link[k];
     assign entry_new[k].info.context_id = lane_desc[k].context_id;
-    assign entry_new[k].info.seg        = ph_write ? 2'd0 : lane_seg[k];
+    assign entry_new[k].info.seg        = rd_done.is_write ? 2'd0 : lane_seg[k];
     assign entry_new[k].info.gen        = lane_desc[k].gen;
     assign entry_new[k].info.epoch      = lane_desc[k].epoch;
-    assign entry_new[k].info.last       = ph_write ? 1'b1 : lane_last[k];
-    assign entry_new[k].info.is_write   = ph_write;
-    assign entry_new[k].nseg_minus1     = ph_write ? 2'd0 : lane_desc[k].nseg_minus1;
-    assign entry_new[k].ecc_mark        = ph_write ? write_local : lane_kerr[k] || lane_unc[k];
-    assign entry_new[k].no_response     = write_local;
-    assign entry_new[k].issue_time      = ph_write ? now : ph_time;
+    assign entry_new[k].info.last       = rd_done.is_write ? 1'b1 : lane_last[k];
+    assign entry_new[k].info.is_write   = rd_done.is_write;
+    assign entry_new[k].nseg_minus1     = rd_done.is_write ? 2'd0 : lane_desc[k].nseg_minus1;
+    assign entry_new[k].ecc_mark        = rd_done.is_write ? !write_sent : lane_kerr[k] || lane_unc[k];
+    assign entry_new[k].no_response     = rd_done.is_write && !write_sent;
+    assign entry_new[k].issue_time      = rd_done.is_write ? now : rd_done.stamp;
     assign entry_new[k].write_index     = lane_desc[k].info[23:0];
   end
 
@@ -423,7 +443,7 @@ module tcam_cmd_builder
   // A credit goes back when beat 0 leaves, or when a command is dropped without being sent
   assign ev_entry  = tm_we;
   assign ev_tag    = (start && !cur.is_write) || write_send;
-  assign ev_credit = 2'(launch) + 2'(drop_cur) + 2'(asm_fire && ph_write && !write_send);
+  assign ev_credit = 2'(launch) + 2'(drop_cur) + 2'(write_done && !write_sent);
   assign issue_event = {^{1'b1, ev_entry, ev_tag, ev_credit}, ev_entry, ev_tag, ev_credit};
 
   // COUNTERS

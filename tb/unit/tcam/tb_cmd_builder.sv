@@ -425,6 +425,10 @@ module tb_cmd_builder #(
   int           frames_seen = 0;
   int           last_beat0 = -100;
   realtime      beat0_time = 0;
+  bit           last_was_write = 1'b0;
+  int           write_follow_max = 0;
+  int           write_lag_max = 0;
+  int           write_write_max = 0;
   int           cycle = 0;
   int           min_spacing = 1000;
   int           entry_cmd = 0;
@@ -444,6 +448,13 @@ module tb_cmd_builder #(
         beat_no = 0;
         got_frame = '0;
         if (cycle - last_beat0 < min_spacing) min_spacing = cycle - last_beat0;
+        if (last_was_write && tcam_cmd[71:68] == OP_SEARCH && cycle - last_beat0 > write_follow_max)
+          write_follow_max = cycle - last_beat0;
+        if (!last_was_write && tcam_cmd[71:68] == OP_WRITE && cycle - last_beat0 > write_lag_max)
+          write_lag_max = cycle - last_beat0;
+        if (last_was_write && tcam_cmd[71:68] == OP_WRITE && cycle - last_beat0 > write_write_max)
+          write_write_max = cycle - last_beat0;
+        last_was_write = tcam_cmd[71:68] == OP_WRITE;
         last_beat0 = cycle;
         beat0_time = $realtime - 5.0;
       end else if (tcam_valid) begin
@@ -569,6 +580,29 @@ module tb_cmd_builder #(
     for (int i = 0; i < batch_n; i++) push_desc(batch_desc[i], batch_db[i], 1'b0);
     repeat (400) @(posedge tcam_clk);
     check(min_spacing == 6, $sformatf("beat 0 spacing %0d, want 6", min_spacing));
+
+    // WRITES BETWEEN SEARCHES AT FULL RATE
+    // A search queued behind a write must follow the write's last beat without a gap or an overlap.
+    batch = 1'b1;
+    batch_n = 0;
+    for (int i = 0; i < 14; i++) begin
+      if (i == 1 || i == 4 || i == 5 || i == 8 || i == 9 || i == 10) make_write(1'(i % 2), 0);
+      else                                                            make_search(4'b1111, 1'(i % 2), 1'b0, -1, 0, -1);
+    end
+    batch = 1'b0;
+    write_follow_max = 0;
+    write_lag_max = 0;
+    write_write_max = 0;
+    min_spacing = 1000;
+    for (int i = 0; i < batch_n; i++) push_desc(batch_desc[i], batch_db[i], 1'b0);
+    repeat (400) @(posedge tcam_clk);
+    check(min_spacing == 6, $sformatf("beat 0 spacing with writes %0d, want 6", min_spacing));
+    check(write_follow_max == 6, $sformatf("search after a write %0d cycles behind its beat 0, want 6",
+                                           write_follow_max));
+    // A write leaves two cycles later than a search would, or four with unequal read latencies
+    check(write_lag_max == (KS_LATENCY == DR_LATENCY ? 8 : 10),
+          $sformatf("write %0d cycles behind the search before it", write_lag_max));
+    check(write_write_max == 6, $sformatf("write %0d cycles behind the write before it, want 6", write_write_max));
 
     // HOLD STOPS ISSUE
     hold <= 1'b1;
