@@ -155,8 +155,7 @@ module packer_copy
     assign arrival[l] = {pack_req[l].link, pack_req[l].slot,
                          pack_req[l].seg_mask[3] ? 2'd3 : pack_req[l].seg_mask[2] ? 2'd2 :
                          pack_req[l].seg_mask[1] ? 2'd1 : 2'd0,
-                         pack_req[l].pair01, pack_req[l].pair23, pack_req[l].is_write, v.now[6:2],
-                         pack_db[l]};
+                         pack_req[l].pair01, pack_req[l].pair23, pack_req[l].is_write, v.now[6:2]};
   end
 
   // ARRIVALS
@@ -257,10 +256,9 @@ module packer_copy
   logic [4:0]                  read_stamp_next;
   logic [3:0]                  read_link_next;
   logic [3:0][SLOT_BITS-1:0]   read_slot_next;
-  logic [3:0][23:0]            read_db_next;
   logic [3:0]                  read_link;
   logic [3:0][SLOT_BITS-1:0]   read_slot;
-  logic [3:0][23:0]            read_db;
+  logic [AW-1:0]               read_index;       // buffer entry of the first window entry
   logic [AW:0]                 read_count;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -278,7 +276,6 @@ module packer_copy
                                  p.is_write};
     assign read_link_next[j]  = p.link;
     assign read_slot_next[j]  = p.slot;
-    assign read_db_next[j]    = p.db;
     if (j == 0) begin : g_first
       assign read_stamp_next = p.stamp;
     end
@@ -291,13 +288,13 @@ module packer_copy
       read_own   <= '0;
       read_link  <= '0;
       read_slot  <= '0;
-      read_db    <= '0;
+      read_index <= '0;
       read_count <= '0;
     end else if (state_own.phase == 2'd3) begin
       read_own   <= read_next;
       read_link  <= read_link_next;
       read_slot  <= read_slot_next;
-      read_db    <= read_db_next;
+      read_index <= read_base[AW-1:0];
       read_count <= own_tail - read_base;
     end
   end
@@ -347,8 +344,7 @@ module packer_copy
   logic                       win_more;
   logic [3:0]                 win_link;
   logic [3:0][SLOT_BITS-1:0]  win_slot;
-  logic [3:0][23:0]           win_db;
-  logic [95:0]                win_db_bits;      // segment databases of key k at 6 k
+  logic [3:0][AW-1:0]         win_entry;        // buffer entry of each window entry
   logic [3:0][1:0]            win_nseg;
   logic [3:0]                 win_pair01;
   logic [3:0]                 win_pair23;
@@ -505,9 +501,41 @@ module packer_copy
     end
   end
 
-  // Third cycle: gather each lane's key
-  assign win_db_bits = win_db;
+  // LANE DATABASES
+  // They never steer a decision and only go to the output, so each copy keeps them in distributed RAM, read
+  // at the entries of the window. Even and odd entries sit in separate RAMs, because both links may arrive in
+  // one cycle and a RAM has one write port.
+  logic [23:0]      db_even [DEPTH/2];
+  logic [23:0]      db_odd  [DEPTH/2];
+  logic [AW-1:0]    db_waddr [2];
+  logic [1:0]       db_to_odd;
+  logic             even_we;
+  logic             odd_we;
+  logic             even_from_b;
+  logic             odd_from_b;
+  logic [3:0][23:0] win_dbs;
+  logic [95:0]      win_db_bits;      // segment databases of key k at 6 k
 
+  assign db_waddr[0]  = own_tail[AW-1:0];
+  assign db_waddr[1]  = own_tail[AW-1:0] + AW'(accept[0]);
+  assign db_to_odd    = {db_waddr[1][0], db_waddr[0][0]};
+  assign even_from_b  = !(accept[0] && !db_to_odd[0]);
+  assign odd_from_b   = !(accept[0] && db_to_odd[0]);
+  assign even_we      = (accept[0] && !db_to_odd[0]) || (accept[1] && !db_to_odd[1]);
+  assign odd_we       = (accept[0] && db_to_odd[0]) || (accept[1] && db_to_odd[1]);
+
+  always_ff @(posedge clk) begin
+    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db[even_from_b];
+    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db[odd_from_b];
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_window_db
+    assign win_dbs[j] = win_entry[j][0] ? db_odd[win_entry[j][AW-1:1]] : db_even[win_entry[j][AW-1:1]];
+  end
+
+  assign win_db_bits = win_dbs;
+
+  // Third cycle: gather each lane's key
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       lane_on[lane]   = 1'b0;
@@ -973,7 +1001,7 @@ module packer_copy
       win_more     <= 1'b0;
       win_link     <= '0;
       win_slot     <= '0;
-      win_db       <= '0;
+      win_entry    <= '0;
       win_nseg     <= '0;
       win_pair01   <= '0;
       win_pair23   <= '0;
@@ -1008,7 +1036,7 @@ module packer_copy
         win_more  <= read_count > (AW+1)'(4);
         win_link  <= read_link;
         win_slot  <= read_slot;
-        win_db    <= read_db;
+        for (int j = 0; j < 4; j++) win_entry[j] <= read_index + AW'(j);
         win_nseg    <= wn_nseg;
         win_pair01  <= wn_pair01;
         win_pair23  <= wn_pair23;

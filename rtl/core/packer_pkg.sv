@@ -24,8 +24,7 @@ package packer_pkg;
     logic                 pair23;
     logic                 is_write;
     logic [4:0]           stamp;          // entry time in units of 4 core cycles, modulo 32
-    logic [3:0][5:0]      db;             // database of each segment, by segment
-  } payload_t;  // 44 bits
+  } payload_t;  // 20 bits
 
   // Selection fields of one window entry as read from a copy's payload and flags
   typedef struct packed {

@@ -772,21 +772,25 @@ module tb_packer;
 
   task automatic store_upset();
     for (int i = 0; i < packer_pkg::DEPTH; i++) begin
-      dut.u_copy1.store[i][34] = !dut.u_copy1.store[i][34];     // slot bit 0
-      dut.u_copy1.store[i][32] = !dut.u_copy1.store[i][32];     // nseg_minus1 bit 0
-      dut.u_copy1.store[i][29] = !dut.u_copy1.store[i][29];     // is_write
-      dut.u_copy1.store[i][0]  = !dut.u_copy1.store[i][0];      // database of segment 0, bit 0
+      dut.u_copy1.store[i][10] = !dut.u_copy1.store[i][10];     // slot bit 0
+      dut.u_copy1.store[i][8]  = !dut.u_copy1.store[i][8];      // nseg_minus1 bit 0
+      dut.u_copy1.store[i][5]  = !dut.u_copy1.store[i][5];      // is_write
       if (upset_same_bit) begin
-        dut.u_copy2.store[i][34] = !dut.u_copy2.store[i][34];
-        dut.u_copy2.store[i][32] = !dut.u_copy2.store[i][32];
-        dut.u_copy2.store[i][29] = !dut.u_copy2.store[i][29];
-        dut.u_copy2.store[i][0]  = !dut.u_copy2.store[i][0];
+        dut.u_copy2.store[i][10] = !dut.u_copy2.store[i][10];
+        dut.u_copy2.store[i][8]  = !dut.u_copy2.store[i][8];
+        dut.u_copy2.store[i][5]  = !dut.u_copy2.store[i][5];
       end else begin
-        dut.u_copy2.store[i][35] = !dut.u_copy2.store[i][35];   // slot bit 1
-        dut.u_copy2.store[i][31] = !dut.u_copy2.store[i][31];   // pair01
-        dut.u_copy2.store[i][43] = !dut.u_copy2.store[i][43];   // link
-        dut.u_copy2.store[i][6]  = !dut.u_copy2.store[i][6];    // database of segment 1, bit 0
+        dut.u_copy2.store[i][11] = !dut.u_copy2.store[i][11];   // slot bit 1
+        dut.u_copy2.store[i][7]  = !dut.u_copy2.store[i][7];    // pair01
+        dut.u_copy2.store[i][19] = !dut.u_copy2.store[i][19];   // link
       end
+    end
+    // databases of segment 0 (bit 0) and segment 1 (bit 6) of every entry
+    for (int i = 0; i < packer_pkg::DEPTH / 2; i++) begin
+      dut.u_copy1.db_even[i][0] = !dut.u_copy1.db_even[i][0];
+      dut.u_copy1.db_odd[i][0]  = !dut.u_copy1.db_odd[i][0];
+      dut.u_copy2.db_even[i][upset_same_bit ? 0 : 6] = !dut.u_copy2.db_even[i][upset_same_bit ? 0 : 6];
+      dut.u_copy2.db_odd[i][upset_same_bit ? 0 : 6]  = !dut.u_copy2.db_odd[i][upset_same_bit ? 0 : 6];
     end
   endtask
 
