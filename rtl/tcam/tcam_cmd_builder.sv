@@ -162,7 +162,7 @@ module tcam_cmd_builder
   logic [3:0][12:0] cur_lanes;
   logic [3:0] cur_lane_valid;
 
-  assign k_now          = f[1:0];
+  assign k_now          = start ? 2'd0 : f[1:0];     // a write may start at f 4 or 5
   assign cur_lanes      = cur.lane;
   assign cur_lane_valid = cur.lane_valid;
   assign lane_now       = lane_t'(cur.is_write ? cur_lanes[0] : cur_lanes[k_now]);

@@ -104,7 +104,7 @@ module tb_cmd_builder #(
   logic [TAGMAP_AW-1:0] tm_wp = '0;
   logic [7:0]           next_tag = '0;
   logic [15:0]          now = '0;
-  logic                 issue_room = 1'b1;
+  logic                 issue_room;
   logic                 hold = 1'b0;
   logic                 tm_we;
   logic [TAGMAP_AW-1:0] tm_addr;
@@ -135,6 +135,14 @@ module tb_cmd_builder #(
     .tcam_cmd(tcam_cmd), .tcam_first(tcam_first), .tcam_valid(tcam_valid), .tcam_par(tcam_par),
     .tcam_rst_n(tcam_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
   );
+
+  // Tag map room that comes and goes, so frames start at every cycle of the frame counter that allows it
+  bit room_jitter = 1'b0;
+
+  always_ff @(posedge tcam_clk) begin
+    if (room_jitter) issue_room <= $urandom_range(0, 2) != 0;
+    else             issue_room <= 1'b1;
+  end
 
   always_ff @(posedge tcam_clk) begin
     now <= now + 1'b1;
@@ -603,6 +611,19 @@ module tb_cmd_builder #(
     check(write_lag_max == (KS_LATENCY == DR_LATENCY ? 8 : 10),
           $sformatf("write %0d cycles behind the search before it", write_lag_max));
     check(write_write_max == 6, $sformatf("write %0d cycles behind the write before it, want 6", write_write_max));
+
+    // THE SAME WITH TAG MAP ROOM COMING AND GOING
+    batch = 1'b1;
+    batch_n = 0;
+    for (int i = 0; i < 30; i++) begin
+      if (i % 3 == 1 || i % 7 == 2) make_write(1'(i % 2), 0);
+      else                          make_search(4'(i % 15 + 1), 1'b0, 1'b0, -1, 0, -1);
+    end
+    batch = 1'b0;
+    room_jitter = 1'b1;
+    for (int i = 0; i < batch_n; i++) push_desc(batch_desc[i], batch_db[i], 1'b0);
+    repeat (600) @(posedge tcam_clk);
+    room_jitter = 1'b0;
 
     // HOLD STOPS ISSUE
     hold <= 1'b1;
