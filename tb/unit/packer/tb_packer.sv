@@ -24,12 +24,14 @@ module tb_packer;
   logic [1:0]                 pack_valid = 2'b00;
   pack_req_t [1:0]            pack_req = '0;
   logic [1:0]                 pack_par = 2'b00;
+  logic [1:0][23:0]           pack_db = '0;
   logic [1:0]                 flush_valid;
   logic [1:0][SLOT_BITS-1:0]  flush_slot;
   logic [1:0]                 flush_par;
   logic [1:0]                 flush_ready = 2'b11;
   logic                       cmd_we;
   cmd_desc_t                  cmd_desc;
+  logic [3:0][5:0]            cmd_db;
   logic                       cmd_par;
   logic [31:0]                stat_commands;
   logic [31:0]                stat_lanes;
@@ -46,8 +48,8 @@ module tb_packer;
   packer dut (
     .clk, .arst, .link_down, .sent_gray, .hold_limit, .admit_limit, .prio_in(1'b0),
     .adm_req, .adm_lanes, .adm_write, .adm_par, .adm_ack, .adm_grant, .adm_ack_par,
-    .pack_valid, .pack_req, .pack_par, .flush_valid, .flush_slot, .flush_par, .flush_ready,
-    .cmd_we, .cmd_desc, .cmd_par, .stat_commands, .stat_lanes, .stat_busy, .stat_errors, .stat_entries,
+    .pack_valid, .pack_req, .pack_par, .pack_db, .flush_valid, .flush_slot, .flush_par, .flush_ready,
+    .cmd_we, .cmd_desc, .cmd_db, .cmd_par, .stat_commands, .stat_lanes, .stat_busy, .stat_errors, .stat_entries,
     .stat_charge, .mismatch_count, .out_mismatch
   );
 
@@ -71,6 +73,7 @@ module tb_packer;
   int  r_nseg [MAX_REQ];
   bit  r_p01 [MAX_REQ];
   bit  r_p23 [MAX_REQ];
+  logic [23:0] r_db [MAX_REQ];    // database of each segment
   bit  r_write [MAX_REQ];
   bit  r_granted [MAX_REQ];
   bit  r_arrived [MAX_REQ];
@@ -96,6 +99,11 @@ module tb_packer;
     return r_write[id] ? 0 : r_nseg[id];
   endfunction
 
+  // Charge of a search in quarter slots, as the allocator asks for it: a lane per key, one more per pair
+  function automatic int units_of(input int id);
+    return r_write[id] ? 0 : r_nseg[id] + int'(r_p01[id]) + int'(r_p23[id]);
+  endfunction
+
   function automatic int all_segs(input int id);
     return r_write[id] ? 1 : (1 << r_nseg[id]) - 1;
   endfunction
@@ -111,6 +119,7 @@ module tb_packer;
     r_p01[id] = p01;
     r_p23[id] = p23;
     r_write[id] = wr;
+    r_db[id] = {$urandom} & 24'hFFFFFF;
     r_granted[id] = 1'b0;
     r_arrived[id] = 1'b0;
     r_flushed[id] = 1'b0;
@@ -130,9 +139,9 @@ module tb_packer;
     l = r_link[id];
     @(negedge clk);
     adm_req[l]   = 1'b1;
-    adm_lanes[l] = 3'(lanes_of(id));
+    adm_lanes[l] = 3'(units_of(id));
     adm_write[l] = r_write[id];
-    adm_par[l]   = ^{1'b1, 3'(lanes_of(id)), r_write[id]};
+    adm_par[l]   = ^{1'b1, 3'(units_of(id)), r_write[id]};
     @(negedge clk);
     adm_req[l]   = 1'b0;
     adm_lanes[l] = 3'd0;
@@ -156,10 +165,12 @@ module tb_packer;
       else        pack_req[1] = request;
       pack_valid[l] = 1'b1;
       pack_par[l]   = ^{1'b1, request};
+      pack_db[l]    = r_write[id] ? 24'd0 : r_db[id];
       @(negedge clk);
       if (l == 0) pack_req[0] = '0;
       else        pack_req[1] = '0;
       pack_valid[l] = 1'b0;
+      pack_db[l]    = '0;
       pack_par[l]   = 1'b0;
     end
   endtask
@@ -247,7 +258,21 @@ module tb_packer;
     {l_link[3], l_slot[3], l_seg[3], l_last[3]} = {32'(lane_word.link), 32'(lane_word.slot), 32'(lane_word.seg), 32'(lane_word.last)};
     for (int lane = 0; lane < 4; lane++) l_valid[lane] = (d.lane_valid >> lane) & 1;
     commands_seen++;
-    check(cmd_par == ^{1'b1, d}, "command descriptor parity");
+    check(cmd_par == ^{1'b1, cmd_db, d}, "command descriptor parity");
+
+    // each search lane carries the database of its key's first segment, a write none
+    for (int lane = 0; lane < 4; lane++) begin
+      int owner;
+      int first_seg;
+      logic [5:0] want_db;
+      want_db = '0;
+      if (l_valid[lane] != 0 && !d.is_write) begin
+        owner = slot_owner[l_link[lane]][l_slot[lane]];
+        first_seg = ((lane < 2 && d.pair01) || (lane >= 2 && d.pair23)) ? (l_seg[lane] & 2) : l_seg[lane];
+        want_db = r_db[owner][6*first_seg +: 6];
+      end
+      check(cmd_db[lane] == want_db, $sformatf("database of lane %0d", lane));
+    end
 
     // skip flushed and finished requests at the head of the stream
     while (stream_head < stream_len &&
@@ -556,18 +581,20 @@ module tb_packer;
         if (!r_granted[j]) continue;
         if (r_issued[j] != 0) continue;
         if (r_write[j]) writes_pending += (r_issued[j] == 0) ? 1 : 0;
-        else for (int s = 0; s < r_nseg[j]; s++) lanes_pending += ((r_issued[j] >> s) & 1) ? 0 : 1;
+        else for (int s = 0; s < r_nseg[j]; s++)
+          if (((r_issued[j] >> s) & 1) == 0)
+            lanes_pending += ((s == 0 && r_p01[j]) || (s == 2 && r_p23[j])) ? 2 : 1;
         if (r_issued[j] != all_segs(j)) held++;
       end
       if (r_write[id])
-        expect_grant = (lanes_pending + 2) / 3 + 2 * writes_pending + 2 + (pushed - sent) <= limit;
+        expect_grant = (lanes_pending + 10 * writes_pending + 10 + 3) / 4 + (pushed - sent) <= limit;
       else
-        expect_grant = (lanes_pending + lanes_of(id) + 2) / 3 + 2 * writes_pending + (pushed - sent) <= limit;
+        expect_grant = (lanes_pending + 10 * writes_pending + units_of(id) + 3) / 4 + (pushed - sent) <= limit;
       expect_grant = expect_grant && held < packer_pkg::DEPTH;
       admit(id, granted);
       check(granted == expect_grant,
-            $sformatf("charge limit %0d: request %0d (%0d lanes, write %0d) with %0d lanes, %0d writes, %0d uncredited, %0d held: grant %0d expected %0d",
-                      limit, id, lanes_of(id), r_write[id], lanes_pending, writes_pending, pushed - sent, held,
+            $sformatf("charge limit %0d: request %0d (%0d quarter slots, write %0d) with %0d quarter slots, %0d writes, %0d uncredited, %0d held: grant %0d expected %0d",
+                      limit, id, units_of(id), r_write[id], lanes_pending, writes_pending, pushed - sent, held,
                       granted, expect_grant));
     end
     send_budget = -1;
@@ -757,6 +784,13 @@ module tb_packer;
         dut.u_copy2.store[i][7]  = !dut.u_copy2.store[i][7];    // pair01
         dut.u_copy2.store[i][19] = !dut.u_copy2.store[i][19];   // link
       end
+    end
+    // databases of segment 0 (bit 0) and segment 1 (bit 6) of every entry
+    for (int i = 0; i < packer_pkg::DEPTH / 2; i++) begin
+      dut.u_copy1.db_even[i][0] = !dut.u_copy1.db_even[i][0];
+      dut.u_copy1.db_odd[i][0]  = !dut.u_copy1.db_odd[i][0];
+      dut.u_copy2.db_even[i][upset_same_bit ? 0 : 6] = !dut.u_copy2.db_even[i][upset_same_bit ? 0 : 6];
+      dut.u_copy2.db_odd[i][upset_same_bit ? 0 : 6]  = !dut.u_copy2.db_odd[i][upset_same_bit ? 0 : 6];
     end
   endtask
 
