@@ -9,7 +9,8 @@ CORE_RTL    := rtl/core/core_pkg.sv rtl/core/fifo_stage.sv rtl/core/alloc_copy.s
                rtl/core/profile_table.sv rtl/core/ctx_table.sv rtl/core/key_store.sv rtl/core/desc_ram.sv \
                rtl/core/slot_free_list.sv rtl/core/req_core.sv
 CORE_TB     := tb/unit/core/tb_req_core.sv
-CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted refused_write_flag flush_write_flag
+CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted refused_write_flag flush_write_flag \
+               first_copy_only
 CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 
 .PHONY: core-lint core-test core-test-verilator core-test-late core-test-icarus core-selftest core-timing \
@@ -46,7 +47,8 @@ core-test-icarus:
 	vvp -n $(CORE_BUILD)/tb_req_core.vvp | tee $(CORE_BUILD)/icarus.log | grep -E 'FAIL|INFO|passed'
 	$(CORE_PASS) $(CORE_BUILD)/icarus.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
-# The testbench must fail on every planted fault (make -j runs them side by side)
+# The testbench must fail on every planted fault (make -j runs them side by side). A run stops at its first
+# failure.
 core-selftest: $(CORE_FAULTS:%=core-fault-%)
 
 core-fault-%:
@@ -58,7 +60,7 @@ core-fault-%:
 	done; \
 	iverilog -g2012 -o $(CORE_BUILD)/plant/$*.vvp -s tb_req_core $$files $(CORE_TB) \
 	  2> $(CORE_BUILD)/plant/$*.build.log || { cat $(CORE_BUILD)/plant/$*.build.log; exit 1; }; \
-	vvp -n $(CORE_BUILD)/plant/$*.vvp > $(CORE_BUILD)/plant/$*.log; \
+	vvp -n $(CORE_BUILD)/plant/$*.vvp +first_fail > $(CORE_BUILD)/plant/$*.log; \
 	result=$$($(CORE_PASS) $(CORE_BUILD)/plant/$*.log | tail -n 1); \
 	echo "$*: $$result"; \
 	echo "$$result" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || { echo "$* was not caught"; exit 1; }

@@ -439,14 +439,14 @@ module alloc_copy
     if (header_ok) begin
       if (hdr_kind == REQ_CONTROL) begin
         if (rx_rerr) begin
-          o.events[EV_RX_ERROR] = 1'b1;
+          o.events[EV_FIFO_ERROR] = 1'b1;
         end else begin
           o.ev_control      = 1'b1;
           o.sent_count      = rx_word0[11:0];
           o.events[EV_LOST] = 1'b1;
         end
       end else begin
-        if (rx_rerr) o.events[EV_RX_ERROR] = 1'b1;
+        if (rx_rerr) o.events[EV_FIFO_ERROR] = 1'b1;
         o.ev_request = 1'b1;
         claim       = ready_count != 2'd0;
         n.rd.valid         = 1'b1;
@@ -474,7 +474,7 @@ module alloc_copy
     o.ks_addr = v.key_addr;
     n.key_we  = 1'b0;
     if (body_accept) begin
-      if (rx_rerr) o.events[EV_RX_ERROR] = 1'b1;
+      if (rx_rerr) o.events[EV_FIFO_ERROR] = 1'b1;
       if (emit) begin
         n.key_we   = v.pkt_keys;
         n.key_addr = {v.pkt_slot, v.seg[1:0]};

@@ -176,14 +176,14 @@ package core_pkg;
   } alloc_out_t;
 
   // EVENT BITS
-  localparam int EV_BUSY     = 0;
-  localparam int EV_DUP      = 1;
-  localparam int EV_BAD      = 2;
-  localparam int EV_PARITY   = 3;   // admission answer, flush report or link status with bad parity
-  localparam int EV_RX_ERROR = 4;   // uncorrectable packet FIFO entry
-  localparam int EV_DROP     = 5;   // retire, release or free list word lost to an uncorrectable error
-  localparam int EV_CTX_ECC  = 6;   // request refused on an uncorrectable context word
-  localparam int EV_LOST     = 7;   // link control packet seen
+  localparam int EV_BUSY       = 0;
+  localparam int EV_DUP        = 1;
+  localparam int EV_BAD        = 2;
+  localparam int EV_PARITY     = 3;   // admission answer, flush report or link status with bad parity
+  localparam int EV_FIFO_ERROR = 4;   // uncorrectable packet, retire or release FIFO word
+  localparam int EV_DROP       = 5;   // retire, release or free list word lost to uncorrectable errors
+  localparam int EV_CTX_ECC    = 6;   // request refused on an uncorrectable context word
+  localparam int EV_LOST       = 7;   // link control packet seen
 
   // COMBINATIONAL OUTPUTS OF A COPY, VOTED BY THE WRAPPER
   typedef struct packed {

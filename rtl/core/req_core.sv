@@ -86,6 +86,9 @@ module req_core
   output logic [15:0]              event_count [8] // indexed by core_pkg EV_*
 );
 
+  localparam int RET_CW = secded_cw(CONTEXT_BITS);
+  localparam int REL_CW = secded_cw(SLOT_BITS);
+
   alloc_state_t            state;
   alloc_out_t              out;
   alloc_comb_t             comb;
@@ -110,11 +113,18 @@ module req_core
   logic [SLOT_BITS-1:0]    dw_slot_q;
   desc_t                   desc_q;
   logic                    ret_empty;
-  logic [CONTEXT_BITS-1:0] ret_rdata;
+  logic [2*RET_CW-1:0]     ret_rdata;
   logic                    ret_rerr;
+  logic [CONTEXT_BITS-1:0] ret_value;
+  logic                    ret_lost;
+  logic                    ret_flagged;
   logic                    rel_empty;
-  logic [SLOT_BITS-1:0]    rel_rdata;
+  logic [2*REL_CW-1:0]     rel_rdata;
   logic                    rel_rerr;
+  logic [SLOT_BITS-1:0]    rel_value;
+  logic                    rel_lost;
+  logic                    rel_flagged;
+  logic [1:0]              fifo_errors;
   logic [IMM_AW:0]         imm_wlevel;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [RET_AW:0]         ret_wlevel;     // the splitter and command builder watch full only
@@ -145,12 +155,12 @@ module req_core
   );
 
   fifo_stage #(.W(CONTEXT_BITS + 1)) u_ret_stage (
-    .clk(core_clk), .rst(core_rst), .clear(1'b0), .src_empty(ret_empty), .src_data({ret_rerr, ret_rdata}),
+    .clk(core_clk), .rst(core_rst), .clear(1'b0), .src_empty(ret_empty), .src_data({ret_lost, ret_value}),
     .src_re(ret_re), .count(ret_count), .first(ret_first), .second(ret_second), .pop(state.ret_pending)
   );
 
   fifo_stage #(.W(SLOT_BITS + 1)) u_rel_stage (
-    .clk(core_clk), .rst(core_rst), .clear(1'b0), .src_empty(rel_empty), .src_data({rel_rerr, rel_rdata}),
+    .clk(core_clk), .rst(core_rst), .clear(1'b0), .src_empty(rel_empty), .src_data({rel_lost, rel_value}),
     .src_re(rel_re), .count(rel_count), .first(rel_first), .second(rel_second), .pop(state.rel_pending)
   );
 
@@ -258,19 +268,59 @@ module req_core
     .empty(imm_empty), .rerr(imm_rerr), .r_flush(1'b0)
   );
 
-  async_fifo #(.DW(CONTEXT_BITS), .AW(RET_AW)) u_ret_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we), .wdata(ret_ctx),
+  // RETIRE AND RELEASE WORDS
+  // The context or slot number crosses twice, each copy under its own SECDED code, so a word that the FIFO
+  // finds uncorrectable still returns its context or slot from the copy that decodes. Only a word with both
+  // copies uncorrectable is lost, and the allocator counts it.
+  logic [RET_CW-1:0] ret_code;
+  logic [REL_CW-1:0] rel_code;
+
+  secded_enc #(.DW(CONTEXT_BITS)) u_ret_enc (.data(ret_ctx), .code(ret_code));
+  secded_enc #(.DW(SLOT_BITS))    u_rel_enc (.data(rel_slot), .code(rel_code));
+
+  async_fifo #(.DW(2 * RET_CW), .AW(RET_AW)) u_ret_fifo (
+    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we), .wdata({ret_code, ret_code}),
     .wcommit(ret_we), .full(ret_full), .wlevel(ret_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(ret_re), .rdata(ret_rdata),
     .empty(ret_empty), .rerr(ret_rerr), .r_flush(1'b0)
   );
 
-  async_fifo #(.DW(SLOT_BITS), .AW(REL_AW)) u_rel_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we), .wdata(rel_slot),
+  async_fifo #(.DW(2 * REL_CW), .AW(REL_AW)) u_rel_fifo (
+    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we), .wdata({rel_code, rel_code}),
     .wcommit(rel_we), .full(rel_full), .wlevel(rel_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(rel_re), .rdata(rel_rdata),
     .empty(rel_empty), .rerr(rel_rerr), .r_flush(1'b0)
   );
+
+  // A clean copy is preferred to a corrected one, because a corrected copy may be a miscorrected triple error.
+  logic [CONTEXT_BITS-1:0] ret_data [2];
+  logic [1:0]              ret_corr;
+  logic [1:0]              ret_unc;
+  logic [SLOT_BITS-1:0]    rel_data [2];
+  logic [1:0]              rel_corr;
+  logic [1:0]              rel_unc;
+
+  for (genvar k = 0; k < 2; k++) begin : g_copy_dec
+    secded_dec #(.DW(CONTEXT_BITS)) u_ret_dec (
+      .code(ret_rdata[k*RET_CW +: RET_CW]), .data(ret_data[k]), .corrected(ret_corr[k]), .uncorrectable(ret_unc[k])
+    );
+    secded_dec #(.DW(SLOT_BITS)) u_rel_dec (
+      .code(rel_rdata[k*REL_CW +: REL_CW]), .data(rel_data[k]), .corrected(rel_corr[k]), .uncorrectable(rel_unc[k])
+    );
+  end
+
+  assign ret_value   = (ret_unc[0] || (ret_corr[0] && !ret_corr[1] && !ret_unc[1])) ? ret_data[1] : ret_data[0];
+  assign ret_lost    = &ret_unc;
+  assign ret_flagged = ret_rerr || |ret_unc;
+  assign rel_value   = (rel_unc[0] || (rel_corr[0] && !rel_corr[1] && !rel_unc[1])) ? rel_data[1] : rel_data[0];
+  assign rel_lost    = &rel_unc;
+  assign rel_flagged = rel_rerr || |rel_unc;
+
+  // flagged words counted as they enter the stages
+  always_ff @(posedge core_clk) begin
+    if (core_rst) fifo_errors <= '0;
+    else          fifo_errors <= {ret_re && ret_flagged, rel_re && rel_flagged};
+  end
 
   // The room flag is registered to keep the FIFO's level arithmetic out of the allocator's cycle. It is
   // then a cycle old and two writes may be in flight, so three entries are kept in reserve.
@@ -281,11 +331,19 @@ module req_core
 
   // EVENT COUNTERS
 
+  // The FIFO error count can take three events in one cycle (packet, retire and release words).
   for (genvar k = 0; k < 8; k++) begin : g_event
+    logic [1:0]  step;
+    logic [16:0] sum;
+
+    assign step = 2'(out.events[k]) + ((k == EV_FIFO_ERROR) ? 2'(fifo_errors[0]) + 2'(fifo_errors[1]) : 2'd0);
+    assign sum  = 17'(event_count[k]) + 17'(step);
+
     always_ff @(posedge core_clk) begin
-      if (core_rst)                                            event_count[k] <= '0;
-      else if (out.events[k] && event_count[k] != 16'hFFFF) event_count[k] <= event_count[k] + 1'b1;
+      if (core_rst) event_count[k] <= '0;
+      else          event_count[k] <= sum[16] ? 16'hFFFF : sum[15:0];
     end
   end
 
 endmodule
+

@@ -34,6 +34,15 @@ FAULTS = {
     "flush_write_flag": ("rtl/core/alloc_copy.sv", [
         ("o.imm.is_write    = v.fl_is_write;", "o.imm.is_write    = 1'b0;"),
     ]),
+    # retire and release words read from their first copy only, so one damaged copy loses the word
+    "first_copy_only": ("rtl/core/req_core.sv", [
+        ("assign ret_value   = (ret_unc[0] || (ret_corr[0] && !ret_corr[1] && !ret_unc[1])) ? ret_data[1] : ret_data[0];",
+         "assign ret_value   = ret_data[0];"),
+        ("assign ret_lost    = &ret_unc;", "assign ret_lost    = ret_unc[0];"),
+        ("assign rel_value   = (rel_unc[0] || (rel_corr[0] && !rel_corr[1] && !rel_unc[1])) ? rel_data[1] : rel_data[0];",
+         "assign rel_value   = rel_data[0];"),
+        ("assign rel_lost    = &rel_unc;", "assign rel_lost    = rel_unc[0];"),
+    ]),
     # gearbox takes the wrong bits when 32 bits are held
     "gearbox": ("rtl/core/req_parser.sv", [
         ("3'd2:    begin ks_wdata <= {buffer[63:32], rx_data[63:16]};",

@@ -99,12 +99,19 @@ module tb_req_core #(
 
   int passed = 0;
   int failed = 0;
+  bit first_fail = 1'b0;      // +first_fail ends the run at the first failure, for the planted-fault runs
+
+  initial first_fail = $test$plusargs("first_fail");
 
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
     else begin
       failed++;
       $display("FAIL %0t: %s", $time, what);
+      if (first_fail) begin
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+      end
     end
   endtask
 
@@ -224,6 +231,30 @@ module tb_req_core #(
     rel_we   <= 1'b0;
   endtask
 
+  // The word is damaged in the FIFO right after its write, before the read side can see the new pointer.
+  // The FIFO word is {copy 1, copy 0} under the FIFO's own code, copy 0 in the low bits.
+  task automatic retire_damaged(input int ctx, input logic [63:0] flips);
+    @(posedge tcam_clk);
+    while (ret_full) @(posedge tcam_clk);
+    ret_we  <= 1'b1;
+    ret_ctx <= ctx[CONTEXT_BITS-1:0];
+    @(posedge tcam_clk);
+    ret_we  <= 1'b0;
+    #1;
+    dut.u_ret_fifo.mem[4'(dut.u_ret_fifo.wptr - 1'b1)] = dut.u_ret_fifo.mem[4'(dut.u_ret_fifo.wptr - 1'b1)] ^ flips;
+  endtask
+
+  task automatic release_damaged(input int slot, input logic [63:0] flips);
+    @(posedge tcam_clk);
+    while (rel_full) @(posedge tcam_clk);
+    rel_we   <= 1'b1;
+    rel_slot <= slot[SLOT_BITS-1:0];
+    @(posedge tcam_clk);
+    rel_we   <= 1'b0;
+    #1;
+    dut.u_rel_fifo.mem[4'(dut.u_rel_fifo.wptr - 1'b1)] = dut.u_rel_fifo.mem[4'(dut.u_rel_fifo.wptr - 1'b1)] ^ flips;
+  endtask
+
   // Driven on the falling edge, so the read latency is measured in whole cycles in either simulator
   task automatic read_key(input int slot, input int seg, output logic [79:0] key, output bit unc);
     int waits;
@@ -333,6 +364,12 @@ module tb_req_core #(
       end
     end
   end
+
+  // FREE LIST WRITES
+
+  int freed_last = -1;
+
+  always @(posedge core_clk) if (!core_rst && dut.out.fl_we) freed_last = int'(dut.out.fl_wdata);
 
   // PACKET BUILDER
 
@@ -533,6 +570,10 @@ module tb_req_core #(
   int         stress_imm;
   int         stress_packs;
   alloc_state_t upset_state;
+  int         fifo_errors_before;
+  int         drops_before;
+  logic [63:0] ret_flips [4];
+  logic [63:0] rel_flips [4];
   int         cycles;
   profile_t   readback;
   logic [2:0] flip;
@@ -773,6 +814,39 @@ module tb_req_core #(
     end
     scrub_interval = 24'd64;
 
+    // RETIRE AND RELEASE WORDS WITH UNCORRECTABLE ERRORS
+    // Two flips in copy 0, two in copy 1, one in each: every word returns its context and slot. A retire
+    // and a release are 18 and 14 bits per copy.
+    ret_flips[0] = 64'h21;
+    ret_flips[1] = 64'h21 << 18;
+    ret_flips[2] = 64'h8 | (64'h4 << 18);
+    rel_flips[0] = 64'h41;
+    rel_flips[1] = 64'h41 << 14;
+    rel_flips[2] = 64'h2 | (64'h10 << 14);
+    fifo_errors_before = int'(event_count[EV_FIFO_ERROR]);
+    drops_before       = int'(event_count[EV_DROP]);
+    for (int f = 0; f < 3; f++) begin
+      int s;
+      send_search(3500 + f, 0, 1);
+      check_outcomes("request before a damaged retire");
+      s = ok_slots.pop_front();
+      retire_damaged(3500 + f, ret_flips[f]);
+      release_damaged(s, rel_flips[f]);
+      ctx_busy[3500 + f] = 1'b0;
+      free_slots++;
+      expected_credit++;
+      settle();
+      check(freed_last == s, $sformatf("slot %0d back from a damaged release word, case %0d", s, f));
+      send_search(3500 + f, 0, 1);
+      check_outcomes($sformatf("context back after a damaged retire word, case %0d", f));
+      retire_all();
+    end
+    check(int'(event_count[EV_FIFO_ERROR]) - fifo_errors_before == 6,
+          $sformatf("damaged retire and release words counted, %0d of 6",
+                    int'(event_count[EV_FIFO_ERROR]) - fifo_errors_before));
+    check(event_count[EV_DROP] == 16'(drops_before), "no retire or release lost to a word with one good copy");
+    check_credit("damaged retire and release words");
+
     // line rate of one-segment searches on distinct contexts
     rx_hold = 1'b1;
     for (int i = 0; i < 200; i++) send_search(1000 + i, 0, 1);
@@ -938,6 +1012,34 @@ module tb_req_core #(
     for (int c = 0; c < 8; c++) send_search(3400 + c, 0, 1);
     check_outcomes("contexts free after random traffic");
     retire_all();
+
+    // RETIRE AND RELEASE WORDS WITH BOTH COPIES DAMAGED
+    // The residual case: the context stays busy until a later retire and the slot is lost until the reset.
+    // The release still counts as a credit.
+    ret_flips[3] = ret_flips[0] | ret_flips[1];
+    rel_flips[3] = rel_flips[0] | rel_flips[1];
+    fifo_errors_before = int'(event_count[EV_FIFO_ERROR]);
+    drops_before       = int'(event_count[EV_DROP]);
+    send_search(3520, 0, 1);
+    check_outcomes("request before a lost retire");
+    held_slot  = ok_slots.pop_front();
+    freed_last = -1;
+    retire_damaged(3520, ret_flips[3]);
+    release_damaged(held_slot, rel_flips[3]);
+    expected_credit++;
+    settle();
+    check(int'(event_count[EV_DROP]) - drops_before == 2, "retire and release with both copies damaged counted as lost");
+    check(int'(event_count[EV_FIFO_ERROR]) - fifo_errors_before == 2, "both damaged words counted as FIFO errors");
+    check(freed_last == -1, "no slot returned from a release with both copies damaged");
+    send_search(3520, 0, 1);
+    check_outcomes("context still busy after a lost retire");
+    retire(3520);
+    repeat (20) @(posedge core_clk);
+    ctx_busy[3520] = 1'b0;
+    send_search(3520, 0, 1);
+    check_outcomes("context back after a clean retire");
+    retire_all();
+    check_credit("lost retire and release");
 
     // DEVICE RESET IN MID-TRAFFIC
     // Contexts busy before the reset must be idle after it, and a request waiting in the packet
