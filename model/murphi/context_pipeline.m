@@ -1,6 +1,6 @@
 const
   CONTEXTS     : 2;      -- two contexts are enough for a collision and a bystander
-  BYPASS_DEPTH : 3;      -- writes compared at DEC: 3 = WB, WB-1, WB-2; 0 = no bypass
+  BYPASS_DEPTH : 4;      -- writes compared at DEC: 4 = WB, WB-1, WB-2, WB-3; 0 = no bypass
   SCRUB_GUARD  : true;   -- scrub write-back skipped when the word was written since its read
   RELEASE_SLOTS : 2;     -- retire FIFO depth
 
@@ -34,16 +34,19 @@ var
   table    : array [Context] of Word;
 
   -- PIPELINE
-  -- An operation issues its table read at entry (RD), gets the corrected word two
-  -- cycles later at DEC and writes at WB. A read in the cycle of a write to the
-  -- same word may return the old or the new word. DEC compares its context with
-  -- the write now in WB and the writes of the two cycles before, which are exactly
-  -- the writes that its own read may have missed, and the youngest match wins.
+  -- An operation issues its table read at entry (RD), passes the block RAM output
+  -- register (RAM) and the decoder (COR), gets the corrected word three cycles
+  -- later at DEC and writes at WB. A read in the cycle of a write to the same word
+  -- may return the old or the new word. DEC compares its context with the write
+  -- now in WB and the writes of the three cycles before, which are exactly the
+  -- writes that its own read may have missed, and the youngest match wins.
+  ram      : Op;
   cor      : Op;
   dec      : Op;
   wb       : Write;
   hist1    : Write;    -- written one cycle ago
   hist2    : Write;    -- written two cycles ago
+  hist3    : Write;    -- written three cycles ago
 
   -- RETIRE FIFO
   rel_ctx   : array [0..RELEASE_SLOTS-1] of Context;
@@ -83,6 +86,7 @@ function bypass(o : Op) : Word;
 var v : Word;
 begin
   v := o.data;
+  if BYPASS_DEPTH >= 4 & hist3.valid & hist3.ctx = o.ctx then v := hist3.data; end;
   if BYPASS_DEPTH >= 3 & hist2.valid & hist2.ctx = o.ctx then v := hist2.data; end;
   if BYPASS_DEPTH >= 2 & hist1.valid & hist1.ctx = o.ctx then v := hist1.data; end;
   if BYPASS_DEPTH >= 1 & wb.valid & wb.ctx = o.ctx then v := wb.data; end;
@@ -91,7 +95,8 @@ end;
 
 function quiet() : boolean;
 begin
-  return !cor.valid & !dec.valid & !wb.valid & !hist1.valid & !hist2.valid & !scrub_valid;
+  return !ram.valid & !cor.valid & !dec.valid & !wb.valid & !hist1.valid & !hist2.valid & !hist3.valid
+         & !scrub_valid;
 end;
 
 -- START
@@ -105,11 +110,13 @@ begin
     undefine owned_gen[c];
     released[c] := false;
   end;
+  clear_op(ram);
   clear_op(cor);
   clear_op(dec);
   clear_write(wb);
   clear_write(hist1);
   clear_write(hist2);
+  clear_write(hist3);
   undefine rel_ctx;
   undefine rel_gen;
   rel_count := 0;
@@ -235,6 +242,7 @@ begin
   end;
 
   -- ADVANCE
+  hist3 := hist2;
   hist2 := hist1;
   if wb.valid then
     hist1 := wb;
@@ -243,7 +251,8 @@ begin
   end;
   wb := next_wb;
   dec := cor;
-  cor := entry;
+  cor := ram;
+  ram := entry;
 
   -- SPLITTER RETIRES
   if push > 0 then

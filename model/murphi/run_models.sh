@@ -19,6 +19,7 @@ runs=(
   "context_pipeline.m|BYPASS_DEPTH=0|context admitted twice while busy"
   "context_pipeline.m|BYPASS_DEPTH=1|context admitted twice while busy"
   "context_pipeline.m|BYPASS_DEPTH=2|context admitted twice while busy"
+  "context_pipeline.m|BYPASS_DEPTH=3|context admitted twice while busy"
   "context_pipeline.m|SCRUB_GUARD=false|table matches ownership"
   "request_lifecycle.m|CONTEXTS=1|pass"
   "request_lifecycle.m|CREDITS=false|pass"

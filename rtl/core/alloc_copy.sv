@@ -149,6 +149,7 @@ module alloc_copy
   logic                    pkt_err;
   logic                    pkt_cut;
   op_t                     rd_m;
+  op_t                     ram_m;
   op_t                     cor_m;
   op_t                     dec_m;
   adm_entry_t [ADM_DEPTH-1:0] adm_m;
@@ -163,6 +164,7 @@ module alloc_copy
   adm_entry_t              push_entry;
   logic                    head_valid;
   logic                    head_done;
+  logic                    head_refused;
   logic                    adm_credit;
   logic                    flush_fl_push;
   logic                    flush_credit;
@@ -209,12 +211,13 @@ module alloc_copy
     // write history behind WB
     n.hist1 = v.wb;
     n.hist2 = v.hist1;
+    n.hist3 = v.hist2;
 
     // HEADER AND BODY ACCEPT
     // The accept decision uses state only, never the FIFO word, to keep the pop off the decoder path.
-    reqs_in_pipe = 3'(v.rd.valid && !v.rd.release_op) + 3'(v.cor.valid && !v.cor.release_op)
-                 + 3'(v.dec.valid && !v.dec.release_op);
-    adm_room   = (3'(v.adm_count) + reqs_in_pipe) < 3'(ADM_DEPTH);
+    reqs_in_pipe = 3'(v.rd.valid && !v.rd.release_op) + 3'(v.ram.valid && !v.ram.release_op)
+                 + 3'(v.cor.valid && !v.cor.release_op) + 3'(v.dec.valid && !v.dec.release_op);
+    adm_room   = (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH);
     pool_empty = v.pool_empty;
 
     // ADMISSION QUEUE HEAD
@@ -236,14 +239,18 @@ module alloc_copy
     head       = '0;
     adm_v      = v.adm;
     for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == v.adm_rd) head = adm_v[i];
-    head_valid = v.adm_count != 2'd0;
+    head_valid = v.adm_count != 3'd0;
     second     = '0;
     for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == next_index(v.adm_rd)) second = adm_v[i];
-    second_valid = v.adm_count >= 2'd2;
+    second_valid = v.adm_count >= 3'd2;
     head_done  = 1'b0;
     adm_credit = 1'b0;
     n.pend_undo = 1'b0;
     n.pend_push = 1'b0;
+
+    // A refusal is acted on from the registered answer, a cycle after it arrives, so the packer's answer
+    // reaches only the grant and the answer flags.
+    head_refused = head.acked && !head.granted;
 
     if (ack_bad) o.events[EV_PARITY] = 1'b1;
     if (head_valid && head.asked && !head.acked && (ack_good || ack_bad)) begin
@@ -306,7 +313,7 @@ module alloc_copy
     o.pk_par         = ^{1'b1, o.pk};
 
     if (head_valid && head.keys_done) begin
-      if (head.disp != DISP_ADMIT || head.error || head.cut || (head.acked && !head.granted)) begin
+      if (head.disp != DISP_ADMIT || head.error || head.cut || head_refused) begin
         if (imm_room && v.fl_state != FL_RESULT) begin
           head_done   = 1'b1;
           o.imm_we    = 1'b1;
@@ -490,21 +497,26 @@ module alloc_copy
 
     // CONTEXT PIPELINE
     rd_m  = mark_op(v.rd, pkt_end, pkt_err, pkt_cut);
+    ram_m = mark_op(v.ram, pkt_end, pkt_err, pkt_cut);
     cor_m = mark_op(v.cor, pkt_end, pkt_err, pkt_cut);
     dec_m = mark_op(v.dec, pkt_end, pkt_err, pkt_cut);
-    n.cor = rd_m;
+    n.ram = rd_m;
+    n.cor = ram_m;
     n.dec = cor_m;
     n.dec.hit1 = v.wb.valid && v.wb.context_id == cor_m.context_id;
     n.dec.hit2 = v.hist1.valid && v.hist1.context_id == cor_m.context_id;
+    n.dec.hit3 = v.hist2.valid && v.hist2.context_id == cor_m.context_id;
 
-    // Bypass from the write now in WB and the two before it, youngest first, because the read
-    // issued in RD can miss all three. The two older compares were made a cycle early in COR.
+    // Bypass from the write now in WB and the three before it, youngest first, because the read
+    // issued in RD can miss all four. The three older compares were made a cycle early in COR.
     if (v.wb.valid && v.wb.context_id == dec_m.context_id) begin
       word = v.wb.word;     word_unc = 1'b0;
     end else if (dec_m.hit1) begin
       word = v.hist1.word;  word_unc = 1'b0;
     end else if (dec_m.hit2) begin
       word = v.hist2.word;  word_unc = 1'b0;
+    end else if (dec_m.hit3) begin
+      word = v.hist3.word;  word_unc = 1'b0;
     end else begin
       word = ctx_rdata;     word_unc = ctx_unc;
     end
@@ -565,7 +577,7 @@ module alloc_copy
     end
     if (head_done) n.adm_rd = next_index(v.adm_rd);
     n.adm       = adm_m;
-    n.adm_count = v.adm_count - 2'(head_done) + 2'(adm_push);
+    n.adm_count = v.adm_count - 3'(head_done) + 3'(adm_push);
 
     // CONTEXT TABLE CLEAR
     if (v.init) begin

@@ -3,13 +3,15 @@ package core_pkg;
 
   import kt_pkg::*;
 
-  localparam int ADM_DEPTH  = 3;     // requests between the context decision and the packer
-  localparam int NUM_CTX    = 1 << CONTEXT_BITS;
-  localparam int IMM_AW     = 4;     // immediate result FIFO, 16 deep
-  localparam int RET_AW     = 4;
-  localparam int REL_AW     = 4;
-  localparam int FL_LATENCY = 3;     // free list read, with the register behind the block RAM
-  localparam int FV_LATENCY = 3;     // descriptor flush view read, likewise
+  localparam int ADM_DEPTH    = 4;        // requests between the context decision and the packer
+  localparam int NUM_CTX      = 1 << CONTEXT_BITS;
+  localparam int IMM_AW       = 4;        // immediate result FIFO, 16 deep
+  localparam int RET_AW       = 4;
+  localparam int REL_AW       = 4;
+  localparam int FL_LATENCY   = 3;        // free list read, with the register behind the block RAM
+  localparam int FV_LATENCY   = 3;        // descriptor flush view read, likewise
+  localparam int CTX_LATENCY  = 3;        // context table read, likewise
+  localparam int PROF_LATENCY = 3;        // profile lookup, data at DEC
 
   // ADMISSION OUTCOME AT THE DECISION STAGE
   localparam logic [1:0] DISP_ADMIT  = 2'd0;
@@ -29,7 +31,7 @@ package core_pkg;
     logic gen;
   } ctx_word_t;
 
-  // OP IN THE CONTEXT PIPELINE (RD, COR, DEC)
+  // OP IN THE CONTEXT PIPELINE (RD, RAM, COR, DEC)
   typedef struct packed {
     logic                    valid;
     logic                    release_op;   // return the context to idle, else a request
@@ -44,6 +46,7 @@ package core_pkg;
     logic                    keys_done;
     logic                    hit1;         // context written one cycle before DEC (compared in COR)
     logic                    hit2;         // context written two cycles before DEC
+    logic                    hit3;         // context written three cycles before DEC
   } op_t;
 
   // CONTEXT TABLE WRITE (WB AND ITS HISTORY)
@@ -109,14 +112,16 @@ package core_pkg;
 
     // context pipeline
     op_t                     rd;
+    op_t                     ram;
     op_t                     cor;
     op_t                     dec;
     ctx_write_t              wb;
     ctx_write_t              hist1;
     ctx_write_t              hist2;
+    ctx_write_t              hist3;
 
     // admission queue
-    logic [1:0]              adm_count;
+    logic [2:0]              adm_count;
     logic [1:0]              adm_rd;        // head of the ring
     logic [1:0]              adm_wr;
     adm_entry_t [ADM_DEPTH-1:0] adm;

@@ -22,7 +22,7 @@ module ctx_table
   logic rcorr;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  ecc_ram #(.DW($bits(ctx_word_t)), .AW(CONTEXT_BITS), .SCRUB_WRITEBACK(1'b1)) u_ram (
+  ecc_ram #(.DW($bits(ctx_word_t)), .AW(CONTEXT_BITS), .SCRUB_WRITEBACK(1'b1), .READ_LATENCY(CTX_LATENCY)) u_ram (
     .clk_a(clk), .rst_a(rst), .we_a(we), .addr_a(waddr), .wdata_a(wdata),
     .clk_b(clk), .re_b(re), .addr_b(raddr),
     .rdata_b(rdata), .rvalid_b(rvalid), .rcorr_b(rcorr), .runcorr_b(runc),

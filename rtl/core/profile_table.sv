@@ -1,6 +1,7 @@
 // Profile table of one link: 16 entries written from the register port, cleared after reset.
 module profile_table
   import kt_pkg::*;
+  import core_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst,
@@ -14,7 +15,7 @@ module profile_table
   output profile_t                reg_rdata,
   output logic                    reg_rvalid,
 
-  // parser lookup, data two cycles after lookup_re
+  // parser lookup, data PROF_LATENCY cycles after lookup_re
   input  logic                    lookup_re,
   input  logic [PROFILE_BITS-1:0] lookup_addr,
   output profile_t                lookup_data,
@@ -39,7 +40,7 @@ module profile_table
   profile_t                wdata_q;
   logic                    re;
   logic [PROFILE_BITS-1:0] raddr;
-  logic [1:0]              reg_read_age;
+  logic [PROF_LATENCY-1:0] reg_read_age;
   profile_t                rdata;
   /* verilator lint_off UNUSEDSIGNAL */
   logic                    rvalid;       // fixed latency, errors counted inside the RAM
@@ -101,16 +102,16 @@ module profile_table
       end else if (!lookup_re) begin
         held_re <= 1'b0;
       end
-      reg_read_age <= {reg_read_age[0], held_re && !lookup_re};
-      reg_rvalid   <= reg_read_age[1];
-      if (reg_read_age[1]) reg_rdata <= rdata;
+      reg_read_age <= {reg_read_age[PROF_LATENCY-2:0], held_re && !lookup_re};
+      reg_rvalid   <= reg_read_age[PROF_LATENCY-1];
+      if (reg_read_age[PROF_LATENCY-1]) reg_rdata <= rdata;
     end
   end
 
   assign re    = lookup_re || held_re;
   assign raddr = lookup_re ? lookup_addr : held_raddr;
 
-  ecc_ram #(.DW($bits(profile_t)), .AW(PROFILE_BITS), .SCRUB_WRITEBACK(1'b1)) u_ram (
+  ecc_ram #(.DW($bits(profile_t)), .AW(PROFILE_BITS), .SCRUB_WRITEBACK(1'b1), .READ_LATENCY(PROF_LATENCY)) u_ram (
     .clk_a(clk), .rst_a(rst), .we_a(we_q), .addr_a(waddr_q), .wdata_a(wdata_q),
     .clk_b(clk), .re_b(re), .addr_b(raddr),
     .rdata_b(rdata), .rvalid_b(rvalid), .rcorr_b(rcorr), .runcorr_b(runcorr),

@@ -30,6 +30,7 @@ module req_parser
 );
 
   logic [63:0]             buffer;
+  logic [29:0]             ram_info;
   logic [29:0]             cor_info;
   logic [29:0]             dec_info;
   logic                    dec_is_write;
@@ -58,11 +59,12 @@ module req_parser
     end
   end
 
-  // REQUEST FIELDS ALONG RD, COR, DEC
+  // REQUEST FIELDS ALONG RD, RAM, COR, DEC
   // The header is still first in the stage while its request is in RD.
 
   always_ff @(posedge clk) begin
-    if (out.rx_header) cor_info <= rx_data[29:0];   // table write {db, index}
+    if (out.rx_header) ram_info <= rx_data[29:0];   // table write {db, index}
+    cor_info <= ram_info;
     dec_info <= cor_info;
   end
 

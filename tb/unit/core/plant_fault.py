@@ -10,10 +10,11 @@ FAULTS = {
          "if (1'b0) begin"),
         ("end else if (dec_m.hit1) begin", "end else if (1'b0) begin"),
         ("end else if (dec_m.hit2) begin", "end else if (1'b0) begin"),
+        ("end else if (dec_m.hit3) begin", "end else if (1'b0) begin"),
     ]),
     # bypass one write short: a read that collides with a write returns the old word
     "short_history": ("rtl/core/alloc_copy.sv", [
-        ("end else if (dec_m.hit2) begin", "end else if (1'b0) begin"),
+        ("end else if (dec_m.hit3) begin", "end else if (1'b0) begin"),
     ]),
     # scrub write-back not cancelled by a context table write (copy of the common RAM, build only)
     "scrub_guard": ("rtl/common/ecc_ram.sv", [

@@ -636,7 +636,7 @@ module tb_req_core #(
     send_search(7, 0, 1);
     repeat (100) @(posedge core_clk);
     check(dut.u_alloc.state.init && !dut.u_alloc.state.rd.valid && !dut.u_alloc.state.dec.valid
-          && dut.u_alloc.state.adm_count == 2'd0, "parser waits for the context table clear");
+          && dut.u_alloc.state.adm_count == 3'd0, "parser waits for the context table clear");
     wait (!dut.u_alloc.state.init);
     check_outcomes("first search");
 
