@@ -14,7 +14,7 @@ CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted re
 CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 
 .PHONY: core-lint core-test core-test-verilator core-test-late core-test-icarus core-selftest core-timing \
-        core-timing-alloc
+        core-timing-seeds core-timing-alloc
 
 core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core
@@ -77,15 +77,22 @@ $(CORE_TIMING)/req_core.json: $(CORE_COMMON) $(CORE_RTL)
 	@mkdir -p $(CORE_TIMING)
 	yosys -q -l $(CORE_TIMING)/yosys.log -p "$(CORE_SYNTH)" > /dev/null
 
-# The allocator copies go into the zones of the floorplan table (CORE_ZONE_LINK=a or b).
-core-timing: $(CORE_TIMING)/req_core.json
+# The allocator copies go into the zones of tb/unit/core/req_core_zones.py. make -j2 core-timing-seeds runs
+# CORE_SEEDS side by side.
+CORE_SEEDS ?= 1 2 3
+
+core-timing: core-timing-seed-$(CORE_SEED)
+
+core-timing-seeds: $(CORE_SEEDS:%=core-timing-seed-%)
+
+core-timing-seed-%: $(CORE_TIMING)/req_core.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
-	  --pre-pack tb/unit/core/req_core_clocks.py --pre-pack tb/unit/core/req_core_zones.py --seed $(CORE_SEED) \
-	  --report $(CORE_TIMING)/report_$(CORE_SEED).json \
-	  --detailed-timing-report > $(CORE_TIMING)/nextpnr_$(CORE_SEED).log 2>&1; \
+	  --pre-pack tb/unit/core/req_core_clocks.py --pre-pack tb/unit/core/req_core_zones.py --seed $* \
+	  --report $(CORE_TIMING)/report_$*.json \
+	  --detailed-timing-report > $(CORE_TIMING)/nextpnr_$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$(CORE_SEED).log | tail -n 2; \
-	  grep -q "Program finished normally" $(CORE_TIMING)/nextpnr_$(CORE_SEED).log || tail -30 $(CORE_TIMING)/nextpnr_$(CORE_SEED).log; \
+	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$*.log | tail -n 2 | sed 's/^/seed $*: /'; \
+	  grep -q "Program finished normally" $(CORE_TIMING)/nextpnr_$*.log || tail -30 $(CORE_TIMING)/nextpnr_$*.log; \
 	  exit $$status
 
 # The triplicated allocator alone, whose voted loop must close at 100 MHz

@@ -165,6 +165,8 @@ module alloc_copy
   logic                    head_valid;
   logic                    head_done;
   logic                    head_refused;
+  logic [2:0]              count_kept;
+  logic [2:0]              count_left;
   logic                    adm_credit;
   logic                    flush_fl_push;
   logic                    flush_credit;
@@ -569,15 +571,18 @@ module alloc_copy
       end
     end
 
-    // admission queue shift and push
-    // admission queue ring: entries stay in place, so a push does not wait for the head
+    // ADMISSION QUEUE PUSH
+    // A ring, so entries stay in place and a push does not wait for the head. Both counts are formed
+    // before the head's decision, which then only selects one.
     if (adm_push) begin
       for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == v.adm_wr) adm_m[i] = push_entry;
       n.adm_wr = next_index(v.adm_wr);
     end
     if (head_done) n.adm_rd = next_index(v.adm_rd);
     n.adm       = adm_m;
-    n.adm_count = v.adm_count - 3'(head_done) + 3'(adm_push);
+    count_kept  = v.adm_count + 3'(adm_push);
+    count_left  = v.adm_count - 3'(!adm_push);
+    n.adm_count = head_done ? count_left : count_kept;
 
     // CONTEXT TABLE CLEAR
     if (v.init) begin
