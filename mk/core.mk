@@ -88,12 +88,16 @@ core-timing-seeds: $(CORE_SEEDS:%=core-timing-seed-%)
 core-timing-seed-%: $(CORE_TIMING)/req_core.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
 	  --pre-pack tb/unit/core/req_core_clocks.py --pre-pack tb/unit/core/req_core_zones.py --seed $* \
-	  --report $(CORE_TIMING)/report_$*.json \
+	  --report $(CORE_TIMING)/report_$*.json --write $(CORE_TIMING)/routed_$*.json \
 	  --detailed-timing-report > $(CORE_TIMING)/nextpnr_$*.log 2>&1; \
 	  status=$$?; \
 	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$*.log | tail -n 2 | sed 's/^/seed $*: /'; \
 	  grep -q "Program finished normally" $(CORE_TIMING)/nextpnr_$*.log || tail -30 $(CORE_TIMING)/nextpnr_$*.log; \
-	  exit $$status
+	  python3 tb/unit/core/req_core_zone_check.py $(CORE_TIMING)/routed_$*.json --self-test \
+	    > $(CORE_TIMING)/zones_$*.log 2>&1; \
+	  zone=$$?; \
+	  sed 's/^/seed $*: /' $(CORE_TIMING)/zones_$*.log; \
+	  [ $$status -eq 0 ] && [ $$zone -eq 0 ]
 
 # The triplicated allocator alone, whose voted loop must close at 100 MHz
 core-timing-alloc:

@@ -12,16 +12,23 @@ import zones  # noqa: E402
 TRIANGLE_GAP = 2
 TRIANGLE = [(2, 74, 21, 93), (24, 74, 43, 93), (12, 53, 33, 71)]
 
-chosen = {"name": "alloc_ooc", "instance": "u_alloc", "zones": TRIANGLE}
-link = os.environ.get("CORE_ZONE_LINK", "")
-if link:
-    chosen["zones"] = {unit["name"]: unit for unit in zones.UNITS}["alloc_" + link]["zones"]
-override = os.environ.get("CORE_ZONES", "")
-if override:
-    chosen["zones"] = [tuple(int(v) for v in zone.split(",")) for zone in override.split(";")]
-
 # Zones of one unit only are checked here, against the 2-tile gap that separates copies
 zones.MIN_GAP = min(zones.MIN_GAP, TRIANGLE_GAP)
-for k, zone in enumerate(chosen["zones"]):
-    print(f"allocator zone {k} {zone}, {zones.logic_tiles(zone)} logic tiles")
-zones.apply_zones(ctx, [chosen], None)  # noqa: F821
+
+
+def chosen_unit():
+    unit = {"name": "alloc_ooc", "instance": "u_alloc", "zones": TRIANGLE}
+    link = os.environ.get("CORE_ZONE_LINK", "")
+    if link:
+        unit["zones"] = {row["name"]: row for row in zones.UNITS}["alloc_" + link]["zones"]
+    override = os.environ.get("CORE_ZONES", "")
+    if override:
+        unit["zones"] = [tuple(int(v) for v in zone.split(",")) for zone in override.split(";")]
+    return unit
+
+
+if "ctx" in globals():
+    chosen = chosen_unit()
+    for k, zone in enumerate(chosen["zones"]):
+        print(f"allocator zone {k} {zone}, {zones.logic_tiles(zone)} logic tiles")
+    zones.apply_zones(ctx, [chosen], None)  # noqa: F821
