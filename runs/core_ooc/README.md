@@ -3,62 +3,107 @@
 One link's request core (rtl/core/req_core.sv: parser, triplicated allocator, profile and context tables, key
 store, descriptor RAM, free list and the crossing FIFOs) is synthesized alone and placed and routed out of context
 on the LFE5U-85F. The targets are a third above the clocks, 100 MHz for core_clk and 133 MHz for tcam_clk. The key
-store and descriptor RAM are built with the tcam-side read latency of the top level (3), and the three allocator
-copies are held in the link A zones of flow/zones.py.
+store and descriptor RAM are built with the tcam-side read latency of the top level (3). The three allocator
+copies are held in a triangle of zones with 2 tiles between every pair (tb/unit/core/req_core_zones.py): two
+20 x 20 zones side by side on the bottom edge by link A and the third above the gap between them, each about 61%
+full.
 
 ```
-make -f mk/core.mk core-timing CORE_SEED=1     # and 2, 3 side by side; fails when a clock misses its target
+make -f mk/core.mk -j2 core-timing-seeds CORE_SEEDS="1 2 3"    # fails when a clock misses its target
 ```
+
+Router1 is used throughout. Router2 was tried on the final netlist and its overuse was still rising after 24
+passes (about 60 s each), so it was stopped.
+
+Each seed is followed by the zone check of tb/unit/core/req_core_zone_check.py on the routed netlist, with its
+self-test (one copy 0 cell moved into zone 1 must fail).
 
 ## Result
 
-Neither clock meets its target on any seed. Every worst path lies inside the common ECC RAM, and none of them
-in the allocator.
+The final request core meets 100 MHz on core_clk on seed 1 and misses it on seed 2. tcam_clk misses 133 MHz on
+both. The runs below are not all of one tree, because the common library (rtl/common) is being pipelined on
+another branch at the same time. The allocator's own paths show only with that library in place, so the final
+rows take rtl/common from that branch (commit 2b92c51) as a build copy, together with the request core of the
+commit named. Seed 3 of the final request core was not run.
 
-| seed | core_clk | worst core path | tcam_clk | worst tcam path |
-|---|---|---|---|---|
-| 1 | 90.42 MHz | context table DOB -> decoder -> corr_bin CE, 11.06 ns | 100.03 MHz | key store q_dec -> decoder -> uncorr_bin CE, 10.00 ns |
-| 2 | 82.86 MHz | context table DOB -> decoder -> uncorr_bin CE, 12.07 ns | 103.49 MHz | key store q_dec -> decoder -> uncorr_bin CE, 9.66 ns |
-| 3 | 82.65 MHz | context table DOB -> decoder -> uncorr_bin CE, 12.10 ns | 110.41 MHz | key store q_dec -> decoder -> uncorr_bin CE, 9.06 ns |
+| run | request core | rtl/common | seed | core_clk | tcam_clk |
+|---|---|---|---|---|---|
+| baseline | 60ea2fd | 60ea2fd | 1 | 78.25 MHz | 110.98 MHz |
+| baseline | 60ea2fd | 60ea2fd | 2 | 82.07 MHz | 115.00 MHz |
+| baseline | working tree of 4193848 | 60ea2fd | 3 | 85.30 MHz | 108.50 MHz |
+| context table at latency 3 only, pipeline not yet changed | 4193848 | build copy with registered events | 1 | 95.01 MHz | 107.17 MHz |
+| same | 4193848 | same | 2 | 96.65 MHz | 107.70 MHz |
+| deeper pipeline, late refusal | 6992e00 | same | 2 | 95.09 MHz | 109.96 MHz |
+| final request core | e2d0dbf | 2b92c51 | 1 | 102.12 MHz (met) | 131.42 MHz |
+| final request core | e2d0dbf | 2b92c51 | 2 | 94.88 MHz | 124.47 MHz |
 
-The synthesized core holds 8,481 LUT4s, 478 carry cells, 4,314 flip-flops, 16 DP16KD and 33 DPR16X4. Each
-allocator copy holds 1,803 LUT4s, 29 carry cells and 574 flip-flops, about 1,860 LUT4 equivalents, or 72% of
-the LUTs of its zone (the zone table aims at 65%).
+The third baseline seed was synthesized after the retire and release words gained their second copy, which
+touches only the crossing FIFOs. The rows with the build copy of registered events are timing probes: the first
+two ran the context table at latency 3 before the pipeline was changed to match, so their logic was wrong.
 
 ## Cause and fix
 
-The first run of the day, before the changes below, gave 66.5 / 69.9 / 73.5 MHz on core_clk (seeds 1 to 3) and
-99.0 / 98.8 / 104.7 MHz on tcam_clk, without zones. Its core path ran from the packet FIFO stage's count through
-every allocator copy and back to the stage's pop, with 12 to 14 ns of routing, and from the flush view's block RAM
-output through its decoder.
+The baseline is commit 60ea2fd with the triangle zones (router1). Every worst path was inside the common ECC RAM:
+the context table's block RAM output ran through the SECDED decoder into the error counter enables in one core
+cycle, after 5.05 ns of clock-to-output, and the key store and descriptor decoders ran into their counters on
+tcam_clk.
 
-- The allocator no longer pops its FIFO stages combinationally. It decides on the stage head (the second entry
-  while last cycle's take is pending), and the voted "taken" register pops the stage one cycle later. The stages
-  hold three entries, so they still deliver one word per cycle. The gearbox and the request fields work from the
-  first entry in that cycle, and the key store write follows a cycle after the gearbox.
-- Strobes to the shared datapath (profile read, admission data write, flush ready) are decoded from the
-  wrapper's vote of the state, and the data fields of the admission, pack and immediate-result outputs follow
-  the admission head whether or not it leaves, so only the strobes wait for the packer's answer.
-- The free list and the descriptor flush view read with latency 3. The context table stays at latency 2.
-- The profile write port, the key store write and the descriptor write are registered once.
+| seed | core_clk | worst core path | tcam_clk | worst tcam path |
+|---|---|---|---|---|
+| 1 | 78.25 MHz | context table DOB -> decoder -> corr_bin CE, 12.78 ns (6.49 routing) | 110.98 MHz | key store q_dec -> decoder -> uncorr_bin CE, 9.01 ns |
+| 2 | 82.07 MHz | context table DOB -> decoder -> uncorr_bin CE, 12.19 ns | 115.00 MHz | key store q_dec -> decoder -> uncorr_bin CE, 8.70 ns |
+| 3 | 85.30 MHz | context table DOB -> decoder -> uncorr_bin CE, 11.72 ns | 108.50 MHz | descriptor q_dec -> decoder -> corr_bin CE, 9.22 ns |
 
-With two changes to the common ECC RAM, tried on build copies and not in the tree, the same RTL reached 83.93 /
-92.28 / 92.07 MHz on core_clk and 116.33 / 107.93 / 107.47 MHz on tcam_clk. The changes register the corrected
-and uncorrectable events ahead of the error counters and take the decoder's error flags from the syndrome's range
-rather than from an OR of every position compare. The worst paths then are:
+The changes in the request core:
 
-| seed | core_clk path | tcam_clk path |
+- The context table and the profile table read with latency 3, so a register follows the block RAM and the
+  decoder has a cycle of its own. The context pipeline gains a stage (RD, RAM, COR, DEC, WB), and DEC now
+  bypasses from the write in WB and the three before it, since a read issued in cycle *t* can miss writes in
+  cycles *t* to *t*\+3. The Murphi model of the pipeline follows (677,128 states, no error, 133 s on one thread),
+  and bypasses of zero to three writes and an unguarded scrub write-back each fail in it. The planted fault that
+  drops the oldest bypass entry is caught by the unit testbench.
+- The admission queue holds four requests instead of three, because the deeper pipeline counted against the
+  queue's room and one-segment searches fell to 2.67 cycles each (line rate is 3, the test asks for 2.5). They
+  now parse in 2.00 cycles.
+- A refused head is answered a cycle after the packer's answer, from the registered answer flags, so the packer's
+  answer reaches only the grant.
+- Both admission queue counts are formed before the head's decision, which then selects one.
+
+The remaining paths inside the common ECC RAM (decoder into the event counters, decoder and re-encoder into the
+scrub write-back, decoder flags from an OR of every position) are being pipelined in the common library. To see
+the allocator's own paths, the runs below used build copies of rtl/common and were not the tree of any commit.
+
+Worst paths with the other branch's library:
+
+| request core | core_clk path | tcam_clk path |
 |---|---|---|
-| 1 | profile table q_b -> decoder -> re-encode -> wb_code, 11.91 ns (9.38 ns routing) | key store q_dec -> decoder -> runcorr_b, 8.60 ns |
-| 2 | copy 2 state -> copy 1 vote -> admission head -> pending-release register, 10.84 ns (8.36 ns routing) | descriptor q_dec -> decoder -> uncorr_event, 9.27 ns |
-| 3 | context table DOB -> decoder -> wb_code, 10.86 ns | descriptor q_dec -> decoder -> uncorr_event, 9.31 ns |
+| 6992e00 (build copy of registered events) | admission ring head pointer of copy 0 -> vote in copy 2 -> head refusal -> queue count, 10.52 ns (8.39 routing) | descriptor q_dec -> decoder flags -> uncorr_event, 9.09 ns |
+| e2d0dbf, seed 2 | op in DEC of copy 1 -> vote in copy 2 -> bypass compare with WB -> table word -> next WB write, 10.54 ns (8.42 routing, 8 LUTs) | key store q_dec -> decoder -> runcorr_b, 8.03 ns (5.91 routing, 8 LUTs) |
+| e2d0dbf, seed 1 | copy 1 state -> vote in copy 2 -> copy 2 state, 9.79 ns (7.67 routing, 8 LUTs) | key store q_dec -> decoder flags -> uncorr_event, 7.61 ns (5.05 routing, 11 LUTs) |
 
-The decoders on tcam_clk need a pipeline stage or a shallower syndrome tree to reach 133 MHz. The scrub write-back
-paths need their decision registered once more, and the admission head path needs the packer's answer taken one
-cycle later for a refusal.
+Every core path crosses from one copy's zone into another's, and routing is about 80% of it. The copy-to-copy
+route alone is 2.2 to 2.5 ns across the 2-tile gap, and the rest of the routing lies inside a zone that is 20
+tiles wide.
+
+The tcam side now ends in the key store's SECDED correction of 80 data bits, eight LUTs deep after the register
+behind the block RAM. Reaching 133 MHz there needs the syndrome registered before the correction, which is a
+change to the common ECC RAM.
+
+## Routing
+
+Router1 took 362 s on the baseline and 1,424 s on the deeper pipeline with the same zones, and router2 needed
+over 20 passes at about 30 s each. Every state bit of the allocator reaches all three copies for the vote (516
+bits after this change), and all of those wires cross the 2-tile gaps, so the gaps and the zone edges carry most
+of the congestion. The runs were made while the machine carried a load of about 20 on 15 cores.
 
 ## Not checked
 
-The post-route zone check was not run on these netlists. The link B zones were not placed, and the core was not
-timed together with the packer, so the route of the admission answer from the packer zones is not in these
-figures.
+- The zone check fails on both seeds of the final request core: 113 cells on seed 1 and 71 on seed 2 lie outside
+  their zones. On seed 2 all are carry chain cells of copy 0 in row 73, one row below their zone and inside the
+  gap towards copy 2, so that gap is 1 tile there. The
+  self-test of the check caught its moved cell. The placer keeps region constraints only at legalisation, as on
+  the whole device.
+- The core was not timed together with the packer, so the route of the admission answer from the packer zones is
+  not in these figures. The link B zones were not placed.
+- The committed tree with its own rtl/common was not placed and routed after the baseline, so the final request
+  core has figures only with the other branch's library.
