@@ -505,13 +505,15 @@ module alloc_copy
     n.ram = rd_m;
     n.cor = ram_m;
     n.dec = cor_m;
+    n.dec.same = v.dec.valid && v.dec.context_id == cor_m.context_id;
     n.dec.hit1 = v.wb.valid && v.wb.context_id == cor_m.context_id;
     n.dec.hit2 = v.hist1.valid && v.hist1.context_id == cor_m.context_id;
     n.dec.hit3 = v.hist2.valid && v.hist2.context_id == cor_m.context_id;
 
     // Bypass from the write now in WB and the three before it, youngest first, because the read
-    // issued in RD can miss all four. The three older compares were made a cycle early in COR.
-    if (v.wb.valid && v.wb.context_id == dec_m.context_id) begin
+    // issued in RD can miss all four. Every compare is made a cycle early in COR. The write in WB
+    // always comes from the op that was ahead in DEC, because nothing else writes while requests flow.
+    if (v.wb.valid && dec_m.same) begin
       word = v.wb.word;     word_unc = 1'b0;
     end else if (dec_m.hit1) begin
       word = v.hist1.word;  word_unc = 1'b0;

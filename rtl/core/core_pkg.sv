@@ -44,6 +44,7 @@ package core_pkg;
     logic                    error;        // uncorrectable packet FIFO entry
     logic                    cut;          // packet cut short by a link flush
     logic                    keys_done;
+    logic                    same;         // same context as the op ahead, whose write is in WB at DEC
     logic                    hit1;         // context written one cycle before DEC (compared in COR)
     logic                    hit2;         // context written two cycles before DEC
     logic                    hit3;         // context written three cycles before DEC

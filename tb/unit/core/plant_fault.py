@@ -6,8 +6,7 @@ import sys
 FAULTS = {
     # context pipeline without any bypass: back-to-back requests on one context are both admitted
     "no_bypass": ("rtl/core/alloc_copy.sv", [
-        ("if (v.wb.valid && v.wb.context_id == dec_m.context_id) begin",
-         "if (1'b0) begin"),
+        ("if (v.wb.valid && dec_m.same) begin", "if (1'b0) begin"),
         ("end else if (dec_m.hit1) begin", "end else if (1'b0) begin"),
         ("end else if (dec_m.hit2) begin", "end else if (1'b0) begin"),
         ("end else if (dec_m.hit3) begin", "end else if (1'b0) begin"),

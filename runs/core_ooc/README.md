@@ -36,6 +36,7 @@ commit named. Seed 3 of the final request core was not run.
 | deeper pipeline, late refusal | 6992e00 | same | 2 | 95.09 MHz | 109.96 MHz |
 | final request core | e2d0dbf | 2b92c51 | 1 | 102.12 MHz (met) | 131.42 MHz |
 | final request core | e2d0dbf | 2b92c51 | 2 | 94.88 MHz | 124.47 MHz |
+| WB compare made in COR | the next commit | 2b92c51 | 2 | 98.26 MHz | 140.65 MHz (met) |
 
 The third baseline seed was synthesized after the retire and release words gained their second copy, which
 touches only the crossing FIFOs. The rows with the build copy of registered events are timing probes: the first
@@ -68,6 +69,9 @@ The changes in the request core:
 - A refused head is answered a cycle after the packer's answer, from the registered answer flags, so the packer's
   answer reaches only the grant.
 - Both admission queue counts are formed before the head's decision, which then selects one.
+- The compare of an op with the write in WB is made a cycle early in COR, against the op then in DEC, because
+  that op is the only writer of WB while requests flow. This took the 12-bit compare off the worst path of seed 2
+  (94.88 to 98.26 MHz). The zone check of that run also fails (108 cells outside).
 
 The remaining paths inside the common ECC RAM (decoder into the event counters, decoder and re-encoder into the
 scrub write-back, decoder flags from an OR of every position) are being pipelined in the common library. To see
@@ -79,6 +83,7 @@ Worst paths with the other branch's library:
 |---|---|---|
 | 6992e00 (build copy of registered events) | admission ring head pointer of copy 0 -> vote in copy 2 -> head refusal -> queue count, 10.52 ns (8.39 routing) | descriptor q_dec -> decoder flags -> uncorr_event, 9.09 ns |
 | e2d0dbf, seed 2 | op in DEC of copy 1 -> vote in copy 2 -> bypass compare with WB -> table word -> next WB write, 10.54 ns (8.42 routing, 8 LUTs) | key store q_dec -> decoder -> runcorr_b, 8.03 ns (5.91 routing, 8 LUTs) |
+| next commit, seed 2 | copy 1 state -> vote in copy 2 -> copy 2 state, 10.18 ns (7.91 routing, 7 LUTs) | key store q_dec -> decoder -> rdata_b, 7.11 ns (5.40 routing, 6 LUTs) |
 | e2d0dbf, seed 1 | copy 1 state -> vote in copy 2 -> copy 2 state, 9.79 ns (7.67 routing, 8 LUTs) | key store q_dec -> decoder flags -> uncorr_event, 7.61 ns (5.05 routing, 11 LUTs) |
 
 Every core path crosses from one copy's zone into another's, and routing is about 80% of it. The copy-to-copy
