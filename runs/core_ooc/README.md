@@ -20,11 +20,12 @@ self-test (one copy 0 cell moved into zone 1 must fail).
 
 ## Result
 
-The final request core meets 100 MHz on core_clk on seed 1 and misses it on seed 2. tcam_clk misses 133 MHz on
-both. The runs below are not all of one tree, because the common library (rtl/common) is being pipelined on
+With the pipelined common library, commit e2d0dbf meets 100 MHz on core_clk on seed 1 (102.12 MHz) and misses it
+on seed 2 (94.88 MHz), and 6b1746e reaches 98.26 MHz on seed 2. tcam_clk reaches 131.42, 124.47 and 140.65 MHz on
+those runs. The runs below are not all of one tree, because the common library (rtl/common) is being pipelined on
 another branch at the same time. The allocator's own paths show only with that library in place, so the final
 rows take rtl/common from that branch (commit 2b92c51) as a build copy, together with the request core of the
-commit named. Seed 3 of the final request core was not run.
+commit named. Seed 3 of the final commits was not run, nor seed 1 of 6b1746e.
 
 | run | request core | rtl/common | seed | core_clk | tcam_clk |
 |---|---|---|---|---|---|
@@ -34,8 +35,8 @@ commit named. Seed 3 of the final request core was not run.
 | context table at latency 3 only, pipeline not yet changed | 4193848 | build copy with registered events | 1 | 95.01 MHz | 107.17 MHz |
 | same | 4193848 | same | 2 | 96.65 MHz | 107.70 MHz |
 | deeper pipeline, late refusal | 6992e00 | same | 2 | 95.09 MHz | 109.96 MHz |
-| final request core | e2d0dbf | 2b92c51 | 1 | 102.12 MHz (met) | 131.42 MHz |
-| final request core | e2d0dbf | 2b92c51 | 2 | 94.88 MHz | 124.47 MHz |
+| queue counts ahead of the head | e2d0dbf | 2b92c51 | 1 | 102.12 MHz (met) | 131.42 MHz |
+| queue counts ahead of the head | e2d0dbf | 2b92c51 | 2 | 94.88 MHz | 124.47 MHz |
 | WB compare made in COR | the next commit | 2b92c51 | 2 | 98.26 MHz | 140.65 MHz (met) |
 
 The third baseline seed was synthesized after the retire and release words gained their second copy, which
@@ -103,7 +104,7 @@ of the congestion. The runs were made while the machine carried a load of about 
 
 ## Not checked
 
-- The zone check fails on both seeds of the final request core: 113 cells on seed 1 and 71 on seed 2 lie outside
+- The zone check fails on both seeds of e2d0dbf: 113 cells on seed 1 and 71 on seed 2 lie outside
   their zones. On seed 2 all are carry chain cells of copy 0 in row 73, one row below their zone and inside the
   gap towards copy 2, so that gap is 1 tile there. The
   self-test of the check caught its moved cell. The placer keeps region constraints only at legalisation, as on
