@@ -9,11 +9,12 @@ CORE_RTL    := rtl/core/core_pkg.sv rtl/core/fifo_stage.sv rtl/core/alloc_copy.s
                rtl/core/profile_table.sv rtl/core/ctx_table.sv rtl/core/key_store.sv rtl/core/desc_ram.sv \
                rtl/core/slot_free_list.sv rtl/core/req_core.sv
 CORE_TB     := tb/unit/core/tb_req_core.sv
-CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted refused_write_flag flush_write_flag
+CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted refused_write_flag flush_write_flag \
+               first_copy_only
 CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 
 .PHONY: core-lint core-test core-test-verilator core-test-late core-test-icarus core-selftest core-timing \
-        core-timing-alloc
+        core-timing-seeds core-timing-alloc
 
 core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core
@@ -47,7 +48,8 @@ core-test-icarus:
 	vvp -n $(CORE_BUILD)/tb_req_core.vvp | tee $(CORE_BUILD)/icarus.log | grep -E 'FAIL|INFO|passed'
 	$(CORE_PASS) $(CORE_BUILD)/icarus.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
-# The testbench must fail on every planted fault (make -j runs them side by side)
+# The testbench must fail on every planted fault (make -j runs them side by side). A run stops at its first
+# failure.
 core-selftest: $(CORE_FAULTS:%=core-fault-%)
 
 core-fault-%:
@@ -59,7 +61,7 @@ core-fault-%:
 	done; \
 	iverilog -g2012 -o $(CORE_BUILD)/plant/$*.vvp -s tb_req_core $$files $(CORE_TB) \
 	  2> $(CORE_BUILD)/plant/$*.build.log || { cat $(CORE_BUILD)/plant/$*.build.log; exit 1; }; \
-	vvp -n $(CORE_BUILD)/plant/$*.vvp > $(CORE_BUILD)/plant/$*.log; \
+	vvp -n $(CORE_BUILD)/plant/$*.vvp +first_fail > $(CORE_BUILD)/plant/$*.log; \
 	result=$$($(CORE_PASS) $(CORE_BUILD)/plant/$*.log | tail -n 1); \
 	echo "$*: $$result"; \
 	echo "$$result" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || { echo "$* was not caught"; exit 1; }
@@ -76,16 +78,27 @@ $(CORE_TIMING)/req_core.json: $(CORE_COMMON) $(CORE_RTL)
 	@mkdir -p $(CORE_TIMING)
 	yosys -q -l $(CORE_TIMING)/yosys.log -p "$(CORE_SYNTH)" > /dev/null
 
-# The allocator copies go into the zones of the floorplan table (CORE_ZONE_LINK=a or b).
-core-timing: $(CORE_TIMING)/req_core.json
+# The allocator copies go into the zones of tb/unit/core/req_core_zones.py. make -j2 core-timing-seeds runs
+# CORE_SEEDS side by side.
+CORE_SEEDS ?= 1 2 3
+
+core-timing: core-timing-seed-$(CORE_SEED)
+
+core-timing-seeds: $(CORE_SEEDS:%=core-timing-seed-%)
+
+core-timing-seed-%: $(CORE_TIMING)/req_core.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
-	  --pre-pack tb/unit/core/req_core_clocks.py --pre-pack tb/unit/core/req_core_zones.py --seed $(CORE_SEED) \
-	  --report $(CORE_TIMING)/report_$(CORE_SEED).json \
-	  --detailed-timing-report > $(CORE_TIMING)/nextpnr_$(CORE_SEED).log 2>&1; \
+	  --pre-pack tb/unit/core/req_core_clocks.py --pre-pack tb/unit/core/req_core_zones.py --seed $* \
+	  --report $(CORE_TIMING)/report_$*.json --write $(CORE_TIMING)/routed_$*.json \
+	  --detailed-timing-report > $(CORE_TIMING)/nextpnr_$*.log 2>&1; \
 	  status=$$?; \
-	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$(CORE_SEED).log | tail -n 2; \
-	  grep -q "Program finished normally" $(CORE_TIMING)/nextpnr_$(CORE_SEED).log || tail -30 $(CORE_TIMING)/nextpnr_$(CORE_SEED).log; \
-	  exit $$status
+	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$*.log | tail -n 2 | sed 's/^/seed $*: /'; \
+	  grep -q "Program finished normally" $(CORE_TIMING)/nextpnr_$*.log || tail -30 $(CORE_TIMING)/nextpnr_$*.log; \
+	  python3 tb/unit/core/req_core_zone_check.py $(CORE_TIMING)/routed_$*.json --self-test \
+	    > $(CORE_TIMING)/zones_$*.log 2>&1; \
+	  zone=$$?; \
+	  sed 's/^/seed $*: /' $(CORE_TIMING)/zones_$*.log; \
+	  [ $$status -eq 0 ] && [ $$zone -eq 0 ]
 
 # The triplicated allocator alone, whose voted loop must close at 100 MHz
 core-timing-alloc:
