@@ -36,7 +36,7 @@ module desc_ram
   output logic [15:0]             flush_uncorr_count
 );
 
-  localparam int NAME_W = CONTEXT_BITS + EPOCH_BITS + 4;
+  localparam int NAME_W = CONTEXT_BITS + EPOCH_BITS + 6;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic flush_rvalid;     // fixed latency, errors counted inside the RAM
@@ -52,6 +52,8 @@ module desc_ram
     logic                    gen;
     logic [EPOCH_BITS-1:0]   epoch;
     logic [1:0]              nseg_minus1;
+    logic                    pair01;
+    logic                    pair23;
     logic                    is_write;
   } name_t;
 
@@ -67,7 +69,8 @@ module desc_ram
   logic [15:0] name_corr_count;
   logic [15:0] name_uncorr_count;
 
-  assign name_wdata = {wdata.context_id, wdata.gen, wdata.epoch, wdata.nseg_minus1, wdata.is_write};
+  assign name_wdata = {wdata.context_id, wdata.gen, wdata.epoch, wdata.nseg_minus1, wdata.pair01, wdata.pair23,
+                      wdata.is_write};
 
   // Read and scrubbed on tcam_clk, so no write-back, as in the key store.
   ecc_ram #(.DW($bits(desc_t)), .AW(SLOT_BITS), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY)) u_ram (
@@ -92,6 +95,8 @@ module desc_ram
       rdata.gen         = name_rdata.gen;
       rdata.epoch       = name_rdata.epoch;
       rdata.nseg_minus1 = name_rdata.nseg_minus1;
+      rdata.pair01      = name_rdata.pair01;
+      rdata.pair23      = name_rdata.pair23;
       rdata.is_write    = name_rdata.is_write;
     end
   end

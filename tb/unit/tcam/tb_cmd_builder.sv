@@ -66,17 +66,17 @@ module tb_cmd_builder #(
   // The descriptor RAM as built: the full word and the naming fields in a codeword of their own
   for (genvar l = 0; l < 2; l++) begin : g_link
     logic [$bits(desc_t)-1:0] dq;
-    logic [18:0]              nq;
+    logic [20:0]              nq;
     logic                     name_unc;
     ecc_ram #(.DW($bits(desc_t)), .AW(9), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(DR_LATENCY)) u_dram (
       .clk_a(core_clk), .rst_a(core_rst), .we_a(dram_we[l]), .addr_a(dram_waddr), .wdata_a(dram_wdata),
       .clk_b(tcam_clk), .re_b(dram_re[l]), .addr_b(dram_addr[l]), .rdata_b(dq), .rvalid_b(),
       .rcorr_b(), .runcorr_b(dram_runcorr[l]), .scrub_interval(24'd3), .corr_count(), .uncorr_count()
     );
-    ecc_ram #(.DW(19), .AW(9), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(DR_LATENCY)) u_dname (
+    ecc_ram #(.DW(21), .AW(9), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(DR_LATENCY)) u_dname (
       .clk_a(core_clk), .rst_a(core_rst), .we_a(dram_we[l]), .addr_a(dram_waddr),
       .wdata_a({dram_wdata.context_id, dram_wdata.gen, dram_wdata.epoch, dram_wdata.nseg_minus1,
-                dram_wdata.is_write}),
+                dram_wdata.pair01, dram_wdata.pair23, dram_wdata.is_write}),
       .clk_b(tcam_clk), .re_b(dram_re[l]), .addr_b(dram_addr[l]), .rdata_b(nq), .rvalid_b(),
       .rcorr_b(), .runcorr_b(name_unc), .scrub_interval(24'd3), .corr_count(), .uncorr_count()
     );
@@ -84,10 +84,12 @@ module tb_cmd_builder #(
       dram_rdata[l] = desc_t'(dq);
       if (dram_runcorr[l]) begin
         dram_rdata[l]             = '0;
-        dram_rdata[l].context_id  = nq[18:7];
-        dram_rdata[l].gen         = nq[6];
-        dram_rdata[l].epoch       = nq[5:3];
-        dram_rdata[l].nseg_minus1 = nq[2:1];
+        dram_rdata[l].context_id  = nq[20:9];
+        dram_rdata[l].gen         = nq[8];
+        dram_rdata[l].epoch       = nq[7:5];
+        dram_rdata[l].nseg_minus1 = nq[4:3];
+        dram_rdata[l].pair01      = nq[2];
+        dram_rdata[l].pair23      = nq[1];
         dram_rdata[l].is_write    = nq[0];
       end
     end
