@@ -4,85 +4,157 @@ import os
 import re
 import sys
 
-MIN_GAP = 8
+MIN_GAP = 2
 GRID = (2, 2, 124, 93)
 RAM_ROWS = (10, 22, 34, 46, 58, 70, 82)
 LUTS_PER_TILE = 8
+FILL_LIMIT = 0.68
 
 # UNIT TABLE
 # name: unit name used in region names and by KT_ZONE_TOP
 # instance: hierarchical instance path of the unit's wrapper in kaimai_top
 # zones: three (x0, y0, x1, y1) rectangles in nextpnr tile coordinates, inclusive, copy 0 first
+# shared: pairs of copies that are allowed to lie in one clock spine strip
 #
-# Logic columns of the LFE5U-85F run from X2 to X124 and logic rows from Y2 to Y93, with block RAM rows at Y10,
-# Y22, ..., Y82. Zones of one unit keep MIN_GAP tiles apart, so one upset cannot reach two copies, and zones of
-# different units must not overlap. Each zone is sized for about 65% of its LUTs, counting a carry cell as two.
+# The big units sit in triangles around a crossing of a spine strip boundary with the row boundary between the
+# upper and lower quadrants (Y46/Y47), so no two copies share a spine strip and every pair faces across one 2-tile
+# gap. The small link units and the register port have no such crossing left near their pins: their pair sits on
+# a strip boundary and the third copy shares a strip with one of the pair in other rows.
 UNITS = [
     {
-        # Packer in the middle of the die, between the allocators by the links (lower corners) and the command
-        # builder under the TCAM pins (top). A triangle, so every pair of copies is one 8-tile gap apart. A copy
-        # fills about 70% of the LUTs of its 24 x 24 zone.
         "name": "packer",
         "instance": "u_packer",
-        "zones": [(62, 8, 85, 31), (46, 40, 69, 63), (78, 40, 101, 63)],
+        "zones": [(68, 12, 86, 46), (89, 11, 106, 46), (68, 49, 86, 81)],
+        "shared": [],
     },
     {
-        # Tag tracker in the upper left, under the command pins and beside the response pins of banks 6 and 7
         "name": "tracker",
         "instance": "u_tcam_unit.u_tracker",
-        "zones": [(2, 2, 26, 27), (35, 2, 59, 27), (19, 36, 43, 61)],
+        "zones": [(22, 24, 43, 46), (46, 24, 67, 46), (46, 49, 67, 71)],
+        "shared": [],
     },
     {
-        # Allocators by their links, link A in the lower left and link B mirrored in the lower right
         "name": "alloc_a",
         "instance": "g_link[0].u_req_core.u_alloc",
-        "zones": [(2, 75, 19, 93), (28, 75, 45, 93), (2, 47, 18, 66)],
+        "zones": [(2, 49, 21, 68), (24, 49, 43, 68), (2, 26, 21, 46)],
+        "shared": [],
     },
     {
         "name": "alloc_b",
         "instance": "g_link[1].u_req_core.u_alloc",
-        "zones": [(107, 75, 124, 93), (81, 75, 98, 93), (108, 47, 124, 66)],
+        "zones": [(107, 49, 124, 70), (87, 49, 104, 70), (107, 23, 124, 46)],
+        "shared": [],
     },
     {
-        # Receive state machines next to the receive pins of each link
         "name": "rx_fsm_a",
         "instance": "g_link[0].u_link_rx.u_fabric.u_fsm",
-        "zones": [(5, 69, 11, 74), (20, 62, 25, 67), (20, 76, 25, 81)],
+        "zones": [(15, 69, 21, 75), (24, 69, 30, 75), (15, 78, 21, 84)],
+        "shared": [(0, 2)],
     },
     {
         "name": "rx_fsm_b",
         "instance": "g_link[1].u_link_rx.u_fabric.u_fsm",
-        "zones": [(120, 67, 124, 74), (105, 68, 111, 73), (90, 68, 96, 73)],
+        "zones": [(105, 71, 111, 77), (96, 71, 102, 77), (105, 80, 111, 86)],
+        "shared": [(0, 2)],
     },
     {
-        # Link managers in the band between the allocators and the packer
         "name": "link_mgr_a",
         "instance": "g_link[0].u_link_mgr",
-        "zones": [(28, 67, 35, 73), (12, 67, 19, 73), (20, 82, 27, 88)],
+        "zones": [(36, 77, 43, 84), (46, 81, 53, 88), (36, 87, 43, 93)],
+        "shared": [(0, 2)],
     },
     {
         "name": "link_mgr_b",
         "instance": "g_link[1].u_link_mgr",
-        "zones": [(97, 68, 104, 74), (81, 68, 88, 74), (113, 67, 119, 74)],
+        "zones": [(77, 83, 84, 90), (87, 83, 93, 90), (87, 71, 93, 80)],
+        "shared": [(1, 2)],
     },
     {
-        # Credit counters beside the allocators, towards the middle of the bottom edge
         "name": "link_credit_a",
         "instance": "g_link[0].u_link_credit",
-        "zones": [(46, 83, 52, 89), (37, 67, 43, 74), (52, 68, 60, 74)],
+        "zones": [(12, 87, 21, 93), (24, 87, 31, 93), (24, 77, 31, 84)],
+        "shared": [(1, 2)],
     },
     {
         "name": "link_credit_b",
         "instance": "g_link[1].u_link_credit",
-        "zones": [(99, 80, 106, 87), (73, 88, 80, 93), (74, 73, 80, 79)],
+        "zones": [(105, 87, 114, 93), (95, 88, 102, 93), (95, 79, 102, 85)],
+        "shared": [(1, 2)],
     },
     {
-        # Register port copies in the upper right, next to the SPI pins of bank 2
         "name": "regport",
         "instance": "u_regport",
-        "zones": [(119, 2, 124, 8), (119, 17, 124, 24), (105, 9, 110, 16)],
+        "zones": [(105, 2, 111, 8), (96, 2, 102, 8), (107, 11, 113, 17)],
+        "shared": [(0, 2)],
     },
 ]
+
+
+# CLOCK STRIPS FROM THE TRELLIS DATABASE
+# A spine buffer drives one global over the columns of its tap for the rows of one quadrant half, and a tap buffer
+# drives one row of one side of that range, so a spine strip contains every clock element that one bit can stop.
+TRELLIS_DB_DIRS = ("/usr/local/share/trellis/database", "/usr/share/trellis/database")
+
+
+def clock_strips(device="LFE5U-85F"):
+    """Spine strips (name, x0, y0, x1, y1) and quadrants of the device from the globals.json of the database."""
+    roots = [os.environ["TRELLIS_DB"]] if os.environ.get("TRELLIS_DB") else list(TRELLIS_DB_DIRS)
+    for root in roots:
+        path = os.path.join(root, "ECP5", device, "globals.json")
+        if os.path.isfile(path):
+            break
+    else:
+        raise RuntimeError(f"no globals.json of {device} under {roots} (set TRELLIS_DB)")
+    with open(path) as handle:
+        globals_db = json.load(handle)
+    quadrants = {name: (q["x0"], q["y0"], q["x1"], q["y1"]) for name, q in globals_db["quadrants"].items()}
+    halves = sorted({(q[1], q[3]) for q in quadrants.values()})
+    strips = []
+    for tap, span in sorted(globals_db["taps"].items(), key=lambda item: item[1]["lx0"]):
+        for y0, y1 in halves:
+            half = "upper" if y0 == 0 else "lower"
+            strips.append((f"{tap} {half}", span["lx0"], y0, span["rx1"], y1))
+    return strips, quadrants
+
+
+def overlaps(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def sharing(zones, areas):
+    """Pairs of copies whose zones meet one area, with the names of the areas they share."""
+    shared = {}
+    for i in range(3):
+        for j in range(i + 1, 3):
+            names = [name for name, *area in areas if overlaps(zones[i], area) and overlaps(zones[j], area)]
+            if names:
+                shared[(i, j)] = names
+    return shared
+
+
+def strip_problems(units, strips):
+    problems = []
+    for unit in units:
+        found = sharing(unit["zones"], strips)
+        listed = {tuple(pair) for pair in unit.get("shared", [])}
+        for pair in sorted(set(found) - listed):
+            problems.append(f"{unit['name']} copies {pair[0]} and {pair[1]} share spine strip "
+                            f"{', '.join(found[pair])} without a listed reason")
+        for pair in sorted(listed - set(found)):
+            problems.append(f"{unit['name']} lists copies {pair[0]} and {pair[1]} as sharing a strip, they do not")
+    return problems
+
+
+def exposure_lines(units, strips, quadrants):
+    lines = []
+    quadrant_areas = [(name, *area) for name, area in sorted(quadrants.items())]
+    for unit in units:
+        spine = sharing(unit["zones"], strips)
+        quadrant = sharing(unit["zones"], quadrant_areas)
+        text = "; ".join(f"copies {i} and {j} in {', '.join(names)}" for (i, j), names in sorted(spine.items()))
+        quad = "; ".join(f"{i} and {j} in {', '.join(names)}" for (i, j), names in sorted(quadrant.items()))
+        lines.append(f"{unit['name']:14s} spine strips: {text or 'none shared'}; quadrants: {quad or 'none shared'}")
+    return lines
 
 
 def zone_gap(a, b):
@@ -133,7 +205,8 @@ def check_table(units):
                 for j, zb in enumerate(units[b]["zones"]):
                     if zone_gap(za, zb) < 0:
                         problems.append(f"{units[a]['name']} zone {i} overlaps {units[b]['name']} zone {j}")
-    return problems
+    strips, _ = clock_strips()
+    return problems + strip_problems(units, strips)
 
 
 # nextpnr joins the levels of a keep_hierarchy netlist with dots, so a cell of copy k is named
@@ -313,8 +386,9 @@ def use_report(units, sizes):
             use = luts / (tiles * LUTS_PER_TILE)
             lines.append(f"{unit['name']:14s} copy {k} {str(zone):22s} {tiles:4d} tiles {luts:5d} LUT {flops:5d} FF "
                          f"{100 * use:5.1f}% of LUTs")
-            if use > 1.0 or flops > tiles * LUTS_PER_TILE:
-                problems.append(f"{unit['name']} copy {k} needs more than its zone holds")
+            if use > FILL_LIMIT or flops > tiles * LUTS_PER_TILE:
+                problems.append(f"{unit['name']} copy {k} fills {100 * use:.1f}% of its zone, the limit is "
+                                f"{100 * FILL_LIMIT:.0f}%")
     listed = {f"{unit['instance']}.u_copy{k}" for unit in units for k in range(3)}
     for path in sorted(set(sizes) - listed):
         problems.append(f"{path} has no zone")
@@ -325,7 +399,13 @@ def main():
     parser = argparse.ArgumentParser(description="Check the zone table, and with --netlist the use of each zone.")
     parser.add_argument("--netlist", help="synthesized JSON netlist, to size the zones against the copies")
     args = parser.parse_args()
-    problems = check_table(UNITS)
+    try:
+        problems = check_table(UNITS)
+        strips, quadrants = clock_strips()
+    except (OSError, ValueError, KeyError, RuntimeError) as error:
+        print(f"FAIL: zone table could not be checked: {error}")
+        return 2
+    print("\n".join(exposure_lines(UNITS, strips, quadrants)))
     if args.netlist:
         try:
             lines, more = use_report(UNITS, copy_sizes(args.netlist))
