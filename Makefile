@@ -22,7 +22,9 @@ help:
 	@echo "make ci        lint, unit and top-level short tests, synthesis and packing (the CI suite)"
 	@echo "make synth     whole-design synthesis to $(BUILD)/synth/$(TOP).json"
 	@echo "make pack      nextpnr packing of the synthesized design for the device"
-	@echo "make pnr SEED=n  full place and route with the zone script"
+	@echo "make pnr SEED=n  zoned place and route, zone check, timing with hold, placement picture, voted paths, crossings"
+	@echo "make pnr-seeds seeds 1 to 4 side by side and one table of all four"
+	@echo "make hold-selftest the timing summary must report the hold violation of a small case"
 	@echo "make bit       ecppack of the routed design"
 	@echo "make model     Murphi models"
 	@echo "make full      full-length simulation runs at the reference load"
@@ -51,16 +53,89 @@ pack: $(BUILD)/synth/$(TOP).json
 	python3 flow/report_util.py --pack $(BUILD)/synth/pack.log
 
 # PLACE AND ROUTE
-PNR_DIR := $(BUILD)/pnr/seed$(SEED)
+# The zoned cells are bound inside their zones before placement, each near its position in an unzoned placement of
+# the same seed, and HeAP places the rest. A stage runs again when the content of its inputs changes.
+PNR_DIR      := $(BUILD)/pnr/seed$(SEED)
+PNR_NETLIST  := $(BUILD)/synth/$(TOP).json
+PNR_RUN      := nextpnr-ecp5 $(PNR_DEVICE) --json $(PNR_NETLIST) --lpf $(LPF) --seed $(SEED)
+PNR_ROUTER   ?= router2
+PNR_SEEDS    ?= 1 2 3 4
+
+.PHONY: pnr pnr-seeds hold-selftest FORCE
+
+FORCE:
+
+# A stamp changes only with the content of what it lists, so a stage is redone after a real change
+$(PNR_DIR)/unzoned.sha: $(PNR_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN)"; sha256sum $(PNR_NETLIST) $(LPF)) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(PNR_DIR)/zoned.sha: $(PNR_DIR)/unzoned.sha FORCE
+	@(cat $<; echo "$(PNR_ROUTER)"; sha256sum flow/zones.py flow/preplace.py) | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(PNR_DIR)/unzoned.json: $(PNR_DIR)/unzoned.sha
+	$(PNR_RUN) --placer static --no-route --write $@ > $(PNR_DIR)/unzoned.log 2>&1 \
+	  || (tail -30 $(PNR_DIR)/unzoned.log; exit 1)
+
+# nextpnr exits 1 when a clock or hold check fails, after writing its results; that verdict is kept for the end of
+# the pnr target so the zone check and the reports still run.
+$(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json $(PNR_DIR)/zoned.sha
+	KT_SEED_PLACEMENT=$(PNR_DIR)/unzoned.json $(PNR_RUN) --placer heap --router $(PNR_ROUTER) \
+	  --pre-place flow/zones.py --pre-place flow/preplace.py \
+	  --write $@ --report $(PNR_DIR)/report.json --detailed-timing-report --sdf $(PNR_DIR)/routed.sdf \
+	  --textcfg $(PNR_DIR)/$(TOP).config > $(PNR_DIR)/nextpnr.log 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status
+	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
+	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
+
+# Every report runs before the verdict, so a failed run still leaves its zone check, picture and paths
 pnr: $(PNR_DIR)/routed.json
-$(PNR_DIR)/routed.json: $(BUILD)/synth/$(TOP).json $(LPF) flow/zones.py
-	@mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(PNR_DEVICE) --json $< --lpf $(LPF) --seed $(SEED) --placer static \
-	  --pre-place flow/zones.py --textcfg $(PNR_DIR)/$(TOP).config --write $@ \
-	  --report $(PNR_DIR)/report.json --detailed-timing-report --sdf $(PNR_DIR)/routed.sdf \
-	  > $(PNR_DIR)/nextpnr.log 2>&1 || (tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
-	python3 flow/zone_check.py $@
-	python3 flow/timing_summary.py $(PNR_DIR)
+	@failed=""; \
+	python3 flow/zone_check.py $< > $(PNR_DIR)/zone_check.txt || failed="$$failed zone-check"; \
+	tail -14 $(PNR_DIR)/zone_check.txt; \
+	python3 flow/placement_png.py $< $(PNR_DIR)/placement.png || failed="$$failed placement-png"; \
+	$(MAKE) --no-print-directory voted-paths RUN=$(PNR_DIR) || failed="$$failed voted-paths"; \
+	$(MAKE) --no-print-directory cdc-routed RUN=$(PNR_DIR) || failed="$$failed cdc-routed"; \
+	python3 flow/output_skew.py $(PNR_DIR) > $(PNR_DIR)/output_skew.txt || failed="$$failed output-skew"; \
+	tail -6 $(PNR_DIR)/output_skew.txt; \
+	python3 flow/timing_summary.py $(PNR_DIR) --worst 5 --require-met || failed="$$failed timing"; \
+	test "$$(cat $(PNR_DIR)/nextpnr.status)" = 0 || failed="$$failed nextpnr-exit-$$(cat $(PNR_DIR)/nextpnr.status)"; \
+	test -z "$$failed" || (echo "pnr SEED=$(SEED) failed:$$failed"; exit 1)
+
+# Seeds side by side; the release needs the committed seed and one other to pass
+pnr-seeds:
+	-$(MAKE) -k -j$(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
+	python3 flow/timing_summary.py --seeds $(foreach s,$(PNR_SEEDS),$(BUILD)/pnr/seed$(s)) \
+	  | tee $(BUILD)/pnr/seeds.md
+
+pnr-seed-%:
+	$(MAKE) --no-print-directory pnr SEED=$*
+
+# HOLD CHECK SELF-TEST
+# nextpnr must fail the case on hold, the summary must count its violation, and each damaged copy of the log must
+# be refused as incomplete.
+HOLD_CASE := $(BUILD)/hold_case
+hold-selftest: tests/cases/hold/hold_case.sv tests/cases/hold/hold_case.lpf flow/timing_summary.py
+	@mkdir -p $(HOLD_CASE)/run $(HOLD_CASE)/no_count $(HOLD_CASE)/no_fmax $(HOLD_CASE)/no_hold
+	yosys -q -p "read_slang tests/cases/hold/hold_case.sv --top hold_case; \
+	  synth_ecp5 -top hold_case -json $(HOLD_CASE)/hold_case.json" > /dev/null
+	nextpnr-ecp5 $(PNR_DEVICE) --json $(HOLD_CASE)/hold_case.json --lpf tests/cases/hold/hold_case.lpf --seed 1 \
+	  --write $(HOLD_CASE)/run/routed.json --report $(HOLD_CASE)/run/report.json > $(HOLD_CASE)/run/nextpnr.log 2>&1; \
+	  test $$? = 1 || (echo "hold self-test: nextpnr passed the hold case"; exit 1)
+	python3 flow/timing_summary.py $(HOLD_CASE)/run --require-met > $(HOLD_CASE)/run.out; \
+	  test $$? = 1 && grep -q '^hold violations reported: [1-9]' $(HOLD_CASE)/run.out \
+	  || (cat $(HOLD_CASE)/run.out; echo "hold self-test: the hold violation was not reported"; exit 1)
+	for dir in no_count no_fmax no_hold; do cp $(HOLD_CASE)/run/report.json $(HOLD_CASE)/$$dir/; done
+	grep -v 'Hold/min time violations (showing' $(HOLD_CASE)/run/nextpnr.log > $(HOLD_CASE)/no_count/nextpnr.log
+	grep -v 'Max frequency for clock' $(HOLD_CASE)/run/nextpnr.log > $(HOLD_CASE)/no_fmax/nextpnr.log
+	grep -v 'Hold/min' $(HOLD_CASE)/run/nextpnr.log > $(HOLD_CASE)/no_hold/nextpnr.log
+	for dir in no_count no_fmax; do python3 flow/timing_summary.py $(HOLD_CASE)/$$dir > $(HOLD_CASE)/$$dir.out; \
+	  test $$? = 2 || (cat $(HOLD_CASE)/$$dir.out; echo "hold self-test: $$dir was not refused"; exit 1); done
+	python3 flow/timing_summary.py $(HOLD_CASE)/no_hold > $(HOLD_CASE)/no_hold.out \
+	  && grep -q '^hold violations reported: 0$$' $(HOLD_CASE)/no_hold.out \
+	  || (cat $(HOLD_CASE)/no_hold.out; echo "hold self-test: a complete log without hold lines was not read as 0"; exit 1)
+	@echo "hold self-test: violation reported, 2 damaged logs refused, a log without hold lines counts 0"
 
 bit: $(PNR_DIR)/$(TOP).bit
 $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/routed.json

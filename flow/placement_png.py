@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Draws the placed cells of a routed nextpnr-ecp5 JSON as a small PNG, triplicated copies in their own colours."""
 import argparse
+import importlib.util
 import json
 import re
 import struct
 import sys
 import zlib
 from pathlib import Path
+
+ZONES_PATH = Path(__file__).resolve().parent / "zones.py"
 
 SCALE = 4
 COLOURS = {
@@ -61,8 +63,8 @@ def main():
             placed.append((int(match.group(1)), int(match.group(2)), classify(name, cell["type"])))
     if not placed:
         sys.exit("placement_png: no placed cells found")
-    width = (max(x for x, _, _ in placed) + 1) * SCALE
-    height = (max(y for _, y, _ in placed) + 1) * SCALE
+    width = (max(x for x, _, _ in placed) + 2) * SCALE
+    height = (max(y for _, y, _ in placed) + 2) * SCALE
     pixels = bytearray([255] * (width * height * 3))
     order = {"other": 0, "io": 1, "ebr": 2, "copy0": 3, "copy1": 3, "copy2": 3}
     for x, y, kind in sorted(placed, key=lambda item: order[item[2]]):
@@ -70,6 +72,25 @@ def main():
             for dx in range(SCALE - 1):
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(COLOURS[kind])
+
+    # ZONE OUTLINES
+    spec = importlib.util.spec_from_file_location("kt_zones", ZONES_PATH)
+    zones = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(zones)
+    for unit in zones.UNITS:
+        for k, (x0, y0, x1, y1) in enumerate(unit["zones"]):
+            colour = bytes(value // 2 for value in COLOURS[f"copy{k}"])
+            left, top = x0 * SCALE - 1, y0 * SCALE - 1
+            right, bottom = (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+            for x in range(max(left, 0), min(right, width - 1) + 1):
+                for y in (top, bottom):
+                    if 0 <= y < height:
+                        pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = colour
+            for y in range(max(top, 0), min(bottom, height - 1) + 1):
+                for x in (left, right):
+                    if 0 <= x < width:
+                        pixels[(y * width + x) * 3:(y * width + x) * 3 + 3] = colour
+
     write_png(args.png, width, height, pixels)
     print(f"placement_png: {len(placed)} cells, {width}x{height} pixels")
 
