@@ -53,41 +53,49 @@ pack: $(BUILD)/synth/$(TOP).json
 	python3 flow/report_util.py --pack $(BUILD)/synth/pack.log
 
 # PLACE AND ROUTE
-# The zoned cells are bound inside their zones before placement, each near its position in an unzoned placement of
-# the same seed, and HeAP places the rest. A stage runs again when the content of its inputs changes.
+# The static placer places the whole design with the zone table, and flow/zone_repair.py then moves every zoned
+# cell that placement left outside its zone back in, with its carry chain and DI partner, before routing.
+# PNR_METHOD=preplace instead binds the zoned cells in their zones from an unzoned placement of the same seed
+# (flow/preplace.py) and lets HeAP place the rest. A stage runs again when the content of its inputs changes.
 PNR_DIR      := $(BUILD)/pnr/seed$(SEED)
 PNR_NETLIST  := $(BUILD)/synth/$(TOP).json
 PNR_RUN      := nextpnr-ecp5 $(PNR_DEVICE) --json $(PNR_NETLIST) --lpf $(LPF) --seed $(SEED)
+PNR_METHOD   ?= repair
 PNR_ROUTER   ?= router2
 PNR_SEEDS    ?= 1 2 3 4
+PNR_OUTPUTS   = --write $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json --detailed-timing-report \
+                --sdf $(PNR_DIR)/routed.sdf --textcfg $(PNR_DIR)/$(TOP).config
 
 .PHONY: pnr pnr-seeds hold-selftest FORCE
 
 FORCE:
 
 # A stamp changes only with the content of what it lists, so a stage is redone after a real change
-$(PNR_DIR)/unzoned.sha: $(PNR_NETLIST) FORCE
+$(PNR_DIR)/inputs.sha: $(PNR_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN)"; sha256sum $(PNR_NETLIST) $(LPF)) | sha256sum > $@.new
+	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER)"; sha256sum $(PNR_NETLIST) \
+	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py) | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(PNR_DIR)/zoned.sha: $(PNR_DIR)/unzoned.sha FORCE
-	@(cat $<; echo "$(PNR_ROUTER)"; sha256sum flow/zones.py flow/preplace.py) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-$(PNR_DIR)/unzoned.json: $(PNR_DIR)/unzoned.sha
+$(PNR_DIR)/unzoned.json: $(PNR_DIR)/inputs.sha
 	$(PNR_RUN) --placer static --no-route --write $@ > $(PNR_DIR)/unzoned.log 2>&1 \
 	  || (tail -30 $(PNR_DIR)/unzoned.log; exit 1)
 
 # nextpnr exits 1 when a clock or hold check fails, after writing its results; that verdict is kept for the end of
 # the pnr target so the zone check and the reports still run.
-$(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json $(PNR_DIR)/zoned.sha
-	KT_SEED_PLACEMENT=$(PNR_DIR)/unzoned.json $(PNR_RUN) --placer heap --router $(PNR_ROUTER) \
-	  --pre-place flow/zones.py --pre-place flow/preplace.py \
-	  --write $@ --report $(PNR_DIR)/report.json --detailed-timing-report --sdf $(PNR_DIR)/routed.sdf \
-	  --textcfg $(PNR_DIR)/$(TOP).config > $(PNR_DIR)/nextpnr.log 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status
+ifeq ($(PNR_METHOD),preplace)
+$(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json
+	KT_SEED_PLACEMENT=$< $(PNR_RUN) --placer heap --router $(PNR_ROUTER) --pre-place flow/zones.py \
+	  --pre-place flow/preplace.py $(PNR_OUTPUTS) > $(PNR_DIR)/nextpnr.log 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
+else
+$(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha
+	$(PNR_RUN) --placer static --router $(PNR_ROUTER) --pre-place flow/zones.py --pre-route flow/zone_repair.py \
+	  $(PNR_OUTPUTS) > $(PNR_DIR)/nextpnr.log 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status
+	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
+	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
+endif
 
 # Every report runs before the verdict, so a failed run still leaves its zone check, picture and paths
 pnr: $(PNR_DIR)/routed.json

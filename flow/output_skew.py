@@ -86,6 +86,8 @@ def main():
         pads = [row[3] for row in group]
         print(f"| {clock} | {len(group)} | {min(arrivals):.3f} / {max(arrivals):.3f} | {min(pads):.3f} / "
               f"{max(pads):.3f} | {max(pads) - min(pads):.3f} |")
+    if all(row[2] == 0 for row in rows):
+        print("nextpnr gives every arc of the global clock network 0 ns, so these figures hold no clock tree skew")
     for port, clock, arrival, pad in sorted(rows, key=lambda row: row[3])[-3:]:
         print(f"latest: {port} on {clock}, clock {arrival:.3f} ns, pad {pad:.3f} ns")
     return 0

@@ -238,5 +238,6 @@ def preplace(ctx, strength):
     print(f"preplace: {sum(bound.values())} cells bound, {split} slices split into single cells")
 
 
+
 if "ctx" in globals():
     preplace(globals()["ctx"], globals()["STRENGTH_USER"])
