@@ -23,7 +23,7 @@ def repair(ctx, strength):
     chains = preplace.chains(ctx)
     chain_of = {member: index for index, chain in enumerate(chains) for member in chain}
     paired = preplace.partners(ctx)
-    moved = 0
+    moved = evicted = 0
     done = set()
     binder = preplace.Binder(ctx, cells, strength)
     for name in sorted(cells):
@@ -51,9 +51,45 @@ def repair(ctx, strength):
             ctx.unbindBel(bel_of[member])
         target = (min(zone[2], max(zone[0], ax)), min(zone[3], max(zone[1], ay)))
         if not preplace.place_group(binder, zone, target, members):
-            raise RuntimeError(f"zone repair: no room in zone {zone} for {name}")
+            if rigid:
+                raise RuntimeError(f"zone repair: no room in zone {zone} for the carry chain of {name}")
+            evicted += make_room(ctx, binder, zones, prefixes, chain_of, rect, zone, target, members)
         moved += len(group)
-    print(f"zone repair: {moved} cells moved into their zones")
+    print(f"zone repair: {moved} cells moved into their zones, {evicted} other cells moved out to make room")
+
+
+def slice_content(ctx, binder, x, y, letter):
+    found = []
+    for suffix in ("K0", "K1", "FF0", "FF1", "RAMW"):
+        bel = f"X{x}/Y{y}/SLICE{letter}.{suffix}"
+        if bel in binder.bels:
+            cell = ctx.getBoundBelCell(bel)
+            if cell is not None:
+                found.append((cell.name, suffix))
+    return found
+
+
+def make_room(ctx, binder, zones, prefixes, chain_of, rect, zone, target, members):
+    """Move the other logic of one slice in the zone to the nearest free slice outside every zone, then place the
+    stray group; returns the number of cells moved out."""
+    outside = [(x, y) for x in range(zones.GRID[0], zones.GRID[2] + 1) for y in range(zones.GRID[1], zones.GRID[3] + 1)
+               if not any(z[0] <= x <= z[2] and z[1] <= y <= z[3] for z in rect.values())]
+    for tx, ty in preplace.ring_order(zone, target):
+        for letter in "ABCD":
+            content = slice_content(ctx, binder, tx, ty, letter)
+            if not content or any(zones.owner(n, prefixes) is not None or n in chain_of or "$DPRAM" in n
+                                  or suffix == "RAMW" for n, suffix in content):
+                continue
+            for n, suffix in content:
+                ctx.unbindBel(f"X{tx}/Y{ty}/SLICE{letter}.{suffix}")
+            if preplace.place_group(binder, zone, target, members):
+                for x, y in sorted(outside, key=lambda tile: abs(tile[0] - tx) + abs(tile[1] - ty)):
+                    if any(binder.try_bind([(n, f"X{x}/Y{y}/SLICE{other}.{suffix}") for n, suffix in content])
+                           for other in "ABCD"):
+                        return len(content)
+                raise RuntimeError(f"zone repair: no free slice outside the zones for {content[0][0]}")
+            binder.try_bind([(n, f"X{tx}/Y{ty}/SLICE{letter}.{suffix}") for n, suffix in content])
+    raise RuntimeError(f"zone repair: no room in zone {zone} for {members[0][0]}, even after moving other logic")
 
 
 if "ctx" in globals():
