@@ -61,7 +61,7 @@ PNR_DIR      := $(BUILD)/pnr/seed$(SEED)
 PNR_NETLIST  := $(BUILD)/synth/$(TOP).json
 PNR_RUN      := nextpnr-ecp5 $(PNR_DEVICE) --json $(PNR_NETLIST) --lpf $(LPF) --seed $(SEED)
 PNR_METHOD   ?= repair
-PNR_ROUTER   ?= router2
+PNR_ROUTER   ?= router1
 PNR_SEEDS    ?= 1 2 3 4
 PNR_OUTPUTS   = --write $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json --detailed-timing-report \
                 --sdf $(PNR_DIR)/routed.sdf --textcfg $(PNR_DIR)/$(TOP).config
