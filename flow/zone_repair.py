@@ -53,7 +53,7 @@ def repair(ctx, strength):
         if not preplace.place_group(binder, zone, target, members):
             if rigid:
                 raise RuntimeError(f"zone repair: no room in zone {zone} for the carry chain of {name}")
-            evicted += make_room(ctx, binder, zones, prefixes, chain_of, rect, zone, target, members)
+            evicted += make_room(ctx, binder, zones, preplace, prefixes, chain_of, rect, zone, target, members)
         moved += len(group)
     print(f"zone repair: {moved} cells moved into their zones, {evicted} other cells moved out to make room")
 
@@ -69,7 +69,7 @@ def slice_content(ctx, binder, x, y, letter):
     return found
 
 
-def make_room(ctx, binder, zones, prefixes, chain_of, rect, zone, target, members):
+def make_room(ctx, binder, zones, preplace, prefixes, chain_of, rect, zone, target, members):
     """Move the other logic of one slice in the zone to the nearest free slice outside every zone, then place the
     stray group; returns the number of cells moved out."""
     outside = [(x, y) for x in range(zones.GRID[0], zones.GRID[2] + 1) for y in range(zones.GRID[1], zones.GRID[3] + 1)
