@@ -32,3 +32,29 @@ and the copies together. Binding the copies from this placement and keeping ever
 calling HeAP for the rest, crashed nextpnr (`std::out_of_range` right after `Placed 326 cells based on
 constraints`) twice, and the SA placer in that role moved the bound cells (wire length 7.1M), so the repair is a
 pre-route step instead.
+
+## Routing, seed 1
+
+| run | router | time routing | state |
+|---|---|---|---|
+| `make pnr SEED=1` at commit 8789d5d | router2 | about 30 min, 13 iterations | 85,172 overused wires after iteration 1, 12,714 at best (iteration 10), 13,412 at iteration 13; stopped |
+| same placement loaded from the placed netlist, repaired and routed in one `--run` script | router1 | about 52 min | 230,704 arcs at the start, 98,314 after 20 min, 23,052 when stopped at the end of the session |
+
+```
+Info:     iter=1 wires=994002 overused=85172 overuse=101212 archfail=NA
+Info:     iter=10 wires=1099925 overused=12714 overuse=12868 archfail=NA
+Info:     iter=13 wires=1114452 overused=13412 overuse=13598 archfail=NA
+```
+
+Router2 made good progress for ten iterations and then stalled, while router1 kept reducing the arcs left on the
+same placement, so `make pnr` now routes with router1. Router1 was still converging, at about 1,000 arcs a minute,
+when it was stopped, so no zoned run of this session routed. The routed timing, hold, voted paths, routed
+crossings, placement picture and output skew of the zoned design were therefore not produced, and `make pnr` with
+router1 was not run to its end.
+
+## Other seeds
+
+| seed | static placer with zones | copy cells left outside | zone repair |
+|---|---|---|---|
+| 2 | legalised, 12 min 53 s, placed core_clk 50.51 MHz, tcam_clk 55.66 MHz | 190 | 190 moved, none needed room made; router2 stopped at iteration 1 (84,219 overused) to free the core |
+| 3 | legalised (HPWL 632,529, 499,107 refined) | 218 | first failed: no room in link_mgr_a zone 2 (X36-43 Y87-93). With the room-making step of ba53380 (`make pnr SEED=3`): 218 moved, 16 other cells moved out of full zones; router1 stopped at the end of the session |
