@@ -47,3 +47,19 @@ examined.
 | log without every hold line | summary exits 0 with `hold violations reported: 0` | as expected |
 
 The target is not in the CI list yet (`CI_CHECKS` in the Makefile).
+
+## Global clock delay
+
+The SDF that nextpnr writes for the routed case gives the arcs of the global clock network 0 ns, while the same
+clock on fabric routing gets its routed delay:
+
+```
+(INTERCONNECT \$gbuf\$clk_late/CLKO capture_late_TRELLIS_FF_Q/CLK (0:0:0) (0:0:0))
+(INTERCONNECT clk\$tr_io/O capture_early_TRELLIS_FF_Q/CLK (6286:6822:7358) (6286:6822:7358))
+```
+
+So the hold check sees no clock-tree skew between registers on one global clock, and nextpnr cannot give the
+clock arrival skew across the 79 TCAM output registers either. flow/output_skew.py sums the SDF arcs from the clock
+pin of each output's I/O register to its pad and says so when every clock arc is 0 ns; it has not yet run on a
+routed full-size design. The skew across those outputs has to come from the data sheet's primary clock skew figure
+in the interface timing budget.
