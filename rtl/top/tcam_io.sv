@@ -36,14 +36,16 @@ module tcam_io (
   // RESET PIN
   // A fabric flop with an asynchronous clear drives the pin, so the pin goes low as soon as the device
   // reset asserts, also when PLL_C has lost lock and tcam_clk has stopped. An I/O cell register on
-  // tcam_clk would hold its last level. The clear is released without a synchronizer, which is safe
-  // because reset_n stays low until the tcam domain's own synchronized reset has ended, so the pin
-  // rises only on a tcam_clk edge.
+  // tcam_clk would hold its last level. The clear comes from a synchronizer of its own, which asserts
+  // without a clock and releases on tcam_clk.
+  logic pin_rst;
   logic rst_n_pin;
 
-  always_ff @(posedge tcam_clk or posedge tcam_arst) begin
-    if (tcam_arst) rst_n_pin <= 1'b0;
-    else           rst_n_pin <= reset_n;
+  reset_sync u_pin_rst (.clk(tcam_clk), .arst(tcam_arst), .rst(pin_rst));
+
+  always_ff @(posedge tcam_clk or posedge pin_rst) begin
+    if (pin_rst) rst_n_pin <= 1'b0;
+    else         rst_n_pin <= reset_n;
   end
 
   assign pad_rst_n = rst_n_pin;
