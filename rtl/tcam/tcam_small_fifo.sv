@@ -13,6 +13,8 @@ module tcam_small_fifo #(
   output logic [AW:0]   level
 );
 
+  // The read is asynchronous, and a block RAM would put its 5 ns output ahead of the reader's logic
+  (* ram_style = "distributed" *)
   logic [DW-1:0] mem [2**AW];
   logic [AW:0]   wptr;
   logic [AW:0]   rptr;
