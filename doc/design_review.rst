@@ -325,6 +325,52 @@ the run records of that build.
      - Severity
      - Fix
      - Covered by
+   * - A1
+     - Clock-network upsets reach two copies. Packer copies 0 and 1 side by side with a 2-tile gap inside one clock
+       tap strip: one flipped spine or tap buffer bit stops ``core_clk`` over both, and the two frozen copies agree
+       and outvote copy 2 until reconfiguration. The old 8-tile gap fails the same way.
+     - High
+     - Zone edges on the spine strip boundaries read from the Trellis database. The packer, tag tracker and both
+       allocators share no spine strip. The seven small units keep one pair of copies in one strip, in different
+       rows, listed in the zone table, and pairs in one quadrant stay exposed to its selection bit. Configuration
+       error detection and reconfiguration answer the remaining exposure. The zone gap is 2 tiles, from the upset
+       model in the specification, in place of the plan's 8.
+     - ``python3 flow/zones.py`` (strip and quadrant sharing per unit, fails on an unlisted shared strip).
+       Specification, zones and the upset model.
+   * - A2
+     - Three zones in a row exceed the voted-route budget. Packer zones of 24 tiles in a row put copy 2 about 29
+       tiles from copy 0 at the nearest, about 3.9 ns of route by nextpnr's grade-7 estimate against about 4 ns of
+       budget.
+     - Medium
+     - Each big unit is a triangle around a strip boundary and the Y46/Y47 quadrant row boundary, so every pair of
+       copies faces across one 2-tile gap.
+     - ``make voted-paths`` on a routed zoned run (see the README for the run that has one).
+   * - A3
+     - Beat 0 could not leave early. It took the lanes' valid bits and database numbers from the descriptor RAM,
+       read with the key store's latency, so descriptor to beat 0 was 147 ns and the 1 us bound at ``ADMIT_LIMIT``
+       13 was exactly 1,000 ns. Launching beat 0 early would also have sent a write whose data or mask word is
+       uncorrectable.
+     - Medium
+     - The database numbers travel in the descriptor FIFO word and beat 0 of a search leaves while the keys are
+       read. Writes stay on the checked path and start their reads early. The charge is counted in quarter slots
+       and a write is charged two and a half slots. Bound 953 ns. The first form, with writes costing eight tcam
+       cycles of port time, raised BUSY to 50 and 113 of about 24,400 requests, which the packer model showed once
+       it modelled that loss.
+     - ``tb_cmd_builder`` (push to beat 0 in 68 ns, write spacing, uncorrectable descriptor cases), ``tb_desc_ram``,
+       ``runs/packer_busy/``.
+   * - A4
+     - Result path margin held only for the old charge. A command-count charge lets 13 commands of four one-segment
+       searches of one link in at once. With 32-entry completion queues and a threshold of 24 their 52 completions
+       held the shared tag tracker: in the unit testbench the tracker was held for 35 cycles, its beat queue
+       overflowed and four lanes, one of them link B's, came back TIMEOUT. The 3 us table also assumed 7.5 words
+       per 60 ns where the writer makes 6, and at one-segment line rate the writer, the result store and its
+       crossing FIFO ran at exactly 100 M words/s.
+     - Medium
+     - Completion queues of 64 entries with a threshold of 57, and two words per tcam cycle through the splitter's
+       writer, the result store and the result crossing FIFO, so one-segment results at line rate use half the
+       writer. The 3 us budget uses the real rates.
+     - ``tb_tcam_unit`` one-segment burst at the admission limit on one link, ``tb_link_tx`` line-rate phase
+       (124.9 M words/s at the pins). Top-level tests of the burst with link B timed (see the README).
    * - A5
      - A referenced 1.8 V input standard for the response bus does not fit the pin plan. The VREF pins of banks 6
        and 7 (N2, H5) carry response bits, bank 7 has no spare pin, and nextpnr refuses a referenced 1.8 V input

@@ -349,6 +349,18 @@ reset reads as empty or full, and the result splitter drops results for a transm
      - 
      - 
 
+The TCAM reset pin (``tcam_rst_n``) is driven by a fabric flop with an asynchronous clear from the tcam domain
+reset, not by an I/O cell register on ``tcam_clk``. It goes low as soon as the device reset asserts, also when PLL_C
+has lost lock and ``tcam_clk`` has stopped, and it is released on a ``tcam_clk`` edge. No command leaves for
+several cycles after the release, so the release is not timed against the forwarded clock.
+
+``CONTROL.tcam_reset`` stops issue at a command boundary before the pin is asserted. The command builder starts no
+new command from the cycle in which it sees the bit, and a command already started leaves all six beats. The pin
+is asserted once the bit has been set for the key store read latency plus 16 tcam cycles (19 in the device), longer
+than a command takes from its start to its last beat at the output register. No beat leaves while the pin is low,
+and no command is cut. When the bit is cleared the pin is released in the next cycle, and the first command can
+follow no earlier than seven cycles later.
+
 A context table, free list or other RAM does not clear on a reset signal. After the device reset the allocator
 writes every context idle and refills the slot free list (4,096 core cycles, 55 us) before it takes the first
 packet. Packets that arrive meanwhile wait in the packet FIFO, and those that do not fit are dropped, counted and
@@ -360,8 +372,14 @@ Crossing FIFOs
 Every crossing FIFO is an ``async_fifo``: Gray pointers through ``sync_2ff``, SECDED on every stored word, LUT RAM
 up to 16 words and block RAM above. On the write side the synchronized read pointer is converted and registered
 before use, and ``full`` and the level are registered. The level is therefore one cycle late and ``full`` is
-conservative, never late. On the read side the RAM output is registered and the corrected word is registered again,
-so no decoder follows the RAM's clock-to-output time. The output is show-ahead.
+conservative, never late. The output is show-ahead.
+
+A FIFO deeper than 16 words (the packet FIFO and the result crossing FIFO) registers the encoded word, its address
+and the pointer to publish before the RAM write, registers the RAM output before the decoder, and converts the read
+pointer in a stage of its own, so neither the encoder nor the decoder shares a cycle with the block RAM. A word
+reaches the output one write and one read cycle later than in a shallow FIFO, and ``full`` and the level are one more
+write cycle conservative. Both sides still move one word per cycle. The encoder and the syndrome are built from
+balanced trees of four-input XOR groups, and the decoder's error flags come from a table of the syndrome.
 
 A Gray pointer never jumps, because a pointer is never reset on one side alone. For the two FIFOs whose one side
 can be reset alone (the packet FIFO, whose writer is the receiver, and the result crossing FIFO, whose reader is the
@@ -595,15 +613,140 @@ design must give the eleven lines above.
   units with a number in the table above are read on the register port. A change of any counter, and any
   disagreement of the register port's copies, which keep no counter, sets ``ALARM`` bit 1.
 
-Each of the eleven units has three zones of its own, placed near the logic and I/O it serves, with a gap of at least
-8 tiles between zones. The nextpnr pre-place script ``flow/zones.py`` holds the zone table (one row per unit) and
-constrains every cell of copy *k* to zone *k*, and ``flow/zone_check.py`` confirms the placement after routing.
-Every voted loop crosses from the farthest zone once per cycle, so it is budgeted as logic plus voter plus the
-measured zone-to-zone route. For the packer at 75 MHz (13.3 ns), a route of about 4 ns across the gaps leaves about
-8 ns for the issue decision, so the decision looks at four window entries per round. The packer is timed out of
-context with its zones at 100 MHz. That target was not met, and the runs are recorded in
-``runs/packer_ooc/README.md``. The worst voted path of every unit on the routed release design
-(``make voted-paths``) is in the place and route record (``runs/pnr/README.md``).
+Zones and the upset model
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We protect against one configuration upset at a time, and the copies of a unit are placed so that one upset
+cannot reach two of them. Each copy has a zone of its own, and the zones of one unit are disjoint tile sets with at
+least 2 tiles between them. That is enough for logic and routing:
+
+- A slice shares its clock, CE and LSR selection between its two flip-flops, and a tile's LUT and slice settings
+  serve only that tile, so an upset in them reaches the cells of one tile.
+- Routing is built of multiplexers. An upset changes which input one multiplexer output carries, so it moves one
+  net onto another wire or cuts it, and it cannot join two nets. A copy that loses or gains one wrong input is
+  outvoted.
+- With 2 tiles between zones no tile holds cells or local routing of two copies.
+
+The clock network is the exception, because one bit there gates a clock over many tiles. A tap buffer bit
+(``TAP_DRIVE`` tile, one per row and tap column) drives one global into the column range on one side of its tap in
+one row. A spine buffer bit (``EBR_SPINE`` tile in row 22 or 70) drives one global into the whole column range of
+its tap for the rows of one quadrant half, which we call a spine strip. A quadrant selection bit of the centre
+multiplexer chooses the source of one global for one quadrant. Two copies stopped together agree and outvote the
+third until the configuration is repaired, so zone edges lie on spine strip boundaries wherever the layout allows.
+
+``flow/zones.py`` reads the strip geometry from ``globals.json`` of the LFE5U-85F in the Trellis database, which
+nextpnr and ecppack use, and fails when the file is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Tap
+     - Columns
+     - Spine strips
+   * - C13
+     - X0 to X21
+     - upper (Y0 to Y46), lower (Y47 to Y95)
+   * - C31
+     - X22 to X43
+     - upper, lower
+   * - C58
+     - X44 to X67
+     - upper, lower
+   * - C78
+     - X68 to X86
+     - upper, lower
+   * - C96
+     - X87 to X104
+     - upper, lower
+   * - C114
+     - X105 to X126
+     - upper, lower
+
+The quadrants split at X67/X68 and Y46/Y47. Each big unit sits around a crossing of a strip boundary with the
+quadrant row boundary, two copies side by side in one half and the third across Y46/Y47. Every pair of copies
+therefore faces across one 2-tile gap (three zones in a row would put copy 2 about 29 tiles from copy 0), and no
+two copies share a spine strip.
+
+.. list-table:: Zone table (``flow/zones.py``, nextpnr tile coordinates, inclusive)
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Unit
+     - Copy 0
+     - Copy 1
+     - Copy 2
+     - Copies in one spine strip
+   * - Packer
+     - X68-86 Y12-46
+     - X89-106 Y11-46
+     - X68-86 Y49-81
+     - none
+   * - Tag tracker
+     - X22-43 Y24-46
+     - X46-67 Y24-46
+     - X46-67 Y49-71
+     - none
+   * - Allocator A
+     - X2-21 Y49-68
+     - X24-43 Y49-68
+     - X2-21 Y26-46
+     - none
+   * - Allocator B
+     - X107-124 Y49-70
+     - X87-104 Y49-70
+     - X107-124 Y23-46
+     - none
+   * - Receiver state machine A
+     - X15-21 Y69-75
+     - X24-30 Y69-75
+     - X15-21 Y78-84
+     - 0 and 2 (C13 lower)
+   * - Receiver state machine B
+     - X105-111 Y71-77
+     - X96-102 Y71-77
+     - X105-111 Y80-86
+     - 0 and 2 (C114 lower)
+   * - Link manager A
+     - X36-43 Y77-84
+     - X46-53 Y81-88
+     - X36-43 Y87-93
+     - 0 and 2 (C31 lower)
+   * - Link manager B
+     - X77-84 Y83-90
+     - X87-93 Y83-90
+     - X87-93 Y71-80
+     - 1 and 2 (C96 lower)
+   * - Freed count A
+     - X12-21 Y87-93
+     - X24-31 Y87-93
+     - X24-31 Y77-84
+     - 1 and 2 (C31 lower)
+   * - Freed count B
+     - X105-114 Y87-93
+     - X95-102 Y88-93
+     - X95-102 Y79-85
+     - 1 and 2 (C96 lower)
+   * - Register port
+     - X105-111 Y2-8
+     - X96-102 Y2-8
+     - X107-113 Y11-17
+     - 0 and 2 (C114 upper)
+
+The small link units and the register port have no free strip and row crossing near their pins, because the four
+big units take four of the five strip boundaries at Y46/Y47. Their pair in one strip lies in different rows, so no
+tap bit reaches both, but one spine bit of their clock does. The two copies of each big unit in one half share a
+quadrant, and every unit shares the source of its global clock. That remaining exposure is answered at system
+level by the device's configuration error detection and reconfiguration. ``flow/zones.py`` fails when a pair shares
+a strip that the table does not list, and with ``--netlist`` it reports each zone's fill against a limit of 68%
+of its LUT sites.
+
+``flow/zones.py`` constrains every cell of copy *k* to zone *k* as a nextpnr pre-place script. The static placer
+applies the regions only in its legaliser and leaves a few hundred copy cells outside them, so
+``flow/zone_repair.py`` moves each such cell, with its carry chain and its RAM partner, into a free legal site of
+its zone before routing. ``flow/zone_check.py`` confirms the routed placement. Every voted loop crosses between
+zones once per cycle, so it is budgeted as logic plus voter plus the measured zone-to-zone route, and
+``make voted-paths`` reports the worst voted path of every unit on a routed run.
 
 RAMs and scrubbing
 ~~~~~~~~~~~~~~~~~~
@@ -620,11 +763,19 @@ interval x read clock period, stretched by any wait for a free read cycle.
   write-back (``SCRUB_WRITEBACK`` = 0). Their words live under 1.1 us, from admission to the key read for the
   command, and every user read corrects its word. The scrubber still reads and counts, so an upset in a stale word
   is seen.
+- The tag map and the response buffer have no write-back either, although both ports share ``tcam_clk``. Every
+  word that is used was written by the same request a few microseconds earlier (the tag map entry at issue, the
+  response buffer row by the lane's own beat or timeout), and a write-back would put the decoder and a second
+  encoder in one cycle behind the RAM. Their scrubbers read and count.
 - The read latency is 2 cycles, or 3 where a register follows the block RAM (``READ_LATENCY`` = 3), because
   there the RAM's clock-to-output time, the output multiplexer of a deep RAM and the decoder do not fit in one
   cycle.
-- Each RAM counts corrected and uncorrectable words found by the scrubber and by user reads. The events cross to
-  the write clock as Gray counts, and the 16-bit saturating counters live there.
+- Each RAM counts corrected and uncorrectable words found by the scrubber and by user reads. The events are
+  registered, cross to the write clock as Gray counts, and the 16-bit saturating counters live there. A scrub
+  write-back is decided a cycle after the decoder, and a user write to the word between the scrub read and the
+  write-back cancels it.
+- The decoder corrects on the syndrome alone, so a double error may change one data bit of a word that it flags
+  uncorrectable. Every user of such a word acts on the flag, not on the data.
 
 .. list-table::
    :header-rows: 1
@@ -640,14 +791,14 @@ interval x read clock period, stretched by any wait for a free read cycle.
    * - Context table, per link
      - 4,096 x 6
      - core / core
-     - 2
+     - 3
      - yes
      - 3.50 ms
      - 183
    * - Profile table, per link
      - 16 x 36
      - core / core
-     - 2
+     - 3
      - yes
      - 14 us
      - large
@@ -660,6 +811,13 @@ interval x read clock period, stretched by any wait for a free read cycle.
      - 488
    * - Descriptor RAM, per link
      - 512 x 59
+     - core / tcam
+     - 2
+     - no
+     - 0.33 ms
+     - 1,953
+   * - Descriptor naming codeword, per link
+     - 512 x 27
      - core / tcam
      - 2
      - no
@@ -682,15 +840,22 @@ interval x read clock period, stretched by any wait for a free read cycle.
    * - Tag map
      - 512 x 84
      - tcam / tcam
-     - 2
-     - yes
+     - 3
+     - no
+     - 0.33 ms
+     - 1,953
+   * - Tag map name words
+     - 512 x 30
+     - tcam / tcam
+     - 3
+     - no
      - 0.33 ms
      - 1,953
    * - Response buffer, per bank
      - 8,192 x 36
      - tcam / tcam
      - 3
-     - yes
+     - no
      - 5.24 ms
      - 122
    * - Result store, per link
@@ -733,16 +898,29 @@ show. Neither sets the alarm.
      - The request is refused with DUPLICATE and nothing is written, so a bad word never admits a request. A
        later release of the context rewrites the word.
    * - Descriptor word
-     - The lane is left out of the command and its slot is released. The context cannot be named, so the
-       request gets no result and its context stays busy until the device reset. The processor times it out.
+     - The context, generation, epoch, segment count, pair flags and type are kept twice, in the full word and in
+       a naming codeword of their own, so an uncorrectable full word still names the request. A search lane,
+       already announced in beat 0, is sent and answered ECC_ERROR, and a table write is completed ECC_ERROR
+       without being sent, so no uncorrectable data or mask reaches the TCAM. The request completes and frees its
+       context. Only when both codewords of a slot are uncorrectable is the lane left without a tag map entry
+       (counted in the builder's lane drop count), and that request gets no result and keeps its context busy until
+       the device reset.
+   * - Tag map entry
+     - The lane completes at once with ECC_ERROR status from its name word, so the request gets its result and its
+       context is retired. The lane's beat, if it comes, is discarded as late. An uncorrectable name word alone
+       changes nothing. When both words of one lane are uncorrectable the lane is dropped and counted in
+       ``RSP_DISCARDS`` bits 31:16, and the request keeps its context busy until the device reset.
    * - Packet FIFO word
      - The request is answered BAD_REQUEST and takes no slot. If the bad word is the header, the answer can name
        the wrong context. An uncorrectable link control word is ignored, and the next one makes up for it.
    * - Result store or result FIFO word
      - The word is sent as read and counted, and the processor's CRC-16 check rejects the packet.
    * - Retire or release word
-     - The word is dropped and counted. A dropped retire leaves its context busy, a dropped release loses one
-       slot until the device reset.
+     - The context or slot number is carried twice in the FIFO word, each copy under its own SECDED code. When the
+       FIFO's code finds the word uncorrectable, the copy that decodes is used (a clean copy before a corrected
+       one) and the word is counted as a FIFO error. Only a word with both copies uncorrectable is dropped and
+       counted as lost. A lost retire leaves its context busy and a lost release loses one slot until the device
+       reset, and the release's credit is still returned.
    * - Profile word
      - Requests on that profile get BAD_REQUEST until the entry is rewritten.
 
@@ -775,6 +953,9 @@ processor as a wrong field in one result.
    * - Splitter packet assembly and transmit serializer
      - under 16 tcam or tx cycles
      - CRC-16 fails at the processor, which times the context out
+   * - Receive state code of each link, registered before its synchronizer to the core domain
+     - one rx cycle, reloaded every cycle
+     - The core sees a wrong link state for one cycle, which its own voted copies outlast
    * - Gray pointers and synchronizers of the crossing FIFOs
      - permanent
      - A pointer upset can replay or skip FIFO words until the next device reset. These pointers are not
@@ -790,12 +971,14 @@ the receiver and crossed the packet FIFO.
 Context table pipeline
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The context table is read, corrected, updated and written back over four core cycles: read (RD), EBR output and
-SECDED (COR), decide (DEC) and write back (WB). The pipeline never stalls inside. Retirements, including the local
-releases of a refused or flushed request, enter it with priority over the parser, and nothing else writes the
-table. At DEC each operation compares its context with the write now in WB and the two writes before it, and takes
-the youngest match. These three are exactly the writes its own read may have missed, since a read issued in cycle
-*t* can miss writes in cycles *t* to *t*\ +2. An admission writes ``{busy, gen+1}``, a release writes ``{idle,
+The context table is read, corrected, updated and written back over five core cycles: read (RD), block RAM
+output register (RAM), SECDED (COR), decide (DEC) and write back (WB). The pipeline never stalls inside.
+Retirements, including the local releases of a refused or flushed request, enter it with priority over the parser,
+and nothing else writes the table. At DEC each operation compares its context with the write now in WB and the
+three writes before it, and takes the youngest match. These four are exactly the writes its own read may have
+missed, since a read issued in cycle *t* can miss writes in cycles *t* to *t*\ +3. The compare against the write in
+WB is made a cycle early, in COR, against the operation ahead. The profile lookup issued at RD also returns at
+DEC. An admission writes ``{busy, gen+1}``, a release writes ``{idle,
 gen}``, and a refused admission writes nothing. A scrub write-back is cancelled by any write to its word between
 the scrub read and the write-back.
 
@@ -804,30 +987,26 @@ The context table pipeline model checks this rule (see protocol models below).
 Admission
 ~~~~~~~~~
 
-Admission counts command slots. The allocator asks the packer for admission with the request's lane count (1 to
-4, or a write), and the packer answers one request per cycle with grant or refusal. The charge is the pending
-search lanes divided by three, plus two slots per pending table write, plus one slot per command between the
-packer and the pins (at most 4). A request is admitted if the charge with it included is at most ``ADMIT_LIMIT``. The
-charge of a request lasts until its last command leaves the pins. A request is also refused while the packer holds
-16 requests. A refused request gets BUSY at once.
+Admission counts quarter slots. The allocator asks the packer for admission with the request's charge (a lane per
+key and one more per 160-bit pair, 1 to 6) or a write flag, and the packer answers one request per cycle with grant
+or refusal. The charge of the pending set is the sum of its requests' charges, ten per pending table write, plus
+four per command between the packer and the pins (at most 6). A request is admitted if the charge with it included
+is at most 4 x ``ADMIT_LIMIT``. The charge of a request lasts until its last command leaves the pins. A request is
+also refused while the packer holds 16 requests. A refused request gets BUSY at once.
 
-The packer may have at most four commands between itself and the pins. Its credit returns when beat 0 leaves the
-pins, through a 3-bit Gray count that each packer copy synchronizes. The loop from issue through the descriptor
-FIFO, the command builder and the pins and back takes about 200 ns, so two credits, as first planned, would hold the
-port to about 9.4 M commands/s, below the 14 M/s that the reference load needs.
+The packer may have at most six commands between itself and the pins. Its credit returns when beat 0 leaves the
+pins, through a 3-bit Gray count that each packer copy synchronizes. With the loop from issue to beat 0 and back,
+four credits would give 4.6% BUSY results at the reference load in the packer model, five 0.44% and six 0.22%.
 
-Dividing lanes by three rather than charging each request its own worst case (one slot per key) means that a burst
-of short requests that packs well is not refused. Two four-key requests on each link within 192 ns are charged 16 /
-3 = 5.3 slots, not 16. The division is safe because the packer fills every command with at least three lanes while
-more keys are pending: a pair can be left out only when three lanes are already taken. The exceptions are a write,
-which takes a command alone, and the command just before a write, which may have to leave without the younger
-keys of the write's link. Each write therefore accounts for at most two commands, and is charged two slots. With
-one slot per write, alternating one-lane searches and writes on one link would need 1.5 commands per charged slot,
-and a full charge would take 1.17 us to drain.
-
-The packer as built does not yet follow the last rule. It keeps the charge in lanes (three per slot) and charges a
-write three lanes, one slot. Until it charges six, the alternating pattern above can break the 1 us bound. This is
-listed as open in the design review (P4).
+The charge rests on the packer's issue rule. Keys are taken in order while they fit, and a command closes early
+only on a key that does not fit. With keys one or two lanes wide, a closed command leaves at most one lane empty,
+and only when the key that did not fit is a pair with three lanes taken. The search commands that carry a set of
+keys therefore number at most (lanes + pairs) / 4, rounded up, so a single costs a quarter slot and a pair three
+quarters. The exceptions are a write, which takes a command alone, and the command just before a write, which may
+leave without the younger keys of the write's link. A write also leaves two tcam cycles later than a search would,
+because it is sent only after its four key words were read and checked. A write with the short command before it
+thus takes at most 60 + 80 = 140 ns of the port, and it is charged two and a half slots (150 ns). Alternating
+one-lane searches and writes on one link therefore stay within the bound below.
 
 Packer
 ~~~~~~
@@ -865,12 +1044,16 @@ port drains one command per 60 ns. The wait is therefore at most
     t_write + max(``HOLD_LIMIT`` x 13.3 ns, (``ADMIT_LIMIT`` - 1) x 60 ns) + t_decide + t_build,
 
 where t_write is admission to the packer buffer (2 core cycles plus one per segment, at most 80 ns), t_decide is
-one decision round (4 core cycles, 53 ns) and t_build is descriptor to beat 0 at the pins with the port idle (8 tcam
-cycles, 80 ns). The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple
-of four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 80 + 720 + 53 + 80 = 933 ns
-for any ``HOLD_LIMIT`` up to 52 cycles, and 960 ns for 53 to 56, which round to 56 cycles (747 ns). Larger values
-break the bound. ``ADMIT_LIMIT`` = 14 gives 993 ns with ``HOLD_LIMIT`` up to 52, and anything larger breaks the
-bound.
+one decision round (4 core cycles, 53 ns) and t_build is descriptor to beat 0 at the pins with the port idle. Beat 0
+of a search leaves from the descriptor FIFO word, which carries the lanes' valid bits and database numbers, while
+the keys are read. We take t_build as 10 tcam cycles (100 ns): 15 cycles were measured at the top level before beat
+0 left from the FIFO word, and that change saves five. The command builder's unit test measures 68 ns to its output
+registers. The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple of
+four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 80 + 720 + 53 + 100 = 953 ns
+for any ``HOLD_LIMIT`` up to 52 cycles, and 980 ns for 53 to 56. Larger values break the bound, and so does
+``ADMIT_LIMIT`` = 14 (1,013 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
+every command it covers, writes and the command before each write included, takes at most 60 ns of port time per
+slot charged.
 
 Measured from the request's last word at the receiver pins, the same bound is 155 ns longer (1.09 us), because the
 receiver, the packet FIFO crossing and the parser come before admission. A test that times keys from the pins must
@@ -881,11 +1064,13 @@ pending key, so hold waiting and draining never add up. With a rule that held an
 single key followed by a run of pairs would wait the full hold with ``ADMIT_LIMIT`` commands behind it, and the
 two terms would add.
 
-At the reference load the charged flow is 52.8 / 3 + 0.33 = 17.9 M slots/s. With a mean time from admission to the
-last command of about 0.3 us, the mean charge is about 5.4 slots, well under 13, so BUSY results are rare. The
-packer model (``model/cpp/packer_model.cpp``) runs the packer's decision rule cycle by cycle on the reference mix,
-reports fill, lanes used, wait, in-device time and BUSY count. It set the defaults ``HOLD_LIMIT`` = 20 core cycles
-and ``ADMIT_LIMIT`` = 13 slots. The full-length run at the reference load must show no BUSY result.
+The packer model (``model/cpp/packer_model.cpp``) runs the packer's decision rule cycle by cycle on the reference
+mix, and reports fill, lanes used, wait, in-device time and BUSY count. It set the defaults ``HOLD_LIMIT`` = 20 core
+cycles and ``ADMIT_LIMIT`` = 13 slots. With random arrival gaps at the reference load it gives 0.107% BUSY results
+over three 20 ms runs, with a worst wait of 767 ns (``runs/packer_busy/``). The full-length run at the reference
+load must show no BUSY result, and it does not yet (see the README's known issues). The packer buffer stays at 16
+entries: with the charge in quarter slots it peaks at 15 or 16 entries in the model, and 32 entries change BUSY by
+one or two requests in 20 ms.
 
 Responses and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -895,6 +1080,11 @@ generation, epoch, marked flag, write flag and issue time. The tag tracker expec
 order. Detection works per lane, not per tag, because responses arrive per lane: a beat lost from lane 0 while the
 marked lane 1 of the same command arrives must still give segment 0 a timeout, rather than letting the splitter
 read an old index from the row.
+
+Beside each entry the tag map keeps a name word in a block RAM of its own, written and read with the entry: link,
+context, segment, generation, epoch, last and write flags and segment count (24 bits, 30 with SECDED). It carries
+what a completion needs, so a lane whose entry is uncorrectable can still be written with ECC_ERROR status and end
+its request (see uncorrectable errors).
 
 - A beat with bad parity is discarded and counted.
 - Before accepting a beat, the tracker writes TIMEOUT for every expected lane before it, in the same command or
@@ -910,6 +1100,20 @@ request's, ECC_ERROR when the word is uncorrectable, and FLUSH when the request'
 result with CRC-16, writes it whole into the link's result store, and pushes a retirement to the allocator. If the
 link's transmitter is in reset, or the store cannot take the whole packet, the result is dropped and counted and the
 retirement still happens. The splitter never waits on a link.
+
+A 160-bit key is one search spread over an aligned pair of lanes (segments 0 and 1, or 2 and 3), so its two halves
+succeed or fail together. The command builder copies the request's pair flags into every tag map entry and name
+word of the request, and the completion carries them to the splitter. When one half of a pair has a status other
+than OK (TIMEOUT for a lost, late or bad-parity beat, TCAM_ERROR, ECC_ERROR, FLUSH) and the other half is OK, the
+splitter gives the OK half the failed half's status with hit 0 and index 0. When both halves failed, each keeps its
+own status. A result therefore never reports a hit from half a key.
+
+Each link has a completion queue of 64 entries. The splitter lowers its ready flag while either queue holds 57 or
+more. The flag is registered in the splitter and again in each tracker copy, so up to five more completions arrive
+after it drops. While it is low the tracker holds a head lane that is its request's last lane, for both links, so
+the queues are sized such that one link never holds the other. ``ADMIT_LIMIT`` = 13 commands charged to one link
+are at most 52 one-segment requests, and their 52 completions stay below the threshold even with that link's
+writer stopped.
 
 Tags are 8 bits. The tracker tells a late beat from an early one by its tag distance from the oldest
 outstanding tag, which it accepts up to 120, so at most 120 commands may be outstanding. A command leaves at most
@@ -946,19 +1150,20 @@ receiver is still training after a transmitter reset. If that word carried the l
 no credit left, nothing changes again and the link stalls for good. The repeat brings the count back within 10 us
 at a cost of one word per 10 us.
 
-The lifecycle model checked a different form of this rule: the device there answers every good link control
-packet with a credit word, which the processor sends at least every 10 us. The build repeats on its own timer
-instead, which needs no path from the parser to the transmitter and does not depend on the processor's link
-control period. The periodic form was not model-checked. Both forms send a fresh copy of an unchanged count within
-a bounded time, which is what the model's liveness check needed.
+The lifecycle model checks the rule as built. The repeat is a timer that can expire whenever the transmitter has
+no credit word queued or on the line, and credit words are lost to bit errors and transmitter resets. With one
+context, and with two contexts of one segment sharing two slots, every state can still return to full credit with
+every context idle. Without the repeat the model finds the stall above. The model has no time, so it shows that the
+repeat is needed and sufficient, not that 10 us is short enough.
 
 Table writes
 ~~~~~~~~~~~~
 
 A table write needs a second header word, because a 24-bit index and a 6-bit database do not fit in the first. It
-is admitted like a search (context idle, two slots charged, one as built), holds its data and mask in the key
-store, takes a whole
-command and carries its index in beat 0. Writes and searches of one link issue in arrival order, so a search sent
+is admitted like a search (context idle, two and a half slots charged), holds its data and mask in the key store,
+takes a whole command and carries its index in beat 0. A write is sent only after its four key words were read and
+corrected. One with an uncorrectable descriptor or key word is completed ECC_ERROR without being sent, so no
+uncorrectable data or mask reaches the TCAM. Writes and searches of one link issue in arrival order, so a search sent
 after the write's acknowledgement sees the new entry (assuming the TCAM applies commands in order). The
 acknowledgement carries the written index in its segment field.
 
@@ -994,7 +1199,7 @@ Two Murphi models were checked before the allocator and tag tracker RTL was writ
 with rumur, outside CI. Each has fault constants that put back a rule of the plan, and each fault was seen to fail.
 
 The context table pipeline model (``model/murphi/context_pipeline.m``) follows the table cycle by cycle with the
-read latency (two cycles, which the context table keeps) and write timing of the ECC RAM, the three-entry bypass,
+read latency (three cycles, as the context table has) and write timing of the ECC RAM, the four-entry bypass,
 the retire-first entry rule and the scrubber. It has two contexts, a 1-bit generation and a two-deep retire queue,
 and lets a release enter the cycle after the admission decides, which is tighter than any real retirement. It checks
 that no context is admitted twice, that every release returns its own context of its own generation, that the busy
@@ -1018,17 +1223,20 @@ return to full credit with every context idle and no tag outstanding.
      - States
      - Result
    * - Context table pipeline, full model
-     - 81,552
-     - Pass, 8 s
+     - 677,128
+     - Pass, 133 s on one thread
    * - Lifecycle, one context, credits modelled
-     - 625,728
-     - Pass, 11 s
+     - 518,112
+     - Pass, 18 s
+   * - Lifecycle, two contexts of one segment, credits modelled
+     - 662,112
+     - Pass, 33 s
    * - Lifecycle, two contexts, credits not modelled
      - 5,224,264
-     - Pass, 184 s
-   * - Lifecycle, two contexts with credits
+     - Pass, 271 s on two threads (over five minutes on one)
+   * - Lifecycle, two contexts of two segments with credits
      - 
-     - Ran past five minutes, cut down to the two runs above
+     - Ran past five minutes, cut down to the runs above
 
 .. list-table:: Fault constants and the testbench case each counterexample became
    :header-rows: 1
@@ -1037,7 +1245,7 @@ return to full credit with every context idle and no tag outstanding.
    * - Fault
      - Counterexample
      - Testbench case
-   * - No bypass, or a bypass of the WB write only, or of two writes
+   * - No bypass, or a bypass of one, two or three writes
      - Two admissions on one context: back to back, after a one-cycle parser stall, after a two-cycle stall with
        a same-cycle read and write
      - Two requests on one context with 0, 1 and 2 cycles of packet FIFO stall (``r8_same_context``)
@@ -1057,8 +1265,8 @@ return to full credit with every context idle and no tag outstanding.
      - Liveness fails after two requests lost to CRC errors
      - CRC errors, then link control restores the credits (``crc_errors``, ``case3_clock_fail``)
    * - Credit word only on a change or after a transmitter reset
-     - Liveness fails when the last credit word is lost to a bit error. The model's fix answers every link
-       control packet, the build repeats the count every 10 us instead (see credits above).
+     - Liveness fails when the last credit word is lost, with one context and with two. The repeat timer of the
+       build removes it (see credits above).
      - Corrupt the last credit word with no further traffic (planned)
 
 What the models settled:
@@ -1091,27 +1299,32 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Deserializer, alignment, CRC and length check, packet commit
      - 48 ns
    * - Packet FIFO crossing and parser to admission
-     - 107 ns
+     - 128 ns
    * - Admission to beat 0 at the pins (bound above)
-     - 933 ns
+     - 953 ns
    * - Response capture, the falling-edge and rising-edge stages, tag tracker
      - 45 ns
    * - Splitter: bank reads, SECDED, CRC-16, up to 8 words into the result store
      - 120 ns
    * - Result store read after the packet's last word (up to 8 words at read latency 3), crossing FIFO publish,
-       synchronizer, its two read stages and the output buffer
-     - 180 ns
+       synchronizer, its three read stages and the output buffer
+     - 198 ns
    * - Queue behind other results of the link
-     - 470 ns
+     - 1,300 ns
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
    * - Total
-     - 1.99 us
+     - 2.88 us
 
-The queue figure covers the worst burst of completions. At most ``ADMIT_LIMIT`` commands are charged, which is at
-most 39 one-segment requests, and they complete at up to four per 60 ns while the transmitter sends 7.5 words per
-60 ns, so at most 59 words (470 ns) wait. The 3 us bound therefore holds with 1.0 us to spare, and the 1 us packer
-bound holds with 67 ns to spare (with the write charge of two slots, see admission). The step figures are counted
+The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
+charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns, and the
+splitter's writer puts one word per tcam cycle into the result store, six words per 60 ns. Their 208 words take
+2,080 ns, so the last result waits 1,300 ns behind the others. The result store and the crossing FIFO also move one
+word per tcam cycle, and the transmitter 125 M words/s, so no second queue forms after the writer. The 3 us bound
+therefore holds with 0.12 us to spare for a burst that finds the queue empty, and the 1 us packer bound holds with
+47 ns to spare. One-segment searches at line rate need 100 M result words/s, exactly the writer's rate, so at that
+load a backlog left by one burst does not drain, and a second burst would add to it. The architecture asks for a
+writer margin of at least 10%, which the build does not have (see the README's known issues). The step figures are counted
 from the register stages of the RTL.
 
 TCAM port budget
@@ -1124,6 +1337,10 @@ routed design.
 Commands leave from I/O registers on ``tcam_clk`` (an ODDRX1F per output with both data inputs equal).
 ``tcam_clk`` at the pin is an ODDRX1F on ``tcam_fwd_clk``, which PLL_C delays by three VCO steps (5.0 ns), so the
 TCAM's sampling edge sits in the middle of the 10 ns data window.
+
+The output skew across the 79 I/O registers cannot be taken from the routed design: nextpnr gives every arc of the
+global clock network 0 ns in its timing model and SDF, so it reports no clock arrival difference between I/O cells
+(``flow/output_skew.py`` states this on each run). The table below therefore keeps an assumed figure for it.
 
 .. list-table:: Command path, TCAM samples on the rising edge of ``tcam_clk``
    :header-rows: 1
