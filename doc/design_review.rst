@@ -379,3 +379,90 @@ the run records of that build.
      - The 40 inputs stay LVCMOS25 with level translators on the board. The translator delay (1.0 to 2.8 ns,
        assumed) is in the response budget.
      - Specification, response input standard and TCAM port budget. ``make lpf-check``.
+
+Found while closing the full-size build
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The packet FIFO's block RAM output (5.05 ns) fed the SECDED decoder in the same cycle, and the encoder sat
+       between the word register and the block RAM. ``core_clk`` reached 63.88 of 75 MHz and link A's receive
+       clock 108.85 of 125 MHz in the first full-size build.
+     - High
+     - FIFOs deeper than 16 words register both sides of the block RAM and publish the pointer with its word.
+       Balanced XOR trees in the encoder and the syndrome. ECC RAM error events and scrub write-back registered.
+     - ``runs/link_ooc/`` (receiver 181 to 188 MHz against 167 on three seeds), 512-word FIFO test in
+       ``tb_common``.
+   * - C2
+     - The context table and profile lookup read the block RAM straight into the decoder and the bypass compare,
+       so the allocator reached 83 to 90 MHz out of context against 100.
+     - Medium
+     - A register behind the RAM, so the pipeline is RD, RAM, COR, DEC, WB with a four-write bypass. The Murphi
+       model follows (677,128 states, pass, and a three-write bypass fails). The compare against WB is made a
+       cycle early.
+     - ``runs/core_ooc/``, ``make model``, ``r8_same_context``.
+   * - C3
+     - A double-bit error in a tag map entry dropped the lane: its request got no result and its context stayed
+       busy until reset, which the requirements' "never a hang" rules out.
+     - Medium
+     - A name word per lane in a block RAM of its own, so the lane completes with ECC_ERROR. Both words bad stays
+       a counted residual.
+     - ``tb_tcam_unit`` uncorrectable tag map words, and the name-word fault in ``tcam-selftest``.
+   * - C4
+     - A double-bit error in a descriptor word left the context busy until reset. The same held for a retire word,
+       and a release word lost its slot.
+     - Medium
+     - The naming fields of the descriptor (with the pair flags) and the retire or release number are kept twice
+       under separate SECDED codes. Both copies bad stays a counted residual.
+     - ``tb_desc_ram``, ``tb_cmd_builder`` uncorrectable descriptor cases, the allocator unit test with planted
+       double flips and its ``first_copy_only`` fault.
+   * - C5
+     - A 160-bit key in lanes 0 and 1 loses the beat of lane 0 (or it is late, has bad parity or an uncorrectable
+       tag map entry). Segment 0 reported TIMEOUT and segment 1 OK with the index of half a key. Found by the
+       top-level fault tests.
+     - High
+     - The tag map entry, name word and completion carry the request's pair flags, and the splitter gives the OK
+       half the failed half's status with no hit.
+     - ``tb_tcam_unit`` pair cases (10, each failing with the rule cut out), ``tb_splitter`` pair cases, the pair
+       fault in ``tcam-selftest``, and the top-level TCAM fault tests.
+   * - C6
+     - PLL_C loses lock: ``tcam_clk`` stops and the reset pin's ODDRX1F holds its last level, so the TCAM stays out
+       of reset while the device is in reset. Found by the top-level PLL_C test.
+     - Medium
+     - The pin is driven by a fabric flop cleared through its own reset synchronizer, which asserts without a
+       clock.
+     - ``tb_tcam_io`` (fails with the old pin register), top-level PLL_C loss test.
+   * - C7
+     - ``CONTROL.tcam_reset`` set while a command is assembled: the rest of its six beats left with ``tcam_rst_n``
+       low, and the TCAM lost the command. Found by the top-level TCAM hold test.
+     - Medium
+     - The pin is asserted only after the bit has been set for the key store read latency plus 16 cycles.
+     - ``tb_tcam_unit`` sweep over 24 offsets of a command (118 beats with the pin low and 26 lost commands before
+       the fix).
+   * - C8
+     - nextpnr's static placer applies zone regions only in its legaliser and left a few hundred copy cells
+       outside their zones. HeAP with the zones failed its first legalisation on a small zone and then on a voter
+       LUT, and with no attempt limit was still legalising after 17 minutes. The SA placer cut wire length only
+       from 5.58 M to 5.46 M in 21.5 minutes. Binding the copy cells in their zones from an unzoned placement
+       doubled the wire length (651 k against 322 k) and did not route.
+     - High
+     - The static placer with the zones, then ``flow/zone_repair.py`` moves each stray cell, with its carry chain
+       and RAM partner, into a free legal site of its zone before routing. Zones were enlarged for the grown
+       allocator and packer copies.
+     - ``runs/zoned_heap/``, ``runs/zoned_sa/``, ``runs/zoned_preplace/``, ``runs/zoned_repair/``, and the
+       zoned release runs named in the README.
+   * - C9
+     - The two-word result path (two words per tcam cycle through the splitter's writer, the result store and its
+       crossing FIFO) passed the unit testbenches, but the top-level one-segment line-rate test then kept results
+       3,888 ns in the device against the 3 us bound, with the packet FIFO at 120 entries.
+     - Medium
+     - Taken back, cause not found. The writer margin of A4 is open.
+     - ``r1_one_lane``.
