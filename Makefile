@@ -179,7 +179,7 @@ CI_CHECKS ?= model-test,tb-short \
   tcam-test \
   core-test-ci,link-test \
   lpf-check,lint,unit-common,regport-test,packer-test \
-  cdc-selftest,voted-selftest \
+  cdc-selftest,voted-selftest,hold-selftest \
   mutants
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
