@@ -1,8 +1,8 @@
 // UPSETS, SCRUBBING AND UNCORRECTABLE WORDS
 
 `ifdef TB_HAS_FORCE
-// Every upset is a non-blocking write into the stored bit from the testbench, placed in the middle of the
-// clock cycle of the register or RAM port, so it changes exactly one stored value and races no clock edge.
+// Every upset is a non-blocking write into the stored value, made at the falling edge of the clock that
+// writes it, so it changes exactly the chosen bits and races no write of the design.
 
 // TARGET TABLES
 localparam int UP_RAMS   = 19;
@@ -76,6 +76,11 @@ initial begin : upset_tables
 end
 
 // BOOKKEEPING
+// The agents sleep on events rather than on wait() over these arrays, because Verilator compares every
+// array named in a wait() at each time step.
+event upset_kick;
+event upset_done;
+
 int           ram_cmd [UP_RAMS];           // 1 upset the word at ram_cmd_addr, 2 the next word written
 int           ram_cmd_addr [UP_RAMS];
 logic [127:0] ram_cmd_mask [UP_RAMS];
@@ -89,6 +94,8 @@ logic [127:0] armed_code [UP_RAMS][UP_SLOTS];
 int           armed_count [UP_RAMS];
 bit           ram_frozen = 0;              // reads after this are no longer expected in the counts
 bit           plant_last [UP_RAMS];        // upset the last word once the scrubber has left word 0
+bit           ram_go [UP_RAMS];
+logic [127:0] ram_go_code [UP_RAMS];
 
 int ram_single [UP_RAMS];
 int ram_double [UP_RAMS];
@@ -106,6 +113,9 @@ bit           fifo_cmd_ok [UP_FIFOS];
 int           fifo_upsets [UP_FIFOS];
 int           fifo_live [UP_FIFOS];
 int           fifo_not_seen [UP_FIFOS];
+bit           fifo_go [UP_FIFOS];
+int           fifo_go_addr [UP_FIFOS];
+logic [127:0] fifo_go_code [UP_FIFOS];
 
 int unit_upsets [UP_UNITS];
 int unit_not_seen [UP_UNITS];
@@ -114,16 +124,13 @@ int unit_not_seen [UP_UNITS];
 bit    scrub_watch = 0;
 real   scrub_zero_ns [UP_RAMS][3];        // first three reads of word 0
 int    scrub_zeros [UP_RAMS];
-int    scrub_reads [UP_RAMS];
 int    scrub_out_of_order [UP_RAMS];
 int    scrub_last_addr [UP_RAMS];
-real   scrub_last_ns [UP_RAMS];
-real   scrub_gap_sum_ns [UP_RAMS];
-int    scrub_gaps [UP_RAMS];
 
 initial begin : upset_counts
   for (int r = 0; r < UP_RAMS; r++) begin
     ram_cmd[r] = 0;
+    ram_go[r] = 0;
     plant_last[r] = 0;
     ram_cmd_wait[r] = 300;
     armed_count[r] = 0;
@@ -135,7 +142,6 @@ initial begin : upset_counts
     ram_unread[r] = 0;
     ram_fixed[r] = 0;
     ram_not_seen[r] = 0;
-    scrub_reads[r] = 0;
     scrub_zeros[r] = 0;
     scrub_out_of_order[r] = 0;
     scrub_last_addr[r] = -1;
@@ -143,6 +149,7 @@ initial begin : upset_counts
   end
   for (int f = 0; f < UP_FIFOS; f++) begin
     fifo_cmd[f] = 0;
+    fifo_go[f] = 0;
     fifo_cmd_wait[f] = 300;
     fifo_upsets[f] = 0;
     fifo_live[f] = 0;
@@ -196,30 +203,20 @@ task automatic ram_found(input int r, input int s);
 endtask
 
 task automatic scrub_seen(input int r, input int a);
-  real t;
-  t = now_ns();
-  if (scrub_last_addr[r] >= 0) begin
-    if (a != (scrub_last_addr[r] + 1) % ram_depth[r]) scrub_out_of_order[r]++;
-    scrub_gap_sum_ns[r] += t - scrub_last_ns[r];
-    scrub_gaps[r]++;
-  end
+  if (scrub_last_addr[r] >= 0 && a != (scrub_last_addr[r] + 1) % ram_depth[r]) scrub_out_of_order[r]++;
   scrub_last_addr[r] = a;
-  scrub_last_ns[r] = t;
-  scrub_reads[r]++;
   if (a == 0) begin
-    if (scrub_zeros[r] < 3) scrub_zero_ns[r][scrub_zeros[r]] = t;
+    if (scrub_zeros[r] < 3) scrub_zero_ns[r][scrub_zeros[r]] = now_ns();
     scrub_zeros[r]++;
+    if (plant_last[r]) ->upset_kick;
   end
 endtask
 
 task automatic scrub_clear();
   for (int r = 0; r < UP_RAMS; r++) begin
     scrub_zeros[r] = 0;
-    scrub_reads[r] = 0;
     scrub_out_of_order[r] = 0;
     scrub_last_addr[r] = -1;
-    scrub_gap_sum_ns[r] = 0.0;
-    scrub_gaps[r] = 0;
   end
 endtask
 
@@ -235,7 +232,7 @@ endtask
     ram_depth[R] = $size(P.mem); \
     ram_width[R] = $bits(P.mem[0]); \
     forever begin \
-      wait (ram_cmd[R] != 0 || (plant_last[R] && scrub_zeros[R] != 0)); \
+      while (!(ram_cmd[R] != 0 || (plant_last[R] && scrub_zeros[R] != 0))) @(upset_kick); \
       if (ram_cmd[R] == 0) begin \
         plant_last[R] = 0; \
         ram_cmd_addr[R] = ram_depth[R] - 1; \
@@ -252,22 +249,30 @@ endtask
         end else begin \
           ram_cmd_ok[R] = 0; \
           ram_cmd[R] = 0; \
+          ->upset_done; \
         end \
       end \
       if (ram_cmd[R] == 1) begin \
-        @(negedge P.clk_a); \
-        #0.3; \
         a = ram_cmd_addr[R]; \
-        code = 128'(P.mem[a]) ^ ram_cmd_mask[R]; \
-        P.mem[a] <= P.mem[a] ^ ram_cmd_mask[R][$bits(P.mem[0])-1:0]; \
+        ram_go[R] = 1; \
+        while (ram_go[R]) @(upset_done); \
         #0.1; \
+        code = ram_go_code[R]; \
         ram_cmd_ok[R] = 128'(P.mem[a]) == code; \
         if (ram_cmd_ok[R]) ram_arm(R, a, code, $countones(ram_cmd_mask[R]) == 2); \
         else ram_not_seen[R]++; \
         ram_cmd[R] = 0; \
+        ->upset_done; \
       end \
     end \
   end \
+  always @(negedge P.clk_a) \
+    if (ram_go[R]) begin \
+      ram_go_code[R] = 128'(P.mem[ram_cmd_addr[R]]) ^ ram_cmd_mask[R]; \
+      P.mem[ram_cmd_addr[R]] <= P.mem[ram_cmd_addr[R]] ^ ram_cmd_mask[R][$bits(P.mem[0])-1:0]; \
+      ram_go[R] = 0; \
+      ->upset_done; \
+    end \
   always @(posedge P.clk_b) begin \
     if (armed_count[R] != 0 && !ram_frozen) \
       for (int s = 0; s < UP_SLOTS; s++) \
@@ -320,7 +325,7 @@ end
     logic [127:0] code; \
     fifo_depth[F] = $size(P.mem); \
     forever begin \
-      wait (fifo_cmd[F] != 0); \
+      while (fifo_cmd[F] == 0) @(upset_kick); \
       @(negedge P.wclk); \
       a = -1; \
       if (fifo_cmd[F] == 2) begin \
@@ -339,17 +344,26 @@ end
         end else a = int'(rnd() % 32'(fifo_depth[F])); \
       end \
       if (a >= 0) begin \
-        #0.3; \
-        code = 128'(P.mem[a]) ^ fifo_cmd_mask[F]; \
-        P.mem[a] <= P.mem[a] ^ fifo_cmd_mask[F][$bits(P.mem[0])-1:0]; \
+        fifo_go_addr[F] = a; \
+        fifo_go[F] = 1; \
+        while (fifo_go[F]) @(upset_done); \
         #0.1; \
+        code = fifo_go_code[F]; \
         fifo_cmd_ok[F] = 128'(P.mem[a]) == code; \
         fifo_upsets[F]++; \
         if (!fifo_cmd_ok[F]) fifo_not_seen[F]++; \
       end else fifo_cmd_ok[F] = 0; \
       fifo_cmd[F] = 0; \
+      ->upset_done; \
     end \
-  end
+  end \
+  always @(negedge P.wclk) \
+    if (fifo_go[F]) begin \
+      fifo_go_code[F] = 128'(P.mem[fifo_go_addr[F]]) ^ fifo_cmd_mask[F]; \
+      P.mem[fifo_go_addr[F]] <= P.mem[fifo_go_addr[F]] ^ fifo_cmd_mask[F][$bits(P.mem[0])-1:0]; \
+      fifo_go[F] = 0; \
+      ->upset_done; \
+    end
 
 `UPSET_FIFO_AGENT(0,  u_dut.g_link[0].u_link_rx.u_fabric.u_packet.u_fifo)
 `UPSET_FIFO_AGENT(1,  u_dut.g_link[1].u_link_rx.u_fabric.u_packet.u_fifo)
@@ -364,85 +378,142 @@ end
 `UPSET_FIFO_AGENT(10, u_dut.g_link[1].u_link_tx.u_fabric.u_fifo)
 
 // TRIPLICATED REGISTERS
+// The flip is made by an always block on the copy's own clock, because a non-blocking write from a
+// suspended testbench process makes Verilator commit the target through a slower path for the whole run.
+int                   copy_go = -1;
+logic [31:0]          copy_pick;
+int                   copy_index;
+logic [UP_MASK_W-1:0] copy_expect;
+
 `define UPSET_COPY(N, Q, S) \
-  N: begin \
-    @(negedge Q.clk); \
-    #0.3; \
-    mask = UP_MASK_W'(1) << (pick % $bits(Q.S)); \
-    earlier = UP_MASK_W'(Q.S); \
-    Q.S <= Q.S ^ mask[$bits(Q.S)-1:0]; \
-    #0.1; \
-    seen = UP_MASK_W'(Q.S) == (earlier ^ mask); \
-  end
+  always @(negedge Q.clk) \
+    if (copy_go == N) begin \
+      copy_expect = UP_MASK_W'(Q.S) ^ (UP_MASK_W'(1) << (copy_pick % $bits(Q.S))); \
+      Q.S <= copy_expect[$bits(Q.S)-1:0]; \
+      copy_go = -1; \
+      ->upset_done; \
+    end
 
 `define UPSET_COPY_ENTRY(N, Q, S) \
-  N: begin \
-    index = int'((pick >> 16) % 32'($size(Q.S))); \
-    @(negedge Q.clk); \
-    #0.3; \
-    mask = UP_MASK_W'(1) << (pick % $bits(Q.S[0])); \
-    earlier = UP_MASK_W'(Q.S[index]); \
-    Q.S[index] <= Q.S[index] ^ mask[$bits(Q.S[0])-1:0]; \
-    #0.1; \
-    seen = UP_MASK_W'(Q.S[index]) == (earlier ^ mask); \
-  end
+  always @(negedge Q.clk) \
+    if (copy_go == N) begin \
+      copy_index = int'((copy_pick >> 16) % 32'($size(Q.S))); \
+      copy_expect = UP_MASK_W'(Q.S[copy_index]) ^ (UP_MASK_W'(1) << (copy_pick % $bits(Q.S[0]))); \
+      Q.S[copy_index] <= copy_expect[$bits(Q.S[0])-1:0]; \
+      copy_go = -1; \
+      ->upset_done; \
+    end
+
+`UPSET_COPY(0, u_dut.u_packer.u_copy0, state_own)
+`UPSET_COPY(1, u_dut.u_packer.u_copy1, state_own)
+`UPSET_COPY(2, u_dut.u_packer.u_copy2, state_own)
+`UPSET_COPY(3, u_dut.u_packer.u_copy0, flags_own)
+`UPSET_COPY(4, u_dut.u_packer.u_copy1, flags_own)
+`UPSET_COPY(5, u_dut.u_packer.u_copy2, flags_own)
+`UPSET_COPY(6, u_dut.u_packer.u_copy0, read_own)
+`UPSET_COPY(7, u_dut.u_packer.u_copy1, read_own)
+`UPSET_COPY(8, u_dut.u_packer.u_copy2, read_own)
+`UPSET_COPY_ENTRY(9, u_dut.u_packer.u_copy0, store)
+`UPSET_COPY_ENTRY(10, u_dut.u_packer.u_copy1, store)
+`UPSET_COPY_ENTRY(11, u_dut.u_packer.u_copy2, store)
+`UPSET_COPY(12, u_dut.g_link[0].u_req_core.u_alloc.u_copy0, state_q)
+`UPSET_COPY(13, u_dut.g_link[0].u_req_core.u_alloc.u_copy1, state_q)
+`UPSET_COPY(14, u_dut.g_link[0].u_req_core.u_alloc.u_copy2, state_q)
+`UPSET_COPY(15, u_dut.g_link[1].u_req_core.u_alloc.u_copy0, state_q)
+`UPSET_COPY(16, u_dut.g_link[1].u_req_core.u_alloc.u_copy1, state_q)
+`UPSET_COPY(17, u_dut.g_link[1].u_req_core.u_alloc.u_copy2, state_q)
+`UPSET_COPY(18, u_dut.g_link[0].u_req_core.u_alloc.u_copy0, out_q)
+`UPSET_COPY(19, u_dut.g_link[0].u_req_core.u_alloc.u_copy1, out_q)
+`UPSET_COPY(20, u_dut.g_link[0].u_req_core.u_alloc.u_copy2, out_q)
+`UPSET_COPY(21, u_dut.u_tcam_unit.u_tracker.u_copy0, state_q)
+`UPSET_COPY(22, u_dut.u_tcam_unit.u_tracker.u_copy1, state_q)
+`UPSET_COPY(23, u_dut.u_tcam_unit.u_tracker.u_copy2, state_q)
+`UPSET_COPY(24, u_dut.u_tcam_unit.u_tracker.u_copy0, win_data)
+`UPSET_COPY(25, u_dut.u_tcam_unit.u_tracker.u_copy1, win_data)
+`UPSET_COPY(26, u_dut.u_tcam_unit.u_tracker.u_copy2, win_data)
+`UPSET_COPY(27, u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy0, state_own)
+`UPSET_COPY(28, u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy1, state_own)
+`UPSET_COPY(29, u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy2, state_own)
+`UPSET_COPY(30, u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy0, state_own)
+`UPSET_COPY(31, u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy1, state_own)
+`UPSET_COPY(32, u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy2, state_own)
+`UPSET_COPY(33, u_dut.g_link[0].u_link_mgr.u_copy0, state_own)
+`UPSET_COPY(34, u_dut.g_link[0].u_link_mgr.u_copy1, state_own)
+`UPSET_COPY(35, u_dut.g_link[0].u_link_mgr.u_copy2, state_own)
+`UPSET_COPY(36, u_dut.g_link[1].u_link_mgr.u_copy0, state_own)
+`UPSET_COPY(37, u_dut.g_link[1].u_link_mgr.u_copy1, state_own)
+`UPSET_COPY(38, u_dut.g_link[1].u_link_mgr.u_copy2, state_own)
+`UPSET_COPY(39, u_dut.g_link[0].u_link_credit.u_copy0, state_own)
+`UPSET_COPY(40, u_dut.g_link[0].u_link_credit.u_copy1, state_own)
+`UPSET_COPY(41, u_dut.g_link[0].u_link_credit.u_copy2, state_own)
+`UPSET_COPY(42, u_dut.g_link[1].u_link_credit.u_copy0, state_own)
+`UPSET_COPY(43, u_dut.g_link[1].u_link_credit.u_copy1, state_own)
+`UPSET_COPY(44, u_dut.g_link[1].u_link_credit.u_copy2, state_own)
+`UPSET_COPY(45, u_dut.u_regport.u_copy0, state)
+`UPSET_COPY(46, u_dut.u_regport.u_copy1, state)
+`UPSET_COPY(47, u_dut.u_regport.u_copy2, state)
+
+function automatic logic [UP_MASK_W-1:0] copy_value(input int n);
+  case (n)
+    0: return UP_MASK_W'(u_dut.u_packer.u_copy0.state_own);
+    1: return UP_MASK_W'(u_dut.u_packer.u_copy1.state_own);
+    2: return UP_MASK_W'(u_dut.u_packer.u_copy2.state_own);
+    3: return UP_MASK_W'(u_dut.u_packer.u_copy0.flags_own);
+    4: return UP_MASK_W'(u_dut.u_packer.u_copy1.flags_own);
+    5: return UP_MASK_W'(u_dut.u_packer.u_copy2.flags_own);
+    6: return UP_MASK_W'(u_dut.u_packer.u_copy0.read_own);
+    7: return UP_MASK_W'(u_dut.u_packer.u_copy1.read_own);
+    8: return UP_MASK_W'(u_dut.u_packer.u_copy2.read_own);
+    9: return UP_MASK_W'(u_dut.u_packer.u_copy0.store[copy_index]);
+    10: return UP_MASK_W'(u_dut.u_packer.u_copy1.store[copy_index]);
+    11: return UP_MASK_W'(u_dut.u_packer.u_copy2.store[copy_index]);
+    12: return UP_MASK_W'(u_dut.g_link[0].u_req_core.u_alloc.u_copy0.state_q);
+    13: return UP_MASK_W'(u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q);
+    14: return UP_MASK_W'(u_dut.g_link[0].u_req_core.u_alloc.u_copy2.state_q);
+    15: return UP_MASK_W'(u_dut.g_link[1].u_req_core.u_alloc.u_copy0.state_q);
+    16: return UP_MASK_W'(u_dut.g_link[1].u_req_core.u_alloc.u_copy1.state_q);
+    17: return UP_MASK_W'(u_dut.g_link[1].u_req_core.u_alloc.u_copy2.state_q);
+    18: return UP_MASK_W'(u_dut.g_link[0].u_req_core.u_alloc.u_copy0.out_q);
+    19: return UP_MASK_W'(u_dut.g_link[0].u_req_core.u_alloc.u_copy1.out_q);
+    20: return UP_MASK_W'(u_dut.g_link[0].u_req_core.u_alloc.u_copy2.out_q);
+    21: return UP_MASK_W'(u_dut.u_tcam_unit.u_tracker.u_copy0.state_q);
+    22: return UP_MASK_W'(u_dut.u_tcam_unit.u_tracker.u_copy1.state_q);
+    23: return UP_MASK_W'(u_dut.u_tcam_unit.u_tracker.u_copy2.state_q);
+    24: return UP_MASK_W'(u_dut.u_tcam_unit.u_tracker.u_copy0.win_data);
+    25: return UP_MASK_W'(u_dut.u_tcam_unit.u_tracker.u_copy1.win_data);
+    26: return UP_MASK_W'(u_dut.u_tcam_unit.u_tracker.u_copy2.win_data);
+    27: return UP_MASK_W'(u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy0.state_own);
+    28: return UP_MASK_W'(u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy1.state_own);
+    29: return UP_MASK_W'(u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy2.state_own);
+    30: return UP_MASK_W'(u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy0.state_own);
+    31: return UP_MASK_W'(u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy1.state_own);
+    32: return UP_MASK_W'(u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy2.state_own);
+    33: return UP_MASK_W'(u_dut.g_link[0].u_link_mgr.u_copy0.state_own);
+    34: return UP_MASK_W'(u_dut.g_link[0].u_link_mgr.u_copy1.state_own);
+    35: return UP_MASK_W'(u_dut.g_link[0].u_link_mgr.u_copy2.state_own);
+    36: return UP_MASK_W'(u_dut.g_link[1].u_link_mgr.u_copy0.state_own);
+    37: return UP_MASK_W'(u_dut.g_link[1].u_link_mgr.u_copy1.state_own);
+    38: return UP_MASK_W'(u_dut.g_link[1].u_link_mgr.u_copy2.state_own);
+    39: return UP_MASK_W'(u_dut.g_link[0].u_link_credit.u_copy0.state_own);
+    40: return UP_MASK_W'(u_dut.g_link[0].u_link_credit.u_copy1.state_own);
+    41: return UP_MASK_W'(u_dut.g_link[0].u_link_credit.u_copy2.state_own);
+    42: return UP_MASK_W'(u_dut.g_link[1].u_link_credit.u_copy0.state_own);
+    43: return UP_MASK_W'(u_dut.g_link[1].u_link_credit.u_copy1.state_own);
+    44: return UP_MASK_W'(u_dut.g_link[1].u_link_credit.u_copy2.state_own);
+    45: return UP_MASK_W'(u_dut.u_regport.u_copy0.state);
+    46: return UP_MASK_W'(u_dut.u_regport.u_copy1.state);
+    47: return UP_MASK_W'(u_dut.u_regport.u_copy2.state);
+    default: return '0;
+  endcase
+endfunction
 
 task automatic upset_copy(input int unit, input int copy, input logic [31:0] pick, output bit seen);
-  logic [UP_MASK_W-1:0] mask;
-  logic [UP_MASK_W-1:0] earlier;
-  int index;
-  seen = 0;
-  case (3 * unit + copy)
-    `UPSET_COPY(0,  u_dut.u_packer.u_copy0, state_own)
-    `UPSET_COPY(1,  u_dut.u_packer.u_copy1, state_own)
-    `UPSET_COPY(2,  u_dut.u_packer.u_copy2, state_own)
-    `UPSET_COPY(3,  u_dut.u_packer.u_copy0, flags_own)
-    `UPSET_COPY(4,  u_dut.u_packer.u_copy1, flags_own)
-    `UPSET_COPY(5,  u_dut.u_packer.u_copy2, flags_own)
-    `UPSET_COPY(6,  u_dut.u_packer.u_copy0, read_own)
-    `UPSET_COPY(7,  u_dut.u_packer.u_copy1, read_own)
-    `UPSET_COPY(8,  u_dut.u_packer.u_copy2, read_own)
-    `UPSET_COPY_ENTRY(9,  u_dut.u_packer.u_copy0, store)
-    `UPSET_COPY_ENTRY(10, u_dut.u_packer.u_copy1, store)
-    `UPSET_COPY_ENTRY(11, u_dut.u_packer.u_copy2, store)
-    `UPSET_COPY(12, u_dut.g_link[0].u_req_core.u_alloc.u_copy0, state_q)
-    `UPSET_COPY(13, u_dut.g_link[0].u_req_core.u_alloc.u_copy1, state_q)
-    `UPSET_COPY(14, u_dut.g_link[0].u_req_core.u_alloc.u_copy2, state_q)
-    `UPSET_COPY(15, u_dut.g_link[1].u_req_core.u_alloc.u_copy0, state_q)
-    `UPSET_COPY(16, u_dut.g_link[1].u_req_core.u_alloc.u_copy1, state_q)
-    `UPSET_COPY(17, u_dut.g_link[1].u_req_core.u_alloc.u_copy2, state_q)
-    `UPSET_COPY(18, u_dut.g_link[0].u_req_core.u_alloc.u_copy0, out_q)
-    `UPSET_COPY(19, u_dut.g_link[0].u_req_core.u_alloc.u_copy1, out_q)
-    `UPSET_COPY(20, u_dut.g_link[0].u_req_core.u_alloc.u_copy2, out_q)
-    `UPSET_COPY(21, u_dut.u_tcam_unit.u_tracker.u_copy0, state_q)
-    `UPSET_COPY(22, u_dut.u_tcam_unit.u_tracker.u_copy1, state_q)
-    `UPSET_COPY(23, u_dut.u_tcam_unit.u_tracker.u_copy2, state_q)
-    `UPSET_COPY(24, u_dut.u_tcam_unit.u_tracker.u_copy0, win_data)
-    `UPSET_COPY(25, u_dut.u_tcam_unit.u_tracker.u_copy1, win_data)
-    `UPSET_COPY(26, u_dut.u_tcam_unit.u_tracker.u_copy2, win_data)
-    `UPSET_COPY(27, u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy0, state_own)
-    `UPSET_COPY(28, u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy1, state_own)
-    `UPSET_COPY(29, u_dut.g_link[0].u_link_rx.u_fabric.u_fsm.u_copy2, state_own)
-    `UPSET_COPY(30, u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy0, state_own)
-    `UPSET_COPY(31, u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy1, state_own)
-    `UPSET_COPY(32, u_dut.g_link[1].u_link_rx.u_fabric.u_fsm.u_copy2, state_own)
-    `UPSET_COPY(33, u_dut.g_link[0].u_link_mgr.u_copy0, state_own)
-    `UPSET_COPY(34, u_dut.g_link[0].u_link_mgr.u_copy1, state_own)
-    `UPSET_COPY(35, u_dut.g_link[0].u_link_mgr.u_copy2, state_own)
-    `UPSET_COPY(36, u_dut.g_link[1].u_link_mgr.u_copy0, state_own)
-    `UPSET_COPY(37, u_dut.g_link[1].u_link_mgr.u_copy1, state_own)
-    `UPSET_COPY(38, u_dut.g_link[1].u_link_mgr.u_copy2, state_own)
-    `UPSET_COPY(39, u_dut.g_link[0].u_link_credit.u_copy0, state_own)
-    `UPSET_COPY(40, u_dut.g_link[0].u_link_credit.u_copy1, state_own)
-    `UPSET_COPY(41, u_dut.g_link[0].u_link_credit.u_copy2, state_own)
-    `UPSET_COPY(42, u_dut.g_link[1].u_link_credit.u_copy0, state_own)
-    `UPSET_COPY(43, u_dut.g_link[1].u_link_credit.u_copy1, state_own)
-    `UPSET_COPY(44, u_dut.g_link[1].u_link_credit.u_copy2, state_own)
-    `UPSET_COPY(45, u_dut.u_regport.u_copy0, state)
-    `UPSET_COPY(46, u_dut.u_regport.u_copy1, state)
-    `UPSET_COPY(47, u_dut.u_regport.u_copy2, state)
-    default: check(0, $sformatf("upset target %0d copy %0d does not exist", unit, copy));
-  endcase
+  copy_pick = pick;
+  copy_go = 3 * unit + copy;
+  ->upset_kick;
+  while (copy_go != -1) @(upset_done);
+  #0.1;
+  seen = copy_value(3 * unit + copy) == copy_expect;
 endtask
 
 // RAM AND FIFO REQUESTS
@@ -464,7 +535,8 @@ task automatic upset_ram(input int r, input int mode, input bit dbl);
   end
   ram_cmd_ok[r] = 0;
   ram_cmd[r] = mode;
-  wait (ram_cmd[r] == 0);
+  ->upset_kick;
+  while (ram_cmd[r] != 0) @(upset_done);
   if (ram_cmd_ok[r]) begin
     if (dbl) ram_double[r]++;
     else ram_single[r]++;
@@ -477,7 +549,8 @@ task automatic upset_fifo(input int f, input int mode, input bit dbl);
   fifo_cmd_mask[f] = dbl ? two_bits(fifo_width(f), pick) : one_bit(int'(pick % 32'(fifo_width(f))));
   fifo_cmd_ok[f] = 0;
   fifo_cmd[f] = mode;
-  wait (fifo_cmd[f] == 0);
+  ->upset_kick;
+  while (fifo_cmd[f] != 0) @(upset_done);
 endtask
 
 function automatic int fifo_width(input int f);
@@ -519,30 +592,46 @@ task automatic freeze_counts();
   #3000;
 endtask
 
+// RAMs that share a register number are summed, as the register port sums them.
 task automatic check_ram_counts(input string what, output int corr_total, output int uncorr_total);
   logic [31:0] d;
   int corr;
   int uncorr;
+  int want_corr;
+  int want_uncorr;
   int bad;
   bad = 0;
   corr_total = 0;
   uncorr_total = 0;
-  $display("%s: RAM upsets (single / double / in a word just written), reads that found them, counter moves",
-           what);
+  $display("%s: RAM upsets (single / double / in a word just written), reads that found them", what);
   for (int r = 0; r < UP_RAMS; r++) begin
-    reg_read(16'h0020 + 16'(ram_number[r]), d);
-    corr = int'(d[15:0]) - int'(ram_errors_start[ram_number[r]][15:0]);
-    uncorr = int'(d[31:16]) - int'(ram_errors_start[ram_number[r]][31:16]);
-    corr_total += corr;
-    uncorr_total += uncorr;
-    $display("  %-24s k %2d: %4d / %3d / %4d upsets, %4d unread, expected %4d corrected %3d uncorrectable, register %4d / %3d%s",
-             ram_name[r], ram_number[r], ram_single[r], ram_double[r], ram_live[r], ram_unread[r],
-             ram_expect_corr[r], ram_expect_uncorr[r], corr, uncorr,
-             (corr == ram_expect_corr[r] && uncorr == ram_expect_uncorr[r]) ? "" : "  DIFFERS");
-    if (corr != ram_expect_corr[r] || uncorr != ram_expect_uncorr[r]) bad++;
+    $display("  %-26s k %2d: %4d / %3d / %4d upsets, %4d unread, found %4d corrected %3d uncorrectable", ram_name[r],
+             ram_number[r], ram_single[r], ram_double[r], ram_live[r], ram_unread[r], ram_expect_corr[r],
+             ram_expect_uncorr[r]);
     if (ram_not_seen[r] != 0) bad++;
   end
-  check(bad == 0, $sformatf("%s: every RAM_ERRORS count moved by exactly the reads of upset words (%0d RAMs differ)",
+  for (int k = 0; k < 32; k++) begin
+    bit used;
+    used = 0;
+    want_corr = 0;
+    want_uncorr = 0;
+    for (int r = 0; r < UP_RAMS; r++)
+      if (ram_number[r] == k) begin
+        used = 1;
+        want_corr += ram_expect_corr[r];
+        want_uncorr += ram_expect_uncorr[r];
+      end
+    if (!used) continue;
+    reg_read(16'h0020 + 16'(k), d);
+    corr = int'(d[15:0]) - int'(ram_errors_start[k][15:0]);
+    uncorr = int'(d[31:16]) - int'(ram_errors_start[k][31:16]);
+    corr_total += corr;
+    uncorr_total += uncorr;
+    $display("  RAM_ERRORS %2d moved by %4d corrected and %3d uncorrectable, expected %4d and %3d%s", k, corr, uncorr,
+             want_corr, want_uncorr, (corr == want_corr && uncorr == want_uncorr) ? "" : "  DIFFERS");
+    if (corr != want_corr || uncorr != want_uncorr) bad++;
+  end
+  check(bad == 0, $sformatf("%s: every RAM_ERRORS count moved by exactly the reads of upset words (%0d differ)",
                             what, bad));
 endtask
 
@@ -647,7 +736,9 @@ task automatic upset_campaign(input string what, input int count, input bit with
     ram_cmd_mask[15] = one_bit(3);
     ram_cmd_addr[15] = 8191;
     ram_cmd[15] = 1;
-    wait (ram_cmd[15] == 0);
+    ->upset_kick;
+    ->upset_kick;
+    while (ram_cmd[15] != 0) @(upset_done);
     for (int s = 0; s < UP_SLOTS; s++)
       if (armed[15][s] && armed_addr[15][s] == 8191) begin
         armed[15][s] = 0;
@@ -718,6 +809,8 @@ task automatic test_scrub_period();
   int bad_count;
   int bad_fix;
   int largest;
+  int corr_total;
+  int uncorr_total;
   real worst_default;
   scrub_bring_up();
   bad_law = 0;
@@ -788,21 +881,18 @@ task automatic test_scrub_period();
       freeze_counts();
       ram_frozen = 0;
       for (int r = 0; r < UP_RAMS; r++) begin
-        reg_read(16'h0020 + 16'(ram_number[r]), d);
-        $display("  %-24s planted in word %0d: %0d corrected, %0d uncorrectable counted, expected %0d / %0d",
-                 ram_name[r], ram_depth[r] - 1, int'(d[15:0]) - int'(ram_errors_start[ram_number[r]][15:0]),
-                 int'(d[31:16]) - int'(ram_errors_start[ram_number[r]][31:16]), ram_expect_corr[r],
-                 ram_expect_uncorr[r]);
-        if (int'(d[15:0]) - int'(ram_errors_start[ram_number[r]][15:0]) != ram_expect_corr[r] ||
-            d[31:16] != ram_errors_start[ram_number[r]][31:16] || ram_expect_corr[r] < 1) bad_count++;
+        $display("  %-26s planted in word %0d, found by %0d reads", ram_name[r], ram_depth[r] - 1,
+                 ram_expect_corr[r]);
+        if (ram_expect_corr[r] < 1 || ram_expect_uncorr[r] != 0) bad_count++;
       end
+      check_ram_counts("scrub", corr_total, uncorr_total);
     end
   end
   check(bad_order == 0, $sformatf("scrub: every scrubber visits every address once per pass and in order (%0d RAMs not)",
                                   bad_order));
   check(bad_law == 0, $sformatf("scrub: every pass lasts depth x (interval + 1) read cycles (%0d RAM passes differ)",
                                 bad_law));
-  check(bad_count == 0, $sformatf("scrub: the error planted in each RAM's last word is counted as corrected, once per read (%0d RAMs not)",
+  check(bad_count == 0, $sformatf("scrub: the error planted in each RAM's last word is read by its scrubber (%0d RAMs not)",
                                   bad_count));
   check(bad_fix == 0, $sformatf("scrub: RAMs with write-back rewrote the planted word corrected, the others left it (%0d RAMs not)",
                                 bad_fix));
@@ -888,11 +978,11 @@ task automatic ecc_finish(input string what, input int l, input chandle saved, i
          $sformatf("%s: the request on context %0d ended with one result, status %0d (%0d results in 30 us)", what,
                    ecc_ctx, got == 0 ? -1 : int'(r[5:2]), got));
   if (ram >= 0) begin
-    reg_read(16'h0020 + 16'(ram_number[ram]), d);
-    check(int'(d[31:16]) - int'(ram_errors_start[ram_number[ram]][31:16]) == ram_expect_uncorr[ram] &&
-          ram_expect_uncorr[ram] >= 1,
-          $sformatf("%s: %s counts %0d uncorrectable words, %0d reads of the word were made", what, ram_name[ram],
-                    int'(d[31:16]) - int'(ram_errors_start[ram_number[ram]][31:16]), ram_expect_uncorr[ram]));
+    int corr_total;
+    int uncorr_total;
+    check(ram_expect_uncorr[ram] >= 1, $sformatf("%s: the upset word was read %0d times", what,
+                                                 ram_expect_uncorr[ram]));
+    check_ram_counts(what, corr_total, uncorr_total);
   end
   reg_read(R_ALARM, d);
   if (ram >= 0) check(d[0] == 1'b1, $sformatf("%s: ALARM bit 0 set (%b)", what, d[2:0]));
@@ -920,11 +1010,12 @@ task automatic test_ecc_descriptor();
   ram_cmd_mask[3] = two_bits(ram_width[3], rnd());
   ram_cmd_wait[3] = 20000;
   ram_cmd[3] = 2;
+  ->upset_kick;
   ecc_send(0, saved);
 `ifdef TB_DPI
   h = null;
 `endif
-  wait (ram_cmd[3] == 0);
+  while (ram_cmd[3] != 0) @(upset_done);
   check(ram_cmd_ok[3] == 1, "descriptor word: the admitted request's descriptor was upset in two bits");
   ram_double[3]++;
   freeze_wait(3);
@@ -946,8 +1037,9 @@ task automatic test_ecc_retire();
   fifo_cmd_mask[4] = two_bits(fifo_width(4), rnd());
   fifo_cmd_wait[4] = 20000;
   fifo_cmd[4] = 2;
+  ->upset_kick;
   push_on(0, build_search(c, 0, 1, shape_keys(0)), 5);
-  wait (fifo_cmd[4] == 0);
+  while (fifo_cmd[4] != 0) @(upset_done);
   check(fifo_cmd_ok[4] == 1, "retire word: the retirement was upset in two bits in the FIFO");
   wait_quiet(10.0);
   #2000;
@@ -973,9 +1065,10 @@ task automatic test_ecc_tag_map();
   ram_cmd_mask[14] = two_bits(ram_width[14], rnd());
   ram_cmd_wait[14] = 20000;
   ram_cmd[14] = 2;
+  ->upset_kick;
   beats0 = u_tcam.response_beats;
   ecc_send(0, saved);
-  wait (ram_cmd[14] == 0);
+  while (ram_cmd[14] != 0) @(upset_done);
   check(ram_cmd_ok[14] == 1, "tag map word: the lane's tag map entry was upset in two bits");
   ram_double[14]++;
   begin
