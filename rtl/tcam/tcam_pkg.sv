@@ -16,11 +16,21 @@ package tcam_pkg;
     logic [1:0]            lane;
     tag_lane_t             info;
     logic [1:0]            nseg_minus1;
+    logic [1:0]            pairs;        // the request's 160-bit keys, {segments 2 and 3, segments 0 and 1}
     logic                  ecc_mark;     // key store word was uncorrectable
     logic                  no_response;  // nothing was sent, complete without a beat
     logic [TIME_BITS-1:0]  issue_time;
     logic [INDEX_BITS-1:0] write_index;
-  } tag_entry_t;                         // 76 bits
+  } tag_entry_t;                         // 78 bits
+
+  // TAG MAP NAME WORD
+  // A second codeword per lane that repeats what the completion needs, so a lane whose entry is
+  // uncorrectable can still end its request with ECC_ERROR status.
+  typedef struct packed {
+    tag_lane_t             info;
+    logic [1:0]            nseg_minus1;
+    logic [1:0]            pairs;
+  } tag_name_t;                          // 26 bits
 
   // TRACKER COPY STATE
   // Only what the decision needs is voted. The lane and beat data sit beside it in each copy.
@@ -30,7 +40,7 @@ package tcam_pkg;
     logic                 last;
     logic                 check;         // waits for its beat
     logic                 local_done;    // completes without a beat (nothing was sent)
-    logic                 bad;           // tag map word was uncorrectable
+    logic                 bad;           // both tag map words were uncorrectable
   } lane_ctl_t;                          // 14 bits, all zero in a free slot 0
 
   typedef struct packed {
@@ -42,9 +52,10 @@ package tcam_pkg;
     logic                 valid;         // the head pair stayed put
     logic                 have_lane;
     logic                 lane_ahead;
-    logic [TAG_BITS-1:0]  dtag;          // beat tag - head lane tag
-    logic [TAG_BITS-1:0]  span;          // next tag - head lane tag
-    logic [TAG_BITS-1:0]  dnew;          // beat tag - next tag
+    logic                 same_tag;      // beat tag equals head lane tag
+    logic                 behind;        // beat tag is behind the head lane tag
+    logic                 in_span;       // beat tag - head lane tag < next tag - head lane tag
+    logic                 new_behind;    // beat tag is behind the next tag
   } cls_stage_t;
 
   typedef struct packed {
@@ -76,6 +87,7 @@ package tcam_pkg;
     logic [TIME_BITS-1:0] age;           // of the head lane, a cycle behind
     logic                 age_ok;
     logic                 expired;
+    logic                 give_up;       // skip or expired, for the decision
     logic [2:0]           credit;        // Gray, kept in the low bits
   } trk_state_t;
 
@@ -90,6 +102,7 @@ package tcam_pkg;
     logic [EPOCH_BITS-1:0]   epoch;
     logic                    is_write;
     logic [1:0]              nseg_minus1;
+    logic [1:0]              pairs;
     logic                    ecc_mark;
     logic [INDEX_BITS-1:0]   write_index;
   } lane_data_t;

@@ -19,7 +19,7 @@ module tcam_unit
 
   // PACKER, core_clk
   input  logic                     cmd_we,
-  input  logic [59:0]              cmd_wdata,        // {parity, cmd_desc_t}
+  input  logic [83:0]              cmd_wdata,        // {parity, lane databases, cmd_desc_t}
   output logic                     cmd_full,
   output logic [2:0]               credit_gray,      // tcam_clk register, Gray count of returned slots
   input  logic [1:0][EPOCH_BITS-1:0] epoch_core,     // link epochs, core_clk
@@ -33,6 +33,7 @@ module tcam_unit
   output logic [1:0][8:0]          dr_raddr,
   input  desc_t [1:0]              dr_rdata,
   input  logic [1:0]               dr_runcorr,
+  input  logic [1:0]               dr_rlost,
 
   // CROSSING FIFOS OWNED BY THE ALLOCATORS, tcam_clk SIDE
   output logic [1:0]               imm_re,
@@ -49,7 +50,7 @@ module tcam_unit
   // RESULT FIFOS IN THE LINK TRANSMITTERS
   input  logic [1:0]               tx_in_reset,      // asynchronous
   output logic [1:0]               res_we,
-  output logic [1:0][20:0]         res_wdata,
+  output logic [1:0][41:0]         res_wdata,       // two words per entry
   output logic [1:0]               res_wcommit,
   input  logic [1:0][11:0]         res_wlevel,
   input  logic [1:0]               res_full,
@@ -77,18 +78,33 @@ module tcam_unit
 );
 
   // DESCRIPTOR FIFO FROM THE PACKER
-  logic [59:0] desc_rdata;
+  logic [83:0] desc_rdata;
+  logic [1:0]  desc_empty_part;
+  logic [1:0]  desc_rerr_part;
   logic        desc_empty;
   logic        desc_rerr;
   logic        desc_re;
 
-  // Deep enough for every command the packer may hold uncredited (six), since it never looks at full
+  // Deep enough for every command the packer may hold uncredited (six), since it never looks at full. The
+  // lane databases travel in a FIFO of their own beside the descriptor, because one SECDED word over all
+  // 84 bits exceeds the elaboration loop limit of the Yosys front end. Both FIFOs are written and read
+  // together on the same clocks, so their flags agree and either empty flag stops the read.
   async_fifo #(.DW(60), .AW(3)) u_desc_fifo (
-    .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata(cmd_wdata),
+    .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata({cmd_wdata[83], cmd_wdata[58:0]}),
     .wcommit(cmd_we), .full(cmd_full), .wlevel(), .w_flush(1'b0),
-    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata(desc_rdata),
-    .empty(desc_empty), .rerr(desc_rerr), .r_flush(1'b0)
+    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata({desc_rdata[83], desc_rdata[58:0]}),
+    .empty(desc_empty_part[0]), .rerr(desc_rerr_part[0]), .r_flush(1'b0)
   );
+
+  async_fifo #(.DW(24), .AW(3)) u_db_fifo (
+    .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata(cmd_wdata[82:59]),
+    .wcommit(cmd_we), .full(), .wlevel(), .w_flush(1'b0),
+    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata(desc_rdata[82:59]),
+    .empty(desc_empty_part[1]), .rerr(desc_rerr_part[1]), .r_flush(1'b0)
+  );
+
+  assign desc_empty = desc_empty_part != 2'b00;
+  assign desc_rerr  = desc_rerr_part != 2'b00;
 
   // EPOCHS AND TRANSMITTER RESETS
   // The epoch only ever steps by one, so its Gray code crosses safely through two flops.
@@ -143,24 +159,56 @@ module tcam_unit
   logic [4:0]           issue_event;
   logic [15:0]          desc_error_count;
   logic [15:0]          lane_drop_count;
+  logic                 builder_rst_n;
 
   tcam_cmd_builder #(.KS_READ_LATENCY(KS_READ_LATENCY), .DR_READ_LATENCY(DR_READ_LATENCY)) u_builder (
     .clk(tcam_clk), .rst(tcam_rst), .hold(tcam_hold),
     .desc_rdata(desc_rdata), .desc_empty(desc_empty), .desc_rerr(desc_rerr), .desc_re(desc_re),
     .dram_re(dr_re), .dram_addr(dr_raddr), .dram_rdata(dr_rdata), .dram_runcorr(dr_runcorr),
+    .dram_rlost(dr_rlost),
     .ks_re(ks_re), .ks_addr(ks_raddr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),
     .release_we(release_we), .release_wdata(release_wdata), .release_room(release_room),
     .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),
     .tm_we(tm_we), .tm_addr(tm_waddr), .tm_wdata(tm_wdata), .issue_event(issue_event),
     .tcam_cmd(tcam_cmd), .tcam_first(tcam_first), .tcam_valid(tcam_valid), .tcam_par(tcam_par),
-    .tcam_rst_n(tcam_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
+    .tcam_rst_n(builder_rst_n), .desc_error_count(desc_error_count), .lane_drop_count(lane_drop_count)
   );
+
+  // TCAM RESET PIN
+  // CONTROL.tcam_reset stops new frames at once, but a frame that has started still leaves all six beats.
+  // The pin is asserted only once the hold has lasted longer than a frame takes from its start to its
+  // last beat at the output register, so no beat leaves with the pin low and no command is cut.
+  localparam int FRAME_CYCLES = (KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY) + 12;
+  localparam int DRAIN_CYCLES = FRAME_CYCLES + 4;
+
+  logic [5:0] hold_cycles;
+  logic       drained;
+
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) begin
+      hold_cycles <= '0;
+      drained     <= 1'b0;
+    end else if (!tcam_hold) begin
+      hold_cycles <= '0;
+      drained     <= 1'b0;
+    end else begin
+      if (!drained) hold_cycles <= hold_cycles + 1'b1;
+      drained <= drained || hold_cycles == 6'(DRAIN_CYCLES - 1);
+    end
+  end
+
+  assign tcam_rst_n = builder_rst_n || (tcam_hold && !drained);
 
   // TAG MAP
   logic                 tm_re;
   logic [TAGMAP_AW-1:0] tm_raddr;
   logic [$bits(tag_entry_t)-1:0] tm_rbits;
   logic                 tm_runcorr;
+  logic [$bits(tag_name_t)-1:0] tm_name_bits;
+  logic                 tm_name_uncorr;
+  tag_name_t            tm_name_wdata;
+  logic [1:0][15:0]     tm_corr_count;
+  logic [1:0][15:0]     tm_uncorr_count;
 
   // A tag map word is read back within the response timeout of being written, so the scrubber only counts
   // errors here. Writing back would put a decoder and an encoder of 76 bits in one cycle.
@@ -168,8 +216,34 @@ module tcam_unit
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_wdata),
     .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_rbits), .rvalid_b(),
     .rcorr_b(), .runcorr_b(tm_runcorr), .scrub_interval(scrub_interval),
-    .corr_count(ram_corr_count[4]), .uncorr_count(ram_uncorr_count[4])
+    .corr_count(tm_corr_count[0]), .uncorr_count(tm_uncorr_count[0])
   );
+
+  // Name words in a block RAM of their own, written and read with the entries
+  assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1, tm_wdata.pairs};
+
+  ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_name (
+    .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_name_wdata),
+    .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_name_bits), .rvalid_b(),
+    .rcorr_b(), .runcorr_b(tm_name_uncorr), .scrub_interval(scrub_interval),
+    .corr_count(tm_corr_count[1]), .uncorr_count(tm_uncorr_count[1])
+  );
+
+  logic [15:0] tm_corr_total;
+  logic [15:0] tm_uncorr_total;
+
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) begin
+      tm_corr_total   <= '0;
+      tm_uncorr_total <= '0;
+    end else begin
+      tm_corr_total   <= sat_add(tm_corr_count[0], tm_corr_count[1], '0, '0, '0);
+      tm_uncorr_total <= sat_add(tm_uncorr_count[0], tm_uncorr_count[1], '0, '0, '0);
+    end
+  end
+
+  assign ram_corr_count[4]   = tm_corr_total;
+  assign ram_uncorr_count[4] = tm_uncorr_total;
 
   // RESPONSE INTAKE
   // One tcam_clk register retimes the beat from the tcam_cap_clk I/O registers. Both clocks come
@@ -186,6 +260,7 @@ module tcam_unit
   logic        rb_write_bad;
   logic        cmp_valid;
   completion_t cmp_data;
+  logic [1:0]  cmp_pairs;
   logic        cmp_parity;
   logic        cmp_ready;
   logic [15:0] event_error_count;
@@ -195,9 +270,11 @@ module tcam_unit
     .issue_event(issue_event), .tm_wp(tm_wp), .next_tag(next_tag), .now(now), .issue_room(issue_room),
     .credit_gray(credit_gray),
     .tm_re(tm_re), .tm_raddr(tm_raddr), .tm_rdata(tag_entry_t'(tm_rbits)), .tm_runcorr(tm_runcorr),
+    .tm_name(tag_name_t'(tm_name_bits)), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp_q),
     .rb_we(rb_we), .rb_wdata(rb_wdata), .rb_parity(rb_parity),
-    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_parity(cmp_parity), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid), .cmp_data(cmp_data), .cmp_pairs(cmp_pairs), .cmp_parity(cmp_parity),
+    .cmp_ready(cmp_ready),
     .bad_parity_count(bad_parity_count), .late_count(late_count), .timeout_count(timeout_count),
     .unexpected_count(unexpected_count), .overflow_count(overflow_count),
     .event_error_count(event_error_count), .mismatch_count(mismatch_count)
@@ -211,6 +288,7 @@ module tcam_unit
   logic        rb_parity_q;
   logic        cmp_valid_q;
   completion_t cmp_data_q;
+  logic [1:0]  cmp_pairs_q;
   logic        cmp_parity_q;
 
   always_ff @(posedge tcam_clk) begin
@@ -224,6 +302,7 @@ module tcam_unit
     rb_wdata_q   <= rb_wdata;
     rb_parity_q  <= rb_parity;
     cmp_data_q   <= cmp_data;
+    cmp_pairs_q  <= cmp_pairs;
     cmp_parity_q <= cmp_parity;
   end
 
@@ -253,7 +332,8 @@ module tcam_unit
 
   tcam_splitter #(.RB_READ_LATENCY(RB_READ_LATENCY)) u_splitter (
     .clk(tcam_clk), .rst(tcam_rst),
-    .cmp_valid(cmp_valid_q), .cmp_data(cmp_data_q), .cmp_parity(cmp_parity_q), .cmp_ready(cmp_ready),
+    .cmp_valid(cmp_valid_q), .cmp_data(cmp_data_q), .cmp_pairs(cmp_pairs_q), .cmp_parity(cmp_parity_q),
+    .cmp_ready(cmp_ready),
     .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(imm_rerr), .imm_re(imm_re),
     .epoch(epoch), .tx_down(tx_down),
     .rb_re(rb_re), .rb_raddr(rb_raddr), .rb_rdata(rb_rdata), .rb_runcorr(rb_runcorr),

@@ -6,14 +6,14 @@ import sys
 FAULTS = {
     # context pipeline without any bypass: back-to-back requests on one context are both admitted
     "no_bypass": ("rtl/core/alloc_copy.sv", [
-        ("if (v.wb.valid && v.wb.context_id == dec_m.context_id) begin",
-         "if (1'b0) begin"),
+        ("if (v.wb.valid && dec_m.same) begin", "if (1'b0) begin"),
         ("end else if (dec_m.hit1) begin", "end else if (1'b0) begin"),
         ("end else if (dec_m.hit2) begin", "end else if (1'b0) begin"),
+        ("end else if (dec_m.hit3) begin", "end else if (1'b0) begin"),
     ]),
     # bypass one write short: a read that collides with a write returns the old word
     "short_history": ("rtl/core/alloc_copy.sv", [
-        ("end else if (dec_m.hit2) begin", "end else if (1'b0) begin"),
+        ("end else if (dec_m.hit3) begin", "end else if (1'b0) begin"),
     ]),
     # scrub write-back not cancelled by a context table write (copy of the common RAM, build only)
     "scrub_guard": ("rtl/common/ecc_ram.sv", [
@@ -33,6 +33,15 @@ FAULTS = {
     # flushed table writes answered as searches
     "flush_write_flag": ("rtl/core/alloc_copy.sv", [
         ("o.imm.is_write    = v.fl_is_write;", "o.imm.is_write    = 1'b0;"),
+    ]),
+    # retire and release words read from their first copy only, so one damaged copy loses the word
+    "first_copy_only": ("rtl/core/req_core.sv", [
+        ("assign ret_value   = (ret_unc[0] || (ret_corr[0] && !ret_corr[1] && !ret_unc[1])) ? ret_data[1] : ret_data[0];",
+         "assign ret_value   = ret_data[0];"),
+        ("assign ret_lost    = &ret_unc;", "assign ret_lost    = ret_unc[0];"),
+        ("assign rel_value   = (rel_unc[0] || (rel_corr[0] && !rel_corr[1] && !rel_unc[1])) ? rel_data[1] : rel_data[0];",
+         "assign rel_value   = rel_data[0];"),
+        ("assign rel_lost    = &rel_unc;", "assign rel_lost    = rel_unc[0];"),
     ]),
     # gearbox takes the wrong bits when 32 bits are held
     "gearbox": ("rtl/core/req_parser.sv", [

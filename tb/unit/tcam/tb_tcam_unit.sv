@@ -36,7 +36,7 @@ module tb_tcam_unit #(
   logic        tcam_hold = 1'b0;
   logic [15:0] tcam_timeout = 16'd256;
   logic        cmd_we = 1'b0;
-  logic [59:0] cmd_wdata = '0;
+  logic [83:0] cmd_wdata = '0;
   logic        cmd_full;
   logic [2:0]  credit_gray;
   logic [1:0][2:0] epoch_core = '0;
@@ -61,7 +61,7 @@ module tb_tcam_unit #(
 
   logic [1:0]        tx_in_reset = '0;
   logic [1:0]        res_we;
-  logic [1:0][20:0]  res_wdata;
+  logic [1:0][41:0]  res_wdata;
   logic [1:0]        res_wcommit;
   logic [1:0]        res_w_flush;
 
@@ -89,7 +89,7 @@ module tb_tcam_unit #(
     .cmd_we(cmd_we), .cmd_wdata(cmd_wdata), .cmd_full(cmd_full), .credit_gray(credit_gray),
     .epoch_core(epoch_core),
     .ks_re(ks_re), .ks_raddr(ks_raddr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),
-    .dr_re(dr_re), .dr_raddr(dr_raddr), .dr_rdata(dr_rdata), .dr_runcorr(dr_runcorr),
+    .dr_re(dr_re), .dr_raddr(dr_raddr), .dr_rdata(dr_rdata), .dr_runcorr(dr_runcorr), .dr_rlost(dr_runcorr),
     .imm_re(imm_re), .imm_rdata(imm_rdata), .imm_empty(imm_empty), .imm_rerr(2'b00),
     .ret_we(ret_we), .ret_ctx(ret_ctx), .ret_full(2'b00),
     .rel_we(rel_we), .rel_slot(rel_slot), .rel_full(rel_full),
@@ -162,7 +162,7 @@ module tb_tcam_unit #(
   end
 
   // REQUESTS
-  localparam int RN = 512;
+  localparam int RN = 1024;
   int          r_link   [RN];
   int          r_ctx    [RN];
   logic        r_gen    [RN];
@@ -251,6 +251,7 @@ module tb_tcam_unit #(
     logic [3:0]  lv;
     logic        p01;
     logic        p23;
+    logic [3:0][5:0] db;
     lv = '0;
     lanes_v = '0;
     for (int k = 0; k < 4; k++) begin
@@ -280,12 +281,16 @@ module tb_tcam_unit #(
         lanes_v[13*k +: 13] = ln;
       end
     end
+    for (int k = 0; k < 4; k++) begin
+      db[k] = '0;
+      if (rq[k] >= 0) db[k] = r_db[rq[k]][((k < 2 && p01) || (k >= 2 && p23)) ? (sg[k] & 2) : sg[k]];
+    end
     d = '0;
     d.lane_valid = lv;
     d.pair01 = p01;
     d.pair23 = p23;
     d.lane = lanes_v;
-    push_desc(d);
+    push_desc(d, db);
   endtask
 
   task automatic send_write(input int r, input int flt);
@@ -305,13 +310,13 @@ module tb_tcam_unit #(
     d.lane_valid = 4'b0001;
     d.lane = {39'd0, ln};
     release_expected++;
-    push_desc(d);
+    push_desc(d, '0);
   endtask
 
-  task automatic push_desc(input cmd_desc_t d);
+  task automatic push_desc(input cmd_desc_t d, input logic [3:0][5:0] db);
     @(posedge core_clk);
     cmd_we <= 1'b1;
-    cmd_wdata <= {^{1'b1, d}, d};
+    cmd_wdata <= {^{1'b1, db, d}, db, d};
     @(posedge core_clk);
     while (cmd_full) @(posedge core_clk);
     cmd_we <= 1'b0;
@@ -357,11 +362,19 @@ module tb_tcam_unit #(
       if (stale)                       ls = LS_FLUSH;
       else if (flt == 1 || flt == 2 || flt == 4) ls = LS_TIMEOUT;
       else if (flt == 5)               ls = LS_TCAM_ERROR;
+      else if (flt == 6)               ls = LS_ECC_ERROR;
       else                             ls = LS_OK;
-      if (stale || (!r_write[r] && ls == LS_TIMEOUT)) hx = '0;
+      if (stale || (!r_write[r] && (ls == LS_TIMEOUT || ls == LS_ECC_ERROR))) hx = '0;
       f[s] = {ls, hx};
-      if (ls != LS_OK) any = 1'b1;
     end
+    // Both halves of a 160-bit key carry the failed half's status and no hit
+    for (int p = 0; p < 2; p++) begin
+      if (!r_write[r] && (p == 0 ? r_pair01[r] : r_pair23[r])) begin
+        if (f[2*p][27:25] == LS_OK && f[2*p+1][27:25] != LS_OK) f[2*p] = {f[2*p+1][27:25], 25'd0};
+        else if (f[2*p+1][27:25] == LS_OK && f[2*p][27:25] != LS_OK) f[2*p+1] = {f[2*p][27:25], 25'd0};
+      end
+    end
+    for (int s = 0; s < nf; s++) if (f[s][27:25] != LS_OK) any = 1'b1;
     v = '0;
     v[159 -: 20] = {r_write[r] ? RES_WRITE : RES_SEARCH, 12'(r_ctx[r]), any ? ST_LANE_ERROR : ST_OK,
                     r_write[r] ? 2'd0 : 2'(r_nseg[r] - 1)};
@@ -397,14 +410,18 @@ module tb_tcam_unit #(
       if (rel_we != 0) release_seen += $countones(rel_we);
       for (int l = 0; l < 2; l++) begin
         if (res_we[l]) begin
-          logic [20:0] wd;
+          logic [41:0] wd;
           wd = res_wdata[l];
-          if (wd[20]) begin
+          if (wd[41]) begin
             got_words[l] = 0;
             got_bits[l] = '0;
           end
-          got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+          got_bits[l][159 - 20*got_words[l] -: 20] = wd[39:20];
           got_words[l]++;
+          if (wd[40]) begin
+            got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+            got_words[l]++;
+          end
           if (res_wcommit[l]) begin
             logic [159:0] want;
             int           words;
@@ -456,6 +473,32 @@ module tb_tcam_unit #(
     for (int r = 0; r < r_count; r++) if (r_wait[r]) $display("  request %0d context %0d waiting", r, r_ctx[r]);
   endtask
 
+  // TAG MAP UPSETS
+  // Two bits are flipped in the tag map entry (mode 1), the name word (2) or both (3) of a listed lane, in the
+  // cycle after the builder writes it and before the tracker can read it
+  int          tm_upset [2][4096][4];
+  int          upset_mode = 0;
+  logic [8:0]  upset_addr;
+  int          lost_count = 0;
+
+  always @(negedge tcam_clk) begin
+    if (upset_mode[0]) dut.u_tag_map.mem[upset_addr] = dut.u_tag_map.mem[upset_addr] ^ 84'h100_0000_0000_0000_0008;
+    if (upset_mode[1]) dut.u_tag_name.mem[upset_addr] = dut.u_tag_name.mem[upset_addr] ^ 30'h0010_0004;
+    upset_mode = 0;
+    if (dut.tm_we) begin
+      tag_entry_t e;
+      e = dut.tm_wdata;
+      upset_mode = tm_upset[e.info.link][e.info.context_id][e.info.seg];
+      upset_addr = dut.tm_waddr;
+      tm_upset[e.info.link][e.info.context_id][e.info.seg] = 0;
+    end
+  end
+
+  // Cycles in which the splitter held the tracker back
+  int not_ready_cycles = 0;
+
+  always @(posedge tcam_clk) if (!tcam_rst && !dut.u_splitter.cmp_ready) not_ready_cycles++;
+
   // COMMAND SPACING
   int min_spacing = 1000;
   int last_first = -1000;
@@ -464,6 +507,28 @@ module tb_tcam_unit #(
     if (tcam_valid && tcam_first) begin
       if (cycle - last_first < min_spacing) min_spacing = cycle - last_first;
       last_first = cycle;
+    end
+  end
+
+  // TCAM RESET PIN
+  // No beat may leave while the pin is asserted, and every command leaves as six beats in a row
+  int beats_in_reset = 0;
+  int cut_commands = 0;
+  int beat_number = 6;
+
+  always @(posedge tcam_clk) begin
+    if (!tcam_rst) begin
+      if (tcam_valid && !tcam_rst_n) beats_in_reset++;
+      if (tcam_valid && tcam_first) begin
+        if (beat_number != 6) cut_commands++;
+        beat_number = 1;
+      end else if (tcam_valid) begin
+        if (beat_number >= 6) cut_commands++;
+        beat_number++;
+      end else if (beat_number != 6) begin
+        cut_commands++;
+        beat_number = 6;
+      end
     end
   end
 
@@ -672,12 +737,194 @@ module tb_tcam_unit #(
             "no timeout or late beat at full rate");
     end
 
+    // 160-BIT KEYS WITH ONE HALF LOST, WITH BAD PARITY, LATE, WITH THE ERROR BIT OR UNCORRECTABLE IN THE TAG MAP
+    for (int h = 0; h < 2; h++)
+      for (int f = 0; f < 5; f++) begin
+        new_request(h, 600 + 8 * h + f, 2, 1'b1, 1'b0, 1'b0, 1'b0, a);
+        new_request(1 - h, 620 + 8 * h + f, 1, 1'b0, 1'b0, 1'b0, 1'b0, b);
+        lanes(a, 0, a, 1, b, 0, -1, 0);
+        case (f)
+          0: fl[h] = 1;
+          1: fl[h] = 2;
+          2: fl[h] = 4;
+          3: fl[h] = 5;
+          default: begin
+            fl[h] = 6;
+            tm_upset[h][600 + 8 * h + f][h] = 1;
+          end
+        endcase
+        send_search();
+      end
+    wait_all(5000);
+    repeat (600) @(posedge tcam_clk);
+
+    // UNCORRECTABLE TAG MAP WORDS
+    // An entry with a double error ends its lane with ECC_ERROR from the name word, and the beat that still
+    // comes is counted late. A name word alone with a double error changes nothing.
+    begin
+      int q [8];
+      int late_before;
+      int unexpected_before;
+      int uncorr_before;
+      late_before = late_count;
+      unexpected_before = unexpected_count;
+      uncorr_before = ram_uncorr_count[4];
+      for (int i = 0; i < 8; i++) new_request(i % 2, 700 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      tm_upset[r_link[q[1]]][r_ctx[q[1]]][0] = 1;
+      tm_upset[r_link[q[2]]][r_ctx[q[2]]][0] = 2;
+      lanes(q[0], 0, q[1], 0, q[2], 0, q[3], 0);
+      fl[1] = 6;
+      send_search();
+      tm_upset[r_link[q[4]]][r_ctx[q[4]]][0] = 1;
+      lanes(q[4], 0, -1, 0, -1, 0, -1, 0);
+      fl[0] = 6;
+      send_search();
+      lanes(q[5], 0, q[6], 0, q[7], 0, -1, 0);
+      send_search();
+      wait_all(3000);
+      repeat (100) @(posedge tcam_clk);
+      check(late_count == 16'(late_before + 2), $sformatf("late beats after tag map errors %0d, want %0d",
+                                                           late_count, late_before + 2));
+      check(unexpected_count == 16'(unexpected_before), "no lane dropped for a single bad tag map word");
+      check(ram_uncorr_count[4] >= 16'(uncorr_before + 3), "tag map uncorrectable words counted");
+
+      // Both words of one lane bad: the request cannot be named, so its lane is dropped and counted
+      new_request(0, 710, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[0]);
+      new_request(1, 711, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[1]);
+      tm_upset[0][710][0] = 3;
+      lanes(q[0], 0, q[1], 0, -1, 0, -1, 0);
+      send_search();
+      wait_done(q[1], 2000);
+      repeat (200) @(posedge tcam_clk);
+      check(!r_done[q[0]], "request with both tag map words bad gets no result");
+      check(unexpected_count == 16'(unexpected_before + 1), "lane with both tag map words bad counted");
+      r_wait[q[0]] = 1'b0;
+      ctx_owner[0][710] = -1;
+      lost_count++;
+    end
+
+    // RESPONSES THAT NEVER COME, BAD PARITY AND A BEAT PAST THE TIMEOUT, EACH IN THE LAST COMMAND
+    // Only the timer can end these lanes, and the traffic after them must come back untouched
+    tcam_timeout <= 16'd100;
+    repeat (300) @(posedge tcam_clk);
+    for (int k = 0; k < 3; k++) begin
+      int q [8];
+      int late_before;
+      late_before = late_count;
+      for (int i = 0; i < 8; i++) new_request(i % 2, 720 + 8 * k + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      lanes(q[0], 0, q[1], 0, q[2], 0, q[3], 0);
+      if (k == 0) begin
+        fl[0] = 1; fl[1] = 1; fl[2] = 1; fl[3] = 1;
+      end else if (k == 1) begin
+        fl[2] = 2;
+      end else begin
+        fl[1] = 4;
+        u_tcam.late_delay = 300;
+      end
+      send_search();
+      for (int i = 0; i < 4; i++) wait_done(q[i], 2000);
+      repeat (400) @(posedge tcam_clk);
+      u_tcam.late_delay = 40;
+      if (k == 2) check(late_count == 16'(late_before + 1), "beat past the timeout counted late");
+      lanes(q[4], 0, q[5], 0, q[6], 0, q[7], 0);
+      send_search();
+      wait_all(2000);
+    end
+    tcam_timeout <= 16'd256;
+
+    // ONE-SEGMENT BURST AT THE ADMISSION LIMIT ON ONE LINK
+    // Thirteen full commands of link 0 complete faster than its emitter writes them, and the completion
+    // queue must take them all without holding the tracker back, so link 1's result is not delayed
+    begin
+      int q [52];
+      int other;
+      int c1;
+      for (int i = 0; i < 52; i++) new_request(0, 800 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      new_request(1, 900, 1, 1'b0, 1'b0, 1'b0, 1'b0, other);
+      not_ready_cycles = 0;
+      for (int c = 0; c < 13; c++) begin
+        lanes(q[4*c], 0, q[4*c+1], 0, q[4*c+2], 0, q[4*c+3], 0);
+        send_search();
+      end
+      lanes(other, 0, -1, 0, -1, 0, -1, 0);
+      send_search();
+      while (u_tcam.commands != cmd_count) @(posedge tcam_clk);
+      c1 = cycle;
+      wait_all(5000);
+      check(not_ready_cycles == 0, $sformatf("tracker held back for %0d cycles by a one-link burst",
+                                             not_ready_cycles));
+      check(result_cycle[other] - c1 < 50, $sformatf("link 1 result %0d cycles after its command reached the TCAM",
+                                                     result_cycle[other] - c1));
+    end
+
+    // ONE-SEGMENT SEARCHES AT LINE RATE ON ONE LINK WITH A BURST AT THE ADMISSION LIMIT
+    // Four results every 16 cycles are 100 M words/s. The burst of 13 full commands leaves a backlog in
+    // link 0's completion queue, which must drain while the line-rate traffic goes on.
+    begin
+      int q [228];
+      int peak;
+      int late_low;
+      for (int i = 0; i < 228; i++) new_request(0, 1100 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      not_ready_cycles = 0;
+      peak = 0;
+      late_low = 64;
+      for (int c = 0; c < 57; c++) begin
+        int start;
+        start = cycle;
+        if (c == 10) begin
+          for (int b = 0; b < 13; b++) begin
+            lanes(q[4 * (44 + b)], 0, q[4 * (44 + b) + 1], 0, q[4 * (44 + b) + 2], 0, q[4 * (44 + b) + 3], 0);
+            send_search();
+          end
+        end
+        lanes(q[4 * c], 0, q[4 * c + 1], 0, q[4 * c + 2], 0, q[4 * c + 3], 0);
+        if (c < 44) send_search();
+        while (cycle - start < 16) begin
+          @(posedge tcam_clk);
+          if (int'(dut.u_splitter.cq_level[0]) > peak) peak = int'(dut.u_splitter.cq_level[0]);
+          if (c >= 34 && c < 44 && int'(dut.u_splitter.cq_level[0]) < late_low)
+            late_low = int'(dut.u_splitter.cq_level[0]);
+        end
+      end
+      wait_all(5000);
+      $display("line rate with a burst: completion queue peak %0d, lowest level in the last 10 commands %0d",
+               peak, late_low);
+      check(not_ready_cycles == 0, $sformatf("tracker held back for %0d cycles at line rate", not_ready_cycles));
+      check(late_low <= 2, $sformatf("completion queue still holds %0d entries 24 commands after the burst",
+                                     late_low));
+    end
+
+    // CONTROL.tcam_reset SET AT EVERY POINT OF A COMMAND
+    // The command in progress leaves whole before the pin is asserted, and the next one waits for the release
+    for (int offset = 0; offset < 24; offset++) begin
+      int q [4];
+      int low_cycles;
+      for (int i = 0; i < 4; i++) new_request(i % 2, 950 + 4 * (offset % 8) + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      lanes(q[0], 0, q[1], 0, -1, 0, -1, 0);
+      send_search();
+      lanes(q[2], 0, q[3], 0, -1, 0, -1, 0);
+      send_search();
+      repeat (offset) @(posedge tcam_clk);
+      tcam_hold <= 1'b1;
+      low_cycles = 0;
+      repeat (60) begin
+        @(posedge tcam_clk);
+        if (!tcam_rst_n) low_cycles++;
+      end
+      check(low_cycles > 20, $sformatf("reset pin asserted for %0d of 60 cycles of CONTROL.tcam_reset", low_cycles));
+      tcam_hold <= 1'b0;
+      wait_all(3000);
+    end
+    check(beats_in_reset == 0, $sformatf("%0d command beats left with the reset pin asserted", beats_in_reset));
+    check(cut_commands == 0, $sformatf("%0d commands left cut short", cut_commands));
+
     repeat (50) @(posedge tcam_clk);
     check(u_tcam.cmd_errors == 0, "TCAM saw no command error");
     check(u_tcam.commands == cmd_count, $sformatf("TCAM commands %0d, want %0d", u_tcam.commands, cmd_count));
-    check(credit_gray == 3'(cmd_count ^ (cmd_count >> 1)), "credit count");
+    // The tracker keeps a three-bit Gray count, which is the Gray code of the count modulo eight
+    check(credit_gray == (3'(cmd_count) ^ (3'(cmd_count) >> 1)), "credit count");
     check(release_seen == release_expected, $sformatf("slot releases %0d, want %0d", release_seen, release_expected));
-    check(retire_seen == r_count, $sformatf("retires %0d, want %0d", retire_seen, r_count));
+    check(retire_seen == r_count - lost_count, $sformatf("retires %0d, want %0d", retire_seen, r_count - lost_count));
     check(overflow_count == 16'd0, "no beat queue overflow");
     check(mismatch_count == '0, "no voter mismatch");
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output", unknown_cycles));
