@@ -5,8 +5,8 @@
 // writes it, so it changes exactly the chosen bits and races no write of the design.
 
 // TARGET TABLES
-localparam int UP_RAMS   = 19;
-localparam int UP_FIFOS  = 11;
+localparam int UP_RAMS   = 22;
+localparam int UP_FIFOS  = 12;
 localparam int UP_UNITS  = 16;
 localparam int UP_SLOTS  = 8;         // upset words followed at one time per RAM
 localparam int UP_MASK_W = 1024;
@@ -56,6 +56,14 @@ initial begin : upset_tables
     ram_period_ns[15 + b] = 10.0;
   end
   fifo_name[8] = "descriptor FIFO";
+  fifo_name[11] = "lane database FIFO";
+  ram_name[19] = "descriptor name word A";
+  ram_name[20] = "descriptor name word B";
+  ram_name[21] = "tag map name word";
+  ram_number[19] = 3;
+  ram_number[20] = 11;
+  ram_number[21] = 16;
+  for (int r = 19; r < 22; r++) ram_period_ns[r] = 10.0;
 
   unit_name[0]  = "packer state";          unit_number[0]  = 0;  unit_voted[0]  = 1;
   unit_name[1]  = "packer entry flags";    unit_number[1]  = 0;  unit_voted[1]  = 1;
@@ -302,16 +310,33 @@ endtask
 `UPSET_RAM_AGENT(16, u_dut.u_tcam_unit.u_resp_buffer.g_bank[1].u_bank)
 `UPSET_RAM_AGENT(17, u_dut.u_tcam_unit.u_resp_buffer.g_bank[2].u_bank)
 `UPSET_RAM_AGENT(18, u_dut.u_tcam_unit.u_resp_buffer.g_bank[3].u_bank)
+`UPSET_RAM_AGENT(19, u_dut.g_link[0].u_req_core.u_desc.u_name)
+`UPSET_RAM_AGENT(20, u_dut.g_link[1].u_req_core.u_desc.u_name)
+`UPSET_RAM_AGENT(21, u_dut.u_tcam_unit.u_tag_name)
 
 initial begin : writeback_flags
-  for (int r = 0; r < UP_RAMS; r++) ram_writeback[r] = 1;
-  ram_writeback[2] = u_dut.g_link[0].u_req_core.u_keys.u_ram.SCRUB_WRITEBACK;
-  ram_writeback[3] = u_dut.g_link[0].u_req_core.u_desc.u_ram.SCRUB_WRITEBACK;
-  ram_writeback[6] = u_dut.g_link[0].u_link_tx.u_fabric.u_store.SCRUB_WRITEBACK;
-  ram_writeback[9] = u_dut.g_link[1].u_req_core.u_keys.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[0]  = u_dut.g_link[0].u_req_core.u_profile.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[1]  = u_dut.g_link[0].u_req_core.u_ctx.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[2]  = u_dut.g_link[0].u_req_core.u_keys.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[3]  = u_dut.g_link[0].u_req_core.u_desc.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[4]  = u_dut.g_link[0].u_req_core.u_desc.u_flush_view.SCRUB_WRITEBACK;
+  ram_writeback[5]  = u_dut.g_link[0].u_req_core.u_free.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[6]  = u_dut.g_link[0].u_link_tx.u_fabric.u_store.SCRUB_WRITEBACK;
+  ram_writeback[7]  = u_dut.g_link[1].u_req_core.u_profile.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[8]  = u_dut.g_link[1].u_req_core.u_ctx.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[9]  = u_dut.g_link[1].u_req_core.u_keys.u_ram.SCRUB_WRITEBACK;
   ram_writeback[10] = u_dut.g_link[1].u_req_core.u_desc.u_ram.SCRUB_WRITEBACK;
+  ram_writeback[11] = u_dut.g_link[1].u_req_core.u_desc.u_flush_view.SCRUB_WRITEBACK;
+  ram_writeback[12] = u_dut.g_link[1].u_req_core.u_free.u_ram.SCRUB_WRITEBACK;
   ram_writeback[13] = u_dut.g_link[1].u_link_tx.u_fabric.u_store.SCRUB_WRITEBACK;
   ram_writeback[14] = u_dut.u_tcam_unit.u_tag_map.SCRUB_WRITEBACK;
+  ram_writeback[15] = u_dut.u_tcam_unit.u_resp_buffer.g_bank[0].u_bank.SCRUB_WRITEBACK;
+  ram_writeback[16] = u_dut.u_tcam_unit.u_resp_buffer.g_bank[1].u_bank.SCRUB_WRITEBACK;
+  ram_writeback[17] = u_dut.u_tcam_unit.u_resp_buffer.g_bank[2].u_bank.SCRUB_WRITEBACK;
+  ram_writeback[18] = u_dut.u_tcam_unit.u_resp_buffer.g_bank[3].u_bank.SCRUB_WRITEBACK;
+  ram_writeback[19] = u_dut.g_link[0].u_req_core.u_desc.u_name.SCRUB_WRITEBACK;
+  ram_writeback[20] = u_dut.g_link[1].u_req_core.u_desc.u_name.SCRUB_WRITEBACK;
+  ram_writeback[21] = u_dut.u_tcam_unit.u_tag_name.SCRUB_WRITEBACK;
 end
 
 // FIFO AGENT
@@ -330,9 +355,9 @@ end
       a = -1; \
       if (fifo_cmd[F] == 2) begin \
         tries = 0; \
-        while (!(P.we === 1'b1 && P.full === 1'b0) && tries < fifo_cmd_wait[F]) begin @(negedge P.wclk); tries++; end \
-        if (P.we === 1'b1 && P.full === 1'b0) begin \
-          a = int'(P.wptr) % fifo_depth[F]; \
+        while (P.mem_we !== 1'b1 && tries < fifo_cmd_wait[F]) begin @(negedge P.wclk); tries++; end \
+        if (P.mem_we === 1'b1) begin \
+          a = int'(P.mem_waddr); \
           @(negedge P.wclk); \
           fifo_live[F]++; \
         end \
@@ -376,6 +401,7 @@ end
 `UPSET_FIFO_AGENT(8,  u_dut.u_tcam_unit.u_desc_fifo)
 `UPSET_FIFO_AGENT(9,  u_dut.g_link[0].u_link_tx.u_fabric.u_fifo)
 `UPSET_FIFO_AGENT(10, u_dut.g_link[1].u_link_tx.u_fabric.u_fifo)
+`UPSET_FIFO_AGENT(11, u_dut.u_tcam_unit.u_db_fifo)
 
 // TRIPLICATED REGISTERS
 // The flip is made by an always block on the copy's own clock, because a non-blocking write from a
@@ -565,7 +591,8 @@ function automatic int fifo_width(input int f);
     7:  return $bits(u_dut.g_link[1].u_req_core.u_rel_fifo.mem[0]);
     8:  return $bits(u_dut.u_tcam_unit.u_desc_fifo.mem[0]);
     9:  return $bits(u_dut.g_link[0].u_link_tx.u_fabric.u_fifo.mem[0]);
-    default: return $bits(u_dut.g_link[1].u_link_tx.u_fabric.u_fifo.mem[0]);
+    10: return $bits(u_dut.g_link[1].u_link_tx.u_fabric.u_fifo.mem[0]);
+    default: return $bits(u_dut.u_tcam_unit.u_db_fifo.mem[0]);
   endcase
 endfunction
 
