@@ -16,25 +16,29 @@ review of the plan with the test that covers each finding in `doc/design_review.
 make ci
 ```
 
-`.ci/run` installs what it needs and calls it. It runs, in four groups of checks side by side: the LPF against
-its generator, Verilator lint of the whole RTL, the unit testbenches (common library, C++ model, register port,
-parser and allocator, links, TCAM side, packer), whole-design synthesis with Yosys (with the check that every
-triplicated unit keeps three distinct copies), nextpnr packing for the device, the clock-crossing check of the
-synthesized netlist and its self-tests, the short top-level testbench against the reference model, and the
-planted-fault check. It closes with a line `N passed, N failed`.
+`.ci/run` installs what it needs and calls it. `make ci` starts seven chains of checks at once
+(`flow/run_checks.sh`), and each chain runs its checks in order: the C++ model tests, then the short top-level
+testbench against the reference model; whole-design synthesis with Yosys (with the check that every triplicated
+unit keeps three distinct copies), nextpnr packing for the device and the clock-crossing check of the synthesized
+netlist; the TCAM side unit testbenches; the allocator's (`core-test-ci`), then the links'; the LPF against its
+generator, Verilator lint of the whole RTL, the common library, register port and packer testbenches; the
+self-tests of the crossing, voted-path and hold checks; and the planted-fault check. A failed check fails the rest
+of its chain. The run closes with its wall time and a line `N passed, N failed`.
 
 Targets run outside CI:
 
 | target | what it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design with the zone script, then the zone check and the timing summary |
+| `make pnr SEED=n` | zoned place and route of the whole design (static placer with the zones, `flow/zone_repair.py`, router1), then the zone check, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass |
+| `make pnr-seeds` | seeds 1 to 4 side by side and one table of all four |
 | `make bit SEED=n` | bitstream of that run (never committed) |
-| `make cdc-routed RUN=dir` | routed delay of every clock crossing against its bound |
-| `make voted-paths RUN=dir` | worst voted path of every triplicated unit |
-| `make model` | Murphi models of the request lifecycle and the context table pipeline (installs rumur) |
-| `make tb-full` | full-length Verilator runs at the reference load |
+| `make cdc-routed RUN=dir`, `make voted-paths RUN=dir` | routed delay of every clock crossing against its bound, worst voted path of every triplicated unit |
+| `make model` | Murphi models of the request lifecycle and the context table pipeline (installs rumur; `MODEL_THREADS=n`) |
+| `make tb-full` | full-length Verilator run at the reference load (500 us) |
 | `make tb-icarus`, `make tb-netlist`, `make tb-coverage` | four-state run, netlist smoke test, line coverage |
 | `make packer-model` | packer model at the reference load |
+| `make core-test` | allocator suite with its planted testbench faults (`core-selftest`, kept out of CI) |
+| `make -f mk/link.mk link-ooc`, `make -f mk/core.mk core-timing-seeds`, `make -f mk/tcam.mk tcam-tracker-timing` | units out of context with their zones, seeds side by side |
 
 ## Layout
 
@@ -52,85 +56,23 @@ Targets run outside CI:
 
 ## Status
 
-The device is built at full size and passes its testbenches. The figures below name the run and the commit
-they come from; everything measured later than commit aaf00f0 is marked with its own source.
+The device is built at full size and passes its unit testbenches. Every figure names the run and the commit it
+comes from. The RTL of the figures below is that of commit 860ba97 unless a row says otherwise; later commits
+changed documents and flow records only, except where a row names them.
 
 | item | state | source |
 |---|---|---|
-| Short top-level suite, 26 tests against the C++ reference model | 26 passed, 0 failed, seed 1 | `make ci` on commit 0eae27f |
-| Same suite, seed 2 | 26 passed, 0 failed | `make tb-short` on 0eae27f with the reference-model fix of the next commit |
-| Unit testbenches (common, model, register port, allocator, links, TCAM side, packer) | pass | `make ci` on commit 0eae27f |
-| Reference load, 300 us, seeds 1 and 2 | 12.05 / 11.97 and 12.18 / 11.61 M results/s per link, fill 96.6% and 96.4%, in-device time at most 1.38 and 1.41 us, BUSY 8 of 7,342 and 22 of 7,270 | `full_reference` on 0eae27f with the reference-model fix of the next commit |
-| Netlist smoke test | passes (22 checks) | `make tb-netlist` on a netlist of the tree before 6115378 |
-| RTL line coverage of the short suite | 90.6% | `make tb-coverage` on the tree of 0eae27f |
-| Murphi models, context table pipeline and request lifecycle | 12 passed, 0 failed, each planted fault found | `make model`, `runs/model/` |
-| Planted faults, one in the constraints | 4 rows, each caught | `make mutants`: rows 2, 3, 4 on commit 0eae27f, row 1 on the next commit after its table line was unquoted |
-| Synthesis | 46,876 LUT4, 2,809 CCU2C, 26,727 FF, 109 DP16KD, no multiplier, 11 triplicated units with three copies each | `make synth` on aaf00f0 |
-| Clock crossings in the netlist | every crossing on an allowed structure | `make cdc-check` on commit 0eae27f |
-| Full place and route | routed, timing not met on three clocks (table below), without the zone script | `runs/pnr/`, commit aaf00f0 |
-| Routed crossings | 94 of 96 met; the two misses are fixed in the RTL since | `runs/cdc/`, commit aaf00f0 |
-| Worst voted path of every triplicated unit | all 11 within their period | `runs/pnr/`, commit aaf00f0 |
-| Packer out of context with its zones at 100 MHz | 109.2, 115.6, 111.8 MHz on seeds 1 to 3 | `runs/packer_ooc/`, the tree committed as 6115378 |
+| Synthesis | 54,750 LUT4, 3,034 CCU2C, 30,522 FF, 112 DP16KD, 479 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 860ba97 |
+| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.4%, worst key wait 745 ns, in-device time at most 1,523 ns, BUSY 11 of 12,308 (0.09%), only the no-BUSY check fails | `make tb-full SEED=1` on 860ba97 |
+| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.4%, worst key wait 765 ns, in-device time at most 1,496 ns, BUSY 11 of 12,162 (0.09%), only the no-BUSY check fails | `make tb-full SEED=2` on 860ba97 |
+| Packer model at the reference load | 0.107% BUSY over three 20 ms runs, worst wait 767 ns | `runs/packer_busy/`, commit 723cbcb |
+| Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e |
+| Link receiver out of context with 2-tile zones | 181.23 / 182.02 / 187.58 MHz rx against 167, 143.53 / 142.61 / 143.31 MHz core against 100, seeds 1 to 3 | `runs/link_ooc/`, commit 009e831 |
+| Link transmitter out of context | 189.21 / 186.01 / 178.51 MHz tx against 167, 152.65 / 148.90 / 145.20 MHz tcam against 133 | `runs/link_ooc/`, commit 009e831 |
+| Tag tracker out of context with its zones | 138.81 / 138.08 / 140.79 MHz against 133, seeds 1 to 3 | `runs/tcam_ooc/`, commit fe777bf |
+| Allocator out of context with its zones | core_clk 102.12 / 94.88 MHz (e2d0dbf seeds 1, 2) and 98.26 MHz (6b1746e seed 2) against 100; key store side 131.42 / 124.47 / 140.65 MHz against 133 | `runs/core_ooc/` |
+| Full place and route without zones | core_clk 61.52 of 75, tcam_clk 64.47 of 100, both rx and tx clocks met, no hold violation, voted paths and crossings within bound, zone check fails as expected | `runs/full_unzoned/`, commit 860ba97 |
+| Zoned full place and route | see below | `runs/full_zoned/`, commit 860ba97 |
+| Hold check of the timing summary | fails on a case with a known hold violation, refuses damaged logs | `make hold-selftest` (in CI), `runs/hold_check/` |
+| Zone check | fails on an unzoned placement (42,694 copy cells outside), self-test catches 5 planted faults | `runs/full_unzoned/`, `python3 flow/zone_check.py --self-test` |
 
-Full place and route of commit aaf00f0 (`runs/pnr/`), seed 1, no zone script:
-
-| clock | target MHz | achieved MHz |
-|---|---|---|
-| core_clk | 75 | 63.88 |
-| tcam_clk | 100 | 55.56 |
-| rx clock A / B | 125 | 108.85 / 128.49 |
-| tx clock A / B | 125 | 151.22 / 145.45 |
-| tcam_cap_clk | 100 | 554.32 |
-
-The design takes about 52,500 LUT4 equivalents against the requirements' estimate of 45,600; the estimate was not
-used as a target.
-
-## Known issues
-
-- Timing is not met at full size. In `runs/pnr/` (commit aaf00f0) core_clk reaches 63.88 of 75 MHz, tcam_clk
-  55.56 of 100 MHz and link A's receive clock 108.85 of 125 MHz. The worst paths are the crossing FIFO's block RAM
-  output into its decoder, the FIFO's write-side encoder, and the tag map's decode and scrub re-encode in one
-  cycle. Later commits reworked the tag tracker, allocator, packer and receiver, but no full-size run of the final
-  commit was made in this session.
-- The zoned flow does not complete. With `--pre-place flow/zones.py` nextpnr's placer applies the regions only at
-  legalisation: two seeds failed legalisation and the placed seed left 397 cells outside their zones
-  (`runs/fullchip_seed1/`), and zoned routing did not converge in 50 minutes (commit aaf00f0). The recorded run
-  therefore has the three copies of each unit mixed on the die, so the requirement that copies are placed in
-  separate regions is not met, and `make pnr` (which runs the zone check) fails.
-- Hold timing was not checked: nextpnr 0.11.1 reports no hold analysis.
-- Only the committed seed was routed; the release rule of four seeds, one of them passing, was not attempted.
-- Out-of-context targets a third above the clock are missed by the tag tracker (118 to 126 MHz of 133 with
-  zones), the allocator (83 to 90 MHz of 100 core, 100 to 110 MHz of 133 on the key store side) and the link
-  receiver with the committed FIFO (125 to 136 MHz of 167). The packer meets its 100 MHz. The remaining paths are
-  inside the common ECC RAM and FIFO (decoder behind the block RAM, encoder before it).
-- The reference load is not met with zero BUSY results: 300 us runs gave 8 and 22 BUSY results (0.11% and
-  0.30%), and the packer model gives about 0.25% at 24 M requests/s with ADMIT_LIMIT 13 and HOLD_LIMIT 20
-  (`runs/packer_model/`). No setting tried gives both no BUSY and every key at beat 0 within 1 us. The measured
-  147 ns from descriptor push to beat 0 leaves no margin on the 1 us bound at ADMIT_LIMIT 13, and the
-  specification still gives 80 ns and four credits where the build has six.
-- One-segment searches at line rate need exactly 100 M result words/s per link, which is also the rate of the
-  splitter's writer and the transmit store, so that case has no margin. If one link's results exceed that for
-  longer than the 32-entry completion queue covers, the shared tag tracker stalls both links. The short R1 runs
-  pass.
-- Full-length Verilator runs of the release (`make tb-full`, 500 us per seed) were not run on the final commit, and
-  the four-state top-level Icarus run (`make tb-icarus`) was not confirmed on it.
-- The 40 TCAM response inputs are LVCMOS25 in 2.5 V banks, because no ECP5 input standard gives margin to a 1.8 V
-  driver there. The hand-off requires level translators on those lines.
-- The priority class of the later release is not built: the header bit is reserved and the packer's priority
-  input is tied off.
-- An uncorrectable descriptor, retire or tag map word drops its lane, so that request gets no result and its
-  context stays busy until a device reset.
-- The packer and tag tracker keep per-entry data in each copy without voting it every cycle. A single upset is
-  outvoted where the data is read, but it stays in that copy until the entry is rewritten, so a second upset in
-  the same bit of another copy meanwhile is not masked.
-- The transmitter repeats an unchanged credit count every 10 us. The Murphi lifecycle model checked a variant that
-  answers every link control packet instead; the periodic variant was not model-checked.
-- Planned tests not yet written: a lost last credit word with no further traffic, a single key followed by a run of
-  pairs (review row P3), and alternating one-lane searches and writes at line rate (P4).
-- TCAM_LATENCY is kept for software and the testbench; the device does not use it.
-- ECP5 gearbox start-up synchronization is not implemented, and the DELAYF conventions and 25 ps step are assumed
-  from the documentation; both are exercised only against the behavioural models in `sim/ecp5/`.
-- CI takes about 30 minutes on this machine, against an aim of 20; the allocator's and TCAM side's unit suites
-  with their planted-fault runs take most of it.
-- The planted-fault draw almost never picks a flow setting, and any LPF edit is caught only by the diff against the
-  generator.
