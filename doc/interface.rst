@@ -514,8 +514,8 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - ``SCRUB_INTERVAL``
      - RW
      - 64
-     - Bits 23:0. Cycles of each RAM's read clock between its scrub reads, 0 = off. Values above 122 break the
-       10 ms scrub period of the response buffer.
+     - Bits 23:0. Cycles of each RAM's read clock between its scrub reads, 0 = off (for tests). A write above
+       121 is stored as 121, which keeps the response buffer's scrub period within 10 ms.
    * - 0x0007
      - ``ALARM``
      - R, W1C
@@ -643,15 +643,18 @@ load: ``HOLD_LIMIT`` = 20 core cycles, ``ADMIT_LIMIT`` = 13 slots. ``HOLD_LIMIT`
    * - 2, 10
      - Key store A, B
      - 16
-     - Tag map
+     - Tag map, entries and name words together
    * - 3, 11
-     - Descriptor RAM A, B
+     - Descriptor RAM A, B (full word and naming codeword together)
      - 17 to 20
      - Response buffer banks 0 to 3
+   * - 6, 14
+     - Result store A, B
+     -
+     -
 
-Numbers 6, 7, 14, 15 and 21 to 31 are unused and read as zero. The result store of each link and the crossing
-FIFOs have no number. Their uncorrectable words are counted in ``INTEGRITY`` (result words) or not shown (packet
-FIFO words, which are answered BAD_REQUEST).
+Numbers 7, 15 and 21 to 31 are unused and read as zero. The crossing FIFOs have no number. Their uncorrectable
+words are counted in ``INTEGRITY`` (result words) or not shown (packet FIFO words, which are answered BAD_REQUEST).
 
 .. list-table:: Triplicated unit numbers *u*
    :header-rows: 1

@@ -753,9 +753,9 @@ RAMs and scrubbing
 
 Every RAM is an ``ecc_ram``: SECDED (Hamming with an overall parity bit), one write port and one read port, so a
 block RAM is used as a simple dual-port memory and a deep RAM takes half the EBRs that a true dual-port one would.
-The scrubber reads through the read port, one word every ``SCRUB_INTERVAL`` cycles of the read clock, in a cycle
+The scrubber reads through the read port, one word every ``SCRUB_INTERVAL`` + 1 cycles of the read clock, in a cycle
 with no user read. The interval reaches the read clock through a ``cdc_static``. The scrub period is depth x
-interval x read clock period, stretched by any wait for a free read cycle.
+(interval + 1) x read clock period, stretched by any wait for a free read cycle.
 
 - A corrected word is written back through the write port only where both ports share a clock, and only if no
   user write reached that word between the scrub read and the write-back.
@@ -793,8 +793,8 @@ interval x read clock period, stretched by any wait for a free read cycle.
      - core / core
      - 3
      - yes
-     - 3.50 ms
-     - 183
+     - 3.55 ms
+     - 182
    * - Profile table, per link
      - 16 x 36
      - core / core
@@ -807,74 +807,76 @@ interval x read clock period, stretched by any wait for a free read cycle.
      - core / tcam
      - 2
      - no
-     - 1.31 ms
-     - 488
+     - 1.33 ms
+     - 487
    * - Descriptor RAM, per link
      - 512 x 59
      - core / tcam
      - 2
      - no
      - 0.33 ms
-     - 1,953
+     - 1,952
    * - Descriptor naming codeword, per link
      - 512 x 27
      - core / tcam
      - 2
      - no
      - 0.33 ms
-     - 1,953
+     - 1,952
    * - Descriptor flush view, per link
      - 512 x 21
      - core / core
      - 3
      - yes
      - 0.44 ms
-     - 1,464
+     - 1,463
    * - Slot free list, per link
      - 512 x 14
      - core / core
      - 3
      - yes
      - 0.44 ms
-     - 1,464
+     - 1,463
    * - Tag map
      - 512 x 84
      - tcam / tcam
      - 3
      - no
      - 0.33 ms
-     - 1,953
+     - 1,952
    * - Tag map name words
      - 512 x 30
      - tcam / tcam
      - 3
      - no
      - 0.33 ms
-     - 1,953
+     - 1,952
    * - Response buffer, per bank
      - 8,192 x 36
      - tcam / tcam
      - 3
      - no
-     - 5.24 ms
-     - 122
+     - 5.32 ms
+     - 121
    * - Result store, per link
      - 2,048 x 27
      - tcam / tcam
      - 3
      - no
-     - no scrubber
-     - 
+     - 1.33 ms
+     - 487
 
-The default interval of 64 visits every word within 5.3 ms. ``SCRUB_INTERVAL`` above 122 breaks the 10 ms period
-of the response buffer, so software must keep it at or below that.
+Each scrub read takes the interval plus one cycle. The default interval of 64 visits every word within 5.33 ms
+(measured for all 22 scrubbers by the ``scrub_period`` test). ``SCRUB_INTERVAL`` above 121 would break the 10 ms
+period of the response buffer, so the register port clamps a larger value to 121. The value 0 turns the scrubbers
+off and is meant for tests only.
 
-The result store and the crossing FIFOs (packet, result, descriptor, immediate result, release and retire FIFOs)
-carry SECDED on every word but have no scrubber. A word that will be used is read, and so checked and corrected,
-within its time in the store or FIFO, which is bounded well below 10 ms (the packet FIFO drains in under 7 us, the
-result store in under 17 us). Words left behind by a flush are rewritten before they are read again. The
-requirement asks for a scrubber on every RAM, and these stores meet it only in this sense: no word that is used
-waits longer than the scrub period.
+The crossing FIFOs (packet, result, descriptor, immediate result, release and retire FIFOs) carry SECDED on every
+word but have no scrubber, and their corrected words are not counted. A word that will be used is read, and so
+checked and corrected, within its time in the FIFO, which is bounded well below 10 ms (the packet FIFO drains in
+under 7 us). Words left behind by a flush are rewritten before they are read again. The requirement asks for a
+scrubber on every RAM, and these FIFOs meet it only in this sense: no word that is used waits longer than the scrub
+period.
 
 Uncorrectable errors
 ~~~~~~~~~~~~~~~~~~~~

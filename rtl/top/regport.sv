@@ -46,6 +46,7 @@ module regport #(
   localparam logic [15:0] ADDR_TCAM_LATENCY   = 16'h0004;
   localparam logic [15:0] ADDR_TCAM_TIMEOUT   = 16'h0005;
   localparam logic [15:0] ADDR_SCRUB_INTERVAL = 16'h0006;
+  localparam logic [23:0] SCRUB_INTERVAL_MAX  = 24'd121;   // 8,192 x 122 cycles of tcam_clk, 9.99 ms
   localparam logic [15:0] ADDR_ALARM          = 16'h0007;
 
   localparam logic [7:0] CMD_READ  = 8'h00;
@@ -188,9 +189,10 @@ module regport #(
           config_clear.tcam_timeout = '1;
           config_set.tcam_timeout   = write_data[10:0];
         end
+        // Larger intervals would stretch the response buffer's scrub period past 10 ms, so they are clamped
         ADDR_SCRUB_INTERVAL: begin
           config_clear.scrub_interval = '1;
-          config_set.scrub_interval   = write_data;
+          config_set.scrub_interval   = (write_data > SCRUB_INTERVAL_MAX) ? SCRUB_INTERVAL_MAX : write_data;
         end
         ADDR_ALARM: config_clear.alarm = write_data[2:0];
         default: ;

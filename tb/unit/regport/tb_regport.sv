@@ -251,19 +251,19 @@ module tb_regport;
     write(16'h0005, 32'hFFFF_FFFF);
     expect_read("TCAM_TIMEOUT all ones", 16'h0005, 32'h7FF);
     write(16'h0006, 32'hFFFF_FFFF);
-    expect_read("SCRUB_INTERVAL all ones", 16'h0006, 32'hFF_FFFF);
+    expect_read("SCRUB_INTERVAL all ones is clamped", 16'h0006, 32'd121);
 
     write(16'h0002, 32'h0000_0025);
     write(16'h0003, 32'h0000_000B);
     write(16'h0004, 32'h0000_0030);
     write(16'h0005, 32'h0000_0123);
-    write(16'h0006, 32'h0012_3456);
+    write(16'h0006, 32'h0000_0056);
     write(16'h0001, 32'h0000_0005);
     check("outputs after writes", {21'd0, tcam_reset, link_enable, hold_limit},
           {21'd0, 1'b1, 2'b10, 8'h25});
     check("limit outputs after writes", {8'd0, admit_limit, tcam_latency, tcam_timeout},
           {8'd0, 6'h0B, 7'h30, 11'h123});
-    check("scrub output after write", {8'd0, scrub_interval}, 32'h0012_3456);
+    check("scrub output after write", {8'd0, scrub_interval}, 32'h0000_0056);
 
     // Read-only, unmapped and malformed frames change nothing
     begin
@@ -450,6 +450,12 @@ module tb_regport;
     sclk_high = 61.3;
     sclk_low  = 67.1;
     run_all("7.8 MHz");
+
+    // Scrub intervals past the 10 ms limit are clamped
+    write(16'h0006, 32'd122);
+    expect_read("SCRUB_INTERVAL 122 is clamped", 16'h0006, 32'd121);
+    write(16'h0006, 32'd121);
+    expect_read("SCRUB_INTERVAL 121 is kept", 16'h0006, 32'd121);
 
     check("MISO changes later than 75 ns", miso_late, 0);
     check("MISO changes earlier than 25 ns", miso_early, 0);
