@@ -76,3 +76,66 @@ changed documents and flow records only, except where a row names them.
 | Hold check of the timing summary | fails on a case with a known hold violation, refuses damaged logs | `make hold-selftest` (in CI), `runs/hold_check/` |
 | Zone check | fails on an unzoned placement (42,694 copy cells outside), self-test catches 5 planted faults | `runs/full_unzoned/`, `python3 flow/zone_check.py --self-test` |
 
+## Known issues
+
+- The zoned layout does not place and route at full size, so the requirement that the three copies of each unit
+  are placed in separate regions is met only in the zone table and the placement flows, not in a routed image.
+  Four methods were tried (`runs/zoned_heap/`, `runs/zoned_sa/`, `runs/zoned_preplace/`, `runs/zoned_repair/`,
+  `runs/full_zoned/`): HeAP with the zones fails its first legalisation; the SA placer is far too slow at this
+  size; binding the copies in their zones from an unzoned placement doubles the wire length, does not route with
+  router2 and leaves LUT RAM pairs unroutable; the static placer with the zones and the pre-route repair placed the
+  smaller netlist of 60ea2fd with every copy in its zone, but router1 had 23,052 arcs left after 52 minutes, and on
+  the netlist of 860ba97 its strict legaliser did not finish on any of four seeds (see `runs/full_zoned/`). The
+  zones are the congestion hotspots (overuse 16.4 per tile inside against 5.2 outside).
+- Timing at full size: the unzoned run of 860ba97 (`runs/full_unzoned/`) meets every receive and transmit clock but
+  reaches 61.52 of 75 MHz on core_clk and 64.47 of 100 MHz on tcam_clk. No zoned run has routed, so no timing,
+  voted path or crossing figure of the zoned layout exists, and the release rule of four seeds is not met.
+- Zone fill: packer copies 1 and 2 fill 68.1% and 70.7% of their zones and allocator B copy 1 fills 79.4%, above
+  the aim of about 65% (`python3 flow/zones.py --netlist`, netlist of 860ba97), because the allocator and packer
+  copies grew with this round's pipelining and the zone table could not be rearranged in time.
+- Seven small units keep two copies in one clock spine strip (listed in the zone table), and pairs of copies in one
+  quadrant stay exposed to its clock selection bit; the answer is the device's configuration error detection and
+  reconfiguration.
+- nextpnr gives every arc of the global clock network 0 ns, so neither the hold check nor `flow/output_skew.py` sees
+  clock-tree skew, and the output skew across the 79 TCAM output registers is an assumed figure in the TCAM port
+  budget.
+- BUSY results at the reference load: 11 of 12,308 and 11 of 12,162 requests in the 500 us runs of seeds 1 and 2
+  (0.09%), and 0.107% in the packer model (`runs/packer_busy/`). The three changes tried (beat 0 from the
+  descriptor FIFO word, the charge in quarter slots, early write start) roughly halved the share, and a 32-entry
+  packer buffer changes it by one or two requests in 20 ms in the model, so it was not built. With random arrival
+  gaps the 1 us bound leaves about 13 commands of queue, and the bursts of the Poisson arrivals exceed it now and
+  then.
+- The result path has no margin at one-segment line rate: the splitter's writer, the result store and its crossing
+  FIFO move exactly the 100 M words/s needed, against the 10% margin the architecture asks for, and a backlog left by
+  a burst at the admission limit does not drain under line-rate traffic. A two-word path passed the unit
+  testbenches but made the top-level one-segment line-rate test keep results 3,888 ns in the device, for a cause not
+  found, and was taken back (review row C9).
+- Out of context, the allocator reaches 94.88 to 102.12 MHz against 100 on core_clk and 124.47 to 140.65 MHz against
+  133 on the key store side (`runs/core_ooc/`), and its routed zone check fails (carry cells just outside the zone
+  in the out-of-context flow). The packer reaches 98.26 MHz against 100 on one seed with one cell outside its zone
+  (`runs/packer_busy/`, commit 723cbcb). The whole TCAM unit reaches 85.39 MHz against 133 (`runs/tcam_ooc/`).
+- Registers that are neither voted nor listed as unprotected: the release skid FIFOs, the retire and release stage
+  registers, the splitter completion queues, the result store pointers, the scrub write-back address and code, and
+  the `tx_down` and epoch synchronizers in the TCAM unit. A single upset in some of them can free the wrong slot or
+  context, or write a valid codeword into the wrong word. Corrected words in the crossing FIFOs are counted nowhere.
+  The crossing FIFOs' Gray pointers are listed as unprotected in the specification.
+- Residual uncorrectable cases: a descriptor, retire, release or tag map word whose two separately coded copies are
+  both uncorrectable still drops its lane or word and leaves the context busy (or a slot lost) until the device
+  reset; each is counted.
+- `SCRUB_INTERVAL` = 0 turns every scrubber off; it is meant for tests and breaks the 10 ms scrub period.
+- The packer and tag tracker keep per-entry data in each copy without voting it every cycle. A single upset is
+  outvoted where the data is read, but it stays in that copy until the entry is rewritten, so a second upset in the
+  same bit of another copy meanwhile is not masked.
+- The 40 TCAM response inputs are LVCMOS25 in 2.5 V banks, because no ECP5 input standard gives margin to a 1.8 V
+  driver there. The hand-off requires level translators on those lines (delay assumed 1.0 to 2.8 ns).
+- The lifecycle model checks the periodic credit repeat with one context and with two contexts of one segment;
+  two contexts with two-segment requests and credits still run past five minutes, and the model has no time, so the
+  10 us period itself is not checked. The two-context run without credits takes 271 s on two threads and more than
+  five minutes on one.
+- The priority class of the later release is not built: the header bit is reserved and the packer's priority input
+  is tied off.
+- TCAM_LATENCY is kept for software and the testbench; the device does not use it.
+- ECP5 gearbox start-up synchronization is not implemented, and the DELAYF conventions and 25 ps step are assumed
+  from the documentation; both are exercised only against the behavioural models in `sim/ecp5/`.
+- The planted-fault draw almost never picks a flow setting, and any LPF edit is caught only by the diff against the
+  generator.
