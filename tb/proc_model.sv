@@ -24,6 +24,8 @@ module proc_model #(
   bit rx_disturbed = 0;                  // wire down: words are consumed but never arrive
   bit verbose = 0;
   bit fault_result_bit = 0;              // self-test: corrupt every result before it is checked
+  bit lose_credit_words = 0;             // credit words are dropped as if lost on the line
+  bit watch_first = 0;                   // record the next good packet's type, then clear
 
   // CREDIT ACCOUNTING
   int sent_requests = 0;                 // search, write and reserved-type packets since the last reset
@@ -32,7 +34,11 @@ module proc_model #(
   longint credit_overruns = 0;
   longint credit_backwards = 0;
   longint credit_words = 0;
+  longint credit_words_lost = 0;
   real    first_credit_ns = -1.0;
+  int     first_kind = -1;
+  int     first_freed = -1;
+  real    first_ns = -1.0;
 
   // RESULT STATISTICS
   longint results = 0;
@@ -60,6 +66,15 @@ module proc_model #(
   longint timed_results = 0;
   longint tcam_ns = 160;                 // time owned by the TCAM, subtracted from the turnaround
 
+  // a second maximum over requests that ended at the pins after window_from_ps
+  longint window_from_ps = -1;
+  longint window_max_ns = 0;
+  longint window_results = 0;
+
+  // admitted and not yet answered, with the time of each context's last result
+  bit     ctx_open [0:4095];
+  longint ctx_result_ps [0:4095];
+
   // keys by packet tag, committed when the packet has left
   logic [319:0] tag_keys [0:65535];
   logic [2:0]   tag_nkeys [0:65535];
@@ -74,6 +89,8 @@ module proc_model #(
   longint key_adm_ps [logic [79:0]][$];
 `endif
   logic [15:0] adm_q[$];                 // searches and writes on the wire, in order, awaiting admission
+  logic [23:0] tag_windex [0:65535];     // entry index of a table write
+  longint      write_adm_ps [int];       // admission time of the latest write to each entry index
 
   initial begin
     for (int i = 0; i < 16; i++) status_count[i] = 0;
@@ -82,6 +99,8 @@ module proc_model #(
       ctx_results[i] = 0;
       ctx_dups[i] = 0;
       last_result[i] = '0;
+      ctx_open[i] = 1'b0;
+      ctx_result_ps[i] = -1;
     end
   end
 
@@ -101,6 +120,8 @@ module proc_model #(
       return;
     end
     tag = adm_q.pop_front();
+    if (tag_kind[tag] == RQ_SEARCH || tag_kind[tag] == RQ_WRITE) ctx_open[tag_ctx[tag]] = 1'b1;
+    if (tag_kind[tag] == RQ_WRITE) write_adm_ps[int'(tag_windex[tag])] = t_ps;
 `ifdef TB_DPI
     for (int s = 0; s < int'(tag_nkeys[tag]); s++) key_adm_ps[tag_keys[tag][319 - 80 * s -: 80]].push_back(t_ps);
 `endif
@@ -136,6 +157,7 @@ module proc_model #(
     tag_kind[tag] = kind;
     tag_end_ps[tag] = -1;
     if (kind != RQ_LINK) ctx_tag[w[26:15]] = tag;
+    if (kind == RQ_WRITE) tag_windex[tag] = w[55:32];
     tag_nkeys[tag] = 0;
     if (kind == RQ_SEARCH && len == search_words(nseg)) begin
       for (int j = 0; j < 10; j++) tag_keys[tag][319 - 32 * j -: 32] = w[32 * (j + 1) +: 32];
@@ -251,6 +273,17 @@ module proc_model #(
       return;
     end
 
+    if (kind == RES_CREDIT && lose_credit_words) begin
+      credit_words_lost++;
+      return;
+    end
+    if (watch_first) begin
+      watch_first = 0;
+      first_kind = kind;
+      first_freed = kind == RES_CREDIT ? int'(pw[17:6]) : -1;
+      first_ns = now_ns();
+    end
+
     if (kind == RES_CREDIT) begin
       credit_words++;
       if (first_credit_ns < 0.0) first_credit_ns = now_ns();
@@ -270,12 +303,18 @@ module proc_model #(
       last_result[ctx] = pw;
       if (!result_has_segments(int'(pw[5:2]))) forget_keys(ctx_tag[ctx]);
       ctx_results[ctx]++;
+      if (pw[5:2] != 4'(ST_DUP)) ctx_open[ctx] = 1'b0;
+      ctx_result_ps[ctx] = longint'(now_ps());
       if (pw[5:2] == 4'(ST_DUP)) ctx_dups[ctx]++;
       if (req_end_ps[ctx] >= 0) begin
         dev_ns = (t_first - req_end_ps[ctx]) / 1000 - tcam_ns;
         if (dev_ns > max_device_ns) max_device_ns = dev_ns;
         sum_device_ns += dev_ns;
         timed_results++;
+        if (window_from_ps >= 0 && req_end_ps[ctx] >= window_from_ps) begin
+          if (dev_ns > window_max_ns) window_max_ns = dev_ns;
+          window_results++;
+        end
       end
     end
 

@@ -39,6 +39,12 @@ module tcam_model (
   event         lane_ev;
   bit           record_lanes = 0;
 
+  // per command: {beat 0 time in ps, write, valid lane count}
+  logic [63:0]  command_q[$];
+  logic [63:0]  write_q[$];                  // per write command: {beat 0 time in ps, entry index}
+  bit           record_commands = 0;
+  longint       valid_in_reset = 0;          // valid beats driven while tcam_rst_n is low
+
   int          beat = 0;
   logic [71:0] beats [0:5];
   real         last_change = -100.0;
@@ -58,6 +64,10 @@ module tcam_model (
   // A command cut short by the TCAM reset is not a framing error.
   task automatic take_beat();
     if (tcam_rst_n === 1'b0) begin
+      if (tcam_valid === 1'b1) begin
+        if (valid_in_reset == 0) $display("[%0t] TCAM pins: valid beat while tcam_rst_n is low", $realtime);
+        valid_in_reset++;
+      end
       beat = 0;
       return;
     end
@@ -95,8 +105,11 @@ module tcam_model (
     commands++;
     keys = {beats[1], beats[2], beats[3], beats[4], beats[5]};
     lanes = beats[0][59:56];
+    t = longint'(last_beat0);
+    if (record_commands) command_q.push_back({t[47:0], 12'd0, beats[0][71:68] == 4'h2, 3'($countones(lanes))});
     if (beats[0][71:68] == 4'h2) begin
       write_commands++;
+      if (record_commands) write_q.push_back({t[39:0], beats[0][47:24]});
       return;
     end
     search_commands++;
