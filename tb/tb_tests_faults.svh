@@ -336,7 +336,10 @@ task automatic test_tx_reset_isolation();
     else        release `P_PLL_R_RUN;
     wait (`P_TX_IN_RESET(l) === 1'b0);
     #3000;
-    if (planted("first_word")) arm_first(l);
+    if (planted("first_word")) begin
+      arm_first(l);
+      #500;
+    end
     kt_link_event(h, l, KT_EV_TX_UP);
     u_proc_a.tx_disturbed = 0;
     u_proc_b.tx_disturbed = 0;
@@ -503,10 +506,10 @@ endtask
 // FRAMING LOSS
 // Illegal frame symbols on one link in mid-traffic while its processor keeps sending. Every request of that link
 // that was admitted before the loss gets a result, and an OK later than 3 us after the loss is an error. The
-// other link stays up and within its bounds, and the failed link relocks and returns to its rate with no device
-// reset. At 12 M/s a processor spends its 512 credits in about 43 us, which is less than a relock takes, so the
+// other link stays up and within its bounds, and the failed link relocks and answers its requests again with no
+// device reset. At 12 M/s a processor spends its 512 credits in about 43 us, less than a relock takes, so the
 // relock-while-sending case lowers the failed link's rate to 2 M/s, which the credits carry for 256 us.
-task automatic test_framing_loss(input int l, input real loss_rate, input real min_rate);
+task automatic test_framing_loss(input int l, input real loss_rate);
   logic [31:0] s0;
   logic [31:0] s1;
   bit snap [0:4095];
@@ -519,8 +522,9 @@ task automatic test_framing_loss(input int l, input real loss_rate, input real m
   longint sent0;
   longint sent1;
   longint r0;
-  real t0;
-  real rate;
+  longint q0;
+  longint answered;
+  longint asked;
   logic [RES_BITS-1:0] r;
   need_probes("framing loss");
   need_model("framing loss");
@@ -557,13 +561,18 @@ task automatic test_framing_loss(input int l, input real loss_rate, input real m
           $sformatf("framing loss: link %0d relocked while its processor still had credits and kept sending", l));
     set_sending(l, 12.0);
   end
+
+  // Arrivals are random at 12 M/s, so the link is judged by the share of its requests answered, with at least
+  // 6 M/s sent, rather than by a rate that 10 us of Poisson arrivals cannot pin down.
   run_ns(3000.0);
-  t0 = now_ns();
   r0 = proc_count(l, PC_RESULTS);
-  run_ns(6000.0);
-  rate = real'(proc_count(l, PC_RESULTS) - r0) / ((now_ns() - t0) / 1000.0);
-  report(rate > min_rate, $sformatf("framing loss: link %0d back at %.2f M results/s after relock (bound %.1f)", l,
-                                    rate, min_rate));
+  q0 = l == 0 ? u_proc_a.requests : u_proc_b.requests;
+  run_ns(10000.0);
+  answered = proc_count(l, PC_RESULTS) - r0;
+  asked = (l == 0 ? u_proc_a.requests : u_proc_b.requests) - q0;
+  report(asked >= 60 && real'(answered) >= 0.9 * real'(asked),
+         $sformatf("framing loss: link %0d back after relock, %0d results for %0d requests in 10 us", l, answered,
+                   asked));
   watch_other = 0;
   check(other_down_samples == 0, $sformatf("framing loss: link %0d stayed up (%0d samples down)", 1 - l,
                                            other_down_samples));
@@ -1100,9 +1109,9 @@ task automatic run_fault_test(input string name, output bit found);
   else if (name == "device_reset_ports")    device_reset_common(1'b0);
   else if (name == "pll_c_loss")            device_reset_common(1'b1);
   else if (name == "tcam_hold")             test_tcam_hold();
-  else if (name == "framing_loss_a")        test_framing_loss(0, 0.0, 11.0);
-  else if (name == "framing_loss_b")        test_framing_loss(1, 0.0, 11.0);
-  else if (name == "relock_while_sending")  test_framing_loss(0, 2.0, 11.0);
+  else if (name == "framing_loss_a")        test_framing_loss(0, 0.0);
+  else if (name == "framing_loss_b")        test_framing_loss(1, 0.0);
+  else if (name == "relock_while_sending")  test_framing_loss(0, 2.0);
   else if (name == "tcam_no_response")      test_tcam_no_response();
   else if (name == "tcam_bad_parity")       test_tcam_bad_parity();
   else if (name == "tcam_late_response")    test_tcam_late_response();
