@@ -14,40 +14,45 @@ module secded_dec #(
   logic [P-1:0]  check;
   logic [P-1:0]  syndrome;
   logic          overall;
-  logic          data_hit;
+  logic          in_range;
+  logic [kt_pkg::secded_cw(DW)-1:0] recoded;
+  logic          recoded_overall_unused;
 
   assign raw     = code[DW-1:0];
   assign check   = code[DW+P-1:DW];
   assign overall = ^code;
 
   // SYNDROME
-  always_comb begin
-    syndrome = check;
-    for (int i = 0; i < DW; i++)
-      for (int j = 0; j < P; j++)
-        if (((kt_pkg::secded_pos(i) >> j) & 1) == 1) syndrome[j] = syndrome[j] ^ raw[i];
-  end
+  // The check bits are formed again by the encoder, whose trees are kept balanced
+  secded_enc #(.DW(DW), .OVERALL(1'b0)) u_recode (.data(raw), .code(recoded));
+
+  assign syndrome               = check ^ recoded[DW+P-1:DW];
+  assign recoded_overall_unused = recoded[DW+P];
 
   // CORRECTION
+  // A data bit is flipped on its syndrome alone, without the overall parity, to keep that wide XOR off the
+  // data path. A double error whose syndrome names a data bit then flips it, but that word is flagged
+  // uncorrectable and its data is not used.
   always_comb begin
-    data     = raw;
-    data_hit = 1'b0;
+    data = raw;
     for (int i = 0; i < DW; i++)
-      if (overall && syndrome == P'(kt_pkg::secded_pos(i))) begin
-        data[i]  = ~raw[i];
-        data_hit = 1'b1;
-      end
+      if (syndrome == P'(kt_pkg::secded_pos(i))) data[i] = ~raw[i];
   end
 
-  // A syndrome that names no data or check position with odd overall parity is a multi-bit error
-  logic check_hit;
-  always_comb begin
-    check_hit = (syndrome == '0);
-    for (int j = 0; j < P; j++)
-      if (syndrome == P'(1 << j)) check_hit = 1'b1;
-  end
+  // ERROR FLAGS
+  // Positions 1 to DW + P are all data or check bits, so with odd overall parity a syndrome in that range
+  // (or zero, the overall bit itself) is a single error, and anything above it is a multi-bit error. The
+  // range is a table lookup on the syndrome, which maps to LUTs rather than a carry chain.
+  function automatic logic [2**P-1:0] single_table();
+    logic [2**P-1:0] table_bits;
+    for (int s = 0; s < 2**P; s++) table_bits[s] = s <= DW + P;
+    return table_bits;
+  endfunction
 
-  assign corrected     = overall && (data_hit || check_hit);
-  assign uncorrectable = (!overall && syndrome != '0) || (overall && !data_hit && !check_hit);
+  localparam logic [2**P-1:0] SINGLE = single_table();
+
+  assign in_range      = SINGLE[syndrome];
+  assign corrected     = overall && in_range;
+  assign uncorrectable = (!overall && syndrome != '0) || (overall && !in_range);
 
 endmodule

@@ -22,8 +22,9 @@ module packer_copy
   input  logic [1:0]            pack_valid,
   input  pack_req_t [1:0]       pack_req,
   input  logic [1:0]            pack_par,
+  input  logic [1:0][23:0]      pack_db,        // databases of segments 3 to 0, not covered by the parity
   input  logic [1:0]            adm_req,
-  input  logic [1:0][2:0]       adm_lanes,
+  input  logic [1:0][2:0]       adm_lanes,      // lanes plus one per 160-bit pair
   input  logic [1:0]            adm_write,
   input  logic [1:0]            adm_par,
   input  logic [1:0]            flush_ready,
@@ -100,10 +101,10 @@ module packer_copy
   logic [1:0]       adm_pending_v;
   logic [1:0]       adm_queued_v;
   logic [1:0]       adm_qbad_v;
-  logic [1:0][2:0]  adm_qneed_v;
+  logic [1:0][3:0]  adm_qneed_v;
   logic [1:0]       adm_pending_own;
   logic [1:0]       adm_bad_own;
-  logic [1:0][2:0]  adm_need_own;
+  logic [1:0][3:0]  adm_need_own;
   logic [DEPTH-1:0] flushed_own;
   logic [DEPTH-1:0] old_own;
 
@@ -257,6 +258,7 @@ module packer_copy
   logic [3:0][SLOT_BITS-1:0]   read_slot_next;
   logic [3:0]                  read_link;
   logic [3:0][SLOT_BITS-1:0]   read_slot;
+  logic [AW-1:0]               read_index;       // buffer entry of the first window entry
   logic [AW:0]                 read_count;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -286,11 +288,13 @@ module packer_copy
       read_own   <= '0;
       read_link  <= '0;
       read_slot  <= '0;
+      read_index <= '0;
       read_count <= '0;
     end else if (state_own.phase == 2'd3) begin
       read_own   <= read_next;
       read_link  <= read_link_next;
       read_slot  <= read_slot_next;
+      read_index <= read_base[AW-1:0];
       read_count <= own_tail - read_base;
     end
   end
@@ -303,7 +307,7 @@ module packer_copy
   logic [3:0][2:0]  wn_rem;
   logic [111:0]     wn_take;            // per entry and free lane count: {segment after, took, lanes in use}
   logic [3:0][2:0]  wn_full;            // segment after the entry when it is taken whole
-  logic [3:0][2:0]  wn_flushed_lanes;   // charge a flushed entry gives back
+  logic [3:0][3:0]  wn_flushed_lanes;   // charge a flushed entry gives back
   logic [3:0][1:0]  wn_nseg;
   logic [3:0]       wn_pair01;
   logic [3:0]       wn_pair23;
@@ -323,8 +327,8 @@ module packer_copy
     assign wn_rem[j]   = (!wn_valid[j] || e.flushed) ? 3'd0 : e.is_write ? 3'd4 :
                          {1'b0, e.nseg_minus1} + 3'd1 - wn_next[j];
     assign wn_full[j]    = e.is_write ? 3'd4 : {1'b0, e.nseg_minus1} + 3'd1;
-    assign wn_flushed_lanes[j] = !(wn_valid[j] && e.flushed) ? 3'd0 :
-                                 e.is_write ? 3'd6 : {1'b0, e.nseg_minus1} + 3'd1;
+    assign wn_flushed_lanes[j] = !(wn_valid[j] && e.flushed) ? 4'd0 : e.is_write ? WRITE_CHARGE :
+                                 {2'd0, e.nseg_minus1} + 4'd1 + 4'(e.pair01) + 4'(e.pair23);
     for (genvar f = 0; f < 4; f++) begin : g_free
       logic [4:0] part;
       assign part = e.is_write ? {wn_next[j], 2'd0} :
@@ -340,6 +344,7 @@ module packer_copy
   logic                       win_more;
   logic [3:0]                 win_link;
   logic [3:0][SLOT_BITS-1:0]  win_slot;
+  logic [3:0][AW-1:0]         win_entry;        // buffer entry of each window entry
   logic [3:0][1:0]            win_nseg;
   logic [3:0]                 win_pair01;
   logic [3:0]                 win_pair23;
@@ -350,7 +355,7 @@ module packer_copy
   logic [3:0][2:0]            win_rem;          // remaining lanes
   logic [111:0]               win_take;
   logic [3:0][2:0]            win_full;
-  logic [3:0][2:0]            win_flushed_lanes;
+  logic [3:0][3:0]            win_flushed_lanes;
   logic                       win_old;
   logic [2:0]                 mid_lanes;
   logic                       mid_stop;
@@ -358,10 +363,11 @@ module packer_copy
   logic [3:0]                 mid_took;
   logic [3:0]                 mid_full;
   logic [2:0]                 mid_next;
-  logic [4:0][4:0]            mid_flushed_ahead;
+  logic [4:0][5:0]            mid_flushed_ahead;
   logic                       expired;
   logic                       credit_ok;
   cmd_desc_t                  desc;
+  logic [3:0][5:0]            desc_db;
   logic signed [9:0]          threshold [2];    // per link, for its pending request
   logic [DEPTH-1:0]           kill_mask;
 
@@ -370,6 +376,7 @@ module packer_copy
   // highest lane of each request that finishes here, because responses return in lane order. Each key's lane
   // comes from counts of the keys ahead of it, so no lane waits for the one before.
   cmd_desc_t                  desc_next;
+  logic [3:0][5:0]            db_next;
   logic [15:0]                key_pair_next;
   logic [15:0]                key_single_next;
   logic [3:0]                 entry_done_next;
@@ -494,6 +501,40 @@ module packer_copy
     end
   end
 
+  // LANE DATABASES
+  // They never steer a decision and only go to the output, so each copy keeps them in distributed RAM, read
+  // at the entries of the window. Even and odd entries sit in separate RAMs, because both links may arrive in
+  // one cycle and a RAM has one write port.
+  logic [23:0]      db_even [DEPTH/2];
+  logic [23:0]      db_odd  [DEPTH/2];
+  logic [AW-1:0]    db_waddr [2];
+  logic [1:0]       db_to_odd;
+  logic             even_we;
+  logic             odd_we;
+  logic             even_from_b;
+  logic             odd_from_b;
+  logic [3:0][23:0] win_dbs;
+  logic [95:0]      win_db_bits;      // segment databases of key k at 6 k
+
+  assign db_waddr[0]  = own_tail[AW-1:0];
+  assign db_waddr[1]  = own_tail[AW-1:0] + AW'(accept[0]);
+  assign db_to_odd    = {db_waddr[1][0], db_waddr[0][0]};
+  assign even_from_b  = !(accept[0] && !db_to_odd[0]);
+  assign odd_from_b   = !(accept[0] && db_to_odd[0]);
+  assign even_we      = (accept[0] && !db_to_odd[0]) || (accept[1] && !db_to_odd[1]);
+  assign odd_we       = (accept[0] && db_to_odd[0]) || (accept[1] && db_to_odd[1]);
+
+  always_ff @(posedge clk) begin
+    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db[even_from_b];
+    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db[odd_from_b];
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_window_db
+    assign win_dbs[j] = win_entry[j][0] ? db_odd[win_entry[j][AW-1:1]] : db_even[win_entry[j][AW-1:1]];
+  end
+
+  assign win_db_bits = win_dbs;
+
   // Third cycle: gather each lane's key
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -515,6 +556,10 @@ module packer_copy
         lane_seg[lane]  = 2'd0;
         lane_last[lane] = lane == 0;
       end
+      // A pair's database is that of its first segment, which is the key's own segment
+      db_next[lane] = '0;
+      for (int k = 0; k < 16; k++)
+        if (sel_hot[4*k + lane] && !sel_write) db_next[lane] = db_next[lane] | win_db_bits[6*k +: 6];
       lane_link[lane] = 1'b0;
       lane_slot[lane] = '0;
       for (int j = 0; j < 4; j++) begin
@@ -541,12 +586,15 @@ module packer_copy
   assign uncredited = state_own.issued - sent_count;
   assign limit      = (admit_limit > 8'd63) ? 6'd63 : admit_limit[5:0];
 
-  // Three lanes per slot of the limit, less three per uncredited command and the pending request's own need
+  // The charge is kept in quarter slots. Keys are taken in order while they fit, so a closed command leaves
+  // a lane empty only when the key that did not fit is a pair with three lanes taken. A key therefore costs
+  // one lane, and a pair one lane more, of four per command. The limit is four per slot, less four per
+  // uncredited command and the pending request's own need.
   logic signed [9:0] limit_lanes;
   logic [4:0]        uncredited_lanes;
 
-  assign limit_lanes      = $signed(10'({limit, 1'b0}) + 10'(limit));
-  assign uncredited_lanes = 5'({uncredited, 1'b0}) + 5'(uncredited);
+  assign limit_lanes      = $signed(10'({limit, 2'b00}));
+  assign uncredited_lanes = {uncredited, 2'b00};
 
   // Ages are kept in units of 4 cycles, the length of a decision round, modulo 128 cycles with a flag for older
   // entries. The hold limit is rounded up to whole units and saturates at 124 cycles.
@@ -638,14 +686,15 @@ module packer_copy
   // FREED CHARGE OF THE ROUND
   // The lanes of flushed entries are summed ahead in the first half, so the second half only picks the sum for
   // its retire count. The result is applied from a local register in the apply cycle.
-  logic [4:0][4:0] flushed_ahead;    // flushed lanes among the first k window entries
-  logic [4:0]      flushed_sum;
+  logic [4:0][5:0] flushed_ahead;    // charge of the flushed entries among the first k window entries
+  logic [5:0]      flushed_sum;
+  logic [1:0]      pairs_taken;
   logic [7:0]      freed_if_issue;
   logic [7:0]      freed_now;
   logic [7:0]      freed;
 
   always_comb begin
-    flushed_sum = 5'd0;
+    flushed_sum = 6'd0;
     for (int j = 0; j < 4; j++) begin
       flushed_ahead[j] = flushed_sum;
       flushed_sum      = flushed_sum + {2'd0, win_flushed_lanes[j]};
@@ -654,9 +703,12 @@ module packer_copy
   end
 
   always_comb begin
-    freed_if_issue = {3'd0, mid_flushed_ahead[retire_if_issue]} +
-                     (((mid_took & win_write) != 4'b0000) ? 8'd6 : {5'd0, mid_lanes});
-    freed_now      = issue_now ? freed_if_issue : head_flushed ? {3'd0, mid_flushed_ahead[retire_if_wait]} : 8'd0;
+    // At most two pairs fit in a command
+    pairs_taken = 2'd0;
+    for (int k = 0; k < 16; k++) pairs_taken = pairs_taken + 2'(key_pair_next[k]);
+    freed_if_issue = {2'd0, mid_flushed_ahead[retire_if_issue]} +
+                     (((mid_took & win_write) != 4'b0000) ? {4'd0, WRITE_CHARGE} : {5'd0, mid_lanes} + {6'd0, pairs_taken});
+    freed_now      = issue_now ? freed_if_issue : head_flushed ? {2'd0, mid_flushed_ahead[retire_if_wait]} : 8'd0;
   end
 
   // NEXT STATE
@@ -671,13 +723,13 @@ module packer_copy
   logic            blocked;
   logic            pick;
   logic            admit;
-  logic [2:0]      need;
+  logic [3:0]      need;
   logic [1:0]      adm_parity_ok;
   logic            kill_now;
   logic            kill_own;
   logic            apply_own;
   logic [1:0]      fits;
-  logic [1:0][2:0] need_next;         // lanes of the request pending next cycle
+  logic [1:0][3:0] need_next;         // charge of the request pending next cycle
 
   logic [DEPTH-1:0] flushed_n;
   logic [DEPTH-1:0] old_n;
@@ -690,9 +742,9 @@ module packer_copy
   logic            applied_n;
   logic [1:0]      kill_pending_n;
   logic [1:0]      adm_pending_n, adm_bad_n, ack_n, grant_n;
-  logic [1:0][2:0] adm_need_n;
+  logic [1:0][3:0] adm_need_n;
   logic [1:0]      adm_queued_n, adm_qbad_n, in_valid, in_bad;
-  logic [1:0][2:0] adm_qneed_n, in_need;
+  logic [1:0][3:0] adm_qneed_n, in_need;
   logic            round_robin_n;
   decision_t       decision_n;
   logic            push_n;
@@ -795,8 +847,8 @@ module packer_copy
     adm_qneed_n   = v.adm_qneed;
     for (int l = 0; l < 2; l++) begin
       in_valid[l] = adm_req[l] || !adm_parity_ok[l];
-      in_bad[l]   = !adm_parity_ok[l] || (!adm_write[l] && (adm_lanes[l] == 3'd0 || adm_lanes[l] > 3'd4));
-      in_need[l]  = adm_write[l] ? 3'd6 : adm_lanes[l];
+      in_bad[l]   = !adm_parity_ok[l] || (!adm_write[l] && (adm_lanes[l] == 3'd0 || adm_lanes[l] > 3'd6));
+      in_need[l]  = adm_write[l] ? WRITE_CHARGE : {1'b0, adm_lanes[l]};
       if (ack_n[l]) begin
         adm_pending_n[l] = adm_queued_v[l] || in_valid[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];
@@ -949,6 +1001,7 @@ module packer_copy
       win_more     <= 1'b0;
       win_link     <= '0;
       win_slot     <= '0;
+      win_entry    <= '0;
       win_nseg     <= '0;
       win_pair01   <= '0;
       win_pair23   <= '0;
@@ -972,6 +1025,7 @@ module packer_copy
       expired      <= 1'b0;
       credit_ok    <= 1'b0;
       desc         <= '0;
+      desc_db      <= '0;
       threshold[0] <= '0;
       threshold[1] <= '0;
     end else begin
@@ -982,6 +1036,7 @@ module packer_copy
         win_more  <= read_count > (AW+1)'(4);
         win_link  <= read_link;
         win_slot  <= read_slot;
+        for (int j = 0; j < 4; j++) win_entry[j] <= read_index + AW'(j);
         win_nseg    <= wn_nseg;
         win_pair01  <= wn_pair01;
         win_pair23  <= wn_pair23;
@@ -1009,7 +1064,10 @@ module packer_copy
       if (state_own.phase == 2'd2) begin
         freed        <= freed_now;
       end
-      if (state_own.phase == 2'd0) desc <= desc_next;
+      if (state_own.phase == 2'd0) begin
+        desc    <= desc_next;
+        desc_db <= db_next;
+      end
     end
   end
 
@@ -1048,6 +1106,7 @@ module packer_copy
     out             = '0;
     out.cmd_we      = push;
     out.cmd_desc    = desc;
+    out.cmd_db      = desc_db;
     out.adm_ack     = ack;
     out.adm_grant   = grant;
     out.flush_valid = {report && head_link, report && !head_link};

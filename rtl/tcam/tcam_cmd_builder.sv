@@ -11,7 +11,7 @@ module tcam_cmd_builder
   input  logic                 hold,            // CONTROL tcam_reset
 
   // DESCRIPTOR FIFO, SHOW-AHEAD
-  input  logic [59:0]          desc_rdata,      // {parity, cmd_desc_t}
+  input  logic [83:0]          desc_rdata,      // {parity, lane databases, cmd_desc_t}
   input  logic                 desc_empty,
   input  logic                 desc_rerr,
   output logic                 desc_re,
@@ -20,7 +20,8 @@ module tcam_cmd_builder
   output logic [1:0]           dram_re,
   output logic [1:0][8:0]      dram_addr,
   input  desc_t [1:0]          dram_rdata,
-  input  logic [1:0]           dram_runcorr,
+  input  logic [1:0]           dram_runcorr,    // lane fields lost, the request is still named
+  input  logic [1:0]           dram_rlost,      // request cannot be named
   output logic [1:0]           ks_re,
   output logic [1:0][10:0]     ks_addr,
   input  logic [1:0][79:0]     ks_rdata,
@@ -55,11 +56,18 @@ module tcam_cmd_builder
 
   localparam int LAST_LATENCY = KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY;
 
+  // A write may start reading two cycles early, while the frame before it is still being assembled, only if
+  // its captures cannot overtake that assembly, which holds for equal read latencies
+  localparam bit EARLY_WRITE = KS_READ_LATENCY == DR_READ_LATENCY;
+
   // DESCRIPTOR INTAKE
-  // Tag map room and hold are judged when a frame starts. Assembly then follows at a fixed distance, which
-  // the send register always allows because frames start at least six cycles apart.
-  cmd_desc_t  cur;
-  logic       cur_valid;
+  // Tag map room and hold are judged when a frame starts. A search leaves at a fixed distance behind its
+  // start, beat 0 from the descriptor and each key beat as its read returns, so frames six cycles apart
+  // follow each other on the pins. A table write leaves only after all its words were read and checked, so
+  // it starts as soon as the key store ports are free and the next frame waits for it.
+  cmd_desc_t        cur;
+  logic [3:0][5:0]  cur_db;
+  logic             cur_valid;
   logic       cur_bad;
   logic [2:0] f;
   logic       asm_fire;
@@ -67,9 +75,14 @@ module tcam_cmd_builder
   logic       drop_cur;
   logic       active;
   logic       cur_consumed;
-  logic [2:0] send_left;
 
-  assign start    = f == 3'd0 && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold;
+  logic       write_busy;
+  logic [1:0] writes_open;          // started and not yet past the point where a search may follow
+
+  // A write behind a write may start at the usual time, because its own check delays it past the beats of
+  // the one ahead
+  assign start    = ((f == 3'd0 && (!write_busy || cur.is_write)) || (EARLY_WRITE && cur.is_write && f >= 3'd4 &&
+                     !write_busy)) && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold;
   assign drop_cur = f == 3'd0 && cur_valid && cur_bad;
   assign active   = start || (f >= 3'd1 && f <= 3'd3);
 
@@ -81,9 +94,11 @@ module tcam_cmd_builder
       cur_valid <= 1'b0;
       cur_bad   <= 1'b0;
       cur       <= '0;
+      cur_db    <= '0;
     end else if (desc_re) begin
       cur_valid <= 1'b1;
       cur       <= cmd_desc_t'(desc_rdata[58:0]);
+      cur_db    <= desc_rdata[82:59];
       cur_bad   <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
     end else if (cur_consumed) begin
       cur_valid <= 1'b0;
@@ -96,12 +111,27 @@ module tcam_cmd_builder
   always_ff @(posedge clk) begin
     if (rst) begin
       f <= '0;
+    end else if (start) begin
+      f <= 3'd1;
     end else if (f == 3'd0) begin
-      if (start) f <= 3'd1;
+      f <= 3'd0;
     end else if (f == 3'd5) begin
       f <= 3'd0;
     end else begin
       f <= f + 1'b1;
+    end
+  end
+
+  // FRAME HEADER
+  // A search takes its tag at the start and stamps its lanes with the time beat 0 reaches the pins. Both
+  // travel with the frame's reads, because a write may start before the frame ahead is assembled.
+  logic [TAG_BITS-1:0]  fh_tag;
+  logic [TIME_BITS-1:0] fh_time;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fh_tag  <= next_tag;
+      fh_time <= now + TIME_BITS'(KS_READ_LATENCY + 1);
     end
   end
 
@@ -118,6 +148,8 @@ module tcam_cmd_builder
     logic       desc_read;
     logic       release_slot;
     logic       is_write;
+    logic [TAG_BITS-1:0]  tag;            // of a search
+    logic [TIME_BITS-1:0] stamp;          // time beat 0 of a search reaches the pins
   } read_t;
 
   read_t      rd_now;
@@ -130,7 +162,7 @@ module tcam_cmd_builder
   logic [3:0][12:0] cur_lanes;
   logic [3:0] cur_lane_valid;
 
-  assign k_now          = f[1:0];
+  assign k_now          = start ? 2'd0 : f[1:0];     // a write may start at f 4 or 5
   assign cur_lanes      = cur.lane;
   assign cur_lane_valid = cur.lane_valid;
   assign lane_now       = lane_t'(cur.is_write ? cur_lanes[0] : cur_lanes[k_now]);
@@ -146,6 +178,8 @@ module tcam_cmd_builder
     rd_now.seg          = cur.is_write ? k_now : lane_now.seg;
     rd_now.last         = cur.is_write ? 1'b1 : lane_now.last;
     rd_now.is_write     = cur.is_write;
+    rd_now.tag          = start ? next_tag : fh_tag;
+    rd_now.stamp        = start ? now + TIME_BITS'(KS_READ_LATENCY + 1) : fh_time;
     rd_now.key_read     = rd_now.valid;
     rd_now.desc_read    = rd_now.valid && (!cur.is_write || k_now == 2'd0);
     rd_now.release_slot = rd_now.valid && (cur.is_write ? k_now == 2'd3 : lane_now.last);
@@ -178,31 +212,12 @@ module tcam_cmd_builder
   assign rd_done  = rd_pipe[LAST_LATENCY+1];
   assign asm_fire = rd_done.frame && rd_done.k == 2'd3;
 
-  // FRAME HEADER
-  logic       fh_write;
-  logic       fh_pair01;
-  logic       fh_pair23;
-  logic       ph_write;
-  logic       ph_pair01;
-  logic       ph_pair23;
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      fh_write  <= cur.is_write;
-      fh_pair01 <= cur.pair01;
-      fh_pair23 <= cur.pair23;
-    end
-    if (f == 3'd5) begin
-      ph_write  <= fh_write;
-      ph_pair01 <= fh_pair01;
-      ph_pair23 <= fh_pair23;
-    end
-  end
-
   // LANE CAPTURE
-  // Every lane of a frame is captured, read or not, so nothing has to be cleared between frames.
+  // Every lane of a frame is captured, read or not, so nothing has to be cleared between frames. Keys of
+  // lanes that were not read are zero, which is what their beats carry.
   logic [3:0][79:0]           lane_key;
-  logic [3:0]                 lane_ok;
+  logic [3:0]                 lane_named;
+  logic [3:0]                 lane_unc;
   logic [3:0]                 lane_kerr;
   logic [3:0]                 lane_link;
   logic [3:0][1:0]            lane_seg;
@@ -210,22 +225,24 @@ module tcam_cmd_builder
   desc_t [3:0]                lane_desc;
   logic                       drop_lane;
 
-  assign drop_lane = rd_desc.valid && rd_desc.desc_read && dram_runcorr[rd_desc.link];
+  assign drop_lane = rd_desc.valid && rd_desc.desc_read && dram_rlost[rd_desc.link];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      lane_ok   <= '0;
-      lane_kerr <= '0;
+      lane_named <= '0;
+      lane_unc   <= '0;
+      lane_kerr  <= '0;
     end else begin
       if (rd_key.frame) begin
         lane_key[rd_key.k]  <= rd_key.key_read ? ks_rdata[rd_key.link] : '0;
         lane_kerr[rd_key.k] <= rd_key.key_read && ks_runcorr[rd_key.link];
       end
       if (rd_desc.frame) begin
-        lane_ok[rd_desc.k]   <= rd_desc.desc_read && !dram_runcorr[rd_desc.link];
-        lane_link[rd_desc.k] <= rd_desc.link;
-        lane_seg[rd_desc.k]  <= rd_desc.seg;
-        lane_last[rd_desc.k] <= rd_desc.last;
+        lane_named[rd_desc.k] <= rd_desc.desc_read && !dram_rlost[rd_desc.link];
+        lane_unc[rd_desc.k]   <= dram_runcorr[rd_desc.link];
+        lane_link[rd_desc.k]  <= rd_desc.link;
+        lane_seg[rd_desc.k]   <= rd_desc.seg;
+        lane_last[rd_desc.k]  <= rd_desc.last;
         if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
       end
     end
@@ -238,75 +255,114 @@ module tcam_cmd_builder
     if (rd_key.valid && rd_key.release_slot) release_we[rd_key.link] = 1'b1;
   end
 
-  // ASSEMBLY
-  logic [3:0]      send_lanes;
-  logic            asm_send;
-  logic            asm_local;      // write with a bad key: complete it without sending
-  logic [3:0][5:0] lane_db;
-  logic [71:0]     beat0;
-  logic [431:0]    frame_bits;
+  // SEARCH BEAT 0
+  logic [71:0] beat0_q;
+  logic [71:0] search_beat0;
+  logic [3:0]  cur_lanes_on;
 
-  for (genvar k = 0; k < 4; k++) begin : g_db
-    logic [1:0]  dbseg;
-    logic [29:0] info;
-    assign info     = lane_desc[k].info;
-    assign dbseg    = ((k < 2) ? ph_pair01 : ph_pair23) ? {lane_seg[k][1], 1'b0} : lane_seg[k];
-    assign lane_db[k] = info[6*dbseg +: 6];
-  end
+  assign cur_lanes_on = cur.is_write ? 4'b0000 : cur.lane_valid;
+  assign search_beat0 = {OP_SEARCH, next_tag, cur_lanes_on, cur.pair01, cur.pair23,
+                         cur_lanes_on[3] ? cur_db[3] : 6'd0, cur_lanes_on[2] ? cur_db[2] : 6'd0,
+                         cur_lanes_on[1] ? cur_db[1] : 6'd0, cur_lanes_on[0] ? cur_db[0] : 6'd0, 30'b0};
 
-  // A narrow write ignores the key words it read beyond its data and mask
-  logic       write_wide;
-  logic       write_kerr;
-  logic [3:0] write_keys;
+  // TABLE WRITE ASSEMBLY
+  // A write is sent only when its descriptor and every key word it uses are correct, decided as its last
+  // key word returns. A write with an uncorrectable word is completed without sending, and one whose request
+  // cannot be named is dropped.
+  logic                write_wide;
+  logic                write_last_kerr;
+  logic                write_kerr;
+  logic                write_check;
+  logic                write_send;
+  logic                write_sent;       // from the decision to the frame's assembly
+  logic [TAG_BITS-1:0] write_tag;
+  logic                write_local;
+  logic                write_done;
+  logic                write_go;
+  logic                asm_search;
+  logic [3:0]          entry_lanes;
 
-  assign write_wide = lane_desc[0].wide;
-  assign write_kerr = lane_kerr[0] || lane_kerr[1] || (write_wide && (lane_kerr[2] || lane_kerr[3]));
-  assign write_keys = {write_wide, write_wide, 2'b11};
-
-  always_comb begin
-    if (ph_write) begin
-      send_lanes = {3'b000, lane_ok[0] && !write_kerr};
-      asm_local  = lane_ok[0] && write_kerr;
-    end else begin
-      send_lanes = lane_ok;
-      asm_local  = 1'b0;
-    end
-    asm_send = asm_fire && send_lanes != 4'b0000;
-
-    if (ph_write)
-      beat0 = {OP_WRITE, next_tag, 4'b0001, lane_desc[0].wide, 1'b0, lane_desc[0].info, 24'b0};
-    else
-      beat0 = {OP_SEARCH, next_tag, send_lanes, ph_pair01, ph_pair23,
-               send_lanes[3] ? lane_db[3] : 6'd0, send_lanes[2] ? lane_db[2] : 6'd0,
-               send_lanes[1] ? lane_db[1] : 6'd0, send_lanes[0] ? lane_db[0] : 6'd0, 30'b0};
-
-    frame_bits = {beat0,
-                  send_lanes[0] || (ph_write && write_keys[0]) ? lane_key[0] : 80'd0,
-                  send_lanes[1] || (ph_write && write_keys[1]) ? lane_key[1] : 80'd0,
-                  send_lanes[2] || (ph_write && write_keys[2]) ? lane_key[2] : 80'd0,
-                  send_lanes[3] || (ph_write && write_keys[3]) ? lane_key[3] : 80'd0,
-                  40'd0};
-  end
-
-  // SEND SHIFT REGISTER AND OUTPUT REGISTERS
-  // The output registers drive nothing but the pins, so the top level can place them in the I/O cells.
-  logic [431:0] send_bits;
-  logic [71:0]  next_beat;
-
-  assign next_beat = send_bits[431:360];
+  assign write_wide      = lane_desc[0].wide;
+  assign write_last_kerr = ks_runcorr[rd_key.link];
+  assign write_kerr      = lane_kerr[0] || lane_kerr[1] || (write_wide && (lane_kerr[2] || write_last_kerr));
+  assign write_check     = rd_key.frame && rd_key.k == 2'd3 && rd_key.is_write;
+  assign write_send      = write_check && lane_named[0] && !lane_unc[0] && !write_kerr;
+  assign write_done      = asm_fire && rd_done.is_write;
+  assign write_local     = write_done && lane_named[0] && !write_sent;
+  assign asm_search      = asm_fire && !rd_done.is_write;
+  assign entry_lanes     = write_done && (write_sent || write_local) ? 4'b0001 :
+                           asm_search ? lane_named : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      send_left <= '0;
-      send_bits <= '0;
-    end else if (asm_send) begin
-      send_left <= 3'd6;
-      send_bits <= frame_bits;
-    end else if (send_left != 3'd0) begin
-      send_left <= send_left - 1'b1;
-      send_bits <= {send_bits[359:0], 72'd0};
+      write_go   <= 1'b0;
+      write_sent <= 1'b0;
+    end else begin
+      write_go <= write_send;
+      if (write_send)      write_sent <= 1'b1;
+      else if (write_done) write_sent <= 1'b0;
+    end
+    if (write_send) write_tag <= next_tag;
+    if (start && !cur.is_write)
+      beat0_q <= search_beat0;
+    else if (write_send)
+      beat0_q <= {OP_WRITE, next_tag, 4'b0001, write_wide, 1'b0, lane_desc[0].info, 24'b0};
+  end
+
+  // SEND SEQUENCE AND OUTPUT REGISTERS
+  // Beat 0 is loaded from its register, then beats 1 to 5 are cut from the captured keys, each the cycle
+  // after the key it ends in was captured. The output registers drive nothing but the pins, so the top
+  // level can place them in the I/O cells.
+  logic         launch_search;
+  logic         launch;
+  logic [2:0]   send_next;        // next key beat, 0 when idle
+  logic         send_write;
+  logic         send_narrow;      // write of 80 bits, whose last two key words are not sent
+  logic [359:0] key_stream;
+
+  assign write_busy = writes_open != 2'd0;
+  logic [71:0]  key_beat;
+
+  assign launch_search = rd_key.frame && rd_key.k == 2'd0 && !rd_key.is_write;
+  assign launch        = launch_search || write_go;
+  assign key_stream    = {lane_key[0], lane_key[1], send_narrow ? 160'd0 : {lane_key[2], lane_key[3]}, 40'd0};
+
+  always_comb begin
+    case (send_next)
+      3'd1:    key_beat = key_stream[359:288];
+      3'd2:    key_beat = key_stream[287:216];
+      3'd3:    key_beat = key_stream[215:144];
+      3'd4:    key_beat = key_stream[143:72];
+      default: key_beat = key_stream[71:0];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      send_next   <= '0;
+      send_write  <= 1'b0;
+      send_narrow <= 1'b0;
+      writes_open <= '0;
+    end else begin
+      if (launch) begin
+        send_next   <= 3'd1;
+        send_write  <= write_go;
+        send_narrow <= write_go && !write_wide;
+      end else if (send_next == 3'd5) begin
+        send_next   <= 3'd0;
+      end else if (send_next != 3'd0) begin
+        send_next   <= send_next + 3'd1;
+      end
+      // The frame after a write may start while the write's last beats go out, so that its beat 0 follows
+      // beat 5 of the write. By then the write no longer reads the key it overwrites first.
+      writes_open <= writes_open + 2'(start && cur.is_write)
+                     - 2'((write_done && !write_sent) || (send_write && send_next == 3'(5 - KS_READ_LATENCY)));
     end
   end
+
+  logic [71:0] out_beat;
+
+  assign out_beat = launch ? beat0_q : key_beat;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -317,11 +373,11 @@ module tcam_cmd_builder
       tcam_rst_n <= 1'b0;
     end else begin
       tcam_rst_n <= !hold;
-      if (send_left != 3'd0) begin
-        tcam_cmd   <= next_beat;
-        tcam_first <= send_left == 3'd6;
+      if (launch || send_next != 3'd0) begin
+        tcam_cmd   <= out_beat;
+        tcam_first <= launch;
         tcam_valid <= 1'b1;
-        tcam_par   <= {^next_beat[71:48], ^next_beat[47:24], ^next_beat[23:0]};
+        tcam_par   <= {^out_beat[71:48], ^out_beat[47:24], ^out_beat[23:0]};
       end else begin
         tcam_cmd   <= '0;
         tcam_first <= 1'b0;
@@ -332,26 +388,29 @@ module tcam_cmd_builder
   end
 
   // TAG MAP ENTRIES
+  // A search lane whose descriptor word was uncorrectable has already left with its key, so it is answered
+  // ECC_ERROR through the fields of the naming codeword.
   tag_entry_t [3:0] entry_buf;
   tag_entry_t [3:0] entry_new;
   logic [3:0]       entry_pending;
   logic [1:0]       entry_k;
 
   for (genvar k = 0; k < 4; k++) begin : g_entry
-    assign entry_new[k].tag             = next_tag;
+    assign entry_new[k].tag             = !rd_done.is_write ? rd_done.tag : write_sent ? write_tag : next_tag;
     assign entry_new[k].lane            = 2'(k);
     assign entry_new[k].info.valid      = 1'b1;
     assign entry_new[k].info.link       = lane_link[k];
     assign entry_new[k].info.context_id = lane_desc[k].context_id;
-    assign entry_new[k].info.seg        = ph_write ? 2'd0 : lane_seg[k];
+    assign entry_new[k].info.seg        = rd_done.is_write ? 2'd0 : lane_seg[k];
     assign entry_new[k].info.gen        = lane_desc[k].gen;
     assign entry_new[k].info.epoch      = lane_desc[k].epoch;
-    assign entry_new[k].info.last       = ph_write ? 1'b1 : lane_last[k];
-    assign entry_new[k].info.is_write   = ph_write;
-    assign entry_new[k].nseg_minus1     = ph_write ? 2'd0 : lane_desc[k].nseg_minus1;
-    assign entry_new[k].ecc_mark        = ph_write ? write_kerr : lane_kerr[k];
-    assign entry_new[k].no_response     = asm_local;
-    assign entry_new[k].issue_time      = now;
+    assign entry_new[k].info.last       = rd_done.is_write ? 1'b1 : lane_last[k];
+    assign entry_new[k].info.is_write   = rd_done.is_write;
+    assign entry_new[k].nseg_minus1     = rd_done.is_write ? 2'd0 : lane_desc[k].nseg_minus1;
+    assign entry_new[k].pairs           = rd_done.is_write ? 2'b00 : {lane_desc[k].pair23, lane_desc[k].pair01};
+    assign entry_new[k].ecc_mark        = rd_done.is_write ? !write_sent : lane_kerr[k] || lane_unc[k];
+    assign entry_new[k].no_response     = rd_done.is_write && !write_sent;
+    assign entry_new[k].issue_time      = rd_done.is_write ? now : rd_done.stamp;
     assign entry_new[k].write_index     = lane_desc[k].info[23:0];
   end
 
@@ -366,9 +425,9 @@ module tcam_cmd_builder
       entry_pending <= '0;
     end else begin
       if (tm_we) entry_pending[entry_k] <= 1'b0;
-      if (asm_fire && (asm_send || asm_local)) begin
-        entry_pending <= asm_local ? 4'b0001 : send_lanes;
-        entry_buf <= entry_new;
+      if (entry_lanes != 4'b0000) begin
+        entry_pending <= entry_lanes;
+        entry_buf     <= entry_new;
       end
     end
   end
@@ -384,8 +443,8 @@ module tcam_cmd_builder
 
   // A credit goes back when beat 0 leaves, or when a command is dropped without being sent
   assign ev_entry  = tm_we;
-  assign ev_tag    = asm_send;
-  assign ev_credit = 2'(send_left == 3'd6) + 2'(drop_cur) + 2'(asm_fire && !asm_send);
+  assign ev_tag    = (start && !cur.is_write) || write_send;
+  assign ev_credit = 2'(launch) + 2'(drop_cur) + 2'(write_done && !write_sent);
   assign issue_event = {^{1'b1, ev_entry, ev_tag, ev_credit}, ev_entry, ev_tag, ev_credit};
 
   // COUNTERS

@@ -11,6 +11,7 @@ module tcam_splitter
   // COMPLETIONS FROM THE TAG TRACKER
   input  logic                   cmp_valid,
   input  completion_t            cmp_data,
+  input  logic [1:0]             cmp_pairs,      // {segments 2 and 3, segments 0 and 1} hold one 160-bit key
   input  logic                   cmp_parity,
   output logic                   cmp_ready,
 
@@ -37,7 +38,7 @@ module tcam_splitter
 
   // RESULT FIFOS
   output logic [1:0]             res_we,
-  output logic [1:0][20:0]       res_wdata,      // {first, word}
+  output logic [1:0][41:0]       res_wdata,      // {first, second word valid, word, second word}
   output logic [1:0]             res_wcommit,
   input  logic [1:0][11:0]       res_wlevel,
   input  logic [1:0]             res_full,
@@ -47,49 +48,55 @@ module tcam_splitter
   output logic [15:0]            input_error_count
 );
 
-  localparam int RES_DEPTH = 2048;
-  localparam int RES_LIMIT = RES_DEPTH - 12;  // largest packet, the words in flight and two cycles of lag
+  localparam int RES_DEPTH = 1024;            // entries of two words
+  localparam int RES_LIMIT = RES_DEPTH - 8;   // largest packet, the entries in flight and two cycles of lag
+  localparam int CQ_AW     = 6;
+  localparam int CQ_READY  = 57;              // below 64 less the five completions on their way
 
   // COMPLETION QUEUES, ONE PER LINK
   logic [1:0]              cq_empty;
   logic [1:0]              cq_re;
   completion_t [1:0]       cq_head;
-  logic [1:0][5:0]         cq_level;
+  logic [1:0][1:0]         cq_pairs;
+  logic [1:0][CQ_AW:0]     cq_level;
   logic                    cmp_good;
   logic                    cmp_bad;
 
-  assign cmp_good = cmp_valid && (^{cmp_valid, cmp_data, cmp_parity}) == 1'b0;
+  assign cmp_good = cmp_valid && (^{cmp_valid, cmp_data, cmp_pairs, cmp_parity}) == 1'b0;
   assign cmp_bad  = cmp_valid && !cmp_good;
 
   for (genvar l = 0; l < 2; l++) begin : g_cq
-    logic [19:0] head_bits;
-    tcam_small_fifo #(.DW(20), .AW(5)) u_cq (
+    logic [21:0] head_bits;
+    tcam_small_fifo #(.DW(22), .AW(CQ_AW)) u_cq (
       .clk   (clk),
       .rst   (rst),
       .we    (cmp_good && cmp_data.link == 1'(l)),
-      .wdata (cmp_data),
+      .wdata ({cmp_pairs, cmp_data}),
       .re    (cq_re[l]),
       .rdata (head_bits),
       .empty (cq_empty[l]),
       .level (cq_level[l])
     );
-    assign cq_head[l] = completion_t'(head_bits);
+    assign cq_head[l]  = completion_t'(head_bits[19:0]);
+    assign cq_pairs[l] = head_bits[21:20];
   end
 
   // Registered here and again in each tracker copy, so up to five completions are already on their way
   // when it drops. While it is low the tracker holds its head lane, and TCAM beats that keep arriving can
-  // overflow its beat queue and time lanes of both links out, so the queues are deep enough to take a burst
-  // of completions (four per command) while one link's emitter works through them.
+  // overflow its beat queue and time lanes of both links out. Each queue therefore takes every completion
+  // that the admission limit lets into one link at once (13 commands of four one-segment requests) without
+  // reaching the threshold, even with its emitter stopped.
   always_ff @(posedge clk) begin
     if (rst) cmp_ready <= 1'b0;
-    else     cmp_ready <= cq_level[0] < 6'd24 && cq_level[1] < 6'd24;
+    else     cmp_ready <= cq_level[0] < (CQ_AW + 1)'(CQ_READY) && cq_level[1] < (CQ_AW + 1)'(CQ_READY);
   end
 
   // SOURCE SELECTION
-  // Each link may have two packets between selection and its emitter, which its two staging entries can
-  // always take, so a link never holds up the other. A completion retires its context at selection, so a
+  // Each link may have four packets between selection and its emitter, which its four staging entries can
+  // always take, so a link never holds up the other. Four cover the eight cycles from selection to the
+  // emitter at one packet per two cycles. A completion retires its context at selection, so a
   // retire FIFO that is not full then has room for it.
-  logic [1:0][1:0] inflight;
+  logic [1:0][2:0] inflight;
   logic [1:0]  source_rr;
   logic [3:0]  want;
   logic [1:0]  pick;
@@ -100,7 +107,7 @@ module tcam_splitter
 
   assign imm_head  = imm_rdata;
   assign imm_bad   = imm_rerr;
-  assign link_open = {inflight[1] != 2'd2, inflight[0] != 2'd2};
+  assign link_open = {inflight[1] != 3'd4, inflight[0] != 3'd4};
 
   // Sources: 0 completion link 0, 1 completion link 1, 2 immediate link 0, 3 immediate link 1
   assign want[0] = !cq_empty[0] && link_open[0] && !ret_full[0];
@@ -126,6 +133,7 @@ module tcam_splitter
     logic        is_imm;
     logic        imm_bad;
     logic        link;
+    logic [1:0]  pairs;
     completion_t cmp;
     immediate_t  imm;
   } sel_t;
@@ -140,6 +148,7 @@ module tcam_splitter
     sel_now.is_imm  = pick[1];
     sel_now.link    = pick[0];
     sel_now.cmp     = cq_head[pick[0]];
+    sel_now.pairs   = cq_pairs[pick[0]];
     sel_now.imm     = imm_head[pick[0]];
     sel_now.imm_bad = imm_bad[pick[0]];
   end
@@ -195,6 +204,10 @@ module tcam_splitter
 
   always_comb begin
     logic [3:0][2:0]  ls;
+    logic [3:0][2:0]  own_ls;
+    logic [3:0][2:0]  partner;
+    logic [3:0]       paired;
+    logic [3:0]       fresh;
     logic [3:0][27:0] fields;
     logic             stale;
     logic             any_error;
@@ -210,16 +223,29 @@ module tcam_splitter
     any_error = 1'b0;
 
     for (int i = 0; i < 4; i++) begin
-      logic            fresh;
-      fresh = !stale && !rb_runcorr[i] && rb_rdata[i].gen == rd_stage.cmp.gen;
-      if (stale)               ls[i] = LS_FLUSH;
-      else if (rb_runcorr[i])  ls[i] = LS_ECC_ERROR;
-      else if (!fresh)         ls[i] = LS_TIMEOUT;
-      else                     ls[i] = rb_rdata[i].lane_status;
+      fresh[i] = !stale && !rb_runcorr[i] && rb_rdata[i].gen == rd_stage.cmp.gen;
+      if (stale)               own_ls[i] = LS_FLUSH;
+      else if (rb_runcorr[i])  own_ls[i] = LS_ECC_ERROR;
+      else if (!fresh[i])      own_ls[i] = LS_TIMEOUT;
+      else                     own_ls[i] = rb_rdata[i].lane_status;
+    end
 
+    // A 160-bit key is one search in two lanes, so a half that failed takes the other half's hit away
+    paired  = rd_stage.cmp.is_write ? 4'b0000 : {{2{rd_stage.pairs[1]}}, {2{rd_stage.pairs[0]}}};
+    partner = {own_ls[2], own_ls[3], own_ls[0], own_ls[1]};
+    for (int i = 0; i < 4; i++) begin
+      if (paired[i] && own_ls[i] == LS_OK && partner[i] != LS_OK) begin
+        ls[i]    = partner[i];
+        fresh[i] = 1'b0;
+      end else begin
+        ls[i]    = own_ls[i];
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
       fields[i] = {ls[i],
-                        fresh && !rd_stage.cmp.is_write ? rb_rdata[i].hit : 1'b0,
-                        fresh ? rb_rdata[i].index : 24'd0};
+                   fresh[i] && !rd_stage.cmp.is_write ? rb_rdata[i].hit : 1'b0,
+                   fresh[i] ? rb_rdata[i].index : 24'd0};
       if (i <= int'(nfield) && ls[i] != LS_OK) any_error = 1'b1;
     end
     b_now.field = fields;
@@ -300,11 +326,13 @@ module tcam_splitter
   end
 
   // EMITTERS
+  // Each emitter writes two words per cycle, so one link's results can leave at 200 M words/s
   logic [1:0] unreserve;
 
   for (genvar l = 0; l < 2; l++) begin : g_emit
     logic [159:0] em_bits;
-    logic [3:0]   em_left;
+    logic [2:0]   em_left;       // entries still to write
+    logic         em_odd;        // the last entry holds one word
     logic         em_first;
     logic         take;
     logic         room;
@@ -314,7 +342,7 @@ module tcam_splitter
     logic [159:0] stage_bits;
     logic [3:0]   stage_words;
 
-    tcam_small_fifo #(.DW(164), .AW(1)) u_stage (
+    tcam_small_fifo #(.DW(164), .AW(2)) u_stage (
       .clk(clk), .rst(rst), .we(packed_valid && packed_link == 1'(l)), .wdata({packed_bits, packed_words}),
       .re(take), .rdata(stage_head), .empty(stage_empty), .level()
     );
@@ -324,30 +352,32 @@ module tcam_splitter
     // Room is judged a cycle early against the largest packet, to keep the level compare off the load path
     always_ff @(posedge clk) room <= !tx_down[l] && !res_full[l] && res_wlevel[l] <= 12'(RES_LIMIT);
 
-    assign take  = !stage_empty && em_left <= 4'd1;
+    assign take  = !stage_empty && em_left <= 3'd1;
     assign unreserve[l] = take || (built.valid && built.drop && built.link == 1'(l));
-    assign abort = em_left != 4'd0 && res_full[l];
+    assign abort = em_left != 3'd0 && res_full[l];
 
     // A full FIFO during a packet means the transmitter went into reset, which discards the
     // unpublished words, so the rest of the packet is abandoned without a commit.
     // The word register shifts every cycle and only the count decides what is written
     always_ff @(posedge clk) begin
       if (take && room) em_bits <= stage_bits;
-      else              em_bits <= {em_bits[139:0], 20'd0};
+      else              em_bits <= {em_bits[119:0], 40'd0};
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         em_left       <= '0;
+        em_odd        <= 1'b0;
         em_first      <= 1'b0;
         drop_count[l] <= '0;
       end else begin
         if (take && room) begin
-          em_left  <= stage_words;
+          em_left  <= 3'((stage_words + 4'd1) >> 1);
+          em_odd   <= stage_words[0];
           em_first <= 1'b1;
         end else if (abort) begin
           em_left <= '0;
-        end else if (em_left != 4'd0) begin
+        end else if (em_left != 3'd0) begin
           em_left  <= em_left - 1'b1;
           em_first <= 1'b0;
         end
@@ -357,9 +387,9 @@ module tcam_splitter
       end
     end
 
-    assign res_we[l]      = em_left != 4'd0 && !res_full[l];
-    assign res_wdata[l]   = {em_first, em_bits[159:140]};
-    assign res_wcommit[l] = em_left == 4'd1 && !res_full[l];
+    assign res_we[l]      = em_left != 3'd0 && !res_full[l];
+    assign res_wdata[l]   = {em_first, !(em_left == 3'd1 && em_odd), em_bits[159:140], em_bits[139:120]};
+    assign res_wcommit[l] = em_left == 3'd1 && !res_full[l];
   end
 
   // Packets of each link between selection and its emitter

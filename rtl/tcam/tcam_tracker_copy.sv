@@ -15,6 +15,8 @@ module tcam_tracker_copy
   input  logic [4:0]           issue_event,     // {parity, entry, tag, credit[1:0]}
   input  tag_entry_t           tm_rdata,
   input  logic                 tm_runcorr,
+  input  tag_name_t            tm_name,
+  input  logic                 tm_name_uncorr,
   input  logic [39:0]          rsp,
   input  logic                 cmp_ready,
 
@@ -35,6 +37,7 @@ module tcam_tracker_copy
   output logic                 rb_parity,
   output logic                 cmp_valid,
   output completion_t          cmp_data,
+  output logic [1:0]           cmp_pairs,
   output logic                 cmp_parity,
 
   output logic [5:0]           events,          // bad parity, late, timeout, unexpected, overflow, event error
@@ -75,16 +78,31 @@ module tcam_tracker_copy
 
   assign v = trk_state_t'(v_bits);
 
+  // Values that are derived afresh every cycle and then voted, or outvoted at the outputs, before anything
+  // acts on them are taken from this copy's own registers. That keeps the vote and the route from the other
+  // zones off those paths, and a wrong value in one copy lasts one cycle.
+  /* verilator lint_off UNUSEDSIGNAL */
+  trk_state_t own;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign own = trk_state_t'(state_q);
+
   // BUILDER EVENTS
+  // Each copy registers the event word before its parity check, so the builder's logic stays off the
+  // pointer updates. The pointers then step a cycle late, and the write pointer and next tag that go back
+  // to the builder add the registered event, so it still sees them step in the cycle after its write.
+  logic [4:0] event_q;
   logic       ev_ok;
   logic       ev_entry;
   logic       ev_tag;
   logic [1:0] ev_credit;
 
-  assign ev_ok     = (^{1'b1, issue_event}) == 1'b0;
-  assign ev_entry  = ev_ok && issue_event[3];
-  assign ev_tag    = ev_ok && issue_event[2];
-  assign ev_credit = ev_ok ? issue_event[1:0] : 2'd0;
+  always_ff @(posedge clk) event_q <= issue_event;
+
+  assign ev_ok     = (^{1'b1, event_q}) == 1'b0;
+  assign ev_entry  = ev_ok && event_q[3];
+  assign ev_tag    = ev_ok && event_q[2];
+  assign ev_credit = ev_ok ? event_q[1:0] : 2'd0;
 
   // RESPONSE BEAT INTAKE
   // Each copy registers the beat and its parity check itself, so the check stays off the queue logic
@@ -128,9 +146,11 @@ module tcam_tracker_copy
 
   logic [3:0] win_count;
 
-  assign win_count = ones(v.win_occ);
+  assign win_count = ones(own.win_occ);
 
-  // The tag map level is taken from the cycle before and corrected by that cycle's read and write
+  // The tag map level is taken from the cycle before and corrected by that cycle's read and write. It comes
+  // from this copy's own pointers, since a wrong read enable from one copy is outvoted at the RAM and in the
+  // pointers of the next cycle.
   logic tm_many_q;     // two entries or more were waiting
   logic tm_one_q;      // exactly one
   logic entry_q;
@@ -138,8 +158,8 @@ module tcam_tracker_copy
   logic win_room;
 
   always_ff @(posedge clk) begin
-    tm_many_q <= v.wp - v.rp >= TAGMAP_AW'(2);
-    tm_one_q  <= v.wp - v.rp == TAGMAP_AW'(1);
+    tm_many_q <= own.wp - own.rp >= TAGMAP_AW'(2);
+    tm_one_q  <= own.wp - own.rp == TAGMAP_AW'(1);
     entry_q   <= ev_entry;
   end
 
@@ -151,16 +171,24 @@ module tcam_tracker_copy
   assign tm_raddr = v.rp;
   assign arrive   = v.rd_pipe[TM_LATENCY-1];
 
-  // A free slot holds zeros unless a lane arrives, so the head flags need no occupancy term
-  assign arrive_key = arrive ? {tm_rdata.tag, tm_rdata.lane, tm_rdata.info.last, !tm_runcorr && !tm_rdata.no_response,
-                                !tm_runcorr && tm_rdata.no_response, tm_runcorr} : '0;
+  // A free slot holds zeros unless a lane arrives, so the head flags need no occupancy term. A lane whose
+  // entry is uncorrectable completes at once from its name word, and its beat, if one comes, is counted late.
+  // With both words bad the lane leaves the same way but writes nothing.
+  logic entry_good;
+  logic name_only;
+
+  assign entry_good = !tm_runcorr;
+  assign name_only  = tm_runcorr && !tm_name_uncorr;
+  assign arrive_key = arrive ? {tm_rdata.tag, tm_rdata.lane,
+                                entry_good ? tm_rdata.info.last : name_only && tm_name.info.last,
+                                entry_good && !tm_rdata.no_response, !entry_good || tm_rdata.no_response,
+                                !entry_good && !name_only} : '0;
 
   // HEADS
   // Lanes and beats shift towards slot 0, so the head pair is read without a multiplexer
   lane_ctl_t [WIN_DEPTH-1:0] win;
   beat_ctl_t [BQ_DEPTH-1:0]  bq;
   lane_ctl_t e;
-  beat_ctl_t b;
   logic      have_e;
   logic      have_b;
   logic      h_go;      // the head lane completes without a beat
@@ -169,25 +197,31 @@ module tcam_tracker_copy
   assign win    = v.win;
   assign bq     = v.bq;
   assign e      = win[0];
-  assign b      = bq[0];
   assign have_e = v.win_occ[0];
   assign have_b = v.bq_occ[0];
   assign h_go   = e.local_done;
   assign h_chk  = e.check;
 
   // CLASSIFIER
-  // A beat that is not the expected one is classified over two cycles (tag differences, then their
-  // compare) and acted on in the third, which keeps the tag arithmetic out of the voted loop. Faults
-  // are rare, so the extra cycles cost nothing.
-  logic       steady;
-  logic [2:0] cls_now;
+  // A beat that is not the expected one is classified over two cycles (tag differences and their compares
+  // from this copy's own registers, then the class from the voted compares) and acted on in the third, which
+  // keeps the tag arithmetic out of the voted loop. Faults are rare, so the extra cycles cost nothing.
+  logic                steady;
+  logic [2:0]          cls_now;
+  logic [TAG_BITS-1:0] dtag;      // beat tag - head lane tag
+  logic [TAG_BITS-1:0] span;      // next tag - head lane tag
+  logic [TAG_BITS-1:0] dnew;      // beat tag - next tag
+
+  assign dtag = own.bq[0].tag - own.win[0].tag;
+  assign span = own.next_tag - own.win[0].tag;
+  assign dnew = own.bq[0].tag - own.next_tag;
 
   always_comb begin
-    if (!v.cls_stage.have_lane)                    cls_now = v.cls_stage.dnew[TAG_BITS-1] ? 3'b010 : 3'b100;
-    else if (v.cls_stage.dtag == '0)               cls_now = v.cls_stage.lane_ahead ? 3'b001 : 3'b010;
-    else if (v.cls_stage.dtag[TAG_BITS-1])         cls_now = 3'b010;
-    else if (v.cls_stage.dtag < v.cls_stage.span)  cls_now = 3'b001;
-    else                                           cls_now = 3'b100;
+    if (!v.cls_stage.have_lane)      cls_now = v.cls_stage.new_behind ? 3'b010 : 3'b100;
+    else if (v.cls_stage.same_tag)   cls_now = v.cls_stage.lane_ahead ? 3'b001 : 3'b010;
+    else if (v.cls_stage.behind)     cls_now = 3'b010;
+    else if (v.cls_stage.in_span)    cls_now = 3'b001;
+    else                             cls_now = 3'b100;
   end
 
   // DECISION
@@ -204,24 +238,24 @@ module tcam_tracker_copy
   logic drop_entry;
   logic stray;
 
-  logic [2:0] cls;
+  logic [2:1] cls;          // unexpected, late
   logic       ready;
 
   // A completion needs room in the splitter's queue, otherwise the lane waits. Each copy registers the
   // splitter's ready flag itself, which the splitter's threshold allows for.
   always_ff @(posedge clk) ready <= cmp_ready;
 
-  assign cls          = v.cls_ok ? v.cls : 3'b000;
+  assign cls          = v.cls_ok ? v.cls[2:1] : 2'b00;
   assign go_on        = !e.last || ready;
   assign take_beat    = h_chk && v.match;
-  assign write_lane   = (h_go || (h_chk && (v.match || cls[0] || v.expired))) && go_on;
-  assign drop_entry   = e.bad;
-  assign pop_entry    = drop_entry || write_lane;
+  assign write_lane   = (h_go || (h_chk && (v.match || v.give_up))) && go_on;
+  assign drop_entry   = e.bad && write_lane;
+  assign pop_entry    = write_lane;
   assign stray        = (h_chk && !v.match) || (!have_e && !v.pending);
   assign a_late       = stray && cls[1];
   assign a_unexpected = stray && cls[2];
   assign pop_beat     = (take_beat && go_on) || a_late || a_unexpected;
-  assign a_timeout    = h_chk && !v.match && (cls[0] || v.expired) && go_on;
+  assign a_timeout    = h_chk && !v.match && v.give_up && go_on;
 
   // NEXT HEAD PAIR
   // The keys of the first three lane and beat slots are compared pairwise into registers. The head pair
@@ -233,7 +267,7 @@ module tcam_tracker_copy
 
   for (genvar i = 0; i < 3; i++) begin : g_eq_lane
     for (genvar j = 0; j < 3; j++) begin : g_eq_beat
-      assign eq_now[i][j] = {win[i].tag, win[i].lane} == {bq[j].tag, bq[j].lane};
+      assign eq_now[i][j] = {own.win[i].tag, own.win[i].lane} == {own.bq[j].tag, own.bq[j].lane};
     end
   end
 
@@ -323,7 +357,8 @@ module tcam_tracker_copy
 
     // The heads stay put when nothing pops and no lane arrives into an empty window
     steady      = have_b && !pop_beat && !pop_entry && !(arrive && !have_e);
-    n.cls_stage = {steady, have_e, b.lane > e.lane, b.tag - e.tag, v.next_tag - e.tag, b.tag - v.next_tag};
+    n.cls_stage = {steady, have_e, bq[0].lane > e.lane, dtag == '0, dtag[TAG_BITS-1], dtag < span,
+                   dnew[TAG_BITS-1]};
     n.cls       = v.cls_stage.valid ? cls_now : 3'b000;
     n.cls_ok    = steady;
 
@@ -333,6 +368,7 @@ module tcam_tracker_copy
     n.age     = v.now - head_time;
     n.age_ok  = have_e && !pop_entry && v.stable >= 2'd2;
     n.expired = v.age_ok && v.age >= timeout && !pop_entry;
+    n.give_up = (steady && n.cls[0]) || n.expired;
   end
 
   always_ff @(posedge clk) begin
@@ -350,9 +386,17 @@ module tcam_tracker_copy
   lane_data_t       d;
   beat_data_t       bd;
 
-  assign arrive_data = {tm_rdata.info.link, tm_rdata.info.context_id, tm_rdata.info.seg, tm_rdata.info.gen,
-                        tm_rdata.info.epoch, tm_rdata.info.is_write, tm_rdata.nseg_minus1, tm_rdata.ecc_mark,
-                        tm_rdata.write_index};
+  always_comb begin
+    if (entry_good) begin
+      arrive_data = {tm_rdata.info.link, tm_rdata.info.context_id, tm_rdata.info.seg, tm_rdata.info.gen,
+                     tm_rdata.info.epoch, tm_rdata.info.is_write, tm_rdata.nseg_minus1, tm_rdata.pairs, tm_rdata.ecc_mark,
+                     tm_rdata.write_index};
+    end else begin
+      arrive_data = {tm_name.info.link, tm_name.info.context_id, tm_name.info.seg, tm_name.info.gen,
+                     tm_name.info.epoch, tm_name.info.is_write, tm_name.nseg_minus1, tm_name.pairs, 1'b1,
+                     INDEX_BITS'(0)};
+    end
+  end
 
   // The slot writes are registered once more, which keeps the slot decoding off the intake paths. A lane or
   // beat is read no earlier than two cycles after it arrived.
@@ -400,7 +444,7 @@ module tcam_tracker_copy
       out_write <= 1'b0;
       out_last  <= 1'b0;
     end else begin
-      out_write <= write_lane;
+      out_write <= write_lane && !e.bad;
       out_last  <= write_lane && e.last;
     end
     out_lane_slot   <= v.win_head;
@@ -428,14 +472,15 @@ module tcam_tracker_copy
   end
 
   // OUTPUTS
-  assign tm_wp       = v.wp;
-  assign next_tag    = v.next_tag;
+  assign tm_wp       = v.wp + TAGMAP_AW'(ev_entry);
+  assign next_tag    = v.next_tag + TAG_BITS'(ev_tag);
   assign now         = v.now;
   assign credit_gray = state_q[2:0];
 
   // Lanes and tags in flight stay below what the tag map and the tag distance compare can hold. The
-  // room is three registers late and judged when a frame starts, up to three commands before their lanes
-  // are counted, which the margins of sixteen lanes and of the tag window absorb.
+  // room is four registers late and judged when a frame starts, up to three commands before their lanes
+  // are counted, which the margins of sixteen lanes and of the tag window absorb. The room is worked out from
+  // this copy's own registers, because the output vote masks a wrong answer from one copy.
   logic [TAGMAP_AW-1:0] wp_q;
   logic [TAGMAP_AW-1:0] rp_q;
   logic [3:0]           window_q;     // lanes read from the tag map and not yet retired
@@ -446,11 +491,11 @@ module tcam_tracker_copy
   logic [TAG_BITS-1:0]  tags_out_q;
 
   always_ff @(posedge clk) begin
-    wp_q          <= v.wp;
-    rp_q          <= v.rp;
-    window_q      <= win_count + ones(8'(v.rd_pipe));
-    have_e_q      <= have_e;
-    next_tag_q    <= v.next_tag;
+    wp_q          <= own.wp;
+    rp_q          <= own.rp;
+    window_q      <= win_count + ones(8'(own.rd_pipe));
+    have_e_q      <= own.win_occ[0];
+    next_tag_q    <= own.next_tag;
     head_tag_q    <= e.tag;
     outstanding_q <= wp_q - rp_q + TAGMAP_AW'(window_q);
     tags_out_q    <= have_e_q ? next_tag_q - head_tag_q : TAG_BITS'(wp_q - rp_q + TAGMAP_AW'(window_q));
@@ -477,11 +522,12 @@ module tcam_tracker_copy
     cmp_data.gen         <= d.gen;
     cmp_data.epoch       <= d.epoch;
     cmp_data.is_write    <= d.is_write;
+    cmp_pairs            <= d.pairs;
   end
 
   // Parity is formed from the output registers, which keeps the XOR trees off the decision path
   assign rb_parity  = ^{1'b1, rb_wdata};
-  assign cmp_parity = ^{1'b1, cmp_data};
+  assign cmp_parity = ^{1'b1, cmp_data, cmp_pairs};
 
   // VOTER MISMATCHES OF THIS COPY
   always_ff @(posedge clk) begin
