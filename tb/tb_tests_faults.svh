@@ -384,7 +384,7 @@ task automatic device_reset_common(input bit by_pll);
   tcam_cmd_errors_excused = kt_count(h, -1, KT_CNT_TCAM_CMD_ERRORS);
 `endif
 `ifdef TB_HAS_PROBES
-  valid0 = u_tcam.valid_in_reset;
+  valid0 = u_tcam.valid_after_cut;
   u_proc_a.tx_disturbed = 1;
   u_proc_b.tx_disturbed = 1;
   if (by_pll) begin
@@ -439,8 +439,11 @@ task automatic device_reset_common(input bit by_pll);
   u_proc_b.tx_disturbed = 0;
   check_first_credit(0, 0, "device reset");
   check_first_credit(1, 0, "device reset");
-  check(u_tcam.valid_in_reset == valid0, $sformatf("device reset: no valid TCAM beat while tcam_rst_n is low (%0d)",
-                                                   u_tcam.valid_in_reset - valid0));
+  // The device reset pulls tcam_rst_n low at once, while the command pins, registered on tcam_clk, still show
+  // the command in flight for up to two edges. Only beats after those are counted.
+  check(u_tcam.valid_after_cut == valid0,
+        $sformatf("device reset: no valid TCAM beat while tcam_rst_n is low after the command it cut (%0d, %0d in all)",
+                  u_tcam.valid_after_cut - valid0, u_tcam.valid_in_reset));
   mark_rates();
   traffic(1);
   run_ns(6000.0);

@@ -44,6 +44,8 @@ module tcam_model (
   logic [63:0]  write_q[$];                  // per write command: {beat 0 time in ps, entry index}
   bit           record_commands = 0;
   longint       valid_in_reset = 0;          // valid beats driven while tcam_rst_n is low
+  longint       valid_after_cut = 0;         // the same, after the first two edges of the reset
+  int           reset_edges = 0;
 
   int          beat = 0;
   logic [71:0] beats [0:5];
@@ -64,13 +66,16 @@ module tcam_model (
   // A command cut short by the TCAM reset is not a framing error.
   task automatic take_beat();
     if (tcam_rst_n === 1'b0) begin
+      reset_edges++;
       if (tcam_valid === 1'b1) begin
         if (valid_in_reset == 0) $display("[%0t] TCAM pins: valid beat while tcam_rst_n is low", $realtime);
         valid_in_reset++;
+        if (reset_edges > 2) valid_after_cut++;
       end
       beat = 0;
       return;
     end
+    reset_edges = 0;
     if ($isunknown({tcam_valid, tcam_first, tcam_rst_n, tcam_par})) begin
       unknown_samples++;
       return;
