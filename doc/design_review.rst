@@ -44,7 +44,7 @@ First review
        and keys waited over 1 us.
      - High
      - The packer issues against credits, with at most four commands between it and the pins. Admission is
-       charged in command slots and the limit follows from the 1 us bound (933 ns with 13 slots).
+       charged in command slots and the limit follows from the 1 us bound (953 ns with 13 slots since A3).
      - Tests ``r3_four_lane``, ``r3_three_lane`` and ``r3_writes`` (every admitted key reaches beat 0 within
        1 us), ``full_reference`` (no BUSY, see B12). Packer model run at the reference load
        (``runs/packer_model/README.md``).
@@ -141,8 +141,8 @@ Second review
        276 ns at 24 M/s. Two four-key requests per link within 192 ns were charged 16 slots, so the last was
        refused though they fill four commands.
      - High
-     - Charge the pending set: search lanes divided by three, plus one slot per command between the packer and
-       the pins, plus two slots per write (see P4, open).
+     - Charge the pending set. Since the amendments the charge counts quarter slots: a lane per key and one more
+       per pair, four per command between the packer and the pins, ten per write (see A3).
      - Test ``case4_burst``. Packer model and ``full_reference`` at the reference load, no BUSY.
    * - S5
      - Two status inputs of a triplicated one-hot state machine change near one clock edge. The per-copy
@@ -170,13 +170,11 @@ Found while fixing the formats and pins
        no credit left, the processor sends nothing more, the count never changes and the link stalls.
      - High
      - The transmitter repeats an unchanged count every 1,250 transmit cycles (10 us), besides sending on a
-       change (at most every 125 cycles) and after its reset. The lifecycle model checked another form of the fix,
-       in which the device answers every good link control packet with a credit word. The periodic form that
-       was built was not model-checked.
-     - Lifecycle model fails without the fix (liveness) and passes with the answer-per-packet form. Transmitter
-       unit test (credit word spacing, no unchanged count repeated within 1,250 words). Test ``tx_reset``
-       (credit word after a transmitter reset). Planned: corrupt the last credit word with no further traffic
-       and check that credit returns within 10 us.
+       change (at most every 125 cycles) and after its reset.
+     - Lifecycle model with the periodic repeat passes with one and two contexts and fails without it (liveness).
+       Transmitter unit test (credit word spacing, no unchanged count repeated within 1,250 words). Tests
+       ``tx_reset`` (credit word after a transmitter reset) and ``credit_repeat`` (credit words lost with no further
+       traffic, count restored 8.55 to 8.70 us after the losses stop).
    * - P2
      - Without fixed sites, nextpnr put the PLL fed by ``ref_clk`` at the lower left and a link PLL at the upper
        left, away from their input pin and their pairs.
@@ -187,17 +185,18 @@ Found while fixing the formats and pins
      - A packer that holds any command short of four lanes can wait its full hold with a full admission charge
        queued behind it, so hold and drain add (about 1.4 us with a 40-cycle hold and 13 slots).
      - High
-     - The packer holds a command only when it contains every pending key. The bound is then 933 ns.
-     - Packer unit test (a lone single waits its hold, a full request leaves at once). Planned: testbench with a
-       single key followed by a run of pairs on both links.
+     - The packer holds a command only when it contains every pending key. The bound is then 953 ns (see A3).
+     - Packer unit test (a lone single waits its hold, a full request leaves at once). Test ``single_then_pairs``
+       (a single key then a run of pairs on both links: never more than one command under three lanes per round,
+       key waits at most 465 ns).
    * - P4
      - A write takes a command alone and the search before it on its link may have to leave alone too. Charging
        one slot per write, alternating one-lane searches and writes on one link fill the 13-slot charge with about
        19 commands, which take 1.17 us to drain.
      - High
-     - Charge two slots per pending write. Open: the packer charges a write three lanes, one slot.
-     - Planned: alternating one-lane searches and writes on one link at line rate, asserting the 1 us bound
-       (``r3_writes`` has writes in its bursts but not this pattern).
+     - A write is charged two and a half slots (ten quarter slots, see A3).
+     - Test ``search_write_alternate`` (alternating one-lane searches and writes on one link at line rate: searches
+       at most 701 ns, writes at most 695 ns to beat 0).
 
 Found while building the design
 -------------------------------
@@ -366,11 +365,11 @@ the run records of that build.
        per 60 ns where the writer makes 6, and at one-segment line rate the writer, the result store and its
        crossing FIFO ran at exactly 100 M words/s.
      - Medium
-     - Completion queues of 64 entries with a threshold of 57, and two words per tcam cycle through the splitter's
-       writer, the result store and the result crossing FIFO, so one-segment results at line rate use half the
-       writer. The 3 us budget uses the real rates.
-     - ``tb_tcam_unit`` one-segment burst at the admission limit on one link, ``tb_link_tx`` line-rate phase
-       (124.9 M words/s at the pins). Top-level tests of the burst with link B timed (see the README).
+     - Completion queues of 64 entries with a threshold of 57, and the 3 us budget recomputed with the writer's
+       six words per 60 ns (2.88 us). A two-word writer was built and taken back (C9), so the 10% margin is open.
+     - ``tb_tcam_unit`` one-segment burst at the admission limit on one link. Test ``burst_at_limit`` (link B's
+       results at most 1.14 us in the device during link A's burst) and ``one_lane_both``. The writer margin is
+       open (C9).
    * - A5
      - A referenced 1.8 V input standard for the response bus does not fit the pin plan. The VREF pins of banks 6
        and 7 (N2, H5) carry response bits, bank 7 has no spare pin, and nextpnr refuses a referenced 1.8 V input
@@ -415,7 +414,8 @@ Found while closing the full-size build
      - Medium
      - A name word per lane in a block RAM of its own, so the lane completes with ECC_ERROR. Both words bad stays
        a counted residual.
-     - ``tb_tcam_unit`` uncorrectable tag map words, and the name-word fault in ``tcam-selftest``.
+     - ``tb_tcam_unit`` uncorrectable tag map words, the name-word fault in ``tcam-selftest``, test
+       ``ecc_tag_map``.
    * - C4
      - A double-bit error in a descriptor word left the context busy until reset. The same held for a retire word,
        and a release word lost its slot.
@@ -423,7 +423,7 @@ Found while closing the full-size build
      - The naming fields of the descriptor (with the pair flags) and the retire or release number are kept twice
        under separate SECDED codes. Both copies bad stays a counted residual.
      - ``tb_desc_ram``, ``tb_cmd_builder`` uncorrectable descriptor cases, the allocator unit test with planted
-       double flips and its ``first_copy_only`` fault.
+       double flips and its ``first_copy_only`` fault, tests ``ecc_descriptor`` and ``ecc_retire``.
    * - C5
      - A 160-bit key in lanes 0 and 1 loses the beat of lane 0 (or it is late, has bad parity or an uncorrectable
        tag map entry). Segment 0 reported TIMEOUT and segment 1 OK with the index of half a key. Found by the
@@ -432,21 +432,21 @@ Found while closing the full-size build
      - The tag map entry, name word and completion carry the request's pair flags, and the splitter gives the OK
        half the failed half's status with no hit.
      - ``tb_tcam_unit`` pair cases (10, each failing with the rule cut out), ``tb_splitter`` pair cases, the pair
-       fault in ``tcam-selftest``, and the top-level TCAM fault tests.
+       fault in ``tcam-selftest``, tests ``tcam_pair_lane_lost`` and ``upsets_double``.
    * - C6
      - PLL_C loses lock: ``tcam_clk`` stops and the reset pin's ODDRX1F holds its last level, so the TCAM stays out
        of reset while the device is in reset. Found by the top-level PLL_C test.
      - Medium
      - The pin is driven by a fabric flop cleared through its own reset synchronizer, which asserts without a
        clock.
-     - ``tb_tcam_io`` (fails with the old pin register), top-level PLL_C loss test.
+     - ``tb_tcam_io`` (fails with the old pin register), test ``pll_c_loss``.
    * - C7
      - ``CONTROL.tcam_reset`` set while a command is assembled: the rest of its six beats left with ``tcam_rst_n``
        low, and the TCAM lost the command. Found by the top-level TCAM hold test.
      - Medium
      - The pin is asserted only after the bit has been set for the key store read latency plus 16 cycles.
      - ``tb_tcam_unit`` sweep over 24 offsets of a command (118 beats with the pin low and 26 lost commands before
-       the fix).
+       the fix), test ``tcam_hold``.
    * - C8
      - nextpnr's static placer applies zone regions only in its legaliser and left a few hundred copy cells
        outside their zones. HeAP with the zones failed its first legalisation on a small zone and then on a voter
@@ -466,3 +466,11 @@ Found while closing the full-size build
      - Medium
      - Taken back, cause not found. The writer margin of A4 is open.
      - ``r1_one_lane``.
+   * - C10
+     - ``SCRUB_INTERVAL`` 122, the limit the specification gave, scrubs the response buffer in 10.08 ms, because each
+       scrub read takes the interval plus one cycle, and the register port accepted any value up to 16,777,215
+       (1,374 s). Found by the top-level scrub tests.
+     - Medium
+     - The register port clamps a write above 121 to 121, and the RAM table counts interval + 1 cycles.
+     - Tests ``scrub_limit`` and ``scrub_period`` (all 22 scrubbers, 5.33 ms at the default), register port unit
+       test.
