@@ -90,7 +90,9 @@ module proc_model #(
 `endif
   logic [15:0] adm_q[$];                 // searches and writes on the wire, in order, awaiting admission
   logic [23:0] tag_windex [0:65535];     // entry index of a table write
+`ifdef TB_DPI
   longint      write_adm_ps [int];       // admission time of the latest write to each entry index
+`endif
 
   initial begin
     for (int i = 0; i < 16; i++) status_count[i] = 0;
@@ -112,6 +114,8 @@ module proc_model #(
     u_send.wq.delete();
   endtask
 
+  longint adm_unmatched = 0;
+
   // The admission monitor calls this for each admission pulse of this link, in order.
   task automatic admitted(input longint t_ps);
     logic [15:0] tag;
@@ -121,13 +125,11 @@ module proc_model #(
     end
     tag = adm_q.pop_front();
     if (tag_kind[tag] == RQ_SEARCH || tag_kind[tag] == RQ_WRITE) ctx_open[tag_ctx[tag]] = 1'b1;
-    if (tag_kind[tag] == RQ_WRITE) write_adm_ps[int'(tag_windex[tag])] = t_ps;
 `ifdef TB_DPI
+    if (tag_kind[tag] == RQ_WRITE) write_adm_ps[int'(tag_windex[tag])] = t_ps;
     for (int s = 0; s < int'(tag_nkeys[tag]); s++) key_adm_ps[tag_keys[tag][319 - 80 * s -: 80]].push_back(t_ps);
 `endif
   endtask
-
-  longint adm_unmatched = 0;
 
   // SENDING
   task automatic send_packet(input logic [PKT_BITS-1:0] w, input int len, input int tag_in);

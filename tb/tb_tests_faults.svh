@@ -620,7 +620,9 @@ function automatic logic [319:0] distinct_keys(input int k);
   logic [319:0] segs;
   bit same;
   int nseg;
-  nseg = int'(shape_profile(k)[27:26]) + 1;
+  logic [31:0] profile;
+  profile = 32'(shape_profile(k));
+  nseg = int'(profile[27:26]) + 1;
   for (int tries = 0; tries < 50; tries++) begin
     segs = shape_keys(k);
     same = 0;
@@ -1003,11 +1005,12 @@ task automatic test_search_write_alternate();
   wait_quiet(20.0);
   check_key_waits("searches and writes");
 
+`ifdef TB_DPI
   // writes, matched by entry index
   worst = 0;
   over = 0;
   matched = 0;
-  foreach (u_tcam.write_q[i]) begin
+  for (int i = 0; i < u_tcam.write_q.size(); i++) begin
     e = u_tcam.write_q[i];
     if (int'(e[23:0]) < 100 || !u_proc_a.write_adm_ps.exists(int'(e[23:0]))) continue;
     wait_ns = (longint'(e[63:24]) - u_proc_a.write_adm_ps[int'(e[23:0])]) / 1000;
@@ -1017,6 +1020,7 @@ task automatic test_search_write_alternate();
   end
   report(matched > 0 && over == 0, $sformatf("searches and writes: %0d writes reached beat 0 within 1000 ns of admission (max %0d ns, %0d over)",
                                              matched, worst, over));
+`endif
   $display("searches and writes: BUSY A %0d", proc_count(0, PC_BUSY));
   wind_down();
   final_checks();

@@ -23,7 +23,7 @@ module tb_top;
   logic [4:0]  lkb_tx_d;
   logic [71:0] tcam_cmd;
   logic        tcam_first;
-  logic        tcam_valid;
+  wire         tcam_valid;   // a net, so that Icarus can force it
   logic [2:0]  tcam_par;
   logic        tcam_rst_n;
   logic        tcam_clk;
