@@ -1,7 +1,8 @@
 // Dual-clock FIFO with Gray pointers, SECDED storage and a show-ahead output.
 module async_fifo #(
   parameter int DW = 32,
-  parameter int AW = 4
+  parameter int AW = 4,
+  parameter bit STRICT_DECODE = 1'b0   // an uncorrectable word is passed on as read
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
@@ -228,7 +229,7 @@ module async_fifo #(
     assign dec_code = ram_code;
   end
 
-  secded_dec #(.DW(DW)) u_dec (.code(dec_code), .data(ram_data), .corrected(corrected_unused), .uncorrectable(ram_uncorr));
+  secded_dec #(.DW(DW), .STRICT(STRICT_DECODE)) u_dec (.code(dec_code), .data(ram_data), .corrected(corrected_unused), .uncorrectable(ram_uncorr));
 
   always_ff @(posedge rclk) begin
     if (advance) begin

@@ -1,6 +1,7 @@
 // Hamming SECDED decoder with single-bit correction and double-bit detection.
 module secded_dec #(
-  parameter int DW = 64
+  parameter int DW     = 64,
+  parameter bit STRICT = 1'b0   // correct only on odd overall parity
 ) (
   input  logic [kt_pkg::secded_cw(DW)-1:0] code,
   output logic [DW-1:0]                   data,
@@ -33,10 +34,11 @@ module secded_dec #(
   // A data bit is flipped on its syndrome alone, without the overall parity, to keep that wide XOR off the
   // data path. A double error whose syndrome names a data bit then flips it, but that word is flagged
   // uncorrectable and its data is not used.
+  // STRICT keeps the data of a double error as it was read, for users that decode it further.
   always_comb begin
     data = raw;
     for (int i = 0; i < DW; i++)
-      if (syndrome == P'(kt_pkg::secded_pos(i))) data[i] = ~raw[i];
+      if (syndrome == P'(kt_pkg::secded_pos(i)) && (overall || !STRICT)) data[i] = ~raw[i];
   end
 
   // ERROR FLAGS
