@@ -144,18 +144,39 @@ module packer_copy
     assign store_stamp[i] = p.stamp;
   end
 
+  // PACK REQUEST REGISTER
+  // The allocators sit by their links at the die edges, so each copy registers their pack requests before any
+  // logic. Admission already counts a granted request as pending, and the buffer has room for it a cycle later.
+  logic [1:0]            pack_valid_q;
+  pack_req_t [1:0]       pack_req_q;
+  logic [1:0]            pack_par_q;
+  logic [1:0][23:0]      pack_db_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pack_valid_q <= '0;
+      pack_req_q   <= '0;
+      pack_par_q   <= '0;
+    end else begin
+      pack_valid_q <= pack_valid;
+      pack_req_q   <= pack_req;
+      pack_par_q   <= pack_par;
+    end
+    pack_db_q <= pack_db;
+  end
+
   // PACK REQUEST FIELDS
   payload_t [1:0] arrival;
   logic [1:0]     pack_parity_ok;
   logic [1:0]     pack_ok;
 
   for (genvar l = 0; l < 2; l++) begin : g_pack
-    assign pack_parity_ok[l]       = !(^{pack_valid[l], pack_req[l], pack_par[l]});
-    assign pack_ok[l]              = pack_valid[l] && pack_parity_ok[l];
-    assign arrival[l] = {pack_req[l].link, pack_req[l].slot,
-                         pack_req[l].seg_mask[3] ? 2'd3 : pack_req[l].seg_mask[2] ? 2'd2 :
-                         pack_req[l].seg_mask[1] ? 2'd1 : 2'd0,
-                         pack_req[l].pair01, pack_req[l].pair23, pack_req[l].is_write, v.now[6:2]};
+    assign pack_parity_ok[l]       = !(^{pack_valid_q[l], pack_req_q[l], pack_par_q[l]});
+    assign pack_ok[l]              = pack_valid_q[l] && pack_parity_ok[l];
+    assign arrival[l] = {pack_req_q[l].link, pack_req_q[l].slot,
+                         pack_req_q[l].seg_mask[3] ? 2'd3 : pack_req_q[l].seg_mask[2] ? 2'd2 :
+                         pack_req_q[l].seg_mask[1] ? 2'd1 : 2'd0,
+                         pack_req_q[l].pair01, pack_req_q[l].pair23, pack_req_q[l].is_write, v.now[6:2]};
   end
 
   // ARRIVALS
@@ -525,8 +546,8 @@ module packer_copy
   assign odd_we       = (accept[0] && db_to_odd[0]) || (accept[1] && db_to_odd[1]);
 
   always_ff @(posedge clk) begin
-    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db[even_from_b];
-    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db[odd_from_b];
+    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db_q[even_from_b];
+    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db_q[odd_from_b];
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_window_db
