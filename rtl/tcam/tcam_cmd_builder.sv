@@ -54,11 +54,15 @@ module tcam_cmd_builder
   output logic [15:0]          lane_drop_count
 );
 
-  localparam int LAST_LATENCY = KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY;
+  // The read ports are driven from a register, because the key stores and descriptor RAMs sit far from the
+  // frame start logic, so every read returns a cycle later than the port's own latency
+  localparam int KS_LATENCY   = KS_READ_LATENCY + 1;
+  localparam int DR_LATENCY   = DR_READ_LATENCY + 1;
+  localparam int LAST_LATENCY = KS_LATENCY > DR_LATENCY ? KS_LATENCY : DR_LATENCY;
 
   // A write may start reading two cycles early, while the frame before it is still being assembled, only if
   // its captures cannot overtake that assembly, which holds for equal read latencies
-  localparam bit EARLY_WRITE = KS_READ_LATENCY == DR_READ_LATENCY;
+  localparam bit EARLY_WRITE = KS_LATENCY == DR_LATENCY;
 
   // DESCRIPTOR INTAKE
   // Tag map room and hold are judged when a frame starts. A search leaves at a fixed distance behind its
@@ -79,10 +83,18 @@ module tcam_cmd_builder
   logic       write_busy;
   logic [1:0] writes_open;          // started and not yet past the point where a search may follow
 
+  // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
+  logic hold_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) hold_q <= 1'b1;
+    else     hold_q <= hold;
+  end
+
   // A write behind a write may start at the usual time, because its own check delays it past the beats of
   // the one ahead
   assign start    = ((f == 3'd0 && (!write_busy || cur.is_write)) || (EARLY_WRITE && cur.is_write && f >= 3'd4 &&
-                     !write_busy)) && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold;
+                     !write_busy)) && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold_q;
   assign drop_cur = f == 3'd0 && cur_valid && cur_bad;
   assign active   = start || (f >= 3'd1 && f <= 3'd3);
 
@@ -131,7 +143,7 @@ module tcam_cmd_builder
   always_ff @(posedge clk) begin
     if (start) begin
       fh_tag  <= next_tag;
-      fh_time <= now + TIME_BITS'(KS_READ_LATENCY + 1);
+      fh_time <= now + TIME_BITS'(KS_LATENCY + 1);
     end
   end
 
@@ -179,23 +191,27 @@ module tcam_cmd_builder
     rd_now.last         = cur.is_write ? 1'b1 : lane_now.last;
     rd_now.is_write     = cur.is_write;
     rd_now.tag          = start ? next_tag : fh_tag;
-    rd_now.stamp        = start ? now + TIME_BITS'(KS_READ_LATENCY + 1) : fh_time;
+    rd_now.stamp        = start ? now + TIME_BITS'(KS_LATENCY + 1) : fh_time;
     rd_now.key_read     = rd_now.valid;
     rd_now.desc_read    = rd_now.valid && (!cur.is_write || k_now == 2'd0);
     rd_now.release_slot = rd_now.valid && (cur.is_write ? k_now == 2'd3 : lane_now.last);
   end
 
-  always_comb begin
-    dram_re   = '0;
-    ks_re     = '0;
-    dram_addr = '0;
-    ks_addr   = '0;
-    for (int l = 0; l < 2; l++) begin
-      dram_addr[l] = rd_now.slot;
-      ks_addr[l]   = {rd_now.slot, rd_now.seg};
+  // READ PORT REGISTER
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dram_re <= '0;
+      ks_re   <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        dram_re[l] <= rd_now.desc_read && rd_now.link == 1'(l);
+        ks_re[l]   <= rd_now.key_read && rd_now.link == 1'(l);
+      end
     end
-    if (rd_now.desc_read) dram_re[rd_now.link] = 1'b1;
-    if (rd_now.key_read)  ks_re[rd_now.link]   = 1'b1;
+    for (int l = 0; l < 2; l++) begin
+      dram_addr[l] <= rd_now.slot;
+      ks_addr[l]   <= {rd_now.slot, rd_now.seg};
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -207,8 +223,8 @@ module tcam_cmd_builder
     end
   end
 
-  assign rd_key   = rd_pipe[KS_READ_LATENCY];
-  assign rd_desc  = rd_pipe[DR_READ_LATENCY];
+  assign rd_key   = rd_pipe[KS_LATENCY];
+  assign rd_desc  = rd_pipe[DR_LATENCY];
   assign rd_done  = rd_pipe[LAST_LATENCY+1];
   assign asm_fire = rd_done.frame && rd_done.k == 2'd3;
 
@@ -356,7 +372,7 @@ module tcam_cmd_builder
       // The frame after a write may start while the write's last beats go out, so that its beat 0 follows
       // beat 5 of the write. By then the write no longer reads the key it overwrites first.
       writes_open <= writes_open + 2'(start && cur.is_write)
-                     - 2'((write_done && !write_sent) || (send_write && send_next == 3'(5 - KS_READ_LATENCY)));
+                     - 2'((write_done && !write_sent) || (send_write && send_next == 3'(5 - KS_LATENCY)));
     end
   end
 

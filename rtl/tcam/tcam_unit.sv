@@ -133,19 +133,26 @@ module tcam_unit
   logic [8:0]     release_wdata;
   logic [1:0]     release_room;
 
+  // The room flag is registered to keep the level adder off the frame start. Judged that late, a start may
+  // meet up to five releases of earlier frames not yet counted, plus its own four, so room means at least ten
+  // free entries of sixteen.
   for (genvar l = 0; l < 2; l++) begin : g_release
-    logic [3:0] level;
+    logic [4:0] level;
     logic       empty;
     logic [8:0] head;
 
-    tcam_small_fifo #(.DW(9), .AW(3)) u_skid (
+    tcam_small_fifo #(.DW(9), .AW(4)) u_skid (
       .clk(tcam_clk), .rst(tcam_rst), .we(release_we[l]), .wdata(release_wdata),
       .re(!rel_full[l]), .rdata(head), .empty(empty), .level(level)
     );
 
     assign rel_we[l]       = !empty && !rel_full[l];
     assign rel_slot[l]     = head;
-    assign release_room[l] = level <= 4'd3;
+
+    always_ff @(posedge tcam_clk) begin
+      if (tcam_rst) release_room[l] <= 1'b0;
+      else          release_room[l] <= level <= 5'd6;
+    end
   end
 
   // COMMAND BUILDER
@@ -175,10 +182,10 @@ module tcam_unit
   );
 
   // TCAM RESET PIN
-  // CONTROL.tcam_reset stops new frames at once, but a frame that has started still leaves all six beats.
-  // The pin is asserted only once the hold has lasted longer than a frame takes from its start to its
+  // CONTROL.tcam_reset stops new frames from the next cycle, but a frame that has started still leaves all six
+  // beats. The pin is asserted only once the hold has lasted longer than a frame takes from its start to its
   // last beat at the output register, so no beat leaves with the pin low and no command is cut.
-  localparam int FRAME_CYCLES = (KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY) + 12;
+  localparam int FRAME_CYCLES = (KS_READ_LATENCY > DR_READ_LATENCY ? KS_READ_LATENCY : DR_READ_LATENCY) + 14;
   localparam int DRAIN_CYCLES = FRAME_CYCLES + 4;
 
   logic [5:0] hold_cycles;
