@@ -821,12 +821,34 @@ module packer_copy
     end
   end
 
+  // ADMISSION REQUEST REGISTER
+  // Registered on entry like the pack requests. The allocator waits for each answer and has at most two
+  // requests outstanding, so the added cycle delays answers without changing their order.
+  logic [1:0]      adm_req_q;
+  logic [1:0][2:0] adm_lanes_q;
+  logic [1:0]      adm_write_q;
+  logic [1:0]      adm_par_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adm_req_q   <= '0;
+      adm_lanes_q <= '0;
+      adm_write_q <= '0;
+      adm_par_q   <= '0;
+    end else begin
+      adm_req_q   <= adm_req;
+      adm_lanes_q <= adm_lanes;
+      adm_write_q <= adm_write;
+      adm_par_q   <= adm_par;
+    end
+  end
+
   // INPUT PARITY
   // Errors reach the statistics through a register, which keeps the output vote off these paths
   logic adm_error;
 
   for (genvar l = 0; l < 2; l++) begin : g_adm_parity
-    assign adm_parity_ok[l] = !(^{adm_req[l], adm_lanes[l], adm_write[l], adm_par[l]});
+    assign adm_parity_ok[l] = !(^{adm_req_q[l], adm_lanes_q[l], adm_write_q[l], adm_par_q[l]});
   end
 
   always_ff @(posedge clk) begin
@@ -867,9 +889,9 @@ module packer_copy
     adm_qbad_n    = v.adm_qbad;
     adm_qneed_n   = v.adm_qneed;
     for (int l = 0; l < 2; l++) begin
-      in_valid[l] = adm_req[l] || !adm_parity_ok[l];
-      in_bad[l]   = !adm_parity_ok[l] || (!adm_write[l] && (adm_lanes[l] == 3'd0 || adm_lanes[l] > 3'd6));
-      in_need[l]  = adm_write[l] ? WRITE_CHARGE : {1'b0, adm_lanes[l]};
+      in_valid[l] = adm_req_q[l] || !adm_parity_ok[l];
+      in_bad[l]   = !adm_parity_ok[l] || (!adm_write_q[l] && (adm_lanes_q[l] == 3'd0 || adm_lanes_q[l] > 3'd6));
+      in_need[l]  = adm_write_q[l] ? WRITE_CHARGE : {1'b0, adm_lanes_q[l]};
       if (ack_n[l]) begin
         adm_pending_n[l] = adm_queued_v[l] || in_valid[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];
