@@ -874,6 +874,29 @@ module tb_tcam_unit #(
       tcam_hold <= 1'b0;
       wait_all(3000);
     end
+    // RELEASES HELD BACK BY THE ALLOCATOR
+    // With link 0's release FIFO full, every release waits in the skid queue, and frames must stop while a start
+    // could still overflow it. The six descriptors fit the descriptor FIFO, and a release lost to an overflow
+    // shows in the release count below.
+    begin
+      int q [24];
+      int base;
+      int held;
+      base = cmd_count;
+      for (int i = 0; i < 24; i++) new_request(0, 1500 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      // Driven between the edges, so the release monitor and the skid queue see the same level
+      @(posedge tcam_clk) #1ns rel_full = 2'b01;
+      for (int c = 0; c < 6; c++) begin
+        lanes(q[4*c], 0, q[4*c+1], 0, q[4*c+2], 0, q[4*c+3], 0);
+        send_search();
+      end
+      repeat (200) @(posedge tcam_clk);
+      held = u_tcam.commands - base;
+      check(held >= 2 && held <= 4, $sformatf("%0d of 6 commands left while releases were held, want 2 to 4", held));
+      @(posedge tcam_clk) #1ns rel_full = 2'b00;
+      wait_all(3000);
+    end
+
     check(beats_in_reset == 0, $sformatf("%0d command beats left with the reset pin asserted", beats_in_reset));
     check(cut_commands == 0, $sformatf("%0d commands left cut short", cut_commands));
 
