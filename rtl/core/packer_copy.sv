@@ -144,18 +144,39 @@ module packer_copy
     assign store_stamp[i] = p.stamp;
   end
 
+  // PACK REQUEST REGISTER
+  // The allocators sit by their links at the die edges, so each copy registers their pack requests before any
+  // logic. Admission already counts a granted request as pending, and the buffer has room for it a cycle later.
+  logic [1:0]            pack_valid_q;
+  pack_req_t [1:0]       pack_req_q;
+  logic [1:0]            pack_par_q;
+  logic [1:0][23:0]      pack_db_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pack_valid_q <= '0;
+      pack_req_q   <= '0;
+      pack_par_q   <= '0;
+    end else begin
+      pack_valid_q <= pack_valid;
+      pack_req_q   <= pack_req;
+      pack_par_q   <= pack_par;
+    end
+    pack_db_q <= pack_db;
+  end
+
   // PACK REQUEST FIELDS
   payload_t [1:0] arrival;
   logic [1:0]     pack_parity_ok;
   logic [1:0]     pack_ok;
 
   for (genvar l = 0; l < 2; l++) begin : g_pack
-    assign pack_parity_ok[l]       = !(^{pack_valid[l], pack_req[l], pack_par[l]});
-    assign pack_ok[l]              = pack_valid[l] && pack_parity_ok[l];
-    assign arrival[l] = {pack_req[l].link, pack_req[l].slot,
-                         pack_req[l].seg_mask[3] ? 2'd3 : pack_req[l].seg_mask[2] ? 2'd2 :
-                         pack_req[l].seg_mask[1] ? 2'd1 : 2'd0,
-                         pack_req[l].pair01, pack_req[l].pair23, pack_req[l].is_write, v.now[6:2]};
+    assign pack_parity_ok[l]       = !(^{pack_valid_q[l], pack_req_q[l], pack_par_q[l]});
+    assign pack_ok[l]              = pack_valid_q[l] && pack_parity_ok[l];
+    assign arrival[l] = {pack_req_q[l].link, pack_req_q[l].slot,
+                         pack_req_q[l].seg_mask[3] ? 2'd3 : pack_req_q[l].seg_mask[2] ? 2'd2 :
+                         pack_req_q[l].seg_mask[1] ? 2'd1 : 2'd0,
+                         pack_req_q[l].pair01, pack_req_q[l].pair23, pack_req_q[l].is_write, v.now[6:2]};
   end
 
   // ARRIVALS
@@ -525,8 +546,8 @@ module packer_copy
   assign odd_we       = (accept[0] && db_to_odd[0]) || (accept[1] && db_to_odd[1]);
 
   always_ff @(posedge clk) begin
-    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db[even_from_b];
-    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db[odd_from_b];
+    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db_q[even_from_b];
+    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db_q[odd_from_b];
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_window_db
@@ -800,12 +821,34 @@ module packer_copy
     end
   end
 
+  // ADMISSION REQUEST REGISTER
+  // Registered on entry like the pack requests. The allocator waits for each answer and has at most two
+  // requests outstanding, so the added cycle delays answers without changing their order.
+  logic [1:0]      adm_req_q;
+  logic [1:0][2:0] adm_lanes_q;
+  logic [1:0]      adm_write_q;
+  logic [1:0]      adm_par_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      adm_req_q   <= '0;
+      adm_lanes_q <= '0;
+      adm_write_q <= '0;
+      adm_par_q   <= '0;
+    end else begin
+      adm_req_q   <= adm_req;
+      adm_lanes_q <= adm_lanes;
+      adm_write_q <= adm_write;
+      adm_par_q   <= adm_par;
+    end
+  end
+
   // INPUT PARITY
   // Errors reach the statistics through a register, which keeps the output vote off these paths
   logic adm_error;
 
   for (genvar l = 0; l < 2; l++) begin : g_adm_parity
-    assign adm_parity_ok[l] = !(^{adm_req[l], adm_lanes[l], adm_write[l], adm_par[l]});
+    assign adm_parity_ok[l] = !(^{adm_req_q[l], adm_lanes_q[l], adm_write_q[l], adm_par_q[l]});
   end
 
   always_ff @(posedge clk) begin
@@ -846,9 +889,9 @@ module packer_copy
     adm_qbad_n    = v.adm_qbad;
     adm_qneed_n   = v.adm_qneed;
     for (int l = 0; l < 2; l++) begin
-      in_valid[l] = adm_req[l] || !adm_parity_ok[l];
-      in_bad[l]   = !adm_parity_ok[l] || (!adm_write[l] && (adm_lanes[l] == 3'd0 || adm_lanes[l] > 3'd6));
-      in_need[l]  = adm_write[l] ? WRITE_CHARGE : {1'b0, adm_lanes[l]};
+      in_valid[l] = adm_req_q[l] || !adm_parity_ok[l];
+      in_bad[l]   = !adm_parity_ok[l] || (!adm_write_q[l] && (adm_lanes_q[l] == 3'd0 || adm_lanes_q[l] > 3'd6));
+      in_need[l]  = adm_write_q[l] ? WRITE_CHARGE : {1'b0, adm_lanes_q[l]};
       if (ack_n[l]) begin
         adm_pending_n[l] = adm_queued_v[l] || in_valid[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];
