@@ -44,7 +44,7 @@ First review
        and keys waited over 1 us.
      - High
      - The packer issues against credits, with at most four commands between it and the pins. Admission is
-       charged in command slots and the limit follows from the 1 us bound (953 ns with 13 slots since A3).
+       charged in command slots and the limit follows from the 1 us bound (976 ns with 13 slots since A3 and C11).
      - Tests ``r3_four_lane``, ``r3_three_lane`` and ``r3_writes`` (every admitted key reaches beat 0 within
        1 us), ``full_reference`` (no BUSY, see B12). Packer model run at the reference load
        (``runs/packer_model/README.md``).
@@ -185,7 +185,7 @@ Found while fixing the formats and pins
      - A packer that holds any command short of four lanes can wait its full hold with a full admission charge
        queued behind it, so hold and drain add (about 1.4 us with a 40-cycle hold and 13 slots).
      - High
-     - The packer holds a command only when it contains every pending key. The bound is then 953 ns (see A3).
+     - The packer holds a command only when it contains every pending key. The bound is then 976 ns (see A3 and C11).
      - Packer unit test (a lone single waits its hold, a full request leaves at once). Test ``single_then_pairs``
        (a single key then a run of pairs on both links: never more than one command under three lanes per round,
        key waits at most 465 ns).
@@ -352,10 +352,10 @@ the run records of that build.
      - Medium
      - The database numbers travel in the descriptor FIFO word and beat 0 of a search leaves while the keys are
        read. Writes stay on the checked path and start their reads early. The charge is counted in quarter slots
-       and a write is charged two and a half slots. Bound 953 ns. The first form, with writes costing eight tcam
-       cycles of port time, raised BUSY to 50 and 113 of about 24,400 requests, which the packer model showed once
-       it modelled that loss.
-     - ``tb_cmd_builder`` (push to beat 0 in 68 ns, write spacing, uncorrectable descriptor cases), ``tb_desc_ram``,
+       and a write is charged two and a half slots. Bound 953 ns, and 976 ns since the registered request ports
+       of C11. The first form, with writes costing eight tcam cycles of port time, raised BUSY to 50 and 113 of
+       about 24,400 requests, which the packer model showed once it modelled that loss.
+     - ``tb_cmd_builder`` (push to beat 0 in 68 ns, 78 ns since C11, write spacing, uncorrectable descriptor cases), ``tb_desc_ram``,
        ``runs/packer_busy/``.
    * - A4
      - Result path margin held only for the old charge. A command-count charge lets 13 commands of four one-segment
@@ -474,3 +474,12 @@ Found while closing the full-size build
      - The register port clamps a write above 121 to 121, and the RAM table counts interval + 1 cycles.
      - Tests ``scrub_limit`` and ``scrub_period`` (all 22 scrubbers, 5.33 ms at the default), register port unit
        test.
+   * - C11
+     - In the unzoned full-size run of 860ba97 the pack request route from the allocators at the die edges to the
+       packer's lane-database LUT RAM took 16.25 ns on ``core_clk`` (14.13 ns of it routing), and the key store
+       read enable reached the scrubber through ten LUT levels of the command builder (15.51 ns on ``tcam_clk``).
+     - High
+     - Each packer copy registers the pack and admission requests before any logic, and the command builder drives
+       the key store and descriptor read ports from a register, with the TCAM hold and release room registered.
+       The 1 us bound grows to 976 ns.
+     - ``runs/full_unzoned/`` (before and after), ``tb_tcam_unit`` release back-pressure case.

@@ -434,7 +434,7 @@ that command returns the beat ``8A3000ABC0``.
 
 ``tcam_rst_n`` is low while the device is in reset, including while PLL_C has lost lock, and while
 ``CONTROL.tcam_reset`` is 1. Setting ``CONTROL.tcam_reset`` lets the command in progress leave whole, and the pin
-falls at most 20 tcam cycles after the bit reaches the tcam domain, so no beat is sent while that hold keeps the pin
+falls at most 22 tcam cycles after the bit reaches the tcam domain, so no beat is sent while that hold keeps the pin
 low. A device reset instead drops the pin at once, without waiting for ``tcam_clk``, and the command it cuts may show
 up to two more valid beats after the pin falls. While the TCAM is held in reset no command is issued. Admitted
 requests wait in the packer, new requests get BUSY once the admission charge is full, and the latency bounds of the

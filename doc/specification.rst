@@ -355,8 +355,8 @@ has lost lock and ``tcam_clk`` has stopped, and it is released on a ``tcam_clk``
 several cycles after the release, so the release is not timed against the forwarded clock.
 
 ``CONTROL.tcam_reset`` stops issue at a command boundary before the pin is asserted. The command builder starts no
-new command from the cycle in which it sees the bit, and a command already started leaves all six beats. The pin
-is asserted once the bit has been set for the key store read latency plus 16 tcam cycles (19 in the device), longer
+new command from the cycle after it sees the bit, and a command already started leaves all six beats. The pin is
+asserted once the bit has been set for the key store read latency plus 18 tcam cycles (21 in the device), longer
 than a command takes from its start to its last beat at the output register. No beat leaves while the pin is low,
 and no command is cut. When the bit is cleared the pin is released in the next cycle, and the first command can
 follow no earlier than seven cycles later.
@@ -946,8 +946,8 @@ processor as a wrong field in one result.
    * - Parser gearbox and key store write data
      - under 10 core cycles
      - One key or field of one request is wrong (the key store encodes what it is given)
-   * - Command builder beats and the I/O output registers
-     - 6 to 12 tcam cycles
+   * - Command builder read addresses, beats and the I/O output registers
+     - 7 to 13 tcam cycles
      - ``tcam_par`` mismatch at the TCAM, or one wrong key
    * - Response input registers and the tag tracker's data path
      - 2 to 4 tcam cycles
@@ -1045,19 +1045,20 @@ port drains one command per 60 ns. The wait is therefore at most
 
     t_write + max(``HOLD_LIMIT`` x 13.3 ns, (``ADMIT_LIMIT`` - 1) x 60 ns) + t_decide + t_build,
 
-where t_write is admission to the packer buffer (2 core cycles plus one per segment, at most 80 ns), t_decide is
-one decision round (4 core cycles, 53 ns) and t_build is descriptor to beat 0 at the pins with the port idle. Beat 0
-of a search leaves from the descriptor FIFO word, which carries the lanes' valid bits and database numbers, while
-the keys are read. We take t_build as 10 tcam cycles (100 ns): 15 cycles were measured at the top level before beat
-0 left from the FIFO word, and that change saves five. The command builder's unit test measures 68 ns to its output
-registers. The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple of
-four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 80 + 720 + 53 + 100 = 953 ns
-for any ``HOLD_LIMIT`` up to 52 cycles, and 980 ns for 53 to 56. Larger values break the bound, and so does
-``ADMIT_LIMIT`` = 14 (1,013 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
+where t_write is admission to the packer buffer (3 core cycles plus one per segment, at most 93 ns, since each
+packer copy registers the request before it decides), t_decide is one decision round (4 core cycles, 53 ns) and
+t_build is descriptor to beat 0 at the pins with the port idle. Beat 0 of a search leaves from the descriptor FIFO
+word, which carries the lanes' valid bits and database numbers, while the keys are read. We take t_build as 11 tcam
+cycles (110 ns): 15 cycles were measured at the top level before beat 0 left from the FIFO word, that change saves
+five, and the builder's registered read ports add one. The command builder's unit test measures 78 ns to its
+output registers. The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple of
+four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 93 + 720 + 53 + 110 = 976 ns
+for any ``HOLD_LIMIT`` up to 52 cycles. Larger values break the bound (1,003 ns for 53 to 56), and so does
+``ADMIT_LIMIT`` = 14 (1,036 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
 every command it covers, writes and the command before each write included, takes at most 60 ns of port time per
 slot charged.
 
-Measured from the request's last word at the receiver pins, the same bound is 155 ns longer (1.09 us), because the
+Measured from the request's last word at the receiver pins, the same bound is 168 ns longer (1.14 us), because the
 receiver, the packet FIFO crossing and the parser come before admission. A test that times keys from the pins must
 use that figure, or take the admission time from a probe.
 
@@ -1301,9 +1302,9 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Deserializer, alignment, CRC and length check, packet commit
      - 48 ns
    * - Packet FIFO crossing and parser to admission
-     - 128 ns
+     - 141 ns
    * - Admission to beat 0 at the pins (bound above)
-     - 953 ns
+     - 976 ns
    * - Response capture, the falling-edge and rising-edge stages, tag tracker
      - 45 ns
    * - Splitter: bank reads, SECDED, CRC-16, up to 8 words into the result store
@@ -1316,15 +1317,15 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
    * - Total
-     - 2.88 us
+     - 2.92 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns, and the
 splitter's writer puts one word per tcam cycle into the result store, six words per 60 ns. Their 208 words take
 2,080 ns, so the last result waits 1,300 ns behind the others. The result store and the crossing FIFO also move one
 word per tcam cycle, and the transmitter 125 M words/s, so no second queue forms after the writer. The 3 us bound
-therefore holds with 0.12 us to spare for a burst that finds the queue empty, and the 1 us packer bound holds with
-47 ns to spare. One-segment searches at line rate need 100 M result words/s, exactly the writer's rate, so at that
+therefore holds with 84 ns to spare for a burst that finds the queue empty, and the 1 us packer bound holds with
+24 ns to spare. One-segment searches at line rate need 100 M result words/s, exactly the writer's rate, so at that
 load a backlog left by one burst does not drain, and a second burst would add to it. The architecture asks for a
 writer margin of at least 10%, which the build does not have (see the README's known issues). The step figures are counted
 from the register stages of the RTL.
