@@ -1,50 +1,66 @@
-# Full-size place and route without zones, commit 860ba97
+# Full-size place and route without zones
 
-The RTL of commit 860ba97 (all timing work of this round merged, the two-word result path taken back) placed and
-routed without the zone script, to see the full-size timing of the build apart from the zones. The zoned runs of
-the same netlist are recorded in `runs/full_zoned/`.
+The build's RTL placed and routed without the zone script, to measure its full-size timing apart from the zones
+(no zoned run routed in time, see `runs/full_zoned/`). Two netlists were run: commit 860ba97, with all the timing
+work of this round merged, and commit 7f5f876, which adds a register on the pack and admission requests in each
+packer copy and on the command builder's read ports (review row C11). The RTL of 7f5f876 is the final RTL of this
+round; later commits only add the strict decode of the retire and release FIFOs' inner copies, documents and run
+records.
 
 ```
 make synth
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json build/synth/kaimai_top.json --lpf constraints/kaimai_top.lpf \
-  --seed 1 --placer static --router router1 --write routed.json --report report.json --detailed-timing-report --sdf routed.sdf
-python3 flow/timing_summary.py RUN --worst 5
+  --seed N --placer static --router router1 --write routed.json --report report.json --detailed-timing-report --sdf routed.sdf
+python3 flow/timing_summary.py --seeds RUN1 RUN2 RUN3 RUN4
 make voted-paths RUN=... ; make cdc-routed RUN=... ; python3 flow/zone_check.py RUN/routed.json
 ```
 
-Placement took about 11 minutes and router1 279 s. TRELLIS_COMB 65,245 of 83,640 (78%), TRELLIS_FF 30,176, 112
-DP16KD, 459 TRELLIS_RAMW.
+Placement takes about 11 minutes and router1 270 to 290 s per seed. Commit 7f5f876: 54,229 LUT4, 3,071 CCU2C,
+30,548 FF, 112 DP16KD, 459 DPR16X4 in synthesis; TRELLIS_COMB 65,327 of 83,640 (78%) after packing.
 
-| clock | target MHz | aaf00f0 (`runs/pnr/`) | 860ba97 |
-|---|---|---|---|
-| core_clk | 75 | 63.88 | 61.52 |
-| tcam_clk | 100 | 55.56 | 64.47 |
-| rx clock A / B | 125 | 108.85 / 128.49 | 136.44 / 151.47 |
-| tx clock A / B | 125 | 151.22 / 145.45 | 158.70 / 156.45 |
-| tcam_cap_clk | 100 | 554.32 | 469.92 |
+## Achieved MHz
 
-Hold: no `Hold/min time violations` line in a complete timing section, so 0 by `flow/timing_summary.py`.
+| clock | target | aaf00f0 (`runs/pnr/`) | 860ba97 seed 1 | 7f5f876 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|
+| core_clk | 75 | 63.88 | 61.52 | 72.60 | 73.51 | 76.07 | 75.70 |
+| tcam_clk | 100 | 55.56 | 64.47 | 79.81 | 79.01 | 74.12 | 84.47 |
+| rx clock A | 125 | 108.85 | 136.44 | 152.00 | 159.36 | 146.22 | 140.27 |
+| rx clock B | 125 | 128.49 | 151.47 | 123.23 | 122.55 | 122.13 | 155.79 |
+| tx clock A | 125 | 151.22 | 158.70 | 164.55 | 167.42 | 153.42 | 153.26 |
+| tx clock B | 125 | 145.45 | 156.45 | 160.31 | 165.10 | 167.93 | 155.42 |
+| tcam_cap_clk | 100 | 554.32 | 469.92 | 344.47 | 373.69 | 340.83 | 317.06 |
+| hold violations | | not parsed | 0 | 0 | 0 | 0 | 0 |
 
-Both receive clocks now meet 125 MHz at full size. The two clocks that fail have new worst paths:
+No seed meets every clock, so the release rule (the committed seed and one other) is not met. Seed 4 misses only
+tcam_clk. Hold is 0 on every run by `flow/timing_summary.py`: the timing section is complete and carries no
+`Hold/min time violations` line. nextpnr gives the global clock network no delay, so this hold check sees no
+clock-tree skew.
+
+## Worst paths of 7f5f876
 
 ```
-core_clk 16.25 ns, 2.12 ns logic, 14.13 ns routing
-  g_link[0].u_req_core.u_alloc.u_copy2.out_q -> pack_valid, pack_req -> u_packer.u_copy1 input parity
-  -> pack_valid -> pack_error -> db_even.3.1 DPRAM WAD1 (the packer's lane-database LUT RAM)
-tcam_clk 15.51 ns, 3.10 ns logic, 12.41 ns routing, ten LUT levels
-  u_tcam_unit.g_release[1].u_skid.wptr -> u_builder.cur_bad -> tcam_hold -> u_builder.k_now -> rd_now
-  -> g_link[0].u_req_core.ks_re -> u_keys.u_ram.scrub_rd -> scrub_due LSR (4.20 ns on the last net)
+core_clk, seed 1: g_link[1].u_req_core.u_alloc.u_copy1.state_q, 13.77 ns (voted allocator state)
+core_clk, seed 4: u_regport.read_word, 13.21 ns; u_packer.u_copy1.state_own, 13.08 ns
+tcam_clk, seeds 1 and 4: u_req_core.u_ret_fifo.mem DPRAM WD, 12.50 and 11.84 ns
+  (the twin-coded retire word written into the retire FIFO's LUT RAM)
+rx clock B, seed 1: u_packet.end_valid -> end_overflow -> room_data -> push -> queue_wr CE,
+  8.11 ns, 1.29 ns logic and 6.82 ns routing
 ```
 
-The first comes from the allocators' admission requests, which leave link A's allocator at the left edge and
-drive the packer's new lane-database RAM in the middle of the die in the same cycle. The second is the command
-builder's read decision, which now includes the write start and the TCAM reset drain, feeding the key store's
-scrubber. Both are new with the work of this round and need a register each.
+The core_clk misses are voted loops of the allocator, the packer and a register read mux, each within about
+0.5 ns of the period. tcam_clk is now limited by the retire FIFO's write side, whose word carries the context twice
+under two SECDED codes (review row C4) and is encoded and written in one cycle. Link B's receive clock varies with
+placement: the packet commit decision is spread over a wide area on three of the four seeds.
 
-Voted paths (`make voted-paths`): every unit within its period, the worst being the tag tracker at 9.588 of
-10.000 ns and the allocators at 11.250 and 10.986 of 13.333 ns. Routed crossings (`make cdc-routed`): 101
-crossings, 93 with a routed fabric path, all 93 within their bound; the other 8 are dual-clock block RAMs.
+## Other checks on 7f5f876 seed 1
 
-The zone check fails, as it must without the zone script: 42,694 copy cells lie outside their zones.
+- Voted paths (`make voted-paths`): all 11 units within their period; the tag tracker 9.532 of 10.000 ns, the
+  allocators 10.144 and 10.044 of 13.333 ns, the packer 7.968 ns.
+- Routed crossings (`make cdc-routed`): 101 crossings, 93 with a routed fabric path, all 93 within their bound;
+  the other 8 are dual-clock block RAMs.
+- Zone check: fails, as it must without the zone script (42,694 copy cells outside their zones on 860ba97).
+- Output skew: `flow/output_skew.py` fails on this run (`tcam_par[2]: the SDF lacks an arc of its path`), so the
+  skew across the 79 TCAM output registers is not reported from the routed design.
+- `placement.png` is seed 1 of 7f5f876.
 
-Not checked here: other seeds, and the bitstream.
+Not checked: the bitstream of these runs.
