@@ -56,25 +56,30 @@ Targets run outside CI:
 
 ## Status
 
-The device is built at full size and passes its unit testbenches. Every figure names the run and the commit it
-comes from. The RTL of the figures below is that of commit 860ba97 unless a row says otherwise; later commits
-changed documents and flow records only, except where a row names them.
+The device is built at full size and passes its testbenches, but timing is not met at full size and the zoned
+layout does not route (see the known issues). Every figure names the run and the commit it comes from. The final RTL
+of this round is that of commit 896ed61 (commit 7f5f876 plus the strict decode of the retire and release FIFOs);
+later commits change documents, records, the testbench and the flow, except where a row says otherwise.
 
 | item | state | source |
 |---|---|---|
-| Synthesis | 54,750 LUT4, 3,034 CCU2C, 30,522 FF, 112 DP16KD, 479 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 860ba97 |
-| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.4%, worst key wait 745 ns, in-device time at most 1,523 ns, BUSY 11 of 12,308 (0.09%), only the no-BUSY check fails | `make tb-full SEED=1` on 860ba97 |
-| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.4%, worst key wait 765 ns, in-device time at most 1,496 ns, BUSY 11 of 12,162 (0.09%), only the no-BUSY check fails | `make tb-full SEED=2` on 860ba97 |
+| Synthesis | 54,229 LUT4, 3,071 CCU2C, 30,548 FF, 112 DP16KD, 459 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 7f5f876 |
+| Short top-level suite against the C++ reference model (52 tests: the 26 earlier ones, 18 fault and reset tests, 8 upset, scrub and uncorrectable-word tests) | see the CI row | `tests/cases/tb_short.list` |
+| CI (`make ci` from a clean clone) | CI_RESULT | CI_SOURCE |
+| Top-level fault and reset tests | 18 of 18 pass on seeds 1 and 2 (each domain's reset alone, framing loss on each link, relock while sending, TCAM lost, bad-parity and late beats, credit repeat, P3, P4, one-lane line rate on both links, burst at the admission limit) | branch work merged as 95a03bb, run on main 99ee29d |
+| Upset campaign | 5,959 single upsets over all runs (every triplicated copy, 22 RAMs, 12 FIFOs), every one masked, every RAM error counter exact; double-bit words and the three uncorrectable-word cases pass | `upsets_short`, `upsets_full`, `upsets_double`, `ecc_*` on 99ee29d merged, seeds 1 and 2 |
+| Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval (response buffer); the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109 |
+| Full-length run at the reference load, 500 us, seed 1 | TBFULL1 | TBFULL_SOURCE |
+| Same, seed 2 | TBFULL2 | TBFULL_SOURCE |
 | Packer model at the reference load | 0.107% BUSY over three 20 ms runs, worst wait 767 ns | `runs/packer_busy/`, commit 723cbcb |
 | Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e |
 | Link receiver out of context with 2-tile zones | 181.23 / 182.02 / 187.58 MHz rx against 167, 143.53 / 142.61 / 143.31 MHz core against 100, seeds 1 to 3 | `runs/link_ooc/`, commit 009e831 |
 | Link transmitter out of context | 189.21 / 186.01 / 178.51 MHz tx against 167, 152.65 / 148.90 / 145.20 MHz tcam against 133 | `runs/link_ooc/`, commit 009e831 |
 | Tag tracker out of context with its zones | 138.81 / 138.08 / 140.79 MHz against 133, seeds 1 to 3 | `runs/tcam_ooc/`, commit fe777bf |
-| Allocator out of context with its zones | core_clk 102.12 / 94.88 MHz (e2d0dbf seeds 1, 2) and 98.26 MHz (6b1746e seed 2) against 100; key store side 131.42 / 124.47 / 140.65 MHz against 133 | `runs/core_ooc/` |
-| Full place and route without zones | core_clk 61.52 of 75, tcam_clk 64.47 of 100, both rx and tx clocks met, no hold violation, voted paths and crossings within bound, zone check fails as expected | `runs/full_unzoned/`, commit 860ba97 |
-| Zoned full place and route | see below | `runs/full_zoned/`, commit 860ba97 |
+| Full place and route without zones, four seeds | core_clk 72.60 / 73.51 / 76.07 / 75.70 of 75 MHz, tcam_clk 79.81 / 79.01 / 74.12 / 84.47 of 100 MHz, link B rx 123.23 / 122.55 / 122.13 / 155.79 of 125 MHz, every other clock met, no hold violation; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 7f5f876 |
+| Zoned full place and route | does not complete (legaliser, routing) | `runs/full_zoned/`, commits 77e7cdc and 860ba97 |
 | Hold check of the timing summary | fails on a case with a known hold violation, refuses damaged logs | `make hold-selftest` (in CI), `runs/hold_check/` |
-| Zone check | fails on an unzoned placement (42,694 copy cells outside), self-test catches 5 planted faults | `runs/full_unzoned/`, `python3 flow/zone_check.py --self-test` |
+| Four-state Icarus run | FOURSTATE | FOURSTATE_SOURCE |
 
 ## Known issues
 
@@ -84,23 +89,31 @@ changed documents and flow records only, except where a row names them.
   `runs/full_zoned/`): HeAP with the zones fails its first legalisation; the SA placer is far too slow at this
   size; binding the copies in their zones from an unzoned placement doubles the wire length, does not route with
   router2 and leaves LUT RAM pairs unroutable; the static placer with the zones and the pre-route repair placed the
-  smaller netlist of 60ea2fd with every copy in its zone, but router1 had 23,052 arcs left after 52 minutes, and on
-  the netlist of 860ba97 its strict legaliser did not finish on any of four seeds (see `runs/full_zoned/`). The
-  zones are the congestion hotspots (overuse 16.4 per tile inside against 5.2 outside).
-- Timing at full size: the unzoned run of 860ba97 (`runs/full_unzoned/`) meets every receive and transmit clock but
-  reaches 61.52 of 75 MHz on core_clk and 64.47 of 100 MHz on tcam_clk. No zoned run has routed, so no timing,
-  voted path or crossing figure of the zoned layout exists, and the release rule of four seeds is not met.
-- Zone fill: packer copies 1 and 2 fill 68.1% and 70.7% of their zones and allocator B copy 1 fills 79.4%, above
-  the aim of about 65% (`python3 flow/zones.py --netlist`, netlist of 860ba97), because the allocator and packer
-  copies grew with this round's pipelining and the zone table could not be rearranged in time.
+  smaller netlist of 60ea2fd with every copy in its zone, but router1 had 23,052 arcs left after 52 minutes. On the
+  final RTL its strict legaliser did not finish within 55 minutes on any of four seeds with the enlarged zone table,
+  and with the previous table one seed legalised and was still routing (149,146 arcs left after 12 minutes) when the
+  session ended (`runs/full_zoned/`). The zones are the congestion hotspots (overuse 16.4 per tile inside against
+  5.2 outside).
+- Timing at full size is not met. Unzoned, on four seeds of commit 7f5f876 (`runs/full_unzoned/`), core_clk reaches
+  72.60 to 76.07 MHz against 75 (seeds 3 and 4 meet it), tcam_clk 74.12 to 84.47 MHz against 100, and link B's
+  receive clock 122.13 to 155.79 MHz against 125 (seed 4 meets it); no seed meets every clock, so the release rule
+  is not met. Three rounds of fixes (the first build, this round's FIFO, allocator and tracker pipelining, and the
+  registered request and read ports) took core_clk from 63.88 and tcam_clk from 55.56 MHz. What limits them now:
+  the voted loops of the allocator and packer and a register read multiplexer on core_clk, the retire FIFO's twin
+  codeword write on tcam_clk, and the spread of link B's packet commit logic. No zoned run has routed, so no timing,
+  voted path or crossing figure of the zoned layout exists.
+- Zone fill: packer copies 1 and 2 fill 68.3% and 71.1% of their zones and allocator B copy 1 fills 79.4%, above
+  the aim of about 65% (`python3 flow/zones.py --netlist`, netlist of 7f5f876, which fails on them), because the
+  allocator and packer copies grew with this round's pipelining and the zone table could not be rearranged in
+  time.
 - Seven small units keep two copies in one clock spine strip (listed in the zone table), and pairs of copies in one
   quadrant stay exposed to its clock selection bit; the answer is the device's configuration error detection and
   reconfiguration.
 - nextpnr gives every arc of the global clock network 0 ns, so neither the hold check nor `flow/output_skew.py` sees
   clock-tree skew, and the output skew across the 79 TCAM output registers is an assumed figure in the TCAM port
-  budget.
-- BUSY results at the reference load: 11 of 12,308 and 11 of 12,162 requests in the 500 us runs of seeds 1 and 2
-  (0.09%), and 0.107% in the packer model (`runs/packer_busy/`). The three changes tried (beat 0 from the
+  budget. `flow/output_skew.py` itself fails on the final runs (the SDF lacks an arc of the `tcam_par[2]` path).
+- BUSY results at the reference load: TBFULL_BUSY in the 500 us runs of seeds 1 and 2 (TBFULL_SOURCE), and 0.107%
+  in the packer model (`runs/packer_busy/`). The three changes tried (beat 0 from the
   descriptor FIFO word, the charge in quarter slots, early write start) roughly halved the share, and a 32-entry
   packer buffer changes it by one or two requests in 20 ms in the model, so it was not built. With random arrival
   gaps the 1 us bound leaves about 13 commands of queue, and the bursts of the Poisson arrivals exceed it now and
@@ -114,6 +127,11 @@ changed documents and flow records only, except where a row names them.
   133 on the key store side (`runs/core_ooc/`), and its routed zone check fails (carry cells just outside the zone
   in the out-of-context flow). The packer reaches 98.26 MHz against 100 on one seed with one cell outside its zone
   (`runs/packer_busy/`, commit 723cbcb). The whole TCAM unit reaches 85.39 MHz against 133 (`runs/tcam_ooc/`).
+- One-segment requests at line rate on both links at once get about 22% BUSY results, and the time from the pins
+  to admission reaches 1.1 to 1.6 us against a budget of 155 ns, although the TCAM runs at only about 10 M
+  commands/s; in-device time stays under 2 us (`one_lane_both`, found by the test, cause not investigated).
+- A framing loss under traffic takes 121 to 178 us to relock, against 12 to 46 us for the first lock on idle lines,
+  so a processor at 12 M/s spends its 512 credits before the link returns. The specification gives no relock bound.
 - Registers that are neither voted nor listed as unprotected: the release skid FIFOs, the retire and release stage
   registers, the splitter completion queues, the result store pointers, the scrub write-back address and code, and
   the `tx_down` and epoch synchronizers in the TCAM unit. A single upset in some of them can free the wrong slot or

@@ -41,6 +41,22 @@ slices, which must share a tile, can be separated. The packer's lane-database RA
 method was not repaired, because it had already doubled the wire length and failed to route on the smaller netlist
 (`runs/zoned_preplace/`).
 
-## Previous zone table (commit 77e7cdc), seeds 1 and 2
+## Previous zone table (commit 77e7cdc), `make pnr SEED=1` and `SEED=2`
 
-See the section below, added when the runs ended.
+The same netlist with the zone table as it was before the enlargement, in which allocator A's copies fill 75% and
+allocator B's 72 to 79% of their LUT sites.
+
+| seed | placement | zone repair | routing (router1) |
+|---|---|---|---|
+| 1 | strict legalisation still running after 50 minutes | not reached | not reached |
+| 2 | legalised, refined; estimate core_clk 50.69 MHz, tcam_clk 53.76 MHz, every rx and tx clock above 125 MHz | 231 cells moved into their zones, 50 other cells moved out to make room | 259,050 arcs at the start, 92,701 left after 2,491 s, still converging when this record was written |
+
+```
+zone repair: 231 cells moved into their zones, 50 other cells moved out to make room
+Info:     451000 |   141299     309135 |  417   578 |     92701|       6.21    2491.11|
+```
+
+Both runs were still going when the session's work had to land, so no zoned run of the final RTL has routed, and
+there are no routed timing, hold, voted-path or crossing figures of the zoned layout. The placement estimates of seed
+2 (50.69 and 53.76 MHz) are well below the unzoned run's estimates of the same netlist, which is the cost of the
+zones on this dense design (78% of the LUTs) as placed here.
