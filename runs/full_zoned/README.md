@@ -58,5 +58,7 @@ Info:     451000 |   141299     309135 |  417   578 |     92701|       6.21    2
 
 Both runs were still going when the session's work had to land, so no zoned run of the final RTL has routed, and
 there are no routed timing, hold, voted-path or crossing figures of the zoned layout. The placement estimates of seed
-2 (50.69 and 53.76 MHz) are well below the unzoned run's estimates of the same netlist, which is the cost of the
-zones on this dense design (78% of the LUTs) as placed here.
+2 (50.69 and 53.76 MHz) are close to those of the unzoned run of the same netlist (44.03 and 52.03 MHz after
+placement, 61.52 and 64.47 MHz after routing, `runs/full_unzoned/`), so on this seed the zones cost little placement
+quality. What they cost is routing time: router1 needed 270 to 290 s unzoned and had not finished after 41 minutes
+zoned.
