@@ -452,13 +452,14 @@ module kaimai_top
 
   sync_2ff #(.W(2)) u_tx_lock_sync (.clk(core_clk), .d(tx_pll_lock), .q(tx_lock_core));
 
-  // The comparisons are registered, so the alarm lags a new count by one cycle
+  // The comparisons are registered, so the alarm lags a new count by one cycle. The flags are held low in
+  // reset while the last counts load, so the counters clearing in reset raise no alarm.
   always_ff @(posedge core_clk) begin
     uncorr_last      <= uncorr_now;
     mismatch_last    <= voter_mismatch;
     credit_last      <= credit_mismatch;
-    uncorr_changed   <= uncorr_now != uncorr_last;
-    mismatch_changed <= voter_mismatch != mismatch_last || credit_mismatch != credit_last;
+    uncorr_changed   <= uncorr_now != uncorr_last && !core_rst;
+    mismatch_changed <= (voter_mismatch != mismatch_last || credit_mismatch != credit_last) && !core_rst;
   end
 
   // PLL_C lock loss resets the whole device, so only the link PLLs raise the lock alarm
