@@ -83,6 +83,10 @@ module ecc_ram #(
     if (port_a_we) mem[port_a_addr] <= port_a_code;
   end
 
+  // Configuration loads every RAM word with zero, which is a valid codeword, so the scrubber reads an
+  // unwritten word as clean. Simulation starts from the same contents.
+  initial for (int i = 0; i < 2**AW; i++) mem[i] = '0;
+
   // SCRUB PERIOD IN THE READ CLOCK DOMAIN
   logic [23:0] scrub_period;
 
