@@ -252,6 +252,9 @@ module tcam_unit
 
   always_ff @(posedge tcam_clk) rsp_q <= tcam_rsp_cap;
 
+  // Zero after configuration, like the capture stages in front of it
+  initial rsp_q = '0;
+
   // TAG TRACKER
   logic        rb_we;
   rb_write_t   rb_wdata;

@@ -71,4 +71,12 @@ module tcam_io (
   always_ff @(negedge tcam_clk)     response_fall <= cap_stage;
   always_ff @(posedge tcam_clk)     response      <= response_fall;
 
+  // The tcam domain leaves reset before a first beat has passed these stages. They come up at zero after
+  // configuration, so no beat is seen then, and simulation starts them from zero as well.
+  initial begin
+    cap_stage     = '0;
+    response_fall = '0;
+    response      = '0;
+  end
+
 endmodule

@@ -13,6 +13,14 @@ module IDDRX1F #(
   logic rise;
   logic fall;
 
+  // Configuration clears the I/O registers through GSR
+  initial begin
+    rise = 1'b0;
+    fall = 1'b0;
+    Q0   = 1'b0;
+    Q1   = 1'b0;
+  end
+
   always_ff @(posedge SCLK or posedge RST) begin
     if (RST) rise <= 1'b0;
     else     rise <= D;
