@@ -85,7 +85,7 @@ module ecc_ram #(
 
   // Configuration loads every RAM word with zero, which is a valid codeword, so the scrubber reads an
   // unwritten word as clean. Simulation starts from the same contents.
-  initial for (int i = 0; i < 2**AW; i++) mem[i] = '0;
+  initial for (int address = 0; address < 2**AW; address++) mem[address] = '0;
 
   // SCRUB PERIOD IN THE READ CLOCK DOMAIN
   logic [23:0] scrub_period;
