@@ -317,6 +317,13 @@ module link_tx_fabric #(
     end
   end
 
+  // The gearboxes load these before the first tx_clk edge applies the reset. They come up at zero after
+  // configuration, and simulation starts them from zero as well.
+  initial begin
+    out_frame = '0;
+    out_data  = '0;
+  end
+
   always_ff @(posedge tx_clk) begin
     if (rst) begin
       in_packet   <= 1'b0;
