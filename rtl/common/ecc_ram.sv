@@ -84,8 +84,11 @@ module ecc_ram #(
   end
 
   // Configuration loads every RAM word with zero, which is a valid codeword, so the scrubber reads an
-  // unwritten word as clean. Simulation starts from the same contents.
-  initial for (int address = 0; address < 2**AW; address++) mem[address] = '0;
+  // unwritten word as clean. Simulation starts from the same contents. One initial block per word keeps the
+  // deep RAMs inside the synthesis front end's loop unrolling limit.
+  for (genvar address = 0; address < 2**AW; address++) begin : g_clear
+    initial mem[address] = '0;
+  end
 
   // SCRUB PERIOD IN THE READ CLOCK DOMAIN
   logic [23:0] scrub_period;
