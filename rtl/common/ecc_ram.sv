@@ -83,6 +83,13 @@ module ecc_ram #(
     if (port_a_we) mem[port_a_addr] <= port_a_code;
   end
 
+  // Configuration loads every RAM word with zero, which is a valid codeword, so the scrubber reads an
+  // unwritten word as clean. Simulation starts from the same contents. One initial block per word keeps the
+  // deep RAMs inside the synthesis front end's loop unrolling limit.
+  for (genvar address = 0; address < 2**AW; address++) begin : g_clear
+    initial mem[address] = '0;
+  end
+
   // SCRUB PERIOD IN THE READ CLOCK DOMAIN
   logic [23:0] scrub_period;
 
