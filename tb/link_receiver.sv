@@ -85,7 +85,7 @@ module link_receiver #(
     f = frm_p;
     if (aligned && now_ns() - last_change_ns < eye_margin_ns) eye_violations++;
     last_sample_ns = now_ns();
-    if ($isunknown({frm_p, d_p})) unknown_bits++;
+    if ((^{frm_p, d_p}) === 1'bx) unknown_bits++;   // not $isunknown, see tb_top
 
     // A frame edge inside a word counts as an illegal symbol and restarts the word there.
     if (prev_f === 1'b0 && f === 1'b1) begin

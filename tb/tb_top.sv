@@ -131,7 +131,8 @@ module tb_top;
       #2.5;
       if (xcheck_armed) begin
         xcheck_samples++;
-        if ($isunknown({tcam_first, tcam_valid, tcam_rst_n, tcam_par, lka_tx_frm, lkb_tx_frm, spi_miso, alarm})) begin
+        // Icarus 13 can report a known expression narrower than 32 bits as unknown, so the reduction is tested
+        if ((^{tcam_first, tcam_valid, tcam_rst_n, tcam_par, lka_tx_frm, lkb_tx_frm, spi_miso, alarm}) === 1'bx) begin
           if (xcheck_unknown < 5)
             $display("[%0t] unknown control output: first %b valid %b rst_n %b par %b frm %b %b miso %b alarm %b",
                      $realtime, tcam_first, tcam_valid, tcam_rst_n, tcam_par, lka_tx_frm, lkb_tx_frm,

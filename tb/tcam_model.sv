@@ -76,7 +76,7 @@ module tcam_model (
       return;
     end
     reset_edges = 0;
-    if ($isunknown({tcam_valid, tcam_first, tcam_rst_n, tcam_par})) begin
+    if ((^{tcam_valid, tcam_first, tcam_rst_n, tcam_par}) === 1'bx) begin   // not $isunknown, see tb_top
       unknown_samples++;
       return;
     end
