@@ -64,13 +64,13 @@ later commits change documents, records, the testbench and the flow, except wher
 | item | state | source |
 |---|---|---|
 | Synthesis | 54,229 LUT4, 3,071 CCU2C, 30,548 FF, 112 DP16KD, 459 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 7f5f876 |
-| Short top-level suite against the C++ reference model (52 tests: the 26 earlier ones, 18 fault and reset tests, 8 upset, scrub and uncorrectable-word tests) | see the CI row | `tests/cases/tb_short.list` |
-| CI (`make ci` from a clean clone) | CI_RESULT | CI_SOURCE |
+| Short top-level suite against the C++ reference model (51 tests: the 26 earlier ones, 18 fault and reset tests, 7 upset, scrub and uncorrectable-word tests) | 51 passed, 0 failed, seed 1 | `make ci` on 69f052c (CI dry run from a clean clone) |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 4,224 s | dry run on 69f052c; the non-testbench checks also on 986d048 |
 | Top-level fault and reset tests | 18 of 18 pass on seeds 1 and 2 (each domain's reset alone, framing loss on each link, relock while sending, TCAM lost, bad-parity and late beats, credit repeat, P3, P4, one-lane line rate on both links, burst at the admission limit) | branch work merged as 95a03bb, run on main 99ee29d |
 | Upset campaign | 5,959 single upsets over all runs (every triplicated copy, 22 RAMs, 12 FIFOs), every one masked, every RAM error counter exact; double-bit words and the three uncorrectable-word cases pass | `upsets_short`, `upsets_full`, `upsets_double`, `ecc_*` on 99ee29d merged, seeds 1 and 2 |
 | Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval (response buffer); the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109 |
-| Full-length run at the reference load, 500 us, seed 1 | TBFULL1 | TBFULL_SOURCE |
-| Same, seed 2 | TBFULL2 | TBFULL_SOURCE |
+| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.5%, worst key wait 768 ns from admission, in-device time at most 1,512 ns, BUSY 7 of 12,308 (0.06%); only the no-BUSY check fails | the `make tb-full` test (`+test=full_reference`, 500 us) on 986d048, testbench compiled at -O0 to save build time |
+| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 775 ns, in-device time at most 1,520 ns, BUSY 14 of 12,162 (0.12%); only the no-BUSY check fails | same, seed 2 |
 | Packer model at the reference load | 0.107% BUSY over three 20 ms runs, worst wait 767 ns | `runs/packer_busy/`, commit 723cbcb |
 | Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e |
 | Link receiver out of context with 2-tile zones | 181.23 / 182.02 / 187.58 MHz rx against 167, 143.53 / 142.61 / 143.31 MHz core against 100, seeds 1 to 3 | `runs/link_ooc/`, commit 009e831 |
@@ -79,7 +79,7 @@ later commits change documents, records, the testbench and the flow, except wher
 | Full place and route without zones, four seeds | core_clk 72.60 / 73.51 / 76.07 / 75.70 of 75 MHz, tcam_clk 79.81 / 79.01 / 74.12 / 84.47 of 100 MHz, link B rx 123.23 / 122.55 / 122.13 / 155.79 of 125 MHz, every other clock met, no hold violation; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 7f5f876 |
 | Zoned full place and route | does not complete (legaliser, routing) | `runs/full_zoned/`, commits 77e7cdc and 860ba97 |
 | Hold check of the timing summary | fails on a case with a known hold violation, refuses damaged logs | `make hold-selftest` (in CI), `runs/hold_check/` |
-| Four-state Icarus run | FOURSTATE | FOURSTATE_SOURCE |
+| Four-state Icarus run | no unknown control output after reset, 20 of 20 checks, 20 searches answered | `make tb-icarus` on 986d048 |
 
 ## Known issues
 
@@ -112,7 +112,7 @@ later commits change documents, records, the testbench and the flow, except wher
 - nextpnr gives every arc of the global clock network 0 ns, so neither the hold check nor `flow/output_skew.py` sees
   clock-tree skew, and the output skew across the 79 TCAM output registers is an assumed figure in the TCAM port
   budget. `flow/output_skew.py` itself fails on the final runs (the SDF lacks an arc of the `tcam_par[2]` path).
-- BUSY results at the reference load: TBFULL_BUSY in the 500 us runs of seeds 1 and 2 (TBFULL_SOURCE), and 0.107%
+- BUSY results at the reference load: 7 of 12,308 and 14 of 12,162 requests (0.06% and 0.12%) in the 500 us runs of seeds 1 and 2 on 986d048, and 0.107%
   in the packer model (`runs/packer_busy/`). The three changes tried (beat 0 from the
   descriptor FIFO word, the charge in quarter slots, early write start) roughly halved the share, and a 32-entry
   packer buffer changes it by one or two requests in 20 ms in the model, so it was not built. With random arrival
@@ -155,5 +155,13 @@ later commits change documents, records, the testbench and the flow, except wher
 - TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - ECP5 gearbox start-up synchronization is not implemented, and the DELAYF conventions and 25 ps step are assumed
   from the documentation; both are exercised only against the behavioural models in `sim/ecp5/`.
+- CI takes about 70 minutes on this machine (4,224 s in the dry run on 69f052c), against an aim of 20. Almost all
+  of it is the Verilator build of the top-level testbench: the test dispatch and every test it calls become one
+  timing coroutine, which Verilator writes as one 40 MB C++ file that gcc takes about an hour to compile at -O1.
+  At -O0 the whole build takes 4 minutes but the tests run four to nine times slower. Splitting the tests into
+  tasks that Verilator does not inline fails on their references to testbench variables.
+- The TCAM domain reset lasts three tcam_clk edges, shorter than the five-stage response path, and the capture
+  stages have no reset, so after a PLL_C relock one stale beat could reach the tag tracker, where it is counted as
+  unexpected.
 - The planted-fault draw almost never picks a flow setting, and any LPF edit is caught only by the diff against the
   generator.
