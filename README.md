@@ -58,14 +58,15 @@ Targets run outside CI:
 
 The device is built at full size and passes its testbenches, but timing is not met at full size and the zoned
 layout does not route (see the known issues). Every figure names the run and the commit it comes from. The final RTL
-of this round is that of commit 896ed61 (commit 7f5f876 plus the strict decode of the retire and release FIFOs);
-later commits change documents, records, the testbench and the flow, except where a row says otherwise.
+is that of commit 986d048. It differs from commit 7f5f876, on which the place-and-route runs and the CI dry run were
+made, only in the four-state fixes of 970d062 (the alarm change flags held in reset, and initial values of zero on
+RAM contents, synchronizers, capture stages and gearbox words); later commits change documents and records only.
 
 | item | state | source |
 |---|---|---|
-| Synthesis | 54,229 LUT4, 3,071 CCU2C, 30,548 FF, 112 DP16KD, 459 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 7f5f876 |
+| Synthesis | 54,284 LUT4, 3,071 CCU2C, 30,550 FF, 112 DP16KD, 459 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (54,229 LUT4 and 30,548 FF on 7f5f876) | `make synth` in the CI dry run on 986d048 |
 | Short top-level suite against the C++ reference model (51 tests: the 26 earlier ones, 18 fault and reset tests, 7 upset, scrub and uncorrectable-word tests) | 51 passed, 0 failed, seed 1 | `make ci` on 69f052c (CI dry run from a clean clone) |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 4,224 s | dry run on 69f052c; the non-testbench checks also on 986d048 |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 4,224 s | dry run on 69f052c (the RTL of 7f5f876); on 986d048 the 16 other checks pass, the short suite is in the landing run |
 | Top-level fault and reset tests | 18 of 18 pass on seeds 1 and 2 (each domain's reset alone, framing loss on each link, relock while sending, TCAM lost, bad-parity and late beats, credit repeat, P3, P4, one-lane line rate on both links, burst at the admission limit) | branch work merged as 95a03bb, run on main 99ee29d |
 | Upset campaign | 5,959 single upsets over all runs (every triplicated copy, 22 RAMs, 12 FIFOs), every one masked, every RAM error counter exact; double-bit words and the three uncorrectable-word cases pass | `upsets_short`, `upsets_full`, `upsets_double`, `ecc_*` on 99ee29d merged, seeds 1 and 2 |
 | Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval (response buffer); the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109 |

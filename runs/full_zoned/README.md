@@ -1,6 +1,6 @@
 # Zoned full-size runs of the final RTL
 
-The RTL of commit 77e7cdc (identical to 860ba97 and later in everything but the zone table) was placed with the
+The RTL of commit 77e7cdc (identical to 860ba97 in everything but the zone table, and before the registered request and read ports of 7f5f876) was placed with the
 zoned flow of `make pnr`, on two zone tables, and with the bound-copies method. This record keeps what each gave;
 the unzoned run of the same netlist is in `runs/full_unzoned/`.
 
