@@ -483,3 +483,13 @@ Found while closing the full-size build
        the key store and descriptor read ports from a register, with the TCAM hold and release room registered.
        The 1 us bound grows to 976 ns.
      - ``runs/full_unzoned/`` (before and after), ``tb_tcam_unit`` release back-pressure case.
+   * - C12
+     - The four-state run showed unknown control outputs after reset. The alarm change flags compared counts that
+       had not loaded yet, the scrubbers read never-written RAM words, the transmit FIFO flushed before its staged
+       pointers had filled, the response path is deeper than the three-edge TCAM domain reset, and the transmit
+       gearboxes loaded unknown words before their first clock edge.
+     - Medium
+     - The alarm change flags are held in reset, and RAM contents, synchronizer stages, response capture stages
+       and gearbox words start at zero, the value configuration gives them. The testbench's pin checks test the
+       reduction against x, because Icarus 13 reports some known expressions narrower than 32 bits as unknown.
+     - ``make tb-icarus`` (test ``fourstate``, 20 of 20 checks on seeds 1 and 2).
