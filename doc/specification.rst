@@ -361,6 +361,10 @@ than a command takes from its start to its last beat at the output register. No 
 and no command is cut. When the bit is cleared the pin is released in the next cycle, and the first command can
 follow no earlier than seven cycles later.
 
+Registers without a reset (synchronizer stages, response capture stages, transmit gearbox words) and the contents
+of every RAM start at zero after configuration, and the RTL gives them that initial value. A zero RAM word is a
+valid SECDED codeword, so a scrubber reading a word that was never written counts nothing.
+
 A context table, free list or other RAM does not clear on a reset signal. After the device reset the allocator
 writes every context idle and refills the slot free list (4,096 core cycles, 55 us) before it takes the first
 packet. Packets that arrive meanwhile wait in the packet FIFO, and those that do not fit are dropped, counted and
