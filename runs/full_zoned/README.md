@@ -44,21 +44,36 @@ method was not repaired, because it had already doubled the wire length and fail
 ## Previous zone table (commit 77e7cdc), `make pnr SEED=1` and `SEED=2`
 
 The same netlist with the zone table as it was before the enlargement, in which allocator A's copies fill 75% and
-allocator B's 72 to 79% of their LUT sites.
-
-| seed | placement | zone repair | routing (router1) |
-|---|---|---|---|
-| 1 | strict legalisation still running after 50 minutes | not reached | not reached |
-| 2 | legalised, refined; estimate core_clk 50.69 MHz, tcam_clk 53.76 MHz, every rx and tx clock above 125 MHz | 231 cells moved into their zones, 50 other cells moved out to make room | 259,050 arcs at the start, 92,701 left after 2,491 s, still converging when this record was written |
+allocator B's 72 to 79% of their LUT sites. Seed 1 was still in strict legalisation after 110 minutes when the
+session's work had to land. Seed 2 legalised, the repair moved 231 copy cells into their zones (and 50 other cells
+out of full zones to make room), and router1 routed it in 6,504 s:
 
 ```
 zone repair: 231 cells moved into their zones, 50 other cells moved out to make room
-Info:     451000 |   141299     309135 |  417   578 |     92701|       6.21    2491.11|
+Info:     720000 |   250925     466174 |  427   573 |     15899|       9.59    5948.50|
+Info: Router1 time 6503.63s
+zone check: 0 misplaced cells, 0 problems
 ```
 
-Both runs were still going when the session's work had to land, so no zoned run of the final RTL has routed, and
-there are no routed timing, hold, voted-path or crossing figures of the zoned layout. The placement estimates of seed
-2 (50.69 and 53.76 MHz) are close to those of the unzoned run of the same netlist (44.03 and 52.03 MHz after
-placement, 61.52 and 64.47 MHz after routing, `runs/full_unzoned/`), so on this seed the zones cost little placement
-quality. What they cost is routing time: router1 needed 270 to 290 s unzoned and had not finished after 41 minutes
-zoned.
+This is the first zoned full-size run that routed: every cell of every copy lies in its zone. `placement.png` in this
+folder (`placement_seed2.png`) shows the three copies of each unit in red, blue and green.
+
+| clock | target MHz | zoned, seed 2 | unzoned, seed 1 (860ba97, same RTL) |
+|---|---|---|---|
+| core_clk | 75 | 63.16 | 61.52 |
+| tcam_clk | 100 | 62.71 | 64.47 |
+| rx clock A / B | 125 | 150.20 / 153.52 | 136.44 / 151.47 |
+| tx clock A / B | 125 | 171.94 / 163.03 | 158.70 / 156.45 |
+| tcam_cap_clk | 100 | 519.75 | 469.92 |
+| hold violations | | 0 | 0 |
+
+- Voted paths (`make voted-paths`, run by `make pnr`): all 11 units within their period, the allocators 12.464 and
+  12.171 of 13.333 ns, the tag tracker 9.375 of 10.000 ns, the packer 9.047 ns.
+- Routed crossings (`make cdc-routed`): 101 crossings, 93 with a routed fabric path, all 93 within their bound.
+- Worst tcam_clk endpoints: the retire FIFOs' LUT RAM write data (15.95 ns), as in the unzoned runs.
+- `make pnr` reports the run as failed, on the two clocks and on `flow/output_skew.py`, which cannot find an SDF
+  arc of the `tcam_par[2]` path.
+
+The RTL of this run predates the registered request and read ports of 7f5f876, which took the unzoned core_clk
+from 61.52 to 72.60-76.07 MHz and tcam_clk from 64.47 to 74.12-84.47 MHz. No zoned run of that RTL was made, and
+only one seed of this one routed, so the release rule of four seeds is not met with zones either.
