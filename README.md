@@ -78,31 +78,28 @@ RAM contents, synchronizers, capture stages and gearbox words); later commits ch
 | Link transmitter out of context | 189.21 / 186.01 / 178.51 MHz tx against 167, 152.65 / 148.90 / 145.20 MHz tcam against 133 | `runs/link_ooc/`, commit 009e831 |
 | Tag tracker out of context with its zones | 138.81 / 138.08 / 140.79 MHz against 133, seeds 1 to 3 | `runs/tcam_ooc/`, commit fe777bf |
 | Full place and route without zones, four seeds | core_clk 72.60 / 73.51 / 76.07 / 75.70 of 75 MHz, tcam_clk 79.81 / 79.01 / 74.12 / 84.47 of 100 MHz, link B rx 123.23 / 122.55 / 122.13 / 155.79 of 125 MHz, every other clock met, no hold violation; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 7f5f876 |
-| Zoned full place and route | does not complete (legaliser, routing) | `runs/full_zoned/`, commits 77e7cdc and 860ba97 |
+| Zoned full place and route | one run routed with every copy cell in its zone (zone check 0 misplaced): core_clk 63.16 of 75 MHz, tcam_clk 62.71 of 100 MHz, every link clock met, no hold violation, voted paths and crossings within bound; the other zoned seeds did not finish legalisation | `runs/full_zoned/`, seed 2 of commit 77e7cdc (RTL before the registered ports of 7f5f876) |
 | Hold check of the timing summary | fails on a case with a known hold violation, refuses damaged logs | `make hold-selftest` (in CI), `runs/hold_check/` |
 | Four-state Icarus run | no unknown control output after reset, 20 of 20 checks, 20 searches answered | `make tb-icarus` on 986d048 |
 
 ## Known issues
 
-- The zoned layout does not place and route at full size, so the requirement that the three copies of each unit
-  are placed in separate regions is met only in the zone table and the placement flows, not in a routed image.
-  Four methods were tried (`runs/zoned_heap/`, `runs/zoned_sa/`, `runs/zoned_preplace/`, `runs/zoned_repair/`,
-  `runs/full_zoned/`): HeAP with the zones fails its first legalisation; the SA placer is far too slow at this
-  size; binding the copies in their zones from an unzoned placement doubles the wire length, does not route with
-  router2 and leaves LUT RAM pairs unroutable; the static placer with the zones and the pre-route repair placed the
-  smaller netlist of 60ea2fd with every copy in its zone, but router1 had 23,052 arcs left after 52 minutes. On the
-  final RTL its strict legaliser did not finish within 55 minutes on any of four seeds with the enlarged zone table,
-  and with the previous table one seed legalised and was still routing (149,146 arcs left after 12 minutes) when the
-  session ended (`runs/full_zoned/`). The zones are the congestion hotspots (overuse 16.4 per tile inside against
-  5.2 outside).
+- Zoned place and route is slow and fragile at full size. Of the methods tried (`runs/zoned_heap/`,
+  `runs/zoned_sa/`, `runs/zoned_preplace/`, `runs/zoned_repair/`, `runs/full_zoned/`), HeAP with the zones fails its
+  first legalisation, the SA placer is far too slow at this size, and binding the copies in their zones from an
+  unzoned placement doubles the wire length and leaves LUT RAM pairs unroutable. The static placer with the zones
+  and the pre-route repair (the `make pnr` method) routed one seed of the final RTL's predecessor 77e7cdc with every
+  copy in its zone, in 108 minutes of router1, but its strict legaliser did not finish on the other seed of that run
+  in 110 minutes, nor on any of four seeds with the enlarged zone table in 55 minutes. No zoned run exists of the
+  RTL with the registered ports (7f5f876 and later), and the release rule of four seeds is not met with zones.
 - Timing at full size is not met. Unzoned, on four seeds of commit 7f5f876 (`runs/full_unzoned/`), core_clk reaches
   72.60 to 76.07 MHz against 75 (seeds 3 and 4 meet it), tcam_clk 74.12 to 84.47 MHz against 100, and link B's
   receive clock 122.13 to 155.79 MHz against 125 (seed 4 meets it); no seed meets every clock, so the release rule
   is not met. Three rounds of fixes (the first build, this round's FIFO, allocator and tracker pipelining, and the
   registered request and read ports) took core_clk from 63.88 and tcam_clk from 55.56 MHz. What limits them now:
   the voted loops of the allocator and packer and a register read multiplexer on core_clk, the retire FIFO's twin
-  codeword write on tcam_clk, and the spread of link B's packet commit logic. No zoned run has routed, so no timing,
-  voted path or crossing figure of the zoned layout exists.
+  codeword write on tcam_clk, and the spread of link B's packet commit logic. The one zoned run that routed (77e7cdc,
+  before the registered ports) reached 63.16 and 62.71 MHz, close to the unzoned figures of the same RTL.
 - Zone fill: packer copies 1 and 2 fill 68.3% and 71.1% of their zones and allocator B copy 1 fills 79.4%, above
   the aim of about 65% (`python3 flow/zones.py --netlist`, netlist of 7f5f876, which fails on them), because the
   allocator and packer copies grew with this round's pipelining and the zone table could not be rearranged in

@@ -55,8 +55,8 @@ Info: Router1 time 6503.63s
 zone check: 0 misplaced cells, 0 problems
 ```
 
-This is the first zoned full-size run that routed: every cell of every copy lies in its zone. `placement.png` in this
-folder (`placement_seed2.png`) shows the three copies of each unit in red, blue and green.
+This is the first zoned full-size run that routed: every cell of every copy lies in its zone. `placement_seed2.png` in this folder shows the three
+copies of each unit in red, blue and green.
 
 | clock | target MHz | zoned, seed 2 | unzoned, seed 1 (860ba97, same RTL) |
 |---|---|---|---|
