@@ -343,7 +343,8 @@ the run records of that build.
      - Medium
      - Each big unit is a triangle around a strip boundary and the Y46/Y47 quadrant row boundary, so every pair of
        copies faces across one 2-tile gap.
-     - ``make voted-paths`` on a routed zoned run (see the README for the run that has one).
+     - ``make voted-paths`` on the routed zoned run (``runs/full_zoned/``, seed 2 of 77e7cdc): every unit within
+       its period, the allocators 12.464 and 12.171 of 13.333 ns.
    * - A3
      - Beat 0 could not leave early. It took the lanes' valid bits and database numbers from the descriptor RAM,
        read with the key store's latency, so descriptor to beat 0 was 147 ns and the 1 us bound at ``ADMIT_LIMIT``
