@@ -65,8 +65,8 @@ RAM contents, synchronizers, capture stages and gearbox words); later commits ch
 | item | state | source |
 |---|---|---|
 | Synthesis | 54,284 LUT4, 3,071 CCU2C, 30,550 FF, 112 DP16KD, 459 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (54,229 LUT4 and 30,548 FF on 7f5f876) | `make synth` in the CI dry run on 986d048 |
-| Short top-level suite against the C++ reference model (51 tests: the 26 earlier ones, 18 fault and reset tests, 7 upset, scrub and uncorrectable-word tests) | 51 passed, 0 failed, seed 1 | `make ci` on 69f052c (CI dry run from a clean clone) |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 4,224 s | dry run on 69f052c (the RTL of 7f5f876); on 986d048 the 16 other checks pass, the short suite is in the landing run |
+| Short top-level suite against the C++ reference model (51 tests: the 26 earlier ones, 18 fault and reset tests, 7 upset, scrub and uncorrectable-word tests) | 51 passed, 0 failed, seed 1 | CI dry runs on 69f052c and on 986d048 |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 3,930 s (4,224 s on 69f052c) | dry run on 986d048, the final RTL |
 | Top-level fault and reset tests | 18 of 18 pass on seeds 1 and 2 (each domain's reset alone, framing loss on each link, relock while sending, TCAM lost, bad-parity and late beats, credit repeat, P3, P4, one-lane line rate on both links, burst at the admission limit) | branch work merged as 95a03bb, run on main 99ee29d |
 | Upset campaign | 5,959 single upsets over all runs (every triplicated copy, 22 RAMs, 12 FIFOs), every one masked, every RAM error counter exact; double-bit words and the three uncorrectable-word cases pass | `upsets_short`, `upsets_full`, `upsets_double`, `ecc_*` on 99ee29d merged, seeds 1 and 2 |
 | Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval (response buffer); the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109 |
@@ -153,7 +153,7 @@ RAM contents, synchronizers, capture stages and gearbox words); later commits ch
 - TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - ECP5 gearbox start-up synchronization is not implemented, and the DELAYF conventions and 25 ps step are assumed
   from the documentation; both are exercised only against the behavioural models in `sim/ecp5/`.
-- CI takes about 70 minutes on this machine (4,224 s in the dry run on 69f052c), against an aim of 20. Almost all
+- CI takes 65 to 70 minutes on this machine (3,930 s in the dry run on 986d048), against an aim of 20. Almost all
   of it is the Verilator build of the top-level testbench: the test dispatch and every test it calls become one
   timing coroutine, which Verilator writes as one 40 MB C++ file that gcc takes about an hour to compile at -O1.
   At -O0 the whole build takes 4 minutes but the tests run four to nine times slower. Splitting the tests into
