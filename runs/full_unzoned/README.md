@@ -3,9 +3,9 @@
 The build's RTL placed and routed without the zone script, to measure its full-size timing apart from the zones
 (no zoned run routed in time, see `runs/full_zoned/`). Two netlists were run: commit 860ba97, with all the timing
 work of this round merged, and commit 7f5f876, which adds a register on the pack and admission requests in each
-packer copy and on the command builder's read ports (review row C11). The RTL of 7f5f876 is the final RTL of this
-round; later commits only add the strict decode of the retire and release FIFOs' inner copies, documents and run
-records.
+packer copy and on the command builder's read ports (review row C11). The final RTL, commit 986d048, differs from
+7f5f876 only in the four-state fixes (the alarm change flags held in reset and initial values of zero), which these
+runs do not include.
 
 ```
 make synth
