@@ -3,7 +3,8 @@ module ecc_ram #(
   parameter int DW              = 64,
   parameter int AW              = 9,
   parameter bit SCRUB_WRITEBACK = 1'b1,  // only where clk_a and clk_b are the same clock
-  parameter int READ_LATENCY    = 2      // 3 adds a register behind the RAM, for deep RAMs
+  parameter int READ_LATENCY    = 2,     // 3 adds a register behind the RAM, for deep RAMs, 4 one ahead of it too
+  parameter bit WRITE_REGISTER  = 1'b0   // 1 writes the RAM a cycle late from registers, without write-back
 ) (
   input  logic          clk_a,
   input  logic          rst_a,
@@ -79,8 +80,33 @@ module ecc_ram #(
   assign port_a_addr = we_a ? addr_a : wb_addr;
   assign port_a_code = we_a ? wcode : wb_code;
 
+  // A deep RAM spread over the die can take its write enable, address and word from registers, so the encoder
+  // and the caller's logic stay off the block RAM inputs. The write then lands a cycle later, which the
+  // write-back cancel window does not cover, so the two options never go together.
+  logic          mem_we;
+  logic [AW-1:0] mem_addr;
+  logic [CW-1:0] mem_code;
+
+  if (WRITE_REGISTER) begin : g_write_stage
+    if (SCRUB_WRITEBACK) begin : g_option_error
+      $fatal(1, "ecc_ram: WRITE_REGISTER needs SCRUB_WRITEBACK off");
+    end
+
+    initial mem_we = 1'b0;
+
+    always_ff @(posedge clk_a) begin
+      mem_we   <= port_a_we;
+      mem_addr <= port_a_addr;
+      mem_code <= port_a_code;
+    end
+  end else begin : g_write_direct
+    assign mem_we   = port_a_we;
+    assign mem_addr = port_a_addr;
+    assign mem_code = port_a_code;
+  end
+
   always_ff @(posedge clk_a) begin
-    if (port_a_we) mem[port_a_addr] <= port_a_code;
+    if (mem_we) mem[mem_addr] <= mem_code;
   end
 
   // Configuration loads every RAM word with zero, which is a valid codeword, so the scrubber reads an
@@ -100,13 +126,44 @@ module ecc_ram #(
   assign port_b_re   = re_b || scrub_rd;
   assign port_b_addr = re_b ? addr_b : scrub_addr;
 
+  // ADDRESS STAGE
+  // A RAM far from its reader takes the arbitrated enable and address from registers, so the reader's logic
+  // and the scrub arbitration stay off the block RAM's clock enable and address pins.
+  logic          ram_re;
+  logic [AW-1:0] ram_addr;
+  logic          user_rd;
+  logic          scrub_rd_q;
+  logic [AW-1:0] scrub_addr_q;
+
+  if (READ_LATENCY == 4) begin : g_addr_stage
+    initial begin
+      ram_re     = 1'b0;
+      user_rd    = 1'b0;
+      scrub_rd_q = 1'b0;
+    end
+
+    always_ff @(posedge clk_b) begin
+      ram_re       <= port_b_re;
+      ram_addr     <= port_b_addr;
+      user_rd      <= re_b;
+      scrub_rd_q   <= scrub_rd;
+      scrub_addr_q <= scrub_addr;
+    end
+  end else begin : g_addr_direct
+    assign ram_re       = port_b_re;
+    assign ram_addr     = port_b_addr;
+    assign user_rd      = re_b;
+    assign scrub_rd_q   = scrub_rd;
+    assign scrub_addr_q = scrub_addr;
+  end
+
   always_ff @(posedge clk_b) begin
-    if (port_b_re) q_b <= mem[port_b_addr];
+    if (ram_re) q_b <= mem[ram_addr];
   end
 
   // LATENCY STAGE
   // A deep RAM's output mux follows the block RAM's clock-to-output time, so it gets a cycle of its own.
-  if (READ_LATENCY == 3) begin : g_late
+  if (READ_LATENCY >= 3) begin : g_late
     always_ff @(posedge clk_b) begin
       q_dec           <= q_b;
       user_late       <= user_pipe;
@@ -124,8 +181,8 @@ module ecc_ram #(
 
   // The scrubber state needs no reset: any address and phase is a valid place to start
   always_ff @(posedge clk_b) begin
-    user_pipe  <= re_b;
-    scrub_pipe <= scrub_rd;
+    user_pipe  <= user_rd;
+    scrub_pipe <= scrub_rd_q;
     // The timer counts down to zero, so no subtractor sits in front of the compare
     if (scrub_period != 0 && !scrub_due) begin
       if (scrub_timer == 0 || scrub_timer > scrub_period) begin
@@ -139,7 +196,7 @@ module ecc_ram #(
       scrub_due  <= 1'b0;
       scrub_addr <= scrub_addr + 1'b1;
     end
-    scrub_addr_d1 <= scrub_addr;
+    scrub_addr_d1 <= scrub_addr_q;
   end
 
   always_ff @(posedge clk_b) begin
@@ -161,7 +218,7 @@ module ecc_ram #(
     logic          wb_cancel;
 
     assign wb_cancel = (we_a && addr_a == scrub_addr_late) || (last_we && last_waddr == scrub_addr_late)
-                       || (READ_LATENCY == 3 && last2_we && last2_waddr == scrub_addr_late);
+                       || (READ_LATENCY >= 3 && last2_we && last2_waddr == scrub_addr_late);
 
     initial fix_valid = 1'b0;
 

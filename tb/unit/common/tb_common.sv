@@ -386,23 +386,102 @@ module tb_common;
     .corr_count(), .uncorr_count()
   );
 
+  logic          ram4_re = 0;
+  logic [28:0]   ram4_rdata;
+  logic          ram4_rvalid;
+  logic          ram4_rcorr;
+  logic          ram4_runcorr;
+  logic [15:0]   ram4_corr_count;
+  logic [15:0]   ram4_uncorr_count;
+
+  ecc_ram #(.DW(29), .AW(6), .READ_LATENCY(4)) u_ram4 (
+    .clk_a(wclk), .rst_a(wrst), .we_a(ram_we), .addr_a(ram_waddr), .wdata_a(ram_wdata),
+    .clk_b(wclk), .re_b(ram4_re), .addr_b(ram_raddr3), .rdata_b(ram4_rdata), .rvalid_b(ram4_rvalid),
+    .rcorr_b(ram4_rcorr), .runcorr_b(ram4_runcorr), .scrub_interval(24'd4),
+    .corr_count(ram4_corr_count), .uncorr_count(ram4_uncorr_count)
+  );
+
+  // Registered write port, read on the same clock
+  logic          ramw_we = 0;
+  logic [5:0]    ramw_waddr = 0;
+  logic [28:0]   ramw_wdata = 0;
+  logic          ramw_re = 0;
+  logic [5:0]    ramw_raddr = 0;
+  logic [28:0]   ramw_rdata;
+  logic          ramw_rvalid;
+  logic          ramw_rcorr;
+  logic          ramw_runcorr;
+
+  ecc_ram #(.DW(29), .AW(6), .SCRUB_WRITEBACK(1'b0), .WRITE_REGISTER(1'b1)) u_ramw (
+    .clk_a(wclk), .rst_a(wrst), .we_a(ramw_we), .addr_a(ramw_waddr), .wdata_a(ramw_wdata),
+    .clk_b(wclk), .re_b(ramw_re), .addr_b(ramw_raddr), .rdata_b(ramw_rdata), .rvalid_b(ramw_rvalid),
+    .rcorr_b(ramw_rcorr), .runcorr_b(ramw_runcorr), .scrub_interval(24'd4),
+    .corr_count(), .uncorr_count()
+  );
+
+  // A write lands a cycle after the edge that takes its enable. Inputs change 1 ns after an edge.
+  task automatic write_register_tests();
+    logic [28:0] old_word;
+    logic [28:0] new_word;
+    int lag;
+    @(posedge wclk);
+    #1;
+    ramw_we    = 1'b1;
+    ramw_waddr = 6'd17;
+    ramw_wdata = 29'd111;
+    @(posedge wclk);
+    #1;
+    ramw_we = 1'b0;
+    repeat (3) @(posedge wclk);
+    #1;
+    ramw_we    = 1'b1;
+    ramw_wdata = 29'd222;
+    @(posedge wclk);
+    #1;
+    ramw_we = 1'b0;
+    old_word = u_ramw.mem[17][28:0];
+    @(posedge wclk);
+    #1;
+    new_word = u_ramw.mem[17][28:0];
+    check(old_word == 29'd111 && new_word == 29'd222,
+          $sformatf("registered write port: the word lands one cycle late (%0d, then %0d)", old_word, new_word));
+    ramw_re    = 1'b1;
+    ramw_raddr = 6'd17;
+    @(posedge wclk);
+    #1;
+    ramw_re = 1'b0;
+    lag = 0;
+    while (!ramw_rvalid && lag < 5) begin
+      @(posedge wclk);
+      #1;
+      lag++;
+    end
+    check(ramw_rvalid && !ramw_rcorr && ramw_rdata == 29'd222 && lag == 1,
+          $sformatf("registered write port: the new word is read back (%0d after %0d)", ramw_rdata, lag));
+  endtask
+
   // A user write to a word that the scrubber has just read with a flipped bit, in the read cycle or up to
   // five cycles after it. The write-back of the corrected old word must never overwrite the new data.
   task automatic cancel_tests();
     int kept2;
     int kept3;
+    int kept4;
     kept2 = 0;
     kept3 = 0;
+    kept4 = 0;
     for (int d = 0; d < 6; d++) begin
-      for (int unit = 2; unit <= 3; unit++) begin
+      for (int unit = 2; unit <= 4; unit++) begin
         int word;
         word = 40 + d;
         @(posedge wclk);
         #1;
-        if (unit == 2) u_ram2.mem[word] = u_ram2.mem[word] ^ 36'h0_0000_0400;
-        else           u_ram3.mem[word] = u_ram3.mem[word] ^ 36'h0_0000_0400;
+        if (unit == 2)      u_ram2.mem[word] = u_ram2.mem[word] ^ 36'h0_0000_0400;
+        else if (unit == 3) u_ram3.mem[word] = u_ram3.mem[word] ^ 36'h0_0000_0400;
+        else                u_ram4.mem[word] = u_ram4.mem[word] ^ 36'h0_0000_0400;
+        // The latency 4 RAM reads the word a cycle after its scrub decision
         while (!(unit == 2 ? u_ram2.scrub_rd && u_ram2.scrub_addr == 6'(word)
-                           : u_ram3.scrub_rd && u_ram3.scrub_addr == 6'(word))) begin
+                 : unit == 3 ? u_ram3.scrub_rd && u_ram3.scrub_addr == 6'(word)
+                 : u_ram4.scrub_rd_q && u_ram4.scrub_addr_q == 6'(word))) begin
           @(posedge wclk);
           #1;
         end
@@ -418,10 +497,11 @@ module tb_common;
         #1;
         if (unit == 2 && u_ram2.mem[word][28:0] == 29'(1000 + 10 * d + unit)) kept2++;
         if (unit == 3 && u_ram3.mem[word][28:0] == 29'(1000 + 10 * d + unit)) kept3++;
+        if (unit == 4 && u_ram4.mem[word][28:0] == 29'(1000 + 10 * d + unit)) kept4++;
       end
     end
-    check(kept2 == 6 && kept3 == 6,
-          $sformatf("user write after a scrub read survives the write-back (%0d and %0d of 6)", kept2, kept3));
+    check(kept2 == 6 && kept3 == 6 && kept4 == 6,
+          $sformatf("user write after a scrub read survives the write-back (%0d, %0d and %0d of 6)", kept2, kept3, kept4));
   endtask
 
   task automatic ram_tests();
@@ -439,13 +519,20 @@ module tb_common;
     u_ram.mem[9] = u_ram.mem[9] ^ 36'h0_0000_0011;
     u_ram3.mem[5] = u_ram3.mem[5] ^ 36'h0_0100_0000;
     u_ram3.mem[9] = u_ram3.mem[9] ^ 36'h0_0000_0011;
+    u_ram4.mem[5] = u_ram4.mem[5] ^ 36'h0_0100_0000;
+    u_ram4.mem[9] = u_ram4.mem[9] ^ 36'h0_0000_0011;
     @(posedge wclk);
     ram3_re    <= 1'b1;
+    ram4_re    <= 1'b1;
     ram_raddr3 <= 6'd5;
     @(posedge wclk);
     ram3_re <= 1'b0;
+    ram4_re <= 1'b0;
     for (int wait_cycles = 0; wait_cycles < 5 && !ram3_rvalid; wait_cycles++) @(negedge wclk);
     check(ram3_rvalid && ram3_rcorr && ram3_rdata == 29'(5 * 7919), "three-cycle ecc ram corrects on read");
+    check(!ram4_rvalid, "four-cycle ecc ram holds its word a cycle longer");
+    @(negedge wclk);
+    check(ram4_rvalid && ram4_rcorr && ram4_rdata == 29'(5 * 7919), "four-cycle ecc ram corrects on read");
     @(posedge rclk);
     ram_re    <= 1'b1;
     ram_raddr <= 6'd5;
@@ -458,6 +545,8 @@ module tb_common;
     check(ram_uncorr_count >= 1, $sformatf("scrubber counts uncorrectable %0d", ram_uncorr_count));
     check(u_ram3.mem[5][28:0] == 29'(5 * 7919) && u_ram3.mem[5] == u_ram.mem[5] && ram3_corr_count >= 2
           && ram3_uncorr_count >= 1, "three-cycle scrubber writes back and counts");
+    check(u_ram4.mem[5][28:0] == 29'(5 * 7919) && u_ram4.mem[5] == u_ram.mem[5] && ram4_corr_count >= 2
+          && ram4_uncorr_count >= 1, "four-cycle scrubber writes back and counts");
   endtask
 
   initial begin
@@ -468,6 +557,7 @@ module tb_common;
     rrst = 0;
     ram_tests();
     cancel_tests();
+    write_register_tests();
     fifo9_tests();
     #20000;
     check(sent == 500 && received == 500, $sformatf("fifo moved %0d of %0d", received, sent));
