@@ -127,10 +127,10 @@ module req_core
   logic                    rel_lost;
   logic                    rel_flagged;
   logic [1:0]              fifo_errors;
+  logic [RET_AW:0]         ret_wlevel;
   logic [IMM_AW:0]         imm_wlevel;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [RET_AW:0]         ret_wlevel;     // the splitter and command builder watch full only
-  logic [REL_AW:0]         rel_wlevel;
+  logic [REL_AW:0]         rel_wlevel;     // the command builder watches full only
   logic                    imm_full;       // the allocator checks the level with margin instead
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    imm_room;
@@ -277,13 +277,28 @@ module req_core
   // copies uncorrectable is lost, and the allocator counts it.
   logic [RET_CW-1:0] ret_code;
   logic [REL_CW-1:0] rel_code;
+  logic              ret_fifo_full;
+  logic              ret_we_q;
+  logic [CONTEXT_BITS-1:0] ret_ctx_q;
 
-  secded_enc #(.DW(CONTEXT_BITS)) u_ret_enc (.data(ret_ctx), .code(ret_code));
+  // The splitter's pick selects the retired context, so the word is registered before its two encoders and
+  // written a cycle later. Full is raised for that word while it is on its way: with a word in flight and a
+  // level of depth less one the next word might not fit. The write side is never frozen or flushed, so a
+  // word accepted here always finds the FIFO not full a cycle later.
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) ret_we_q <= 1'b0;
+    else          ret_we_q <= ret_we && !ret_full;
+    ret_ctx_q <= ret_ctx;
+  end
+
+  assign ret_full = ret_fifo_full || (ret_we_q && ret_wlevel >= (RET_AW + 1)'(2**RET_AW - 1));
+
+  secded_enc #(.DW(CONTEXT_BITS)) u_ret_enc (.data(ret_ctx_q), .code(ret_code));
   secded_enc #(.DW(SLOT_BITS))    u_rel_enc (.data(rel_slot), .code(rel_code));
 
   async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1)) u_ret_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we), .wdata({ret_code, ret_code}),
-    .wcommit(ret_we), .full(ret_full), .wlevel(ret_wlevel), .w_flush(1'b0),
+    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we_q), .wdata({ret_code, ret_code}),
+    .wcommit(ret_we_q), .full(ret_fifo_full), .wlevel(ret_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(ret_re), .rdata(ret_rdata),
     .empty(ret_empty), .rerr(ret_rerr), .r_flush(1'b0)
   );

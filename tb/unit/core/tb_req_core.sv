@@ -240,6 +240,8 @@ module tb_req_core #(
     ret_ctx <= ctx[CONTEXT_BITS-1:0];
     @(posedge tcam_clk);
     ret_we  <= 1'b0;
+    // The retire word is registered ahead of the FIFO and lands a cycle later
+    @(posedge tcam_clk);
     #1;
     dut.u_ret_fifo.mem[4'(dut.u_ret_fifo.wptr - 1'b1)] = dut.u_ret_fifo.mem[4'(dut.u_ret_fifo.wptr - 1'b1)] ^ flips;
   endtask
@@ -549,6 +551,68 @@ module tb_req_core #(
     settle();
   endtask
 
+  // A retire word is registered ahead of the FIFO, so full must already count it
+  int ret_full_seen = 0;
+
+  always @(posedge tcam_clk) begin
+    if (dut.ret_we_q && dut.ret_fifo_full) check(1'b0, "registered retire word met a full FIFO");
+    if (ret_we && ret_full) check(1'b0, "retire offered while the FIFO shows full");
+    if (dut.ret_fifo_full) ret_full_seen++;
+  end
+
+  // Retires on every cycle that the FIFO allows, then the releases. Driven on the falling edge, so the full
+  // flag is read after the rising edge has updated it.
+  task automatic retire_burst();
+    int burst [$];
+    burst = ok_slots;
+    ok_slots.delete();
+    // The allocator is held off the retire FIFO until it has been full, so the burst meets the full flag
+    force dut.u_ret_stage.src_empty = 1'b1;
+    @(negedge tcam_clk);
+    foreach (burst[i]) begin
+      while (ret_full) begin
+        ret_we = 1'b0;
+        @(negedge tcam_clk);
+        if (ret_full_seen > 20) release dut.u_ret_stage.src_empty;
+      end
+      ret_we  = 1'b1;
+      ret_ctx = slot_ctx[burst[i]][CONTEXT_BITS-1:0];
+      @(negedge tcam_clk);
+    end
+    ret_we = 1'b0;
+    release dut.u_ret_stage.src_empty;
+    foreach (burst[i]) begin
+      release_slot(burst[i]);
+      ctx_busy[slot_ctx[burst[i]]] = 1'b0;
+      free_slots++;
+      expected_credit++;
+    end
+    settle();
+  endtask
+
+  // Back-to-back retires until the FIFO is full, each one freeing its context
+  task automatic retire_burst_case();
+    int full_before;
+    for (int i = 0; i < 40; i++) send_search(700 + i, 0, 1);
+    check_outcomes("searches ahead of a retire burst");
+    full_before = ret_full_seen;
+    retire_burst();
+    check(ret_full_seen > full_before, "retire burst filled the FIFO");
+    for (int i = 0; i < 40; i++) send_search(700 + i, 0, 1);
+    check_outcomes("every context back after a retire burst");
+    retire_all();
+  endtask
+
+  // Run from a process of its own, which keeps the main sequence small enough for the simulator
+  event burst_go;
+  event burst_done;
+
+  initial forever begin
+    @(burst_go);
+    retire_burst_case();
+    ->burst_done;
+  end
+
   task automatic check_credit(input string what);
     settle();
     check(credit_total == expected_credit,
@@ -702,6 +766,9 @@ module tb_req_core #(
     for (int i = 0; i < 40; i++) send_search(500 + (i % 3), 0, 1);
     check_outcomes("burst on three contexts");
     retire_all();
+
+    ->burst_go;
+    @(burst_done);
 
     // packer refusal gives BUSY and returns the context
     refuse_next = 1;
