@@ -252,6 +252,7 @@ endtask
         if (P.we_a === 1'b1) begin \
           ram_cmd_addr[R] = int'(P.addr_a); \
           @(posedge P.clk_a); \
+          if (P.WRITE_REGISTER) @(posedge P.clk_a); \
           ram_live[R]++; \
           ram_cmd[R] = 1; \
         end else begin \
@@ -286,7 +287,7 @@ endtask
       for (int s = 0; s < UP_SLOTS; s++) \
         if (armed[R][s]) begin \
           if (128'(P.mem[armed_addr[R][s]]) != armed_code[R][s]) ram_disarm(R, s); \
-          else if (P.port_b_re === 1'b1 && int'(P.port_b_addr) == armed_addr[R][s]) ram_found(R, s); \
+          else if (P.ram_re === 1'b1 && int'(P.ram_addr) == armed_addr[R][s]) ram_found(R, s); \
         end \
     if (scrub_watch && P.scrub_rd === 1'b1) scrub_seen(R, int'(P.scrub_addr)); \
   end

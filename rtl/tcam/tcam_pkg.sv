@@ -8,7 +8,7 @@ package tcam_pkg;
   localparam int LATE_WINDOW = 120;  // most tags outstanding, so tag distances stay unambiguous
   localparam int BQ_DEPTH    = 8;    // beats waiting for their lanes
   localparam int WIN_DEPTH   = 8;    // lanes read ahead from the tag map
-  localparam int TM_LATENCY  = 3;    // tag map read latency
+  localparam int TM_LATENCY  = 4;    // tag map read latency, address registered ahead of the RAM
 
   // TAG MAP ENTRY, ONE PER ISSUED LANE
   typedef struct packed {

@@ -29,11 +29,12 @@ module tcam_resp_buffer
 
   // Every lane of a request writes its row before the splitter reads it, so a word that is used is at most
   // microseconds old and the scrubber only counts. A write-back would put the decoder and a second encoder
-  // in one cycle behind the deep RAM's output.
+  // in one cycle behind the deep RAM's output. The write enable and encoded word are registered in each bank
+  // and land a cycle after `we`, which is still a cycle ahead of the splitter's read of the last lane.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [28:0] bank_q;
 
-    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY)) u_bank (
+    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY), .WRITE_REGISTER(1'b1)) u_bank (
       .clk_a          (clk),
       .rst_a          (rst),
       .we_a           (we && wdata.bank == 2'(b)),

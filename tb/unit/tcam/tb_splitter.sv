@@ -187,6 +187,8 @@ module tb_splitter;
     rb_wdata.word       <= w;
     @(posedge clk);
     rb_we <= 1'b0;
+    // The bank writes from its own register a cycle later, and an injected error must follow that write
+    @(posedge clk);
     #1;
   endtask
 
