@@ -19,7 +19,8 @@ VL_JOBS     ?= 2
 IVERILOG    ?= iverilog
 VVP         ?= vvp
 
-.PHONY: tcam-lint tcam-test tcam-test-verilator tcam-test-icarus tcam-selftest tcam-timing tcam-tracker-timing
+.PHONY: tcam-lint tcam-test tcam-test-verilator tcam-test-icarus tcam-selftest tcam-timing tcam-tracker-timing \
+        tcam-unit-timing
 
 tcam-lint:
 	@yosys -q -p "read_slang $(TCAM_COMMON) $(TCAM_RTL) --top tcam_unit" > /dev/null || { echo "read_slang failed"; exit 1; }
@@ -157,4 +158,33 @@ tcam-tracker-timing:
 	  echo "tcam_tracker seed $$seed: $$fmax MHz (target $(TCAM_OOC_FREQ))"; \
 	  awk -v f="$$fmax" -v t=$(TCAM_OOC_FREQ) 'BEGIN { exit !(f >= t) }' || status=1; \
 	  python3 tb/unit/tcam/tracker_zones.py $(TCAM_BUILD)/tracker/routed_$$seed.json || status=1; \
+	done; exit $$status
+
+# WHOLE TCAM UNIT, THREE SEEDS SIDE BY SIDE
+TCAM_UNIT_SEEDS ?= 1 2 3
+
+$(TCAM_BUILD)/unit/tcam_unit.json: $(TCAM_COMMON) $(TCAM_RTL)
+	@mkdir -p $(@D)
+	@yosys -q -l $(@D)/yosys.log \
+	  -p "read_slang --keep-hierarchy $(TCAM_COMMON) $(TCAM_RTL) --top tcam_unit; hierarchy -top tcam_unit; \
+	      setattr -mod -set keep_hierarchy 1 *_copy\$$*; \
+	      synth_ecp5 -top tcam_unit -nowidelut -nodsp -abc9 -json $@" \
+	  > /dev/null || { rm -f $@; echo "tcam_unit: synthesis failed"; exit 1; }
+
+tcam-unit-timing: $(TCAM_BUILD)/unit/tcam_unit.json
+	@for seed in $(TCAM_UNIT_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(TCAM_OOC_FREQ) \
+	    --seed $$seed --json $(TCAM_BUILD)/unit/tcam_unit.json --report $(TCAM_BUILD)/unit/report_$$seed.json \
+	    --log $(TCAM_BUILD)/unit/pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(TCAM_UNIT_SEEDS); do \
+	  grep "Max frequency for clock" $(TCAM_BUILD)/unit/pnr_$$seed.log | \
+	    sed -E "s/.*clock '([^']+)': ([0-9.]+) MHz.*/\1 \2/" | \
+	    awk '{ f[$$1] = $$2 } END { for (c in f) print c, f[c] }' | sort > $(TCAM_BUILD)/unit/fmax_$$seed.txt; \
+	  grep -q "^tcam_clk " $(TCAM_BUILD)/unit/fmax_$$seed.txt || \
+	    { echo "seed $$seed: place and route failed, no tcam_clk frequency in the report"; status=1; continue; }; \
+	  while read clock fmax; do \
+	    echo "tcam_unit seed $$seed $$clock: $$fmax MHz (target $(TCAM_OOC_FREQ))"; \
+	    awk -v f="$$fmax" -v t=$(TCAM_OOC_FREQ) 'BEGIN { exit !(f >= t) }' || status=1; \
+	  done < $(TCAM_BUILD)/unit/fmax_$$seed.txt; \
 	done; exit $$status
