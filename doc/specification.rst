@@ -774,6 +774,12 @@ with no user read. The interval reaches the read clock through a ``cdc_static``.
 - The read latency is 2 cycles, or 3 where a register follows the block RAM (``READ_LATENCY`` = 3), because
   there the RAM's clock-to-output time, the output multiplexer of a deep RAM and the decoder do not fit in one
   cycle.
+- The tag map and its name words also register the arbitrated read enable and address ahead of the block RAM
+  (``READ_LATENCY`` = 4). The tracker's read enable and the scrub arbitration would otherwise drive the clock
+  enable of block RAMs placed away from the tracker.
+- The response buffer banks take their write enable, address and encoded word from registers
+  (``WRITE_REGISTER`` = 1), so a write lands a cycle after it is presented. A RAM with this option must have no
+  write-back, because the cancel window does not cover the extra cycle, and the RTL refuses the combination.
 - Each RAM counts corrected and uncorrectable words found by the scrubber and by user reads. The events are
   registered, cross to the write clock as Gray counts, and the 16-bit saturating counters live there. A scrub
   write-back is decided a cycle after the decoder, and a user write to the word between the scrub read and the
@@ -844,14 +850,14 @@ with no user read. The interval reaches the read clock through a ``cdc_static``.
    * - Tag map
      - 512 x 84
      - tcam / tcam
-     - 3
+     - 4
      - no
      - 0.33 ms
      - 1,952
    * - Tag map name words
      - 512 x 30
      - tcam / tcam
-     - 3
+     - 4
      - no
      - 0.33 ms
      - 1,952
@@ -956,6 +962,14 @@ processor as a wrong field in one result.
    * - Response input registers and the tag tracker's data path
      - 2 to 4 tcam cycles
      - Parity check discards the beat, the lane times out
+   * - Response buffer write enable and address in each bank, behind the parity check
+     - one tcam cycle
+     - The lane's word is lost and reads as TIMEOUT by its generation, or it lands in another row, where it
+       can change one segment of another request's result.
+   * - Retired context number ahead of the retire FIFO encoders
+     - one tcam cycle
+     - A wrong context is retired. The right context stays busy until the device reset, and a busy context may
+       be freed early, so its next request can be admitted while its result is still pending.
    * - Splitter packet assembly and transmit serializer
      - under 16 tcam or tx cycles
      - CRC-16 fails at the processor, which times the context out
@@ -1102,7 +1116,10 @@ its request (see uncorrectable errors).
 
 Each accepted beat or timeout writes the response buffer row ``{link, context}`` of bank ``segment``: generation,
 lane status, hit and index. When the marked lane is written, the tracker sends a completion to the splitter. The
-splitter reads the four banks at that row, marks a segment TIMEOUT when its row's generation differs from the
+write passes the parity check register and the bank's own write register, so it lands at the end of the second
+tcam cycle after the tracker's output. The completion passes one register and the completion queue, so the
+splitter's read of the row comes at the end of the third cycle at the earliest, one cycle after the last write of
+the request. The splitter reads the four banks at that row, marks a segment TIMEOUT when its row's generation differs from the
 request's, ECC_ERROR when the word is uncorrectable, and FLUSH when the request's epoch is stale. It builds the
 result with CRC-16, writes it whole into the link's result store, and pushes a retirement to the allocator. If the
 link's transmitter is in reset, or the store cannot take the whole packet, the result is dropped and counted and the
@@ -1128,7 +1145,10 @@ every 60 ns, so ``TCAM_TIMEOUT`` is limited to 720 cycles (7.2 us). A tag comes 
 so a late beat can never match a newer command with the same tag.
 
 A context can be reused as soon as the processor has its result. The retirement reaches the context table within
-8 core cycles (107 ns) of the result being committed to the result store. The quickest round trip is longer: the
+one tcam cycle and 8 core cycles (117 ns) of the result being committed to the result store. The tcam cycle is a
+register that holds the retired context number ahead of the retire FIFO's two encoders. The splitter sees the
+retire FIFO as full while it is full, and also while a word is in that register and the FIFO holds 15 words or
+more, so a word in the register always finds room. The quickest round trip is longer: the
 store read, the crossing into the transmit domain and the shortest result (over 100 ns), the shortest request
 (40 ns), the receiver's deserializer, CRC and FIFO crossing (about 64 ns) and the parser (about 27 ns) add up to
 more than 230 ns with no delay in the processor.
