@@ -20,9 +20,11 @@ module tcam_small_fifo #(
   logic [AW:0]   rptr;
   logic          push;
   logic          pop;
+  logic          empty_q;
 
+  // Empty is kept in a register of its own, so a reader that decides on it sees no pointer compare
   assign level = wptr - rptr;
-  assign empty = wptr == rptr;
+  assign empty = empty_q;
   assign push  = we && level != (AW+1)'(2**AW);
   assign pop   = re && !empty;
   assign rdata = mem[rptr[AW-1:0]];
@@ -33,11 +35,14 @@ module tcam_small_fifo #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wptr <= '0;
-      rptr <= '0;
+      wptr    <= '0;
+      rptr    <= '0;
+      empty_q <= 1'b1;
     end else begin
       if (push) wptr <= wptr + 1'b1;
       if (pop)  rptr <= rptr + 1'b1;
+      if (push)     empty_q <= 1'b0;
+      else if (pop) empty_q <= level == (AW+1)'(1);
     end
   end
 
