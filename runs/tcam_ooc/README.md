@@ -103,6 +103,52 @@ to one of the tag map's block RAMs, which the out-of-context placement put far f
 leaves the tracker unregistered because the pointers step with it. In the full design the tracker zones sit
 beside the tag map, which this run does not model.
 
+## Whole TCAM unit on three seeds
+
+The unzoned full-size runs of 7f5f876 left tcam_clk at 74 to 84 MHz. Their worst paths were the retire word
+(splitter pick, then both SECDED encoders, into the retire FIFO's LUT RAM), and the response buffer write (parity
+verdict and bank encoder into the block RAM write enable). The out-of-context run of the whole unit ended in the
+tag map's read enable. Four changes followed:
+
+- The retire word is registered in `req_core` ahead of its two encoders. The full flag seen by the splitter counts
+  the word in that register (full, or a word in flight with 15 or more in the FIFO).
+- The response buffer banks are written from registers (`ecc_ram` `WRITE_REGISTER`), so the parity verdict and
+  the encoder end at flip-flops. The write lands one cycle later, still a cycle ahead of the splitter's read.
+- The tag map and its name words register the arbitrated read enable and address (`ecc_ram` read latency 4,
+  `TM_LATENCY` 4), so no logic drives the block RAM clock enable.
+- The splitter's completion queues keep their empty flag in a register (`tcam_small_fifo`).
+
+```
+make -f mk/tcam.mk tcam-unit-timing          # seeds 1 2 3 side by side, 133 MHz
+make -f mk/tcam.mk tcam-timing TCAM_OOC_UNITS=tcam_splitter
+```
+
+| tree | seed 1 | seed 2 | seed 3 | worst tcam_clk path |
+|---|---|---|---|---|
+| f41b111 (earlier row above) | 85.39 MHz | not run | not run | tag map read enable into the block RAM clock enable, 11.71 ns |
+| e5b01c6, first three changes | 88.18 MHz | 99.79 MHz | 93.21 MHz | response buffer block RAM output across the die into the depth multiplexer |
+| 411b71b, all four | 89.42 MHz | 89.57 MHz | 92.04 MHz | the same, 11.16 to 11.18 ns |
+
+core_clk passes on every seed of both trees (198.97 to 292.91 MHz). The splitter alone goes from 117.81 to 125.82 MHz
+(seed 1) with the registered empty flag, and now ends in the pick decision through `inflight` into the queue's
+empty flag, 7.95 ns.
+
+Every seed now ends in the same place, a response buffer bank's block RAM output (5.05 ns clock to output) routed
+3.6 to 4.4 ns across the die to the mux ahead of `q_dec`:
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_resp_buffer.g_bank[1].u_bank.mem.0.14.DOB3
+Info:    routing  4.38  9.43 Net u_resp_buffer.g_bank[1].u_bank.mem.0.14_DOB3[1] (71,46) -> (19,18)
+Info:      setup  0.00 10.73 Source u_resp_buffer.g_bank[1].u_bank.q_dec_TRELLIS_FF_Q_21.DI
+```
+
+The 64 block RAMs of the four banks spread over the whole die, and with 5.05 ns in the RAM only about 2.4 ns is
+left for the route at 133 MHz. A register is needed right behind each block RAM, ahead of the depth multiplexer.
+Yosys does not use the DP16KD output register and chooses the 512 x 36 geometry (16 RAMs and a multiplexer per
+bank), so the bank memory must be split into 512-word parts in the RTL. The upset agents of the top-level
+testbench address every RAM as one flat `mem` array, so that split also needs a change to those agents, which was
+not made. Until then the whole unit misses 133 MHz out of context on every seed.
+
 ## Not checked
 
 The tracker was not timed with the command
