@@ -64,3 +64,39 @@ placement: the packet commit decision is spread over a wide area on three of the
 - `placement.png` is seed 1 of 7f5f876.
 
 Not checked: the bitstream of these runs.
+
+## tcam_clk pipelining, commit 411b71b
+
+The retire word, the response buffer write, the tag map read address and the completion queue's empty flag were
+registered (see `runs/tcam_ooc/`). Synthesis gives 54,294 LUT4, 3,087 CCU2C, 30,794 FF, 112 DP16KD and 459
+DPR16X4, and TRELLIS_COMB 65,448 of 83,640 (78%) after packing. The same nextpnr command as above was run for seed
+1, and seed 2 was added because seed 1 did not finish placement.
+
+- Seed 1 with the static placer never left global placement. The RAM overlap stayed at 17.9% from the first few
+  hundred iterations to iteration 9,418 (39 minutes), where the run was stopped. The run of 7f5f876 legalised at
+  iteration 573 with 14.7%. The cause was not found.
+- Seed 1 was then placed with HeAP (`--placer heap`, otherwise the same command). This is not the release flow,
+  so its figures only show where the paths now end.
+
+| clock | target | seed 1, HeAP | seed 2, static |
+|---|---|---|---|
+| core_clk | 75 | 84.06 | 74.90 |
+| tcam_clk | 100 | 88.25 | 82.02 |
+| rx clock A | 125 | 154.20 | 154.56 |
+| rx clock B | 125 | 167.39 | 162.31 |
+| tx clock A | 125 | 161.94 | 152.32 |
+| tx clock B | 125 | 165.78 | 144.53 |
+| tcam_cap_clk | 100 | 385.06 | 367.92 |
+| hold violations | | 0 | 0 |
+
+Against 7f5f876 (79.81 and 79.01 MHz on seeds 1 and 2) tcam_clk gained 2 to 8 MHz and still misses 100 MHz. The
+retire FIFO and response buffer write paths are gone from the reports. The worst tcam_clk paths are now these:
+
+- HeAP seed 1, 11.33 ns: a response buffer block RAM output (5.05 ns) routed across the die into the bank's depth
+  multiplexer ahead of `q_dec`, the path that also limits the unit out of context.
+- Static seed 2, 12.19 ns with 10.34 ns of routing: the tracker's voted read enable through the tag map's scrub
+  arbitration (`scrub_rd`) into the synchronous reset of `scrub_due`, placed 85 columns away. The address
+  register ahead of the tag map took this cone off the block RAM clock enable, but the scrubber's own state still
+  ends it.
+
+The zone check, voted paths and crossing report were not run on these netlists, and no other seed was run.
