@@ -1347,7 +1347,11 @@ TCAM's sampling edge sits in the middle of the 10 ns data window.
 
 The output skew across the 79 I/O registers cannot be taken from the routed design: nextpnr gives every arc of the
 global clock network 0 ns in its timing model and SDF, so it reports no clock arrival difference between I/O cells
-(``flow/output_skew.py`` states this on each run). The table below therefore keeps an assumed figure for it.
+and its SDF carries no clock-to-output arc for I/O logic and no pad arc. ``flow/output_skew.py`` checks on each
+run that the 77 command bits leave from I/O registers on ``tcam_core_clk`` and ``tcam_clk`` from one on
+``tcam_fwd_clk``, with ``tcam_rst_n`` from its fabric flop, and states that the skew is not reported (its
+``--self-test`` plants each register fault in a small design). The table below therefore keeps an assumed figure
+for the skew.
 
 .. list-table:: Command path, TCAM samples on the rising edge of ``tcam_clk``
    :header-rows: 1
