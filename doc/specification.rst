@@ -361,6 +361,10 @@ than a command takes from its start to its last beat at the output register. No 
 and no command is cut. When the bit is cleared the pin is released in the next cycle, and the first command can
 follow no earlier than seven cycles later.
 
+The tag tracker's copies hold their reset for eight tcam_clk edges after the device reset ends, against three
+elsewhere. The five response stages from the input register to the tracker have no reset, so a beat captured
+before a PLL_C relock has left them before the tracker takes beats again.
+
 Registers without a reset (synchronizer stages, response capture stages, transmit gearbox words) and the contents
 of every RAM start at zero after configuration, and the RTL gives them that initial value. A zero RAM word is a
 valid SECDED codeword, so a scrubber reading a word that was never written counts nothing.

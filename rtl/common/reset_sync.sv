@@ -1,17 +1,19 @@
 // Reset synchronizer, asserted asynchronously and released on the local clock.
-module reset_sync (
+module reset_sync #(
+  parameter int STAGES = 3
+) (
   input  logic clk,
   input  logic arst,
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [2:0] chain;
+  (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
   always_ff @(posedge clk or posedge arst) begin
-    if (arst) chain <= 3'b111;
-    else      chain <= {chain[1:0], 1'b0};
+    if (arst) chain <= '1;
+    else      chain <= {chain[STAGES-2:0], 1'b0};
   end
 
-  assign rst = chain[2];
+  assign rst = chain[STAGES-1];
 
 endmodule

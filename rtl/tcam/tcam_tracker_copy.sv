@@ -50,7 +50,9 @@ module tcam_tracker_copy
   logic rst;
   logic rst_mismatch;
 
-  reset_sync u_rst (.clk(clk), .arst(arst), .rst(rst_sync));
+  // Eight stages keep the tracker in reset until the five response stages, which have no reset, have
+  // passed on every beat captured before a PLL_C relock.
+  reset_sync #(.STAGES(8)) u_rst (.clk(clk), .arst(arst), .rst(rst_sync));
   tmr_vote #(.W(1)) u_rst_vote (.a(rst_sync), .b(rst_other[0]), .c(rst_other[1]), .y(rst), .mismatch(rst_mismatch));
 
   // VOTED STATE
