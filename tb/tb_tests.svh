@@ -1306,40 +1306,33 @@ endtask
 `include "tb_tests_faults.svh"
 `include "tb_tests_upsets.svh"
 
-task automatic run_test(input string name);
-  if (name == "encoders")           test_encoders();
-  else if (name == "smoke")         test_smoke();
-  else if (name == "short_frames")  test_short_frames();
-  else if (name == "stalls")        test_stalls();
-  else if (name == "crc_errors")    test_crc_errors();
-  else if (name == "device_reset")  test_device_reset();
-  else if (name == "rx_reset")      test_rx_reset();
-  else if (name == "tx_reset")      test_tx_reset();
-  else if (name == "drift")         test_drift();
-  else if (name == "register_port") test_register_port();
-  else if (name == "r1_split")      test_r1(2);
-  else if (name == "r1_one_lane")   test_r1(1);
-  else if (name == "r2_placement")  test_r2();
-  else if (name == "r3_four_lane")  test_r3(3);
-  else if (name == "r3_three_lane") test_r3(4);
-  else if (name == "r3_writes")     test_r3(5);
-  else if (name == "r4_wide_write") test_r4();
-  else if (name == "r5_fifo_reset") test_r5();
-  else if (name == "r6_pll_load")   test_r6();
-  else if (name == "r7_upsets")     test_r7();
-  else if (name == "r8_same_context") test_r8();
-  else if (name == "case1_lane_drop") test_sr1();
-  else if (name == "case2_partial_flush") test_sr2();
-  else if (name == "case3_clock_fail") test_sr3();
-  else if (name == "case4_burst") test_sr4();
-  else if (name == "case5_sync_split") test_sr5();
-  else if (name == "fourstate")     test_fourstate();
-  else if (name == "netlist_smoke") test_netlist_smoke();
-  else if (name == "full_reference") test_full_reference();
-  else begin
-    bit found;
-    run_fault_test(name, found);
-    if (!found) run_upset_test(name, found);
-    if (!found) check(0, $sformatf("unknown test %s", name));
-  end
-endtask
+// TESTS
+`TB_TEST("encoders", test_encoders())
+`TB_TEST("smoke", test_smoke())
+`TB_TEST("short_frames", test_short_frames())
+`TB_TEST("stalls", test_stalls())
+`TB_TEST("crc_errors", test_crc_errors())
+`TB_TEST("device_reset", test_device_reset())
+`TB_TEST("rx_reset", test_rx_reset())
+`TB_TEST("tx_reset", test_tx_reset())
+`TB_TEST("drift", test_drift())
+`TB_TEST("register_port", test_register_port())
+`TB_TEST("r1_split", test_r1(2))
+`TB_TEST("r1_one_lane", test_r1(1))
+`TB_TEST("r2_placement", test_r2())
+`TB_TEST("r3_four_lane", test_r3(3))
+`TB_TEST("r3_three_lane", test_r3(4))
+`TB_TEST("r3_writes", test_r3(5))
+`TB_TEST("r4_wide_write", test_r4())
+`TB_TEST("r5_fifo_reset", test_r5())
+`TB_TEST("r6_pll_load", test_r6())
+`TB_TEST("r7_upsets", test_r7())
+`TB_TEST("r8_same_context", test_r8())
+`TB_TEST("case1_lane_drop", test_sr1())
+`TB_TEST("case2_partial_flush", test_sr2())
+`TB_TEST("case3_clock_fail", test_sr3())
+`TB_TEST("case4_burst", test_sr4())
+`TB_TEST("case5_sync_split", test_sr5())
+`TB_TEST("fourstate", test_fourstate())
+`TB_TEST("netlist_smoke", test_netlist_smoke())
+`TB_TEST("full_reference", test_full_reference())

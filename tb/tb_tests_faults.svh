@@ -1108,26 +1108,22 @@ task automatic test_burst_at_limit();
   final_checks();
 endtask
 
-task automatic run_fault_test(input string name, output bit found);
-  if ($value$plusargs("plant=%s", plant)) $display("planted fault: %s", plant);
-  found = 1'b1;
-  if (name == "rx_reset_enable")            test_rx_reset_enable();
-  else if (name == "tx_reset_isolation")    test_tx_reset_isolation();
-  else if (name == "device_reset_ports")    device_reset_common(1'b0);
-  else if (name == "pll_c_loss")            device_reset_common(1'b1);
-  else if (name == "tcam_hold")             test_tcam_hold();
-  else if (name == "framing_loss_a")        test_framing_loss(0, 0.0);
-  else if (name == "framing_loss_b")        test_framing_loss(1, 0.0);
-  else if (name == "relock_while_sending")  test_framing_loss(0, 2.0);
-  else if (name == "tcam_no_response")      test_tcam_no_response();
-  else if (name == "tcam_bad_parity")       test_tcam_bad_parity();
-  else if (name == "tcam_late_response")    test_tcam_late_response();
-  else if (name == "tcam_pair_lane_lost")   test_tcam_pair_lane_lost();
-  else if (name == "tcam_faults_load")      test_tcam_faults_load();
-  else if (name == "credit_repeat")         test_credit_repeat();
-  else if (name == "single_then_pairs")     test_single_then_pairs();
-  else if (name == "search_write_alternate") test_search_write_alternate();
-  else if (name == "one_lane_both")         test_one_lane_both();
-  else if (name == "burst_at_limit")        test_burst_at_limit();
-  else found = 1'b0;
-endtask
+// TESTS
+`TB_TEST("rx_reset_enable", test_rx_reset_enable())
+`TB_TEST("tx_reset_isolation", test_tx_reset_isolation())
+`TB_TEST("device_reset_ports", device_reset_common(1'b0))
+`TB_TEST("pll_c_loss", device_reset_common(1'b1))
+`TB_TEST("tcam_hold", test_tcam_hold())
+`TB_TEST("framing_loss_a", test_framing_loss(0, 0.0))
+`TB_TEST("framing_loss_b", test_framing_loss(1, 0.0))
+`TB_TEST("relock_while_sending", test_framing_loss(0, 2.0))
+`TB_TEST("tcam_no_response", test_tcam_no_response())
+`TB_TEST("tcam_bad_parity", test_tcam_bad_parity())
+`TB_TEST("tcam_late_response", test_tcam_late_response())
+`TB_TEST("tcam_pair_lane_lost", test_tcam_pair_lane_lost())
+`TB_TEST("tcam_faults_load", test_tcam_faults_load())
+`TB_TEST("credit_repeat", test_credit_repeat())
+`TB_TEST("single_then_pairs", test_single_then_pairs())
+`TB_TEST("search_write_alternate", test_search_write_alternate())
+`TB_TEST("one_lane_both", test_one_lane_both())
+`TB_TEST("burst_at_limit", test_burst_at_limit())

@@ -1122,20 +1122,16 @@ task automatic freeze_wait(input int r);
 endtask
 `endif
 
-task automatic run_upset_test(input string name, output bit found);
-  found = 1'b1;
+// TESTS
 `ifdef TB_HAS_FORCE
-  if (name == "upsets_short")        upset_campaign("upsets", 300, 1'b0);
-  else if (name == "upsets_full")    upset_campaign("upsets", 3000, 1'b0);
-  else if (name == "upsets_double")  upset_campaign("double upsets", 60, 1'b1);
-  else if (name == "scrub_period")   test_scrub_period();
-  else if (name == "scrub_limit")    test_scrub_limit();
-  else if (name == "ecc_descriptor") test_ecc_descriptor();
-  else if (name == "ecc_retire")     test_ecc_retire();
-  else if (name == "ecc_tag_map")    test_ecc_tag_map();
-  else found = 1'b0;
+`TB_TEST("upsets_short", upset_campaign("upsets", 300, 1'b0))
+`TB_TEST("upsets_full", upset_campaign("upsets", 3000, 1'b0))
+`TB_TEST("upsets_double", upset_campaign("double upsets", 60, 1'b1))
+`TB_TEST("scrub_period", test_scrub_period())
+`TB_TEST("scrub_limit", test_scrub_limit())
+`TB_TEST("ecc_descriptor", test_ecc_descriptor())
+`TB_TEST("ecc_retire", test_ecc_retire())
+`TB_TEST("ecc_tag_map", test_ecc_tag_map())
 `else
-  if (name == "scrub_limit") test_scrub_limit();
-  else found = 1'b0;
+`TB_TEST("scrub_limit", test_scrub_limit())
 `endif
-endtask

@@ -168,6 +168,22 @@ module tb_top;
   bit    fault_skip_profiles = 0;
   bit    fault_phantom_send = 0;
 
+  // TEST DISPATCH
+  // Every test runs from its own initial block, which Verilator writes as its own coroutine. One dispatch task
+  // calling every test became a single C++ function that gcc took about an hour to compile.
+  bit test_started = 0;
+  bit test_found = 0;
+
+`define TB_TEST(NAME, BODY) \
+  initial begin \
+    wait (test_started); \
+    if (test_name == NAME) begin \
+      test_found = 1; \
+      BODY; \
+      finish_test(); \
+    end \
+  end
+
 `include "tb_tests.svh"
 
   task automatic plant_fault(input string name);
@@ -212,10 +228,15 @@ module tb_top;
     rng = {32'hC0FFEE00, seed};
     $display("test %s seed %0d", test_name, seed);
     if ($value$plusargs("fault=%s", fault_name)) plant_fault(fault_name);
+    if ($value$plusargs("plant=%s", plant)) $display("planted fault: %s", plant);
 
     rst_n = 1'b0;
-    run_test(test_name);
-    finish_test();
+    test_started = 1;
+    #1;
+    if (!test_found) begin
+      check(0, $sformatf("unknown test %s", test_name));
+      finish_test();
+    end
   end
 
   // A hung test still ends with its counts.
