@@ -171,16 +171,18 @@ lpf-check:
 -include mk/*.mk
 
 # CI SUITE
-# Every chain starts at once and runs its checks in order. The top-level testbench links the model
-# library that model-test builds, and pack and cdc-check read the netlist of synth. The allocator's
-# planted testbench faults (core-selftest, about 14 minutes on one core) run only under core-test.
+# Every chain starts at once and runs its checks in order, and the chains are listed from the longest down. The
+# top-level testbench links the model library that model-test builds, pack and cdc-check read the netlist of
+# synth, and cdc-selftest and voted-selftest share their case folder. The allocator's planted testbench faults
+# (core-selftest, about 14 minutes on one core) run only under core-test.
 CI_CHECKS ?= model-test,tb-short \
-  synth,pack,cdc-check \
   tcam-test \
-  core-test-ci,link-test \
-  lpf-check,lint,unit-common,regport-test,packer-test \
-  cdc-selftest,voted-selftest,hold-selftest \
-  mutants
+  synth,pack,cdc-check \
+  packer-test \
+  core-test-ci \
+  link-test,regport-test \
+  mutants \
+  lpf-check,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
 
