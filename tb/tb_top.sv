@@ -178,6 +178,7 @@ module tb_top;
   initial begin \
     wait (test_started); \
     if (test_name == NAME) begin \
+      if (test_found) check(0, {"a second test is named ", NAME}); \
       test_found = 1; \
       BODY; \
       finish_test(); \
