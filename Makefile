@@ -186,5 +186,17 @@ CI_CHECKS ?= model-test,tb-short \
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
 
+# RELEASE
+# Full-length simulation, four-state run, netlist smoke test and line coverage
+full: tb-full tb-icarus tb-netlist tb-coverage
+
+# Every result of a release from the committed files, in one run
+release:
+	$(MAKE) --no-print-directory ci
+	$(MAKE) --no-print-directory pnr-seeds
+	$(MAKE) --no-print-directory bit SEED=$(SEED)
+	$(MAKE) --no-print-directory full
+	$(MAKE) --no-print-directory model
+
 clean:
 	rm -rf $(BUILD)/*
