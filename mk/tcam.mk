@@ -2,7 +2,8 @@ TCAM_BUILD  ?= build/tcam
 TCAM_COMMON := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
                rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv rtl/common/async_fifo.sv \
                rtl/common/crc16_bits.sv rtl/common/cdc_static.sv
-TCAM_RTL    := rtl/tcam/tcam_pkg.sv rtl/tcam/tcam_small_fifo.sv rtl/tcam/tcam_crc16.sv rtl/tcam/tcam_cmd_builder.sv \
+TCAM_RTL    := rtl/tcam/tcam_pkg.sv rtl/tcam/tcam_reg_copy.sv rtl/tcam/tcam_small_fifo.sv rtl/tcam/tcam_crc16.sv \
+               rtl/tcam/tcam_cmd_builder.sv \
                rtl/tcam/tcam_resp_buffer.sv rtl/tcam/tcam_splitter.sv rtl/tcam/tcam_tracker_copy.sv \
                rtl/tcam/tcam_tracker.sv rtl/tcam/tcam_unit.sv
 TCAM_PINS   := sim/ecp5/ODDRX1F.sv sim/ecp5/IDDRX1F.sv rtl/top/tcam_io.sv
@@ -11,7 +12,7 @@ TCAM_TOPS   := tcam_cmd_builder tcam_resp_buffer tcam_splitter tcam_tracker tcam
 TCAM_TESTS  := tb_cmd_builder:tb_cmd_builder:2:2 tb_cmd_builder_l3:tb_cmd_builder:3:3 \
                tb_cmd_builder_l23:tb_cmd_builder:2:3 tb_cmd_builder_l32:tb_cmd_builder:3:2 \
                tb_splitter:tb_splitter:-:- tb_tcam_unit:tb_tcam_unit:2:2 tb_tcam_unit_l3:tb_tcam_unit:3:3 \
-               tb_tcam_io:tb_tcam_io:-:-
+               tb_tcam_io:tb_tcam_io:-:- tb_small_fifo:tb_small_fifo:-:-
 TCAM_NAMES  := $(foreach t,$(TCAM_TESTS),$(word 1,$(subst :, ,$(t))))
 
 VERILATOR   ?= verilator
@@ -107,6 +108,17 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_splitter_pair.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_splitter_pair.log > /dev/null || \
 	    { echo "tb_splitter did not fail with the halves of a 160-bit key reported apart"; exit 1; }
+	@sed "s/.c(rptr_copy\[2\]), .y(rptr)/.c(rptr_copy[0]), .y(rptr)/" rtl/tcam/tcam_small_fifo.sv \
+	  > $(TCAM_BUILD)/mutant/tcam_small_fifo.sv
+	@! cmp -s rtl/tcam/tcam_small_fifo.sv $(TCAM_BUILD)/mutant/tcam_small_fifo.sv || \
+	  { echo "the pointer vote mutant did not change the FIFO"; exit 1; }
+	@$(IVERILOG) -g2012 -o $(TCAM_BUILD)/mutant/tb_small_fifo.vvp -s tb_small_fifo $(TCAM_COMMON) \
+	  $(subst rtl/tcam/tcam_small_fifo.sv,$(TCAM_BUILD)/mutant/tcam_small_fifo.sv,$(TCAM_RTL)) \
+	  tb/unit/tcam/tb_small_fifo.sv 2> /dev/null || { echo "pointer vote mutant did not build"; exit 1; }
+	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_small_fifo.vvp > $(TCAM_BUILD)/mutant/tb_small_fifo.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_small_fifo.log | tail -n 1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_small_fifo.log > /dev/null || \
+	    { echo "tb_small_fifo did not fail with one read pointer copy taken as the vote"; exit 1; }
 
 # OUT-OF-CONTEXT TIMING, A THIRD ABOVE THE 100 MHz tcam_clk
 TCAM_OOC_FREQ  ?= 133

@@ -1,7 +1,9 @@
-// Single-clock show-ahead FIFO in flip-flops.
+// Single-clock show-ahead FIFO in LUT RAM, with SECDED entries and voted pointers.
 module tcam_small_fifo #(
-  parameter int DW = 20,
-  parameter int AW = 3
+  parameter int DW              = 20,
+  parameter int AW              = 3,
+  parameter bit OUTPUT_REGISTER = 1'b1,  // head from registers, two more cycles from write to read
+  parameter bit ECC             = 1'b1   // 0 where a check further on covers the data, pointers still voted
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -10,34 +12,158 @@ module tcam_small_fifo #(
   input  logic          re,
   output logic [DW-1:0] rdata,
   output logic          empty,
-  output logic [AW:0]   level
+  output logic [AW:0]   level,
+  output logic          corr_event,      // an entry left the RAM with one bit corrected
+  output logic          uncorr_event     // an uncorrectable entry was dropped
 );
+
+  localparam int          CW   = ECC ? kt_pkg::secded_cw(DW) : DW;
+  localparam logic [AW:0] WRAP = (AW + 1)'(2**AW);
 
   // The read is asynchronous, and a block RAM would put its 5 ns output ahead of the reader's logic
   (* ram_style = "distributed" *)
-  logic [DW-1:0] mem [2**AW];
+  logic [CW-1:0] mem [2**AW];
+  logic [CW-1:0] wcode;
+  logic [CW-1:0] head_code;
+  logic [CW-1:0] dec_code;
+  logic [DW-1:0] dec_data;
+  logic          dec_corr;
+  logic          dec_uncorr;
   logic [AW:0]   wptr;
   logic [AW:0]   rptr;
+  logic [AW:0]   wptr_next;
+  logic [AW:0]   rptr_next;
+  logic [AW:0]   wptr_step;
+  logic [AW:0]   wptr_step2;
+  logic [AW:0]   rptr_step;
+  logic [AW:0]   stored;
+  logic          ram_empty;
+  logic          full;
   logic          push;
-  logic          pop;
+  logic          load;
+  logic          out_valid;
+  logic          code_valid;
+  logic          corr_now;
+  logic          uncorr_now;
 
-  assign level = wptr - rptr;
-  assign empty = wptr == rptr;
-  assign push  = we && level != (AW+1)'(2**AW);
-  assign pop   = re && !empty;
-  assign rdata = mem[rptr[AW-1:0]];
-
-  always_ff @(posedge clk) begin
-    if (push) mem[wptr[AW-1:0]] <= wdata;
+  // Configuration clears the LUT RAM, and the all-zero word is a valid codeword
+  initial begin
+    for (int address = 0; address < 2**AW; address++) mem[address] = '0;
   end
 
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (push) mem[wptr[AW-1:0]] <= wcode;
+  end
+
+  assign head_code = mem[rptr[AW-1:0]];
+
+  if (ECC) begin : g_ecc
+    secded_enc #(.DW(DW)) u_enc (.data(wdata), .code(wcode));
+    secded_dec #(.DW(DW)) u_dec (.code(dec_code), .data(dec_data), .corrected(dec_corr), .uncorrectable(dec_uncorr));
+  end else begin : g_plain
+    assign wcode      = wdata;
+    assign dec_data   = dec_code;
+    assign dec_corr   = 1'b0;
+    assign dec_uncorr = 1'b0;
+  end
+
+  // POINTERS
+  // Each pointer is kept three times and every copy is loaded from the vote, so an upset in one copy is
+  // outvoted at once and gone after the next edge.
+  logic [2:0][AW:0] wptr_copy;
+  logic [2:0][AW:0] rptr_copy;
+
+  for (genvar k = 0; k < 3; k++) begin : g_copy
+    tcam_reg_copy #(.W(AW + 1)) u_wptr (.clk, .rst, .d(wptr_next), .q(wptr_copy[k]));
+    tcam_reg_copy #(.W(AW + 1)) u_rptr (.clk, .rst, .d(rptr_next), .q(rptr_copy[k]));
+  end
+
+  tmr_vote #(.W(AW + 1)) u_wptr_vote (.a(wptr_copy[0]), .b(wptr_copy[1]), .c(wptr_copy[2]), .y(wptr), .mismatch());
+  tmr_vote #(.W(AW + 1)) u_rptr_vote (.a(rptr_copy[0]), .b(rptr_copy[1]), .c(rptr_copy[2]), .y(rptr), .mismatch());
+
+  // The increments are formed beside the full and empty compares, so push and load only select
+  assign wptr_step  = wptr + 1'b1;
+  assign wptr_step2 = wptr + (AW + 1)'(2);
+  assign rptr_step  = rptr + 1'b1;
+  assign wptr_next  = push ? wptr_step : wptr;
+  assign rptr_next  = load ? rptr_step : rptr;
+
+  // Full compares the write pointer, advanced by the entries held outside the RAM, with the read pointer one
+  // lap on, so that no subtractor sits in front of push
+  assign stored    = wptr - rptr;
+  assign level     = stored + (AW + 1)'(code_valid) + (AW + 1)'(out_valid);
+  assign ram_empty = wptr == rptr;
+  assign full      = code_valid && out_valid ? wptr_step2 == (rptr ^ WRAP)
+                   : code_valid || out_valid ? wptr_step == (rptr ^ WRAP) : wptr == (rptr ^ WRAP);
+  assign push      = we && !full;
+
+  // HEAD STRAIGHT FROM THE RAM
+  // An uncorrectable head is taken out of the RAM in the cycle it shows, and empty stays asserted meanwhile,
+  // so the reader never sees it.
+  if (!OUTPUT_REGISTER) begin : g_direct
+    assign code_valid = 1'b0;
+    assign out_valid  = 1'b0;
+    assign dec_code   = head_code;
+    assign empty      = ram_empty || dec_uncorr;
+    assign rdata      = dec_data;
+    assign load       = !ram_empty && (re || dec_uncorr);
+    assign corr_now   = re && !empty && dec_corr;
+    assign uncorr_now = !ram_empty && dec_uncorr;
+
+  // HEAD FROM REGISTERS
+  // The RAM word is first taken into a codeword register, which its own code protects, and decoded from there
+  // into the voted output register, so the read and the decoder take a cycle each. The voted copies are
+  // refreshed from the vote in every cycle in which they take nothing new. An uncorrectable word is dropped
+  // on its way into the output register.
+  end else begin : g_registered
+    logic [CW-1:0]      code;
+    logic               advance;
+    logic [2:0][DW+1:0] out_copy;                // {output valid, codeword valid, data}
+    logic [DW+1:0]      out_voted;
+    logic [DW+1:0]      out_next;
+
+    for (genvar k = 0; k < 3; k++) begin : g_out
+      tcam_reg_copy #(.W(DW + 2)) u_head (.clk, .rst, .d(out_next), .q(out_copy[k]));
+    end
+
+    tmr_vote #(.W(DW + 2)) u_out_vote (.a(out_copy[0]), .b(out_copy[1]), .c(out_copy[2]), .y(out_voted),
+                                       .mismatch());
+
+    assign {out_valid, code_valid, rdata} = out_voted;
+    assign empty    = !out_valid;
+    assign advance  = code_valid && (!out_valid || re);
+    assign load     = !ram_empty && (!code_valid || advance);
+    assign dec_code = code;
+
+    always_ff @(posedge clk) begin
+      if (load) code <= head_code;
+    end
+
+    always_comb begin
+      out_next = out_voted;
+      if (advance) begin
+        out_next[DW+1]   = !dec_uncorr;
+        out_next[DW-1:0] = dec_data;
+      end else if (re) begin
+        out_next[DW+1] = 1'b0;
+      end
+      if (load)         out_next[DW] = 1'b1;
+      else if (advance) out_next[DW] = 1'b0;
+    end
+
+    assign corr_now   = advance && dec_corr;
+    assign uncorr_now = advance && dec_uncorr;
+  end
+
+  // ERROR EVENTS
   always_ff @(posedge clk) begin
     if (rst) begin
-      wptr <= '0;
-      rptr <= '0;
+      corr_event   <= 1'b0;
+      uncorr_event <= 1'b0;
     end else begin
-      if (push) wptr <= wptr + 1'b1;
-      if (pop)  rptr <= rptr + 1'b1;
+      corr_event   <= corr_now;
+      uncorr_event <= uncorr_now;
     end
   end
 

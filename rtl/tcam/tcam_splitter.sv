@@ -339,7 +339,7 @@ module tcam_splitter
     logic [159:0] stage_bits;
     logic [3:0]   stage_words;
 
-    tcam_small_fifo #(.DW(164), .AW(1)) u_stage (
+    tcam_small_fifo #(.DW(164), .AW(1), .OUTPUT_REGISTER(1'b0), .ECC(1'b0)) u_stage (
       .clk(clk), .rst(rst), .we(packed_valid && packed_link == 1'(l)), .wdata({packed_bits, packed_words}),
       .re(take), .rdata(stage_head), .empty(stage_empty), .level()
     );

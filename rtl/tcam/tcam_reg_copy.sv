@@ -1,0 +1,17 @@
+// One copy of a triplicated register, a cell of its own so that synthesis never merges the copies.
+(* keep_hierarchy *)
+module tcam_reg_copy #(
+  parameter int W = 1
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [W-1:0] d,
+  output logic [W-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) q <= '0;
+    else     q <= d;
+  end
+
+endmodule
