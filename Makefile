@@ -160,6 +160,20 @@ unit-common: $(COMMON_RTL) tb/unit/common/tb_common.sv
 	iverilog -g2012 -o $(BUILD)/unit/common/tb_icarus $(COMMON_RTL) tb/unit/common/tb_common.sv
 	vvp -n $(BUILD)/unit/common/tb_icarus > $(BUILD)/unit/common/run_icarus.log
 	grep -E '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/common/run_icarus.log
+	@mkdir -p $(BUILD)/unit/common/mutant
+	@sed "s/wb_pending \&\& wb_intact \&\& !we_a/wb_pending \&\& !we_a/" rtl/common/ecc_ram.sv \
+	  > $(BUILD)/unit/common/mutant/ecc_ram_unchecked.sv
+	@sed "s/ || history_bad;/;/" rtl/common/ecc_ram.sv > $(BUILD)/unit/common/mutant/ecc_ram_history.sv
+	@for m in unchecked history; do \
+	  ! cmp -s rtl/common/ecc_ram.sv $(BUILD)/unit/common/mutant/ecc_ram_$$m.sv || \
+	    { echo "the $$m mutant did not change ecc_ram"; exit 1; }; \
+	  iverilog -g2012 -o $(BUILD)/unit/common/mutant/tb_$$m \
+	    $(subst rtl/common/ecc_ram.sv,$(BUILD)/unit/common/mutant/ecc_ram_$$m.sv,$(COMMON_RTL)) \
+	    tb/unit/common/tb_common.sv || { echo "the $$m mutant did not build"; exit 1; }; \
+	  vvp -n $(BUILD)/unit/common/mutant/tb_$$m > $(BUILD)/unit/common/mutant/run_$$m.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/unit/common/mutant/run_$$m.log || \
+	    { echo "tb_common did not fail with the $$m scrub write-back mutant"; exit 1; }; \
+	done
 
 # CONSTRAINTS MATCH THEIR GENERATOR
 lpf-check:

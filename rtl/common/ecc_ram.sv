@@ -35,11 +35,15 @@ module ecc_ram #(
   logic          wb_pending;
   logic [AW-1:0] wb_addr;
   logic [CW-1:0] wb_code;
+  logic          wb_check;
+  logic          wb_intact;
+  logic          wb_dropped;
   logic [CW-1:0] q_b;
   logic [CW-1:0] q_dec;
   logic          user_late;
   logic          scrub_late;
   logic [AW-1:0] scrub_addr_late;
+  logic          scrub_check_late;
   logic [AW-1:0] port_b_addr;
   logic          port_b_re;
   logic          scrub_rd;
@@ -49,6 +53,7 @@ module ecc_ram #(
   logic          user_pipe;
   logic          scrub_pipe;
   logic [AW-1:0] scrub_addr_d1;
+  logic          scrub_check_d1;
   logic [DW-1:0] dec_data;
   logic          dec_corr;
   logic          dec_uncorr;
@@ -56,6 +61,8 @@ module ecc_ram #(
   logic          fix_valid;
   logic [AW-1:0] fix_addr;
   logic [DW-1:0] fix_data;
+  logic          fix_check;
+  logic          fix_twin_differs;
   logic          corr_event;
   logic          uncorr_event;
   logic [3:0]    corr_bin;
@@ -74,7 +81,7 @@ module ecc_ram #(
   // WRITE PORT: USER WRITES, THEN SCRUB WRITE-BACKS
   secded_enc #(.DW(DW)) u_enc (.data(wdata_a), .code(wcode));
 
-  assign wb_go       = SCRUB_WRITEBACK && wb_pending && !we_a;
+  assign wb_go       = SCRUB_WRITEBACK && wb_pending && wb_intact && !we_a;
   assign port_a_we   = we_a || wb_go;
   assign port_a_addr = we_a ? addr_a : wb_addr;
   assign port_a_code = we_a ? wcode : wb_code;
@@ -112,12 +119,14 @@ module ecc_ram #(
       user_late       <= user_pipe;
       scrub_late      <= scrub_pipe;
       scrub_addr_late <= scrub_addr_d1;
+      scrub_check_late <= scrub_check_d1;
     end
   end else begin : g_early
     assign q_dec           = q_b;
     assign user_late       = user_pipe;
     assign scrub_late      = scrub_pipe;
     assign scrub_addr_late = scrub_addr_d1;
+    assign scrub_check_late = scrub_check_d1;
   end
 
   secded_dec #(.DW(DW)) u_dec (.code(q_dec), .data(dec_data), .corrected(dec_corr), .uncorrectable(dec_uncorr));
@@ -140,6 +149,7 @@ module ecc_ram #(
       scrub_addr <= scrub_addr + 1'b1;
     end
     scrub_addr_d1 <= scrub_addr;
+    scrub_check_d1 <= ^{scrub_rd, scrub_addr};
   end
 
   always_ff @(posedge clk_b) begin
@@ -153,49 +163,89 @@ module ecc_ram #(
   // The corrected word is registered before it is encoded again, so the write-back is decided a cycle after
   // the decoder. A user write to the scrubbed word from the cycle of its read until the write-back leaves
   // cancels it, because the RAM then holds newer data than the corrected copy.
+  //
+  // An upset in any register between the scrub read and the RAM write could otherwise put a valid codeword into
+  // the wrong word. Each stage therefore carries a check bit, the parity of its valid bit and address, taken
+  // from the address that was actually read. The corrected data is registered twice, and the user write
+  // history that decides the cancel carries its own parity. A write-back whose check fails is dropped and
+  // counted as a corrected error (lost from the count if a corrected read shares its cycle), and the word
+  // keeps its single error for the next scrub pass.
   if (SCRUB_WRITEBACK) begin : g_fix
     logic          last_we;
     logic [AW-1:0] last_waddr;
+    logic          last_check;
     logic          last2_we;
     logic [AW-1:0] last2_waddr;
+    logic          last2_check;
+    logic          history_bad;
     logic          wb_cancel;
+    logic          fix_next;
+    logic [DW-1:0] fix_twin;
 
+    assign history_bad = (^{last_we, last_waddr}) != last_check
+                         || (READ_LATENCY == 3 && (^{last2_we, last2_waddr}) != last2_check);
     assign wb_cancel = (we_a && addr_a == scrub_addr_late) || (last_we && last_waddr == scrub_addr_late)
-                       || (READ_LATENCY == 3 && last2_we && last2_waddr == scrub_addr_late);
+                       || (READ_LATENCY == 3 && last2_we && last2_waddr == scrub_addr_late) || history_bad;
+    assign fix_next  = !rst_a && scrub_late && dec_corr && !wb_cancel;
 
     initial fix_valid = 1'b0;
 
     always_ff @(posedge clk_a) begin
       last_we     <= we_a;
       last_waddr  <= addr_a;
+      last_check  <= ^{we_a, addr_a};
       last2_we    <= last_we;
       last2_waddr <= last_waddr;
-      fix_valid   <= !rst_a && scrub_late && dec_corr && !wb_cancel;
+      last2_check <= last_check;
+      fix_valid   <= fix_next;
       fix_addr    <= scrub_addr_late;
+      fix_check   <= scrub_check_late ^ scrub_late ^ fix_next;
       fix_data    <= dec_data;
+      fix_twin    <= ~dec_data;
     end
+
+    // The twin holds the data inverted, so that synthesis cannot merge it with fix_data
+    assign fix_twin_differs = (fix_twin ^ fix_data) != '1;
   end else begin : g_no_fix
     logic [AW-1:0] scrub_addr_unused;
+    logic          scrub_check_unused;
 
-    assign scrub_addr_unused = scrub_addr_late;
+    assign scrub_addr_unused  = scrub_addr_late;
+    assign scrub_check_unused = scrub_check_late;
     assign fix_valid = 1'b0;
     assign fix_addr  = '0;
     assign fix_data  = '0;
+    assign fix_check = 1'b0;
+    assign fix_twin_differs = 1'b0;
   end
 
   secded_enc #(.DW(DW)) u_fix (.data(fix_data), .code(fixed_code));
+
+  // The check bit of a pending write-back is the parity of wb_pending and wb_addr
+  assign wb_intact = (^{wb_pending, wb_addr}) == wb_check;
 
   always_ff @(posedge clk_a) begin
     if (rst_a) begin
       wb_pending <= 1'b0;
       wb_addr    <= '0;
       wb_code    <= '0;
-    end else if (fix_valid && !(we_a && addr_a == fix_addr)) begin
-      wb_pending <= 1'b1;
-      wb_addr    <= fix_addr;
-      wb_code    <= fixed_code;
-    end else if (wb_pending && (wb_go || (we_a && addr_a == wb_addr))) begin
-      wb_pending <= 1'b0;
+      wb_check   <= 1'b0;
+      wb_dropped <= 1'b0;
+    end else begin
+      wb_dropped <= 1'b0;
+      if (fix_valid && !(we_a && addr_a == fix_addr)) begin
+        wb_pending <= 1'b1;
+        wb_addr    <= fix_addr;
+        wb_code    <= fixed_code;
+        wb_check   <= fix_check ^ fix_twin_differs;
+      end else if (wb_pending && !wb_intact) begin
+        wb_pending <= 1'b0;
+        wb_check   <= ^wb_addr;
+        wb_dropped <= 1'b1;
+      end else if (wb_pending && (wb_go || (we_a && addr_a == wb_addr))) begin
+        wb_pending <= 1'b0;
+        wb_check   <= ^wb_addr;
+      end
     end
   end
 
@@ -203,7 +253,7 @@ module ecc_ram #(
   // The events are registered before the counters, to keep the decoder off the counter enables. Gray
   // counters step at most once per read cycle, so the counting side never misses an event.
   always_ff @(posedge clk_b) begin
-    corr_event   <= (user_late || scrub_late) && dec_corr;
+    corr_event   <= ((user_late || scrub_late) && dec_corr) || (SCRUB_WRITEBACK && wb_dropped);
     uncorr_event <= (user_late || scrub_late) && dec_uncorr;
   end
 

@@ -424,6 +424,171 @@ module tb_common;
           $sformatf("user write after a scrub read survives the write-back (%0d and %0d of 6)", kept2, kept3));
   endtask
 
+  // SCRUB WRITE-BACK GUARD
+  // One bit of a register between the scrub read and the RAM write is flipped while a write-back passes
+  // through it. No other word may change, the scrubbed word must still decode to its data, and the
+  // write-back must be reported as dropped.
+  int dropped2 = 0;
+  int dropped3 = 0;
+
+  always @(posedge wclk) begin
+    if (u_ram2.wb_dropped) dropped2++;
+    if (u_ram3.wb_dropped) dropped3++;
+  end
+
+  localparam int GUARD_CW = kt_pkg::secded_cw(29);
+
+  task automatic guard_case(input int unit, input int target, input int b, output bit ok);
+    logic [GUARD_CW-1:0] snapshot [64];
+    logic [GUARD_CW-1:0] original;
+    int                  word;
+    int                  dropped_before;
+    int                  waited;
+    bit                  reached;
+
+    word = 16 + (target * 7 + b) % 40;
+    @(posedge wclk);
+    #1;
+    original = unit == 2 ? u_ram2.mem[word] : u_ram3.mem[word];
+    if (unit == 2) u_ram2.mem[word][4] = !u_ram2.mem[word][4];
+    else           u_ram3.mem[word][4] = !u_ram3.mem[word][4];
+    for (int a = 0; a < 64; a++) snapshot[a] = unit == 2 ? u_ram2.mem[a] : u_ram3.mem[a];
+    dropped_before = unit == 2 ? dropped2 : dropped3;
+
+    // Wait for the write-back of this word to reach the stage under test
+    reached = 1'b0;
+    waited  = 0;
+    while (!reached && waited < 1000) begin
+      @(posedge wclk);
+      #1;
+      waited++;
+      if (unit == 2) begin
+        case (target)
+          0: reached = u_ram2.wb_pending && u_ram2.wb_addr == 6'(word);
+          1, 2: reached = u_ram2.fix_valid && u_ram2.fix_addr == 6'(word);
+          default: reached = u_ram2.scrub_pipe && u_ram2.scrub_addr_d1 == 6'(word);
+        endcase
+      end else begin
+        case (target)
+          0: reached = u_ram3.wb_pending && u_ram3.wb_addr == 6'(word);
+          1, 2: reached = u_ram3.fix_valid && u_ram3.fix_addr == 6'(word);
+          3: reached = u_ram3.scrub_pipe && u_ram3.scrub_addr_d1 == 6'(word);
+          default: reached = u_ram3.scrub_late && u_ram3.scrub_addr_late == 6'(word);
+        endcase
+      end
+    end
+
+    if (unit == 2) begin
+      case (target)
+        0: u_ram2.wb_addr[b] = !u_ram2.wb_addr[b];
+        1: u_ram2.fix_addr[b] = !u_ram2.fix_addr[b];
+        2: u_ram2.fix_data[b] = !u_ram2.fix_data[b];
+        default: u_ram2.scrub_addr_d1[b] = !u_ram2.scrub_addr_d1[b];
+      endcase
+    end else begin
+      case (target)
+        0: u_ram3.wb_addr[b] = !u_ram3.wb_addr[b];
+        1: u_ram3.fix_addr[b] = !u_ram3.fix_addr[b];
+        2: u_ram3.fix_data[b] = !u_ram3.fix_data[b];
+        3: u_ram3.scrub_addr_d1[b] = !u_ram3.scrub_addr_d1[b];
+        default: u_ram3.scrub_addr_late[b] = !u_ram3.scrub_addr_late[b];
+      endcase
+    end
+
+    repeat (12) @(posedge wclk);
+    #1;
+    ok = reached && (unit == 2 ? dropped2 : dropped3) == dropped_before + 1;
+    for (int a = 0; a < 64; a++) begin
+      logic [GUARD_CW-1:0] now;
+      now = unit == 2 ? u_ram2.mem[a] : u_ram3.mem[a];
+      if (a != word && now != snapshot[a]) ok = 1'b0;
+      if (a == word && now != original && now != snapshot[a]) ok = 1'b0;
+    end
+    if (unit == 2) u_ram2.mem[word] = original;
+    else           u_ram3.mem[word] = original;
+  endtask
+
+  task automatic guard_tests();
+    int cases;
+    int good;
+    int spurious_good;
+    int race_good;
+    bit ok;
+    cases = 0;
+    good  = 0;
+    for (int unit = 2; unit <= 3; unit++) begin
+      for (int target = 0; target < (unit == 2 ? 4 : 5); target++) begin
+        for (int b = 0; b < (target == 2 ? 29 : 6); b++) begin
+          guard_case(unit, target, b, ok);
+          cases++;
+          if (ok) good++;
+          else    $display("guard miss: unit %0d register %0d bit %0d", unit, target, b);
+        end
+      end
+    end
+    check(good == cases, $sformatf("write-back guard, %0d of %0d flipped register bits dropped safely", good,
+                                   cases));
+
+    // A write-back pending bit set by an upset, after a user write to the word of the last write-back
+    spurious_good = 0;
+    for (int unit = 2; unit <= 3; unit++) begin
+      int word;
+      int dropped_before;
+      word = unit == 2 ? int'(u_ram2.wb_addr) : int'(u_ram3.wb_addr);
+      @(posedge wclk);
+      #0.5;
+      ram_we    = 1'b1;
+      ram_waddr = 6'(word);
+      ram_wdata = 29'(2000 + unit);
+      @(posedge wclk);
+      #0.5;
+      ram_we = 1'b0;
+      @(posedge wclk);
+      #1;
+      dropped_before = unit == 2 ? dropped2 : dropped3;
+      if (unit == 2) u_ram2.wb_pending = 1'b1;
+      else           u_ram3.wb_pending = 1'b1;
+      repeat (4) @(posedge wclk);
+      #1;
+      if ((unit == 2 ? u_ram2.mem[word][28:0] : u_ram3.mem[word][28:0]) == 29'(2000 + unit)
+          && (unit == 2 ? dropped2 : dropped3) == dropped_before + 1) spurious_good++;
+    end
+    check(spurious_good == 2, $sformatf("spurious write-back pending bit dropped (%0d of 2)", spurious_good));
+
+    // The user write that must cancel a write-back, with one bit of its history flipped
+    race_good = 0;
+    for (int unit = 2; unit <= 3; unit++) begin
+      for (int b = 0; b < 6; b++) begin
+        int word;
+        word = 20 + b;
+        @(posedge wclk);
+        #1;
+        if (unit == 2) u_ram2.mem[word] = u_ram2.mem[word] ^ 36'h0_0000_0400;
+        else           u_ram3.mem[word] = u_ram3.mem[word] ^ 36'h0_0000_0400;
+        while (!(unit == 2 ? u_ram2.scrub_rd && u_ram2.scrub_addr == 6'(word)
+                           : u_ram3.scrub_rd && u_ram3.scrub_addr == 6'(word))) begin
+          @(posedge wclk);
+          #1;
+        end
+        #0.5;
+        ram_we    = 1'b1;
+        ram_waddr = 6'(word);
+        ram_wdata = 29'(3000 + 10 * b + unit);
+        @(posedge wclk);
+        #1;
+        ram_we = 1'b0;
+        if (unit == 2) u_ram2.g_fix.last_waddr[b] = !u_ram2.g_fix.last_waddr[b];
+        else           u_ram3.g_fix.last_waddr[b] = !u_ram3.g_fix.last_waddr[b];
+        repeat (12) @(posedge wclk);
+        #1;
+        if ((unit == 2 ? u_ram2.mem[word][28:0] : u_ram3.mem[word][28:0]) == 29'(3000 + 10 * b + unit))
+          race_good++;
+      end
+    end
+    check(race_good == 12, $sformatf("user write cancels the write-back with its history flipped (%0d of 12)",
+                                     race_good));
+  endtask
+
   task automatic ram_tests();
     logic [28:0] got;
     for (int a = 0; a < 64; a++) begin
@@ -468,6 +633,7 @@ module tb_common;
     rrst = 0;
     ram_tests();
     cancel_tests();
+    guard_tests();
     fifo9_tests();
     #20000;
     check(sent == 500 && received == 500, $sformatf("fifo moved %0d of %0d", received, sent));
