@@ -112,10 +112,12 @@ tcam-selftest:
 	  > $(TCAM_BUILD)/mutant/tcam_small_fifo.sv
 	@! cmp -s rtl/tcam/tcam_small_fifo.sv $(TCAM_BUILD)/mutant/tcam_small_fifo.sv || \
 	  { echo "the pointer vote mutant did not change the FIFO"; exit 1; }
-	@$(IVERILOG) -g2012 -o $(TCAM_BUILD)/mutant/tb_small_fifo.vvp -s tb_small_fifo $(TCAM_COMMON) \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VL_JOBS) \
+	  --Mdir $(TCAM_BUILD)/mutant/obj_tb_small_fifo --top-module tb_small_fifo $(TCAM_COMMON) \
 	  $(subst rtl/tcam/tcam_small_fifo.sv,$(TCAM_BUILD)/mutant/tcam_small_fifo.sv,$(TCAM_RTL)) \
-	  tb/unit/tcam/tb_small_fifo.sv 2> /dev/null || { echo "pointer vote mutant did not build"; exit 1; }
-	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_small_fifo.vvp > $(TCAM_BUILD)/mutant/tb_small_fifo.log 2>&1; \
+	  tb/unit/tcam/tb_small_fifo.sv -o tb_small_fifo > $(TCAM_BUILD)/mutant/tb_small_fifo.build.log 2>&1 || \
+	  { echo "pointer vote mutant did not build"; exit 1; }
+	@$(TCAM_BUILD)/mutant/obj_tb_small_fifo/tb_small_fifo +verilator+quiet > $(TCAM_BUILD)/mutant/tb_small_fifo.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_small_fifo.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_small_fifo.log > /dev/null || \
 	    { echo "tb_small_fifo did not fail with one read pointer copy taken as the vote"; exit 1; }
