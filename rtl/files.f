@@ -46,7 +46,7 @@ rtl/core/packer_credit.sv
 rtl/core/packer_copy.sv
 rtl/core/packer.sv
 # TCAM side
-rtl/tcam/tcam_reg_copy.sv
+rtl/tcam/tcam_reg_cell.sv
 rtl/tcam/tcam_small_fifo.sv
 rtl/tcam/tcam_crc16.sv
 rtl/tcam/tcam_cmd_builder.sv

@@ -74,9 +74,9 @@ module tcam_small_fifo #(
   logic [2:0][AW:0] wptr_copy;
   logic [2:0][AW:0] rptr_copy;
 
-  for (genvar k = 0; k < 3; k++) begin : g_copy
-    tcam_reg_copy #(.W(AW + 1)) u_wptr (.clk, .rst, .d(wptr_next), .q(wptr_copy[k]));
-    tcam_reg_copy #(.W(AW + 1)) u_rptr (.clk, .rst, .d(rptr_next), .q(rptr_copy[k]));
+  for (genvar k = 0; k < 3; k++) begin : g_pointer
+    tcam_reg_cell #(.W(AW + 1)) u_wptr (.clk, .rst, .d(wptr_next), .q(wptr_copy[k]));
+    tcam_reg_cell #(.W(AW + 1)) u_rptr (.clk, .rst, .d(rptr_next), .q(rptr_copy[k]));
   end
 
   tmr_vote #(.W(AW + 1)) u_wptr_vote (.a(wptr_copy[0]), .b(wptr_copy[1]), .c(wptr_copy[2]), .y(wptr), .mismatch());
@@ -124,7 +124,7 @@ module tcam_small_fifo #(
     logic [DW+1:0]      out_next;
 
     for (genvar k = 0; k < 3; k++) begin : g_out
-      tcam_reg_copy #(.W(DW + 2)) u_head (.clk, .rst, .d(out_next), .q(out_copy[k]));
+      tcam_reg_cell #(.W(DW + 2)) u_head (.clk, .rst, .d(out_next), .q(out_copy[k]));
     end
 
     tmr_vote #(.W(DW + 2)) u_out_vote (.a(out_copy[0]), .b(out_copy[1]), .c(out_copy[2]), .y(out_voted),

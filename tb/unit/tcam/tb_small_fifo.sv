@@ -147,12 +147,12 @@ module small_fifo_harness #(
 
   task automatic flip_pointer(input int pointer, input int k, input int b);
     case ({pointer[0], 2'(k)})
-      3'b000:  u_hit.g_copy[0].u_wptr.q[b] = !u_hit.g_copy[0].u_wptr.q[b];
-      3'b001:  u_hit.g_copy[1].u_wptr.q[b] = !u_hit.g_copy[1].u_wptr.q[b];
-      3'b010:  u_hit.g_copy[2].u_wptr.q[b] = !u_hit.g_copy[2].u_wptr.q[b];
-      3'b100:  u_hit.g_copy[0].u_rptr.q[b] = !u_hit.g_copy[0].u_rptr.q[b];
-      3'b101:  u_hit.g_copy[1].u_rptr.q[b] = !u_hit.g_copy[1].u_rptr.q[b];
-      default: u_hit.g_copy[2].u_rptr.q[b] = !u_hit.g_copy[2].u_rptr.q[b];
+      3'b000:  u_hit.g_pointer[0].u_wptr.q[b] = !u_hit.g_pointer[0].u_wptr.q[b];
+      3'b001:  u_hit.g_pointer[1].u_wptr.q[b] = !u_hit.g_pointer[1].u_wptr.q[b];
+      3'b010:  u_hit.g_pointer[2].u_wptr.q[b] = !u_hit.g_pointer[2].u_wptr.q[b];
+      3'b100:  u_hit.g_pointer[0].u_rptr.q[b] = !u_hit.g_pointer[0].u_rptr.q[b];
+      3'b101:  u_hit.g_pointer[1].u_rptr.q[b] = !u_hit.g_pointer[1].u_rptr.q[b];
+      default: u_hit.g_pointer[2].u_rptr.q[b] = !u_hit.g_pointer[2].u_rptr.q[b];
     endcase
   endtask
 

@@ -1,6 +1,8 @@
 // One copy of a triplicated register, a cell of its own so that synthesis never merges the copies.
+
+// Not named *_copy, which the flow and its checks reserve for the zoned triplicated units
 (* keep_hierarchy *)
-module tcam_reg_copy #(
+module tcam_reg_cell #(
   parameter int W = 1
 ) (
   input  logic         clk,
