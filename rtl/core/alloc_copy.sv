@@ -22,7 +22,7 @@ module alloc_copy
   input  logic [32:0]             rx_first,
   input  logic [32:0]             rx_second,
   input  logic                    prof_ready,       // profile table cleared after reset
-  input  logic                    link_flush,       // packet FIFO flushed this cycle
+  input  logic                    link_flush,       // packet FIFO flushed this cycle, acted on in the next
   input  logic                    link_status_bad,  // parity error on the link manager's status
 
   // RAM read data
@@ -228,8 +228,12 @@ module alloc_copy
 
     pkt_end = 1'b0;
     pkt_err = 1'b0;
-    pkt_cut = link_flush && v.in_packet;
-    if (v.in_packet && rx_valid && !link_flush) begin
+    // The flush is taken from each copy's own register, a cycle after the packet FIFO and its stage were
+    // cleared, to keep the route from the link manager off this loop. The words taken in that cycle were
+    // read before the clear and belong to the old epoch.
+    n.link_flush = link_flush;
+    pkt_cut = v.link_flush && v.in_packet;
+    if (v.in_packet && rx_valid && !v.link_flush) begin
       pkt_end = (v.left == 3'd1);
       pkt_err = rx_rerr;
     end
@@ -436,9 +440,9 @@ module alloc_copy
     ready_slot  = (v.ready_rd == 2'd2) ? v.ready2 : v.ready_rd[0] ? v.ready1 : v.ready0;
     claim       = 1'b0;
     header_ok   = !v.in_packet && rx_valid && !v.init && !ent_taken && adm_room
-                  && (ready_count != 2'd0 || pool_empty) && !link_flush;
+                  && (ready_count != 2'd0 || pool_empty) && !v.link_flush;
     header_accept = header_ok;
-    body_accept   = v.in_packet && rx_valid && !link_flush;
+    body_accept   = v.in_packet && rx_valid && !v.link_flush;
     emit          = v.in_packet && (v.fill != 3'd0) && (v.seg <= 3'(v.pkt_nseg_minus1));
     n.rx_pending  = header_accept || body_accept;
     o.rx_header   = header_accept;
@@ -496,7 +500,7 @@ module alloc_copy
       n.left = v.left - 3'd1;
       if (v.left == 3'd1) n.in_packet = 1'b0;
     end
-    if (link_flush) n.in_packet = 1'b0;
+    if (v.link_flush) n.in_packet = 1'b0;
 
     // CONTEXT PIPELINE
     rd_m  = mark_op(v.rd, pkt_end, pkt_err, pkt_cut);

@@ -134,6 +134,7 @@ package core_pkg;
     logic [CONTEXT_BITS-1:0] pend_ctx;
 
     // link loss flush
+    logic                    link_flush;    // the link manager's flush, a cycle late
     logic [1:0]              fl_state;
     logic [1:0]              fl_age;
     logic [SLOT_BITS-1:0]    fl_slot;
