@@ -287,6 +287,8 @@ module regport #(
   // 31:29 of a profile word are zero, so the entry has three SCLK periods to arrive
   // before its first bit is shifted out.
   logic [31:0] read_word;
+  logic [31:0] lookup_word;    // read multiplexer output, registered
+  logic        lookup_late;
   logic [4:0]  read_bit;
   logic [1:0]  profile_wait;
   logic        read_frame;
@@ -294,26 +296,31 @@ module regport #(
   assign read_frame   = command == CMD_READ;
   assign read_bit     = 5'(6'd54 - bit_count);
 
+  // The multiplexer gets a cycle of its own, so bit 31 leaves one core cycle later than the
+  // bits after it. The next SCLK rise is at least six core cycles away.
+  always_ff @(posedge clk) lookup_word <= lookup_value;
+
   always_ff @(posedge clk) begin
     if (rst || idle) begin
       read_word     <= '0;
+      lookup_late   <= 1'b0;
       spi_miso      <= 1'b0;
       profile_re    <= '0;
       profile_raddr <= '0;
       profile_wait  <= '0;
     end else begin
-      profile_re <= '0;
+      profile_re  <= '0;
+      lookup_late <= lookup && read_frame;
 
-      if (lookup) begin
-        if (read_frame) begin
-          read_word <= lookup_value;
-          spi_miso  <= lookup_value[31];
-          if (address[15:5] == 11'h008) begin
-            profile_re[address[4]]   <= 1'b1;
-            profile_wait[address[4]] <= 1'b1;
-            profile_raddr            <= address[3:0];
-          end
-        end
+      if (lookup && read_frame && address[15:5] == 11'h008) begin
+        profile_re[address[4]]   <= 1'b1;
+        profile_wait[address[4]] <= 1'b1;
+        profile_raddr            <= address[3:0];
+      end
+
+      if (lookup_late) begin
+        read_word <= lookup_word;
+        spi_miso  <= lookup_word[31];
       end else if (sclk_rise && bit_count >= 24) begin
         if (bit_count < FRAME_BITS - 1) spi_miso <= read_word[read_bit];
         else                            spi_miso <= 1'b0;

@@ -66,7 +66,7 @@ module tb_regport;
   // STATUS INPUTS
   // Every status word carries its own address so that a wrong select shows.
   function automatic logic [31:0] pattern(input logic [15:0] addr);
-    return {addr ^ 16'h5A5A, ~addr};
+    return {addr ^ 16'hDA5A, ~addr};   // bit 31 set, so its MISO change is timed too
   endfunction
 
   initial begin
@@ -127,6 +127,7 @@ module tb_regport;
   int   miso_late = 0;
   int   miso_early = 0;
   int   miso_outside = 0;
+  real  miso_latest = 0.0;       // longest SCLK rise to MISO change seen
   bit   monitor_on = 1'b0;
   bit   quiet = 1'b0;            // MISO must not move at all
 
@@ -181,10 +182,10 @@ module tb_regport;
           miso_outside++;
           $display("INFO MISO %b outside a read at %0t", spi_miso, $realtime);
         end
-      end else if ($realtime - last_rise > 75.0) begin
-        miso_late++;
-      end else if ($realtime - last_rise < 25.0) begin
-        miso_early++;
+      end else begin
+        if ($realtime - last_rise > miso_latest) miso_latest = $realtime - last_rise;
+        if ($realtime - last_rise > 75.0)      miso_late++;
+        else if ($realtime - last_rise < 25.0) miso_early++;
       end
     end
   end
@@ -457,6 +458,7 @@ module tb_regport;
     write(16'h0006, 32'd121);
     expect_read("SCRUB_INTERVAL 121 is kept", 16'h0006, 32'd121);
 
+    $display("INFO latest MISO change %0.1f ns after SCLK rise", miso_latest);
     check("MISO changes later than 75 ns", miso_late, 0);
     check("MISO changes earlier than 25 ns", miso_early, 0);
     check("MISO changes outside a read", miso_outside, 0);
