@@ -25,7 +25,7 @@ module link_rx_packet (
   localparam logic [3:0] SYM_FIRST = 4'b1110;
   localparam logic [3:0] SYM_NEXT  = 4'b1100;
 
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;               // one LUT RAM deep
 
   // Write queue entry: {we, commit, discard, entry}
   typedef struct packed {
@@ -72,13 +72,15 @@ module link_rx_packet (
   logic [3:0]  expected;
 
   op_t         queue [QUEUE_DEPTH];
-  logic [3:0]  queue_wr;
-  logic [3:0]  queue_rd;
-  logic [3:0]  queue_used;
+  logic [4:0]  queue_wr;
+  logic [4:0]  queue_rd;
+  logic [4:0]  queue_used;
   logic        room_end;               // queue room, one cycle old, so one push less than it shows
   logic        room_data;
   logic        push;
   op_t         push_op;
+  logic        push_q;                 // push a cycle late, to the queue write
+  op_t         push_op_q;
   op_t         head;
   logic        head_valid;
   logic        pop;
@@ -264,13 +266,14 @@ module link_rx_packet (
   assign queue_used = queue_wr - queue_rd;
   assign head_valid = queue_wr != queue_rd;
 
-  // The room flags are registered off the push path. One push at most lands per cycle, so each
-  // flag asks for one entry more than its push needs.
+  // The room flags are registered off the push path, and a push is written a cycle after its
+  // decision, so two pushes can be on their way when a flag is read. Each flag also asks for one
+  // entry more than its push needs.
   always_ff @(posedge clk) begin
-    room_end  <= queue_used < 4'(QUEUE_DEPTH - 1);
-    room_data <= queue_used <= 4'(QUEUE_DEPTH - 3);
+    room_end  <= queue_used < 5'(QUEUE_DEPTH - 2);
+    room_data <= queue_used <= 5'(QUEUE_DEPTH - 4);
   end
-  assign head       = queue[queue_rd[2:0]];
+  assign head       = queue[queue_rd[3:0]];
   assign pop        = head_valid && (head.discard || !head.we || (!full_late && room_late && discard_hold == 0));
 
   always_ff @(posedge clk) begin
@@ -286,15 +289,24 @@ module link_rx_packet (
     end
   end
 
+  // PACKET COMMIT
+  // The commit decision is registered before the queue write, because its inputs are spread wide
+  // and its enable fans out to every queue entry.
+  always_ff @(posedge clk) begin
+    if (rst) push_q <= 1'b0;
+    else     push_q <= push;
+    push_op_q <= push_op;
+  end
+
   always_ff @(posedge clk)
-    if (push) queue[queue_wr[2:0]] <= push_op;
+    if (push_q) queue[queue_wr[3:0]] <= push_op_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_wr <= '0;
       queue_rd <= '0;
     end else begin
-      if (push) queue_wr <= queue_wr + 1'b1;
+      if (push_q) queue_wr <= queue_wr + 1'b1;
       if (pop)  queue_rd <= queue_rd + 1'b1;
     end
   end
