@@ -395,7 +395,13 @@ seen:
 
 - Packet FIFO: the link manager requests the receiver reset, waits until the receiver's in-reset flag has crossed
   and four more core cycles, flushes the reader once (the core discards every packet that the receiver published
-  before its reset) and keeps the receiver in reset for at least 16 more cycles.
+  before its reset) and keeps the receiver in reset for at least 16 more cycles. The reader and the stage behind it
+  are cleared in the flush cycle, and each allocator copy registers the flush and acts on it one core cycle
+  (13.3 ns) later, to keep the route from the link manager off the allocator's voted loop. A word that the
+  allocator takes from the stage in that cycle was read before the flush, so its packet is treated like any
+  packet in progress at the flush (cut, and answered FLUSH). The packer sees the loss earlier, through its own
+  synchronizers of ``link_up``, which falls at least six core cycles before the flush, and the credit counter
+  counts only the allocator's events, so no other unit depends on the flush cycle.
 - Result path: the splitter holds ``w_flush`` for as long as the synchronized transmitter-in-reset flag is set. The
   tcam-side result store is emptied, the crossing FIFO writer follows the frozen read pointer, and results for
   that link are dropped and counted.
@@ -947,6 +953,9 @@ processor as a wrong field in one result.
    * - Receiver deserializer, CRC and packet assembly
      - 13 words, 104 ns
      - CRC fails, the packet is dropped and recovered by link control
+   * - Receiver commit register and write queue, behind the CRC check
+     - 2 to 17 rx cycles, longer while the packet FIFO is full
+     - One word of one packet is wrong (the packet FIFO encodes what it is given)
    * - Parser gearbox and key store write data
      - under 10 core cycles
      - One key or field of one request is wrong (the key store encodes what it is given)
@@ -1304,7 +1313,7 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Step
      - Worst case
    * - Deserializer, alignment, CRC and length check, packet commit
-     - 48 ns
+     - 56 ns
    * - Packet FIFO crossing and parser to admission
      - 141 ns
    * - Admission to beat 0 at the pins (bound above)
@@ -1328,7 +1337,7 @@ charged, which is at most 52 one-segment requests. They complete at up to four p
 splitter's writer puts one word per tcam cycle into the result store, six words per 60 ns. Their 208 words take
 2,080 ns, so the last result waits 1,300 ns behind the others. The result store and the crossing FIFO also move one
 word per tcam cycle, and the transmitter 125 M words/s, so no second queue forms after the writer. The 3 us bound
-therefore holds with 84 ns to spare for a burst that finds the queue empty, and the 1 us packer bound holds with
+therefore holds with 76 ns to spare for a burst that finds the queue empty, and the 1 us packer bound holds with
 24 ns to spare. One-segment searches at line rate need 100 M result words/s, exactly the writer's rate, so at that
 load a backlog left by one burst does not drain, and a second burst would add to it. The architecture asks for a
 writer margin of at least 10%, which the build does not have (see the README's known issues). The step figures are counted
