@@ -374,6 +374,8 @@ module packer_copy
   logic [3:0]                 win_flushed;
   logic [4:0]                 win_stamp;        // of the first entry
   logic [3:0][2:0]            win_rem;          // remaining lanes
+  logic [2:0]                 win_front_pair;   // lanes of the first two entries, saturated
+  logic [2:0]                 win_back_pair;    // lanes of the third and fourth entries, saturated
   logic [111:0]               win_take;
   logic [3:0][2:0]            win_full;
   logic [3:0][3:0]            win_flushed_lanes;
@@ -627,7 +629,6 @@ module packer_copy
   // First half: remaining lanes of each window entry and their running sums. Entries whose sum stays within four
   // lanes are taken whole, the first one that does not fit is taken key by key and stops the command.
   logic [4:0][2:0]  running;          // lanes ahead of each entry, 5 for more than four
-  logic [2:0]       later_pair;         // lanes of the third and fourth entries, saturated
   logic [3:0]       whole;
   logic [3:0]       first_split;
   logic [6:0]       take_here;
@@ -661,10 +662,9 @@ module packer_copy
   always_comb begin
     running[0] = 3'd0;
     running[1] = win_rem[0];
-    running[2] = sat_add(win_rem[0], win_rem[1]);
-    later_pair = sat_add(win_rem[2], win_rem[3]);
-    running[3] = sat_add(running[2], win_rem[2]);
-    running[4] = sat_add(running[2], later_pair);
+    running[2] = win_front_pair;
+    running[3] = sat_add(win_front_pair, win_rem[2]);
+    running[4] = sat_add(win_front_pair, win_back_pair);
     for (int j = 0; j < 4; j++) begin
       whole[j]       = running[j + 1] != 3'd5;
       first_split[j] = !whole[j] && (j == 0 || whole[j - 1]);
@@ -1052,6 +1052,8 @@ module packer_copy
       win_next     <= '0;
       win_flushed  <= '0;
       win_rem      <= '0;
+      win_front_pair <= '0;
+      win_back_pair  <= '0;
       win_take     <= '0;
       win_full     <= '0;
       win_flushed_lanes <= '0;
@@ -1087,6 +1089,9 @@ module packer_copy
         win_flushed <= wn_flushed;
         win_next  <= wn_next;
         win_rem   <= wn_rem;
+        // The pair sums are taken with the snapshot, which leaves one lane sum in the first half
+        win_front_pair <= sat_add(wn_rem[0], wn_rem[1]);
+        win_back_pair  <= sat_add(wn_rem[2], wn_rem[3]);
         win_take  <= wn_take;
         win_full  <= wn_full;
         win_flushed_lanes <= wn_flushed_lanes;
