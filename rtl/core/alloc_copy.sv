@@ -702,12 +702,14 @@ module alloc_copy
   // MISMATCH COUNT
   // Counted per copy with its own reset, so an upset in one copy's counter stays in that copy.
 
-  // The state is compared in groups of 32 bits, each group registered, because one OR over the whole
-  // state is too long for the cycle. A mismatch is counted one or two cycles late.
+  // The state is compared in groups of 8 bits, each group registered, because one OR over the whole
+  // state is too long for the cycle. Groups of 32 bits were built as LUT chains ten deep behind the route
+  // from the other copies. A mismatch is counted one or two cycles late.
   localparam int STATE_BITS = $bits(alloc_state_t);
-  localparam int GROUPS     = (STATE_BITS + 31) / 32;
+  localparam int GROUP_BITS = 8;
+  localparam int GROUPS     = (STATE_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
-  logic [GROUPS*32-1:0] diff;
+  logic [GROUPS*GROUP_BITS-1:0] diff;
   logic [GROUPS-1:0]    group_seen;
   logic                 reset_seen;
   logic                 mismatch_seen;
@@ -715,7 +717,7 @@ module alloc_copy
   logic [STATE_BITS-1:0] state_diff;
 
   assign state_diff = (state_a ^ state_b) | (state_a ^ state_c);
-  assign diff       = {{(GROUPS*32 - STATE_BITS){1'b0}}, state_diff};
+  assign diff       = {{(GROUPS*GROUP_BITS - STATE_BITS){1'b0}}, state_diff};
 
   always_ff @(posedge clk) begin
     if (rst_own) begin
@@ -724,7 +726,7 @@ module alloc_copy
       mismatch_seen  <= 1'b0;
       mismatch_count <= '0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) group_seen[g] <= |diff[g*32 +: 32];
+      for (int g = 0; g < GROUPS; g++) group_seen[g] <= |diff[g*GROUP_BITS +: GROUP_BITS];
       reset_seen    <= rst_mismatch;
       mismatch_seen <= |group_seen || reset_seen;
       if (mismatch_seen && mismatch_count != 16'hFFFF) mismatch_count <= mismatch_count + 1'b1;
