@@ -547,9 +547,33 @@ module packer_copy
   assign even_we      = (accept[0] && !db_to_odd[0]) || (accept[1] && !db_to_odd[1]);
   assign odd_we       = (accept[0] && db_to_odd[0]) || (accept[1] && db_to_odd[1]);
 
+  // The writes are staged in registers for a cycle, to keep the pack request's parity check off the RAM
+  // write ports. An entry reaches the window two cycles after it arrives at the earliest, and its databases
+  // are read a round after that, so the staged write is always in the RAM first.
+  logic             even_we_q;
+  logic             odd_we_q;
+  logic [AW-2:0]    even_addr_q;
+  logic [AW-2:0]    odd_addr_q;
+  logic [23:0]      even_db_q;
+  logic [23:0]      odd_db_q;
+
   always_ff @(posedge clk) begin
-    if (even_we) db_even[db_waddr[even_from_b][AW-1:1]] <= pack_db_q[even_from_b];
-    if (odd_we)  db_odd[db_waddr[odd_from_b][AW-1:1]]   <= pack_db_q[odd_from_b];
+    if (rst) begin
+      even_we_q <= 1'b0;
+      odd_we_q  <= 1'b0;
+    end else begin
+      even_we_q <= even_we;
+      odd_we_q  <= odd_we;
+    end
+    even_addr_q <= db_waddr[even_from_b][AW-1:1];
+    odd_addr_q  <= db_waddr[odd_from_b][AW-1:1];
+    even_db_q   <= pack_db_q[even_from_b];
+    odd_db_q    <= pack_db_q[odd_from_b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (even_we_q) db_even[even_addr_q] <= even_db_q;
+    if (odd_we_q)  db_odd[odd_addr_q]   <= odd_db_q;
   end
 
   for (genvar j = 0; j < 4; j++) begin : g_window_db
