@@ -293,15 +293,16 @@ module alloc_copy
     n.pend_slot = head.slot;
     n.pend_ctx  = head.context_id;
 
-    // The packer charges a lane per key and one more per 160-bit pair
+    // The charge and its parity were formed when the entry was pushed, so only a select is left here
     if (second_asks) begin
-      o.adm_lanes = second.is_write ? 3'd0 : 3'(second.nseg_minus1) + 3'd1 + 3'(second.pair01) + 3'(second.pair23);
+      o.adm_lanes = second.charge;
       o.adm_write = second.is_write;
+      o.adm_par   = second.charge_par;
     end else begin
-      o.adm_lanes = head.is_write ? 3'd0 : 3'(head.nseg_minus1) + 3'd1 + 3'(head.pair01) + 3'(head.pair23);
+      o.adm_lanes = head.charge;
       o.adm_write = head.is_write;
+      o.adm_par   = head.charge_par;
     end
-    o.adm_par   = ^{1'b1, o.adm_lanes, o.adm_write};
 
     o.dw_slot        = head.slot;
     o.dw_ctx         = head.context_id;
@@ -570,6 +571,10 @@ module alloc_copy
         push_entry.is_write    = dec_m.is_write;
         push_entry.pair01      = !dec_m.is_write && prof.pair01;
         push_entry.pair23      = !dec_m.is_write && prof.pair23;
+        // The packer charges a lane per key and one more per 160-bit pair
+        push_entry.charge      = dec_m.is_write ? 3'd0 :
+                                 3'(dec_m.nseg_minus1) + 3'd1 + 3'(prof.pair01) + 3'(prof.pair23);
+        push_entry.charge_par  = ^{1'b1, push_entry.charge, dec_m.is_write};
         push_entry.disp        = disp;
         push_entry.gen         = ~word.gen;
         push_entry.keys_done   = dec_m.keys_done;

@@ -66,6 +66,8 @@ package core_pkg;
     logic                    is_write;
     logic                    pair01;
     logic                    pair23;
+    logic [2:0]              charge;        // lanes asked of the packer, 0 for a write
+    logic                    charge_par;    // even parity of the admission request
     logic [1:0]              disp;
     logic                    gen;
     logic                    keys_done;
