@@ -35,8 +35,8 @@ module async_fifo #(
 
   function automatic logic [AW:0] to_bin(input logic [AW:0] g);
     logic [AW:0] b;
-    b[AW] = g[AW];
-    for (int i = AW - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    // Each bit is its own XOR of the bits above it, so the conversion is two LUTs deep instead of a chain
+    for (int i = 0; i <= AW; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
