@@ -22,7 +22,8 @@ make -f mk/core.mk core-timing-seeds CORE_SEEDS=n       # allocator out of conte
   5.8 to 7.1 ns) and used in the allocator's body and header accept, the packet marks and the next state. Each
   allocator copy now registers the flush in its own state field and acts on it one core cycle after the packet
   FIFO and its stage are cleared. Words taken in that cycle were read before the flush, so their packet is cut
-  and answered FLUSH as before. The packer already sees the loss through its own synchronizers of `link_up`,
+  and answered FLUSH like any packet in progress at the flush. Before, a header in the stage at the flush was
+  dropped without a result. The packer already sees the loss through its own synchronizers of `link_up`,
   several cycles earlier.
 - Read word. The read multiplexer of the register port gets a register, so bit 31 of a read leaves one core cycle
   later. The register port testbench now reads words with bit 31 set, so that change is timed too: the latest MISO
@@ -52,7 +53,8 @@ make -f mk/core.mk core-timing-seeds CORE_SEEDS=n       # allocator out of conte
 | hold violations | | 0 | 0 | 0 |
 
 Synthesis of 4254a5c: 54,036 LUT4, 3,089 CCU2C, 31,331 FF, 112 DP16KD, 459 DPR16X4, every triplicated unit with
-three distinct copies (11 passed). The flip-flops grow by 781 over 986d048, mostly the allocators' mismatch groups.
+three distinct copies (11 passed). The flip-flops grow by 781 over 986d048, for the allocators' finer mismatch groups and new state fields, the
+packer's staged database writes and the receivers' commit registers.
 
 ```
 4254a5c core_clk: u_packer.u_copy1.head_tag -> ... -> g_link[1].u_req_core.u_alloc.u_copy2.state_q, 12.76 ns
