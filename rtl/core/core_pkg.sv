@@ -66,6 +66,8 @@ package core_pkg;
     logic                    is_write;
     logic                    pair01;
     logic                    pair23;
+    logic [2:0]              charge;        // lanes asked of the packer, 0 for a write
+    logic                    charge_par;    // even parity of the admission request
     logic [1:0]              disp;
     logic                    gen;
     logic                    keys_done;
@@ -134,6 +136,7 @@ package core_pkg;
     logic [CONTEXT_BITS-1:0] pend_ctx;
 
     // link loss flush
+    logic                    link_flush;    // the link manager's flush, a cycle late
     logic [1:0]              fl_state;
     logic [1:0]              fl_age;
     logic [SLOT_BITS-1:0]    fl_slot;
