@@ -160,6 +160,20 @@ unit-common: $(COMMON_RTL) tb/unit/common/tb_common.sv
 	iverilog -g2012 -o $(BUILD)/unit/common/tb_icarus $(COMMON_RTL) tb/unit/common/tb_common.sv
 	vvp -n $(BUILD)/unit/common/tb_icarus > $(BUILD)/unit/common/run_icarus.log
 	grep -E '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/common/run_icarus.log
+	@mkdir -p $(BUILD)/unit/common/mutant
+	@sed "s/wb_pending \&\& wb_intact \&\& !we_a/wb_pending \&\& !we_a/" rtl/common/ecc_ram.sv \
+	  > $(BUILD)/unit/common/mutant/ecc_ram_unchecked.sv
+	@sed "s/ || history_bad;/;/" rtl/common/ecc_ram.sv > $(BUILD)/unit/common/mutant/ecc_ram_history.sv
+	@for m in unchecked history; do \
+	  ! cmp -s rtl/common/ecc_ram.sv $(BUILD)/unit/common/mutant/ecc_ram_$$m.sv || \
+	    { echo "the $$m mutant did not change ecc_ram"; exit 1; }; \
+	  iverilog -g2012 -o $(BUILD)/unit/common/mutant/tb_$$m \
+	    $(subst rtl/common/ecc_ram.sv,$(BUILD)/unit/common/mutant/ecc_ram_$$m.sv,$(COMMON_RTL)) \
+	    tb/unit/common/tb_common.sv || { echo "the $$m mutant did not build"; exit 1; }; \
+	  vvp -n $(BUILD)/unit/common/mutant/tb_$$m > $(BUILD)/unit/common/mutant/run_$$m.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/unit/common/mutant/run_$$m.log || \
+	    { echo "tb_common did not fail with the $$m scrub write-back mutant"; exit 1; }; \
+	done
 
 # CONSTRAINTS MATCH THEIR GENERATOR
 lpf-check:
@@ -171,18 +185,32 @@ lpf-check:
 -include mk/*.mk
 
 # CI SUITE
-# Every chain starts at once and runs its checks in order. The top-level testbench links the model
-# library that model-test builds, and pack and cdc-check read the netlist of synth. The allocator's
-# planted testbench faults (core-selftest, about 14 minutes on one core) run only under core-test.
+# Every chain starts at once and runs its checks in order, and the chains are listed from the longest down. The
+# top-level testbench links the model library that model-test builds, pack and cdc-check read the netlist of
+# synth, and cdc-selftest and voted-selftest share their case folder. The allocator's planted testbench faults
+# (core-selftest, about 14 minutes on one core) run only under core-test.
 CI_CHECKS ?= model-test,tb-short \
-  synth,pack,cdc-check \
   tcam-test \
-  core-test-ci,link-test \
-  lpf-check,lint,unit-common,regport-test,packer-test \
-  cdc-selftest,voted-selftest,hold-selftest \
-  mutants
+  synth,pack,cdc-check \
+  packer-test \
+  core-test-ci \
+  link-test,regport-test \
+  mutants \
+  lpf-check,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
+
+# RELEASE
+# Full-length simulation, four-state run, netlist smoke test and line coverage
+full: tb-full tb-icarus tb-netlist tb-coverage
+
+# Every result of a release from the committed files, in one run
+release:
+	$(MAKE) --no-print-directory ci
+	$(MAKE) --no-print-directory pnr-seeds
+	$(MAKE) --no-print-directory bit SEED=$(SEED)
+	$(MAKE) --no-print-directory full
+	$(MAKE) --no-print-directory model
 
 clean:
 	rm -rf $(BUILD)/*

@@ -22,7 +22,7 @@ module alloc_copy
   input  logic [32:0]             rx_first,
   input  logic [32:0]             rx_second,
   input  logic                    prof_ready,       // profile table cleared after reset
-  input  logic                    link_flush,       // packet FIFO flushed this cycle
+  input  logic                    link_flush,       // packet FIFO flushed this cycle, acted on in the next
   input  logic                    link_status_bad,  // parity error on the link manager's status
 
   // RAM read data
@@ -228,8 +228,12 @@ module alloc_copy
 
     pkt_end = 1'b0;
     pkt_err = 1'b0;
-    pkt_cut = link_flush && v.in_packet;
-    if (v.in_packet && rx_valid && !link_flush) begin
+    // The flush is taken from each copy's own register, a cycle after the packet FIFO and its stage were
+    // cleared, to keep the route from the link manager off this loop. The words taken in that cycle were
+    // read before the clear and belong to the old epoch.
+    n.link_flush = link_flush;
+    pkt_cut = v.link_flush && v.in_packet;
+    if (v.in_packet && rx_valid && !v.link_flush) begin
       pkt_end = (v.left == 3'd1);
       pkt_err = rx_rerr;
     end
@@ -289,15 +293,16 @@ module alloc_copy
     n.pend_slot = head.slot;
     n.pend_ctx  = head.context_id;
 
-    // The packer charges a lane per key and one more per 160-bit pair
+    // The charge and its parity were formed when the entry was pushed, so only a select is left here
     if (second_asks) begin
-      o.adm_lanes = second.is_write ? 3'd0 : 3'(second.nseg_minus1) + 3'd1 + 3'(second.pair01) + 3'(second.pair23);
+      o.adm_lanes = second.charge;
       o.adm_write = second.is_write;
+      o.adm_par   = second.charge_par;
     end else begin
-      o.adm_lanes = head.is_write ? 3'd0 : 3'(head.nseg_minus1) + 3'd1 + 3'(head.pair01) + 3'(head.pair23);
+      o.adm_lanes = head.charge;
       o.adm_write = head.is_write;
+      o.adm_par   = head.charge_par;
     end
-    o.adm_par   = ^{1'b1, o.adm_lanes, o.adm_write};
 
     o.dw_slot        = head.slot;
     o.dw_ctx         = head.context_id;
@@ -436,9 +441,9 @@ module alloc_copy
     ready_slot  = (v.ready_rd == 2'd2) ? v.ready2 : v.ready_rd[0] ? v.ready1 : v.ready0;
     claim       = 1'b0;
     header_ok   = !v.in_packet && rx_valid && !v.init && !ent_taken && adm_room
-                  && (ready_count != 2'd0 || pool_empty) && !link_flush;
+                  && (ready_count != 2'd0 || pool_empty) && !v.link_flush;
     header_accept = header_ok;
-    body_accept   = v.in_packet && rx_valid && !link_flush;
+    body_accept   = v.in_packet && rx_valid && !v.link_flush;
     emit          = v.in_packet && (v.fill != 3'd0) && (v.seg <= 3'(v.pkt_nseg_minus1));
     n.rx_pending  = header_accept || body_accept;
     o.rx_header   = header_accept;
@@ -496,7 +501,7 @@ module alloc_copy
       n.left = v.left - 3'd1;
       if (v.left == 3'd1) n.in_packet = 1'b0;
     end
-    if (link_flush) n.in_packet = 1'b0;
+    if (v.link_flush) n.in_packet = 1'b0;
 
     // CONTEXT PIPELINE
     rd_m  = mark_op(v.rd, pkt_end, pkt_err, pkt_cut);
@@ -566,6 +571,10 @@ module alloc_copy
         push_entry.is_write    = dec_m.is_write;
         push_entry.pair01      = !dec_m.is_write && prof.pair01;
         push_entry.pair23      = !dec_m.is_write && prof.pair23;
+        // The packer charges a lane per key and one more per 160-bit pair
+        push_entry.charge      = dec_m.is_write ? 3'd0 :
+                                 3'(dec_m.nseg_minus1) + 3'd1 + 3'(prof.pair01) + 3'(prof.pair23);
+        push_entry.charge_par  = ^{1'b1, push_entry.charge, dec_m.is_write};
         push_entry.disp        = disp;
         push_entry.gen         = ~word.gen;
         push_entry.keys_done   = dec_m.keys_done;
@@ -698,12 +707,14 @@ module alloc_copy
   // MISMATCH COUNT
   // Counted per copy with its own reset, so an upset in one copy's counter stays in that copy.
 
-  // The state is compared in groups of 32 bits, each group registered, because one OR over the whole
-  // state is too long for the cycle. A mismatch is counted one or two cycles late.
+  // The state is compared in groups of 8 bits, each group registered, because one OR over the whole
+  // state is too long for the cycle. Groups of 32 bits were built as LUT chains ten deep behind the route
+  // from the other copies. A mismatch is counted one or two cycles late.
   localparam int STATE_BITS = $bits(alloc_state_t);
-  localparam int GROUPS     = (STATE_BITS + 31) / 32;
+  localparam int GROUP_BITS = 8;
+  localparam int GROUPS     = (STATE_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
-  logic [GROUPS*32-1:0] diff;
+  logic [GROUPS*GROUP_BITS-1:0] diff;
   logic [GROUPS-1:0]    group_seen;
   logic                 reset_seen;
   logic                 mismatch_seen;
@@ -711,7 +722,7 @@ module alloc_copy
   logic [STATE_BITS-1:0] state_diff;
 
   assign state_diff = (state_a ^ state_b) | (state_a ^ state_c);
-  assign diff       = {{(GROUPS*32 - STATE_BITS){1'b0}}, state_diff};
+  assign diff       = {{(GROUPS*GROUP_BITS - STATE_BITS){1'b0}}, state_diff};
 
   always_ff @(posedge clk) begin
     if (rst_own) begin
@@ -720,7 +731,7 @@ module alloc_copy
       mismatch_seen  <= 1'b0;
       mismatch_count <= '0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) group_seen[g] <= |diff[g*32 +: 32];
+      for (int g = 0; g < GROUPS; g++) group_seen[g] <= |diff[g*GROUP_BITS +: GROUP_BITS];
       reset_seen    <= rst_mismatch;
       mismatch_seen <= |group_seen || reset_seen;
       if (mismatch_seen && mismatch_count != 16'hFFFF) mismatch_count <= mismatch_count + 1'b1;

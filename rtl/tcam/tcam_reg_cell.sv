@@ -1,0 +1,19 @@
+// One copy of a triplicated register, a cell of its own so that synthesis never merges the copies.
+
+// Not named *_copy, which the flow and its checks reserve for the zoned triplicated units
+(* keep_hierarchy *)
+module tcam_reg_cell #(
+  parameter int W = 1
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [W-1:0] d,
+  output logic [W-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    if (rst) q <= '0;
+    else     q <= d;
+  end
+
+endmodule
