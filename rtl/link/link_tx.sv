@@ -18,7 +18,7 @@ module link_tx #(
   output logic [15:0]  store_corr_count,    // tcam domain
   output logic [15:0]  store_uncorr_count,
   input  logic         res_we,
-  input  logic [20:0]  res_wdata,
+  input  logic [41:0]  res_wdata,
   input  logic         res_wcommit,
   input  logic         res_w_flush,
   output logic         res_full,

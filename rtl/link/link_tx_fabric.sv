@@ -16,11 +16,11 @@ module link_tx_fabric #(
   output logic [15:0]     store_corr_count,    // tcam domain
   output logic [15:0]     store_uncorr_count,
   input  logic            res_we,
-  input  logic [20:0]     res_wdata,     // {first word of packet, word}
+  input  logic [41:0]     res_wdata,     // {first entry of packet, second word valid, word, second word}
   input  logic            res_wcommit,
   input  logic            res_w_flush,
   output logic            res_full,
-  output logic [11:0]     res_wlevel,
+  output logic [11:0]     res_wlevel,    // entries of two words
 
   input  logic            core_clk,
   input  logic            core_rst,      // device reset in the core domain
@@ -35,7 +35,7 @@ module link_tx_fabric #(
   localparam logic [3:0]  SYM_NEXT  = 4'b1100;
   localparam logic [19:0] TRAINING  = 20'hAAAAA;
 
-  localparam int STORE_AW = 11;
+  localparam int STORE_AW = 10;
 
   logic        rst_dev;
   logic        rst;
@@ -50,7 +50,7 @@ module link_tx_fabric #(
   logic                store_push;
   logic                store_read;            // registered, decided a cycle ahead
   logic [STORE_AW:0]   store_ahead;           // published words not yet read
-  logic [20:0]         store_rdata;           // {last word of packet, word}
+  logic [41:0]         store_rdata;           // {last entry of packet, second word valid, two words}
   logic                store_rvalid;
   logic                store_rerr;
   logic                store_corr_unused;
@@ -63,13 +63,17 @@ module link_tx_fabric #(
   logic                cross_full;
   logic [5:0]          cross_level;
 
-  logic [22:0] fifo_head;                     // {first after a flush, uncorrectable in the store, first, word}
+  logic [43:0] fifo_head;                     // {first after a flush, uncorrectable in the store, first, entry}
   logic        awaiting_mark;                 // words before the mark are left from before a reset
   logic        take;
   logic        written_first_unused;          // rebuilt from the last flags instead
   logic        fifo_empty;
   logic        fifo_rerr;
   logic        fifo_pop;
+  logic        word_go;
+  logic        discard;
+  logic        second;                        // the head entry's first word has gone
+  logic [20:0] in_word;
   logic [20:0] buffer [2];
   logic [1:0]  buffered;
   logic [20:0] head;
@@ -113,15 +117,17 @@ module link_tx_fabric #(
   assign tx_in_reset = rst_flag;
 
   // RESULT STORE
-  // The deep store is written and read on tcam_clk, and a 32-word FIFO carries whole packets into
+  // The deep store is written and read on tcam_clk, and a 32-entry FIFO carries whole packets into
   // the transmit domain. A block RAM read on tx_clk would not close, because its output alone takes
-  // about 5 ns. The store keeps {last, word}, the first flag is rebuilt on the way out, and a
-  // packet is published at its last word as the splitter commits it. A flush (transmitter in
-  // reset) drops the store's contents and every read in flight.
+  // about 5 ns. Every entry holds two words, so the splitter can write 200 M words/s against the
+  // 100 M words/s of one-segment results at line rate. A packet starts in a new entry, and an odd
+  // packet leaves the second word of its last entry empty. The store keeps {last, two, words}, the
+  // first flag is rebuilt on the way out, and a packet is published at its last entry as the splitter
+  // commits it. A flush (transmitter in reset) drops the store's contents and every read in flight.
   assign store_push = res_we && !res_full;
-  assign written_first_unused = res_wdata[20];
+  assign written_first_unused = res_wdata[41];
   assign res_full   = store_full || res_w_flush;
-  assign res_wlevel = store_level;            // words in the store, in flight and in the crossing FIFO
+  assign res_wlevel = 12'(store_level);       // entries in the store, in flight and in the crossing FIFO
   assign store_used = store_wr - store_rd;
 
   // The level leaves out this cycle's write, so it can trail by a word for a cycle. The full flag
@@ -145,9 +151,9 @@ module link_tx_fabric #(
     end
   end
 
-  ecc_ram #(.DW(21), .AW(STORE_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(3)) u_store (
+  ecc_ram #(.DW(42), .AW(STORE_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(3)) u_store (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(store_push), .addr_a(store_wr[STORE_AW-1:0]),
-    .wdata_a({res_wcommit, res_wdata[19:0]}),
+    .wdata_a({res_wcommit, res_wdata[40:0]}),
     .clk_b(tcam_clk), .re_b(store_read), .addr_b(store_rd[STORE_AW-1:0]), .rdata_b(store_rdata),
     .rvalid_b(store_rvalid), .rcorr_b(store_corr_unused), .runcorr_b(store_rerr),
     .scrub_interval(scrub_interval), .corr_count(store_corr_count), .uncorr_count(store_uncorr_count)
@@ -156,10 +162,10 @@ module link_tx_fabric #(
   // A read is issued only with room in the crossing FIFO for it and for every read in flight. The
   // read enable is a flop decided from last cycle's pointers, so a read just issued must leave a
   // second word behind it, and the room flag keeps three more entries free than it counts.
-  // The crossing FIFO must hold a whole round trip of words (publish at the packet's end, pointer
+  // The crossing FIFO must hold a whole round trip of entries (publish at the packet's end, pointer
   // synchronizers both ways, room flag, read latency: about 17 tcam cycles), or the store drains
-  // slower than one word per cycle. With 16 entries it drained about 65 M words/s, below the 87 M
-  // words/s of the reference mix at line rate.
+  // slower than one entry per cycle. With 16 one-word entries it drained about 65 M words/s, below
+  // the 87 M words/s of the reference mix at line rate.
   assign in_flight   = {1'b0, read_pipe[0]} + {1'b0, read_pipe[1]} + {1'b0, read_pipe[2]};
   assign store_ahead = store_pub - store_rd;
   assign cross_we    = read_pipe[2] && store_rvalid;
@@ -184,7 +190,7 @@ module link_tx_fabric #(
       read_pipe  <= {read_pipe[1:0], store_read};
       cross_room <= {4'd0, in_flight} + cross_level <= 6'd26;
       if (cross_we) begin
-        expect_first <= store_rdata[20];
+        expect_first <= store_rdata[41];
         mark_next    <= 1'b0;
       end
     end
@@ -195,19 +201,23 @@ module link_tx_fabric #(
   // pointer stands still and the tcam side flushes by taking it (res_w_flush). Words the FIFO had
   // already fetched towards its output before the reset are still delivered after it, so the first
   // word written after a flush is marked and the transmit side drops every word before the mark.
-  async_fifo #(.DW(23), .AW(5)) u_fifo (
+  async_fifo #(.DW(44), .AW(5)) u_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(cross_we),
-    .wdata({mark_next, store_rerr, expect_first, store_rdata[19:0]}), .wcommit(cross_we && store_rdata[20]),
+    .wdata({mark_next, store_rerr, expect_first, store_rdata[40:0]}), .wcommit(cross_we && store_rdata[41]),
     .full(cross_full), .wlevel(cross_level), .w_flush(res_w_flush),
     .rclk(tx_clk), .rrst_dev(rst_dev), .r_frozen(rst), .re(fifo_pop), .rdata(fifo_head),
     .empty(fifo_empty), .rerr(fifo_rerr), .r_flush(1'b0)
   );
 
   // OUTPUT BUFFER
-  // Two registers after the FIFO keep its decoder and read enable off the framing path. The
-  // FIFO is read whenever a register is free, so one word per cycle flows in steady state.
-  assign fifo_pop = !fifo_empty && buffered != 2'd2;
-  assign take     = fifo_pop && (!awaiting_mark || fifo_head[22]);
+  // Two registers after the FIFO keep its decoder and read enable off the framing path. One word of
+  // the head entry is taken whenever a register is free, and the entry is popped with its last word,
+  // so one word per cycle flows in steady state. Entries before the mark are dropped whole.
+  assign word_go  = !fifo_empty && buffered != 2'd2;
+  assign discard  = awaiting_mark && !fifo_head[43];
+  assign fifo_pop = word_go && (discard || !fifo_head[40] || second);
+  assign take     = word_go && !discard;
+  assign in_word  = second ? {1'b0, fifo_head[19:0]} : {fifo_head[41], fifo_head[39:20]};
   assign head     = buffer[0];
   assign empty    = buffered == 0;
 
@@ -216,20 +226,22 @@ module link_tx_fabric #(
       buffered      <= '0;
       bad_word      <= 1'b0;
       awaiting_mark <= 1'b1;
+      second        <= 1'b0;
     end else begin
       buffered <= buffered + {1'b0, take} - {1'b0, pop};
-      bad_word <= take && (fifo_rerr || fifo_head[21]);
-      if (fifo_pop && fifo_head[22]) awaiting_mark <= 1'b0;
+      bad_word <= take && fifo_pop && (fifo_rerr || fifo_head[42]);
+      if (word_go && fifo_head[43]) awaiting_mark <= 1'b0;
+      if (word_go) second <= !fifo_pop;
     end
   end
 
   always_ff @(posedge tx_clk) begin
     if (pop) begin
-      buffer[0] <= (buffered == 2'd2) ? buffer[1] : fifo_head[20:0];
-      buffer[1] <= fifo_head[20:0];
+      buffer[0] <= (buffered == 2'd2) ? buffer[1] : in_word;
+      buffer[1] <= in_word;
     end else if (take) begin
-      if (buffered == 0) buffer[0] <= fifo_head[20:0];
-      else               buffer[1] <= fifo_head[20:0];
+      if (buffered == 0) buffer[0] <= in_word;
+      else               buffer[1] <= in_word;
     end
   end
 

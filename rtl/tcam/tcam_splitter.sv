@@ -38,7 +38,7 @@ module tcam_splitter
 
   // RESULT FIFOS
   output logic [1:0]             res_we,
-  output logic [1:0][20:0]       res_wdata,      // {first, word}
+  output logic [1:0][41:0]       res_wdata,      // {first, second word valid, word, second word}
   output logic [1:0]             res_wcommit,
   input  logic [1:0][11:0]       res_wlevel,
   input  logic [1:0]             res_full,
@@ -48,8 +48,8 @@ module tcam_splitter
   output logic [15:0]            input_error_count
 );
 
-  localparam int RES_DEPTH = 2048;
-  localparam int RES_LIMIT = RES_DEPTH - 12;  // largest packet, the words in flight and two cycles of lag
+  localparam int RES_DEPTH = 1024;            // entries of two words
+  localparam int RES_LIMIT = RES_DEPTH - 8;   // largest packet, the entries in flight and two cycles of lag
   localparam int CQ_AW     = 6;
   localparam int CQ_READY  = 57;              // below 64 less the five completions on their way
 
@@ -92,10 +92,11 @@ module tcam_splitter
   end
 
   // SOURCE SELECTION
-  // Each link may have two packets between selection and its emitter, which its two staging entries can
-  // always take, so a link never holds up the other. A completion retires its context at selection, so a
+  // Each link may have four packets between selection and its emitter, which its four staging entries can
+  // always take, so a link never holds up the other. Four cover the eight cycles from selection to the
+  // emitter at one packet per two cycles. A completion retires its context at selection, so a
   // retire FIFO that is not full then has room for it.
-  logic [1:0][1:0] inflight;
+  logic [1:0][2:0] inflight;
   logic [1:0]  source_rr;
   logic [3:0]  want;
   logic [1:0]  pick;
@@ -106,7 +107,7 @@ module tcam_splitter
 
   assign imm_head  = imm_rdata;
   assign imm_bad   = imm_rerr;
-  assign link_open = {inflight[1] != 2'd2, inflight[0] != 2'd2};
+  assign link_open = {inflight[1] != 3'd4, inflight[0] != 3'd4};
 
   // Sources: 0 completion link 0, 1 completion link 1, 2 immediate link 0, 3 immediate link 1
   assign want[0] = !cq_empty[0] && link_open[0] && !ret_full[0];
@@ -325,11 +326,13 @@ module tcam_splitter
   end
 
   // EMITTERS
+  // Each emitter writes two words per cycle, so one link's results can leave at 200 M words/s
   logic [1:0] unreserve;
 
   for (genvar l = 0; l < 2; l++) begin : g_emit
     logic [159:0] em_bits;
-    logic [3:0]   em_left;
+    logic [2:0]   em_left;       // entries still to write
+    logic         em_odd;        // the last entry holds one word
     logic         em_first;
     logic         take;
     logic         room;
@@ -339,7 +342,7 @@ module tcam_splitter
     logic [159:0] stage_bits;
     logic [3:0]   stage_words;
 
-    tcam_small_fifo #(.DW(164), .AW(1)) u_stage (
+    tcam_small_fifo #(.DW(164), .AW(2)) u_stage (
       .clk(clk), .rst(rst), .we(packed_valid && packed_link == 1'(l)), .wdata({packed_bits, packed_words}),
       .re(take), .rdata(stage_head), .empty(stage_empty), .level()
     );
@@ -349,30 +352,32 @@ module tcam_splitter
     // Room is judged a cycle early against the largest packet, to keep the level compare off the load path
     always_ff @(posedge clk) room <= !tx_down[l] && !res_full[l] && res_wlevel[l] <= 12'(RES_LIMIT);
 
-    assign take  = !stage_empty && em_left <= 4'd1;
+    assign take  = !stage_empty && em_left <= 3'd1;
     assign unreserve[l] = take || (built.valid && built.drop && built.link == 1'(l));
-    assign abort = em_left != 4'd0 && res_full[l];
+    assign abort = em_left != 3'd0 && res_full[l];
 
     // A full FIFO during a packet means the transmitter went into reset, which discards the
     // unpublished words, so the rest of the packet is abandoned without a commit.
     // The word register shifts every cycle and only the count decides what is written
     always_ff @(posedge clk) begin
       if (take && room) em_bits <= stage_bits;
-      else              em_bits <= {em_bits[139:0], 20'd0};
+      else              em_bits <= {em_bits[119:0], 40'd0};
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         em_left       <= '0;
+        em_odd        <= 1'b0;
         em_first      <= 1'b0;
         drop_count[l] <= '0;
       end else begin
         if (take && room) begin
-          em_left  <= stage_words;
+          em_left  <= 3'((stage_words + 4'd1) >> 1);
+          em_odd   <= stage_words[0];
           em_first <= 1'b1;
         end else if (abort) begin
           em_left <= '0;
-        end else if (em_left != 4'd0) begin
+        end else if (em_left != 3'd0) begin
           em_left  <= em_left - 1'b1;
           em_first <= 1'b0;
         end
@@ -382,9 +387,9 @@ module tcam_splitter
       end
     end
 
-    assign res_we[l]      = em_left != 4'd0 && !res_full[l];
-    assign res_wdata[l]   = {em_first, em_bits[159:140]};
-    assign res_wcommit[l] = em_left == 4'd1 && !res_full[l];
+    assign res_we[l]      = em_left != 3'd0 && !res_full[l];
+    assign res_wdata[l]   = {em_first, !(em_left == 3'd1 && em_odd), em_bits[159:140], em_bits[139:120]};
+    assign res_wcommit[l] = em_left == 3'd1 && !res_full[l];
   end
 
   // Packets of each link between selection and its emitter

@@ -50,7 +50,7 @@ module tcam_unit
   // RESULT FIFOS IN THE LINK TRANSMITTERS
   input  logic [1:0]               tx_in_reset,      // asynchronous
   output logic [1:0]               res_we,
-  output logic [1:0][20:0]         res_wdata,
+  output logic [1:0][41:0]         res_wdata,       // two words per entry
   output logic [1:0]               res_wcommit,
   input  logic [1:0][11:0]         res_wlevel,
   input  logic [1:0]               res_full,

@@ -170,7 +170,7 @@ module kaimai_top
 
   logic [1:0]                 tx_in_reset;
   logic [1:0]                 res_we;
-  logic [1:0][20:0]           res_wdata;
+  logic [1:0][41:0]           res_wdata;
   logic [1:0]                 res_wcommit;
   logic [1:0][11:0]           res_wlevel;
   logic [1:0]                 res_full;

@@ -30,7 +30,7 @@ module tb_link_tx;
   logic             pad_clk, pad_frm;
   logic [4:0]       pad_d;
   logic             res_we = 1'b0;
-  logic [20:0]      res_wdata = '0;
+  logic [41:0]      res_wdata = '0;
   logic             res_wcommit = 1'b0;
   logic             res_w_flush;
   logic             res_full;
@@ -90,7 +90,7 @@ module tb_link_tx;
   int          written = 0;
   int          dropped_at_writer = 0;
   bit          writer_run = 1'b0;
-  int          line_rate_left = 0;        // four-word packets still to write back to back
+  int          line_rate_left = 0;        // four-word packets still to write back to back, two words a cycle
   int          line_rate_first = -1;      // sequence numbers of the line-rate burst
   int          line_rate_last = -1;
   int          line_rate_drops = 0;
@@ -131,15 +131,15 @@ module tb_link_tx;
           $display("%0t: first tcam cycle after the transmitter reset: %s", $time,
                    res_full ? "FIFO still settling, result dropped" : "result written");
         end
-        if (tx_down || 2048 - res_wlevel < length || res_full) begin
+        if (tx_down || 1024 - res_wlevel < (length + 1) / 2 || res_full) begin
           dropped_at_writer++;
           if (line_rate_last == next_seq) line_rate_drops++;
         end else begin
-          for (int i = 0; i < length; i++) begin
+          for (int i = 0; i < length; i += 2) begin
             res_we      = 1'b1;
-            res_wdata   = {i == 0, words[i]};
-            res_wcommit = (i == length - 1);
-            if (i != length - 1) begin
+            res_wdata   = {i == 0, i + 1 < length, words[i], i + 1 < length ? words[i + 1] : 20'd0};
+            res_wcommit = (i + 2 >= length);
+            if (i + 2 < length) begin
               @(posedge tcam_clk);
               #1;
             end
@@ -389,8 +389,8 @@ module tb_link_tx;
     check(freed_count == 12'(freed_model), "bad-parity event bundle dropped");
 
     // ONE-SEGMENT RESULTS AT LINE RATE
-    // Four-word results written back to back, one word per tcam cycle, which is what one-segment searches
-    // at the full receive rate need (100 M words/s). The path must take every word and deliver at that rate.
+    // Four-word results written back to back, two words per tcam cycle (200 M words/s). One-segment searches
+    // at the full receive rate need 100 M words/s, and the path must deliver at least 10% more than that.
     while (res_wlevel != 0) #1000;
     #2000;
     line_rate_left = 500;
@@ -405,7 +405,7 @@ module tb_link_tx;
                line_rate_last - line_rate_first + 1, line_rate_drops, words_per_us, line_rate_peak);
       check(line_rate_drops == 0 && line_rate_start > 0.0 && line_rate_end > line_rate_start,
             "line-rate results all taken and delivered");
-      check(words_per_us > 99.0, $sformatf("line-rate results leave at %.1f M words/s", words_per_us));
+      check(words_per_us > 110.0, $sformatf("line-rate results leave at %.1f M words/s", words_per_us));
     end
 
     // DRAIN

@@ -40,7 +40,7 @@ module tb_splitter;
   logic [11:0]            ret_wdata;
   logic [1:0]             ret_full = '0;
   logic [1:0]             res_we;
-  logic [1:0][20:0]       res_wdata;
+  logic [1:0][41:0]       res_wdata;
   logic [1:0]             res_wcommit;
   logic [1:0][11:0]       res_wlevel;
   logic [1:0]             res_full = '0;
@@ -145,9 +145,9 @@ module tb_splitter;
           retire_seen[l]++;
         end
         if (res_we[l]) begin
-          logic [20:0] wd;
+          logic [41:0] wd;
           wd = res_wdata[l];
-          if (wd[20]) begin
+          if (wd[41]) begin
             check(got_words[l] == 0, $sformatf("link %0d first flag inside a packet", l));
             got_words[l] = 0;
             got_bits[l] = '0;
@@ -156,8 +156,12 @@ module tb_splitter;
               check(retire_seen[l] >= cmp_started[l], $sformatf("link %0d retire ahead of the result", l));
             end
           end
-          got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+          got_bits[l][159 - 20*got_words[l] -: 20] = wd[39:20];
           got_words[l]++;
+          if (wd[40]) begin
+            got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+            got_words[l]++;
+          end
           if (res_wcommit[l]) begin
             logic [159:0] want;
             want = exp_bits[l][exp_head[l] % 64];
@@ -360,11 +364,11 @@ module tb_splitter;
     tx_down[0] <= 1'b0;
 
     // RESULT FIFO WITHOUT ROOM FOR THE PACKET
-    extra_level[1] = 2048 - 11;
+    extra_level[1] = 1024 - 7;
     run_request(1, 500, 3, 1'b0, 1'b0, -1, -1, 1'b0, 1'b1);
     run_request(1, 501, 0, 1'b0, 1'b0, -1, -1, 1'b0, 1'b1);
     drain();
-    extra_level[1] = 2048 - 12;
+    extra_level[1] = 1024 - 8;
     run_request(1, 502, 0, 1'b0, 1'b0, -1, -1, 1'b0, 1'b0);
     drain();
     extra_level[1] = 0;
@@ -385,7 +389,7 @@ module tb_splitter;
                   1'($urandom_range(0, 1)), -1, -1, 1'b0, 1'b0);
     drain();
 
-    // ONE LINK AT FULL RATE: ONE-SEGMENT RESULTS BACK TO BACK, FOUR WORDS EACH
+    // ONE LINK AT FULL RATE: ONE-SEGMENT RESULTS BACK TO BACK, FOUR WORDS EACH IN TWO CYCLES
     begin
       int first;
       int n0;
@@ -430,7 +434,7 @@ module tb_splitter;
           while (packets[0] < n0 + 32) @(posedge clk);
         end
       join
-      check(cycle - first <= 32 * 4 + 4, $sformatf("32 results on one link took %0d cycles", cycle - first));
+      check(cycle - first <= 32 * 2 + 4, $sformatf("32 results on one link took %0d cycles", cycle - first));
     end
     drain();
 

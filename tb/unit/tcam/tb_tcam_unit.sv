@@ -61,7 +61,7 @@ module tb_tcam_unit #(
 
   logic [1:0]        tx_in_reset = '0;
   logic [1:0]        res_we;
-  logic [1:0][20:0]  res_wdata;
+  logic [1:0][41:0]  res_wdata;
   logic [1:0]        res_wcommit;
   logic [1:0]        res_w_flush;
 
@@ -162,7 +162,7 @@ module tb_tcam_unit #(
   end
 
   // REQUESTS
-  localparam int RN = 512;
+  localparam int RN = 1024;
   int          r_link   [RN];
   int          r_ctx    [RN];
   logic        r_gen    [RN];
@@ -410,14 +410,18 @@ module tb_tcam_unit #(
       if (rel_we != 0) release_seen += $countones(rel_we);
       for (int l = 0; l < 2; l++) begin
         if (res_we[l]) begin
-          logic [20:0] wd;
+          logic [41:0] wd;
           wd = res_wdata[l];
-          if (wd[20]) begin
+          if (wd[41]) begin
             got_words[l] = 0;
             got_bits[l] = '0;
           end
-          got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+          got_bits[l][159 - 20*got_words[l] -: 20] = wd[39:20];
           got_words[l]++;
+          if (wd[40]) begin
+            got_bits[l][159 - 20*got_words[l] -: 20] = wd[19:0];
+            got_words[l]++;
+          end
           if (res_wcommit[l]) begin
             logic [159:0] want;
             int           words;
@@ -851,6 +855,43 @@ module tb_tcam_unit #(
                                              not_ready_cycles));
       check(result_cycle[other] - c1 < 50, $sformatf("link 1 result %0d cycles after its command reached the TCAM",
                                                      result_cycle[other] - c1));
+    end
+
+    // ONE-SEGMENT SEARCHES AT LINE RATE ON ONE LINK WITH A BURST AT THE ADMISSION LIMIT
+    // Four results every 16 cycles are 100 M words/s. The burst of 13 full commands leaves a backlog in
+    // link 0's completion queue, which must drain while the line-rate traffic goes on.
+    begin
+      int q [228];
+      int peak;
+      int late_low;
+      for (int i = 0; i < 228; i++) new_request(0, 1100 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      not_ready_cycles = 0;
+      peak = 0;
+      late_low = 64;
+      for (int c = 0; c < 57; c++) begin
+        int start;
+        start = cycle;
+        if (c == 10) begin
+          for (int b = 0; b < 13; b++) begin
+            lanes(q[4 * (44 + b)], 0, q[4 * (44 + b) + 1], 0, q[4 * (44 + b) + 2], 0, q[4 * (44 + b) + 3], 0);
+            send_search();
+          end
+        end
+        lanes(q[4 * c], 0, q[4 * c + 1], 0, q[4 * c + 2], 0, q[4 * c + 3], 0);
+        if (c < 44) send_search();
+        while (cycle - start < 16) begin
+          @(posedge tcam_clk);
+          if (int'(dut.u_splitter.cq_level[0]) > peak) peak = int'(dut.u_splitter.cq_level[0]);
+          if (c >= 34 && c < 44 && int'(dut.u_splitter.cq_level[0]) < late_low)
+            late_low = int'(dut.u_splitter.cq_level[0]);
+        end
+      end
+      wait_all(5000);
+      $display("line rate with a burst: completion queue peak %0d, lowest level in the last 10 commands %0d",
+               peak, late_low);
+      check(not_ready_cycles == 0, $sformatf("tracker held back for %0d cycles at line rate", not_ready_cycles));
+      check(late_low <= 2, $sformatf("completion queue still holds %0d entries 24 commands after the burst",
+                                     late_low));
     end
 
     // CONTROL.tcam_reset SET AT EVERY POINT OF A COMMAND
