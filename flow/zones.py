@@ -2,13 +2,14 @@ import argparse
 import json
 import os
 import re
+import subprocess
 import sys
 
 MIN_GAP = 2
 GRID = (2, 2, 124, 93)
 RAM_ROWS = (10, 22, 34, 46, 58, 70, 82)
-LUTS_PER_TILE = 8
-FILL_LIMIT = 0.68
+FILL_LIMIT = 0.65
+CARRY_CELLS_PER_TILE = 8
 
 # UNIT TABLE
 # name: unit name used in region names and by KT_ZONE_TOP
@@ -300,6 +301,8 @@ def apply_zones(ctx, units, top):
                     chained.setdefault(other.name, set()).add(name)
     seen = set()
     added = 0
+    chain_lengths = {}
+    constrained_chain_members = {}
     for start in chained:
         if start in seen:
             continue
@@ -315,9 +318,11 @@ def apply_zones(ctx, units, top):
             raise RuntimeError(f"zones: carry chain of {start} spans {sorted(regions)}")
         if regions:
             region = regions.pop()
+            chain_lengths.setdefault(region, []).append(len(chain))
             for member in chain:
                 if member not in region_of:
                     ctx.constrainCellToRegion(member, region)
+                    constrained_chain_members[member] = region
                     added += 1
 
     for unit in units:
@@ -325,79 +330,99 @@ def apply_zones(ctx, units, top):
         print(f"zones: {unit['name']} copies {found[0]} {found[1]} {found[2]} cells")
     print(f"zones: {added} packer carry cells join the zone of their chain")
     problems = presence_problems(units, counts, top, unlisted)
+
+    # CAPACITY PER BEL TYPE
+    zoned = {}
+    for name, cell in ctx.cells:
+        key = owner(name, prefixes)
+        if key is not None:
+            zoned[name] = (f"{key[0]}_zone{key[1]}", str(cell.type))
+    for name, region in constrained_chain_members.items():
+        zoned[name] = (region, str(ctx.cells[name].type))
+    lines, more = capacity_report(units, zone_sites(ctx, units), zoned, chain_lengths)
+    print("\n".join(lines))
+    problems += more
     if problems:
         raise RuntimeError("zones: " + "; ".join(problems))
 
 
-# ZONE USE FROM THE SYNTHESIZED NETLIST
-def copy_sizes(netlist_path):
-    """LUT4 equivalents (a CCU2C counts as two) and flip-flops of every copy instance in a yosys JSON netlist."""
-    with open(netlist_path) as handle:
-        modules = json.load(handle)["modules"]
-    top = next(name for name, body in modules.items() if body.get("attributes", {}).get("top"))
-    memo = {}
-
-    def size(module_name):
-        if module_name not in memo:
-            luts = flops = 0
-            for cell in modules[module_name]["cells"].values():
-                kind = cell["type"]
-                if kind in modules and not modules[kind].get("attributes", {}).get("blackbox"):
-                    sub = size(kind)
-                    luts += sub[0]
-                    flops += sub[1]
-                elif kind == "LUT4":
-                    luts += 1
-                elif kind == "CCU2C":
-                    luts += 2
-                elif kind == "TRELLIS_FF":
-                    flops += 1
-            memo[module_name] = (luts, flops)
-        return memo[module_name]
-
-    sizes = {}
-
-    def walk(module_name, path):
-        for cell_name, cell in modules[module_name]["cells"].items():
-            kind = cell["type"]
-            if kind not in modules or modules[kind].get("attributes", {}).get("blackbox"):
-                continue
-            if re.search(r"(^|\.)u_copy[012]$", path + cell_name) and "_copy" in kind:
-                sizes[path + cell_name] = size(kind)
-            else:
-                walk(kind, path + cell_name + ".")
-
-    walk(top, "")
-    return sizes
+# ZONE CAPACITY
+# Fill is counted on the packed design, where a CCU2C is two TRELLIS_COMB cells and a DPR16X4 takes a TRELLIS_RAMW
+# and four TRELLIS_COMB cells, because a zone that is nearly full once the unconstrained cells solved inside it are
+# added keeps the static placer's strict legaliser ripping cells up for hours.
+def zone_sites(ctx, units):
+    """Number of bels of every type in every zone, as {(region, bel type): count}."""
+    per_tile = {}
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        kinds = per_tile.setdefault((loc.x, loc.y), {})
+        kind = str(ctx.getBelType(bel))
+        kinds[kind] = kinds.get(kind, 0) + 1
+    sites = {}
+    for unit in units:
+        for k, (x0, y0, x1, y1) in enumerate(unit["zones"]):
+            region = f"{unit['name']}_zone{k}"
+            for x in range(x0, x1 + 1):
+                for y in range(y0, y1 + 1):
+                    for kind, number in per_tile.get((x, y), {}).items():
+                        sites[(region, kind)] = sites.get((region, kind), 0) + number
+    return sites
 
 
-def use_report(units, sizes):
-    """Lines of zone use per copy, and problems for copies that do not fit or are missing."""
+def capacity_report(units, sites, zoned, chain_lengths):
+    """Lines of fill per zone and bel type, and problems where a zone cannot hold its cells.
+
+    zoned maps a cell name to (region, cell type); chain_lengths maps a region to the lengths, in cells, of the
+    carry chains constrained to it. A chain runs along one row, eight cells to a tile."""
+    demand = {}
+    for region, kind in zoned.values():
+        demand[(region, kind)] = demand.get((region, kind), 0) + 1
     lines = []
     problems = []
     for unit in units:
         for k, zone in enumerate(unit["zones"]):
-            path = f"{unit['instance']}.u_copy{k}"
-            if path not in sizes:
-                problems.append(f"{path} is not in the netlist")
-                continue
-            luts, flops = sizes[path]
-            tiles = logic_tiles(zone)
-            use = luts / (tiles * LUTS_PER_TILE)
-            lines.append(f"{unit['name']:14s} copy {k} {str(zone):22s} {tiles:4d} tiles {luts:5d} LUT {flops:5d} FF "
-                         f"{100 * use:5.1f}% of LUTs")
-            if use > FILL_LIMIT or flops > tiles * LUTS_PER_TILE:
-                problems.append(f"{unit['name']} copy {k} fills {100 * use:.1f}% of its zone, the limit is "
-                                f"{100 * FILL_LIMIT:.0f}%")
-    listed = {f"{unit['instance']}.u_copy{k}" for unit in units for k in range(3)}
-    for path in sorted(set(sizes) - listed):
-        problems.append(f"{path} has no zone")
+            region = f"{unit['name']}_zone{k}"
+            kinds = sorted(kind for (name, kind) in demand if name == region)
+            parts = []
+            for kind in kinds:
+                used = demand[(region, kind)]
+                room = sites.get((region, kind), 0)
+                fill = used / room if room else float("inf")
+                parts.append(f"{kind} {used}/{room} {100 * fill:.1f}%")
+                if fill > FILL_LIMIT:
+                    problems.append(f"{region} {zone} holds {used} {kind} cells in {room} sites, "
+                                    f"over the limit of {100 * FILL_LIMIT:.0f}%")
+            longest = max(chain_lengths.get(region, [0]))
+            span = -(-longest // CARRY_CELLS_PER_TILE)
+            if span > zone[2] - zone[0] + 1:
+                problems.append(f"{region} {zone} is {zone[2] - zone[0] + 1} tiles wide, its longest carry chain "
+                                f"needs {span}")
+            parts.append(f"longest chain {span} tiles")
+            lines.append(f"zones: {region:16s} " + ", ".join(parts))
+    return lines, problems
+
+
+def packed_report(netlist, device, lpf):
+    """Pack the netlist in nextpnr with this file as its script, and return the zone lines and problems."""
+    command = ["nextpnr-ecp5", *device.split(), "--json", netlist, "--lpf", lpf, "--run", os.path.abspath(__file__)]
+    result = subprocess.run(command, capture_output=True, text=True, env={**os.environ, "KT_ZONES_PACK": "1"})
+    output = result.stdout + result.stderr
+    lines = [line for line in output.splitlines() if line.startswith("zones: ")]
+    problems = []
+    failure = re.search(r"RuntimeError: (.*)", output)
+    if failure:
+        problems += re.sub(r"^zones: ", "", failure.group(1)).split("; ")
+    elif result.returncode != 0 or not any("longest chain" in line for line in lines):
+        tail = " | ".join(output.strip().splitlines()[-3:])
+        problems.append(f"nextpnr packing of {netlist} failed (exit {result.returncode}): {tail}")
     return lines, problems
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the zone table, and with --netlist the use of each zone.")
-    parser.add_argument("--netlist", help="synthesized JSON netlist, to size the zones against the copies")
+    parser = argparse.ArgumentParser(description="Check the zone table, and with --netlist the fill of each zone.")
+    parser.add_argument("--netlist", help="synthesized JSON netlist, packed by nextpnr to fill the zones")
+    parser.add_argument("--device", default="--85k --package CABGA554 --speed 7", help="nextpnr device options")
+    parser.add_argument("--lpf", default="constraints/kaimai_top.lpf")
     args = parser.parse_args()
     try:
         problems = check_table(UNITS)
@@ -408,9 +433,9 @@ def main():
     print("\n".join(exposure_lines(UNITS, strips, quadrants)))
     if args.netlist:
         try:
-            lines, more = use_report(UNITS, copy_sizes(args.netlist))
-        except (OSError, ValueError, KeyError, StopIteration) as error:
-            lines, more = [], [f"cannot read {args.netlist}: {error}"]
+            lines, more = packed_report(args.netlist, args.device, args.lpf)
+        except OSError as error:
+            lines, more = [], [f"cannot run nextpnr-ecp5: {error}"]
         print("\n".join(lines))
         problems += more
     for line in problems:
@@ -420,6 +445,8 @@ def main():
 
 
 if "ctx" in globals():
+    if os.environ.get("KT_ZONES_PACK"):
+        globals()["ctx"].pack()
     apply_zones(globals()["ctx"], UNITS, os.environ.get("KT_ZONE_TOP"))
 elif __name__ == "__main__":
     sys.exit(main())
