@@ -255,7 +255,7 @@ def presence_problems(units, counts, top, unlisted):
     return problems
 
 
-def apply_zones(ctx, units, top):
+def apply_zones(ctx, units, top, reserve_cores=False):
     problems = check_table(units)
     if problems:
         raise RuntimeError("zone table: " + "; ".join(problems))
@@ -339,11 +339,74 @@ def apply_zones(ctx, units, top):
             zoned[name] = (f"{key[0]}_zone{key[1]}", str(cell.type))
     for name, region in constrained_chain_members.items():
         zoned[name] = (region, str(ctx.cells[name].type))
-    lines, more = capacity_report(units, zone_sites(ctx, units), zoned, chain_lengths)
+    sites = zone_sites(ctx, units)
+    lines, more = capacity_report(units, sites, zoned, chain_lengths)
     print("\n".join(lines))
     problems += more
     if problems:
         raise RuntimeError("zones: " + "; ".join(problems))
+    if reserve_cores:
+        reserve(ctx, units, zoned)
+
+
+# RESERVED CORES
+# The static placer solves without the regions, so about a third of every zone is solved full of cells of no copy.
+# Where the copy and those cells exceed the zone's sites, the strict legaliser rips them up in turn until it gives
+# up. Every cell of no copy is therefore held out of the inner part of each zone, which keeps enough sites for the
+# copy at CORE_FILL, and stays free to use the rim, the gaps and the rest of the die.
+CORE_FILL = 0.82
+FILL_LIMIT_OPEN = 0.80
+SLICE_BEL_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+
+def core_of(zone, used):
+    """Zone shrunk one side at a time, in turn, while its LUT sites still hold used cells at CORE_FILL."""
+    core = list(zone)
+    steps = ((0, 1), (2, -1), (1, 1), (3, -1))
+    shrinking = True
+    while shrinking:
+        shrinking = False
+        for side, step in steps:
+            trial = list(core)
+            trial[side] += step
+            if trial[0] <= trial[2] and trial[1] <= trial[3] and \
+                    logic_tiles(trial) * CARRY_CELLS_PER_TILE * CORE_FILL >= used:
+                core = trial
+                shrinking = True
+    return tuple(core)
+
+
+def reserve(ctx, units, zoned):
+    used = {}
+    for region, kind in zoned.values():
+        if kind == "TRELLIS_COMB":
+            used[region] = used.get(region, 0) + 1
+    cores = []
+    for unit in units:
+        for k, zone in enumerate(unit["zones"]):
+            core = core_of(zone, used.get(f"{unit['name']}_zone{k}", 0))
+            cores.append(core)
+            print(f"zones: {unit['name']}_zone{k} core {core} reserved for its copy")
+
+    ctx.createRectangularRegion("open", 1, 1, 0, 0)
+    room = 0
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) not in SLICE_BEL_TYPES:
+            continue
+        loc = ctx.getBelLocation(bel)
+        if not any(c[0] <= loc.x <= c[2] and c[1] <= loc.y <= c[3] for c in cores):
+            ctx.addBelToRegion("open", bel)
+            room += str(ctx.getBelType(bel)) == "TRELLIS_COMB"
+    held = 0
+    for name, cell in ctx.cells:
+        if name not in zoned and str(cell.type) in SLICE_BEL_TYPES:
+            ctx.constrainCellToRegion(name, "open")
+            held += str(cell.type) == "TRELLIS_COMB"
+    print(f"zones: {held} TRELLIS_COMB cells of no copy in {room} sites outside the cores "
+          f"({100 * held / max(room, 1):.1f}%)")
+    if held > FILL_LIMIT_OPEN * room:
+        raise RuntimeError(f"zones: cells of no copy fill {100 * held / room:.1f}% of the sites outside the cores, "
+                           f"the limit is {100 * FILL_LIMIT_OPEN:.0f}%")
 
 
 # ZONE CAPACITY
@@ -447,6 +510,6 @@ def main():
 if "ctx" in globals():
     if os.environ.get("KT_ZONES_PACK"):
         globals()["ctx"].pack()
-    apply_zones(globals()["ctx"], UNITS, os.environ.get("KT_ZONE_TOP"))
+    apply_zones(globals()["ctx"], UNITS, os.environ.get("KT_ZONE_TOP"), os.environ.get("KT_ZONE_TOP") is None)
 elif __name__ == "__main__":
     sys.exit(main())
