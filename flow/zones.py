@@ -354,13 +354,25 @@ def apply_zones(ctx, units, top, reserve_cores=False):
 # Where the copy and those cells exceed the zone's sites, the strict legaliser rips them up in turn until it gives
 # up. Every cell of no copy is therefore held out of the inner part of each zone, which keeps enough sites for the
 # copy at CORE_FILL, and stays free to use the rim, the gaps and the rest of the die.
+#
+# One tile in every 3 by 3 block of a core stays open. The annealing refinement swaps cells without checking the
+# region of the cell it displaces, so a cell of no copy can land inside a core, and its next move then searches a
+# window of at least 3 by 3 tiles for a bel of its region; with no open tile in the window that search never ends.
 CORE_FILL = 0.82
 FILL_LIMIT_OPEN = 0.80
+OPEN_PITCH = 3
 SLICE_BEL_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
+def reserved(x, y, cores):
+    """True for a tile that only the copy of its zone may use."""
+    if x % OPEN_PITCH == 0 and y % OPEN_PITCH == 0:
+        return False
+    return any(c[0] <= x <= c[2] and c[1] <= y <= c[3] for c in cores)
+
+
 def core_of(zone, used):
-    """Zone shrunk one side at a time, in turn, while its LUT sites still hold used cells at CORE_FILL."""
+    """Zone shrunk one side at a time, in turn, while its reserved LUT sites still hold used cells at CORE_FILL."""
     core = list(zone)
     steps = ((0, 1), (2, -1), (1, 1), (3, -1))
     shrinking = True
@@ -369,8 +381,8 @@ def core_of(zone, used):
         for side, step in steps:
             trial = list(core)
             trial[side] += step
-            if trial[0] <= trial[2] and trial[1] <= trial[3] and \
-                    logic_tiles(trial) * CARRY_CELLS_PER_TILE * CORE_FILL >= used:
+            room = logic_tiles(trial) * CARRY_CELLS_PER_TILE * (1 - 1 / OPEN_PITCH ** 2)
+            if trial[0] <= trial[2] and trial[1] <= trial[3] and room * CORE_FILL >= used:
                 core = trial
                 shrinking = True
     return tuple(core)
@@ -394,7 +406,7 @@ def reserve(ctx, units, zoned):
         if str(ctx.getBelType(bel)) not in SLICE_BEL_TYPES:
             continue
         loc = ctx.getBelLocation(bel)
-        if not any(c[0] <= loc.x <= c[2] and c[1] <= loc.y <= c[3] for c in cores):
+        if not reserved(loc.x, loc.y, cores):
             ctx.addBelToRegion("open", bel)
             room += str(ctx.getBelType(bel)) == "TRELLIS_COMB"
     held = 0
