@@ -682,34 +682,34 @@ two copies share a spine strip.
      - Copy 2
      - Copies in one spine strip
    * - Packer
-     - X68-86 Y12-46
-     - X89-106 Y11-46
-     - X68-86 Y49-81
+     - X68-86 Y2-46
+     - X89-112 Y9-46
+     - X66-86 Y49-88
      - none
    * - Tag tracker
-     - X22-43 Y24-46
-     - X46-67 Y24-46
-     - X46-67 Y49-71
+     - X22-43 Y21-46
+     - X46-67 Y21-46
+     - X48-65 Y49-77
      - none
    * - Allocator A
-     - X2-21 Y49-68
-     - X24-43 Y49-68
-     - X2-21 Y26-46
+     - X2-21 Y49-75
+     - X24-47 Y49-69
+     - X2-21 Y20-46
      - none
    * - Allocator B
-     - X107-124 Y49-70
-     - X87-104 Y49-70
-     - X107-124 Y23-46
+     - X107-124 Y49-77
+     - X87-104 Y49-77
+     - X113-124 Y2-46
      - none
    * - Receiver state machine A
-     - X15-21 Y69-75
-     - X24-30 Y69-75
+     - X6-12 Y78-84
+     - X24-30 Y71-76
      - X15-21 Y78-84
      - 0 and 2 (C13 lower)
    * - Receiver state machine B
-     - X105-111 Y71-77
-     - X96-102 Y71-77
-     - X105-111 Y80-86
+     - X118-124 Y78-84
+     - X98-104 Y78-84
+     - X109-115 Y78-84
      - 0 and 2 (C114 lower)
    * - Link manager A
      - X36-43 Y77-84
@@ -717,9 +717,9 @@ two copies share a spine strip.
      - X36-43 Y87-93
      - 0 and 2 (C31 lower)
    * - Link manager B
-     - X77-84 Y83-90
-     - X87-93 Y83-90
-     - X87-93 Y71-80
+     - X117-124 Y86-93
+     - X87-95 Y78-84
+     - X87-94 Y87-93
      - 1 and 2 (C96 lower)
    * - Freed count A
      - X12-21 Y87-93
@@ -727,23 +727,45 @@ two copies share a spine strip.
      - X24-31 Y77-84
      - 1 and 2 (C31 lower)
    * - Freed count B
-     - X105-114 Y87-93
-     - X95-102 Y88-93
-     - X95-102 Y79-85
-     - 1 and 2 (C96 lower)
+     - X105-114 Y86-93
+     - X96-102 Y86-93
+     - X76-86 Y89-93
+     - none
    * - Register port
      - X105-111 Y2-8
      - X96-102 Y2-8
-     - X107-113 Y11-17
-     - 0 and 2 (C114 upper)
+     - X88-93 Y2-8
+     - 1 and 2 (C96 upper)
 
 The small link units and the register port have no free strip and row crossing near their pins, because the four
 big units take four of the five strip boundaries at Y46/Y47. Their pair in one strip lies in different rows, so no
 tap bit reaches both, but one spine bit of their clock does. The two copies of each big unit in one half share a
 quadrant, and every unit shares the source of its global clock. That remaining exposure is answered at system
 level by the device's configuration error detection and reconfiguration. ``flow/zones.py`` fails when a pair shares
-a strip that the table does not list, and with ``--netlist`` it reports each zone's fill against a limit of 68%
-of its LUT sites.
+a strip that the table does not list.
+
+Every zone must hold its copy in at most 65% of its sites of every bel type (``TRELLIS_COMB``, ``TRELLIS_FF``,
+``TRELLIS_RAMW``), counted on the packed design, where a CCU2C is two ``TRELLIS_COMB`` cells and a distributed RAM
+takes one ``TRELLIS_RAMW`` and four ``TRELLIS_COMB`` cells. A zone must also be at least as wide as the longest
+carry chain of its copy, at eight cells a tile along one row. ``flow/zones.py`` refuses a table that breaks either
+rule before placement, and ``flow/zones.py --netlist`` packs a netlist in nextpnr and prints the fill of every
+zone. The present table fills 52% to 61% on the netlist of commit 7f5f876, which leaves room for the few percent
+that the later pipelining adds.
+
+The margin alone does not let the static placer legalise. It solves without the regions, and 43% of the packed
+cells, which belong to no copy, are spread over the whole die at its 78% fill, so about a third of every zone's
+sites is solved full of them. Its strict legaliser then rips cells up at random to make room for the copy, and
+gives up once it has made eight placements per cell (``Unable to find legal placement for all cells``). We
+therefore reserve the inner part of every zone, its core, for its copy, and hold every slice cell of no copy to
+the region outside the cores, which it fills to 75%. The copy may use its whole zone.
+
+- The core is the zone shrunk one side at a time while its reserved sites still hold the copy's
+  ``TRELLIS_COMB`` cells at 82%.
+- One tile in every 3 by 3 block of a core (X and Y both multiples of 3) stays open to cells of no copy. The
+  annealing refinement that follows legalisation swaps two cells after checking the region of only the one it
+  moves, so a cell of no copy can land inside a core. Its next move searches a window of at least 3 by 3 tiles
+  around it for a bel of its own region, and with a solid core that search never ended.
+- ``flow/zones.py`` fails when the cells of no copy would fill more than 80% of their region.
 
 ``flow/zones.py`` constrains every cell of copy *k* to zone *k* as a nextpnr pre-place script. The static placer
 applies the regions only in its legaliser and leaves a few hundred copy cells outside them, so
