@@ -361,6 +361,10 @@ than a command takes from its start to its last beat at the output register. No 
 and no command is cut. When the bit is cleared the pin is released in the next cycle, and the first command can
 follow no earlier than seven cycles later.
 
+The tag tracker's copies hold their reset for eight tcam_clk edges after the device reset ends, against three
+elsewhere. The five response stages from the input register to the tracker have no reset, so a beat captured
+before a PLL_C relock has left them before the tracker takes beats again.
+
 Registers without a reset (synchronizer stages, response capture stages, transmit gearbox words) and the contents
 of every RAM start at zero after configuration, and the RTL gives them that initial value. A zero RAM word is a
 valid SECDED codeword, so a scrubber reading a word that was never written counts nothing.
@@ -1369,7 +1373,11 @@ TCAM's sampling edge sits in the middle of the 10 ns data window.
 
 The output skew across the 79 I/O registers cannot be taken from the routed design: nextpnr gives every arc of the
 global clock network 0 ns in its timing model and SDF, so it reports no clock arrival difference between I/O cells
-(``flow/output_skew.py`` states this on each run). The table below therefore keeps an assumed figure for it.
+and its SDF carries no clock-to-output arc for I/O logic and no pad arc. ``flow/output_skew.py`` checks on each
+run that the 77 command bits leave from I/O registers on ``tcam_core_clk`` and ``tcam_clk`` from one on
+``tcam_fwd_clk``, with ``tcam_rst_n`` from its fabric flop, and states that the skew is not reported (its
+``--self-test`` plants each register fault in a small design). The table below therefore keeps an assumed figure
+for the skew.
 
 .. list-table:: Command path, TCAM samples on the rising edge of ``tcam_clk``
    :header-rows: 1
