@@ -1,0 +1,88 @@
+# Zoned full-size runs with zone fill checked and cores reserved
+
+Netlist: `make synth` of commit 7f5f876 (the registered request and read ports), the same file for every run
+below. Flow: `make pnr SEED=n`, static placer, `flow/zone_repair.py` before routing, router1 unless noted.
+nextpnr-ecp5 0.11.1. The machine was shared, with a load of 25 to 35 on 15 cores, so wall times are long.
+
+## Why the strict legaliser did not finish
+
+We read the static placer of nextpnr (`common/place/placer_static.cc`) and its SA refinement
+(`common/place/placer1.cc`). The analytic solve ignores the regions. The strict legaliser then takes cells one at
+a time, draws random tiles around the cell's solved position in a growing radius, and keeps only bels of the
+cell's region. Beyond a rip-up radius it takes the first legal bel it draws even if another cell holds it, and
+queues that cell again. The rip-up radius doubles each time the queue has been worked through once, and the
+placer stops with `Unable to find legal placement for all cells` after eight placements per cell.
+
+A zone is therefore filled by its copy, which must come in from wherever it was solved, plus the cells of no
+copy that were solved inside it. Packed, the design has 65,327 `TRELLIS_COMB` cells on 83,640 sites (78%), and
+28,284 of them (43%) belong to no copy, so roughly a third of every zone's sites is solved full of them. Where
+copy and intruders exceed the zone, cells rip each other up until the limit is hit.
+
+The old check in `flow/zones.py` counted LUT4 plus twice the CCU2C of the synthesized netlist. The packed count
+is higher (the packer's own carry cells and the distributed RAMs), and on this netlist the table of commit
+860ba97 fills:
+
+```
+zones: packer_zone1     TRELLIS_COMB 3800/4896 77.6%, TRELLIS_FF 1263/4896 25.8%, TRELLIS_RAMW 48/612 7.8%, longest chain 3 tiles
+zones: packer_zone2     TRELLIS_COMB 3805/4712 80.8%, TRELLIS_FF 1263/4712 26.8%, TRELLIS_RAMW 48/589 8.1%, longest chain 3 tiles
+zones: alloc_b_zone1    TRELLIS_COMB 2308/2880 80.1%, TRELLIS_FF 680/2880 23.6%, longest chain 3 tiles
+```
+
+`flow/zones.py --netlist` now packs the netlist in nextpnr and checks every zone and bel type against 65%, and
+every zone's width against its longest carry chain (carry chains run along one row, eight cells a tile; the
+longest on this netlist is 36 cells in a routed run). On the table of 860ba97 it fails, as it must:
+
+```
+FAIL: packer_zone1 (89, 9, 106, 46) holds 3800 TRELLIS_COMB cells in 4896 sites, over the limit of 65%
+FAIL: packer_zone2 (68, 49, 86, 82) holds 3805 TRELLIS_COMB cells in 4712 sites, over the limit of 65%
+FAIL: alloc_b_zone1 (87, 49, 104, 70) holds 2308 TRELLIS_COMB cells in 2880 sites, over the limit of 65%
+FAIL: link_credit_b_zone1 (95, 88, 102, 93) holds 255 TRELLIS_COMB cells in 384 sites, over the limit of 65%
+FAIL: link_credit_b_zone2 (95, 79, 102, 85) holds 255 TRELLIS_COMB cells in 384 sites, over the limit of 65%
+zone table: 11 units, 5 problems
+```
+
+The new table (commit 1a31c3a) fills every zone to 52-61% of its `TRELLIS_COMB` sites and passes.
+
+## Runs
+
+| run | commit | seeds | result |
+|---|---|---|---|
+| new table alone | 1a31c3a | 1-4 | seed 2 stopped 2 min into strict legalisation with `Unable to find legal placement for all cells`; seeds 1, 3 and 4 were still legalising after 17, 17 and 29 min and were stopped |
+| cores reserved, solid | 5ff1634 | 1-3 | every seed legalised in seconds (HPWL 1,333,939 to 1,355,596); the SA refinement then made no progress for 22 min and was stopped |
+| HeAP with cores, `--parallel-refine` | 5ff1634 | 1 | HeAP iteration 4 stopped with `Unable to find legal placement for cell 'g_link[0].u_req_core.pack_db_LUT4_Z_11'` |
+| cores with one open tile in every 3 by 3 | 938a1e3 | 1-4 | every seed legalised in seconds and refined; seeds 1 and 2 routing with router1, seed 4 with router2 (stopped), seed 3 stopped in refinement to free its core |
+| as above, one open tile in every 2 by 2 | 938a1e3 with `OPEN_PITCH = 2` | 1 | legal HPWL 1,354,170, 813,515 at refinement iteration 15 against 769,330 for the 3 by 3 pitch; no gain, stopped |
+| as above, cores only in the zones of the four big units | 938a1e3 with the small zones unreserved | 1 | still in strict legalisation after 4 min, where every run with all cores took seconds; stopped |
+
+With solid cores, gdb on the refining process showed one cell searching the 7 by 7 tiles around X120/Y62, all
+inside the core of allocator B copy 0, for a bel of its own region. The SA refinement swaps two cells after
+checking only the moving cell's region, so a cell of no copy can be pushed into a core, and its next move then
+never finds a bel. One open tile in every 3 by 3 block of a core gives every such window an exit.
+
+## Placement with porous cores (938a1e3)
+
+| seed | legal HPWL | refined HPWL | refinement | copy cells repaired | placed core_clk / tcam_clk MHz | placed link clocks MHz |
+|---|---|---|---|---|---|---|
+| 1 | 1,332,820 | 740,912 | 612 s | 1,424 | 45.76 / 57.26 | 86.76 to 120.32 |
+| 2 | 1,367,845 | 777,615 | 542 s | 1,294 | 41.57 / 54.23 | 93.77 to 109.99 |
+| 4 | 1,377,237 | 764,853 | 654 s | 1,546 | 36.70 / 50.54 | 84.85 to 111.61 |
+| previous table, seed 2 (`runs/full_zoned/`, RTL of 77e7cdc) | 686,676 | 562,148 | 379 s | 231 | 50.69 / 53.76 | 129.92 to 185.19 |
+
+From the start of `make pnr` to the first routed arc took about 20 minutes per seed on the loaded machine
+(analytic solve about 8 minutes, strict legalisation seconds, refinement 9 to 11 minutes). The zone repair moved
+no other cell, because the open tiles leave room in every zone.
+
+The reserved cores cost about a third more wire length than the previous zoned placement. The legaliser moves
+the cells of no copy that were solved inside a core to open bels that are often several tiles away, and the
+refinement, which moves cells at most a few tiles, does not bring them back. The placed estimates of all four
+link clocks fell below their 125 MHz target, where the previous zoned placement had them at 130 to 185 MHz.
+The RTL differs (this one has the registered ports of 7f5f876), so the comparison is only indicative.
+
+## Routing
+
+Not finished when this record was written.
+
+## Not checked
+
+Routed timing, hold, voted paths, routed crossings, output skew and the zone check of the routed design, for
+every seed of this flow.
