@@ -752,16 +752,16 @@ Every zone must hold its copy in at most 65% of its sites of every bel type (``T
 ``TRELLIS_RAMW``), counted on the packed design, where a CCU2C is two ``TRELLIS_COMB`` cells and a distributed RAM
 takes one ``TRELLIS_RAMW`` and four ``TRELLIS_COMB`` cells. A zone must also be at least as wide as the longest
 carry chain of its copy, at eight cells a tile along one row. ``flow/zones.py`` refuses a table that breaks either
-rule before placement, and ``flow/zones.py --netlist`` packs a netlist in nextpnr and prints the fill of every
-zone. The present table fills 52% to 61% on the netlist of commit 7f5f876, which leaves room for the few percent
-that the later pipelining adds.
+rule before placement, and ``flow/zones.py --netlist`` packs a netlist in nextpnr and prints the fill of every zone.
+The present table fills 40% to 61% on the netlists of commits 7f5f876 and 5f0cacd, which leaves room for the few
+percent that the later pipelining adds.
 
 The margin alone does not let the static placer legalise. It solves without the regions, and 43% of the packed
 cells, which belong to no copy, are spread over the whole die at its 78% fill, so about a third of every zone's
 sites is solved full of them. Its strict legaliser then rips cells up at random to make room for the copy, and
 gives up once it has made eight placements per cell (``Unable to find legal placement for all cells``). We
 therefore reserve the inner part of every zone, its core, for its copy, and hold every slice cell of no copy to
-the region outside the cores, which it fills to 75%. The copy may use its whole zone.
+the region outside the cores, which it fills to about 75%. The copy may use its whole zone.
 
 - The core is the zone shrunk one side at a time while its reserved sites still hold the copy's
   ``TRELLIS_COMB`` cells at 82%.

@@ -29,8 +29,9 @@ zones: alloc_b_zone1    TRELLIS_COMB 2308/2880 80.1%, TRELLIS_FF 680/2880 23.6%,
 ```
 
 `flow/zones.py --netlist` now packs the netlist in nextpnr and checks every zone and bel type against 65%, and
-every zone's width against its longest carry chain (carry chains run along one row, eight cells a tile; the
-longest on this netlist is 36 cells in a routed run). On the table of 860ba97 it fails, as it must:
+every zone's width against its longest carry chain. Carry chains run along one row, eight cells a tile (the
+routed run of the previous table has chains of up to 36 cells, five tiles), and no copy on this netlist has a
+chain longer than three tiles. On the table of 860ba97 the check fails, as it must:
 
 ```
 FAIL: packer_zone1 (89, 9, 106, 46) holds 3800 TRELLIS_COMB cells in 4896 sites, over the limit of 65%
