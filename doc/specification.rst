@@ -761,10 +761,10 @@ cells, which belong to no copy, are spread over the whole die at its 78% fill, s
 sites is solved full of them. Its strict legaliser then rips cells up at random to make room for the copy, and
 gives up once it has made eight placements per cell (``Unable to find legal placement for all cells``). We
 therefore reserve the inner part of every zone, its core, for its copy, and hold every slice cell of no copy to
-the region outside the cores, which it fills to about 75%. The copy may use its whole zone.
+the region outside the cores, which it fills to 65%. The copy may use its whole zone.
 
 - The core is the zone shrunk one side at a time while its reserved sites still hold the copy's
-  ``TRELLIS_COMB`` cells at 82%.
+  ``TRELLIS_COMB`` cells at 95%.
 - One tile in every 3 by 3 block of a core (X and Y both multiples of 3) stays open to cells of no copy. The
   annealing refinement that follows legalisation swaps two cells after checking the region of only the one it
   moves, so a cell of no copy can land inside a core. Its next move searches a window of at least 3 by 3 tiles

@@ -358,7 +358,7 @@ def apply_zones(ctx, units, top, reserve_cores=False):
 # One tile in every 3 by 3 block of a core stays open. The annealing refinement swaps cells without checking the
 # region of the cell it displaces, so a cell of no copy can land inside a core, and its next move then searches a
 # window of at least 3 by 3 tiles for a bel of its region; with no open tile in the window that search never ends.
-CORE_FILL = 0.82
+CORE_FILL = 0.95
 FILL_LIMIT_OPEN = 0.80
 OPEN_PITCH = 3
 SLICE_BEL_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
