@@ -53,7 +53,7 @@ The new table (commit 1a31c3a) fills every zone to 52-61% of its `TRELLIS_COMB` 
 | HeAP with cores, `--parallel-refine` | 5ff1634 | 1 | HeAP iteration 4 stopped with `Unable to find legal placement for cell 'g_link[0].u_req_core.pack_db_LUT4_Z_11'` |
 | cores with one open tile in every 3 by 3 | 938a1e3 | 1-4 | every seed legalised in seconds and refined; seeds 1 and 2 routing with router1, seed 4 with router2 (stopped), seed 3 stopped in refinement to free its core |
 | as above, one open tile in every 2 by 2 | 938a1e3 with `OPEN_PITCH = 2` | 1 | legal HPWL 1,354,170, 813,515 at refinement iteration 15 against 769,330 for the 3 by 3 pitch; no gain, stopped |
-| as above, cores that hold the copy at 95% of their reserved sites instead of 82% | 938a1e3 with `CORE_FILL = 0.95`, then commit of this record | 1 (7f5f876), 2 (5f0cacd) | legalised within about 2 min on both; seed 1 legal HPWL 1,060,873, refined 671,860 in 428 s, placed core_clk 46.65, tcam_clk 56.36, link clocks 87.02 to 144.59 MHz (two of four above 125); now the flow's setting |
+| as above, cores that hold the copy at 95% of their reserved sites instead of 82% | 20a35e9 (938a1e3 with `CORE_FILL = 0.95`) | 1 (7f5f876), 2 (5f0cacd) | legalised within about 2 min on both; seed 1 legal HPWL 1,060,873, refined 671,860 in 428 s, placed core_clk 46.65, tcam_clk 56.36, link clocks 87.02 to 144.59 MHz (two of four above 125); now the flow's setting |
 | as above, cores only in the zones of the four big units | 938a1e3 with the small zones unreserved | 1 | still in strict legalisation after 4 min, where every run with all cores took seconds; stopped |
 
 With solid cores, gdb on the refining process showed one cell searching the 7 by 7 tiles around X120/Y62, all
@@ -80,11 +80,38 @@ refinement, which moves cells at most a few tiles, does not bring them back. The
 link clocks fell below their 125 MHz target, where the previous zoned placement had them at 130 to 185 MHz.
 The RTL differs (this one has the registered ports of 7f5f876), so the comparison is only indicative.
 
+Seed 3 of the same setting on the netlist of main at 5f0cacd legalised in seconds (HPWL 1,273,355), refined to
+728,287 in 551 s, and the repair moved 1,604 copy cells; its placed estimates were core_clk 39.49, tcam_clk
+44.05 and link clocks 83.24 to 114.67 MHz. It was stopped 5 minutes into routing.
+
 ## Routing
 
-Not finished when this record was written.
+No seed of this flow finished routing. Router1 on seeds 1 and 2 (938a1e3, cores at 82%) was far slower than on
+the previous table's placement, and both runs were stopped to leave the cores to the release runs:
+
+| run | arcs | after 475 s | after about 2,850 s | total |
+|---|---|---|---|---|
+| previous table, seed 2 (`runs/full_zoned/`) | | 168,331 left | 81,134 left (3,044 s) | 6,504 s |
+| seed 1 | 259,790 | 219,185 left (307 s) | 181,207 left (2,876 s) | not finished |
+| seed 2 | 260,074 | 220,060 left (326 s) | 189,483 left (2,840 s) | not finished |
+
+```
+Info:     294000 |   108518     185481 |  461   539 |    181207|      29.58    2875.96|
+```
+
+Router2 on seed 4 did not converge: the overused wires went 117,531, 87,378, 73,441, 68,240, 68,372 and 70,688
+in its first six iterations (about 25 minutes), and it was stopped.
+
+```
+Info:     iter=6 wires=1342474 overused=70688 overuse=75264 archfail=NA
+```
+
+The machine was loaded to 25-35 on 15 cores throughout, against a lighter load for the previous table's run, so
+part of the slowdown is the load. The rest follows the wire length, which the 95% cores reduce by about a tenth.
+Whether router1 finishes on the 95% cores, and in what time, was not measured.
 
 ## Not checked
 
 Routed timing, hold, voted paths, routed crossings, output skew and the zone check of the routed design, for
-every seed of this flow.
+every seed of this flow. The zone check of the repaired placement was not run separately either; the repair
+reported every stray moved and no other cell displaced.
