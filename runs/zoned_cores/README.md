@@ -53,7 +53,7 @@ The new table (commit 1a31c3a) fills every zone to 52-61% of its `TRELLIS_COMB` 
 | HeAP with cores, `--parallel-refine` | 5ff1634 | 1 | HeAP iteration 4 stopped with `Unable to find legal placement for cell 'g_link[0].u_req_core.pack_db_LUT4_Z_11'` |
 | cores with one open tile in every 3 by 3 | 938a1e3 | 1-4 | every seed legalised in seconds and refined; seeds 1 and 2 routing with router1, seed 4 with router2 (stopped), seed 3 stopped in refinement to free its core |
 | as above, one open tile in every 2 by 2 | 938a1e3 with `OPEN_PITCH = 2` | 1 | legal HPWL 1,354,170, 813,515 at refinement iteration 15 against 769,330 for the 3 by 3 pitch; no gain, stopped |
-| as above, cores that hold the copy at 95% of their reserved sites instead of 82% | 20a35e9 (938a1e3 with `CORE_FILL = 0.95`) | 1 (7f5f876), 2 (5f0cacd) | legalised within about 2 min on both; seed 1 legal HPWL 1,060,873, refined 671,860 in 428 s, placed core_clk 46.65, tcam_clk 56.36, link clocks 87.02 to 144.59 MHz (two of four above 125); now the flow's setting |
+| as above, cores that hold the copy at 95% of their reserved sites instead of 82% | 20a35e9 (938a1e3 with `CORE_FILL = 0.95`) | 1 (7f5f876), 2 (5f0cacd) | legalised within about 2 min on both; seed 1 legal HPWL 1,060,873, refined 671,860 in 428 s, placed core_clk 46.65, tcam_clk 56.36, link clocks 87.02 to 144.59 MHz; seed 2 legal 1,069,357, refined 668,018 in 496 s, core_clk 46.66, tcam_clk 49.46, link clocks 99.10 to 152.88 MHz; both transmit clocks above 125 MHz on both seeds, both receive clocks below; now the flow's setting |
 | as above, cores only in the zones of the four big units | 938a1e3 with the small zones unreserved | 1 | still in strict legalisation after 4 min, where every run with all cores took seconds; stopped |
 
 With solid cores, gdb on the refining process showed one cell searching the 7 by 7 tiles around X120/Y62, all
@@ -92,11 +92,11 @@ the previous table's placement, and both runs were stopped to leave the cores to
 | run | arcs | after 475 s | after about 2,850 s | total |
 |---|---|---|---|---|
 | previous table, seed 2 (`runs/full_zoned/`) | | 168,331 left | 81,134 left (3,044 s) | 6,504 s |
-| seed 1 | 259,790 | 219,185 left (307 s) | 181,207 left (2,876 s) | not finished |
-| seed 2 | 260,074 | 220,060 left (326 s) | 189,483 left (2,840 s) | not finished |
+| seed 1 | 259,790 | 219,185 left (307 s) | 181,207 left (2,876 s) | stopped at 3,338 s, 178,345 left |
+| seed 2 | 260,074 | 220,060 left (326 s) | 189,483 left (2,840 s) | stopped at 3,235 s, 188,032 left |
 
 ```
-Info:     294000 |   108518     185481 |  461   539 |    181207|      29.58    2875.96|
+Info:     314000 |   117387     196612 |  425   575 |    178345|      18.16    3337.64|
 ```
 
 Router2 on seed 4 did not converge: the overused wires went 117,531, 87,378, 73,441, 68,240, 68,372 and 70,688
