@@ -42,7 +42,10 @@ FAIL: link_credit_b_zone2 (95, 79, 102, 85) holds 255 TRELLIS_COMB cells in 384 
 zone table: 11 units, 5 problems
 ```
 
-The new table (commit 1a31c3a) fills every zone to 52-61% of its `TRELLIS_COMB` sites and passes.
+The new table (commit 1a31c3a) fills every zone to 40-61% of its `TRELLIS_COMB` sites and passes, on this
+netlist and on that of main at 5f0cacd. The width check was seen to fail by calling `capacity_report` on a zone
+two tiles wide with a 24-cell chain (`is 2 tiles wide, its longest carry chain needs 3`), and the limit on the
+region of the cells of no copy failed on a first draft of the cores that left them 92.0% of their sites.
 
 ## Runs
 
