@@ -2,13 +2,14 @@ import argparse
 import json
 import os
 import re
+import subprocess
 import sys
 
 MIN_GAP = 2
 GRID = (2, 2, 124, 93)
 RAM_ROWS = (10, 22, 34, 46, 58, 70, 82)
-LUTS_PER_TILE = 8
-FILL_LIMIT = 0.68
+FILL_LIMIT = 0.65
+CARRY_CELLS_PER_TILE = 8
 
 # UNIT TABLE
 # name: unit name used in region names and by KT_ZONE_TOP
@@ -24,37 +25,37 @@ UNITS = [
     {
         "name": "packer",
         "instance": "u_packer",
-        "zones": [(68, 4, 86, 46), (89, 9, 106, 46), (68, 49, 86, 82)],
+        "zones": [(68, 2, 86, 46), (89, 9, 112, 46), (66, 49, 86, 88)],
         "shared": [],
     },
     {
         "name": "tracker",
         "instance": "u_tcam_unit.u_tracker",
-        "zones": [(22, 24, 43, 46), (46, 24, 67, 46), (48, 49, 67, 76)],
+        "zones": [(22, 21, 43, 46), (46, 21, 67, 46), (48, 49, 65, 77)],
         "shared": [],
     },
     {
         "name": "alloc_a",
         "instance": "g_link[0].u_req_core.u_alloc",
-        "zones": [(2, 49, 21, 73), (24, 49, 47, 68), (2, 20, 21, 46)],
+        "zones": [(2, 49, 21, 75), (24, 49, 47, 69), (2, 20, 21, 46)],
         "shared": [],
     },
     {
         "name": "alloc_b",
         "instance": "g_link[1].u_req_core.u_alloc",
-        "zones": [(107, 49, 124, 75), (87, 49, 104, 70), (107, 19, 124, 46)],
+        "zones": [(107, 49, 124, 77), (87, 49, 104, 77), (113, 2, 124, 46)],
         "shared": [],
     },
     {
         "name": "rx_fsm_a",
         "instance": "g_link[0].u_link_rx.u_fabric.u_fsm",
-        "zones": [(6, 78, 12, 84), (24, 69, 30, 75), (15, 78, 21, 84)],
+        "zones": [(6, 78, 12, 84), (24, 71, 30, 76), (15, 78, 21, 84)],
         "shared": [(0, 2)],
     },
     {
         "name": "rx_fsm_b",
         "instance": "g_link[1].u_link_rx.u_fabric.u_fsm",
-        "zones": [(114, 80, 120, 86), (96, 71, 102, 77), (105, 80, 111, 86)],
+        "zones": [(118, 78, 124, 84), (98, 78, 104, 84), (109, 78, 115, 84)],
         "shared": [(0, 2)],
     },
     {
@@ -66,7 +67,7 @@ UNITS = [
     {
         "name": "link_mgr_b",
         "instance": "g_link[1].u_link_mgr",
-        "zones": [(77, 83, 84, 90), (87, 83, 93, 90), (87, 71, 93, 80)],
+        "zones": [(117, 86, 124, 93), (87, 78, 95, 84), (87, 87, 94, 93)],
         "shared": [(1, 2)],
     },
     {
@@ -78,14 +79,14 @@ UNITS = [
     {
         "name": "link_credit_b",
         "instance": "g_link[1].u_link_credit",
-        "zones": [(105, 87, 114, 93), (95, 88, 102, 93), (95, 79, 102, 85)],
-        "shared": [(1, 2)],
+        "zones": [(105, 86, 114, 93), (96, 86, 102, 93), (76, 89, 86, 93)],
+        "shared": [],
     },
     {
         "name": "regport",
         "instance": "u_regport",
-        "zones": [(105, 2, 111, 8), (96, 2, 102, 8), (107, 11, 113, 17)],
-        "shared": [(0, 2)],
+        "zones": [(105, 2, 111, 8), (96, 2, 102, 8), (88, 2, 93, 8)],
+        "shared": [(1, 2)],
     },
 ]
 
@@ -254,7 +255,7 @@ def presence_problems(units, counts, top, unlisted):
     return problems
 
 
-def apply_zones(ctx, units, top):
+def apply_zones(ctx, units, top, reserve_cores=False):
     problems = check_table(units)
     if problems:
         raise RuntimeError("zone table: " + "; ".join(problems))
@@ -300,6 +301,8 @@ def apply_zones(ctx, units, top):
                     chained.setdefault(other.name, set()).add(name)
     seen = set()
     added = 0
+    chain_lengths = {}
+    constrained_chain_members = {}
     for start in chained:
         if start in seen:
             continue
@@ -315,9 +318,11 @@ def apply_zones(ctx, units, top):
             raise RuntimeError(f"zones: carry chain of {start} spans {sorted(regions)}")
         if regions:
             region = regions.pop()
+            chain_lengths.setdefault(region, []).append(len(chain))
             for member in chain:
                 if member not in region_of:
                     ctx.constrainCellToRegion(member, region)
+                    constrained_chain_members[member] = region
                     added += 1
 
     for unit in units:
@@ -325,79 +330,174 @@ def apply_zones(ctx, units, top):
         print(f"zones: {unit['name']} copies {found[0]} {found[1]} {found[2]} cells")
     print(f"zones: {added} packer carry cells join the zone of their chain")
     problems = presence_problems(units, counts, top, unlisted)
+
+    # CAPACITY PER BEL TYPE
+    zoned = {}
+    for name, cell in ctx.cells:
+        key = owner(name, prefixes)
+        if key is not None:
+            zoned[name] = (f"{key[0]}_zone{key[1]}", str(cell.type))
+    for name, region in constrained_chain_members.items():
+        zoned[name] = (region, str(ctx.cells[name].type))
+    sites = zone_sites(ctx, units)
+    lines, more = capacity_report(units, sites, zoned, chain_lengths)
+    print("\n".join(lines))
+    problems += more
     if problems:
         raise RuntimeError("zones: " + "; ".join(problems))
+    if reserve_cores:
+        reserve(ctx, units, zoned)
 
 
-# ZONE USE FROM THE SYNTHESIZED NETLIST
-def copy_sizes(netlist_path):
-    """LUT4 equivalents (a CCU2C counts as two) and flip-flops of every copy instance in a yosys JSON netlist."""
-    with open(netlist_path) as handle:
-        modules = json.load(handle)["modules"]
-    top = next(name for name, body in modules.items() if body.get("attributes", {}).get("top"))
-    memo = {}
-
-    def size(module_name):
-        if module_name not in memo:
-            luts = flops = 0
-            for cell in modules[module_name]["cells"].values():
-                kind = cell["type"]
-                if kind in modules and not modules[kind].get("attributes", {}).get("blackbox"):
-                    sub = size(kind)
-                    luts += sub[0]
-                    flops += sub[1]
-                elif kind == "LUT4":
-                    luts += 1
-                elif kind == "CCU2C":
-                    luts += 2
-                elif kind == "TRELLIS_FF":
-                    flops += 1
-            memo[module_name] = (luts, flops)
-        return memo[module_name]
-
-    sizes = {}
-
-    def walk(module_name, path):
-        for cell_name, cell in modules[module_name]["cells"].items():
-            kind = cell["type"]
-            if kind not in modules or modules[kind].get("attributes", {}).get("blackbox"):
-                continue
-            if re.search(r"(^|\.)u_copy[012]$", path + cell_name) and "_copy" in kind:
-                sizes[path + cell_name] = size(kind)
-            else:
-                walk(kind, path + cell_name + ".")
-
-    walk(top, "")
-    return sizes
+# RESERVED CORES
+# The static placer solves without the regions, so about a third of every zone is solved full of cells of no copy.
+# Where the copy and those cells exceed the zone's sites, the strict legaliser rips them up in turn until it gives
+# up. Every cell of no copy is therefore held out of the inner part of each zone, which keeps enough sites for the
+# copy at CORE_FILL, and stays free to use the rim, the gaps and the rest of the die.
+#
+# One tile in every 3 by 3 block of a core stays open. The annealing refinement swaps cells without checking the
+# region of the cell it displaces, so a cell of no copy can land inside a core, and its next move then searches a
+# window of at least 3 by 3 tiles for a bel of its region; with no open tile in the window that search never ends.
+CORE_FILL = 0.95
+FILL_LIMIT_OPEN = 0.80
+OPEN_PITCH = 3
+SLICE_BEL_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
-def use_report(units, sizes):
-    """Lines of zone use per copy, and problems for copies that do not fit or are missing."""
+def reserved(x, y, cores):
+    """True for a tile that only the copy of its zone may use."""
+    if x % OPEN_PITCH == 0 and y % OPEN_PITCH == 0:
+        return False
+    return any(c[0] <= x <= c[2] and c[1] <= y <= c[3] for c in cores)
+
+
+def core_of(zone, used):
+    """Zone shrunk one side at a time, in turn, while its reserved LUT sites still hold used cells at CORE_FILL."""
+    core = list(zone)
+    steps = ((0, 1), (2, -1), (1, 1), (3, -1))
+    shrinking = True
+    while shrinking:
+        shrinking = False
+        for side, step in steps:
+            trial = list(core)
+            trial[side] += step
+            room = logic_tiles(trial) * CARRY_CELLS_PER_TILE * (1 - 1 / OPEN_PITCH ** 2)
+            if trial[0] <= trial[2] and trial[1] <= trial[3] and room * CORE_FILL >= used:
+                core = trial
+                shrinking = True
+    return tuple(core)
+
+
+def reserve(ctx, units, zoned):
+    used = {}
+    for region, kind in zoned.values():
+        if kind == "TRELLIS_COMB":
+            used[region] = used.get(region, 0) + 1
+    cores = []
+    for unit in units:
+        for k, zone in enumerate(unit["zones"]):
+            core = core_of(zone, used.get(f"{unit['name']}_zone{k}", 0))
+            cores.append(core)
+            print(f"zones: {unit['name']}_zone{k} core {core} reserved for its copy")
+
+    ctx.createRectangularRegion("open", 1, 1, 0, 0)
+    room = 0
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) not in SLICE_BEL_TYPES:
+            continue
+        loc = ctx.getBelLocation(bel)
+        if not reserved(loc.x, loc.y, cores):
+            ctx.addBelToRegion("open", bel)
+            room += str(ctx.getBelType(bel)) == "TRELLIS_COMB"
+    held = 0
+    for name, cell in ctx.cells:
+        if name not in zoned and str(cell.type) in SLICE_BEL_TYPES:
+            ctx.constrainCellToRegion(name, "open")
+            held += str(cell.type) == "TRELLIS_COMB"
+    print(f"zones: {held} TRELLIS_COMB cells of no copy in {room} sites outside the cores "
+          f"({100 * held / max(room, 1):.1f}%)")
+    if held > FILL_LIMIT_OPEN * room:
+        raise RuntimeError(f"zones: cells of no copy fill {100 * held / room:.1f}% of the sites outside the cores, "
+                           f"the limit is {100 * FILL_LIMIT_OPEN:.0f}%")
+
+
+# ZONE CAPACITY
+# Fill is counted on the packed design, where a CCU2C is two TRELLIS_COMB cells and a DPR16X4 takes a TRELLIS_RAMW
+# and four TRELLIS_COMB cells, because a zone that is nearly full once the unconstrained cells solved inside it are
+# added keeps the static placer's strict legaliser ripping cells up for hours.
+def zone_sites(ctx, units):
+    """Number of bels of every type in every zone, as {(region, bel type): count}."""
+    per_tile = {}
+    for bel in ctx.getBels():
+        loc = ctx.getBelLocation(bel)
+        kinds = per_tile.setdefault((loc.x, loc.y), {})
+        kind = str(ctx.getBelType(bel))
+        kinds[kind] = kinds.get(kind, 0) + 1
+    sites = {}
+    for unit in units:
+        for k, (x0, y0, x1, y1) in enumerate(unit["zones"]):
+            region = f"{unit['name']}_zone{k}"
+            for x in range(x0, x1 + 1):
+                for y in range(y0, y1 + 1):
+                    for kind, number in per_tile.get((x, y), {}).items():
+                        sites[(region, kind)] = sites.get((region, kind), 0) + number
+    return sites
+
+
+def capacity_report(units, sites, zoned, chain_lengths):
+    """Lines of fill per zone and bel type, and problems where a zone cannot hold its cells.
+
+    zoned maps a cell name to (region, cell type); chain_lengths maps a region to the lengths, in cells, of the
+    carry chains constrained to it. A chain runs along one row, eight cells to a tile."""
+    demand = {}
+    for region, kind in zoned.values():
+        demand[(region, kind)] = demand.get((region, kind), 0) + 1
     lines = []
     problems = []
     for unit in units:
         for k, zone in enumerate(unit["zones"]):
-            path = f"{unit['instance']}.u_copy{k}"
-            if path not in sizes:
-                problems.append(f"{path} is not in the netlist")
-                continue
-            luts, flops = sizes[path]
-            tiles = logic_tiles(zone)
-            use = luts / (tiles * LUTS_PER_TILE)
-            lines.append(f"{unit['name']:14s} copy {k} {str(zone):22s} {tiles:4d} tiles {luts:5d} LUT {flops:5d} FF "
-                         f"{100 * use:5.1f}% of LUTs")
-            if use > FILL_LIMIT or flops > tiles * LUTS_PER_TILE:
-                problems.append(f"{unit['name']} copy {k} fills {100 * use:.1f}% of its zone, the limit is "
-                                f"{100 * FILL_LIMIT:.0f}%")
-    listed = {f"{unit['instance']}.u_copy{k}" for unit in units for k in range(3)}
-    for path in sorted(set(sizes) - listed):
-        problems.append(f"{path} has no zone")
+            region = f"{unit['name']}_zone{k}"
+            kinds = sorted(kind for (name, kind) in demand if name == region)
+            parts = []
+            for kind in kinds:
+                used = demand[(region, kind)]
+                room = sites.get((region, kind), 0)
+                fill = used / room if room else float("inf")
+                parts.append(f"{kind} {used}/{room} {100 * fill:.1f}%")
+                if fill > FILL_LIMIT:
+                    problems.append(f"{region} {zone} holds {used} {kind} cells in {room} sites, "
+                                    f"over the limit of {100 * FILL_LIMIT:.0f}%")
+            longest = max(chain_lengths.get(region, [0]))
+            span = -(-longest // CARRY_CELLS_PER_TILE)
+            if span > zone[2] - zone[0] + 1:
+                problems.append(f"{region} {zone} is {zone[2] - zone[0] + 1} tiles wide, its longest carry chain "
+                                f"needs {span}")
+            parts.append(f"longest chain {span} tiles")
+            lines.append(f"zones: {region:16s} " + ", ".join(parts))
+    return lines, problems
+
+
+def packed_report(netlist, device, lpf):
+    """Pack the netlist in nextpnr with this file as its script, and return the zone lines and problems."""
+    command = ["nextpnr-ecp5", *device.split(), "--json", netlist, "--lpf", lpf, "--run", os.path.abspath(__file__)]
+    result = subprocess.run(command, capture_output=True, text=True, env={**os.environ, "KT_ZONES_PACK": "1"})
+    output = result.stdout + result.stderr
+    lines = [line for line in output.splitlines() if line.startswith("zones: ")]
+    problems = []
+    failure = re.search(r"RuntimeError: (.*)", output)
+    if failure:
+        problems += re.sub(r"^zones: ", "", failure.group(1)).split("; ")
+    elif result.returncode != 0 or not any("longest chain" in line for line in lines):
+        tail = " | ".join(output.strip().splitlines()[-3:])
+        problems.append(f"nextpnr packing of {netlist} failed (exit {result.returncode}): {tail}")
     return lines, problems
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the zone table, and with --netlist the use of each zone.")
-    parser.add_argument("--netlist", help="synthesized JSON netlist, to size the zones against the copies")
+    parser = argparse.ArgumentParser(description="Check the zone table, and with --netlist the fill of each zone.")
+    parser.add_argument("--netlist", help="synthesized JSON netlist, packed by nextpnr to fill the zones")
+    parser.add_argument("--device", default="--85k --package CABGA554 --speed 7", help="nextpnr device options")
+    parser.add_argument("--lpf", default="constraints/kaimai_top.lpf")
     args = parser.parse_args()
     try:
         problems = check_table(UNITS)
@@ -408,9 +508,9 @@ def main():
     print("\n".join(exposure_lines(UNITS, strips, quadrants)))
     if args.netlist:
         try:
-            lines, more = use_report(UNITS, copy_sizes(args.netlist))
-        except (OSError, ValueError, KeyError, StopIteration) as error:
-            lines, more = [], [f"cannot read {args.netlist}: {error}"]
+            lines, more = packed_report(args.netlist, args.device, args.lpf)
+        except OSError as error:
+            lines, more = [], [f"cannot run nextpnr-ecp5: {error}"]
         print("\n".join(lines))
         problems += more
     for line in problems:
@@ -420,6 +520,8 @@ def main():
 
 
 if "ctx" in globals():
-    apply_zones(globals()["ctx"], UNITS, os.environ.get("KT_ZONE_TOP"))
+    if os.environ.get("KT_ZONES_PACK"):
+        globals()["ctx"].pack()
+    apply_zones(globals()["ctx"], UNITS, os.environ.get("KT_ZONE_TOP"), os.environ.get("KT_ZONE_TOP") is None)
 elif __name__ == "__main__":
     sys.exit(main())
