@@ -367,10 +367,10 @@ the run records of that build.
        crossing FIFO ran at exactly 100 M words/s.
      - Medium
      - Completion queues of 64 entries with a threshold of 57, and the 3 us budget recomputed with the writer's
-       six words per 60 ns (2.88 us). A two-word writer was built and taken back (C9), so the 10% margin is open.
-     - ``tb_tcam_unit`` one-segment burst at the admission limit on one link. Test ``burst_at_limit`` (link B's
-       results at most 1.14 us in the device during link A's burst) and ``one_lane_both``. The writer margin is
-       open (C9).
+       six words per 60 ns. The writer, the result store and its crossing FIFO now move two words per tcam cycle,
+       200 M words/s per link against the 100 M needed, and the budget is 2.46 us (C9).
+     - ``tb_tcam_unit`` one-segment burst at the admission limit on one link (queue peak 20, drained to 0, where
+       one word per cycle kept 47). Tests ``burst_at_limit``, ``r1_one_lane`` and ``one_lane_both``.
    * - A5
      - A referenced 1.8 V input standard for the response bus does not fit the pin plan. The VREF pins of banks 6
        and 7 (N2, H5) carry response bits, bank 7 has no spare pin, and nextpnr refuses a referenced 1.8 V input
@@ -461,12 +461,17 @@ Found while closing the full-size build
      - ``runs/zoned_heap/``, ``runs/zoned_sa/``, ``runs/zoned_preplace/``, ``runs/zoned_repair/``, and the
        zoned release runs named in the README.
    * - C9
-     - The two-word result path (two words per tcam cycle through the splitter's writer, the result store and its
-       crossing FIFO) passed the unit testbenches, but the top-level one-segment line-rate test then kept results
-       3,888 ns in the device against the 3 us bound, with the packet FIFO at 120 entries.
+     - The two-word result path of 88a495b made the one-segment line-rate test keep results 3,888 ns in the
+       device, with link A's packet FIFO at 120 entries and 95 credits in use (reproduced on 88a495b, seed 1). The
+       results did not wait in the result path. Admission answered one link's one-segment requests at just under
+       the line rate: that allocator let three requests wait for the packer's answer, and a retirement takes the
+       allocator's entry slot ahead of a request header.
      - Medium
-     - Taken back, cause not found. The writer margin of A4 is open.
-     - ``r1_one_lane``.
+     - The allocator's admission queue of four (C2) gives admission its margin, and with it the same two-word path
+       keeps ``r1_one_lane`` at 1,136 ns. The two-word path is back, and the transmit link (124 M words/s) is now
+       the narrowest stage of the result path, at 24% margin.
+     - ``r1_one_lane`` (1,115 to 1,139 ns over 40 us on seeds 1 to 3, packet FIFO peak 7), ``burst_at_limit``,
+       ``tb_tcam_unit`` and ``tb_link_tx`` line rate.
    * - C10
      - ``SCRUB_INTERVAL`` 122, the limit the specification gave, scrubs the response buffer in 10.08 ms, because each
        scrub read takes the interval plus one cycle, and the register port accepted any value up to 16,777,215
@@ -494,3 +499,70 @@ Found while closing the full-size build
        and gearbox words start at zero, the value configuration gives them. The testbench's pin checks test the
        reduction against x, because Icarus 13 reports some known expressions narrower than 32 bits as unknown.
      - ``make tb-icarus`` (test ``fourstate``, 20 of 20 checks on seeds 1 and 2).
+   * - C13
+     - In the unzoned runs of 7f5f876 the link flush was decoded from the link manager's voted state and routed
+       into the allocator's next-state logic (13.77 ns on ``core_clk``), the register read multiplexer took
+       13.21 ns, and link B's packet commit 8.11 ns on its receive clock. The first run after those fixes showed a
+       nine-deep Gray-to-binary chain at 105.51 MHz on link B's receive clock.
+     - High
+     - The flush is registered in each allocator copy and acts one core cycle later, the read word is registered,
+       the packet commit is registered with a 16-entry write queue, and Gray-to-binary is one XOR per bit.
+     - ``runs/registered_commits/``, tests ``rx_reset`` and ``register_port``, ``tb_link_rx``, ``tb_regport``
+       (MISO change at most 75 ns).
+   * - C14
+     - In the unzoned runs of 7f5f876 the splitter's pick chose the retired context, encoded it twice and wrote
+       the retire FIFO's LUT RAM in one cycle (13.49 ns on ``tcam_clk``), and the response buffer's parity verdict
+       and encoder drove the block RAM write enable (12.53 ns).
+     - High
+     - The retire word is registered ahead of its encoders, with the full flag counting the word in flight. The
+       bank write port and the tag map read address come from registers.
+     - ``tb_req_core`` retire burst against a held reader, ``tb_common`` option tests, ``runs/tcam_ooc/``.
+   * - C15
+     - Both links send one-segment searches at line rate (50 M requests/s) for 40 us. The packer answered no
+       request in the apply cycle of a decision round or the cycle after it, so it answered about 47 M/s. Each
+       packet FIFO grew by about 3 entries per microsecond to 124, and results stayed up to 3,811 ns in the
+       device.
+     - Medium
+     - A refusal because the packer holds 16 requests needs no threshold, so it is given in those cycles too.
+     - Test ``one_lane_both`` with ``+run_us=40`` in the short suite, ``packer-test``.
+   * - C16
+     - The release skid FIFOs and completion queues kept their entries in LUT RAM without SECDED and their
+       pointers in plain registers. One upset in an entry frees the wrong slot, and one in a pointer replays or
+       skips releases or completions until the device reset.
+     - High
+     - SECDED entries, pointers and output register in three cells voted every cycle, and an uncorrectable entry
+       dropped and counted inside the FIFO.
+     - ``tb_small_fifo`` in ``tcam-test`` (every stored, pointer and head bit flipped in mid-traffic), its planted
+       double upsets and the pointer-vote fault.
+   * - C17
+     - An upset in the scrub write-back address, pending bit, data or the stage registers before them writes a
+       valid codeword into the wrong word, or stale data over newer data.
+     - High
+     - A check bit on every stage from the scrub read to the write, an inverted twin of the data and a parity on
+       the write history. A failed check drops the write-back.
+     - ``tb_common`` guard tests and their two faults in ``unit-common``.
+   * - C18
+     - With the zone table of 860ba97 the packer copies filled 77.6% and 80.8% and allocator B copy 1 80.1% of
+       their packed LUT sites (the table's own count gave 68 to 79%), and about a third of each zone was solved
+       full of cells of no copy before the legaliser moved the copy in. The strict legaliser ran for more than 55
+       minutes on four seeds. With solid reserved cores the refinement then swapped a cell of no copy into a core,
+       where its next move searched for ever.
+     - High
+     - A new table with every zone at 65% or less per bel type on the packed design, checked in nextpnr and with
+       ``--netlist``, and a core inside each zone reserved for its copy, with one open tile in every 3 by 3 block.
+       Every seed now legalises in minutes. Routing of this placement is slower than before (C19).
+     - ``python3 flow/zones.py --netlist`` fails on the old table, ``runs/zoned_cores/``.
+   * - C19
+     - Zoned placements with reserved cores have about a fifth more wire length than the earlier zoned one, and
+       router1 had routed about 31% of the arcs of seeds 1 and 2 after 55 minutes. router2 stalled at 68,000 to
+       71,000 overused wires.
+     - High
+     - Open. The zoned release runs are recorded with their state in ``runs/zoned_cores/``.
+     - ``make pnr SEED=n``.
+   * - C20
+     - After a transmit reset the first credit word waits for a count from the core domain. With the two-word
+       result path a result written just after the reset reached the transmitter first (``tx_reset_isolation``,
+       seed 1).
+     - Medium
+     - No result packet starts after a reset before the first credit word.
+     - Test ``tx_reset_isolation``.

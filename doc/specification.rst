@@ -93,7 +93,8 @@ A request is a header word, its segments packed at 80 bits into whole words and 
 20-bit header, 28 bits per segment and a CRC-16, padded to whole words. At the reference mix a request averages
 7.72 words, so one link carries at most 16.2 M requests/s, and the 24 M/s target needs 12 M/s on each link (74% of
 the link). The results of that load average 5.36 words, 64 M words/s or 51% of the transmit link. One-segment
-searches at line rate (25 M/s) need 100 M result words/s, 80% of the link. Credit words add at most one word per
+searches at line rate (25 M/s) need 100 M result words/s, 80% of the link and half of the splitter writer's
+200 M words/s. Credit words add at most one word per
 microsecond, under 1%. The 15.5 / 8.5 M/s split needs 120 M receive words/s on link A (96%) and 83 M result words/s.
 
 Clocks
@@ -818,6 +819,20 @@ with no user read. The interval reaches the read clock through a ``cdc_static``.
   write-back cancels it.
 - The decoder corrects on the syndrome alone, so a double error may change one data bit of a word that it flags
   uncorrectable. Every user of such a word acts on the flag, not on the data.
+- Each stage of the scrub write-back, from the scrub read to the RAM write, carries a check bit, the parity of its
+  valid bit and the address that was read. The corrected data is held twice, the twin inverted, and the user write
+  history that cancels a write-back carries its own parity. A failed check drops the write-back and counts it as
+  corrected, and the word keeps its single error until the next scrub pass. An upset in the held codeword writes
+  the right word with one error, which the next read corrects.
+
+The TCAM unit's small FIFOs keep their entries in LUT RAM: the release skid FIFOs (16 x 9), the completion queues
+(64 x 22) and the emitter stages (4 x 164). Skid and queue entries carry SECDED. Their pointers and output register
+are held in three separate cells, each loaded from the vote every cycle, so an upset in one copy is outvoted at once
+and gone after the next edge. The head is read into a codeword register and decoded into the voted output register,
+two cycles after the write. An uncorrectable entry is dropped inside the FIFO and counted, so no reader sees it. The
+emitter stages have no SECDED and no output register, because their packets carry the CRC-16 that the processor
+checks, but their pointers are voted. These LUT RAMs have no scrubber: an entry lives for a bounded time, from the
+write to its read.
 
 .. list-table::
    :header-rows: 1
@@ -1011,6 +1026,22 @@ processor as a wrong field in one result.
    * - Receive state code of each link, registered before its synchronizer to the core domain
      - one rx cycle, reloaded every cycle
      - The core sees a wrong link state for one cycle, which its own voted copies outlast
+   * - Receive, retire and release stage registers (``fifo_stage`` count and held entries)
+     - the count permanent, an entry until the allocator takes it
+     - A count upset replays or skips an entry, so a context is retired twice or never, or a slot is freed twice
+       or lost, until the device reset. A data upset retires or frees the wrong context or slot, or changes one
+       packet word.
+   * - Result store pointers of each link
+     - permanent, until the next transmitter or device reset
+     - Words are replayed or skipped. A replayed packet passes its CRC-16 and can give an old result for a
+       context the processor has reused. A skipped one times that context out.
+   * - ``tx_down`` synchronizer of each link in the tcam domain
+     - reloaded every cycle
+     - A pulse of one or two cycles drops the link's queued results, which the processor times out.
+   * - Epoch synchronizer of each link in the tcam domain
+     - reloaded every cycle
+     - For one or two cycles completions are compared with a wrong epoch, so up to two of them end with FLUSH
+       status, or a completion from before a flush goes out as a normal result.
    * - Gray pointers and synchronizers of the crossing FIFOs
      - permanent
      - A pointer upset can replay or skip FIFO words until the next device reset. These pointers are not
@@ -1048,6 +1079,12 @@ or refusal. The charge of the pending set is the sum of its requests' charges, t
 four per command between the packer and the pins (at most 6). A request is admitted if the charge with it included
 is at most 4 x ``ADMIT_LIMIT``. The charge of a request lasts until its last command leaves the pins. A request is
 also refused while the packer holds 16 requests. A refused request gets BUSY at once.
+
+The thresholds are one cycle old, so no request is granted in the apply cycle of a decision round or the cycle
+after it. A refusal because the packer holds 16 requests needs no threshold and is given in those cycles too, so
+the packer answers one request in every cycle under overload. Without that, it answered about 47 M requests/s
+against the 50 M/s of one-segment searches at line rate on both links, and each packet FIFO grew by about 3
+entries per microsecond.
 
 The packer may have at most six commands between itself and the pins. Its credit returns when beat 0 leaves the
 pins, through a 3-bit Gray count that each packer copy synchronizes. With the loop from issue to beat 0 and back,
@@ -1187,6 +1224,47 @@ more, so a word in the register always finds room. The quickest round trip is lo
 store read, the crossing into the transmit domain and the shortest result (over 100 ns), the shortest request
 (40 ns), the receiver's deserializer, CRC and FIFO crossing (about 64 ns) and the parser (about 27 ns) add up to
 more than 230 ns with no delay in the processor.
+
+Result path
+~~~~~~~~~~~
+
+The splitter selects one completion or immediate result per tcam cycle, for either link, and up to four packets of
+each link may be between selection and that link's emitter. Each emitter writes two words per tcam cycle into its
+link's result store. A packet starts in a new entry, so results of 4, 5, 6 and 8 words take 2, 3, 3 and 4 cycles,
+and the writer moves at least 167 M words/s per link (5-word results) and 200 M words/s for every other length.
+The result store holds 1,024 entries of two words and is read one entry per tcam cycle into a crossing FIFO of 32
+entries. The transmit side takes one word per tx_clk cycle from the head entry, 125 M words/s.
+
+.. list-table:: Rates at one-segment searches at line rate (25 M/s on one link)
+   :header-rows: 1
+
+   * - Stage
+     - Capacity per link
+     - Needed
+     - Margin
+   * - Splitter selection (shared by both links)
+     - 100 M results/s
+     - 25 M results/s
+     - 300%
+   * - Emitter into the result store
+     - 200 M words/s
+     - 100 M words/s
+     - 100%
+   * - Result store read and crossing FIFO
+     - 200 M words/s
+     - 100 M words/s
+     - 100%
+   * - Transmit link, less one credit word per microsecond
+     - 124 M words/s
+     - 100 M words/s
+     - 24%
+
+The architecture asks for at least 10% on every stage. The link itself is the narrowest stage, so a backlog
+queues in the result store and drains at 24 M words/s under one-segment traffic at line rate. With the emitter
+running, a completion queue drains at 50 M one-segment results/s, twice the line rate.
+
+After a transmit reset no result packet starts before the first credit word. That word waits for a credit count
+from the core domain, so results written just after the reset wait in the crossing FIFO and the result store.
 
 Credits
 ~~~~~~~
@@ -1366,28 +1444,26 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 976 ns
    * - Response capture, the falling-edge and rising-edge stages, tag tracker
      - 45 ns
-   * - Splitter: bank reads, SECDED, CRC-16, up to 8 words into the result store
-     - 120 ns
-   * - Result store read after the packet's last word (up to 8 words at read latency 3), crossing FIFO publish,
-       synchronizer, its three read stages and the output buffer
-     - 198 ns
+   * - Completion queue output register, splitter bank reads, SECDED, CRC-16, up to 4 entries of two words into
+       the result store
+     - 100 ns
+   * - Result store read after the packet's last entry (up to 4 entries at read latency 3), crossing FIFO
+       publish, synchronizer, its three read stages and the output buffer
+     - 158 ns
    * - Queue behind other results of the link
-     - 1,300 ns
+     - 900 ns
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
    * - Total
-     - 2.92 us
+     - 2.46 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
-charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns, and the
-splitter's writer puts one word per tcam cycle into the result store, six words per 60 ns. Their 208 words take
-2,080 ns, so the last result waits 1,300 ns behind the others. The result store and the crossing FIFO also move one
-word per tcam cycle, and the transmitter 125 M words/s, so no second queue forms after the writer. The 3 us bound
-therefore holds with 76 ns to spare for a burst that finds the queue empty, and the 1 us packer bound holds with
-24 ns to spare. One-segment searches at line rate need 100 M result words/s, exactly the writer's rate, so at that
-load a backlog left by one burst does not drain, and a second burst would add to it. The architecture asks for a
-writer margin of at least 10%, which the build does not have (see the README's known issues). The step figures are counted
-from the register stages of the RTL.
+charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
+puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter,
+which sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the
+last result waits 900 ns behind the others. The 3 us bound therefore holds with 540 ns to spare for a burst that
+finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. The step figures are counted from the
+register stages of the RTL.
 
 TCAM port budget
 ----------------
