@@ -1126,4 +1126,6 @@ endtask
 `TB_TEST("single_then_pairs", test_single_then_pairs())
 `TB_TEST("search_write_alternate", test_search_write_alternate())
 `TB_TEST("one_lane_both", test_one_lane_both())
+// The same load for 40 us, long enough for the packet FIFOs to show whether admission keeps up
+`TB_TEST("one_lane_both_long", begin if (run_us == 0.0) run_us = 40.0; test_one_lane_both(); end)
 `TB_TEST("burst_at_limit", test_burst_at_limit())
