@@ -1262,9 +1262,6 @@ The architecture asks for at least 10% on every stage. The link itself is the na
 queues in the result store and drains at 24 M words/s under one-segment traffic at line rate. With the emitter
 running, a completion queue drains at 50 M one-segment results/s, twice the line rate.
 
-After a transmit reset no result packet starts before the first credit word. That word waits for a credit count
-from the core domain, so results written just after the reset wait in the crossing FIFO and the result store.
-
 Credits
 ~~~~~~~
 

@@ -26,6 +26,7 @@ module proc_model #(
   bit fault_result_bit = 0;              // self-test: corrupt every result before it is checked
   bit lose_credit_words = 0;             // credit words are dropped as if lost on the line
   bit watch_first = 0;                   // record the next good packet's type, then clear
+  longint watch_from_ps = 0;             // only a packet whose first word came after this counts
 
   // CREDIT ACCOUNTING
   int sent_requests = 0;                 // search, write and reserved-type packets since the last reset
@@ -279,7 +280,9 @@ module proc_model #(
       credit_words_lost++;
       return;
     end
-    if (watch_first) begin
+    // A packet cut by a stopped transmit clock finishes from the I/O pipeline when the clock returns, so
+    // only packets that began after the watch was armed are taken.
+    if (watch_first && t_first >= watch_from_ps) begin
       watch_first = 0;
       first_kind = kind;
       first_freed = kind == RES_CREDIT ? int'(pw[17:6]) : -1;

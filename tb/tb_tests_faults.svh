@@ -70,9 +70,11 @@ endtask
 task automatic arm_first(input int l);
   if (l == 0) begin
     u_proc_a.watch_first = 1;
+    u_proc_a.watch_from_ps = longint'(now_ps());
     u_proc_a.first_kind = -1;
   end else begin
     u_proc_b.watch_first = 1;
+    u_proc_b.watch_from_ps = longint'(now_ps());
     u_proc_b.first_kind = -1;
   end
 endtask

@@ -307,12 +307,10 @@ module link_tx_fabric #(
   // FRAMING
   // Whole packets are committed at once, so a packet in progress never runs dry. Credit
   // words go between packets. A reset can cut a packet after the FIFO's output register
-  // took its next word, so a later word found outside a packet is dropped. After a reset no
-  // packet starts before the first credit word, which waits for a count from the core domain
-  // and would otherwise lose the race against a result written just after the reset.
+  // took its next word, so a later word found outside a packet is dropped.
   assign continue_packet = in_packet && !empty && !head[20];
   assign send_credit     = !continue_packet && credit_due;
-  assign start_packet    = !continue_packet && !send_credit && !empty && head[20] && !after_reset;
+  assign start_packet    = !continue_packet && !send_credit && !empty && head[20];
   assign orphan          = !in_packet && !empty && !head[20];
   assign pop             = continue_packet || start_packet || orphan;
 
