@@ -39,15 +39,18 @@ VL_FLAGS := --binary --timing -j $(VL_JOBS) --timescale 1ns/1ps -Itb -Imodel/cpp
 
 .PHONY: tb-build tb-loop tb-run tb-short tb-full tb-icarus tb-netlist tb-coverage tb-selftest
 
-# The main Makefile includes mk/cppmodel.mk, which has the library's own rule
+# The main Makefile includes mk/cppmodel.mk, which has the library's own rule. Here the library is made again
+# whenever a model source changes, so a library built from older model sources is never linked.
 ifeq ($(firstword $(MAKEFILE_LIST)),mk/tb.mk)
-$(KT_MODEL_LIB):
+$(KT_MODEL_LIB): $(wildcard model/cpp/*.cpp model/cpp/*.h)
 	$(MAKE) -f mk/cppmodel.mk model-lib
 endif
 
 # BUILDS
+# Verilator's own make does not relink when only the model library changed, so the old binary goes first.
 $(TB_OUT)/vtop/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) $(KT_MODEL_LIB) rtl/files.f
 	@mkdir -p $(TB_OUT)
+	rm -f $(TB_OUT)/vtop/tb_top
 	$(VERILATOR) $(VL_FLAGS) -DTB_DPI -Mdir $(TB_OUT)/vtop -o tb_top $(TB_PRIMS) $(TB_RTL) \
 	  $(TB_PKGS) $(TB_MODS) $(TB_TOP) $(abspath $(KT_MODEL_LIB)) > $(TB_OUT)/vtop.log 2>&1 \
 	  || (grep -E '%Error' $(TB_OUT)/vtop.log | head -30; exit 1)
@@ -101,6 +104,7 @@ $(TB_OUT)/netlist_sim.v: $(TB_NETLIST_V)
 	perl -0pe 's/IDDRX1F #\(\s*\.GSR\("[A-Z]+"\)\s*\)/IDDRX1F/g' $(TB_NETLIST_V) > $@
 
 $(TB_OUT)/vnet/tb_top: $(TB_OUT)/netlist_sim.v $(TB_PRIMS) $(TB_ALL) $(KT_MODEL_LIB) tb/ecp5_dp16kd.sv
+	rm -f $(TB_OUT)/vnet/tb_top
 	$(VERILATOR) $(VL_FLAGS) -DTB_DPI -DTB_NETLIST -Wno-PINMISSING -I$(YOSYS_DATDIR)/ecp5 -Mdir $(TB_OUT)/vnet \
 	  -o tb_top $(ECP5_CELLS_SIM) $(TB_PRIMS) $(TB_OUT)/netlist_sim.v $(TB_PKGS) $(TB_MODS) $(TB_TOP) \
 	  $(abspath $(KT_MODEL_LIB)) \
@@ -114,6 +118,7 @@ tb-netlist: $(TB_OUT)/vnet/tb_top
 # LINE COVERAGE
 $(TB_OUT)/vcov/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) tb/tb_cov.cpp $(KT_MODEL_LIB) rtl/files.f
 	@mkdir -p $(TB_OUT)
+	rm -f $(TB_OUT)/vcov/tb_top
 	$(VERILATOR) $(VL_FLAGS) --coverage-line -DTB_DPI -DTB_COVERAGE -Mdir $(TB_OUT)/vcov -o tb_top $(TB_PRIMS) \
 	  $(TB_RTL) $(TB_PKGS) $(TB_MODS) $(TB_TOP) $(abspath tb/tb_cov.cpp) $(abspath $(KT_MODEL_LIB)) \
 	  > $(TB_OUT)/vcov.log 2>&1 \
