@@ -888,7 +888,8 @@ module packer_copy
 
     // ADMISSION
     // One latched request is answered per cycle. The thresholds are one cycle old, so no request is answered in
-    // the apply cycle or the cycle after it, while the uncredited count they were built from is changing.
+    // the apply cycle or the cycle after it, while the uncredited count they were built from is changing. A full
+    // buffer refuses in those cycles too, since that answer needs no threshold, so a refusal never waits a round.
     blocked = apply_own || applied;
     pick    = adm_pending_own[state_own.round_robin] ? state_own.round_robin : !state_own.round_robin;
     need    = adm_need_own[pick];
@@ -898,7 +899,7 @@ module packer_copy
     ack_n         = 2'b00;
     grant_n       = 2'b00;
     round_robin_n = v.round_robin;
-    if (!blocked && adm_pending_own[pick]) begin
+    if ((!blocked || state_own.pending >= (AW+1)'(DEPTH)) && adm_pending_own[pick]) begin
       ack_n[pick]         = 1'b1;
       grant_n[pick]       = admit;
       round_robin_n       = !pick;
