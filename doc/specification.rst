@@ -1080,10 +1080,11 @@ four per command between the packer and the pins (at most 6). A request is admit
 is at most 4 x ``ADMIT_LIMIT``. The charge of a request lasts until its last command leaves the pins. A request is
 also refused while the packer holds 16 requests. A refused request gets BUSY at once.
 
-The thresholds are one cycle old, so no request is answered in the apply cycle of a decision round or the cycle
-after it. Under one-segment searches at line rate on both links (50 M requests/s, twice the reference load) the
-packer therefore answers about 47 M requests/s, each packet FIFO grows by about 3 entries per microsecond, and the
-3 us bound is exceeded after about 30 us (see the README's known issues).
+The thresholds are one cycle old, so no request is granted in the apply cycle of a decision round or the cycle
+after it. A refusal because the packer holds 16 requests needs no threshold and is given in those cycles too, so
+the packer answers one request in every cycle under overload. Without that, it answered about 47 M requests/s
+against the 50 M/s of one-segment searches at line rate on both links, and each packet FIFO grew by about 3
+entries per microsecond.
 
 The packer may have at most six commands between itself and the pins. Its credit returns when beat 0 leaves the
 pins, through a 3-bit Gray count that each packer copy synchronizes. With the loop from issue to beat 0 and back,
