@@ -363,12 +363,15 @@ module alloc_copy
     end
 
     // FLUSH OF UNISSUED REQUESTS
-    flush_ready = (v.fl_state == FL_IDLE) && !v.init;
+    // The packer registers flush_ready before its head loop, so a report counts only if flush_ready was
+    // also given in the cycle before. The packer never offers a report in the cycle after one is taken.
+    flush_ready   = (v.fl_state == FL_IDLE) && !v.init;
+    n.fl_ready    = flush_ready;
     flush_fl_push = 1'b0;
     flush_credit  = 1'b0;
     case (v.fl_state)
       FL_IDLE: begin
-        if (flush_valid && flush_ready) begin
+        if (flush_valid && v.fl_ready) begin
           if (^{flush_valid, flush_slot, flush_par}) begin
             o.events[EV_PARITY] = 1'b1;
           end else begin

@@ -138,6 +138,7 @@ package core_pkg;
     // link loss flush
     logic                    link_flush;    // the link manager's flush, a cycle late
     logic [1:0]              fl_state;
+    logic                    fl_ready;      // the flush_ready given to the packer a cycle ago
     logic [1:0]              fl_age;
     logic [SLOT_BITS-1:0]    fl_slot;
     logic [CONTEXT_BITS-1:0] fl_ctx;

@@ -833,6 +833,16 @@ module packer_copy
 
   assign head_ready = head_behind && (head_tag == state_own.head);
 
+  // The allocators' flush_ready is registered here, which takes the route from their zones out of the head
+  // loop. The allocator takes a report only if it was ready in the cycle before as well, and a report never
+  // follows a retire directly, so both sides count the same reports.
+  logic [1:0] flush_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) flush_ready_q <= 2'b00;
+    else     flush_ready_q <= flush_ready;
+  end
+
   // Entries of the window that a link loss may remove: not yet finished and with no segment issued. The mask is
   // formed in the first cycle of a round and used in the second, while scan and the first entry stand still.
   // Arrivals after it are flushed as they enter.
@@ -993,7 +1003,7 @@ module packer_copy
 
     // RETIRE BEHIND THE WINDOW
     // Entries between head and scan are finished. A flushed one leaves only when its link takes the report.
-    head_retire = head_ready && (!head_is_flushed || flush_ready[head_link]);
+    head_retire = head_ready && (!head_is_flushed || flush_ready_q[head_link]);
     head_n      = head_retire ? v.head + 1'b1 : v.head;
     pending_n   = v.pending + (AW+1)'(admit) - (AW+1)'(head_retire);
   end

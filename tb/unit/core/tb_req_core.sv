@@ -41,6 +41,9 @@ module tb_req_core #(
   logic [SLOT_BITS-1:0]    flush_slot;
   logic                    flush_par;
   logic                    flush_ready;
+  logic                    flush_ready_q = 1'b0;
+  logic                    flush_probe   = 1'b0;   // offer a bad report in each first ready cycle
+  logic                    flush_offer;
   logic [15:0]             credit_events;
   logic                    credit_events_par;
   logic                    link_flush;
@@ -85,7 +88,7 @@ module tb_req_core #(
     .rx_empty, .rx_data, .rx_rerr, .rx_re, .epoch, .link_flush, .link_up,
     .link_status_par(^{link_flush, link_up, epoch}),
     .adm_req, .adm_lanes, .adm_write, .adm_par, .adm_ack, .adm_grant, .adm_ack_par,
-    .pack_valid, .pack_req, .pack_par, .flush_valid, .flush_slot, .flush_par, .flush_ready,
+    .pack_valid, .pack_req, .pack_par, .flush_valid(flush_offer), .flush_slot, .flush_par, .flush_ready,
     .credit_events, .credit_events_par,
     .ks_re, .ks_raddr, .ks_rdata, .ks_rvalid, .ks_rcorr, .ks_runcorr,
     .dr_re, .dr_raddr, .dr_rdata, .dr_rvalid, .dr_rcorr, .dr_runcorr,
@@ -102,6 +105,11 @@ module tb_req_core #(
   bit first_fail = 1'b0;      // +first_fail ends the run at the first failure, for the planted-fault runs
 
   initial first_fail = $test$plusargs("first_fail");
+
+  // The allocator takes a report only if it was ready in the cycle before as well
+  always @(posedge core_clk) flush_ready_q <= flush_ready;
+
+  assign flush_offer = flush_valid || (flush_probe && flush_ready && !flush_ready_q);
 
   task automatic check(input bit ok, input string what);
     if (ok) passed++;
@@ -701,8 +709,11 @@ module tb_req_core #(
     repeat (100) @(posedge core_clk);
     check(dut.u_alloc.state.init && !dut.u_alloc.state.rd.valid && !dut.u_alloc.state.dec.valid
           && dut.u_alloc.state.adm_count == 3'd0, "parser waits for the context table clear");
+    flush_probe = 1'b1;
     wait (!dut.u_alloc.state.init);
     check_outcomes("first search");
+    flush_probe = 1'b0;
+    check(event_count[EV_PARITY] == 16'd0, "report in the first ready cycle not taken");
 
     // one of every request shape
     send_search(100, 1, 4);

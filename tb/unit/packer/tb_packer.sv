@@ -28,7 +28,11 @@ module tb_packer;
   logic [1:0]                 flush_valid;
   logic [1:0][SLOT_BITS-1:0]  flush_slot;
   logic [1:0]                 flush_par;
-  logic [1:0]                 flush_ready = 2'b11;
+  logic [1:0]                 flush_ready;
+  logic [1:0]                 flush_allow = 2'b11;   // allocator model: reports allowed, busy after each
+  logic [1:0]                 flush_ready_q = 2'b00;
+  logic [1:0]                 flush_taken_q = 2'b00;
+  int                         flush_busy[2] = '{0, 0};
   logic                       cmd_we;
   cmd_desc_t                  cmd_desc;
   logic [3:0][5:0]            cmd_db;
@@ -403,9 +407,19 @@ module tb_packer;
   always @(posedge clk) if (cmd_we) check_command(cmd_desc);
 
   // FLUSH REPORTS
+  // The allocator model is busy for five cycles after each report, as the flush sequence keeps it, and takes a
+  // report only when it was ready in the cycle before too.
+  always_comb
+    for (int l = 0; l < 2; l++) flush_ready[l] = flush_allow[l] && flush_busy[l] == 0;
+
   always @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
-      if (flush_valid[l] && flush_ready[l]) begin
+      check(!(flush_valid[l] === 1'b1 && flush_taken_q[l] === 1'b1), $sformatf("no flush report of link %0d after a taken one", l));
+      flush_taken_q[l] <= flush_valid[l] && flush_ready[l] && flush_ready_q[l];
+      flush_ready_q[l] <= flush_ready[l];
+      if (flush_valid[l] && flush_ready[l] && flush_ready_q[l]) flush_busy[l] <= 5;
+      else if (flush_busy[l] != 0) flush_busy[l] <= flush_busy[l] - 1;
+      if (flush_valid[l] && flush_ready[l] && flush_ready_q[l]) begin
         int id;
         id = slot_owner[l][flush_slot[l]];
         check(flush_par[l] == ^{1'b1, flush_slot[l]}, "flush report parity");
@@ -627,7 +641,7 @@ module tb_packer;
     admit(b2, granted);
     idle(30);
     check(r_issued[a1] == 7 && r_issued[a2] == 1 && r_issued[a3] == 0, "first command holds a1 and one key of a2");
-    flush_ready = 2'b00;          // reports must wait for the allocator
+    flush_allow = 2'b00;          // reports must wait for the allocator
     link_down[0] = 1'b1;
     for (int id = first; id < req_count; id++)
       if (r_link[id] == 0 && r_granted[id] && r_issued[id] == 0) r_flushed[id] = 1'b1;
@@ -637,7 +651,7 @@ module tb_packer;
     check(granted, "request admitted while its link is down");
     idle(20);
     check(!r_reported[a3], "report held while the allocator is not ready");
-    flush_ready = 2'b11;
+    flush_allow = 2'b11;
     send_budget = -1;
     idle(150);
     check(r_issued[a2] == 15 && r_lasts[a2] == 1, "part-issued request completes with its last mark");
@@ -663,7 +677,7 @@ module tb_packer;
     bit granted;
     admit_limit = 8'd40;
     hold_limit = 8'd255;
-    flush_ready = 2'b11;
+    flush_allow = 2'b11;
     send_budget = -1;
     a1 = shape_new(0, 0);
     admit(a1, granted);
