@@ -168,6 +168,7 @@ module alloc_copy
   logic [2:0]              count_kept;
   logic [2:0]              count_left;
   logic                    adm_credit;
+  logic                    flush_take;
   logic                    flush_fl_push;
   logic                    flush_credit;
   logic                    fl_push;
@@ -363,20 +364,26 @@ module alloc_copy
     end
 
     // FLUSH OF UNISSUED REQUESTS
-    // The packer registers flush_ready before its head loop, so a report counts only if flush_ready was
-    // also given in the cycle before. The packer never offers a report in the cycle after one is taken.
-    flush_ready   = (v.fl_state == FL_IDLE) && !v.init;
-    n.fl_ready    = flush_ready;
-    flush_fl_push = 1'b0;
-    flush_credit  = 1'b0;
+    // Both directions are registered at the receiving end. The packer counts a report when flush_valid meets
+    // the flush_ready of the cycle before, and this copy sees that report a cycle later, so it takes it with
+    // flush_ready from two cycles back. Ready is low while a report is taken, and the packer never offers a
+    // report in the cycle after one it counted, so a taken report always finds the sequence idle.
+    n.fl_offer      = flush_valid;
+    n.fl_offer_slot = flush_slot;
+    n.fl_offer_par  = flush_par;
+    flush_take      = v.fl_offer && v.fl_ready[1];
+    flush_ready     = (v.fl_state == FL_IDLE) && !v.init && !flush_take;
+    n.fl_ready      = {v.fl_ready[0], flush_ready};
+    flush_fl_push   = 1'b0;
+    flush_credit    = 1'b0;
     case (v.fl_state)
       FL_IDLE: begin
-        if (flush_valid && v.fl_ready) begin
-          if (^{flush_valid, flush_slot, flush_par}) begin
+        if (flush_take) begin
+          if (^{v.fl_offer, v.fl_offer_slot, v.fl_offer_par}) begin
             o.events[EV_PARITY] = 1'b1;
           end else begin
             n.fl_state = FL_READ;
-            n.fl_slot  = flush_slot;
+            n.fl_slot  = v.fl_offer_slot;
             n.fl_age   = 2'd0;
             o.fv_re    = 1'b1;
           end

@@ -138,7 +138,10 @@ package core_pkg;
     // link loss flush
     logic                    link_flush;    // the link manager's flush, a cycle late
     logic [1:0]              fl_state;
-    logic                    fl_ready;      // the flush_ready given to the packer a cycle ago
+    logic                    fl_offer;      // the packer's flush report, registered
+    logic [SLOT_BITS-1:0]    fl_offer_slot;
+    logic                    fl_offer_par;
+    logic [1:0]              fl_ready;      // the flush_ready given to the packer one and two cycles ago
     logic [1:0]              fl_age;
     logic [SLOT_BITS-1:0]    fl_slot;
     logic [CONTEXT_BITS-1:0] fl_ctx;

@@ -103,7 +103,7 @@ module ctx_alloc
   // next to the datapath and does not run through a copy's zone and back. The state of a copy in reset
   // is its reset value, from which every strobe is low.
 
-  assign comb.flush_ready = (state.fl_state == FL_IDLE) && !state.init;
+  assign comb.flush_ready = (state.fl_state == FL_IDLE) && !state.init && !(state.fl_offer && state.fl_ready[1]);
   assign comb.lookup_re   = state.rd.valid && !state.rd.release_op;
   assign comb.adm_push    = state.dec.valid && !state.dec.release_op;
 

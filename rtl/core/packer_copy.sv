@@ -834,8 +834,9 @@ module packer_copy
   assign head_ready = head_behind && (head_tag == state_own.head);
 
   // The allocators' flush_ready is registered here, which takes the route from their zones out of the head
-  // loop. The allocator takes a report only if it was ready in the cycle before as well, and a report never
-  // follows a retire directly, so both sides count the same reports.
+  // loop. A flushed head retires when its report meets the flush_ready of the cycle before. The allocator
+  // registers the report and applies the same rule a cycle later, which relies on a retire never following
+  // another directly.
   logic [1:0] flush_ready_q;
 
   always_ff @(posedge clk) begin

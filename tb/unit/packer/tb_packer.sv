@@ -407,19 +407,19 @@ module tb_packer;
   always @(posedge clk) if (cmd_we) check_command(cmd_desc);
 
   // FLUSH REPORTS
-  // The allocator model is busy for five cycles after each report, as the flush sequence keeps it, and takes a
-  // report only when it was ready in the cycle before too.
+  // The allocator model is busy for five cycles after each report, as the flush sequence keeps it. A report
+  // counts when flush_valid meets the flush_ready of the cycle before.
   always_comb
     for (int l = 0; l < 2; l++) flush_ready[l] = flush_allow[l] && flush_busy[l] == 0;
 
   always @(posedge clk) begin
     for (int l = 0; l < 2; l++) begin
       check(!(flush_valid[l] === 1'b1 && flush_taken_q[l] === 1'b1), $sformatf("no flush report of link %0d after a taken one", l));
-      flush_taken_q[l] <= flush_valid[l] && flush_ready[l] && flush_ready_q[l];
+      flush_taken_q[l] <= flush_valid[l] && flush_ready_q[l];
       flush_ready_q[l] <= flush_ready[l];
-      if (flush_valid[l] && flush_ready[l] && flush_ready_q[l]) flush_busy[l] <= 5;
+      if (flush_valid[l] && flush_ready_q[l]) flush_busy[l] <= 5;
       else if (flush_busy[l] != 0) flush_busy[l] <= flush_busy[l] - 1;
-      if (flush_valid[l] && flush_ready[l] && flush_ready_q[l]) begin
+      if (flush_valid[l] && flush_ready_q[l]) begin
         int id;
         id = slot_owner[l][flush_slot[l]];
         check(flush_par[l] == ^{1'b1, flush_slot[l]}, "flush report parity");
