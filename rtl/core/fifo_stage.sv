@@ -20,7 +20,9 @@ module fifo_stage #(
   // The reader decides on the second entry while its pop of the first is still pending, so the pop arrives
   // from a register and never crosses the reader's logic twice in one cycle. The third entry keeps the
   // stage full at one word per cycle with a fill decision on the count alone.
-  assign src_re = !src_empty && count != 2'd3 && !clear && !rst;
+  // The read is not held off by clear, which arrives late from the link manager. The FIFO is flushed in the
+  // same cycle and ignores the read, and the word is dropped here with the rest.
+  assign src_re = !src_empty && count != 2'd3 && !rst;
   assign first  = held[0];
   assign second = held[1];
   assign take   = pop && count != 2'd0;
