@@ -100,3 +100,40 @@ retire FIFO and response buffer write paths are gone from the reports. The worst
   ends it.
 
 The zone check, voted paths and crossing report were not run on these netlists, and no other seed was run.
+
+## Commit 69d587c, seeds 1 to 4
+
+All branches of this round merged: the registered flush, read word and packet commit, the registered retire word
+and response buffer write port, the protected small FIFOs, the two-word result path and the refusal rule. The RTL,
+constraints and flow scripts are the same as in 2355e09. Synthesis gives 55,606 LUT4, 3,105 CCU2C, 32,486 FF,
+112 DP16KD and 489 DPR16X4. Placement and router1 took about 22 minutes per seed, four seeds side by side.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 73.52 | 76.38 | 74.83 | 68.52 |
+| tcam_clk | 100 | 80.00 | 83.14 | 77.31 | 86.58 |
+| rx clock A | 125 | 181.62 | 170.30 | 159.29 | 159.01 |
+| rx clock B | 125 | 158.63 | 169.43 | 166.28 | 180.47 |
+| tx clock A | 125 | 137.68 | 131.25 | 142.47 | 147.95 |
+| tx clock B | 125 | 152.84 | 147.17 | 146.82 | 144.63 |
+| tcam_cap_clk | 100 | 303.40 | 390.62 | 344.59 | 341.88 |
+| hold violations | | 0 | 0 | 0 | 0 |
+
+Every receive and transmit clock is met on every seed, and link B's receive clock no longer varies with the seed.
+No seed meets core_clk and tcam_clk together. The worst paths:
+
+```
+core_clk seed 4, 14.59 ns: u_packer.u_copy2.state_own -> head_behind -> flush_ready -> out vote ->
+  g_link[1].u_req_core.flush_valid -> u_alloc.flush_par -> u_copy0.fv_unc -> u_copy0.state_q
+core_clk seed 1, 13.60 ns: g_link[1].u_link_mgr.u_copy1.state_own -> u_packer.link_down -> link_flush ->
+  g_link[1].u_req_core.u_rx_stage.count -> the packet FIFO's out_valid -> advance -> code_valid CE
+tcam_clk seed 3, 12.94 ns: u_tcam_unit.u_tracker.u_copy0.rst_sync -> u_copy2 reset vote -> tm_re ->
+  u_tag_map.scrub_rd -> u_tag_map.scrub_due LSR
+```
+
+On seed 1, `make voted-paths` puts every voted unit within its period (the allocators 11.722 and 12.255 of
+13.333 ns, the tag tracker 9.184 of 10.000 ns, the packer 10.740 ns), and `make cdc-routed` finds 101 crossings, 93
+with a routed path, all 93 within their bound. `flow/output_skew.py` passes its register check (77 command bits on
+`tcam_core_clk`, the forwarded clock on `tcam_fwd_clk`, the reset pin from the fabric) and reports the skew as not
+available, because the SDF has no clock-to-output or pad arc for I/O logic. `placement_69d587c.png` is seed 1.
+The zone check was not run (these runs have no zones).
