@@ -460,6 +460,158 @@ module tb_common;
           $sformatf("registered write port: the new word is read back (%0d after %0d)", ramw_rdata, lag));
   endtask
 
+  // SPLIT RAM AND REGISTERED READ REQUEST
+  // Four parts of 16 words with a register behind each, and a four-cycle RAM whose read request is
+  // registered ahead of the scrub arbitration. Both must read back-to-back at four cycles, correct a
+  // flipped bit and scrub every word.
+  logic          split_we = 0;
+  logic [5:0]    split_waddr = 0;
+  logic [28:0]   split_wdata = 0;
+  logic          split_re = 0;
+  logic [5:0]    split_raddr = 0;
+  logic [1:0][28:0] split_rdata;
+  logic [1:0]    split_rvalid;
+  logic [1:0]    split_rcorr;
+  logic [1:0]    split_runcorr;
+  logic [1:0][15:0] split_corr_count;
+  logic [63:0]   split_scrubbed [2];
+  int            split_scrub_last [2];
+  int            split_scrub_skips [2];
+
+  ecc_ram #(.DW(29), .AW(6), .SCRUB_WRITEBACK(1'b0), .WRITE_REGISTER(1'b1), .READ_LATENCY(3), .PART_AW(4)) u_rams (
+    .clk_a(wclk), .rst_a(wrst), .we_a(split_we), .addr_a(split_waddr), .wdata_a(split_wdata),
+    .clk_b(wclk), .re_b(split_re), .addr_b(split_raddr), .rdata_b(split_rdata[0]), .rvalid_b(split_rvalid[0]),
+    .rcorr_b(split_rcorr[0]), .runcorr_b(split_runcorr[0]), .scrub_interval(24'd4),
+    .corr_count(split_corr_count[0]), .uncorr_count()
+  );
+
+  ecc_ram #(.DW(29), .AW(6), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(4), .READ_REQUEST_REGISTER(1'b1)) u_ramr (
+    .clk_a(wclk), .rst_a(wrst), .we_a(split_we), .addr_a(split_waddr), .wdata_a(split_wdata),
+    .clk_b(wclk), .re_b(split_re), .addr_b(split_raddr), .rdata_b(split_rdata[1]), .rvalid_b(split_rvalid[1]),
+    .rcorr_b(split_rcorr[1]), .runcorr_b(split_runcorr[1]), .scrub_interval(24'd4),
+    .corr_count(split_corr_count[1]), .uncorr_count()
+  );
+
+  // Scrub reads as the block RAM sees them, which must step through the words in order
+  task automatic split_scrub_seen(input int r, input int a);
+    split_scrubbed[r][a] = 1'b1;
+    if (split_scrub_last[r] >= 0 && a != (split_scrub_last[r] + 1) % 64) split_scrub_skips[r]++;
+    split_scrub_last[r] = a;
+  endtask
+
+  always @(posedge wclk) begin
+    if (u_rams.ram_re && !u_rams.user_rd) split_scrub_seen(0, int'(u_rams.ram_addr));
+    if (u_ramr.ram_re && !u_ramr.user_rd) split_scrub_seen(1, int'(u_ramr.ram_addr));
+  end
+
+  task automatic split_tests();
+    int issued;
+    int cycle;
+    int first [2];
+    int got [2];
+    int wrong [2];
+    int corr_before [2];
+    logic [28:0] expected [512];
+    int pushed;
+    int popped;
+
+    for (int a = 0; a < 64; a++) begin
+      @(posedge wclk);
+      #1;
+      split_we    = 1'b1;
+      split_waddr = 6'(a);
+      split_wdata = 29'(a * 7 + 3);
+    end
+    @(posedge wclk);
+    #1;
+    split_we = 1'b0;
+    repeat (2) @(posedge wclk);
+
+    // Back-to-back reads of every word, the last part first
+    issued = 0;
+    cycle  = 0;
+    for (int r = 0; r < 2; r++) begin
+      first[r] = -1;
+      got[r]   = 0;
+      wrong[r] = 0;
+    end
+    while (cycle < 80) begin
+      #1;
+      split_re    = issued < 64;
+      split_raddr = 6'(63 - issued);
+      @(posedge wclk);
+      if (split_re) issued++;
+      cycle++;
+      #0.5;
+      for (int r = 0; r < 2; r++) begin
+        if (split_rvalid[r]) begin
+          if (first[r] < 0) first[r] = cycle;
+          if (split_rdata[r] != 29'((63 - got[r]) * 7 + 3) || split_rcorr[r] || split_runcorr[r]) wrong[r]++;
+          got[r]++;
+        end
+      end
+    end
+    check(first[0] == 4 && got[0] == 64 && wrong[0] == 0,
+          $sformatf("split ram reads back-to-back (first after %0d cycles, %0d words, %0d wrong)", first[0], got[0], wrong[0]));
+    check(first[1] == 4 && got[1] == 64 && wrong[1] == 0,
+          $sformatf("registered read request (first after %0d cycles, %0d words, %0d wrong)", first[1], got[1], wrong[1]));
+
+    // A flipped bit in the third part is corrected on read
+    @(posedge wclk);
+    #1;
+    u_rams.g_parts.g_part[2].part_mem[5] = u_rams.g_parts.g_part[2].part_mem[5] ^ 36'h0_0000_0040;
+    u_ramr.mem[37] = u_ramr.mem[37] ^ 36'h0_0000_0040;
+    split_re    = 1'b1;
+    split_raddr = 6'd37;
+    @(posedge wclk);
+    #1;
+    split_re = 1'b0;
+    cycle = 1;
+    while (split_rvalid != 2'b11 && cycle < 8) begin
+      @(posedge wclk);
+      #1;
+      cycle++;
+    end
+    check(cycle == 4 && split_rcorr == 2'b11 && split_rdata[0] == 29'(37 * 7 + 3) && split_rdata[1] == 29'(37 * 7 + 3),
+          $sformatf("split and registered-request rams correct on read after %0d cycles", cycle));
+
+    // The scrubber visits every word of every part in order between user reads, and counts the flipped bit
+    repeat (4) @(posedge wclk);
+    for (int r = 0; r < 2; r++) begin
+      split_scrubbed[r]    = '0;
+      split_scrub_last[r]  = -1;
+      split_scrub_skips[r] = 0;
+      wrong[r]             = 0;
+      corr_before[r]       = int'(split_corr_count[r]);
+    end
+    pushed = 0;
+    popped = 0;
+    for (cycle = 0; cycle < 900; cycle++) begin
+      #1;
+      split_re    = cycle % 3 == 0 && cycle < 890;
+      split_raddr = 6'(cycle * 13);
+      if (split_re) begin
+        expected[pushed % 512] = 29'((cycle * 13) % 64 * 7 + 3);
+        pushed++;
+      end
+      @(posedge wclk);
+      #0.5;
+      if (split_rvalid[0] != split_rvalid[1]) wrong[0]++;
+      if (split_rvalid[0]) begin
+        if (popped == pushed || split_rdata[0] != expected[popped % 512] || split_rdata[1] != expected[popped % 512])
+          wrong[1]++;
+        popped++;
+      end
+    end
+    check(split_scrubbed[0] == '1 && split_scrubbed[1] == '1 && split_scrub_skips[0] == 0 && split_scrub_skips[1] == 0
+          && wrong[0] == 0 && wrong[1] == 0 && popped == pushed,
+          $sformatf("split and registered-request scrubbers visit every word in order between reads (skips %0d, %0d, wrong reads %0d, %0d)",
+                    split_scrub_skips[0], split_scrub_skips[1], wrong[0], wrong[1]));
+    check(int'(split_corr_count[0]) > corr_before[0] && int'(split_corr_count[1]) > corr_before[1],
+          $sformatf("split and registered-request scrubbers count the flipped bit (%0d, %0d)",
+                    split_corr_count[0], split_corr_count[1]));
+  endtask
+
   // A user write to a word that the scrubber has just read with a flipped bit, in the read cycle or up to
   // five cycles after it. The write-back of the corrected old word must never overwrite the new data.
   task automatic cancel_tests();
@@ -723,6 +875,7 @@ module tb_common;
     ram_tests();
     cancel_tests();
     write_register_tests();
+    split_tests();
     guard_tests();
     fifo9_tests();
     #20000;
