@@ -87,8 +87,10 @@ module ecc_ram #(
 
   assign wb_go       = SCRUB_WRITEBACK && wb_pending && wb_intact && !we_a;
   assign port_a_we   = we_a || wb_go;
-  assign port_a_addr = we_a ? addr_a : wb_addr;
-  assign port_a_code = we_a ? wcode : wb_code;
+  // Without write-back the address and word go to the RAM unselected, so that the write enable, often the
+  // latest input, stays off the data and address pins and their registers
+  assign port_a_addr = we_a || !SCRUB_WRITEBACK ? addr_a : wb_addr;
+  assign port_a_code = we_a || !SCRUB_WRITEBACK ? wcode : wb_code;
 
   // A deep RAM spread over the die can take its write enable, address and word from registers, so the encoder
   // and the caller's logic stay off the block RAM inputs. The write then lands a cycle later, which the
@@ -210,10 +212,9 @@ module ecc_ram #(
     localparam int PARTS = 2**(AW - PART_AW);
     localparam int SW    = AW - PART_AW;
 
-    logic [CW-1:0] part_word [PARTS];
-    logic [SW-1:0] select_read;
-    logic [SW-1:0] select_word;
-    logic [CW-1:0] mem_unused;
+    logic [CW-1:0]    part_word [PARTS];
+    logic [PARTS-1:0] part_hit;    // part of the last read, one-hot
+    logic [CW-1:0]    mem_unused;
 
     if (SCRUB_WRITEBACK) begin : g_option_error
       $fatal(1, "ecc_ram: PART_AW needs SCRUB_WRITEBACK off");
@@ -229,9 +230,10 @@ module ecc_ram #(
         if (mem_we && mem_addr[AW-1:PART_AW] == SW'(part)) part_mem[mem_addr[PART_AW-1:0]] <= mem_code;
       end
 
+      // Parts that were not read hold zero, so an OR tree replaces the depth multiplexer
       always_ff @(posedge clk_b) begin
         if (ram_re) q <= part_mem[ram_addr[PART_AW-1:0]];
-        part_word[part] <= q;
+        part_word[part] <= part_hit[part] ? q : '0;
       end
 
       for (genvar address = 0; address < 2**PART_AW; address++) begin : g_clear
@@ -240,8 +242,7 @@ module ecc_ram #(
     end
 
     always_ff @(posedge clk_b) begin
-      if (ram_re) select_read <= ram_addr[AW-1:PART_AW];
-      select_word     <= select_read;
+      if (ram_re) part_hit <= PARTS'(1) << ram_addr[AW-1:PART_AW];
       user_mid        <= user_pipe;
       scrub_mid       <= scrub_pipe;
       scrub_addr_mid  <= scrub_addr_d1;
@@ -249,11 +250,15 @@ module ecc_ram #(
     end
 
     initial begin
+      part_hit  = '0;
       user_mid  = 1'b0;
       scrub_mid = 1'b0;
     end
 
-    assign q_b = part_word[select_word];
+    always_comb begin
+      q_b = '0;
+      for (int part = 0; part < PARTS; part++) q_b = q_b | part_word[part];
+    end
   end else begin : g_whole
     assign user_mid        = user_pipe;
     assign scrub_mid       = scrub_pipe;
