@@ -368,7 +368,7 @@ the run records of that build.
      - Medium
      - Completion queues of 64 entries with a threshold of 57, and the 3 us budget recomputed with the writer's
        six words per 60 ns. The writer, the result store and its crossing FIFO now move two words per tcam cycle,
-       200 M words/s per link against the 100 M needed, and the budget is 2.46 us (C9).
+       200 M words/s per link against the 100 M needed, and the budget is 2.47 us (C9).
      - ``tb_tcam_unit`` one-segment burst at the admission limit on one link (queue peak 20, drained to 0, where
        one word per cycle kept 47). Tests ``burst_at_limit``, ``r1_one_lane`` and ``one_lane_both``.
    * - A5
@@ -570,3 +570,21 @@ Found while closing the full-size build
      - The processor model takes for the first packet only one whose first word arrives after the check is
        armed. The transmitter is unchanged.
      - Test ``tx_reset_isolation`` (seeds 1 to 4).
+   * - C21
+     - In the unzoned runs of 69d587c the flush handshake between packer and allocators (``flush_ready`` into the
+       packer's head loop and the packer's report into the allocator's next state) took 13.36 and 14.59 ns, and the
+       link flush held the receive stage's read of the packet FIFO off through its output stages (13.60 ns).
+     - High
+     - Each side registers what it takes from the other, and the stage reads in the flush cycle and drops the word.
+       A flushed entry is reported every 9 core cycles instead of 7.
+     - ``tb_req_core`` report in the first ready cycle, ``tb_packer`` ready model with its assertion, tests
+       ``rx_reset``, ``case2_partial_flush``, ``framing_loss_a`` (seeds 1 and 2), ``runs/full_unzoned/``.
+   * - C22
+     - The response buffer's block RAM output (5.05 ns) was routed across the die into the bank's depth multiplexer,
+       10.7 to 11.2 ns at 133 MHz out of context, and the tag tracker's read enable reached the tag map's scrubber
+       state through the scrub arbitration (12.94 ns at full size).
+     - Medium
+     - Banks in 512-word parts with a register each and an OR tree (read latency 4), and the tag map's read request
+       registered ahead of the scrub arbitration.
+     - ``tcam-unit-timing`` (``runs/tcam_ooc/``), the split-RAM checks and their three faults in ``unit-common``, the
+       short suite.
