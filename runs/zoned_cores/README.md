@@ -118,3 +118,24 @@ Whether router1 finishes on the 95% cores, and in what time, was not measured.
 Routed timing, hold, voted paths, routed crossings, output skew and the zone check of the routed design, for
 every seed of this flow. The zone check of the repaired placement was not run separately either; the repair
 reported every stray moved and no other cell displaced.
+
+## Release runs of 69d587c, cores at 95%
+
+`make pnr SEED=1` and `SEED=2` on the netlist of 69d587c (the RTL of 2355e09), started side by side with the
+four unzoned seeds of `runs/full_unzoned/`. Both legalised at once and the repair moved the strays in:
+
+```
+Info: HPWL after legalise: 1215024.000000 (delta: 500269.812500)        seed 1
+zone repair: 919 cells moved into their zones, 10 other cells moved out to make room
+zone repair: 973 cells moved into their zones, 22 other cells moved out to make room   seed 2
+```
+
+| seed | placed estimate core_clk / tcam_clk / link clocks MHz | router1 after about 4,200 s | state |
+|---|---|---|---|
+| 1 | 41.31 / 53.27 / 85.19-133.71 | 190,823 of 266,580 arcs left | stopped at 4,196 s |
+| 2 | 40.60 / 41.57 / 91.85-112.37 | 173,763 of 266,318 arcs left | stopped at 4,346 s |
+
+At that rate neither seed would have finished within the session, and the placed estimates are about half of the
+unzoned figures of the same netlist, so both were stopped. With the cores reserved, every copy lands in its zone,
+but the cells of no copy are pushed around the cores, the wire length grows to about twice the unzoned placement,
+and routing becomes the limit. No routed zoned run of this RTL exists.
