@@ -15,7 +15,7 @@ LPF         := constraints/kaimai_top.lpf
 PNR_DEVICE  := --85k --package CABGA554 --speed 7
 TMR_UNITS   := 11   # link credit, link manager and rx FSM per link, allocators, packer, register port, tag tracker
 
-.PHONY: all lint unit-common ci synth pack pnr bit full release model clean help
+.PHONY: all lint unit-common ci synth pack pnr bit full release model clean help output-selftest
 all: ci
 
 help:
@@ -196,9 +196,14 @@ CI_CHECKS ?= model-test,tb-short \
   core-test-ci \
   link-test,regport-test \
   mutants \
-  lpf-check,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest
+  lpf-check,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,output-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
+
+# OUTPUT REGISTER CHECK SELF-TEST
+# Each register fault planted in a small design must fail the check that make pnr runs on the routed design
+output-selftest:
+	python3 flow/output_skew.py --self-test
 
 # RELEASE
 # Full-length simulation, four-state run, netlist smoke test and line coverage
