@@ -362,19 +362,43 @@ VersionedTable::Outcomes Reference::allowed_results(const Expected& entry, int s
     return thresholds;
   };
 
-  // A later acknowledged write proves that the earlier ones reached the TCAM, except those that may have been
-  // lost on the link around a receiver loss, which are taken all present or all absent
-  for (int lost_present = 0; lost_present < 2; lost_present++) {
-    for (uint32_t own_limit : cuts(own_list, own_must)) {
-      for (uint32_t other_limit : cuts(other_list, other_must)) {
-        VersionedTable::Outcomes outcomes = table_.search(db, paired, key, [&](const VersionedTable::Version& version) {
-          if (version.link < 0) return true;
-          const WriteRecord& record = writes_[version.link][version.wseq];
-          if (record.state == WRITE_REJECTED) return false;
-          if (record.state == WRITE_PENDING && record.may_be_lost && !lost_present) return false;
-          return version.wseq < (version.link == own ? own_limit : other_limit);
-        });
-        allowed.insert(outcomes.begin(), outcomes.end());
+  // Writes of this database that may have been lost on the link around a receiver loss. The receiver drops one
+  // run of consecutive packets, so the lost ones are any one run of each link's list, or none.
+  std::vector<uint32_t> lost_list[2];
+  for (int link = 0; link < 2; link++) {
+    for (uint32_t w = 0; w < writes_[link].size(); w++) {
+      const WriteRecord& record = writes_[link][w];
+      if (link == own && w >= entry.own_writes) break;
+      if (record.db == db && !record.width_error && record.state == WRITE_PENDING && record.may_be_lost)
+        lost_list[link].push_back(w);
+    }
+  }
+  auto runs = [](const std::vector<uint32_t>& list) {
+    std::vector<std::pair<size_t, size_t>> spans{{0, 0}};
+    for (size_t first = 0; first < list.size(); first++)
+      for (size_t last = first + 1; last <= list.size(); last++) spans.push_back({first, last});
+    return spans;
+  };
+  auto lost = [&](int link, uint32_t wseq, const std::pair<size_t, size_t>& span) {
+    const std::vector<uint32_t>& list = lost_list[link];
+    return std::find(list.begin() + long(span.first), list.begin() + long(span.second), wseq) !=
+           list.begin() + long(span.second);
+  };
+
+  // A later acknowledged write proves that the earlier ones reached the TCAM, except the lost ones
+  for (const auto& own_run : runs(lost_list[own])) {
+    for (const auto& other_run : runs(lost_list[other])) {
+      for (uint32_t own_limit : cuts(own_list, own_must)) {
+        for (uint32_t other_limit : cuts(other_list, other_must)) {
+          VersionedTable::Outcomes outcomes = table_.search(db, paired, key, [&](const VersionedTable::Version& version) {
+            if (version.link < 0) return true;
+            const WriteRecord& record = writes_[version.link][version.wseq];
+            if (record.state == WRITE_REJECTED) return false;
+            if (lost(version.link, version.wseq, version.link == own ? own_run : other_run)) return false;
+            return version.wseq < (version.link == own ? own_limit : other_limit);
+          });
+          allowed.insert(outcomes.begin(), outcomes.end());
+        }
       }
     }
   }

@@ -696,6 +696,27 @@ void test_reference() {
     check(fault.result(0, RES_WRITE, 1, ST_LANE_ERROR, 0, {{LS_TIMEOUT, false, 2}}), "write TIMEOUT with a fault accepted");
   }
 
+  // Writes around a receiver loss: the one in flight reaches the TCAM and ends FLUSH, the one sent while the link
+  // is down is lost, and a write acknowledged after the relock proves nothing about either
+  {
+    RefSetup setup;
+    Seg80 a = seg(0x1100, 0xAAAA), b = seg(0x2200, 0xBBBB), c = seg(0x3300, 0xCCCC), d = seg(0x4400, 0xDDDD);
+    setup.write(0, 1, 1, 2, key_from_seg(a));
+    setup.ref.rx_down(0);
+    setup.write(0, 2, 1, 2, key_from_seg(b));
+    setup.write(0, 3, 1, 4, key_from_seg(d));
+    check(setup.result(0, RES_WRITE, 1, ST_LANE_ERROR, 0, {{LS_FLUSH, false, 0}}), "write in flight at the loss ends FLUSH");
+    setup.ref.rx_up(0);
+    setup.write(0, 4, 1, 3, key_from_seg(c));
+    check(setup.result(0, RES_WRITE, 4, ST_OK, 0, {{LS_OK, false, 3}}), "write after the relock acknowledged");
+    setup.search(0, 5, 0, {a});
+    check(setup.result(0, RES_SEARCH, 5, ST_OK, 0, {{LS_OK, true, 2}}), "write before the lost run reached the table");
+    setup.search(0, 6, 0, {d});
+    check(setup.result(0, RES_SEARCH, 6, ST_OK, 0, {{LS_OK, true, 4}}), "write after the lost run reached the table");
+    setup.search(0, 7, 0, {c});
+    check(!setup.result(0, RES_SEARCH, 7, ST_OK, 0, {{LS_OK, false, 0}}), "acknowledged write still required");
+  }
+
   // Credits
   {
     RefSetup setup;
