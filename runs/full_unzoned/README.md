@@ -137,3 +137,29 @@ with a routed path, all 93 within their bound. `flow/output_skew.py` passes its 
 `tcam_core_clk`, the forwarded clock on `tcam_fwd_clk`, the reset pin from the fabric) and reports the skew as not
 available, because the SDF has no clock-to-output or pad arc for I/O logic. `placement_69d587c.png` is seed 1.
 The zone check was not run (these runs have no zones).
+
+## Commit 47df653 (the registered flush handshake), seeds 1 to 4
+
+The flush report and `flush_ready` between packer and allocators are registered at each consumer, and the receive
+stage reads the packet FIFO in the flush cycle (review row C21). Synthesis: 56,058 LUT4, 3,105 CCU2C, 32,576 FF,
+112 DP16KD, 489 DPR16X4.
+
+| clock | target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 84.57 | 80.99 | 83.75 | 80.48 |
+| tcam_clk | 100 | 83.80 | 84.51 | 80.42 | 73.18 |
+| rx clock A | 125 | 143.45 | 154.04 | 164.61 | 158.55 |
+| rx clock B | 125 | 176.12 | 169.75 | 155.55 | 181.39 |
+| tx clock A | 125 | 133.39 | 141.76 | 134.16 | 141.24 |
+| tx clock B | 125 | 158.15 | 156.20 | 152.88 | 145.88 |
+| tcam_cap_clk | 100 | 343.29 | 423.01 | 342.82 | 417.36 |
+| hold violations | | 0 | 0 | 0 | 0 |
+
+core_clk now meets 75 MHz on all four seeds (68.52 to 76.38 MHz before). tcam_clk is the only clock missed. Its
+worst path on seeds 1 and 4 runs from the retire FIFO's level register through its full compare (a carry chain)
+and the splitter's pick into the completion queue's write pointer and the load of its output codeword register:
+
+```
+tcam_clk seed 4, 13.66 ns: g_link[1].u_req_core.u_ret_fifo.level_reg -> g_link[0] u_ret_fifo full compare ->
+  u_tcam_unit.u_splitter.pick_valid -> g_cq[0].u_cq.wptr_next -> load -> g_registered.code CE
+```
