@@ -6,7 +6,6 @@
 
 // TARGET TABLES
 localparam int UP_RAMS   = 22;
-localparam int RB_PARTS  = 16;             // 512-word parts of each response buffer bank
 localparam int UP_FIFOS  = 12;
 localparam int UP_UNITS  = 16;
 localparam int UP_SLOTS  = 8;         // upset words followed at one time per RAM
@@ -105,7 +104,6 @@ bit           ram_frozen = 0;              // reads after this are no longer exp
 bit           plant_last [UP_RAMS];        // upset the last word once the scrubber has left word 0
 bit           ram_go [UP_RAMS];
 logic [127:0] ram_go_code [UP_RAMS];
-logic [127:0] ram_seen_code [UP_RAMS];
 
 int ram_single [UP_RAMS];
 int ram_double [UP_RAMS];
@@ -234,14 +232,13 @@ endtask
 // Upsets one word on request and then follows it: a read of the word while it still holds the upset
 // value must show up in the RAM's error count, and a write or scrub write-back ends the watch. The
 // monitor runs on the read clock's rising edge, so it sees the port and the array as that edge uses them.
-// A RAM split into parts gets one word block per part, each covering its own address range.
-`define UPSET_RAM_CONTROL(R, P, DEPTH, WIDTH) \
+`define UPSET_RAM_AGENT(R, P) \
   initial begin \
     int a; \
     int tries; \
     logic [127:0] code; \
-    ram_depth[R] = DEPTH; \
-    ram_width[R] = WIDTH; \
+    ram_depth[R] = $size(P.mem); \
+    ram_width[R] = $bits(P.mem[0]); \
     forever begin \
       while (!(ram_cmd[R] != 0 || (plant_last[R] && scrub_zeros[R] != 0))) @(upset_kick); \
       if (ram_cmd[R] == 0) begin \
@@ -268,8 +265,9 @@ endtask
         a = ram_cmd_addr[R]; \
         ram_go[R] = 1; \
         while (ram_go[R]) @(upset_done); \
+        #0.1; \
         code = ram_go_code[R]; \
-        ram_cmd_ok[R] = ram_seen_code[R] == code; \
+        ram_cmd_ok[R] = 128'(P.mem[a]) == code; \
         if (ram_cmd_ok[R]) ram_arm(R, a, code, $countones(ram_cmd_mask[R]) == 2); \
         else ram_not_seen[R]++; \
         ram_cmd[R] = 0; \
@@ -277,38 +275,21 @@ endtask
       end \
     end \
   end \
-  always @(posedge P.clk_b) \
-    if (scrub_watch && P.scrub_rd === 1'b1) scrub_seen(R, int'(P.scrub_addr));
-
-// The upset word is read back a tenth of a nanosecond after the flip, once the nonblocking write has landed
-`define UPSET_RAM_WORDS(R, P, M, BASE) \
   always @(negedge P.clk_a) \
-    if (ram_go[R] && ram_cmd_addr[R] >= (BASE) && ram_cmd_addr[R] < (BASE) + $size(M)) begin \
-      ram_go_code[R] = 128'(M[ram_cmd_addr[R] - (BASE)]) ^ ram_cmd_mask[R]; \
-      M[ram_cmd_addr[R] - (BASE)] <= M[ram_cmd_addr[R] - (BASE)] ^ ram_cmd_mask[R][$bits(M[0])-1:0]; \
-      #0.1; \
-      ram_seen_code[R] = 128'(M[ram_cmd_addr[R] - (BASE)]); \
+    if (ram_go[R]) begin \
+      ram_go_code[R] = 128'(P.mem[ram_cmd_addr[R]]) ^ ram_cmd_mask[R]; \
+      P.mem[ram_cmd_addr[R]] <= P.mem[ram_cmd_addr[R]] ^ ram_cmd_mask[R][$bits(P.mem[0])-1:0]; \
       ram_go[R] = 0; \
       ->upset_done; \
     end \
-  always @(posedge P.clk_b) \
+  always @(posedge P.clk_b) begin \
     if (armed_count[R] != 0 && !ram_frozen) \
       for (int s = 0; s < UP_SLOTS; s++) \
-        if (armed[R][s] && armed_addr[R][s] >= (BASE) && armed_addr[R][s] < (BASE) + $size(M)) begin \
-          if (128'(M[armed_addr[R][s] - (BASE)]) != armed_code[R][s]) ram_disarm(R, s); \
+        if (armed[R][s]) begin \
+          if (128'(P.mem[armed_addr[R][s]]) != armed_code[R][s]) ram_disarm(R, s); \
           else if (P.ram_re === 1'b1 && int'(P.ram_addr) == armed_addr[R][s]) ram_found(R, s); \
-        end
-
-`define UPSET_RAM_AGENT(R, P) \
-  `UPSET_RAM_CONTROL(R, P, $size(P.mem), $bits(P.mem[0])) \
-  `UPSET_RAM_WORDS(R, P, P.mem, 0)
-
-`define UPSET_SPLIT_RAM_AGENT(R, P, PARTS) \
-  initial if ((PARTS) * $size(P.g_parts.g_part[0].part_mem) != 2 ** $bits(P.addr_a)) \
-    $fatal(1, "upset agent %0d covers %0d parts, not the whole RAM", R, PARTS); \
-  `UPSET_RAM_CONTROL(R, P, (PARTS) * $size(P.g_parts.g_part[0].part_mem), $bits(P.g_parts.g_part[0].part_mem[0])) \
-  for (genvar part = 0; part < (PARTS); part++) begin : g_upset_parts_``R \
-    `UPSET_RAM_WORDS(R, P, P.g_parts.g_part[part].part_mem, part * $size(P.g_parts.g_part[0].part_mem)) \
+        end \
+    if (scrub_watch && P.scrub_rd === 1'b1) scrub_seen(R, int'(P.scrub_addr)); \
   end
 
 `UPSET_RAM_AGENT(0,  u_dut.g_link[0].u_req_core.u_profile.u_ram)
@@ -326,10 +307,10 @@ endtask
 `UPSET_RAM_AGENT(12, u_dut.g_link[1].u_req_core.u_free.u_ram)
 `UPSET_RAM_AGENT(13, u_dut.g_link[1].u_link_tx.u_fabric.u_store)
 `UPSET_RAM_AGENT(14, u_dut.u_tcam_unit.u_tag_map)
-`UPSET_SPLIT_RAM_AGENT(15, u_dut.u_tcam_unit.u_resp_buffer.g_bank[0].u_bank, RB_PARTS)
-`UPSET_SPLIT_RAM_AGENT(16, u_dut.u_tcam_unit.u_resp_buffer.g_bank[1].u_bank, RB_PARTS)
-`UPSET_SPLIT_RAM_AGENT(17, u_dut.u_tcam_unit.u_resp_buffer.g_bank[2].u_bank, RB_PARTS)
-`UPSET_SPLIT_RAM_AGENT(18, u_dut.u_tcam_unit.u_resp_buffer.g_bank[3].u_bank, RB_PARTS)
+`UPSET_RAM_AGENT(15, u_dut.u_tcam_unit.u_resp_buffer.g_bank[0].u_bank)
+`UPSET_RAM_AGENT(16, u_dut.u_tcam_unit.u_resp_buffer.g_bank[1].u_bank)
+`UPSET_RAM_AGENT(17, u_dut.u_tcam_unit.u_resp_buffer.g_bank[2].u_bank)
+`UPSET_RAM_AGENT(18, u_dut.u_tcam_unit.u_resp_buffer.g_bank[3].u_bank)
 `UPSET_RAM_AGENT(19, u_dut.g_link[0].u_req_core.u_desc.u_name)
 `UPSET_RAM_AGENT(20, u_dut.g_link[1].u_req_core.u_desc.u_name)
 `UPSET_RAM_AGENT(21, u_dut.u_tcam_unit.u_tag_name)

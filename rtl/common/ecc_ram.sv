@@ -4,9 +4,7 @@ module ecc_ram #(
   parameter int AW              = 9,
   parameter bit SCRUB_WRITEBACK = 1'b1,  // only where clk_a and clk_b are the same clock
   parameter int READ_LATENCY    = 2,     // 3 adds a register behind the RAM, for deep RAMs, 4 one ahead of it too
-  parameter bit WRITE_REGISTER  = 1'b0,  // 1 writes the RAM a cycle late from registers, without write-back
-  parameter int PART_AW         = 0,     // nonzero splits the RAM into parts of 2**PART_AW words, a cycle later
-  parameter bit READ_REQUEST_REGISTER = 1'b0  // at READ_LATENCY 4, register the user request, not the arbitration
+  parameter bit WRITE_REGISTER  = 1'b0   // 1 writes the RAM a cycle late from registers, without write-back
 ) (
   input  logic          clk_a,
   input  logic          rst_a,
@@ -27,10 +25,9 @@ module ecc_ram #(
   output logic [15:0]   uncorr_count
 );
 
-  localparam int CW         = kt_pkg::secded_cw(DW);
-  localparam int FLAT_WORDS = PART_AW == 0 ? 2**AW : 1;
+  localparam int CW = kt_pkg::secded_cw(DW);
 
-  logic [CW-1:0] mem [FLAT_WORDS];  // one unused word when the RAM is split into parts
+  logic [CW-1:0] mem [2**AW];
   logic [CW-1:0] wcode;
   logic [CW-1:0] port_a_code;
   logic [AW-1:0] port_a_addr;
@@ -87,10 +84,8 @@ module ecc_ram #(
 
   assign wb_go       = SCRUB_WRITEBACK && wb_pending && wb_intact && !we_a;
   assign port_a_we   = we_a || wb_go;
-  // Without write-back the address and word go to the RAM unselected, so that the write enable, often the
-  // latest input, stays off the data and address pins and their registers
-  assign port_a_addr = we_a || !SCRUB_WRITEBACK ? addr_a : wb_addr;
-  assign port_a_code = we_a || !SCRUB_WRITEBACK ? wcode : wb_code;
+  assign port_a_addr = we_a ? addr_a : wb_addr;
+  assign port_a_code = we_a ? wcode : wb_code;
 
   // A deep RAM spread over the die can take its write enable, address and word from registers, so the encoder
   // and the caller's logic stay off the block RAM inputs. The write then lands a cycle later, which the
@@ -117,16 +112,14 @@ module ecc_ram #(
     assign mem_code = port_a_code;
   end
 
-  if (PART_AW == 0) begin : g_flat_write
-    always_ff @(posedge clk_a) begin
-      if (mem_we) mem[mem_addr] <= mem_code;
-    end
+  always_ff @(posedge clk_a) begin
+    if (mem_we) mem[mem_addr] <= mem_code;
   end
 
   // Configuration loads every RAM word with zero, which is a valid codeword, so the scrubber reads an
   // unwritten word as clean. Simulation starts from the same contents. One initial block per word keeps the
   // deep RAMs inside the synthesis front end's loop unrolling limit.
-  for (genvar address = 0; address < FLAT_WORDS; address++) begin : g_clear
+  for (genvar address = 0; address < 2**AW; address++) begin : g_clear
     initial mem[address] = '0;
   end
 
@@ -135,32 +128,10 @@ module ecc_ram #(
 
   cdc_static #(.W(24)) u_scrub_period (.dst_clk(clk_b), .src_bus(scrub_interval), .dst_bus(scrub_period));
 
-  // REQUEST STAGE
-  // A reader whose read enable arrives late and from far away can have it registered ahead of the scrub
-  // arbitration, so that it reaches only a flip-flop. The arbitration then drives the block RAM directly.
-  logic          read_req;
-  logic [AW-1:0] read_addr;
-
-  if (READ_REQUEST_REGISTER) begin : g_request_stage
-    if (READ_LATENCY != 4) begin : g_option_error
-      $fatal(1, "ecc_ram: READ_REQUEST_REGISTER needs READ_LATENCY 4");
-    end
-
-    initial read_req = 1'b0;
-
-    always_ff @(posedge clk_b) begin
-      read_req  <= re_b;
-      read_addr <= addr_b;
-    end
-  end else begin : g_request_direct
-    assign read_req  = re_b;
-    assign read_addr = addr_b;
-  end
-
   // READ PORT: USER READS, THEN SCRUB READS
-  assign scrub_rd    = scrub_due && !read_req;
-  assign port_b_re   = read_req || scrub_rd;
-  assign port_b_addr = read_req ? read_addr : scrub_addr;
+  assign scrub_rd    = scrub_due && !re_b;
+  assign port_b_re   = re_b || scrub_rd;
+  assign port_b_addr = re_b ? addr_b : scrub_addr;
 
   // ADDRESS STAGE
   // A RAM far from its reader takes the arbitrated enable and address from registers, so the reader's logic
@@ -171,7 +142,7 @@ module ecc_ram #(
   logic          scrub_rd_q;
   logic [AW-1:0] scrub_addr_q;
 
-  if (READ_LATENCY == 4 && !READ_REQUEST_REGISTER) begin : g_addr_stage
+  if (READ_LATENCY == 4) begin : g_addr_stage
     initial begin
       ram_re     = 1'b0;
       user_rd    = 1'b0;
@@ -181,89 +152,20 @@ module ecc_ram #(
     always_ff @(posedge clk_b) begin
       ram_re       <= port_b_re;
       ram_addr     <= port_b_addr;
-      user_rd      <= read_req;
+      user_rd      <= re_b;
       scrub_rd_q   <= scrub_rd;
       scrub_addr_q <= scrub_addr;
     end
   end else begin : g_addr_direct
     assign ram_re       = port_b_re;
     assign ram_addr     = port_b_addr;
-    assign user_rd      = read_req;
+    assign user_rd      = re_b;
     assign scrub_rd_q   = scrub_rd;
     assign scrub_addr_q = scrub_addr;
   end
 
-  if (PART_AW == 0) begin : g_flat_read
-    always_ff @(posedge clk_b) begin
-      if (ram_re) q_b <= mem[ram_addr];
-    end
-  end
-
-  // PARTS
-  // Yosys leaves the DP16KD output register unused, and a deep RAM's block RAMs spread over the die. Each
-  // part of a split RAM therefore has a flip-flop stage right behind its block RAM, so that the route to the
-  // depth multiplexer starts after the register and not after the RAM's 5 ns clock-to-output time.
-  logic          user_mid;
-  logic          scrub_mid;
-  logic [AW-1:0] scrub_addr_mid;
-  logic          scrub_check_mid;
-
-  if (PART_AW != 0) begin : g_parts
-    localparam int PARTS = 2**(AW - PART_AW);
-    localparam int SW    = AW - PART_AW;
-
-    logic [CW-1:0]    part_word [PARTS];
-    logic [PARTS-1:0] part_hit;    // part of the last read, one-hot
-    logic [CW-1:0]    mem_unused;
-
-    if (SCRUB_WRITEBACK) begin : g_option_error
-      $fatal(1, "ecc_ram: PART_AW needs SCRUB_WRITEBACK off");
-    end
-
-    assign mem_unused = mem[0];
-
-    for (genvar part = 0; part < PARTS; part++) begin : g_part
-      logic [CW-1:0] part_mem [2**PART_AW];
-      logic [CW-1:0] q;
-
-      always_ff @(posedge clk_a) begin
-        if (mem_we && mem_addr[AW-1:PART_AW] == SW'(part)) part_mem[mem_addr[PART_AW-1:0]] <= mem_code;
-      end
-
-      // Parts that were not read hold zero, so an OR tree replaces the depth multiplexer
-      always_ff @(posedge clk_b) begin
-        if (ram_re) q <= part_mem[ram_addr[PART_AW-1:0]];
-        part_word[part] <= part_hit[part] ? q : '0;
-      end
-
-      for (genvar address = 0; address < 2**PART_AW; address++) begin : g_clear
-        initial part_mem[address] = '0;
-      end
-    end
-
-    always_ff @(posedge clk_b) begin
-      if (ram_re) part_hit <= PARTS'(1) << ram_addr[AW-1:PART_AW];
-      user_mid        <= user_pipe;
-      scrub_mid       <= scrub_pipe;
-      scrub_addr_mid  <= scrub_addr_d1;
-      scrub_check_mid <= scrub_check_d1;
-    end
-
-    initial begin
-      part_hit  = '0;
-      user_mid  = 1'b0;
-      scrub_mid = 1'b0;
-    end
-
-    always_comb begin
-      q_b = '0;
-      for (int part = 0; part < PARTS; part++) q_b = q_b | part_word[part];
-    end
-  end else begin : g_whole
-    assign user_mid        = user_pipe;
-    assign scrub_mid       = scrub_pipe;
-    assign scrub_addr_mid  = scrub_addr_d1;
-    assign scrub_check_mid = scrub_check_d1;
+  always_ff @(posedge clk_b) begin
+    if (ram_re) q_b <= mem[ram_addr];
   end
 
   // LATENCY STAGE
@@ -271,17 +173,17 @@ module ecc_ram #(
   if (READ_LATENCY >= 3) begin : g_late
     always_ff @(posedge clk_b) begin
       q_dec           <= q_b;
-      user_late       <= user_mid;
-      scrub_late      <= scrub_mid;
-      scrub_addr_late <= scrub_addr_mid;
-      scrub_check_late <= scrub_check_mid;
+      user_late       <= user_pipe;
+      scrub_late      <= scrub_pipe;
+      scrub_addr_late <= scrub_addr_d1;
+      scrub_check_late <= scrub_check_d1;
     end
   end else begin : g_early
     assign q_dec           = q_b;
-    assign user_late       = user_mid;
-    assign scrub_late      = scrub_mid;
-    assign scrub_addr_late = scrub_addr_mid;
-    assign scrub_check_late = scrub_check_mid;
+    assign user_late       = user_pipe;
+    assign scrub_late      = scrub_pipe;
+    assign scrub_addr_late = scrub_addr_d1;
+    assign scrub_check_late = scrub_check_d1;
   end
 
   secded_dec #(.DW(DW)) u_dec (.code(q_dec), .data(dec_data), .corrected(dec_corr), .uncorrectable(dec_uncorr));

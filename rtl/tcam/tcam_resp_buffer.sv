@@ -3,7 +3,7 @@ module tcam_resp_buffer
   import kt_pkg::*;
   import tcam_pkg::*;
 #(
-  parameter int READ_LATENCY = 4   // 4 or more, one of them behind each 512-word part
+  parameter int READ_LATENCY = 3
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -34,8 +34,7 @@ module tcam_resp_buffer
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [28:0] bank_q;
 
-    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY - 1), .WRITE_REGISTER(1'b1),
-              .PART_AW(9)) u_bank (
+    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY), .WRITE_REGISTER(1'b1)) u_bank (
       .clk_a          (clk),
       .rst_a          (rst),
       .we_a           (we && wdata.bank == 2'(b)),

@@ -3,7 +3,7 @@ module tcam_splitter
   import kt_pkg::*;
   import tcam_pkg::*;
 #(
-  parameter int RB_READ_LATENCY = 4
+  parameter int RB_READ_LATENCY = 3
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -92,16 +92,10 @@ module tcam_splitter
   end
 
   // SOURCE SELECTION
-  // Each link may have as many packets between selection and its emitter as cover the cycles from selection
-  // to the emitter (the read latency and five) at one packet per two cycles, five at a read latency of 4.
-  // Its eight staging entries can always take them, so a link never holds up the other. A completion
-  // retires its context at selection, so a retire FIFO that is not full then has room for it.
-  localparam int IN_FLIGHT = (RB_READ_LATENCY + 6) / 2;
-
-  if (IN_FLIGHT > 7) begin : g_latency_error
-    $fatal(1, "tcam_splitter: RB_READ_LATENCY %0d needs more staging entries", RB_READ_LATENCY);
-  end
-
+  // Each link may have four packets between selection and its emitter, which its four staging entries can
+  // always take, so a link never holds up the other. Four cover the eight cycles from selection to the
+  // emitter at one packet per two cycles. A completion retires its context at selection, so a
+  // retire FIFO that is not full then has room for it.
   logic [1:0][2:0] inflight;
   logic [1:0]  source_rr;
   logic [3:0]  want;
@@ -113,7 +107,7 @@ module tcam_splitter
 
   assign imm_head  = imm_rdata;
   assign imm_bad   = imm_rerr;
-  assign link_open = {inflight[1] != 3'(IN_FLIGHT), inflight[0] != 3'(IN_FLIGHT)};
+  assign link_open = {inflight[1] != 3'd4, inflight[0] != 3'd4};
 
   // Sources: 0 completion link 0, 1 completion link 1, 2 immediate link 0, 3 immediate link 1
   assign want[0] = !cq_empty[0] && link_open[0] && !ret_full[0];
@@ -348,7 +342,7 @@ module tcam_splitter
     logic [159:0] stage_bits;
     logic [3:0]   stage_words;
 
-    tcam_small_fifo #(.DW(164), .AW(3), .OUTPUT_REGISTER(1'b0), .ECC(1'b0)) u_stage (
+    tcam_small_fifo #(.DW(164), .AW(2), .OUTPUT_REGISTER(1'b0), .ECC(1'b0)) u_stage (
       .clk(clk), .rst(rst), .we(packed_valid && packed_link == 1'(l)), .wdata({packed_bits, packed_words}),
       .re(take), .rdata(stage_head), .empty(stage_empty), .level()
     );

@@ -218,10 +218,8 @@ module tcam_unit
   logic [1:0][15:0]     tm_uncorr_count;
 
   // A tag map word is read back within the response timeout of being written, so the scrubber only counts
-  // errors here. Writing back would put a decoder and an encoder of 76 bits in one cycle. The tracker's read
-  // enable is voted and unregistered, so it is registered ahead of the scrub arbitration.
-  ecc_ram #(.DW($bits(tag_entry_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY),
-            .READ_REQUEST_REGISTER(1'b1)) u_tag_map (
+  // errors here. Writing back would put a decoder and an encoder of 76 bits in one cycle.
+  ecc_ram #(.DW($bits(tag_entry_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_map (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_wdata),
     .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_rbits), .rvalid_b(),
     .rcorr_b(), .runcorr_b(tm_runcorr), .scrub_interval(scrub_interval),
@@ -231,8 +229,7 @@ module tcam_unit
   // Name words in a block RAM of their own, written and read with the entries
   assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1, tm_wdata.pairs};
 
-  ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY),
-            .READ_REQUEST_REGISTER(1'b1)) u_tag_name (
+  ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_name (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_name_wdata),
     .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_name_bits), .rvalid_b(),
     .rcorr_b(), .runcorr_b(tm_name_uncorr), .scrub_interval(scrub_interval),
@@ -330,8 +327,8 @@ module tcam_unit
   resp_word_t [3:0]   rb_rdata;
   logic [3:0]         rb_runcorr;
 
-  // The banks are 8192 words deep, in 512-word parts. Each part and the depth multiplexer get a register.
-  localparam int RB_READ_LATENCY = 4;
+  // The banks are 8192 words deep, so their output multiplexer gets a register of its own
+  localparam int RB_READ_LATENCY = 3;
 
   tcam_resp_buffer #(.READ_LATENCY(RB_READ_LATENCY)) u_resp_buffer (
     .clk(tcam_clk), .rst(tcam_rst), .scrub_interval(scrub_interval),

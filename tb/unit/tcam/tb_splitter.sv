@@ -68,20 +68,6 @@ module tb_splitter;
     .corr_count(), .uncorr_count()
   );
 
-  // RESPONSE BUFFER UPSETS
-  // Each bank is split into 512-word parts, and only a constant index can name a part
-  int   flip_bank;
-  int   flip_addr;
-  event flip_kick;
-
-  for (genvar b = 0; b < 4; b++) begin : g_flip_bank
-    for (genvar part = 0; part < 16; part++) begin : g_flip_part
-      always @(flip_kick)
-        if (flip_bank == b && flip_addr / 512 == part)
-          u_rb.g_bank[b].u_bank.g_parts.g_part[part].part_mem[flip_addr % 512] ^= 36'h11;
-    end
-  end
-
   // IMMEDIATE RESULT SOURCES
   immediate_t  imm_q [32];
   int         imm_head [2];
@@ -212,17 +198,15 @@ module tb_splitter;
 
   logic [1:0] req_pairs = 2'b00;   // 160-bit keys of the next run_request
 
-  // The inputs change on the falling edge, away from the sampling edge
   task automatic complete(input completion_t c, input bit bad_parity);
     while (!cmp_ready) @(posedge clk);
-    @(negedge clk);
-    cmp_valid  = 1'b1;
-    cmp_data   = c;
-    cmp_pairs  = req_pairs;
-    cmp_parity = ^{1'b1, c, req_pairs} ^ bad_parity;
-    @(negedge clk);
-    cmp_valid = 1'b0;
     @(posedge clk);
+    cmp_valid <= 1'b1;
+    cmp_data <= c;
+    cmp_pairs <= req_pairs;
+    cmp_parity <= ^{1'b1, c, req_pairs} ^ bad_parity;
+    @(posedge clk);
+    cmp_valid <= 1'b0;
   endtask
 
   // One search or write: rows written, completion sent, packet expected
@@ -261,10 +245,10 @@ module tb_splitter;
           end
         end
         if (b == ecc_bank) begin
-          flip_bank = b;
-          flip_addr = l * 4096 + ctx;
-          ->flip_kick;
-          #0;
+          if (b == 0) u_rb.g_bank[0].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+          if (b == 1) u_rb.g_bank[1].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+          if (b == 2) u_rb.g_bank[2].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
+          if (b == 3) u_rb.g_bank[3].u_bank.mem[l * 4096 + ctx] ^= 36'h11;
         end
         fresh[b] = !stale && b != skip_bank && b != ecc_bank;
         if (stale) ls[b] = LS_FLUSH;
@@ -399,7 +383,7 @@ module tb_splitter;
       complete(c, 1'b1);
     end
     drain();
-    check(input_error_count == 16'd1, $sformatf("completion parity error counted (%0d)", input_error_count));
+    check(input_error_count == 16'd1, "completion parity error counted");
 
     // BOTH LINKS STREAMING
     for (int i = 0; i < 60; i++)
