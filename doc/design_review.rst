@@ -368,7 +368,7 @@ the run records of that build.
      - Medium
      - Completion queues of 64 entries with a threshold of 57, and the 3 us budget recomputed with the writer's
        six words per 60 ns. The writer, the result store and its crossing FIFO now move two words per tcam cycle,
-       200 M words/s per link against the 100 M needed, and the budget is 2.47 us (C9).
+       200 M words/s per link against the 100 M needed, and the budget is 2.46 us (C9).
      - ``tb_tcam_unit`` one-segment burst at the admission limit on one link (queue peak 20, drained to 0, where
        one word per cycle kept 47). Tests ``burst_at_limit``, ``r1_one_lane`` and ``one_lane_both``.
    * - A5
@@ -525,7 +525,7 @@ Found while closing the full-size build
      - Medium
      - A refusal because the packer holds 16 requests needs no threshold, so it is given in those cycles too. The
        reference load keeps the same BUSY count with it.
-     - Test ``one_lane_both_long`` in the short suite (in-device time at most 2,037 ns on seed 1), ``packer-test``.
+     - Test ``one_lane_both_long`` in the short suite (in-device time at most 2,149 and 1,826 ns on seeds 1 and 2), ``packer-test``.
    * - C16
      - The release skid FIFOs and completion queues kept their entries in LUT RAM without SECDED and their
        pointers in plain registers. One upset in an entry frees the wrong slot, and one in a pointer replays or
@@ -581,10 +581,10 @@ Found while closing the full-size build
        ``rx_reset``, ``case2_partial_flush``, ``framing_loss_a`` (seeds 1 and 2), ``runs/full_unzoned/``.
    * - C22
      - The response buffer's block RAM output (5.05 ns) was routed across the die into the bank's depth multiplexer,
-       10.7 to 11.2 ns at 133 MHz out of context, and the tag tracker's read enable reached the tag map's scrubber
-       state through the scrub arbitration (12.94 ns at full size).
+       10.7 to 11.2 ns at 133 MHz out of context.
      - Medium
-     - Banks in 512-word parts with a register each and an OR tree (read latency 4), and the tag map's read request
-       registered ahead of the scrub arbitration.
-     - ``tcam-unit-timing`` (``runs/tcam_ooc/``), the split-RAM checks and their three faults in ``unit-common``, the
-       short suite.
+     - Tried and taken back. Banks in 512-word parts with a register each and an OR tree (read latency 4) took the
+       unit out of context from 84 to 91 MHz to 94 to 99 MHz on one tree, but cost about 2,400 LUT4s. At full size
+       tcam_clk did not improve (77.38 and 81.87 MHz on seeds 3 and 4) and core_clk fell to 73.63 and 72.15 MHz,
+       where the tree without it met 75 MHz on all four seeds.
+     - ``runs/tcam_ooc/``, ``runs/full_unzoned/``.

@@ -534,7 +534,7 @@ Units
    * - Response buffer
      - 1
      - tcam
-     - 4 banks by segment, 8,192 rows (``{link, context}``) x 36 each, 64 EBR in 512-word parts, each with an output register, read latency 4
+     - 4 banks by segment, 8,192 rows (``{link, context}``) x 36 each, 64 EBR, read latency 3
    * - Result splitter
      - 1
      - tcam
@@ -808,12 +808,8 @@ with no user read. The interval reaches the read clock through a ``cdc_static``.
   there the RAM's clock-to-output time, the output multiplexer of a deep RAM and the decoder do not fit in one
   cycle.
 - The tag map and its name words also register the arbitrated read enable and address ahead of the block RAM
-  (``READ_LATENCY`` = 4), and they register the tracker's read request ahead of the scrub arbitration
-  (``READ_REQUEST_REGISTER``) at the same latency. The tracker's read enable and the scrub arbitration would
-  otherwise drive the clock enable of block RAMs and the scrubber state placed away from the tracker.
-- The response buffer banks are split into 512-word parts (``PART_AW`` = 9). Each part registers its block RAM
-  output in the fabric, and parts that were not read hold zero, so an OR tree replaces the depth multiplexer. This
-  adds a cycle, for a read latency of 4. A split RAM has no write-back.
+  (``READ_LATENCY`` = 4). The tracker's read enable and the scrub arbitration would otherwise drive the clock
+  enable of block RAMs placed away from the tracker.
 - The response buffer banks take their write enable, address and encoded word from registers
   (``WRITE_REGISTER`` = 1), so a write lands a cycle after it is presented. A RAM with this option must have no
   write-back, because the cancel window does not cover the extra cycle, and the RTL refuses the combination.
@@ -830,7 +826,7 @@ with no user read. The interval reaches the read clock through a ``cdc_static``.
   the right word with one error, which the next read corrects.
 
 The TCAM unit's small FIFOs keep their entries in LUT RAM: the release skid FIFOs (16 x 9), the completion queues
-(64 x 22) and the emitter stages (8 x 164). Skid and queue entries carry SECDED. Their pointers and output register
+(64 x 22) and the emitter stages (4 x 164). Skid and queue entries carry SECDED. Their pointers and output register
 are held in three separate cells, each loaded from the vote every cycle, so an upset in one copy is outvoted at once
 and gone after the next edge. The head is read into a codeword register and decoded into the voted output register,
 two cycles after the write. An uncorrectable entry is dropped inside the FIFO and counted, so no reader sees it. The
@@ -915,7 +911,7 @@ write to its read.
    * - Response buffer, per bank
      - 8,192 x 36
      - tcam / tcam
-     - 4
+     - 3
      - no
      - 5.32 ms
      - 121
@@ -1195,7 +1191,7 @@ lane status, hit and index. When the marked lane is written, the tracker sends a
 write passes the parity check register and the bank's own write register, so it lands at the end of the second
 tcam cycle after the tracker's output. The completion passes one register and the completion queue, so the
 splitter's read of the row comes at the end of the third cycle at the earliest, one cycle after the last write of
-the request. The data arrives four cycles after the read. The splitter reads the four banks at that row, marks a segment TIMEOUT when its row's generation differs from the
+the request. The splitter reads the four banks at that row, marks a segment TIMEOUT when its row's generation differs from the
 request's, ECC_ERROR when the word is uncorrectable, and FLUSH when the request's epoch is stale. It builds the
 result with CRC-16, writes it whole into the link's result store, and pushes a retirement to the allocator. If the
 link's transmitter is in reset, or the store cannot take the whole packet, the result is dropped and counted and the
@@ -1232,7 +1228,7 @@ more than 230 ns with no delay in the processor.
 Result path
 ~~~~~~~~~~~
 
-The splitter selects one completion or immediate result per tcam cycle, for either link, and up to five packets of
+The splitter selects one completion or immediate result per tcam cycle, for either link, and up to four packets of
 each link may be between selection and that link's emitter. Each emitter writes two words per tcam cycle into its
 link's result store. A packet starts in a new entry, so results of 4, 5, 6 and 8 words take 2, 3, 3 and 4 cycles,
 and the writer moves at least 167 M words/s per link (5-word results) and 200 M words/s for every other length.
@@ -1455,7 +1451,7 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 45 ns
    * - Completion queue output register, splitter bank reads, SECDED, CRC-16, up to 4 entries of two words into
        the result store
-     - 110 ns
+     - 100 ns
    * - Result store read after the packet's last entry (up to 4 entries at read latency 3), crossing FIFO
        publish, synchronizer, its three read stages and the output buffer
      - 158 ns
@@ -1464,13 +1460,13 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
    * - Total
-     - 2.47 us
+     - 2.46 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
 puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter,
 which sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the
-last result waits 900 ns behind the others. The 3 us bound therefore holds with 530 ns to spare for a burst that
+last result waits 900 ns behind the others. The 3 us bound therefore holds with 540 ns to spare for a burst that
 finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. The step figures are counted from the
 register stages of the RTL.
 

@@ -149,9 +149,64 @@ bank), so the bank memory must be split into 512-word parts in the RTL. The upse
 testbench address every RAM as one flat `mem` array, so that split also needs a change to those agents, which was
 not made. Until then the whole unit misses 133 MHz out of context on every seed.
 
+## Response buffer in parts
+
+Each response buffer bank is now split in the RTL into sixteen parts of 512 words (`ecc_ram` `PART_AW` = 9), and
+every part registers its block RAM output in the fabric. The route across the die to the bank's output therefore
+starts at a flip-flop. Parts that were not read hold zero, so an OR tree takes the place of the depth multiplexer.
+The read latency of the banks goes from 3 to 4 cycles, and the splitter keeps five packets per link between
+selection and emitter instead of four, in eight staging entries. The address reaches the RAM in the same cycle as
+before, so the order of the last write and the splitter's read is unchanged. The tag map and its name words
+register the tracker's read request ahead of the scrub arbitration (`READ_REQUEST_REGISTER`), at the same latency
+of 4. A RAM without write-back also passes its address and word to the RAM without the write-enable select.
+
+```
+make -f mk/tcam.mk tcam-unit-timing          # seeds 1 2 3 side by side, 133 MHz
+```
+
+| tree | seed 1 | seed 2 | seed 3 | LUT4 / FF (Yosys) |
+|---|---|---|---|---|
+| 88fbd20 | 88.81 MHz | 90.92 MHz | 84.42 MHz | 6,267 / 4,863 |
+| d6d4f29, parts behind a 16-way multiplexer, tag map request register | 97.77 MHz | 94.23 MHz | 99.03 MHz | 10,138 / 7,331 |
+| 47d4506, parts behind an OR tree, write data without the enable select | 87.46 MHz | 88.89 MHz | stopped during routing | 9,073 / 7,078 |
+
+core_clk passes on every finished seed (222.77 to 272.26 MHz). The block RAM count stays at 68.
+
+On 88fbd20 seeds 1 and 2 end at a bank's block RAM output, 5.05 ns in the RAM and 5.2 to 5.5 ns of routing, and
+seed 3 in the splitter's pick (completion queue head, pick, queue read pointer, 11.84 ns with 9.51 ns of routing).
+With the parts no path of any seed starts at a response buffer block RAM. On d6d4f29 the three seeds end in three
+different places, each about 10.1 to 10.6 ns:
+
+- seed 1, the response buffer write: the bank encoder and the parity verdict into the write enable, which gated the
+  registered code word through its reset pin (10.23 ns)
+- seed 2, the command builder's entry state through the tag map word and its encoder to the block RAM data pin
+  (10.61 ns)
+- seed 3, the link epoch into the splitter's lane status and the `built` register (10.10 ns)
+
+The write data of a RAM without write-back no longer passes through the enable select, which takes two LUT levels
+off the first two paths. The last row then ends in the splitter on both finished seeds:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_splitter.g_cq[1].u_cq.g_registered.g_out[0].u_head.q_TRELLIS_FF_Q_22.Q
+Info:      logic  0.21  5.10 Source u_splitter.pick_LUT4_Z_1.F
+Info:      logic  0.21  8.85 Source ret_we_LUT4_D.F
+Info:      setup  0.00 11.43 Source u_splitter.g_cq[0].u_cq.g_registered.g_out[0].u_head.q_TRELLIS_FF_Q_7.M
+Info: 2.33 ns logic, 9.10 ns routing
+```
+
+Seed 2 ends in the completion queue write (write pointer, the ready and full compare, LUT RAM write enable, 11.25 ns
+with 8.22 ns of routing). These are the pick and queue paths that seed 3 of 88fbd20 already showed, and the spread
+between seeds (87 to 99 MHz) is larger than the difference between the last two rows. The whole unit still misses
+133 MHz and 100 MHz out of context. The pick needs the source decision taken from registers (the link's open flag
+and the queue's empty flag computed a cycle ahead), which was not tried.
+
+The parts cost 2,304 flip-flops and about 2,800 LUT4s in this netlist, more than the OR tree and the write decode
+account for (about 800). The breakdown was not examined.
+
 ## Not checked
 
-The tracker was not timed with the command
-builder's and splitter's own zones beside it, so the routes between the tracker and those units are not in these
+Seed 3 of the last row was stopped during routing to free its core for the testbench, so it has no routed figure.
+The tag map read request path of the full-size static run (seed 2) was not rerun at full size. The tracker was not
+timed with the command builder's and splitter's own zones beside it, so the routes between the tracker and those units are not in these
 figures. The zone edges were not matched to the clock tap strips, which the amendment asks for where the layout
 allows. `flow/zones.py` still requires 8 tiles between zones, so tracker_zones.py sets its own gap of 2 for this run.
