@@ -163,3 +163,20 @@ and the splitter's pick into the completion queue's write pointer and the load o
 tcam_clk seed 4, 13.66 ns: g_link[1].u_req_core.u_ret_fifo.level_reg -> g_link[0] u_ret_fifo full compare ->
   u_tcam_unit.u_splitter.pick_valid -> g_cq[0].u_cq.wptr_next -> load -> g_registered.code CE
 ```
+
+## Commit a2c818b (the split response buffer), taken back
+
+The response buffer in 512-word parts with a register behind each block RAM, and the tag map's read request
+registered ahead of its scrub arbitration (review row C22). Synthesis: 58,491 LUT4 and 34,803 FF, about 2,400 LUT4
+and 2,200 FF more than 47df653. Seeds 2 to 4 routed (router1 1,232 to 1,507 s on a loaded machine); seed 1 was
+still routing when the record was written.
+
+| clock | target | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 75 | 81.98 | 73.63 | 72.15 |
+| tcam_clk | 100 | 71.86 | 77.38 | 81.87 |
+| hold violations | | 0 | 0 | 0 |
+
+tcam_clk did not rise against 47df653 (73.18 to 84.51 MHz), and core_clk missed on two seeds, with long routes
+between the packer and allocator B (`adm_grant`, 5.7 ns of route) and from allocator A into the credit unit's
+event parity. The change was taken back, so the final RTL is that of 47df653 again.
