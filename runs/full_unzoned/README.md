@@ -180,3 +180,15 @@ still routing when the record was written.
 tcam_clk did not rise against 47df653 (73.18 to 84.51 MHz), and core_clk missed on two seeds, with long routes
 between the packer and allocator B (`adm_grant`, 5.7 ns of route) and from allocator A into the credit unit's
 event parity. The change was taken back, so the final RTL is that of 47df653 again.
+
+## Checks on seed 1 of 47df653, the final RTL
+
+- Voted paths (`make voted-paths`): all 11 units within their period; the allocators 10.633 and 9.995 of
+  13.333 ns, the tag tracker 8.773 of 10.000 ns, the packer 9.716 ns, the receive state machines 5.549 and 5.403 of
+  8.000 ns.
+- Routed crossings (`make cdc-routed`): 101 crossings, 93 with a routed path, all 93 within their bound.
+- `flow/output_skew.py`: 77 command bits from I/O registers on `tcam_core_clk`, the forwarded clock on
+  `tcam_fwd_clk`, the reset pin from its fabric flop; skew not reported, because the SDF has no clock-to-output or
+  pad arc for I/O logic.
+- `ecppack --compress` of the run's configuration writes a bitstream of 1,514,787 bytes (not committed).
+- `placement_47df653.png` is this seed. The zone check was not run (no zones).
