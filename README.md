@@ -16,14 +16,16 @@ review of the plan with the test that covers each finding in `doc/design_review.
 make ci
 ```
 
-`.ci/run` installs what it needs and calls it. `make ci` starts seven chains of checks at once
-(`flow/run_checks.sh`), and each chain runs its checks in order: the C++ model tests, then the short top-level
-testbench against the reference model; whole-design synthesis with Yosys (with the check that every triplicated
-unit keeps three distinct copies), nextpnr packing for the device and the clock-crossing check of the synthesized
-netlist; the TCAM side unit testbenches; the allocator's (`core-test-ci`), then the links'; the LPF against its
-generator, Verilator lint of the whole RTL, the common library, register port and packer testbenches; the
-self-tests of the crossing, voted-path and hold checks; and the planted-fault check. A failed check fails the rest
-of its chain. The run closes with its wall time and a line `N passed, N failed`.
+`.ci/run` installs what it needs and calls it. `make ci` starts eight chains of checks at once
+(`flow/run_checks.sh`), longest first, and each chain runs its checks in order: the C++ model tests, then the short
+top-level testbench against the reference model; the TCAM side unit testbenches; whole-design synthesis with Yosys
+(with the check that every triplicated unit keeps three distinct copies), nextpnr packing for the device and the
+clock-crossing check of the synthesized netlist; the packer testbenches; the allocator's (`core-test-ci`); the
+links', then the register port's; the planted-fault check; and the LPF against its generator, Verilator lint of the
+whole RTL, the common library testbench and the self-tests of the crossing, voted-path, hold and output register
+checks. A failed check fails the rest of its chain. The run closes with its wall time and a line
+`N passed, N failed`. Each top-level test runs from its own initial block, so the testbench builds at -O1 in
+about two minutes.
 
 Targets run outside CI:
 
@@ -36,6 +38,8 @@ Targets run outside CI:
 | `make model` | Murphi models of the request lifecycle and the context table pipeline (installs rumur; `MODEL_THREADS=n`) |
 | `make tb-full` | full-length Verilator run at the reference load (500 us) |
 | `make tb-icarus`, `make tb-netlist`, `make tb-coverage` | four-state run, netlist smoke test, line coverage |
+| `make full` | `tb-full`, `tb-icarus`, `tb-netlist` and `tb-coverage` |
+| `make release` | CI, `pnr-seeds`, the bitstream of the committed seed, `full` and the Murphi models, from the committed files |
 | `make packer-model` | packer model at the reference load |
 | `make core-test` | allocator suite with its planted testbench faults (`core-selftest`, kept out of CI) |
 | `make -f mk/link.mk link-ooc`, `make -f mk/core.mk core-timing-seeds`, `make -f mk/tcam.mk tcam-tracker-timing` | units out of context with their zones, seeds side by side |
@@ -56,110 +60,100 @@ Targets run outside CI:
 
 ## Status
 
-The device is built at full size and passes its testbenches, but timing is not met at full size and the zoned
-layout does not route (see the known issues). Every figure names the run and the commit it comes from. The final RTL
-is that of commit 986d048. It differs from commit 7f5f876, on which the place-and-route runs and the CI dry run were
-made, only in the four-state fixes of 970d062 (the alarm change flags held in reset, and initial values of zero on
-RAM contents, synchronizers, capture stages and gearbox words); later commits change documents and records only.
+The device is built at full size and passes its testbenches. core_clk and every link clock meet their targets
+unzoned, tcam_clk does not, and no zoned layout of this RTL has routed (see the known issues). Every figure names
+the run and the commit it comes from. The final RTL is that of commit 47df653. Later commits tried a split
+response buffer and took it back (review row C22), so the RTL is again that of 47df653, and they change the
+reference model, documents and records.
 
 | item | state | source |
 |---|---|---|
-| Synthesis | 54,284 LUT4, 3,071 CCU2C, 30,550 FF, 112 DP16KD, 459 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (54,229 LUT4 and 30,548 FF on 7f5f876) | `make synth` in the CI dry run on 986d048 |
-| Short top-level suite against the C++ reference model (51 tests: the 26 earlier ones, 18 fault and reset tests, 7 upset, scrub and uncorrectable-word tests) | 51 passed, 0 failed, seed 1 | CI dry runs on 69f052c and on 986d048 |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 3,930 s (4,224 s on 69f052c) | dry run on 986d048, the final RTL |
-| Top-level fault and reset tests | 18 of 18 pass on seeds 1 and 2 (each domain's reset alone, framing loss on each link, relock while sending, TCAM lost, bad-parity and late beats, credit repeat, P3, P4, one-lane line rate on both links, burst at the admission limit) | branch work merged as 95a03bb, run on main 99ee29d |
-| Upset campaign | 5,959 single upsets over all runs (every triplicated copy, 22 RAMs, 12 FIFOs), every one masked, every RAM error counter exact; double-bit words and the three uncorrectable-word cases pass | `upsets_short`, `upsets_full`, `upsets_double`, `ecc_*` on 99ee29d merged, seeds 1 and 2 |
-| Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval (response buffer); the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109 |
-| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.5%, worst key wait 768 ns from admission, in-device time at most 1,512 ns, BUSY 7 of 12,308 (0.06%); only the no-BUSY check fails | the `make tb-full` test (`+test=full_reference`, 500 us) on 986d048, testbench compiled at -O0 to save build time |
-| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 775 ns, in-device time at most 1,520 ns, BUSY 14 of 12,162 (0.12%); only the no-BUSY check fails | same, seed 2 |
+| Synthesis | 56,058 LUT4, 3,105 CCU2C, 32,576 FF, 112 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 47df653 |
+| Short top-level suite against the C++ reference model (52 tests) | 52 passed, 0 failed, on seeds 1 and 2 | seed 1 in the CI dry run, seed 2 by `tb/run_tests.py`, on 5e7c0c9 |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 679 s with the machine shared (803 s on 1b966aa, against 3,930 s before the testbench was split) | dry run on a2c818b |
+| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.7%, worst key wait 755 ns from admission (1,026 ns from the pins), in-device time at most 1,430 / 1,472 ns, BUSY 4 + 2 of 12,308 (0.05%); only the no-BUSY check fails | `make tb-full` list on 5e7c0c9 |
+| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 795 ns (1,068 ns from the pins), in-device time at most 1,488 / 1,475 ns, BUSY 7 + 14 of 12,162 (0.17%); only the no-BUSY check fails | same, seed 2 |
+| Upset campaign, full length | seed 1: 964 upsets in triplicated units, 1,125 in RAM words, 734 in FIFO words; seed 2: 971, 1,137 and 707; every one masked, every RAM error counter exact | `upsets_full` on 5e7c0c9 |
+| Small FIFOs and scrub write-back | every stored, pointer and head bit of the protected small FIFOs flipped in mid-traffic without effect; write-back guard checks; each with planted faults caught | `tb_small_fifo` in `tcam-test`, `unit-common`, on 47df653 |
+| Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval; the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109, `scrub_period` and `scrub_limit` in the short suite on 5e7c0c9 |
+| Result path | writer, result store and crossing FIFO 200 M words/s per link against the 100 M of one-segment results at line rate; the transmit link (124 M words/s) is the narrowest stage at 24%; `r1_one_lane` in-device time 1,115 to 1,139 ns over 40 us on seeds 1 to 3 | review rows A4 and C9, short suite |
+| One-segment line rate on both links for 40 us (50 M requests/s offered) | in-device time at most 1,810 / 1,718 ns on links A / B (seed 2), 472 BUSY of 2,044 results (about 23%) | `one_lane_both_long` on 5e7c0c9 |
+| Line coverage of the RTL by the short suite | 93.1% (2,467 of 2,649 lines with coverage points fully covered, 99 partly), target 90% | `make tb-coverage` on b7bcb4b |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks, 60 requests per link) | `make tb-netlist` on the netlist of 47df653 |
+| Four-state Icarus run | no unknown control output after reset, 1 passed, 0 failed | `make tb-icarus` on 5e7c0c9 |
+| Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e; not rerun after this round's flush handshake change |
 | Packer model at the reference load | 0.107% BUSY over three 20 ms runs, worst wait 767 ns | `runs/packer_busy/`, commit 723cbcb |
-| Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e |
-| Link receiver out of context with 2-tile zones | 181.23 / 182.02 / 187.58 MHz rx against 167, 143.53 / 142.61 / 143.31 MHz core against 100, seeds 1 to 3 | `runs/link_ooc/`, commit 009e831 |
-| Link transmitter out of context | 189.21 / 186.01 / 178.51 MHz tx against 167, 152.65 / 148.90 / 145.20 MHz tcam against 133 | `runs/link_ooc/`, commit 009e831 |
-| Tag tracker out of context with its zones | 138.81 / 138.08 / 140.79 MHz against 133, seeds 1 to 3 | `runs/tcam_ooc/`, commit fe777bf |
-| Full place and route without zones, four seeds | core_clk 72.60 / 73.51 / 76.07 / 75.70 of 75 MHz, tcam_clk 79.81 / 79.01 / 74.12 / 84.47 of 100 MHz, link B rx 123.23 / 122.55 / 122.13 / 155.79 of 125 MHz, every other clock met, no hold violation; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 7f5f876 |
-| Zoned full place and route | one run routed with every copy cell in its zone (zone check 0 misplaced): core_clk 63.16 of 75 MHz, tcam_clk 62.71 of 100 MHz, every link clock met, no hold violation, voted paths and crossings within bound; the other zoned seeds did not finish legalisation | `runs/full_zoned/`, seed 2 of commit 77e7cdc (RTL before the registered ports of 7f5f876) |
-| Hold check of the timing summary | fails on a case with a known hold violation, refuses damaged logs | `make hold-selftest` (in CI), `runs/hold_check/` |
-| Four-state Icarus run | no unknown control output after reset, 20 of 20 checks, 20 searches answered | `make tb-icarus` on 986d048 |
+| Full place and route without zones, four seeds | core_clk 84.57 / 80.99 / 83.75 / 80.48 MHz of 75, tcam_clk 83.80 / 84.51 / 80.42 / 73.18 of 100, every receive and transmit clock met (133.39 MHz or more), hold 0 on every seed; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 47df653 |
+| Same with the split response buffer, taken back | core_clk 73.63 and 72.15 MHz, tcam_clk 77.38 and 81.87 MHz on seeds 3 and 4 | `runs/full_unzoned/`, commit a2c818b |
+| Zoned place and route | every seed legalises within minutes with the reserved zone cores, but router1 still had two thirds of the arcs left after 70 minutes (seeds 1 and 2 of 69d587c), and placed estimates are about half the unzoned figures; no zoned run of this round's RTL routed. The one routed zoned run is seed 2 of 77e7cdc (every copy cell in its zone, core_clk 63.16, tcam_clk 62.71 MHz, links met, hold 0) | `runs/zoned_cores/`, `runs/full_zoned/` |
+| Out of context | link receiver 162.79 to 177.59 MHz against 167 with the floorplan zones (`runs/registered_commits/`), transmitter 168.10 to 176.03 tx and 137.97 to 138.14 tcam against 167 and 133 (c3ea588), tag tracker 138 to 141 against 133 (fe777bf), TCAM unit 89.42 to 92.04 against 133 (411b71b, `runs/tcam_ooc/`) | as named |
+| Hold and output register checks | the timing summary fails on a case with a known hold violation and refuses damaged logs; the output register check fails on each planted register fault | `make hold-selftest`, `make output-selftest` (both in CI) |
+| Bitstream | `ecppack --compress` packs seed 1 (1,514,787 bytes, not committed) | `runs/full_unzoned/`, commit 47df653 |
 
 ## Known issues
 
-- Zoned place and route is slow and fragile at full size. Of the methods tried (`runs/zoned_heap/`,
-  `runs/zoned_sa/`, `runs/zoned_preplace/`, `runs/zoned_repair/`, `runs/full_zoned/`), HeAP with the zones fails its
-  first legalisation, the SA placer is far too slow at this size, and binding the copies in their zones from an
-  unzoned placement doubles the wire length and leaves LUT RAM pairs unroutable. The static placer with the zones
-  and the pre-route repair (the `make pnr` method) routed one seed of the final RTL's predecessor 77e7cdc with every
-  copy in its zone, in 108 minutes of router1, but its strict legaliser did not finish on the other seed of that run
-  in 110 minutes, nor on any of four seeds with the enlarged zone table in 55 minutes. No zoned run exists of the
-  RTL with the registered ports (7f5f876 and later), and the release rule of four seeds is not met with zones.
-- Timing at full size is not met. Unzoned, on four seeds of commit 7f5f876 (`runs/full_unzoned/`), core_clk reaches
-  72.60 to 76.07 MHz against 75 (seeds 3 and 4 meet it), tcam_clk 74.12 to 84.47 MHz against 100, and link B's
-  receive clock 122.13 to 155.79 MHz against 125 (seed 4 meets it); no seed meets every clock, so the release rule
-  is not met. Three rounds of fixes (the first build, this round's FIFO, allocator and tracker pipelining, and the
-  registered request and read ports) took core_clk from 63.88 and tcam_clk from 55.56 MHz. What limits them now:
-  the voted loops of the allocator and packer and a register read multiplexer on core_clk, the retire FIFO's twin
-  codeword write on tcam_clk, and the spread of link B's packet commit logic. The one zoned run that routed (77e7cdc,
-  before the registered ports) reached 63.16 and 62.71 MHz, close to the unzoned figures of the same RTL.
-- Zone fill: packer copies 1 and 2 fill 68.3% and 71.1% of their zones and allocator B copy 1 fills 79.4%, above
-  the aim of about 65% (`python3 flow/zones.py --netlist`, netlist of 7f5f876, which fails on them), because the
-  allocator and packer copies grew with this round's pipelining and the zone table could not be rearranged in
-  time.
+- tcam_clk misses 100 MHz at full size: 83.80 / 84.51 / 80.42 / 73.18 MHz on the four unzoned seeds of 47df653,
+  where every other clock is met. Four rounds of fixes (the first build at 55.56 MHz; FIFO, allocator and tracker
+  pipelining; the registered request, read and retire ports; the response buffer in registered 512-word parts,
+  taken back because it cost core_clk its margin without raising tcam_clk) have not closed it, so the release
+  rule (the committed seed and one other meeting every clock) is not met. The worst path now runs from the retire
+  FIFO's level register through its full compare and the splitter's pick into the completion queue's write pointer
+  and the load of its output codeword register (13.66 ns on seed 4 of 47df653). The fix would take the pick's
+  inputs from registers a cycle ahead; it was not tried. Out of context the whole TCAM unit reaches 89.42 to 92.04
+  MHz against 133 (411b71b, `runs/tcam_ooc/`).
+- No zoned layout of this round's RTL has routed, so the requirement that the copies are placed in separate regions
+  is met only by the older seed 2 of 77e7cdc (`runs/full_zoned/`). With each zone's core reserved for its copy, the
+  strict legaliser finishes in minutes on every seed and every zone holds its copy at 65% or less, but the cells of
+  no copy are pushed around the cores, the wire length doubles, the placed estimates fall to about half the unzoned
+  figures, and router1 still had two thirds of the arcs left after 70 minutes (`runs/zoned_cores/`). Router2 did not
+  converge. HeAP, SA and binding the copies from an unzoned placement were tried earlier (review row C8).
 - Seven small units keep two copies in one clock spine strip (listed in the zone table), and pairs of copies in one
   quadrant stay exposed to its clock selection bit; the answer is the device's configuration error detection and
   reconfiguration.
-- nextpnr gives every arc of the global clock network 0 ns, so neither the hold check nor `flow/output_skew.py` sees
-  clock-tree skew, and the output skew across the 79 TCAM output registers is an assumed figure in the TCAM port
-  budget. `flow/output_skew.py` itself fails on the final runs (the SDF lacks an arc of the `tcam_par[2]` path).
-- BUSY results at the reference load: 7 of 12,308 and 14 of 12,162 requests (0.06% and 0.12%) in the 500 us runs of seeds 1 and 2 on 986d048, and 0.107%
-  in the packer model (`runs/packer_busy/`). The three changes tried (beat 0 from the
-  descriptor FIFO word, the charge in quarter slots, early write start) roughly halved the share, and a 32-entry
-  packer buffer changes it by one or two requests in 20 ms in the model, so it was not built. With random arrival
-  gaps the 1 us bound leaves about 13 commands of queue, and the bursts of the Poisson arrivals exceed it now and
-  then.
-- The result path has no margin at one-segment line rate: the splitter's writer, the result store and its crossing
-  FIFO move exactly the 100 M words/s needed, against the 10% margin the architecture asks for, and a backlog left by
-  a burst at the admission limit does not drain under line-rate traffic. A two-word path passed the unit
-  testbenches but made the top-level one-segment line-rate test keep results 3,888 ns in the device, for a cause not
-  found, and was taken back (review row C9).
-- Out of context, the allocator reaches 94.88 to 102.12 MHz against 100 on core_clk and 124.47 to 140.65 MHz against
-  133 on the key store side (`runs/core_ooc/`), and its routed zone check fails (carry cells just outside the zone
-  in the out-of-context flow). The packer reaches 98.26 MHz against 100 on one seed with one cell outside its zone
-  (`runs/packer_busy/`, commit 723cbcb). The whole TCAM unit reaches 85.39 MHz against 133 (`runs/tcam_ooc/`).
-- One-segment requests at line rate on both links at once get about 22% BUSY results, and the time from the pins
-  to admission reaches 1.1 to 1.6 us against a budget of 155 ns, although the TCAM runs at only about 10 M
-  commands/s; in-device time stays under 2 us (`one_lane_both`, found by the test, cause not investigated).
+- nextpnr gives every arc of the global clock network 0 ns and writes no clock-to-output or pad arc for I/O logic,
+  so neither the hold check nor `flow/output_skew.py` sees clock-tree or output skew. The script checks that every
+  command bit leaves from an I/O register on `tcam_core_clk`, and the output skew stays an assumed figure in the
+  TCAM port budget.
+- BUSY results at the reference load: 4 + 2 of 12,308 and 7 + 14 of 12,162 requests (0.05% and 0.17%) in the
+  500 us runs of seeds 1 and 2 on 5e7c0c9, and 0.107% in the packer model (`runs/packer_busy/`). The three changes
+  tried (beat 0 from the descriptor FIFO word, the charge in quarter slots, early write start) roughly halved the
+  share, and a 32-entry packer buffer changes it by one or two requests in 20 ms in the model, so it was not built.
+  With random arrival gaps the 1 us bound leaves about 13 commands of queue, and the bursts of the Poisson arrivals
+  exceed it now and then.
+- The out-of-context allocator flow (`make -f mk/core.mk core-timing-seeds`) stops before placement since the zone
+  table's fill check moved to packed cells, because it applies the zones before packing. The last figures are 96.04
+  to 98.96 MHz against 100 on core_clk (`runs/registered_commits/`); the packer reached 96.52 MHz on one seed. At
+  full size core_clk meets 75 MHz on every seed of 47df653.
+- FLUSH results after a link loss are outside the latency budget. Since the flush handshake was registered, one
+  flushed entry is reported every 9 core cycles, so 16 entries take 1.92 us, and the last FLUSH result may exceed
+  3 us. No test times it.
 - A framing loss under traffic takes 121 to 178 us to relock, against 12 to 46 us for the first lock on idle lines,
   so a processor at 12 M/s spends its 512 credits before the link returns. The specification gives no relock bound.
-- Registers that are neither voted nor listed as unprotected: the release skid FIFOs, the retire and release stage
-  registers, the splitter completion queues, the result store pointers, the scrub write-back address and code, and
-  the `tx_down` and epoch synchronizers in the TCAM unit. A single upset in some of them can free the wrong slot or
-  context, or write a valid codeword into the wrong word. Corrected words in the crossing FIFOs are counted nowhere.
-  The crossing FIFOs' Gray pointers are listed as unprotected in the specification.
+- Registers left unprotected are listed in the specification's table, with their exposure and the effect of an
+  upset: the receive, retire and release stage registers, the result store pointers, the `tx_down` and epoch
+  synchronizers and the crossing FIFOs' Gray pointers. An upset in a stage count or a store pointer can retire or
+  free the wrong context or slot, or replay a result, until the device reset. The small FIFOs' corrected and
+  uncorrectable events and the crossing FIFOs' corrected words are counted nowhere, and the top-level upset
+  campaign does not inject into the small FIFOs (their unit test does).
 - Residual uncorrectable cases: a descriptor, retire, release or tag map word whose two separately coded copies are
-  both uncorrectable still drops its lane or word and leaves the context busy (or a slot lost) until the device
-  reset; each is counted.
+  both uncorrectable, and a double error in a release skid or completion queue entry, still drop the word and leave
+  the context busy (or a slot lost) until the device reset; each is counted except the small FIFO drops.
 - `SCRUB_INTERVAL` = 0 turns every scrubber off; it is meant for tests and breaks the 10 ms scrub period.
 - The packer and tag tracker keep per-entry data in each copy without voting it every cycle. A single upset is
   outvoted where the data is read, but it stays in that copy until the entry is rewritten, so a second upset in the
   same bit of another copy meanwhile is not masked.
 - The 40 TCAM response inputs are LVCMOS25 in 2.5 V banks, because no ECP5 input standard gives margin to a 1.8 V
   driver there. The hand-off requires level translators on those lines (delay assumed 1.0 to 2.8 ns).
-- The lifecycle model checks the periodic credit repeat with one context and with two contexts of one segment;
-  two contexts with two-segment requests and credits still run past five minutes, and the model has no time, so the
-  10 us period itself is not checked. The two-context run without credits takes 271 s on two threads and more than
-  five minutes on one.
+- The Murphi models were not rerun after this round's flush handshake change. The lifecycle model checks the
+  periodic credit repeat with one context and with two contexts of one segment; two contexts with two-segment
+  requests and credits still run past five minutes, and the model has no time, so the 10 us period itself is not
+  checked.
+- The reference model takes the writes that may be lost around one receiver loss as one run of consecutive writes
+  per link, so two separate outages on one link that each lose a write are not modelled.
 - The priority class of the later release is not built: the header bit is reserved and the packer's priority input
   is tied off.
 - TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - ECP5 gearbox start-up synchronization is not implemented, and the DELAYF conventions and 25 ps step are assumed
   from the documentation; both are exercised only against the behavioural models in `sim/ecp5/`.
-- CI takes 65 to 70 minutes on this machine (3,930 s in the dry run on 986d048), against an aim of 20. Almost all
-  of it is the Verilator build of the top-level testbench: the test dispatch and every test it calls become one
-  timing coroutine, which Verilator writes as one 40 MB C++ file that gcc takes about an hour to compile at -O1.
-  At -O0 the whole build takes 4 minutes but the tests run four to nine times slower. Splitting the tests into
-  tasks that Verilator does not inline fails on their references to testbench variables.
-- The TCAM domain reset lasts three tcam_clk edges, shorter than the five-stage response path, and the capture
-  stages have no reset, so after a PLL_C relock one stale beat could reach the tag tracker, where it is counted as
-  unexpected.
 - The planted-fault draw almost never picks a flow setting, and any LPF edit is caught only by the diff against the
   generator.
