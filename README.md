@@ -69,22 +69,22 @@ reference model, documents and records.
 | item | state | source |
 |---|---|---|
 | Synthesis | 56,058 LUT4, 3,105 CCU2C, 32,576 FF, 112 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 47df653 |
-| Short top-level suite against the C++ reference model (52 tests) | 52 passed, 0 failed, on seeds 1 and 2 | seed 1 in the CI dry run, seed 2 by `tb/run_tests.py`, on 5e7c0c9 |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 17 passed, 0 failed, wall time 679 s with the machine shared (803 s on 1b966aa, against 3,930 s before the testbench was split) | dry run on a2c818b |
+| Short top-level suite against the C++ reference model (52 tests) | 52 passed, 0 failed, on seeds 1 and 2 | seed 1 in the CI dry run on a2b441f, seed 2 by `tb/run_tests.py` on 5e7c0c9 (same RTL and testbench) |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 18 passed, 0 failed, wall time 582 s (679 s on a2c818b and 803 s on 1b966aa with the machine shared, against 3,930 s before the testbench was split) | dry run on a2b441f |
 | Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.7%, worst key wait 755 ns from admission (1,026 ns from the pins), in-device time at most 1,430 / 1,472 ns, BUSY 4 + 2 of 12,308 (0.05%); only the no-BUSY check fails | `make tb-full` list on 5e7c0c9 |
 | Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 795 ns (1,068 ns from the pins), in-device time at most 1,488 / 1,475 ns, BUSY 7 + 14 of 12,162 (0.17%); only the no-BUSY check fails | same, seed 2 |
 | Upset campaign, full length | seed 1: 964 upsets in triplicated units, 1,125 in RAM words, 734 in FIFO words; seed 2: 971, 1,137 and 707; every one masked, every RAM error counter exact | `upsets_full` on 5e7c0c9 |
 | Small FIFOs and scrub write-back | every stored, pointer and head bit of the protected small FIFOs flipped in mid-traffic without effect; write-back guard checks; each with planted faults caught | `tb_small_fifo` in `tcam-test`, `unit-common`, on 47df653 |
 | Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval; the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109, `scrub_period` and `scrub_limit` in the short suite on 5e7c0c9 |
 | Result path | writer, result store and crossing FIFO 200 M words/s per link against the 100 M of one-segment results at line rate; the transmit link (124 M words/s) is the narrowest stage at 24%; `r1_one_lane` in-device time 1,115 to 1,139 ns over 40 us on seeds 1 to 3 | review rows A4 and C9, short suite |
-| One-segment line rate on both links for 40 us (50 M requests/s offered) | in-device time at most 1,810 / 1,718 ns on links A / B (seed 2), 472 BUSY of 2,044 results (about 23%) | `one_lane_both_long` on 5e7c0c9 |
-| Line coverage of the RTL by the short suite | 93.1% (2,467 of 2,649 lines with coverage points fully covered, 99 partly), target 90% | `make tb-coverage` on b7bcb4b |
+| One-segment line rate on both links for 40 us (50 M requests/s offered) | in-device time at most 2,037 / 1,587 ns on links A / B (seed 1) and 1,810 / 1,718 ns (seed 2), 467 and 472 BUSY of 2,044 results (about 23%) | `one_lane_both_long` in the CI dry run on a2b441f (seed 1) and on 5e7c0c9 (seed 2) |
+| Line coverage of the RTL by the short suite | 93.2% (2,454 of 2,634 lines with coverage points fully covered, 97 partly), target 90% | `make tb-coverage` on 5e7c0c9 |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks, 60 requests per link) | `make tb-netlist` on the netlist of 47df653 |
 | Four-state Icarus run | no unknown control output after reset, 1 passed, 0 failed | `make tb-icarus` on 5e7c0c9 |
 | Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e; not rerun after this round's flush handshake change |
 | Packer model at the reference load | 0.107% BUSY over three 20 ms runs, worst wait 767 ns | `runs/packer_busy/`, commit 723cbcb |
 | Full place and route without zones, four seeds | core_clk 84.57 / 80.99 / 83.75 / 80.48 MHz of 75, tcam_clk 83.80 / 84.51 / 80.42 / 73.18 of 100, every receive and transmit clock met (133.39 MHz or more), hold 0 on every seed; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 47df653 |
-| Same with the split response buffer, taken back | core_clk 73.63 and 72.15 MHz, tcam_clk 77.38 and 81.87 MHz on seeds 3 and 4 | `runs/full_unzoned/`, commit a2c818b |
+| Same with the split response buffer, taken back | core_clk 81.98 / 73.63 / 72.15 MHz, tcam_clk 71.86 / 77.38 / 81.87 MHz on seeds 2 to 4 | `runs/full_unzoned/`, commit a2c818b |
 | Zoned place and route | every seed legalises within minutes with the reserved zone cores, but router1 still had two thirds of the arcs left after 70 minutes (seeds 1 and 2 of 69d587c), and placed estimates are about half the unzoned figures; no zoned run of this round's RTL routed. The one routed zoned run is seed 2 of 77e7cdc (every copy cell in its zone, core_clk 63.16, tcam_clk 62.71 MHz, links met, hold 0) | `runs/zoned_cores/`, `runs/full_zoned/` |
 | Out of context | link receiver 162.79 to 177.59 MHz against 167 with the floorplan zones (`runs/registered_commits/`), transmitter 168.10 to 176.03 tx and 137.97 to 138.14 tcam against 167 and 133 (c3ea588), tag tracker 138 to 141 against 133 (fe777bf), TCAM unit 89.42 to 92.04 against 133 (411b71b, `runs/tcam_ooc/`) | as named |
 | Hold and output register checks | the timing summary fails on a case with a known hold violation and refuses damaged logs; the output register check fails on each planted register fault | `make hold-selftest`, `make output-selftest` (both in CI) |
