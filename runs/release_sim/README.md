@@ -1,0 +1,55 @@
+# Release simulation runs of the final RTL
+
+The RTL of 47df653, testbench and reference model of 5e7c0c9, built with `make -f mk/tb.mk tb-build` (-O1). The
+full-length list (`tests/cases/tb_full.list`) was run as `make tb-full` runs it, once per seed:
+
+```
+python3 tb/run_tests.py --list tests/cases/tb_full.list --logs build/tb/full_sN --jobs 2 --seed N \
+  --timeout 10800 --plusarg +timeout_us=20000 -- build/tb/vtop/tb_top
+```
+
+Each 500 us run of `full_reference` took about 40 s and each `upsets_full` about 105 s.
+
+## Reference load, 500 us
+
+| figure | seed 1 | seed 2 |
+|---|---|---|
+| results/s, link A / B | 12.23 / 12.11 M | 12.23 / 11.83 M |
+| TCAM commands, fill | 7,069, 96.7% | 6,971, 96.3% |
+| worst key wait from admission (from the pins) | 755 ns (1,026 ns) | 795 ns (1,068 ns) |
+| mean key wait from admission | 394 ns | 399 ns |
+| worst in-device time outside the TCAM, A / B | 1,430 / 1,472 ns | 1,488 / 1,475 ns |
+| BUSY results, A / B | 4 / 2 of 12,308 | 7 / 14 of 12,162 |
+
+```
+[673850000] PASS reference load: 26816 keys reached beat 0 within 1000 ns of admission (max 755 ns, mean 394 ns, 0 over; from the pins max 1026 ns; 0 unmatched, 0 admissions unmatched)
+[673850000] FAIL reference load: no BUSY result (A 4, B 2)
+status A: ok 6181 busy 4 dup 0 bad 0 flush 0 lane 0; B: ok 6121 busy 2 dup 0 bad 0 flush 0 lane 0
+```
+
+Every check passes except the one that allows no BUSY result, on both seeds; the BUSY share is in the README's
+known issues.
+
+## Upsets, full length
+
+| figure | seed 1 | seed 2 |
+|---|---|---|
+| upsets in triplicated units | 964 | 971 |
+| upsets in RAM words | 1,125 | 1,137 |
+| upsets in FIFO words | 734 | 707 |
+| checks | 27 passed, 0 failed | 27 passed, 0 failed |
+
+Every upset was masked and every RAM error counter moved by the injected count. The campaign does not inject
+into the protected small FIFOs, whose own unit test does.
+
+## Other release runs
+
+| run | result | commit |
+|---|---|---|
+| `make tb-icarus` (four-state) | 1 passed, 0 failed, no unknown control output after reset | 5e7c0c9 |
+| `make tb-coverage` | 93.2% of the RTL lines with coverage points (2,454 of 2,634, 97 partly), target 90% | 5e7c0c9 |
+| `make tb-netlist` on the synthesized netlist | `netlist_smoke` 22 checks passed, 0 failed | netlist of 47df653 |
+| short suite, seed 2 | 52 passed, 0 failed | 5e7c0c9 |
+| `make ci` from a clean clone (short suite seed 1 inside) | 18 passed, 0 failed, 582 s | a2b441f |
+
+Not run: seeds other than 1 and 2, and `full_reference` longer than 500 us.
