@@ -57,10 +57,13 @@ pack: $(BUILD)/synth/$(TOP).json
 # cell that placement left outside its zone back in, with its carry chain and DI partner, before routing.
 # PNR_METHOD=preplace instead binds the zoned cells in their zones from an unzoned placement of the same seed
 # (flow/preplace.py) and lets HeAP place the rest. A stage runs again when the content of its inputs changes.
-PNR_DIR      := $(BUILD)/pnr/seed$(SEED)
+# PNR_METHOD=unzoned places and routes without the zone table, in a folder of its own, to time the RTL apart from
+# the floorplan; its zone check fails, as it must.
+PNR_METHOD   ?= repair
+PNR_BASE     := $(BUILD)/$(if $(filter unzoned,$(PNR_METHOD)),pnr_unzoned,pnr)
+PNR_DIR      := $(PNR_BASE)/seed$(SEED)
 PNR_NETLIST  := $(BUILD)/synth/$(TOP).json
 PNR_RUN      := nextpnr-ecp5 $(PNR_DEVICE) --json $(PNR_NETLIST) --lpf $(LPF) --seed $(SEED)
-PNR_METHOD   ?= repair
 PNR_ROUTER   ?= router1
 PNR_SEEDS    ?= 1 2 3 4
 PNR_OUTPUTS   = --write $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json --detailed-timing-report \
@@ -89,6 +92,12 @@ $(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json
 	  --pre-place flow/preplace.py $(PNR_OUTPUTS) > $(PNR_DIR)/nextpnr.log 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
+else ifeq ($(PNR_METHOD),unzoned)
+$(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha
+	$(PNR_RUN) --placer static --router $(PNR_ROUTER) $(PNR_OUTPUTS) > $(PNR_DIR)/nextpnr.log 2>&1; \
+	  echo $$? > $(PNR_DIR)/nextpnr.status
+	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
+	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
 else
 $(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha
 	$(PNR_RUN) --placer static --router $(PNR_ROUTER) --pre-place flow/zones.py --pre-route flow/zone_repair.py \
@@ -105,6 +114,8 @@ pnr: $(PNR_DIR)/routed.json
 	python3 flow/placement_png.py $< $(PNR_DIR)/placement.png || failed="$$failed placement-png"; \
 	$(MAKE) --no-print-directory voted-paths RUN=$(PNR_DIR) || failed="$$failed voted-paths"; \
 	$(MAKE) --no-print-directory cdc-routed RUN=$(PNR_DIR) || failed="$$failed cdc-routed"; \
+	for clock in core_clk tcam_clk; do $(MAKE) --no-print-directory clock-paths RUN=$(PNR_DIR) CLOCK=$$clock \
+	  > /dev/null || failed="$$failed clock-paths-$$clock"; done; \
 	python3 flow/output_skew.py $(PNR_DIR) > $(PNR_DIR)/output_skew.txt || failed="$$failed output-skew"; \
 	tail -6 $(PNR_DIR)/output_skew.txt; \
 	python3 flow/timing_summary.py $(PNR_DIR) --worst 5 --require-met || failed="$$failed timing"; \
@@ -114,8 +125,8 @@ pnr: $(PNR_DIR)/routed.json
 # Seeds side by side; the release needs the committed seed and one other to pass
 pnr-seeds:
 	-$(MAKE) -k -j$(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
-	python3 flow/timing_summary.py --seeds $(foreach s,$(PNR_SEEDS),$(BUILD)/pnr/seed$(s)) \
-	  | tee $(BUILD)/pnr/seeds.md
+	python3 flow/timing_summary.py --seeds $(foreach s,$(PNR_SEEDS),$(PNR_BASE)/seed$(s)) \
+	  | tee $(PNR_BASE)/seeds.md
 
 pnr-seed-%:
 	$(MAKE) --no-print-directory pnr SEED=$*

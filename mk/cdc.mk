@@ -23,7 +23,7 @@ CDC_CASE     := $(CDC_BUILD)/case
 VOTED_RTL    := rtl/common/tmr_vote.sv rtl/common/reset_sync.sv tests/cases/cdc/voted_case.sv
 VOTED_LPF    := tests/cases/cdc/voted_case.lpf
 
-.PHONY: cdc-check cdc-routed cdc-selftest voted-paths voted-selftest
+.PHONY: cdc-check cdc-routed cdc-selftest voted-paths voted-selftest clock-paths
 
 cdc-check: $(NETLIST)
 	@mkdir -p $(CDC_BUILD)
@@ -38,6 +38,13 @@ voted-paths: $(NETLIST)
 	@mkdir -p $(CDC_OUT)
 	python3 flow/voted_paths.py --netlist $(NETLIST) --lpf $(LPF) --run $(RUN) --device "$(PNR_DEVICE)" \
 	  --work $(CDC_OUT) --out $(CDC_OUT)/voted_paths.md
+
+# Every capture pin of one clock that misses its period, grouped by launch and capture register
+CLOCK ?= tcam_clk
+clock-paths: $(NETLIST)
+	@mkdir -p $(CDC_OUT)
+	python3 flow/clock_paths.py --netlist $(NETLIST) --lpf $(LPF) --run $(RUN) --device "$(PNR_DEVICE)" \
+	  --clock $(CLOCK) --work $(CDC_OUT) --out $(RUN)/paths_$(CLOCK).md
 
 # SELF-TEST
 $(CDC_CASE)/clean.json $(CDC_CASE)/raw.json: $(CDC_CASE)/%.json: $(CDC_CASE_RTL)
