@@ -13,6 +13,14 @@ off without credits) and stopped at the 300 s limit on one thread. It took 184 s
 record, and 271 s on two threads in a separate run of the same model, with the same 5,224,264 states. That run
 is close to the limit on a machine with few free cores.
 
+## Rerun on the final RTL
+
+`make model MODEL_THREADS=2` on commit 09b84b8 (the RTL of 47df653, after the registered flush handshake between
+packer and allocators) ended with `model: 15 passed, 0 failed`. The pipeline model reached the same 677,128 states
+in 76 s, and the two-context lifecycle run without credits the same 5,224,264 states in 210 s. The lifecycle
+model flushes a link's packer entries in one atomic step, so the RTL's one flushed entry per handshake (every 9
+core cycles) is outside it, and the time from link loss to the last FLUSH result is not checked by a model.
+
 ## Results
 
 | Model and constants | States | Time | Result |
