@@ -65,11 +65,12 @@ PNR_DIR      := $(PNR_BASE)/seed$(SEED)
 PNR_NETLIST  := $(BUILD)/synth/$(TOP).json
 PNR_RUN      := nextpnr-ecp5 $(PNR_DEVICE) --json $(PNR_NETLIST) --lpf $(LPF) --seed $(SEED)
 PNR_ROUTER   ?= router1
+PNR_STALL    ?= 3000   # static placer iterations before a run counts as stalled, about five times the usual
 PNR_SEEDS    ?= 1 2 3 4
 PNR_OUTPUTS   = --write $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json --detailed-timing-report \
                 --sdf $(PNR_DIR)/routed.sdf --textcfg $(PNR_DIR)/$(TOP).config
 
-.PHONY: pnr pnr-seeds hold-selftest FORCE
+.PHONY: pnr pnr-seeds hold-selftest pnr-watch-selftest FORCE
 
 FORCE:
 
@@ -94,14 +95,14 @@ $(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
 else ifeq ($(PNR_METHOD),unzoned)
 $(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha
-	$(PNR_RUN) --placer static --router $(PNR_ROUTER) $(PNR_OUTPUTS) > $(PNR_DIR)/nextpnr.log 2>&1; \
-	  echo $$? > $(PNR_DIR)/nextpnr.status
+	flow/pnr_watch.sh $(PNR_DIR)/nextpnr.log $(PNR_STALL) $(PNR_RUN) --placer static --router $(PNR_ROUTER) \
+	  $(PNR_OUTPUTS); echo $$? > $(PNR_DIR)/nextpnr.status
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
 else
 $(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha
-	$(PNR_RUN) --placer static --router $(PNR_ROUTER) --pre-place flow/zones.py --pre-route flow/zone_repair.py \
-	  $(PNR_OUTPUTS) > $(PNR_DIR)/nextpnr.log 2>&1; echo $$? > $(PNR_DIR)/nextpnr.status
+	flow/pnr_watch.sh $(PNR_DIR)/nextpnr.log $(PNR_STALL) $(PNR_RUN) --placer static --router $(PNR_ROUTER) \
+	  --pre-place flow/zones.py --pre-route flow/zone_repair.py $(PNR_OUTPUTS); echo $$? > $(PNR_DIR)/nextpnr.status
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
 endif
@@ -207,9 +208,22 @@ CI_CHECKS ?= model-test,tb-short \
   core-test-ci \
   link-test,regport-test \
   mutants \
-  lpf-check,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,output-selftest
+  lpf-check,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,output-selftest,pnr-watch-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
+
+# STALL WATCHDOG SELF-TEST
+# A log whose spreading never reaches legalisation must be stopped with status 3, and a converging one must pass
+pnr-watch-selftest: flow/pnr_watch.sh
+	@mkdir -p $(BUILD)/pnr_watch
+	@PNR_WATCH_POLL=1 flow/pnr_watch.sh $(BUILD)/pnr_watch/stall.log 5 bash -c 'for i in $$(seq 1 60); do \
+	  echo "Info: iter=$$i"; echo "Info: overlap: COMB=4.4%, FF=0.1%, RAM=21.4%, MUL=0.0%"; sleep 0.2; done'; \
+	  status=$$?; test $$status -eq 3 || (echo "stalled placer not stopped (status $$status)"; exit 1)
+	@PNR_WATCH_POLL=1 flow/pnr_watch.sh $(BUILD)/pnr_watch/good.log 5 bash -c 'for i in $$(seq 1 4); do \
+	  echo "Info: iter=$$i"; sleep 0.2; done; echo "Info: Strict legalising 445 cells..."; \
+	  for i in $$(seq 5 20); do echo "Info: iter=$$i"; sleep 0.2; done' \
+	  || (echo "converging placer stopped"; exit 1)
+	@echo "pnr watchdog self-test: stalled run stopped, converging run kept"
 
 # OUTPUT REGISTER CHECK SELF-TEST
 # Each register fault planted in a small design must fail the check that make pnr runs on the routed design
