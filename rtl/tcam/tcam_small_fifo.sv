@@ -18,7 +18,6 @@ module tcam_small_fifo #(
 );
 
   localparam int          CW   = ECC ? kt_pkg::secded_cw(DW) : DW;
-  localparam logic [AW:0] WRAP = (AW + 1)'(2**AW);
 
   // The read is asynchronous, and a block RAM would put its 5 ns output ahead of the reader's logic
   (* ram_style = "distributed" *)
@@ -34,7 +33,6 @@ module tcam_small_fifo #(
   logic [AW:0]   wptr_next;
   logic [AW:0]   rptr_next;
   logic [AW:0]   wptr_step;
-  logic [AW:0]   wptr_step2;
   logic [AW:0]   rptr_step;
   logic [AW:0]   stored;
   logic          ram_empty;
@@ -82,21 +80,33 @@ module tcam_small_fifo #(
   tmr_vote #(.W(AW + 1)) u_wptr_vote (.a(wptr_copy[0]), .b(wptr_copy[1]), .c(wptr_copy[2]), .y(wptr), .mismatch());
   tmr_vote #(.W(AW + 1)) u_rptr_vote (.a(rptr_copy[0]), .b(rptr_copy[1]), .c(rptr_copy[2]), .y(rptr), .mismatch());
 
-  // The increments are formed beside the full and empty compares, so push and load only select
-  assign wptr_step  = wptr + 1'b1;
-  assign wptr_step2 = wptr + (AW + 1)'(2);
-  assign rptr_step  = rptr + 1'b1;
-  assign wptr_next  = push ? wptr_step : wptr;
-  assign rptr_next  = load ? rptr_step : rptr;
+  assign wptr_step = wptr + 1'b1;
+  assign rptr_step = rptr + 1'b1;
+  assign wptr_next = push ? wptr_step : wptr;
+  assign rptr_next = load ? rptr_step : rptr;
 
-  // Full compares the write pointer, advanced by the entries held outside the RAM, with the read pointer one
-  // lap on, so that no subtractor sits in front of push
   assign stored    = wptr - rptr;
   assign level     = stored + (AW + 1)'(code_valid) + (AW + 1)'(out_valid);
   assign ram_empty = wptr == rptr;
-  assign full      = code_valid && out_valid ? wptr_step2 == (rptr ^ WRAP)
-                   : code_valid || out_valid ? wptr_step == (rptr ^ WRAP) : wptr == (rptr ^ WRAP);
-  assign push      = we && !full;
+
+  // FULL
+  // Full is registered from the level and the push, without the read of the same cycle, so it may stay set
+  // a cycle after a read. Every writer keeps to its own level limit, which ends below the depth, so the flag
+  // only guards against an overflow and never refuses a write. It is held three times like the pointers.
+  logic [AW+1:0] level_after;
+  logic [2:0]    full_copy;
+  logic          full_next;
+
+  assign level_after = (AW + 2)'(level) + (AW + 2)'(push);
+  assign full_next   = level_after >= (AW + 2)'(2**AW);
+
+  for (genvar k = 0; k < 3; k++) begin : g_full
+    tcam_reg_cell #(.W(1)) u_full (.clk, .rst, .d(full_next), .q(full_copy[k]));
+  end
+
+  tmr_vote #(.W(1)) u_full_vote (.a(full_copy[0]), .b(full_copy[1]), .c(full_copy[2]), .y(full), .mismatch());
+
+  assign push = we && !full;
 
   // HEAD STRAIGHT FROM THE RAM
   // An uncorrectable head is taken out of the RAM in the cycle it shows, and empty stays asserted meanwhile,

@@ -49,6 +49,7 @@ module small_fifo_harness #(
   bit          case_bad;
   int          corr_seen;
   int          uncorr_seen;
+  bit          model_full;
   logic [DW-1:0] model [$];
   logic [DW-1:0] expected [$];
 
@@ -102,7 +103,9 @@ module small_fifo_harness #(
         end
         if (model.size() != 0) void'(model.pop_front());
       end
-      if (we && size_before < DEPTH) model.push_back(wdata);
+      // Full is registered from the level and the push of the cycle before, with no credit for a read
+      if (we && !model_full) model.push_back(wdata);
+      model_full = size_before + int'(we && !model_full) >= DEPTH;
     end
     @(posedge clk);
     if (hit_corr)   corr_seen++;
@@ -146,6 +149,14 @@ module small_fifo_harness #(
   end
 
   task automatic flip_pointer(input int pointer, input int k, input int b);
+    if (pointer == 2) begin
+      case (k)
+        0:       u_hit.g_full[0].u_full.q[0] = !u_hit.g_full[0].u_full.q[0];
+        1:       u_hit.g_full[1].u_full.q[0] = !u_hit.g_full[1].u_full.q[0];
+        default: u_hit.g_full[2].u_full.q[0] = !u_hit.g_full[2].u_full.q[0];
+      endcase
+      return;
+    end
     case ({pointer[0], 2'(k)})
       3'b000:  u_hit.g_pointer[0].u_wptr.q[b] = !u_hit.g_pointer[0].u_wptr.q[b];
       3'b001:  u_hit.g_pointer[1].u_wptr.q[b] = !u_hit.g_pointer[1].u_wptr.q[b];
@@ -223,6 +234,7 @@ module small_fifo_harness #(
     case_bad    = 1'b0;
     corr_seen   = 0;
     uncorr_seen = 0;
+    model_full  = 1'b0;
     fill_target = DEPTH / 2;
     rst   = 1'b1;
     we    = 1'b0;
@@ -268,21 +280,16 @@ module small_fifo_harness #(
       end
     end
 
-    // Every bit of every pointer copy, in mid-traffic
+    // Every bit of every pointer copy and every copy of the full flag, in mid-traffic
     for (int k = 0; k < 3; k++) begin
       for (int b = 0; b <= AW; b++) begin
-        for (int pointer = 0; pointer < 2; pointer++) begin
+        for (int pointer = 0; pointer < (b == 0 ? 3 : 2); pointer++) begin
           repeat (int'(next_random() % 16)) begin
             drive_traffic();
             step();
           end
-          if (pointer == 0) begin
-            flip_pointer(0, k, b);
-            if (plant) flip_pointer(0, (k + 1) % 3, b);
-          end else begin
-            flip_pointer(1, k, b);
-            if (plant) flip_pointer(1, (k + 1) % 3, b);
-          end
+          flip_pointer(pointer, k, b);
+          if (plant) flip_pointer(pointer, (k + 1) % 3, b);
           repeat (3 * DEPTH) begin
             drive_traffic();
             step();
