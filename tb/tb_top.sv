@@ -162,6 +162,26 @@ module tb_top;
 
 `include "tb_probes.svh"
 
+`ifdef TB_HAS_PROBES
+  // WRITE GUARDS
+  // The splitter's grant is decided a cycle ahead, so the retire FIFO's full gate in req_core must never
+  // meet a retire word, and no small FIFO of the TCAM unit may refuse a write at its full flag.
+  for (genvar l = 0; l < 2; l++) begin : g_write_guard
+    always @(posedge u_dut.tcam_core_clk) begin
+      if (!u_dut.tcam_rst) begin
+        if (u_dut.ret_we[l] && u_dut.ret_full[l])
+          check(0, $sformatf("link %0d retire word refused by the full retire FIFO", l));
+        if (u_dut.u_tcam_unit.g_release[l].u_skid.we && u_dut.u_tcam_unit.g_release[l].u_skid.full)
+          check(0, $sformatf("link %0d release skid FIFO refused a write", l));
+        if (u_dut.u_tcam_unit.u_splitter.g_cq[l].u_cq.we && u_dut.u_tcam_unit.u_splitter.g_cq[l].u_cq.full)
+          check(0, $sformatf("link %0d completion queue refused a write", l));
+        if (u_dut.u_tcam_unit.u_splitter.g_emit[l].u_stage.we && u_dut.u_tcam_unit.u_splitter.g_emit[l].u_stage.full)
+          check(0, $sformatf("link %0d staging entry refused a packet", l));
+      end
+    end
+  end
+`endif
+
   // PLANTED FAULTS
   // Each check of the testbench is shown to fail once by one of these, run by the self-test list.
   string fault_name;

@@ -96,37 +96,63 @@ module tcam_splitter
   // always take, so a link never holds up the other. Four cover the eight cycles from selection to the
   // emitter at one packet per two cycles. A completion retires its context at selection, so a
   // retire FIFO that is not full then has room for it.
+  //
+  // The links take turns: link 0 is picked in the cycles where phase is 0, link 1 where it is 1. In the cycle
+  // before its slot a link is granted from its own live state, and the grant is registered. Each granted term
+  // still holds in the slot, because the link had no pick in the cycle of the decision: its completion queue
+  // could not drain, its inflight count could not rise, and its retire FIFO took no word from this slot, so
+  // req_core's ret_full, low then, stays low (no new word was in flight and the level was below the depth).
+  // The immediate FIFO is checked again in the slot because a transmitter flush can empty it at any time.
   logic [1:0][2:0] inflight;
-  logic [1:0]  source_rr;
-  logic [3:0]  want;
-  logic [1:0]  pick;
-  logic        pick_valid;
+  logic [1:0]  unreserve;      // a packet of the link leaves its staging entry or is dropped
+  logic        phase;
   logic [1:0]  link_open;
+  logic [1:0]  want_cq;
+  logic [1:0]  want_imm;
+  logic [1:0]  take_cq;
+  logic [1:0]  take_imm;
+  logic [1:0]  grant_cq;
+  logic [1:0]  grant_imm;
+  logic [1:0]  prefer_imm;     // round robin between the two sources of each link
+  logic [1:0]  pick;
   immediate_t [1:0] imm_head;
   logic [1:0]  imm_bad;
 
   assign imm_head  = imm_rdata;
   assign imm_bad   = imm_rerr;
-  assign link_open = {inflight[1] != 3'd4, inflight[0] != 3'd4};
+  // A packet that leaves for the emitter in the decision cycle frees its place for the slot, which keeps the
+  // eight-cycle loop from selection to the emitter and back at one packet per slot
+  assign link_open = {inflight[1] != 3'd4 || unreserve[1], inflight[0] != 3'd4 || unreserve[0]};
 
-  // Sources: 0 completion link 0, 1 completion link 1, 2 immediate link 0, 3 immediate link 1
-  assign want[0] = !cq_empty[0] && link_open[0] && !ret_full[0];
-  assign want[1] = !cq_empty[1] && link_open[1] && !ret_full[1];
-  assign want[2] = !imm_empty[0] && link_open[0];
-  assign want[3] = !imm_empty[1] && link_open[1];
+  // Grant for the next slot
+  for (genvar l = 0; l < 2; l++) begin : g_grant
+    assign want_cq[l]  = !cq_empty[l] && link_open[l] && !ret_full[l];
+    assign want_imm[l] = !imm_empty[l] && link_open[l];
+    assign take_cq[l]  = phase != 1'(l) && want_cq[l] && !(want_imm[l] && prefer_imm[l]);
+    assign take_imm[l] = phase != 1'(l) && want_imm[l] && !(want_cq[l] && !prefer_imm[l]);
+  end
 
-  always_comb begin
-    pick       = 2'd0;
-    pick_valid = 1'b0;
-    for (int i = 3; i >= 0; i--) begin
-      logic [1:0] s;
-      s = 2'(i) + source_rr;
-      if (want[s]) begin
-        pick       = s;
-        pick_valid = 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase      <= 1'b0;
+      grant_cq   <= '0;
+      grant_imm  <= '0;
+      prefer_imm <= '0;
+    end else begin
+      phase     <= !phase;
+      grant_cq  <= take_cq;
+      grant_imm <= take_imm;
+      for (int l = 0; l < 2; l++) begin
+        if (take_cq[l])       prefer_imm[l] <= 1'b1;
+        else if (take_imm[l]) prefer_imm[l] <= 1'b0;
       end
     end
   end
+
+  // Pick in the slot
+  assign cq_re  = grant_cq & ~cq_empty;
+  assign imm_re = grant_imm & ~imm_empty;
+  assign pick   = cq_re | imm_re;
 
   typedef struct packed {
     logic        valid;
@@ -144,38 +170,26 @@ module tcam_splitter
 
   always_comb begin
     sel_now         = '0;
-    sel_now.valid   = pick_valid;
-    sel_now.is_imm  = pick[1];
-    sel_now.link    = pick[0];
-    sel_now.cmp     = cq_head[pick[0]];
-    sel_now.pairs   = cq_pairs[pick[0]];
-    sel_now.imm     = imm_head[pick[0]];
-    sel_now.imm_bad = imm_bad[pick[0]];
-  end
-
-  always_comb begin
-    cq_re  = '0;
-    imm_re = '0;
-    if (pick_valid) begin
-      if (pick[1]) imm_re[pick[0]] = 1'b1;
-      else         cq_re[pick[0]]  = 1'b1;
-    end
+    sel_now.valid   = |pick;
+    sel_now.is_imm  = |imm_re;
+    sel_now.link    = phase;
+    sel_now.cmp     = cq_head[phase];
+    sel_now.pairs   = cq_pairs[phase];
+    sel_now.imm     = imm_head[phase];
+    sel_now.imm_bad = imm_bad[phase];
   end
 
   // The read reaches 64 block RAMs across the die, so it leaves from registers
   always_ff @(posedge clk) begin
     if (rst) rb_re <= 1'b0;
-    else     rb_re <= pick_valid && !pick[1];
-    rb_raddr <= {cq_head[pick[0]].link, cq_head[pick[0]].context_id};
+    else     rb_re <= |cq_re;
+    rb_raddr <= {cq_head[phase].link, cq_head[phase].context_id};
   end
 
   // RETIRE
   // The row is read a cycle later, and the processor cannot reuse the context before it has the result
-  always_comb begin
-    ret_we    = '0;
-    ret_wdata = cq_head[pick[0]].context_id;
-    if (pick_valid && !pick[1]) ret_we[pick[0]] = 1'b1;
-  end
+  assign ret_we    = cq_re;
+  assign ret_wdata = cq_head[phase].context_id;
 
   // The response buffer word arrives with the last stage, behind the read register
   always_ff @(posedge clk) begin
@@ -188,6 +202,14 @@ module tcam_splitter
   end
 
   assign rd_stage = sel_pipe[RB_READ_LATENCY+1];
+
+  // The epoch is compared a stage early, to keep the synchronizer off the lane status logic
+  sel_t rd_next;
+  logic rd_stale;
+
+  assign rd_next = sel_pipe[RB_READ_LATENCY];
+
+  always_ff @(posedge clk) rd_stale <= rd_next.cmp.epoch != epoch[rd_next.link];
 
   // LANE STATUS
   typedef struct packed {
@@ -218,7 +240,7 @@ module tcam_splitter
     b_now.link       = rd_stage.link;
     b_now.drop       = rd_stage.is_imm && rd_stage.imm_bad;
 
-    stale     = rd_stage.cmp.epoch != epoch[rd_stage.link];
+    stale     = rd_stale;
     nfield    = rd_stage.cmp.is_write ? 2'd0 : rd_stage.cmp.nseg_minus1;
     any_error = 1'b0;
 
@@ -327,7 +349,6 @@ module tcam_splitter
 
   // EMITTERS
   // Each emitter writes two words per cycle, so one link's results can leave at 200 M words/s
-  logic [1:0] unreserve;
 
   for (genvar l = 0; l < 2; l++) begin : g_emit
     logic [159:0] em_bits;
@@ -395,14 +416,12 @@ module tcam_splitter
   // Packets of each link between selection and its emitter
   always_ff @(posedge clk) begin
     if (rst) begin
-      inflight  <= '0;
-      source_rr <= '0;
+      inflight <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        if ((pick_valid && pick[0] == 1'(l)) && !unreserve[l])      inflight[l] <= inflight[l] + 1'b1;
-        else if (!(pick_valid && pick[0] == 1'(l)) && unreserve[l]) inflight[l] <= inflight[l] - 1'b1;
+        if (pick[l] && !unreserve[l])      inflight[l] <= inflight[l] + 1'b1;
+        else if (!pick[l] && unreserve[l]) inflight[l] <= inflight[l] - 1'b1;
       end
-      if (pick_valid) source_rr <= pick + 1'b1;
     end
   end
 

@@ -38,7 +38,7 @@ module tb_splitter;
   logic [3:0]             rb_runcorr;
   logic [1:0]             ret_we;
   logic [11:0]            ret_wdata;
-  logic [1:0]             ret_full = '0;
+  logic [1:0]             ret_full;
   logic [1:0]             res_we;
   logic [1:0][41:0]       res_wdata;
   logic [1:0]             res_wcommit;
@@ -67,6 +67,42 @@ module tb_splitter;
     .re(rb_re), .raddr(rb_raddr), .rdata(rb_rdata), .rvalid(), .rcorr(), .runcorr(rb_runcorr),
     .corr_count(), .uncorr_count()
   );
+
+  // RETIRE FIFOS
+  // The FIFO and its full flag are built as in req_core, and the core side reads them on a clock of its own
+  // that a case can stop.
+  logic       core_clk = 1'b0;
+  logic [1:0] ret_stall = '0;
+  int         ret_read [2];
+
+  always #6.667 core_clk = !core_clk;
+
+  for (genvar l = 0; l < 2; l++) begin : g_ret
+    logic        we_q;
+    logic        fifo_full;
+    logic [4:0]  wlevel;
+    logic        empty;
+    logic [11:0] rdata;
+    logic        re;
+
+    always_ff @(posedge clk) begin
+      if (rst) we_q <= 1'b0;
+      else     we_q <= ret_we[l] && !ret_full[l];
+    end
+
+    // Planted fault 2 leaves out the word on its way, and the retire gate check must catch it
+    assign ret_full[l] = fifo_full || (plant != 2 && we_q && wlevel >= 5'd15);
+
+    async_fifo #(.DW(12), .AW(4), .STRICT_DECODE(1'b1)) u_fifo (
+      .wclk(clk), .wrst_dev(rst), .w_frozen(1'b0), .we(we_q), .wdata(12'd0), .wcommit(we_q),
+      .full(fifo_full), .wlevel(wlevel), .w_flush(1'b0),
+      .rclk(core_clk), .rrst_dev(rst), .r_frozen(1'b0), .re(re), .rdata(rdata), .empty(empty), .rerr(),
+      .r_flush(1'b0)
+    );
+
+    assign re = !empty && !ret_stall[l];
+    always @(posedge core_clk) if (re) ret_read[l]++;
+  end
 
   // IMMEDIATE RESULT SOURCES
   immediate_t  imm_q [32];
@@ -133,17 +169,37 @@ module tb_splitter;
   int           first_word_cycle [2];
   int           cycle = 0;
   int           cmp_started [2];
+  int           imm_flushed_grants = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // Full guards of the small FIFOs, never met by a write
+  for (genvar l = 0; l < 2; l++) begin : g_guard
+    always @(negedge clk) begin
+      if (!rst && dut.g_cq[l].u_cq.we && dut.g_cq[l].u_cq.full)
+        check(0, $sformatf("link %0d completion queue refused a write", l));
+      if (!rst && dut.g_emit[l].u_stage.we && dut.g_emit[l].u_stage.full)
+        check(0, $sformatf("link %0d staging entry refused a packet", l));
+    end
+  end
+
+  // Sampled on the rising edge, after a flush on the falling edge has emptied the FIFO
+  always @(posedge clk) if (!rst && dut.grant_imm[0] && imm_empty[0]) imm_flushed_grants++;
 
   always @(negedge clk) begin
     if (!rst) begin
       for (int l = 0; l < 2; l++) begin
         if (ret_we[l]) begin
+          check(!ret_full[l], $sformatf("link %0d retire %0d refused by the full retire FIFO", l, retire_seen[l]));
           check(ret_wdata == retire_ctx[l][retire_seen[l] % 64],
                 $sformatf("link %0d retire %0d context %0d", l, retire_seen[l], ret_wdata));
           retire_seen[l]++;
         end
+
+        // Registered grants
+        if (dut.grant_cq[l] && dut.cq_empty[l]) check(0, $sformatf("link %0d completion granted from an empty queue", l));
+        if ((dut.grant_cq[l] || dut.grant_imm[l]) && (dut.phase != 1'(l) || dut.inflight[l] == 3'd4))
+          check(0, $sformatf("link %0d granted outside its slot or with four packets in flight", l));
         if (res_we[l]) begin
           logic [41:0] wd;
           wd = res_wdata[l];
@@ -287,6 +343,41 @@ module tb_splitter;
     complete(c, 1'b0);
   endtask
 
+  // One-segment completions of one link, one per cycle while the splitter is ready
+  task automatic burst(input int l, input int first_ctx, input int n);
+    for (int i = 0; i < n; i++) begin
+      resp_word_t wb;
+      wb = '0;
+      wb.gen = 1'b1;
+      wb.index = 24'(first_ctx + i);
+      rb_write(l, first_ctx + i, 0, wb);
+    end
+    for (int i = 0; i < n; i++) begin
+      completion_t c;
+      logic [111:0] f;
+      c = '0;
+      c.link = 1'(l);
+      c.context_id = 12'(first_ctx + i);
+      c.gen = 1'b1;
+      c.epoch = epoch[l];
+      f = '0;
+      f[111 -: 28] = {LS_OK, 1'b0, 24'(first_ctx + i)};
+      retire_ctx[l][retire_expected[l] % 64] = 12'(first_ctx + i);
+      retire_expected[l]++;
+      expect_packet(l, {RES_SEARCH, 12'(first_ctx + i), ST_OK, 2'd0}, f, 1);
+      // Inputs change on the falling edge, away from the sampling edge
+      @(negedge clk);
+      cmp_valid = 1'b0;
+      while (!cmp_ready) @(negedge clk);
+      cmp_valid = 1'b1;
+      cmp_data = c;
+      cmp_pairs = 2'b00;
+      cmp_parity = ^{1'b1, c, 2'b00};
+    end
+    @(negedge clk);
+    cmp_valid = 1'b0;
+  endtask
+
   task automatic immediate(input int l, input int ctx, input logic [3:0] status, input int nseg_minus1,
                            input bit is_write);
     immediate_t im;
@@ -311,7 +402,7 @@ module tb_splitter;
     for (int l = 0; l < 2; l++) begin
       imm_head[l] = 0; imm_tail[l] = 0; exp_head[l] = 0; exp_tail[l] = 0;
       retire_seen[l] = 0; retire_expected[l] = 0; got_words[l] = 0; packets[l] = 0; cmp_started[l] = 0;
-      extra_level[l] = 0;
+      extra_level[l] = 0; ret_read[l] = 0;
     end
     repeat (5) @(posedge clk);
     rst <= 1'b0;
@@ -376,6 +467,25 @@ module tb_splitter;
     extra_level[1] = 0;
     check(drop_count[1] == 16'd2, $sformatf("link 1 drops %0d, want 2", drop_count[1]));
 
+    // IMMEDIATE FIFO FLUSHED IN THE SLOT OF ITS GRANT
+    for (int n = 0; n < 4; n++) begin
+      int picked;
+      int base;
+      base = exp_tail[0];
+      for (int i = 0; i < 8; i++) immediate(0, 700 + 8 * n + i, ST_FLUSH, i % 4, 1'b0);
+      picked = 0;
+      @(negedge clk);
+      while (!(dut.grant_imm[0] && picked >= n)) begin
+        if (dut.grant_imm[0]) picked++;
+        @(negedge clk);
+      end
+      // Flushed here, the granted word never reaches imm_re, and the rest are never seen
+      exp_tail[0] = base + picked;
+      imm_head[0] = imm_tail[0];
+      drain();
+    end
+    check(imm_flushed_grants == 4, $sformatf("%0d grants met a flushed immediate FIFO, want 4", imm_flushed_grants));
+
     // BAD COMPLETION PARITY
     begin
       completion_t c;
@@ -395,41 +505,10 @@ module tb_splitter;
     begin
       int first;
       int n0;
-      for (int i = 0; i < 32; i++) begin
-        resp_word_t wb;
-        wb = '0;
-        wb.gen = 1'b1;
-        wb.index = 24'(i);
-        rb_write(0, 2000 + i, 0, wb);
-      end
       n0 = packets[0];
       first = -1;
       fork
-        begin
-          for (int i = 0; i < 32; i++) begin
-            completion_t c;
-            logic [111:0] f;
-            c = '0;
-            c.context_id = 12'(2000 + i);
-            c.gen = 1'b1;
-            c.epoch = epoch[0];
-            f = '0;
-            f[111 -: 28] = {LS_OK, 1'b0, 24'(i)};
-            retire_ctx[0][retire_expected[0] % 64] = 12'(2000 + i);
-            retire_expected[0]++;
-            expect_packet(0, {RES_SEARCH, 12'(2000 + i), ST_OK, 2'd0}, f, 1);
-            // Inputs change on the falling edge, away from the sampling edge
-            @(negedge clk);
-            cmp_valid = 1'b0;
-            while (!cmp_ready) @(negedge clk);
-            cmp_valid = 1'b1;
-            cmp_data = c;
-            cmp_pairs = 2'b00;
-            cmp_parity = ^{1'b1, c, 2'b00};
-          end
-          @(negedge clk);
-          cmp_valid = 1'b0;
-        end
+        burst(0, 2000, 32);
         begin
           while (!res_we[0]) @(posedge clk);
           first = cycle;
@@ -440,9 +519,21 @@ module tb_splitter;
     end
     drain();
 
+    // RETIRE FIFOS STOPPED UNDER BURSTS ON BOTH LINKS: PICKS WAIT FOR ROOM, NO RETIRE IS REFUSED
+    ret_stall = 2'b11;
+    burst(0, 2100, 24);
+    burst(1, 2200, 24);
+    repeat (100) @(posedge clk);
+    check(retire_seen[0] < retire_expected[0] && retire_seen[1] < retire_expected[1],
+          $sformatf("stopped retire FIFOs took all retires (%0d and %0d left)", retire_expected[0] - retire_seen[0],
+                    retire_expected[1] - retire_seen[1]));
+    ret_stall = 2'b00;
+    drain();
+
     for (int l = 0; l < 2; l++) begin
       check(exp_head[l] == exp_tail[l], $sformatf("link %0d all packets seen (%0d of %0d)", l, exp_head[l], exp_tail[l]));
       check(retire_seen[l] == retire_expected[l], $sformatf("link %0d retires %0d, want %0d", l, retire_seen[l], retire_expected[l]));
+      check(ret_read[l] == retire_expected[l], $sformatf("link %0d retire FIFO read %0d, want %0d", l, ret_read[l], retire_expected[l]));
     end
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
