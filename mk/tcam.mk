@@ -71,6 +71,10 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.plant.log | tail -n 1 | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
 	    { echo "$$t did not fail with its planted fault"; exit 1; }; \
 	done
+	@$(TCAM_BUILD)/obj_tb_splitter/tb_splitter +verilator+quiet +plant=2 > $(TCAM_BUILD)/tb_splitter.plant2.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_splitter.plant2.log | tail -n 1; \
+	  grep -q 'refused by the full retire FIFO' $(TCAM_BUILD)/tb_splitter.plant2.log || \
+	    { echo "tb_splitter did not catch a retire word refused by the full retire FIFO"; exit 1; }
 	@$(VVP) -n $(TCAM_BUILD)/tb_tcam_unit.vvp +plant=2 > $(TCAM_BUILD)/tb_tcam_unit.plant2.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant2.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant2.log > /dev/null || \

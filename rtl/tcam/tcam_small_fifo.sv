@@ -12,6 +12,7 @@ module tcam_small_fifo #(
   input  logic          re,
   output logic [DW-1:0] rdata,
   output logic          empty,
+  output logic          ahead,           // the head is valid next cycle, unless it is read or dropped
   output logic [AW:0]   level,
   output logic          corr_event,      // an entry left the RAM with one bit corrected
   output logic          uncorr_event     // an uncorrectable entry was dropped
@@ -116,6 +117,7 @@ module tcam_small_fifo #(
     assign out_valid  = 1'b0;
     assign dec_code   = head_code;
     assign empty      = ram_empty || dec_uncorr;
+    assign ahead      = !ram_empty;
     assign rdata      = dec_data;
     assign load       = !ram_empty && (re || dec_uncorr);
     assign corr_now   = re && !empty && dec_corr;
@@ -142,6 +144,7 @@ module tcam_small_fifo #(
 
     assign {out_valid, code_valid, rdata} = out_voted;
     assign empty    = !out_valid;
+    assign ahead    = out_valid || code_valid;
     assign advance  = code_valid && (!out_valid || re);
     assign load     = !ram_empty && (!code_valid || advance);
     assign dec_code = code;

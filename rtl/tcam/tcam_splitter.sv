@@ -55,6 +55,7 @@ module tcam_splitter
 
   // COMPLETION QUEUES, ONE PER LINK
   logic [1:0]              cq_empty;
+  logic [1:0]              cq_ahead;
   logic [1:0]              cq_re;
   completion_t [1:0]       cq_head;
   logic [1:0][1:0]         cq_pairs;
@@ -75,6 +76,7 @@ module tcam_splitter
       .re    (cq_re[l]),
       .rdata (head_bits),
       .empty (cq_empty[l]),
+      .ahead (cq_ahead[l]),
       .level (cq_level[l])
     );
     assign cq_head[l]  = completion_t'(head_bits[19:0]);
@@ -94,15 +96,16 @@ module tcam_splitter
   // SOURCE SELECTION
   // Each link may have four packets between selection and its emitter, which its four staging entries can
   // always take, so a link never holds up the other. Four cover the eight cycles from selection to the
-  // emitter at one packet per two cycles. A completion retires its context at selection, so a
-  // retire FIFO that is not full then has room for it.
+  // emitter at one packet per two cycles.
   //
-  // The links take turns: link 0 is picked in the cycles where phase is 0, link 1 where it is 1. In the cycle
-  // before its slot a link is granted from its own live state, and the grant is registered. Each granted term
-  // still holds in the slot, because the link had no pick in the cycle of the decision: its completion queue
-  // could not drain, its inflight count could not rise, and its retire FIFO took no word from this slot, so
-  // req_core's ret_full, low then, stays low (no new word was in flight and the level was below the depth).
-  // The immediate FIFO is checked again in the slot because a transmitter flush can empty it at any time.
+  // Link 0 is picked only while phase is 0 and link 1 only while it is 1. The grant is decided from the
+  // link's own state in the cycle before its slot and registered, which keeps the retire FIFO's level compare
+  // and the round robin off the read enables. Every term of the grant still holds in the slot, because the
+  // link has no pick in the cycle of the decision: an entry at its completion queue's head or in the codeword
+  // register behind it is at the head in the slot, its inflight count cannot rise, and its retire FIFO gets no
+  // word from that cycle, while ret_full low there already counted the word in req_core's register. The
+  // testbenches check each term. Both reads are qualified again in the slot, because a flush can empty an
+  // immediate FIFO at any time and an uncorrectable codeword is dropped on its way to the head.
   logic [1:0][2:0] inflight;
   logic [1:0]  unreserve;      // a packet of the link leaves its staging entry or is dropped
   logic        phase;
@@ -126,7 +129,7 @@ module tcam_splitter
 
   // Grant for the next slot
   for (genvar l = 0; l < 2; l++) begin : g_grant
-    assign want_cq[l]  = !cq_empty[l] && link_open[l] && !ret_full[l];
+    assign want_cq[l]  = cq_ahead[l] && link_open[l] && !ret_full[l];
     assign want_imm[l] = !imm_empty[l] && link_open[l];
     assign take_cq[l]  = phase != 1'(l) && want_cq[l] && !(want_imm[l] && prefer_imm[l]);
     assign take_imm[l] = phase != 1'(l) && want_imm[l] && !(want_cq[l] && !prefer_imm[l]);
@@ -150,9 +153,14 @@ module tcam_splitter
   end
 
   // Pick in the slot
-  assign cq_re  = grant_cq & ~cq_empty;
-  assign imm_re = grant_imm & ~imm_empty;
-  assign pick   = cq_re | imm_re;
+  // The link is taken from the grant, not from phase, so that an upset in phase cannot pair one link's
+  // read with the other link's head
+  logic slot_link;
+
+  assign slot_link = grant_cq[1] || grant_imm[1];
+  assign cq_re     = grant_cq & ~cq_empty;
+  assign imm_re    = grant_imm & ~imm_empty;
+  assign pick      = cq_re | imm_re;
 
   typedef struct packed {
     logic        valid;
@@ -165,31 +173,31 @@ module tcam_splitter
   } sel_t;
 
   sel_t sel_now;
-  sel_t sel_pipe [1:RB_READ_LATENCY+1];
+  sel_t [RB_READ_LATENCY+1:1] sel_pipe;
   sel_t rd_stage;
 
   always_comb begin
     sel_now         = '0;
     sel_now.valid   = |pick;
     sel_now.is_imm  = |imm_re;
-    sel_now.link    = phase;
-    sel_now.cmp     = cq_head[phase];
-    sel_now.pairs   = cq_pairs[phase];
-    sel_now.imm     = imm_head[phase];
-    sel_now.imm_bad = imm_bad[phase];
+    sel_now.link    = slot_link;
+    sel_now.cmp     = cq_head[slot_link];
+    sel_now.pairs   = cq_pairs[slot_link];
+    sel_now.imm     = imm_head[slot_link];
+    sel_now.imm_bad = imm_bad[slot_link];
   end
 
   // The read reaches 64 block RAMs across the die, so it leaves from registers
   always_ff @(posedge clk) begin
     if (rst) rb_re <= 1'b0;
     else     rb_re <= |cq_re;
-    rb_raddr <= {cq_head[phase].link, cq_head[phase].context_id};
+    rb_raddr <= {cq_head[slot_link].link, cq_head[slot_link].context_id};
   end
 
   // RETIRE
   // The row is read a cycle later, and the processor cannot reuse the context before it has the result
   assign ret_we    = cq_re;
-  assign ret_wdata = cq_head[phase].context_id;
+  assign ret_wdata = cq_head[slot_link].context_id;
 
   // The response buffer word arrives with the last stage, behind the read register
   always_ff @(posedge clk) begin
@@ -204,12 +212,11 @@ module tcam_splitter
   assign rd_stage = sel_pipe[RB_READ_LATENCY+1];
 
   // The epoch is compared a stage early, to keep the synchronizer off the lane status logic
-  sel_t rd_next;
   logic rd_stale;
 
-  assign rd_next = sel_pipe[RB_READ_LATENCY];
-
-  always_ff @(posedge clk) rd_stale <= rd_next.cmp.epoch != epoch[rd_next.link];
+  always_ff @(posedge clk) begin
+    rd_stale <= sel_pipe[RB_READ_LATENCY].cmp.epoch != epoch[sel_pipe[RB_READ_LATENCY].link];
+  end
 
   // LANE STATUS
   typedef struct packed {
@@ -365,7 +372,7 @@ module tcam_splitter
 
     tcam_small_fifo #(.DW(164), .AW(2), .OUTPUT_REGISTER(1'b0), .ECC(1'b0)) u_stage (
       .clk(clk), .rst(rst), .we(packed_valid && packed_link == 1'(l)), .wdata({packed_bits, packed_words}),
-      .re(take), .rdata(stage_head), .empty(stage_empty), .level()
+      .re(take), .rdata(stage_head), .empty(stage_empty), .ahead(), .level()
     );
 
     assign {stage_bits, stage_words} = stage_head;

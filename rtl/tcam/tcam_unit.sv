@@ -143,7 +143,7 @@ module tcam_unit
 
     tcam_small_fifo #(.DW(9), .AW(4)) u_skid (
       .clk(tcam_clk), .rst(tcam_rst), .we(release_we[l]), .wdata(release_wdata),
-      .re(!rel_full[l]), .rdata(head), .empty(empty), .level(level)
+      .re(!rel_full[l]), .rdata(head), .empty(empty), .ahead(), .level(level)
     );
 
     assign rel_we[l]       = !empty && !rel_full[l];

@@ -23,6 +23,8 @@ module small_fifo_harness #(
   logic          re;
   logic [DW-1:0] gold_rdata;
   logic          gold_empty;
+  logic          gold_ahead;
+  bit            promised;       // ahead without a read, so the head must be valid after the edge
   logic [AW:0]   gold_level;
   logic          gold_corr;
   logic          gold_uncorr;
@@ -33,7 +35,7 @@ module small_fifo_harness #(
   logic          hit_uncorr;
 
   tcam_small_fifo #(.DW(DW), .AW(AW), .OUTPUT_REGISTER(OUTPUT_REGISTER), .ECC(ECC)) u_gold (
-    .clk, .rst, .we, .wdata, .re, .rdata(gold_rdata), .empty(gold_empty), .level(gold_level),
+    .clk, .rst, .we, .wdata, .re, .rdata(gold_rdata), .empty(gold_empty), .ahead(gold_ahead), .level(gold_level),
     .corr_event(gold_corr), .uncorr_event(gold_uncorr)
   );
 
@@ -87,6 +89,11 @@ module small_fifo_harness #(
         case_bad = 1'b1;
       end
     end
+    if (promised && gold_empty) begin
+      if (!case_bad) $display("ahead DW=%0d AW=%0d out=%0d at %0t: head empty", DW, AW, OUTPUT_REGISTER, $time);
+      case_bad = 1'b1;
+    end
+    promised = gold_ahead && !re;
     if (check_golden) begin
       int size_before;
       size_before = model.size();
@@ -235,6 +242,7 @@ module small_fifo_harness #(
     corr_seen   = 0;
     uncorr_seen = 0;
     model_full  = 1'b0;
+    promised    = 1'b0;
     fill_target = DEPTH / 2;
     rst   = 1'b1;
     we    = 1'b0;
