@@ -94,12 +94,11 @@ module tcam_small_fifo #(
   // Full is registered from the level and the push, without the read of the same cycle, so it may stay set
   // a cycle after a read. Every writer keeps to its own level limit, which ends below the depth, so the flag
   // only guards against an overflow and never refuses a write. It is held three times like the pointers.
-  logic [AW+1:0] level_after;
-  logic [2:0]    full_copy;
-  logic          full_next;
+  logic [2:0] full_copy;
+  logic       full_next;
 
-  assign level_after = (AW + 2)'(level) + (AW + 2)'(push);
-  assign full_next   = level_after >= (AW + 2)'(2**AW);
+  // The level never exceeds the depth, and push only selects between the two compares
+  assign full_next = level[AW] || (level == (AW + 1)'(2**AW - 1) && push);
 
   for (genvar k = 0; k < 3; k++) begin : g_full
     tcam_reg_cell #(.W(1)) u_full (.clk, .rst, .d(full_next), .q(full_copy[k]));
