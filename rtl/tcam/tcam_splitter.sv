@@ -94,9 +94,9 @@ module tcam_splitter
   end
 
   // SOURCE SELECTION
-  // Each link may have four packets between selection and its emitter, which its four staging entries can
-  // always take, so a link never holds up the other. Four cover the eight cycles from selection to the
-  // emitter at one packet per two cycles.
+  // Each link may have five packets between selection and its emitter, which its eight staging entries can
+  // always take, so a link never holds up the other. Five cover the ten cycles from a pick to the grant that
+  // its departure for the emitter frees, at one packet per two cycles.
   //
   // Link 0 is picked only while phase is 0 and link 1 only while it is 1. The grant is decided from the
   // link's own state in the cycle before its slot and registered, which keeps the retire FIFO's level compare
@@ -123,9 +123,7 @@ module tcam_splitter
 
   assign imm_head  = imm_rdata;
   assign imm_bad   = imm_rerr;
-  // A packet that leaves for the emitter in the decision cycle frees its place for the slot, which keeps the
-  // eight-cycle loop from selection to the emitter and back at one packet per slot
-  assign link_open = {inflight[1] != 3'd4 || unreserve[1], inflight[0] != 3'd4 || unreserve[0]};
+  assign link_open = {inflight[1] < 3'd5, inflight[0] < 3'd5};
 
   // Grant for the next slot
   for (genvar l = 0; l < 2; l++) begin : g_grant
@@ -370,7 +368,7 @@ module tcam_splitter
     logic [159:0] stage_bits;
     logic [3:0]   stage_words;
 
-    tcam_small_fifo #(.DW(164), .AW(2), .OUTPUT_REGISTER(1'b0), .ECC(1'b0)) u_stage (
+    tcam_small_fifo #(.DW(164), .AW(3), .OUTPUT_REGISTER(1'b0), .ECC(1'b0)) u_stage (
       .clk(clk), .rst(rst), .we(packed_valid && packed_link == 1'(l)), .wdata({packed_bits, packed_words}),
       .re(take), .rdata(stage_head), .empty(stage_empty), .ahead(), .level()
     );

@@ -198,8 +198,8 @@ module tb_splitter;
 
         // Registered grants
         if (dut.grant_cq[l] && dut.cq_empty[l]) check(0, $sformatf("link %0d completion granted from an empty queue", l));
-        if ((dut.grant_cq[l] || dut.grant_imm[l]) && (dut.phase != 1'(l) || dut.inflight[l] == 3'd4))
-          check(0, $sformatf("link %0d granted outside its slot or with four packets in flight", l));
+        if ((dut.grant_cq[l] || dut.grant_imm[l]) && (dut.phase != 1'(l) || dut.inflight[l] >= 3'd5))
+          check(0, $sformatf("link %0d granted outside its slot or with five packets in flight", l));
         if (res_we[l]) begin
           logic [41:0] wd;
           wd = res_wdata[l];
