@@ -4,7 +4,8 @@ module ecc_ram #(
   parameter int AW              = 9,
   parameter bit SCRUB_WRITEBACK = 1'b1,  // only where clk_a and clk_b are the same clock
   parameter int READ_LATENCY    = 2,     // 3 adds a register behind the RAM, for deep RAMs, 4 one ahead of it too
-  parameter bit WRITE_REGISTER  = 1'b0   // 1 writes the RAM a cycle late from registers, without write-back
+  parameter bit WRITE_REGISTER  = 1'b0,  // 1 writes the RAM a cycle late from registers, without write-back
+  parameter bit READ_REQUEST_REGISTER = 1'b0  // with READ_LATENCY 4, register the user read ahead of the scrub arbitration
 ) (
   input  logic          clk_a,
   input  logic          rst_a,
@@ -129,9 +130,31 @@ module ecc_ram #(
   cdc_static #(.W(24)) u_scrub_period (.dst_clk(clk_b), .src_bus(scrub_interval), .dst_bus(scrub_period));
 
   // READ PORT: USER READS, THEN SCRUB READS
-  assign scrub_rd    = scrub_due && !re_b;
-  assign port_b_re   = re_b || scrub_rd;
-  assign port_b_addr = re_b ? addr_b : scrub_addr;
+  // A reader far from the RAM can have its read enable and address registered before the scrub arbitration, so
+  // only those two registers reach the scrub state and the block RAM's clock enable and address pins. The
+  // latency is that of the address stage, which this option replaces.
+  logic          user_re;
+  logic [AW-1:0] user_addr;
+
+  if (READ_REQUEST_REGISTER) begin : g_request_stage
+    if (READ_LATENCY != 4) begin : g_option_error
+      $fatal(1, "ecc_ram: READ_REQUEST_REGISTER needs READ_LATENCY 4");
+    end
+
+    initial user_re = 1'b0;
+
+    always_ff @(posedge clk_b) begin
+      user_re   <= re_b;
+      user_addr <= addr_b;
+    end
+  end else begin : g_request_direct
+    assign user_re   = re_b;
+    assign user_addr = addr_b;
+  end
+
+  assign scrub_rd    = scrub_due && !user_re;
+  assign port_b_re   = user_re || scrub_rd;
+  assign port_b_addr = user_re ? user_addr : scrub_addr;
 
   // ADDRESS STAGE
   // A RAM far from its reader takes the arbitrated enable and address from registers, so the reader's logic
@@ -142,7 +165,7 @@ module ecc_ram #(
   logic          scrub_rd_q;
   logic [AW-1:0] scrub_addr_q;
 
-  if (READ_LATENCY == 4) begin : g_addr_stage
+  if (READ_LATENCY == 4 && !READ_REQUEST_REGISTER) begin : g_addr_stage
     initial begin
       ram_re     = 1'b0;
       user_rd    = 1'b0;
@@ -159,7 +182,7 @@ module ecc_ram #(
   end else begin : g_addr_direct
     assign ram_re       = port_b_re;
     assign ram_addr     = port_b_addr;
-    assign user_rd      = re_b;
+    assign user_rd      = user_re;
     assign scrub_rd_q   = scrub_rd;
     assign scrub_addr_q = scrub_addr;
   end
@@ -209,11 +232,16 @@ module ecc_ram #(
     scrub_check_d1 <= ^{scrub_rd_q, scrub_addr_q};
   end
 
+  logic scrub_corr;
+  logic scrub_uncorr;
+
   always_ff @(posedge clk_b) begin
-    rvalid_b  <= user_late;
-    rdata_b   <= dec_data;
-    rcorr_b   <= user_late && dec_corr;
-    runcorr_b <= user_late && dec_uncorr;
+    rvalid_b     <= user_late;
+    rdata_b      <= dec_data;
+    rcorr_b      <= user_late && dec_corr;
+    runcorr_b    <= user_late && dec_uncorr;
+    scrub_corr   <= scrub_late && dec_corr;
+    scrub_uncorr <= scrub_late && dec_uncorr;
   end
 
   // SCRUB WRITE-BACK
@@ -307,11 +335,12 @@ module ecc_ram #(
   end
 
   // ERROR EVENTS INTO THE WRITE-SIDE COUNTERS
-  // The events are registered before the counters, to keep the decoder off the counter enables. Gray
-  // counters step at most once per read cycle, so the counting side never misses an event.
+  // The events are taken from the registered decoder flags, a cycle after the read data, so the decoder ends at
+  // registers beside the RAM and not at the event logic. Gray counters step at most once per read cycle, so the
+  // counting side never misses an event.
   always_ff @(posedge clk_b) begin
-    corr_event   <= ((user_late || scrub_late) && dec_corr) || (SCRUB_WRITEBACK && wb_dropped);
-    uncorr_event <= (user_late || scrub_late) && dec_uncorr;
+    corr_event   <= rcorr_b || scrub_corr || (SCRUB_WRITEBACK && wb_dropped);
+    uncorr_event <= runcorr_b || scrub_uncorr;
   end
 
   always_ff @(posedge clk_b) begin
@@ -328,6 +357,10 @@ module ecc_ram #(
     uncorr_gray = '0;
     corr_event   = 1'b0;
     uncorr_event = 1'b0;
+    rcorr_b      = 1'b0;
+    runcorr_b    = 1'b0;
+    scrub_corr   = 1'b0;
+    scrub_uncorr = 1'b0;
     user_pipe   = '0;
     scrub_pipe  = '0;
     scrub_due   = 1'b0;

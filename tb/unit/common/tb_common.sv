@@ -401,6 +401,21 @@ module tb_common;
     .corr_count(ram4_corr_count), .uncorr_count(ram4_uncorr_count)
   );
 
+  // Four-cycle RAM with the user read registered ahead of the scrub arbitration
+  logic [28:0]   ram4r_rdata;
+  logic          ram4r_rvalid;
+  logic          ram4r_rcorr;
+  logic          ram4r_runcorr;
+  logic [15:0]   ram4r_corr_count;
+  logic [15:0]   ram4r_uncorr_count;
+
+  ecc_ram #(.DW(29), .AW(6), .READ_LATENCY(4), .READ_REQUEST_REGISTER(1'b1)) u_ram4r (
+    .clk_a(wclk), .rst_a(wrst), .we_a(ram_we), .addr_a(ram_waddr), .wdata_a(ram_wdata),
+    .clk_b(wclk), .re_b(ram4_re), .addr_b(ram_raddr3), .rdata_b(ram4r_rdata), .rvalid_b(ram4r_rvalid),
+    .rcorr_b(ram4r_rcorr), .runcorr_b(ram4r_runcorr), .scrub_interval(24'd4),
+    .corr_count(ram4r_corr_count), .uncorr_count(ram4r_uncorr_count)
+  );
+
   // Registered write port, read on the same clock
   logic          ramw_we = 0;
   logic [5:0]    ramw_waddr = 0;
@@ -686,6 +701,8 @@ module tb_common;
     u_ram3.mem[9] = u_ram3.mem[9] ^ 36'h0_0000_0011;
     u_ram4.mem[5] = u_ram4.mem[5] ^ 36'h0_0100_0000;
     u_ram4.mem[9] = u_ram4.mem[9] ^ 36'h0_0000_0011;
+    u_ram4r.mem[5] = u_ram4r.mem[5] ^ 36'h0_0100_0000;
+    u_ram4r.mem[9] = u_ram4r.mem[9] ^ 36'h0_0000_0011;
     @(posedge wclk);
     ram3_re    <= 1'b1;
     ram4_re    <= 1'b1;
@@ -698,6 +715,8 @@ module tb_common;
     check(!ram4_rvalid, "four-cycle ecc ram holds its word a cycle longer");
     @(negedge wclk);
     check(ram4_rvalid && ram4_rcorr && ram4_rdata == 29'(5 * 7919), "four-cycle ecc ram corrects on read");
+    check(ram4r_rvalid && ram4r_rcorr && ram4r_rdata == 29'(5 * 7919),
+          "four-cycle ecc ram with a registered request corrects on read in the same cycle");
     @(posedge rclk);
     ram_re    <= 1'b1;
     ram_raddr <= 6'd5;
@@ -712,6 +731,92 @@ module tb_common;
           && ram3_uncorr_count >= 1, "three-cycle scrubber writes back and counts");
     check(u_ram4.mem[5][28:0] == 29'(5 * 7919) && u_ram4.mem[5] == u_ram.mem[5] && ram4_corr_count >= 2
           && ram4_uncorr_count >= 1, "four-cycle scrubber writes back and counts");
+    check(u_ram4r.mem[5][28:0] == 29'(5 * 7919) && u_ram4r.mem[5] == u_ram.mem[5] && ram4r_corr_count >= 2
+          && ram4r_uncorr_count >= 1, "request-registered scrubber writes back and counts");
+  endtask
+
+  // A scrub read never takes the read port in a cycle of a user read
+  int port_clashes = 0;
+
+  always @(posedge wclk) begin
+    if ((u_ram3.user_rd && u_ram3.scrub_rd_q) || (u_ram4.user_rd && u_ram4.scrub_rd_q)
+        || (u_ram4r.user_rd && u_ram4r.scrub_rd_q))
+      port_clashes++;
+  end
+
+  // Back-to-back reads of every word, with the scrubber running, return each word after exactly four cycles
+  // in both four-cycle variants. A scrub read may only take a cycle with no user read.
+  task automatic stream_tests();
+    int ok4;
+    int okr;
+    ok4 = 0;
+    okr = 0;
+    @(posedge wclk);
+    #1;
+    for (int cycle = 0; cycle < 64 + 4; cycle++) begin
+      if (cycle < 64) begin
+        ram4_re    = 1'b1;
+        ram_raddr3 = 6'(cycle);
+      end else begin
+        ram4_re = 1'b0;
+      end
+      @(posedge wclk);
+      #1;
+      if (cycle >= 3) begin
+        // word 9 carries a double error
+        if (ram4_rvalid && (cycle - 3 == 9 ? ram4_runcorr : ram4_rdata == 29'((cycle - 3) * 7919))) ok4++;
+        if (ram4r_rvalid && (cycle - 3 == 9 ? ram4r_runcorr : ram4r_rdata == 29'((cycle - 3) * 7919))) okr++;
+      end
+    end
+    check(ok4 == 64, $sformatf("four-cycle ecc ram streams 64 reads, %0d right", ok4));
+    check(okr == 64, $sformatf("request-registered ecc ram streams 64 reads, %0d right", okr));
+    check(!ram4r_rvalid, "request-registered ecc ram: no read valid after the stream");
+    check(port_clashes == 0, $sformatf("no scrub read shares a cycle with a user read (%0d did)", port_clashes));
+  endtask
+
+  // STATIC CROSSING
+  logic [11:0] static_src = '0;
+  logic [11:0] static_dst;
+  logic        static_mixed = 1'b0;
+  logic [11:0] static_last = '0;
+
+  cdc_static #(.W(12)) u_static (.dst_clk(rclk), .src_bus(static_src), .dst_bus(static_dst));
+
+  // The output only ever holds a value that the source held, never a mix of two
+  always @(posedge rclk) begin
+    static_last <= static_dst;
+    if (static_dst != static_last && static_dst != 12'h5A5 && static_dst != 12'h0F0 && static_dst != 12'h000)
+      static_mixed <= 1'b1;
+  end
+
+  task automatic static_tests();
+    int lag;
+    logic changed_early;
+    @(posedge rclk);
+    #1;
+    static_src = 12'h5A5;
+    lag = 0;
+    while (static_dst != 12'h5A5 && lag < 10) begin
+      @(posedge rclk);
+      #1;
+      lag++;
+    end
+    check(static_dst == 12'h5A5 && lag >= 4 && lag <= 5,
+          $sformatf("static crossing takes a new value after %0d read clock cycles", lag));
+
+    // A source that changes every read cycle is never taken
+    changed_early = 1'b0;
+    for (int i = 0; i < 20; i++) begin
+      static_src = (i % 2 == 0) ? 12'h0F0 : 12'hF0F;
+      @(posedge rclk);
+      #1;
+      if (static_dst != 12'h5A5) changed_early = 1'b1;
+    end
+    check(!changed_early, "static crossing holds its value while the source toggles every cycle");
+    static_src = 12'h0F0;
+    repeat (8) @(posedge rclk);
+    #1;
+    check(static_dst == 12'h0F0 && !static_mixed, "static crossing settles on the last source value, never a mix");
   endtask
 
   initial begin
@@ -721,6 +826,8 @@ module tb_common;
     wrst = 0;
     rrst = 0;
     ram_tests();
+    stream_tests();
+    static_tests();
     cancel_tests();
     write_register_tests();
     guard_tests();
