@@ -8,7 +8,7 @@ package tcam_pkg;
   localparam int LATE_WINDOW = 120;  // most tags outstanding, so tag distances stay unambiguous
   localparam int BQ_DEPTH    = 8;    // beats waiting for their lanes
   localparam int WIN_DEPTH   = 8;    // lanes read ahead from the tag map
-  localparam int TM_LATENCY  = 4;    // tag map read latency, address registered ahead of the RAM
+  localparam int TM_LATENCY  = 5;    // read decision to tag map data: issue, request, RAM, decode, output
 
   // TAG MAP ENTRY, ONE PER ISSUED LANE
   typedef struct packed {
@@ -69,6 +69,7 @@ package tcam_pkg;
     logic [2:0]           win_head;      // data slot of the head lane
     logic [2:0]           win_tail;      // data slot of the next lane to arrive
     logic [WIN_DEPTH-1:0] win_occ;       // thermometer: bit i set when more than i lanes wait
+    logic [WIN_DEPTH-1:0] win_used;      // thermometer of lanes waiting plus tag map reads in flight
     lane_ctl_t [WIN_DEPTH-1:0] win;      // head lane in slot 0
     logic [2:0]           bq_head;       // data slot of the head beat
     logic [2:0]           bq_tail;

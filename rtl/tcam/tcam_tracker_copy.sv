@@ -127,8 +127,10 @@ module tcam_tracker_copy
   assign beat_push = beat_take && !v.bq_occ[BQ_DEPTH-1];
 
   // TAG MAP READ AHEAD
-  // Eight window slots cover the three-cycle read latency and the two cycles before a lane can match, so
-  // one lane per cycle can be retired.
+  // A read is decided here and issued from a register a cycle later, and the tag map registers it once more
+  // ahead of its scrub arbitration, so the read enable crosses to the block RAMs from registers. Eight window
+  // slots cover the five cycles from the decision to the data, the two cycles before a lane can match and
+  // its retiring cycle, so one lane per cycle can be retired.
   lane_ctl_t arrive_key;
   logic      arrive;
 
@@ -167,11 +169,20 @@ module tcam_tracker_copy
 
   assign tm_avail = tm_many_q || (tm_one_q && (!v.rd_pipe[0] || entry_q)) || (!tm_many_q && !tm_one_q && entry_q);
 
-  // Reads go on while the lanes waiting and the reads in flight can never overfill the window
-  assign win_room = !v.win_occ[WIN_DEPTH - TM_LATENCY - 1];
-  assign tm_re    = !rst && tm_avail && win_room;
-  assign tm_raddr = v.rp;
-  assign arrive   = v.rd_pipe[TM_LATENCY-1];
+  // A read takes a window slot when it is decided and the slot is freed when its lane retires, so reads go on
+  // while any slot is free. The read leaves from rd_pipe[0], and its address from a register of this copy,
+  // which the output vote covers.
+  logic                 tm_decide;
+  logic [TAGMAP_AW-1:0] raddr_q;
+
+  assign win_room  = !v.win_used[WIN_DEPTH-1];
+  assign tm_decide = !rst && tm_avail && win_room;
+  assign arrive    = v.rd_pipe[TM_LATENCY-1];
+
+  always_ff @(posedge clk) raddr_q <= v.rp;
+
+  assign tm_re    = own.rd_pipe[0];
+  assign tm_raddr = raddr_q;
 
   // A free slot holds zeros unless a lane arrives, so the head flags need no occupancy term. A lane whose
   // entry is uncorrectable completes at once from its name word, and its beat, if one comes, is counted late.
@@ -328,10 +339,10 @@ module tcam_tracker_copy
     n          = v;
     n.now      = v.now + 1'b1;
     n.wp       = v.wp + TAGMAP_AW'(ev_entry);
-    n.rp       = v.rp + TAGMAP_AW'(tm_re);
+    n.rp       = v.rp + TAGMAP_AW'(tm_decide);
     n.next_tag = v.next_tag + TAG_BITS'(ev_tag);
-    n.rd_pipe  = {v.rd_pipe[TM_LATENCY-2:0], tm_re};
-    n.pending  = tm_re || v.rd_pipe[TM_LATENCY-2:0] != '0 || ev_entry || v.rp != v.wp;
+    n.rd_pipe  = {v.rd_pipe[TM_LATENCY-2:0], tm_decide};
+    n.pending  = tm_decide || v.rd_pipe[TM_LATENCY-2:0] != '0 || ev_entry || v.rp != v.wp;
 
     // The credit count is kept in Gray code and steps once per cycle at most, so the packer can
     // synchronize the register outputs directly
@@ -347,6 +358,7 @@ module tcam_tracker_copy
     n.win_tail = v.win_tail + 3'(arrive);
     n.bq_tail  = v.bq_tail + 3'(beat_push);
     n.win_occ  = occ_step(v.win_occ, arrive, pop_entry);
+    n.win_used = occ_step(v.win_used, tm_decide, pop_entry);
     n.bq_head  = v.bq_head + 3'(pop_beat);
     n.bq_occ   = occ_step(v.bq_occ, beat_push, pop_beat);
     n.match      = pop_entry ? (pop_beat ? match_after[1][1] : match_after[1][0])
@@ -532,9 +544,19 @@ module tcam_tracker_copy
   assign cmp_parity = ^{1'b1, cmp_data, cmp_pairs};
 
   // VOTER MISMATCHES OF THIS COPY
+  // The reset mismatch and the OR of the chunk flags are registered on their own, so the reset vote, which
+  // reads the other copies' synchronizers, and the wide OR stay off the counter's enable.
+  logic rst_mismatch_q;
+  logic mismatch_seen;
+
+  always_ff @(posedge clk) begin
+    rst_mismatch_q <= rst_mismatch;
+    mismatch_seen  <= chunk_mismatch_q != '0 || rst_mismatch_q;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) mismatch_count <= '0;
-    else if ((chunk_mismatch_q != '0 || rst_mismatch) && mismatch_count != 16'hFFFF)
+    else if (mismatch_seen && mismatch_count != 16'hFFFF)
       mismatch_count <= mismatch_count + 1'b1;
   end
 

@@ -219,7 +219,8 @@ module tcam_unit
 
   // A tag map word is read back within the response timeout of being written, so the scrubber only counts
   // errors here. Writing back would put a decoder and an encoder of 76 bits in one cycle.
-  ecc_ram #(.DW($bits(tag_entry_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_map (
+  ecc_ram #(.DW($bits(tag_entry_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY - 1),
+            .READ_REQUEST_REGISTER(1'b1)) u_tag_map (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_wdata),
     .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_rbits), .rvalid_b(),
     .rcorr_b(), .runcorr_b(tm_runcorr), .scrub_interval(scrub_interval),
@@ -229,7 +230,8 @@ module tcam_unit
   // Name words in a block RAM of their own, written and read with the entries
   assign tm_name_wdata = {tm_wdata.info, tm_wdata.nseg_minus1, tm_wdata.pairs};
 
-  ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY)) u_tag_name (
+  ecc_ram #(.DW($bits(tag_name_t)), .AW(TAGMAP_AW), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(TM_LATENCY - 1),
+            .READ_REQUEST_REGISTER(1'b1)) u_tag_name (
     .clk_a(tcam_clk), .rst_a(tcam_rst), .we_a(tm_we), .addr_a(tm_waddr), .wdata_a(tm_name_wdata),
     .clk_b(tcam_clk), .re_b(tm_re), .addr_b(tm_raddr), .rdata_b(tm_name_bits), .rvalid_b(),
     .rcorr_b(), .runcorr_b(tm_name_uncorr), .scrub_interval(scrub_interval),
