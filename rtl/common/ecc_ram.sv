@@ -152,8 +152,10 @@ module ecc_ram #(
     assign user_addr = addr_b;
   end
 
+  // With the request registered, the block RAM reads in every cycle, which keeps the arbitration off its clock
+  // enable. The read and scrub pipes mark the cycles whose word is used.
   assign scrub_rd    = scrub_due && !user_re;
-  assign port_b_re   = user_re || scrub_rd;
+  assign port_b_re   = READ_REQUEST_REGISTER || user_re || scrub_rd;
   assign port_b_addr = user_re ? user_addr : scrub_addr;
 
   // ADDRESS STAGE

@@ -129,10 +129,13 @@ module tcam_tracker
 
   // EVENT COUNTERS
   // The counts are diagnostics read on the register port, so one set counts the voted events.
+  logic             rst_voted;
   logic             rst;
   logic [5:0][15:0] counts;
 
-  tmr_vote #(.W(1)) u_rst_vote (.a(rst_sync[0]), .b(rst_sync[1]), .c(rst_sync[2]), .y(rst), .mismatch());
+  tmr_vote #(.W(1)) u_rst_vote (.a(rst_sync[0]), .b(rst_sync[1]), .c(rst_sync[2]), .y(rst_voted), .mismatch());
+
+  always_ff @(posedge clk) rst <= rst_voted;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 6; i++) begin

@@ -47,13 +47,19 @@ module tcam_tracker_copy
   // RESET
   // Each copy synchronizes the reset itself and then votes the three synchronized resets, so an
   // upset in one synchronizer cannot reset the unit and every copy leaves reset in the same cycle.
+  logic rst_voted;
   logic rst;
   logic rst_mismatch;
 
   // Eight stages keep the tracker in reset until the five response stages, which have no reset, have
   // passed on every beat captured before a PLL_C relock.
   reset_sync #(.STAGES(8)) u_rst (.clk(clk), .arst(arst), .rst(rst_sync));
-  tmr_vote #(.W(1)) u_rst_vote (.a(rst_sync), .b(rst_other[0]), .c(rst_other[1]), .y(rst), .mismatch(rst_mismatch));
+  tmr_vote #(.W(1)) u_rst_vote (.a(rst_sync), .b(rst_other[0]), .c(rst_other[1]), .y(rst_voted), .mismatch(rst_mismatch));
+
+  // The voted reset is registered once in each copy, so its fan-out over the copy starts at a flip-flop and
+  // not at the route from the other zones. An upset there resets this copy alone for a cycle, which the
+  // vote restores.
+  always_ff @(posedge clk) rst <= rst_voted;
 
   // VOTED STATE
   // The state is voted in chunks whose disagreement flags are registered before they are combined,
