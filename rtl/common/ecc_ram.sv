@@ -152,10 +152,8 @@ module ecc_ram #(
     assign user_addr = addr_b;
   end
 
-  // With the request registered, the block RAM reads in every cycle, which keeps the arbitration off its clock
-  // enable. The read and scrub pipes mark the cycles whose word is used.
   assign scrub_rd    = scrub_due && !user_re;
-  assign port_b_re   = READ_REQUEST_REGISTER || user_re || scrub_rd;
+  assign port_b_re   = user_re || scrub_rd;
   assign port_b_addr = user_re ? user_addr : scrub_addr;
 
   // ADDRESS STAGE
@@ -189,8 +187,10 @@ module ecc_ram #(
     assign scrub_addr_q = scrub_addr;
   end
 
+  // With the request registered, the block RAM reads in every cycle, which keeps the arbitration off its clock
+  // enable. The read and scrub pipes mark the cycles whose word is used, and ram_re still marks those reads.
   always_ff @(posedge clk_b) begin
-    if (ram_re) q_b <= mem[ram_addr];
+    if (ram_re || READ_REQUEST_REGISTER) q_b <= mem[ram_addr];
   end
 
   // LATENCY STAGE
