@@ -234,6 +234,11 @@ module ecc_ram #(
     scrub_check_d1 <= ^{scrub_rd_q, scrub_addr_q};
   end
 
+  // The decoder flags for the scrubber are registered without their qualifier, so the decoder ends at a
+  // flip-flop beside its last LUT, and the scrub read is applied a cycle later.
+  logic dec_corr_q;
+  logic dec_uncorr_q;
+  logic scrub_late_q;
   logic scrub_corr;
   logic scrub_uncorr;
 
@@ -242,9 +247,13 @@ module ecc_ram #(
     rdata_b      <= dec_data;
     rcorr_b      <= user_late && dec_corr;
     runcorr_b    <= user_late && dec_uncorr;
-    scrub_corr   <= scrub_late && dec_corr;
-    scrub_uncorr <= scrub_late && dec_uncorr;
+    dec_corr_q   <= dec_corr;
+    dec_uncorr_q <= dec_uncorr;
+    scrub_late_q <= scrub_late;
   end
+
+  assign scrub_corr   = scrub_late_q && dec_corr_q;
+  assign scrub_uncorr = scrub_late_q && dec_uncorr_q;
 
   // SCRUB WRITE-BACK
   // The corrected word is registered before it is encoded again, so the write-back is decided a cycle after
@@ -361,8 +370,7 @@ module ecc_ram #(
     uncorr_event = 1'b0;
     rcorr_b      = 1'b0;
     runcorr_b    = 1'b0;
-    scrub_corr   = 1'b0;
-    scrub_uncorr = 1'b0;
+    scrub_late_q = 1'b0;
     user_pipe   = '0;
     scrub_pipe  = '0;
     scrub_due   = 1'b0;
