@@ -75,6 +75,10 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant2.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant2.log > /dev/null || \
 	    { echo "tb_tcam_unit did not report an unknown output"; exit 1; }
+	@$(VVP) -n $(TCAM_BUILD)/tb_tcam_unit.vvp +plant=3 > $(TCAM_BUILD)/tb_tcam_unit.plant3.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant3.log | tail -n 1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant3.log > /dev/null || \
+	    { echo "tb_tcam_unit did not report a response buffer read racing its write"; exit 1; }
 	@mkdir -p $(TCAM_BUILD)/mutant
 	@sed "s/lane_ahead ? 3'b001 : 3'b010/lane_ahead ? 3'b010 : 3'b001/" rtl/tcam/tcam_tracker_copy.sv \
 	  > $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv

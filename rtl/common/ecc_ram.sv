@@ -4,13 +4,14 @@ module ecc_ram #(
   parameter int AW              = 9,
   parameter bit SCRUB_WRITEBACK = 1'b1,  // only where clk_a and clk_b are the same clock
   parameter int READ_LATENCY    = 2,     // 3 adds a register behind the RAM, for deep RAMs, 4 one ahead of it too
-  parameter bit WRITE_REGISTER  = 1'b0   // 1 writes the RAM a cycle late from registers, without write-back
+  parameter bit WRITE_REGISTER  = 1'b0,  // 1 writes the RAM a cycle late from registers, without write-back
+  parameter bit ENCODED_WRITE   = 1'b0   // 1 takes wdata_a as a finished codeword
 ) (
   input  logic          clk_a,
   input  logic          rst_a,
   input  logic          we_a,
   input  logic [AW-1:0] addr_a,
-  input  logic [DW-1:0] wdata_a,
+  input  logic [(ENCODED_WRITE ? kt_pkg::secded_cw(DW) : DW)-1:0] wdata_a,
 
   input  logic          clk_b,
   input  logic          re_b,
@@ -80,7 +81,11 @@ module ecc_ram #(
   logic          uncorr_step;
 
   // WRITE PORT: USER WRITES, THEN SCRUB WRITE-BACKS
-  secded_enc #(.DW(DW)) u_enc (.data(wdata_a), .code(wcode));
+  logic [CW-1:0] wcode_local;
+
+  secded_enc #(.DW(DW)) u_enc (.data(DW'(wdata_a)), .code(wcode_local));
+
+  assign wcode = ENCODED_WRITE ? CW'(wdata_a) : wcode_local;
 
   assign wb_go       = SCRUB_WRITEBACK && wb_pending && wb_intact && !we_a;
   assign port_a_we   = we_a || wb_go;

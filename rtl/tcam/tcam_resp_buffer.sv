@@ -25,21 +25,43 @@ module tcam_resp_buffer
   output logic [3:0][15:0]     uncorr_count
 );
 
+  localparam int CW = secded_cw($bits(resp_word_t));
+
   logic [3:0] bank_rvalid;
 
+  // WRITE STAGE
+  // The tracker word is encoded once and registered with its row and a write enable per bank, so only
+  // routing lies between this stage and the bank write registers across the die. A write therefore lands two
+  // cycles after `we`, which is still a cycle ahead of the splitter's read of the last lane. An upset in the
+  // staged codeword is corrected on the read like one in the RAM.
+  logic [3:0]    stage_we;
+  logic [12:0]   stage_addr;
+  logic [CW-1:0] stage_code;
+  logic [CW-1:0] wcode;
+
+  secded_enc #(.DW($bits(resp_word_t))) u_enc (.data(wdata.word), .code(wcode));
+
+  always_ff @(posedge clk) begin
+    if (rst) stage_we <= '0;
+    else     for (int b = 0; b < 4; b++) stage_we[b] <= we && wdata.bank == 2'(b);
+    stage_addr <= {wdata.link, wdata.context_id};
+    stage_code <= wcode;
+  end
+
+  // BANKS
   // Every lane of a request writes its row before the splitter reads it, so a word that is used is at most
   // microseconds old and the scrubber only counts. A write-back would put the decoder and a second encoder
-  // in one cycle behind the deep RAM's output. The write enable and encoded word are registered in each bank
-  // and land a cycle after `we`, which is still a cycle ahead of the splitter's read of the last lane.
+  // in one cycle behind the deep RAM's output.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [28:0] bank_q;
 
-    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY), .WRITE_REGISTER(1'b1)) u_bank (
+    ecc_ram #(.DW(29), .AW(13), .SCRUB_WRITEBACK(1'b0), .READ_LATENCY(READ_LATENCY), .WRITE_REGISTER(1'b1),
+              .ENCODED_WRITE(1'b1)) u_bank (
       .clk_a          (clk),
       .rst_a          (rst),
-      .we_a           (we && wdata.bank == 2'(b)),
-      .addr_a         ({wdata.link, wdata.context_id}),
-      .wdata_a        (wdata.word),
+      .we_a           (stage_we[b]),
+      .addr_a         (stage_addr),
+      .wdata_a        (stage_code),
       .clk_b          (clk),
       .re_b           (re),
       .addr_b         (raddr),

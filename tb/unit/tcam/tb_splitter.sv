@@ -191,8 +191,9 @@ module tb_splitter;
     rb_wdata.word       <= w;
     @(posedge clk);
     rb_we <= 1'b0;
-    // The bank writes from its own register a cycle later, and an injected error must follow that write
-    @(posedge clk);
+    // The word passes the buffer's stage register and the bank's own write register, and an injected error
+    // must follow that write
+    repeat (2) @(posedge clk);
     #1;
   endtask
 

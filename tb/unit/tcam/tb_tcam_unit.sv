@@ -404,6 +404,29 @@ module tb_tcam_unit #(
     end
   end
 
+  // ROW WRITTEN AHEAD OF ITS READ
+  // A response buffer read must find no write to its row anywhere between the tracker and the block RAMs,
+  // because the RAM gives no defined word when a row is written and read at the same edge.
+  int row_races = 0;
+
+  function automatic bit row_hit(input logic we, input logic [12:0] waddr);
+    return we && waddr == dut.u_resp_buffer.raddr;
+  endfunction
+
+  always @(negedge tcam_clk) begin
+    if (!tcam_rst && dut.u_resp_buffer.re
+        && (row_hit(dut.rb_we, {dut.rb_wdata.link, dut.rb_wdata.context_id})
+            || row_hit(dut.rb_we_q, {dut.rb_wdata_q.link, dut.rb_wdata_q.context_id})
+            || row_hit(dut.u_resp_buffer.stage_we != 4'b0000, dut.u_resp_buffer.stage_addr)
+            || row_hit(dut.u_resp_buffer.g_bank[0].u_bank.mem_we, dut.u_resp_buffer.g_bank[0].u_bank.mem_addr)
+            || row_hit(dut.u_resp_buffer.g_bank[1].u_bank.mem_we, dut.u_resp_buffer.g_bank[1].u_bank.mem_addr)
+            || row_hit(dut.u_resp_buffer.g_bank[2].u_bank.mem_we, dut.u_resp_buffer.g_bank[2].u_bank.mem_addr)
+            || row_hit(dut.u_resp_buffer.g_bank[3].u_bank.mem_we, dut.u_resp_buffer.g_bank[3].u_bank.mem_addr))) begin
+      if (row_races < 3) $display("  row %h read with a write in flight at %0t", dut.u_resp_buffer.raddr, $time);
+      row_races++;
+    end
+  end
+
   always @(negedge tcam_clk) begin
     if (!tcam_rst) begin
       if (ret_we != 0) retire_seen++;
@@ -558,6 +581,23 @@ module tb_tcam_unit #(
           force tcam_par = 3'bxxx;
           #10ns;
           release tcam_par;
+        end
+      join_none
+    end
+    // Planted fault 3 reads a row while a write to it waits in the response buffer's stage register
+    if (plant == 3) begin
+      fork
+        begin
+          logic [12:0] row;
+          #20us;
+          do @(negedge tcam_clk); while (!dut.rb_we_q);
+          row = {dut.rb_wdata_q.link, dut.rb_wdata_q.context_id};
+          #1ns;
+          force dut.u_resp_buffer.re = 1'b1;
+          force dut.u_resp_buffer.raddr = row;
+          @(negedge tcam_clk) #1ns;
+          release dut.u_resp_buffer.re;
+          release dut.u_resp_buffer.raddr;
         end
       join_none
     end
@@ -951,6 +991,7 @@ module tb_tcam_unit #(
     check(overflow_count == 16'd0, "no beat queue overflow");
     check(mismatch_count == '0, "no voter mismatch");
     check(unknown_cycles == 0, $sformatf("%0d cycles with an unknown control output", unknown_cycles));
+    check(row_races == 0, $sformatf("%0d response buffer reads with a write to their row in flight", row_races));
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);
   end
