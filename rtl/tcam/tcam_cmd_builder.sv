@@ -82,6 +82,11 @@ module tcam_cmd_builder
 
   logic       write_busy;
   logic [1:0] writes_open;          // started and not yet past the point where a search may follow
+  logic [7:0] cur_desc_read;        // bit {k, l}: read of lane k goes to the descriptor RAM of link l
+  logic [7:0] cur_key_read;         // and to the key store of link l
+  cmd_desc_t  desc_next;
+  logic [7:0] desc_read_next;
+  logic [7:0] key_read_next;
 
   // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
   logic hold_q;
@@ -101,17 +106,36 @@ module tcam_cmd_builder
   assign cur_consumed = f == 3'd3 || drop_cur;
   assign desc_re      = !desc_empty && (!cur_valid || cur_consumed);
 
+  // The read port enables of each lane are decoded as the descriptor is taken, so that the frame start only
+  // selects among them on its way to the port registers by the RAMs
+  assign desc_next = cmd_desc_t'(desc_rdata[58:0]);
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_decode
+    logic lane_link;
+
+    assign lane_link = desc_next.is_write ? desc_next.lane[0].link : desc_next.lane[k].link;
+
+    for (genvar l = 0; l < 2; l++) begin : g_link
+      assign key_read_next[2*k+l]  = (desc_next.is_write || desc_next.lane_valid[k]) && lane_link == 1'(l);
+      assign desc_read_next[2*k+l] = key_read_next[2*k+l] && (!desc_next.is_write || k == 0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_valid <= 1'b0;
-      cur_bad   <= 1'b0;
-      cur       <= '0;
-      cur_db    <= '0;
+      cur_valid     <= 1'b0;
+      cur_bad       <= 1'b0;
+      cur           <= '0;
+      cur_db        <= '0;
+      cur_desc_read <= '0;
+      cur_key_read  <= '0;
     end else if (desc_re) begin
-      cur_valid <= 1'b1;
-      cur       <= cmd_desc_t'(desc_rdata[58:0]);
-      cur_db    <= desc_rdata[82:59];
-      cur_bad   <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
+      cur_valid     <= 1'b1;
+      cur           <= desc_next;
+      cur_db        <= desc_rdata[82:59];
+      cur_bad       <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
+      cur_desc_read <= desc_read_next;
+      cur_key_read  <= key_read_next;
     end else if (cur_consumed) begin
       cur_valid <= 1'b0;
     end
@@ -198,14 +222,18 @@ module tcam_cmd_builder
   end
 
   // READ PORT REGISTER
+  logic read_step;
+
+  assign read_step = f >= 3'd1 && f <= 3'd3;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dram_re <= '0;
       ks_re   <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        dram_re[l] <= rd_now.desc_read && rd_now.link == 1'(l);
-        ks_re[l]   <= rd_now.key_read && rd_now.link == 1'(l);
+        dram_re[l] <= start ? cur_desc_read[l] : read_step && cur_desc_read[{f[1:0], 1'(l)}];
+        ks_re[l]   <= start ? cur_key_read[l] : read_step && cur_key_read[{f[1:0], 1'(l)}];
       end
     end
     for (int l = 0; l < 2; l++) begin
@@ -448,9 +476,27 @@ module tcam_cmd_builder
     end
   end
 
+  // The tag map word comes from a register that always holds the lowest pending entry, so the entry
+  // multiplexer stays off the tag map encoders and block RAM inputs
+  tag_entry_t entry_head;
+  logic [3:0] entry_rest;
+
+  function automatic logic [1:0] lowest(input logic [3:0] bits);
+    lowest = 2'd0;
+    for (int k = 3; k >= 0; k--)
+      if (bits[k]) lowest = 2'(k);
+  endfunction
+
+  assign entry_rest = entry_pending & ~(4'b0001 << entry_k);
+
+  always_ff @(posedge clk) begin
+    if (entry_lanes != 4'b0000) entry_head <= entry_new[lowest(entry_lanes)];
+    else if (tm_we)             entry_head <= entry_buf[lowest(entry_rest)];
+  end
+
   assign tm_we    = entry_pending != 4'b0000;
   assign tm_addr  = tm_wp;
-  assign tm_wdata = entry_buf[entry_k];
+  assign tm_wdata = entry_head;
 
   // TRACKER EVENTS
   logic       ev_entry;
