@@ -32,7 +32,7 @@ module tcam_resp_buffer
   // WRITE STAGE
   // The tracker word is encoded once and registered with its row and a write enable per bank, so only
   // routing lies between this stage and the bank write registers across the die. A write therefore lands two
-  // cycles after `we`, which is still a cycle ahead of the splitter's read of the last lane. An upset in the
+  // cycles after `we`, still two cycles ahead of the splitter's earliest read of the row. An upset in the
   // staged codeword is corrected on the read like one in the RAM.
   logic [3:0]    stage_we;
   logic [12:0]   stage_addr;
