@@ -9,9 +9,11 @@ module tcam_resp_buffer
   input  logic                 rst,
   input  logic [23:0]          scrub_interval,
 
-  // TRACKER WRITE
+  // TRACKER WRITE, CHECKED HERE
   input  logic                 we,
   input  rb_write_t            wdata,
+  input  logic                 wparity,     // even parity over {1, wdata, wparity}
+  output logic                 write_bad,   // a write was dropped by its parity check, a cycle later
 
   // SPLITTER READ, ALL FOUR BANKS AT ONE ROW
   input  logic                 re,
@@ -30,23 +32,33 @@ module tcam_resp_buffer
   logic [3:0] bank_rvalid;
 
   // WRITE STAGE
-  // The tracker word is encoded once and registered with its row and a write enable per bank, so only
-  // routing lies between this stage and the bank write registers across the die. A write therefore lands two
-  // cycles after `we`, still two cycles ahead of the splitter's earliest read of the row. An upset in the
-  // staged codeword is corrected on the read like one in the RAM.
-  logic [3:0]    stage_we;
+  // The tracker word is encoded once and registered with its row, a bank select and three partial sums of its
+  // parity check. Each bank's write enable then needs one LUT ahead of its write register, so the check and the
+  // encoder stay on this side of the routes across the die. A write lands two cycles after `we`, still two
+  // cycles ahead of the splitter's earliest read of the row. An upset in the staged codeword is corrected on
+  // the read like one in the RAM.
+  logic [45:0]   checked;
+  logic [3:0]    stage_sel;
+  logic [2:0]    stage_sum;
+  logic          stage_ok;
   logic [12:0]   stage_addr;
   logic [CW-1:0] stage_code;
   logic [CW-1:0] wcode;
 
+  assign checked = {1'b1, wdata, wparity};
+
   secded_enc #(.DW($bits(resp_word_t))) u_enc (.data(wdata.word), .code(wcode));
 
   always_ff @(posedge clk) begin
-    if (rst) stage_we <= '0;
-    else     for (int b = 0; b < 4; b++) stage_we[b] <= we && wdata.bank == 2'(b);
+    if (rst) stage_sel <= '0;
+    else     for (int b = 0; b < 4; b++) stage_sel[b] <= we && wdata.bank == 2'(b);
+    stage_sum  <= {^checked[45:32], ^checked[31:16], ^checked[15:0]};
     stage_addr <= {wdata.link, wdata.context_id};
     stage_code <= wcode;
   end
+
+  assign stage_ok  = ^stage_sum == 1'b0;
+  assign write_bad = stage_sel != 4'b0000 && !stage_ok;
 
   // BANKS
   // Every lane of a request writes its row before the splitter reads it, so a word that is used is at most
@@ -59,7 +71,7 @@ module tcam_resp_buffer
               .ENCODED_WRITE(1'b1)) u_bank (
       .clk_a          (clk),
       .rst_a          (rst),
-      .we_a           (stage_we[b]),
+      .we_a           (stage_sel[b] && stage_ok),
       .addr_a         (stage_addr),
       .wdata_a        (stage_code),
       .clk_b          (clk),

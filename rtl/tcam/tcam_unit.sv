@@ -266,7 +266,6 @@ module tcam_unit
   logic        rb_we;
   rb_write_t   rb_wdata;
   logic        rb_parity;
-  logic        rb_write_ok;
   logic        rb_write_bad;
   logic        cmp_valid;
   completion_t cmp_data;
@@ -319,9 +318,6 @@ module tcam_unit
   // RESPONSE BUFFER
   // A write whose parity fails is dropped, and the splitter's generation check then reports that
   // lane as a timeout unless the row happens to hold the same generation.
-  assign rb_write_bad = rb_we_q && (^{1'b1, rb_wdata_q, rb_parity_q}) != 1'b0;
-  assign rb_write_ok  = rb_we_q && !rb_write_bad;
-
   logic               rb_re;
   logic [12:0]        rb_raddr;
   resp_word_t [3:0]   rb_rdata;
@@ -332,7 +328,7 @@ module tcam_unit
 
   tcam_resp_buffer #(.READ_LATENCY(RB_READ_LATENCY)) u_resp_buffer (
     .clk(tcam_clk), .rst(tcam_rst), .scrub_interval(scrub_interval),
-    .we(rb_write_ok), .wdata(rb_wdata_q),
+    .we(rb_we_q), .wdata(rb_wdata_q), .wparity(rb_parity_q), .write_bad(rb_write_bad),
     .re(rb_re), .raddr(rb_raddr), .rdata(rb_rdata), .rvalid(), .rcorr(), .runcorr(rb_runcorr),
     .corr_count(ram_corr_count[3:0]), .uncorr_count(ram_uncorr_count[3:0])
   );

@@ -63,7 +63,7 @@ module tb_splitter;
 
   tcam_resp_buffer u_rb (
     .clk(clk), .rst(rst), .scrub_interval(24'd0),
-    .we(rb_we), .wdata(rb_wdata),
+    .we(rb_we), .wdata(rb_wdata), .wparity(^{1'b1, rb_wdata}), .write_bad(),
     .re(rb_re), .raddr(rb_raddr), .rdata(rb_rdata), .rvalid(), .rcorr(), .runcorr(rb_runcorr),
     .corr_count(), .uncorr_count()
   );

@@ -417,7 +417,7 @@ module tb_tcam_unit #(
     if (!tcam_rst && dut.u_resp_buffer.re
         && (row_hit(dut.rb_we, {dut.rb_wdata.link, dut.rb_wdata.context_id})
             || row_hit(dut.rb_we_q, {dut.rb_wdata_q.link, dut.rb_wdata_q.context_id})
-            || row_hit(dut.u_resp_buffer.stage_we != 4'b0000, dut.u_resp_buffer.stage_addr)
+            || row_hit(dut.u_resp_buffer.stage_sel != 4'b0000, dut.u_resp_buffer.stage_addr)
             || row_hit(dut.u_resp_buffer.g_bank[0].u_bank.mem_we, dut.u_resp_buffer.g_bank[0].u_bank.mem_addr)
             || row_hit(dut.u_resp_buffer.g_bank[1].u_bank.mem_we, dut.u_resp_buffer.g_bank[1].u_bank.mem_addr)
             || row_hit(dut.u_resp_buffer.g_bank[2].u_bank.mem_we, dut.u_resp_buffer.g_bank[2].u_bank.mem_addr)
