@@ -198,7 +198,9 @@ module tcam_cmd_builder
   logic [3:0][12:0] cur_lanes;
   logic [3:0] cur_lane_valid;
 
-  assign k_now          = start ? 2'd0 : f[1:0];     // a write may start at f 4 or 5
+  // A frame starts at f 0, or 4 or 5 for a write, so the lane number is zero then without waiting for the
+  // start decision. Outside a frame it selects a lane that is not read.
+  assign k_now          = f[2] ? 2'd0 : f[1:0];
   assign cur_lanes      = cur.lane;
   assign cur_lane_valid = cur.lane_valid;
   assign lane_now       = lane_t'(cur.is_write ? cur_lanes[0] : cur_lanes[k_now]);
@@ -489,9 +491,15 @@ module tcam_cmd_builder
 
   assign entry_rest = entry_pending & ~(4'b0001 << entry_k);
 
+  // The tag of a table write completed without being sent is the tracker's next tag, which arrives late in the
+  // cycle, so it is selected after the lane
   always_ff @(posedge clk) begin
-    if (entry_lanes != 4'b0000) entry_head <= entry_new[lowest(entry_lanes)];
-    else if (tm_we)             entry_head <= entry_buf[lowest(entry_rest)];
+    if (entry_lanes != 4'b0000) begin
+      entry_head     <= entry_new[lowest(entry_lanes)];
+      entry_head.tag <= write_local ? next_tag : rd_done.is_write ? write_tag : rd_done.tag;
+    end else if (tm_we) begin
+      entry_head <= entry_buf[lowest(entry_rest)];
+    end
   end
 
   assign tm_we    = entry_pending != 4'b0000;
