@@ -279,18 +279,23 @@ module tcam_cmd_builder
       lane_unc   <= '0;
       lane_kerr  <= '0;
     end else begin
-      if (rd_key.frame) begin
-        lane_key[rd_key.k]  <= rd_key.key_read ? ks_rdata[rd_key.link] : '0;
-        lane_kerr[rd_key.k] <= rd_key.key_read && ks_runcorr[rd_key.link];
-      end
+      if (rd_key.frame) lane_kerr[rd_key.k] <= rd_key.key_read && ks_runcorr[rd_key.link];
       if (rd_desc.frame) begin
         lane_named[rd_desc.k] <= rd_desc.desc_read && !dram_rlost[rd_desc.link];
         lane_unc[rd_desc.k]   <= dram_runcorr[rd_desc.link];
-        lane_link[rd_desc.k]  <= rd_desc.link;
-        lane_seg[rd_desc.k]   <= rd_desc.seg;
-        lane_last[rd_desc.k]  <= rd_desc.last;
-        if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
       end
+    end
+  end
+
+  // The lane data takes no reset, which keeps the domain reset off its enables. The reset clears the read
+  // pipeline, so nothing is captured while it lasts.
+  always_ff @(posedge clk) begin
+    if (rd_key.frame) lane_key[rd_key.k] <= rd_key.key_read ? ks_rdata[rd_key.link] : '0;
+    if (rd_desc.frame) begin
+      lane_link[rd_desc.k] <= rd_desc.link;
+      lane_seg[rd_desc.k]  <= rd_desc.seg;
+      lane_last[rd_desc.k] <= rd_desc.last;
+      if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
     end
   end
 
@@ -471,11 +476,9 @@ module tcam_cmd_builder
       entry_pending <= '0;
     end else begin
       if (tm_we) entry_pending[entry_k] <= 1'b0;
-      if (entry_lanes != 4'b0000) begin
-        entry_pending <= entry_lanes;
-        entry_buf     <= entry_new;
-      end
+      if (entry_lanes != 4'b0000) entry_pending <= entry_lanes;
     end
+    if (entry_lanes != 4'b0000) entry_buf <= entry_new;
   end
 
   // The tag map word comes from a register that always holds the lowest pending entry, so the entry
