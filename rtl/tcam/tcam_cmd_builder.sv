@@ -82,6 +82,11 @@ module tcam_cmd_builder
 
   logic       write_busy;
   logic [1:0] writes_open;          // started and not yet past the point where a search may follow
+  logic [7:0] cur_desc_read;        // bit {k, l}: read of lane k goes to the descriptor RAM of link l
+  logic [7:0] cur_key_read;         // and to the key store of link l
+  cmd_desc_t  desc_next;
+  logic [7:0] desc_read_next;
+  logic [7:0] key_read_next;
 
   // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
   logic hold_q;
@@ -101,17 +106,36 @@ module tcam_cmd_builder
   assign cur_consumed = f == 3'd3 || drop_cur;
   assign desc_re      = !desc_empty && (!cur_valid || cur_consumed);
 
+  // The read port enables of each lane are decoded as the descriptor is taken, so that the frame start only
+  // selects among them on its way to the port registers by the RAMs
+  assign desc_next = cmd_desc_t'(desc_rdata[58:0]);
+
+  for (genvar k = 0; k < 4; k++) begin : g_read_decode
+    logic lane_link;
+
+    assign lane_link = desc_next.is_write ? desc_next.lane[0].link : desc_next.lane[k].link;
+
+    for (genvar l = 0; l < 2; l++) begin : g_link
+      assign key_read_next[2*k+l]  = (desc_next.is_write || desc_next.lane_valid[k]) && lane_link == 1'(l);
+      assign desc_read_next[2*k+l] = key_read_next[2*k+l] && (!desc_next.is_write || k == 0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_valid <= 1'b0;
-      cur_bad   <= 1'b0;
-      cur       <= '0;
-      cur_db    <= '0;
+      cur_valid     <= 1'b0;
+      cur_bad       <= 1'b0;
+      cur           <= '0;
+      cur_db        <= '0;
+      cur_desc_read <= '0;
+      cur_key_read  <= '0;
     end else if (desc_re) begin
-      cur_valid <= 1'b1;
-      cur       <= cmd_desc_t'(desc_rdata[58:0]);
-      cur_db    <= desc_rdata[82:59];
-      cur_bad   <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
+      cur_valid     <= 1'b1;
+      cur           <= desc_next;
+      cur_db        <= desc_rdata[82:59];
+      cur_bad       <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
+      cur_desc_read <= desc_read_next;
+      cur_key_read  <= key_read_next;
     end else if (cur_consumed) begin
       cur_valid <= 1'b0;
     end
@@ -174,7 +198,9 @@ module tcam_cmd_builder
   logic [3:0][12:0] cur_lanes;
   logic [3:0] cur_lane_valid;
 
-  assign k_now          = start ? 2'd0 : f[1:0];     // a write may start at f 4 or 5
+  // A frame starts at f 0, or 4 or 5 for a write, so the lane number is zero then without waiting for the
+  // start decision. Outside a frame it selects a lane that is not read.
+  assign k_now          = f[2] ? 2'd0 : f[1:0];
   assign cur_lanes      = cur.lane;
   assign cur_lane_valid = cur.lane_valid;
   assign lane_now       = lane_t'(cur.is_write ? cur_lanes[0] : cur_lanes[k_now]);
@@ -198,14 +224,18 @@ module tcam_cmd_builder
   end
 
   // READ PORT REGISTER
+  logic read_step;
+
+  assign read_step = f >= 3'd1 && f <= 3'd3;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       dram_re <= '0;
       ks_re   <= '0;
     end else begin
       for (int l = 0; l < 2; l++) begin
-        dram_re[l] <= rd_now.desc_read && rd_now.link == 1'(l);
-        ks_re[l]   <= rd_now.key_read && rd_now.link == 1'(l);
+        dram_re[l] <= start ? cur_desc_read[l] : read_step && cur_desc_read[{f[1:0], 1'(l)}];
+        ks_re[l]   <= start ? cur_key_read[l] : read_step && cur_key_read[{f[1:0], 1'(l)}];
       end
     end
     for (int l = 0; l < 2; l++) begin
@@ -249,18 +279,23 @@ module tcam_cmd_builder
       lane_unc   <= '0;
       lane_kerr  <= '0;
     end else begin
-      if (rd_key.frame) begin
-        lane_key[rd_key.k]  <= rd_key.key_read ? ks_rdata[rd_key.link] : '0;
-        lane_kerr[rd_key.k] <= rd_key.key_read && ks_runcorr[rd_key.link];
-      end
+      if (rd_key.frame) lane_kerr[rd_key.k] <= rd_key.key_read && ks_runcorr[rd_key.link];
       if (rd_desc.frame) begin
         lane_named[rd_desc.k] <= rd_desc.desc_read && !dram_rlost[rd_desc.link];
         lane_unc[rd_desc.k]   <= dram_runcorr[rd_desc.link];
-        lane_link[rd_desc.k]  <= rd_desc.link;
-        lane_seg[rd_desc.k]   <= rd_desc.seg;
-        lane_last[rd_desc.k]  <= rd_desc.last;
-        if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
       end
+    end
+  end
+
+  // The lane data takes no reset, which keeps the domain reset off its enables. The reset clears the read
+  // pipeline, so nothing is captured while it lasts.
+  always_ff @(posedge clk) begin
+    if (rd_key.frame) lane_key[rd_key.k] <= rd_key.key_read ? ks_rdata[rd_key.link] : '0;
+    if (rd_desc.frame) begin
+      lane_link[rd_desc.k] <= rd_desc.link;
+      lane_seg[rd_desc.k]  <= rd_desc.seg;
+      lane_last[rd_desc.k] <= rd_desc.last;
+      if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
     end
   end
 
@@ -441,16 +476,38 @@ module tcam_cmd_builder
       entry_pending <= '0;
     end else begin
       if (tm_we) entry_pending[entry_k] <= 1'b0;
-      if (entry_lanes != 4'b0000) begin
-        entry_pending <= entry_lanes;
-        entry_buf     <= entry_new;
-      end
+      if (entry_lanes != 4'b0000) entry_pending <= entry_lanes;
+    end
+    if (entry_lanes != 4'b0000) entry_buf <= entry_new;
+  end
+
+  // The tag map word comes from a register that always holds the lowest pending entry, so the entry
+  // multiplexer stays off the tag map encoders and block RAM inputs
+  tag_entry_t entry_head;
+  logic [3:0] entry_rest;
+
+  function automatic logic [1:0] lowest(input logic [3:0] bits);
+    lowest = 2'd0;
+    for (int k = 3; k >= 0; k--)
+      if (bits[k]) lowest = 2'(k);
+  endfunction
+
+  assign entry_rest = entry_pending & ~(4'b0001 << entry_k);
+
+  // The tag of a table write completed without being sent is the tracker's next tag, which arrives late in the
+  // cycle, so it is selected after the lane
+  always_ff @(posedge clk) begin
+    if (entry_lanes != 4'b0000) begin
+      entry_head     <= entry_new[lowest(entry_lanes)];
+      entry_head.tag <= write_local ? next_tag : rd_done.is_write ? write_tag : rd_done.tag;
+    end else if (tm_we) begin
+      entry_head <= entry_buf[lowest(entry_rest)];
     end
   end
 
   assign tm_we    = entry_pending != 4'b0000;
   assign tm_addr  = tm_wp;
-  assign tm_wdata = entry_buf[entry_k];
+  assign tm_wdata = entry_head;
 
   // TRACKER EVENTS
   logic       ev_entry;
