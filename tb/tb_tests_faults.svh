@@ -1131,3 +1131,129 @@ endtask
 // The same load for 40 us, long enough for the packet FIFOs to show whether admission keeps up
 `TB_TEST("one_lane_both_long", begin if (run_us == 0.0) run_us = 40.0; test_one_lane_both(); end)
 `TB_TEST("burst_at_limit", test_burst_at_limit())
+
+// FLUSH TIMING
+// Link B's four-lane searches take every command credit while the TCAM is held, so link A's one-segment searches
+// stay in the packer, 16 of them, the whole buffer. Link A loses its framing 1 us after the first of them ended
+// at the pins, which is as long as the packer may keep a key, and every FLUSH result must then leave within
+// 3 us of its request's end. The TCAM is let go once the loss is seen, and link B keeps sending through the
+// flush. Link B's requests sent while the TCAM is still held are checked by the model only, and those sent after
+// it is let go are timed.
+task automatic test_flush_timing();
+  localparam int N = 16;
+  int ctx_a [N];
+  int ctx_b [6];
+  longint t_first_ps;
+  longint t_down_ps;
+  longint t_last_ps;
+  longint t_release_ps;
+  longint busy_b;
+  longint worst_ns;
+  longint bound;
+  int worst_index;
+  int flushes;
+  int held;
+  int c;
+  logic [RES_BITS-1:0] r;
+  need_probes("flush timing");
+  need_model("flush timing");
+  fault_setup();
+`ifdef TB_HAS_PROBES
+`ifdef TB_DPI
+  bound = planted("flush_bound") ? 100 : 3000;
+  reg_write(R_CONTROL, 32'h7);
+  for (int i = 0; i < 6; i++) begin
+    push_shape(1, 5);
+    ctx_b[i] = ctx_next[1];
+  end
+  wait_sender_empty(1);
+  #1000;
+  open_window(0);
+  for (int i = 0; i < N; i++) begin
+    push_shape(0, 0);
+    ctx_a[i] = ctx_next[0];
+  end
+  while (u_proc_a.req_end_ps[ctx_a[0]] < 0 || u_proc_a.req_end_ps[ctx_a[0]] < longint'(u_proc_a.window_from_ps))
+    @(u_proc_a.u_send.word_done);
+  t_first_ps = u_proc_a.req_end_ps[ctx_a[0]];
+  wait_sender_empty(0);
+  while (longint'(now_ps()) < t_first_ps + 64'd1000000) #1;
+  held = int'(u_dut.u_packer.out.entries);
+  check(held == N, $sformatf("flush timing: link A holds %0d packer entries at the loss (%0d expected)", held, N));
+
+  framing_loss(0);
+  wait (`P_RX_IN_RESET(0) === 1'b1);
+  t_down_ps = longint'(now_ps());
+  watched_link = 1;
+  watch_other = 1;
+  other_down_samples = 0;
+  busy_b = proc_count(1, PC_BUSY);
+  fork
+    begin
+      reg_write(R_CONTROL, 32'h6);
+      t_release_ps = longint'(now_ps());
+    end
+    for (int i = 0; i < 24; i++) begin
+      c = int'(rnd() % 4);
+      push_shape(1, c == 0 ? 0 : c == 1 ? 1 : c == 2 ? 3 : 5);
+      #(rnd_range(60.0, 160.0));
+    end
+  join
+  busy_b = proc_count(1, PC_BUSY) - busy_b;
+  open_window(1);
+  for (int i = 0; i < 24; i++) begin
+    c = int'(rnd() % 4);
+    push_shape(1, c == 0 ? 0 : c == 1 ? 1 : c == 2 ? 3 : 5);
+    #(rnd_range(60.0, 160.0));
+  end
+  for (int k = 0; k < 40; k++) begin
+    flushes = 0;
+    for (int i = 0; i < N; i++) if (results_on(0, ctx_a[i]) > 0) flushes++;
+    if (flushes == N) break;
+    #250;
+  end
+
+  // every FLUSH result against the bound, from the request's end at the pins to the result's last word
+  flushes = 0;
+  worst_ns = 0;
+  worst_index = 0;
+  t_last_ps = 0;
+  for (int i = 0; i < N; i++) begin
+    r = result_of(0, ctx_a[i]);
+    if (results_on(0, ctx_a[i]) == 1 && int'(r[5:2]) == ST_FLUSH) begin
+      flushes++;
+      if ((result_time_ps(0, ctx_a[i]) - u_proc_a.req_end_ps[ctx_a[i]]) / 1000 > worst_ns) begin
+        worst_ns = (result_time_ps(0, ctx_a[i]) - u_proc_a.req_end_ps[ctx_a[i]]) / 1000;
+        worst_index = i;
+      end
+      if (result_time_ps(0, ctx_a[i]) > t_last_ps) t_last_ps = result_time_ps(0, ctx_a[i]);
+    end
+  end
+  $display("flush timing: link down %.0f ns after the first request's end, last FLUSH result %.0f ns after that, TCAM released %.0f ns after the loss",
+           real'(t_down_ps - t_first_ps) / 1000.0, real'(t_last_ps - t_down_ps) / 1000.0,
+           real'(t_release_ps - t_down_ps) / 1000.0);
+  check(flushes == N, $sformatf("flush timing: %0d of %0d held requests ended with one FLUSH result", flushes, N));
+  report(flushes == N && worst_ns <= bound,
+         $sformatf("flush timing: every FLUSH result within %0d ns of its request's end at the pins (worst %0d ns, request %0d of %0d)",
+                   bound, worst_ns, worst_index + 1, N));
+  report(proc_count(0, PC_WCOUNT) >= N && proc_count(0, PC_WMAX) <= bound,
+         $sformatf("flush timing: link A in-device time outside the TCAM at most %0d ns over %0d results (bound %0d ns)",
+                   proc_count(0, PC_WMAX), proc_count(0, PC_WCOUNT), bound));
+
+  // the other link
+  wait_quiet(20.0);
+  $display("flush timing: %0d BUSY results on link B among the 24 requests sent during the flush", busy_b);
+  for (int i = 0; i < 6; i++)
+    check(results_on(1, ctx_b[i]) == 1, $sformatf("flush timing: link B's held request %0d answered once (%0d results)",
+                                                   i, results_on(1, ctx_b[i])));
+  check_window(1, "flush timing");
+  watch_other = 0;
+  check(other_down_samples == 0, $sformatf("flush timing: link B stayed up (%0d samples down)", other_down_samples));
+  link_back(0);
+`endif
+`endif
+  wind_down();
+  final_checks();
+endtask
+
+`TB_TEST("flush_timing", test_flush_timing())
