@@ -1012,14 +1012,25 @@ processor as a wrong field in one result.
    * - Response input registers and the tag tracker's data path
      - 2 to 4 tcam cycles
      - Parity check discards the beat, the lane times out
-   * - Response buffer write enable and address in each bank, behind the parity check
-     - one tcam cycle
+   * - Response buffer write stage (bank select, row and parity partial sums; its codeword is SECDED coded and
+       corrected on the read) and the write enable and address in each bank, behind the parity check
+     - two tcam cycles
      - The lane's word is lost and reads as TIMEOUT by its generation, or it lands in another row, where it
        can change one segment of another request's result.
    * - Retired context number ahead of the retire FIFO encoders
      - one tcam cycle
      - A wrong context is retired. The right context stays busy until the device reset, and a busy context may
        be freed early, so its next request can be admitted while its result is still pending.
+   * - Splitter grant, slot phase and source round robin
+     - one tcam cycle, the phase and round robin reloaded every cycle
+     - A grant upset can pick a completion while its link's retire FIFO is full, so the retire word is refused
+       and its context stays busy until the device reset, or pick a packet beyond the in-flight limit. A phase or
+       round robin upset only changes which link or source is picked next.
+   * - Splitter in-flight count of each link (packets between selection and the emitter)
+     - permanent, until the device reset
+     - A count raised by an upset narrows the link's selection, and one raised to five or more with no packet in
+       flight stops that link's results until the device reset. A count lowered by an upset lets more packets
+       than the eight staging entries hold be selected, so a packet can be overwritten.
    * - Splitter packet assembly and transmit serializer
      - under 16 tcam or tx cycles
      - CRC-16 fails at the processor, which times the context out
@@ -1188,10 +1199,12 @@ its request (see uncorrectable errors).
 
 Each accepted beat or timeout writes the response buffer row ``{link, context}`` of bank ``segment``: generation,
 lane status, hit and index. When the marked lane is written, the tracker sends a completion to the splitter. The
-write passes the parity check register and the bank's own write register, so it lands at the end of the second
-tcam cycle after the tracker's output. The completion passes one register and the completion queue, so the
-splitter's read of the row comes at the end of the third cycle at the earliest, one cycle after the last write of
-the request. The splitter reads the four banks at that row, marks a segment TIMEOUT when its row's generation differs from the
+write passes one register, the response buffer's stage, where it is encoded once and its parity check is formed
+as three registered partial sums, and the bank's own write register, so it lands at the end of the third tcam
+cycle after the tracker's output. The completion passes one register, the completion queue and the splitter's
+grant, which is decided a cycle ahead of its slot, so the splitter's read of the row comes two cycles after the
+last write of the request at the earliest. The TCAM unit testbench checks at every read that no write to the
+row is in flight anywhere between the tracker and the block RAMs, and fails on a planted read of a staged row. The splitter reads the four banks at that row, marks a segment TIMEOUT when its row's generation differs from the
 request's, ECC_ERROR when the word is uncorrectable, and FLUSH when the request's epoch is stale. It builds the
 result with CRC-16, writes it whole into the link's result store, and pushes a retirement to the allocator. If the
 link's transmitter is in reset, or the store cannot take the whole packet, the result is dropped and counted and the
@@ -1228,8 +1241,11 @@ more than 230 ns with no delay in the processor.
 Result path
 ~~~~~~~~~~~
 
-The splitter selects one completion or immediate result per tcam cycle, for either link, and up to four packets of
-each link may be between selection and that link's emitter. Each emitter writes two words per tcam cycle into its
+The splitter gives each link a slot in alternate tcam cycles and selects one completion or immediate result of that
+link in its slot. The grant for a slot is decided from the link's own state in the cycle before and registered, so
+the retire FIFO's level compare and the round robin between the two sources stay off the read enables. Up to five
+packets of each link may be between selection and that link's emitter, in eight staging entries, which cover the
+ten cycles from a pick to the grant that its departure frees. Each emitter writes two words per tcam cycle into its
 link's result store. A packet starts in a new entry, so results of 4, 5, 6 and 8 words take 2, 3, 3 and 4 cycles,
 and the writer moves at least 167 M words/s per link (5-word results) and 200 M words/s for every other length.
 The result store holds 1,024 entries of two words and is read one entry per tcam cycle into a crossing FIFO of 32
@@ -1242,10 +1258,10 @@ entries. The transmit side takes one word per tx_clk cycle from the head entry, 
      - Capacity per link
      - Needed
      - Margin
-   * - Splitter selection (shared by both links)
-     - 100 M results/s
+   * - Splitter selection (one slot every two tcam cycles)
+     - 50 M results/s
      - 25 M results/s
-     - 300%
+     - 100%
    * - Emitter into the result store
      - 200 M words/s
      - 100 M words/s
@@ -1449,9 +1465,9 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 976 ns
    * - Response capture, the falling-edge and rising-edge stages, tag tracker
      - 45 ns
-   * - Completion queue output register, splitter bank reads, SECDED, CRC-16, up to 4 entries of two words into
-       the result store
-     - 100 ns
+   * - Completion queue output register, splitter grant and slot, bank reads, SECDED, CRC-16, up to 4 entries
+       of two words into the result store
+     - 110 ns
    * - Result store read after the packet's last entry (up to 4 entries at read latency 3), crossing FIFO
        publish, synchronizer, its three read stages and the output buffer
      - 158 ns
@@ -1460,13 +1476,13 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
    * - Total
-     - 2.46 us
+     - 2.47 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
 puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter,
 which sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the
-last result waits 900 ns behind the others. The 3 us bound therefore holds with 540 ns to spare for a burst that
+last result waits 900 ns behind the others. The 3 us bound therefore holds with 530 ns to spare for a burst that
 finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. The step figures are counted from the
 register stages of the RTL.
 
