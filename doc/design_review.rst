@@ -588,3 +588,31 @@ Found while closing the full-size build
        tcam_clk did not improve (77.38 and 81.87 MHz on seeds 3 and 4) and core_clk fell to 73.63 and 72.15 MHz,
        where the tree without it met 75 MHz on all four seeds.
      - ``runs/tcam_ooc/``, ``runs/full_unzoned/``.
+   * - C23
+     - On the unzoned runs of 47df653 the worst tcam_clk path ran from the retire FIFO's level register through its
+       full compare and the splitter's pick into the completion queue's write pointer (13.66 ns on seed 4), and the
+       tag map's decoder and scrub flags and the response buffer's write parity and encoder lay on long routes.
+     - High
+     - The splitter picks each link in its own slot of alternate cycles from a grant registered a cycle ahead,
+       with a registered small FIFO full; the tag map read is issued from a register of each tracker copy and
+       registered again ahead of the scrub arbitration; the response buffer write is encoded once and staged.
+       Without zones tcam_clk reaches 101.53 to 105.22 MHz on three of five seeds of 7de3ef5, and 94.83 and
+       89.90 MHz on the other two. Each link now has 50 M results/s of selection against 25 M needed, and the
+       result path budget grows by 10 ns to 2.47 us.
+     - ``tb_tcam_unit`` row race check with a planted race, ``tcam-test`` planted retire gate fault, tests
+       ``one_lane_both_long`` and ``r1_one_lane``, ``runs/full_unzoned/``.
+   * - C24
+     - FLUSH results after a link loss were not timed. With a flushed entry reported every 9 core cycles (C21), the
+       last of 16 FLUSH results left the device 2,868 to 2,889 ns after the loss on seeds 1 to 3 of the RTL of
+       47df653, against 3 us.
+     - Medium
+     - Test ``flush_timing`` times every FLUSH result, and fails on a planted bound. A flush queue in each
+       allocator brought the worst to about 1.7 us but cost about 3,000 LUT4s, so it was not taken, and the margin
+       is listed as a known issue (2,716 ns on seed 1 of 7de3ef5).
+     - Test ``flush_timing``.
+   * - C25
+     - nextpnr's static placer stalled on some seeds before its strict legaliser, with the block RAM overlap held
+       at 18 to 21% for thousands of iterations, where it legalises only below 15%.
+     - Low
+     - ``flow/pnr_watch.sh`` stops a run past 3,000 iterations without legalisation with exit status 3.
+     - ``make pnr-watch-selftest`` (in CI).

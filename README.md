@@ -60,16 +60,19 @@ Targets run outside CI:
 
 ## Status
 
-The device is built at full size and passes its testbenches. core_clk and every link clock meet their targets
-unzoned, tcam_clk does not, and no zoned layout of this RTL has routed (see the known issues). Every figure names
-the run and the commit it comes from. The final RTL is that of commit 47df653. Later commits tried a split
-response buffer and took it back (review row C22), so the RTL is again that of 47df653, and they change the
-reference model, documents and records.
+The device is built at full size and passes its testbenches. Without zones, the RTL of commit 7de3ef5 meets every
+clock, setup and hold, on seeds 2, 3 and 4 of five; seeds 1 and 5 miss tcam_clk (94.83 and 89.90 MHz) and seed 1
+also link B's receive clock. No zoned layout of this RTL has routed, so the requirement that the copies sit in
+separate regions is met only by an older, slower run (see the known issues). Every figure names the run and the
+commit it comes from. The RTL of 7de3ef5 adds the splitter, tag tracker and response buffer timing fixes to that of
+47df653; the full-length, upset, coverage, four-state and netlist runs below were made on the earlier RTL and were
+not repeated on 7de3ef5.
 
 | item | state | source |
 |---|---|---|
-| Synthesis | 56,058 LUT4, 3,105 CCU2C, 32,576 FF, 112 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 47df653 |
-| Short top-level suite against the C++ reference model (52 tests) | 52 passed, 0 failed, on seeds 1 and 2 | seed 1 in the CI dry run on a2b441f, seed 2 by `tb/run_tests.py` on 5e7c0c9 (same RTL and testbench) |
+| Synthesis | 56,473 LUT4, 3,099 CCU2C, 32,875 FF, 112 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 7de3ef5 |
+| Short top-level suite against the C++ reference model (53 tests) | 53 passed, 0 failed, seed 1; the 52 earlier tests also passed on seed 2 of 5e7c0c9 | `make -f mk/tb.mk tb-short` on 7de3ef5, `tb/run_tests.py` on 5e7c0c9 |
+| FLUSH results after a link loss, packer full of that link's requests | worst in-device time 2,716 ns against 3 us (16 FLUSH results), link B at most 1,314 ns meanwhile | `flush_timing` seed 1 on 7de3ef5; 2,868 to 2,889 ns on seeds 1 to 3 of the RTL of 47df653 |
 | CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 18 passed, 0 failed, wall time 582 s (679 s on a2c818b and 803 s on 1b966aa with the machine shared, against 3,930 s before the testbench was split) | dry run on a2b441f |
 | Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.7%, worst key wait 755 ns from admission (1,026 ns from the pins), in-device time at most 1,430 / 1,472 ns, BUSY 4 + 2 of 12,308 (0.05%); only the no-BUSY check fails | `make tb-full` list on 5e7c0c9 (`runs/release_sim/`) |
 | Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 795 ns (1,068 ns from the pins), in-device time at most 1,488 / 1,475 ns, BUSY 7 + 14 of 12,162 (0.17%); only the no-BUSY check fails | same, seed 2 |
@@ -77,13 +80,14 @@ reference model, documents and records.
 | Small FIFOs and scrub write-back | every stored, pointer and head bit of the protected small FIFOs flipped in mid-traffic without effect; write-back guard checks; each with planted faults caught | `tb_small_fifo` in `tcam-test`, `unit-common`, on 47df653 |
 | Scrubbing | all 22 scrubbers visit every word; longest period 5.325 ms at the default interval; the register port clamps the interval to 121 (9.99 ms) | `scrub_period` on 99ee29d, clamp in 9035109, `scrub_period` and `scrub_limit` in the short suite on 5e7c0c9 |
 | Result path | writer, result store and crossing FIFO 200 M words/s per link against the 100 M of one-segment results at line rate; the transmit link (124 M words/s) is the narrowest stage at 24%; `r1_one_lane` in-device time 1,115 to 1,139 ns over 40 us on seeds 1 to 3 | review rows A4 and C9, short suite |
-| One-segment line rate on both links for 40 us (50 M requests/s offered) | in-device time at most 2,037 / 1,587 ns on links A / B (seed 1) and 1,810 / 1,718 ns (seed 2), 467 and 472 BUSY of 2,044 results (about 23%) | `one_lane_both_long` in the CI dry run on a2b441f (seed 1) and on 5e7c0c9 (seed 2) |
+| One-segment line rate on both links for 40 us (50 M requests/s offered) | in-device time at most 1,892 / 2,099 ns on links A / B, 222 + 243 BUSY of 2,044 results (about 23%), seed 1; on the earlier RTL 2,037 / 1,587 ns (seed 1) and 1,810 / 1,718 ns (seed 2) | `one_lane_both_long` on 7de3ef5; a2b441f and 5e7c0c9 |
 | Line coverage of the RTL by the short suite | 93.2% (2,454 of 2,634 lines with coverage points fully covered, 97 partly), target 90% | `make tb-coverage` on 5e7c0c9 |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks, 60 requests per link) | `make tb-netlist` on the netlist of 47df653 |
 | Four-state Icarus run | no unknown control output after reset, 1 passed, 0 failed | `make tb-icarus` on 5e7c0c9 |
-| Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e; not rerun after this round's flush handshake change |
+| Murphi models | pipeline model with the four-write bypass 677,128 states, pass; lifecycle with the periodic credit repeat, one and two contexts, pass, and the stall found without the repeat | `runs/model/`, `make model` on 7d720d0 and 6b1746e, rerun on 09b84b8 (the RTL of 47df653): 15 passed, 0 failed; not rerun on 7de3ef5 |
 | Packer model at the reference load | 0.107% BUSY over three 20 ms runs, worst wait 767 ns | `runs/packer_busy/`, commit 723cbcb |
-| Full place and route without zones, four seeds | core_clk 84.57 / 80.99 / 83.75 / 80.48 MHz of 75, tcam_clk 83.80 / 84.51 / 80.42 / 73.18 of 100, every receive and transmit clock met (133.39 MHz or more), hold 0 on every seed; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 47df653 |
+| Full place and route without zones, five seeds | core_clk 81.38 / 84.44 / 82.10 / 77.95 / 78.02 MHz of 75, tcam_clk 94.83 / 101.53 / 102.19 / 105.22 / 89.90 of 100, link B receive 108.53 on seed 1 and every other link clock met, hold 0 on every seed: seeds 2, 3 and 4 meet every clock; voted paths and crossings within bound (seed 2) | `runs/full_unzoned/`, commit 7de3ef5 |
+| Same, earlier RTL, four seeds | core_clk 84.57 / 80.99 / 83.75 / 80.48 MHz of 75, tcam_clk 83.80 / 84.51 / 80.42 / 73.18 of 100, every receive and transmit clock met (133.39 MHz or more), hold 0 on every seed; voted paths and crossings within bound (seed 1) | `runs/full_unzoned/`, commit 47df653 |
 | Same with the split response buffer, taken back | core_clk 81.98 / 73.63 / 72.15 MHz, tcam_clk 71.86 / 77.38 / 81.87 MHz on seeds 2 to 4 | `runs/full_unzoned/`, commit a2c818b |
 | Zoned place and route | every seed legalises within minutes with the reserved zone cores, but router1 still had two thirds of the arcs left after 70 minutes (seeds 1 and 2 of 69d587c), and placed estimates are about half the unzoned figures; no zoned run of this round's RTL routed. The one routed zoned run is seed 2 of 77e7cdc (every copy cell in its zone, core_clk 63.16, tcam_clk 62.71 MHz, links met, hold 0) | `runs/zoned_cores/`, `runs/full_zoned/` |
 | Out of context | link receiver 162.79 to 177.59 MHz against 167 with the floorplan zones (`runs/registered_commits/`), transmitter 168.10 to 176.03 tx and 137.97 to 138.14 tcam against 167 and 133 (c3ea588), tag tracker 138 to 141 against 133 (fe777bf), TCAM unit 89.42 to 92.04 against 133 (411b71b, `runs/tcam_ooc/`) | as named |
@@ -92,21 +96,23 @@ reference model, documents and records.
 
 ## Known issues
 
-- tcam_clk misses 100 MHz at full size: 83.80 / 84.51 / 80.42 / 73.18 MHz on the four unzoned seeds of 47df653,
-  where every other clock is met. Four rounds of fixes (the first build at 55.56 MHz; FIFO, allocator and tracker
-  pipelining; the registered request, read and retire ports; the response buffer in registered 512-word parts,
-  taken back because it cost core_clk its margin without raising tcam_clk) have not closed it, so the release
-  rule (the committed seed and one other meeting every clock) is not met. The worst path now runs from the retire
-  FIFO's level register through its full compare and the splitter's pick into the completion queue's write pointer
-  and the load of its output codeword register (13.66 ns on seed 4 of 47df653). The fix would take the pick's
-  inputs from registers a cycle ahead; it was not tried. Out of context the whole TCAM unit reaches 89.42 to 92.04
-  MHz against 133 (411b71b, `runs/tcam_ooc/`).
+- Zones and timing are not met together. The release rule asks for every clock met on the zoned layout on the
+  committed seed and one other. Without zones, the RTL of 7de3ef5 meets every clock with hold on seeds 2, 3 and 4
+  of five (tcam_clk 101.53 to 105.22 MHz); seed 1 misses tcam_clk (94.83 MHz, the retire FIFO's level compare into
+  the splitter's grant, 4.18 ns of it route) and link B's receive clock (108.53 MHz, the packet FIFO's Gray to
+  binary chain spread by placement), and seed 5 misses tcam_clk (89.90 MHz, a scrub flop placed away from its own
+  LUT). A registered, conservative retire FIFO full flag would take the seed 1 path off; it was not built.
+  (`runs/full_unzoned/`, commit 7de3ef5.)
 - No zoned layout of this round's RTL has routed, so the requirement that the copies are placed in separate regions
   is met only by the older seed 2 of 77e7cdc (`runs/full_zoned/`). With each zone's core reserved for its copy, the
   strict legaliser finishes in minutes on every seed and every zone holds its copy at 65% or less, but the cells of
   no copy are pushed around the cores, the wire length doubles, the placed estimates fall to about half the unzoned
   figures, and router1 still had two thirds of the arcs left after 70 minutes (`runs/zoned_cores/`). Router2 did not
-  converge. HeAP, SA and binding the copies from an unzoned placement were tried earlier (review row C8).
+  converge. HeAP, SA and binding the copies from an unzoned placement were tried earlier (review row C8), so five
+  placement methods have missed; the best zoned figures remain core_clk 63.16 and tcam_clk 62.71 MHz (seed 2 of
+  77e7cdc). A zoned run of 47df653 still had 204,297 of about 267,000 arcs to route after 6,025 s when the machine
+  was shut down, and no zoned run of 7de3ef5 was made. The limit is the wire length that separated copies add to a
+  device filled to 81%, which the router cannot resolve in hours.
 - Seven small units keep two copies in one clock spine strip (listed in the zone table), and pairs of copies in one
   quadrant stay exposed to its clock selection bit; the answer is the device's configuration error detection and
   reconfiguration.
@@ -124,9 +130,11 @@ reference model, documents and records.
   table's fill check moved to packed cells, because it applies the zones before packing. The last figures are 96.04
   to 98.96 MHz against 100 on core_clk (`runs/registered_commits/`); the packer reached 96.52 MHz on one seed. At
   full size core_clk meets 75 MHz on every seed of 47df653.
-- FLUSH results after a link loss are outside the latency budget. Since the flush handshake was registered, one
-  flushed entry is reported every 9 core cycles, so 16 entries take 1.92 us, and the last FLUSH result may exceed
-  3 us. No test times it.
+- FLUSH results after a link loss have a thin margin: one flushed entry is reported every 9 core cycles, and the
+  worst FLUSH result left the device after 2,716 ns against 3 us (`flush_timing`, seed 1 of 7de3ef5; 2,868 to
+  2,889 ns on seeds 1 to 3 of the RTL of 47df653). A flush queue in each allocator brought it to 1,684 to 1,705 ns
+  but cost about 3,000 LUT4s (84% of the device packed) and core_clk margin (77.71 MHz on one seed), so it was not
+  taken.
 - A framing loss under traffic takes 121 to 178 us to relock, against 12 to 46 us for the first lock on idle lines,
   so a processor at 12 M/s spends its 512 credits before the link returns. The specification gives no relock bound.
 - Registers left unprotected are listed in the specification's table, with their exposure and the effect of an
@@ -138,13 +146,21 @@ reference model, documents and records.
 - Residual uncorrectable cases: a descriptor, retire, release or tag map word whose two separately coded copies are
   both uncorrectable, and a double error in a release skid or completion queue entry, still drop the word and leave
   the context busy (or a slot lost) until the device reset; each is counted except the small FIFO drops.
+- The splitter's grant, slot phase, source round robin and per-link in-flight counts are single registers
+  (listed in the specification's table of unprotected registers). An in-flight count raised to five or more by an
+  upset with no packet in flight stops that link's results until the device reset, and a grant upset can refuse a
+  retire word and leave its context busy. The top-level upset campaign does not inject into them.
+- nextpnr 0.11.1's static placer legalises the block RAMs only once their overlap falls below 15%. On some seeds of
+  newer netlists it stayed at 18 to 21% for thousands of iterations; `flow/pnr_watch.sh` stops such a run after
+  3,000 iterations (exit status 3) so that another seed can be taken.
 - `SCRUB_INTERVAL` = 0 turns every scrubber off; it is meant for tests and breaks the 10 ms scrub period.
 - The packer and tag tracker keep per-entry data in each copy without voting it every cycle. A single upset is
   outvoted where the data is read, but it stays in that copy until the entry is rewritten, so a second upset in the
   same bit of another copy meanwhile is not masked.
 - The 40 TCAM response inputs are LVCMOS25 in 2.5 V banks, because no ECP5 input standard gives margin to a 1.8 V
   driver there. The hand-off requires level translators on those lines (delay assumed 1.0 to 2.8 ns).
-- The Murphi models were not rerun after this round's flush handshake change. The lifecycle model checks the
+- The Murphi models were rerun on the RTL of 47df653 (15 passed, 0 failed, `runs/model/`) but model neither the
+  splitter's alternate-cycle slots of 7de3ef5 nor the flush report rate, since the model flushes at once. The lifecycle model checks the
   periodic credit repeat with one context and with two contexts of one segment; two contexts with two-segment
   requests and credits still run past five minutes, and the model has no time, so the 10 us period itself is not
   checked.

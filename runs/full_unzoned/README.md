@@ -192,3 +192,68 @@ event parity. The change was taken back, so the final RTL is that of 47df653 aga
   pad arc for I/O logic.
 - `ecppack --compress` of the run's configuration writes a bitstream of 1,514,787 bytes (not committed).
 - `placement_47df653.png` is this seed. The zone check was not run (no zones).
+
+## Splitter, tracker and response buffer fixes, commit 7de3ef5
+
+The RTL of 7de3ef5 merges three sets of tcam_clk fixes on top of 47df653: the splitter picks each link in its own
+slot of alternate cycles from a grant registered a cycle ahead, with a registered small FIFO full and five packets
+per link in eight staging entries; the tag map read is issued from a register of each tracker copy and registered
+again ahead of the scrub arbitration, with ecc_ram's scrub decoder flags and cdc_static's compare registered; the
+response buffer write is encoded once and staged ahead of the banks, with its parity check in three registered
+partial sums. The allocator flush queue tried alongside was not taken (see the README's known issues).
+
+```
+make synth
+make pnr PNR_METHOD=unzoned SEED=n        # n = 1 to 5, side by side, build/pnr_unzoned/seedn
+python3 flow/timing_summary.py --seeds build/pnr_unzoned/seed1 ... build/pnr_unzoned/seed5
+```
+
+Synthesis: 56,473 LUT4, 3,099 CCU2C, 32,875 FF, 112 DP16KD, 489 DPR16X4 (47df653: 56,058 LUT4, 32,576 FF).
+After packing, TRELLIS_COMB 67,855 of 83,640 (81%). Every seed reached the strict legaliser near iteration 570;
+router1 took 262 s on seed 2. The five seeds ran side by side.
+
+| clock | target | 47df653 seed 1 / 2 / 3 / 4 | 7de3ef5 seed 1 | seed 2 | seed 3 | seed 4 | seed 5 |
+|---|---|---|---|---|---|---|---|
+| core_clk | 75 | 84.57 / 80.99 / 83.75 / 80.48 | 81.38 | 84.44 | 82.10 | 77.95 | 78.02 |
+| tcam_clk | 100 | 83.80 / 84.51 / 80.42 / 73.18 | 94.83 FAIL | 101.53 | 102.19 | 105.22 | 89.90 FAIL |
+| rx clock A | 125 | met | 156.72 | 166.56 | 148.70 | 154.23 | 159.64 |
+| rx clock B | 125 | met | 108.53 FAIL | 148.13 | 160.21 | 184.57 | 176.49 |
+| tx clock A | 125 | met | 139.82 | 153.30 | 143.39 | 152.95 | 140.23 |
+| tx clock B | 125 | met | 145.99 | 154.92 | 148.96 | 157.55 | 152.09 |
+| tcam_cap_clk | 100 | met | 434.40 | 381.10 | 345.78 | 296.38 | 383.44 |
+| hold violations | | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Seeds 2, 3 and 4 meet every clock with setup and hold; seeds 1 and 5 do not. The zone check fails on every seed,
+as it must for a run without zones (42,688 to 49,343 misplaced cells), so `make pnr` reports each seed as failed
+on the zone check. The timing summary counts hold from a complete timing section with no `Hold/min time
+violations` line, and nextpnr gives the global clock network no delay (see `runs/hold_check/`).
+
+Misses, from `make clock-paths` (every failing capture pin from the routed SDF):
+
+```
+seed 1, tcam_clk: 2 endpoints. g_link[1].u_req_core.u_ret_fifo.level_reg -> u_tcam_unit.u_splitter.prefer_imm
+  -0.545 ns and -> grant_cq -0.169 ns: the retire FIFO's level compare (carry chain, 2.27 ns), two LUTs, then
+  4.18 ns of route from the request core to the splitter's grant logic
+seed 1, rx clock B: the packet FIFO's synchronized Gray read pointer converted to binary in a chain of LUTs,
+  with one 2.33 ns route from (97,19) to (118,36)
+seed 5, tcam_clk: 1 endpoint. g_link[0].u_link_tx.u_fabric.u_store.scrub_due -> its own LSR through scrub_rd,
+  -1.123 ns, 0.21 ns logic and two routes of 5.2 and 4.9 ns (the flop placed away from its LUT)
+```
+
+The retire FIFO's full compare was the worst tcam_clk path of 47df653 too. It can be taken off the path by
+registering a conservative flag (level of depth less two) in the request core, which was not done in this round.
+
+Other checks of seed 2 (from `make pnr`):
+
+- Voted paths: all 11 units within their period; the tag tracker 8.586 of 10.000 ns, the allocators 10.004 and
+  10.267 of 13.333 ns, the packer 9.442 ns, the receive state machines 5.626 and 5.796 of 8.000 ns.
+- Routed crossings: 101 crossings, 93 with a routed path, all 93 within their bound, 23 nextpnr cross-domain
+  paths.
+- Output skew: not reported; the SDF has no clock-to-output or pad arc for the 78 command output registers, and
+  every clock arrival at the I/O registers is 0.000 ns.
+- Placement of seed 2 without zones: `placement_7de3ef5.png`.
+
+Not checked on these runs: a bitstream (`make bit`), the netlist simulation and the full-length testbench runs.
+Simulation of 7de3ef5: `make -f mk/tb.mk tb-short` 53 passed, 0 failed (seed 1, with the new `flush_timing`
+test), `make tcam-test` 83,738 passed, 0 failed, `make unit-common`, `make core-test-ci` and `make packer-test`
+pass.

@@ -139,3 +139,11 @@ At that rate neither seed would have finished within the session, and the placed
 unzoned figures of the same netlist, so both were stopped. With the cores reserved, every copy lands in its zone,
 but the cells of no copy are pushed around the cores, the wire length grows to about twice the unzoned placement,
 and routing becomes the limit. No routed zoned run of this RTL exists.
+
+## Release run of 47df653, seed 1
+
+`make pnr SEED=1` on the netlist of 47df653, run alone on the machine apart from short simulations. The placement
+legalised with the reserved cores as before, and router1 went from about 234,000 arcs left at 307 s to 204,297 of
+about 267,000 left at 6,025 s, the last reading taken. The machine was then shut down, which ended the run; its log
+was lost with the build folder. A zoned run of 7de3ef5 (seeds 1 and 2) was started and stopped within a minute
+for want of session time. No routed zoned run of the RTL of 47df653 or later exists.
