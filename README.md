@@ -73,7 +73,7 @@ not repeated on 7de3ef5.
 | Synthesis | 56,473 LUT4, 3,099 CCU2C, 32,875 FF, 112 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each | `make synth` on 7de3ef5 |
 | Short top-level suite against the C++ reference model (53 tests) | 53 passed, 0 failed, seed 1; the 52 earlier tests also passed on seed 2 of 5e7c0c9 | `make -f mk/tb.mk tb-short` on 7de3ef5, `tb/run_tests.py` on 5e7c0c9 |
 | FLUSH results after a link loss, packer full of that link's requests | worst in-device time 2,716 ns against 3 us (16 FLUSH results), link B at most 1,314 ns meanwhile | `flush_timing` seed 1 on 7de3ef5; 2,868 to 2,889 ns on seeds 1 to 3 of the RTL of 47df653 |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 18 passed, 0 failed, wall time 582 s (679 s on a2c818b and 803 s on 1b966aa with the machine shared, against 3,930 s before the testbench was split) | dry run on a2b441f |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 19 passed, 0 failed, wall time 642 s on 7de3ef5; earlier 18 passed, 0 failed, 582 s (679 s on a2c818b and 803 s on 1b966aa with the machine shared, against 3,930 s before the testbench was split) | dry runs on 7de3ef5 and a2b441f |
 | Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.7%, worst key wait 755 ns from admission (1,026 ns from the pins), in-device time at most 1,430 / 1,472 ns, BUSY 4 + 2 of 12,308 (0.05%); only the no-BUSY check fails | `make tb-full` list on 5e7c0c9 (`runs/release_sim/`) |
 | Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 795 ns (1,068 ns from the pins), in-device time at most 1,488 / 1,475 ns, BUSY 7 + 14 of 12,162 (0.17%); only the no-BUSY check fails | same, seed 2 |
 | Upset campaign, full length | seed 1: 964 upsets in triplicated units, 1,125 in RAM words, 734 in FIFO words; seed 2: 971, 1,137 and 707; every one masked, every RAM error counter exact | `upsets_full` on 5e7c0c9 |
