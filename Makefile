@@ -267,16 +267,20 @@ output-selftest:
 	python3 flow/output_skew.py --self-test
 
 # RELEASE
-# Full-length simulation, four-state run, netlist smoke test and line coverage
-full: tb-full tb-icarus tb-netlist tb-coverage
+# Full-length simulation on two seeds, four-state run, netlist smoke test and line coverage
+TB_FULL_SEEDS ?= 1 2
+full:
+	@failed=""; for step in tb-icarus tb-netlist tb-coverage; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  for seed in $(TB_FULL_SEEDS); do \
+	  $(MAKE) --no-print-directory tb-full SEED=$$seed || failed="$$failed tb-full-seed-$$seed"; done; \
+	  test -z "$$failed" || (echo "full failed:$$failed"; exit 1)
 
 # Every result of a release from the committed files, in one run
 release:
-	$(MAKE) --no-print-directory ci
-	$(MAKE) --no-print-directory pnr-seeds
-	$(MAKE) --no-print-directory bit SEED=$(SEED)
-	$(MAKE) --no-print-directory full
-	$(MAKE) --no-print-directory model
+	@failed=""; for step in ci pnr-seeds bit full model; do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  test -z "$$failed" || (echo "release steps failed:$$failed"; exit 1)
 
 clean:
 	rm -rf $(BUILD)/*

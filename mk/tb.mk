@@ -82,7 +82,7 @@ tb-short: $(TB_OUT)/vtop/tb_top tb-loop
 	  --seed $(SEED) --timeout 900 --known-misses tests/cases/tb_known_misses.list -- $(TB_OUT)/vtop/tb_top
 
 tb-full: $(TB_OUT)/vtop/tb_top
-	python3 tb/run_tests.py --list tests/cases/tb_full.list --logs $(TB_OUT)/full --jobs $(TB_JOBS) \
+	python3 tb/run_tests.py --list tests/cases/tb_full.list --logs $(TB_OUT)/full_s$(SEED) --jobs $(TB_JOBS) \
 	  --seed $(SEED) --timeout 10800 --plusarg +timeout_us=20000 -- $(TB_OUT)/vtop/tb_top
 
 # FOUR-STATE RUN
