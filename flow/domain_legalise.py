@@ -6,6 +6,12 @@ import time
 SLICE_BEL = re.compile(r"^X(\d+)/Y(\d+)/SLICE([A-D])\.(K0|K1|FF0|FF1|RAMW)$")
 LETTERS = "ABCD"
 SEARCH_RADIUS = 130
+HOLE_RADIUS = 16     # stray slice parts into free bels of their domain
+RETURN_RADIUS = 12   # cells of no copy sent back beside the slice they left
+
+
+def luts(group):
+    return sum(suffix.startswith("K") for _, suffix in group)
 
 
 def load_domains():
@@ -102,6 +108,10 @@ class Legaliser:
         self.moved_cells = 0
         self.distance = 0
         self.pushed = 0
+        self.returned = 0
+        self.groups = None
+        self.spare = {}
+        self.filled = 0
 
     # BINDING
     def unbind_slice(self, key):
@@ -185,7 +195,87 @@ class Legaliser:
                     self.retag(members, targets)
                     self.moved_cells += sum(len(self.slices.content.get(t, {})) for t in targets)
                     self.distance += (abs(x - anchor[0]) + abs(y - anchor[1])) * sum(len(self.slices.content.get(t, {})) for t in targets)
+                    if not rigid:
+                        self.return_free(members[0], targets[0])
                     return True
+        return False
+
+    def return_free(self, key, near):
+        """Cells of no copy that a swap sent to the stray's old slice go back to a free slice beside the one they
+        left, so that only the copy slice makes the long move."""
+        cells = self.slices.content.get(key)
+        if not cells or self.slices.want(key) or len(self.slices.atom_of.get(key, [key])) > 1:
+            return
+        parts = self.split(key)
+        self.unbind_slice(key)
+        for part in parts:
+            try:
+                self.place_group(part, near, None, limit=RETURN_RADIUS)
+                self.returned += 1
+            except RuntimeError:
+                for n, s in part:
+                    self.ctx.bindBel(f"X{key[0]}/Y{key[1]}/SLICE{key[2]}.{s}", self.slices.cells[n], self.strength)
+                    self.slices.content.setdefault(key, {})[s] = n
+                    self.slices.where[n] = key
+
+    def split(self, key):
+        """Cells of one slice in the parts that must stay together."""
+        if self.groups is None:
+            self.groups = self.domains.linked_groups(self.ctx)
+        cells = self.slices.content.get(key, {})
+        parts = []
+        seen = set()
+        for suffix, name in cells.items():
+            if name in seen:
+                continue
+            linked = self.groups.get(name, {name}) & set(cells.values())
+            seen |= linked
+            parts.append([(n, s) for s, n in cells.items() if n in linked])
+        return parts
+
+    def reserve(self, evicted):
+        """Free LUT bels of every domain, less twice what the cells split from mixed slices need, bound what the
+        stray slices and the returned cells of no copy may take, so that the split cells still find room."""
+        self.spare = {}
+        for bel in self.slices.bels:
+            match = SLICE_BEL.match(bel)
+            if match is None or match.group(4) not in ("K0", "K1") or not self.ctx.checkBelAvail(bel):
+                continue
+            domain = self.layout.domain(int(match.group(1)), int(match.group(2)))
+            if domain is not None:
+                self.spare[domain] = self.spare.get(domain, 0) + 1
+        for group, _, domain in evicted:
+            self.spare[domain] = self.spare.get(domain, 0) - 2 * luts(group)
+
+    def fill_holes(self, key, domain):
+        """A stray slice goes part by part into free bels of its own domain close by, where that takes no swap."""
+        parts = self.split(key)
+        need = sum(luts(part) for part in parts)
+        if not parts or self.spare.get(domain, 0) < need:
+            return False
+        self.unbind_slice(key)
+        placed = []
+        for part in parts:
+            try:
+                self.place_group(part, key, domain, limit=HOLE_RADIUS, quiet=True)
+                placed.append(part)
+            except RuntimeError:
+                break
+        else:
+            self.filled += 1
+            self.spare[domain] -= need
+            return True
+        for part in placed:
+            self.moved_cells -= len(part)
+            for n, _ in part:
+                where = self.slices.where[n]
+                for s, m in list(self.slices.content.get(where, {}).items()):
+                    if m == n:
+                        del self.slices.content[where][s]
+                        self.ctx.unbindBel(f"X{where[0]}/Y{where[1]}/SLICE{where[2]}.{s}")
+                if where in self.slices.content and not self.slices.content[where]:
+                    del self.slices.content[where]
+        self.bind_slice(key, {s: n for part in parts for n, s in part})
         return False
 
     def explain(self, members, domain):
@@ -267,10 +357,13 @@ class Legaliser:
                     del self.slices.content[k]
         return evicted
 
-    def place_group(self, group, near, domain):
+    def place_group(self, group, near, domain, limit=SEARCH_RADIUS, quiet=False):
         variants = [dict(group), {n: s.translate(str.maketrans("01", "10")) for n, s in group}]
-        for x, y in ring(near[0], near[1], SEARCH_RADIUS):
+        for x, y in ring(near[0], near[1], limit):
             if domain is not None and self.layout.domain(x, y) != domain:
+                continue
+            here = self.layout.domain(x, y)
+            if domain is None and here is not None and self.spare.get(here, 0) < 2 * luts(group):
                 continue
             for letter in LETTERS:
                 key = (x, y, letter)
@@ -285,6 +378,8 @@ class Legaliser:
                     for n, bel in bels.items():
                         self.ctx.bindBel(bel, self.slices.cells[n], self.strength)
                     if all(self.ctx.isBelLocationValid(bel, False) for bel in bels.values()):
+                        if domain is None and here is not None:
+                            self.spare[here] -= luts(group)
                         for n, s in variant.items():
                             self.slices.content.setdefault(key, {})[s] = n
                             self.slices.where[n] = key
@@ -294,6 +389,8 @@ class Legaliser:
                         return
                     for bel in bels.values():
                         self.ctx.unbindBel(bel)
+        if domain is None or quiet:
+            raise RuntimeError(f"domain legalise: no free slice for {group} near {near}")
         tried = refused = 0
         for x, y in ring(near[0], near[1], SEARCH_RADIUS):
             if self.layout.domain(x, y) != domain:
@@ -349,6 +446,7 @@ class Legaliser:
     def run(self):
         start = time.time()
         evicted = self.split_mixed()
+        self.reserve(evicted)
         strays = self.stray_atoms()
         strays.sort(key=lambda item: (-len(item[0]), item[0][0][1], item[0][0][0]))
         ram = [len(m) for m, _ in strays if any("RAMW" in self.slices.content.get(k, {}) for k in m)]
@@ -383,7 +481,7 @@ class Legaliser:
             if len(want) != 1 or self.layout.domain(key[0], key[1]) in want:
                 continue
             domain = next(iter(want))
-            if self.place_atom([key], domain):
+            if self.fill_holes(key, domain) or self.place_atom([key], domain):
                 continue
             cells = self.slices.content[key]
             if groups is None:
@@ -416,6 +514,9 @@ class Legaliser:
         if left:
             raise RuntimeError(f"domain legalise: {len(left)} atoms still outside their domain after the swaps")
         mean = self.distance / max(self.moved_cells, 1)
+        print(f"domain legalise: spare LUT bels by domain {self.spare}")
+        print(f"domain legalise: {self.filled} stray slices went part by part into free bels of their domain")
+        print(f"domain legalise: {self.returned} slices of cells of no copy returned beside their old place")
         print(f"domain legalise: {self.moved_cells} cells moved, {self.distance} tiles in all "
               f"({mean:.2f} tiles a cell), {time.time() - start:.0f} s")
 
