@@ -1294,7 +1294,7 @@ task automatic test_sr5();
     repeat (3) @(posedge `P_CORE_CLK);
     if (u_dut.g_link[0].u_link_mgr.u_copy0.state_own !== u_dut.g_link[0].u_link_mgr.u_copy1.state_own ||
         u_dut.g_link[0].u_link_mgr.u_copy0.state_own !== u_dut.g_link[0].u_link_mgr.u_copy2.state_own ||
-        u_dut.g_link[0].u_link_mgr.u_copy0.state_own[32:30] > 3'd4 || `P_LINK_UP(0) !== 1'b1)
+        u_dut.g_link[0].u_link_mgr.u_copy0.state_own[37:35] > 3'd4 || `P_LINK_UP(0) !== 1'b1)
       bad++;
     #(rnd_range(200.0, 900.0));
   end

@@ -5,7 +5,9 @@ module link_mgr #(
   parameter int SETTLE       = 4,
   parameter int TRAIN_BITS   = 17,
   parameter int SYNC_STEP    = 4,
-  localparam int START_BITS  = $clog2(6 * SYNC_STEP + 1)
+  parameter int TX_ALIVE_CYCLES = 12,
+  localparam int START_BITS  = $clog2(6 * SYNC_STEP + 1),
+  localparam int STATE_BITS  = 33 + $clog2(TX_ALIVE_CYCLES + 1) + 1
 ) (
   input  logic             clk,              // core_clk
   input  logic             arst,             // device reset, asynchronous
@@ -19,6 +21,7 @@ module link_mgr #(
   output logic             rx_div_reset,
   output logic             rx_gearbox_reset,
   input  logic             tx_pll_lock = 1'b1,   // open where no transmitter is attached
+  input  logic             tx_alive = 1'b0,      // transmitter's clock-alive toggle
   output logic             tx_eclk_stop,     // gearbox sequence of the transmitter, to link_tx
   output logic             tx_div_reset,
   output logic             tx_gearbox_reset,
@@ -34,50 +37,55 @@ module link_mgr #(
 
   logic [2:0]       rst_copy;
   logic [2:0][3:0]  status_copy;
-  logic [2:0][32:0] state_copy;
+  logic [2:0][STATE_BITS-1:0] state_copy;
   logic [6:0]       voted;              // {state, request, epoch}
   logic             mismatch_unused;
   logic [3:0]       status_async;
-  logic [2:0]       lock_copy;
+  logic [1:0]       tx_status_async;
+  logic [2:0][1:0]  tx_status_copy;
   logic [2:0][START_BITS-1:0] start_copy;
   logic [2:0][6:0]  gearbox_copy;
   logic [6:0]       gearbox;
   logic             gearbox_mismatch_unused;
 
-  assign status_async = {rx_locked, rx_lost, rx_in_reset, rx_alive};
+  assign status_async    = {rx_locked, rx_lost, rx_in_reset, rx_alive};
+  assign tx_status_async = {tx_pll_lock, tx_alive};
 
   (* keep_hierarchy *) link_mgr_copy #(
     .ALIVE_CYCLES(ALIVE_CYCLES), .HOLD_CYCLES(HOLD_CYCLES), .SETTLE(SETTLE), .TRAIN_BITS(TRAIN_BITS),
-    .SYNC_STEP(SYNC_STEP)
+    .SYNC_STEP(SYNC_STEP), .TX_ALIVE_CYCLES(TX_ALIVE_CYCLES)
   ) u_copy0 (
     .clk(clk), .arst(arst), .rst_own(rst_copy[0]), .rst_b(rst_copy[1]), .rst_c(rst_copy[2]),
     .status_async(status_async), .status_own(status_copy[0]), .status_b(status_copy[1]), .status_c(status_copy[2]),
     .state_own(state_copy[0]), .state_b(state_copy[1]), .state_c(state_copy[2]),
-    .tx_lock_async(tx_pll_lock), .lock_own(lock_copy[0]), .lock_b(lock_copy[1]), .lock_c(lock_copy[2]),
+    .tx_status_async(tx_status_async), .tx_status_own(tx_status_copy[0]), .tx_status_b(tx_status_copy[1]),
+    .tx_status_c(tx_status_copy[2]),
     .tx_start_own(start_copy[0]), .tx_start_b(start_copy[1]), .tx_start_c(start_copy[2]),
     .gearbox_own(gearbox_copy[0]), .enable(enable), .mismatches(mismatches[0])
   );
 
   (* keep_hierarchy *) link_mgr_copy #(
     .ALIVE_CYCLES(ALIVE_CYCLES), .HOLD_CYCLES(HOLD_CYCLES), .SETTLE(SETTLE), .TRAIN_BITS(TRAIN_BITS),
-    .SYNC_STEP(SYNC_STEP)
+    .SYNC_STEP(SYNC_STEP), .TX_ALIVE_CYCLES(TX_ALIVE_CYCLES)
   ) u_copy1 (
     .clk(clk), .arst(arst), .rst_own(rst_copy[1]), .rst_b(rst_copy[2]), .rst_c(rst_copy[0]),
     .status_async(status_async), .status_own(status_copy[1]), .status_b(status_copy[2]), .status_c(status_copy[0]),
     .state_own(state_copy[1]), .state_b(state_copy[2]), .state_c(state_copy[0]),
-    .tx_lock_async(tx_pll_lock), .lock_own(lock_copy[1]), .lock_b(lock_copy[2]), .lock_c(lock_copy[0]),
+    .tx_status_async(tx_status_async), .tx_status_own(tx_status_copy[1]), .tx_status_b(tx_status_copy[2]),
+    .tx_status_c(tx_status_copy[0]),
     .tx_start_own(start_copy[1]), .tx_start_b(start_copy[2]), .tx_start_c(start_copy[0]),
     .gearbox_own(gearbox_copy[1]), .enable(enable), .mismatches(mismatches[1])
   );
 
   (* keep_hierarchy *) link_mgr_copy #(
     .ALIVE_CYCLES(ALIVE_CYCLES), .HOLD_CYCLES(HOLD_CYCLES), .SETTLE(SETTLE), .TRAIN_BITS(TRAIN_BITS),
-    .SYNC_STEP(SYNC_STEP)
+    .SYNC_STEP(SYNC_STEP), .TX_ALIVE_CYCLES(TX_ALIVE_CYCLES)
   ) u_copy2 (
     .clk(clk), .arst(arst), .rst_own(rst_copy[2]), .rst_b(rst_copy[0]), .rst_c(rst_copy[1]),
     .status_async(status_async), .status_own(status_copy[2]), .status_b(status_copy[0]), .status_c(status_copy[1]),
     .state_own(state_copy[2]), .state_b(state_copy[0]), .state_c(state_copy[1]),
-    .tx_lock_async(tx_pll_lock), .lock_own(lock_copy[2]), .lock_b(lock_copy[0]), .lock_c(lock_copy[1]),
+    .tx_status_async(tx_status_async), .tx_status_own(tx_status_copy[2]), .tx_status_b(tx_status_copy[0]),
+    .tx_status_c(tx_status_copy[1]),
     .tx_start_own(start_copy[2]), .tx_start_b(start_copy[0]), .tx_start_c(start_copy[1]),
     .gearbox_own(gearbox_copy[2]), .enable(enable), .mismatches(mismatches[2])
   );
@@ -85,7 +93,8 @@ module link_mgr #(
   // OUTPUT VOTE
   // The reset request is a flop in each copy, so its vote does not glitch.
   tmr_vote #(.W(7)) u_vote (
-    .a(state_copy[0][32:26]), .b(state_copy[1][32:26]), .c(state_copy[2][32:26]), .y(voted),
+    .a(state_copy[0][STATE_BITS-1 -: 7]), .b(state_copy[1][STATE_BITS-1 -: 7]), .c(state_copy[2][STATE_BITS-1 -: 7]),
+    .y(voted),
     .mismatch(mismatch_unused)
   );
 

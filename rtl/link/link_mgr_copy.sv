@@ -6,7 +6,10 @@ module link_mgr_copy #(
   parameter int SETTLE       = 4,
   parameter int TRAIN_BITS   = 17,       // training gives up after 2^17 core cycles
   parameter int SYNC_STEP    = 4,        // core cycles per step of the gearbox sequence
-  localparam int START_BITS  = $clog2(6 * SYNC_STEP + 1)
+  parameter int TX_ALIVE_CYCLES = 12,    // 160 ns without a transmit clock toggle
+  localparam int START_BITS  = $clog2(6 * SYNC_STEP + 1),
+  localparam int TX_QUIET_BITS = $clog2(TX_ALIVE_CYCLES + 1),
+  localparam int STATE_BITS  = 33 + TX_QUIET_BITS + 1
 ) (
   input  logic        clk,
   input  logic        arst,
@@ -17,13 +20,13 @@ module link_mgr_copy #(
   output logic [3:0]  status_own,        // this copy's synchronizer outputs
   input  logic [3:0]  status_b,
   input  logic [3:0]  status_c,
-  output logic [32:0] state_own,
-  input  logic [32:0] state_b,
-  input  logic [32:0] state_c,
-  input  logic        tx_lock_async,     // transmit PLL lock
-  output logic        lock_own,
-  input  logic        lock_b,
-  input  logic        lock_c,
+  output logic [STATE_BITS-1:0] state_own,
+  input  logic [STATE_BITS-1:0] state_b,
+  input  logic [STATE_BITS-1:0] state_c,
+  input  logic [1:0]  tx_status_async,   // {transmit PLL lock, transmit clock-alive toggle}
+  output logic [1:0]  tx_status_own,
+  input  logic [1:0]  tx_status_b,
+  input  logic [1:0]  tx_status_c,
   output logic [START_BITS-1:0] tx_start_own,  // transmit sequence count
   input  logic [START_BITS-1:0] tx_start_b,
   input  logic [START_BITS-1:0] tx_start_c,
@@ -57,9 +60,12 @@ module link_mgr_copy #(
     logic [16:0] timer;
     logic [6:0]  quiet;         // core cycles since the last alive toggle
     logic        last_toggle;
+    logic [TX_QUIET_BITS-1:0] tx_quiet;   // the same for the transmit clock
+    logic        tx_last_toggle;
   } mgr_t;
 
-  localparam mgr_t INIT = {M_RESET, 1'b1, 3'd0, 1'b0, 17'd0, 7'(ALIVE_CYCLES), 1'b0};
+  localparam mgr_t INIT = {M_RESET, 1'b1, 3'd0, 1'b0, 17'd0, 7'(ALIVE_CYCLES), 1'b0,
+                           TX_QUIET_BITS'(TX_ALIVE_CYCLES), 1'b0};
 
   logic        rst_voted;
   logic        rst_mismatch_unused;
@@ -76,7 +82,11 @@ module link_mgr_copy #(
   logic        alive;
   logic        timer_full;
   logic        tx_lock;
-  logic        lock_mismatch_unused;
+  logic        tx_toggle;
+  logic        tx_alive;
+  logic        tx_stopped;
+  logic [1:0]  tx_status;
+  logic        tx_status_mismatch_unused;
   logic [START_BITS-1:0] tx_start;
   logic [START_BITS-1:0] tx_start_next;
   logic        tx_start_mismatch;
@@ -97,17 +107,23 @@ module link_mgr_copy #(
 
   assign {locked, lost, in_reset, toggle} = status;
 
-  sync_2ff u_lock_sync (.clk(clk), .d(tx_lock_async), .q(lock_own));
-  tmr_vote #(.W(1)) u_lock_vote (.a(lock_own), .b(lock_b), .c(lock_c), .y(tx_lock), .mismatch(lock_mismatch_unused));
+  sync_2ff #(.W(2)) u_tx_sync (.clk(clk), .d(tx_status_async), .q(tx_status_own));
+  tmr_vote #(.W(2)) u_tx_status_vote (
+    .a(tx_status_own), .b(tx_status_b), .c(tx_status_c), .y(tx_status), .mismatch(tx_status_mismatch_unused)
+  );
+
+  assign {tx_lock, tx_toggle} = tx_status;
 
   // STATE VOTE
-  tmr_vote #(.W(33)) u_vote (.a(state_own), .b(state_b), .c(state_c), .y(voted), .mismatch(mismatch));
+  tmr_vote #(.W(STATE_BITS)) u_vote (.a(state_own), .b(state_b), .c(state_c), .y(voted), .mismatch(mismatch));
   tmr_vote #(.W(START_BITS)) u_start_vote (
     .a(tx_start_own), .b(tx_start_b), .c(tx_start_c), .y(tx_start), .mismatch(tx_start_mismatch)
   );
 
   assign alive      = voted.quiet < 7'(ALIVE_CYCLES);
   assign timer_full = &voted.timer[TRAIN_BITS-1:0];
+  assign tx_alive   = voted.tx_quiet < TX_QUIET_BITS'(TX_ALIVE_CYCLES);
+  assign tx_stopped = tx_start >= START_BITS'(STOP_ON) && tx_start <= START_BITS'(STOP_OFF);
 
   // NEXT STATE
   always_comb begin
@@ -120,6 +136,16 @@ module link_mgr_copy #(
       next.quiet = voted.quiet;
     end else begin
       next.quiet = voted.quiet + 1'b1;
+    end
+
+    // The sequence stops the transmit clock itself, so the quiet count starts again once it runs
+    if (tx_toggle != voted.tx_last_toggle) begin
+      next.tx_quiet       = '0;
+      next.tx_last_toggle = tx_toggle;
+    end else if (tx_stopped) begin
+      next.tx_quiet = '0;
+    end else if (tx_alive) begin
+      next.tx_quiet = voted.tx_quiet + 1'b1;
     end
 
     if (!timer_full) next.timer = voted.timer + 1'b1;
@@ -186,10 +212,13 @@ module link_mgr_copy #(
   end
 
   // TRANSMIT SEQUENCE
-  // It starts when the transmit PLL locks and starts again after every lock loss.
+  // It starts once the transmit PLL is locked and its divided clock is seen running, and starts
+  // again after every lock loss and every stop of that clock.
   always_comb begin
     if (!tx_lock)                                tx_start_next = '0;
+    else if (tx_start == '0)                     tx_start_next = START_BITS'(tx_alive);
     else if (tx_start != START_BITS'(START_END)) tx_start_next = tx_start + 1'b1;
+    else if (!tx_alive)                          tx_start_next = '0;
     else                                         tx_start_next = tx_start;
   end
 

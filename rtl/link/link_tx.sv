@@ -11,6 +11,7 @@ module link_tx #(
   input  logic         tx_hold = 1'b0,       // transmit logic held until the sequence ends
   output logic         tx_clk,           // 125 MHz divided transmit clock
   output logic [2:0]   tx_in_reset,
+  output logic         tx_alive,         // clock-alive toggle, to the link manager
 
   output logic         pad_clk,          // LVDS P sides
   output logic         pad_frm,
@@ -54,6 +55,7 @@ module link_tx #(
   // FABRIC
   link_tx_fabric #(.CREDIT_GAP(CREDIT_GAP)) u_fabric (
     .tx_clk(tx_clk), .dev_arst(dev_arst), .tx_arst(fabric_arst), .tx_in_reset(tx_in_reset),
+    .tx_alive(tx_alive),
     .out_data(out_data), .out_frame(out_frame),
     .tcam_clk(tcam_clk), .tcam_rst(tcam_rst), .scrub_interval(scrub_interval),
     .store_corr_count(store_corr_count), .store_uncorr_count(store_uncorr_count), .res_we(res_we), .res_wdata(res_wdata),

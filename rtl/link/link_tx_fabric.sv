@@ -7,6 +7,7 @@ module link_tx_fabric #(
   input  logic            dev_arst,      // device reset, asynchronous
   input  logic            tx_arst,       // transmitter reset alone (PLL lock loss), asynchronous
   output logic [2:0]      tx_in_reset,   // three copies from their own synchronizers
+  output logic            tx_alive,      // toggles every four cycles, for the link manager
   output logic [4:0][3:0] out_data,      // per pair {D0, D1, D2, D3}, D0 leaves first
   output logic [3:0]      out_frame,
 
@@ -41,6 +42,7 @@ module link_tx_fabric #(
 
   logic        rst_dev;
   logic        rst;
+  logic [2:0]  alive_count;
 
   logic [STORE_AW:0]   store_wr;
   logic [STORE_AW:0]   store_pub;
@@ -398,6 +400,16 @@ module link_tx_fabric #(
       out_data  <= word;
     end
   end
+
+  // CLOCK-ALIVE TOGGLE
+  // Only the device reset clears it, so it keeps toggling through a transmitter reset and the link manager
+  // sees the clock return while it holds the transmitter.
+  always_ff @(posedge tx_clk) begin
+    if (rst_dev) alive_count <= '0;
+    else         alive_count <= alive_count + 1'b1;
+  end
+
+  always_ff @(posedge tx_clk) tx_alive <= alive_count[2];
 
   // ERROR COUNTS
   link_event_counter u_fifo_count (.clk(tx_clk), .rst(rst_dev), .event_in(bad_word), .core_clk(core_clk), .count(fifo_errors));

@@ -176,6 +176,7 @@ module kaimai_top
   logic [1:0][7:0][15:0]      alloc_events;
 
   logic [1:0][2:0]            tx_in_reset;
+  logic [1:0]                 tx_alive;
   logic [1:0]                 res_we;
   logic [1:0][41:0]           res_wdata;
   logic [1:0]                 res_wcommit;
@@ -218,7 +219,8 @@ module kaimai_top
       .clk(core_clk), .arst(device_arst), .enable(link_enable[l]),
       .rx_in_reset(rx_in_reset[l]), .rx_alive(rx_alive[l]), .rx_locked(rx_locked[l]), .rx_lost(rx_lost[l]),
       .rx_reset_request(rx_reset_request[l]), .rx_eclk_stop(rx_eclk_stop[l]), .rx_div_reset(rx_div_reset[l]),
-      .rx_gearbox_reset(rx_gearbox_reset[l]), .tx_pll_lock(tx_pll_lock[l]), .tx_eclk_stop(tx_eclk_stop[l]),
+      .rx_gearbox_reset(rx_gearbox_reset[l]), .tx_pll_lock(tx_pll_lock[l]), .tx_alive(tx_alive[l]),
+      .tx_eclk_stop(tx_eclk_stop[l]),
       .tx_div_reset(tx_div_reset[l]), .tx_gearbox_reset(tx_gearbox_reset[l]), .tx_hold(tx_hold[l]),
       .fifo_flush(fifo_flush[l]),
       .link_up(link_up[l]), .epoch(epoch[l]), .link_flush(link_flush[l]),
@@ -295,7 +297,7 @@ module kaimai_top
       .tx_eclk_in(tx_pll_clk[l]), .dev_arst(device_arst), .tx_arst(tx_arst[l]),
       .eclk_stop(tx_eclk_stop[l]), .div_reset(tx_div_reset[l]), .gearbox_reset(tx_gearbox_reset[l]),
       .tx_hold(tx_hold[l]),
-      .tx_clk(), .tx_in_reset(tx_in_reset[l]),
+      .tx_clk(), .tx_in_reset(tx_in_reset[l]), .tx_alive(tx_alive[l]),
       .pad_clk(pad_tx_clk[l]), .pad_frm(pad_tx_frm[l]), .pad_d(pad_tx_d[l]),
       .tcam_clk(tcam_core_clk), .tcam_rst(tcam_rst), .scrub_interval(scrub_interval_tcam),
       .store_corr_count(store_corr[l]), .store_uncorr_count(store_uncorr[l]),

@@ -63,7 +63,7 @@ module tb_link_tx;
 
   link_tx u_tx (
     .tx_eclk_in(tx_eclk_in), .dev_arst(dev_arst), .tx_arst(tx_arst), .eclk_stop(eclk_stop), .div_reset(div_reset),
-    .gearbox_reset(gearbox_reset), .tx_hold(tx_hold), .tx_clk(tx_clk), .tx_in_reset(tx_in_reset),
+    .gearbox_reset(gearbox_reset), .tx_hold(tx_hold), .tx_clk(tx_clk), .tx_in_reset(tx_in_reset), .tx_alive(),
     .pad_clk(pad_clk), .pad_frm(pad_frm), .pad_d(pad_d),
     .tcam_clk(tcam_clk), .tcam_rst(tcam_rst), .scrub_interval(24'd64), .store_corr_count(), .store_uncorr_count(),
     .res_we(res_we), .res_wdata(res_wdata),
