@@ -1065,7 +1065,8 @@ endtask
 // ONE-SEGMENT BURST AT THE ADMISSION LIMIT
 // Link A's burst is admitted while the TCAM is held, so the charge reaches ADMIT_LIMIT, and it drains at up to
 // four completions per command once the hold ends. Link B starts sending at the release, and its results must
-// stay within 3 us. The second round also stops link A's transmit edge clock for 1 us during the drain.
+// stay within 3 us. The second round also stops link A's transmit edge clock for 1 us during the drain, after
+// which link A must answer a new search.
 task automatic test_burst_at_limit();
   longint busy0;
   int c;
@@ -1103,6 +1104,7 @@ task automatic test_burst_at_limit();
     end
     check_window(1, $sformatf("burst round %0d", round));
     $display("burst round %0d: result FIFO peak A %0d, B %0d", round, res_level_peak[0], res_level_peak[1]);
+    if (round == 1) check_fresh_search(0, "burst round 1");
   end
 `endif
 `endif

@@ -72,6 +72,13 @@ FAULTS = {
         ("n.slot_ready = claim ? (v.ready_count + 2'(fill_valid) != 2'd1) || n.pool_empty",
          "n.slot_ready = claim ? (v.ready_count != 2'd0) || n.pool_empty"),
     ]),
+    # transmit sequence run on PLL lock alone, so a stopped transmit clock comes back in an unknown divider phase
+    "no_tx_restart": ("rtl/link/link_mgr_copy.sv", [
+        ("else if (tx_start == '0)                     tx_start_next = START_BITS'(tx_alive);",
+         "else if (tx_start == '0)                     tx_start_next = START_BITS'(1'b1);"),
+        ("else if (!tx_alive)                          tx_start_next = '0;",
+         "else if (1'b0)                               tx_start_next = '0;"),
+    ]),
     # gearbox takes the wrong bits when 32 bits are held
     "gearbox": ("rtl/core/req_parser.sv", [
         ("3'd2:    begin ks_wdata <= {buffer[63:32], rx_data[63:16]};",
