@@ -164,7 +164,7 @@ empty before the tracker takes beats.
        state machine copy, and ``u_rst_dev`` (device reset alone) for the error counters and the packet FIFO
        pointers
    * - Transmitter of each link
-     - ``device_arst``, or the lock loss of PLL_L (link A) or PLL_R (link B)
+     - ``device_arst``, the lock loss of PLL_L (link A) or PLL_R (link B), or the transmit hold of the link manager
      - ``tx_clk`` of the link
      - ``u_rst`` and ``u_rst_flag`` (the in-reset flag to the splitter), and ``u_rst_dev`` (device reset alone)
        for the error counters and the crossing FIFO read pointer
@@ -181,8 +181,9 @@ After configuration, or after ``rst_n`` rises with PLL_C locked, the domains lea
 
 #. ``device_arst`` falls. The core and TCAM domains release after three edges of their clocks, and the tag
    tracker after eight. ``tcam_rst_n`` rises with the TCAM domain.
-#. Each transmitter releases three ``tx_clk`` edges after ``device_arst`` falls and its PLL is locked. It sends
-   a credit word of count zero first and then idle words until it has a packet.
+#. Each transmitter releases three ``tx_clk`` edges after the transmit hold drops, which is once its PLL is
+   locked, its divided clock is seen running and the transmit gearbox sequence has ended. It sends a credit word of
+   count zero first and then idle words until it has a packet.
 #. Each allocator writes every context idle and refills the slot free list (4,096 core cycles, 55 us) before it
    takes the first packet.
 #. Each link manager holds its receiver in reset, waits for the receiver's in-reset flag and four more core
@@ -211,7 +212,7 @@ Reset of one domain alone
        every unpublished packet. The core flushes the packets already published, the link's epoch advances, and
        its requests end with FLUSH. The other link, the TCAM side and this link's transmitter run on.
    * - Transmitter of one link
-     - Lock loss of PLL_L or PLL_R
+     - Lock loss of PLL_L or PLL_R, or its divided clock stopping for more than 160 ns with the PLL locked
      - The word being sent, the output buffer and the credit word timers are cleared and the crossing FIFO read
        pointer freezes. The splitter drops and counts this link's results while the synchronized in-reset flag
        is set, and still retires their contexts and slots. The transmitter sends a credit word first when it
@@ -237,7 +238,9 @@ Each gearbox pair of edge clock and divided clock is started by the synchronizat
 specification's gearbox start-up section, run by the link manager copies from ``core_clk`` with voted, registered
 controls. In steps of 4 core cycles (24 cycles, 320 ns in all) the ECLKSYNCB ``STOP`` rises, the CLKDIVF ``RST``
 pulses while the edge clock is stopped, ``STOP`` falls, and then the IDDRX2F or ODDRX2F ``RST`` is released, after
-which the link logic leaves reset. The transmit pairs run it after each lock of their PLL. The receive pairs have no
-PLL, so the link manager runs their sequence in its SYNC state whenever the clock-alive check sees the receive clock
-return and before each retrain, with the receiver held in reset until it ends. The TCAM command bus uses ODDRX1F
-on PLL_C outputs without a divider and needs no sequence.
+which the link logic leaves reset. The transmit pairs run it after each lock of their PLL, and again whenever the
+link manager's transmit clock-alive check sees their divided clock return after a stop, with the transmitter held
+in reset from the stop until the sequence ends. The receive pairs have no PLL, so the link manager runs their
+sequence in its SYNC state whenever the clock-alive check sees the receive clock return and before each retrain,
+with the receiver held in reset until it ends. The TCAM command bus uses ODDRX1F on PLL_C outputs without a divider
+and needs no sequence.

@@ -666,12 +666,14 @@ records of the per-unit zones. Findings D1 to D5.
        stops the divided clock, so logic on it cannot run it.
      - Medium
      - The link manager copies run the receive sequence from core_clk before every retrain, after the clock-alive
-       check sees the clock, with the receiver in reset; the transmit pairs run it on each PLL lock. The
-       behavioural divider loses its phase when its clock stops and the gearboxes scramble data until the
-       sequence.
+       check sees the clock, with the receiver in reset. The transmit pairs run it on each PLL lock and, through a
+       transmit clock-alive check of the same kind, whenever their divided clock returns after a stop, with the
+       transmitter in reset. The behavioural divider loses its phase when its clock stops and the gearboxes
+       scramble data until the sequence.
      - Tests ``rx_clock_restart``, ``tx_clock_restart`` and ``ref_clock_stop`` in the short suite, which fail
-       without the sequence. ``burst_at_limit`` stops the transmit edge clock with the PLL locked and is a listed
-       miss.
+       without the sequence. ``burst_at_limit`` stops the transmit edge clock with the PLL locked, after which
+       link A must answer a new search, which fails with planted fault ``no_tx_restart``. It stays a listed miss,
+       because the link A results that drain during the stop are dropped.
    * - D5
      - A request that finds the admission charge full is refused at once, although the in-device budget has
        about 530 ns to spare.

@@ -724,10 +724,10 @@ request records the epoch at admission. When link A is lost (lock loss, or ``lin
 
 After relock the processor sends a link control packet first, and the lost count restores its credits.
 
-When the transmitter of a link is reset (its PLL lost lock), results for that link are dropped and counted while
-it is in reset, and their contexts and slots are released as usual. Once the PLL has locked again, every
-transmit pair, the clock pair included, stays low for about 21 core cycles (280 ns) while the gearbox sequence
-runs. On leaving reset it sends a credit word first.
+When the transmitter of a link is reset (its PLL lost lock, or its transmit clock stopped for more than 160 ns),
+results for that link are dropped and counted while it is in reset, and their contexts and slots are released as
+usual. Once the PLL has locked again and the clock runs, every transmit pair, the clock pair included, stays low for
+about 21 core cycles (280 ns) while the gearbox sequence runs. On leaving reset it sends a credit word first.
 A processor that waits on a dropped result times the context out itself. The device has released it, so the
 context can be reused at once.
 

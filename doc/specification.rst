@@ -223,11 +223,24 @@ manager state, drops three cycles after the gearbox reset instead of four.
      - 0
      - Released (receiver reset request dropped, transmit hold dropped)
 
-- Transmit pairs start on their PLL's lock. Each link manager copy synchronizes the PLL_L or PLL_R lock with its own
-  ``sync_2ff`` and votes the three, and a count of the sequence, voted like the copy's state, runs from 0 to 24 while
-  the voted lock is high and returns to 0 whenever it falls. A lock loss therefore reruns the sequence when the lock
-  comes back. The transmitter's own reset synchronizer is held by the transmit hold, as well as by the lock loss
-  itself, until the count reaches 24.
+- Transmit pairs start on their PLL's lock, once their divided clock is seen running. Each link manager copy
+  synchronizes the PLL_L or PLL_R lock and a clock-alive toggle of the transmitter with its own ``sync_2ff`` and
+  votes the three. A count of the sequence, voted like the copy's state, leaves 0 when the voted lock is high and the
+  transmit clock is alive, then runs to 24 and stays there. It returns to 0 whenever the lock falls, and also when
+  the transmit clock is found stopped after the count has reached 24. A lock loss or a stop of the transmit clock
+  therefore reruns the sequence when the clock comes back. The transmitter's own reset synchronizer is held by the
+  transmit hold, as well as by the lock loss itself, until the count reaches 24.
+- The transmit clock-alive check works like the receive one with a shorter limit, because the transmit clock comes
+  from our own PLL and has no drift to allow for. The transmitter toggles a flop every four ``tx_clk`` cycles (only
+  the device reset clears it), and the voted state of the link manager counts the core cycles since the toggle last
+  changed. The clock is taken as stopped after ``TX_ALIVE_CYCLES`` = 12 core cycles (160 ns) without a change. A
+  running clock changes the toggle every 32 ns, which the synchronizers show every two or three core cycles. The
+  quiet count is held at zero while the sequence count is 4 to 16, because the sequence stops the clock itself. A
+  stop shorter than about 160 ns is not seen, and the transmitter then runs on in whatever divider phase the clock
+  comes back with.
+- While the transmit clock is stopped with the PLL locked, the sequence count stays at 0, so the transmitter is held
+  in reset and the splitter drops that link's results as it does during a lock loss. The other link is not
+  affected.
 - Receive pairs have no PLL, since their clocks come from the link clock pin. The link manager runs their sequence
   in its state SYNC, which lies between HOLD and TRAIN, so it runs whenever the clock-alive check has seen the receive
   clock return and before every retrain, also the first after the device reset. The receiver stays in reset until
@@ -382,8 +395,8 @@ write pointer that exposes it crosses through a synchronizer.
      - 8 ns
    * - ``tx_a_clk``, ``tx_b_clk``
      - ``core_clk``
-     - ``sync_2ff``, Gray counts
-     - Freed-count request, result word and snapshot error counts
+     - ``sync_2ff``, Gray counts, ``sync_2ff`` per link manager copy
+     - Freed-count request, result word and snapshot error counts. Clock-alive toggle into each copy.
      - 8 ns
    * - ``tcam_cap_clk``
      - ``tcam_clk``
@@ -439,7 +452,8 @@ reset reads as empty or full, and the result splitter drops results for a transm
        IDDRX2F words and the divider phase
      - The packet FIFO pointers (frozen), published packets, which the core side discards
    * - Link transmitter (tx)
-     - PLL_L or PLL_R losing lock, held until the transmit gearbox sequence after the lock has ended
+     - PLL_L or PLL_R losing lock, or its divided clock stopping while the PLL stays locked, held until the
+       transmit gearbox sequence after the clock returns has ended
      - The word being sent, the output buffer, the credit word timers and the freed count it last took, the
        ODDRX2F words and the divider phase
      - The crossing FIFO read pointer (frozen). The result store on ``tcam_clk`` is emptied by the flush that
@@ -1951,7 +1965,8 @@ SYNC, so the receive gearbox sequence runs before each retrain, including the fi
 
 The gearbox sequence adds 24 core cycles (320 ns) to every relock and to the first lock. After a transmit PLL lock
 loss, the transmit hold drops 25 core cycles after the returning lock has passed its synchronizers (two core
-cycles), and the transmitter's reset synchronizer releases three transmit cycles later.
+cycles), or 26 core cycles after the first change of the transmitter's clock-alive toggle has passed them if the
+clock comes back later than the lock. The transmitter's reset synchronizer releases three transmit cycles later.
 
 After the link relocks, the processor's next link control packet restores the credits of the packets lost on the
 wire. The link resumes without a device reset.
