@@ -241,6 +241,65 @@ task automatic test_tx_clock_restart();
   final_checks();
 endtask
 
+// TRANSMIT EDGE CLOCK
+// Each link's transmit edge clock in turn is held low for 2 us under traffic while its PLL stays locked. The
+// link manager must see the divided clock stop, hold the transmitter in reset and run the gearbox sequence once
+// the clock is back, and the other link keeps its bounds.
+task automatic test_tx_edge_clock_stop();
+  real stop_ns;
+  real t_stop;
+  real t_back;
+  need_probes("transmit edge clock stop");
+  need_model("transmit edge clock stop");
+  stop_ns = run_us > 0.0 ? run_us * 1000.0 : 2000.0;
+  default_lines();
+  bring_up(0);
+  mark_rates();
+  traffic(1);
+  run_ns(4000.0);
+`ifdef TB_HAS_PROBES
+`ifdef TB_DPI
+  for (int l = 0; l < 2; l++) begin
+    open_window(1 - l);
+    watched_link = 1 - l;
+    watch_other = 1;
+    other_down_samples = 0;
+    kt_link_event(h, l, KT_EV_TX_DOWN);
+    if (l == 0) u_proc_a.tx_disturbed = 1;
+    else        u_proc_b.tx_disturbed = 1;
+    $display("[%0t] link %0d: transmit edge clock held low for %.1f us", $realtime, l, stop_ns / 1000.0);
+    t_stop = now_ns();
+    if (l == 0) force `F_TX_ECLK(0) = 1'b0;
+    else        force `F_TX_ECLK(1) = 1'b0;
+    while (`P_TX_IN_RESET(l) !== 1'b1 && now_ns() - t_stop < stop_ns) #5;
+    report(`P_TX_IN_RESET(l) === 1'b1 && now_ns() - t_stop <= 400.0,
+          $sformatf("transmit edge clock stop: link %0d transmitter in reset %.0f ns after the stop (bound 400 ns)", l,
+                    now_ns() - t_stop));
+    while (now_ns() - t_stop < stop_ns) #20;
+    if (l == 0) release `F_TX_ECLK(0);
+    else        release `F_TX_ECLK(1);
+    t_back = now_ns();
+    while (`P_TX_IN_RESET(l) !== 1'b0 && now_ns() - t_back < 2000.0) #5;
+    report(`P_TX_IN_RESET(l) === 1'b0 && now_ns() - t_back <= 1000.0,
+          $sformatf("transmit edge clock stop: link %0d transmitter out of reset %.0f ns after the clock returned (bound 1000 ns)",
+                    l, now_ns() - t_back));
+    #3000;
+    kt_link_event(h, l, KT_EV_TX_UP);
+    u_proc_a.tx_disturbed = 0;
+    u_proc_b.tx_disturbed = 0;
+    check_fresh_search(l, "transmit edge clock stop");
+    check_link_resumed(l, "transmit edge clock stop");
+    watch_other = 0;
+    check(other_down_samples == 0, $sformatf("transmit edge clock stop: link %0d stayed up (%0d samples down)", 1 - l,
+                                             other_down_samples));
+    check_window(1 - l, "transmit edge clock stop");
+  end
+`endif
+`endif
+  wind_down();
+  final_checks();
+endtask
+
 // BOARD REFERENCE
 // The 25 MHz reference stops for 5 us under traffic. Every PLL loses lock, PLL_C's loss resets the device,
 // and every gearbox pair must be started again in phase once the PLLs relock.
@@ -297,4 +356,5 @@ endtask
 
 `TB_TEST("rx_clock_restart", test_rx_clock_restart())
 `TB_TEST("tx_clock_restart", test_tx_clock_restart())
+`TB_TEST("tx_edge_clock_stop", test_tx_edge_clock_stop())
 `TB_TEST("ref_clock_stop", test_ref_clock_stop())
