@@ -88,13 +88,13 @@ and the commit it comes from.
 |---|---|---|
 | Synthesis | 62,024 LUT4, 3,457 CCU2C, 37,559 FF, 114 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each; 74,354 of 83,640 `TRELLIS_COMB` sites (88.9%) placed | `make synth` on f951c1b, `runs/full_final/` |
 | Domain fill | copies fill domains 0, 1 and 2 to 62.9%, 63.8% and 63.3% of their LUT sites with 9-row blocks, against 65% | `make domain-fill` on f951c1b (`runs/domains/`) |
-| Short top-level suite against the C++ reference model | 55 passed, 0 failed, 1 known miss (`burst_at_limit`), seed 1 | `make -f mk/tb.mk tb-short` on the RTL of f951c1b |
+| Short top-level suite against the C++ reference model | 57 passed, 0 failed, 1 known miss (`burst_at_limit`), seeds 1 and 2 | `make -f mk/tb.mk tb-short` on fa7910f |
 | CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 20 passed, 0 failed, wall time 721 s (984 s on 06bd03f with four place-and-route runs on the machine) | dry runs of 9c70f24 and 06bd03f |
 | Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.6%, worst key wait 781 ns from admission (1,095 ns from the pins), in-device time at most 1,499 / 1,527 ns, BUSY 2 + 4 of 12,308 (0.05%); only the no-BUSY check fails | `make tb-full` on the RTL of f951c1b (`runs/release_sim/`) |
 | Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 801 ns (1,126 ns from the pins), in-device time at most 1,594 / 1,574 ns, BUSY 8 + 9 of 12,162 (0.14%); only the no-BUSY check fails | same, seed 2 |
 | Upset campaigns, full length, seeds 1 and 2 | `upsets_full` (triplicated units, RAM and FIFO words) and `voted_upsets_full` (3,000 upsets per seed in voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on both seeds; nine planted faults, one per class, are caught | `make tb-full` on the RTL of f951c1b, `runs/upsets/` |
 | Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (released 594.6 to 625.9 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7; no live context released in three passes); planted faults `no_age_mark` and `no_sweep` caught | `make tb-full` on the RTL of f951c1b, `runs/sweep_top/` |
-| Link start-up | `rx_clock_restart`, `tx_clock_restart` and `ref_clock_stop` pass against dividers that lose their phase when their clock stops; the link unit testbenches run the sequence and fail without it | short suite and `make link-test` on the RTL of f951c1b |
+| Link start-up | `rx_clock_restart`, `tx_clock_restart`, `tx_edge_clock_stop` and `ref_clock_stop` pass against dividers that lose their phase when their clock stops; a transmit edge clock held low with the PLL locked puts the transmitter in reset within 195 to 205 ns and releases it 385 to 400 ns after the clock returns, and `tx_edge_clock_stop` fails with planted fault `no_tx_restart`; the link unit testbenches run the sequence and fail without it | short suite, `tb-plant` and `make link-test` on fa7910f |
 | Murphi models | 17 passed, 0 failed, including the pipeline model with the sweep (409,840 states) and the sweep without its age mark failing | `make model` on the RTL of f951c1b (`runs/model/`) |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist | `make tb-netlist` on f951c1b |
 | Four-state Icarus run | 1 passed, 0 failed; on d4b83e1 it failed with the `alarm` output unknown, because the link event counters had no initial value | `make tb-icarus` on 6d47e67 |
@@ -104,7 +104,7 @@ and the commit it comes from.
 | Place and route on the domain checkerboard, final RTL | no seed routed in the session: seeds 1 to 5 with router1 had 174,628 to 256,359 of about 294,000 arcs left after 1,477 to 4,411 s, seed 7 with router2 stayed at about 109,000 overused wires in its third and fourth iterations, and seed 6 stopped in legalisation; placed wire length 1.37 to 1.43 times the unzoned figure | `runs/domains/` |
 | Domain placement methods on the netlist of 7de3ef5 | static placer with plain domain regions and HeAP with them: the refinement stalls; unzoned placement then the swap legaliser: 35,257 to 36,898 copy cells moved 14.9 to 16.1 tiles, router1 left 210,426 to 233,361 of 270,100 arcs after 2,038 to 3,342 s; static placer with regions and an escape lattice: wire length 468,884 after refinement against 375,604 unzoned, router1 still had 83,304 of 270,112 arcs left after 5,842 s | `runs/domains/` |
 | Clock network exposure | per clock, the configuration bits whose upset stops two copies of a unit: core_clk 207 with domains against 192 with the per-unit zones, tcam_clk 197 against 177, most of them the PLL's own; the domains remove every tap bit | `make clock-exposure` on unzoned placements of 7de3ef5 (`runs/clock_exposure/`) |
-| Out of context | TCAM unit 88.84 to 93.43 MHz against 133 (18d5ea6); request core with allocator zones 92.82 / 103.02 / 92.57 MHz against 100 (952237c); link manager 141.74 MHz against 100 (3d9849e) | `runs/tcam_ooc/`, `runs/core_ooc/` |
+| Out of context | TCAM unit 88.84 to 93.43 MHz against 133 (18d5ea6); request core with allocator zones 92.82 / 103.02 / 92.57 MHz against 100 (952237c); link manager 127.80 MHz against 100 (520cd3e, seed 1; 141.74 MHz on 7aae5b3) | `runs/tcam_ooc/`, `runs/core_ooc/` |
 | FLUSH results after a link loss; one-segment line rate on both links | worst FLUSH result 2,884 ns from its request's end at the pins against 3 us (in-device 2,716 ns); `one_lane_both_long` in-device at most 2,637 / 2,619 ns with 219 + 221 BUSY of 2,044 (21.5%) | `flush_timing` and `one_lane_both_long` in the short suite on the RTL of f951c1b |
 | Pins, standards and clock constraints of the packed design | 160 pins and 21 clock constraints as the pin and bank plan and the clock plan give them; planted fault 5 (an LPF `IOBUF` line dropped) is caught by the pack check | `make pack`, `make pack-check-selftest`, `make mutants` on 7de3ef5 |
 | Hold and output register checks | the timing summary fails on a case with a known hold violation and refuses damaged logs; the output register check fails on each planted register fault | `make hold-selftest`, `make output-selftest` (both in CI) |
@@ -140,10 +140,12 @@ and the commit it comes from.
 - The image does not instantiate the ECP5 soft error detection block (`SEDGA`), which the upset model relies on for
   configuration upsets in the clock network and in the shared logic of voted registers. The detection period in the
   specification is assumed.
-- `burst_at_limit` is a listed miss of the short suite: it stops link A's transmit edge clock for 1 us with the PLL
-  locked, the divider model loses its phase, and the transmit pair is taken through the start-up sequence only on
-  its PLL's lock, so link A's results are lost from then on. A clock-alive check of the transmit edge clock that
-  reruns the sequence would cover it.
+- `burst_at_limit` is a listed miss of the short suite. Its second round stops link A's transmit edge clock for 1 us
+  with the PLL locked, during the drain of a burst. The transmit clock-alive check of the link manager holds the
+  transmitter in reset and reruns the start-up sequence when the clock returns, so link A answers a new search
+  afterwards (without the rerun, planted fault `no_tx_restart`, it does not). The 40 link A results that drain
+  during the stop are dropped with the transmitter in reset, as during a PLL lock loss, but the round waits for
+  every request to be answered, so it still fails on seeds 1 and 2.
 - BUSY results at the reference load: 2 + 4 of 12,308 and 8 + 9 of 12,162 requests (0.05% and 0.14%) in the 500 us
   runs of seeds 1 and 2 of f951c1b with the admission wait, and 0.074% in the packer model. Most remaining BUSY go to
   heads that give way because the request behind them was admitted first. Letting a search overtake a waiting one
