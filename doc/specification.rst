@@ -1291,9 +1291,9 @@ FIFO, which is bounded well below 10 ms (the packet FIFO drains in under 7 us). 
 rewritten before they are read again. The requirement asks for a scrubber on every RAM, and these FIFOs meet it
 only in this sense: no word that is used waits longer than the scrub period.
 
-Every FIFO with SECDED counts its errors on the register port like a RAM. An ``async_fifo`` counts a word as it
-enters its output register, one corrected event for a single error and one uncorrectable event for a word that its
-decoder flags. A ``tcam_small_fifo`` counts a word as it leaves the codeword register (or the head, without an
+Every FIFO with SECDED counts its errors on the register port like a RAM. An ``async_fifo`` counts a word a cycle
+after it enters its output register, from flags registered with the word, one corrected event for a single error
+and one uncorrectable event for a word that its decoder flags. A ``tcam_small_fifo`` counts a word as it leaves the codeword register (or the head, without an
 output register), and an uncorrectable word there is the one it drops. Each group below has one 16-bit saturating
 counter of each kind in the clock domain that reads it, and reaches the register port as the RAM number shown.
 Counts from ``tcam_clk`` cross in the snapshot of the TCAM counters, and counts from a transmit clock as Gray counts.

@@ -114,6 +114,8 @@ module async_fifo #(
   logic [DW-1:0]         ram_data;
   logic                  ram_corr;
   logic                  ram_uncorr;
+  logic                  out_corr;     // the output word had one corrected bit
+  logic                  out_loaded;   // the output register took a word in the last cycle
 
   // WRITE SIDE
   // The synchronized read pointer is converted and registered first, and full and the level are registered,
@@ -273,8 +275,9 @@ module async_fifo #(
 
   always_ff @(posedge rclk) begin
     if (advance) begin
-      rdata <= ram_data;
-      rerr  <= ram_uncorr;
+      rdata    <= ram_data;
+      rerr     <= ram_uncorr;
+      out_corr <= ram_corr;
     end
   end
 
@@ -306,17 +309,22 @@ module async_fifo #(
   end
 
   // ERROR EVENTS
+  // The events are taken from the output register a cycle after its load, so the decoder and the read
+  // enable end at that register and not also at the event flops, which sit by the error counters.
   always_ff @(posedge rclk) begin
     if (rrst_dev || r_flush) begin
+      out_loaded    <= 1'b0;
       rcorr_event   <= 1'b0;
       runcorr_event <= 1'b0;
     end else begin
-      rcorr_event   <= advance && ram_corr;
-      runcorr_event <= advance && ram_uncorr;
+      out_loaded    <= advance;
+      rcorr_event   <= out_loaded && out_corr;
+      runcorr_event <= out_loaded && rerr;
     end
   end
 
   initial begin
+    out_loaded    = 1'b0;
     rcorr_event   = 1'b0;
     runcorr_event = 1'b0;
   end
