@@ -744,7 +744,11 @@ Voted registers
 Outside the triplicated units, every register whose upset could outlast the item passing through is a voted
 register (``tmr_reg``). It holds its value in three cells (``g_cell[0..2].u_cell``, module ``tmr_cell``), each a
 module of its own with ``keep_hierarchy`` so that synthesis cannot merge them. The cells are voted bit by bit, the
-next value is formed once from the vote, and all three cells load it in every cycle. An upset in one cell is
+next value is formed once from the vote, and all three cells load it in every cycle. The write state of a FIFO
+deeper than 16 words is the exception. Its next value is formed three times (``g_write_next[0..2].u_next``, module
+``async_fifo_write_next`` with ``keep_hierarchy``), each from a vote of its own, and each cell loads its own. Every
+cell's flip-flops can then sit with the logic that loads them, so the loop at the link clock crosses the route
+between the cells once instead of twice. An upset in one cell is
 outvoted at once and gone after the next edge, so it never reaches the logic behind the register.
 
 .. list-table::

@@ -17,7 +17,8 @@ CDC_OUT     ?= $(CDC_BUILD)/$(notdir $(abspath $(RUN)))
 # Test case: one of each crossing structure, built clean and with a raw crossing
 CDC_CASE_RTL := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
                 rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
-                rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv rtl/common/async_fifo.sv \
+                rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv \
+                rtl/common/async_fifo_write_next.sv rtl/common/async_fifo.sv \
                 rtl/common/cdc_snapshot.sv rtl/common/cdc_static.sv tests/cases/cdc/cdc_case.sv
 CDC_CASE_LPF := tests/cases/cdc/cdc_case.lpf
 CDC_CASE     := $(CDC_BUILD)/case

@@ -4,7 +4,8 @@
 CORE_BUILD  ?= build/core
 CORE_COMMON := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
                rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
-               rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv rtl/common/async_fifo.sv \
+               rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv \
+               rtl/common/async_fifo_write_next.sv rtl/common/async_fifo.sv \
                rtl/common/cdc_static.sv
 CORE_RTL    := rtl/core/core_pkg.sv rtl/core/fifo_stage.sv rtl/core/alloc_copy.sv rtl/core/ctx_alloc.sv rtl/core/req_parser.sv \
                rtl/core/profile_table.sv rtl/core/ctx_table.sv rtl/core/key_store.sv rtl/core/desc_ram.sv \

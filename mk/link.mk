@@ -2,7 +2,8 @@ SHELL       := /bin/bash
 LINK_BUILD  ?= build/link
 LINK_COMMON := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
                rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
-               rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/async_fifo.sv rtl/common/cdc_static.sv \
+               rtl/common/secded_enc.sv rtl/common/secded_dec.sv \
+               rtl/common/async_fifo_write_next.sv rtl/common/async_fifo.sv rtl/common/cdc_static.sv \
                rtl/common/ecc_ram.sv rtl/common/crc32_word.sv
 LINK_RTL    := rtl/link/link_event_counter.sv rtl/link/link_rx_eye.sv rtl/link/link_rx_align.sv \
                rtl/link/link_rx_fsm_copy.sv rtl/link/link_rx_fsm.sv rtl/link/link_rx_packet.sv \
@@ -104,7 +105,8 @@ $(LINK_BUILD)/ooc/%.json: $(LINK_COMMON) $(LINK_RTL)
 	  synth_ecp5 -top $* -nowidelut -abc9 -json $@; stat" > /dev/null
 
 # The same with a register-only stand-in for async_fifo, which times the link logic on its own
-LINK_STANDIN := $(filter-out rtl/common/async_fifo.sv,$(LINK_COMMON)) tb/unit/link/async_fifo_standin.sv
+LINK_STANDIN := $(filter-out rtl/common/async_fifo_write_next.sv rtl/common/async_fifo.sv,$(LINK_COMMON)) \
+                tb/unit/link/async_fifo_standin.sv
 
 link-timing-fabric: $(LINK_BUILD)/ooc_fabric/link_rx_fabric.timing $(LINK_BUILD)/ooc_fabric/link_tx_fabric.timing
 	@for f in $^; do echo "== $$f"; cat $$f; done

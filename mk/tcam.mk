@@ -1,7 +1,8 @@
 TCAM_BUILD  ?= build/tcam
 TCAM_COMMON := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
                rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
-               rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv rtl/common/async_fifo.sv \
+               rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv \
+               rtl/common/async_fifo_write_next.sv rtl/common/async_fifo.sv \
                rtl/common/crc16_bits.sv rtl/common/cdc_static.sv rtl/common/error_count.sv
 TCAM_RTL    := rtl/tcam/tcam_pkg.sv rtl/tcam/tcam_small_fifo.sv rtl/tcam/tcam_crc16.sv \
                rtl/tcam/tcam_cmd_builder.sv \

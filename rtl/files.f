@@ -8,6 +8,7 @@ rtl/common/reset_sync.sv
 rtl/common/secded_enc.sv
 rtl/common/secded_dec.sv
 rtl/common/ecc_ram.sv
+rtl/common/async_fifo_write_next.sv
 rtl/common/async_fifo.sv
 rtl/common/crc32_word.sv
 rtl/common/crc16_bits.sv

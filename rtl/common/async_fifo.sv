@@ -84,21 +84,17 @@ module async_fifo #(
   logic [CW-1:0] ram_code;
   logic [CW-1:0] dec_code;
 
-  write_state_t          ws;
-  write_state_t          ws_next;
+  localparam int WRITE_NEXTS = STAGED ? 3 : 1;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0][WS_BITS-1:0] ws_cells;     // a deep FIFO sends its pointer from the write stage instead
+  write_state_t          ws;           // only the outputs are read here, the next value is formed apart
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [AW:0]           wptr_pub;     // published write pointer, voted
+  logic [WRITE_NEXTS-1:0][WS_BITS-1:0] ws_next;
+  logic [2:0][WS_BITS-1:0] ws_cells;
   logic [AW:0]           rptr_far;     // voted read pointer, converted to binary for this cycle's load
   logic [2:0][AW:0]      rptr_gray_sync;
   logic [AW:0]           rptr_gray_w;
   logic                  w_push;
-  logic [AW:0]           wptr_inc;
-  logic [AW:0]           wptr_next;
-  logic [AW:0]           wgray_next;
-  logic [AW:0]           level_now;
-  logic [AW:0]           level_inc;
 
   read_state_t           rs;
   read_state_t           rs_next;
@@ -123,60 +119,22 @@ module async_fifo #(
   // conservative.
   secded_enc #(.DW(DW)) u_enc (.data(wdata), .code(wcode));
 
-  tmr_reg #(.W(WS_BITS)) u_write_state (.clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells));
-
-  // The pointer and its Gray code are formed for both outcomes of the push, so the push only selects
-  // between them.
-  assign full       = ws.full || w_frozen || ws.settling;
-  assign wlevel     = ws.level;
-  assign w_push     = we && !full;
-  assign wptr_inc   = ws.wptr + 1'b1;
-  assign wptr_next  = w_push ? wptr_inc : ws.wptr;
-  assign wgray_next = w_push ? to_gray(wptr_inc) : to_gray(ws.wptr);
-  assign level_now  = ws.wptr - ws.rptr;
-  assign level_inc  = ws.wptr - ws.rptr_less;
-  assign wptr_pub   = ws.pub;
-
-  // The pointers see only the device reset: a reset of this side alone freezes them
-  always_comb begin
-    ws_next           = ws;
-    ws_next.rptr      = rptr_far;
-    ws_next.rptr_less = rptr_far - 1'b1;
-    if (wrst_dev) begin
-      ws_next.wptr     = '0;
-      ws_next.pub      = '0;
-      ws_next.pub_gray = '0;
-      ws_next.level    = '0;
-      ws_next.full     = 1'b0;
-      ws_next.settle   = '0;
-      ws_next.settling = 1'b0;
-    end else if (w_flush) begin
-      ws_next.wptr     = ws.rptr;
-      ws_next.pub      = ws.rptr;
-      ws_next.pub_gray = to_gray(ws.rptr);
-      ws_next.level    = '0;
-      ws_next.full     = 1'b0;
-      ws_next.settle   = 3'(SETTLE);
-      ws_next.settling = 1'b1;
-    end else if (w_frozen) begin
-      ws_next.wptr     = wptr_pub;
-      ws_next.settle   = 3'(SETTLE);
-      ws_next.settling = 1'b1;
-    end else begin
-      if (ws.settle != 0) ws_next.settle = ws.settle - 1'b1;
-      ws_next.settling = ws.settle > 3'd1;
-      ws_next.wptr     = wptr_next;
-      // The level never exceeds the depth, so full compares the pointers for a level of exactly the depth,
-      // or one less with a push, and needs no subtractor
-      ws_next.level    = w_push ? level_inc : level_now;
-      ws_next.full     = ws.wptr == {~ws.rptr[AW], ws.rptr[AW-1:0]}
-                         || (w_push && ws.wptr == {~ws.rptr_less[AW], ws.rptr_less[AW-1:0]});
-      if (wcommit) begin
-        ws_next.pub      = wptr_next;
-        ws_next.pub_gray = wgray_next;
-      end
-    end
+  // The next value is formed from a vote of the cells. A deep FIFO forms it once for each cell, from a vote
+  // of its own, so that each cell's flip-flops can sit with the logic that loads them and the loop crosses
+  // the route between the cells only once. Its write side runs at the link clock.
+  for (genvar k = 0; k < WRITE_NEXTS; k++) begin : g_write_next
+    async_fifo_write_next #(.AW(AW), .SETTLE(SETTLE)) u_next (
+      .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen, .we, .wcommit, .rptr_far, .d(ws_next[k])
+    );
   end
+
+  tmr_reg #(.W(WS_BITS), .OWN_NEXT(STAGED)) u_write_state (
+    .clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells)
+  );
+
+  assign full   = ws.full || w_frozen || ws.settling;
+  assign wlevel = ws.level;
+  assign w_push = we && !full;
 
   // A deep FIFO registers the encoded word, its address and the published pointer once more, so the
   // encoder is not in series with the block RAM's input setup. The pointer goes out with the word, so the
