@@ -249,39 +249,38 @@ module regport #(
   logic [16*32-1:0] link_flat;
   logic [32*32-1:0] ram_flat;
   logic [24*16-1:0] voter_flat;
-  logic [31:0]      lookup_value;
-  logic [4:0]       voter_index;
 
   assign device_flat = device_status;
   assign link_flat   = link_status;
   assign ram_flat    = ram_errors;
   assign voter_flat  = voter_mismatch;
-  assign voter_index = 5'(3 * address[4:2] + address[1:0]);
 
-  always_comb begin
-    lookup_value = '0;
-    case (address)
-      ADDR_ID:             lookup_value = ID_VALUE;
-      ADDR_CONTROL:        lookup_value = {29'd0, current.control};
-      ADDR_HOLD_LIMIT:     lookup_value = {24'd0, current.hold_limit};
-      ADDR_ADMIT_LIMIT:    lookup_value = {26'd0, current.admit_limit};
-      ADDR_TCAM_LATENCY:   lookup_value = {25'd0, current.tcam_latency};
-      ADDR_TCAM_TIMEOUT:   lookup_value = {21'd0, current.tcam_timeout};
-      ADDR_SCRUB_INTERVAL: lookup_value = {8'd0, current.scrub_interval};
-      ADDR_ALARM:          lookup_value = {29'd0, current.alarm};
+  function automatic logic [31:0] lookup_at(input logic [15:0] at);
+    logic [4:0] voter_at;
+    voter_at = 5'(3 * at[4:2] + at[1:0]);
+    lookup_at = '0;
+    case (at)
+      ADDR_ID:             lookup_at = ID_VALUE;
+      ADDR_CONTROL:        lookup_at = {29'd0, current.control};
+      ADDR_HOLD_LIMIT:     lookup_at = {24'd0, current.hold_limit};
+      ADDR_ADMIT_LIMIT:    lookup_at = {26'd0, current.admit_limit};
+      ADDR_TCAM_LATENCY:   lookup_at = {25'd0, current.tcam_latency};
+      ADDR_TCAM_TIMEOUT:   lookup_at = {21'd0, current.tcam_timeout};
+      ADDR_SCRUB_INTERVAL: lookup_at = {8'd0, current.scrub_interval};
+      ADDR_ALARM:          lookup_at = {29'd0, current.alarm};
       default: begin
-        case (address[15:5])
+        case (at[15:5])
           11'h000: begin
-            if (address[4])                            lookup_value = link_flat[32*address[3:0] +: 32];
-            else if (address[3] && address[2:0] <= 3'd5) lookup_value = device_flat[32*address[2:0] +: 32];
+            if (at[4])                         lookup_at = link_flat[32*at[3:0] +: 32];
+            else if (at[3] && at[2:0] <= 3'd5) lookup_at = device_flat[32*at[2:0] +: 32];
           end
-          11'h001:                                     lookup_value = ram_flat[32*address[4:0] +: 32];
-          11'h002: if (address[1:0] != 2'd3)           lookup_value = {16'd0, voter_flat[16*voter_index +: 16]};
+          11'h001:                             lookup_at = ram_flat[32*at[4:0] +: 32];
+          11'h002: if (at[1:0] != 2'd3)        lookup_at = {16'd0, voter_flat[16*voter_at +: 16]};
           default: ;
         endcase
       end
     endcase
-  end
+  endfunction
 
   // Profile entries come from the allocators a few cycles after the address. Bits
   // 31:29 of a profile word are zero, so the entry has three SCLK periods to arrive
@@ -298,7 +297,17 @@ module regport #(
 
   // The multiplexer gets a cycle of its own, so bit 31 leaves one core cycle later than the
   // bits after it. The next SCLK rise is at least six core cycles away.
-  always_ff @(posedge clk) lookup_word <= lookup_value;
+  //
+  // The status words come from all over the die, so the multiplexer is also split at the last address bit.
+  // In the cycle before the address is complete the header holds all of it but that bit, one place lower,
+  // and both words that it can name are registered. The last bit then only selects between the two.
+  logic [1:0][31:0] lookup_pair;
+
+  always_ff @(posedge clk) begin
+    lookup_pair[0] <= lookup_at({address[14:0], 1'b0});
+    lookup_pair[1] <= lookup_at({address[14:0], 1'b1});
+    lookup_word    <= lookup_pair[address[0]];
+  end
 
   always_ff @(posedge clk) begin
     if (rst || idle) begin
