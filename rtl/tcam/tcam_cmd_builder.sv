@@ -30,7 +30,7 @@ module tcam_cmd_builder
   // SLOT RELEASE FIFOS
   output logic [1:0]           release_we,
   output logic [8:0]           release_wdata,
-  input  logic [1:0]           release_room,    // at least four free entries
+  input  logic [1:0]           release_room,    // room in each release FIFO, registered here
 
   // TAG TRACKER
   input  logic [TAGMAP_AW-1:0] tm_wp,
@@ -89,17 +89,24 @@ module tcam_cmd_builder
   logic [7:0] key_read_next;
 
   // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
+  // The release room is registered here, by the frame start, and not by the release FIFOs.
   logic hold_q;
+  logic room_q;
 
   always_ff @(posedge clk) begin
-    if (rst) hold_q <= 1'b1;
-    else     hold_q <= hold;
+    if (rst) begin
+      hold_q <= 1'b1;
+      room_q <= 1'b0;
+    end else begin
+      hold_q <= hold;
+      room_q <= &release_room;
+    end
   end
 
   // A write behind a write may start at the usual time, because its own check delays it past the beats of
   // the one ahead
   assign start    = ((f == 3'd0 && (!write_busy || cur.is_write)) || (EARLY_WRITE && cur.is_write && f >= 3'd4 &&
-                     !write_busy)) && cur_valid && !cur_bad && release_room == 2'b11 && issue_room && !hold_q;
+                     !write_busy)) && cur_valid && !cur_bad && room_q && issue_room && !hold_q;
   assign drop_cur = f == 3'd0 && cur_valid && cur_bad;
   assign active   = start || (f >= 3'd1 && f <= 3'd3);
 

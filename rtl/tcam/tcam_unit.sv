@@ -161,9 +161,9 @@ module tcam_unit
   logic [1:0]     skid_corr;
   logic [1:0]     skid_uncorr;
 
-  // The room flag is registered to keep the level adder off the frame start. Judged that late, a start may
-  // meet up to five releases of earlier frames not yet counted, plus its own four, so room means at least ten
-  // free entries of sixteen.
+  // The builder registers the room flag, which keeps the level adder off the frame start. Judged that late, a
+  // start may meet up to five releases of earlier frames not yet counted, plus its own four, so room means at
+  // least ten free entries of sixteen.
   for (genvar l = 0; l < 2; l++) begin : g_release
     logic [4:0] level;
     logic       empty;
@@ -178,10 +178,7 @@ module tcam_unit
     assign rel_we[l]       = !empty && !rel_full[l];
     assign rel_slot[l]     = head;
 
-    always_ff @(posedge tcam_clk) begin
-      if (tcam_rst) release_room[l] <= 1'b0;
-      else          release_room[l] <= level <= 5'd6;
-    end
+    assign release_room[l] = level <= 5'd6;
   end
 
   // COMMAND BUILDER
