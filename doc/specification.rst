@@ -744,8 +744,8 @@ Voted registers
 Outside the triplicated units, every register whose upset could outlast the item passing through is a voted
 register (``tmr_reg``). It holds its value in three cells (``g_cell[0..2].u_cell``, module ``tmr_cell``), each a
 module of its own with ``keep_hierarchy`` so that synthesis cannot merge them. The cells are voted bit by bit, the
-next value is formed once from the vote, and all three cells load it in every cycle. The write state of a FIFO
-deeper than 16 words is the exception. Its next value is formed three times (``g_write_next[0..2].u_next``, module
+next value is formed once from the vote, and all three cells load it in every cycle. The write state of the
+packet FIFO is the exception. Its next value is formed three times (``g_write_next[0..2].u_next``, module
 ``async_fifo_write_next`` with ``keep_hierarchy``), each from a vote of its own, and each cell loads its own. Every
 cell's flip-flops can then sit with the logic that loads them, so the loop at the link clock crosses the route
 between the cells once instead of twice. An upset in one cell is
@@ -1297,8 +1297,9 @@ only in this sense: no word that is used waits longer than the scrub period.
 
 Every FIFO with SECDED counts its errors on the register port like a RAM. An ``async_fifo`` counts a word a cycle
 after it enters its output register, from flags registered with the word, one corrected event for a single error
-and one uncorrectable event for a word that its decoder flags. A ``tcam_small_fifo`` counts a word as it leaves the codeword register (or the head, without an
-output register), and an uncorrectable word there is the one it drops. Each group below has one 16-bit saturating
+and one uncorrectable event for a word that its decoder flags. A ``tcam_small_fifo`` counts a word as it leaves
+the codeword register (or the head, without an output register), and an uncorrectable word there is the one it
+drops. Each group below has one 16-bit saturating
 counter of each kind in the clock domain that reads it, and reaches the register port as the RAM number shown.
 Counts from ``tcam_clk`` cross in the snapshot of the TCAM counters, and counts from a transmit clock as Gray counts.
 

@@ -2,7 +2,8 @@
 module async_fifo #(
   parameter int DW = 32,
   parameter int AW = 4,
-  parameter bit STRICT_DECODE = 1'b0   // an uncorrectable word is passed on as read
+  parameter bit STRICT_DECODE = 1'b0,  // an uncorrectable word is passed on as read
+  parameter bit WRITE_OWN_NEXT = 1'b0  // each write state cell forms its own next value, for a fast write clock
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
@@ -84,7 +85,7 @@ module async_fifo #(
   logic [CW-1:0] ram_code;
   logic [CW-1:0] dec_code;
 
-  localparam int WRITE_NEXTS = STAGED ? 3 : 1;
+  localparam int WRITE_NEXTS = WRITE_OWN_NEXT ? 3 : 1;
 
   /* verilator lint_off UNUSEDSIGNAL */
   write_state_t          ws;           // only the outputs are read here, the next value is formed apart
@@ -119,16 +120,16 @@ module async_fifo #(
   // conservative.
   secded_enc #(.DW(DW)) u_enc (.data(wdata), .code(wcode));
 
-  // The next value is formed from a vote of the cells. A deep FIFO forms it once for each cell, from a vote
-  // of its own, so that each cell's flip-flops can sit with the logic that loads them and the loop crosses
-  // the route between the cells only once. Its write side runs at the link clock.
+  // The next value is formed from a vote of the cells. With WRITE_OWN_NEXT it is formed once for each cell,
+  // from a vote of its own, so that each cell's flip-flops can sit with the logic that loads them and the loop
+  // crosses the route between the cells only once.
   for (genvar k = 0; k < WRITE_NEXTS; k++) begin : g_write_next
     async_fifo_write_next #(.AW(AW), .SETTLE(SETTLE)) u_next (
       .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen, .we, .wcommit, .rptr_far, .d(ws_next[k])
     );
   end
 
-  tmr_reg #(.W(WS_BITS), .OWN_NEXT(STAGED)) u_write_state (
+  tmr_reg #(.W(WS_BITS), .OWN_NEXT(WRITE_OWN_NEXT)) u_write_state (
     .clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells)
   );
 

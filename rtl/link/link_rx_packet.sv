@@ -328,7 +328,8 @@ module link_rx_packet (
   always_ff @(posedge clk) fifo_wdata <= head.entry;
 
   // PACKET FIFO
-  async_fifo #(.DW(64), .AW(9)) u_fifo (
+  // The write state loop runs at the link clock, so each of its cells forms its own next value
+  async_fifo #(.DW(64), .AW(9), .WRITE_OWN_NEXT(1'b1)) u_fifo (
     .wclk(clk), .wrst_dev(rst_dev), .w_frozen(fifo_frozen), .we(fifo_we),
     .wdata(fifo_wdata), .wcommit(fifo_commit), .full(fifo_full), .wlevel(fifo_level),
     .w_flush(1'b0),
