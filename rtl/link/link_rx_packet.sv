@@ -76,6 +76,7 @@ module link_rx_packet (
   op_t         queue [QUEUE_DEPTH];
   logic [4:0]  queue_wr;
   logic [4:0]  queue_rd;
+  logic [4:0]  queue_rd_inc;           // queue_rd + 1, held beside it
   logic [4:0]  queue_used;
   logic        room_end;               // queue room, one cycle old, so one push less than it shows
   logic        room_data;
@@ -303,9 +304,24 @@ module link_rx_packet (
   always_ff @(posedge clk)
     if (push_q) queue[queue_wr[3:0]] <= push_op_q;
 
-  // The queue pointers are voted, because a skipped or replayed entry could commit part of a packet
-  tmr_reg #(.W(10)) u_queue_pointers (
-    .clk(clk), .rst(rst), .d({queue_wr + 5'(push_q), queue_rd + 5'(pop)}), .q({queue_wr, queue_rd}), .cells()
+  // The queue pointers are voted, because a skipped or replayed entry could commit part of a packet. The read
+  // pointer is held with its successor, so the pop, which waits for the head read, only selects between them.
+  logic [4:0] queue_rd_next;
+  logic [4:0] queue_rd_inc_next;
+
+  always_comb begin
+    if (rst) begin
+      queue_rd_next     = 5'd0;
+      queue_rd_inc_next = 5'd1;
+    end else begin
+      queue_rd_next     = pop ? queue_rd_inc : queue_rd;
+      queue_rd_inc_next = pop ? queue_rd_inc + 1'b1 : queue_rd_inc;
+    end
+  end
+
+  tmr_reg #(.W(15)) u_queue_pointers (
+    .clk(clk), .rst(1'b0), .d({rst ? 5'd0 : queue_wr + 5'(push_q), queue_rd_next, queue_rd_inc_next}),
+    .q({queue_wr, queue_rd, queue_rd_inc}), .cells()
   );
 
   always_ff @(posedge clk) begin
