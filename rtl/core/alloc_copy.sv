@@ -85,13 +85,15 @@ module alloc_copy
   );
 
   // INPUT REGISTERS
-  // The packer's answer and the result FIFO's room are registered in each copy before any logic. The packer
-  // sits mid-die and one room flop cannot sit by all three copies, so both routes stay off the copy's own
-  // logic. An answer is therefore acted on a core cycle after the packer gives it.
-  logic answer_ack;
-  logic answer_grant;
-  logic answer_par;
-  logic room;
+  // The packer's answer, the result FIFO's room and the sweep interval are registered in each copy before any
+  // logic. The packer and the register port sit mid-die and one room flop cannot sit by all three copies, so
+  // these routes stay off the copy's own logic. An answer is therefore acted on a core cycle after the packer
+  // gives it.
+  logic       answer_ack;
+  logic       answer_grant;
+  logic       answer_par;
+  logic       room;
+  logic [7:0] sweep_interval;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -105,6 +107,7 @@ module alloc_copy
       answer_par   <= adm_ack_par;
       room         <= imm_room;
     end
+    sweep_interval <= (|scrub_interval[23:8]) ? 8'hFF : scrub_interval[7:0];
   end
 
   // FUNCTIONS
@@ -826,7 +829,7 @@ module alloc_copy
     // SWEEP
     // A step visits context sw_ptr and, every eighth step, slot sw_ptr / 8. The next step starts when the
     // interval has passed and every part of this one has ended.
-    sw_interval = (|scrub_interval[23:8]) ? 8'hFF : scrub_interval[7:0];
+    sw_interval = sweep_interval;
     sw_busy     = v.sw_enter || (v.rd.valid && v.rd.sweep) || (v.ram.valid && v.ram.sweep)
                   || (v.cor.valid && v.cor.sweep) || (v.dec.valid && v.dec.sweep) || v.sw_result
                   || v.sw_issue || v.sw_reads != '0 || v.sw_visit != SV_NONE;
