@@ -89,6 +89,7 @@ module async_fifo #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   write_state_t          ws;           // only the outputs are read here, the next value is formed apart
+  logic [AW:0]           wptr_pub;     // published write pointer, voted, for the testbench
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WRITE_NEXTS-1:0][WS_BITS-1:0] ws_next;
   logic [2:0][WS_BITS-1:0] ws_cells;
@@ -133,9 +134,10 @@ module async_fifo #(
     .clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells)
   );
 
-  assign full   = ws.full || w_frozen || ws.settling;
-  assign wlevel = ws.level;
-  assign w_push = we && !full;
+  assign full     = ws.full || w_frozen || ws.settling;
+  assign wlevel   = ws.level;
+  assign w_push   = we && !full;
+  assign wptr_pub = ws.pub;
 
   // A deep FIFO registers the encoded word, its address and the published pointer once more, so the
   // encoder is not in series with the block RAM's input setup. The pointer goes out with the word, so the
