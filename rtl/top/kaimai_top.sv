@@ -493,14 +493,23 @@ module kaimai_top
 
   sync_2ff #(.W(2)) u_tx_lock_sync (.clk(core_clk), .d(tx_pll_lock), .q(tx_lock_core));
 
-  // The comparisons are registered, so the alarm lags a new count by one cycle. The flags are held low in
-  // reset while the last counts load, so the counters clearing in reset raise no alarm.
+  // The counts come from all over the die, so each count is compared in a register of its own and the flags
+  // are gathered a cycle later. The alarm lags a new count by two cycles. The flags are held low in reset while
+  // the last counts load, so the counters clearing in reset raise no alarm.
+  logic [31:0]     uncorr_differs;
+  logic [7:0][2:0] mismatch_differs;
+  logic            credit_differs;
+
   always_ff @(posedge core_clk) begin
     uncorr_last      <= uncorr_now;
     mismatch_last    <= voter_mismatch;
     credit_last      <= credit_mismatch;
-    uncorr_changed   <= uncorr_now != uncorr_last && !core_rst;
-    mismatch_changed <= (voter_mismatch != mismatch_last || credit_mismatch != credit_last) && !core_rst;
+    for (int k = 0; k < 32; k++) uncorr_differs[k] <= uncorr_now[k] != uncorr_last[k];
+    for (int u = 0; u < 8; u++)
+      for (int c = 0; c < 3; c++) mismatch_differs[u][c] <= voter_mismatch[u][c] != mismatch_last[u][c];
+    credit_differs   <= credit_mismatch != credit_last;
+    uncorr_changed   <= |uncorr_differs && !core_rst;
+    mismatch_changed <= (|mismatch_differs || credit_differs) && !core_rst;
   end
 
   // PLL_C lock loss resets the whole device, so only the link PLLs raise the lock alarm
