@@ -2,7 +2,8 @@
 module async_fifo #(
   parameter int DW = 32,
   parameter int AW = 4,
-  parameter bit STRICT_DECODE = 1'b0   // an uncorrectable word is passed on as read
+  parameter bit STRICT_DECODE = 1'b0,  // an uncorrectable word is passed on as read
+  parameter bit WRITE_OWN_NEXT = 1'b0  // each write state cell forms its own next value, for a fast write clock
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
@@ -84,21 +85,18 @@ module async_fifo #(
   logic [CW-1:0] ram_code;
   logic [CW-1:0] dec_code;
 
-  write_state_t          ws;
-  write_state_t          ws_next;
+  localparam int WRITE_NEXTS = WRITE_OWN_NEXT ? 3 : 1;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0][WS_BITS-1:0] ws_cells;     // a deep FIFO sends its pointer from the write stage instead
+  write_state_t          ws;           // only the outputs are read here, the next value is formed apart
+  logic [AW:0]           wptr_pub;     // published write pointer, voted, for the testbench
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [AW:0]           wptr_pub;     // published write pointer, voted
+  logic [WRITE_NEXTS-1:0][WS_BITS-1:0] ws_next;
+  logic [2:0][WS_BITS-1:0] ws_cells;
   logic [AW:0]           rptr_far;     // voted read pointer, converted to binary for this cycle's load
   logic [2:0][AW:0]      rptr_gray_sync;
   logic [AW:0]           rptr_gray_w;
   logic                  w_push;
-  logic [AW:0]           wptr_inc;
-  logic [AW:0]           wptr_next;
-  logic [AW:0]           wgray_next;
-  logic [AW:0]           level_now;
-  logic [AW:0]           level_inc;
 
   read_state_t           rs;
   read_state_t           rs_next;
@@ -114,6 +112,8 @@ module async_fifo #(
   logic [DW-1:0]         ram_data;
   logic                  ram_corr;
   logic                  ram_uncorr;
+  logic                  out_corr;     // the output word had one corrected bit
+  logic                  out_loaded;   // the output register took a word in the last cycle
 
   // WRITE SIDE
   // The synchronized read pointer is converted and registered first, and full and the level are registered,
@@ -121,60 +121,23 @@ module async_fifo #(
   // conservative.
   secded_enc #(.DW(DW)) u_enc (.data(wdata), .code(wcode));
 
-  tmr_reg #(.W(WS_BITS)) u_write_state (.clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells));
-
-  // The pointer and its Gray code are formed for both outcomes of the push, so the push only selects
-  // between them.
-  assign full       = ws.full || w_frozen || ws.settling;
-  assign wlevel     = ws.level;
-  assign w_push     = we && !full;
-  assign wptr_inc   = ws.wptr + 1'b1;
-  assign wptr_next  = w_push ? wptr_inc : ws.wptr;
-  assign wgray_next = w_push ? to_gray(wptr_inc) : to_gray(ws.wptr);
-  assign level_now  = ws.wptr - ws.rptr;
-  assign level_inc  = ws.wptr - ws.rptr_less;
-  assign wptr_pub   = ws.pub;
-
-  // The pointers see only the device reset: a reset of this side alone freezes them
-  always_comb begin
-    ws_next           = ws;
-    ws_next.rptr      = rptr_far;
-    ws_next.rptr_less = rptr_far - 1'b1;
-    if (wrst_dev) begin
-      ws_next.wptr     = '0;
-      ws_next.pub      = '0;
-      ws_next.pub_gray = '0;
-      ws_next.level    = '0;
-      ws_next.full     = 1'b0;
-      ws_next.settle   = '0;
-      ws_next.settling = 1'b0;
-    end else if (w_flush) begin
-      ws_next.wptr     = ws.rptr;
-      ws_next.pub      = ws.rptr;
-      ws_next.pub_gray = to_gray(ws.rptr);
-      ws_next.level    = '0;
-      ws_next.full     = 1'b0;
-      ws_next.settle   = 3'(SETTLE);
-      ws_next.settling = 1'b1;
-    end else if (w_frozen) begin
-      ws_next.wptr     = wptr_pub;
-      ws_next.settle   = 3'(SETTLE);
-      ws_next.settling = 1'b1;
-    end else begin
-      if (ws.settle != 0) ws_next.settle = ws.settle - 1'b1;
-      ws_next.settling = ws.settle > 3'd1;
-      ws_next.wptr     = wptr_next;
-      // The level never exceeds the depth, so full compares the pointers for a level of exactly the depth,
-      // or one less with a push, and needs no subtractor
-      ws_next.level    = w_push ? level_inc : level_now;
-      ws_next.full     = ws.wptr == {~ws.rptr[AW], ws.rptr[AW-1:0]}
-                         || (w_push && ws.wptr == {~ws.rptr_less[AW], ws.rptr_less[AW-1:0]});
-      if (wcommit) begin
-        ws_next.pub      = wptr_next;
-        ws_next.pub_gray = wgray_next;
-      end
-    end
+  // The next value is formed from a vote of the cells. With WRITE_OWN_NEXT it is formed once for each cell,
+  // from a vote of its own, so that each cell's flip-flops can sit with the logic that loads them and the loop
+  // crosses the route between the cells only once.
+  for (genvar k = 0; k < WRITE_NEXTS; k++) begin : g_write_next
+    async_fifo_write_next #(.AW(AW), .SETTLE(SETTLE)) u_next (
+      .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen, .we, .wcommit, .rptr_far, .d(ws_next[k])
+    );
   end
+
+  tmr_reg #(.W(WS_BITS), .OWN_NEXT(WRITE_OWN_NEXT)) u_write_state (
+    .clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells)
+  );
+
+  assign full     = ws.full || w_frozen || ws.settling;
+  assign wlevel   = ws.level;
+  assign w_push   = we && !full;
+  assign wptr_pub = ws.pub;
 
   // A deep FIFO registers the encoded word, its address and the published pointer once more, so the
   // encoder is not in series with the block RAM's input setup. The pointer goes out with the word, so the
@@ -273,8 +236,9 @@ module async_fifo #(
 
   always_ff @(posedge rclk) begin
     if (advance) begin
-      rdata <= ram_data;
-      rerr  <= ram_uncorr;
+      rdata    <= ram_data;
+      rerr     <= ram_uncorr;
+      out_corr <= ram_corr;
     end
   end
 
@@ -306,17 +270,22 @@ module async_fifo #(
   end
 
   // ERROR EVENTS
+  // The events are taken from the output register a cycle after its load, so the decoder and the read
+  // enable end at that register and not also at the event flops, which sit by the error counters.
   always_ff @(posedge rclk) begin
     if (rrst_dev || r_flush) begin
+      out_loaded    <= 1'b0;
       rcorr_event   <= 1'b0;
       runcorr_event <= 1'b0;
     end else begin
-      rcorr_event   <= advance && ram_corr;
-      runcorr_event <= advance && ram_uncorr;
+      out_loaded    <= advance;
+      rcorr_event   <= out_loaded && out_corr;
+      runcorr_event <= out_loaded && rerr;
     end
   end
 
   initial begin
+    out_loaded    = 1'b0;
     rcorr_event   = 1'b0;
     runcorr_event = 1'b0;
   end
