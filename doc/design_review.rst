@@ -44,7 +44,7 @@ First review
        and keys waited over 1 us.
      - High
      - The packer issues against credits, with at most four commands between it and the pins. Admission is
-       charged in command slots and the limit follows from the 1 us bound (990 ns with 13 slots since A3 and C11 and the allocator's answer register).
+       charged in command slots and the limit follows from the 1 us bound (976 ns with 13 slots since A3 and C11).
      - Tests ``r3_four_lane``, ``r3_three_lane`` and ``r3_writes`` (every admitted key reaches beat 0 within
        1 us), ``full_reference`` (no BUSY, see B12). Packer model run at the reference load
        (``runs/packer_model/README.md``).
@@ -185,7 +185,7 @@ Found while fixing the formats and pins
      - A packer that holds any command short of four lanes can wait its full hold with a full admission charge
        queued behind it, so hold and drain add (about 1.4 us with a 40-cycle hold and 13 slots).
      - High
-     - The packer holds a command only when it contains every pending key. The bound is then 990 ns (see A3 and C11).
+     - The packer holds a command only when it contains every pending key. The bound is then 976 ns (see A3 and C11).
      - Packer unit test (a lone single waits its hold, a full request leaves at once). Test ``single_then_pairs``
        (a single key then a run of pairs on both links: never more than one command under three lanes per round,
        key waits at most 465 ns).

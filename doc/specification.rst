@@ -1707,21 +1707,21 @@ port drains one command per 60 ns. The wait is therefore at most
 
     t_write + max(``HOLD_LIMIT`` x 13.3 ns, (``ADMIT_LIMIT`` - 1) x 60 ns) + t_decide + t_build,
 
-where t_write is admission to the packer buffer (4 core cycles plus one per segment, at most 107 ns, since each
-allocator copy registers the answer before it acts and each packer copy registers the request before it decides), t_decide is one decision round (4 core cycles, 53 ns) and
+where t_write is admission to the packer buffer (3 core cycles plus one per segment, at most 93 ns, since each
+packer copy registers the request before it decides), t_decide is one decision round (4 core cycles, 53 ns) and
 t_build is descriptor to beat 0 at the pins with the port idle. Beat 0 of a search leaves from the descriptor FIFO
 word, which carries the lanes' valid bits and database numbers, while the keys are read. We take t_build as 11 tcam
 cycles (110 ns): 15 cycles were measured at the top level before beat 0 left from the FIFO word, that change saves
 five, and the builder's registered read ports add one. The command builder's unit test measures 78 ns to its
 output registers. The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple of
-four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 107 + 720 + 53 + 110 = 990 ns
-for any ``HOLD_LIMIT`` up to 52 cycles. Larger values break the bound (1,017 ns for 53 to 56), and so does
-``ADMIT_LIMIT`` = 14 (1,050 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
+four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 93 + 720 + 53 + 110 = 976 ns
+for any ``HOLD_LIMIT`` up to 52 cycles. Larger values break the bound (1,003 ns for 53 to 56), and so does
+``ADMIT_LIMIT`` = 14 (1,036 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
 every command it covers, writes and the command before each write included, takes at most 60 ns of port time per
 slot charged.
 
-Measured from the request's last word at the receiver pins, the same bound is 168 ns longer (1.16 us), because the
-receiver, the packet FIFO crossing and the parser come before admission, and up to 440 ns more when the request
+Measured from the request's last word at the receiver pins, the same bound is 168 ns longer (1.14 us), because the
+receiver, the packet FIFO crossing and the parser come before admission, and up to 427 ns more when the request
 waited for admission (below). A test that times keys from the pins must use that figure, or take the admission time
 from a probe.
 
@@ -1739,13 +1739,13 @@ over three 20 ms runs with the admission wait, and 0.107% without it, with a wor
 at 15 or 16 entries in the model, and 32 entries change BUSY by one or two requests in 20 ms.
 
 The admission wait is not part of the 1 us bound, which starts at admission, but it is part of the 3 us in-device
-budget. A request asks again as soon as its answer is in, and an answer arrives at most 9 core cycles (120 ns) after
+budget. A request asks again as soon as its answer is in, and an answer arrives at most 8 core cycles (107 ns) after
 its request: the allocator's output register, the packer's input register and pending state, up to two cycles in
-which the packer answers nothing, one for an answer to the other link, its answer register, the allocator copy's
-input register and its register of the answer. A wait therefore
+which the packer answers nothing, one for an answer to the other link, its answer register and the allocator's
+register of the answer. A wait therefore
 ends at most 24 cycles and one answer after the first refusal. Because the budget covers a whole busy period of the
 link, every request of that period, including those held in the packet FIFO behind a waiting head, is delayed by
-at most 320 + 120 = 440 ns in all, and the latency table below counts that once.
+at most 320 + 107 = 427 ns in all, and the latency table below counts that once.
 
 The queueing at the reference load, from the packer model (three 20 ms runs, 1,461,909 requests):
 
@@ -1761,11 +1761,11 @@ Letting an admitted search go ahead of a waiting one would save most of the 687.
 (0.055%), but the two swapped entries of the admission ring and its data cost about 3,600 LUT4s (60,415 against
 56,821 for the whole design), so the swap was not kept.
 
-While a head waits, its link keeps sending. At line rate 440 ns brings about 55 words, 28 of the packet FIFO's 512
+While a head waits, its link keeps sending. At line rate 427 ns brings about 53 words, 27 of the packet FIFO's 512
 entries. A request in the packet FIFO holds no key store slot yet, so the processor's credits only come back up to
-440 ns later.
+427 ns later.
 
-The 440 ns assume, like the rest of the latency table, that a link's packet FIFO drains when no head waits. Under
+The 427 ns assume, like the rest of the latency table, that a link's packet FIFO drains when no head waits. Under
 one-segment searches at line rate on both links, about twice what the packer can take, that does not hold, and the
 worst in-device time of ``one_lane_both_long`` rose from 1,700 to 2,099 ns without the wait to 2,211 to 2,506 ns
 with it on seeds 1 to 3, the worse link of each seed (``runs/packer_busy/admission_wait.md``).
@@ -2107,9 +2107,9 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Packet FIFO crossing and parser to admission
      - 141 ns
    * - Admission wait of the link's busy period, ``ADMIT_WAIT`` and one answer
-     - 440 ns
+     - 427 ns
    * - Admission to beat 0 at the pins (bound above)
-     - 990 ns
+     - 976 ns
    * - Response capture, the falling-edge and rising-edge stages, tag tracker
      - 45 ns
    * - Completion queue output register, splitter grant and slot, bank reads, SECDED, CRC-16, up to 4 entries
@@ -2123,15 +2123,15 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
    * - Total
-     - 2.93 us
+     - 2.90 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
 puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter,
 which sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the
-last result waits 900 ns behind the others. The 3 us bound therefore holds with 72 ns to spare for a burst that
-finds the queue empty, and the 1 us packer bound holds with 10 ns to spare. Without the admission wait the total is
-2.49 us, and the wait's 440 ns were taken from that margin of 512 ns. The step figures are counted from the
+last result waits 900 ns behind the others. The 3 us bound therefore holds with 99 ns to spare for a burst that
+finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is
+2.47 us, and the wait's 427 ns were taken from that margin of 530 ns. The step figures are counted from the
 register stages of the RTL.
 
 TCAM port budget

@@ -57,7 +57,7 @@ module alloc_copy
   input  logic [SLOT_BITS-1:0]    flush_slot,
   input  logic                    flush_par,
 
-  input  logic                    imm_room,         // immediate result FIFO can take two more, registered here
+  input  logic                    imm_room,         // immediate result FIFO can take two more
   input  logic [23:0]             scrub_interval    // also paces the sweep
 );
 
@@ -85,30 +85,11 @@ module alloc_copy
   );
 
   // INPUT REGISTERS
-  // The packer's answer, the result FIFO's room and the sweep interval are registered in each copy before any
-  // logic. The packer and the register port sit mid-die and one room flop cannot sit by all three copies, so
-  // these routes stay off the copy's own logic. An answer is therefore acted on a core cycle after the packer
-  // gives it.
-  logic       answer_ack;
-  logic       answer_grant;
-  logic       answer_par;
-  logic       room;
+  // The sweep interval is registered in each copy before any logic, because the register port sits mid-die.
   logic [7:0] sweep_interval;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      answer_ack   <= 1'b0;
-      answer_grant <= 1'b0;
-      answer_par   <= 1'b0;
-      room         <= 1'b0;
-    end else begin
-      answer_ack   <= adm_ack;
-      answer_grant <= adm_grant;
-      answer_par   <= adm_ack_par;
-      room         <= imm_room;
-    end
+  always_ff @(posedge clk)
     sweep_interval <= (|scrub_interval[23:8]) ? 8'hFF : scrub_interval[7:0];
-  end
 
   // FUNCTIONS
 
@@ -266,8 +247,8 @@ module alloc_copy
     adm_room   = (v.rd.valid && !v.rd.release_op) ? v.room_if_request : v.room_if_idle;
 
     // ADMISSION QUEUE HEAD
-    ack_good = answer_ack && !(answer_ack ^ answer_grant ^ answer_par);
-    ack_bad  = (answer_ack ^ answer_grant ^ answer_par);
+    ack_good = adm_ack && !(adm_ack ^ adm_grant ^ adm_ack_par);
+    ack_bad  = (adm_ack ^ adm_grant ^ adm_ack_par);
 
     pkt_end = 1'b0;
     pkt_err = 1'b0;
@@ -319,11 +300,11 @@ module alloc_copy
     if (ack_bad) o.events[EV_PARITY] = 1'b1;
     if (head_valid && head.asked && !head.acked && (ack_good || ack_bad)) begin
       head.acked   = 1'b1;
-      head.granted = ack_good && answer_grant;
+      head.granted = ack_good && adm_grant;
       head.no_wait = ack_bad;
     end else if (second_valid && second.asked && !second.acked && (ack_good || ack_bad)) begin
       second.acked   = 1'b1;
-      second.granted = ack_good && answer_grant;
+      second.granted = ack_good && adm_grant;
       second.no_wait = ack_bad;
     end
 
@@ -391,7 +372,7 @@ module alloc_copy
     // answer of the entry behind before it asks again.
     if (head_valid && head.keys_done) begin
       if (head.disp != DISP_ADMIT || head.error || head.cut || (head_refused && (!may_wait || second_granted))) begin
-        if (room && v.fl_state != FL_RESULT && !v.sw_result) begin
+        if (imm_room && v.fl_state != FL_RESULT && !v.sw_result) begin
           head_done   = 1'b1;
           o.imm_we    = 1'b1;
           n.pend_push = head.slot_ok;
@@ -527,7 +508,7 @@ module alloc_copy
 
     // flush result after its release entered, when the slot port and the result FIFO are free
     if (v.fl_state == FL_RESULT && !v.pend_push && !v.pend_alloc && v.sw_visit == SV_NONE && !v.sw_result
-        && room) begin
+        && imm_room) begin
       flush_fl_push = 1'b1;
       flush_credit  = 1'b1;
       n.fl_state    = FL_IDLE;
@@ -850,7 +831,7 @@ module alloc_copy
       o.ss_raddr    = v.sw_slot;
       n.sw_reads[0] = 1'b1;
     end
-    if (v.sw_result && room) begin
+    if (v.sw_result && imm_room) begin
       o.imm_we    = 1'b1;
       n.sw_result = 1'b0;
     end

@@ -355,9 +355,12 @@ module req_core
     else          fifo_errors <= {ret_re && ret_flagged, rel_re && rel_flagged};
   end
 
-  // Each allocator copy registers the room flag, which keeps the FIFO's level arithmetic out of its cycle.
-  // The flag is then a cycle old and two writes may be in flight, so three entries are kept in reserve.
-  assign imm_room = imm_wlevel <= (IMM_AW + 1)'((1 << IMM_AW) - 4);
+  // The room flag is registered to keep the FIFO's level arithmetic out of the allocator's cycle. It is
+  // then a cycle old and two writes may be in flight, so three entries are kept in reserve.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) imm_room <= 1'b0;
+    else          imm_room <= imm_wlevel <= (IMM_AW + 1)'((1 << IMM_AW) - 4);
+  end
 
   // EVENT COUNTERS
 

@@ -709,8 +709,7 @@ module tb_req_core #(
     refuse_all = 1'b0;
     $display("INFO: wait budget spent %0d cycles after the first refusal, BUSY %0d cycles after it, %0d requests",
              wait_spent_at - wait_refused_at, wait_busy_at - wait_refused_at, wait_asks);
-    // The copy registers the answer and then the refusal, so counting starts two cycles after the answer
-    check(wait_spent_at - wait_refused_at == ADMIT_WAIT + 2, "wait budget spent exactly ADMIT_WAIT cycles after the refusal was registered");
+    check(wait_spent_at - wait_refused_at == ADMIT_WAIT + 1, "wait budget spent exactly ADMIT_WAIT cycles after the refusal was registered");
     check(wait_busy_at >= wait_spent_at && wait_busy_at - wait_spent_at <= 6, "BUSY within one answer of the end of the wait");
     check(wait_asks > 2, "refused request asked again while it waited");
 
