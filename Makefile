@@ -65,9 +65,11 @@ pack-check-selftest: flow/pack_check.py doc/pin_bank_table.rst doc/clock_reset_p
 
 # PLACE AND ROUTE
 # Copy k of every triplicated unit is held to domain k of the checkerboard in flow/domains.py. The static placer
-# places the whole design with the three domain regions, and flow/domain_legalise.py then swaps every copy slice
+# places the whole design with the three domain regions, flow/domain_legalise.py then swaps every copy slice
 # that placement left outside its domain into the nearest slice of its domain, keeping carry chains and LUT RAMs
-# whole, before routing. PNR_METHOD=swap places without the regions and leaves the whole move to that step.
+# whole, and flow/domain_refine.py anneals whole logic tiles within their domains before routing.
+# PNR_METHOD=swap places without the regions and leaves the whole move to the legaliser. PNR_METHOD=load routes
+# the placement in PNR_PLACEMENT (cell to bel, as flow/placement_dump.py writes it) after the tile refinement.
 # PNR_METHOD=unzoned places and routes without the domains, in a folder of its own, to time the RTL apart from
 # the floorplan; its domain check fails, as it must. PNR_METHOD=repair and preplace are the per-unit zone flows of
 # flow/zones.py, kept to repeat the recorded runs. A stage runs again when the content of its inputs changes.
@@ -84,9 +86,13 @@ PNR_SEEDS    ?= 1 2 3 4
 PNR_OUTPUTS   = --write $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json --detailed-timing-report \
                 --sdf $(PNR_DIR)/routed.sdf --textcfg $(PNR_DIR)/$(TOP).config
 export KT_DOMAIN_LATTICE ?= 3   # escape lattice pitch of the domain regions, see flow/domains.py
+PNR_PLACEMENT ?=
+REFINE_BIN   := $(BUILD)/domain_refine
+export KT_REFINE_BIN := $(REFINE_BIN)
+export KT_REFINE_SECONDS ?= 900   # anneal time budget; the schedule normally ends well before it
 PNR_CHECK    := $(if $(filter repair preplace,$(PNR_METHOD)),flow/zone_check.py,flow/domain_check.py)
 
-.PHONY: pnr pnr-seeds hold-selftest pnr-watch-selftest domain-fill FORCE
+.PHONY: pnr pnr-seeds hold-selftest pnr-watch-selftest domain-fill refine-selftest FORCE
 
 FORCE:
 
@@ -94,7 +100,8 @@ FORCE:
 $(PNR_DIR)/inputs.sha: $(PNR_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES)"; sha256sum $(PNR_NETLIST) \
-	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py) \
+	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py \
+	  flow/domain_refine.py flow/domain_refine.cpp flow/placement_load.py $(PNR_PLACEMENT)) \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -104,7 +111,9 @@ $(PNR_DIR)/unzoned.json: $(PNR_DIR)/inputs.sha
 
 # nextpnr exits 1 when a clock or hold check fails, after writing its results; that verdict is kept for the end of
 # the pnr target so the domain check and the reports still run.
-PNR_PLACE_domains  := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py
+PNR_PLACE_domains  := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
+                      --pre-route flow/domain_refine.py
+PNR_PLACE_load     := --no-place --pre-route flow/placement_load.py --pre-route flow/domain_refine.py
 PNR_PLACE_swap     := --placer static --pre-route flow/domain_legalise.py
 PNR_PLACE_unzoned  := --placer static
 PNR_PLACE_repair   := --placer static --pre-place flow/zones.py --pre-route flow/zone_repair.py
@@ -115,13 +124,18 @@ $(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
 else
-$(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha
+$(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha $(REFINE_BIN)
 	@test -n "$(PNR_PLACE_$(PNR_METHOD))" || (echo "unknown PNR_METHOD $(PNR_METHOD)"; exit 1)
-	flow/pnr_watch.sh $(PNR_DIR)/nextpnr.log $(PNR_STALL) $(PNR_RUN) $(PNR_PLACE_$(PNR_METHOD)) \
+	KT_REFINE_WORK=$(PNR_DIR)/refine KT_REFINE_SEED=$(SEED) KT_PLACEMENT_LOAD=$(PNR_PLACEMENT) flow/pnr_watch.sh $(PNR_DIR)/nextpnr.log $(PNR_STALL) $(PNR_RUN) $(PNR_PLACE_$(PNR_METHOD)) \
 	  --router $(PNR_ROUTER) $(PNR_OUTPUTS); echo $$? > $(PNR_DIR)/nextpnr.status
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \
 	  || (rm -f $@; tail -40 $(PNR_DIR)/nextpnr.log; exit 1)
 endif
+
+# The optimiser is built without -march=native, so its result does not depend on the build machine
+$(REFINE_BIN): flow/domain_refine.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -Wall -Wextra -o $@ $<
 
 # Fill of every domain on the packed netlist, against the 65% rule
 domain-fill: $(PNR_NETLIST)
@@ -176,6 +190,42 @@ hold-selftest: tests/cases/hold/hold_case.sv tests/cases/hold/hold_case.lpf flow
 	  && grep -q '^hold violations reported: 0$$' $(HOLD_CASE)/no_hold.out \
 	  || (cat $(HOLD_CASE)/no_hold.out; echo "hold self-test: a complete log without hold lines was not read as 0"; exit 1)
 	@echo "hold self-test: violation reported, 2 damaged logs refused, a log without hold lines counts 0"
+
+# DOMAIN REFINEMENT SELF-TEST
+# The case is placed on the domains, refined and routed, and must pass the domain check. Its legalised placement
+# is then loaded and refined again, which must reach the same cost, with one copy tile sent into the next
+# domain, which the hook must refuse. The optimiser must refuse an input whose copy tile lies outside its domain.
+REFINE_CASE := $(BUILD)/refine_case
+REFINE_RUN   = nextpnr-ecp5 $(PNR_DEVICE) --json $(REFINE_CASE)/refine_case.json \
+               --lpf tests/cases/refine/refine_case.lpf --seed 1
+refine-selftest: $(REFINE_BIN) tests/cases/refine/refine_case.sv tests/cases/refine/refine_case.lpf \
+    tests/cases/refine/bad_domain.txt
+	@mkdir -p $(REFINE_CASE)/good $(REFINE_CASE)/fault
+	yosys -q -l $(REFINE_CASE)/yosys.log -p "read_slang --keep-hierarchy rtl/common/tmr_vote.sv \
+	  rtl/common/reset_sync.sv tests/cases/refine/refine_case.sv --top refine_case; hierarchy -check -top refine_case; \
+	  synth_ecp5 -top refine_case -nowidelut -nodsp -abc9 -json $(REFINE_CASE)/refine_case.json" > /dev/null
+	KT_PLACEMENT_DUMP=$(REFINE_CASE)/placement.json KT_REFINE_WORK=$(REFINE_CASE)/good $(REFINE_RUN) \
+	  --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
+	  --pre-route flow/placement_dump.py --pre-route flow/domain_refine.py \
+	  --write $(REFINE_CASE)/good/routed.json > $(REFINE_CASE)/good/nextpnr.log 2>&1 \
+	  || (tail -20 $(REFINE_CASE)/good/nextpnr.log; exit 1)
+	@grep '^domain refine: wire length' $(REFINE_CASE)/good/nextpnr.log \
+	  || (echo "refine self-test: no refinement in the good run"; exit 1)
+	python3 flow/domain_check.py $(REFINE_CASE)/good/routed.json | tail -1
+	KT_PLACEMENT_LOAD=$(REFINE_CASE)/placement.json KT_REFINE_WORK=$(REFINE_CASE)/fault KT_REFINE_FAULT=domain \
+	  $(REFINE_RUN) --no-place --pre-route flow/placement_load.py --pre-route flow/domain_refine.py \
+	  > $(REFINE_CASE)/fault/nextpnr.log 2>&1; test $$? -ne 0 \
+	  && grep '^RuntimeError: domain refine: permutation refused' $(REFINE_CASE)/fault/nextpnr.log \
+	  || (tail -20 $(REFINE_CASE)/fault/nextpnr.log; echo "refine self-test: the planted fault was not refused"; exit 1)
+	@diff <(grep '^domain refine: cost' $(REFINE_CASE)/good/nextpnr.log) \
+	  <(grep '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log) > /dev/null \
+	  && grep -q '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log \
+	  || (echo "refine self-test: the loaded placement refined to another cost"; exit 1)
+	$(REFINE_BIN) tests/cases/refine/bad_domain.txt $(REFINE_CASE)/bad_moves.txt > $(REFINE_CASE)/bad.out 2>&1; \
+	  test $$? -eq 1 && grep 'holds cells of domain 0 but lies in domain 1' $(REFINE_CASE)/bad.out \
+	  || (cat $(REFINE_CASE)/bad.out; echo "refine self-test: the optimiser took a copy tile outside its domain"; \
+	  exit 1)
+	@echo "refine self-test: refined case passes the domain check, planted fault refused, bad input refused"
 
 bit: $(PNR_DIR)/$(TOP).bit
 $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/routed.json
@@ -244,7 +294,8 @@ CI_CHECKS ?= model-test,tb-short \
   core-test-ci \
   link-test,regport-test \
   mutants \
-  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,output-selftest,pnr-watch-selftest
+  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,output-selftest,pnr-watch-selftest \
+  refine-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
 

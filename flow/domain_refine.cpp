@@ -1,0 +1,443 @@
+#include <algorithm>
+#include <chrono>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <iostream>
+#include <random>
+#include <sstream>
+#include <string>
+#include <vector>
+
+namespace {
+
+struct Options {
+    std::string input;
+    std::string output;
+    uint64_t seed = 1;
+    double seconds = 300.0;
+    double start_accept = 0.05;   // uphill acceptance at the start temperature
+    double inner = 4.0;           // moves per movable tile and temperature step
+    int window = 12;
+    int window_max = 24;
+};
+
+struct Box {
+    int xmin, xmax, ymin, ymax;
+    int nxmin, nxmax, nymin, nymax;
+    int64_t cost() const { return (xmax - xmin) + (ymax - ymin); }
+};
+
+struct Net {
+    std::vector<int> tiles;       // contents, by their index
+    bool fixed = false;
+    int fx0 = 0, fy0 = 0, fx1 = 0, fy1 = 0;
+};
+
+int site_domain_ok(int content_domain, int site_domain)
+{
+    return content_domain < 0 || content_domain == site_domain;
+}
+
+class Refiner {
+public:
+    std::vector<int> x, y, site_domain, content_domain;
+    std::vector<char> fixed;
+    std::vector<Net> nets;
+    std::vector<std::vector<int>> nets_of;
+    std::vector<int> slot_of, content_at;
+    std::vector<Box> boxes;
+    std::vector<int> grid;
+    int width = 0, height = 0;
+
+    int at(int gx, int gy) const
+    {
+        if (gx < 0 || gy < 0 || gx >= width || gy >= height)
+            return -1;
+        return grid[gy * width + gx];
+    }
+
+    void read(const std::string &path)
+    {
+        std::ifstream in(path);
+        if (!in)
+            fail("cannot read " + path);
+        std::string word;
+        size_t count = 0;
+        in >> word >> count;
+        if (word != "tiles")
+            fail("expected the tile list");
+        for (size_t i = 0; i < count; i++) {
+            int tx, ty, site, content, frozen;
+            if (!(in >> tx >> ty >> site >> content >> frozen))
+                fail("short tile list");
+            x.push_back(tx);
+            y.push_back(ty);
+            site_domain.push_back(site);
+            content_domain.push_back(content);
+            fixed.push_back(frozen != 0);
+            width = std::max(width, tx + 1);
+            height = std::max(height, ty + 1);
+        }
+        in >> word >> count;
+        if (word != "nets")
+            fail("expected the net list");
+        for (size_t i = 0; i < count; i++) {
+            size_t movable, points;
+            if (!(in >> movable >> points))
+                fail("short net list");
+            Net net;
+            for (size_t j = 0; j < movable; j++) {
+                int tile;
+                in >> tile;
+                if (tile < 0 || tile >= (int)x.size())
+                    fail("net pin on tile " + std::to_string(tile) + ", which is not in the list");
+                net.tiles.push_back(tile);
+            }
+            for (size_t j = 0; j < points; j++) {
+                int px, py;
+                in >> px >> py;
+                if (!net.fixed) {
+                    net.fx0 = net.fx1 = px;
+                    net.fy0 = net.fy1 = py;
+                    net.fixed = true;
+                } else {
+                    net.fx0 = std::min(net.fx0, px);
+                    net.fx1 = std::max(net.fx1, px);
+                    net.fy0 = std::min(net.fy0, py);
+                    net.fy1 = std::max(net.fy1, py);
+                }
+            }
+            if (!in)
+                fail("short net list");
+            std::sort(net.tiles.begin(), net.tiles.end());
+            net.tiles.erase(std::unique(net.tiles.begin(), net.tiles.end()), net.tiles.end());
+            nets.push_back(net);
+        }
+        in >> word;
+        if (word != "end")
+            fail("the input does not end after its nets");
+    }
+
+    [[noreturn]] static void fail(const std::string &message)
+    {
+        std::cerr << "domain refine: " << message << std::endl;
+        std::exit(1);
+    }
+
+    void prepare()
+    {
+        grid.assign((size_t)width * height, -1);
+        for (size_t i = 0; i < x.size(); i++) {
+            if (grid[y[i] * width + x[i]] >= 0)
+                fail("two tiles at X" + std::to_string(x[i]) + "/Y" + std::to_string(y[i]));
+            grid[y[i] * width + x[i]] = (int)i;
+            if (!site_domain_ok(content_domain[i], site_domain[i]))
+                fail("tile X" + std::to_string(x[i]) + "/Y" + std::to_string(y[i]) + " holds cells of domain " +
+                     std::to_string(content_domain[i]) + " but lies in " +
+                     (site_domain[i] < 0 ? std::string("a gap") : "domain " + std::to_string(site_domain[i])));
+        }
+        slot_of.resize(x.size());
+        content_at.resize(x.size());
+        for (size_t i = 0; i < x.size(); i++)
+            slot_of[i] = content_at[i] = (int)i;
+        nets_of.assign(x.size(), {});
+        for (size_t n = 0; n < nets.size(); n++)
+            for (int tile : nets[n].tiles)
+                nets_of[tile].push_back((int)n);
+        boxes.resize(nets.size());
+        for (size_t n = 0; n < nets.size(); n++)
+            boxes[n] = compute(nets[n]);
+    }
+
+    // The fixed pins count as two corner points of their own box
+    Box compute(const Net &net) const
+    {
+        std::vector<std::pair<int, int>> points;
+        for (int tile : net.tiles)
+            points.emplace_back(x[slot_of[tile]], y[slot_of[tile]]);
+        if (net.fixed) {
+            points.emplace_back(net.fx0, net.fy0);
+            points.emplace_back(net.fx1, net.fy1);
+        }
+        Box box{points[0].first, points[0].first, points[0].second, points[0].second, 0, 0, 0, 0};
+        for (auto &p : points) {
+            box.xmin = std::min(box.xmin, p.first);
+            box.xmax = std::max(box.xmax, p.first);
+            box.ymin = std::min(box.ymin, p.second);
+            box.ymax = std::max(box.ymax, p.second);
+        }
+        for (auto &p : points) {
+            box.nxmin += p.first == box.xmin;
+            box.nxmax += p.first == box.xmax;
+            box.nymin += p.second == box.ymin;
+            box.nymax += p.second == box.ymax;
+        }
+        return box;
+    }
+
+    int64_t total() const
+    {
+        int64_t sum = 0;
+        for (auto &box : boxes)
+            sum += box.cost();
+        return sum;
+    }
+
+    // One pin moves along one axis; false when the box edge it left must be found again
+    static bool shift(int from, int to, int &lo, int &hi, int &nlo, int &nhi)
+    {
+        if (to == from)
+            return true;
+        if (to < from) {
+            if (from == hi) {
+                if (nhi == 1)
+                    return false;
+                nhi--;
+            }
+            if (to < lo) {
+                lo = to;
+                nlo = 1;
+            } else if (to == lo) {
+                nlo++;
+            }
+        } else {
+            if (from == lo) {
+                if (nlo == 1)
+                    return false;
+                nlo--;
+            }
+            if (to > hi) {
+                hi = to;
+                nhi = 1;
+            } else if (to == hi) {
+                nhi++;
+            }
+        }
+        return true;
+    }
+
+    std::vector<int> touched;
+    std::vector<Box> trial;
+    std::vector<uint32_t> stamp;
+    uint32_t epoch = 0;
+
+    // Cost change of exchanging the contents of two slots, with the new boxes left in trial
+    int64_t evaluate(int a, int b)
+    {
+        int ca = content_at[a], cb = content_at[b];
+        touched.clear();
+        trial.clear();
+        epoch++;
+        if (stamp.size() != nets.size())
+            stamp.assign(nets.size(), 0);
+        slot_of[ca] = b;
+        slot_of[cb] = a;
+        int64_t delta = 0;
+        for (int pass = 0; pass < 2; pass++) {
+            int content = pass ? cb : ca;
+            for (int n : nets_of[content]) {
+                if (stamp[n] == epoch)
+                    continue;
+                stamp[n] = epoch;
+                Box box = boxes[n];
+                bool both = false;
+                if (pass == 0 && !nets_of[cb].empty())
+                    both = std::binary_search(nets[n].tiles.begin(), nets[n].tiles.end(), cb);
+                int from = pass ? b : a;
+                int to = pass ? a : b;
+                if (both || !shift(x[from], x[to], box.xmin, box.xmax, box.nxmin, box.nxmax) ||
+                    !shift(y[from], y[to], box.ymin, box.ymax, box.nymin, box.nymax))
+                    box = compute(nets[n]);
+                delta += box.cost() - boxes[n].cost();
+                touched.push_back(n);
+                trial.push_back(box);
+            }
+        }
+        slot_of[ca] = a;
+        slot_of[cb] = b;
+        return delta;
+    }
+
+    void commit(int a, int b)
+    {
+        int ca = content_at[a], cb = content_at[b];
+        content_at[a] = cb;
+        content_at[b] = ca;
+        slot_of[ca] = b;
+        slot_of[cb] = a;
+        for (size_t i = 0; i < touched.size(); i++)
+            boxes[touched[i]] = trial[i];
+    }
+
+    bool may_swap(int a, int b) const
+    {
+        if (a == b || fixed[a] || fixed[b])
+            return false;
+        int ca = content_at[a], cb = content_at[b];
+        return site_domain_ok(content_domain[ca], site_domain[b]) && site_domain_ok(content_domain[cb], site_domain[a]);
+    }
+};
+
+Options parse(int argc, char **argv)
+{
+    Options options;
+    for (int i = 1; i < argc; i++) {
+        std::string arg = argv[i];
+        auto value = [&]() -> std::string {
+            if (i + 1 >= argc)
+                Refiner::fail("missing value of " + arg);
+            return argv[++i];
+        };
+        if (arg == "--seed")
+            options.seed = std::stoull(value());
+        else if (arg == "--seconds")
+            options.seconds = std::stod(value());
+        else if (arg == "--start-accept")
+            options.start_accept = std::stod(value());
+        else if (arg == "--inner")
+            options.inner = std::stod(value());
+        else if (arg == "--window")
+            options.window = std::stoi(value());
+        else if (arg == "--window-max")
+            options.window_max = std::stoi(value());
+        else if (options.input.empty())
+            options.input = arg;
+        else if (options.output.empty())
+            options.output = arg;
+        else
+            Refiner::fail("unexpected argument " + arg);
+    }
+    if (options.input.empty() || options.output.empty())
+        Refiner::fail("usage: domain_refine TILES MOVES [--seed N] [--seconds S] [--start-accept P] [--inner M] "
+                      "[--window W] [--window-max W]");
+    return options;
+}
+
+} // namespace
+
+int main(int argc, char **argv)
+{
+    Options options = parse(argc, argv);
+    auto start = std::chrono::steady_clock::now();
+    auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count(); };
+
+    Refiner refiner;
+    refiner.read(options.input);
+    refiner.prepare();
+    std::mt19937_64 random(options.seed);
+
+    // MOVABLE CONTENTS
+    std::vector<int> movable;
+    for (size_t i = 0; i < refiner.x.size(); i++)
+        if (!refiner.fixed[i] && !refiner.nets_of[i].empty())
+            movable.push_back((int)i);
+    if (movable.empty())
+        Refiner::fail("no movable tile with nets");
+    int64_t initial = refiner.total();
+
+    auto pick = [&](int window, int &a, int &b) {
+        int content = movable[random() % movable.size()];
+        a = refiner.slot_of[content];
+        for (int attempt = 0; attempt < 16; attempt++) {
+            int dx = (int)(random() % (2 * window + 1)) - window;
+            int dy = (int)(random() % (2 * window + 1)) - window;
+            b = refiner.at(refiner.x[a] + dx, refiner.y[a] + dy);
+            if (b >= 0 && refiner.may_swap(a, b))
+                return true;
+        }
+        return false;
+    };
+
+    // START TEMPERATURE
+    // From the mean uphill step of a sample of moves, so that about start_accept of them pass at first: a
+    // refinement of a legal placement, not a fresh anneal
+    double uphill = 0;
+    int uphill_count = 0;
+    for (size_t i = 0; i < movable.size(); i++) {
+        int a, b;
+        if (!pick(options.window, a, b))
+            continue;
+        int64_t delta = refiner.evaluate(a, b);
+        if (delta > 0) {
+            uphill += (double)delta;
+            uphill_count++;
+        }
+    }
+    double mean_uphill = uphill_count ? uphill / uphill_count : 1.0;
+    double temperature = mean_uphill / std::log(1.0 / options.start_accept);
+    double window = options.window;
+    double stop_temperature = 0.005 * (double)initial / (double)refiner.nets.size();
+
+    // ANNEAL
+    int64_t cost = initial;
+    int64_t accepted_total = 0, tried_total = 0;
+    int steps = 0;
+    bool out_of_time = false;
+    size_t per_step = (size_t)(options.inner * movable.size());
+    std::uniform_real_distribution<double> uniform(0.0, 1.0);
+    while (temperature > stop_temperature) {
+        int64_t accepted = 0, tried = 0;
+        for (size_t i = 0; i < per_step; i++) {
+            int a, b;
+            if (!pick((int)std::lround(window), a, b))
+                continue;
+            tried++;
+            int64_t delta = refiner.evaluate(a, b);
+            if (delta <= 0 || uniform(random) < std::exp(-(double)delta / temperature)) {
+                refiner.commit(a, b);
+                cost += delta;
+                accepted++;
+            }
+        }
+        accepted_total += accepted;
+        tried_total += tried;
+        steps++;
+        double rate = tried ? (double)accepted / tried : 0.0;
+        std::printf("domain refine: step %d temperature %.3f window %.1f accepted %.3f cost %lld\n", steps,
+                    temperature, window, rate, (long long)cost);
+        std::fflush(stdout);
+        if (accepted == 0)
+            break;
+        window = std::min<double>(options.window_max, std::max(1.0, window * (1.0 - 0.44 + rate)));
+        temperature *= rate > 0.96 ? 0.5 : rate > 0.8 ? 0.9 : rate > 0.15 ? 0.95 : 0.8;
+        if (elapsed() > options.seconds) {
+            out_of_time = true;
+            break;
+        }
+    }
+
+    // A full count guards the incremental boxes
+    for (size_t n = 0; n < refiner.nets.size(); n++)
+        refiner.boxes[n] = refiner.compute(refiner.nets[n]);
+    int64_t final_cost = refiner.total();
+    if (final_cost != cost)
+        Refiner::fail("incremental cost " + std::to_string(cost) + " differs from the full count " +
+                      std::to_string(final_cost));
+
+    // PERMUTATION
+    std::ofstream out(options.output);
+    size_t moved = 0;
+    for (size_t i = 0; i < refiner.x.size(); i++) {
+        int slot = refiner.slot_of[i];
+        if (slot == (int)i)
+            continue;
+        out << refiner.x[i] << " " << refiner.y[i] << " " << refiner.x[slot] << " " << refiner.y[slot] << "\n";
+        moved++;
+    }
+    out << "end\n";
+    out.close();
+    if (!out)
+        Refiner::fail("cannot write " + options.output);
+    std::printf("domain refine: %zu tiles, %zu movable with nets, %zu nets, start temperature %.3f\n",
+                refiner.x.size(), movable.size(), refiner.nets.size(), mean_uphill / std::log(1.0 / options.start_accept));
+    std::printf("domain refine: cost %lld to %lld (%.1f%%), %lld of %lld moves accepted, %d steps, %zu tiles moved, "
+                "%.1f s%s\n",
+                (long long)initial, (long long)final_cost, 100.0 * (final_cost - initial) / (double)initial,
+                (long long)accepted_total, (long long)tried_total, steps, moved, elapsed(),
+                out_of_time ? ", stopped on the time budget" : "");
+    return 0;
+}
