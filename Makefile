@@ -67,7 +67,7 @@ pack-check-selftest: flow/pack_check.py doc/pin_bank_table.rst doc/clock_reset_p
 # Copy k of every triplicated unit is held to domain k of the checkerboard in flow/domains.py. The static placer
 # places the whole design with the three domain regions, flow/domain_legalise.py then swaps every copy slice
 # that placement left outside its domain into the nearest slice of its domain, keeping carry chains and LUT RAMs
-# whole, and flow/domain_refine.py anneals whole logic tiles within their domains before routing.
+# whole, and flow/domain_refine.py anneals whole slices within their domains for wire length before routing.
 # PNR_METHOD=swap places without the regions and leaves the whole move to the legaliser. PNR_METHOD=load routes
 # the placement in PNR_PLACEMENT (cell to bel, as flow/placement_dump.py writes it) after the tile refinement.
 # PNR_METHOD=unzoned places and routes without the domains, in a folder of its own, to time the RTL apart from
@@ -193,13 +193,14 @@ hold-selftest: tests/cases/hold/hold_case.sv tests/cases/hold/hold_case.lpf flow
 
 # DOMAIN REFINEMENT SELF-TEST
 # The case is placed on the domains, refined and routed, and must pass the domain check. Its legalised placement
-# is then loaded and refined again, which must reach the same cost, with one copy tile sent into the next
-# domain, which the hook must refuse. The optimiser must refuse an input whose copy tile lies outside its domain.
+# is then loaded and refined again, which must reach the same cost, once with one copy slice sent into the next
+# domain, which the hook must refuse, and once with a slice sent among flip-flops of another control set, which
+# its bel check must catch. The optimiser must refuse a copy unit outside its domain and a tile of two control sets.
 REFINE_CASE := $(BUILD)/refine_case
 REFINE_RUN   = nextpnr-ecp5 $(PNR_DEVICE) --json $(REFINE_CASE)/refine_case.json \
                --lpf tests/cases/refine/refine_case.lpf --seed 1
 refine-selftest: $(REFINE_BIN) tests/cases/refine/refine_case.sv tests/cases/refine/refine_case.lpf \
-    tests/cases/refine/bad_domain.txt
+    tests/cases/refine/bad_domain.txt tests/cases/refine/bad_control.txt
 	@mkdir -p $(REFINE_CASE)/good $(REFINE_CASE)/fault
 	yosys -q -l $(REFINE_CASE)/yosys.log -p "read_slang --keep-hierarchy rtl/common/tmr_vote.sv \
 	  rtl/common/reset_sync.sv tests/cases/refine/refine_case.sv --top refine_case; hierarchy -check -top refine_case; \
@@ -221,11 +222,21 @@ refine-selftest: $(REFINE_BIN) tests/cases/refine/refine_case.sv tests/cases/ref
 	  <(grep '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log) > /dev/null \
 	  && grep -q '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log \
 	  || (echo "refine self-test: the loaded placement refined to another cost"; exit 1)
+	KT_PLACEMENT_LOAD=$(REFINE_CASE)/placement.json KT_REFINE_WORK=$(REFINE_CASE)/fault KT_REFINE_FAULT=control \
+	  $(REFINE_RUN) --no-place --pre-route flow/placement_load.py --pre-route flow/domain_refine.py \
+	  > $(REFINE_CASE)/fault/control.log 2>&1; test $$? -ne 0 \
+	  && grep '^RuntimeError: domain refine: [0-9]* bels are not valid after the moves' $(REFINE_CASE)/fault/control.log \
+	  || (tail -20 $(REFINE_CASE)/fault/control.log; echo "refine self-test: the control set fault was not caught"; \
+	  exit 1)
 	$(REFINE_BIN) tests/cases/refine/bad_domain.txt $(REFINE_CASE)/bad_moves.txt > $(REFINE_CASE)/bad.out 2>&1; \
-	  test $$? -eq 1 && grep 'holds cells of domain 0 but lies in domain 1' $(REFINE_CASE)/bad.out \
+	  test $$? -eq 1 && grep 'X12/Y10 holds cells of domain 0 but lies in domain 1' $(REFINE_CASE)/bad.out \
 	  || (cat $(REFINE_CASE)/bad.out; echo "refine self-test: the optimiser took a copy tile outside its domain"; \
 	  exit 1)
-	@echo "refine self-test: refined case passes the domain check, planted fault refused, bad input refused"
+	$(REFINE_BIN) tests/cases/refine/bad_control.txt $(REFINE_CASE)/bad_moves.txt > $(REFINE_CASE)/bad.out 2>&1; \
+	  test $$? -eq 1 && grep 'X10/Y10/SLICEA shares its tile with another flip-flop control set' $(REFINE_CASE)/bad.out \
+	  || (cat $(REFINE_CASE)/bad.out; echo "refine self-test: the optimiser took two control sets in one tile"; \
+	  exit 1)
+	@echo "refine self-test: refined case passes the domain check, 2 planted faults caught, 2 bad inputs refused"
 
 bit: $(PNR_DIR)/$(TOP).bit
 $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/routed.json

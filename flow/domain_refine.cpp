@@ -19,8 +19,8 @@ struct Options {
     std::string output;
     uint64_t seed = 1;
     double seconds = 300.0;
-    double start_accept = 0.05;   // uphill acceptance at the start temperature
-    double inner = 4.0;           // moves per movable tile and temperature step
+    double start_accept = 0.01;   // uphill acceptance at the start temperature
+    double inner = 10.0;          // moves per movable unit and temperature step
     int window = 12;
     int window_max = 24;
 };
@@ -42,9 +42,13 @@ int site_domain_ok(int content_domain, int site_domain)
     return content_domain < 0 || content_domain == site_domain;
 }
 
+// A unit is a whole logic tile or one slice of it, and a group is the tile that holds it. Units of one group
+// must agree on the flip-flop control set where they have one (control 0 is none).
 class Refiner {
 public:
-    std::vector<int> x, y, site_domain, content_domain;
+    std::vector<std::string> names;
+    std::vector<int> x, y, group, site_domain, content_domain, control;
+    std::vector<std::vector<int>> members;
     std::vector<char> fixed;
     std::vector<Net> nets;
     std::vector<std::vector<int>> nets_of;
@@ -60,6 +64,8 @@ public:
         return grid[gy * width + gx];
     }
 
+    static std::string where(int ux, int uy) { return "X" + std::to_string(ux) + "/Y" + std::to_string(uy); }
+
     void read(const std::string &path)
     {
         std::ifstream in(path);
@@ -68,17 +74,23 @@ public:
         std::string word;
         size_t count = 0;
         in >> word >> count;
-        if (word != "tiles")
-            fail("expected the tile list");
+        if (word != "units")
+            fail("expected the unit list");
         for (size_t i = 0; i < count; i++) {
-            int tx, ty, site, content, frozen;
-            if (!(in >> tx >> ty >> site >> content >> frozen))
-                fail("short tile list");
+            std::string name;
+            int tx, ty, tile, site, content, frozen, set;
+            if (!(in >> name >> tx >> ty >> tile >> site >> content >> frozen >> set))
+                fail("short unit list");
+            if (tx < 0 || ty < 0 || tile < 0 || tile >= (int)count)
+                fail("unit " + name + " has a bad location or tile");
+            names.push_back(name);
             x.push_back(tx);
             y.push_back(ty);
+            group.push_back(tile);
             site_domain.push_back(site);
             content_domain.push_back(content);
             fixed.push_back(frozen != 0);
+            control.push_back(set);
             width = std::max(width, tx + 1);
             height = std::max(height, ty + 1);
         }
@@ -94,7 +106,7 @@ public:
                 int tile;
                 in >> tile;
                 if (tile < 0 || tile >= (int)x.size())
-                    fail("net pin on tile " + std::to_string(tile) + ", which is not in the list");
+                    fail("net pin on unit " + std::to_string(tile) + ", which is not in the list");
                 net.tiles.push_back(tile);
             }
             for (size_t j = 0; j < points; j++) {
@@ -131,15 +143,20 @@ public:
     void prepare()
     {
         grid.assign((size_t)width * height, -1);
+        members.assign(x.size(), {});
         for (size_t i = 0; i < x.size(); i++) {
-            if (grid[y[i] * width + x[i]] >= 0)
-                fail("two tiles at X" + std::to_string(x[i]) + "/Y" + std::to_string(y[i]));
-            grid[y[i] * width + x[i]] = (int)i;
+            int &cell = grid[y[i] * width + x[i]];
+            if (cell >= 0 && cell != group[i])
+                fail("two tiles at " + where(x[i], y[i]));
+            cell = group[i];
+            members[group[i]].push_back((int)i);
             if (!site_domain_ok(content_domain[i], site_domain[i]))
-                fail("tile X" + std::to_string(x[i]) + "/Y" + std::to_string(y[i]) + " holds cells of domain " +
-                     std::to_string(content_domain[i]) + " but lies in " +
+                fail(names[i] + " holds cells of domain " + std::to_string(content_domain[i]) + " but lies in " +
                      (site_domain[i] < 0 ? std::string("a gap") : "domain " + std::to_string(site_domain[i])));
         }
+        for (size_t i = 0; i < x.size(); i++)
+            if (!fits(control[i], group[i], -1))
+                fail(names[i] + " shares its tile with another flip-flop control set");
         slot_of.resize(x.size());
         content_at.resize(x.size());
         for (size_t i = 0; i < x.size(); i++)
@@ -273,12 +290,26 @@ public:
             boxes[touched[i]] = trial[i];
     }
 
+    // A control set fits a tile when every other unit there, apart from the one it replaces, has none or the same
+    bool fits(int set, int tile, int replaced) const
+    {
+        if (set == 0)
+            return true;
+        for (int slot : members[tile]) {
+            int other = control[content_at.empty() ? slot : content_at[slot]];
+            if (slot != replaced && other != 0 && other != set)
+                return false;
+        }
+        return true;
+    }
+
     bool may_swap(int a, int b) const
     {
-        if (a == b || fixed[a] || fixed[b])
+        if (group[a] == group[b] || fixed[a] || fixed[b])
             return false;
         int ca = content_at[a], cb = content_at[b];
-        return site_domain_ok(content_domain[ca], site_domain[b]) && site_domain_ok(content_domain[cb], site_domain[a]);
+        return site_domain_ok(content_domain[ca], site_domain[b]) && site_domain_ok(content_domain[cb], site_domain[a]) &&
+               fits(control[ca], group[b], b) && fits(control[cb], group[a], a);
     }
 };
 
@@ -336,7 +367,7 @@ int main(int argc, char **argv)
         if (!refiner.fixed[i] && !refiner.nets_of[i].empty())
             movable.push_back((int)i);
     if (movable.empty())
-        Refiner::fail("no movable tile with nets");
+        Refiner::fail("no movable unit with nets");
     int64_t initial = refiner.total();
 
     auto pick = [&](int window, int &a, int &b) {
@@ -345,8 +376,12 @@ int main(int argc, char **argv)
         for (int attempt = 0; attempt < 16; attempt++) {
             int dx = (int)(random() % (2 * window + 1)) - window;
             int dy = (int)(random() % (2 * window + 1)) - window;
-            b = refiner.at(refiner.x[a] + dx, refiner.y[a] + dy);
-            if (b >= 0 && refiner.may_swap(a, b))
+            int tile = refiner.at(refiner.x[a] + dx, refiner.y[a] + dy);
+            if (tile < 0)
+                continue;
+            const auto &slots = refiner.members[tile];
+            b = slots[random() % slots.size()];
+            if (refiner.may_swap(a, b))
                 return true;
         }
         return false;
@@ -425,16 +460,16 @@ int main(int argc, char **argv)
         int slot = refiner.slot_of[i];
         if (slot == (int)i)
             continue;
-        out << refiner.x[i] << " " << refiner.y[i] << " " << refiner.x[slot] << " " << refiner.y[slot] << "\n";
+        out << refiner.names[i] << " " << refiner.names[slot] << "\n";
         moved++;
     }
     out << "end\n";
     out.close();
     if (!out)
         Refiner::fail("cannot write " + options.output);
-    std::printf("domain refine: %zu tiles, %zu movable with nets, %zu nets, start temperature %.3f\n",
+    std::printf("domain refine: %zu units, %zu movable with nets, %zu nets, start temperature %.3f\n",
                 refiner.x.size(), movable.size(), refiner.nets.size(), mean_uphill / std::log(1.0 / options.start_accept));
-    std::printf("domain refine: cost %lld to %lld (%.1f%%), %lld of %lld moves accepted, %d steps, %zu tiles moved, "
+    std::printf("domain refine: cost %lld to %lld (%.1f%%), %lld of %lld moves accepted, %d steps, %zu units moved, "
                 "%.1f s%s\n",
                 (long long)initial, (long long)final_cost, 100.0 * (final_cost - initial) / (double)initial,
                 (long long)accepted_total, (long long)tried_total, steps, moved, elapsed(),

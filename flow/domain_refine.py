@@ -38,55 +38,103 @@ def wire_length(ctx):
     return total
 
 
-class Tiles:
-    """Logic tiles with their cells and the domain that their cells require."""
+class Units:
+    """Slices, or with KT_REFINE_UNIT=tile whole logic tiles, with their cells, the domain their cells require
+    and their flip-flop control set. A slice must agree with the tile it enters on clock and set or reset."""
 
-    def __init__(self, ctx, domains, layout):
+    def __init__(self, ctx, domains, layout, by_slice):
         self.ctx = ctx
         self.layout = layout
+        self.by_slice = by_slice
         self.wanted, _ = domains.cell_domains(ctx)
-        sites = set()
+        units = set()
         for bel in ctx.getBels():
             if str(ctx.getBelType(bel)) in domains.SLICE_TYPES:
-                loc = ctx.getBelLocation(bel)
-                sites.add((loc.x, loc.y))
-        self.sites = sorted(sites)
-        self.index = {tile: i for i, tile in enumerate(self.sites)}
-        self.cells = {tile: {} for tile in self.sites}
-        self.tile_of = {}
+                units.add(self.split(str(bel))[0])
+        self.names = sorted(units, key=lambda unit: (self.location(unit), unit))
+        self.index = {unit: i for i, unit in enumerate(self.names)}
+        self.cells = {unit: {} for unit in self.names}
+        self.unit_of = {}
         self.fixed = set()
+        fixed_tiles = set()
+        controls = {}
         for name, cell in ctx.cells:
             if str(cell.type) not in domains.SLICE_TYPES:
                 continue
-            match = SLICE_BEL.match(str(cell.bel)) if cell.bel is not None else None
-            if match is None:
+            if cell.bel is None or not SLICE_BEL.match(str(cell.bel)):
                 raise RuntimeError(f"domain refine: {name} is not on a slice bel ({cell.bel})")
-            tile = (int(match.group(1)), int(match.group(2)))
-            self.cells[tile][match.group(3)] = cell
-            self.tile_of[name] = tile
+            unit, suffix = self.split(str(cell.bel))
+            self.cells[unit][suffix] = cell
+            self.unit_of[name] = unit
 
-            # Carry chains run from tile to tile, and a cell with a bel of its own in the constraints is kept
+            # FIXED UNITS
+            # Carry chains run from slice to slice and tile to tile, a LUT RAM spans three slices of its tile, and
+            # a cell with a bel of its own in the constraints stays there
             for port_name, port in cell.ports:
                 if port_name in CARRY_PORTS and port.net is not None:
-                    self.fixed.add(tile)
+                    self.fixed.add(unit)
             if "BEL" in cell.attrs:
-                self.fixed.add(tile)
+                self.fixed.add(unit)
+            if str(cell.type) == "TRELLIS_RAMW" or (str(cell.type) == "TRELLIS_COMB" and "MODE" in cell.params
+                                                    and str(cell.params["MODE"]).strip() != "LOGIC"):
+                fixed_tiles.add(self.location(unit))
+            if str(cell.type) == "TRELLIS_FF":
+                controls.setdefault(unit, set()).add(self.control_key(cell))
+        if by_slice:
+            self.fixed |= {unit for unit in self.names if self.location(unit) in fixed_tiles}
+        self.control_ids = {}
+        self.control = {}
+        for unit, keys in controls.items():
+            if len(keys) > 1:
+                raise RuntimeError(f"domain refine: the flip-flops of {unit} have {len(keys)} control sets")
+            key = next(iter(keys))
+            self.control[unit] = self.control_ids.setdefault(key, len(self.control_ids) + 1)
         self.need = {}
-        for tile, held in self.cells.items():
-            need = {self.wanted[cell.name] for cell in held.values() if cell.name in self.wanted}
+        for unit, held in self.cells.items():
+            need = set()
+            for cell in held.values():
+                if cell.name in self.wanted:
+                    need.add(self.wanted[cell.name])
             if len(need) > 1:
-                raise RuntimeError(f"domain refine: tile X{tile[0]}/Y{tile[1]} holds cells of domains "
-                                   f"{sorted(need)}")
+                raise RuntimeError(f"domain refine: {unit} holds cells of domains {sorted(need)}")
             if need:
-                self.need[tile] = next(iter(need))
+                self.need[unit] = next(iter(need))
 
-    def site_domain(self, tile):
-        domain = self.layout.domain(*tile)
+    @staticmethod
+    def control_key(cell):
+        """Clock and set or reset net with their inversion and the asynchronous mode, which every flip-flop of a
+        tile must share."""
+        def param(name, default):
+            return str(cell.params[name]).strip() if name in cell.params else default
+
+        nets = {}
+        for port_name, port in cell.ports:
+            if port_name in ("CLK", "LSR") and port.net is not None:
+                nets[port_name] = str(port.net.name)
+        return (nets.get("CLK", ""), nets.get("LSR", ""), param("CLKMUX", "CLK") in ("INV", "0"),
+                param("LSRMUX", "LSR") == "INV", param("SRMODE", "LSR_OVER_CE") == "ASYNC")
+
+    def split(self, bel):
+        """Unit name and the rest of a slice bel name."""
+        match = SLICE_BEL.match(bel)
+        tile = f"X{match.group(1)}/Y{match.group(2)}"
+        if self.by_slice:
+            slice_name, _, site = match.group(3).partition(".")
+            return f"{tile}/{slice_name}", "." + site
+        return tile, "/" + match.group(3)
+
+    @staticmethod
+    def location(unit):
+        x, y = unit.split("/")[:2]
+        return int(x[1:]), int(y[1:])
+
+    def site_domain(self, unit):
+        domain = self.layout.domain(*self.location(unit))
         return -1 if domain is None else domain
 
     # EXPORT
-    # A net lists the logic tiles of its pins by index and every other pin as a fixed point. Global clocks, nets
-    # above the fanout limit and nets within one tile add nothing that a tile swap can change.
+    # A net lists the units of its pins by index and every other pin as a fixed point. Global clocks, nets above
+    # the fanout limit and nets within one unit add nothing that a swap can change.
     def write(self, path, fanout_limit):
         nets = 0
         lines = []
@@ -102,9 +150,9 @@ class Tiles:
             for cell in pins:
                 if cell is None or cell.bel is None:
                     continue
-                tile = self.tile_of.get(cell.name)
-                if tile is not None and tile not in self.fixed:
-                    movable.add(self.index[tile])
+                unit = self.unit_of.get(cell.name)
+                if unit is not None and unit not in self.fixed:
+                    movable.add(self.index[unit])
                 else:
                     loc = self.ctx.getBelLocation(cell.bel)
                     points.add((loc.x, loc.y))
@@ -113,11 +161,14 @@ class Tiles:
             lines.append(f"{len(movable)} {len(points)} " + " ".join(str(i) for i in sorted(movable)) + " " +
                          " ".join(f"{x} {y}" for x, y in sorted(points)))
             nets += 1
+        tiles = {}
         with open(path, "w") as handle:
-            handle.write(f"tiles {len(self.sites)}\n")
-            for tile in self.sites:
-                handle.write(f"{tile[0]} {tile[1]} {self.site_domain(tile)} {self.need.get(tile, -1)} "
-                             f"{int(tile in self.fixed)}\n")
+            handle.write(f"units {len(self.names)}\n")
+            for unit in self.names:
+                x, y = self.location(unit)
+                tile = tiles.setdefault((x, y), self.index[unit])
+                handle.write(f"{unit} {x} {y} {tile} {self.site_domain(unit)} {self.need.get(unit, -1)} "
+                             f"{int(unit in self.fixed)} {self.control.get(unit, 0)}\n")
             handle.write(f"nets {nets}\n")
             handle.write("\n".join(lines) + "\nend\n")
         return nets
@@ -132,36 +183,34 @@ class Tiles:
                 if words == ["end"]:
                     ended = True
                     break
-                if len(words) != 4:
+                if len(words) != 2:
                     raise RuntimeError(f"domain refine: unreadable line in {path}: {line.strip()}")
-                x0, y0, x1, y1 = (int(word) for word in words)
-                moves[(x0, y0)] = (x1, y1)
+                moves[words[0]] = words[1]
         if not ended:
             raise RuntimeError(f"domain refine: {path} is cut short")
         return moves
 
     def refuse(self, moves):
-        """Problems of a tile permutation: unknown or fixed tiles, two contents on one tile, a content that
-        leaves a tile which nothing takes, or a copy tile outside its domain."""
+        """Problems of a permutation: unknown or fixed units, two contents on one unit, a content that stays
+        where another arrives, or a copy unit outside its domain."""
         problems = []
         targets = {}
         for source, target in moves.items():
-            for tile in (source, target):
-                if tile not in self.index:
-                    problems.append(f"X{tile[0]}/Y{tile[1]} is not a logic tile")
-                elif tile in self.fixed:
-                    problems.append(f"X{tile[0]}/Y{tile[1]} holds a carry chain or a constrained cell")
+            for unit in (source, target):
+                if unit not in self.index:
+                    problems.append(f"{unit} is not a logic tile or slice")
+                elif unit in self.fixed:
+                    problems.append(f"{unit} holds a carry chain, a LUT RAM or a constrained cell")
             if target in targets:
-                problems.append(f"X{target[0]}/Y{target[1]} takes two tiles")
+                problems.append(f"{target} takes two contents")
             targets[target] = source
         for target in targets:
             if target not in moves and self.cells.get(target):
-                problems.append(f"the cells of X{target[0]}/Y{target[1]} have nowhere to go")
+                problems.append(f"the cells of {target} have nowhere to go")
         for source, target in moves.items():
             need = self.need.get(source)
-            if need is not None and self.site_domain(target) != need:
-                problems.append(f"tile X{source[0]}/Y{source[1]} of domain {need} would move to "
-                                f"X{target[0]}/Y{target[1]}, outside its domain")
+            if need is not None and target in self.index and self.site_domain(target) != need:
+                problems.append(f"{source} of domain {need} would move to {target}, outside its domain")
         return problems
 
     def apply(self, moves, strength):
@@ -170,18 +219,22 @@ class Tiles:
             held = self.cells[source]
             leaving[source] = {suffix: (cell, cell.belStrength) for suffix, cell in held.items()}
             for suffix in held:
-                self.ctx.unbindBel(f"X{source[0]}/Y{source[1]}/{suffix}")
+                self.ctx.unbindBel(source + suffix)
         for source, target in moves.items():
             for suffix, (cell, held_strength) in leaving[source].items():
-                self.ctx.bindBel(f"X{target[0]}/Y{target[1]}/{suffix}", cell, held_strength or strength)
+                self.ctx.bindBel(target + suffix, cell, held_strength or strength)
         for source in moves:
             self.cells[source] = {}
         for source, target in moves.items():
             self.cells[target] = {suffix: cell for suffix, (cell, _) in leaving[source].items()}
             for cell, _ in leaving[source].values():
-                self.tile_of[cell.name] = target
-        invalid = [f"X{t[0]}/Y{t[1]}/{suffix}" for t in moves.values() for suffix in self.cells[t]
-                   if not self.ctx.isBelLocationValid(f"X{t[0]}/Y{t[1]}/{suffix}", False)]
+                self.unit_of[cell.name] = target
+
+        # Every bound bel of a tile that lost or gained cells is checked, since a slice's neighbours decide
+        # whether its control set is legal
+        touched = {self.location(unit) for unit in list(moves) + list(moves.values())}
+        invalid = [unit + suffix for unit in self.names if self.location(unit) in touched
+                   for suffix in self.cells[unit] if not self.ctx.isBelLocationValid(unit + suffix, False)]
         if invalid:
             raise RuntimeError(f"domain refine: {len(invalid)} bels are not valid after the moves, the first "
                                f"{invalid[:3]}")
@@ -189,38 +242,65 @@ class Tiles:
 
 
 # SELF-TEST FAULT
-# KT_REFINE_FAULT=domain sends one copy tile into the nearest tile of the next domain, which must be refused
-def plant_domain_fault(tiles, moves):
+# KT_REFINE_FAULT=domain sends one copy unit into the nearest empty unit of the next domain, which must be refused
+def plant_domain_fault(units, moves):
     taken = set(moves.values())
-    for source in sorted(tiles.need):
-        if source in tiles.fixed or source in moves:
+    for source in sorted(units.need):
+        if source in units.fixed or source in moves:
             continue
-        wrong = (tiles.need[source] + 1) % 3
-        free = [t for t in tiles.sites if tiles.site_domain(t) == wrong and t not in tiles.fixed and t not in taken
-                and t not in moves and not tiles.cells[t]]
+        wrong = (units.need[source] + 1) % 3
+        free = [u for u in units.names if units.site_domain(u) == wrong and u not in units.fixed and u not in taken
+                and u not in moves and not units.cells[u]]
         if free:
-            target = min(free, key=lambda t: abs(t[0] - source[0]) + abs(t[1] - source[1]))
+            here = units.location(source)
+            target = min(free, key=lambda u: abs(units.location(u)[0] - here[0]) + abs(units.location(u)[1] - here[1]))
             moves[source] = target
-            print(f"domain refine: fault planted, tile X{source[0]}/Y{source[1]} of domain {tiles.need[source]} "
-                  f"sent to X{target[0]}/Y{target[1]} in domain {wrong}")
+            print(f"domain refine: fault planted, {source} of domain {units.need[source]} sent to {target} in "
+                  f"domain {wrong}")
             return
-    raise RuntimeError("domain refine: no copy tile to plant the fault on")
+    raise RuntimeError("domain refine: no copy unit to plant the fault on")
+
+
+# KT_REFINE_FAULT=control drops the permutation and sends one slice with flip-flops into a free slice of a tile
+# whose flip-flops have another control set, which the bel check after the move must catch
+def plant_control_fault(units, moves):
+    busy = set(moves) | set(moves.values())
+    by_tile = {}
+    for unit in units.names:
+        by_tile.setdefault(units.location(unit), []).append(unit)
+    for source in units.names:
+        have = units.control.get(source)
+        if have is None or source in units.fixed or source in busy:
+            continue
+        for target in units.names:
+            if units.cells[target] or target in units.fixed or target in busy \
+                    or units.need.get(source, units.site_domain(target)) != units.site_domain(target):
+                continue
+            others = {units.control.get(u) for u in by_tile[units.location(target)] if u not in busy}
+            if others - {None, have}:
+                moves[source] = target
+                print(f"domain refine: fault planted, {source} sent to {target} among other control sets")
+                return
+    raise RuntimeError("domain refine: no slice to plant the control set fault on")
 
 
 def run(ctx, strength):
     start = time.time()
     domains = load_domains()
     layout = domains.layout_from_env()
-    tiles = Tiles(ctx, domains, layout)
+    by_slice = os.environ.get("KT_REFINE_UNIT", "slice") == "slice"
+    units = Units(ctx, domains, layout, by_slice)
     before = wire_length(ctx)
     work = os.environ.get("KT_REFINE_WORK") or tempfile.mkdtemp(prefix="domain_refine_")
     os.makedirs(work, exist_ok=True)
-    tile_file = os.path.join(work, "tiles.txt")
+    unit_file = os.path.join(work, "units.txt")
     move_file = os.path.join(work, "moves.txt")
-    nets = tiles.write(tile_file, int(os.environ.get("KT_REFINE_FANOUT", "64")))
-    print(f"domain refine: {len(tiles.sites)} logic tiles, {sum(1 for c in tiles.cells.values() if c)} in use, "
-          f"{len(tiles.need)} hold copy cells, {len(tiles.fixed)} fixed, {nets} nets, {time.time() - start:.0f} s")
-    command = [os.environ.get("KT_REFINE_BIN", "build/domain_refine"), tile_file, move_file,
+    nets = units.write(unit_file, int(os.environ.get("KT_REFINE_FANOUT", "64")))
+    kind = "slices" if by_slice else "tiles"
+    print(f"domain refine: {len(units.names)} {kind}, {sum(1 for c in units.cells.values() if c)} in use, "
+          f"{len(units.need)} hold copy cells, {len(units.fixed)} fixed, {len(units.control_ids)} control sets, "
+          f"{nets} nets, {time.time() - start:.0f} s")
+    command = [os.environ.get("KT_REFINE_BIN", "build/domain_refine"), unit_file, move_file,
                "--seed", os.environ.get("KT_REFINE_SEED", "1"),
                "--seconds", os.environ.get("KT_REFINE_SECONDS", "600")]
     command += os.environ.get("KT_REFINE_OPTIONS", "").split()
@@ -231,19 +311,22 @@ def run(ctx, strength):
     print("\n".join(summary + result.stderr.splitlines()))
     if result.returncode != 0:
         raise RuntimeError(f"domain refine: {command[0]} failed with status {result.returncode}")
-    moves = tiles.read_moves(move_file)
+    moves = units.read_moves(move_file)
     if os.environ.get("KT_REFINE_FAULT") == "domain":
-        plant_domain_fault(tiles, moves)
-    problems = tiles.refuse(moves)
+        plant_domain_fault(units, moves)
+    elif os.environ.get("KT_REFINE_FAULT") == "control":
+        moves.clear()
+        plant_control_fault(units, moves)
+    problems = units.refuse(moves)
     if problems:
         for line in problems[:10]:
             print(f"domain refine: {line}")
         raise RuntimeError(f"domain refine: permutation refused, {len(problems)} problems, the first: {problems[0]}")
-    used = sum(1 for source in moves if tiles.cells[source])
-    cells = tiles.apply(moves, strength)
+    used = sum(1 for source in moves if units.cells[source])
+    cells = units.apply(moves, strength)
     after = wire_length(ctx)
     print(f"domain refine: wire length {before} to {after} ({100 * (after - before) / max(before, 1):+.1f}%), "
-          f"{used} tiles and {cells} cells moved, {time.time() - start:.0f} s")
+          f"{used} {kind} and {cells} cells moved, {time.time() - start:.0f} s")
 
 
 if "ctx" in globals():
