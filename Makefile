@@ -218,8 +218,8 @@ refine-selftest: $(REFINE_BIN) tests/cases/refine/refine_case.sv tests/cases/ref
 	  > $(REFINE_CASE)/fault/nextpnr.log 2>&1; test $$? -ne 0 \
 	  && grep '^RuntimeError: domain refine: permutation refused' $(REFINE_CASE)/fault/nextpnr.log \
 	  || (tail -20 $(REFINE_CASE)/fault/nextpnr.log; echo "refine self-test: the planted fault was not refused"; exit 1)
-	@diff <(grep '^domain refine: cost' $(REFINE_CASE)/good/nextpnr.log) \
-	  <(grep '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log) > /dev/null \
+	@diff <(grep -o '^domain refine: cost [0-9]* to [0-9]*' $(REFINE_CASE)/good/nextpnr.log) \
+	  <(grep -o '^domain refine: cost [0-9]* to [0-9]*' $(REFINE_CASE)/fault/nextpnr.log) > /dev/null \
 	  && grep -q '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log \
 	  || (echo "refine self-test: the loaded placement refined to another cost"; exit 1)
 	KT_PLACEMENT_LOAD=$(REFINE_CASE)/placement.json KT_REFINE_WORK=$(REFINE_CASE)/fault KT_REFINE_FAULT=control \

@@ -42,13 +42,14 @@ int site_domain_ok(int content_domain, int site_domain)
     return content_domain < 0 || content_domain == site_domain;
 }
 
-// A unit is a whole logic tile or one slice of it, and a group is the tile that holds it. Units of one group
-// must agree on the flip-flop control set where they have one (control 0 is none).
+// A unit is a whole logic tile, a slice or a LUT and flip-flop pair, its group is the tile that holds it and its
+// pair group the slice. Units of one group must agree on the flip-flop control set and units of one pair group on
+// the clock enable set, where they have one (0 is none).
 class Refiner {
 public:
     std::vector<std::string> names;
-    std::vector<int> x, y, group, site_domain, content_domain, control;
-    std::vector<std::vector<int>> members;
+    std::vector<int> x, y, group, pair_group, site_domain, content_domain, control, enable;
+    std::vector<std::vector<int>> members, pair_members;
     std::vector<char> fixed;
     std::vector<Net> nets;
     std::vector<std::vector<int>> nets_of;
@@ -78,15 +79,17 @@ public:
             fail("expected the unit list");
         for (size_t i = 0; i < count; i++) {
             std::string name;
-            int tx, ty, tile, site, content, frozen, set;
-            if (!(in >> name >> tx >> ty >> tile >> site >> content >> frozen >> set))
+            int tx, ty, tile, pair, site, content, frozen, set, clock_enable;
+            if (!(in >> name >> tx >> ty >> tile >> pair >> site >> content >> frozen >> set >> clock_enable))
                 fail("short unit list");
-            if (tx < 0 || ty < 0 || tile < 0 || tile >= (int)count)
-                fail("unit " + name + " has a bad location or tile");
+            if (tx < 0 || ty < 0 || tile < 0 || tile >= (int)count || pair < 0 || pair >= (int)count)
+                fail("unit " + name + " has a bad location, tile or slice");
             names.push_back(name);
             x.push_back(tx);
             y.push_back(ty);
             group.push_back(tile);
+            pair_group.push_back(pair);
+            enable.push_back(clock_enable);
             site_domain.push_back(site);
             content_domain.push_back(content);
             fixed.push_back(frozen != 0);
@@ -144,19 +147,23 @@ public:
     {
         grid.assign((size_t)width * height, -1);
         members.assign(x.size(), {});
+        pair_members.assign(x.size(), {});
         for (size_t i = 0; i < x.size(); i++) {
             int &cell = grid[y[i] * width + x[i]];
             if (cell >= 0 && cell != group[i])
                 fail("two tiles at " + where(x[i], y[i]));
             cell = group[i];
             members[group[i]].push_back((int)i);
+            pair_members[pair_group[i]].push_back((int)i);
             if (!site_domain_ok(content_domain[i], site_domain[i]))
                 fail(names[i] + " holds cells of domain " + std::to_string(content_domain[i]) + " but lies in " +
                      (site_domain[i] < 0 ? std::string("a gap") : "domain " + std::to_string(site_domain[i])));
         }
         for (size_t i = 0; i < x.size(); i++)
-            if (!fits(control[i], group[i], -1))
+            if (!fits(control, control[i], members[group[i]], -1))
                 fail(names[i] + " shares its tile with another flip-flop control set");
+            else if (!fits(enable, enable[i], pair_members[pair_group[i]], -1))
+                fail(names[i] + " shares its slice with another clock enable set");
         slot_of.resize(x.size());
         content_at.resize(x.size());
         for (size_t i = 0; i < x.size(); i++)
@@ -291,12 +298,12 @@ public:
     }
 
     // A control set fits a tile when every other unit there, apart from the one it replaces, has none or the same
-    bool fits(int set, int tile, int replaced) const
+    bool fits(const std::vector<int> &sets, int set, const std::vector<int> &slots, int replaced) const
     {
         if (set == 0)
             return true;
-        for (int slot : members[tile]) {
-            int other = control[content_at.empty() ? slot : content_at[slot]];
+        for (int slot : slots) {
+            int other = sets[content_at.empty() ? slot : content_at[slot]];
             if (slot != replaced && other != 0 && other != set)
                 return false;
         }
@@ -309,7 +316,9 @@ public:
             return false;
         int ca = content_at[a], cb = content_at[b];
         return site_domain_ok(content_domain[ca], site_domain[b]) && site_domain_ok(content_domain[cb], site_domain[a]) &&
-               fits(control[ca], group[b], b) && fits(control[cb], group[a], a);
+               fits(control, control[ca], members[group[b]], b) && fits(control, control[cb], members[group[a]], a) &&
+               fits(enable, enable[ca], pair_members[pair_group[b]], b) &&
+               fits(enable, enable[cb], pair_members[pair_group[a]], a);
     }
 };
 

@@ -39,13 +39,15 @@ def wire_length(ctx):
 
 
 class Units:
-    """Slices, or with KT_REFINE_UNIT=tile whole logic tiles, with their cells, the domain their cells require
-    and their flip-flop control set. A slice must agree with the tile it enters on clock and set or reset."""
+    """Units of the refinement with their cells, the domain their cells require and their flip-flop control set:
+    whole slices, or with KT_REFINE_UNIT=tile whole logic tiles, or with KT_REFINE_UNIT=pair each LUT with the
+    flip-flop beside it. A slice must agree with the tile it enters on clock and set or reset, and a pair with
+    the other pair of its slice on clock enable and global set or reset."""
 
-    def __init__(self, ctx, domains, layout, by_slice):
+    def __init__(self, ctx, domains, layout, mode):
         self.ctx = ctx
         self.layout = layout
-        self.by_slice = by_slice
+        self.mode = mode
         self.wanted, _ = domains.cell_domains(ctx)
         units = set()
         for bel in ctx.getBels():
@@ -57,14 +59,16 @@ class Units:
         self.unit_of = {}
         self.fixed = set()
         fixed_tiles = set()
+        carry_slices = set()
         controls = {}
+        enables = {}
         for name, cell in ctx.cells:
             if str(cell.type) not in domains.SLICE_TYPES:
                 continue
             if cell.bel is None or not SLICE_BEL.match(str(cell.bel)):
                 raise RuntimeError(f"domain refine: {name} is not on a slice bel ({cell.bel})")
-            unit, suffix = self.split(str(cell.bel))
-            self.cells[unit][suffix] = cell
+            unit, key = self.split(str(cell.bel))
+            self.cells[unit][key] = cell
             self.unit_of[name] = unit
 
             # FIXED UNITS
@@ -73,6 +77,7 @@ class Units:
             for port_name, port in cell.ports:
                 if port_name in CARRY_PORTS and port.net is not None:
                     self.fixed.add(unit)
+                    carry_slices.add(self.slice_of(unit))
             if "BEL" in cell.attrs:
                 self.fixed.add(unit)
             if str(cell.type) == "TRELLIS_RAMW" or (str(cell.type) == "TRELLIS_COMB" and "MODE" in cell.params
@@ -80,8 +85,15 @@ class Units:
                 fixed_tiles.add(self.location(unit))
             if str(cell.type) == "TRELLIS_FF":
                 controls.setdefault(unit, set()).add(self.control_key(cell))
-        if by_slice:
-            self.fixed |= {unit for unit in self.names if self.location(unit) in fixed_tiles}
+                enables[unit] = self.enable_key(cell)
+        if mode != "tile":
+            self.fixed |= {unit for unit in self.names if self.location(unit) in fixed_tiles
+                           or self.slice_of(unit) in carry_slices}
+        self.enable_ids = {}
+        self.enable = {}
+        if mode == "pair":
+            for unit, key in enables.items():
+                self.enable[unit] = self.enable_ids.setdefault(key, len(self.enable_ids) + 1)
         self.control_ids = {}
         self.control = {}
         for unit, keys in controls.items():
@@ -114,14 +126,42 @@ class Units:
         return (nets.get("CLK", ""), nets.get("LSR", ""), param("CLKMUX", "CLK") in ("INV", "0"),
                 param("LSRMUX", "LSR") == "INV", param("SRMODE", "LSR_OVER_CE") == "ASYNC")
 
+    @staticmethod
+    def enable_key(cell):
+        """Clock enable and global set or reset, which the two flip-flops of a slice must share."""
+        def param(name, default):
+            return str(cell.params[name]).strip() if name in cell.params else default
+
+        enable = ""
+        for port_name, port in cell.ports:
+            if port_name == "CE" and port.net is not None:
+                enable = str(port.net.name)
+        mux = param("CEMUX", "CE")
+        return enable, param("GSR", "DISABLED") == "ENABLED", mux in ("0", "1"), mux in ("INV", "0")
+
     def split(self, bel):
-        """Unit name and the rest of a slice bel name."""
+        """Unit name and the key of a slice bel within its unit."""
         match = SLICE_BEL.match(bel)
         tile = f"X{match.group(1)}/Y{match.group(2)}"
-        if self.by_slice:
-            slice_name, _, site = match.group(3).partition(".")
-            return f"{tile}/{slice_name}", "." + site
-        return tile, "/" + match.group(3)
+        slice_name, _, site = match.group(3).partition(".")
+        if self.mode == "tile":
+            return tile, match.group(3)
+        if self.mode == "slice":
+            return f"{tile}/{slice_name}", site
+        if site == "RAMW":
+            return f"{tile}/{slice_name}/0", site
+        return f"{tile}/{slice_name}/{site[-1]}", site[:-1]
+
+    def bel(self, unit, key):
+        if self.mode == "tile":
+            return f"{unit}/{key}"
+        if self.mode == "slice":
+            return f"{unit}.{key}"
+        slice_name, index = unit.rsplit("/", 1)
+        return f"{slice_name}.{key}" if key == "RAMW" else f"{slice_name}.{key}{index}"
+
+    def slice_of(self, unit):
+        return unit.rsplit("/", 1)[0] if self.mode == "pair" else unit
 
     @staticmethod
     def location(unit):
@@ -162,13 +202,15 @@ class Units:
                          " ".join(f"{x} {y}" for x, y in sorted(points)))
             nets += 1
         tiles = {}
+        slices = {}
         with open(path, "w") as handle:
             handle.write(f"units {len(self.names)}\n")
             for unit in self.names:
                 x, y = self.location(unit)
                 tile = tiles.setdefault((x, y), self.index[unit])
-                handle.write(f"{unit} {x} {y} {tile} {self.site_domain(unit)} {self.need.get(unit, -1)} "
-                             f"{int(unit in self.fixed)} {self.control.get(unit, 0)}\n")
+                pair = slices.setdefault(self.slice_of(unit), self.index[unit])
+                handle.write(f"{unit} {x} {y} {tile} {pair} {self.site_domain(unit)} {self.need.get(unit, -1)} "
+                             f"{int(unit in self.fixed)} {self.control.get(unit, 0)} {self.enable.get(unit, 0)}\n")
             handle.write(f"nets {nets}\n")
             handle.write("\n".join(lines) + "\nend\n")
         return nets
@@ -217,24 +259,24 @@ class Units:
         leaving = {}
         for source in moves:
             held = self.cells[source]
-            leaving[source] = {suffix: (cell, cell.belStrength) for suffix, cell in held.items()}
-            for suffix in held:
-                self.ctx.unbindBel(source + suffix)
+            leaving[source] = {key: (cell, cell.belStrength) for key, cell in held.items()}
+            for key in held:
+                self.ctx.unbindBel(self.bel(source, key))
         for source, target in moves.items():
-            for suffix, (cell, held_strength) in leaving[source].items():
-                self.ctx.bindBel(target + suffix, cell, held_strength or strength)
+            for key, (cell, held_strength) in leaving[source].items():
+                self.ctx.bindBel(self.bel(target, key), cell, held_strength or strength)
         for source in moves:
             self.cells[source] = {}
         for source, target in moves.items():
-            self.cells[target] = {suffix: cell for suffix, (cell, _) in leaving[source].items()}
+            self.cells[target] = {key: cell for key, (cell, _) in leaving[source].items()}
             for cell, _ in leaving[source].values():
                 self.unit_of[cell.name] = target
 
         # Every bound bel of a tile that lost or gained cells is checked, since a slice's neighbours decide
         # whether its control set is legal
         touched = {self.location(unit) for unit in list(moves) + list(moves.values())}
-        invalid = [unit + suffix for unit in self.names if self.location(unit) in touched
-                   for suffix in self.cells[unit] if not self.ctx.isBelLocationValid(unit + suffix, False)]
+        invalid = [self.bel(unit, key) for unit in self.names if self.location(unit) in touched
+                   for key in self.cells[unit] if not self.ctx.isBelLocationValid(self.bel(unit, key), False)]
         if invalid:
             raise RuntimeError(f"domain refine: {len(invalid)} bels are not valid after the moves, the first "
                                f"{invalid[:3]}")
@@ -288,15 +330,17 @@ def run(ctx, strength):
     start = time.time()
     domains = load_domains()
     layout = domains.layout_from_env()
-    by_slice = os.environ.get("KT_REFINE_UNIT", "slice") == "slice"
-    units = Units(ctx, domains, layout, by_slice)
+    mode = os.environ.get("KT_REFINE_UNIT", "slice")
+    if mode not in ("tile", "slice", "pair"):
+        raise RuntimeError(f"domain refine: KT_REFINE_UNIT={mode} is none of tile, slice and pair")
+    units = Units(ctx, domains, layout, mode)
     before = wire_length(ctx)
     work = os.environ.get("KT_REFINE_WORK") or tempfile.mkdtemp(prefix="domain_refine_")
     os.makedirs(work, exist_ok=True)
     unit_file = os.path.join(work, "units.txt")
     move_file = os.path.join(work, "moves.txt")
     nets = units.write(unit_file, int(os.environ.get("KT_REFINE_FANOUT", "64")))
-    kind = "slices" if by_slice else "tiles"
+    kind = {"tile": "tiles", "slice": "slices", "pair": "LUT and flip-flop pairs"}[mode]
     print(f"domain refine: {len(units.names)} {kind}, {sum(1 for c in units.cells.values() if c)} in use, "
           f"{len(units.need)} hold copy cells, {len(units.fixed)} fixed, {len(units.control_ids)} control sets, "
           f"{nets} nets, {time.time() - start:.0f} s")
