@@ -67,7 +67,7 @@ pack-check-selftest: flow/pack_check.py doc/pin_bank_table.rst doc/clock_reset_p
 # Copy k of every triplicated unit is held to domain k of the checkerboard in flow/domains.py. The static placer
 # places the whole design with the three domain regions, flow/domain_legalise.py then swaps every copy slice
 # that placement left outside its domain into the nearest slice of its domain, keeping carry chains and LUT RAMs
-# whole, and flow/domain_refine.py anneals whole slices within their domains for wire length before routing.
+# whole, and flow/domain_refine.py then anneals the LUT and flip-flop pairs within their domains for wire length.
 # PNR_METHOD=swap places without the regions and leaves the whole move to the legaliser. PNR_METHOD=load routes
 # the placement in PNR_PLACEMENT (cell to bel, as flow/placement_dump.py writes it) after the tile refinement.
 # PNR_METHOD=unzoned places and routes without the domains, in a folder of its own, to time the RTL apart from
@@ -90,6 +90,7 @@ PNR_PLACEMENT ?=
 REFINE_BIN   := $(BUILD)/domain_refine
 export KT_REFINE_BIN := $(REFINE_BIN)
 export KT_REFINE_SECONDS ?= 900   # anneal time budget; the schedule normally ends well before it
+export KT_REFINE_UNIT ?= pair     # LUT and flip-flop pairs, or slice or tile
 PNR_CHECK    := $(if $(filter repair preplace,$(PNR_METHOD)),flow/zone_check.py,flow/domain_check.py)
 
 .PHONY: pnr pnr-seeds hold-selftest pnr-watch-selftest domain-fill refine-selftest FORCE
@@ -99,7 +100,7 @@ FORCE:
 # A stamp changes only with the content of what it lists, so a stage is redone after a real change
 $(PNR_DIR)/inputs.sha: $(PNR_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES)"; sha256sum $(PNR_NETLIST) \
+	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT)"; sha256sum $(PNR_NETLIST) \
 	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py \
 	  flow/domain_refine.py flow/domain_refine.cpp flow/placement_load.py $(PNR_PLACEMENT)) \
 	  | sha256sum > $@.new

@@ -40,9 +40,9 @@ def wire_length(ctx):
 
 class Units:
     """Units of the refinement with their cells, the domain their cells require and their flip-flop control set:
-    whole slices, or with KT_REFINE_UNIT=tile whole logic tiles, or with KT_REFINE_UNIT=pair each LUT with the
-    flip-flop beside it. A slice must agree with the tile it enters on clock and set or reset, and a pair with
-    the other pair of its slice on clock enable and global set or reset."""
+    each LUT with the flip-flop beside it, or with KT_REFINE_UNIT=slice or tile whole slices or logic tiles. A
+    unit must agree with the tile it enters on clock and set or reset, and a pair with the other pair of its
+    slice on clock enable and global set or reset."""
 
     def __init__(self, ctx, domains, layout, mode):
         self.ctx = ctx
@@ -330,7 +330,7 @@ def run(ctx, strength):
     start = time.time()
     domains = load_domains()
     layout = domains.layout_from_env()
-    mode = os.environ.get("KT_REFINE_UNIT", "slice")
+    mode = os.environ.get("KT_REFINE_UNIT", "pair").strip()
     if mode not in ("tile", "slice", "pair"):
         raise RuntimeError(f"domain refine: KT_REFINE_UNIT={mode} is none of tile, slice and pair")
     units = Units(ctx, domains, layout, mode)
@@ -339,14 +339,14 @@ def run(ctx, strength):
     os.makedirs(work, exist_ok=True)
     unit_file = os.path.join(work, "units.txt")
     move_file = os.path.join(work, "moves.txt")
-    nets = units.write(unit_file, int(os.environ.get("KT_REFINE_FANOUT", "64")))
+    nets = units.write(unit_file, int(os.environ.get("KT_REFINE_FANOUT", "64").strip()))
     kind = {"tile": "tiles", "slice": "slices", "pair": "LUT and flip-flop pairs"}[mode]
     print(f"domain refine: {len(units.names)} {kind}, {sum(1 for c in units.cells.values() if c)} in use, "
           f"{len(units.need)} hold copy cells, {len(units.fixed)} fixed, {len(units.control_ids)} control sets, "
           f"{nets} nets, {time.time() - start:.0f} s")
-    command = [os.environ.get("KT_REFINE_BIN", "build/domain_refine"), unit_file, move_file,
-               "--seed", os.environ.get("KT_REFINE_SEED", "1"),
-               "--seconds", os.environ.get("KT_REFINE_SECONDS", "600")]
+    command = [os.environ.get("KT_REFINE_BIN", "build/domain_refine").strip(), unit_file, move_file,
+               "--seed", os.environ.get("KT_REFINE_SEED", "1").strip(),
+               "--seconds", os.environ.get("KT_REFINE_SECONDS", "600").strip()]
     command += os.environ.get("KT_REFINE_OPTIONS", "").split()
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(work, "anneal.log"), "w") as handle:
