@@ -127,6 +127,7 @@ $(PNR_DIR)/routed.json: $(PNR_DIR)/unzoned.json
 else
 $(PNR_DIR)/routed.json: $(PNR_DIR)/inputs.sha $(REFINE_BIN)
 	@test -n "$(PNR_PLACE_$(PNR_METHOD))" || (echo "unknown PNR_METHOD $(PNR_METHOD)"; exit 1)
+	@test "$(PNR_METHOD)" != load -o -s "$(PNR_PLACEMENT)" || (echo "PNR_METHOD=load needs PNR_PLACEMENT"; exit 1)
 	KT_REFINE_WORK=$(PNR_DIR)/refine KT_REFINE_SEED=$(SEED) KT_PLACEMENT_LOAD=$(PNR_PLACEMENT) flow/pnr_watch.sh $(PNR_DIR)/nextpnr.log $(PNR_STALL) $(PNR_RUN) $(PNR_PLACE_$(PNR_METHOD)) \
 	  --router $(PNR_ROUTER) $(PNR_OUTPUTS); echo $$? > $(PNR_DIR)/nextpnr.status
 	@grep -q '^Info: Program finished normally' $(PNR_DIR)/nextpnr.log && test -s $@ \

@@ -62,7 +62,9 @@ Placement
 ``make pnr`` places with the static placer and three nextpnr regions, one per domain, each with an escape lattice
 (the first slice of one tile in every 3 by 3 square, open to every region) that keeps the annealing refinement from
 searching without end. ``flow/domain_legalise.py`` then moves every copy cell left outside its domain to the
-nearest slice of its domain before routing, and ``flow/domain_check.py`` checks the routed netlist. The placement
+nearest slice of its domain. ``flow/domain_refine.py`` anneals the legalised placement for wire length, swapping
+LUT and flip-flop pairs of the same copy within their domain and cells of no copy anywhere, under the control set
+rules of the tile and the slice, before routing. ``flow/domain_check.py`` checks the routed netlist. The placement
 pictures and the run figures are in ``runs/domains/``, with the domains shaded and the copies coloured.
 
 Clock network exposure

@@ -23,7 +23,7 @@ utilisation by unit (`doc/utilisation.rst`).
 make ci
 ```
 
-`.ci/run` installs what it needs and calls it. `make ci` starts eight chains of checks at once
+`.ci/run` installs what it needs and calls it. `make ci` starts nine chains of checks at once
 (`flow/run_checks.sh`), longest first, and each chain runs its checks in order: the C++ model tests, then the short
 top-level testbench against the reference model; the TCAM side unit testbenches; whole-design synthesis with Yosys
 (with the check that every triplicated unit keeps three distinct copies), nextpnr packing for the device (with
@@ -31,7 +31,7 @@ every pin, I/O standard and clock constraint of the packed design checked agains
 clock plan) and the clock-crossing check of the synthesized netlist; the packer testbenches; the allocator's (`core-test-ci`); the
 links', then the register port's; the planted-fault check; and the LPF against its generator, Verilator lint of the
 whole RTL, the common library testbench and the self-tests of the pack, crossing, voted-path, hold and output
-register checks. A failed check fails the rest of its chain. The run closes with its wall time and a line
+register checks; and the self-test of the domain refinement on a small triplicated case. A failed check fails the rest of its chain. The run closes with its wall time and a line
 `N passed, N failed`. Each top-level test runs from its own initial block, so the testbench builds at -O1 in
 about two minutes.
 
@@ -39,7 +39,7 @@ Targets run outside CI:
 
 | target | what it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design on the domain checkerboard (static placer with the three domain regions and their escape lattice, `flow/domain_legalise.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=swap` places without the regions and leaves the move to the legaliser, `PNR_METHOD=unzoned` places without domains |
+| `make pnr SEED=n` | place and route of the whole design on the domain checkerboard (static placer with the three domain regions and their escape lattice, `flow/domain_legalise.py`, the annealing refinement `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=swap` places without the regions and leaves the move to the legaliser, `PNR_METHOD=unzoned` places without domains, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
 | `make domain-fill` | fill of every domain on the packed netlist against the 65% rule; `python3 flow/domains.py --placed RUN/routed.json` adds the window fill over each big unit |
 | `make clock-exposure RUN=dir` | clock network configuration bits whose upset stops two copies of a unit, per clock (`flow/clock_exposure.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side and one table of all four |

@@ -91,3 +91,46 @@ run alone on this placement (`--run flow/domain_legalise.py`), stopped on one re
 near X6/Y90 for which it found no free slice of its domain; on seeds 1 to 5 and 7 it placed every copy cell.
 
 ![domain placement, seed 8](placement_domains_seed8_f951c1b.png)
+
+## Refinement after the legaliser
+
+The legaliser leaves every copy cell in its domain but moves about 10,600 of them by some 15 tiles, and the wire
+length (sum of net bounding boxes in tiles, without the global clocks) rises to 1,036,149 on seed 1 of the final
+RTL. `flow/domain_refine.py` runs after it as a second pre-route hook. It writes the logic sites, the domain that
+their cells require, their flip-flop control sets and the nets to a file, and `build/domain_refine` (from
+`flow/domain_refine.cpp`) anneals them at low temperature with incremental bounding boxes, swapping two units'
+contents when each may stand at the other's place. A copy unit stays in its own domain, and a unit of no copy may
+go anywhere, gaps and lattice tiles included. A unit with a carry chain cell, every unit of a LUT RAM tile and a
+cell with a bel constraint stay put. The hook then rebinds each moved cell to the same bel in its new place,
+refuses a permutation that puts a copy unit outside its domain, and fails unless `isBelLocationValid` holds for
+every bel of every tile it touched.
+
+Three unit sizes were tried, all on the legalised placement of seed 1 (`--no-place`, the placement loaded by
+`flow/placement_load.py`):
+
+| unit | units movable | wire length after | change | anneal | hook in all |
+|---|---|---|---|---|---|
+| whole logic tile (4 moves a unit and step) | 8,630 of 10,455 | 961,816 | -7.2% | 16 s | 46 s |
+| slice | 31,196 of 41,820 | 814,584 | -21.4% | 76 s | 107 s |
+| LUT and flip-flop pair (the default) | 60,074 of 83,640 | 713,435 | -31.1% | 132 to 166 s | 171 to 212 s |
+
+Every run used the seed 1 of the optimiser and the same schedule (start at 1% uphill acceptance, 10 moves a unit
+and temperature step, window of 12 tiles shrinking with the acceptance rate), and two runs of the pair unit on the
+same input reached the same cost. The time depends on the load of the machine.
+
+A whole tile mixes the copy slices that the legaliser placed with unrelated cells, so moving it helps one slice and
+hurts the others. A slice or a pair may only enter a tile whose flip-flops have the same clock and set or reset net,
+inversion and asynchronous mode, and a pair must also share the clock enable and global set or reset with the other
+pair of its slice, which is the tile and slice rule of nextpnr-ecp5. The bel check found no illegal bel in any of
+the three runs. A hotter start does not help: with the slice unit, starting at 30% uphill acceptance melts the
+placement first and ends at -8.2%, and twice or 2.5 times the moves per step gains one or two points more.
+
+Router1 (one thread, on a shared machine) on the same placement, arcs left against routing time:
+
+| routing time | unrefined | tiles | slices | pairs |
+|---|---|---|---|---|
+| 300 s | 249,746 | 236,040 | 203,636 | 193,385 |
+| 600 s | 242,410 | 227,059 | 183,778 | 163,812 |
+| 900 s | 237,657 | 219,965 | 171,347 | 139,778 |
+| 1,200 s | 234,804 | 216,544 | 162,162 | |
+| 2,400 s | 228,709 | stopped at 1,425 s | stopped at 1,365 s | |
