@@ -37,7 +37,7 @@ struct Net {
     int fx0 = 0, fy0 = 0, fx1 = 0, fy1 = 0;
 };
 
-int site_domain_ok(int content_domain, int site_domain)
+bool site_domain_ok(int content_domain, int site_domain)
 {
     return content_domain < 0 || content_domain == site_domain;
 }
@@ -352,7 +352,7 @@ Options parse(int argc, char **argv)
             Refiner::fail("unexpected argument " + arg);
     }
     if (options.input.empty() || options.output.empty())
-        Refiner::fail("usage: domain_refine TILES MOVES [--seed N] [--seconds S] [--start-accept P] [--inner M] "
+        Refiner::fail("usage: domain_refine UNITS MOVES [--seed N] [--seconds S] [--start-accept P] [--inner M] "
                       "[--window W] [--window-max W]");
     return options;
 }
@@ -370,7 +370,7 @@ int main(int argc, char **argv)
     refiner.prepare();
     std::mt19937_64 random(options.seed);
 
-    // MOVABLE CONTENTS
+    // MOVABLE UNITS
     std::vector<int> movable;
     for (size_t i = 0; i < refiner.x.size(); i++)
         if (!refiner.fixed[i] && !refiner.nets_of[i].empty())
@@ -412,7 +412,8 @@ int main(int argc, char **argv)
         }
     }
     double mean_uphill = uphill_count ? uphill / uphill_count : 1.0;
-    double temperature = mean_uphill / std::log(1.0 / options.start_accept);
+    double start_temperature = mean_uphill / std::log(1.0 / options.start_accept);
+    double temperature = start_temperature;
     double window = options.window;
     double stop_temperature = 0.005 * (double)initial / (double)refiner.nets.size();
 
@@ -477,7 +478,7 @@ int main(int argc, char **argv)
     if (!out)
         Refiner::fail("cannot write " + options.output);
     std::printf("domain refine: %zu units, %zu movable with nets, %zu nets, start temperature %.3f\n",
-                refiner.x.size(), movable.size(), refiner.nets.size(), mean_uphill / std::log(1.0 / options.start_accept));
+                refiner.x.size(), movable.size(), refiner.nets.size(), start_temperature);
     std::printf("domain refine: cost %lld to %lld (%.1f%%), %lld of %lld moves accepted, %d steps, %zu units moved, "
                 "%.1f s%s\n",
                 (long long)initial, (long long)final_cost, 100.0 * (final_cost - initial) / (double)initial,
