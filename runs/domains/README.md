@@ -132,5 +132,13 @@ Router1 (one thread, on a shared machine) on the same placement, arcs left again
 | 300 s | 249,746 | 236,040 | 203,636 | 193,385 |
 | 600 s | 242,410 | 227,059 | 183,778 | 163,812 |
 | 900 s | 237,657 | 219,965 | 171,347 | 139,778 |
-| 1,200 s | 234,804 | 216,544 | 162,162 | |
-| 2,400 s | 228,709 | stopped at 1,425 s | stopped at 1,365 s | |
+| 1,200 s | 234,804 | 216,544 | 162,162 | 128,688 |
+| 1,800 s | 230,779 | stopped at 1,425 s (215,108) | stopped at 1,365 s (157,263) | 107,366 |
+| 2,400 s | 228,709 | | | 88,008 |
+| 3,000 s | 226,063 | | | 78,141 |
+| 3,600 s | 223,109 at 3,871 s, stopped | | | 68,236 at 3,582 s |
+
+The refined pairs route about three times as fast as the unrefined placement in the first hour, but neither is
+routed at an hour. Router2 on 2 threads with the refined pairs brought the overused wires down from 116,639 to
+41,362 in six iterations, where the unrefined placement of seed 7 stayed at about 110,000, and then rose again
+every iteration to 64,843 at the thirteenth, where it was stopped.
