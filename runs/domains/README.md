@@ -142,3 +142,34 @@ The refined pairs route about three times as fast as the unrefined placement in 
 routed at an hour. Router2 on 2 threads with the refined pairs brought the overused wires down from 116,639 to
 41,362 in six iterations, where the unrefined placement of seed 7 stayed at about 110,000, and then rose again
 every iteration to 64,843 at the thirteenth, where it was stopped.
+
+## Where the wire goes
+
+Seed 1 of the final RTL of f951c1b, placed twice with `--threads 4`: unzoned, and with the domain regions and the
+escape lattice, with placement dumps before and after `flow/domain_legalise.py`. `flow/wire_classes.py` sums the
+net bounding boxes of the synthesized netlist (fanout up to 200) by class of net:
+
+| placement | all | free cells only | one copy | between copies of a unit | copy and free |
+|---|---|---|---|---|---|
+| unzoned | 386,560 | 198,776 | 118,395 | 59,085 | 10,304 |
+| domain regions, before the legaliser | 536,637 | 178,390 | 196,636 | 144,518 | 17,093 |
+| after the legaliser of 7aae5b3 | 978,465 | 393,977 | 293,408 | 263,364 | 27,716 |
+| after the legaliser of 26456b0 | 861,358 | 311,444 | 278,652 | 246,663 | 24,599 |
+
+The regions themselves cost 39%, most of it in the nets between the copies of a unit (each copy's voted state
+drives the voters of all three copies, 626 bits per allocator copy, 331 per tag tracker copy, 82 per packer copy).
+The legaliser then nearly doubled the total. It moved 4,268 stray slices by about 15 tiles to the nearest slice of
+their domain that it could take, and a swap sent that slice's cells of no copy the same distance the other way.
+The legaliser of 26456b0 first tries to put a stray slice, pair by pair, into free LUT and flip-flop bels of its
+own domain within 16 tiles, and returns the cells of no copy that a swap sent away to free bels within 12 tiles of
+where they were, while a count of the free LUT bels of each domain keeps room for the cells split from slices of
+two copies. That gives back 117,000 tiles (12%) on the same input. Wider hole searches (24 tiles) gain nothing
+more, and placing the split cells first loses 6%.
+
+Router2's congestion maps (`--router2-heatmap`, first iteration, same two placements) show the cause as routing
+demand. The domain layout uses about twice the length-6 wires of the unzoned one (H06 54,790 against 26,026, V06
+60,632 against 25,620), their overuse rises from 5,208 to 23,413 (H06) and from 2,439 to 19,890 (V06), and 2,494
+tiles are above 40 in the congestion map against 167. The hot tiles form one region in the left centre of the die,
+around the big triplicated units, while the right third stays cool. Router2 on the unzoned placement fell from
+91,331 overused wires to 325 at its thirtieth iteration but never reached zero in 65, where router1 routes the same
+placement in about 7 minutes.
