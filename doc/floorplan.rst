@@ -61,8 +61,9 @@ Placement
 
 ``make pnr`` places with the static placer and three nextpnr regions, one per domain, each with an escape lattice
 (the first slice of one tile in every 3 by 3 square, open to every region) that keeps the annealing refinement from
-searching without end. ``flow/domain_legalise.py`` then moves every copy cell left outside its domain to the
-nearest slice of its domain. ``flow/domain_refine.py`` anneals the legalised placement for wire length, swapping
+searching without end. ``flow/domain_legalise.py`` then moves every copy cell left outside its domain into its
+domain: pair by pair into free bels within 16 tiles where it can, else by a swap with the nearest slice it may take,
+after which the cells of no copy that the swap sent away go back to free bels within 12 tiles of their old place. ``flow/domain_refine.py`` anneals the legalised placement for wire length, swapping
 LUT and flip-flop pairs of the same copy within their domain and cells of no copy anywhere, under the control set
 rules of the tile and the slice, before routing. ``flow/domain_check.py`` checks the routed netlist. The placement
 pictures and the run figures are in ``runs/domains/``, with the domains shaded and the copies coloured.

@@ -927,7 +927,10 @@ Two methods were tried on the same netlist, and the run records compare them:
   stand where it was (one of no copy or of that site's domain). Carry chains and LUT RAMs move whole with their
   offsets and may push single slices out, which are then placed in their own turn. A slice holding cells of two
   copies keeps its larger copy, and the other copy's cells move with their DI partners to free bels of their own
-  domain.
+  domain. Before it swaps, the legaliser tries to place a stray slice pair by pair (a LUT with the flip-flop that
+  its output feeds) in free bels of its domain within 16 tiles, and after a swap it returns the cells of no copy
+  that went to the stray's old place to free bels within 12 tiles of the slice they left. Both keep a count of the
+  free LUT bels of each domain and leave twice what the split cells of mixed slices need.
 
 ``flow/domain_check.py`` runs on every routed netlist. It fails unless every copy cell lies in its own domain and no
 two tiles holding different copies of one unit have fewer than 2 tiles between them, and its self-test moves one
