@@ -124,7 +124,9 @@ and the commit it comes from.
   requirement that the copies sit in separate regions and every clock is met together is open. Three placement
   methods on this floorplan (plain regions, the swap legaliser alone, and regions with the escape lattice) have not
   given a routed layout. The limit is the spreading of each big unit's stacked copies on a device 89% full, on top of
-  the unzoned misses above.
+  the unzoned misses above. The annealing refinement after the legaliser (`flow/domain_refine.py`) cuts the wire
+  length of seed 1 by 31% (1,036,149 to 713,435, against 427,537 unzoned), and router1 then left 68,236 arcs after
+  an hour against 223,109 without it, but that layout has not routed either.
 - The TCAM unit misses 133 MHz out of context on every seed (88.84 to 93.43 MHz on 18d5ea6). Every seed ends at a
   response buffer block RAM output routed across the die; the block RAM's own output register is needed, with the
   DP16KD instantiated and one more cycle of read latency (`runs/tcam_ooc/`). The request core with its allocator

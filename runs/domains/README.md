@@ -142,3 +142,11 @@ The refined pairs route about three times as fast as the unrefined placement in 
 routed at an hour. Router2 on 2 threads with the refined pairs brought the overused wires down from 116,639 to
 41,362 in six iterations, where the unrefined placement of seed 7 stayed at about 110,000, and then rose again
 every iteration to 64,843 at the thirteenth, where it was stopped.
+
+Seed 2 through `make pnr SEED=2` (static placer 599,470, legaliser 10,475 cells moved 16.55 tiles a cell, then the
+refinement of pairs from 1,102,842 to 762,152, -30.9%, in 130 s) had 132,165 arcs left after 882 s of router1,
+close to seed 1. Seed 1's refined pairs were left routing past the hour and had 47,169 arcs left at 5,128 s.
+
+Not done: the refinement of the swap method's placement. Its legaliser (35,000 cells to move on this netlist) was
+still running after 105 minutes and was stopped, so no figure exists for it. The refinement ignores timing and
+congestion, and no refined layout has routed, so there is no domain check, clock or voted path figure of one yet.
