@@ -145,7 +145,8 @@ every iteration to 64,843 at the thirteenth, where it was stopped.
 
 Seed 2 through `make pnr SEED=2` (static placer 599,470, legaliser 10,475 cells moved 16.55 tiles a cell, then the
 refinement of pairs from 1,102,842 to 762,152, -30.9%, in 130 s) had 132,165 arcs left after 882 s of router1,
-close to seed 1. Seed 1's refined pairs were left routing past the hour and had 47,169 arcs left at 5,128 s.
+close to seed 1, and 84,808 after 2,101 s, when it was stopped. Seed 1's refined pairs were left routing past the
+hour and had 33,458 arcs left at 6,348 s, when they were stopped too.
 
 Not done: the refinement of the swap method's placement. Its legaliser (35,000 cells to move on this netlist) was
 still running after 105 minutes and was stopped, so no figure exists for it. The refinement ignores timing and
