@@ -143,6 +143,15 @@ routed at an hour. Router2 on 2 threads with the refined pairs brought the overu
 41,362 in six iterations, where the unrefined placement of seed 7 stayed at about 110,000, and then rose again
 every iteration to 64,843 at the thirteenth, where it was stopped.
 
+Seed 2 through `make pnr SEED=2` (static placer 599,470, legaliser 10,475 cells moved 16.55 tiles a cell, then the
+refinement of pairs from 1,102,842 to 762,152, -30.9%, in 130 s) had 132,165 arcs left after 882 s of router1,
+close to seed 1, and 84,808 after 2,101 s, when it was stopped. Seed 1's refined pairs were left routing past the
+hour and had 33,458 arcs left at 6,348 s, when they were stopped too.
+
+Not done: the refinement of the swap method's placement. Its legaliser (35,000 cells to move on this netlist) was
+still running after 105 minutes and was stopped, so no figure exists for it. The refinement ignores timing and
+congestion, and no refined layout has routed, so there is no domain check, clock or voted path figure of one yet.
+
 ## Where the wire goes
 
 Seed 1 of the final RTL of f951c1b, placed twice with `--threads 4`: unzoned, and with the domain regions and the
