@@ -112,6 +112,7 @@ class Legaliser:
         self.groups = None
         self.spare = {}
         self.filled = 0
+        self.made_room = 0
 
     # BINDING
     def unbind_slice(self, key):
@@ -402,6 +403,53 @@ class Legaliser:
         raise RuntimeError(f"domain legalise: no free slice of domain {domain} for {group} near {near} "
                            f"({tried} slices with the bels free)")
 
+    # MAKE ROOM
+    # Split cells that find no free bel of their domain take the bels of cells of no copy in a slice of their
+    # domain, and those cells then go to free bels anywhere near
+    def make_room(self, group, near, domain):
+        if self.groups is None:
+            self.groups = self.domains.linked_groups(self.ctx)
+        variants = [dict(group), {n: s.translate(str.maketrans("01", "10")) for n, s in group}]
+        for x, y in ring(near[0], near[1], SEARCH_RADIUS):
+            if self.layout.domain(x, y) != domain:
+                continue
+            for letter in LETTERS:
+                key = (x, y, letter)
+                if not self.exists(key) or len(self.slices.atom_of.get(key, [key])) > 1:
+                    continue
+                content = self.slices.content.get(key, {})
+                for variant in variants:
+                    taken = {s: content[s] for s in variant.values() if s in content}
+                    names = set(taken.values())
+                    for name in list(names):
+                        names |= self.groups.get(name, {name}) & set(content.values())
+                    if any(name in self.wanted for name in names):
+                        continue
+                    leaving = [(n, s) for s, n in content.items() if n in names]
+                    for n, s in leaving:
+                        self.ctx.unbindBel(f"X{x}/Y{y}/SLICE{letter}.{s}")
+                        del content[s]
+                    bels = {n: f"X{x}/Y{y}/SLICE{letter}.{s}" for n, s in variant.items()}
+                    for n, bel in bels.items():
+                        self.ctx.bindBel(bel, self.slices.cells[n], self.strength)
+                    if all(self.ctx.isBelLocationValid(bel, False) for bel in bels.values()):
+                        for n, s in variant.items():
+                            content[s] = n
+                            self.slices.where[n] = key
+                        self.slices.content[key] = content
+                        self.moved_cells += len(variant)
+                        self.distance += (abs(x - near[0]) + abs(y - near[1])) * len(variant)
+                        if leaving:
+                            self.place_group(leaving, key, None)
+                        self.made_room += 1
+                        return
+                    for bel in bels.values():
+                        self.ctx.unbindBel(bel)
+                    for n, s in leaving:
+                        self.ctx.bindBel(f"X{x}/Y{y}/SLICE{letter}.{s}", self.slices.cells[n], self.strength)
+                        content[s] = n
+        raise RuntimeError(f"domain legalise: no slice of domain {domain} could make room for {group} near {near}")
+
     # PUSH OUT
     # A slice whose control set no free slice of its domain can take swaps with a slice of its own copy that sits
     # in a tile it fits, and that slice, of a more common control set, then looks for a place of its own
@@ -509,12 +557,15 @@ class Legaliser:
             raise RuntimeError(f"domain legalise: {len(stuck)} slices found no legal slice of their domain, the "
                                f"first: {stuck[0]}")
         for group, near, domain in evicted:
-            self.place_group(group, near, domain)
+            try:
+                self.place_group(group, near, domain, quiet=True)
+            except RuntimeError:
+                self.make_room(group, near, domain)
         left = self.stray_atoms()
         if left:
             raise RuntimeError(f"domain legalise: {len(left)} atoms still outside their domain after the swaps")
         mean = self.distance / max(self.moved_cells, 1)
-        print(f"domain legalise: spare LUT bels by domain {self.spare}")
+        print(f"domain legalise: spare LUT bels by domain {self.spare}, {self.made_room} split groups made room")
         print(f"domain legalise: {self.filled} stray slices went part by part into free bels of their domain")
         print(f"domain legalise: {self.returned} slices of cells of no copy returned beside their old place")
         print(f"domain legalise: {self.moved_cells} cells moved, {self.distance} tiles in all "
