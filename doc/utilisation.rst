@@ -2,8 +2,8 @@ Kaimai search co-processor: utilisation
 =======================================
 
 The design synthesizes to 63,967 LUT4s, 3,540 CCU2Cs, 37,828 flip-flops, 114 DP16KD block RAMs and 489
-TRELLIS_DPR16X4 distributed RAMs, with no multiplier. After placement, nextpnr fills FILL_COMB of the 83,640
-TRELLIS_COMB sites (FILL_PCT) and 114 of the 208 block RAMs (55%). The requirements estimated 45,600 LUTs and 122
+TRELLIS_DPR16X4 distributed RAMs, with no multiplier. After placement, nextpnr fills 76,531 of the 83,640
+TRELLIS_COMB sites (91.5%, seed 1) and 114 of the 208 block RAMs (55%). The requirements estimated 45,600 LUTs and 122
 block RAMs. We use 56% more LUTs and 8 fewer block RAMs than that estimate.
 
 The table comes from ``make synth`` on the RTL of commit 8c676d4 and ``make unit-usage`` (``flow/unit_usage.py``),
