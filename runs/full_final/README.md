@@ -1,11 +1,51 @@
 # Full place and route of the final RTL without domains
 
+## RTL of 8c676d4
+
+The timing round on top of f951c1b: error events of the FIFOs from their output register a cycle later, each cell
+of the packet FIFO's voted write state loading its own next value from its own vote, the receive write queue's read
+pointer held next to its successor, the command builder's release room registered by the frame start, the register
+port's read multiplexer split at its last address bit, the alarm compare per count, the sweep interval registered in
+each allocator copy, and the transmit clock-alive check of the link manager. A registered packer answer in each
+allocator copy (8693290) met core_clk at full size as well but added a core cycle to every admission round trip, so
+`one_lane_both` rose to 5,247 ns in the device and `one_lane_both_long` to 14,461 ns against the 3 us bound; it was
+taken out again (9258f4c). `make synth` gives 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 114 DP16KD and 489 DPR16X4.
+Flow: `make pnr PNR_METHOD=unzoned SEED=n` (static placer, router1), next to the domain seeds on a shared machine.
+
+```
+Info: 	        TRELLIS_COMB:   76531/  83640    91%
+Info: Router1 time 501.30s
+Info: Max frequency for clock              '$glbnet$tcam_core_clk': 104.85 MHz (PASS at 100.00 MHz)
+Info: Max frequency for clock                   '$glbnet$core_clk': 86.70 MHz (PASS at 75.00 MHz)
+cdc routed: 173 crossings, 165 with a routed path, 165 of them met, 23 nextpnr cross-domain paths
+```
+
+| clock | target (MHz) | f951c1b seed 1 / 2 | 8c676d4 seed 1 | 8c676d4 seed 2 |
+|---|---|---|---|---|
+| core_clk | 75 | 71.94 / 73.45 | 86.70 | SEED2_CORE |
+| tcam_clk | 100 | 99.62 / 92.62 | 104.85 | SEED2_TCAM |
+| link A receive | 125 | 86.47 / 124.25 | 141.26 | SEED2_RXA |
+| link B receive | 125 | 149.39 / 142.59 | 128.11 | SEED2_RXB |
+| link A transmit | 125 | 125.98 / 127.26 | 140.23 | SEED2_TXA |
+| link B transmit | 125 | 125.20 / 128.37 | 125.71 | SEED2_TXB |
+| hold violations | | 0 / 0 | 0 | SEED2_HOLD |
+| router1 | | 448 / 436 s | 501 s | SEED2_R1 |
+
+On seed 1 every voted path is within its period (worst: allocator A, 11.14 ns of 13.33 ns, copy 1 state into copy
+2's output register; tag tracker 8.94 ns of 10 ns) and every routed crossing is within its bound. The domain check
+fails, as it must on an unzoned placement. The margins are thin on link B's transmit clock (125.71 MHz) and its
+receive clock (128.11 MHz).
+
+![placement of seed 1 of 8c676d4](placement_unzoned_seed1_8c676d4.png)
+
+## RTL of f951c1b
+
 RTL of commit f951c1b (the voted registers, the sweep, the admission wait, the gearbox start-up sequence and the
 tcam_clk and allocator fixes on top of 7de3ef5). `make synth` gives 62,024 LUT4, 3,457 CCU2C, 37,559 FF, 114 DP16KD
 and 489 DPR16X4. Flow: `make pnr PNR_METHOD=unzoned SEED=n` (static placer, router1), run next to the domain seeds
 on a shared machine.
 
-## Seeds 1 and 2
+### Seeds 1 and 2
 
 ```
 Info:      Total DFFs:     37559/83640    44%
