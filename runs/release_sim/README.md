@@ -1,5 +1,52 @@
 # Release simulation runs
 
+## RTL of 8c676d4 (this release)
+
+Run from a clean clone of 8c676d4 (the RTL and testbench of the final commit) in its own build folder, next to the
+place and route runs: `make synth`, then `make full TB_JOBS=2` (the four-state run, the netlist smoke test, line
+coverage, and `tb-full` on seeds 1 and 2), and `make model MODEL_THREADS=2`.
+
+| test | seed 1 | seed 2 |
+|---|---|---|
+| `full_reference` | fails only its no-BUSY check (BUSY A 2, B 4) | fails only its no-BUSY check (BUSY A 8, B 9) |
+| `upsets_full` | passed | passed |
+| `sweep_context`, `sweep_context_word`, `sweep_slot`, `sweep_live` | passed | passed |
+| `voted_upsets_full` | passed | passed (29 checks) |
+
+| figure at the reference load, 500 us | seed 1 | seed 2 |
+|---|---|---|
+| results/s, link A / B | 12.23 / 12.11 M | 12.23 / 11.83 M |
+| TCAM commands, fill | 7,080, 96.6% | 6,977, 96.3% |
+| worst key wait from admission (from the pins) | 781 ns (1,095 ns) | 801 ns (1,126 ns) |
+| worst in-device time outside the TCAM, A / B | 1,503 / 1,531 ns | 1,606 / 1,578 ns |
+| BUSY share | 6 of 12,308 (0.05%) | 17 of 12,162 (0.14%) |
+
+```
+[673850000] FAIL reference load: no BUSY result (A 2, B 4)
+[673850000] PASS in-device time outside the TCAM at most 3000 ns (A 1503 ns over 6185, B 1531 ns over 6123)
+[960640003] PASS stranded context: RELEASED 626.1 us after the upset, bound 876.8 us
+test netlist_smoke seed 1: 22 checks passed, 0 failed
+model: 17 passed, 0 failed
+```
+
+The netlist smoke test passes on the synthesized netlist of 8c676d4 and the Murphi models give 17 passed, 0 failed.
+
+Two release runs fail:
+
+- The four-state Icarus run does not elaborate. Icarus 13 refuses the alarm compare of 1cfedb6, a nested loop that
+  indexes a packed array inside `always_ff` (`rtl/top/kaimai_top.sv`, "A reference to a net or variable (`u') is
+  not allowed in a constant expression"). With that compare rewritten as continuous assignments in a trial, the run
+  elaborates but fails "no unknown control output after reset", with `alarm` unknown from the first samples. The
+  rewrite changes the synthesized netlist (63,994 against 63,967 LUT4), so it was not taken into the RTL that the
+  place and route runs use.
+- Line coverage. `make tb-coverage` reported 92.9% (2,591 of 2,790 lines with coverage points fully covered, 104
+  partly), but 53 of the 58 short tests fail in the coverage build from their first searches on ("TIMEOUT without
+  a faulted TCAM response", "LANE_ERROR result with no request outstanding"), where all pass in the normal build.
+  The figure therefore comes from runs that ended early, and the target did not fail, because its runner is
+  followed by `|| true`. The runs of f951c1b had the same failures (52 of 57), so the 92.8% recorded below is no
+  better founded.
+
+
 ## RTL of f951c1b (release candidate)
 
 Built with `make -f mk/tb.mk tb-build` on the tree of 1525f60 (RTL of f951c1b with every testbench branch merged)
