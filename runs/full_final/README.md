@@ -22,18 +22,19 @@ cdc routed: 173 crossings, 165 with a routed path, 165 of them met, 23 nextpnr c
 
 | clock | target (MHz) | f951c1b seed 1 / 2 | 8c676d4 seed 1 | 8c676d4 seed 2 |
 |---|---|---|---|---|
-| core_clk | 75 | 71.94 / 73.45 | 86.70 | SEED2_CORE |
-| tcam_clk | 100 | 99.62 / 92.62 | 104.85 | SEED2_TCAM |
-| link A receive | 125 | 86.47 / 124.25 | 141.26 | SEED2_RXA |
-| link B receive | 125 | 149.39 / 142.59 | 128.11 | SEED2_RXB |
-| link A transmit | 125 | 125.98 / 127.26 | 140.23 | SEED2_TXA |
-| link B transmit | 125 | 125.20 / 128.37 | 125.71 | SEED2_TXB |
-| hold violations | | 0 / 0 | 0 | SEED2_HOLD |
-| router1 | | 448 / 436 s | 501 s | SEED2_R1 |
+| core_clk | 75 | 71.94 / 73.45 | 86.70 | 78.76 |
+| tcam_clk | 100 | 99.62 / 92.62 | 104.85 | 106.84 |
+| link A receive | 125 | 86.47 / 124.25 | 141.26 | 133.85 |
+| link B receive | 125 | 149.39 / 142.59 | 128.11 | 148.13 |
+| link A transmit | 125 | 125.98 / 127.26 | 140.23 | 132.89 |
+| link B transmit | 125 | 125.20 / 128.37 | 125.71 | 133.99 |
+| hold violations | | 0 / 0 | 0 | 0 |
+| router1 | | 448 / 436 s | 501 s | 615 s |
 
-On seed 1 every voted path is within its period (worst: allocator A, 11.14 ns of 13.33 ns, copy 1 state into copy
-2's output register; tag tracker 8.94 ns of 10 ns) and every routed crossing is within its bound. The domain check
-fails, as it must on an unzoned placement. The margins are thin on link B's transmit clock (125.71 MHz) and its
+On both seeds every voted path is within its period (worst: allocator A, 11.14 ns of 13.33 ns on seed 1, copy 1
+state into copy 2's output register; allocator B 11.23 ns on seed 2; tag tracker 8.94 / 8.32 ns of 10 ns), and every
+routed crossing is within its bound (165 of the 173 crossings of the netlist have a routed path, all met). The domain check
+fails, as it must on an unzoned placement. The margins are thin on seed 1's link B transmit clock (125.71 MHz) and
 receive clock (128.11 MHz).
 
 ![placement of seed 1 of 8c676d4](placement_unzoned_seed1_8c676d4.png)
