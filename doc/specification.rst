@@ -2251,10 +2251,10 @@ Interface budgets
 
 This section puts the external interfaces side by side, each with its timing arithmetic and the figures that place
 and route gives for the logic behind it. Figures of the processor, the TCAM, the board, the level translators and
-the oscillator are assumed and marked so. The nextpnr figures come from the recorded unzoned runs of commit
-7de3ef5, seeds 1 to 5 (``runs/full_unzoned/``), unless another run is named. They are the one place where this
-note quotes routed figures, because a budget needs them beside its assumed figures, and the release seed will
-replace them.
+the oscillator are assumed and marked so. The nextpnr figures come from the unzoned runs of the release RTL, commit
+8c676d4, seeds 1 and 2 (``runs/full_final/``), unless another run is named. No domain layout of that RTL has routed
+(``runs/domains/``), so these are not yet the figures of the release seed. They are the one place where this note
+quotes routed figures, because a budget needs them beside its assumed figures.
 
 nextpnr cannot report two things that every pin budget needs, so both stay assumed figures:
 
@@ -2266,7 +2266,7 @@ nextpnr cannot report two things that every pin budget needs, so both stay assum
   to a pin, is timed. The output skew across the TCAM command bits and the input setup and hold at every pin are
   therefore not reported.
 
-.. list-table:: nextpnr figures behind the interfaces, commit 7de3ef5, seeds 1 / 2 / 3 / 4 / 5
+.. list-table:: nextpnr figures behind the interfaces, commit 8c676d4, unzoned seeds 1 / 2
    :header-rows: 1
    :widths: 26 14 60
 
@@ -2275,25 +2275,25 @@ nextpnr cannot report two things that every pin budget needs, so both stay assum
      - Achieved, MHz
    * - ``rx_a_clk``
      - 125
-     - 156.72 / 166.56 / 148.70 / 154.23 / 159.64
+     - 141.26 / 133.85
    * - ``rx_b_clk``
      - 125
-     - 108.53 (fails) / 148.13 / 160.21 / 184.57 / 176.49
+     - 128.11 / 148.13
    * - ``tx_a_clk``
      - 125
-     - 139.82 / 153.30 / 143.39 / 152.95 / 140.23
+     - 140.23 / 132.89
    * - ``tx_b_clk``
      - 125
-     - 145.99 / 154.92 / 148.96 / 157.55 / 152.09
+     - 125.71 / 133.99
    * - ``tcam_clk``
      - 100
-     - 94.83 (fails) / 101.53 / 102.19 / 105.22 / 89.90 (fails)
+     - 104.85 / 106.84
    * - ``tcam_cap_clk``
      - 100
-     - 434.40 / 381.10 / 345.78 / 296.38 / 383.44
+     - 389.71 / 255.49
    * - ``core_clk``
      - 75
-     - 81.38 / 84.44 / 82.10 / 77.95 / 78.02
+     - 86.70 / 78.76
 
 Every seed reports no hold violation. The edge clocks have no fabric path, so nextpnr reports no figure for them.
 
@@ -2303,8 +2303,7 @@ Receive links
 Each receive pair is centred on its own eye by its DELAYF, so static skew is trained out and the link timing
 budget above leaves 1.25 ns of eye after training, from assumed processor, board, jitter and sampling figures.
 The same budget holds for link A and link B. What follows the IDDRX2F is ordinary logic on ``rx_a_clk`` or
-``rx_b_clk`` at 125 MHz. Link A meets it on every seed, and link B misses on seed 1 (the packet FIFO's read
-pointer conversion, see the run record). The eye itself cannot be checked by nextpnr, because the path from the pad
+``rx_b_clk`` at 125 MHz. Both links meet it on both seeds, link B with 2.5% to spare on seed 1. The eye itself cannot be checked by nextpnr, because the path from the pad
 through the DELAYF to the IDDRX2F is not timed and the edge clock is given no delay.
 
 Transmit links
@@ -2346,8 +2345,8 @@ a bank and 0.6 ns more for the bank 4 bits) is the figure that nextpnr cannot re
 - every command bit leaves from an I/O register on ``tcam_core_clk``, ``tcam_clk`` from one on ``tcam_fwd_clk``
   and ``tcam_rst_n`` from its fabric flop, as ``flow/output_skew.py`` recorded on seed 1 of commit 47df653, and on
   seed 2 of 7de3ef5 it found every clock arrival at the output registers given as 0.000 ns,
-- ``tcam_clk`` meets 100 MHz on seeds 2, 3 and 4. Seeds 1 and 5 miss it on the retire FIFO's level compare into
-  the splitter's grant and on a scrubber flop of link A's result store, not on a path into the output registers.
+- ``tcam_clk`` meets 100 MHz on both seeds (104.85 and 106.84 MHz). Its worst endpoints are the tag tracker's
+  event register and the splitter's voted select state, not a path into the output registers.
 
 TCAM response bus and level translators
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2360,7 +2359,7 @@ the input register setup and hold. The translators add the largest spread of any
 Behind the IDDRX1F, nextpnr times the fixed-phase transfer from ``cap_stage`` to ``response_fall`` against
 6.67 ns less setup through ``make cdc-routed``. Its one recorded figure is 1.295 ns on the run of commit aaf00f0
 (``runs/cdc/``), and the seed 2 run of 7de3ef5 reports every crossing within its bound without naming this one.
-The ``tcam_cap_clk`` domain itself reaches at least 296 MHz, and the half-period stage into ``tcam_clk`` is part of
+The ``tcam_cap_clk`` domain itself reaches at least 255 MHz, and the half-period stage into ``tcam_clk`` is part of
 the ``tcam_clk`` figures above.
 
 Register port
