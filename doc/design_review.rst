@@ -648,8 +648,11 @@ records of the per-unit zones. Findings D1 to D5.
      - The 65% rule per domain on the packed netlist (``make domain-fill``), and per domain in windows of 3 by 3
        blocks over each big unit's unzoned footprint (``flow/domains.py --placed``), which shows the spread the
        legalisation has to make. Both methods were tried on one netlist: the static placer with the domain
-       regions, and an unzoned placement followed by the project's swap legalisation.
-     - ``runs/domains/``: fill and window figures, and wire length, routing time and timing of each method.
+       regions, and an unzoned placement followed by the project's swap legalisation. The legaliser now places
+       stray slices pair by pair in free bels of their domain and returns displaced cells of no copy, and an
+       annealing refinement of LUT and flip-flop pairs within their domains follows it.
+     - ``runs/domains/``: fill and window figures, wire length by class of net before and after each step,
+       congestion maps, and routing progress of each method; no domain layout of the final RTL has routed.
    * - D3
      - A sweep on busy flag and generation releases live contexts, since at the reference load a context is
        reused about ten times per scrub pass.
