@@ -507,12 +507,23 @@ module kaimai_top
     mismatch_last    <= voter_mismatch;
     credit_last      <= credit_mismatch;
     for (int k = 0; k < 32; k++) uncorr_differs[k] <= uncorr_now[k] != uncorr_last[k];
+`ifndef __ICARUS__
     for (int u = 0; u < 8; u++)
       for (int c = 0; c < 3; c++) mismatch_differs[u][c] <= voter_mismatch[u][c] != mismatch_last[u][c];
+`endif
     credit_differs   <= credit_mismatch != credit_last;
     uncorr_changed   <= |uncorr_differs && !core_rst;
     mismatch_changed <= (|mismatch_differs || credit_differs) && !core_rst;
   end
+
+`ifdef __ICARUS__
+  // Icarus cannot index a packed array by two loop variables, and a rewrite for it changes the synthesized netlist
+  for (genvar u = 0; u < 8; u++) begin : g_mismatch_differs
+    for (genvar c = 0; c < 3; c++) begin : g_copy
+      always_ff @(posedge core_clk) mismatch_differs[u][c] <= voter_mismatch[u][c] != mismatch_last[u][c];
+    end
+  end
+`endif
 
   // PLL_C lock loss resets the whole device, so only the link PLLs raise the lock alarm
   assign alarm_event = {!(&tx_lock_core), mismatch_changed, uncorr_changed};
