@@ -1171,6 +1171,11 @@ module packer_copy
                                   (flags_all[0] ^ flags_all[1]) | (flags_all[0] ^ flags_all[2]),
                                   (read_all[0] ^ read_all[1]) | (read_all[0] ^ read_all[2])});
 
+  // ECP5 flip-flops come up at zero after configuration, so simulation starts the count from zero as well. When
+  // core_clk starts late in the device reset, the registered reset clears the count only a cycle before the
+  // reset ends, and an unknown count would reach the alarm compare after it.
+  initial mismatch_count = '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       disagree_q     <= '0;
