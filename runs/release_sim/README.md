@@ -31,14 +31,17 @@ model: 17 passed, 0 failed
 
 The netlist smoke test passes on the synthesized netlist of 8c676d4 and the Murphi models give 17 passed, 0 failed.
 
-Two release runs fail:
+Two release runs failed on 8c676d4:
 
-- The four-state Icarus run does not elaborate. Icarus 13 refuses the alarm compare of 1cfedb6, a nested loop that
-  indexes a packed array inside `always_ff` (`rtl/top/kaimai_top.sv`, "A reference to a net or variable (`u') is
-  not allowed in a constant expression"). With that compare rewritten as continuous assignments in a trial, the run
-  elaborates but fails "no unknown control output after reset", with `alarm` unknown from the first samples. The
-  rewrite changes the synthesized netlist (63,994 against 63,967 LUT4), so it was not taken into the RTL that the
-  place and route runs use.
+- The four-state Icarus run did not elaborate on 8c676d4. Icarus 13 refuses the alarm compare of 1cfedb6, a nested
+  loop that indexes a packed array inside `always_ff` ("A reference to a net or variable (`u') is not allowed in a
+  constant expression"), and once that compared in a form Icarus reads, `alarm` was unknown from the first samples:
+  the packer's voter mismatch counts are unknown until the packer's registered reset reaches them, and the new
+  compare register carried that past the end of `core_rst` into the sticky alarm bit. Commit e82b3af gives Icarus
+  the same compare from generate loops (under `__ICARUS__`) and the packer's mismatch count its value after
+  configuration as a simulation start value. `make -f mk/tb.mk tb-icarus` on e82b3af gives 1 passed, 0 failed (20
+  checks), and `make synth` of e82b3af writes a `kaimai_top_syn.v` byte for byte identical to that of 8c676d4,
+  so the place and route runs of 8c676d4 stand for it.
 - Line coverage. `make tb-coverage` reported 92.9% (2,591 of 2,790 lines with coverage points fully covered, 104
   partly), but 53 of the 58 short tests fail in the coverage build from their first searches on ("TIMEOUT without
   a faulted TCAM response", "LANE_ERROR result with no request outstanding"), where all pass in the normal build.
