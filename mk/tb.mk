@@ -118,6 +118,9 @@ tb-netlist: $(TB_OUT)/vnet/tb_top
 	  grep -qx '1 passed, 0 failed' $(TB_OUT)/netlist.log && test $$status -eq 0
 
 # LINE COVERAGE
+TB_COVERAGE_LIST   ?= tests/cases/tb_short.list
+TB_COVERAGE_MISSES ?= tests/cases/tb_known_misses.list
+
 $(TB_OUT)/vcov/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) tb/tb_cov.cpp $(KT_MODEL_LIB) rtl/files.f
 	@mkdir -p $(TB_OUT)
 	rm -f $(TB_OUT)/vcov/tb_top
@@ -126,10 +129,13 @@ $(TB_OUT)/vcov/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) tb/tb_cov.cpp $(KT_MODEL_
 	  > $(TB_OUT)/vcov.log 2>&1 \
 	  || (grep -E '%Error' $(TB_OUT)/vcov.log | head -30; exit 1)
 
+# A figure counts only from a suite that passes, known misses aside, because a failing test stops early and
+# leaves its lines uncovered or covered by the wrong path.
 tb-coverage: $(TB_OUT)/vcov/tb_top
 	rm -rf $(TB_OUT)/coverage
-	python3 tb/run_tests.py --list tests/cases/tb_short.list --logs $(TB_OUT)/coverage --jobs $(TB_JOBS) \
-	  --seed $(SEED) --timeout 1800 --coverage -- $(TB_OUT)/vcov/tb_top || true
+	python3 tb/run_tests.py --list $(TB_COVERAGE_LIST) --logs $(TB_OUT)/coverage --jobs $(TB_JOBS) \
+	  --seed $(SEED) --timeout 1800 --known-misses $(TB_COVERAGE_MISSES) --coverage \
+	  -- $(TB_OUT)/vcov/tb_top
 	verilator_coverage --write $(TB_OUT)/coverage/merged.dat $(TB_OUT)/coverage/*.dat
 	verilator_coverage --annotate $(TB_OUT)/coverage/annotated --annotate-all --annotate-min 1 \
 	  $(TB_OUT)/coverage/merged.dat
