@@ -48,6 +48,13 @@ Two release runs failed on 8c676d4:
   The figure therefore comes from runs that ended early, and the target did not fail, because its runner is
   followed by `|| true`. The runs of f951c1b had the same failures (52 of 57), so the 92.8% recorded below is no
   better founded.
+  Since f914684 the target fails when a short test fails (known misses aside) and stops before the figure: on the
+  RTL of 8c676d4, 5 passed, 52 failed, 1 known miss. In the failing smoke run the TCAM pins and responses are
+  the same as in the normal build; the first difference is in copy 0 of the tag tracker at 169.130 us, whose tag map
+  read words come 0, 0, 1, 2 where the normal build gives 0, 1, 2, 3. The same happens with `--coverage-line`
+  alone (without `-DTB_COVERAGE` and `tb/tb_cov.cpp`), at -O0, with -fno-dfg, with -fno-split -fno-reorder and with
+  the coverage of tb/ and sim/ turned off. The cause is not found; it looks like a scheduling fault of Verilator
+  5.046 that the instrumentation exposes.
 
 
 ## RTL of f951c1b (release candidate)
