@@ -29,7 +29,7 @@ prints it.
 Fill per domain
 ---------------
 
-On the packed netlist of the final RTL (commit f951c1b) the copies fill their domains as follows, against the
+On the packed netlist of the release RTL (commits 8c676d4 and e82b3af, one netlist) the copies fill their domains as follows, against the
 specification's limit of 65% for every slice bel type.
 
 .. list-table::
@@ -41,20 +41,21 @@ specification's limit of 65% for every slice bel type.
      - ``TRELLIS_FF``
      - ``TRELLIS_RAMW``
    * - 0
-     - 13,507 of 21,488 (62.9%)
-     - 4,932 of 21,488 (23.0%)
+     - 13,563 of 21,488 (63.1%)
+     - 4,962 of 21,488 (23.1%)
      - 48 of 2,686 (1.8%)
    * - 1
-     - 13,507 of 21,168 (63.8%)
-     - 4,932 of 21,168 (23.3%)
+     - 13,565 of 21,168 (64.1%)
+     - 4,962 of 21,168 (23.4%)
      - 48 of 2,646 (1.8%)
    * - 2
-     - 13,625 of 21,528 (63.3%)
-     - 4,932 of 21,528 (22.9%)
+     - 13,715 of 21,528 (63.7%)
+     - 4,962 of 21,528 (23.0%)
      - 48 of 2,691 (1.8%)
 
-The cells of no copy take 33,715 of the 43,001 LUT sites left (78.4%). The whole device uses 74,354 of its 83,640
-LUT sites (88.9%) after placement.
+The cells of no copy take 35,688 of the 42,797 LUT sites left (83.4%). The whole device uses 76,531 of its 83,640
+LUT sites (91.5%) after the unzoned placement of seed 1. On the netlist of f951c1b the fullest domain was at 63.8%
+and the cells of no copy at 78.4%.
 
 Placement
 ---------

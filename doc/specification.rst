@@ -875,7 +875,8 @@ nextpnr and prints the fill of each domain. The copies hold about 45% of the dev
 take little room. With block columns on each side of a tap (12 block columns, 22 gap columns) no block height
 below 11 rows passes. With block columns on whole tap ranges (6 block columns, 10 gap columns) 8 rows passed
 on the netlist of 7de3ef5 by 4.4%, but the voted registers, the sweep and the admission wait of the final RTL
-take the fullest domain to 65.4% at 8 rows, and 9 rows bring it to 63.8%, so we take 9.
+take the fullest domain to 65.4% at 8 rows, and 9 rows bring it to 63.8%, so we take 9. The release netlist of
+8c676d4 fills it to 64.1% at 9 rows.
 
 .. list-table:: Fill of the fullest domain, ``TRELLIS_COMB``, netlist of commit 7de3ef5 (12,617 cells of copy 2)
    :header-rows: 1
