@@ -7,10 +7,11 @@ sends each result back to the processor that asked. The packer, both context all
 link state machines, the credit counters and the configuration registers are triplicated with voters, and every
 RAM carries SECDED and a scrubber.
 
-Release 1.0 candidate, commit 6d47e67 for the RTL: the function, protection, start-up and hand-off documents of
-release 1.0 are built and pass their tests, full-length runs, upset campaigns and models; timing at full size and
-the domain floorplan with every clock met are open, so release 1.0 is not reached. The status and the known issues
-below give each figure with its run and commit.
+Release 1.0, RTL of commit e82b3af: the function, protection, start-up and hand-off documents of release 1.0 are
+built and pass their tests, full-length runs, upset campaigns and models, and without domains the whole design
+meets every clock with hold on two seeds. The domain floorplan with every clock met is open: no domain layout of
+this RTL has routed, so release 1.0 is not reached as a flight image. The status and the known issues below give
+each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review of the plan with the test that covers each finding in `doc/design_review.rst`. The hand-off notes are the
@@ -50,8 +51,8 @@ Targets run outside CI:
 | `make tb-full` | full-length Verilator runs at the reference load (500 us), the upset campaign and the top-level sweep tests |
 | `make upsets-planted` | top-level testbench built from a copy of the RTL with the vote or correction of one register per protected class taken out; fails unless every run of `tests/cases/upsets_planted.list` fails |
 | `make tb-icarus`, `make tb-netlist`, `make tb-coverage` | four-state run, netlist smoke test, line coverage |
-| `make full` | `tb-full`, `tb-icarus`, `tb-netlist` and `tb-coverage` |
-| `make release` | CI, `pnr-seeds`, the bitstream of the committed seed, `full` and the Murphi models, from the committed files |
+| `make full` | `tb-icarus`, `tb-netlist`, `tb-coverage` and `tb-full` on seeds 1 and 2 (`TB_FULL_SEEDS`), every step run and the failed ones named |
+| `make release` | CI, `pnr-seeds`, the bitstream of the committed seed, `full` and the Murphi models, from the committed files; every step runs and the failed ones are named |
 | `make packer-model` | packer model at the reference load |
 | `make core-test` | allocator suite with its planted testbench faults (`core-selftest`, kept out of CI) |
 | `FAULT=name TEST=name make -f mk/tb.mk tb-plant` | one top-level test on its own build with a planted allocator fault, which it must fail |
@@ -73,72 +74,70 @@ Targets run outside CI:
 
 ## Status
 
-This is the release 1.0 candidate, and release 1.0 is not reached. The RTL of commit f951c1b adds to that of
-7de3ef5 voted registers for every pointer, stage count, splitter count and crossing synchronizer, the sweep of
-stranded contexts and slots, the admission wait before BUSY, the ECP5 gearbox start-up sequence on every link, and
-the tcam_clk and allocator timing fixes. The final RTL (6d47e67) differs from f951c1b only in the initial value of
-the link event counters, and its synthesized netlist has the same cells, parameters and connections, so the place
-and route figures of f951c1b stand for it. It passes its testbenches, full-length runs, upset campaigns and models
-below, but it no longer meets timing at full size: the unzoned run of seed 1 misses core_clk (71.94 MHz), tcam_clk
-(99.62 MHz) and link A's receive clock (86.47 MHz) on a device 89% full, and no domain layout of it has routed (see
-the known issues). The floorplan is now the domain checkerboard of the specification. Every figure names the run
-and the commit it comes from.
+This is release 1.0 of the RTL, and its floorplan is open. The RTL of e82b3af adds to that of f951c1b a timing
+round (FIFO error events from the output register, the packet FIFO's voted write state with a next value per
+cell, the receive write queue's read pointer, the command builder's release room, the register port's read
+multiplexer, the alarm compare per count, the allocator's sweep interval register), the transmit clock-alive check
+that reruns the transmit gearbox sequence, and simulation start values for the four-state run. `make synth` of
+e82b3af writes the same netlist as 8c676d4, byte for byte, so the place and route runs of 8c676d4 stand for it.
+Without domains, seeds 1 and 2 meet every clock with hold, every voted path and every routed crossing. On the domain
+checkerboard the four seeds of 8c676d4 had not routed when the session ended (see the known issues). The committed
+seed of `make pnr` is seed 1. Every figure names the run and the commit it comes from.
 
 | item | state | source |
 |---|---|---|
-| Synthesis | 62,024 LUT4, 3,457 CCU2C, 37,559 FF, 114 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each; 74,354 of 83,640 `TRELLIS_COMB` sites (88.9%) placed | `make synth` on f951c1b, `runs/full_final/` |
-| Domain fill | copies fill domains 0, 1 and 2 to 62.9%, 63.8% and 63.3% of their LUT sites with 9-row blocks, against 65% | `make domain-fill` on f951c1b (`runs/domains/`) |
-| Short top-level suite against the C++ reference model | 57 passed, 0 failed, 1 known miss (`burst_at_limit`), seeds 1 and 2 | `make -f mk/tb.mk tb-short` on fa7910f |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 20 passed, 0 failed, wall time 721 s (984 s on 06bd03f with four place-and-route runs on the machine) | dry runs of 9c70f24 and 06bd03f |
-| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.6%, worst key wait 781 ns from admission (1,095 ns from the pins), in-device time at most 1,499 / 1,527 ns, BUSY 2 + 4 of 12,308 (0.05%); only the no-BUSY check fails | `make tb-full` on the RTL of f951c1b (`runs/release_sim/`) |
-| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 801 ns (1,126 ns from the pins), in-device time at most 1,594 / 1,574 ns, BUSY 8 + 9 of 12,162 (0.14%); only the no-BUSY check fails | same, seed 2 |
-| Upset campaigns, full length, seeds 1 and 2 | `upsets_full` (triplicated units, RAM and FIFO words) and `voted_upsets_full` (3,000 upsets per seed in voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on both seeds; nine planted faults, one per class, are caught | `make tb-full` on the RTL of f951c1b, `runs/upsets/` |
-| Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (released 594.6 to 625.9 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7; no live context released in three passes); planted faults `no_age_mark` and `no_sweep` caught | `make tb-full` on the RTL of f951c1b, `runs/sweep_top/` |
+| Synthesis | 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 114 DP16KD, 489 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each; 76,531 of 83,640 `TRELLIS_COMB` sites (91.5%) placed | `make synth` on 8c676d4 and e82b3af (identical netlist), `runs/full_final/` |
+| Domain fill | copies fill domains 0, 1 and 2 to 63.1%, 64.1% and 63.7% of their LUT sites with 9-row blocks, against 65%; cells of no copy take 83.4% of the LUT sites left | domain seeds of 8c676d4 (`runs/domains/`) |
+| Short top-level suite against the C++ reference model | 57 passed, 0 failed, 1 known miss (`burst_at_limit`), seed 1 (`one_lane_both_long` in-device at most 2,633 / 2,615 ns, `flush_timing` worst 2,880 ns) | `make -f mk/tb.mk tb-short` on 9258f4c (RTL of 8c676d4) |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | 21 passed, 0 failed, wall time 850 s with four place-and-route runs on the machine | dry run of 58c9ad6 |
+| Full-length run at the reference load, 500 us, seed 1 | 12.23 / 12.11 M results/s on links A / B, fill 96.6%, worst key wait 781 ns from admission (1,095 ns from the pins), in-device time at most 1,503 / 1,531 ns, BUSY 2 + 4 of 12,308 (0.05%); only the no-BUSY check fails | `make full` from a clean clone of 8c676d4 (`runs/release_sim/`) |
+| Same, seed 2 | 12.23 / 11.83 M results/s, fill 96.3%, worst key wait 801 ns (1,126 ns from the pins), in-device time at most 1,606 / 1,578 ns, BUSY 8 + 9 of 12,162 (0.14%); only the no-BUSY check fails | same, seed 2 |
+| Upset campaigns, full length, seeds 1 and 2 | `upsets_full` (triplicated units, RAM and FIFO words) and `voted_upsets_full` (voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on both seeds; nine planted faults, one per class, were caught on f951c1b | `make full` from a clean clone of 8c676d4, `runs/release_sim/`, `runs/upsets/` |
+| Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (stranded context released 626.1 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7, seed 1); planted faults `no_age_mark` and `no_sweep` caught on f951c1b | `make full` from a clean clone of 8c676d4, `runs/sweep_top/` |
 | Link start-up | `rx_clock_restart`, `tx_clock_restart`, `tx_edge_clock_stop` and `ref_clock_stop` pass against dividers that lose their phase when their clock stops; a transmit edge clock held low with the PLL locked puts the transmitter in reset within 195 to 205 ns and releases it 385 to 400 ns after the clock returns, and `tx_edge_clock_stop` fails with planted fault `no_tx_restart`; the link unit testbenches run the sequence and fail without it | short suite, `tb-plant` and `make link-test` on fa7910f |
-| Murphi models | 17 passed, 0 failed, including the pipeline model with the sweep (409,840 states) and the sweep without its age mark failing | `make model` on the RTL of f951c1b (`runs/model/`) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist | `make tb-netlist` on f951c1b |
-| Four-state Icarus run | 1 passed, 0 failed; on d4b83e1 it failed with the `alarm` output unknown, because the link event counters had no initial value | `make tb-icarus` on 6d47e67 |
-| Line coverage of the RTL by the short suite | 92.8% (2,551 of 2,749 lines with coverage points fully covered, 105 partly), target 90% | `make tb-coverage` on the RTL of f951c1b |
+| Murphi models | 17 passed, 0 failed, including the pipeline model with the sweep and the sweep without its age mark failing | `make model` from a clean clone of 8c676d4 (`runs/release_sim/`, `runs/model/`) |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make full` from a clean clone of 8c676d4 |
+| Four-state Icarus run | 1 passed, 0 failed (20 checks); on 8c676d4 it did not elaborate, and then `alarm` was unknown after reset (`runs/release_sim/`) | `make -f mk/tb.mk tb-icarus` on e82b3af |
+| Line coverage of the RTL by the short suite | no valid figure: in the coverage build 52 of the 57 short tests fail (5 pass, 1 known miss), so `tb-coverage` now stops before its figure; the 92.8% and 92.9% recorded before came from such failing runs | `make -f mk/tb.mk tb-coverage` on f914684 (RTL of 8c676d4), `runs/release_sim/` |
 | Packer model at the reference load | 0.074% BUSY over three 20 ms runs with the admission wait (0.107% without), worst wait 807 ns | `runs/packer_busy/`, commit 89459f2 |
-| Place and route without domains, final RTL | seeds 1 / 2: core_clk 71.94 / 73.45 MHz of 75, tcam_clk 99.62 / 92.62 of 100, link A receive 86.47 / 124.25 of 125, link B receive and both transmit clocks met, hold 0; 88.9% of the LUT sites used; voted paths within their periods and every routed crossing within its bound (seed 1) | `runs/full_final/` |
-| Place and route on the domain checkerboard, final RTL | no seed routed in the session: seeds 1 to 5 with router1 had 174,628 to 256,359 of about 294,000 arcs left after 1,477 to 4,411 s, seed 7 with router2 stayed at about 109,000 overused wires in its third and fourth iterations, and seed 6 stopped in legalisation; placed wire length 1.37 to 1.43 times the unzoned figure | `runs/domains/` |
+| Place and route without domains, final RTL | seeds 1 / 2: core_clk 86.70 / 78.76 MHz of 75, tcam_clk 104.85 / 106.84 of 100, receive A 141.26 / 133.85 and B 128.11 / 148.13 of 125, transmit A 140.23 / 132.89 and B 125.71 / 133.99 of 125, hold 0; 91.5% of the LUT sites used; every voted path within its period and every routed crossing within its bound on both seeds | `make pnr PNR_METHOD=unzoned` on 8c676d4, `runs/full_final/` |
+| Place and route on the domain checkerboard, final RTL | no seed routed in the session: router1 had 65,851 to 125,499 of about 303,300 arcs left when the session ended; wire length after the refinement 758,829 to 824,780 against 424,990 / 434,917 unzoned | `make pnr SEED=1..4` on the netlist of 8c676d4, `runs/domains/` |
 | Domain placement methods on the netlist of 7de3ef5 | static placer with plain domain regions and HeAP with them: the refinement stalls; unzoned placement then the swap legaliser: 35,257 to 36,898 copy cells moved 14.9 to 16.1 tiles, router1 left 210,426 to 233,361 of 270,100 arcs after 2,038 to 3,342 s; static placer with regions and an escape lattice: wire length 468,884 after refinement against 375,604 unzoned, router1 still had 83,304 of 270,112 arcs left after 5,842 s | `runs/domains/` |
 | Clock network exposure | per clock, the configuration bits whose upset stops two copies of a unit: core_clk 207 with domains against 192 with the per-unit zones, tcam_clk 197 against 177, most of them the PLL's own; the domains remove every tap bit | `make clock-exposure` on unzoned placements of 7de3ef5 (`runs/clock_exposure/`) |
-| Out of context | TCAM unit 88.84 to 93.43 MHz against 133 (18d5ea6); request core with allocator zones 92.82 / 103.02 / 92.57 MHz against 100 (952237c); link manager 127.80 MHz against 100 (520cd3e, seed 1; 141.74 MHz on 7aae5b3) | `runs/tcam_ooc/`, `runs/core_ooc/` |
-| FLUSH results after a link loss; one-segment line rate on both links | worst FLUSH result 2,884 ns from its request's end at the pins against 3 us (in-device 2,716 ns); `one_lane_both_long` in-device at most 2,637 / 2,619 ns with 219 + 221 BUSY of 2,044 (21.5%) | `flush_timing` and `one_lane_both_long` in the short suite on the RTL of f951c1b |
+| Out of context | TCAM unit 93.83 MHz against 133 (seed 1 of the timing round, before the command builder change); link receiver 154.92 MHz against 167 (seed 1); request core without zones 96.36 / 95.33 MHz against 100; link manager 127.80 MHz against 100 (520cd3e) | out-of-context runs of the timing round, not recorded in `runs/` beyond these figures |
+| FLUSH results after a link loss; one-segment line rate on both links | worst FLUSH result 2,880 ns from its request's end at the pins against 3 us (in-device 2,712 ns); `one_lane_both_long` in-device at most 2,633 / 2,615 ns at 21.38 M/s per link | `flush_timing` and `one_lane_both_long` in the short suite on 9258f4c |
 | Pins, standards and clock constraints of the packed design | 160 pins and 21 clock constraints as the pin and bank plan and the clock plan give them; planted fault 5 (an LPF `IOBUF` line dropped) is caught by the pack check | `make pack`, `make pack-check-selftest`, `make mutants` on 7de3ef5 |
 | Hold and output register checks | the timing summary fails on a case with a known hold violation and refuses damaged logs; the output register check fails on each planted register fault | `make hold-selftest`, `make output-selftest` (both in CI) |
 | Earlier full-size runs | unzoned 7de3ef5 met every clock with hold on seeds 2, 3 and 4 of five; the one routed per-unit zone run is seed 2 of 77e7cdc (core_clk 63.16, tcam_clk 62.71 MHz) | `runs/full_unzoned/`, `runs/full_zoned/` |
 
 ## Known issues
 
-- Timing at full size is not met by the final RTL. Without domains, seed 1 of f951c1b misses core_clk (71.94 MHz
-  of 75, the allocator's output register behind the header accept), link A's receive clock (86.47 MHz of 125, the
-  voted write state of the packet FIFO) and tcam_clk (99.62 MHz of 100, a response buffer error event), on a device
-  whose LUT sites are 88.9% used (`runs/full_final/`). The voted registers, the sweep and the admission wait added
-  about 5,500 LUT4 and 4,700 flip-flops to the 7de3ef5 design, which met every clock on three seeds of five. Seed 2 misses the same three clocks (73.45, 92.62 and 124.25 MHz).
-- The domain layout of the final RTL does not route. The static placer with the domain regions and their escape
-  lattice, followed by the swap legaliser, places every copy cell in its domain with 1.37 to 1.43 times the unzoned
-  wire length, and router1 (seeds 1 to 5) and router2 (seed 7) were still far from a legal routing when the session
-  ended (`runs/domains/`). No clock, voted path or routed crossing figure exists for the domain layout, so the
-  requirement that the copies sit in separate regions and every clock is met together is open. Three placement
-  methods on this floorplan (plain regions, the swap legaliser alone, and regions with the escape lattice) have not
-  given a routed layout. The limit is the spreading of each big unit's stacked copies on a device 89% full, on top of
-  the unzoned misses above. The annealing refinement after the legaliser (`flow/domain_refine.py`) cuts the wire
-  length of seed 1 by 31% (1,036,149 to 713,435, against 427,537 unzoned), and router1 then left 68,236 arcs after
-  an hour against 223,109 without it, but that layout has not routed either.
-- The TCAM unit misses 133 MHz out of context on every seed (88.84 to 93.43 MHz on 18d5ea6). Every seed ends at a
-  response buffer block RAM output routed across the die; the block RAM's own output register is needed, with the
-  DP16KD instantiated and one more cycle of read latency (`runs/tcam_ooc/`). The request core with its allocator
-  zones meets 100 MHz on one seed of three (92.82 / 103.02 / 92.57 MHz on 952237c), and the sweep adds an input to
-  the allocator's pipeline entry choice (88.96 MHz on one seed of the allocator alone, `runs/sweep/`).
+- The domain layout of the final RTL has not routed, so the requirement that the copies sit in separate regions with
+  every clock met is open, and no clock, voted path or routed crossing figure of the domain layout exists. On the four seeds of the release netlist router1 still had 65,851 to 125,499 of about 303,300 arcs
+  left after 1.7 to 2.4 hours when the session ended (best: seed 3, 65,851 arcs), with a refined wire length
+  of 758,829 to 824,780 against 424,990 and 434,917 for the unzoned seeds (`runs/domains/`).
+  Methods tried on this floorplan: plain regions (the refinement stalls), the swap legaliser alone, regions with the
+  escape lattice and the legaliser, and that with the annealing refinement of LUT and flip-flop pairs
+  (`flow/domain_refine.py`) and the legaliser's pair placement. The cause, measured on seed 1 of f951c1b
+  (`runs/domains/`): the regions alone raise the wire length from 386,560 to 536,637 tiles, most of it in the nets
+  between the copies of a unit (each copy's voted state drives the voters of all three copies), and legalising the
+  4,268 slices that the placer leaves outside their domain raises it to 861,358 to 978,465; the refinement takes
+  back about a quarter. The domain layout uses twice the length-6 wires of the unzoned one, concentrated in one hot
+  region around the big units, on a device whose LUT sites are 91.5% used. Next to try: legalisation inside the
+  annealer from the placer's own result, with a congestion term.
+- Without domains the final RTL meets every clock, but thinly in places: link B's transmit and receive clocks on
+  seed 1 (125.71 and 128.11 MHz of 125) and core_clk on seed 2 (78.76 of 75). A registered packer answer in each
+  allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed
+  `one_lane_both` to 5,247 ns in the device, so it was taken out; an answer voted inside each allocator copy would
+  give the same room without the cycle, and was not built.
+- No unit reaches a third above its clock out of context in the last runs: the TCAM unit 93.83 MHz against 133 (its
+  response buffer block RAM needs its output register, which needs the DP16KD instantiated), the link receiver
+  154.92 against 167, the request core 96.36 / 95.33 against 100, and the request core flow with allocator zones no
+  longer runs because the zones exceed the 65% rule. These figures come from the runs of the timing round and are
+  not recorded in `runs/`.
 - The window fill check fails by design on an unzoned placement: the worst 3 by 3 block windows of the packer, the
   tag tracker and both allocators fill one domain to 100.5% to 101.1% (seed 1 of 7de3ef5), so every big unit must
   spread beyond its unzoned footprint. The legaliser does that spreading, which is what costs wire length.
-- Neither plain method of the plan places the domains: the static placer and HeAP with plain domain regions stall in
-  their annealing refinement, and the swap legaliser alone moves a third of the copy slices by about 15 tiles, after
-  which router1 left 78% to 86% of the arcs after 34 to 56 minutes (`runs/domains/`). `make pnr` therefore uses the
-  regions with an escape lattice and the legaliser for the cells left on it.
 - The image does not instantiate the ECP5 soft error detection block (`SEDGA`), which the upset model relies on for
   configuration upsets in the clock network and in the shared logic of voted registers. The detection period in the
   specification is assumed.
@@ -149,14 +148,14 @@ and the commit it comes from.
   during the stop are dropped with the transmitter in reset, as during a PLL lock loss, but the round waits for
   every request to be answered, so it still fails on seeds 1 and 2.
 - BUSY results at the reference load: 2 + 4 of 12,308 and 8 + 9 of 12,162 requests (0.05% and 0.14%) in the 500 us
-  runs of seeds 1 and 2 of f951c1b with the admission wait, and 0.074% in the packer model. Most remaining BUSY go to
+  runs of seeds 1 and 2 of 8c676d4 (the same as on f951c1b) with the admission wait, and 0.074% in the packer model. Most remaining BUSY go to
   heads that give way because the request behind them was admitted first. Letting a search overtake a waiting one
   cut the model's share to 0.055% but cost about 3,600 LUT4s, so it was taken back.
 - Under one-segment searches at line rate on both links the admission wait raised the worst in-device time of
   `one_lane_both_long` to 2,211 to 2,637 ns (1,700 to 2,099 ns without it), more than the 427 ns that the
   specification's argument allows for; the cause was not traced.
-- FLUSH results after a link loss have a thin margin: the worst left 2,884 ns after its request's end against 3 us
-  (`flush_timing`, seed 1 of f951c1b). A flush queue in each allocator brought it to about 1.7 us but cost about
+- FLUSH results after a link loss have a thin margin: the worst left 2,880 ns after its request's end against 3 us
+  (`flush_timing`, seed 1 of 9258f4c). A flush queue in each allocator brought it to about 1.7 us but cost about
   3,000 LUT4s, so it was not taken.
 - A framing loss under traffic takes 121 to 178 us to relock, plus 320 ns for the start-up sequence, so a processor
   at 12 M/s spends its 512 credits before the link returns. The specification gives no relock bound.
@@ -200,5 +199,18 @@ and the commit it comes from.
   is tied off. TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - The planted-fault draw almost never picks a flow setting outside the LPF; fault 5 (an LPF `IOBUF` line dropped)
   is caught by the pack check, and the planted-fault chain of CI takes about 8 minutes.
-- Release runs not made on the final commit: the bitstream of a committed seed (no seed meets timing), and the
-  domain layout seeds beyond those in `runs/domains/`.
+- Release runs not made on the final commit: the bitstream of the committed seed, because no domain seed has routed,
+  and therefore the routed interface figures of the release seed (the specification's interface budgets give those
+  of the unzoned seeds of 8c676d4).
+- Line coverage has no valid figure. Built with Verilator's `--coverage-line`, the top-level testbench fails 52 of
+  the 57 short tests from the first searches on (TIMEOUT and LANE_ERROR results), where the normal build passes all
+  of them. The TCAM pins and responses are the same in both builds; the first difference is inside the tag tracker,
+  whose tag map read words come one entry late (0, 0, 1, 2 against 0, 1, 2, 3), and the same happens with
+  `--coverage-line` alone, without the coverage testbench, at -O0 and with other Verilator optimisations off. It
+  looks like a scheduling fault of Verilator 5.046 that the instrumentation exposes, and it is not found. The
+  coverage figures recorded earlier (92.8%, 92.9%) came from these failing runs, which `tb-coverage` did not count
+  as failures; it now stops at them, so `make full` fails at `tb-coverage`.
+- The alarm compare of 1cfedb6 is held low in reset only at its last stage. If `core_clk` gave fewer than three
+  edges during a device reset and the packer's mismatch counts were not zero before it, ALARM bit 1 could be set
+  right after the reset; this follows from reading the RTL and was not simulated. A second device reset is not part
+  of the four-state run.

@@ -182,3 +182,44 @@ tiles are above 40 in the congestion map against 167. The hot tiles form one reg
 around the big triplicated units, while the right third stays cool. Router2 on the unzoned placement fell from
 91,331 overused wires to 325 at its thirtieth iteration but never reached zero in 65, where router1 routes the same
 placement in about 7 minutes.
+
+## Release seeds of 8c676d4
+
+`make pnr SEED=n PNR_THREADS=2` for seeds 1 to 4 on the netlist of 8c676d4 (identical to that of e82b3af): static
+placer with the domain regions and the escape lattice, the legaliser with the pair placement and the return of
+cells of no copy, the refinement of pairs, router1, side by side with the unzoned seeds 1 and 2 and the release
+simulations on a shared machine. Seeds 3 and 4 first stopped in the legaliser, where a cell split from a mixed slice
+found no free bel of domain 2 ("no free slice of domain 2 ... (0 slices with the bels free)"); since dd3e50a such
+a cell takes the bels of cells of no copy in a slice of its domain, and those move to free bels nearby (197, 189 and
+18 groups on seeds 2, 3 and 4). Seed 2 was ended by a stray signal during placement and run again with seeds 3 and
+4. Seed 1 ran the legaliser before that change and never reached the new path, so its placement is the one the
+final legaliser gives for the same input.
+
+Wire length (nextpnr's figure after its refinement, then the hook's own figure, which counts the same nets):
+
+| seed | static placer with regions | after the legaliser | after the refinement | unzoned, same netlist |
+|---|---|---|---|---|
+| 1 | 619,688 | 1,038,956 | 780,744 (-24.9%) | 424,990 |
+| 2 | 641,910 | 1,117,828 | 801,905 (-28.3%) | 434,917 |
+| 3 | 627,504 | 1,008,889 | 758,829 (-24.8%) | |
+| 4 | 630,757 | 1,145,219 | 824,780 (-28.0%) | |
+
+Router1, arcs left of about 303,300, against routing time (one thread each):
+
+| routing time | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 600 s | 189,194 | 200,969 | 181,336 | 213,905 |
+| 1,200 s | 163,820 | 177,873 | 146,474 | 192,404 |
+| 1,800 s | 146,704 | 163,524 | 123,413 | 180,268 |
+| 2,400 s | 140,318 | 149,507 | 110,673 | 169,325 |
+| 3,600 s | 120,372 | 135,165 | 94,279 | 152,349 |
+| 4,800 s | 106,840 | 118,444 | 76,886 | 137,370 |
+| 6,000 s | 97,344 | 108,409 | 66,671 | 126,345 |
+| 7,200 s | 86,388 |  |  |  |
+| last reading | 80,567 at 8,483 s | 108,016 at 6,026 s | 65,851 at 6,097 s | 125,499 at 6,046 s |
+
+None of the four had routed when the session ended, and the runs were stopped with it, so the domain check of a
+routed netlist, the clocks, hold, voted paths and routed crossings of the domain layout, and the bitstream of the
+committed seed do not exist for this RTL. The legaliser moved 16,393 to 18,666 cells by 11.2 to 13.1 tiles, about
+as many as before its change, because a netlist 91.5% full leaves the domains almost no free LUT bels (the count of
+spare LUT bels is below the reserve on every seed, so the pair placement took only a few hundred slices).
