@@ -102,7 +102,7 @@ $(PNR_DIR)/inputs.sha: $(PNR_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT)"; sha256sum $(PNR_NETLIST) \
 	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py \
-	  flow/domain_refine.py flow/domain_refine.cpp flow/placement_load.py $(PNR_PLACEMENT)) \
+	  flow/domain_refine.py flow/domain_refine.cpp flow/domain_anneal.py flow/placement_load.py $(PNR_PLACEMENT)) \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
@@ -114,6 +114,8 @@ $(PNR_DIR)/unzoned.json: $(PNR_DIR)/inputs.sha
 # the pnr target so the domain check and the reports still run.
 PNR_PLACE_domains  := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
                       --pre-route flow/domain_refine.py
+PNR_PLACE_anneal   := --placer static --pre-place flow/domains.py --pre-route flow/domain_anneal.py \
+                      --pre-route flow/domain_legalise.py --pre-route flow/domain_refine.py
 PNR_PLACE_load     := --no-place --pre-route flow/placement_load.py --pre-route flow/domain_refine.py
 PNR_PLACE_swap     := --placer static --pre-route flow/domain_legalise.py
 PNR_PLACE_unzoned  := --placer static

@@ -20,9 +20,19 @@ struct Options {
     uint64_t seed = 1;
     double seconds = 300.0;
     double start_accept = 0.01;   // uphill acceptance at the start temperature
+    double start_temperature = 0; // given start temperature, in tiles, instead of the sampled one
     double inner = 10.0;          // moves per movable unit and temperature step
     int window = 12;
     int window_max = 24;
+    bool legalise = false;        // contents may start outside their domain and are drawn back into it
+    double stray_share = 0.5;     // share of the moves given to contents outside their domain
+    int stray_window = 24;
+    double penalty_start = 0;     // stray penalty at the start, in tiles; 0 takes the mean uphill step
+    double penalty_growth = 1.15; // per temperature step
+    double congestion = 0.0;      // weight of the routing demand above capacity, 0 for none
+    double capacity = 1.3;        // capacity of a bin: times the mean demand of the bins in use, or above 100 in
+                                  // tiles of wire
+    int bin = 3;                  // bin edge in tiles
 };
 
 struct Box {
@@ -57,6 +67,33 @@ public:
     std::vector<Box> boxes;
     std::vector<int> grid;
     int width = 0, height = 0;
+    bool legalise = false;
+    std::vector<int> strays, stray_index;   // contents outside their domain, and each content's place in strays
+    int fixed_strays = 0;
+
+    bool legal_at(int content, int slot) const { return site_domain_ok(content_domain[content], site_domain[slot]); }
+
+    void stray_update(int content, int slot)
+    {
+        bool out = !legal_at(content, slot);
+        if (out && stray_index[content] < 0) {
+            stray_index[content] = (int)strays.size();
+            strays.push_back(content);
+        } else if (!out && stray_index[content] >= 0) {
+            int last = strays.back();
+            strays[stray_index[content]] = last;
+            stray_index[last] = stray_index[content];
+            strays.pop_back();
+            stray_index[content] = -1;
+        }
+    }
+
+    // Change in the number of strays if the contents of two slots were exchanged
+    int stray_delta(int a, int b) const
+    {
+        int ca = content_at[a], cb = content_at[b];
+        return (int)!legal_at(ca, b) + (int)!legal_at(cb, a) - (int)!legal_at(ca, a) - (int)!legal_at(cb, b);
+    }
 
     int at(int gx, int gy) const
     {
@@ -155,7 +192,7 @@ public:
             cell = group[i];
             members[group[i]].push_back((int)i);
             pair_members[pair_group[i]].push_back((int)i);
-            if (!site_domain_ok(content_domain[i], site_domain[i]))
+            if (!legalise && !site_domain_ok(content_domain[i], site_domain[i]))
                 fail(names[i] + " holds cells of domain " + std::to_string(content_domain[i]) + " but lies in " +
                      (site_domain[i] < 0 ? std::string("a gap") : "domain " + std::to_string(site_domain[i])));
         }
@@ -168,6 +205,12 @@ public:
         content_at.resize(x.size());
         for (size_t i = 0; i < x.size(); i++)
             slot_of[i] = content_at[i] = (int)i;
+        stray_index.assign(x.size(), -1);
+        for (size_t i = 0; i < x.size(); i++)
+            if (!legal_at((int)i, (int)i) && fixed[i])
+                fixed_strays++;
+            else if (!fixed[i])
+                stray_update((int)i, (int)i);
         nets_of.assign(x.size(), {});
         for (size_t n = 0; n < nets.size(); n++)
             for (int tile : nets[n].tiles)
@@ -249,9 +292,118 @@ public:
     std::vector<uint32_t> stamp;
     uint32_t epoch = 0;
 
+    // CONGESTION
+    // Each net spreads a demand of its half perimeter plus two evenly over the bins of its box, and a bin above
+    // capacity costs the square of its excess over the capacity. Nets spanning over 100 bins are left out.
+    double congestion = 0.0, capacity = 0.0;
+    int bin = 3, bins_x = 0, bins_y = 0;
+    std::vector<double> demand;
+    std::vector<std::pair<int, double>> undo;
+    bool pending = false;
+
+    struct Rect {
+        int x0, x1, y0, y1;
+        double per;
+    };
+
+    Rect rect(const Box &box) const
+    {
+        Rect r{box.xmin / bin, box.xmax / bin, box.ymin / bin, box.ymax / bin, 0.0};
+        int count = (r.x1 - r.x0 + 1) * (r.y1 - r.y0 + 1);
+        if (count <= 100)
+            r.per = (double)(box.cost() + 2) / count;
+        return r;
+    }
+
+    double excess(double value) const
+    {
+        double over = value - capacity;
+        return over > 0 ? over * over / capacity : 0.0;
+    }
+
+    void spread(const Rect &r, double sign, double &delta)
+    {
+        if (r.per == 0.0)
+            return;
+        for (int by = r.y0; by <= r.y1; by++)
+            for (int bx = r.x0; bx <= r.x1; bx++) {
+                int i = by * bins_x + bx;
+                undo.emplace_back(i, demand[i]);
+                double before = excess(demand[i]);
+                demand[i] += sign * r.per;
+                delta += excess(demand[i]) - before;
+            }
+    }
+
+    void setup_congestion(double weight, double capacity_factor, int edge)
+    {
+        congestion = weight;
+        bin = edge;
+        bins_x = (width + bin - 1) / bin;
+        bins_y = (height + bin - 1) / bin;
+        demand.assign((size_t)bins_x * bins_y, 0.0);
+        capacity = 1e30;
+        double ignored = 0;
+        for (auto &box : boxes)
+            spread(rect(box), 1.0, ignored);
+        undo.clear();
+        double sum = 0;
+        int used = 0;
+        for (double value : demand)
+            if (value > 0) {
+                sum += value;
+                used++;
+            }
+        capacity = capacity_factor > 100 ? capacity_factor : capacity_factor * (used ? sum / used : 1.0);
+    }
+
+    // Bins above capacity and their summed excess cost
+    std::pair<int, double> congestion_state() const
+    {
+        int over = 0;
+        double cost = 0;
+        for (double value : demand)
+            if (value > capacity) {
+                over++;
+                cost += excess(value);
+            }
+        return {over, cost};
+    }
+
+    void drop_pending()
+    {
+        if (!pending)
+            return;
+        for (auto it = undo.rbegin(); it != undo.rend(); ++it)
+            demand[it->first] = it->second;
+        undo.clear();
+        pending = false;
+    }
+
+    // Weighted congestion change of the move last evaluated, which stays applied until the next evaluation or
+    // its commit
+    double congestion_delta()
+    {
+        if (congestion == 0.0)
+            return 0.0;
+        drop_pending();
+        double delta = 0;
+        for (size_t i = 0; i < touched.size(); i++) {
+            Rect before = rect(boxes[touched[i]]), after = rect(trial[i]);
+            if (before.x0 == after.x0 && before.x1 == after.x1 && before.y0 == after.y0 && before.y1 == after.y1 &&
+                before.per == after.per)
+                continue;
+            spread(before, -1.0, delta);
+            spread(after, 1.0, delta);
+        }
+        pending = true;
+        return congestion * delta;
+    }
+
     // Cost change of exchanging the contents of two slots, with the new boxes left in trial
     int64_t evaluate(int a, int b)
     {
+        drop_pending();
         int ca = content_at[a], cb = content_at[b];
         touched.clear();
         trial.clear();
@@ -288,6 +440,10 @@ public:
 
     void commit(int a, int b)
     {
+        if (congestion != 0.0 && !pending)
+            congestion_delta();
+        undo.clear();
+        pending = false;
         int ca = content_at[a], cb = content_at[b];
         content_at[a] = cb;
         content_at[b] = ca;
@@ -295,6 +451,10 @@ public:
         slot_of[cb] = a;
         for (size_t i = 0; i < touched.size(); i++)
             boxes[touched[i]] = trial[i];
+        if (legalise) {
+            stray_update(ca, b);
+            stray_update(cb, a);
+        }
     }
 
     // A control set fits a tile when every other unit there, apart from the one it replaces, has none or the same
@@ -315,8 +475,10 @@ public:
         if (group[a] == group[b] || fixed[a] || fixed[b])
             return false;
         int ca = content_at[a], cb = content_at[b];
-        return site_domain_ok(content_domain[ca], site_domain[b]) && site_domain_ok(content_domain[cb], site_domain[a]) &&
-               fits(control, control[ca], members[group[b]], b) && fits(control, control[cb], members[group[a]], a) &&
+        // While legalising, a content inside its domain never leaves it, and a stray may go anywhere
+        bool domains_ok = legalise ? (!legal_at(ca, a) || legal_at(ca, b)) && (!legal_at(cb, b) || legal_at(cb, a))
+                                   : legal_at(ca, b) && legal_at(cb, a);
+        return domains_ok && fits(control, control[ca], members[group[b]], b) && fits(control, control[cb], members[group[a]], a) &&
                fits(enable, enable[ca], pair_members[pair_group[b]], b) &&
                fits(enable, enable[cb], pair_members[pair_group[a]], a);
     }
@@ -338,12 +500,30 @@ Options parse(int argc, char **argv)
             options.seconds = std::stod(value());
         else if (arg == "--start-accept")
             options.start_accept = std::stod(value());
+        else if (arg == "--start-temperature")
+            options.start_temperature = std::stod(value());
         else if (arg == "--inner")
             options.inner = std::stod(value());
         else if (arg == "--window")
             options.window = std::stoi(value());
         else if (arg == "--window-max")
             options.window_max = std::stoi(value());
+        else if (arg == "--legalise")
+            options.legalise = true;
+        else if (arg == "--stray-share")
+            options.stray_share = std::stod(value());
+        else if (arg == "--stray-window")
+            options.stray_window = std::stoi(value());
+        else if (arg == "--penalty-growth")
+            options.penalty_growth = std::stod(value());
+        else if (arg == "--penalty-start")
+            options.penalty_start = std::stod(value());
+        else if (arg == "--congestion")
+            options.congestion = std::stod(value());
+        else if (arg == "--capacity")
+            options.capacity = std::stod(value());
+        else if (arg == "--bin")
+            options.bin = std::stoi(value());
         else if (options.input.empty())
             options.input = arg;
         else if (options.output.empty())
@@ -353,7 +533,8 @@ Options parse(int argc, char **argv)
     }
     if (options.input.empty() || options.output.empty())
         Refiner::fail("usage: domain_refine UNITS MOVES [--seed N] [--seconds S] [--start-accept P] [--inner M] "
-                      "[--window W] [--window-max W]");
+                      "[--window W] [--window-max W] [--legalise] [--stray-share P] [--stray-window W] "
+                      "[--penalty-growth G] [--congestion W] [--capacity C] [--bin B]");
     return options;
 }
 
@@ -366,8 +547,12 @@ int main(int argc, char **argv)
     auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count(); };
 
     Refiner refiner;
+    refiner.legalise = options.legalise;
     refiner.read(options.input);
     refiner.prepare();
+    if (options.congestion > 0)
+        refiner.setup_congestion(options.congestion, options.capacity, options.bin);
+    auto congestion_start = refiner.congestion_state();
     std::mt19937_64 random(options.seed);
 
     // MOVABLE UNITS
@@ -379,7 +564,30 @@ int main(int argc, char **argv)
         Refiner::fail("no movable unit with nets");
     int64_t initial = refiner.total();
 
-    auto pick = [&](int window, int &a, int &b) {
+    std::uniform_real_distribution<double> uniform(0.0, 1.0);
+
+    // A stray is only offered places inside its domain
+    auto pick_stray = [&](int content, int window, int &a, int &b) {
+        a = refiner.slot_of[content];
+        for (int attempt = 0; attempt < 32; attempt++) {
+            int dx = (int)(random() % (2 * window + 1)) - window;
+            int dy = (int)(random() % (2 * window + 1)) - window;
+            int tile = refiner.at(refiner.x[a] + dx, refiner.y[a] + dy);
+            if (tile < 0)
+                continue;
+            const auto &slots = refiner.members[tile];
+            b = slots[random() % slots.size()];
+            if (refiner.legal_at(content, b) && refiner.may_swap(a, b))
+                return true;
+        }
+        return false;
+    };
+
+    auto pick = [&](int window, int &a, int &b, bool with_strays = true) {
+        if (with_strays && !refiner.strays.empty() && uniform(random) < options.stray_share) {
+            int content = refiner.strays[random() % refiner.strays.size()];
+            return pick_stray(content, std::max(window, options.stray_window), a, b);
+        }
         int content = movable[random() % movable.size()];
         a = refiner.slot_of[content];
         for (int attempt = 0; attempt < 16; attempt++) {
@@ -398,12 +606,13 @@ int main(int argc, char **argv)
 
     // START TEMPERATURE
     // From the mean uphill step of a sample of moves, so that about start_accept of them pass at first: a
-    // refinement of a legal placement, not a fresh anneal
+    // refinement of a legal placement, not a fresh anneal. The long moves of strays are left out of the sample,
+    // since they would melt the placement.
     double uphill = 0;
     int uphill_count = 0;
     for (size_t i = 0; i < movable.size(); i++) {
         int a, b;
-        if (!pick(options.window, a, b))
+        if (!pick(options.window, a, b, false))
             continue;
         int64_t delta = refiner.evaluate(a, b);
         if (delta > 0) {
@@ -412,7 +621,8 @@ int main(int argc, char **argv)
         }
     }
     double mean_uphill = uphill_count ? uphill / uphill_count : 1.0;
-    double start_temperature = mean_uphill / std::log(1.0 / options.start_accept);
+    double start_temperature = options.start_temperature > 0 ? options.start_temperature
+                                                             : mean_uphill / std::log(1.0 / options.start_accept);
     double temperature = start_temperature;
     double window = options.window;
     double stop_temperature = 0.005 * (double)initial / (double)refiner.nets.size();
@@ -423,7 +633,10 @@ int main(int argc, char **argv)
     int steps = 0;
     bool out_of_time = false;
     size_t per_step = (size_t)(options.inner * movable.size());
-    std::uniform_real_distribution<double> uniform(0.0, 1.0);
+    size_t strays_at_start = refiner.strays.size();
+    // The stray penalty starts at one typical uphill step and grows every temperature step, so strays first
+    // drift towards their domain and are pulled in before the anneal freezes
+    double penalty = options.penalty_start > 0 ? options.penalty_start : mean_uphill;
     while (temperature > stop_temperature) {
         int64_t accepted = 0, tried = 0;
         for (size_t i = 0; i < per_step; i++) {
@@ -432,7 +645,9 @@ int main(int argc, char **argv)
                 continue;
             tried++;
             int64_t delta = refiner.evaluate(a, b);
-            if (delta <= 0 || uniform(random) < std::exp(-(double)delta / temperature)) {
+            double weighed = (double)delta + (refiner.legalise ? penalty * refiner.stray_delta(a, b) : 0.0) +
+                             refiner.congestion_delta();
+            if (weighed <= 0 || uniform(random) < std::exp(-weighed / temperature)) {
                 refiner.commit(a, b);
                 cost += delta;
                 accepted++;
@@ -442,17 +657,51 @@ int main(int argc, char **argv)
         tried_total += tried;
         steps++;
         double rate = tried ? (double)accepted / tried : 0.0;
-        std::printf("domain refine: step %d temperature %.3f window %.1f accepted %.3f cost %lld\n", steps,
-                    temperature, window, rate, (long long)cost);
+        std::printf("domain refine: step %d temperature %.3f window %.1f accepted %.3f cost %lld strays %zu\n", steps,
+                    temperature, window, rate, (long long)cost, refiner.strays.size());
         std::fflush(stdout);
         if (accepted == 0)
             break;
         window = std::min<double>(options.window_max, std::max(1.0, window * (1.0 - 0.44 + rate)));
         temperature *= rate > 0.96 ? 0.5 : rate > 0.8 ? 0.9 : rate > 0.15 ? 0.95 : 0.8;
+        penalty *= options.penalty_growth;
         if (elapsed() > options.seconds) {
             out_of_time = true;
             break;
         }
+    }
+
+    // STRAYS LEFT
+    // Each stray takes the cheapest of a sample of places in its domain, in a window that widens every round
+    int stray_rounds = 0;
+    for (int reach = options.stray_window; refiner.legalise && !refiner.strays.empty() && reach <= 4 * options.stray_window;
+         stray_rounds++) {
+        size_t before = refiner.strays.size();
+        std::vector<int> round = refiner.strays;
+        for (int content : round) {
+            int best_a = -1, best_b = -1;
+            int64_t best = 0;
+            for (int sample = 0; sample < 64; sample++) {
+                int a, b;
+                if (!pick_stray(content, reach, a, b))
+                    continue;
+                int64_t delta = refiner.evaluate(a, b);
+                if (best_b < 0 || delta < best) {
+                    best = delta;
+                    best_a = a;
+                    best_b = b;
+                }
+            }
+            if (best_b >= 0) {
+                refiner.evaluate(best_a, best_b);
+                refiner.commit(best_a, best_b);
+                cost += best;
+            }
+        }
+        std::printf("domain refine: stray round %d window %d strays %zu cost %lld\n", stray_rounds + 1, reach,
+                    refiner.strays.size(), (long long)cost);
+        if (refiner.strays.size() >= before)
+            reach += 8;
     }
 
     // A full count guards the incremental boxes
@@ -462,6 +711,17 @@ int main(int argc, char **argv)
     if (final_cost != cost)
         Refiner::fail("incremental cost " + std::to_string(cost) + " differs from the full count " +
                       std::to_string(final_cost));
+    refiner.drop_pending();
+    auto congestion_end = refiner.congestion_state();
+    if (refiner.congestion > 0) {
+        std::vector<double> kept = refiner.demand;
+        double capacity = refiner.capacity;
+        refiner.setup_congestion(refiner.congestion, 1.0, refiner.bin);
+        refiner.capacity = capacity;
+        for (size_t i = 0; i < kept.size(); i++)
+            if (std::fabs(kept[i] - refiner.demand[i]) > 1e-6 * (1.0 + std::fabs(kept[i])))
+                Refiner::fail("incremental demand of bin " + std::to_string(i) + " differs from the full count");
+    }
 
     // PERMUTATION
     std::ofstream out(options.output);
@@ -479,6 +739,13 @@ int main(int argc, char **argv)
         Refiner::fail("cannot write " + options.output);
     std::printf("domain refine: %zu units, %zu movable with nets, %zu nets, start temperature %.3f\n",
                 refiner.x.size(), movable.size(), refiner.nets.size(), start_temperature);
+    if (refiner.congestion > 0)
+        std::printf("domain refine: bins of %d tiles above capacity %.1f: %d to %d, excess %.0f to %.0f\n",
+                    refiner.bin, refiner.capacity, congestion_start.first, congestion_end.first,
+                    congestion_start.second, congestion_end.second);
+    if (refiner.legalise)
+        std::printf("domain refine: strays %zu at the start, %zu left after %d rounds, %d fixed\n", strays_at_start,
+                    refiner.strays.size(), stray_rounds, refiner.fixed_strays);
     std::printf("domain refine: cost %lld to %lld (%.1f%%), %lld of %lld moves accepted, %d steps, %zu units moved, "
                 "%.1f s%s\n",
                 (long long)initial, (long long)final_cost, 100.0 * (final_cost - initial) / (double)initial,

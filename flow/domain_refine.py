@@ -44,7 +44,7 @@ class Units:
     unit must agree with the tile it enters on clock and set or reset, and a pair with the other pair of its
     slice on clock enable and global set or reset."""
 
-    def __init__(self, ctx, domains, layout, mode):
+    def __init__(self, ctx, domains, layout, mode, legalise=False):
         self.ctx = ctx
         self.layout = layout
         self.mode = mode
@@ -107,6 +107,9 @@ class Units:
             for cell in held.values():
                 if cell.name in self.wanted:
                     need.add(self.wanted[cell.name])
+            if len(need) > 1 and legalise:
+                self.fixed.add(unit)
+                continue
             if len(need) > 1:
                 raise RuntimeError(f"domain refine: {unit} holds cells of domains {sorted(need)}")
             if need:
@@ -232,9 +235,9 @@ class Units:
             raise RuntimeError(f"domain refine: {path} is cut short")
         return moves
 
-    def refuse(self, moves):
+    def refuse(self, moves, legalise=False):
         """Problems of a permutation: unknown or fixed units, two contents on one unit, a content that stays
-        where another arrives, or a copy unit outside its domain."""
+        where another arrives, or a copy unit outside its domain (while legalising, one that was inside)."""
         problems = []
         targets = {}
         for source, target in moves.items():
@@ -251,6 +254,8 @@ class Units:
                 problems.append(f"the cells of {target} have nowhere to go")
         for source, target in moves.items():
             need = self.need.get(source)
+            if legalise and self.site_domain(source) != need:
+                continue
             if need is not None and target in self.index and self.site_domain(target) != need:
                 problems.append(f"{source} of domain {need} would move to {target}, outside its domain")
         return problems
@@ -326,16 +331,119 @@ def plant_control_fault(units, moves):
     raise RuntimeError("domain refine: no slice to plant the control set fault on")
 
 
-def run(ctx, strength):
+# MIXED PAIRS
+# The static placer may put a LUT of one copy beside a flip-flop of another. The cell outside its domain, or the
+# flip-flop when neither is inside, moves to the nearest bel of its type in its own domain whose pair holds
+# nothing of another domain and where nextpnr accepts it: a free bel, or else one whose cell of no copy takes
+# its place in exchange. A pair with a carry, LUT RAM or DI partner cell is left whole for the legaliser, since
+# such a flip-flop may only take its data from its own LUT.
+def split_mixed(ctx, domains, layout, radius=24):
+    wanted, _ = domains.cell_domains(ctx)
+    linked = {name for name, group in domains.linked_groups(ctx).items() if len(group) > 1}
+
+    def bound(cell):
+        return cell.name in linked or "BEL" in cell.attrs or (str(cell.type) == "TRELLIS_COMB" and "MODE" in cell.params
+                                                              and str(cell.params["MODE"]).strip() != "LOGIC")
+
+    held = {}
+    free = {}
+    for bel in ctx.getBels():
+        name = str(bel)
+        match = SLICE_BEL.match(name)
+        if match is None or match.group(3).endswith("RAMW"):
+            continue
+        loc = ctx.getBelLocation(bel)
+        cell = ctx.getBoundBelCell(bel)
+        slice_name, _, site = match.group(3).partition(".")
+        pair = (loc.x, loc.y, slice_name, site[-1])
+        free.setdefault((loc.x, loc.y), []).append((name, site[:-1], pair))
+        if cell is not None:
+            held.setdefault(pair, {})[site[:-1]] = cell
+    mixed = []
+    kept = 0
+    for pair, cells in held.items():
+        needs = {wanted[cell.name] for cell in cells.values() if cell.name in wanted}
+        if len(needs) > 1:
+            if any(bound(cell) for cell in cells.values()):
+                kept += 1
+            else:
+                mixed.append(pair)
+    moved = 0
+    for pair in mixed:
+        cells = held[pair]
+        site_domain = layout.domain(pair[0], pair[1])
+        kind = "FF" if wanted.get(cells["FF"].name) != site_domain else "K"
+        cell = cells[kind]
+        need = wanted[cell.name]
+        target = None
+        for reach in range(1, radius + 1):
+            for x in range(pair[0] - reach, pair[0] + reach + 1):
+                for y in (pair[1] - reach, pair[1] + reach) if abs(x - pair[0]) != reach else \
+                        range(pair[1] - reach, pair[1] + reach + 1):
+                    if layout.domain(x, y) != need:
+                        continue
+                    for bel, site, other_pair in free.get((x, y), ()):
+                        if site != kind:
+                            continue
+                        others = held.get(other_pair, {})
+                        if any(wanted.get(c.name, need) != need or bound(c) for c in others.values() if c is not cell):
+                            continue
+                        resident = ctx.getBoundBelCell(bel)
+                        if resident is None and not ctx.checkBelAvail(bel):
+                            continue
+                        if resident is not None and resident.name in wanted:
+                            continue
+                        old = cell.bel
+                        strength = cell.belStrength
+                        ctx.unbindBel(old)
+                        if resident is not None:
+                            resident_strength = resident.belStrength
+                            ctx.unbindBel(bel)
+                            ctx.bindBel(old, resident, resident_strength)
+                        ctx.bindBel(bel, cell, strength)
+                        if ctx.isBelLocationValid(bel, False) and ctx.isBelLocationValid(old, False):
+                            target = (bel, other_pair, resident)
+                            break
+                        ctx.unbindBel(bel)
+                        if resident is not None:
+                            ctx.unbindBel(old)
+                            ctx.bindBel(bel, resident, resident_strength)
+                        ctx.bindBel(old, cell, strength)
+                    if target:
+                        break
+                if target:
+                    break
+            if target:
+                break
+        if target is None:
+            kept += 1
+            continue
+        del cells[kind]
+        if target[2] is not None:
+            cells[kind] = target[2]
+        held.setdefault(target[1], {})[kind] = cell
+        moved += 1
+    return len(mixed), moved, kept
+
+
+def run(ctx, strength, legalise=False):
     start = time.time()
     domains = load_domains()
     layout = domains.layout_from_env()
     mode = os.environ.get("KT_REFINE_UNIT", "pair").strip()
     if mode not in ("tile", "slice", "pair"):
         raise RuntimeError(f"domain refine: KT_REFINE_UNIT={mode} is none of tile, slice and pair")
-    units = Units(ctx, domains, layout, mode)
     before = wire_length(ctx)
+    if legalise:
+        if mode != "pair":
+            raise RuntimeError("domain refine: legalisation works on LUT and flip-flop pairs only")
+        mixed, moved, kept = split_mixed(ctx, domains, layout)
+        print(f"domain refine: {mixed + kept} pairs held cells of two domains, {moved} cells moved, {kept} with a "
+              f"chain, LUT RAM or DI partner or without a free bel left to the legaliser, {time.time() - start:.0f} s")
+    units = Units(ctx, domains, layout, mode, legalise)
     work = os.environ.get("KT_REFINE_WORK") or tempfile.mkdtemp(prefix="domain_refine_")
+    if legalise:
+        work = os.path.join(work, "legalise")
     os.makedirs(work, exist_ok=True)
     unit_file = os.path.join(work, "units.txt")
     move_file = os.path.join(work, "moves.txt")
@@ -347,7 +455,9 @@ def run(ctx, strength):
     command = [os.environ.get("KT_REFINE_BIN", "build/domain_refine").strip(), unit_file, move_file,
                "--seed", os.environ.get("KT_REFINE_SEED", "1").strip(),
                "--seconds", os.environ.get("KT_REFINE_SECONDS", "600").strip()]
-    command += os.environ.get("KT_REFINE_OPTIONS", "").split()
+    command += os.environ.get("KT_ANNEAL_OPTIONS" if legalise else "KT_REFINE_OPTIONS", "").split()
+    if legalise:
+        command.append("--legalise")
     result = subprocess.run(command, capture_output=True, text=True)
     with open(os.path.join(work, "anneal.log"), "w") as handle:
         handle.write(result.stdout + result.stderr)
@@ -361,7 +471,7 @@ def run(ctx, strength):
     elif os.environ.get("KT_REFINE_FAULT") == "control":
         moves.clear()
         plant_control_fault(units, moves)
-    problems = units.refuse(moves)
+    problems = units.refuse(moves, legalise)
     if problems:
         for line in problems[:10]:
             print(f"domain refine: {line}")
@@ -373,5 +483,5 @@ def run(ctx, strength):
           f"{used} {kind} and {cells} cells moved, {time.time() - start:.0f} s")
 
 
-if "ctx" in globals():
+if "ctx" in globals() and not globals().get("KT_REFINE_IMPORTED"):
     run(globals()["ctx"], globals()["STRENGTH_USER"])
