@@ -65,11 +65,14 @@ pack-check-selftest: flow/pack_check.py doc/pin_bank_table.rst doc/clock_reset_p
 
 # PLACE AND ROUTE
 # Copy k of every triplicated unit is held to domain k of the checkerboard in flow/domains.py. The static placer
-# places the whole design with the three domain regions, flow/domain_legalise.py then swaps every copy slice
-# that placement left outside its domain into the nearest slice of its domain, keeping carry chains and LUT RAMs
-# whole, and flow/domain_refine.py then anneals the LUT and flip-flop pairs within their domains for wire length.
-# PNR_METHOD=swap places without the regions and leaves the whole move to the legaliser. PNR_METHOD=load routes
-# the placement in PNR_PLACEMENT (cell to bel, as flow/placement_dump.py writes it) after the tile refinement.
+# places the whole design with the three domain regions. flow/domain_anneal.py then anneals the LUT and
+# flip-flop pairs for wire length and routing demand while it draws the copy pairs that the placer left outside
+# their domain into it, flow/domain_legalise.py moves what is left (carry chains, LUT RAMs and split pairs) into
+# the nearest slices of its domain, and flow/domain_refine.py anneals the pairs within their domains once more,
+# from a low temperature. PNR_METHOD=greedy leaves every stray to the legaliser and refines from the sampled
+# temperature, as the earlier recorded runs did. PNR_METHOD=swap places without the regions and leaves the
+# whole move to the legaliser. PNR_METHOD=load routes the placement in PNR_PLACEMENT (cell to bel, as
+# flow/placement_dump.py writes it) after the refinement.
 # PNR_METHOD=unzoned places and routes without the domains, in a folder of its own, to time the RTL apart from
 # the floorplan; its domain check fails, as it must. PNR_METHOD=repair and preplace are the per-unit zone flows of
 # flow/zones.py, kept to repeat the recorded runs. A stage runs again when the content of its inputs changes.
@@ -91,6 +94,13 @@ REFINE_BIN   := $(BUILD)/domain_refine
 export KT_REFINE_BIN := $(REFINE_BIN)
 export KT_REFINE_SECONDS ?= 900   # anneal time budget; the schedule normally ends well before it
 export KT_REFINE_UNIT ?= pair     # LUT and flip-flop pairs, or slice or tile
+# The legalising anneal starts from the sampled temperature, which melts the placement, and then needs twice the
+# usual moves; the last refinement starts at 5 tiles, which keeps the legal structure that it is given. Both
+# weigh the demand of each 3 by 3 tile bin above 1.3 times the mean.
+ANNEAL_OPTIONS_domains := --inner 20 --congestion 1
+REFINE_OPTIONS_domains := --start-temperature 5 --inner 25 --congestion 1
+export KT_ANNEAL_OPTIONS ?= $(ANNEAL_OPTIONS_$(PNR_METHOD))
+export KT_REFINE_OPTIONS ?= $(REFINE_OPTIONS_$(PNR_METHOD))
 PNR_CHECK    := $(if $(filter repair preplace,$(PNR_METHOD)),flow/zone_check.py,flow/domain_check.py)
 
 .PHONY: pnr pnr-seeds hold-selftest pnr-watch-selftest domain-fill refine-selftest FORCE
@@ -100,7 +110,7 @@ FORCE:
 # A stamp changes only with the content of what it lists, so a stage is redone after a real change
 $(PNR_DIR)/inputs.sha: $(PNR_NETLIST) FORCE
 	@mkdir -p $(@D)
-	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT)"; sha256sum $(PNR_NETLIST) \
+	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT) $(KT_ANNEAL_OPTIONS) / $(KT_REFINE_OPTIONS)"; sha256sum $(PNR_NETLIST) \
 	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py \
 	  flow/domain_refine.py flow/domain_refine.cpp flow/domain_anneal.py flow/placement_load.py $(PNR_PLACEMENT)) \
 	  | sha256sum > $@.new
@@ -112,10 +122,10 @@ $(PNR_DIR)/unzoned.json: $(PNR_DIR)/inputs.sha
 
 # nextpnr exits 1 when a clock or hold check fails, after writing its results; that verdict is kept for the end of
 # the pnr target so the domain check and the reports still run.
-PNR_PLACE_domains  := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
-                      --pre-route flow/domain_refine.py
-PNR_PLACE_anneal   := --placer static --pre-place flow/domains.py --pre-route flow/domain_anneal.py \
+PNR_PLACE_domains  := --placer static --pre-place flow/domains.py --pre-route flow/domain_anneal.py \
                       --pre-route flow/domain_legalise.py --pre-route flow/domain_refine.py
+PNR_PLACE_greedy   := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
+                      --pre-route flow/domain_refine.py
 PNR_PLACE_load     := --no-place --pre-route flow/placement_load.py --pre-route flow/domain_refine.py
 PNR_PLACE_swap     := --placer static --pre-route flow/domain_legalise.py
 PNR_PLACE_unzoned  := --placer static
@@ -199,7 +209,9 @@ hold-selftest: tests/cases/hold/hold_case.sv tests/cases/hold/hold_case.lpf flow
 # The case is placed on the domains, refined and routed, and must pass the domain check. Its legalised placement
 # is then loaded and refined again, which must reach the same cost, once with one copy slice sent into the next
 # domain, which the hook must refuse, and once with a slice sent among flip-flops of another control set, which
-# its bel check must catch. The optimiser must refuse a copy unit outside its domain and a tile of two control sets.
+# its bel check must catch. The legalising anneal must refuse the same domain fault. The optimiser must refuse a
+# copy unit outside its domain and a tile of two control sets, and in its legalising mode draw that unit into its
+# domain.
 REFINE_CASE := $(BUILD)/refine_case
 REFINE_RUN   = nextpnr-ecp5 $(PNR_DEVICE) --json $(REFINE_CASE)/refine_case.json \
                --lpf tests/cases/refine/refine_case.lpf --seed 1
@@ -226,6 +238,11 @@ refine-selftest: $(REFINE_BIN) tests/cases/refine/refine_case.sv tests/cases/ref
 	  <(grep -o '^domain refine: cost [0-9]* to [0-9]*' $(REFINE_CASE)/fault/nextpnr.log) > /dev/null \
 	  && grep -q '^domain refine: cost' $(REFINE_CASE)/fault/nextpnr.log \
 	  || (echo "refine self-test: the loaded placement refined to another cost"; exit 1)
+	KT_PLACEMENT_LOAD=$(REFINE_CASE)/placement.json KT_REFINE_WORK=$(REFINE_CASE)/fault KT_REFINE_FAULT=domain \
+	  $(REFINE_RUN) --no-place --pre-route flow/placement_load.py --pre-route flow/domain_anneal.py \
+	  > $(REFINE_CASE)/fault/anneal.log 2>&1; test $$? -ne 0 \
+	  && grep '^RuntimeError: domain refine: permutation refused' $(REFINE_CASE)/fault/anneal.log \
+	  || (tail -20 $(REFINE_CASE)/fault/anneal.log; echo "refine self-test: the legalising anneal took the fault"; exit 1)
 	KT_PLACEMENT_LOAD=$(REFINE_CASE)/placement.json KT_REFINE_WORK=$(REFINE_CASE)/fault KT_REFINE_FAULT=control \
 	  $(REFINE_RUN) --no-place --pre-route flow/placement_load.py --pre-route flow/domain_refine.py \
 	  > $(REFINE_CASE)/fault/control.log 2>&1; test $$? -ne 0 \
@@ -240,7 +257,12 @@ refine-selftest: $(REFINE_BIN) tests/cases/refine/refine_case.sv tests/cases/ref
 	  test $$? -eq 1 && grep 'X10/Y10/SLICEA shares its tile with another flip-flop control set' $(REFINE_CASE)/bad.out \
 	  || (cat $(REFINE_CASE)/bad.out; echo "refine self-test: the optimiser took two control sets in one tile"; \
 	  exit 1)
-	@echo "refine self-test: refined case passes the domain check, 2 planted faults caught, 2 bad inputs refused"
+	$(REFINE_BIN) tests/cases/refine/bad_domain.txt $(REFINE_CASE)/stray_moves.txt --legalise \
+	  > $(REFINE_CASE)/stray.out 2>&1 && grep -q '^domain refine: strays 1 at the start, 0 left' $(REFINE_CASE)/stray.out \
+	  && grep -q '^X12/Y10 X11/Y10$$' $(REFINE_CASE)/stray_moves.txt \
+	  || (cat $(REFINE_CASE)/stray.out; echo "refine self-test: the legalising anneal left the stray"; exit 1)
+	@echo "refine self-test: refined case passes the domain check, 3 planted faults caught, 2 bad inputs refused," \
+	  "the stray drawn into its domain"
 
 bit: $(PNR_DIR)/$(TOP).bit
 $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/routed.json
