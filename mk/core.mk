@@ -80,29 +80,33 @@ $(CORE_TIMING)/req_core.json: $(CORE_COMMON) $(CORE_RTL)
 	@mkdir -p $(CORE_TIMING)
 	yosys -q -l $(CORE_TIMING)/yosys.log -p "$(CORE_SYNTH)" > /dev/null
 
-# The allocator copies go into the zones of tb/unit/core/req_core_zones.py. make -j2 core-timing-seeds runs
-# CORE_SEEDS side by side.
-CORE_SEEDS ?= 1 2 3
+# Copy k of the allocator is held to domain k of the device's checkerboard (flow/domains.py), with the escape
+# lattice of the device flow, and flow/domain_legalise.py moves the copy slices that the static placer leaves
+# outside their domain before routing. make -j3 core-timing-seeds runs CORE_SEEDS side by side.
+CORE_SEEDS   ?= 1 2 3
+CORE_THREADS ?= 1
+CORE_STALL   ?= 3000   # static placer iterations before a run counts as stalled
+CORE_LATTICE ?= 3
 
 core-timing: core-timing-seed-$(CORE_SEED)
 
 core-timing-seeds: $(CORE_SEEDS:%=core-timing-seed-%)
 
 core-timing-seed-%: $(CORE_TIMING)/req_core.json
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
-	  --pre-pack tb/unit/core/req_core_clocks.py --pre-place tb/unit/core/req_core_zones.py --seed $* \
-	  --report $(CORE_TIMING)/report_$*.json --write $(CORE_TIMING)/routed_$*.json \
-	  --detailed-timing-report > $(CORE_TIMING)/nextpnr_$*.log 2>&1; \
+	KT_DOMAIN_LATTICE=$(CORE_LATTICE) flow/pnr_watch.sh $(CORE_TIMING)/nextpnr_$*.log $(CORE_STALL) \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
+	  --threads $(CORE_THREADS) --seed $* --pre-pack tb/unit/core/req_core_clocks.py \
+	  --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
+	  --report $(CORE_TIMING)/report_$*.json --write $(CORE_TIMING)/routed_$*.json --detailed-timing-report; \
 	  status=$$?; \
 	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$*.log | tail -n 2 | sed 's/^/seed $*: /'; \
 	  grep -q "Program finished normally" $(CORE_TIMING)/nextpnr_$*.log || tail -30 $(CORE_TIMING)/nextpnr_$*.log; \
-	  python3 tb/unit/core/req_core_zone_check.py $(CORE_TIMING)/routed_$*.json --self-test \
-	    > $(CORE_TIMING)/zones_$*.log 2>&1; \
-	  zone=$$?; \
-	  sed 's/^/seed $*: /' $(CORE_TIMING)/zones_$*.log; \
-	  [ $$status -eq 0 ] && [ $$zone -eq 0 ]
+	  python3 flow/domain_check.py $(CORE_TIMING)/routed_$*.json --self-test > $(CORE_TIMING)/domains_$*.log 2>&1; \
+	  domain=$$?; \
+	  tail -n 4 $(CORE_TIMING)/domains_$*.log | sed 's/^/seed $*: /'; \
+	  [ $$status -eq 0 ] && [ $$domain -eq 0 ]
 
-# The triplicated allocator alone, whose voted loop must close at 100 MHz
+# The triplicated allocator alone, without domains, whose voted loop must close at 100 MHz
 core-timing-alloc:
 	@mkdir -p $(CORE_BUILD)/timing_alloc
 	yosys -q -l $(CORE_BUILD)/timing_alloc/yosys.log -p "read_slang --best-effort-hierarchy $(CORE_COMMON) \
@@ -110,6 +114,6 @@ core-timing-alloc:
 	  setattr -mod -set keep_hierarchy 1 alloc_copy*; \
 	  synth_ecp5 -top ctx_alloc -nowidelut -abc9 -json $(CORE_BUILD)/timing_alloc/ctx_alloc.json; stat" > /dev/null
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_BUILD)/timing_alloc/ctx_alloc.json \
-	  --pre-pack tb/unit/core/ctx_alloc_clocks.py --seed $(CORE_SEED) --detailed-timing-report \
+	  --threads $(CORE_THREADS) --pre-pack tb/unit/core/ctx_alloc_clocks.py --seed $(CORE_SEED) --detailed-timing-report \
 	  > $(CORE_BUILD)/timing_alloc/nextpnr.log 2>&1 || { tail -30 $(CORE_BUILD)/timing_alloc/nextpnr.log; exit 1; }
 	grep -E "Max frequency for clock" $(CORE_BUILD)/timing_alloc/nextpnr.log | tail -n 1

@@ -157,31 +157,41 @@ tcam-timing:
 	  awk -v f="$$fmax" -v t=$(TCAM_OOC_FREQ) 'BEGIN { exit !(f >= t) }' || exit 1; \
 	done
 
-# TRACKER WITH ITS ZONES, THREE SEEDS SIDE BY SIDE
-# Nextpnr exits with an error when the target is missed, so the verdict comes from the report.
+# TRACKER ON THE DOMAINS, THREE SEEDS SIDE BY SIDE
+# Copy k is held to domain k of the device's checkerboard (flow/domains.py), and flow/domain_legalise.py moves the
+# copy slices left outside their domain before routing. Nextpnr exits with an error when the target is missed, so
+# the verdict comes from the report and the domain check.
 TCAM_TRACKER_SEEDS ?= 1 2 3
+TCAM_THREADS       ?= 1
+TCAM_STALL         ?= 3000   # static placer iterations before a run counts as stalled
+TCAM_LATTICE       ?= 3
 
-tcam-tracker-timing:
-	@mkdir -p $(TCAM_BUILD)/tracker
-	@yosys -q -l $(TCAM_BUILD)/tracker/yosys.log \
+$(TCAM_BUILD)/tracker/tracker.json: $(TCAM_COMMON) $(TCAM_RTL)
+	@mkdir -p $(@D)
+	@yosys -q -l $(@D)/yosys.log \
 	  -p "read_slang --keep-hierarchy $(TCAM_COMMON) $(TCAM_RTL) --top tcam_tracker; hierarchy -top tcam_tracker; \
 	      setattr -mod -set keep_hierarchy 1 *_copy\$$*; \
-	      synth_ecp5 -top tcam_tracker -nowidelut -nodsp -abc9 -json $(TCAM_BUILD)/tracker/tracker.json" \
-	  > /dev/null || { echo "tcam_tracker: synthesis failed"; exit 1; }
+	      synth_ecp5 -top tcam_tracker -nowidelut -nodsp -abc9 -json $@" \
+	  > /dev/null || { rm -f $@; echo "tcam_tracker: synthesis failed"; exit 1; }
+
+tcam-tracker-timing: $(TCAM_BUILD)/tracker/tracker.json
 	@for seed in $(TCAM_TRACKER_SEEDS); do \
-	  KT_ZONE_TOP=tracker nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(TCAM_OOC_FREQ) \
-	    --seed $$seed --json $(TCAM_BUILD)/tracker/tracker.json --pre-place tb/unit/tcam/tracker_zones.py \
-	    --pre-route tb/unit/tcam/tracker_zone_fix.py \
+	  KT_DOMAIN_LATTICE=$(TCAM_LATTICE) flow/pnr_watch.sh $(TCAM_BUILD)/tracker/pnr_$$seed.log $(TCAM_STALL) \
+	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(TCAM_OOC_FREQ) \
+	    --threads $(TCAM_THREADS) --seed $$seed --json $< \
+	    --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
 	    --write $(TCAM_BUILD)/tracker/routed_$$seed.json --report $(TCAM_BUILD)/tracker/report_$$seed.json \
-	    --log $(TCAM_BUILD)/tracker/pnr_$$seed.log > /dev/null 2>&1 & \
+	    --detailed-timing-report > /dev/null 2>&1 & \
 	done; wait
 	@status=0; for seed in $(TCAM_TRACKER_SEEDS); do \
+	  python3 flow/domain_check.py $(TCAM_BUILD)/tracker/routed_$$seed.json --self-test \
+	    > $(TCAM_BUILD)/tracker/domains_$$seed.log 2>&1 || status=1; \
+	  tail -n 2 $(TCAM_BUILD)/tracker/domains_$$seed.log | sed "s/^/tcam_tracker seed $$seed: /"; \
 	  fmax=$$(grep "Max frequency for clock" $(TCAM_BUILD)/tracker/pnr_$$seed.log | tail -n 1 | \
 	    sed -E 's/.*: ([0-9.]+) MHz.*/\1/'); \
 	  [ -n "$$fmax" ] || { echo "seed $$seed: place and route failed, no frequency in the report"; status=1; continue; }; \
 	  echo "tcam_tracker seed $$seed: $$fmax MHz (target $(TCAM_OOC_FREQ))"; \
 	  awk -v f="$$fmax" -v t=$(TCAM_OOC_FREQ) 'BEGIN { exit !(f >= t) }' || status=1; \
-	  python3 tb/unit/tcam/tracker_zones.py $(TCAM_BUILD)/tracker/routed_$$seed.json || status=1; \
 	done; exit $$status
 
 # WHOLE TCAM UNIT, THREE SEEDS SIDE BY SIDE
