@@ -82,11 +82,13 @@ $(CORE_TIMING)/req_core.json: $(CORE_COMMON) $(CORE_RTL)
 
 # Copy k of the allocator is held to domain k of the device's checkerboard (flow/domains.py), with the escape
 # lattice of the device flow, and flow/domain_legalise.py moves the copy slices that the static placer leaves
-# outside their domain before routing. make -j3 core-timing-seeds runs CORE_SEEDS side by side.
+# outside their domain before routing. CORE_PLACER=heap places with HeAP instead of the device flow's static
+# placer. make -k -j3 core-timing-seeds runs CORE_SEEDS side by side.
 CORE_SEEDS   ?= 1 2 3
 CORE_THREADS ?= 1
 CORE_STALL   ?= 3000   # static placer iterations before a run counts as stalled
 CORE_LATTICE ?= 3
+CORE_PLACER  ?= static
 
 core-timing: core-timing-seed-$(CORE_SEED)
 
@@ -96,7 +98,7 @@ core-timing-seed-%: $(CORE_TIMING)/req_core.json
 	KT_DOMAIN_LATTICE=$(CORE_LATTICE) flow/pnr_watch.sh $(CORE_TIMING)/nextpnr_$*.log $(CORE_STALL) \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
 	  --threads $(CORE_THREADS) --seed $* --pre-pack tb/unit/core/req_core_clocks.py \
-	  --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
+	  --placer $(CORE_PLACER) --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
 	  --report $(CORE_TIMING)/report_$*.json --write $(CORE_TIMING)/routed_$*.json --detailed-timing-report; \
 	  status=$$?; \
 	  grep -E "Max frequency for clock" $(CORE_TIMING)/nextpnr_$*.log | tail -n 2 | sed 's/^/seed $*: /'; \

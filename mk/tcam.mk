@@ -159,12 +159,14 @@ tcam-timing:
 
 # TRACKER ON THE DOMAINS, THREE SEEDS SIDE BY SIDE
 # Copy k is held to domain k of the device's checkerboard (flow/domains.py), and flow/domain_legalise.py moves the
-# copy slices left outside their domain before routing. Nextpnr exits with an error when the target is missed, so
-# the verdict comes from the report and the domain check.
+# copy slices left outside their domain before routing. TCAM_PLACER=heap places with HeAP instead of the device
+# flow's static placer. Nextpnr exits with an error when the target is missed, so the verdict comes from the
+# report and the domain check.
 TCAM_TRACKER_SEEDS ?= 1 2 3
 TCAM_THREADS       ?= 1
 TCAM_STALL         ?= 3000   # static placer iterations before a run counts as stalled
 TCAM_LATTICE       ?= 3
+TCAM_PLACER        ?= static
 
 $(TCAM_BUILD)/tracker/tracker.json: $(TCAM_COMMON) $(TCAM_RTL)
 	@mkdir -p $(@D)
@@ -179,7 +181,7 @@ tcam-tracker-timing: $(TCAM_BUILD)/tracker/tracker.json
 	  KT_DOMAIN_LATTICE=$(TCAM_LATTICE) flow/pnr_watch.sh $(TCAM_BUILD)/tracker/pnr_$$seed.log $(TCAM_STALL) \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(TCAM_OOC_FREQ) \
 	    --threads $(TCAM_THREADS) --seed $$seed --json $< \
-	    --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
+	    --placer $(TCAM_PLACER) --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
 	    --write $(TCAM_BUILD)/tracker/routed_$$seed.json --report $(TCAM_BUILD)/tracker/report_$$seed.json \
 	    --detailed-timing-report > /dev/null 2>&1 & \
 	done; wait
