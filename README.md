@@ -56,7 +56,9 @@ Targets run outside CI:
 | `make packer-model` | packer model at the reference load |
 | `make core-test` | allocator suite with its planted testbench faults (`core-selftest`, kept out of CI) |
 | `FAULT=name TEST=name make -f mk/tb.mk tb-plant` | one top-level test on its own build with a planted allocator fault, which it must fail |
-| `make -f mk/link.mk link-ooc`, `make -f mk/core.mk core-timing-seeds`, `make -f mk/tcam.mk tcam-tracker-timing` | units out of context with their zones, seeds side by side |
+| `make -f mk/link.mk link-ooc` | link units out of context with their zones, seeds side by side |
+| `make -f mk/core.mk -k -j3 core-timing-seeds`, `make -f mk/tcam.mk tcam-tracker-timing` | request core and tag tracker out of context on the device's domain checkerboard (static placer with the domain regions, `flow/domain_legalise.py`, then the domain check with its self-test), seeds 1 to 3 side by side; `CORE_PLACER=heap` and `TCAM_PLACER=heap` place with HeAP |
+| `make -f mk/core.mk core-timing-alloc` | the triplicated allocator alone out of context, without domains |
 
 ## Layout
 
@@ -104,7 +106,7 @@ seed of `make pnr` is seed 1. Every figure names the run and the commit it comes
 | Place and route on the domain checkerboard, final RTL | no seed routed in the session: router1 had 65,851 to 125,499 of about 303,300 arcs left when the session ended; wire length after the refinement 758,829 to 824,780 against 424,990 / 434,917 unzoned | `make pnr SEED=1..4` on the netlist of 8c676d4, `runs/domains/` |
 | Domain placement methods on the netlist of 7de3ef5 | static placer with plain domain regions and HeAP with them: the refinement stalls; unzoned placement then the swap legaliser: 35,257 to 36,898 copy cells moved 14.9 to 16.1 tiles, router1 left 210,426 to 233,361 of 270,100 arcs after 2,038 to 3,342 s; static placer with regions and an escape lattice: wire length 468,884 after refinement against 375,604 unzoned, router1 still had 83,304 of 270,112 arcs left after 5,842 s | `runs/domains/` |
 | Clock network exposure | per clock, the configuration bits whose upset stops two copies of a unit: core_clk 207 with domains against 192 with the per-unit zones, tcam_clk 197 against 177, most of them the PLL's own; the domains remove every tap bit | `make clock-exposure` on unzoned placements of 7de3ef5 (`runs/clock_exposure/`) |
-| Out of context | TCAM unit 93.83 MHz against 133 (seed 1 of the timing round, before the command builder change); link receiver 154.92 MHz against 167 (seed 1); request core without zones 96.36 / 95.33 MHz against 100; link manager 127.80 MHz against 100 (520cd3e) | out-of-context runs of the timing round, not recorded in `runs/` beyond these figures |
+| Out of context | on the domain checkerboard, seeds 1 / 2 / 3: request core core_clk 66.57 / 63.90 / 65.84 MHz against 100 (79.90 / 86.23 / 79.28 with HeAP), tcam_clk 142.05 / 139.70 / 145.79 against 133 (127.65 on HeAP seed 3); tag tracker 94.98 / 92.27 / 87.04 MHz against 133 (95.00 / 99.38 / 89.43 with HeAP); every copy cell in its own domain after routing. Without domains: request core 99.75 / 94.65 / 95.16 MHz, tag tracker 124.13 / 118.18 / 125.68 MHz, allocator alone 99.70 MHz (seed 1). From the timing round: TCAM unit 93.83 MHz against 133, link receiver 154.92 MHz against 167, link manager 127.80 MHz against 100 (520cd3e) | `core-timing-seeds`, `core-timing-alloc` and `tcam-tracker-timing` on c62001c (HeAP on 492e7e3), RTL of e82b3af (`runs/core_ooc/`, `runs/tcam_ooc/`); the timing round's figures are not recorded in `runs/` |
 | FLUSH results after a link loss; one-segment line rate on both links | worst FLUSH result 2,880 ns from its request's end at the pins against 3 us (in-device 2,712 ns); `one_lane_both_long` in-device at most 2,633 / 2,615 ns at 21.38 M/s per link | `flush_timing` and `one_lane_both_long` in the short suite on 9258f4c |
 | Pins, standards and clock constraints of the packed design | 160 pins and 21 clock constraints as the pin and bank plan and the clock plan give them; planted fault 5 (an LPF `IOBUF` line dropped) is caught by the pack check | `make pack`, `make pack-check-selftest`, `make mutants` on 7de3ef5 |
 | Hold and output register checks | the timing summary fails on a case with a known hold violation and refuses damaged logs; the output register check fails on each planted register fault | `make hold-selftest`, `make output-selftest` (both in CI) |
@@ -130,11 +132,16 @@ seed of `make pnr` is seed 1. Every figure names the run and the commit it comes
   allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed
   `one_lane_both` to 5,247 ns in the device, so it was taken out; an answer voted inside each allocator copy would
   give the same room without the cycle, and was not built.
-- No unit reaches a third above its clock out of context in the last runs: the TCAM unit 93.83 MHz against 133 (its
-  response buffer block RAM needs its output register, which needs the DP16KD instantiated), the link receiver
-  154.92 against 167, the request core 96.36 / 95.33 against 100, and the request core flow with allocator zones no
-  longer runs because the zones exceed the 65% rule. These figures come from the runs of the timing round and are
-  not recorded in `runs/`.
+- No unit reaches a third above its clock out of context. On the domain checkerboard the request core misses 100 MHz
+  on core_clk by 33 to 36 MHz on seeds 1 to 3 (14 to 21 MHz with HeAP, whose seed 3 also misses tcam_clk by 5.4
+  MHz), and the tag tracker misses 133 MHz by 38 to 46 MHz (34 to 44 MHz with HeAP), on c62001c and 492e7e3. Each
+  copy spreads over 5 to 10 blocks of its domain, which never share an edge, so its own next-state paths cross
+  blocks of the other domains: their route covers 90 to 174 tiles against 45 to 69 without domains. The voted bits
+  between copies are not the main cost. Without domains the request core reaches 94.65 to 99.75 MHz and the
+  allocator alone 99.70 MHz (seed 1), and the tracker 118.18 to 125.68 MHz, so the tracker misses on this RTL even
+  without domains (`runs/core_ooc/`, `runs/tcam_ooc/`). The TCAM unit (93.83 MHz against 133, its response buffer
+  block RAM needs its output register, which needs the DP16KD instantiated) and the link receiver (154.92 against
+  167) come from the runs of the timing round and are not recorded in `runs/`.
 - The window fill check fails by design on an unzoned placement: the worst 3 by 3 block windows of the packer, the
   tag tracker and both allocators fill one domain to 100.5% to 101.1% (seed 1 of 7de3ef5), so every big unit must
   spread beyond its unzoned footprint. The legaliser does that spreading, which is what costs wire length.

@@ -200,3 +200,133 @@ remain to be taken off it.
 - The packer was not placed beside the request core, so the admission answer's route is not in these figures.
 - The top-level testbench ran once, on 1a722f8 (see the README); the Murphi pipeline model was not rerun, since
   both flags are computed from the same state as the sums they replace and no stall or bypass changed.
+
+## Allocator copies on the domain checkerboard
+
+The device floorplan holds copy *k* of every triplicated unit to domain *k* of one checkerboard for the whole die
+(`flow/domains.py`), and the out-of-context flow now does the same. Out of context the allocator copies are named
+`u_alloc.u_copy0` to `u_copy2`, which the copy pattern of `flow/domains.py` reads as unit `u_alloc`, copies 0 to
+2. The flow is that of the device: 9-row blocks, the escape lattice at pitch 3, the static placer with the three
+domain regions, `flow/domain_legalise.py` before routing and router1. `flow/domain_check.py --self-test` then reads
+the routed netlist. The annealing refinement of the device flow is not part of the target (see the probes below).
+The old zone scripts (`req_core_zones.py`, `req_core_zone_check.py`) are removed. On this netlist they stopped
+before placement:
+
+```
+RuntimeError: zones: alloc_ooc_zone0 (2, 49, 21, 75) holds 2835 TRELLIS_COMB cells in 4000 sites, over the limit of 65%; ...
+```
+
+The runs are of commit c62001c, whose RTL is that of e82b3af, with `--threads 1` and three seeds side by side.
+The HeAP rows are of 492e7e3, which adds only the choice of placer to the targets. Each HeAP seed gave the same
+figures in a second run through a script with the same nextpnr arguments.
+
+```
+make -f mk/core.mk -k -j3 core-timing-seeds                                            # static placer
+make -f mk/core.mk -k -j3 core-timing-seeds CORE_PLACER=heap CORE_BUILD=build/core_heap  # HeAP
+make -f mk/core.mk core-timing-alloc                                                   # seed 1, no domains
+```
+
+Each copy holds 2,835 `TRELLIS_COMB` and 878 `TRELLIS_FF` cells, 13.2% to 13.4% of its domain's LUT sites:
+
+```
+domains: 6 block columns of 16 to 22 tiles, 8 block rows of 9 logic rows, 2-tile gaps
+domains: domain 0 TRELLIS_COMB 2835/21488 13.2%, TRELLIS_FF 878/21488 4.1%, TRELLIS_RAMW 0/2686 0.0%
+domains: 11139 cells held to a domain, 108 of them chain, RAM or DI partners of copy cells
+domain legalise: 780 atoms outside their domain (0 chains or LUT RAMs), 365 cells split from slices of two copies
+domain legalise: 1898 cells moved, 15685 tiles in all (8.26 tiles a cell), 5 s
+domain check: 0 cells outside their domain, 0 tiles too close to another copy, 0 problems
+domain check self-test caught: u_alloc.u_copy1.n_LUT4_Z_162 moved from X94/Y40/SLICEB.K1 to X94/Y50/SLICEB.K1, 1 cells outside their domain against 0
+```
+
+The static placer leaves 780 to 812 copy slices outside their domain (on the lattice, or shared with another
+copy), so the legaliser is needed. After it every copy cell of every seed lies in its own domain. The check was also
+run once on a copy of the routed netlist of seed 1 with `u_alloc.u_copy0.adm_ack_LUT4_D` moved from X93/Y28
+(domain 0) to X93/Y23 (domain 2), and failed with exit status 1:
+
+```
+FAIL: u_alloc.u_copy0.adm_ack_LUT4_D of copy 0 at X93/Y23, in domain 2
+domain check: 1 cells outside their domain, 6 tiles too close to another copy, 7 problems
+```
+
+| run | placer | seed | core_clk (100) | tcam_clk (133) | copy cells outside their domain | router1 |
+|---|---|---|---|---|---|---|
+| domains | static | 1 | 66.57 MHz | 142.05 MHz (met) | 0 | 38 s |
+| domains | static | 2 | 63.90 MHz | 139.70 MHz (met) | 0 | 41 s |
+| domains | static | 3 | 65.84 MHz | 145.79 MHz (met) | 0 | 39 s |
+| domains | HeAP | 1 | 79.90 MHz | 137.48 MHz (met) | 0 | 42 s |
+| domains | HeAP | 2 | 86.23 MHz | 138.33 MHz (met) | 0 | 39 s |
+| domains | HeAP | 3 | 79.28 MHz | 127.65 MHz | 0 | 44 s |
+| no domains, same netlist | static | 1 | 99.75 MHz | 138.77 MHz (met) | (not held) | 27 s |
+| no domains, same netlist | static | 2 | 94.65 MHz | 147.95 MHz (met) | (not held) | 28 s |
+| no domains, same netlist | static | 3 | 95.16 MHz | 140.49 MHz (met) | (not held) | 34 s |
+| allocator alone (`ctx_alloc`), no domains | HeAP | 1 | 99.70 MHz | | (not held) | |
+
+core_clk misses 100 MHz on every seed with domains, by 33 to 36 MHz with the static placer of the target and by 14
+to 21 MHz with HeAP. tcam_clk meets 133 MHz except on HeAP seed 3 (5.4 MHz short). The allocator alone misses by
+0.3 MHz, and the request core without domains by 0.25 to 5.35 MHz. The rows without domains were run by hand with
+the target's command less `--pre-place` and `--pre-route`.
+
+## Cause
+
+Every worst core_clk path ends in the allocator, and on static seeds 1 and 2 it starts and ends in one copy:
+
+| run | start | end | delay | routing | LUTs |
+|---|---|---|---|---|---|
+| static, seed 1 | `u_alloc.u_copy2.state_q_TRELLIS_FF_Q_386` | `u_alloc.u_copy2.state_q_TRELLIS_FF_Q_207` (DI) | 15.02 ns | 12.69 ns | 9 |
+| static, seed 2 | `u_alloc.u_copy1.state_q_TRELLIS_FF_Q_598` | `u_alloc.u_copy1.state_q_TRELLIS_FF_Q_594` (LSR) | 15.65 ns | 13.59 ns | 6 |
+| static, seed 3 | `u_alloc.u_copy2.state_q_TRELLIS_FF_Q_576` | `u_alloc.u_copy1.out_q_TRELLIS_FF_Q_23` (LSR) | 15.19 ns | 12.71 ns | 8 |
+| HeAP, seed 2 | `u_alloc.u_copy0.state_q_TRELLIS_FF_Q_46` | `u_alloc.u_copy2.out_q_TRELLIS_FF_Q_63` (DI) | 11.60 ns | 9.27 ns | 9 |
+| no domains, seed 1 | `u_alloc.u_copy1.state_q_TRELLIS_FF_Q_571` | `u_alloc.u_copy0.out_q_TRELLIS_FF_Q_22` (DI) | 10.02 ns | 7.69 ns | 9 |
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_alloc.u_copy2.state_q_TRELLIS_FF_Q_386.Q
+Info:    routing  1.81  2.27 Net u_alloc.state_q[612] (85,35) -> (89,51)
+Info:    routing  2.31 11.15 Net u_alloc.u_copy2.ctx_unc_LUT4_A_Z_LUT4_D_Z[2] (76,28) -> (57,11)
+Info:    routing  2.32 13.67 Net u_alloc.u_copy2.state_q_TRELLIS_FF_Q_470_DI_LUT4_C_D_LUT4_Z_D[1] (57,11) -> (53,38)
+Info:      setup  0.00 15.02 Source u_alloc.u_copy2.state_q_TRELLIS_FF_Q_207.DI
+Info: 2.33 ns logic, 12.69 ns routing
+```
+
+The logic takes 2.1 to 2.5 ns on every run, with and without domains, and the routing is 4.5 to 5.4 ns longer
+with them, seed for seed. The worst path of static seed 1 covers 150 tiles from hop to hop, and 5 of its 10 hops (9.85 ns) go
+from one block to another. Seeds 2 and 3 cover 174 and 154 tiles, the runs without domains 47, 67 and 69. A block of 9 rows
+by 16 to 22 columns holds about 1,370 LUT sites, so a copy of 2,835 LUT cells needs at least three blocks of its
+domain, and two blocks of one domain never share an edge: they meet at a corner across the gaps or lie a block
+or more apart. With the static placer each copy takes 480 to 519 tiles spread over 8 to 10 blocks of its domain,
+so its own next-state logic runs through blocks of the other two domains. The voted bit between copies, which the
+checkerboard keeps short, is not the main cost. HeAP keeps each copy in 5 to 7 blocks and gains 13 to 22 MHz, but
+no placement reaches 100 MHz.
+
+## Probes on seed 1
+
+These ran through a script in the build folder with the nextpnr arguments of the target and a change each. They
+are not targets.
+
+| change | core_clk | tcam_clk |
+|---|---|---|
+| target as committed (static placer, regions, legaliser) | 66.57 MHz | 142.05 MHz |
+| the device flow's refinement `flow/domain_refine.py` after the legaliser (pairs, 900 s budget) | 63.14 MHz | 138.79 MHz |
+| no regions, the legaliser moves every copy cell (9,074 cells, 76,662 tiles in all) | 66.39 MHz | 139.18 MHz |
+| HeAP with the regions and the legaliser | 79.90 MHz | 137.48 MHz |
+
+The refinement took its own wire length measure from 114,514 to 105,893 (-7.5%) but lengthened the worst path,
+because it anneals wire length and not timing.
+
+## Before and after
+
+| netlist and floorplan | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| 1a722f8, per-unit zones (earlier record above) | still routing | 92.39 MHz | 99.18 MHz |
+| RTL of e82b3af, per-unit zones | did not place (zones 70.9% to 73.8% full) | | |
+| RTL of e82b3af, no domains | 99.75 MHz | 94.65 MHz | 95.16 MHz |
+| RTL of e82b3af, domains, static placer | 66.57 MHz | 63.90 MHz | 65.84 MHz |
+| RTL of e82b3af, domains, HeAP | 79.90 MHz | 86.23 MHz | 79.28 MHz |
+
+## Not checked
+
+- The packer was not placed beside the request core, and the rest of the device does not fill the die around it,
+  so each copy spreads over 5 to 10 blocks and uses few of their sites. How a copy is placed when its domain is
+  63% to 64% full, as in the device, these runs do not show.
+- The allocator alone was not run on the domains, nor on seeds 2 and 3.
+- No change to the RTL was made or tried. Shorter paths inside each allocator copy, and blocks large enough to hold
+  a whole copy, were not tried.

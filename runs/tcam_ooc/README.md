@@ -264,3 +264,101 @@ for simulation, a read latency one higher (which the splitter's staging of five 
 entries and the result path budget must absorb) and upset agents that reach the storage through the instances.
 None of this was built, so the TCAM unit stays below 100 MHz out of context and the 133 MHz target is missed on
 every seed.
+
+## Tracker copies on the domain checkerboard
+
+The tracker zones of `tb/unit/tcam/tracker_zones.py` are replaced by the device's domains: copy *k* (`u_copy0` to
+`u_copy2` at the top of the out-of-context netlist, unit `top` for the copy pattern of `flow/domains.py`) is held
+to domain *k* of the checkerboard, with 9-row blocks and the escape lattice at pitch 3. The static placer places
+with the three domain regions, `flow/domain_legalise.py` moves the copy slices left outside their domain before
+routing, and `flow/domain_check.py --self-test` reads each routed netlist. `tracker_zones.py` and
+`tracker_zone_fix.py` are removed. On this tree the old flow stopped at its own zone table check, because the
+triangle of zones shares clock spine strips between copies:
+
+```
+RuntimeError: zone table: tracker copies 0 and 1 share spine strip C31 upper without a listed reason; ...
+```
+
+The runs are of commit c62001c (RTL of e82b3af), seeds 1 to 3 side by side at 133 MHz, `--threads 1`. The HeAP
+rows are of 492e7e3, which adds only the choice of placer to the targets. Each HeAP seed gave the same figures in
+a second run through a script with the same nextpnr arguments.
+
+```
+make -f mk/tcam.mk tcam-tracker-timing                                              # static placer
+make -f mk/tcam.mk tcam-tracker-timing TCAM_PLACER=heap TCAM_BUILD=build/tcam_heap  # HeAP
+```
+
+Each copy fills 11.0% to 11.2% of its domain's LUT sites:
+
+```
+domains: domain 0 TRELLIS_COMB 2376/21488 11.1%, TRELLIS_FF 1406/21488 6.5%, TRELLIS_RAMW 0/2686 0.0%
+domains: cells of no copy TRELLIS_COMB 287 in 76531 sites left 0.4%, TRELLIS_FF 97 in 79422 sites left 0.1%, TRELLIS_RAMW 0 in 10455 sites left 0.0%
+domain legalise: 542 atoms outside their domain (0 chains or LUT RAMs), 297 cells split from slices of two copies
+domain legalise: 1300 cells moved, 10014 tiles in all (7.70 tiles a cell), 2 s
+top: copies 3714 3704 3704 cells
+domain check: 0 cells outside their domain, 0 tiles too close to another copy, 0 problems
+domain check self-test caught: u_copy1.n_LUT4_Z_250 moved from X64/Y27/SLICEA.K1 to X69/Y27/SLICEA.K1, 1 cells outside their domain against 0
+```
+
+The static placer leaves 447 to 542 copy slices outside their domain and HeAP 287 to 336, and the legaliser moves
+all of them. The check was also run once on a copy of the routed netlist of seed 1 with `u_copy2.beat_bad_TRELLIS_FF_Q`
+moved from X81/Y35 (domain 2) to X81/Y38 (domain 0), and failed with exit status 1
+(`FAIL: u_copy2.beat_bad_TRELLIS_FF_Q of copy 2 at X81/Y38, in domain 0`).
+
+| run | placer | seed 1 | seed 2 | seed 3 | copy cells outside their domain |
+|---|---|---|---|---|---|
+| domains | static | 94.98 MHz | 92.27 MHz | 87.04 MHz | 0 on every seed |
+| domains | HeAP | 95.00 MHz | 99.38 MHz | 89.43 MHz | 0 on every seed |
+| no domains, same netlist | static | 124.13 MHz | 118.18 MHz | 125.68 MHz | (not held) |
+| no domains, same netlist | HeAP | 120.39 MHz | not run | not run | (not held) |
+
+The tracker misses 133 MHz on every seed, by 38 to 46 MHz on the domains with the static placer of the target and
+by 34 to 44 MHz with HeAP. Without domains it misses too, by 7.3 to 14.8 MHz, so part of the miss is in the RTL of
+this tree: the zoned runs of fe777bf reached 138.08 to 140.79 MHz, and the tracker has since gained the eight-edge
+reset, the registered tag map read request, the registered voted reset and the pair flags of 160-bit keys. Router1
+took 15 to 21 s per seed. The rows without domains were run by hand with the target's command less `--pre-place`
+and `--pre-route`.
+
+## Cause
+
+| run | start | end | delay | routing | route, tile to tile |
+|---|---|---|---|---|---|
+| static, seed 1 | `u_copy1.win_data_TRELLIS_FF_Q_288` | `u_copy1.rb_wdata_TRELLIS_FF_Q_17` | 10.53 ns | 8.82 ns | 109 tiles |
+| static, seed 2 | `u_copy2.state_q_TRELLIS_FF_Q_151` | `u_copy0.state_q_TRELLIS_FF_Q_263` | 10.84 ns | 9.13 ns | 114 tiles |
+| static, seed 3 | `u_copy1.state_q_TRELLIS_FF_Q_4` | `u_copy2.state_q_TRELLIS_FF_Q_135` | 11.49 ns | 9.78 ns | 120 tiles |
+| HeAP, seed 2 | `u_copy0.state_q_TRELLIS_FF_Q_4` | `u_copy1.state_q_TRELLIS_FF_Q_142` | 10.06 ns | 8.35 ns | 98 tiles |
+| no domains, static, seed 1 | `u_copy0.state_q_TRELLIS_FF_Q_4` | `u_copy1.state_q_TRELLIS_FF_Q_142` | 8.06 ns | 6.35 ns | 45 tiles |
+
+Every path has six LUTs and 1.71 ns of logic. The one of static seed 3 shows where the time goes: the voted bit
+reaches copy 2 in 1.39 ns, and copy 2's own logic then runs up and down the die between its blocks.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_copy1.state_q_TRELLIS_FF_Q_4.Q
+Info:    routing  1.39  1.85 Net state[598] (88,40) -> (80,35)
+Info:    routing  2.26  6.40 Net u_copy2.a_late_LUT4_Z_C[3] (66,41) -> (70,66)
+Info:    routing  2.09  8.70 Net u_copy2.beat_push_LUT4_Z_D[1] (70,66) -> (60,47)
+Info:    routing  2.26 11.16 Net u_copy2.beat_push_LUT4_C_Z[2] (60,47) -> (70,66)
+Info:      setup  0.00 11.49 Source u_copy2.state_q_TRELLIS_FF_Q_135.DI
+Info: 1.71 ns logic, 9.78 ns routing
+```
+
+A copy of about 2,370 LUT cells needs two blocks of its domain at the least, and two blocks of one domain never
+share an edge. With the static placer each copy takes 404 to 443 tiles in 6 to 9 blocks, with HeAP 410 to 434
+tiles in 5 to 7 blocks, so the copy's own next-state logic crosses blocks of the other domains. This is the cause
+found for the request core as well (`runs/core_ooc/`).
+
+## Probes on seed 1
+
+Run through a script in the build folder with the target's nextpnr arguments and one change each; not targets.
+
+| change | tcam_clk |
+|---|---|
+| target as committed (static placer, regions, legaliser) | 94.98 MHz |
+| the device flow's refinement `flow/domain_refine.py` after the legaliser (wire length -4.5%) | 87.14 MHz |
+| no regions, the legaliser moves every copy cell (9,278 cells, 73,819 tiles in all) | 77.41 MHz |
+| HeAP with the regions and the legaliser | 95.00 MHz |
+
+## Not checked
+
+The command builder, tag map and splitter were not placed beside the tracker, and the empty die lets each copy
+spread over more blocks than a domain 63% to 64% full would allow. No RTL change was made or tried here.
