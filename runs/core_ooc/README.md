@@ -238,8 +238,9 @@ domain check: 0 cells outside their domain, 0 tiles too close to another copy, 0
 domain check self-test caught: u_alloc.u_copy1.n_LUT4_Z_162 moved from X94/Y40/SLICEB.K1 to X94/Y50/SLICEB.K1, 1 cells outside their domain against 0
 ```
 
-The static placer leaves 780 to 812 copy slices outside their domain (on the lattice, or shared with another
-copy), so the legaliser is needed. After it every copy cell of every seed lies in its own domain. The check was also
+The static placer leaves 780 to 812 copy slices outside their domain and 365 to 407 copy cells in slices of two
+copies (HeAP 1,084 to 1,185 cells moved in all), so the legaliser is needed. After it every copy cell of every seed
+lies in its own domain. The check was also
 run once on a copy of the routed netlist of seed 1 with `u_alloc.u_copy0.adm_ack_LUT4_D` moved from X93/Y28
 (domain 0) to X93/Y23 (domain 2), and failed with exit status 1:
 
