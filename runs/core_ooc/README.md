@@ -309,9 +309,12 @@ are not targets.
 | the device flow's refinement `flow/domain_refine.py` after the legaliser (pairs, 900 s budget) | 63.14 MHz | 138.79 MHz |
 | no regions, the legaliser moves every copy cell (9,074 cells, 76,662 tiles in all) | 66.39 MHz | 139.18 MHz |
 | HeAP with the regions and the legaliser | 79.90 MHz | 137.48 MHz |
+| plain regions, no escape lattice (`KT_DOMAIN_LATTICE=0`) | stopped | |
 
 The refinement took its own wire length measure from 114,514 to 105,893 (-7.5%) but lengthened the worst path,
-because it anneals wire length and not timing.
+because it anneals wire length and not timing. Without the escape lattice nextpnr's annealing refinement wrote no
+line after its first iteration for over four minutes, where it normally steps every few seconds, so it was
+stopped. This is the stall that the lattice is there to avoid.
 
 ## Before and after
 

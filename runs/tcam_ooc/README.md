@@ -272,8 +272,9 @@ The tracker zones of `tb/unit/tcam/tracker_zones.py` are replaced by the device'
 to domain *k* of the checkerboard, with 9-row blocks and the escape lattice at pitch 3. The static placer places
 with the three domain regions, `flow/domain_legalise.py` moves the copy slices left outside their domain before
 routing, and `flow/domain_check.py --self-test` reads each routed netlist. `tracker_zones.py` and
-`tracker_zone_fix.py` are removed. On this tree the old flow stopped at its own zone table check, because the
-triangle of zones shares clock spine strips between copies:
+`tracker_zone_fix.py` are removed. On this tree the old flow, run once from a copy of the scripts in the build
+folder, stopped at its own zone table check, because the triangle of zones shares clock spine strips between
+copies:
 
 ```
 RuntimeError: zone table: tracker copies 0 and 1 share spine strip C31 upper without a listed reason; ...
@@ -357,6 +358,7 @@ Run through a script in the build folder with the target's nextpnr arguments and
 | the device flow's refinement `flow/domain_refine.py` after the legaliser (wire length -4.5%) | 87.14 MHz |
 | no regions, the legaliser moves every copy cell (9,278 cells, 73,819 tiles in all) | 77.41 MHz |
 | HeAP with the regions and the legaliser | 95.00 MHz |
+| plain regions, no escape lattice (`KT_DOMAIN_LATTICE=0`) | stopped: nextpnr's annealing refinement wrote no line after its first iteration for over four minutes |
 
 ## Not checked
 
