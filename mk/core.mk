@@ -95,6 +95,7 @@ core-timing: core-timing-seed-$(CORE_SEED)
 core-timing-seeds: $(CORE_SEEDS:%=core-timing-seed-%)
 
 core-timing-seed-%: $(CORE_TIMING)/req_core.json
+	rm -f $(CORE_TIMING)/routed_$*.json
 	KT_DOMAIN_LATTICE=$(CORE_LATTICE) flow/pnr_watch.sh $(CORE_TIMING)/nextpnr_$*.log $(CORE_STALL) \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json $(CORE_TIMING)/req_core.json \
 	  --threads $(CORE_THREADS) --seed $* --pre-pack tb/unit/core/req_core_clocks.py \

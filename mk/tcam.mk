@@ -178,6 +178,7 @@ $(TCAM_BUILD)/tracker/tracker.json: $(TCAM_COMMON) $(TCAM_RTL)
 
 tcam-tracker-timing: $(TCAM_BUILD)/tracker/tracker.json
 	@for seed in $(TCAM_TRACKER_SEEDS); do \
+	  rm -f $(TCAM_BUILD)/tracker/routed_$$seed.json; \
 	  KT_DOMAIN_LATTICE=$(TCAM_LATTICE) flow/pnr_watch.sh $(TCAM_BUILD)/tracker/pnr_$$seed.log $(TCAM_STALL) \
 	    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --freq $(TCAM_OOC_FREQ) \
 	    --threads $(TCAM_THREADS) --seed $$seed --json $< \
