@@ -216,10 +216,10 @@ before placement:
 RuntimeError: zones: alloc_ooc_zone0 (2, 49, 21, 75) holds 2835 TRELLIS_COMB cells in 4000 sites, over the limit of 65%; ...
 ```
 
-The runs are of commit c62001c, whose RTL is that of e82b3af, with `--threads 1` and three seeds side by side.
-The HeAP rows are of 492e7e3, which adds only the choice of placer to the targets. Each HeAP seed gave the same
-figures in a second run through a script with the same nextpnr arguments. The static seeds gave the same figures again on c003c87, which
-removes a stale routed netlist before each run.
+The runs are of commit c62001c, whose RTL is that of e82b3af, with `--threads 1` and three seeds side by side. The
+HeAP rows are of 492e7e3, which adds only the choice of placer to the targets. Each HeAP seed gave the same figures
+in a second run through a script with the same nextpnr arguments. The static seeds gave the same figures again on
+c003c87, which removes a stale routed netlist before each run.
 
 ```
 make -f mk/core.mk -k -j3 core-timing-seeds                                            # static placer

@@ -280,10 +280,10 @@ copies:
 RuntimeError: zone table: tracker copies 0 and 1 share spine strip C31 upper without a listed reason; ...
 ```
 
-The runs are of commit c62001c (RTL of e82b3af), seeds 1 to 3 side by side at 133 MHz, `--threads 1`. The HeAP
-rows are of 492e7e3, which adds only the choice of placer to the targets. Each HeAP seed gave the same figures in
-a second run through a script with the same nextpnr arguments. The static seeds gave the same figures again on c003c87, which
-removes a stale routed netlist before each run.
+The runs are of commit c62001c (RTL of e82b3af), seeds 1 to 3 side by side at 133 MHz, `--threads 1`. The HeAP rows
+are of 492e7e3, which adds only the choice of placer to the targets. Each HeAP seed gave the same figures in a
+second run through a script with the same nextpnr arguments. The static seeds gave the same figures again on
+c003c87, which removes a stale routed netlist before each run.
 
 ```
 make -f mk/tcam.mk tcam-tracker-timing                                              # static placer
