@@ -62,12 +62,21 @@ Placement
 
 ``make pnr`` places with the static placer and three nextpnr regions, one per domain, each with an escape lattice
 (the first slice of one tile in every 3 by 3 square, open to every region) that keeps the annealing refinement from
-searching without end. ``flow/domain_legalise.py`` then moves every copy cell left outside its domain into its
-domain: pair by pair into free bels within 16 tiles where it can, else by a swap with the nearest slice it may take,
-after which the cells of no copy that the swap sent away go back to free bels within 12 tiles of their old place. ``flow/domain_refine.py`` anneals the legalised placement for wire length, swapping
-LUT and flip-flop pairs of the same copy within their domain and cells of no copy anywhere, under the control set
-rules of the tile and the slice, before routing. ``flow/domain_check.py`` checks the routed netlist. The placement
-pictures and the run figures are in ``runs/domains/``, with the domains shaded and the copies coloured.
+searching without end. The placer leaves about 6,500 to 7,000 LUT and flip-flop pairs of the copies outside their
+domain, most of them on lattice slices.
+
+``flow/domain_anneal.py`` then anneals the LUT and flip-flop pairs of the whole die. A pair of copy *k* that lies in
+domain *k* stays there, a pair left outside may only move into domain *k*, and pairs of no copy go anywhere, gaps
+included. Each stray costs a penalty that grows with every temperature step, so the strays are drawn in while the
+placement rearranges round them, and a last pass puts any that remain in the cheapest of a sample of sites in
+their domain. The cost also counts the routing demand of each bin of 3 by 3 tiles above 1.3 times the mean, the
+demand of a net being its half perimeter spread evenly over the bins of its box. A pair whose LUT and flip-flop
+belong to two copies first sends one of them to a free bel of its own domain nearby. Carry chains, LUT RAMs and
+the pairs that found no such bel are left to ``flow/domain_legalise.py``, which moves them whole into the nearest
+slices of their domain, about 400 cells. ``flow/domain_refine.py`` then anneals the pairs within their domains once
+more from a low start (5 tiles), under the same control set rules of the tile and the slice, before routing.
+``flow/domain_check.py`` checks the routed netlist. The placement pictures and the run figures are in
+``runs/domains/``, with the domains shaded and the copies coloured.
 
 Clock network exposure
 ----------------------

@@ -913,10 +913,10 @@ footprint by about half again, and the legalisation below has to do that spreadi
 Placement and legalisation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Two methods were tried on the same netlist, and the run records compare them:
+Three methods were tried on the same netlist, and the run records compare them:
 
 - The static placer with the three domain regions, followed by ``flow/domain_legalise.py`` for any copy cell left
-  outside its domain (``make pnr``). The annealing refinement that ends the static placer checks the region of the
+  outside its domain (``make pnr PNR_METHOD=greedy``). The annealing refinement that ends the static placer checks the region of the
   cell it moves but not of the cell it displaces, so a copy cell can land deep in a block of another domain, and
   its next move then searches a small window for a bel of its own region without end. With plain domain regions
   the refinement made no progress for over 30 minutes on either seed. Every region therefore also holds the first
@@ -932,6 +932,12 @@ Two methods were tried on the same netlist, and the run records compare them:
   its output feeds) in free bels of its domain within 16 tiles, and after a swap it returns the cells of no copy
   that went to the stray's old place to free bels within 12 tiles of the slice they left. Both keep a count of the
   free LUT bels of each domain and leave twice what the split cells of mixed slices need.
+- The static placer with the regions, followed by an annealing legalisation of LUT and flip-flop pairs
+  (``flow/domain_anneal.py``, ``make pnr``). A stray pair may only move into its own domain, under a penalty that
+  grows with each temperature step, and a pair already inside stays inside, so the strays come in while the
+  placement rearranges round them rather than by the nearest free slice. The cost adds the routing demand of each
+  3 by 3 tile bin above 1.3 times the mean. ``flow/domain_legalise.py`` then moves only the carry chains, LUT RAMs
+  and split pairs that the anneal leaves, and a refinement from a low temperature follows.
 
 ``flow/domain_check.py`` runs on every routed netlist. It fails unless every copy cell lies in its own domain and no
 two tiles holding different copies of one unit have fewer than 2 tiles between them, and its self-test moves one
