@@ -640,7 +640,8 @@ records of the per-unit zones. Findings D1 to D5.
      - A checkerboard of blocks, block (*b*, *c*) in domain (*b* + *c*) mod 3, block columns on the tap ranges,
        so all three domains meet at every block corner. Each voted loop is budgeted from a route of 3 tiles in X
        and 3 in Y.
-     - ``make voted-paths`` on the routed domain seeds (``runs/domains/``).
+     - ``make voted-paths`` on the routed domain seeds of 49ddbd7 (``runs/domains/``): the allocators, the packer
+       and the tag tracker exceed their periods (13.0 to 17.6 ns), mostly on routing inside one copy; open.
    * - D2
      - The domain fill is a die average, and a unit stacked by the solve overflows its domain locally: copy *k*
        needs about 100% of its domain's sites in its footprint.
@@ -648,11 +649,12 @@ records of the per-unit zones. Findings D1 to D5.
      - The 65% rule per domain on the packed netlist (``make domain-fill``), and per domain in windows of 3 by 3
        blocks over each big unit's unzoned footprint (``flow/domains.py --placed``), which shows the spread the
        legalisation has to make. Both methods were tried on one netlist: the static placer with the domain
-       regions, and an unzoned placement followed by the project's swap legalisation. The legaliser now places
-       stray slices pair by pair in free bels of their domain and returns displaced cells of no copy, and an
-       annealing refinement of LUT and flip-flop pairs within their domains follows it.
-     - ``runs/domains/``: fill and window figures, wire length by class of net before and after each step,
-       congestion maps, and routing progress of each method; no domain layout of the final RTL has routed.
+       regions, and an unzoned placement followed by the project's swap legalisation. ``make pnr`` now draws the
+       strays into their domains with an annealing legalisation of LUT and flip-flop pairs that also weighs the
+       routing demand of each 3 by 3 tile bin, and leaves only carry chains and LUT RAMs to the legaliser.
+     - ``runs/domains/``: fill and window figures, wire length by class of net, bin demand of each method, and
+       routing progress; ``make pnr`` seeds 2 and 3 of 49ddbd7 route with the domain check passing, and miss
+       core_clk and tcam_clk.
    * - D3
      - A sweep on busy flag and generation releases live contexts, since at the reference load a context is
        reused about ten times per scrub pass.

@@ -9,8 +9,9 @@ RAM carries SECDED and a scrubber.
 
 Release 1.0, RTL of commit e82b3af: the function, protection, start-up and hand-off documents of release 1.0 are
 built and pass their tests, full-length runs, upset campaigns and models, and without domains the whole design
-meets every clock with hold on two seeds. The domain floorplan with every clock met is open: no domain layout of
-this RTL has routed, so release 1.0 is not reached as a flight image. The status and the known issues below give
+meets every clock with hold on two seeds. On the domain floorplan the release netlist now routes, with every copy
+in its own domain, hold met and every crossing within its bound, but core_clk reaches at best 56.72 MHz of 75
+and tcam_clk 73.71 MHz of 100, so release 1.0 is not reached as a flight image. The status and the known issues below give
 each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
@@ -40,7 +41,7 @@ Targets run outside CI:
 
 | target | what it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design on the domain checkerboard (static placer with the three domain regions and their escape lattice, `flow/domain_legalise.py`, the annealing refinement `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=swap` places without the regions and leaves the move to the legaliser, `PNR_METHOD=unzoned` places without domains, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
+| `make pnr SEED=n` | place and route of the whole design on the domain checkerboard (static placer with the three domain regions and their escape lattice, the annealing legalisation with the routing demand term `flow/domain_anneal.py`, `flow/domain_legalise.py` for carry chains and LUT RAMs, the refinement `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=greedy` is the earlier flow (every stray to the legaliser), `PNR_METHOD=swap` places without the regions and leaves the move to the legaliser, `PNR_METHOD=unzoned` places without domains, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
 | `make domain-fill` | fill of every domain on the packed netlist against the 65% rule; `python3 flow/domains.py --placed RUN/routed.json` adds the window fill over each big unit |
 | `make clock-exposure RUN=dir` | clock network configuration bits whose upset stops two copies of a unit, per clock (`flow/clock_exposure.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side and one table of all four |
@@ -83,8 +84,9 @@ multiplexer, the alarm compare per count, the allocator's sweep interval registe
 that reruns the transmit gearbox sequence, and simulation start values for the four-state run. `make synth` of
 e82b3af writes the same netlist as 8c676d4, byte for byte, so the place and route runs of 8c676d4 stand for it.
 Without domains, seeds 1 and 2 meet every clock with hold, every voted path and every routed crossing. On the domain
-checkerboard the four seeds of 8c676d4 had not routed when the session ended (see the known issues). The committed
-seed of `make pnr` is seed 1. Every figure names the run and the commit it comes from.
+checkerboard the place and route flow of 49ddbd7 routes the same netlist with every copy in its domain, hold met and
+every routed crossing within its bound, and misses core_clk, tcam_clk and most link clocks (see the known issues).
+The committed seed of `make pnr` is seed 1. Every figure names the run and the commit it comes from.
 
 | item | state | source |
 |---|---|---|
@@ -103,7 +105,8 @@ seed of `make pnr` is seed 1. Every figure names the run and the commit it comes
 | Line coverage of the RTL by the short suite | no valid figure: in the coverage build 52 of the 57 short tests fail (5 pass, 1 known miss), so `tb-coverage` now stops before its figure; the 92.8% and 92.9% recorded before came from such failing runs | `make -f mk/tb.mk tb-coverage` on f914684 (RTL of 8c676d4), `runs/release_sim/` |
 | Packer model at the reference load | 0.074% BUSY over three 20 ms runs with the admission wait (0.107% without), worst wait 807 ns | `runs/packer_busy/`, commit 89459f2 |
 | Place and route without domains, final RTL | seeds 1 / 2: core_clk 86.70 / 78.76 MHz of 75, tcam_clk 104.85 / 106.84 of 100, receive A 141.26 / 133.85 and B 128.11 / 148.13 of 125, transmit A 140.23 / 132.89 and B 125.71 / 133.99 of 125, hold 0; 91.5% of the LUT sites used; every voted path within its period and every routed crossing within its bound on both seeds | `make pnr PNR_METHOD=unzoned` on 8c676d4, `runs/full_final/` |
-| Place and route on the domain checkerboard, final RTL | no seed routed in the session: router1 had 65,851 to 125,499 of about 303,300 arcs left when the session ended; wire length after the refinement 758,829 to 824,780 against 424,990 / 434,917 unzoned | `make pnr SEED=1..4` on the netlist of 8c676d4, `runs/domains/` |
+| Place and route on the domain checkerboard, final RTL | `make pnr` seeds 2 / 3: routed in 4,680 / 6,635 s, domain check passes, hold 0, 165 of 165 routed crossings met; core_clk 56.55 / 56.31 MHz of 75, tcam_clk 65.53 / 61.64 of 100, receive A 109.39 / 93.84 and B 113.44 / 114.00, transmit A 110.64 / 133.46 and B 121.79 / 129.28 of 125; the voted loops of both allocators, the packer and the tag tracker over their period. Seeds 1 and 4 were still routing at this commit (13,702 and 31,419 of about 303,300 arcs left after 7,989 and 6,924 s). Best of the variants: core_clk 56.72, tcam_clk 73.71 MHz (annealing legalisation without the demand term, seed 3). Wire length 672,747 to 695,888 against 424,990 / 434,917 unzoned | `make pnr` on 49ddbd7 (netlist of e82b3af), `runs/domains/` |
+| Earlier domain flow, final RTL | greedy legaliser and refinement: wire length 758,829 to 824,780; none of the four seeds of 8c676d4 routed in 1.7 to 2.4 hours; seed 3 run again had  28,988 arcs left after 10,942 s of router1 | `make pnr PNR_METHOD=greedy`, `runs/domains/` |
 | Domain placement methods on the netlist of 7de3ef5 | static placer with plain domain regions and HeAP with them: the refinement stalls; unzoned placement then the swap legaliser: 35,257 to 36,898 copy cells moved 14.9 to 16.1 tiles, router1 left 210,426 to 233,361 of 270,100 arcs after 2,038 to 3,342 s; static placer with regions and an escape lattice: wire length 468,884 after refinement against 375,604 unzoned, router1 still had 83,304 of 270,112 arcs left after 5,842 s | `runs/domains/` |
 | Clock network exposure | per clock, the configuration bits whose upset stops two copies of a unit: core_clk 207 with domains against 192 with the per-unit zones, tcam_clk 197 against 177, most of them the PLL's own; the domains remove every tap bit | `make clock-exposure` on unzoned placements of 7de3ef5 (`runs/clock_exposure/`) |
 | Out of context | on the domain checkerboard, seeds 1 / 2 / 3: request core core_clk 66.57 / 63.90 / 65.84 MHz against 100 (79.90 / 86.23 / 79.28 with HeAP), tcam_clk 142.05 / 139.70 / 145.79 against 133 (127.65 on HeAP seed 3); tag tracker 94.98 / 92.27 / 87.04 MHz against 133 (95.00 / 99.38 / 89.43 with HeAP); every copy cell in its own domain after routing. Without domains: request core 99.75 / 94.65 / 95.16 MHz, tag tracker 124.13 / 118.18 / 125.68 MHz, allocator alone 99.70 MHz (seed 1). From the timing round: TCAM unit 93.83 MHz against 133, link receiver 154.92 MHz against 167, link manager 127.80 MHz against 100 (520cd3e) | `core-timing-seeds`, `core-timing-alloc` and `tcam-tracker-timing` on c62001c (HeAP on 492e7e3), RTL of e82b3af (`runs/core_ooc/`, `runs/tcam_ooc/`); the timing round's figures are not recorded in `runs/` |
@@ -114,19 +117,20 @@ seed of `make pnr` is seed 1. Every figure names the run and the commit it comes
 
 ## Known issues
 
-- The domain layout of the final RTL has not routed, so the requirement that the copies sit in separate regions with
-  every clock met is open, and no clock, voted path or routed crossing figure of the domain layout exists. On the four seeds of the release netlist router1 still had 65,851 to 125,499 of about 303,300 arcs
-  left after 1.7 to 2.4 hours when the session ended (best: seed 3, 65,851 arcs), with a refined wire length
-  of 758,829 to 824,780 against 424,990 and 434,917 for the unzoned seeds (`runs/domains/`).
-  Methods tried on this floorplan: plain regions (the refinement stalls), the swap legaliser alone, regions with the
-  escape lattice and the legaliser, and that with the annealing refinement of LUT and flip-flop pairs
-  (`flow/domain_refine.py`) and the legaliser's pair placement. The cause, measured on seed 1 of f951c1b
-  (`runs/domains/`): the regions alone raise the wire length from 386,560 to 536,637 tiles, most of it in the nets
-  between the copies of a unit (each copy's voted state drives the voters of all three copies), and legalising the
-  4,268 slices that the placer leaves outside their domain raises it to 861,358 to 978,465; the refinement takes
-  back about a quarter. The domain layout uses twice the length-6 wires of the unzoned one, concentrated in one hot
-  region around the big units, on a device whose LUT sites are 91.5% used. Next to try: legalisation inside the
-  annealer from the placer's own result, with a congestion term.
+- The domain layout of the final RTL misses its clocks, so the requirement that the copies sit in separate regions
+  with every clock met is open. Best figures: core_clk 56.72 MHz against 75 and tcam_clk 73.71 MHz against 100
+  (seed 3, annealing legalisation without the demand term); `make pnr` seeds 2 and 3 reach 56.55 / 56.31 and
+  65.53 / 61.64 MHz, and every link clock misses on some seed (93.84 to 133.46 MHz against 125). Hold, the domain
+  check and every routed crossing pass. Three methods have now routed or been run to the end of a session on this
+  floorplan: the greedy legaliser with the melted refinement (no seed routed; wire length 758,829 to 824,780), the
+  annealing legalisation without the demand term (routed, seed 3), and with it (`make pnr`, seeds 2 and 3 routed,
+  seeds 1 and 4 still routing), besides HeAP and router2, which were stopped (`runs/domains/`). The limit is routing delay:
+  the worst core_clk path of seed 2 has 1.92 ns of logic and 15.77 ns of routing against 2.33 and 9.20 ns unzoned,
+  because a copy of a big unit spreads over several blocks of its domain, which meet only at their corners, so
+  its own next-state paths cross the blocks of the other domains; the out-of-context runs show the same. The
+  anneals that legalise the layout weigh wire length and routing demand but not timing, since nextpnr 0.11.1 gives
+  a Python hook no criticality. A timing-driven refinement, a voted state with fewer bits crossing between copies,
+  or fewer LUTs in the allocator and packer loops are what remain to try.
 - Without domains the final RTL meets every clock, but thinly in places: link B's transmit and receive clocks on
   seed 1 (125.71 and 128.11 MHz of 125) and core_clk on seed 2 (78.76 of 75). A registered packer answer in each
   allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed

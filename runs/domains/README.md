@@ -223,3 +223,112 @@ routed netlist, the clocks, hold, voted paths and routed crossings of the domain
 committed seed do not exist for this RTL. The legaliser moved 16,393 to 18,666 cells by 11.2 to 13.1 tiles, about
 as many as before its change, because a netlist 91.5% full leaves the domains almost no free LUT bels (the count of
 spare LUT bels is below the reserve on every seed, so the pair placement took only a few hundred slices).
+
+## Annealing legalisation with the demand term
+
+The greedy legaliser above moves 16,000 to 18,700 cells by 11 to 13 tiles, and the refinement after it starts from
+a temperature sampled from the mean uphill step of its moves, which melts the placement: on seed 3 of the release
+netlist its first step accepts 29% of the moves and raises the cost from 980,324 to 1,284,673 before it cools to
+731,093. The refinement then has to find a new placement rather than mend the old one.
+
+`flow/domain_anneal.py` runs the same optimiser in a legalising mode on the placer's own result, before the
+legaliser. A pair of copy k that lies in domain k stays there, a pair left outside (6,452 to 7,432 pairs, most of
+them on lattice slices) may only move into domain k, and pairs of no copy go anywhere. Every stray costs a penalty
+that starts at one mean uphill step and grows by 15% per temperature step, and a last pass puts any stray that is
+left in the cheapest of 64 sampled sites of its domain. A pair whose LUT and flip-flop belong to two copies (265 to
+317 per seed) first sends one of them to a free bel of its own domain nearby. The cost also counts the routing
+demand of each bin of 3 by 3 tiles above 1.3 times the mean, the demand of a net being its half perimeter plus two
+spread evenly over the bins of its box (nets of up to 64 pins and 100 bins). The legaliser is left with the carry
+chains, LUT RAMs and split pairs, 385 to 568 cells moved by about 8 tiles, and the refinement after it starts at 5
+tiles. Both anneals take twice to two and a half times the moves per step of the earlier refinement.
+
+The demand figure is set against the unzoned placement of seed 1 (`runs/full_final/`), which router1 routes in
+501 s: no 3 by 3 bin holds a demand above 977 there. Measured with the same formula on the placement that router1
+was given (placement dumps of the runs below, nets of up to 64 pins, same netlist):
+
+| placement | seed | half perimeter | mean bin demand | 99th percentile | worst bin | bins above 1,000 |
+|---|---|---|---|---|---|---|
+| unzoned | 1 | 413,290 | 468 | 763 | 977 | 0 |
+| static placer with the regions, strays left in place | 3 | 614,389 | 601 | 1,152 | 1,363 | 45 |
+| greedy legaliser and melted refinement | 3 | 743,131 | 672 | 1,309 | 1,577 | 124 |
+| greedy legaliser and melted refinement | 1 | 764,712 | 673 | 1,205 | 1,456 | 105 |
+| annealing legalisation without the demand term | 3 | 657,937 | 630 | 1,239 | 1,465 | 100 |
+| annealing legalisation with the demand term, melted refinement | 1 | 686,758 | 613 | 960 | 1,115 | 7 |
+| same, with twice and a half the moves | 3 | 662,974 | 589 | 920 | 1,017 | 1 |
+| `make pnr` (demand term, refinement from 5 tiles) | 1 | 657,193 | 599 | 946 | 1,052 | 4 |
+| `make pnr` | 2 | 679,246 | 608 | 965 | 1,042 | 5 |
+| `make pnr` | 3 | 672,451 | 591 | 932 | 1,028 | 3 |
+| `make pnr` | 4 | 680,467 | 603 | 976 | 1,057 | 10 |
+
+The demand term costs 2% of wire length and takes the worst bins down to the unzoned figure. The total demand
+stays about 30% above the unzoned one, because a copy spreads over the blocks of its own domain, which meet only at
+their corners.
+
+Standalone runs of the optimiser on the files that the hooks wrote (`build/domain_refine UNITS MOVES`, seed 3)
+give the start temperatures: on the annealed and legalised placement (806,890) a start at 1, 3 and 5 tiles ends
+at 701,571, 692,336 and 688,369 against 726,971 from the sampled start, while on the greedy legaliser's output
+(980,324) a start at 3 tiles ends at 746,594 against 731,093 sampled, so only the greedy output needs the melt. A
+cold legalising anneal, with the penalty growing from 0.5 to 2 tiles, leaves most strays to the last pass and ends
+at 860,618 to 886,535.
+
+## Routed domain layouts
+
+`make pnr SEED=2 PNR_THREADS=2` and `SEED=4` on commit 49ddbd7, whose netlist is that of e82b3af and 8c676d4.
+Seeds 1 and 3 took the static placer's result of the same command from a placement dump and ran the same hooks
+with the same options (`PNR_METHOD=load`), since the static placer gives the same placement for the same seed and
+thread count (the dumps of seed 3 from two runs were identical). The variants ran the same way from the static
+placement of their seed. Up to ten router1 runs shared the 15 cores of the machine, so the times are long by an
+unknown factor. All clocks in MHz; core_clk 75, tcam_clk 100, the link clocks 125.
+
+| method | seed | wire length | routed in | core_clk | tcam_clk | rx A | rx B | tx A | tx B | hold | domain check | voted paths over their period | crossings met |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| `make pnr` | 1 | 672,747 | still routing: 13,702 arcs left at 7,989 s | | | | | | | | | | |
+| `make pnr` | 2 | 694,566 | 4,680 s | 56.55 | 65.53 | 109.39 | 113.44 | 110.64 | 121.79 | 0 | passes | 5 of 11 | 165 of 165 |
+| `make pnr` | 3 | 687,459 | 6,635 s | 56.31 | 61.64 | 93.84 | 114.00 | 133.46 | 129.28 | 0 | passes | 6 of 11 | 165 of 165 |
+| `make pnr` | 4 | 695,888 | still routing: 31,419 arcs left at 6,924 s | | | | | | | | | | |
+| annealing legalisation without the demand term | 3 | 673,076 | 6,877 s | 56.72 | 73.71 | 111.19 | 119.19 | 117.97 | 121.64 | 0 | passes | 6 of 11 | 165 of 165 |
+| same with the demand term and two and a half times the moves | 3 | 678,105 | 4,179 s | 50.73 | 67.39 | 99.93 | 119.46 | 129.53 | 122.70 | 0 | passes | 6 of 11 | 165 of 165 |
+| unzoned (`runs/full_final/`) | 1 / 2 | 424,990 / 434,917 (nextpnr) | 501 / 615 s | 86.70 / 78.76 | 104.85 / 106.84 | 141.26 / 133.85 | 128.11 / 148.13 | 140.23 / 132.89 | 125.71 / 133.99 | 0 | fails by design | 0 | 165 of 165 |
+
+Router1, arcs left of about 303,300 against routing time:
+
+| routing time | greedy, seed 3 | greedy, seed 1 | no demand term, seed 3 | demand term, melted refinement, seed 1 | `make pnr` 1 | `make pnr` 2 | `make pnr` 3 | `make pnr` 4 | longer anneal, seed 3 |
+|---|---|---|---|---|---|---|---|---|---|
+| 600 s | 181,409 | 205,414 | 153,154 | 165,942 | 143,666 | 118,862 | 138,224 | 156,395 | 112,018 |
+| 1,200 s | 146,567 | 172,931 | 107,307 | 128,500 | 95,830 | 76,833 | 94,923 | 109,848 | 72,473 |
+| 2,400 s | 111,633 | 142,731 | 69,252 | 92,196 | 57,134 | 41,317 | 56,184 | 74,466 | 37,944 |
+| 3,600 s | 94,022 | 124,714 | 40,474 | 68,064 | 40,876 | 21,262 | 32,587 | 54,019 | 16,229 |
+| 6,000 s | 66,360 | stopped at 4,839 s (109,692) | 11,282 | 43,618 | 22,987 | routed | 10,972 | 36,443 | routed |
+| end | 28,988 at 10,942 s | | routed | 24,474 at 9,780 s | 13,702 at 7,989 s | 4,680 s | 6,635 s | 31,419 at 6,924 s | 4,179 s |
+
+A domain layout of the release netlist now routes, every copy cell in its domain and no two copies closer than the
+gap, with hold met and every routed crossing within its bound, but no clock of the core or the TCAM side comes
+near its target. The best figures are core_clk 56.72 MHz (seed 3 without the demand term) against 75 and
+tcam_clk 73.71 MHz (same run) against 100, and each link clock misses on some seed. The voted loops of both
+allocators (15.8 to 17.6 ns), the packer (13.4 to 15.3 ns) and the tag tracker (13.0 to 14.7 ns, period 10 ns)
+exceed their periods.
+
+The cause is routing delay. The worst core_clk path of seed 2 has 1.92 ns of logic and 15.77 ns of routing, the
+worst tcam_clk path 1.29 ns and 13.97 ns, where the unzoned seed 1 has 2.33 and 9.20 ns, and 1.92 and 7.62 ns. A
+copy of a big unit spreads over several blocks of its domain, which meet only at their corners, so its own
+next-state paths cross blocks of the other two domains, as the out-of-context runs show at a smaller scale
+(`runs/core_ooc/`). None of the anneals weighs timing: nextpnr 0.11.1 gives a Python hook no criticality (its
+timing result holds only the clock frequencies), so the pair moves undo the static placer's timing-driven
+placement. The static placer with the regions and the lattice alone reaches 619,688 to 641,910 on seeds 1 to 4 (strays left in place).
+
+Variants that were stopped: HeAP with the regions and the lattice, then the same hooks (seed 1, wire length
+651,022): 182,569 arcs left at 600 s, behind every static start, stopped at 1,028 s. Router2 on 4 threads on the
+greedy placement of seed 3 and on the demand-term placement of seed 1 brought the overused wires down to 47,436 and
+40,356 at its sixth and seventh iteration and then up again every iteration, and both were stopped. The first runs
+of the legalising mode failed: one moved a flip-flop into the pair of a carry cell, whose data input router1 could
+not reach ("Failed to find a route for arc 0 of net g_link[0].u_link_tx.u_fabric.bad_snapshot_TRELLIS_FF_Q_DI"),
+and the split of mixed pairs now leaves every pair with a carry, LUT RAM or DI partner cell to the legaliser.
+
+Routed placement of seed 2, domains shaded and copies coloured as above. The copies fill their blocks over the
+upper two thirds of the die, and the cells of no copy (grey) take the gaps and most of the lower rows.
+
+![routed domain placement, seed 2](placement_domains_seed2_49ddbd7.png)
+
+Not done: a timing-driven refinement (it would need the criticalities computed in the hook), a bitstream of the
+committed seed, and the clock network exposure count on a routed domain layout (`make clock-exposure` was last run
+on unzoned placements).
