@@ -62,8 +62,8 @@ Placement
 
 ``make pnr`` places with the static placer and three nextpnr regions, one per domain, each with an escape lattice
 (the first slice of one tile in every 3 by 3 square, open to every region) that keeps the annealing refinement from
-searching without end. The placer leaves about 6,500 to 7,000 LUT and flip-flop pairs of the copies outside their
-domain, most of them on lattice slices.
+searching without end. On seeds 1 to 4 the placer leaves 6,452 to 7,432 LUT and flip-flop pairs of the copies
+outside their domain, most of them on lattice slices.
 
 ``flow/domain_anneal.py`` then anneals the LUT and flip-flop pairs of the whole die. A pair of copy *k* that lies in
 domain *k* stays there, a pair left outside may only move into domain *k*, and pairs of no copy go anywhere, gaps
@@ -73,7 +73,7 @@ their domain. The cost also counts the routing demand of each bin of 3 by 3 tile
 demand of a net being its half perimeter spread evenly over the bins of its box. A pair whose LUT and flip-flop
 belong to two copies first sends one of them to a free bel of its own domain nearby. Carry chains, LUT RAMs and
 the pairs that found no such bel are left to ``flow/domain_legalise.py``, which moves them whole into the nearest
-slices of their domain, about 400 cells. ``flow/domain_refine.py`` then anneals the pairs within their domains once
+slices of their domain, 385 to 568 cells on seeds 1 to 4. ``flow/domain_refine.py`` then anneals the pairs within their domains once
 more from a low start (5 tiles), under the same control set rules of the tile and the slice, before routing.
 ``flow/domain_check.py`` checks the routed netlist. The placement pictures and the run figures are in
 ``runs/domains/``, with the domains shaded and the copies coloured.

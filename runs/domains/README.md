@@ -185,7 +185,7 @@ placement in about 7 minutes.
 
 ## Release seeds of 8c676d4
 
-`make pnr SEED=n PNR_THREADS=2` for seeds 1 to 4 on the netlist of 8c676d4 (identical to that of e82b3af): static
+`make pnr SEED=n PNR_THREADS=2` (the flow that is now `PNR_METHOD=greedy`) for seeds 1 to 4 on the netlist of 8c676d4 (identical to that of e82b3af): static
 placer with the domain regions and the escape lattice, the legaliser with the pair placement and the return of
 cells of no copy, the refinement of pairs, router1, side by side with the unzoned seeds 1 and 2 and the release
 simulations on a shared machine. Seeds 3 and 4 first stopped in the legaliser, where a cell split from a mixed slice
