@@ -333,5 +333,13 @@ stopped. This is the stall that the lattice is there to avoid.
   so each copy spreads over 5 to 10 blocks and uses few of their sites. How a copy is placed when its domain is
   63% to 64% full, as in the device, these runs do not show.
 - The allocator alone was not run on the domains, nor on seeds 2 and 3.
-- No change to the RTL was made or tried. Shorter paths inside each allocator copy, and blocks large enough to hold
-  a whole copy, were not tried.
+- No change to the RTL was made or tried. Shorter paths inside each allocator copy were not tried.
+
+## Taller blocks
+
+Blocks of 18 and 20 logic rows instead of 9 (`KT_DOMAIN_ROWS=18` and `20`, seeds 1 and 2, static placer, the flow
+of c62001c on the RTL of e82b3af) hold a larger part of each copy, and the device fill with them is 58.1% to 59.2%
+per domain at 18 rows (`python3 flow/domains.py --rows 18`). The request core does not gain from them: core_clk
+47.93 / 60.02 MHz at 18 rows and 51.82 / 63.46 MHz at 20 rows, against 66.57 / 63.90 MHz at 9 rows, and tcam_clk
+148.43 / 136.07 and 144.30 / 130.87 MHz, the last below 133. The domain check of these runs was not repeated with the taller rows, so they only show the timing.
+The device keeps its 9-row blocks.
