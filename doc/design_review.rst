@@ -653,7 +653,7 @@ records of the per-unit zones. Findings D1 to D5.
        strays into their domains with an annealing legalisation of LUT and flip-flop pairs that also weighs the
        routing demand of each 3 by 3 tile bin, and leaves only carry chains and LUT RAMs to the legaliser.
      - ``runs/domains/``: fill and window figures, wire length by class of net, bin demand of each method, and
-       routing progress; ``make pnr`` seeds 2 and 3 of 49ddbd7 route with the domain check passing, and miss
+       routing progress; ``make pnr`` seeds 1 to 4 of 49ddbd7 route with the domain check passing, and miss
        core_clk and tcam_clk.
    * - D3
      - A sweep on busy flag and generation releases live contexts, since at the reference load a context is

@@ -10,7 +10,7 @@ RAM carries SECDED and a scrubber.
 Release 1.0, RTL of commit e82b3af: the function, protection, start-up and hand-off documents of release 1.0 are
 built and pass their tests, full-length runs, upset campaigns and models, and without domains the whole design
 meets every clock with hold on two seeds. On the domain floorplan the release netlist now routes, with every copy
-in its own domain, hold met and every crossing within its bound, but core_clk reaches at best 56.72 MHz of 75
+in its own domain, hold met and every crossing within its bound, but core_clk reaches at best 58.61 MHz of 75
 and tcam_clk 73.71 MHz of 100, so release 1.0 is not reached as a flight image. The status and the known issues below give
 each figure with its run and commit.
 
@@ -105,7 +105,7 @@ The committed seed of `make pnr` is seed 1. Every figure names the run and the c
 | Line coverage of the RTL by the short suite | no valid figure: in the coverage build 52 of the 57 short tests fail (5 pass, 1 known miss), so `tb-coverage` now stops before its figure; the 92.8% and 92.9% recorded before came from such failing runs | `make -f mk/tb.mk tb-coverage` on f914684 (RTL of 8c676d4), `runs/release_sim/` |
 | Packer model at the reference load | 0.074% BUSY over three 20 ms runs with the admission wait (0.107% without), worst wait 807 ns | `runs/packer_busy/`, commit 89459f2 |
 | Place and route without domains, final RTL | seeds 1 / 2: core_clk 86.70 / 78.76 MHz of 75, tcam_clk 104.85 / 106.84 of 100, receive A 141.26 / 133.85 and B 128.11 / 148.13 of 125, transmit A 140.23 / 132.89 and B 125.71 / 133.99 of 125, hold 0; 91.5% of the LUT sites used; every voted path within its period and every routed crossing within its bound on both seeds | `make pnr PNR_METHOD=unzoned` on 8c676d4, `runs/full_final/` |
-| Place and route on the domain checkerboard, final RTL | `make pnr` seeds 2 / 3: routed in 4,680 / 6,635 s, domain check passes, hold 0, 165 of 165 routed crossings met; core_clk 56.55 / 56.31 MHz of 75, tcam_clk 65.53 / 61.64 of 100, receive A 109.39 / 93.84 and B 113.44 / 114.00, transmit A 110.64 / 133.46 and B 121.79 / 129.28 of 125; the voted loops of both allocators, the packer and the tag tracker over their period. Seeds 1 and 4 were still routing at this commit (13,702 and 31,419 of about 303,300 arcs left after 7,989 and 6,924 s). Best of the variants: core_clk 56.72, tcam_clk 73.71 MHz (annealing legalisation without the demand term, seed 3). Wire length 672,747 to 695,888 against 424,990 / 434,917 unzoned | `make pnr` on 49ddbd7 (netlist of e82b3af), `runs/domains/` |
+| Place and route on the domain checkerboard, final RTL | `make pnr` seeds 1 / 2 / 3 / 4: routed in 11,808 / 4,680 / 6,635 / 14,844 s, domain check passes, hold 0, 165 of 165 routed crossings met on all four; core_clk 58.61 / 56.55 / 56.31 / 56.79 MHz of 75, tcam_clk 57.01 / 65.53 / 61.64 / 64.03 of 100, receive A 122.23 / 109.39 / 93.84 / 98.97 and B 99.56 / 113.44 / 114.00 / 108.68, transmit A 124.33 / 110.64 / 133.46 / 117.58 and B 119.20 / 121.79 / 129.28 / 113.88 of 125; the voted loops of both allocators and the tag tracker over their period on every seed. Best variant: core_clk 56.72, tcam_clk 73.71 MHz (annealing legalisation without the demand term, seed 3). Wire length 672,747 to 695,888 against 424,990 / 434,917 unzoned | `make pnr` on 49ddbd7 (netlist of e82b3af), `runs/domains/` |
 | Earlier domain flow, final RTL | greedy legaliser and refinement: wire length 758,829 to 824,780; none of the four seeds of 8c676d4 routed in 1.7 to 2.4 hours; seed 3 run again had  28,988 arcs left after 10,942 s of router1 | `make pnr PNR_METHOD=greedy`, `runs/domains/` |
 | Domain placement methods on the netlist of 7de3ef5 | static placer with plain domain regions and HeAP with them: the refinement stalls; unzoned placement then the swap legaliser: 35,257 to 36,898 copy cells moved 14.9 to 16.1 tiles, router1 left 210,426 to 233,361 of 270,100 arcs after 2,038 to 3,342 s; static placer with regions and an escape lattice: wire length 468,884 after refinement against 375,604 unzoned, router1 still had 83,304 of 270,112 arcs left after 5,842 s | `runs/domains/` |
 | Clock network exposure | per clock, the configuration bits whose upset stops two copies of a unit: core_clk 207 with domains against 192 with the per-unit zones, tcam_clk 197 against 177, most of them the PLL's own; the domains remove every tap bit | `make clock-exposure` on unzoned placements of 7de3ef5 (`runs/clock_exposure/`) |
@@ -118,13 +118,13 @@ The committed seed of `make pnr` is seed 1. Every figure names the run and the c
 ## Known issues
 
 - The domain layout of the final RTL misses its clocks, so the requirement that the copies sit in separate regions
-  with every clock met is open. Best figures: core_clk 56.72 MHz against 75 and tcam_clk 73.71 MHz against 100
-  (seed 3, annealing legalisation without the demand term); `make pnr` seeds 2 and 3 reach 56.55 / 56.31 and
-  65.53 / 61.64 MHz, and every link clock misses on some seed (93.84 to 133.46 MHz against 125). Hold, the domain
+  with every clock met is open. Best figures: core_clk 58.61 MHz against 75 and tcam_clk 73.71 MHz against 100
+  (`make pnr` seed 1, and seed 3 of the annealing legalisation without the demand term); `make pnr` seeds 1 to 4
+  reach 56.31 to 58.61 and 57.01 to 65.53 MHz, and every link clock misses on some seed (93.84 to 133.46 MHz
+  against 125). Hold, the domain
   check and every routed crossing pass. Three methods have now routed or been run to the end of a session on this
   floorplan: the greedy legaliser with the melted refinement (no seed routed; wire length 758,829 to 824,780), the
-  annealing legalisation without the demand term (routed, seed 3), and with it (`make pnr`, seeds 2 and 3 routed,
-  seeds 1 and 4 still routing), besides HeAP and router2, which were stopped (`runs/domains/`). The limit is routing delay:
+  annealing legalisation without the demand term (routed, seed 3), and with it (`make pnr`, all four seeds routed), besides HeAP and router2, which were stopped (`runs/domains/`). The limit is routing delay:
   the worst core_clk path of seed 2 has 1.92 ns of logic and 15.77 ns of routing against 2.33 and 9.20 ns unzoned,
   because a copy of a big unit spreads over several blocks of its domain, which meet only at their corners, so
   its own next-state paths cross the blocks of the other domains; the out-of-context runs show the same. The

@@ -282,10 +282,10 @@ unknown factor. All clocks in MHz; core_clk 75, tcam_clk 100, the link clocks 12
 
 | method | seed | wire length | routed in | core_clk | tcam_clk | rx A | rx B | tx A | tx B | hold | domain check | voted paths over their period | crossings met |
 |---|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| `make pnr` | 1 | 672,747 | still routing: 13,702 arcs left at 7,989 s | | | | | | | | | | |
+| `make pnr` | 1 | 672,747 | 11,808 s | 58.61 | 57.01 | 122.23 | 99.56 | 124.33 | 119.20 | 0 | passes | 4 of 11 | 165 of 165 |
 | `make pnr` | 2 | 694,566 | 4,680 s | 56.55 | 65.53 | 109.39 | 113.44 | 110.64 | 121.79 | 0 | passes | 5 of 11 | 165 of 165 |
 | `make pnr` | 3 | 687,459 | 6,635 s | 56.31 | 61.64 | 93.84 | 114.00 | 133.46 | 129.28 | 0 | passes | 6 of 11 | 165 of 165 |
-| `make pnr` | 4 | 695,888 | still routing: 31,419 arcs left at 6,924 s | | | | | | | | | | |
+| `make pnr` | 4 | 695,888 | 14,844 s | 56.79 | 64.03 | 98.97 | 108.68 | 117.58 | 113.88 | 0 | passes | 4 of 11 | 165 of 165 |
 | annealing legalisation without the demand term | 3 | 673,076 | 6,877 s | 56.72 | 73.71 | 111.19 | 119.19 | 117.97 | 121.64 | 0 | passes | 6 of 11 | 165 of 165 |
 | same with the demand term and two and a half times the moves | 3 | 678,105 | 4,179 s | 50.73 | 67.39 | 99.93 | 119.46 | 129.53 | 122.70 | 0 | passes | 6 of 11 | 165 of 165 |
 | unzoned (`runs/full_final/`) | 1 / 2 | 424,990 / 434,917 (nextpnr) | 501 / 615 s | 86.70 / 78.76 | 104.85 / 106.84 | 141.26 / 133.85 | 128.11 / 148.13 | 140.23 / 132.89 | 125.71 / 133.99 | 0 | fails by design | 0 | 165 of 165 |
@@ -299,12 +299,12 @@ Router1, arcs left of about 303,300 against routing time:
 | 2,400 s | 111,633 | 142,731 | 69,252 | 92,196 | 57,134 | 41,317 | 56,184 | 74,466 | 37,944 |
 | 3,600 s | 94,022 | 124,714 | 40,474 | 68,064 | 40,876 | 21,262 | 32,587 | 54,019 | 16,229 |
 | 6,000 s | 66,360 | stopped at 4,839 s (109,692) | 11,282 | 43,618 | 22,987 | routed | 10,972 | 36,443 | routed |
-| end | 28,988 at 10,942 s | | routed | 24,474 at 9,780 s | 13,702 at 7,989 s | 4,680 s | 6,635 s | 31,419 at 6,924 s | 4,179 s |
+| end | 28,988 at 10,942 s | | routed | 24,474 at 9,780 s | 11,808 s | 4,680 s | 6,635 s | 14,844 s | 4,179 s |
 
 A domain layout of the release netlist now routes, every copy cell in its domain and no two copies closer than the
 gap, with hold met and every routed crossing within its bound, but no clock of the core or the TCAM side comes
-near its target. The best figures are core_clk 56.72 MHz (seed 3 without the demand term) against 75 and
-tcam_clk 73.71 MHz (same run) against 100, and each link clock misses on some seed. The voted loops of both
+near its target. The best figures are core_clk 58.61 MHz (`make pnr` seed 1) against 75 and tcam_clk 73.71 MHz
+(seed 3 without the demand term) against 100, and each link clock misses on some seed. The voted loops of both
 allocators (15.8 to 17.6 ns), the packer (13.4 to 15.3 ns) and the tag tracker (13.0 to 14.7 ns, period 10 ns)
 exceed their periods.
 
