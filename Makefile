@@ -134,9 +134,10 @@ PNR_BLOCK_INPUT = $(if $(filter checker,$(KT_DOMAIN_LAYOUT))$(filter unzoned,$(P
 
 $(PNR_DIR)/inputs.sha: $(PNR_NETLIST) $(PNR_BLOCK_INPUT) FORCE
 	@mkdir -p $(@D)
-	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(KT_DOMAIN_LAYOUT) $(KT_PLACER_REGIONS) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT) $(KT_ANNEAL_OPTIONS) / $(KT_REFINE_OPTIONS)"; sha256sum $(PNR_NETLIST) \
+	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(KT_DOMAIN_LAYOUT) $(KT_PLACER_REGIONS) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT) $(KT_ANNEAL_OPTIONS) / $(KT_REFINE_OPTIONS) anchors $(KT_ANCHOR_PAIRS)"; sha256sum $(PNR_NETLIST) \
 	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py \
-	  flow/domain_refine.py flow/domain_refine.cpp flow/domain_anneal.py flow/placement_load.py $(PNR_PLACEMENT) \
+	  flow/domain_refine.py flow/domain_refine.cpp flow/domain_anneal.py flow/placement_load.py flow/block_anchor.py \
+	  $(PNR_PLACEMENT) \
 	  $(if $(PNR_BLOCK_INPUT),$(KT_BLOCK_TABLE))) \
 	  | sha256sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -148,6 +149,8 @@ $(PNR_DIR)/unzoned.json: $(PNR_DIR)/inputs.sha
 # nextpnr exits 1 when a clock or hold check fails, after writing its results; that verdict is kept for the end of
 # the pnr target so the domain check and the reports still run.
 PNR_PLACE_domains  := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py
+PNR_PLACE_anchor   := --placer static --pre-place flow/domains.py --pre-place flow/block_anchor.py \
+                      --pre-route flow/domain_legalise.py
 PNR_PLACE_spread   := --placer static --pre-place flow/domains.py --pre-route flow/domain_legalise.py \
                       --pre-route flow/domain_refine.py
 PNR_PLACE_anneal   := --placer static --pre-place flow/domains.py --pre-route flow/domain_anneal.py \

@@ -200,3 +200,55 @@ The smaller copies route about twice as many arcs in the first 1,400 s, but rout
 30 arcs a second at the end of that time, far slower than the checkerboard runs (`runs/domains/`), and both runs
 were stopped before they routed. The placed estimates stay far below the clocks, because, as on e82b3af, the
 static placer and the legaliser weigh no timing and a copy's voted registers lie anywhere in its block.
+
+## Out of context on the restructured RTL
+
+The same targets as above on the RTL of 6d6975d, with the block table of its full netlist (`make domain-fill` on
+75c3666). The request core now routes in 160 s on the blocks, against 3,641 s on e82b3af.
+
+| unit | target | seed 1 | seed 2 | seed 3 | router1, seed 1 |
+|---|---|---|---|---|---|
+| request core, core_clk (100 MHz) | `make -f mk/core.mk core-timing-seed-N` | 92.70 | 95.11 | 92.00 | 160 s |
+| request core, tcam_clk (133 MHz) | same | 137.16 | 140.73 | 143.70 | |
+| tag tracker (133 MHz) | `make -f mk/tcam.mk tcam-tracker-timing` | 120.71 | 119.85 | 120.26 | |
+| packer (100 MHz) | `make -f mk/packer.mk packer-ooc-blocks` | 104.74 | 104.28 | 104.77 | |
+
+Every run passes the domain check with both self-tests. The packer meets its target, and the core and tracker
+miss by 5 to 8 and 12 to 13 MHz. Without domains the same RTL gave 98.18 to 100.44 (core) and 137.10 to 139.57 MHz
+(tracker), so the blocks cost the core about 5 MHz and the tracker about 17 MHz. The tracker's worst path runs from
+a voted state bit of copy 1 (X106/Y35) to the held-once lane and time words decoded in the shared logic 26 rows
+away (X105/Y9) and back into copy 1, 8.28 ns of which 6.99 ns is routing.
+
+## Voted registers fixed at the block corner
+
+The static placer's solve ignores the regions (`clamp_loc` keeps a cell on the die, not in its region), and the
+region acts only in its strict legaliser, which searches outward from the solved place for a bel of the region.
+This is why the copies are packed solid along the block edge nearest their solved place. `flow/block_anchor.py`
+(`PNR_METHOD=anchor`, a pre-place hook after `flow/domains.py`) fixes every voted register of the big units'
+copies, with the LUT that feeds it on DI, on tiles of its block ordered outward from the unit's corner, the
+three registers of one voted bit on mirrored tiles, four pairs a tile. The solve then draws each copy's other
+cells towards its own registers.
+
+```
+block anchor: allocator A corner (1, 1), 439 voted bits (0 registers in no triple), 1317 registers fixed with their DI LUTs in 126/126/126 tiles, 0 not placed
+block anchor: packer corner (2, 1), 133 voted bits (0 registers in no triple), 399 registers fixed with their DI LUTs in 48/48/48 tiles, 0 not placed
+block anchor: tag tracker corner (1, 3), 253 voted bits (0 registers in no triple), 759 registers fixed with their DI LUTs in 67/67/67 tiles, 0 not placed
+```
+
+| run | without anchors | with anchors |
+|---|---|---|
+| tag tracker out of context, seeds 1 / 2 / 3 | 120.71 / 119.85 / 120.26 MHz | 109.22 / 106.84 / 107.98 MHz |
+| request core out of context, seed 1 | routed in 160 s, core_clk 92.70 MHz | 18,385 arcs left at 1,289 s, stopped |
+| full size, seed 1, placed estimate core_clk / tcam_clk | 55.02 / 69.63 MHz | 49.57 / 63.41 MHz |
+| full size, seed 1, arcs left after about 950 s | 160,027 of 280,061 at 1,025 s | 190,799 of 281,220 at 943 s |
+| full size, seed 2, arcs left after about 950 s | 167,764 at 988 s | 202,835 at 980 s, stopped |
+
+The anchors made every figure worse. Out of context the tracker's shared logic is no longer drawn to the corner
+with the copy logic, so the copy-to-shared-to-copy loop grows. The request core shows the cost for routing: every
+voted bit is read by the voters of all three copies, so fixing the three registers of each bit round one corner
+gathers about 2,600 voter nets of each allocator through the few tiles where the diagonal copies meet. The hook is
+kept as `PNR_METHOD=anchor` for the record and is not used by `make pnr`.
+
+HeAP, whose solve does clamp a cell into its region, placed the request core out of context with the same blocks
+(`CORE_PLACER=heap`, seed 1), but router1 still had 12,435 arcs left at 421 s where the static placement had
+routed in 160 s.
