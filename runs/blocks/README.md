@@ -250,5 +250,6 @@ gathers about 2,600 voter nets of each allocator through the few tiles where the
 kept as `PNR_METHOD=anchor` for the record and is not used by `make pnr`.
 
 HeAP, whose solve does clamp a cell into its region, placed the request core out of context with the same blocks
-(`CORE_PLACER=heap`, seed 1), but router1 still had 12,435 arcs left at 421 s where the static placement had
-routed in 160 s.
+(`CORE_PLACER=heap`, seed 1). It routed in 775 s (12,435 arcs were left at 421 s) where the static
+placement had routed in 160 s, and reached 89.67 MHz on core_clk and 134.68 MHz on tcam_clk against 92.70 and
+137.16 MHz.
