@@ -645,7 +645,7 @@ Units
    * - Packer
      - 1, triplicated
      - core
-     - Admission answers, request buffer of 16, command descriptors to the TCAM domain against 4 credits
+     - Admission answers, request buffer of 16, command descriptors to the TCAM domain against 6 credits
    * - Command builder and TCAM port
      - 1
      - tcam
@@ -1999,7 +1999,8 @@ key and one more per 160-bit pair, 1 to 6) or a write flag, and the packer answe
 or refusal. The charge of the pending set is the sum of its requests' charges, ten per pending table write, plus
 four per command between the packer and the pins (at most 6). A request is admitted if the charge with it included
 is at most 4 x ``ADMIT_LIMIT``. The charge of a request lasts until its last command leaves the pins. A request is
-also refused while the packer holds 16 requests.
+also refused while the packer holds 16 requests. With the priority class built in, normal requests have a lower
+limit and two entries fewer (see priority searches below).
 
 A refused request is not answered yet. It stays at the head of its link's admission queue, not admitted, and asks
 again as soon as its previous answer is in, until it is granted or its link's wait budget is spent. Only then does
@@ -2056,9 +2057,9 @@ one of these holds:
 - the oldest entry has waited ``HOLD_LIMIT`` core cycles.
 
 So a partly filled command waits only when nothing else is pending, which keeps the TCAM's search power down at
-light load and costs no time under load. A table write takes a whole command alone, and writes and searches of one
-link issue in arrival order: a write is eligible only when no older entry of its link remains, and no younger entry
-of its link issues before it.
+light load and costs no time under load. A table write takes a whole command alone, and writes and normal searches
+of one link issue in arrival order: a write is eligible only when no older normal entry of its link remains, and no
+younger normal entry of its link issues before it. Priority searches are selected by their own rule (below).
 
 The packer marks, in each command, the last beat of every request that finishes in that command. Responses return
 in lane order within a command, so the marked beat is the highest lane that the request holds in its last command,
@@ -2138,6 +2139,121 @@ The 427 ns assume, like the rest of the latency table, that a link's packet FIFO
 one-segment searches at line rate on both links, about twice what the packer can take, that does not hold, and the
 worst in-device time of ``one_lane_both_long`` rose from 1,700 to 2,099 ns without the wait to 2,211 to 2,506 ns
 with it on seeds 1 to 3, the worse link of each seed (``runs/packer_busy/admission_wait.md``).
+
+Priority searches
+~~~~~~~~~~~~~~~~~
+
+A priority search is a search (type 0) with header bit 29 set. It carries a control-plane lookup, which must not
+wait for the packing window. The class exists only when ``kaimai_top`` is built with the parameter
+``PRIORITY_CLASS`` = 1. With ``PRIORITY_CLASS`` = 0 the bit is ignored, every search is a normal one, the limits are
+those given above, and synthesis gives the same logic as before the parameter existed. The image of release 1.1 is
+built with ``PRIORITY_CLASS`` = 0 (Makefile variable ``PRIORITY_CLASS``, passed to synthesis like ``SED_BLOCK``),
+because its layout is being closed on that netlist. Release 2.0 is to build with 1 and close the layout again. The
+rest of this section describes ``PRIORITY_CLASS`` = 1.
+
+A priority search has at most four lanes, so it always fits one command, and it is charged one whole slot (four
+quarter slots) whatever its shape. Two slots are kept as the reserve of priority searches, and the normal limit is
+lowered by the same two.
+
+.. list-table:: Admission with ``PRIORITY_CLASS`` = 1
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Request
+     - Admitted when
+     - Otherwise
+   * - Normal search or table write
+     - The pending charge with it included is at most 4 x (``ADMIT_LIMIT`` - 2) quarter slots (44 at the default
+       of 13), and the packer holds fewer than 14 requests.
+     - Waits for admission as above, then BUSY
+   * - Priority search
+     - Fewer than two priority searches are pending, fewer than two were admitted in the last 75 core cycles, and
+       the packer holds fewer than 16 requests.
+     - BUSY at once
+
+- The pending charge that normal requests are checked against includes every pending priority search, and four
+  per command between the packer and the pins, as before.
+- A priority search is pending from its admission until its command's beat 0 leaves the pins.
+- The rate limit is two tokens. An admission takes a free token and holds it for 75 core cycles (1 us), so at most
+  two priority searches are admitted in any 75 consecutive core cycles.
+- A priority search neither waits for admission nor spends its link's ``ADMIT_WAIT`` budget. It is refused only when
+  its reserve, its tokens or all 16 packer entries are spent, that is when priority searches come faster than the
+  class allows or the packer is full, so it gets BUSY at once.
+- A priority search may ask for admission past a normal head of its link that is waiting. Its grant never makes that
+  head BUSY, and the head goes on waiting on its own budget. When the head and a priority search of its link ask in
+  the same cycle, the packer answers the head first, so the head's answers keep their 107 ns bound.
+
+The whole pending charge therefore stays within 44 + 2 x 4 = 52 quarter slots, the 13 slots of ``ADMIT_LIMIT``,
+and the packer within 16 entries, which is what the completion queues, the result queue of the latency table and
+the flush time of 1.92 us are sized for. The two entries kept for priority matter under one-segment searches at line
+rate on both links. There the entries fill long before the charge (16 entries and six commands make 40 of 52
+quarter slots), and the wait budget never refills, so without them every priority search would get BUSY.
+
+In each decision round the packer selects the pending priority entries first, oldest first, and then normal keys
+oldest first into the lanes left, by the rules above. A round that holds a priority key issues its command as soon
+as a credit is free, full or not, without waiting for ``HOLD_LIMIT``. If no credit is free in that round, the next
+round decides again with the priority entry first. Writes keep their order against the normal entries of their
+link, and priority searches are ordered against no write. Flush, link loss and the sweep treat priority entries
+like normal ones. The charge rule still holds, because the normal keys that ride in a priority command are the
+oldest that fit, taken in order, so the normal keys left over pack as before, and the priority command is paid by
+the priority search's own slot. At 1% of the reference load (0.24 M priority searches/s) priority commands leave
+at most 3 lanes empty each, 0.72 M lanes/s, so the fill needed rises from 80.8% to 81.7%.
+
+Normal bounds with priority traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+No bound of normal traffic is eased. A normal request R admitted at *t* has at most
+4 x (``ADMIT_LIMIT`` - 2) - 1 quarter slots of charge ahead of it, priority searches pending at *t* included, so
+by the argument of the hold and admission limits at most ``ADMIT_LIMIT`` - 3 slots of port time come before its
+command from that charge. A priority search admitted after *t* can take a command ahead of R only if it is admitted
+before R's command issues, which is within 976 - 110 = 866 ns of *t*, less than the 75 core cycles that a token is
+held. At most two priority commands therefore overtake R, at one 60 ns slot each, and the bound is
+
+    93 + max(267, (13 - 3 + 2) x 60) + 53 + 110 = 976 ns,
+
+the same as without the class. A steady priority stream passes R at most twice, because a third priority search
+would need a token back within 75 core cycles of the first. The 3 us in-device bound keeps its 2.90 us (latency
+budgets below). The completions that can queue ahead of R's result on its link are at most 44 one-segment normal
+results (fewer while priority searches are pending) and the two priority results that overtake it, 8 words each,
+192 words against the 208 of the queue figure, so the 900 ns queue figure stands.
+
+Priority wait
+^^^^^^^^^^^^^
+
+A priority search P admitted at *t* is in the packer buffer by *a* = *t* + t_write. From then, at
+most these commands can leave the pins ahead of it:
+
+- the six commands between the packer and the pins,
+- the command of the decision round under way at *a*, which may have read its window before P arrived,
+- the command of the other pending priority search, when the two do not fit one command.
+
+With the port busy, the first of them leaves within 60 ns of *a*, and the others and then P follow at 60 ns each, so
+P's beat 0 leaves by *a* + 9 x 60 ns. A table write that follows a search leaves 20 ns late (the command builder's
+unit test requires 8 tcam cycles from the search's beat 0 to the write's, and 6 behind another write), so each such
+write among the first seven commands adds 20 ns, four at most. The wait from admission to beat 0 is therefore at
+most
+
+    t_write + 9 x 60 + 4 x 20 = 93 + 540 + 80 = 713 ns,
+
+or 633 ns with no table write ahead. P's own round and t_build do not add to this. P takes a credit once three of the
+commands ahead have left the pins, by *a* + 220 ns. The credit's way back (two tcam cycles in the tag tracker, the
+packer's synchronizer and vote) and the next issue decision take about 140 ns, so P's beat 0 could leave by
+*a* + 470 ns if the port allowed. That margin also covers a loss of the other link during the wait, which drops the
+round under way (53 ns). If the port falls idle after *a*, let C be the command that ends the last gap before P. C
+finds the port free, so it leaves t_build after its issue (20 ns more for a write), by *a* + 130 ns when it was issued
+by *a*. Rounds are 53 ns apart, so at most two commands were issued between C and *a*, and with the round's and the
+other priority search's at most four come between C and P, two of them writes after a search:
+93 + 130 + 5 x 60 + 2 x 20 = 563 ns. A C issued after *a* has fewer commands behind it. The priority search thus
+meets the 1 us packer bound too, and its in-device bound is 2.64 us (latency budgets below).
+
+The packer model has a run with 1% priority searches at the reference load, for the priority wait and the BUSY share
+of normal requests at the lowered limit (``runs/packer_model/``). It has not been run yet, so this section gives no
+measured figure. The top-level tests of the class (``make tb-priority``, with the testbench built with
+``PRIORITY_CLASS`` = 1) have not been run either: ``prio_burst_behind_normal`` times a normal request at the limit
+overtaken by two priority searches, ``prio_one_segment_overload`` sends priority searches under one-segment traffic
+at line rate on both links, ``prio_after_write_ack`` sends a priority search after a write's acknowledgement and
+checks that it sees the new entry, and ``prio_wait_bound`` times priority searches from admission to beat 0 against
+the bound above.
 
 Responses and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2281,9 +2397,10 @@ A table write needs a second header word, because a 24-bit index and a 6-bit dat
 is admitted like a search (context idle, two and a half slots charged), holds its data and mask in the key store,
 takes a whole command and carries its index in beat 0. A write is sent only after its four key words were read and
 corrected. One with an uncorrectable descriptor or key word is completed ECC_ERROR without being sent, so no
-uncorrectable data or mask reaches the TCAM. Writes and searches of one link issue in arrival order, so a search sent
-after the write's acknowledgement sees the new entry (assuming the TCAM applies commands in order). The
-acknowledgement carries the written index in its segment field.
+uncorrectable data or mask reaches the TCAM. Writes and normal searches of one link issue in arrival order. A
+priority search is ordered against no write. A search of either class that is sent after the write's
+acknowledgement sees the new entry, because the write's command has left the pins by then (assuming the TCAM applies
+commands in order). The acknowledgement carries the written index in its segment field.
 
 Link loss, flush and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2467,32 +2584,43 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
 
 .. list-table:: From the last word of a request at the receiver pins to its result leaving the transmitter
    :header-rows: 1
-   :widths: 60 20
+   :widths: 56 16 16
 
    * - Step
-     - Worst case
+     - Normal request
+     - Priority search
    * - Deserializer, alignment, CRC and length check, packet commit
+     - 56 ns
      - 56 ns
    * - Packet FIFO crossing and parser to admission
      - 141 ns
+     - 141 ns
    * - Admission wait of the link's busy period, ``ADMIT_WAIT`` and one answer
      - 427 ns
-   * - Admission to beat 0 at the pins (bound above)
+     - 427 ns
+   * - Admission to beat 0 at the pins (bounds above)
      - 976 ns
+     - 713 ns
    * - Response capture, the falling-edge and rising-edge stages, tag tracker
+     - 45 ns
      - 45 ns
    * - Completion queue output register, splitter grant and slot, bank reads, SECDED, CRC-16, up to 4 entries
        of two words into the result store
      - 110 ns
+     - 110 ns
    * - Result store read after the packet's last entry (up to 4 entries at read latency 3), crossing FIFO
        publish, synchronizer, its three read stages and the output buffer
      - 158 ns
+     - 158 ns
    * - Queue behind other results of the link
+     - 900 ns
      - 900 ns
    * - Serializer and the result itself (8 words) and one credit word
      - 88 ns
+     - 88 ns
    * - Total
      - 2.90 us
+     - 2.64 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
@@ -2502,6 +2630,12 @@ last result waits 900 ns behind the others. The 3 us bound therefore holds with 
 finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is
 2.47 us, and the wait's 427 ns were taken from that margin of 530 ns. The step figures are counted from the
 register stages of the RTL.
+
+A priority search never waits for admission itself. It may ask past a waiting normal head, but not past the normal
+requests queued behind that head, so it can sit in its link's packet FIFO, parser or admission queue behind them and
+keeps the 427 ns of its link's busy period. Its wait to beat 0 is the 713 ns of the priority
+section, and its result queues behind the same burst as a normal result. The normal column holds with the priority
+class built in, as shown in the priority section.
 
 TCAM port budget
 ----------------
