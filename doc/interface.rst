@@ -117,7 +117,9 @@ Header word 0:
 Bits     Field
 =======  ==================================================================================
 31:30    Type: 0 search, 1 table write, 2 link control, 3 reserved (answered BAD_REQUEST)
-29       Priority class. Reserved in this release and ignored.
+29       Priority: 1 makes a search (type 0) a priority search when the device is built with
+         ``PRIORITY_CLASS`` = 1. Ignored for every other type, and for every type with
+         ``PRIORITY_CLASS`` = 0.
 28:27    Segment count minus 1
 26:15    Context (12 bits)
 14:11    Profile (4 bits, 16 profiles per link)
@@ -176,6 +178,47 @@ link control, adds ``lost`` to the freed count and sets ``received_count`` to ``
 must be counted on both sides, because it is answered BAD_REQUEST and its credit is returned like any refused
 request.
 
+Priority search
+~~~~~~~~~~~~~~~
+
+The device has a priority class for control-plane searches, built in only when ``kaimai_top`` has the parameter
+``PRIORITY_CLASS`` = 1. The image of this release (1.1) is built with ``PRIORITY_CLASS`` = 0, in which header bit 29
+is ignored and every search is handled as a normal one. Release 2.0 is to build the image with 1.
+The rest of this subsection describes ``PRIORITY_CLASS`` = 1.
+
+A priority search is a search packet with bit 29 set, the same in every other field and length, and it goes through
+the same request checks. Its result has the format and statuses of any search result, on its own context. It is
+admitted ahead of the packing window and its keys go into the next command, by these rules:
+
+.. list-table:: Admission with ``PRIORITY_CLASS`` = 1
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Rule
+     - Normal search or table write
+     - Priority search
+   * - Charge counted against the limit
+     - Its own charge, as with ``PRIORITY_CLASS`` = 0
+     - One command slot, whatever its segments
+   * - Charge limit
+     - ``ADMIT_LIMIT`` - 2 slots for everything pending, priority searches included
+     - None. Fewer than two priority searches may be pending (admitted, beat 0 of the command not yet sent).
+   * - Rate
+     - No limit
+     - Fewer than two priority searches admitted in the last 75 core cycles (1 us)
+   * - Requests held in the packer
+     - Fewer than 14
+     - Fewer than 16
+   * - When a rule fails
+     - Waits for admission, then BUSY (request checks below)
+     - BUSY at once, without waiting
+
+A priority search does not spend its link's admission wait. It may be admitted while a normal request ahead of it on
+the same link waits for admission, and that request is then neither refused nor made BUSY because of it. A priority
+search is not ordered against table writes, so to see a write it must be sent after the write's acknowledgement (see
+where requests meet). The specification's section on priority searches gives the bound on its wait from admission to
+beat 0, which is shorter than the normal one.
+
 Request checks
 ~~~~~~~~~~~~~~
 
@@ -187,10 +230,13 @@ order, and the first that holds gives the status.
    request's count (``pair01`` needs 2 or more segments, ``pair23`` needs 4), or the profile entry or a word of
    the packet was read with an uncorrectable error.
 #. DUPLICATE: the context is not idle. The request that holds the context is not affected.
-#. BUSY: the admission charge with this request included would exceed ``ADMIT_LIMIT``, or the packer already
-   holds 16 requests, for the whole of the request's admission wait (at most 320 ns and one answer, shared by a
-   busy period of the link, see the specification's admission section), or the link's key store half has no free
-   slot (only possible if the processor overruns its credit).
+#. BUSY, for a normal request: the admission charge with this request included would exceed ``ADMIT_LIMIT``
+   (``ADMIT_LIMIT`` - 2 with ``PRIORITY_CLASS`` = 1), or the packer already holds 16 requests (14 with
+   ``PRIORITY_CLASS`` = 1), for the whole of the request's admission wait (at most 320 ns and one answer, shared by
+   a busy period of the link, see the specification's admission section). For a priority search: two priority
+   searches are pending, or two were admitted in the last 75 core cycles, or the packer holds 16 requests, when
+   it asks, with no wait. For both: the link's key store half has no free slot (only possible if the processor
+   overruns its credit).
 
 Profile table
 ~~~~~~~~~~~~~
@@ -509,13 +555,15 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - RW
      - 20, note 1
      - Bits 7:0. The packer issues a partly filled command when its oldest key has waited this many core cycles,
-       rounded up to a multiple of 4. Values above 56 break the 1 us packer bound of the specification.
+       rounded up to a multiple of 4. Values above 52 break the 1 us packer bound of the specification. A
+       priority search does not wait for it.
    * - 0x0003
      - ``ADMIT_LIMIT``
      - RW
      - 13, note 1
-     - Bits 5:0. Admission limit in command slots. Values above 14 break the 1 us packer bound of the
-       specification.
+     - Bits 5:0. Admission limit in command slots. With ``PRIORITY_CLASS`` = 1 normal requests are admitted up
+       to ``ADMIT_LIMIT`` - 2 slots, so values of 2 or less refuse every normal request, and priority searches
+       are admitted by their own rules. Values above 13 break the 1 us packer bound of the specification.
    * - 0x0004
      - ``TCAM_LATENCY``
      - RW
@@ -786,7 +834,7 @@ Where requests meet
    * - One response buffer row (link, context, segment)
      - Written only by the lanes of the request that holds the context, and read once when that request
        completes. A beat of an earlier request on the same context is discarded as late.
-   * - Table write and search on one entry, same link
+   * - Table write and normal search on one entry, same link
      - Issued in arrival order. A search that arrives after the write sees the new entry, and one that arrives
        before sees the old entry.
    * - Table write and search on one entry, different links
@@ -805,9 +853,37 @@ Where requests meet
      - Processed in arrival order, so ``sent_count`` covers every request received before it.
    * - Request arriving while its link is being flushed
      - Not possible, since its receiver is in reset. Packets received after relock belong to the new epoch.
-   * - Table write and an earlier search of several segments, same link
-     - The write issues only after every segment of every earlier request of its link has issued, so the search
-       sees the old entry in all of its segments, even when they go in different commands.
+   * - Table write and an earlier normal search of several segments, same link
+     - The write issues only after every segment of every earlier normal request of its link has issued, so the
+       search sees the old entry in all of its segments, even when they go in different commands.
+   * - Priority search and a normal search, same link or different links
+     - The order of their commands is free. A priority search usually takes the next command, ahead of normal
+       searches admitted before it. Each gets its own result, and the normal search keeps its bounds of the
+       specification. Results leave in completion order.
+   * - Two priority searches
+     - The older is selected first. Both go in one command when their lanes fit, otherwise the older issues first.
+       A third that asks while two are pending, or within 75 core cycles of the older of two admissions, gets BUSY.
+   * - Priority search and a table write on one entry admitted before it, same link or different links
+     - The order is free. The search sees the old or the new entry, the same in all of its segments, since they
+       go in one command. A search sent after the write's acknowledgement sees the new entry, because the write
+       has left the pins by then. A search sent before it may see either.
+   * - Priority search and a table write on one entry admitted after it
+     - The order is free, on either link. A write that must not change the search's answer is sent after the
+       search's result.
+   * - Priority search and a normal request of its link waiting for admission
+     - The priority search may be admitted first. The waiting request keeps its own admission wait and is
+       admitted or gets BUSY as if the priority search had not come. A priority search queued behind other normal
+       requests of that link waits behind them.
+   * - Priority search and a loss of its own link
+     - As for a normal search. If its command has not issued, it is removed and answered FLUSH without fields.
+       If it has, the search completes with FLUSH on every lane.
+   * - Priority search and a loss of the other link
+     - Not affected, and its wait bound holds through the flush.
+   * - Priority search and a sweep visit on its context
+     - As for any request, ordered at the context table's decision stage. The admission clears the age mark, and
+       the search ends long before a pass, so the sweep never releases it.
+   * - Search with bit 29 set and ``PRIORITY_CLASS`` = 0
+     - A normal search, with every rule of a normal search.
    * - Link loss and a late response of that link
      - A request with a segment already issued completes with FLUSH on every lane, whether its beats arrive, are
        lost or come after the lane's timeout. A beat after its lane's timeout is discarded and counted in
@@ -820,7 +896,8 @@ Where requests meet
    * - ``HOLD_LIMIT`` or ``ADMIT_LIMIT`` written under traffic
      - The packer uses the new value from its next decision after the write lands. Requests already admitted stay
        admitted when a lowered limit puts the charge above it, and a new request is admitted only when the charge
-       with it included is within the new limit.
+       with it included is within the new limit (less two slots for a normal request with ``PRIORITY_CLASS`` =
+       1). Priority admission does not depend on ``ADMIT_LIMIT``.
    * - ``TCAM_TIMEOUT`` written under traffic
      - The new value crosses to ``tcam_clk`` as a whole and applies to every outstanding lane from then on,
        including lanes already waiting, whose age is compared with it every cycle. A lowered value can time out
