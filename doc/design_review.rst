@@ -693,7 +693,7 @@ Review of the third round's amendments
 
 The amendments after the third full-size round and the priority class of the later release were read against the
 requirements and the run records of the domain checkerboard. Findings E1 to E5. E1 to E3 concern the priority class,
-which is not built in this release.
+which is built behind the parameter ``PRIORITY_CLASS`` and left off (0) in the image of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -705,34 +705,43 @@ which is not built in this release.
      - Fix
      - Covered by
    * - E1
-     - A normal request admitted with 12 slots of charge ahead reaches beat 0 at 976 ns. Two four-segment priority
-       searches admitted after it each take a command ahead of it, so its beat 0 leaves at 1,096 ns, and as the
-       last of a 52-result burst it leaves the device at about 3.03 us. A steady priority stream passes it without
-       bound, since the reserve refills as each priority command leaves.
+     - A normal request admitted with 12 slots of charge ahead of it reaches beat 0 at 976 ns. Two four-segment
+       priority searches admitted after it each take a command ahead of it, so its beat 0 leaves at 1,096 ns, and
+       as the last result of a 52-result burst it leaves the device at about 3.03 us. With a reserve alone, a
+       steady priority stream overtakes it without limit, because the reserve refills each time a priority command
+       leaves.
      - High
-     - The normal admission limit is lowered by the two reserve slots, and at most two priority commands are
-       admitted in any 1 us window.
-     - Planned with the priority class: the latency table with the priority path, the packer model with 1%
-       priority searches, and a top-level priority burst behind a normal request at the limit. Open.
+     - The normal limit is ``ADMIT_LIMIT`` - 2 slots, so the two reserve slots come out of the same 13, and two
+       tokens held for 75 core cycles admit at most two priority searches in any 1 us. A normal request then has
+       at most 10 slots ahead plus two overtaking commands, 976 ns as before, and the in-device table keeps its
+       2.90 us.
+     - Specification, priority searches and latency table. Top-level test ``prio_burst_behind_normal``
+       (``make tb-priority``) and the packer model run with 1% priority searches (``runs/packer_model/``), both
+       planned and not yet run. Open.
    * - E2
-     - One-segment searches at line rate on both links fill the packer's 16 entries before the charge refuses
-       anything, so a priority search gets BUSY at its first refusal with both reserve slots unused. At the
-       reference load a priority search admitted behind a waiting normal head makes that head BUSY.
+     - One-segment searches at line rate on both links fill the packer's 16 entries while the charge is at 40 of
+       52 quarter slots, and the wait budget never refills under that overload, so a priority search is refused
+       at its first answer with both reserve slots free. At the reference load a priority search granted behind a
+       waiting normal head would make that head BUSY, under the rule that a head gives up once the entry behind it
+       is admitted.
      - High
-     - Two of the 16 entries are kept for priority (normal cap 14), priority is exempt from the wait budget and
-       may ask past a waiting normal head without making it BUSY.
-     - Planned: top-level priority searches under one-segment line-rate overload on both links, packer model at
-       cap 14. Open.
+     - Normal requests are capped at 14 entries, so two stay free for priority and the flush of 16 entries does
+       not grow. A priority search skips the wait budget, gets BUSY at once when refused, and may ask past a
+       waiting normal head without making it BUSY.
+     - Top-level test ``prio_one_segment_overload``, the packer model run with 1% priority searches at cap 14
+       (``runs/packer_model/``) and the priority admission check of the request lifecycle Murphi model, all
+       planned and not yet run. Open.
    * - E3
-     - With six credits five commands can stand before the pins when a credit frees, so a four-segment priority
-       search waits about 560 ns, not one round plus a credit. Held behind an older write of its link admitted at
-       the limit it leaves at about 0.95 us, and the write ordering buys nothing, because a search that must see a
-       write is sent only after the write's acknowledgement.
+     - When a priority search is decided, up to six commands stand between the packer and the pins, so its wait is
+       several command times rather than one round and a credit (about 560 ns by a count of those six). Ordered
+       behind an older table write of its link admitted at the limit, it leaves at about 0.95 us, and the ordering
+       buys nothing, because a search that must see a write is sent only after the write's acknowledgement.
      - Medium
-     - No write ordering for priority searches. The wait bound runs from admission to beat 0 with the six commands
-       counted.
-     - Planned: priority wait in the packer model and at top level, a search sent after a write's acknowledgement.
-       Open.
+     - Priority searches are not ordered against writes. The bound from admission to beat 0 counts the six
+       commands, the round under way, the other reserve search and the later start of a write behind a search:
+       713 ns, 633 ns with no write ahead (specification, priority wait).
+     - Top-level tests ``prio_after_write_ack`` and ``prio_wait_bound``, and the priority wait in the packer model
+       run with 1% priority searches (``runs/packer_model/``), all planned and not yet run. Open.
    * - E4
      - Blocks round one corner per unit cannot hold the copies of the third round. The packed copies take about
        3,609 (packer), 2,835 (allocator) and 2,376 (tracker) LUT sites, so with a private 2 by 2 corner per unit the
