@@ -94,6 +94,8 @@ uint64_t link_count(Model* state, int link, int counter) {
     case KT_CNT_MAX_TURN_NS: return uint64_t(counts.max_turn_ps / 1000);
     case KT_CNT_STALLS: return state->generator.stalls(link);
     case KT_CNT_SENT: return state->reference.sent(link);
+    case KT_CNT_PRIORITY: return counts.priority_searches;
+    case KT_CNT_PRIORITY_BUSY: return counts.priority_busy;
   }
   return 0;
 }
@@ -144,6 +146,14 @@ int kt_profile_entry(void* model, int link, int profile) {
 void kt_set_profile_entry(void* model, int link, int profile, int value) {
   cast(model)->reference.set_profile(link, profile, uint32_t(value));
   cast(model)->generator.set_profile_value(link, profile, uint32_t(value));
+}
+
+void kt_set_priority_class(void* model, int enable) { cast(model)->reference.set_priority_class(enable != 0); }
+
+void kt_set_priority_share(void* model, int link, int per_million) {
+  double share = std::min(std::max(per_million, 0), 1000000) / 1e6;
+  for (int k = 0; k < 2; k++)
+    if (link < 0 || (link & 1) == k) cast(model)->generator.set_priority_share(k, share);
 }
 
 // REQUESTS
@@ -261,6 +271,12 @@ int kt_encode_search(int context, int profile, int nseg, const uint32_t* segs, u
   std::vector<Seg80> list;
   for (int i = 0; i < std::min(std::max(nseg, 1), 4); i++) list.push_back(vector_seg(segs, 80 * i));
   return copy_words(encode_search(context, profile, list), words, 13);
+}
+
+int kt_encode_priority_search(int context, int profile, int nseg, const uint32_t* segs, uint32_t* words) {
+  std::vector<Seg80> list;
+  for (int i = 0; i < std::min(std::max(nseg, 1), 4); i++) list.push_back(vector_seg(segs, 80 * i));
+  return copy_words(encode_search(context, profile, list, 1), words, 13);
 }
 
 int kt_encode_write(int context, int db, int index, int wide, const uint32_t* data, const uint32_t* mask,

@@ -58,7 +58,9 @@ extern "C" {
 #define KT_CNT_MAX_TURN_NS    23   /* longest request-to-result time seen */
 #define KT_CNT_STALLS         24   /* requests held back for want of a credit or a free context */
 #define KT_CNT_SENT           25   /* search, write and reserved packets sent since the last reset */
-#define KT_NUM_COUNTERS       26
+#define KT_CNT_PRIORITY       26   /* searches with the priority bit, counted in KT_CNT_SEARCHES too */
+#define KT_CNT_PRIORITY_BUSY  27   /* BUSY results to priority searches, counted in KT_CNT_BUSY too */
+#define KT_NUM_COUNTERS       28
 
 /* MODEL */
 void*       kt_create(int seed, int traffic);
@@ -70,6 +72,10 @@ void        kt_set_context_pool(void* model, int link, int first, int count, int
 void        kt_link_event(void* model, int link, int kind);
 int         kt_profile_entry(void* model, int link, int profile);
 void        kt_set_profile_entry(void* model, int link, int profile, int value);
+/* Priority searches overtake their own link's writes only with the class enabled (off after kt_create). The share
+   sets header bit 29 on that fraction of generated searches, in millionths, link -1 for both. */
+void        kt_set_priority_class(void* model, int enable);
+void        kt_set_priority_share(void* model, int link, int per_million);
 
 /* REQUESTS */
 int         kt_next_request(void* model, int link, long long now_ps, uint32_t* words, int* seq);
@@ -98,6 +104,7 @@ const char* kt_summary(void* model);
 /* Segment i of a request sits in segs[80i+79:80i]; a 160-bit key or entry in bits 159:0; result field i in
    fields[28i+27:28i] as {lane_status, hit, index}. Word arrays hold one packet word per 32-bit slot. */
 int         kt_encode_search(int context, int profile, int nseg, const uint32_t* segs, uint32_t* words);
+int         kt_encode_priority_search(int context, int profile, int nseg, const uint32_t* segs, uint32_t* words);
 int         kt_encode_write(int context, int db, int index, int wide, const uint32_t* data, const uint32_t* mask,
                             uint32_t* words);
 int         kt_encode_control(int sent_count, uint32_t* words);

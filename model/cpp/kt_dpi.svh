@@ -47,6 +47,8 @@ localparam int KT_CNT_LANES          = 22;
 localparam int KT_CNT_MAX_TURN_NS    = 23;
 localparam int KT_CNT_STALLS         = 24;
 localparam int KT_CNT_SENT           = 25;
+localparam int KT_CNT_PRIORITY       = 26;
+localparam int KT_CNT_PRIORITY_BUSY  = 27;
 
 // MODEL
 import "DPI-C" function chandle kt_create(input int seed, input int traffic);
@@ -60,6 +62,8 @@ import "DPI-C" function void    kt_set_error_rates(input chandle model, input in
 import "DPI-C" function void    kt_link_event(input chandle model, input int link, input int kind);
 import "DPI-C" function int     kt_profile_entry(input chandle model, input int link, input int profile);
 import "DPI-C" function void    kt_set_profile_entry(input chandle model, input int link, input int profile, input int value);
+import "DPI-C" function void    kt_set_priority_class(input chandle model, input int enable);
+import "DPI-C" function void    kt_set_priority_share(input chandle model, input int link, input int per_million);
 
 // REQUESTS
 import "DPI-C" function int     kt_next_request(input chandle model, input int link, input longint now_ps,
@@ -93,6 +97,8 @@ import "DPI-C" function string  kt_summary(input chandle model);
 // ENCODERS AND DECODERS
 import "DPI-C" function int     kt_encode_search(input int context_id, input int profile, input int nseg,
                                                  input bit [319:0] segs, output bit [415:0] words);
+import "DPI-C" function int     kt_encode_priority_search(input int context_id, input int profile, input int nseg,
+                                                          input bit [319:0] segs, output bit [415:0] words);
 import "DPI-C" function int     kt_encode_write(input int context_id, input int db, input int index, input int wide,
                                                 input bit [159:0] data, input bit [159:0] mask,
                                                 output bit [415:0] words);

@@ -209,7 +209,9 @@ int Reference::request(int link, const uint32_t* words, size_t count, int64_t no
       entry.segs[s] = request.segs[size_t(s)];
     }
     entry.own_writes = uint32_t(writes_[link].size());
+    entry.priority = request.prio != 0;
     counts.searches++;
+    if (entry.priority) counts.priority_searches++;
   }
 
   if (!entry.bad && request.type == REQ_WRITE) {
@@ -343,11 +345,13 @@ VersionedTable::Outcomes Reference::allowed_results(const Expected& entry, int s
   int other = own ^ 1;
   std::vector<uint32_t> own_list, other_list;
   size_t own_must = 0, other_must = 0;
+  // A priority search may pass its own link's writes, which it then must see only if acknowledged before it was sent
+  bool overtakes = priority_class_ && entry.priority;
   for (uint32_t w = 0; w < entry.own_writes; w++) {
     const WriteRecord& record = writes_[own][w];
     if (record.db != db || record.width_error || record.state == WRITE_REJECTED) continue;
     own_list.push_back(w);
-    if (record.state == WRITE_APPLIED) own_must = own_list.size();
+    if (record.state == WRITE_APPLIED && (!overtakes || record.acked < entry.made)) own_must = own_list.size();
   }
   for (uint32_t w = 0; w < writes_[other].size(); w++) {
     const WriteRecord& record = writes_[other][w];
@@ -497,6 +501,7 @@ std::string Reference::judge(const Result& result, const Expected& entry, bool c
     if (commit) {
       reject_write(entry);
       if (result.status == ST_BUSY) counts.busy++;
+      if (result.status == ST_BUSY && entry.priority) counts.priority_busy++;
       if (result.status == ST_DUPLICATE) counts.duplicate++;
       if (result.status == ST_BAD) counts.bad++;
       if (result.status == ST_FLUSH) counts.flush++;

@@ -65,6 +65,7 @@ struct Expected {
   bool dup = false;            // context had a request outstanding when this one was sent
   bool optional = false;       // may never get a result
   bool flushable = false;      // outstanding when its link was lost
+  bool priority = false;       // search with the priority bit, judged as one when the class is enabled
   int64_t sent_ps = 0;
   uint64_t made = 0;           // event number when sent
 
@@ -89,6 +90,10 @@ class Reference {
   void set_profile(int link, int profile, uint32_t value) { profiles_[link & 1][profile & 15] = value; }
   uint32_t profile(int link, int profile) const { return profiles_[link & 1][profile & 15]; }
   void allow_ecc_errors(bool allow) { allow_ecc_ = allow; }
+  // With the class enabled a priority search may overtake its own link's writes, so it must see only the writes
+  // acknowledged before it was sent. Disabled, the bit is ignored as in release 1.1.
+  void set_priority_class(bool enable) { priority_class_ = enable; }
+  bool priority_class() const { return priority_class_; }
   void on_context_free(std::function<void(int, int)> handler) { context_free_ = std::move(handler); }
   void on_freed(std::function<void(int, uint64_t)> handler) { freed_handler_ = std::move(handler); }
 
@@ -124,6 +129,7 @@ class Reference {
     uint64_t results = 0, passed = 0, failed = 0, busy = 0, duplicate = 0, bad = 0, flush = 0;
     uint64_t timeout_lanes = 0, error_lanes = 0, write_acks = 0, credit_words = 0, lanes = 0;
     uint64_t freed = 0;
+    uint64_t priority_searches = 0, priority_busy = 0;   // searches with the bit set, whatever the class
     int64_t max_turn_ps = 0;
   };
   const Counts& counts(int link) const { return counts_[link & 1]; }
@@ -163,6 +169,7 @@ class Reference {
   bool rx_down_[2] = {false, false};
   bool tx_down_[2] = {false, false};
   bool allow_ecc_ = false;
+  bool priority_class_ = false;
   std::string reason_;
   Counts counts_[2];
   std::function<void(int, int)> context_free_;

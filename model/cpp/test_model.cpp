@@ -532,6 +532,11 @@ struct RefSetup {
     return ref.request(link, words.data(), words.size(), 0);
   }
 
+  int priority_search(int link, int context, int profile, const std::vector<Seg80>& segs) {
+    std::vector<uint32_t> words = encode_search(context, profile, segs, 1);
+    return ref.request(link, words.data(), words.size(), 0);
+  }
+
   int write(int link, int context, int db, uint32_t index, const Key& data) {
     std::vector<uint32_t> words = encode_write(context, db, index, false, data, full_mask(false));
     return ref.request(link, words.data(), words.size(), 0);
@@ -1393,10 +1398,167 @@ void test_c_api() {
   kt_destroy(model);
 }
 
+// PRIORITY CLASS
+void test_priority() {
+  Seg80 k = seg_of_key(RefSetup().key, 0);
+
+  // Header bit 29 of a search
+  std::vector<uint32_t> plain = encode_search(0x345, 3, {k});
+  std::vector<uint32_t> urgent = encode_search(0x345, 3, {k}, 1);
+  DecodedRequest decoded = decode_request(urgent.data(), urgent.size());
+  check(urgent[0] == (plain[0] | (1u << 29)) && decoded.crc_ok && decoded.request.prio == 1 &&
+            decode_request(plain.data(), plain.size()).request.prio == 0,
+        "priority bit is header word 0 bit 29");
+  uint32_t segs[10] = {uint32_t(k.lo), uint32_t(k.lo >> 32), k.hi};
+  uint32_t words[13];
+  int count = kt_encode_priority_search(0x345, 3, 1, segs, words);
+  check(count == int(urgent.size()) && std::equal(urgent.begin(), urgent.end(), words),
+        "C API priority search encoder");
+  count = kt_encode_search(0x345, 3, 1, segs, words);
+  check(count == int(plain.size()) && std::equal(plain.begin(), plain.end(), words),
+        "C API search encoder leaves the bit clear");
+
+  // Results as for a normal search
+  {
+    RefSetup setup;
+    setup.ref.set_priority_class(true);
+    setup.priority_search(0, 7, 0, {k});
+    check(!setup.result(0, RES_SEARCH, 7, ST_OK, 0, {{LS_OK, true, 10}}), "priority search: higher matching index rejected");
+    setup.priority_search(0, 7, 0, {k});
+    check(setup.result(0, RES_SEARCH, 7, ST_OK, 0, {{LS_OK, true, 5}}), "priority search: lowest matching index accepted");
+    setup.priority_search(0, 8, 0, {k});
+    check(setup.result(0, RES_SEARCH, 8, ST_BUSY, 0, {}) && setup.ref.counts(0).busy == 1 &&
+              setup.ref.counts(0).priority_busy == 1 && setup.ref.counts(0).priority_searches == 3,
+          "BUSY to a priority search counted in both classes' counts");
+    setup.search(0, 9, 0, {k});
+    check(setup.result(0, RES_SEARCH, 9, ST_BUSY, 0, {}) && setup.ref.counts(0).priority_busy == 1,
+          "BUSY to a normal search not counted as priority");
+  }
+
+  // Overtaking its own link's write: old or new entry before the ack, new entry after it
+  {
+    RefSetup setup;
+    setup.ref.set_priority_class(true);
+    setup.write(0, 1, 1, 2, setup.key);
+    setup.priority_search(0, 2, 0, {k});
+    setup.priority_search(0, 3, 0, {k});
+    setup.search(0, 4, 0, {k});
+    check(setup.result(0, RES_WRITE, 1, ST_OK, 0, {{LS_OK, false, 2}}), "write ack accepted");
+    check(setup.result(0, RES_SEARCH, 2, ST_OK, 0, {{LS_OK, true, 5}}),
+          "priority search sent before the write's ack may see the old entry");
+    check(setup.result(0, RES_SEARCH, 3, ST_OK, 0, {{LS_OK, true, 2}}),
+          "priority search sent before the write's ack may see the new entry");
+    check(!setup.result(0, RES_SEARCH, 4, ST_OK, 0, {{LS_OK, true, 5}}),
+          "normal search behind the write still must see it");
+    setup.priority_search(0, 5, 0, {k});
+    check(!setup.result(0, RES_SEARCH, 5, ST_OK, 0, {{LS_OK, true, 5}}),
+          "priority search sent after the write's ack must see the new entry");
+    setup.priority_search(0, 6, 0, {k});
+    check(setup.result(0, RES_SEARCH, 6, ST_OK, 0, {{LS_OK, true, 2}}),
+          "priority search sent after the write's ack sees the new entry");
+  }
+
+  // Two writes of one link apply in order, so a priority search never sees the second without the first
+  {
+    RefSetup setup;
+    setup.ref.set_priority_class(true);
+    Seg80 a = seg(0x1100, 0xAAAA);
+    setup.write(0, 1, 1, 2, setup.key);
+    setup.write(0, 2, 1, 1, key_from_seg(a));
+    setup.write(0, 3, 1, 2, key_from_seg(a));
+    setup.priority_search(0, 4, 0, {k});
+    setup.priority_search(0, 5, 0, {k});
+    check(setup.result(0, RES_SEARCH, 4, ST_OK, 0, {{LS_OK, true, 2}}), "priority search may see the first write alone");
+    check(setup.result(0, RES_SEARCH, 5, ST_OK, 0, {{LS_OK, true, 5}}), "priority search may see none of them");
+    setup.priority_search(0, 6, 0, {a});
+    check(!setup.result(0, RES_SEARCH, 6, ST_OK, 0, {{LS_OK, true, 2}}),
+          "priority search never sees a later write of its link without the earlier one");
+  }
+
+  // Class disabled: the bit is ignored and the search keeps its link's order
+  {
+    RefSetup setup;
+    setup.write(0, 1, 1, 2, setup.key);
+    setup.priority_search(0, 2, 0, {k});
+    check(setup.result(0, RES_WRITE, 1, ST_OK, 0, {{LS_OK, false, 2}}) &&
+              !setup.result(0, RES_SEARCH, 2, ST_OK, 0, {{LS_OK, true, 5}}),
+          "bit ignored with the class disabled: search behind a write must see it");
+  }
+
+  // The bit on a table write is ignored
+  {
+    RefSetup setup;
+    setup.ref.set_priority_class(true);
+    std::vector<uint32_t> write = encode_write(1, 1, 2, false, setup.key, full_mask(false));
+    write[0] |= 1u << 29;
+    write.back() = crc32_mpeg2_words(write.data(), write.size() - 1);
+    setup.ref.request(0, write.data(), write.size(), 0);
+    setup.search(0, 2, 0, {k});
+    check(setup.result(0, RES_WRITE, 1, ST_OK, 0, {{LS_OK, false, 2}}) && setup.ref.counts(0).priority_searches == 0 &&
+              !setup.result(0, RES_SEARCH, 2, ST_OK, 0, {{LS_OK, true, 5}}),
+          "write with bit 29 set is an ordinary write");
+  }
+
+  // Generator share
+  {
+    TrafficConfig config = traffic_config(Traffic::Reference);
+    TrafficGenerator without(config, 21);
+    config.priority_share[0] = config.priority_share[1] = 0.01;
+    TrafficGenerator with(config, 21);
+    const int total = 100000;
+    int searches = 0, marked = 0;
+    bool same = true, flagged = true;
+    for (int i = 0; i < total; i++) {
+      RequestSpec a = without.next_arrival();
+      RequestSpec b = with.next_arrival();
+      DecodedRequest decoded_b = decode_request(b.words.data(), b.words.size());
+      flagged &= decoded_b.crc_ok && (decoded_b.request.prio == 1) == b.priority && !(b.priority && b.is_write);
+      std::vector<uint32_t> cleared = b.words;
+      cleared[0] &= ~(1u << 29);
+      cleared.back() = crc32_mpeg2_words(cleared.data(), cleared.size() - 1);
+      same &= a.link == b.link && a.arrival_ps == b.arrival_ps && a.words == cleared && !a.priority;
+      if (!b.is_write) {
+        searches++;
+        marked += b.priority;
+      }
+    }
+    check(same, "priority share changes only bit 29 and the CRC of the generated stream");
+    check(flagged, "generated priority searches carry the bit and a good CRC, writes never");
+    check(std::fabs(double(marked) / searches - 0.01) < 0.0015,
+          "priority share of 1%: " + std::to_string(marked) + " of " + std::to_string(searches));
+  }
+
+  // C API share and counters
+  {
+    void* model = kt_create(5, KT_TRAFFIC_REFERENCE);
+    kt_set_priority_share(model, 1, 500000);
+    int marked[2] = {0, 0}, sent[2] = {0, 0};
+    long long now = 0;
+    for (int step = 0; step < 4000; step++) {
+      now += 100000;
+      for (int link = 0; link < 2; link++) {
+        int seq = 0;
+        int n = kt_next_request(model, link, now, words, &seq);
+        if (n <= 0 || (words[0] >> 30) != REQ_SEARCH) continue;
+        sent[link]++;
+        marked[link] += (words[0] >> 29) & 1;
+      }
+    }
+    check(marked[0] == 0 && marked[1] > sent[1] / 3 && marked[1] < 2 * sent[1] / 3 &&
+              kt_count(model, 1, KT_CNT_PRIORITY) == marked[1] && kt_count(model, 0, KT_CNT_PRIORITY) == 0,
+          "C API priority share per link and its counter");
+    kt_destroy(model);
+  }
+}
+
 // C API LOOP: every step through the calls the testbench uses
-void test_c_api_loop() {
-  void* model = kt_create(8, KT_TRAFFIC_REFERENCE);
+void test_c_api_loop(int seed = 8, int priority_per_million = 0) {
+  void* model = kt_create(seed, KT_TRAFFIC_REFERENCE);
   kt_set_error_rates(model, 0, 3000, 3000);
+  if (priority_per_million > 0) {
+    kt_set_priority_class(model, 1);
+    kt_set_priority_share(model, -1, priority_per_million);
+  }
   kt_tcam_fault_rate(model, KT_FAULT_DROP, 10000);
   kt_tcam_fault_rate(model, KT_FAULT_PARITY, 5000);
   uint64_t freed[2] = {0, 0}, received[2] = {0, 0};
@@ -1516,6 +1678,9 @@ void test_c_api_loop() {
   check(kt_count(model, -1, KT_CNT_TIMEOUT_LANES) > 50 && kt_count(model, -1, KT_CNT_BAD) > 5 &&
             kt_count(model, -1, KT_CNT_LOST) > 5 && kt_count(model, -1, KT_CNT_TCAM_CMD_ERRORS) == 0,
         std::string("C API loop counts: ") + kt_summary(model));
+  if (priority_per_million > 0)
+    check(kt_count(model, -1, KT_CNT_PRIORITY) > served / 100, "C API loop with priority searches: " +
+                                                                  std::to_string(kt_count(model, -1, KT_CNT_PRIORITY)));
   kt_destroy(model);
 }
 
@@ -1541,6 +1706,8 @@ int main(int argc, char** argv) {
   test_concurrent();
   test_c_api();
   test_c_api_loop();
+  test_c_api_loop(9, 20000);
+  test_priority();
 
   std::printf("%d passed, %d failed\n", passed, failed);
   return failed == 0 ? 0 : 1;

@@ -103,6 +103,8 @@ TrafficGenerator::TrafficGenerator(const TrafficConfig& config, uint64_t seed) :
   base_write_per_us_[1] = config.write_per_us[1];
   random_[0].seed(seed * 2 + 1);
   random_[1].seed(seed * 2 + 2);
+  priority_random_[0].seed(seed * 2 + 1001);
+  priority_random_[1].seed(seed * 2 + 1002);
   build_profiles();
   build_preload(seed);
   reset();
@@ -342,6 +344,11 @@ void TrafficGenerator::build(int link, RequestSpec& spec) {
     }
     bool with_pair = lanes >= 2 && uniform(random) < config_.pair_fraction;
     build_search(link, lanes, with_pair, spec);
+    if (config_.priority_share[link] > 0 && uniform(priority_random_[link]) < config_.priority_share[link]) {
+      spec.priority = true;
+      spec.words[0] |= 1u << 29;
+      spec.words.back() = crc32_mpeg2_words(spec.words.data(), spec.words.size() - 1);
+    }
   }
 
   // Requests that fail the request checks on purpose
@@ -356,6 +363,7 @@ void TrafficGenerator::build(int link, RequestSpec& spec) {
     } else {
       spec.words[0] |= 3u << 30;
       spec.type = REQ_RESERVED;
+      spec.priority = false;
     }
     spec.words.back() = crc32_mpeg2_words(spec.words.data(), spec.words.size() - 1);
   }

@@ -29,6 +29,7 @@ struct TrafficConfig {
   int dup_per_million = 0;                  // search on a context still outstanding
   int bad_per_million = 0;                  // invalid profile or reserved type
   int crc_error_per_million = 0;            // bad CRC word, lost on the link
+  double priority_share[2] = {0, 0};        // fraction of searches sent with the priority bit
   int64_t control_interval_ps = 5000000;    // link control packet period
 };
 
@@ -50,6 +51,7 @@ struct RequestSpec {
   bool corrupt = false;     // CRC word broken on purpose
   bool bad = false;         // expected BAD_REQUEST
   bool dup = false;         // context still outstanding on purpose
+  bool priority = false;    // search with header bit 29 set
   std::vector<uint32_t> words;
 };
 
@@ -68,6 +70,7 @@ class TrafficGenerator {
   const TrafficConfig& config() const { return config_; }
   void set_search_rate(int link, double per_us);
   void set_error_rates(int dup_per_million, int bad_per_million, int crc_error_per_million);
+  void set_priority_share(int link, double share) { config_.priority_share[link & 1] = share; }
   uint32_t profile_value(int link, int profile) const { return profiles_[link & 1][profile & 15]; }
   void set_profile_value(int link, int profile, uint32_t value) { profiles_[link & 1][profile & 15] = value; }
   const std::vector<PreloadEntry>& preload() const { return preload_; }
@@ -102,6 +105,7 @@ class TrafficGenerator {
   TrafficConfig config_;
   double base_write_per_us_[2];
   std::mt19937_64 random_[2];
+  std::mt19937_64 priority_random_[2];     // own stream, so a priority share leaves every other draw alone
   uint32_t profiles_[2][kProfiles] = {};
   std::vector<PreloadEntry> preload_;
   TcamTable latest_;                       // newest contents, used to aim keys at entries
