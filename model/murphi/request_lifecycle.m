@@ -7,12 +7,26 @@ const
   MODULUS  : 4;      -- sent, received and freed counts wrap here
   CREDITS  : true;   -- false: the processor sends only into a free slot, counts not modelled
 
+  -- Priority class: the link's admission queue with its wait budget, and packer entries of two
+  -- classes. The packer's 16 entries are scaled down to NORMAL_CAP + RESERVE, keeping the two
+  -- entries reserved for priority searches. The admission charge is not modelled, so a normal
+  -- request may be refused for charge at any answer. Time is not modelled either: the wait
+  -- budget and the rate tokens run out and come back at any step. An entry leaves at the issue
+  -- of its last key, not when the buffer retires it behind older entries.
+  PRIORITY   : false;
+  NORMAL_CAP : 1;
+  RESERVE    : 2;
+  TOKENS     : 2;      -- priority rate tokens, each back after a time the model leaves free
+
   -- Each constant below set the other way brings back one fault of the plan
   MARK_RETURN_ORDER : true;   -- R2: mark the highest lane of the final command
   SKIP_WITHIN_TAG   : true;   -- case 1: time out lanes skipped inside one tag
   FLUSH_UNISSUED    : true;   -- case 2: on link loss remove only requests with nothing issued
   LOST_COUNT        : true;   -- case 3: link control packets add lost requests to the freed count
   CREDIT_REPEAT     : true;   -- the transmitter repeats an unchanged count on its own timer
+  KEEP_HEAD         : true;   -- a priority admission leaves a waiting normal head waiting
+  NORMAL_CAP_OWN    : true;   -- normal entries alone count against NORMAL_CAP (false: every entry)
+  RESERVE_KEPT      : true;   -- normal requests never take the reserved entries
 
 type
   Context : scalarset(CONTEXTS);
@@ -20,6 +34,8 @@ type
   Lane    : 0..LANES-1;
   Tag     : 0..TAGS-1;
   TagCount : 0..TAGS;
+  Position : 0..CONTEXTS-1;
+  Depth    : 0..CONTEXTS;
   Count   : 0..MODULUS-1;
   Status  : enum { LANE_OK, LANE_TIMEOUT };
   Kind    : enum { SEARCH, CONTROL };
@@ -29,6 +45,7 @@ type
     kind  : Kind;
     ctx   : Context;
     nseg  : 1..SEGMENTS;
+    prio  : boolean;       -- priority bit of a search
     count : Count;         -- sent count of a link control packet
   end;
 
@@ -74,6 +91,14 @@ var
   holds_slot   : array [Context] of boolean;
   received     : Count;
   freed        : Count;
+
+  -- ADMISSION QUEUE (priority class only)
+  req_prio     : array [Context] of boolean;
+  queue        : array [Position] of Context;  -- allocated requests not yet answered, in arrival order
+  queue_len    : Depth;
+  head_waits   : boolean;                      -- head refused, asks again while the budget lasts
+  budget       : boolean;                      -- wait budget of the link's busy period left
+  tokens       : 0..TOKENS;
 
   -- PACKER
   entry_valid  : array [Context] of boolean;
@@ -161,6 +186,7 @@ begin
   undefine wire.kind;
   undefine wire.ctx;
   undefine wire.nseg;
+  undefine wire.prio;
   undefine wire.count;
 end;
 
@@ -182,6 +208,7 @@ begin
   busy[c] := false;
   undefine req_stale[c];
   undefine req_nseg[c];
+  undefine req_prio[c];
 end;
 
 procedure count_freed();
@@ -196,6 +223,114 @@ begin
   assert holds_slot[c] "slot released by a request that holds none";
   holds_slot[c] := false;
   count_freed();
+end;
+
+-- ADMISSION
+
+function held(priority : boolean) : Depth;
+var n : Depth;
+begin
+  n := 0;
+  for c : Context do
+    if entry_valid[c] then
+      if req_prio[c] = priority then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function normal_fits(charge : boolean) : boolean;
+var cap : Depth;
+begin
+  cap := NORMAL_CAP;
+  if !RESERVE_KEPT then cap := NORMAL_CAP + RESERVE; end;
+  if NORMAL_CAP_OWN then
+    return charge & held(false) < cap;
+  else
+    return charge & held(false) + held(true) < cap;
+  end;
+end;
+
+function priority_fits() : boolean;
+begin
+  return held(true) < RESERVE & tokens > 0 & held(false) + held(true) < NORMAL_CAP + RESERVE;
+end;
+
+procedure dequeue(i : Position);
+begin
+  for j : Position do
+    if j >= i & j + 1 < queue_len then queue[j] := queue[j + 1]; end;
+  end;
+  queue_len := queue_len - 1;
+  undefine queue[queue_len];
+  if queue_len = 0 then
+    head_waits := false;
+    budget := true;
+  end;
+end;
+
+procedure admit(c : Context);
+begin
+  entry_valid[c] := true;
+  entry_issued[c] := false;
+  for s : Segment do
+    entry_keys[c][s] := s < req_nseg[c];
+  end;
+  if req_prio[c] then tokens := tokens - 1; end;
+end;
+
+procedure end_busy(c : Context);
+begin
+  release_slot(c);
+  retire(c);
+  send_result(c);
+end;
+
+-- One answer of the packer to the request at queue position i. A normal head refused with
+-- budget left waits, and every other refusal is BUSY at once.
+function answer(i : Position; charge : boolean) : boolean;
+var c : Context;
+begin
+  c := queue[i];
+  if req_prio[c] then
+    if priority_fits() then
+      admit(c);
+      dequeue(i);
+      return true;
+    end;
+    assert held(true) >= RESERVE | tokens = 0 "priority search refused with its reserve and a token free";
+    dequeue(i);
+    end_busy(c);
+    return false;
+  end;
+  if normal_fits(charge) then
+    admit(c);
+    dequeue(i);
+    return true;
+  end;
+  if charge then
+    assert held(false) >= NORMAL_CAP "priority entry took a normal entry's place";
+  end;
+  if i = 0 & budget then
+    head_waits := true;
+  elsif i = 0 then
+    dequeue(0);
+    end_busy(c);
+  end;
+  return false;
+end;
+
+-- The request behind a refused head was admitted. A normal one ends the head's wait with BUSY,
+-- so that the link's requests enter the packer in order.
+procedure behind_admitted(c : Context);
+var h : Context;
+begin
+  if head_waits & (!req_prio[c] | !KEEP_HEAD) then
+    assert !req_prio[c] "priority admission made a waiting head BUSY";
+    h := queue[0];
+    dequeue(0);
+    end_busy(h);
+  end;
 end;
 
 -- Result splitter: the marked beat or its timeout has been written
@@ -328,21 +463,38 @@ begin
   echo_valid := false;
   undefine echo_tag;
   undefine echo_lane;
+  for c : Context do
+    undefine req_prio[c];
+  end;
+  undefine queue;
+  if PRIORITY then
+    queue_len := 0;
+    head_waits := false;
+    budget := true;
+    tokens := TOKENS;
+  else
+    undefine queue_len;
+    undefine head_waits;
+    undefine budget;
+    undefine tokens;
+  end;
 end;
 
 -- PROCESSOR
 
-ruleset c : Context; n : 1..SEGMENTS do
+ruleset c : Context; n : 1..SEGMENTS; p : boolean do
 rule "processor sends a search"
   !proc_waiting[c] & !wire.valid
   & (CREDITS -> proc_sent < SLOTS)
   & (!CREDITS -> slots_free() > 0)
+  & (p -> PRIORITY)
 ==>
 begin
   wire.valid := true;
   wire.kind := SEARCH;
   wire.ctx := c;
   wire.nseg := n;
+  if PRIORITY then wire.prio := p; else undefine wire.prio; end;
   undefine wire.count;
   if CREDITS then
     proc_sent := add(proc_sent, 1);
@@ -360,6 +512,7 @@ begin
   wire.kind := CONTROL;
   undefine wire.ctx;
   undefine wire.nseg;
+  undefine wire.prio;
   wire.count := proc_sent;
 end;
 
@@ -420,6 +573,7 @@ end;
 rule "link lost"
   rx_up
 ==>
+var h : Context;
 begin
   rx_up := false;
 
@@ -441,6 +595,15 @@ begin
       proc_lost[wire.ctx] := true;
     end;
     clear_wire();
+  end;
+
+  -- Requests not yet admitted end at once
+  if PRIORITY then
+    while queue_len > 0 do
+      h := queue[0];
+      dequeue(0);
+      end_busy(h);
+    end;
   end;
 
   -- Flush the link's requests in the packer
@@ -508,7 +671,7 @@ end;
 
 ruleset refuse : boolean do
 rule "device takes a packet"
-  rx_up & wire.valid
+  rx_up & wire.valid & (PRIORITY -> !refuse)
 ==>
 var c : Context;
     lost : Count;
@@ -535,10 +698,16 @@ begin
       req_stale[c] := false;
       req_nseg[c] := wire.nseg;
       holds_slot[c] := true;
-      entry_valid[c] := true;
-      entry_issued[c] := false;
-      for s : Segment do
-        entry_keys[c][s] := s < wire.nseg;
+      if PRIORITY then
+        req_prio[c] := wire.prio;
+        queue[queue_len] := c;
+        queue_len := queue_len + 1;
+      else
+        entry_valid[c] := true;
+        entry_issued[c] := false;
+        for s : Segment do
+          entry_keys[c][s] := s < wire.nseg;
+        end;
       end;
 
       -- Next generation, and everything the context held before belongs to older requests
@@ -558,6 +727,69 @@ begin
   end;
   clear_wire();
 end;
+end;
+
+-- ADMISSION OF QUEUED REQUESTS
+-- At most two requests of the link ask at a time. Nothing behind a waiting head asks, except a
+-- priority search directly behind it.
+
+ruleset charge : boolean do
+rule "head asks for admission"
+  PRIORITY & queue_len > 0
+==>
+var granted : boolean;
+begin
+  granted := answer(0, charge);
+end;
+end;
+
+ruleset charge0 : boolean; charge1 : boolean do
+rule "head and the request behind it ask together"
+  PRIORITY & queue_len > 1 & !head_waits
+==>
+var c : Context;
+    granted : boolean;
+begin
+  c := queue[1];
+  granted := answer(0, charge0);
+
+  -- A head admitted or ended with BUSY leaves the other request at the head
+  if granted | !head_waits then
+    granted := answer(0, charge1);
+  else
+    granted := answer(1, charge1);
+    if granted then
+      behind_admitted(c);
+    end;
+  end;
+end;
+end;
+
+rule "priority search asks past the waiting head"
+  PRIORITY & queue_len > 1 & head_waits & req_prio[queue[1]]
+==>
+var c : Context;
+    granted : boolean;
+begin
+  c := queue[1];
+  granted := answer(1, false);
+  if granted then
+    behind_admitted(c);
+  end;
+end;
+
+rule "wait budget spent"
+  PRIORITY & head_waits & budget
+==>
+begin
+  budget := false;
+end;
+
+rule "rate token back"
+  PRIORITY & tokens < TOKENS
+==>
+begin
+  tokens := tokens + 1;
 end;
 
 -- PACKER
@@ -705,6 +937,9 @@ end;
 
 invariant "slot count"
   slots_free() <= SLOTS;
+
+invariant "normal requests stay out of the reserved entries"
+  PRIORITY -> (held(false) <= NORMAL_CAP & held(false) + held(true) <= NORMAL_CAP + RESERVE);
 
 invariant "a waiting processor context is lost, queued or held"
   forall c : Context do

@@ -33,6 +33,10 @@ runs=(
   "request_lifecycle.m|CONTEXTS=1,LOST_COUNT=false|liveness property"
   "request_lifecycle.m|CONTEXTS=1,CREDIT_REPEAT=false|liveness property"
   "request_lifecycle.m|SEGMENTS=1,CREDIT_REPEAT=false|liveness property"
+  "request_lifecycle.m|PRIORITY=true,CONTEXTS=3,SEGMENTS=1,CREDITS=false,TAGS=1,SLOTS=3|pass"
+  "request_lifecycle.m|PRIORITY=true,CONTEXTS=3,SEGMENTS=1,CREDITS=false,TAGS=1,SLOTS=3,KEEP_HEAD=false|priority admission made a waiting head BUSY"
+  "request_lifecycle.m|PRIORITY=true,CONTEXTS=3,SEGMENTS=1,CREDITS=false,TAGS=1,SLOTS=3,NORMAL_CAP_OWN=false|priority entry took a normal entry's place"
+  "request_lifecycle.m|PRIORITY=true,CONTEXTS=3,SEGMENTS=1,CREDITS=false,TAGS=1,SLOTS=3,RESERVE_KEPT=false|normal requests stay out of the reserved entries"
 )
 
 passed=0
