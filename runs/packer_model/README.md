@@ -93,3 +93,122 @@ synchronized credit count into its admission thresholds without the extra regist
 
 The allocator and TCAM port timings are the assumed figures above, not the RTL's. Link loss, relock and credit
 stalls are covered by the unit test, not by this run.
+
+## Priority class
+
+The model takes the priority class with `--priority`: header bit 29 of a search makes it a priority search, and
+the traffic generator sets the bit on a share of searches (`--priority-share`, drawn from a random stream of its
+own so that the rest of the traffic is unchanged). Normal requests are admitted while the pending charge with them
+is at most 4 x (ADMIT_LIMIT - 2) = 44 quarter slots and the packer holds fewer than 14 requests. A priority search
+is charged one slot and admitted while fewer than two priority searches are pending (admission until beat 0 of
+its last command is seen at the pins), a rate token is free (two tokens, each busy for 75 core cycles after the
+admission that took it) and the packer holds fewer than 16 requests. It gets BUSY at once when refused, never
+spends its link's wait budget, may ask past a waiting normal head and does not end that head's wait. In each
+decision round the two oldest pending priority searches are selected before the window, and a round that takes a
+priority key issues as soon as a credit is free. Without `--priority` the bit is ignored and the model gives the
+figures above exactly.
+
+The runs below are on commit 0bcc508, three seeds of 20 ms each (1,442,223 searches at the reference load,
+2,999,994 in the overload). Waits run from the admission request to beat 0 at the pins, per key. BUSY shares are of
+the searches of that class.
+
+```
+make -f mk/cppmodel.mk build/model/packer_model
+build/model/packer_model --us 20000 --seed 1                                            # release 1.1 limits
+build/model/packer_model --us 20000 --seed 1 --priority                                 # lowered limit, no priority
+build/model/packer_model --us 20000 --seed 1 --priority --priority-share 0.01           # 1% priority searches
+build/model/packer_model --us 20000 --seed 1 --priority --priority-share 0.01 --traffic one-lane-both
+```
+
+| run | normal wait mean / max | normal BUSY | priority wait mean / max | priority BUSY (reserve, tokens, entries) | in-device max |
+|---|---|---|---|---|---|
+| release 1.1 limits, no priority | 378 / 807 ns | 1,076 (0.075%) | | | 1,335 ns |
+| lowered limit, no priority | 373 / 680 ns | 3,255 (0.226%) | | | 1,244 ns |
+| lowered limit, 1% priority (14,593) | 373 / 747 ns | 3,331 (0.233%) | 321 / 503 ns | 343 (2.35%): 48, 295, 0 | 1,244 ns |
+| the same, normal cap counting normal entries alone | 373 / 747 ns | 3,330 (0.233%) | 321 / 503 ns | 343 (2.35%): 48, 295, 0 | 1,244 ns |
+| overload, release 1.1 limits, no priority | 333 / 420 ns | 749,967 (25.0%) | | | 980 ns |
+| overload, 1% priority (30,158) | 335 / 460 ns | 747,690 (25.2%) | 292 / 340 ns | 2,283 (7.57%): 233, 2,050, 0 | 980 ns |
+| overload, 1% priority, reserve open to normal requests | 335 / 440 ns | 741,320 (25.0%) | 296 / 340 ns | 8,647 (28.7%): 157, 1,304, 7,186 | 980 ns |
+
+Normal wait means are of the three seeds (the same to 2 ns). In the overload, one-segment searches at line rate on
+both links, arrivals are back to back, so the three seeds differ only in their keys and priority draws.
+
+```
+priority class on, share 0.0100: 4911 priority searches, 475247 normal searches
+normal wait per key: mean 373 ns, max 740 ns; busy 1084 (0.2281%)
+priority wait per key: mean 320 ns, max 500 ns; busy 107 (2.1788%): reserve 16, tokens 91, entries 0
+priority admitted past a waiting head 16; most priority admissions in 75 cycles 2, most pending 2; most normal entries 14
+```
+
+### Findings
+
+- Lowering the normal limit by two slots triples the normal BUSY share at the reference load, from 0.075% to
+  0.226%, while the worst normal wait falls from 807 to 680 ns. The 1% priority searches add 76 BUSY results on top
+  (0.233%). The no-BUSY target at the reference load stays unmet and further from being met.
+- Priority searches wait 321 ns on average and 503 ns at worst at the reference load, within the 560 ns of the
+  design review's arithmetic. At a share of 10% the worst of three seeds was 547 ns.
+- 2.35% of the priority searches get BUSY at the reference load, 86% of them for want of a rate token. The
+  generator spreads priority searches at random (0.24 M/s), and a third one arrives within 1 us of two admitted
+  ones about that often. In the overload the priority rate doubles (0.5 M/s) and 7.6% are refused, again mostly
+  for tokens. A processor that sends priority searches at random must expect to repeat a few percent of them. Spacing
+  them well over 500 ns apart should avoid the rate limit, which was not run.
+- In the overload every refused priority search found its reserve or its tokens spent. None was refused for the
+  packer's 16 entries. With the reserve open to normal requests (`--plant reserve`, normal cap 16 and limit 52),
+  7,186 were refused because normal requests held all 16 entries, which is the failure that the reserve removes.
+- Counting only normal entries against the cap of 14 changes one BUSY result in three runs.
+
+### Priority rules
+
+`make -f mk/cppmodel.mk packer-model-test` (part of `model-test`) runs `packer_model --selftest`, seven checks on
+short runs, and then each planted fault, which must fail its own check and no other.
+
+```
+PASS class off ignores the bit: 490 marked searches, busy 22 against 22
+PASS normal keys within 1 us at the reference load: max 683 ns
+PASS priority keys within 560 ns at the reference load: max 496 ns
+PASS at most two priority admissions in 75 cycles: most 2, 7767 refused for tokens
+PASS normal keys within 1 us under priority searches at the token rate: max 653 ns
+PASS priority admitted from its reserve under overload: 909 admitted, refused for reserve 10, tokens 69, entries 0, most normal entries 14
+PASS a priority admission never ends a waiting head: 36 passed, 0 ended
+7 passed, 0 failed
+planted fault reserve caught: FAIL priority admitted from its reserve under overload: 713 admitted, refused for reserve 5, tokens 39, entries 231, most normal entries 16
+planted fault rate caught: FAIL at most two priority admissions in 75 cycles: most 6, 0 refused for tokens
+planted fault yield caught: FAIL a priority admission never ends a waiting head: 0 passed, 35 ended
+```
+
+With the rate tokens taken out, the normal wait stayed within 1 us (700 ns at a 25% priority share), so only the
+count of admissions per window catches that fault in these runs.
+
+### Lifecycle model
+
+`make model MODEL_THREADS=4` on commit 2797121 ended with `model: 21 passed, 0 failed`. The lifecycle model's
+priority runs have three contexts, one segment per request, one tag, the processor sending only into a free slot
+and a packer of three entries (normal cap 1, two reserved). The earlier runs kept their state counts.
+
+| Constants | States | Time | Result |
+|---|---|---|---|
+| PRIORITY=true | 1,297,860 | 29 s | no error, liveness holds |
+| PRIORITY=true, KEEP_HEAD=false | 77 | <1 s | "priority admission made a waiting head BUSY" |
+| PRIORITY=true, NORMAL_CAP_OWN=false | 98 | <1 s | "priority entry took a normal entry's place" |
+| PRIORITY=true, RESERVE_KEPT=false | 70 | <1 s | invariant "normal requests stay out of the reserved entries" failed |
+
+With two tags the passing run reached 6,251,976 states in 164 s on four threads, too close to the 300 s limit on
+fewer threads, so the kept run has one tag.
+
+NORMAL_CAP_OWN=false counts every entry, priority ones too, against the normal cap, which is one reading of "the
+packer holds fewer than 14 requests". Its counterexample is five steps long: a priority search and then a normal
+request arrive, both ask, the priority search is admitted and the normal request, whose charge fits, is refused
+because the priority entry fills the scaled cap. At full size, a packer holding 13 normal requests and one priority
+search refuses a normal request that would have fitted. The packer model shows no difference at the reference load
+(one BUSY result in three runs), so the cost is small, but the reserve is then not kept apart from the normal
+entries.
+
+### Not covered
+
+- The packer model keeps a finished priority entry in the buffer until every older entry has left, as the buffer
+  retires in order. Such an entry is no longer pending but still counts against the 16 entries, so a priority
+  search can in principle be refused for entries with its reserve and tokens free. No run showed it (priority
+  shares of 1 to 25% in the overload), and the lifecycle model leaves the entry at the issue of its last key.
+- Table writes with priority searches, and link loss with priority entries pending, were not run in the packer
+  model. The E1 case of a normal request admitted at the limit and then overtaken by two four-segment priority
+  searches was not set up as a directed run, only met at random.
