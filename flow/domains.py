@@ -479,7 +479,146 @@ def cell_domains(ctx, layout=None):
             if unit not in placement:
                 raise RuntimeError(f"domains: the block table places no copy of {unit}")
             wanted[name] = layout.block_code(placement[unit][wanted[name]])
+        if os.environ.get("KT_SMALL_CORNERS", "1") == "1":
+            corners = small_unit_corners(ctx, layout, wanted, big)
+            for name, want in list(wanted.items()):
+                if name in big or want >= 3:
+                    continue
+                owner = copy_of(name)
+                unit = owner[0] if owner is not None else None
+                if unit is None:
+                    unit = linked_unit(ctx, name, wanted, big)
+                if unit in corners:
+                    wanted[name] = layout.block_code(corner_block(layout, corners[unit][0], want, corners[unit][1]))
     return wanted, added
+
+
+# SMALL UNITS ON A CORNER
+# The copies of a small triplicated unit would otherwise lie anywhere in their domain, whose four blocks can be the
+# whole die apart, and its voted loop then crosses the die. Each small unit's copies are held to the three blocks of
+# one interior block corner, the corner nearest the I/O cells that its logic reaches. Only I/O cells count, because
+# they are placed by the constraints before the placer runs, so the pre-place and pre-route hooks pick the same
+# corner.
+IO_TYPES = ("TRELLIS_IO", "IOLOGIC", "SIOLOGIC")
+SEARCH_DEPTH = 6
+SEARCH_FANOUT = 64
+
+
+def interior_corners(layout):
+    return [(r, c) for r in range(1, len(layout.rows)) for c in range(1, len(layout.columns))]
+
+
+def corner_point(layout, corner):
+    r, c = corner
+    x = (layout.columns[c - 1][1] + layout.columns[c][0]) / 2
+    y = (layout.rows[r - 1][-1] + layout.rows[r][0]) / 2
+    return x, y
+
+
+def corner_block(layout, corner, domain, target=None):
+    """Block of one domain at a corner; where two blocks of that domain meet there, the one nearer the target."""
+    r, c = corner
+    blocks = [block for block in ((r - 1, c - 1), (r - 1, c), (r, c - 1), (r, c)) if (block[0] + block[1]) % 3 == domain]
+    if not blocks:
+        raise RuntimeError(f"domains: corner {corner} has no block of domain {domain}")
+
+    def distance(block):
+        if target is None:
+            return 0
+        x0, x1 = layout.columns[block[1]]
+        rows = layout.rows[block[0]]
+        return abs((x0 + x1) / 2 - target[0]) + abs((rows[0] + rows[-1]) / 2 - target[1])
+
+    return min(blocks, key=lambda block: (distance(block), block))
+
+
+def linked_unit(ctx, name, wanted, big):
+    """Unit of the copy cell that a chain, RAM or DI partner was joined to."""
+    for other in linked_groups_cache(ctx).get(name, ()):
+        owner = copy_of(other)
+        if owner is not None:
+            return owner[0]
+    return None
+
+
+_LINKED = {}
+
+
+def linked_groups_cache(ctx):
+    key = id(ctx)
+    if key not in _LINKED:
+        _LINKED[key] = linked_groups(ctx)
+    return _LINKED[key]
+
+
+def io_location(cell):
+    """Tile of an I/O cell, from its bel or, before the placer binds it, from its BEL attribute."""
+    if str(cell.type) not in IO_TYPES:
+        return None
+    name = str(cell.bel) if cell.bel is not None else None
+    if name is None:
+        for key, value in cell.attrs:
+            if str(key) == "BEL":
+                name = str(value)
+    match = BEL_XY.match(name or "")
+    return (int(match.group(1)), int(match.group(2))) if match else None
+
+
+def small_unit_corners(ctx, layout, wanted, big):
+    """Interior corner of every small triplicated unit, nearest the median of the I/O cells its copies reach."""
+    starts = {}
+    for name in wanted:
+        owner = copy_of(name)
+        if owner is not None and name not in big:
+            starts.setdefault(owner[0], []).append(name)
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+    corners = {}
+    reached = {}
+    middle = ((GRID[0] + GRID[2]) / 2, (GRID[1] + GRID[3]) / 2)
+    for unit in sorted(starts, key=lambda name: ("credit" in name, name)):
+        seen = set(starts[unit])
+        frontier = list(starts[unit])
+        found = []
+        for _ in range(SEARCH_DEPTH):
+            following = []
+            for name in frontier:
+                for _, port in cells[name].ports:
+                    net = port.net
+                    if net is None or len(net.users) > SEARCH_FANOUT:
+                        continue
+                    ends = [net.driver.cell]
+                    for user in net.users:
+                        ends.append(user.cell)
+                    for other in ends:
+                        if other is None or other.name in seen:
+                            continue
+                        seen.add(other.name)
+                        where = io_location(other)
+                        if where is not None:
+                            found.append(where)
+                        else:
+                            following.append(other.name)
+            frontier = following
+            if found:
+                break
+        if found:
+            xs = sorted(x for x, _ in found)
+            ys = sorted(y for _, y in found)
+            target = (xs[len(xs) // 2], ys[len(ys) // 2])
+        else:
+            # A unit that reaches no I/O cell goes with a unit of its own link
+            kin = [other for other in reached if other.split(".")[0] == unit.split(".")[0]]
+            target = reached[kin[0]] if kin else middle
+        reached[unit] = target
+        corner = min(interior_corners(layout),
+                            key=lambda corner: (abs(corner_point(layout, corner)[0] - target[0])
+                                                + abs(corner_point(layout, corner)[1] - target[1]), corner))
+        corners[unit] = (corner, target)
+        print(f"domains: small unit {unit} held to corner {corner}, {len(found)} I/O cells reached at "
+              f"{target[0]}, {target[1]}")
+    return corners
 
 
 # FILL

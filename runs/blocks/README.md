@@ -253,3 +253,57 @@ HeAP, whose solve does clamp a cell into its region, placed the request core out
 (`CORE_PLACER=heap`, seed 1). It routed in 775 s (12,435 arcs were left at 421 s) where the static
 placement had routed in 160 s, and reached 89.67 MHz on core_clk and 134.68 MHz on tcam_clk against 92.70 and
 137.16 MHz.
+
+## First full-size route of the blocks: the demand-term refinement
+
+On the restructured netlist the refinement with its routing demand term (`PNR_METHOD=spread`, the legaliser and
+then `flow/domain_refine.py`) routes. Seed 4 of `make pnr PNR_METHOD=spread` on the tree of dff8015 (netlist of
+6d6975d) is the first block layout at full size that routes:
+
+```
+domain refine: bins of 3 tiles above capacity 721.7: 308 to 116, excess 37895 to 1915
+domain refine: wire length 729568 to 643039 (-11.9%), 57573 LUT and flip-flop pairs and 84888 cells moved, 248 s
+Info: Router1 time 5402.41s
+domain check: 0 cells outside their domain, 0 tiles too close to another copy, 0 problems
+cdc routed: 173 crossings, 165 with a routed path, 165 of them met, 23 nextpnr cross-domain paths
+```
+
+Router1, arcs left against routing time (about 280,000 arcs):
+
+| routing time | `make pnr`, seed 1 | `make pnr`, seed 2 | `PNR_METHOD=spread`, seed 4 |
+|---|---|---|---|
+| 600 s | 169,259 | 176,889 | 129,393 |
+| 1,200 s | 157,111 | 163,996 | 88,200 |
+| 2,400 s | 134,637 | 142,312 | 53,571 |
+| 3,600 s | 122,547 | 128,676 | about 33,000 |
+| 4,800 s | 114,702 | 120,326 | about 9,000 |
+| end | 113,744 at 5,371 s, stopped | 117,038 at 5,343 s, stopped | routed at 5,402 s |
+
+The routed seed misses every clock but the transmit clock of link A:
+
+| clock | target MHz | seed 4 |
+|---|---|---|
+| core_clk | 75 | 43.58 |
+| tcam_clk | 100 | 81.85 |
+| receive A / B | 125 | 69.08 / 70.02 |
+| transmit A / B | 125 | 137.76 / 121.76 |
+
+Hold is met (0 violations) and every routed crossing is within its bound. The worst voted paths
+(`flow/voted_paths.py`) show where the time goes:
+
+| unit | worst voted path | period |
+|---|---|---|
+| link manager A | 22.40 ns | 13.33 ns |
+| link credit A | 15.54 ns | 13.33 ns |
+| allocator A / B | 14.64 / 14.90 ns | 13.33 ns |
+| packer | 13.48 ns | 13.33 ns |
+| receive state machine A / B | 13.11 / 13.37 ns | 8.00 ns |
+| tag tracker | 9.66 ns | 10.00 ns |
+
+The small triplicated units (link credit, link manager and receive state machine of each link, register port)
+were held to their domain only, and a domain is four blocks that can lie across the die, so their copies were
+placed up to the whole die apart (link manager A, 22.94 ns, the worst core_clk endpoint). The worst tcam_clk path is
+the splitter's voted write pointer, whose cells belong to no copy and were spread over 35 columns and 30 rows
+by the copies packed round them. The picture shows every copy packed against its corner:
+
+![full size, blocks sized to the units, demand-term refinement, seed 4](placement_spread_seed4.png)
