@@ -47,8 +47,12 @@ synth: $(BUILD)/synth/$(TOP).json
 # block unless SED_BLOCK=1, which builds the variant that shows the block packs and places.
 SED_BLOCK ?= 0
 export SED_BLOCK
+# The image of this release is built without the priority class; PRIORITY_CLASS=1 builds the netlist with it.
+PRIORITY_CLASS ?= 0
+export PRIORITY_CLASS
 
-$(BUILD)/synth/$(TOP).json: $(RTL_FILES) rtl/files.f flow/synth.tcl flow/cells_bb_extra.v $(BUILD)/synth/sed_block.$(SED_BLOCK)
+$(BUILD)/synth/$(TOP).json: $(RTL_FILES) rtl/files.f flow/synth.tcl flow/cells_bb_extra.v $(BUILD)/synth/sed_block.$(SED_BLOCK) \
+    $(BUILD)/synth/prio_class.$(PRIORITY_CLASS)
 	@mkdir -p $(BUILD)/synth
 	BUILD=$(BUILD) TOP=$(TOP) ECP5_CELLS_BB=$(ECP5_CELLS_BB) yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || (tail -30 $(BUILD)/synth/yosys.log; exit 1)
 	python3 flow/report_util.py $(BUILD)/synth/yosys.log
@@ -57,6 +61,11 @@ $(BUILD)/synth/$(TOP).json: $(RTL_FILES) rtl/files.f flow/synth.tcl flow/cells_b
 $(BUILD)/synth/sed_block.%:
 	@mkdir -p $(@D)
 	@rm -f $(BUILD)/synth/sed_block.*
+	@touch $@
+
+$(BUILD)/synth/prio_class.%:
+	@mkdir -p $(@D)
+	@rm -f $(BUILD)/synth/prio_class.*
 	@touch $@
 
 # LUTs, carry cells, flip-flops and RAMs of each unit of the requirements' estimate, then the voted bits, LUT sites

@@ -15,7 +15,8 @@ close $list
 # ELABORATION
 # Yosys's cell library has no SEDGA, so flow/cells_bb_extra.v declares it. It is read a second time by
 # read_verilog because the black box that read_slang leaves has no parameters, which synth_ecp5 rejects.
-read_slang --keep-hierarchy -v $cells_bb -v flow/cells_bb_extra.v {*}$files --top $top -G SED_BLOCK=$::env(SED_BLOCK)
+read_slang --keep-hierarchy -v $cells_bb -v flow/cells_bb_extra.v {*}$files --top $top -G SED_BLOCK=$::env(SED_BLOCK) \
+  -G PRIORITY_CLASS=$::env(PRIORITY_CLASS)
 read_verilog -lib -overwrite flow/cells_bb_extra.v
 hierarchy -check -top $top
 

@@ -16,13 +16,15 @@ CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted re
 CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 
 .PHONY: core-lint core-test core-test-verilator core-test-late core-test-icarus core-selftest core-timing \
+        core-test-prio core-test-prio-icarus \
         core-timing-seeds core-timing-seeds-unzoned core-timing-alloc
 
 core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core
+	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core -GPRIORITY_CLASS=1
 
 core-test: core-test-ci core-selftest
-core-test-ci: core-lint core-test-verilator core-test-late core-test-icarus
+core-test-ci: core-lint core-test-verilator core-test-late core-test-icarus core-test-prio core-test-prio-icarus
 
 # Each run must end with "N passed, 0 failed"
 core-test-verilator:
@@ -42,6 +44,24 @@ core-test-late:
 	$(CORE_BUILD)/obj_tb_req_core_late/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator_late.log \
 	  | grep -E 'FAIL|INFO|passed'
 	$(CORE_PASS) $(CORE_BUILD)/verilator_late.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
+
+# The priority class, whose cases run only there, with the allocator's other cases unchanged
+core-test-prio:
+	@mkdir -p $(CORE_BUILD)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
+	  -GPRIORITY_CLASS=1 --output-split-cfuncs 0 -Mdir $(CORE_BUILD)/obj_tb_req_core_prio $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  > $(CORE_BUILD)/verilator_prio.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator_prio.build.log; exit 1; }
+	$(CORE_BUILD)/obj_tb_req_core_prio/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator_prio.log \
+	  | grep -E 'FAIL|INFO|passed'
+	$(CORE_PASS) $(CORE_BUILD)/verilator_prio.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
+
+core-test-prio-icarus:
+	@mkdir -p $(CORE_BUILD)
+	iverilog -g2012 -P tb_req_core.PRIORITY_CLASS=1 -o $(CORE_BUILD)/tb_req_core_prio.vvp -s tb_req_core $(CORE_COMMON) \
+	  $(CORE_RTL) $(CORE_TB) 2> $(CORE_BUILD)/icarus_prio.build.log \
+	  || { grep -v 'sorry: constant selects' $(CORE_BUILD)/icarus_prio.build.log; exit 1; }
+	vvp -n $(CORE_BUILD)/tb_req_core_prio.vvp | tee $(CORE_BUILD)/icarus_prio.log | grep -E 'FAIL|INFO|passed'
+	$(CORE_PASS) $(CORE_BUILD)/icarus_prio.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
 core-test-icarus:
 	@mkdir -p $(CORE_BUILD)

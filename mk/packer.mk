@@ -24,10 +24,12 @@ PACKER_PASS = tail -n 20 $(1) | grep -E '^[1-9][0-9]* passed, 0 failed$$' > /dev
               { echo "packer test failed: $(1)"; tail -n 20 $(1); exit 1; }
 
 .PHONY: packer-lint packer-test packer-test-verilator packer-test-icarus packer-selftest packer-model \
+        packer-test-prio-verilator packer-test-prio-icarus packer-selftest-prio \
         packer-ooc packer-ooc-blocks packer-zone-selftest desc-ram-test packer-timing
 
 packer-lint:
 	$(VERILATOR) --lint-only -Wall --top-module packer $(PACKER_WAIVERS) $(PACKER_RTL)
+	$(VERILATOR) --lint-only -Wall --top-module packer -GPRIORITY_CLASS=1 $(PACKER_WAIVERS) $(PACKER_RTL)
 	$(VERILATOR) --lint-only -Wall --top-module packer_credit rtl/common/tmr_vote.sv rtl/core/packer_credit.sv
 	$(YOSYS) -q -p "read_slang --keep-hierarchy $(PACKER_RTL) --top packer --top packer_credit; hierarchy -check"
 
@@ -48,7 +50,26 @@ packer-test-icarus: $(PACKER_RTL) $(PACKER_TB)
 	@$(call PACKER_PASS,$(PACKER_BUILD)/icarus/run.log)
 	@grep -E 'passed, [0-9]+ failed' $(PACKER_BUILD)/icarus/run.log | tail -n 1
 
-packer-test: packer-lint packer-test-verilator packer-test-icarus desc-ram-test
+# The same testbench with the priority class, whose cases run only there
+$(PACKER_BUILD)/verilator_prio/tb_packer: $(PACKER_RTL) $(PACKER_TB) $(PACKER_WAIVERS)
+	@mkdir -p $(dir $@)
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer -GPRIORITY_CLASS=1 \
+	  -Mdir $(PACKER_BUILD)/verilator_prio -o tb_packer $(PACKER_WAIVERS) $(PACKER_RTL) $(PACKER_TB)
+
+packer-test-prio-verilator: $(PACKER_BUILD)/verilator_prio/tb_packer
+	$(PACKER_BUILD)/verilator_prio/tb_packer > $(PACKER_BUILD)/verilator_prio/run.log 2>&1 || true
+	@$(call PACKER_PASS,$(PACKER_BUILD)/verilator_prio/run.log)
+	@grep -E 'passed, [0-9]+ failed' $(PACKER_BUILD)/verilator_prio/run.log | tail -n 1
+
+packer-test-prio-icarus: $(PACKER_RTL) $(PACKER_TB)
+	@mkdir -p $(PACKER_BUILD)/icarus_prio
+	$(IVERILOG) -g2012 -P tb_packer.PRIORITY_CLASS=1 -o $(PACKER_BUILD)/icarus_prio/tb_packer.vvp $(PACKER_RTL) $(PACKER_TB)
+	$(VVP) -n $(PACKER_BUILD)/icarus_prio/tb_packer.vvp > $(PACKER_BUILD)/icarus_prio/run.log 2>&1 || true
+	@$(call PACKER_PASS,$(PACKER_BUILD)/icarus_prio/run.log)
+	@grep -E 'passed, [0-9]+ failed' $(PACKER_BUILD)/icarus_prio/run.log | tail -n 1
+
+packer-test: packer-lint packer-test-verilator packer-test-icarus packer-test-prio-verilator packer-test-prio-icarus \
+             desc-ram-test
 
 # DESCRIPTOR RAM
 $(PACKER_BUILD)/desc_ram/tb_desc_ram: $(DESC_RAM_RTL) $(DESC_RAM_TB)
@@ -67,7 +88,7 @@ desc-ram-test: $(PACKER_BUILD)/desc_ram/tb_desc_ram
 # The checker must reject a descriptor stream whose last marks are flipped, the upset test must fail when
 # two copies' stores take the same upsets, which no vote can mask, and the descriptor RAM test must fail when
 # both codewords of a slot are lost where it expects one
-packer-selftest: $(PACKER_BUILD)/verilator/tb_packer $(PACKER_BUILD)/desc_ram/tb_desc_ram
+packer-selftest: $(PACKER_BUILD)/verilator/tb_packer $(PACKER_BUILD)/desc_ram/tb_desc_ram packer-selftest-prio
 	$(PACKER_BUILD)/verilator/tb_packer +corrupt_last > $(PACKER_BUILD)/verilator/selftest.log 2>&1 || true
 	@tail -n 20 $(PACKER_BUILD)/verilator/selftest.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
 	  { echo "planted fault not caught: +corrupt_last"; exit 1; }
@@ -77,6 +98,27 @@ packer-selftest: $(PACKER_BUILD)/verilator/tb_packer $(PACKER_BUILD)/desc_ram/tb
 	$(PACKER_BUILD)/desc_ram/tb_desc_ram +plant=1 > $(PACKER_BUILD)/desc_ram/selftest.log 2>&1 || true
 	@tail -n 20 $(PACKER_BUILD)/desc_ram/selftest.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
 	  { echo "planted fault not caught: desc_ram +plant=1"; exit 1; }
+
+# Each planted fault of the priority class, built into a copy of its file, must fail the testbench with the
+# priority class
+PACKER_FAULTS := reserve_spent no_rate_limit
+
+packer-fault-%: $(PACKER_RTL) $(PACKER_TB) tb/unit/packer/plant_fault.py
+	@mkdir -p $(PACKER_BUILD)/plant/$*
+	@planted=$$(python3 tb/unit/packer/plant_fault.py $* $(PACKER_BUILD)/plant/$*) || exit 1; \
+	files=""; \
+	for f in $(PACKER_RTL); do \
+	  if [ "$$(basename $$f)" = "$$(basename $$planted)" ]; then files="$$files $$planted"; else files="$$files $$f"; fi; \
+	done; \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_packer -GPRIORITY_CLASS=1 \
+	  -Mdir $(PACKER_BUILD)/plant/$*/obj -o tb_packer $(PACKER_WAIVERS) $$files $(PACKER_TB) \
+	  > $(PACKER_BUILD)/plant/$*/build.log 2>&1 || { tail -20 $(PACKER_BUILD)/plant/$*/build.log; exit 1; }; \
+	$(PACKER_BUILD)/plant/$*/obj/tb_packer > $(PACKER_BUILD)/plant/$*/run.log 2>&1; \
+	result=$$(tail -n 20 $(PACKER_BUILD)/plant/$*/run.log | grep -E '^[0-9]+ passed, [0-9]+ failed$$'); \
+	echo "$*: $$result"; grep '^FAIL' $(PACKER_BUILD)/plant/$*/run.log | head -n 3; \
+	echo "$$result" | grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' || { echo "planted fault not caught: $*"; exit 1; }
+
+packer-selftest-prio: $(PACKER_FAULTS:%=packer-fault-%)
 
 # PACKER MODEL
 $(PACKER_BUILD)/model/packer_model: model/cpp/packer_model.cpp model/cpp/traffic.cpp model/cpp/kt_formats.cpp \
@@ -148,12 +190,15 @@ packer-zone-selftest:
 
 # OUT OF CONTEXT WITHOUT ZONES
 # The packer alone on an empty device, placed and routed without zones or domains, core_clk at 100 MHz. Seeds run
-# side by side and every seed is reported before the target fails on any of them.
-PACKER_TIMING := $(PACKER_BUILD)/timing
+# side by side and every seed is reported before the target fails on any of them. PRIORITY_CLASS=1 times the
+# packer with the priority class, in a folder of its own.
+PRIORITY_CLASS ?= 0
+PACKER_TIMING := $(PACKER_BUILD)/timing$(if $(filter 1,$(PRIORITY_CLASS)),_prio)
 
 $(PACKER_TIMING)/packer.json: $(PACKER_RTL)
 	@mkdir -p $(dir $@)
-	$(YOSYS) -q -l $(PACKER_TIMING)/yosys.log -p "read_slang --keep-hierarchy $(PACKER_RTL) --top packer; \
+	$(YOSYS) -q -l $(PACKER_TIMING)/yosys.log -p "read_slang --keep-hierarchy $(PACKER_RTL) --top packer \
+	  -G PRIORITY_CLASS=$(PRIORITY_CLASS); \
 	  hierarchy -top packer; setattr -mod -set keep_hierarchy 1 packer_copy*; \
 	  synth_ecp5 -top packer -nowidelut -nodsp -abc9 -json $@; stat" > /dev/null
 

@@ -3,7 +3,8 @@ module alloc_copy
   import kt_pkg::*;
   import core_pkg::*;
 #(
-  parameter bit LINK = 1'b0
+  parameter bit LINK           = 1'b0,
+  parameter bit PRIORITY_CLASS = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    arst,
@@ -284,6 +285,13 @@ module alloc_copy
   logic                    may_wait;
   logic                    second_waiting;
   logic                    second_granted;
+  logic                    second_prio;
+  logic                    head_prio;
+  logic                    jump;
+  logic                    jump_left;
+  /* verilator lint_off UNUSEDSIGNAL */
+  adm_entry_t              served;          // the head, or the priority entry behind it that leaves first
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // STAGE HEADS
   // An entry taken in the previous cycle is still first in its stage, so the head is then the second entry.
@@ -343,6 +351,7 @@ module alloc_copy
     adm_v      = v.adm;
     for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == v.adm_rd) head = adm_v[i];
     head_valid = v.adm_count != 3'd0;
+    head_prio  = PRIORITY_CLASS && v.adm_prio[v.adm_rd];
     second     = '0;
     for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == next_index(v.adm_rd)) second = adm_v[i];
     second_valid = v.adm_count >= 3'd2;
@@ -361,10 +370,12 @@ module alloc_copy
     // link has nothing between its packet FIFO and the packer, so all the waiting of one busy period adds up
     // to at most ADMIT_WAIT cycles and one answer, for every request in it. Every term is registered.
     head_in_wait   = head_valid && head.keys_done && head.disp == DISP_ADMIT && !head.error && !head.cut
-                     && (head_refused || head.waited);
-    may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q;
+                     && (head_refused || head.waited) && !head_prio;
+    may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q && !head_prio;
     second_waiting = second_valid && second.asked && !second.acked;
     second_granted = second_valid && second.acked && second.granted;
+    second_prio    = PRIORITY_CLASS && v.adm_prio[next_index(v.adm_rd)];
+    jump           = PRIORITY_CLASS && v.adm_jump;
     link_idle      = v.adm_count == 3'd0 && reqs_in_pipe == 3'd0 && !v.in_packet && rx_count <= 2'(v.rx_pending);
     if (link_flush_q)                         n.wait_left = '0;
     else if (link_idle)                       n.wait_left = WAIT_BITS'(ADMIT_WAIT);
@@ -384,8 +395,9 @@ module alloc_copy
     // The entry behind the head asks as soon as the head has asked, so two requests can be outstanding and
     // one-segment searches at line rate are admitted in time. Answers come in order. Nothing behind a waiting
     // head asks, so its own repeated requests are the only ones of the link.
+    // A priority entry behind the head asks past a head that waits, but not in the cycle the head asks again.
     second_asks = second_valid && head.asked && second.keys_done && !second.asked && second.disp == DISP_ADMIT
-                  && !second.error && !second.cut && !head_refused && !head.waited;
+                  && !second.error && !second.cut && !head_refused && (!head.waited || second_prio);
 
     // Data fields follow the head or the flush sequence whether or not anything leaves, and only the
     // strobes wait for the decision, which keeps the packer's answer off the data registers.
@@ -411,35 +423,63 @@ module alloc_copy
       o.imm.is_write    = head.is_write;
     end
 
-    // The charge and its parity were formed when the entry was pushed, so only a select is left here
+    // The charge and its parity were formed when the entry was pushed, so only a select is left here. A
+    // priority search asks as a write with its lanes, which a write never has.
     if (second_asks) begin
       o.adm_lanes = second.charge;
-      o.adm_write = second.is_write;
+      o.adm_write = second.is_write || second_prio;
       o.adm_par   = second.charge_par;
     end else begin
       o.adm_lanes = head.charge;
-      o.adm_write = head.is_write;
+      o.adm_write = head.is_write || head_prio;
       o.adm_par   = head.charge_par;
     end
 
-    o.dw_gen         = head.gen;
-    o.dw_nseg_minus1 = head.nseg_minus1;
-    o.dw_pair01      = head.pair01;
-    o.dw_pair23      = head.pair23;
-    o.dw_is_write    = head.is_write;
+    served           = jump ? second : head;
+    o.dw_gen         = served.gen;
+    o.dw_nseg_minus1 = served.nseg_minus1;
+    o.dw_pair01      = served.pair01;
+    o.dw_pair23      = served.pair23;
+    o.dw_is_write    = served.is_write;
     o.pk.link        = LINK;
-    o.pk.seg_mask    = seg_mask(head.nseg_minus1);
-    o.pk.pair01      = head.pair01;
-    o.pk.pair23      = head.pair23;
-    o.pk.is_write    = head.is_write;
-    o.pk.prio        = 1'b0;
+    o.pk.seg_mask    = seg_mask(served.nseg_minus1);
+    o.pk.pair01      = served.pair01;
+    o.pk.pair23      = served.pair23;
+    o.pk.is_write    = served.is_write;
+    o.pk.prio        = jump ? second_prio : head_prio;
     o.pk_par         = ^{1'b1, o.pk};
 
     // A refused head gets BUSY once it may not wait, or when the entry behind it, which had asked before the
     // refusal came back, was admitted: requests of a link enter the packer in order. A head waits for the
-    // answer of the entry behind before it asks again.
-    if (head_valid && head.keys_done) begin
-      if (head.disp != DISP_ADMIT || head.error || head.cut || (head_refused && (!may_wait || second_granted))) begin
+    // answer of the entry behind before it asks again. An answered priority entry behind a waiting head
+    // leaves first instead, to the packer or with BUSY, in a cycle of its own, since the shared store then
+    // reads its data.
+    jump_left = 1'b0;
+    if (jump) begin
+      if (second.granted) begin
+        jump_left    = 1'b1;
+        o.dw_we      = 1'b1;
+        o.pk_valid   = 1'b1;
+        n.pend_alloc = 1'b1;
+      end else if (imm_room && v.fl_state != FL_RESULT && !v.sw_result) begin
+        jump_left         = 1'b1;
+        o.imm_we          = 1'b1;
+        o.imm.status      = ST_BUSY;
+        o.imm.nseg_minus1 = second.nseg_minus1;
+        o.imm.is_write    = 1'b0;
+        n.pend_push       = second.slot_ok;
+        n.pend_undo       = 1'b1;
+        adm_credit        = 1'b1;
+        o.events[EV_BUSY] = 1'b1;
+      end
+      if (head_refused && !second_waiting && may_wait) begin
+        head.acked   = 1'b0;
+        head.waited  = 1'b1;
+        o.adm_req    = 1'b1;
+      end
+    end else if (head_valid && head.keys_done) begin
+      if (head.disp != DISP_ADMIT || head.error || head.cut
+          || (head_refused && (!may_wait || (second_granted && !second_prio)))) begin
         if (imm_room && v.fl_state != FL_RESULT && !v.sw_result) begin
           head_done   = 1'b1;
           o.imm_we    = 1'b1;
@@ -491,6 +531,23 @@ module alloc_copy
       end
     end
 
+    // The priority entry leaves from the place behind the head: the head takes that place with its data
+    // entry, and the place it leaves keeps the priority entry's data entry, now free.
+    if (PRIORITY_CLASS) begin
+      if (jump_left) begin
+        for (int i = 0; i < ADM_DEPTH; i++) begin
+          if (2'(i) == next_index(v.adm_rd)) begin
+            adm_m[i]        = adm_m[v.adm_rd];
+            n.adm_prio[i]   = v.adm_prio[v.adm_rd];
+            n.adm_home_x[i] = adm_home(v.adm_home_x, v.adm_rd, 1'b1) ^ 2'(i);
+          end
+          if (2'(i) == v.adm_rd) n.adm_home_x[i] = adm_home(v.adm_home_x, next_index(v.adm_rd), 1'b1) ^ 2'(i);
+        end
+      end
+      n.adm_jump = jump ? !jump_left
+                        : !head_done && second_valid && second_prio && second.acked && !(head.acked && head.granted);
+    end
+
     // FLUSH OF UNISSUED REQUESTS
     // Both directions are registered at the receiving end. The packer counts a report when flush_valid meets
     // the flush_ready of the cycle before, and this copy sees that report a cycle later, so it takes it with
@@ -538,6 +595,7 @@ module alloc_copy
     // Releases go ahead of the parser: the undo of a refused head, then a flush, then a splitter retire.
     // The choice depends on registers only, so the parser's accept stays off the admission logic.
     n.rd      = '0;
+    n.op_prio[3] = 1'b0;
     ent_taken = 1'b0;
     ret_take  = 1'b0;
     if (v.pend_undo) begin
@@ -613,6 +671,7 @@ module alloc_copy
         n.rd.nseg_minus1   = hdr_nseg_minus1;
         n.rd.is_write      = hdr_kind == REQ_WRITE;
         n.rd.reserved_type = hdr_kind == 2'd3;
+        n.op_prio[3]       = PRIORITY_CLASS && hdr_kind == REQ_SEARCH && rx_word0[29];
         n.rd.error         = rx_rerr;
         n.rd.keys_done     = 1'b0;
         n.in_packet        = 1'b1;
@@ -651,6 +710,7 @@ module alloc_copy
     n.ram = rd_m;
     n.cor = ram_m;
     n.dec = cor_m;
+    n.op_prio[2:0] = v.op_prio[3:1];
     n.dec.same = v.dec.valid && v.dec.context_id == cor_m.context_id;
     n.dec.hit1 = v.wb.valid && v.wb.context_id == cor_m.context_id;
     n.dec.hit2 = v.hist1.valid && v.hist1.context_id == cor_m.context_id;
@@ -729,7 +789,7 @@ module alloc_copy
         // The packer charges a lane per key and one more per 160-bit pair
         push_entry.charge      = dec_m.is_write ? 3'd0 :
                                  3'(dec_m.nseg_minus1) + 3'd1 + 3'(prof.pair01) + 3'(prof.pair23);
-        push_entry.charge_par  = ^{1'b1, push_entry.charge, dec_m.is_write};
+        push_entry.charge_par  = ^{1'b1, push_entry.charge, dec_m.is_write || (PRIORITY_CLASS && v.op_prio[0])};
         push_entry.disp        = disp;
         push_entry.gen         = ~word.gen;
         push_entry.keys_done   = dec_m.keys_done;
@@ -742,18 +802,23 @@ module alloc_copy
     // A ring, so entries stay in place and a push does not wait for the head. Both counts are formed
     // before the head's decision, which then only selects one.
     if (adm_push) begin
-      for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == v.adm_wr) adm_m[i] = push_entry;
+      for (int i = 0; i < ADM_DEPTH; i++) begin
+        if (2'(i) == v.adm_wr) begin
+          adm_m[i]      = push_entry;
+          n.adm_prio[i] = PRIORITY_CLASS && v.op_prio[0];
+        end
+      end
       n.adm_wr = next_index(v.adm_wr);
     end
-    if (head_done) n.adm_rd = next_index(v.adm_rd);
+    if (head_done || jump_left) n.adm_rd = next_index(v.adm_rd);
     n.adm       = adm_m;
     count_kept  = v.adm_count + 3'(adm_push);
     count_left  = v.adm_count - 3'(!adm_push);
-    n.adm_count = head_done ? count_left : count_kept;
+    n.adm_count = (head_done || jump_left) ? count_left : count_kept;
 
-    n.room_if_idle    = head_done || (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH);
-    n.room_if_request = head_done ? (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH)
-                                  : (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH - 1);
+    n.room_if_idle    = head_done || jump_left || (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH);
+    n.room_if_request = (head_done || jump_left) ? (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH)
+                                                 : (4'(v.adm_count) + 4'(reqs_in_pipe)) < 4'(ADM_DEPTH - 1);
 
     // CONTEXT TABLE CLEAR
     if (v.init) begin
@@ -928,6 +993,14 @@ module alloc_copy
     // copies will decode next cycle. The fields of a request keep running while its strobe is low, and only
     // the parity takes the strobe, so that the strobe reaches one LUT and no register's reset.
     o.flush_ready = n.fl_state == FL_IDLE && !n.init && !(flush_valid && n.fl_ready[1]);
+
+    // Without the priority class its state bits are held at zero, so synthesis removes them
+    if (!PRIORITY_CLASS) begin
+      n.op_prio    = '0;
+      n.adm_prio   = '0;
+      n.adm_home_x = '0;
+      n.adm_jump   = 1'b0;
+    end
     o.adm_par     = o.adm_req ? o.adm_par : ^{o.adm_lanes, o.adm_write};
     o.pk_par      = o.pk_par ^ !o.pk_valid;
     o.ev_par      = ^{o.ev_request, o.ev_reject, o.ev_release, o.ev_control, o.sent_count};
@@ -954,7 +1027,8 @@ module alloc_copy
   // The state is compared in groups of 8 bits, each group registered, because one OR over the whole
   // state is too long for the cycle. Groups of 32 bits were built as LUT chains ten deep behind the route
   // from the other copies. A mismatch is counted one or two cycles late.
-  localparam int STATE_BITS = $bits(alloc_state_t);
+  // Without the priority class its fields, which come last, are held at zero and left out
+  localparam int STATE_BITS = $bits(alloc_state_t) - (PRIORITY_CLASS ? 0 : PRIO_STATE_BITS);
   localparam int GROUP_BITS = 8;
   localparam int GROUPS     = (STATE_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
@@ -965,7 +1039,12 @@ module alloc_copy
 
   logic [STATE_BITS-1:0] state_diff;
 
-  assign state_diff = (state_a ^ state_b) | (state_a ^ state_c);
+  /* verilator lint_off UNUSEDSIGNAL */
+  alloc_state_t          state_any;      // the priority fields only with the priority class
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign state_any  = (state_a ^ state_b) | (state_a ^ state_c);
+  assign state_diff = state_any[$bits(alloc_state_t)-1 -: STATE_BITS];
   assign diff       = {{(GROUPS*GROUP_BITS - STATE_BITS){1'b0}}, state_diff};
 
   always_ff @(posedge clk) begin

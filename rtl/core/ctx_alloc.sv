@@ -3,7 +3,8 @@ module ctx_alloc
   import kt_pkg::*;
   import core_pkg::*;
 #(
-  parameter bit LINK = 1'b0
+  parameter bit LINK           = 1'b0,
+  parameter bit PRIORITY_CLASS = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    arst,
@@ -64,7 +65,7 @@ module ctx_alloc
   // COPIES
 
   (* keep_hierarchy *)
-  alloc_copy #(.LINK(LINK)) u_copy0 (
+  alloc_copy #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_copy0 (
     .clk, .arst, .rst_own(rst_own[0]), .rst_all(rst_own),
     .state_a(state_q[0]), .state_b(state_q[1]), .state_c(state_q[2]),
     .state_q(state_q[0]), .out_q(out_q[0]), .mismatch_count(mismatch_count[0]),
@@ -76,7 +77,7 @@ module ctx_alloc
   );
 
   (* keep_hierarchy *)
-  alloc_copy #(.LINK(LINK)) u_copy1 (
+  alloc_copy #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_copy1 (
     .clk, .arst, .rst_own(rst_own[1]), .rst_all(rst_own),
     .state_a(state_q[0]), .state_b(state_q[1]), .state_c(state_q[2]),
     .state_q(state_q[1]), .out_q(out_q[1]), .mismatch_count(mismatch_count[1]),
@@ -88,7 +89,7 @@ module ctx_alloc
   );
 
   (* keep_hierarchy *)
-  alloc_copy #(.LINK(LINK)) u_copy2 (
+  alloc_copy #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_copy2 (
     .clk, .arst, .rst_own(rst_own[2]), .rst_all(rst_own),
     .state_a(state_q[0]), .state_b(state_q[1]), .state_c(state_q[2]),
     .state_q(state_q[2]), .out_q(out_q[2]), .mismatch_count(mismatch_count[2]),
@@ -152,15 +153,24 @@ module ctx_alloc
     key_slot_q  = '0;
   end
 
+  // With the priority class the queue places keep their data entries as a permutation, and the entry behind
+  // the head is read when it leaves first
+  logic [1:0] push_entry;
+  logic [1:0] head_entry;
+
+  assign push_entry = adm_home(state.adm_home_x, state.adm_wr, PRIORITY_CLASS);
+  assign head_entry = adm_home(state.adm_home_x, (PRIORITY_CLASS && state.adm_jump) ? state.adm_rd + 2'd1 : state.adm_rd,
+                               PRIORITY_CLASS);
+
   always_ff @(posedge clk) begin
     op_slot[0] <= ready_code;
     for (int i = 1; i < 4; i++) op_slot[i] <= op_slot[i-1];
     if (comb.adm_push) begin
-      entry_slot[state.adm_wr] <= op_slot[3];
-      entry_ctx[state.adm_wr]  <= push_ctx_code;
+      entry_slot[push_entry] <= op_slot[3];
+      entry_ctx[push_entry]  <= push_ctx_code;
     end
-    head_slot_q <= entry_slot[state.adm_rd];
-    head_ctx_q  <= entry_ctx[state.adm_rd];
+    head_slot_q <= entry_slot[head_entry];
+    head_ctx_q  <= entry_ctx[head_entry];
     // The slot of a header stays until the next header is taken, which is after its last key write.
     if (out.rx_header) key_slot_q <= op_slot[0];
   end

@@ -2,7 +2,9 @@
 module packer
   import kt_pkg::*;
   import packer_pkg::*;
-(
+#(
+  parameter bit PRIORITY_CLASS = 1'b0
+) (
   input  logic                       clk,             // core_clk
   input  logic                       arst,            // device reset
 
@@ -13,7 +15,6 @@ module packer
   // SETTINGS, one per copy of the register port
   input  logic [7:0]                 hold_limit_copy [3],  // core cycles
   input  logic [7:0]                 admit_limit_copy [3], // command slots
-  input  logic                       prio_in,              // reserved for the priority class, tied off
 
   // ADMISSION, per link, one per allocator copy
   input  logic [1:0]                 adm_req_copy [3],
@@ -65,7 +66,7 @@ module packer
   // COPIES
 
   (* keep_hierarchy *)
-  packer_copy u_copy0 (
+  packer_copy #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_copy0 (
     .clk, .arst, .rst_own(rst_all[0]), .rst_all, .status_own(status_all[0]), .status_all,
     .state_own(state_all[0]), .state_all, .flags_own(flags_all[0]), .flags_all,
     .read_own(read_all[0]), .read_all, .mismatch_count(mismatch_count[0]),
@@ -76,7 +77,7 @@ module packer
   );
 
   (* keep_hierarchy *)
-  packer_copy u_copy1 (
+  packer_copy #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_copy1 (
     .clk, .arst, .rst_own(rst_all[1]), .rst_all, .status_own(status_all[1]), .status_all,
     .state_own(state_all[1]), .state_all, .flags_own(flags_all[1]), .flags_all,
     .read_own(read_all[1]), .read_all, .mismatch_count(mismatch_count[1]),
@@ -87,7 +88,7 @@ module packer
   );
 
   (* keep_hierarchy *)
-  packer_copy u_copy2 (
+  packer_copy #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_copy2 (
     .clk, .arst, .rst_own(rst_all[2]), .rst_all, .status_own(status_all[2]), .status_all,
     .state_own(state_all[2]), .state_all, .flags_own(flags_all[2]), .flags_all,
     .read_own(read_all[2]), .read_all, .mismatch_count(mismatch_count[2]),
@@ -173,8 +174,13 @@ module packer
   logic [1:0][AW-1:0]            stage_index;
   entry_code_t [1:0]             stage_code;
 
+  logic [1:0]                    arrive_prio;
+
   for (genvar l = 0; l < 2; l++) begin : g_arrival
-    assign accept[l] = pack_v.valid[l] && !(^{pack_v.valid[l], pack_v.req[l], pack_v.par[l]});
+    logic ok;
+    assign ok             = pack_v.valid[l] && !(^{pack_v.valid[l], pack_v.req[l], pack_v.par[l]});
+    assign arrive_prio[l] = PRIORITY_CLASS && ok && pack_v.req[l].prio;
+    assign accept[l]      = ok && !arrive_prio[l];
     secded_enc #(.DW(SLOT_BITS)) u_slot_enc (.data(pack_v.req[l].slot), .code(arrival_code[l].slot));
     assign arrival_code[l].db = db_code_q[l];
   end
@@ -193,6 +199,50 @@ module packer
   );
 
   always_ff @(posedge clk) stage_code <= arrival_code;
+
+  // PRIORITY ENTRY STORE
+  // Two entries, written at the free entry that the copies give the arrival, as they do, link A first
+  entry_code_t       prio_code [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  prio_entry_t       prio_v0, prio_v1;   // separate words, whose fields Icarus can select
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0]        prio_index;         // unused without the priority class
+  logic [1:0]        prio_we;
+  logic [1:0]        prio_stage_we;
+  logic [1:0]        prio_stage_index;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [2*$bits(prio_entry_t)-1:0] prio_bits;
+
+  assign prio_bits     = state_v.prio;
+  assign prio_v0       = prio_bits[$bits(prio_entry_t)-1:0];
+  assign prio_v1       = prio_bits[2*$bits(prio_entry_t)-1:$bits(prio_entry_t)];
+  assign prio_index[0] = prio_v0.valid;
+  assign prio_index[1] = arrive_prio[0] ? !prio_index[0] : prio_v0.valid;
+  assign prio_we       = arrive_prio;
+
+  if (PRIORITY_CLASS) begin : g_prio_store
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0][3:0] prio_cells;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    tmr_reg #(.W(4)) u_prio_stage_reg (
+      .clk, .rst, .d({prio_we, prio_index}), .q({prio_stage_we, prio_stage_index}), .cells(prio_cells)
+    );
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < 2; e++) begin
+        if (prio_stage_we[0] && prio_stage_index[0] == 1'(e))      prio_code[e] <= stage_code[0];
+        else if (prio_stage_we[1] && prio_stage_index[1] == 1'(e)) prio_code[e] <= stage_code[1];
+      end
+    end
+  end else begin : g_no_prio_store
+    assign prio_stage_we    = 2'b00;
+    assign prio_stage_index = 2'b00;
+    assign prio_code[0]     = '0;
+    assign prio_code[1]     = '0;
+  end
 
   logic [SLOT_CODE_W-1:0]     head_even [DEPTH/2];
   logic [SLOT_CODE_W-1:0]     head_odd  [DEPTH/2];
@@ -237,8 +287,14 @@ module packer
     assign bank_raddr[b] = fetch_v.window_base[AW-1:2] + (AW-2)'(b < int'(fetch_v.window_base[1:0]));
   end
 
+  // In a priority round the first window entry comes from the priority store, in the bank before the first
+  // normal entry
   always_ff @(posedge clk) begin
-    if (phase_v == 2'd0) window_code <= bank_rdata;
+    if (phase_v == 2'd0) begin
+      for (int b = 0; b < 4; b++)
+        window_code[b] <= (PRIORITY_CLASS && fetch_v.prio && fetch_v.window_base[1:0] == 2'(b)) ?
+                          prio_code[fetch_v.prio_sel] : bank_rdata[b];
+    end
   end
 
   tmr_reg #(.W(2)) u_rotate_reg (
@@ -343,7 +399,19 @@ module packer
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0][SLOT_BITS-1:0] head_cells;
 
-  assign head_code = state_v.head[0] ? head_odd[state_v.head[AW-1:1]] : head_even[state_v.head[AW-1:1]];
+  // A flushed priority entry has the report ahead of the head
+  logic prio_report;
+  logic prio_report_index;
+
+  assign prio_report       = PRIORITY_CLASS && ((prio_v0.valid && prio_v0.flushed) || (prio_v1.valid && prio_v1.flushed));
+  assign prio_report_index = !(prio_v0.valid && prio_v0.flushed);
+  /* verilator lint_off UNUSEDSIGNAL */
+  entry_code_t prio_report_code;         // the slot only
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign prio_report_code = prio_code[prio_report_index];
+  assign head_code = prio_report ? prio_report_code.slot :
+                     state_v.head[0] ? head_odd[state_v.head[AW-1:1]] : head_even[state_v.head[AW-1:1]];
 
   secded_dec #(.DW(SLOT_BITS)) u_head_dec (
     .code(head_code), .data(head_slot_next), .corrected(head_corr), .uncorrectable(head_uncorr)
@@ -441,11 +509,5 @@ module packer
       stat_charge  <= out.charge;
     end
   end
-
-  // The priority class is not built in this release.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_prio;
-  assign unused_prio = prio_in;
-  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

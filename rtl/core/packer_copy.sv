@@ -2,7 +2,9 @@
 module packer_copy
   import kt_pkg::*;
   import packer_pkg::*;
-(
+#(
+  parameter bit PRIORITY_CLASS = 1'b0
+) (
   input  logic                  clk,
   input  logic                  arst,
   output logic                  rst_own,
@@ -113,9 +115,14 @@ module packer_copy
 
   // Ages are kept in units of 4 cycles, the length of a decision round, modulo 128 cycles with a flag for older
   // entries. The hold limit is rounded up to whole units and saturates at 124 cycles.
+  // The priority class keeps two slots of the limit for its own searches
+  logic [7:0] normal_limit;
+
+  assign normal_limit = !PRIORITY_CLASS ? admit_limit : (admit_limit > 8'd2) ? admit_limit - 8'd2 : 8'd0;
+
   always_ff @(posedge clk) begin
     hold_ticks <= (hold_limit > 8'd124) ? 5'd31 : 5'((hold_limit + 8'd3) >> 2);
-    limit      <= (admit_limit > 8'd63) ? 6'd63 : admit_limit[5:0];
+    limit      <= (normal_limit > 8'd63) ? 6'd63 : normal_limit[5:0];
   end
 
   // Plain copies of voted and own fields that are indexed by a variable, which Icarus cannot do inside a
@@ -127,6 +134,8 @@ module packer_copy
   logic [1:0]       adm_qbad_v;
   logic [1:0][3:0]  adm_qneed_v;
   logic [1:0]       adm_pending_own;
+  logic [1:0]       adm_prio_own;
+  logic [1:0]       adm_qprio_v;
   logic [1:0]       adm_bad_own;
   logic [1:0][3:0]  adm_need_own;
   logic [DEPTH-1:0] flushed_own;
@@ -138,7 +147,38 @@ module packer_copy
   assign adm_queued_v    = v.adm_queued;
   assign adm_qbad_v      = v.adm_qbad;
   assign adm_qneed_v     = v.adm_qneed;
+  // Priority entries as separate words and their flags as plain vectors, and the rate tokens as a plain
+  // array, for the same reason
+  localparam int ENTRY_W = $bits(prio_entry_t);
+
+  logic [2*ENTRY_W-1:0] prio_own_bits;
+  logic [2*ENTRY_W-1:0] prio_v_bits;
+  logic [13:0]          token_bits;
+  prio_entry_t          own0, own1;
+  prio_entry_t          pv0, pv1;
+  logic [1:0]           own_valid, own_fly, own_flushed, own_link;
+  logic [1:0]           pv_valid, pv_fly;
+  logic [6:0]           token_v [2];
+
+  assign prio_own_bits = state_own.prio;
+  assign prio_v_bits   = v.prio;
+  assign token_bits    = v.token;
+  assign own0          = prio_own_bits[ENTRY_W-1:0];
+  assign own1          = prio_own_bits[2*ENTRY_W-1:ENTRY_W];
+  assign pv0           = prio_v_bits[ENTRY_W-1:0];
+  assign pv1           = prio_v_bits[2*ENTRY_W-1:ENTRY_W];
+  assign own_valid     = {own1.valid, own0.valid};
+  assign own_fly       = {own1.fly, own0.fly};
+  assign own_flushed   = {own1.flushed, own0.flushed};
+  assign own_link      = {own1.link, own0.link};
+  assign pv_valid      = {pv1.valid, pv0.valid};
+  assign pv_fly        = {pv1.fly, pv0.fly};
+  assign token_v[0]    = token_bits[6:0];
+  assign token_v[1]    = token_bits[13:7];
+
   assign adm_pending_own = state_own.adm_pending;
+  assign adm_prio_own    = state_own.adm_prio;
+  assign adm_qprio_v     = v.adm_qprio;
   assign adm_bad_own     = state_own.adm_bad;
   assign adm_need_own    = state_own.adm_need;
   assign flushed_own    = flags_own.flushed;
@@ -223,8 +263,12 @@ module packer_copy
   logic [DEPTH-1:0] write_a;
   logic [DEPTH-1:0] write_b;
 
+  // Priority searches go to the priority store, not to the buffer
+  logic [1:0]       arrive_prio;
+
+  assign arrive_prio   = PRIORITY_CLASS ? pack_ok & {pack_req_q[1].prio, pack_req_q[0].prio} : 2'b00;
   assign buffered      = own_tail - state_own.head;
-  assign accept        = pack_ok;
+  assign accept        = pack_ok & ~arrive_prio;
   // The room is compared before the requests' parity is known, so the vote and the parity check meet one LUT
   logic buffer_full;
   logic buffer_last;
@@ -317,6 +361,38 @@ module packer_copy
   logic [3:0]                  read_link;
   logic [AW-1:0]               read_index;       // buffer entry of the first window entry
   logic [AW:0]                 read_count;
+  logic                        read_prio;        // this copy's own priority round flag
+  logic                        read_excluded;    // priority round without normal entries
+
+  // PRIORITY ROUND
+  // The next round is a priority round when a priority entry waits once this apply cycle is done. Its entry
+  // takes the first window place and the normal entries follow, unless the first normal entry is part issued,
+  // whose keys then wait for a normal round. Entries that arrive in this cycle wait for the next round.
+  logic [1:0]                  prio_waiting;
+  logic                        prio_next;
+  logic                        prio_sel_next;
+  logic [2:0]                  first_next_after;
+  logic                        normals_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  prio_entry_t                 prio_entry_next;  // shape and link only
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                  read_shift;
+  logic                        apply_cycle;
+
+  assign apply_cycle = (state_own.phase == 2'd3) && state_own.decision.effective;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++)
+      prio_waiting[e] = own_valid[e] && !own_fly[e] && !own_flushed[e] &&
+                        !(apply_cycle && state_own.dec_prio && state_own.decision.issue &&
+                          state_own.dec_prio_sel == 1'(e));
+    prio_next        = PRIORITY_CLASS && prio_waiting != 2'b00;
+    prio_sel_next    = (prio_waiting == 2'b11) ? state_own.prio_older : prio_waiting[1];
+    prio_entry_next  = prio_sel_next ? own1 : own0;
+    first_next_after = apply_cycle ? state_own.decision.next_seg : state_own.first_next;
+    normals_next     = first_next_after == 3'd0;
+    read_shift       = 2'(prio_next);
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign bank_row[b]     = read_base[AW-1:2] + RW'(b < int'(read_base[1:0]));
@@ -328,28 +404,40 @@ module packer_copy
     /* verilator lint_off UNUSEDSIGNAL */
     payload_t p;                      // the stamp of the first entry only
     /* verilator lint_on UNUSEDSIGNAL */
-    assign p = bank_payload[2'(read_base[1:0] + 2'(j))];
-    assign read_shape_next[j] = {bank_flushed[2'(read_base[1:0] + 2'(j))], p.nseg_minus1, p.pair01, p.pair23,
-                                 p.is_write};
-    assign read_link_next[j]  = p.link;
+    logic [1:0] bank;
+    shape_t     normal_shape;
+    assign bank = 2'(read_base[1:0] + 2'(j) - read_shift);
+    assign p    = bank_payload[bank];
+    assign normal_shape = {bank_flushed[bank], p.nseg_minus1, p.pair01, p.pair23, p.is_write};
     if (j == 0) begin : g_first
-      assign read_stamp_next = p.stamp;
+      assign read_shape_next[j] = prio_next ? {1'b0, prio_entry_next.nseg_minus1, prio_entry_next.pair01,
+                                               prio_entry_next.pair23, 1'b0} : normal_shape;
+      assign read_link_next[j]  = prio_next ? prio_entry_next.link : p.link;
+      assign read_stamp_next    = p.stamp;
+    end else begin : g_next
+      assign read_shape_next[j] = normal_shape;
+      assign read_link_next[j]  = p.link;
     end
   end
 
-  assign read_next = {read_shape_next, read_stamp_next, old_own[read_base[AW-1:0]]};
+  assign read_next = {prio_next, prio_next && prio_sel_next, read_shape_next, read_stamp_next,
+                      old_own[read_base[AW-1:0]]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_own   <= '0;
-      read_link  <= '0;
-      read_index <= '0;
-      read_count <= '0;
+      read_own      <= '0;
+      read_link     <= '0;
+      read_index    <= '0;
+      read_count    <= '0;
+      read_prio     <= 1'b0;
+      read_excluded <= 1'b0;
     end else if (state_own.phase == 2'd3) begin
-      read_own   <= read_next;
-      read_link  <= read_link_next;
-      read_index <= read_base[AW-1:0];
-      read_count <= own_tail - read_base;
+      read_own      <= read_next;
+      read_link     <= read_link_next;
+      read_index    <= read_base[AW-1:0] - AW'(prio_next);
+      read_count    <= !prio_next ? own_tail - read_base : normals_next ? own_tail - read_base + 1'b1 : (AW+1)'(1);
+      read_prio     <= prio_next;
+      read_excluded <= prio_next && !normals_next;
     end
   end
 
@@ -377,7 +465,7 @@ module packer_copy
     assign wn_write[j]   = e.is_write;
     assign wn_flushed[j] = e.flushed;
     assign wn_valid[j] = read_count > (AW+1)'(j);
-    assign wn_next[j]  = (j == 0) ? state_own.first_next : 3'd0;
+    assign wn_next[j]  = (j == 0 && !read_prio) ? state_own.first_next : 3'd0;
     assign wn_rem[j]   = (!wn_valid[j] || e.flushed) ? 3'd0 : e.is_write ? 3'd4 :
                          {1'b0, e.nseg_minus1} + 3'd1 - wn_next[j];
     assign wn_full[j]    = e.is_write ? 3'd4 : {1'b0, e.nseg_minus1} + 3'd1;
@@ -411,6 +499,10 @@ module packer_copy
   logic [3:0][2:0]            win_full;
   logic [3:0][3:0]            win_flushed_lanes;
   logic                       win_old;
+  logic                       win_prio;
+  logic                       win_sel;
+  logic                       win_excluded;
+  logic [5:0]                 win_correction;   // a priority entry's charge less its lanes and pairs
   logic [2:0]                 mid_lanes;
   logic                       mid_stop;
   logic [3:0][2:0]            mid_after;
@@ -586,7 +678,7 @@ module packer_copy
     else if (state_own.phase == 2'd3) lane_pick <= pick_next;
   end
 
-  assign fetch = {lane_pick, read_index};
+  assign fetch = {lane_pick, read_own.prio, read_own.prio_sel, read_index};
 
   // Third cycle: gather each lane's key
   always_comb begin
@@ -667,6 +759,11 @@ module packer_copy
   logic [3:0]       done_if_wait;
   logic [2:0]       retire_if_issue;
   logic [2:0]       retire_if_wait;
+  logic [2:0]       retire_behind;    // normal entries after the priority entry
+  logic [2:0]       retire_behind_wait;
+  logic [2:0]       retire_issued;
+  logic [2:0]       retire_flushed;
+  logic [2:0]       freed_index;      // window entries whose flushed charge is freed
   logic             closed;
   logic             issue_now;
   logic             head_flushed;
@@ -702,7 +799,8 @@ module packer_copy
   always_comb begin
     closed       = mid_stop || mid_lanes == 3'd4 || win_more;
     issue_now    = (mid_took != 4'b0000) && (closed || expired) && credit_ok;
-    head_flushed = win_valid[0] && win_flushed[0];
+    // In a priority round the first normal entry is the second window entry
+    head_flushed = (PRIORITY_CLASS && win_prio) ? win_valid[1] && win_flushed[1] : win_valid[0] && win_flushed[0];
     // Both retire counts are formed before the issue is known, then one is chosen
     for (int j = 0; j < 4; j++) begin
       done_if_issue[j] = win_valid[j] && (win_flushed[j] || mid_full[j]);
@@ -714,7 +812,17 @@ module packer_copy
       if (retire_if_issue == 3'(k) && done_if_issue[k]) retire_if_issue = 3'(k + 1);
       if (retire_if_wait == 3'(k) && done_if_wait[k])   retire_if_wait  = 3'(k + 1);
     end
-    retire_now = issue_now ? retire_if_issue : head_flushed ? retire_if_wait : 3'd0;
+    // A priority round retires the normal entries behind its priority entry, which is never flushed here
+    retire_behind      = 3'd0;
+    retire_behind_wait = 3'd0;
+    for (int k = 1; k < 4; k++) begin
+      if (retire_behind == 3'(k - 1) && done_if_issue[k])     retire_behind      = 3'(k);
+      if (retire_behind_wait == 3'(k - 1) && done_if_wait[k]) retire_behind_wait = 3'(k);
+    end
+    retire_issued = (PRIORITY_CLASS && win_prio) ? retire_behind : retire_if_issue;
+    retire_flushed = (PRIORITY_CLASS && win_prio) ? retire_behind_wait : retire_if_wait;
+    freed_index    = (PRIORITY_CLASS && win_prio) ? retire_behind_wait + 3'd1 : retire_if_wait;
+    retire_now    = issue_now ? retire_issued : head_flushed ? retire_flushed : 3'd0;
   end
 
   // FREED CHARGE OF THE ROUND
@@ -740,9 +848,15 @@ module packer_copy
     // At most two pairs fit in a command
     pairs_taken = 2'd0;
     for (int k = 0; k < 16; k++) pairs_taken = pairs_taken + 2'(key_pair_next[k]);
-    freed_if_issue = {2'd0, mid_flushed_ahead[retire_if_issue]} +
-                     (((mid_took & win_write) != 4'b0000) ? {4'd0, WRITE_CHARGE} : {5'd0, mid_lanes} + {6'd0, pairs_taken});
-    freed_now      = issue_now ? freed_if_issue : head_flushed ? {2'd0, mid_flushed_ahead[retire_if_wait]} : 8'd0;
+    // A priority entry frees its whole slot. The sum stays below 64 quarter slots.
+    if (PRIORITY_CLASS)
+      freed_if_issue = {2'd0, 6'(mid_flushed_ahead[retire_if_issue] +
+                       (((mid_took & win_write) != 4'b0000) ? 6'(WRITE_CHARGE) :
+                        6'(mid_lanes) + 6'(pairs_taken) + win_correction))};
+    else
+      freed_if_issue = {2'd0, mid_flushed_ahead[retire_if_issue]} +
+                       (((mid_took & win_write) != 4'b0000) ? {4'd0, WRITE_CHARGE} : {5'd0, mid_lanes} + {6'd0, pairs_taken});
+    freed_now      = issue_now ? freed_if_issue : head_flushed ? {2'd0, mid_flushed_ahead[freed_index]} : 8'd0;
   end
 
   // NEXT STATE
@@ -780,6 +894,25 @@ module packer_copy
   logic [1:0][3:0] adm_qneed_n, in_need;
   logic            round_robin_n;
   decision_t       decision_n;
+  logic            dec_prio_n;
+  logic            dec_prio_sel_n;
+  logic            pick_prio;
+  logic            prio_ok;
+  logic            room_ok;
+  logic            prio_admit;
+  logic            prio_issued;
+  logic            prio_drop;
+  logic            prio_leave;
+  logic [1:0]      landed;
+  logic [1:0]      in_prio;
+  logic [1:0]      adm_prio_n, adm_qprio_n;
+  prio_entry_t     prio_n0, prio_n1;
+  prio_entry_t     arrival_entry;
+  logic            prio_older_n;
+  logic [1:0]      prio_pending_n;
+  logic [6:0]      token_n [2];
+  logic            arrive_a;
+  logic            arrive_b;
   logic            push_n;
   logic            push_wait_n;
   logic            applied;
@@ -830,6 +963,36 @@ module packer_copy
   tmr_vote #(.W(2)) u_flush_ready_vote (
     .a(flush_ready_cq[0]), .b(flush_ready_cq[1]), .c(flush_ready_cq[2]), .y(flush_ready_q), .mismatch()
   );
+
+  // PRIORITY FLUSH REPORTS
+  // A flushed priority entry takes the report ahead of the buffer head, so the wrapper selects its slot from
+  // the voted state. Its report is not offered into an apply cycle, and no report follows a taken one directly.
+  logic prio_report_any;
+  logic prio_report_index;
+  logic prio_report_link;
+  logic prio_report_next;
+  logic prio_offered;
+  logic prio_offer_index;
+  logic prio_offer_link;
+  logic ring_held;
+
+  assign prio_report_any   = PRIORITY_CLASS && (own_valid & own_flushed) != 2'b00;
+  assign prio_report_index = !(own_valid[0] && own_flushed[0]);
+  assign prio_report_link  = own_link[prio_report_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prio_offered     <= 1'b0;
+      prio_offer_index <= 1'b0;
+      prio_offer_link  <= 1'b0;
+      ring_held        <= 1'b0;
+    end else begin
+      prio_offered     <= prio_report_next;
+      prio_offer_index <= prio_report_index;
+      prio_offer_link  <= prio_report_link;
+      ring_held        <= prio_report_any;
+    end
+  end
 
   // Entries of the window that a link loss may remove: not yet finished and with no segment issued. The mask is
   // formed in the first cycle of a round and used in the second, while scan and the first entry stand still.
@@ -897,16 +1060,23 @@ module packer_copy
     // One latched request is answered per cycle. The thresholds are one cycle old, so no request is answered in
     // the apply cycle or the cycle after it, while the uncredited count they were built from is changing. A full
     // buffer refuses in those cycles too, since that answer needs no threshold, so a refusal never waits a round.
-    blocked = apply_own || applied;
+    // A priority search is admitted on its reserve, its rate tokens and the whole buffer, a normal request on
+    // the charge and the entries left to it. A priority report that may be taken holds admission for a cycle,
+    // because both change the charge.
+    blocked = apply_own || applied || (PRIORITY_CLASS && prio_offered);
     pick    = adm_pending_own[state_own.round_robin] ? state_own.round_robin : !state_own.round_robin;
     need    = adm_need_own[pick];
     for (int l = 0; l < 2; l++) fits[l] = $signed({2'b00, state_own.charge}) <= threshold[l];
-    admit   = !blocked && adm_pending_own[pick] && !adm_bad_own[pick] && (state_own.pending < (AW+1)'(DEPTH)) &&
-              fits[pick];
+    pick_prio = PRIORITY_CLASS && adm_prio_own[pick];
+    prio_ok   = state_own.prio_pending < 2'd2 && (state_own.token[0] == 7'd0 || state_own.token[1] == 7'd0);
+    room_ok   = pick_prio ? (state_own.pending < (AW+1)'(DEPTH)) && prio_ok
+                          : (state_own.pending < (AW+1)'(PRIORITY_CLASS ? NORMAL_CAP : DEPTH)) && fits[pick];
+    admit   = !blocked && adm_pending_own[pick] && !adm_bad_own[pick] && room_ok;
     ack_n         = 2'b00;
     grant_n       = 2'b00;
     round_robin_n = v.round_robin;
-    if ((!blocked || state_own.pending >= (AW+1)'(DEPTH)) && adm_pending_own[pick]) begin
+    if ((!blocked || state_own.pending >= (AW+1)'(pick_prio || !PRIORITY_CLASS ? DEPTH : NORMAL_CAP))
+        && adm_pending_own[pick]) begin
       ack_n[pick]         = 1'b1;
       grant_n[pick]       = admit;
       round_robin_n       = !pick;
@@ -920,25 +1090,34 @@ module packer_copy
     adm_queued_n  = v.adm_queued;
     adm_qbad_n    = v.adm_qbad;
     adm_qneed_n   = v.adm_qneed;
+    adm_prio_n    = v.adm_prio;
+    adm_qprio_n   = adm_qprio_v;
     for (int l = 0; l < 2; l++) begin
+      // A priority search asks as a write with lanes
+      in_prio[l]  = PRIORITY_CLASS && adm_write_q[l] && adm_lanes_q[l] != 3'd0;
       in_valid[l] = adm_req_q[l] || !adm_parity_ok[l];
-      in_bad[l]   = !adm_parity_ok[l] || (!adm_write_q[l] && (adm_lanes_q[l] == 3'd0 || adm_lanes_q[l] > 3'd6));
-      in_need[l]  = adm_write_q[l] ? WRITE_CHARGE : {1'b0, adm_lanes_q[l]};
+      in_bad[l]   = !adm_parity_ok[l] || (!adm_write_q[l] && (adm_lanes_q[l] == 3'd0 || adm_lanes_q[l] > 3'd6)) ||
+                    (in_prio[l] && adm_lanes_q[l] == 3'd7);
+      in_need[l]  = in_prio[l] ? PRIO_CHARGE : adm_write_q[l] ? WRITE_CHARGE : {1'b0, adm_lanes_q[l]};
       if (ack_n[l]) begin
         adm_pending_n[l] = adm_queued_v[l] || in_valid[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];
         adm_need_n[l]    = adm_queued_v[l] ? adm_qneed_v[l] : in_need[l];
+        adm_prio_n[l]    = adm_queued_v[l] ? adm_qprio_v[l] : in_prio[l];
         adm_queued_n[l]  = adm_queued_v[l] && in_valid[l];
         adm_qbad_n[l]    = in_bad[l];
         adm_qneed_n[l]   = in_need[l];
+        adm_qprio_n[l]   = in_prio[l];
       end else if (in_valid[l] && !adm_pending_v[l]) begin
         adm_pending_n[l] = 1'b1;
         adm_bad_n[l]     = in_bad[l];
         adm_need_n[l]    = in_need[l];
+        adm_prio_n[l]    = in_prio[l];
       end else if (in_valid[l] && !adm_queued_v[l]) begin
         adm_queued_n[l]  = 1'b1;
         adm_qbad_n[l]    = in_bad[l];
         adm_qneed_n[l]   = in_need[l];
+        adm_qprio_n[l]   = in_prio[l];
       end
       need_next[l] = adm_need_n[l];
     end
@@ -975,6 +1154,8 @@ module packer_copy
 
     // The decision is written under this copy's own phase, like the pipeline registers, which keeps the voted
     // phase to a small fan-out
+    dec_prio_n     = v.dec_prio;
+    dec_prio_sel_n = v.dec_prio_sel;
     if (kill_own) begin
       decision_n.effective = 1'b0;
       decision_n.issue     = 1'b0;
@@ -983,7 +1164,10 @@ module packer_copy
       decision_n.issue     = issue_now;
       decision_n.effective = issue_now || head_flushed;
       decision_n.retire    = retire_now;
-      decision_n.next_seg  = issue_now ? mid_next : 3'd0;
+      decision_n.next_seg  = (PRIORITY_CLASS && win_prio && (win_excluded || !issue_now)) ? state_own.first_next :
+                             issue_now ? mid_next : 3'd0;
+      dec_prio_n           = PRIORITY_CLASS && win_prio;
+      dec_prio_sel_n       = PRIORITY_CLASS && win_sel;
     end
 
     // APPLY
@@ -996,14 +1180,64 @@ module packer_copy
       push_wait_n  = state_own.decision.issue;
       applied_n    = 1'b1;
     end
-    // Admission and the apply cycle never meet
-    charge_n = admit ? v.charge + 8'(need) : apply_own ? v.charge - freed : v.charge;
+    // Admission, the apply cycle and a taken priority report never meet
+    prio_drop = PRIORITY_CLASS && prio_offered && flush_ready_q[prio_offer_link];
+    charge_n  = admit ? v.charge + 8'(need) : apply_own ? v.charge - freed :
+                prio_drop ? v.charge - 8'(PRIO_CHARGE) : v.charge;
 
     // RETIRE BEHIND THE WINDOW
-    // Entries between head and scan are finished. A flushed one leaves only when its link takes the report.
-    head_retire = head_ready && (!head_is_flushed || flush_ready_q[head_link]);
+    // Entries between head and scan are finished. A flushed one leaves only when its link takes the report,
+    // which it was not offered while a flushed priority entry had the report.
+    head_retire = head_ready && (!head_is_flushed || (flush_ready_q[head_link] && !(PRIORITY_CLASS && ring_held)));
     head_n      = head_retire ? v.head + 1'b1 : v.head;
-    pending_n   = v.pending + (AW+1)'(admit) - (AW+1)'(head_retire);
+    prio_issued = PRIORITY_CLASS && apply_own && state_own.dec_prio && state_own.decision.issue;
+    prio_leave  = prio_issued || prio_drop;
+    pending_n   = v.pending + (AW+1)'(admit) - (AW+1)'(head_retire) - (AW+1)'(prio_leave);
+
+    // PRIORITY ENTRIES
+    // An entry is freed when its command has left the pins or when its link took its flush report
+    prio_admit     = admit && pick_prio;
+    prio_older_n   = v.prio_older;
+    prio_n0 = pv0;
+    prio_n1 = pv1;
+    landed  = {pv1.valid && pv1.fly && 3'(pv1.seq - sent_count) >= 3'(v.issued - sent_count),
+               pv0.valid && pv0.fly && 3'(pv0.seq - sent_count) >= 3'(v.issued - sent_count)};
+    if (landed[0]) prio_n0 = '0;
+    if (landed[1]) prio_n1 = '0;
+    if (kill_own && pv0.valid && !pv0.fly && kill_pending_v[pv0.link]) prio_n0.flushed = 1'b1;
+    if (kill_own && pv1.valid && !pv1.fly && kill_pending_v[pv1.link]) prio_n1.flushed = 1'b1;
+    if (prio_drop && !prio_offer_index) prio_n0 = '0;
+    if (prio_drop && prio_offer_index)  prio_n1 = '0;
+    if (prio_issued && !state_own.dec_prio_sel) begin
+      prio_n0.fly = 1'b1;
+      prio_n0.seq = v.issued;
+    end
+    if (prio_issued && state_own.dec_prio_sel) begin
+      prio_n1.fly = 1'b1;
+      prio_n1.seq = v.issued;
+    end
+
+    // Arrivals take free entries, link A first. The reserve leaves an entry free for every granted search.
+    arrive_a = pv_valid[0];
+    arrive_b = arrive_prio[0] ? !arrive_a : pv_valid[0];
+    for (int l = 0; l < 2; l++) begin
+      arrival_entry = {1'b1, 1'b0, link_down_v[arrival[l].link], arrival[l].link, arrival[l].nseg_minus1,
+                       arrival[l].pair01, arrival[l].pair23, 3'd0};
+      if (arrive_prio[l] && !(l == 0 ? arrive_a : arrive_b)) prio_n0 = arrival_entry;
+      if (arrive_prio[l] && (l == 0 ? arrive_a : arrive_b))  prio_n1 = arrival_entry;
+    end
+    if (arrive_prio == 2'b11) prio_older_n = arrive_a;
+    else if (arrive_prio[0])  prio_older_n = (pv_valid[!arrive_a] && !pv_fly[!arrive_a]) ? !arrive_a : arrive_a;
+    else if (arrive_prio[1])  prio_older_n = (pv_valid[!arrive_b] && !pv_fly[!arrive_b]) ? !arrive_b : arrive_b;
+
+    prio_pending_n = v.prio_pending + 2'(prio_admit) - 2'(prio_drop) - 2'(landed[0]) - 2'(landed[1]);
+
+    // Each rate token is taken by an admission and held for RATE_WINDOW cycles
+    for (int t = 0; t < 2; t++) token_n[t] = (token_v[t] != 7'd0) ? token_v[t] - 7'd1 : 7'd0;
+    if (prio_admit) begin
+      if (token_v[0] == 7'd0) token_n[0] = 7'(RATE_WINDOW);
+      else                    token_n[1] = 7'(RATE_WINDOW);
+    end
   end
 
   always_comb begin
@@ -1032,7 +1266,18 @@ module packer_copy
     n.round_robin  = round_robin_n;
     n.decision     = decision_n;
     n.push_wait    = push_wait_n;
+    n.dec_prio     = PRIORITY_CLASS && dec_prio_n;
+    n.dec_prio_sel = PRIORITY_CLASS && dec_prio_sel_n;
+    n.adm_prio     = PRIORITY_CLASS ? adm_prio_n : 2'b00;
+    n.adm_qprio    = PRIORITY_CLASS ? adm_qprio_n : 2'b00;
+    n.prio         = PRIORITY_CLASS ? {prio_n1, prio_n0} : '0;
+    n.prio_older   = PRIORITY_CLASS && prio_older_n;
+    n.prio_pending = PRIORITY_CLASS ? prio_pending_n : 2'd0;
+    n.token        = PRIORITY_CLASS ? {token_n[1], token_n[0]} : '0;
   end
+
+  assign prio_report_next = prio_report_any && !prio_drop && !(head_retire && head_is_flushed) &&
+                            state_own.phase != 2'd2 && !kill_own;
 
   // WINDOW READ ADDRESS
   // Formed in the second half of the round from this copy's decision, or in the second cycle when a link loss
@@ -1089,6 +1334,10 @@ module packer_copy
       win_flushed_lanes <= '0;
       win_stamp    <= '0;
       win_old      <= 1'b0;
+      win_prio     <= 1'b0;
+      win_sel      <= 1'b0;
+      win_excluded <= 1'b0;
+      win_correction <= '0;
       mid_lanes    <= '0;
       mid_stop     <= 1'b0;
       mid_after    <= '0;
@@ -1124,6 +1373,12 @@ module packer_copy
         win_flushed_lanes <= wn_flushed_lanes;
         win_stamp <= read_v.stamp;
         win_old   <= read_v.old;
+        win_prio  <= PRIORITY_CLASS && read_v.prio;
+        win_sel   <= PRIORITY_CLASS && read_v.prio_sel;
+        win_excluded   <= PRIORITY_CLASS && read_excluded;
+        win_correction <= (PRIORITY_CLASS && read_v.prio) ?
+                          6'(PRIO_CHARGE) - 6'({1'b0, read_v.shape[0].nseg_minus1}) - 6'd1
+                          - 6'(read_v.shape[0].pair01) - 6'(read_v.shape[0].pair23) : 6'd0;
       end
       if (state_own.phase == 2'd1) begin
         mid_lanes  <= lanes_first;
@@ -1133,7 +1388,7 @@ module packer_copy
         mid_full   <= whole;
         mid_next   <= next_first;
         mid_flushed_ahead <= flushed_ahead;
-        expired    <= win_valid[0] && (win_old || 5'(state_own.now[6:2] - win_stamp) >= hold_ticks);
+        expired    <= (win_valid[0] && (win_old || 5'(state_own.now[6:2] - win_stamp) >= hold_ticks)) || win_prio;
         credit_ok  <= uncredited < 3'(CREDITS);
       end
       if (state_own.phase == 2'd2) begin
@@ -1150,16 +1405,27 @@ module packer_copy
   // they can resolve a changing input one cycle apart in normal operation. Disagreements are gathered into
   // registers in groups of 16 bits and counted a cycle later, which keeps the wide OR off the routes from the
   // other zones.
-  localparam int VOTED_W = 1 + STATE_W + $bits(flags_t) + $bits(window_read_t);
+  localparam int COMPARED_STATE_W = STATE_W - (PRIORITY_CLASS ? 0 : PRIO_STATE_W);
+  localparam int COMPARED_READ_W  = $bits(window_read_t) - (PRIORITY_CLASS ? 0 : PRIO_READ_W);
+  localparam int VOTED_W = 1 + COMPARED_STATE_W + $bits(flags_t) + COMPARED_READ_W;
   localparam int GROUPS  = (VOTED_W + 15) / 16;
 
   logic [16*GROUPS-1:0] disagree;
   logic [GROUPS-1:0]    disagree_q;
 
-  assign disagree = (16*GROUPS)'({(rst_all[0] ^ rst_all[1]) | (rst_all[0] ^ rst_all[2]),
-                                  (state_all[0] ^ state_all[1]) | (state_all[0] ^ state_all[2]),
-                                  (flags_all[0] ^ flags_all[1]) | (flags_all[0] ^ flags_all[2]),
-                                  (read_all[0] ^ read_all[1]) | (read_all[0] ^ read_all[2])});
+  // Without the priority class its fields, last in the state and first in the window read, are held at zero
+  // and left out
+  /* verilator lint_off UNUSEDSIGNAL */
+  state_t       state_any;
+  window_read_t read_any;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign state_any = (state_all[0] ^ state_all[1]) | (state_all[0] ^ state_all[2]);
+  assign read_any  = (read_all[0] ^ read_all[1]) | (read_all[0] ^ read_all[2]);
+  assign disagree  = (16*GROUPS)'({(rst_all[0] ^ rst_all[1]) | (rst_all[0] ^ rst_all[2]),
+                                   state_any[STATE_W-1 -: COMPARED_STATE_W],
+                                   (flags_all[0] ^ flags_all[1]) | (flags_all[0] ^ flags_all[2]),
+                                   read_any[COMPARED_READ_W-1:0]});
 
   // ECP5 flip-flops come up at zero after configuration, so simulation starts the count from zero as well. When
   // core_clk starts late in the device reset, the registered reset clears the count only a cycle before the
@@ -1184,12 +1450,13 @@ module packer_copy
   logic [1:0] flush_valid;
 
   assign report_next = (state_own.head != own_scan) && (head_n == state_own.head) &&
-                       flushed_own[state_own.head[AW-1:0]];
+                       flushed_own[state_own.head[AW-1:0]] && !(PRIORITY_CLASS && prio_report_any);
 
   always_ff @(posedge clk) begin
     if (rst) flush_valid <= 2'b00;
     else     flush_valid <= {report_next && store_link[state_own.head[AW-1:0]],
-                             report_next && !store_link[state_own.head[AW-1:0]]};
+                             report_next && !store_link[state_own.head[AW-1:0]]} |
+                            {prio_report_next && prio_report_link, prio_report_next && !prio_report_link};
   end
 
   always_comb begin

@@ -13,6 +13,13 @@ package packer_pkg;
   // search, and for the short command that may leave before it: 60 + 20 + 60 ns, so two and a half slots
   localparam logic [3:0] WRITE_CHARGE = 4'd10;
 
+  // PRIORITY CLASS
+  // A priority search is charged one whole slot. Two of the entries are kept for priority searches, and two
+  // rate tokens each stay taken for RATE_WINDOW core cycles (1 us) after the admission that took them.
+  localparam logic [3:0] PRIO_CHARGE  = 4'd4;
+  localparam int         NORMAL_CAP   = DEPTH - 2;
+  localparam int         RATE_WINDOW  = 75;
+
   // REQUEST PAYLOAD
   // The fields a decision reads, written once when the request enters the buffer and never changed, so each
   // copy keeps its own and the copies vote what they read from it. Slots and databases are held once, in the
@@ -45,12 +52,15 @@ package packer_pkg;
     logic       is_write;
   } shape_t;    // 6 bits
 
-  // Window read of one copy, voted by every copy at the start of a round
+  // Window read of one copy, voted by every copy at the start of a round. In a priority round the first
+  // window entry is the priority entry prio_sel and the normal entries follow it.
   typedef struct packed {
+    logic         prio;
+    logic         prio_sel;
     shape_t [3:0] shape;
     logic   [4:0] stamp;                  // of the first entry
     logic         old;                    // of the first entry
-  } window_read_t;  // 30 bits
+  } window_read_t;  // 32 bits
 
   // Per-entry flags, voted every cycle
   typedef struct packed {
@@ -62,9 +72,22 @@ package packer_pkg;
   typedef struct packed {
     logic       effective;
     logic       issue;
-    logic [2:0] retire;
-    logic [2:0] next_seg;                 // first segment not yet issued of the new first window entry
+    logic [2:0] retire;                   // normal entries
+    logic [2:0] next_seg;                 // first segment not yet issued of the new first normal entry
   } decision_t;  // 8 bits
+
+  // Priority entry, held in the voted state because there are only two. Its slot and databases are in the
+  // wrapper's entry store.
+  typedef struct packed {
+    logic       valid;                    // admitted and arrived, command not yet at the pins
+    logic       fly;                      // issued, command number in seq
+    logic       flushed;                  // removed on link loss, waiting for its report
+    logic       link;
+    logic [1:0] nseg_minus1;
+    logic       pair01;
+    logic       pair23;
+    logic [2:0] seq;
+  } prio_entry_t;  // 11 bits
 
   // VOTED STATE OF ONE COPY
   typedef struct packed {
@@ -88,9 +111,21 @@ package packer_pkg;
     logic                 round_robin;
     decision_t            decision;
     logic                 push_wait;      // descriptor being gathered
+
+    // priority class, last so that the fields above keep their places without it
+    logic                 dec_prio;       // the decision is a priority round with entry dec_prio_sel first
+    logic                 dec_prio_sel;
+    logic [1:0]           adm_prio;       // pending and queued admission requests of the priority class
+    logic [1:0]           adm_qprio;
+    prio_entry_t [1:0]    prio;
+    logic                 prio_older;     // older of two waiting priority entries
+    logic [1:0]           prio_pending;   // admitted, command not yet at the pins
+    logic [1:0][6:0]      token;          // rate tokens, cycles left
   } state_t;
 
-  localparam int STATE_W = $bits(state_t);
+  localparam int STATE_W      = $bits(state_t);
+  localparam int PRIO_STATE_W = 2 + 2 + 2 + 2 * $bits(prio_entry_t) + 1 + 2 + 14;
+  localparam int PRIO_READ_W  = 2;        // priority fields at the top of the window read
 
   // Synchronized status of one copy, voted by all copies before use
   typedef struct packed {
@@ -136,6 +171,8 @@ package packer_pkg;
   // Entry store reads that one copy asks for, voted in the wrapper
   typedef struct packed {
     lane_pick_t                 pick;
+    logic                       prio;           // first window entry from the priority store
+    logic                       prio_sel;
     logic [AW-1:0]              window_base;    // buffer entry of the first window entry
   } fetch_t;
 

@@ -5,7 +5,8 @@ module req_core
 #(
   parameter bit LINK            = 1'b0,
   parameter int KS_READ_LATENCY = 2,     // tcam_clk cycles from ks_re to ks_rvalid, 2 or 3
-  parameter int DR_READ_LATENCY = 2      // tcam_clk cycles from dr_re to dr_rvalid, 2 or 3
+  parameter int DR_READ_LATENCY = 2,     // tcam_clk cycles from dr_re to dr_rvalid, 2 or 3
+  parameter bit PRIORITY_CLASS  = 1'b0
 ) (
   input  logic                     core_clk,
   input  logic                     core_arst,      // raw core reset, synchronized per allocator copy
@@ -180,7 +181,7 @@ module req_core
 
   // ALLOCATOR
 
-  ctx_alloc #(.LINK(LINK)) u_alloc (
+  ctx_alloc #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_alloc (
     .clk(core_clk), .arst(core_arst),
     .state, .out, .out_copy, .comb, .mismatch_count, .head_ctx, .head_slot, .key_slot, .store_unc,
     .rx_count, .rx_first(rx_first[64:32]), .rx_second(rx_second[64:32]), .prof_ready, .link_status_copy,
@@ -191,7 +192,7 @@ module req_core
     .imm_room, .scrub_interval_copy
   );
 
-  req_parser u_parser (
+  req_parser #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_parser (
     .clk(core_clk), .rx_data(rx_first[63:0]), .comb, .state, .out,
     .lookup_addr, .prof, .ks_wdata, .epoch, .context_id(head_ctx), .desc
   );

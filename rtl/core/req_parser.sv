@@ -2,7 +2,9 @@
 module req_parser
   import kt_pkg::*;
   import core_pkg::*;
-(
+#(
+  parameter bit PRIORITY_CLASS = 1'b0
+) (
   input  logic                    clk,
 
   // first entry of the packet FIFO stage, taken by the allocator in the previous cycle when out says so
@@ -76,8 +78,9 @@ module req_parser
   // ADMISSION QUEUE DATA, A RING ADDRESSED BY THE VOTED POINTERS
 
   always_ff @(posedge clk) begin
-    if (comb.adm_push) queue_info[state.adm_wr] <= dec_data;
-    desc_info  <= queue_info[state.adm_rd];
+    if (comb.adm_push) queue_info[adm_home(state.adm_home_x, state.adm_wr, PRIORITY_CLASS)] <= dec_data;
+    desc_info  <= queue_info[adm_home(state.adm_home_x, (PRIORITY_CLASS && state.adm_jump) ? state.adm_rd + 2'd1 : state.adm_rd,
+                                      PRIORITY_CLASS)];
     desc_epoch <= epoch;
   end
 

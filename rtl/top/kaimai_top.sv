@@ -2,7 +2,8 @@
 module kaimai_top
   import kt_pkg::*;
 #(
-  parameter bit SED_BLOCK = 1'b1   // soft error detection block in the netlist
+  parameter bit SED_BLOCK      = 1'b1,   // soft error detection block in the netlist
+  parameter bit PRIORITY_CLASS = 1'b0    // priority searches on header bit 29
 )
 (
   input  logic        ref_clk,
@@ -310,7 +311,8 @@ module kaimai_top
       assign flush_ready_all[l][k] = alloc_ready_copy[k];
     end
 
-    req_core #(.LINK(1'(l)), .KS_READ_LATENCY(KEY_READ_LATENCY), .DR_READ_LATENCY(KEY_READ_LATENCY)) u_req_core (
+    req_core #(.LINK(1'(l)), .KS_READ_LATENCY(KEY_READ_LATENCY), .DR_READ_LATENCY(KEY_READ_LATENCY),
+               .PRIORITY_CLASS(PRIORITY_CLASS)) u_req_core (
       .core_clk(core_clk), .core_arst(device_arst), .core_rst(core_rst),
       .tcam_clk(tcam_core_clk), .tcam_rst(tcam_rst),
       .rx_empty(rx_empty[l]), .rx_data(rx_data[l]), .rx_rerr(rx_rerr[l]), .rx_re(rx_re[l]),
@@ -430,10 +432,10 @@ module kaimai_top
     assign flush_ready_copy[k]      = {flush_ready_all[1][k], flush_ready_all[0][k]};
   end
 
-  packer u_packer (
+  packer #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_packer (
     .clk(core_clk), .arst(device_arst),
     .link_down_copy(link_down_copy), .sent_gray_copy(credit_gray_copy),
-    .hold_limit_copy(hold_limit_copy), .admit_limit_copy(admit_limit_wide_copy), .prio_in(1'b0),
+    .hold_limit_copy(hold_limit_copy), .admit_limit_copy(admit_limit_wide_copy),
     .adm_req_copy(adm_req_copy), .adm_lanes_copy(adm_lanes_copy), .adm_write_copy(adm_write_copy),
     .adm_par_copy(adm_par_copy), .adm_ack_copy(adm_ack_copy), .adm_grant_copy(adm_grant_copy),
     .pack_valid_copy(pack_valid_copy), .pack_req_copy(pack_req_copy), .pack_par_copy(pack_par_copy),

@@ -1,7 +1,8 @@
 // Unit testbench of the request parser and context allocator of one link.
 `timescale 1ns/1ps
 module tb_req_core #(
-  parameter int READ_LATENCY = 2    // key store and descriptor reads on tcam_clk
+  parameter int READ_LATENCY   = 2,    // key store and descriptor reads on tcam_clk
+  parameter bit PRIORITY_CLASS = 1'b0
 );
   import kt_pkg::*;
   import core_pkg::*;
@@ -129,7 +130,8 @@ module tb_req_core #(
   assign {credit_events, credit_events_par} = 17'(majority(
     {events_copy[0], events_par_copy[0]}, {events_copy[1], events_par_copy[1]}, {events_copy[2], events_par_copy[2]}));
 
-  req_core #(.LINK(1'b1), .KS_READ_LATENCY(READ_LATENCY), .DR_READ_LATENCY(READ_LATENCY)) dut (
+  req_core #(.LINK(1'b1), .KS_READ_LATENCY(READ_LATENCY), .DR_READ_LATENCY(READ_LATENCY),
+             .PRIORITY_CLASS(PRIORITY_CLASS)) dut (
     .core_clk, .core_arst(arst), .core_rst, .tcam_clk, .tcam_rst,
     .rx_empty, .rx_data, .rx_rerr, .rx_re, .epoch, .link_flush, .link_status_copy(status_copy),
     .adm_req_copy(req_copy), .adm_lanes_copy(lanes_copy), .adm_write_copy(write_copy), .adm_par_copy(par_copy),
@@ -202,6 +204,7 @@ module tb_req_core #(
   bit   ack_grants [$];
   int   adm_seen    = 0;
   int   adm_lanes_last;
+  bit   adm_write_last;
   bit   stress = 1'b0;          // random answers and delays
   bit   refuse_all = 1'b0;      // refuse every request, so a waiting request runs out its wait
   bit   answer_plan [$];        // answers to the next requests, ahead of the rules above
@@ -217,6 +220,7 @@ module tb_req_core #(
         if (ack_wait.size() >= 2) check(1'b0, "third admission request before an answer");
         adm_seen++;
         adm_lanes_last = adm_lanes;
+        adm_write_last = adm_write;
         ack_wait.push_back(stress ? 1 + int'($urandom % 3) : ack_delay);
         if (answer_plan.size() != 0) ack_grants.push_back(answer_plan.pop_front());
         else ack_grants.push_back(stress ? ($urandom % 8 != 0) : (refuse_next == 0) && !refuse_all);
@@ -398,6 +402,7 @@ module tb_req_core #(
     logic             is_write;
     logic             pair01;
     logic             pair23;
+    logic             prio;
     logic             gen;
     logic [29:0]      info;
     logic [3:0][79:0] keys;
@@ -483,7 +488,7 @@ module tb_req_core #(
 
   // Expected outcome from the profile rules, the context state and the packer's answer
   task automatic add_expect(input int kind_type, input int ctx, input int prof, input int nseg, input logic [29:0] windex,
-                            input logic [3:0][79:0] keys, input bit refused, input bit rx_error);
+                            input logic [3:0][79:0] keys, input bit refused, input bit rx_error, input bit prio = 1'b0);
     expect_t  x;
     profile_t p;
     bit       bad;
@@ -493,6 +498,7 @@ module tb_req_core #(
     x.is_write = kind_type == 1;
     x.pair01   = 1'b0;
     x.pair23   = 1'b0;
+    x.prio     = PRIORITY_CLASS && prio && kind_type == 0;
     x.keys     = keys;
     if (kind_type == 1) begin
       bad    = (nseg != 2 && nseg != 4);
@@ -526,22 +532,23 @@ module tb_req_core #(
   endtask
 
   task automatic send_search(input int ctx, input int prof, input int nseg, input bit refused = 1'b0,
-                             input int kind_type = 0, input int error_entry = -1);
+                             input int kind_type = 0, input int error_entry = -1, input bit prio = 1'b0);
     logic [3:0][79:0] keys;
     bits  = '0;
     nbits = 0;
-    put({kind_type[1:0], 1'b0, 2'(nseg - 1), ctx[11:0], prof[3:0], 11'b0}, 32);
+    put({kind_type[1:0], prio, 2'(nseg - 1), ctx[11:0], prof[3:0], 11'b0}, 32);
     for (int s = 0; s < 4; s++) keys[s] = random_key();
     for (int s = 0; s < nseg; s++) put(keys[s], 80);
     send_bits(error_entry);
-    add_expect(kind_type, ctx, prof, nseg, 30'd0, keys, refused, error_entry >= 0);
+    add_expect(kind_type, ctx, prof, nseg, 30'd0, keys, refused, error_entry >= 0, prio);
   endtask
 
-  task automatic send_write(input int ctx, input int nseg, input int db, input int index, input bit refused = 1'b0);
+  task automatic send_write(input int ctx, input int nseg, input int db, input int index, input bit refused = 1'b0,
+                            input bit prio_bit = 1'b0);
     logic [3:0][79:0] keys;
     bits  = '0;
     nbits = 0;
-    put({2'b01, 1'b0, 2'(nseg - 1), ctx[11:0], 4'd0, 11'b0}, 32);
+    put({2'b01, prio_bit, 2'(nseg - 1), ctx[11:0], 4'd0, 11'b0}, 32);
     put({2'b00, db[5:0], index[23:0]}, 32);
     for (int s = 0; s < 4; s++) keys[s] = random_key();
     for (int s = 0; s < nseg; s++) put(keys[s], 80);
@@ -572,6 +579,34 @@ module tb_req_core #(
     end
   endtask
 
+  // A priority search may leave the queue ahead of the head, so with any_order each outcome is found by its
+  // context instead of taken in order
+  bit any_order = 1'b0;
+
+  task automatic take_pack(input int ctx, output pack_req_t p, output bit found);
+    desc_t d;
+    found = 1'b0;
+    for (int i = 0; i < pack_queue.size() && !found; i++) begin
+      p = pack_queue[i];
+      read_desc(p.slot, d);
+      if (!any_order || d.context_id == 12'(ctx)) begin
+        found = 1'b1;
+        pack_queue.delete(i);
+      end
+    end
+  endtask
+
+  task automatic take_immediate(input int ctx, output immediate_t r, output bit found);
+    found = 1'b0;
+    for (int i = 0; i < imm_queue.size() && !found; i++) begin
+      r = imm_queue[i];
+      if (!any_order || r.context_id == 12'(ctx)) begin
+        found = 1'b1;
+        imm_queue.delete(i);
+      end
+    end
+  endtask
+
   task automatic check_outcomes(input string what);
     expect_t     x;
     pack_req_t   p;
@@ -580,16 +615,17 @@ module tb_req_core #(
     logic [79:0] key;
     logic [319:0] key_word;
     bit          unc;
+    bit          found;
     settle();
     while (expects.size() != 0) begin
       x = expects.pop_front();
       if (x.kind == 0) begin
-        if (pack_queue.size() == 0) begin
+        take_pack(x.ctx, p, found);
+        if (!found) begin
           check(1'b0, $sformatf("%s: no pack request for context %0d", what, x.ctx));
         end else begin
-          p = pack_queue.pop_front();
           check(p.link == 1'b1 && p.seg_mask == 4'((1 << x.nseg) - 1) && p.is_write == x.is_write
-                && p.pair01 == x.pair01 && p.pair23 == x.pair23 && p.prio == 1'b0,
+                && p.pair01 == x.pair01 && p.pair23 == x.pair23 && p.prio == x.prio,
                 $sformatf("%s: pack request fields of context %0d", what, x.ctx));
           slot_ctx[p.slot] = x.ctx;
           ok_slots.push_back(p.slot);
@@ -605,10 +641,10 @@ module tb_req_core #(
                 $sformatf("%s: descriptor of context %0d", what, x.ctx));
         end
       end else begin
-        if (imm_queue.size() == 0) begin
+        take_immediate(x.ctx, r, found);
+        if (!found) begin
           check(1'b0, $sformatf("%s: no immediate result for context %0d", what, x.ctx));
         end else begin
-          r = imm_queue.pop_front();
           check(r.context_id == x.ctx && r.status == x.kind && r.nseg_minus1 == 2'(x.nseg - 1)
                 && r.is_write == x.is_write,
                 $sformatf("%s: immediate result of context %0d is %0d/%0d/%0d, expected %0d/%0d/%0d", what,
@@ -800,6 +836,117 @@ module tb_req_core #(
     ack_delay = 1;
     retire_all();
   endtask
+
+  // PRIORITY CLASS
+  // Header bit 29 of a search marks a priority search, which asks as a write with its lanes. It never waits:
+  // refused, it gets BUSY at once and leaves the wait budget untouched. Behind a waiting head it asks, and an
+  // answered priority search leaves ahead of that head, which keeps waiting and is not made BUSY. Without the
+  // priority class the bit is ignored.
+  function automatic bit first_pack_prio();
+    pack_req_t p;
+    if (pack_queue.size() == 0) return 1'b0;
+    p = pack_queue[0];
+    return p.prio;
+  endfunction
+
+  task automatic priority_case();
+    int           budget;
+
+    // the bit, on a search, a write and with the priority class off
+    wait_marks_clear();
+    send_search(640, 0, 1, 1'b0, 0, -1, 1'b1);
+    settle();
+    check(adm_write_last == PRIORITY_CLASS && adm_lanes_last == 1,
+          $sformatf("priority search asks with write %0d lanes %0d", adm_write_last, adm_lanes_last));
+    send_write(641, 2, 3, 24'h000641, 1'b0, 1'b1);
+    settle();
+    check(adm_write_last && adm_lanes_last == 0, "header bit 29 of a table write ignored");
+    check_outcomes("priority bit on a search and a write");
+    retire_all();
+    if (PRIORITY_CLASS) begin
+
+      // refused: BUSY on the first answer, the wait budget untouched
+      refuse_all = 1'b1;
+      wait_marks_clear();
+      budget = int'(dut.u_alloc.state.wait_left);
+      send_search(642, 0, 1, 1'b1, 0, -1, 1'b1);
+      check_outcomes("refused priority search");
+      refuse_all = 1'b0;
+      check(wait_asks == 1 && wait_busy_at > 0 && wait_busy_at - wait_refused_at <= 3,
+            $sformatf("priority search BUSY %0d cycles after its refusal, %0d requests", wait_busy_at - wait_refused_at,
+                      wait_asks));
+      check(int'(dut.u_alloc.state.wait_left) == budget, "wait budget not spent by a priority search");
+
+      // behind a refused head: the priority search is admitted and leaves first, the head waits and is admitted
+      any_order   = 1'b1;
+      ack_delay   = 8;
+      answer_plan = '{1'b0, 1'b1};
+      wait_marks_clear();
+      send_search(643, 0, 1);
+      send_search(644, 0, 1, 1'b0, 0, -1, 1'b1);
+      settle();
+      check(first_pack_prio(), "admitted priority search leaves ahead of the waiting head");
+      check(wait_busy_at < 0, "waiting head not made BUSY by the priority admission");
+      check_outcomes("priority search past a waiting head");
+      retire_all();
+
+      // refused behind a refused head: BUSY for the priority search at once, the head admitted later
+      answer_plan = '{1'b0, 1'b0, 1'b0, 1'b1};
+      wait_marks_clear();
+      send_search(647, 0, 1);
+      send_search(648, 0, 1, 1'b1, 0, -1, 1'b1);
+      check_outcomes("refused priority search past a waiting head");
+      check(wait_asks == 4, $sformatf("head asked again after the priority BUSY, %0d requests", wait_asks));
+      ack_delay = 1;
+      any_order = 1'b0;
+      retire_all();
+    end
+  endtask
+
+  // An upset of the voted priority state in one copy while an answered priority search waits to leave ahead
+  // of a waiting head
+  task automatic priority_upset_case();
+    alloc_state_t upset;
+    logic [15:0]  seen_before;
+    any_order   = 1'b1;
+    ack_delay   = 8;
+    answer_plan = '{1'b0, 1'b1};
+    send_search(645, 0, 1);
+    send_search(646, 0, 1, 1'b0, 0, -1, 1'b1);
+    while (!dut.u_alloc.state.adm_jump) @(posedge core_clk);
+    @(negedge core_clk);
+    seen_before      = mismatch_count[1];
+    upset            = dut.u_alloc.u_copy1.state_q;
+    upset.adm_jump   = !upset.adm_jump;
+    upset.adm_home_x = ~upset.adm_home_x;
+    upset.adm_prio   = ~upset.adm_prio;
+    upset.op_prio    = ~upset.op_prio;
+    dut.u_alloc.u_copy1.state_q = upset;
+    check_outcomes("priority state upset in one copy");
+    check(mismatch_count[1] != seen_before, "priority state upset seen by the voter");
+    retire_all();
+
+    ack_delay   = 1;
+    any_order   = 1'b0;
+  endtask
+
+  event prio_upset_go;
+  event prio_upset_done;
+
+  initial forever begin
+    @(prio_upset_go);
+    priority_upset_case();
+    ->prio_upset_done;
+  end
+
+  event prio_go;
+  event prio_done;
+
+  initial forever begin
+    @(prio_go);
+    priority_case();
+    ->prio_done;
+  end
 
   event wait_go;
   event wait_done;
@@ -998,6 +1145,8 @@ module tb_req_core #(
 
     ->wait_go;
     @(wait_done);
+    ->prio_go;
+    @(prio_done);
 
     // slow packer answers
     ack_delay = 4;
@@ -1179,6 +1328,10 @@ module tb_req_core #(
     check(mismatch_count[1] != 16'd0, "upset seen by the voter");
     retire_all();
     check_credit("after upset");
+    if (PRIORITY_CLASS) begin
+      ->prio_upset_go;
+      @(prio_upset_done);
+    end
 
     // one copy's reset synchronizer upset in mid-traffic is outvoted
     for (int i = 0; i < 12; i++) send_search(3300 + i, 1, 4);

@@ -1,6 +1,8 @@
 // Self-checking testbench of the triplicated packer control.
 `timescale 1ps/1ps
-module tb_packer;
+module tb_packer #(
+  parameter bit PRIORITY_CLASS = 1'b0
+);
 
   import kt_pkg::*;
 
@@ -92,8 +94,8 @@ module tb_packer;
 
   assign flush_slot = {flush_slot_voted, flush_slot_voted};
 
-  packer dut (
-    .clk, .arst, .link_down_copy, .sent_gray_copy, .hold_limit_copy, .admit_limit_copy, .prio_in(1'b0),
+  packer #(.PRIORITY_CLASS(PRIORITY_CLASS)) dut (
+    .clk, .arst, .link_down_copy, .sent_gray_copy, .hold_limit_copy, .admit_limit_copy,
     .adm_req_copy, .adm_lanes_copy, .adm_write_copy, .adm_par_copy, .adm_ack_copy, .adm_grant_copy,
     .pack_valid_copy, .pack_req_copy, .pack_par_copy, .pack_db, .flush_valid_copy, .flush_slot_copy,
     .flush_ready_copy,
@@ -123,6 +125,7 @@ module tb_packer;
   bit  r_p23 [MAX_REQ];
   logic [23:0] r_db [MAX_REQ];    // database of each segment
   bit  r_write [MAX_REQ];
+  bit  r_prio [MAX_REQ];
   bit  r_granted [MAX_REQ];
   bit  r_arrived [MAX_REQ];
   bit  r_flushed [MAX_REQ];
@@ -167,6 +170,7 @@ module tb_packer;
     r_p01[id] = p01;
     r_p23[id] = p23;
     r_write[id] = wr;
+    r_prio[id] = 1'b0;
     r_db[id] = {$urandom} & 24'hFFFFFF;
     r_granted[id] = 1'b0;
     r_arrived[id] = 1'b0;
@@ -188,8 +192,8 @@ module tb_packer;
     @(negedge clk);
     adm_req[l]   = 1'b1;
     adm_lanes[l] = 3'(units_of(id));
-    adm_write[l] = r_write[id];
-    adm_par[l]   = ^{1'b1, 3'(units_of(id)), r_write[id]};
+    adm_write[l] = r_write[id] || r_prio[id];       // a priority search asks as a write with lanes
+    adm_par[l]   = ^{1'b1, 3'(units_of(id)), r_write[id] || r_prio[id]};
     @(negedge clk);
     adm_req[l]   = 1'b0;
     adm_lanes[l] = 3'd0;
@@ -207,7 +211,7 @@ module tb_packer;
       request.pair01   = r_p01[id];
       request.pair23   = r_p23[id];
       request.is_write = r_write[id];
-      request.prio     = 1'b0;
+      request.prio     = r_prio[id];
       if (l == 0) pack_req[0] = request;
       else        pack_req[1] = request;
       pack_valid[l] = 1'b1;
@@ -323,17 +327,45 @@ module tb_packer;
 
     // skip flushed and finished requests at the head of the stream
     while (stream_head < stream_len &&
-           (r_flushed[stream[stream_head]] || r_issued[stream[stream_head]] == all_segs(stream[stream_head])))
+           (r_flushed[stream[stream_head]] || r_issued[stream[stream_head]] == all_segs(stream[stream_head]) ||
+            (r_prio[stream[stream_head]] && r_reported[stream[stream_head]])))
       stream_head++;
 
-    // the command must take the next keys of the stream in order
+    // the oldest waiting priority search goes first, whole, once it has had a round to enter the window
     nkeys   = 0;
     lanes   = 0;
+    stopped = 1'b0;
+    for (pos = stream_head; pos < stream_len; pos++) begin
+      id = stream[pos];
+      if (!stopped && r_prio[id] && !r_flushed[id] && r_issued[id] == 0) begin
+        bit taken;
+        stopped = 1'b1;
+        taken = 1'b0;
+        for (int lane = 0; lane < 4; lane++)
+          if (l_valid[lane] != 0 && l_link[lane] == r_link[id] && l_slot[lane] == r_slot[id]) taken = 1'b1;
+        check(taken || cycle - r_arrive_cycle[id] < 12,
+              $sformatf("command %0d without priority request %0d, which arrived %0d cycles before", commands_seen, id,
+                        cycle - r_arrive_cycle[id]));
+        if (taken) begin
+          s = 0;
+          while (s < r_nseg[id]) begin
+            keys_id[nkeys] = id;
+            keys_seg[nkeys] = s;
+            keys_w[nkeys] = key_width(id, s);
+            nkeys++;
+            lanes += key_width(id, s);
+            s += key_width(id, s);
+          end
+        end
+      end
+    end
+
+    // then the next keys of the normal stream in order
     stopped = 1'b0;
     pos     = stream_head;
     while (!stopped && pos < stream_len) begin
       id = stream[pos];
-      if (!r_flushed[id]) begin
+      if (!r_flushed[id] && !r_prio[id]) begin
         if (r_write[id]) begin
           if (lanes == 0) begin
             keys_id[nkeys] = id;
@@ -644,11 +676,13 @@ module tb_packer;
             lanes_pending += ((s == 0 && r_p01[j]) || (s == 2 && r_p23[j])) ? 2 : 1;
         if (r_issued[j] != all_segs(j)) held++;
       end
+      // the priority class keeps two slots of the limit and two entries for its own searches
       if (r_write[id])
-        expect_grant = (lanes_pending + 10 * writes_pending + 10 + 3) / 4 + (pushed - sent) <= limit;
+        expect_grant = (lanes_pending + 10 * writes_pending + 10 + 3) / 4 + (pushed - sent) <= limit - 2 * PRIORITY_CLASS;
       else
-        expect_grant = (lanes_pending + 10 * writes_pending + units_of(id) + 3) / 4 + (pushed - sent) <= limit;
-      expect_grant = expect_grant && held < packer_pkg::DEPTH;
+        expect_grant = (lanes_pending + 10 * writes_pending + units_of(id) + 3) / 4 + (pushed - sent) <=
+                       limit - 2 * PRIORITY_CLASS;
+      expect_grant = expect_grant && held < packer_pkg::DEPTH - 2 * PRIORITY_CLASS;
       admit(id, granted);
       check(granted == expect_grant,
             $sformatf("charge limit %0d: request %0d (%0d quarter slots, write %0d) with %0d quarter slots, %0d writes, %0d uncredited, %0d held: grant %0d expected %0d",
@@ -766,6 +800,7 @@ module tb_packer;
   endtask
 
   // RANDOM LOAD
+  bit       load_prio = 1'b0;         // one request in 16 a priority search
   // Both links at a high rate with random shapes and credits flowing, then everything must drain.
   task automatic load_link(input int link, input int count, input int seed);
     int rnd;
@@ -778,6 +813,7 @@ module tb_packer;
       shape = (rnd >> 8) % 10;
       if (shape == 9 && (rnd >> 16) % 8 != 0) shape = 0;   // writes stay rare
       id = shape_new(shape, link);
+      if (load_prio && shape != 9 && (rnd >> 20) % 16 == 0) r_prio[id] = 1'b1;
       admit(id, granted);
       idle((rnd >> 4) % 4);
     end
@@ -900,7 +936,7 @@ module tb_packer;
     count_before = mismatch_count[0];
     @(negedge clk);
     upset = dut.state_all[1];
-    upset[5] = !upset[5];
+    upset[packer_pkg::PRIO_STATE_W + 5] = !upset[packer_pkg::PRIO_STATE_W + 5];
     upset[packer_pkg::STATE_W-3] = !upset[packer_pkg::STATE_W-3];
     flags_upset = dut.flags_all[2];
     flags_upset[3] = !flags_upset[3];
@@ -925,6 +961,222 @@ module tb_packer;
     for (int id = first; id < req_count; id++) check(!r_reported[id], "no flush from a status upset");
     check_all_done("upset", first, req_count);
   endtask
+
+  // PRIORITY CLASS
+  function automatic int prio_new(input int shape, input int link);
+    int id;
+    id = shape_new(shape, link);
+    r_prio[id] = 1'b1;
+    return id;
+  endfunction
+
+  function automatic int waited_cycles(input int id);
+    return int'(r_push_cycle[id] - r_arrive_cycle[id]);
+  endfunction
+
+  // Normal singles wait on the hold limit. A priority search goes in the next round with them in its free lanes,
+  // also behind a part issued entry and from the other link.
+  task automatic prio_overtake_test();
+    int ids [8];
+    int p1, p2;
+    bit granted;
+    int first;
+    first = req_count;
+    admit_limit = 8'd40;
+    hold_limit = 8'd255;
+    send_budget = -1;
+    ids[0] = shape_new(0, 0);
+    ids[1] = shape_new(1, 0);
+    for (int k = 0; k < 2; k++) admit(ids[k], granted);
+    idle(30);
+    check(r_issued[ids[0]] == 0, "singles held by the hold limit");
+    p1 = prio_new(2, 1);
+    admit(p1, granted);
+    check(granted, "priority search admitted");
+    idle(30);
+    check(r_lasts[p1] == 1 && waited_cycles(p1) <= 12,
+          $sformatf("priority pair issued %0d cycles after arrival", waited_cycles(p1)));
+    check(r_issued[ids[0]] == 1 && r_issued[ids[1]] == 1, "normal keys fill the free lanes in order");
+    // a four-key entry part issued, then two priority searches of both links, the older first
+    ids[2] = shape_new(5, 0);
+    admit(ids[2], granted);
+    idle(30);
+    check(r_issued[ids[1]] == 3 && r_issued[ids[2]] == 7, "entry split across commands");
+    p1 = prio_new(0, 1);
+    p2 = prio_new(6, 0);
+    admit(p1, granted);
+    admit(p2, granted);
+    idle(40);
+    check(r_lasts[p1] == 1 && r_lasts[p2] == 1 && r_done_cmd[p1] < r_done_cmd[p2],
+          "two priority searches issued oldest first");
+    check(waited_cycles(p1) <= 12 && waited_cycles(p2) <= 16,
+          $sformatf("priority searches issued %0d and %0d cycles after arrival", waited_cycles(p1), waited_cycles(p2)));
+    hold_limit = 8'd12;
+    idle(80);
+    check(stat_charge == 8'd0 && stat_entries == '0, "priority overtake drains");
+    check_all_done("priority overtake", first, req_count);
+  endtask
+
+  // No command leaves the pins. Normal requests fill their 14 entries and are refused, priority searches take the
+  // last two, and a third priority search finds the reserve spent, also after its rate tokens are back.
+  task automatic prio_reserve_test();
+    int id;
+    int first;
+    bit granted;
+    first = req_count;
+    admit_limit = 8'd63;
+    hold_limit = 8'd255;
+    block_credits(packer_pkg::CREDITS);
+    for (int k = 0; k < packer_pkg::NORMAL_CAP; k++) begin
+      id = shape_new(0, k % 2);
+      admit(id, granted);
+      check(granted, $sformatf("normal request %0d admitted below the normal cap", k));
+    end
+    id = shape_new(0, 0);
+    admit(id, granted);
+    check(!granted, "normal request refused at 14 entries");
+    id = prio_new(0, 1);
+    admit(id, granted);
+    check(granted, "priority search admitted on the reserve");
+    id = shape_new(0, 1);
+    admit(id, granted);
+    check(!granted, "normal request refused with a priority entry held");
+    id = prio_new(0, 0);
+    admit(id, granted);
+    check(granted, "second priority search admitted on the reserve");
+    idle(80);
+    id = prio_new(0, 0);
+    admit(id, granted);
+    check(!granted, "third priority search refused, reserve spent");
+    check(stat_entries == 5'(packer_pkg::NORMAL_CAP), "14 normal entries in the buffer");
+    send_budget = -1;
+    hold_limit = 8'd12;
+    idle(300);
+    check(stat_charge == 8'd0 && stat_entries == '0, "reserve test drains");
+    id = prio_new(0, 0);
+    admit(id, granted);
+    check(granted, "reserve back once the priority commands left the pins");
+    idle(40);
+    check_all_done("priority reserve", first, req_count);
+  endtask
+
+  // Normal charge at its lowered limit, then two priority searches whose commands leave at once: a third within
+  // the 75 cycles of the first token is refused, and admitted once a token is back.
+  task automatic prio_rate_test();
+    int id;
+    int first;
+    bit granted;
+    longint start;
+    first = req_count;
+    admit_limit = 8'd13;
+    hold_limit = 8'd20;
+    send_budget = -1;
+    idle(100);                      // every rate token back
+    start = cycle;
+    id = prio_new(5, 0);
+    admit(id, granted);
+    check(granted, "first priority search admitted");
+    id = prio_new(5, 1);
+    admit(id, granted);
+    check(granted, "second priority search admitted");
+    idle(30);
+    check(pushed == sent && r_lasts[id] == 1, "both priority commands left the pins");
+    id = prio_new(0, 0);
+    admit(id, granted);
+    check(!granted && cycle - start < 75, $sformatf("third priority search refused %0d cycles after the first",
+                                                    cycle - start));
+    while (cycle - start < 80) idle(1);
+    id = prio_new(0, 1);
+    admit(id, granted);
+    check(granted, "priority search admitted once a rate token is back");
+    idle(60);
+    check(stat_charge == 8'd0 && stat_entries == '0, "rate test drains");
+    check_all_done("priority rate", first, req_count);
+  endtask
+
+  // A priority search waiting for a credit is flushed with its link and reported with its slot, ahead of the
+  // normal entries of the link, and its reserve, entry and charge come back.
+  task automatic prio_flush_test();
+    int a1, a2, p1, p2;
+    int first;
+    bit granted;
+    first = req_count;
+    admit_limit = 8'd40;
+    hold_limit = 8'd255;
+    block_credits(packer_pkg::CREDITS);
+    first = req_count;
+    a1 = shape_new(0, 0);
+    p1 = prio_new(1, 0);
+    p2 = prio_new(0, 1);
+    a2 = shape_new(0, 0);
+    admit(a1, granted);
+    admit(p1, granted);
+    admit(p2, granted);
+    admit(a2, granted);
+    idle(20);
+    check(r_issued[p1] == 0 && r_issued[p2] == 0, "priority searches wait for a credit");
+    flush_allow = 2'b00;
+    link_down[0] = 1'b1;
+    r_flushed[a1] = 1'b1;
+    r_flushed[p1] = 1'b1;
+    r_flushed[a2] = 1'b1;
+    idle(20);
+    flush_allow = 2'b11;
+    idle(60);
+    check(r_reported[p1], "flushed priority search reported");
+    check(r_reported[a1] && r_reported[a2], $sformatf("flushed normal requests reported (%0d %0d)", r_reported[a1],
+                                                      r_reported[a2]));
+    check(!r_reported[p2], "priority search of the other link kept");
+    send_budget = -1;
+    idle(100);
+    check(r_lasts[p2] == 1, "priority search of the other link issued");
+    check(stat_charge == 8'd0 && stat_entries == '0, "priority flush releases charge and entries");
+    link_down[0] = 1'b0;
+    idle(80);
+    p1 = prio_new(0, 0);
+    admit(p1, granted);
+    p2 = prio_new(0, 1);
+    admit(p2, granted);
+    idle(40);
+    check(r_granted[p1] && r_granted[p2] && r_lasts[p1] == 1 && r_lasts[p2] == 1, "reserve free after the flush");
+    check_all_done("priority flush", first, req_count);
+  endtask
+
+  // The voted priority state of one copy (entries, reserve count, rate tokens, admission flags and the round's
+  // priority flag) is upset for a cycle while priority searches are waiting and flying. The vote must mask it.
+`ifndef __ICARUS__
+  task automatic prio_upset_test();
+    int ids [2];
+    int first;
+    bit granted;
+    logic [15:0] count_before;
+    first = req_count;
+    admit_limit = 8'd40;
+    hold_limit = 8'd20;
+    send_budget = -1;
+    for (int round = 0; round < packer_pkg::PRIO_STATE_W; round++) begin
+      idle(80);
+      ids[0] = prio_new(round % 9, round % 2);
+      ids[1] = shape_new(round % 9, 0);
+      admit(ids[0], granted);
+      admit(ids[1], granted);
+      idle(round % 7);
+      count_before = mismatch_count[0];
+      @(negedge clk);
+      upset = dut.state_all[2];
+      upset[round] = !upset[round];
+      force dut.state_all[2] = upset;
+      @(negedge clk);
+      release dut.state_all[2];
+      idle(3);
+      check(mismatch_count[0] != count_before, $sformatf("priority state bit %0d upset counted", round));
+    end
+    send_budget = -1;
+    idle(200);
+    check(stat_charge == 8'd0 && stat_entries == '0 && !out_mismatch, "priority state upsets masked, drains");
+    check_all_done("priority upset", first, req_count);
+  endtask
+`endif
 
   // CREDIT COUNTER
   // The TCAM-side Gray count must move one bit per cycle at most, even when two credits return together, and
@@ -1027,8 +1279,21 @@ module tb_packer;
     write_order_test();
     $display("%0t: random_load", $time);
     random_load(400, 5);
+    if (PRIORITY_CLASS) begin
+      $display("%0t: priority tests", $time);
+      prio_overtake_test();
+      prio_reserve_test();
+      prio_rate_test();
+      prio_flush_test();
+      load_prio = 1'b1;
+      random_load(400, 17);
+      load_prio = 1'b0;
+    end
     $display("%0t: upset_test", $time);
     upset_test();
+`ifndef __ICARUS__
+    if (PRIORITY_CLASS) prio_upset_test();
+`endif
     check(stat_errors == 16'd0, "no parity errors counted");
     parity_test();
 
