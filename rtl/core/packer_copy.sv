@@ -510,6 +510,7 @@ module packer_copy
   logic [3:0]                 mid_full;
   logic [2:0]                 mid_next;
   logic [4:0][5:0]            mid_flushed_ahead;
+  logic [4:0][5:0]            mid_freed_ahead;  // the same with a priority entry's charge less its lanes and pairs
   logic                       expired;
   logic                       credit_ok;
   cmd_ctrl_t                  desc;
@@ -850,9 +851,9 @@ module packer_copy
     for (int k = 0; k < 16; k++) pairs_taken = pairs_taken + 2'(key_pair_next[k]);
     // A priority entry frees its whole slot. The sum stays below 64 quarter slots.
     if (PRIORITY_CLASS)
-      freed_if_issue = {2'd0, 6'(mid_flushed_ahead[retire_if_issue] +
+      freed_if_issue = {2'd0, 6'(mid_freed_ahead[retire_if_issue] +
                        (((mid_took & win_write) != 4'b0000) ? 6'(WRITE_CHARGE) :
-                        6'(mid_lanes) + 6'(pairs_taken) + win_correction))};
+                        6'(mid_lanes) + 6'(pairs_taken)))};
     else
       freed_if_issue = {2'd0, mid_flushed_ahead[retire_if_issue]} +
                        (((mid_took & win_write) != 4'b0000) ? {4'd0, WRITE_CHARGE} : {5'd0, mid_lanes} + {6'd0, pairs_taken});
@@ -1345,6 +1346,7 @@ module packer_copy
       mid_full     <= '0;
       mid_next     <= '0;
       mid_flushed_ahead <= '0;
+      mid_freed_ahead   <= '0;
       freed        <= '0;
       expired      <= 1'b0;
       credit_ok    <= 1'b0;
@@ -1388,6 +1390,7 @@ module packer_copy
         mid_full   <= whole;
         mid_next   <= next_first;
         mid_flushed_ahead <= flushed_ahead;
+        for (int k = 0; k < 5; k++) mid_freed_ahead[k] <= PRIORITY_CLASS ? flushed_ahead[k] + win_correction : 6'd0;
         expired    <= (win_valid[0] && (win_old || 5'(state_own.now[6:2] - win_stamp) >= hold_ticks)) || win_prio;
         credit_ok  <= uncredited < 3'(CREDITS);
       end

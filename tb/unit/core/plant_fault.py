@@ -50,12 +50,12 @@ FAULTS = {
     ]),
     # no admission wait: a refused request gets BUSY at once
     "no_admission_wait": ("rtl/core/alloc_copy.sv", [
-        ("may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q;", "may_wait       = 1'b0;"),
+        ("may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q && !head_prio;", "may_wait       = 1'b0;"),
     ]),
     # a link loss does not end the admission wait
     "wait_past_link_loss": ("rtl/core/alloc_copy.sv", [
-        ("may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q;",
-         "may_wait       = v.wait_left != '0 && !head.no_wait;"),
+        ("may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q && !head_prio;",
+         "may_wait       = v.wait_left != '0 && !head.no_wait && !head_prio;"),
         ("if (link_flush_q)                         n.wait_left = '0;", "if (1'b0)                                 n.wait_left = '0;"),
     ]),
     # sweep never steps, so nothing stranded is ever released
