@@ -26,11 +26,14 @@ core-lint:
 core-test: core-test-ci core-selftest
 core-test-ci: core-lint core-test-verilator core-test-late core-test-icarus core-test-prio core-test-prio-icarus
 
-# Each run must end with "N passed, 0 failed"
+# Each run must end with "N passed, 0 failed". Verilator 5.046 splits the testbench's main sequence into C++
+# functions apart from the fork state that they share, which does not compile, so functions are not split.
+CORE_VERILATOR_SPLIT := --output-split-cfuncs 0
+
 core-test-verilator:
 	@mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
-	  -Mdir $(CORE_BUILD)/obj_tb_req_core $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  $(CORE_VERILATOR_SPLIT) -Mdir $(CORE_BUILD)/obj_tb_req_core $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
 	  > $(CORE_BUILD)/verilator.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator.build.log; exit 1; }
 	$(CORE_BUILD)/obj_tb_req_core/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator.log | grep -E 'FAIL|INFO|passed'
 	$(CORE_PASS) $(CORE_BUILD)/verilator.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
@@ -39,7 +42,7 @@ core-test-verilator:
 core-test-late:
 	@mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
-	  -GREAD_LATENCY=3 -Mdir $(CORE_BUILD)/obj_tb_req_core_late $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  -GREAD_LATENCY=3 $(CORE_VERILATOR_SPLIT) -Mdir $(CORE_BUILD)/obj_tb_req_core_late $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
 	  > $(CORE_BUILD)/verilator_late.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator_late.build.log; exit 1; }
 	$(CORE_BUILD)/obj_tb_req_core_late/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator_late.log \
 	  | grep -E 'FAIL|INFO|passed'
@@ -49,7 +52,7 @@ core-test-late:
 core-test-prio:
 	@mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
-	  -GPRIORITY_CLASS=1 --output-split-cfuncs 0 -Mdir $(CORE_BUILD)/obj_tb_req_core_prio $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  -GPRIORITY_CLASS=1 $(CORE_VERILATOR_SPLIT) -Mdir $(CORE_BUILD)/obj_tb_req_core_prio $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
 	  > $(CORE_BUILD)/verilator_prio.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator_prio.build.log; exit 1; }
 	$(CORE_BUILD)/obj_tb_req_core_prio/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator_prio.log \
 	  | grep -E 'FAIL|INFO|passed'

@@ -15,6 +15,10 @@ module alloc_copy
   input  alloc_state_t            state_b,
   input  alloc_state_t            state_c,
   output alloc_state_t            state_q,
+  input  alloc_prio_t             prio_a,           // all three copies' state of the priority class
+  input  alloc_prio_t             prio_b,
+  input  alloc_prio_t             prio_c,
+  output alloc_prio_t             prio_q,           // zero without the priority class
   output alloc_out_t              out_q,
   output logic [15:0]             mismatch_count,
 
@@ -67,6 +71,8 @@ module alloc_copy
 
   alloc_state_t v;
   alloc_state_t n;
+  alloc_prio_t  pv;
+  alloc_prio_t  pn;
   alloc_out_t   o;
   logic         flush_ready;   // as the packer sees it this cycle
   logic         adm_push;      // the wrapper decodes the same strobe from its own vote of the state
@@ -87,6 +93,12 @@ module alloc_copy
   tmr_vote #(.W($bits(alloc_state_t))) u_state_vote (
     .a(state_a), .b(state_b), .c(state_c), .y(v), .mismatch(state_mismatch_unused)
   );
+
+  if (PRIORITY_CLASS) begin : g_prio_vote
+    tmr_vote #(.W($bits(alloc_prio_t))) u_prio_vote (.a(prio_a), .b(prio_b), .c(prio_c), .y(pv), .mismatch());
+  end else begin : g_no_prio_vote
+    assign pv = '0;
+  end
 
   // INPUTS FROM OTHER TRIPLICATED UNITS
   // Each copy takes the three copies of the source and votes them itself. An input that was registered on
@@ -287,6 +299,13 @@ module alloc_copy
   logic                    second_granted;
   logic                    second_prio;
   logic                    head_prio;
+  // Plain copies of the priority fields, which Icarus can index
+  logic [3:0]              op_prio_v;
+  logic [3:0]              op_prio_n;
+  logic [ADM_DEPTH-1:0]    adm_prio_v;
+  logic [ADM_DEPTH-1:0]    adm_prio_n;
+  logic [ADM_DEPTH-1:0][1:0] home_x_v;
+  logic [ADM_DEPTH-1:0][1:0] home_x_n;
   logic                    jump;
   logic                    jump_left;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -308,6 +327,7 @@ module alloc_copy
 
   always_comb begin
     n    = v;
+    pn   = pv;
 
     // outputs are pulses unless set below
     o       = '0;
@@ -351,7 +371,13 @@ module alloc_copy
     adm_v      = v.adm;
     for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == v.adm_rd) head = adm_v[i];
     head_valid = v.adm_count != 3'd0;
-    head_prio  = PRIORITY_CLASS && v.adm_prio[v.adm_rd];
+    op_prio_v  = pv.op_prio;
+    adm_prio_v = pv.adm_prio;
+    home_x_v   = pv.adm_home_x;
+    op_prio_n  = op_prio_v;
+    adm_prio_n = adm_prio_v;
+    home_x_n   = home_x_v;
+    head_prio  = PRIORITY_CLASS && adm_prio_v[v.adm_rd];
     second     = '0;
     for (int i = 0; i < ADM_DEPTH; i++) if (2'(i) == next_index(v.adm_rd)) second = adm_v[i];
     second_valid = v.adm_count >= 3'd2;
@@ -374,8 +400,8 @@ module alloc_copy
     may_wait       = v.wait_left != '0 && !head.no_wait && !link_flush_q && !head_prio;
     second_waiting = second_valid && second.asked && !second.acked;
     second_granted = second_valid && second.acked && second.granted;
-    second_prio    = PRIORITY_CLASS && v.adm_prio[next_index(v.adm_rd)];
-    jump           = PRIORITY_CLASS && v.adm_jump;
+    second_prio    = PRIORITY_CLASS && adm_prio_v[next_index(v.adm_rd)];
+    jump           = PRIORITY_CLASS && pv.adm_jump;
     link_idle      = v.adm_count == 3'd0 && reqs_in_pipe == 3'd0 && !v.in_packet && rx_count <= 2'(v.rx_pending);
     if (link_flush_q)                         n.wait_left = '0;
     else if (link_idle)                       n.wait_left = WAIT_BITS'(ADMIT_WAIT);
@@ -538,13 +564,13 @@ module alloc_copy
         for (int i = 0; i < ADM_DEPTH; i++) begin
           if (2'(i) == next_index(v.adm_rd)) begin
             adm_m[i]        = adm_m[v.adm_rd];
-            n.adm_prio[i]   = v.adm_prio[v.adm_rd];
-            n.adm_home_x[i] = adm_home(v.adm_home_x, v.adm_rd, 1'b1) ^ 2'(i);
+            adm_prio_n[i]   = adm_prio_v[v.adm_rd];
+            home_x_n[i]     = adm_home(home_x_v, v.adm_rd, 1'b1) ^ 2'(i);
           end
-          if (2'(i) == v.adm_rd) n.adm_home_x[i] = adm_home(v.adm_home_x, next_index(v.adm_rd), 1'b1) ^ 2'(i);
+          if (2'(i) == v.adm_rd) home_x_n[i] = adm_home(home_x_v, next_index(v.adm_rd), 1'b1) ^ 2'(i);
         end
       end
-      n.adm_jump = jump ? !jump_left
+      pn.adm_jump = jump ? !jump_left
                         : !head_done && second_valid && second_prio && second.acked && !(head.acked && head.granted);
     end
 
@@ -595,7 +621,7 @@ module alloc_copy
     // Releases go ahead of the parser: the undo of a refused head, then a flush, then a splitter retire.
     // The choice depends on registers only, so the parser's accept stays off the admission logic.
     n.rd      = '0;
-    n.op_prio[3] = 1'b0;
+    op_prio_n[3] = 1'b0;
     ent_taken = 1'b0;
     ret_take  = 1'b0;
     if (v.pend_undo) begin
@@ -671,7 +697,7 @@ module alloc_copy
         n.rd.nseg_minus1   = hdr_nseg_minus1;
         n.rd.is_write      = hdr_kind == REQ_WRITE;
         n.rd.reserved_type = hdr_kind == 2'd3;
-        n.op_prio[3]       = PRIORITY_CLASS && hdr_kind == REQ_SEARCH && rx_word0[29];
+        op_prio_n[3]       = PRIORITY_CLASS && hdr_kind == REQ_SEARCH && rx_word0[29];
         n.rd.error         = rx_rerr;
         n.rd.keys_done     = 1'b0;
         n.in_packet        = 1'b1;
@@ -710,7 +736,7 @@ module alloc_copy
     n.ram = rd_m;
     n.cor = ram_m;
     n.dec = cor_m;
-    n.op_prio[2:0] = v.op_prio[3:1];
+    op_prio_n[2:0] = op_prio_v[3:1];
     n.dec.same = v.dec.valid && v.dec.context_id == cor_m.context_id;
     n.dec.hit1 = v.wb.valid && v.wb.context_id == cor_m.context_id;
     n.dec.hit2 = v.hist1.valid && v.hist1.context_id == cor_m.context_id;
@@ -789,7 +815,7 @@ module alloc_copy
         // The packer charges a lane per key and one more per 160-bit pair
         push_entry.charge      = dec_m.is_write ? 3'd0 :
                                  3'(dec_m.nseg_minus1) + 3'd1 + 3'(prof.pair01) + 3'(prof.pair23);
-        push_entry.charge_par  = ^{1'b1, push_entry.charge, dec_m.is_write || (PRIORITY_CLASS && v.op_prio[0])};
+        push_entry.charge_par  = ^{1'b1, push_entry.charge, dec_m.is_write || (PRIORITY_CLASS && op_prio_v[0])};
         push_entry.disp        = disp;
         push_entry.gen         = ~word.gen;
         push_entry.keys_done   = dec_m.keys_done;
@@ -805,7 +831,7 @@ module alloc_copy
       for (int i = 0; i < ADM_DEPTH; i++) begin
         if (2'(i) == v.adm_wr) begin
           adm_m[i]      = push_entry;
-          n.adm_prio[i] = PRIORITY_CLASS && v.op_prio[0];
+          adm_prio_n[i] = PRIORITY_CLASS && op_prio_v[0];
         end
       end
       n.adm_wr = next_index(v.adm_wr);
@@ -995,12 +1021,10 @@ module alloc_copy
     o.flush_ready = n.fl_state == FL_IDLE && !n.init && !(flush_valid && n.fl_ready[1]);
 
     // Without the priority class its state bits are held at zero, so synthesis removes them
-    if (!PRIORITY_CLASS) begin
-      n.op_prio    = '0;
-      n.adm_prio   = '0;
-      n.adm_home_x = '0;
-      n.adm_jump   = 1'b0;
-    end
+    pn.op_prio    = PRIORITY_CLASS ? op_prio_n : 4'd0;
+    pn.adm_prio   = PRIORITY_CLASS ? adm_prio_n : '0;
+    pn.adm_home_x = PRIORITY_CLASS ? home_x_n : '0;
+    if (!PRIORITY_CLASS) pn = '0;
     o.adm_par     = o.adm_req ? o.adm_par : ^{o.adm_lanes, o.adm_write};
     o.pk_par      = o.pk_par ^ !o.pk_valid;
     o.ev_par      = ^{o.ev_request, o.ev_reject, o.ev_release, o.ev_control, o.sent_count};
@@ -1012,8 +1036,10 @@ module alloc_copy
     if (rst) begin
       state_q      <= '0;
       state_q.init <= 1'b1;
+      prio_q       <= '0;
     end else begin
       state_q <= n;
+      prio_q  <= pn;
     end
   end
 
@@ -1027,8 +1053,8 @@ module alloc_copy
   // The state is compared in groups of 8 bits, each group registered, because one OR over the whole
   // state is too long for the cycle. Groups of 32 bits were built as LUT chains ten deep behind the route
   // from the other copies. A mismatch is counted one or two cycles late.
-  // Without the priority class its fields, which come last, are held at zero and left out
-  localparam int STATE_BITS = $bits(alloc_state_t) - (PRIORITY_CLASS ? 0 : PRIO_STATE_BITS);
+  // The state of the priority class is compared with it only
+  localparam int STATE_BITS = $bits(alloc_state_t) + (PRIORITY_CLASS ? $bits(alloc_prio_t) : 0);
   localparam int GROUP_BITS = 8;
   localparam int GROUPS     = (STATE_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
@@ -1039,12 +1065,11 @@ module alloc_copy
 
   logic [STATE_BITS-1:0] state_diff;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  alloc_state_t          state_any;      // the priority fields only with the priority class
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [$bits(alloc_prio_t)-1:0] prio_diff;
 
-  assign state_any  = (state_a ^ state_b) | (state_a ^ state_c);
-  assign state_diff = state_any[$bits(alloc_state_t)-1 -: STATE_BITS];
+  assign prio_diff  = (prio_a ^ prio_b) | (prio_a ^ prio_c);
+  assign state_diff = STATE_BITS'({PRIORITY_CLASS ? prio_diff : {$bits(alloc_prio_t){1'b0}},
+                                   (state_a ^ state_b) | (state_a ^ state_c)});
   assign diff       = {{(GROUPS*GROUP_BITS - STATE_BITS){1'b0}}, state_diff};
 
   always_ff @(posedge clk) begin

@@ -173,15 +173,16 @@ package core_pkg;
     logic [SLOT_BITS-1:0]    sw_slot;
     logic [1:0]              sw_visit;      // slot write waiting for the port
     logic                    sw_dirty;      // slot written since its read
+  } alloc_state_t;
 
-    // priority class, last so that the fields above keep their places without it
+  // ALLOCATOR STATE OF THE PRIORITY CLASS, ONE COPY
+  // Kept apart from the state above, which then has the same fields without the priority class
+  typedef struct packed {
     logic [3:0]              op_prio;       // priority search in RD, RAM, COR, DEC
     logic [ADM_DEPTH-1:0]    adm_prio;      // priority search in each admission queue place
     logic [ADM_DEPTH-1:0][1:0] adm_home_x;  // data entry of each queue place, XOR the place
     logic                    adm_jump;      // answered priority entry behind the head leaves first
-  } alloc_state_t;
-
-  localparam int PRIO_STATE_BITS = 4 + ADM_DEPTH + 2 * ADM_DEPTH + 1;
+  } alloc_prio_t;
 
   // Data entry of an admission queue place. The places keep their data entries as a permutation, so a granted
   // priority entry can leave from behind a waiting head without moving data. Without the priority class each

@@ -10,6 +10,7 @@ module ctx_alloc
   input  logic                    arst,
 
   output alloc_state_t            state,          // voted state, for the pipeline's RAM ports
+  output alloc_prio_t             prio,           // voted state of the priority class
   output alloc_out_t              out,            // voted registered outputs, for the datapath
   output alloc_out_t              out_copy [3],   // each copy's registered outputs, for other triplicated units
   output alloc_comb_t             comb,           // strobes decoded from the voted state
@@ -55,6 +56,7 @@ module ctx_alloc
 );
 
   alloc_state_t state_q [3];
+  alloc_prio_t  prio_q [3];
   alloc_out_t   out_q   [3];
   logic [2:0]   rst_own;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -68,7 +70,8 @@ module ctx_alloc
   alloc_copy #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_copy0 (
     .clk, .arst, .rst_own(rst_own[0]), .rst_all(rst_own),
     .state_a(state_q[0]), .state_b(state_q[1]), .state_c(state_q[2]),
-    .state_q(state_q[0]), .out_q(out_q[0]), .mismatch_count(mismatch_count[0]),
+    .state_q(state_q[0]), .out_q(out_q[0]),
+    .prio_a(prio_q[0]), .prio_b(prio_q[1]), .prio_c(prio_q[2]), .prio_q(prio_q[0]), .mismatch_count(mismatch_count[0]),
     .rx_count, .rx_first, .rx_second, .prof_ready, .link_status_copy, .prof, .prof_unc, .ctx_rdata, .ctx_unc, .fl_rdata, .fl_unc, .ss_rdata, .ss_unc,
     .fv_ctx, .fv_nseg_minus1, .fv_is_write, .fv_unc, .ret_count, .ret_first, .ret_second,
     .rel_count, .rel_first, .rel_second,
@@ -80,7 +83,8 @@ module ctx_alloc
   alloc_copy #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_copy1 (
     .clk, .arst, .rst_own(rst_own[1]), .rst_all(rst_own),
     .state_a(state_q[0]), .state_b(state_q[1]), .state_c(state_q[2]),
-    .state_q(state_q[1]), .out_q(out_q[1]), .mismatch_count(mismatch_count[1]),
+    .state_q(state_q[1]), .out_q(out_q[1]),
+    .prio_a(prio_q[0]), .prio_b(prio_q[1]), .prio_c(prio_q[2]), .prio_q(prio_q[1]), .mismatch_count(mismatch_count[1]),
     .rx_count, .rx_first, .rx_second, .prof_ready, .link_status_copy, .prof, .prof_unc, .ctx_rdata, .ctx_unc, .fl_rdata, .fl_unc, .ss_rdata, .ss_unc,
     .fv_ctx, .fv_nseg_minus1, .fv_is_write, .fv_unc, .ret_count, .ret_first, .ret_second,
     .rel_count, .rel_first, .rel_second,
@@ -92,7 +96,8 @@ module ctx_alloc
   alloc_copy #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_copy2 (
     .clk, .arst, .rst_own(rst_own[2]), .rst_all(rst_own),
     .state_a(state_q[0]), .state_b(state_q[1]), .state_c(state_q[2]),
-    .state_q(state_q[2]), .out_q(out_q[2]), .mismatch_count(mismatch_count[2]),
+    .state_q(state_q[2]), .out_q(out_q[2]),
+    .prio_a(prio_q[0]), .prio_b(prio_q[1]), .prio_c(prio_q[2]), .prio_q(prio_q[2]), .mismatch_count(mismatch_count[2]),
     .rx_count, .rx_first, .rx_second, .prof_ready, .link_status_copy, .prof, .prof_unc, .ctx_rdata, .ctx_unc, .fl_rdata, .fl_unc, .ss_rdata, .ss_unc,
     .fv_ctx, .fv_nseg_minus1, .fv_is_write, .fv_unc, .ret_count, .ret_first, .ret_second,
     .rel_count, .rel_first, .rel_second,
@@ -106,6 +111,14 @@ module ctx_alloc
   tmr_vote #(.W($bits(alloc_state_t))) u_state_vote (
     .a(state_q[0]), .b(state_q[1]), .c(state_q[2]), .y(state), .mismatch(state_mismatch)
   );
+
+  if (PRIORITY_CLASS) begin : g_prio_vote
+    tmr_vote #(.W($bits(alloc_prio_t))) u_prio_vote (
+      .a(prio_q[0]), .b(prio_q[1]), .c(prio_q[2]), .y(prio), .mismatch()
+    );
+  end else begin : g_no_prio_vote
+    assign prio = '0;
+  end
 
   assign out_copy = out_q;
 
@@ -158,8 +171,8 @@ module ctx_alloc
   logic [1:0] push_entry;
   logic [1:0] head_entry;
 
-  assign push_entry = adm_home(state.adm_home_x, state.adm_wr, PRIORITY_CLASS);
-  assign head_entry = adm_home(state.adm_home_x, (PRIORITY_CLASS && state.adm_jump) ? state.adm_rd + 2'd1 : state.adm_rd,
+  assign push_entry = adm_home(prio.adm_home_x, state.adm_wr, PRIORITY_CLASS);
+  assign head_entry = adm_home(prio.adm_home_x, (PRIORITY_CLASS && prio.adm_jump) ? state.adm_rd + 2'd1 : state.adm_rd,
                                PRIORITY_CLASS);
 
   always_ff @(posedge clk) begin

@@ -59,6 +59,8 @@ module packer
   wire state_t [2:0]      state_all;
   wire flags_t [2:0]      flags_all;
   wire window_read_t [2:0] read_all;
+  wire prio_state_t [2:0] prio_all;
+  wire prio_read_t [2:0]  pread_all;
   wire copy_out_t [2:0]   out_all;
   wire fetch_t [2:0]      fetch_all;
   copy_out_t         out;
@@ -69,7 +71,8 @@ module packer
   packer_copy #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_copy0 (
     .clk, .arst, .rst_own(rst_all[0]), .rst_all, .status_own(status_all[0]), .status_all,
     .state_own(state_all[0]), .state_all, .flags_own(flags_all[0]), .flags_all,
-    .read_own(read_all[0]), .read_all, .mismatch_count(mismatch_count[0]),
+    .read_own(read_all[0]), .read_all, .prio_own(prio_all[0]), .prio_all, .pread_own(pread_all[0]), .pread_all,
+    .mismatch_count(mismatch_count[0]),
     .link_down(link_down_copy[0]), .sent_gray(sent_gray_copy[0]),
     .pack_valid_copy, .pack_req_copy, .pack_par_copy,
     .adm_req_copy, .adm_lanes_copy, .adm_write_copy, .adm_par_copy, .flush_ready_copy,
@@ -80,7 +83,8 @@ module packer
   packer_copy #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_copy1 (
     .clk, .arst, .rst_own(rst_all[1]), .rst_all, .status_own(status_all[1]), .status_all,
     .state_own(state_all[1]), .state_all, .flags_own(flags_all[1]), .flags_all,
-    .read_own(read_all[1]), .read_all, .mismatch_count(mismatch_count[1]),
+    .read_own(read_all[1]), .read_all, .prio_own(prio_all[1]), .prio_all, .pread_own(pread_all[1]), .pread_all,
+    .mismatch_count(mismatch_count[1]),
     .link_down(link_down_copy[1]), .sent_gray(sent_gray_copy[1]),
     .pack_valid_copy, .pack_req_copy, .pack_par_copy,
     .adm_req_copy, .adm_lanes_copy, .adm_write_copy, .adm_par_copy, .flush_ready_copy,
@@ -91,7 +95,8 @@ module packer
   packer_copy #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_copy2 (
     .clk, .arst, .rst_own(rst_all[2]), .rst_all, .status_own(status_all[2]), .status_all,
     .state_own(state_all[2]), .state_all, .flags_own(flags_all[2]), .flags_all,
-    .read_own(read_all[2]), .read_all, .mismatch_count(mismatch_count[2]),
+    .read_own(read_all[2]), .read_all, .prio_own(prio_all[2]), .prio_all, .pread_own(pread_all[2]), .pread_all,
+    .mismatch_count(mismatch_count[2]),
     .link_down(link_down_copy[2]), .sent_gray(sent_gray_copy[2]),
     .pack_valid_copy, .pack_req_copy, .pack_par_copy,
     .adm_req_copy, .adm_lanes_copy, .adm_write_copy, .adm_par_copy, .flush_ready_copy,
@@ -213,9 +218,20 @@ module packer
   logic [1:0]        prio_stage_index;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  prio_state_t                      prio_state_v;   // the entries only
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2*$bits(prio_entry_t)-1:0] prio_bits;
 
-  assign prio_bits     = state_v.prio;
+  if (PRIORITY_CLASS) begin : g_prio_state_vote
+    tmr_vote #(.W($bits(prio_state_t))) u_prio_state_vote (
+      .a(prio_all[0]), .b(prio_all[1]), .c(prio_all[2]), .y(prio_state_v), .mismatch()
+    );
+  end else begin : g_no_prio_state_vote
+    assign prio_state_v = '0;
+  end
+
+  assign prio_bits     = prio_state_v.prio;
   assign prio_v0       = prio_bits[$bits(prio_entry_t)-1:0];
   assign prio_v1       = prio_bits[2*$bits(prio_entry_t)-1:$bits(prio_entry_t)];
   assign prio_index[0] = prio_v0.valid;

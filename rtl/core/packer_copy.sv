@@ -17,6 +17,10 @@ module packer_copy
   input  flags_t [2:0]          flags_all,
   output window_read_t          read_own,
   input  window_read_t [2:0]    read_all,
+  output prio_state_t           prio_own,       // priority class, zero without it
+  input  prio_state_t [2:0]     prio_all,
+  output prio_read_t            pread_own,
+  input  prio_read_t [2:0]      pread_all,
   output logic [15:0]           mismatch_count,
 
   // One copy of the source unit each, or the three copies of every source unit, voted here
@@ -92,6 +96,23 @@ module packer_copy
     .a(flags_all[0]), .b(flags_all[1]), .c(flags_all[2]), .y(flags_v), .mismatch(flags_mismatch)
   );
 
+  // The state of the priority class, voted only with it
+  prio_state_t pv;
+  prio_state_t pn;
+  prio_read_t  pread_v;
+
+  if (PRIORITY_CLASS) begin : g_prio_vote
+    tmr_vote #(.W($bits(prio_state_t))) u_prio_vote (
+      .a(prio_all[0]), .b(prio_all[1]), .c(prio_all[2]), .y(pv), .mismatch()
+    );
+    tmr_vote #(.W($bits(prio_read_t))) u_prio_read_vote (
+      .a(pread_all[0]), .b(pread_all[1]), .c(pread_all[2]), .y(pread_v), .mismatch()
+    );
+  end else begin : g_no_prio_vote
+    assign pv      = '0;
+    assign pread_v = '0;
+  end
+
   // The window read is voted where it is used, at the start of a round
   tmr_vote #(.W($bits(window_read_t))) u_read_vote (
     .a(read_all[0]), .b(read_all[1]), .c(read_all[2]), .y(read_v), .mismatch(read_mismatch)
@@ -160,9 +181,9 @@ module packer_copy
   logic [1:0]           pv_valid, pv_fly;
   logic [6:0]           token_v [2];
 
-  assign prio_own_bits = state_own.prio;
-  assign prio_v_bits   = v.prio;
-  assign token_bits    = v.token;
+  assign prio_own_bits = prio_own.prio;
+  assign prio_v_bits   = pv.prio;
+  assign token_bits    = pv.token;
   assign own0          = prio_own_bits[ENTRY_W-1:0];
   assign own1          = prio_own_bits[2*ENTRY_W-1:ENTRY_W];
   assign pv0           = prio_v_bits[ENTRY_W-1:0];
@@ -177,8 +198,8 @@ module packer_copy
   assign token_v[1]    = token_bits[13:7];
 
   assign adm_pending_own = state_own.adm_pending;
-  assign adm_prio_own    = state_own.adm_prio;
-  assign adm_qprio_v     = v.adm_qprio;
+  assign adm_prio_own    = prio_own.adm_prio;
+  assign adm_qprio_v     = pv.adm_qprio;
   assign adm_bad_own     = state_own.adm_bad;
   assign adm_need_own    = state_own.adm_need;
   assign flushed_own    = flags_own.flushed;
@@ -384,10 +405,10 @@ module packer_copy
   always_comb begin
     for (int e = 0; e < 2; e++)
       prio_waiting[e] = own_valid[e] && !own_fly[e] && !own_flushed[e] &&
-                        !(apply_cycle && state_own.dec_prio && state_own.decision.issue &&
-                          state_own.dec_prio_sel == 1'(e));
+                        !(apply_cycle && prio_own.dec_prio && state_own.decision.issue &&
+                          prio_own.dec_prio_sel == 1'(e));
     prio_next        = PRIORITY_CLASS && prio_waiting != 2'b00;
-    prio_sel_next    = (prio_waiting == 2'b11) ? state_own.prio_older : prio_waiting[1];
+    prio_sel_next    = (prio_waiting == 2'b11) ? prio_own.prio_older : prio_waiting[1];
     prio_entry_next  = prio_sel_next ? own1 : own0;
     first_next_after = apply_cycle ? state_own.decision.next_seg : state_own.first_next;
     normals_next     = first_next_after == 3'd0;
@@ -420,12 +441,12 @@ module packer_copy
     end
   end
 
-  assign read_next = {prio_next, prio_next && prio_sel_next, read_shape_next, read_stamp_next,
-                      old_own[read_base[AW-1:0]]};
+  assign read_next = {read_shape_next, read_stamp_next, old_own[read_base[AW-1:0]]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_own      <= '0;
+      pread_own     <= '0;
       read_link     <= '0;
       read_index    <= '0;
       read_count    <= '0;
@@ -433,6 +454,7 @@ module packer_copy
       read_excluded <= 1'b0;
     end else if (state_own.phase == 2'd3) begin
       read_own      <= read_next;
+      pread_own     <= {prio_next, prio_next && prio_sel_next};
       read_link     <= read_link_next;
       read_index    <= read_base[AW-1:0] - AW'(prio_next);
       read_count    <= !prio_next ? own_tail - read_base : normals_next ? own_tail - read_base + 1'b1 : (AW+1)'(1);
@@ -679,7 +701,7 @@ module packer_copy
     else if (state_own.phase == 2'd3) lane_pick <= pick_next;
   end
 
-  assign fetch = {lane_pick, read_own.prio, read_own.prio_sel, read_index};
+  assign fetch = {lane_pick, pread_own.prio, pread_own.sel, read_index};
 
   // Third cycle: gather each lane's key
   always_comb begin
@@ -1069,7 +1091,7 @@ module packer_copy
     need    = adm_need_own[pick];
     for (int l = 0; l < 2; l++) fits[l] = $signed({2'b00, state_own.charge}) <= threshold[l];
     pick_prio = PRIORITY_CLASS && adm_prio_own[pick];
-    prio_ok   = state_own.prio_pending < 2'd2 && (state_own.token[0] == 7'd0 || state_own.token[1] == 7'd0);
+    prio_ok   = prio_own.prio_pending < 2'd2 && (prio_own.token[0] == 7'd0 || prio_own.token[1] == 7'd0);
     room_ok   = pick_prio ? (state_own.pending < (AW+1)'(DEPTH)) && prio_ok
                           : (state_own.pending < (AW+1)'(PRIORITY_CLASS ? NORMAL_CAP : DEPTH)) && fits[pick];
     admit   = !blocked && adm_pending_own[pick] && !adm_bad_own[pick] && room_ok;
@@ -1091,7 +1113,7 @@ module packer_copy
     adm_queued_n  = v.adm_queued;
     adm_qbad_n    = v.adm_qbad;
     adm_qneed_n   = v.adm_qneed;
-    adm_prio_n    = v.adm_prio;
+    adm_prio_n    = pv.adm_prio;
     adm_qprio_n   = adm_qprio_v;
     for (int l = 0; l < 2; l++) begin
       // A priority search asks as a write with lanes
@@ -1155,8 +1177,8 @@ module packer_copy
 
     // The decision is written under this copy's own phase, like the pipeline registers, which keeps the voted
     // phase to a small fan-out
-    dec_prio_n     = v.dec_prio;
-    dec_prio_sel_n = v.dec_prio_sel;
+    dec_prio_n     = pv.dec_prio;
+    dec_prio_sel_n = pv.dec_prio_sel;
     if (kill_own) begin
       decision_n.effective = 1'b0;
       decision_n.issue     = 1'b0;
@@ -1191,14 +1213,14 @@ module packer_copy
     // which it was not offered while a flushed priority entry had the report.
     head_retire = head_ready && (!head_is_flushed || (flush_ready_q[head_link] && !(PRIORITY_CLASS && ring_held)));
     head_n      = head_retire ? v.head + 1'b1 : v.head;
-    prio_issued = PRIORITY_CLASS && apply_own && state_own.dec_prio && state_own.decision.issue;
+    prio_issued = PRIORITY_CLASS && apply_own && prio_own.dec_prio && state_own.decision.issue;
     prio_leave  = prio_issued || prio_drop;
     pending_n   = v.pending + (AW+1)'(admit) - (AW+1)'(head_retire) - (AW+1)'(prio_leave);
 
     // PRIORITY ENTRIES
     // An entry is freed when its command has left the pins or when its link took its flush report
     prio_admit     = admit && pick_prio;
-    prio_older_n   = v.prio_older;
+    prio_older_n   = pv.prio_older;
     prio_n0 = pv0;
     prio_n1 = pv1;
     landed  = {pv1.valid && pv1.fly && 3'(pv1.seq - sent_count) >= 3'(v.issued - sent_count),
@@ -1209,11 +1231,11 @@ module packer_copy
     if (kill_own && pv1.valid && !pv1.fly && kill_pending_v[pv1.link]) prio_n1.flushed = 1'b1;
     if (prio_drop && !prio_offer_index) prio_n0 = '0;
     if (prio_drop && prio_offer_index)  prio_n1 = '0;
-    if (prio_issued && !state_own.dec_prio_sel) begin
+    if (prio_issued && !prio_own.dec_prio_sel) begin
       prio_n0.fly = 1'b1;
       prio_n0.seq = v.issued;
     end
-    if (prio_issued && state_own.dec_prio_sel) begin
+    if (prio_issued && prio_own.dec_prio_sel) begin
       prio_n1.fly = 1'b1;
       prio_n1.seq = v.issued;
     end
@@ -1231,7 +1253,7 @@ module packer_copy
     else if (arrive_prio[0])  prio_older_n = (pv_valid[!arrive_a] && !pv_fly[!arrive_a]) ? !arrive_a : arrive_a;
     else if (arrive_prio[1])  prio_older_n = (pv_valid[!arrive_b] && !pv_fly[!arrive_b]) ? !arrive_b : arrive_b;
 
-    prio_pending_n = v.prio_pending + 2'(prio_admit) - 2'(prio_drop) - 2'(landed[0]) - 2'(landed[1]);
+    prio_pending_n = pv.prio_pending + 2'(prio_admit) - 2'(prio_drop) - 2'(landed[0]) - 2'(landed[1]);
 
     // Each rate token is taken by an admission and held for RATE_WINDOW cycles
     for (int t = 0; t < 2; t++) token_n[t] = (token_v[t] != 7'd0) ? token_v[t] - 7'd1 : 7'd0;
@@ -1267,14 +1289,17 @@ module packer_copy
     n.round_robin  = round_robin_n;
     n.decision     = decision_n;
     n.push_wait    = push_wait_n;
-    n.dec_prio     = PRIORITY_CLASS && dec_prio_n;
-    n.dec_prio_sel = PRIORITY_CLASS && dec_prio_sel_n;
-    n.adm_prio     = PRIORITY_CLASS ? adm_prio_n : 2'b00;
-    n.adm_qprio    = PRIORITY_CLASS ? adm_qprio_n : 2'b00;
-    n.prio         = PRIORITY_CLASS ? {prio_n1, prio_n0} : '0;
-    n.prio_older   = PRIORITY_CLASS && prio_older_n;
-    n.prio_pending = PRIORITY_CLASS ? prio_pending_n : 2'd0;
-    n.token        = PRIORITY_CLASS ? {token_n[1], token_n[0]} : '0;
+  end
+
+  always_comb begin
+    pn.dec_prio     = PRIORITY_CLASS && dec_prio_n;
+    pn.dec_prio_sel = PRIORITY_CLASS && dec_prio_sel_n;
+    pn.adm_prio     = PRIORITY_CLASS ? adm_prio_n : 2'b00;
+    pn.adm_qprio    = PRIORITY_CLASS ? adm_qprio_n : 2'b00;
+    pn.prio         = PRIORITY_CLASS ? {prio_n1, prio_n0} : '0;
+    pn.prio_older   = PRIORITY_CLASS && prio_older_n;
+    pn.prio_pending = PRIORITY_CLASS ? prio_pending_n : 2'd0;
+    pn.token        = PRIORITY_CLASS ? {token_n[1], token_n[0]} : '0;
   end
 
   assign prio_report_next = prio_report_any && !prio_drop && !(head_retire && head_is_flushed) &&
@@ -1301,6 +1326,7 @@ module packer_copy
   always_ff @(posedge clk) begin
     if (rst) begin
       state_own <= '0;
+      prio_own  <= '0;
       flags_own <= '0;
       applied   <= 1'b0;
       ack       <= '0;
@@ -1308,6 +1334,7 @@ module packer_copy
       push      <= 1'b0;
     end else begin
       state_own <= n;
+      prio_own  <= pn;
       flags_own <= flags_n;
       applied   <= applied_n;
       ack       <= ack_n;
@@ -1375,10 +1402,10 @@ module packer_copy
         win_flushed_lanes <= wn_flushed_lanes;
         win_stamp <= read_v.stamp;
         win_old   <= read_v.old;
-        win_prio  <= PRIORITY_CLASS && read_v.prio;
-        win_sel   <= PRIORITY_CLASS && read_v.prio_sel;
+        win_prio  <= PRIORITY_CLASS && pread_v.prio;
+        win_sel   <= PRIORITY_CLASS && pread_v.sel;
         win_excluded   <= PRIORITY_CLASS && read_excluded;
-        win_correction <= (PRIORITY_CLASS && read_v.prio) ?
+        win_correction <= (PRIORITY_CLASS && pread_v.prio) ?
                           6'(PRIO_CHARGE) - 6'({1'b0, read_v.shape[0].nseg_minus1}) - 6'd1
                           - 6'(read_v.shape[0].pair01) - 6'(read_v.shape[0].pair23) : 6'd0;
       end
@@ -1408,27 +1435,23 @@ module packer_copy
   // they can resolve a changing input one cycle apart in normal operation. Disagreements are gathered into
   // registers in groups of 16 bits and counted a cycle later, which keeps the wide OR off the routes from the
   // other zones.
-  localparam int COMPARED_STATE_W = STATE_W - (PRIORITY_CLASS ? 0 : PRIO_STATE_W);
-  localparam int COMPARED_READ_W  = $bits(window_read_t) - (PRIORITY_CLASS ? 0 : PRIO_READ_W);
-  localparam int VOTED_W = 1 + COMPARED_STATE_W + $bits(flags_t) + COMPARED_READ_W;
+  localparam int VOTED_W = 1 + STATE_W + $bits(flags_t) + $bits(window_read_t) +
+                          (PRIORITY_CLASS ? $bits(prio_state_t) + $bits(prio_read_t) : 0);
   localparam int GROUPS  = (VOTED_W + 15) / 16;
 
   logic [16*GROUPS-1:0] disagree;
   logic [GROUPS-1:0]    disagree_q;
 
-  // Without the priority class its fields, last in the state and first in the window read, are held at zero
-  // and left out
-  /* verilator lint_off UNUSEDSIGNAL */
-  state_t       state_any;
-  window_read_t read_any;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The priority class's state is compared with it only
+  logic [$bits(prio_state_t)+$bits(prio_read_t)-1:0] prio_disagree;
 
-  assign state_any = (state_all[0] ^ state_all[1]) | (state_all[0] ^ state_all[2]);
-  assign read_any  = (read_all[0] ^ read_all[1]) | (read_all[0] ^ read_all[2]);
-  assign disagree  = (16*GROUPS)'({(rst_all[0] ^ rst_all[1]) | (rst_all[0] ^ rst_all[2]),
-                                   state_any[STATE_W-1 -: COMPARED_STATE_W],
-                                   (flags_all[0] ^ flags_all[1]) | (flags_all[0] ^ flags_all[2]),
-                                   read_any[COMPARED_READ_W-1:0]});
+  assign prio_disagree = {(prio_all[0] ^ prio_all[1]) | (prio_all[0] ^ prio_all[2]),
+                          (pread_all[0] ^ pread_all[1]) | (pread_all[0] ^ pread_all[2])};
+  assign disagree = (16*GROUPS)'({PRIORITY_CLASS ? prio_disagree : {$bits(prio_disagree){1'b0}},
+                                  (rst_all[0] ^ rst_all[1]) | (rst_all[0] ^ rst_all[2]),
+                                  (state_all[0] ^ state_all[1]) | (state_all[0] ^ state_all[2]),
+                                  (flags_all[0] ^ flags_all[1]) | (flags_all[0] ^ flags_all[2]),
+                                  (read_all[0] ^ read_all[1]) | (read_all[0] ^ read_all[2])});
 
   // ECP5 flip-flops come up at zero after configuration, so simulation starts the count from zero as well. When
   // core_clk starts late in the device reset, the registered reset clears the count only a cycle before the

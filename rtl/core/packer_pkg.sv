@@ -52,15 +52,19 @@ package packer_pkg;
     logic       is_write;
   } shape_t;    // 6 bits
 
-  // Window read of one copy, voted by every copy at the start of a round. In a priority round the first
-  // window entry is the priority entry prio_sel and the normal entries follow it.
+  // Window read of one copy, voted by every copy at the start of a round
   typedef struct packed {
-    logic         prio;
-    logic         prio_sel;
     shape_t [3:0] shape;
     logic   [4:0] stamp;                  // of the first entry
     logic         old;                    // of the first entry
-  } window_read_t;  // 32 bits
+  } window_read_t;  // 30 bits
+
+  // The same for the priority class. In a priority round the first window entry is the priority entry sel and
+  // the normal entries follow it.
+  typedef struct packed {
+    logic         prio;
+    logic         sel;
+  } prio_read_t;
 
   // Per-entry flags, voted every cycle
   typedef struct packed {
@@ -111,8 +115,11 @@ package packer_pkg;
     logic                 round_robin;
     decision_t            decision;
     logic                 push_wait;      // descriptor being gathered
+  } state_t;
 
-    // priority class, last so that the fields above keep their places without it
+  // VOTED STATE OF THE PRIORITY CLASS, ONE COPY
+  // Kept apart from the state above, which then has the same fields without the priority class
+  typedef struct packed {
     logic                 dec_prio;       // the decision is a priority round with entry dec_prio_sel first
     logic                 dec_prio_sel;
     logic [1:0]           adm_prio;       // pending and queued admission requests of the priority class
@@ -121,11 +128,9 @@ package packer_pkg;
     logic                 prio_older;     // older of two waiting priority entries
     logic [1:0]           prio_pending;   // admitted, command not yet at the pins
     logic [1:0][6:0]      token;          // rate tokens, cycles left
-  } state_t;
+  } prio_state_t;
 
-  localparam int STATE_W      = $bits(state_t);
-  localparam int PRIO_STATE_W = 2 + 2 + 2 + 2 * $bits(prio_entry_t) + 1 + 2 + 14;
-  localparam int PRIO_READ_W  = 2;        // priority fields at the top of the window read
+  localparam int STATE_W = $bits(state_t);
 
   // Synchronized status of one copy, voted by all copies before use
   typedef struct packed {

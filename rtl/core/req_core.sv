@@ -97,6 +97,7 @@ module req_core
   localparam int REL_CW = secded_cw(SLOT_BITS);
 
   alloc_state_t            state;
+  alloc_prio_t             prio;
   alloc_out_t              out;
   alloc_out_t              out_copy [3];
   logic [CONTEXT_BITS-1:0] head_ctx;
@@ -183,7 +184,7 @@ module req_core
 
   ctx_alloc #(.LINK(LINK), .PRIORITY_CLASS(PRIORITY_CLASS)) u_alloc (
     .clk(core_clk), .arst(core_arst),
-    .state, .out, .out_copy, .comb, .mismatch_count, .head_ctx, .head_slot, .key_slot, .store_unc,
+    .state, .prio, .out, .out_copy, .comb, .mismatch_count, .head_ctx, .head_slot, .key_slot, .store_unc,
     .rx_count, .rx_first(rx_first[64:32]), .rx_second(rx_second[64:32]), .prof_ready, .link_status_copy,
     .prof, .prof_unc, .ctx_rdata, .ctx_unc, .fl_rdata, .fl_unc, .ss_rdata, .ss_unc,
     .fv_ctx, .fv_nseg_minus1, .fv_is_write, .fv_unc,
@@ -193,7 +194,7 @@ module req_core
   );
 
   req_parser #(.PRIORITY_CLASS(PRIORITY_CLASS)) u_parser (
-    .clk(core_clk), .rx_data(rx_first[63:0]), .comb, .state, .out,
+    .clk(core_clk), .rx_data(rx_first[63:0]), .comb, .state, .prio, .out,
     .lookup_addr, .prof, .ks_wdata, .epoch, .context_id(head_ctx), .desc
   );
 

@@ -14,6 +14,7 @@ module req_parser
   /* verilator lint_off UNUSEDSIGNAL */
   input  alloc_comb_t             comb,
   input  alloc_state_t            state,
+  input  alloc_prio_t             prio,
   input  alloc_out_t              out,
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -78,8 +79,8 @@ module req_parser
   // ADMISSION QUEUE DATA, A RING ADDRESSED BY THE VOTED POINTERS
 
   always_ff @(posedge clk) begin
-    if (comb.adm_push) queue_info[adm_home(state.adm_home_x, state.adm_wr, PRIORITY_CLASS)] <= dec_data;
-    desc_info  <= queue_info[adm_home(state.adm_home_x, (PRIORITY_CLASS && state.adm_jump) ? state.adm_rd + 2'd1 : state.adm_rd,
+    if (comb.adm_push) queue_info[adm_home(prio.adm_home_x, state.adm_wr, PRIORITY_CLASS)] <= dec_data;
+    desc_info  <= queue_info[adm_home(prio.adm_home_x, (PRIORITY_CLASS && prio.adm_jump) ? state.adm_rd + 2'd1 : state.adm_rd,
                                       PRIORITY_CLASS)];
     desc_epoch <= epoch;
   end

@@ -586,10 +586,14 @@ module tb_req_core #(
   task automatic take_pack(input int ctx, output pack_req_t p, output bit found);
     desc_t d;
     found = 1'b0;
+    if (!any_order && pack_queue.size() != 0) begin
+      p     = pack_queue.pop_front();
+      found = 1'b1;
+    end
     for (int i = 0; i < pack_queue.size() && !found; i++) begin
       p = pack_queue[i];
       read_desc(p.slot, d);
-      if (!any_order || d.context_id == 12'(ctx)) begin
+      if (d.context_id == 12'(ctx)) begin
         found = 1'b1;
         pack_queue.delete(i);
       end
@@ -906,22 +910,22 @@ module tb_req_core #(
   // An upset of the voted priority state in one copy while an answered priority search waits to leave ahead
   // of a waiting head
   task automatic priority_upset_case();
-    alloc_state_t upset;
+    alloc_prio_t  upset;
     logic [15:0]  seen_before;
     any_order   = 1'b1;
     ack_delay   = 8;
     answer_plan = '{1'b0, 1'b1};
     send_search(645, 0, 1);
     send_search(646, 0, 1, 1'b0, 0, -1, 1'b1);
-    while (!dut.u_alloc.state.adm_jump) @(posedge core_clk);
+    while (!dut.u_alloc.prio.adm_jump) @(posedge core_clk);
     @(negedge core_clk);
     seen_before      = mismatch_count[1];
-    upset            = dut.u_alloc.u_copy1.state_q;
+    upset            = dut.u_alloc.u_copy1.prio_q;
     upset.adm_jump   = !upset.adm_jump;
     upset.adm_home_x = ~upset.adm_home_x;
     upset.adm_prio   = ~upset.adm_prio;
     upset.op_prio    = ~upset.op_prio;
-    dut.u_alloc.u_copy1.state_q = upset;
+    dut.u_alloc.u_copy1.prio_q = upset;
     check_outcomes("priority state upset in one copy");
     check(mismatch_count[1] != seen_before, "priority state upset seen by the voter");
     retire_all();
@@ -1145,8 +1149,6 @@ module tb_req_core #(
 
     ->wait_go;
     @(wait_done);
-    ->prio_go;
-    @(prio_done);
 
     // slow packer answers
     ack_delay = 4;
@@ -1313,6 +1315,10 @@ module tb_req_core #(
     check(cycles <= 200 * 5 / 2 + 20, "one-segment searches faster than line rate on free list slots");
     check_outcomes("line rate on free list slots");
     retire_all();
+
+    // last, so that the random draws of every case before it stay as they were without the priority class
+    ->prio_go;
+    @(prio_done);
 
     check_credit("final");
     check(mismatch_count[0] == 16'd0 && mismatch_count[1] == 16'd0 && mismatch_count[2] == 16'd0,

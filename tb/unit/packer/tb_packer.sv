@@ -859,6 +859,8 @@ module tb_packer #(
   // cycle, which the other copies must count and mask. With +upset_same_bit both copies take the same bits and
   // the entry store words two, which neither vote nor correction can mask, so the checks must fail.
   logic [packer_pkg::STATE_W-1:0]        upset;
+  packer_pkg::prio_state_t                prio_upset;
+  packer_pkg::prio_read_t                 pread_upset;
   logic [$bits(packer_pkg::flags_t)-1:0] flags_upset;
   logic [$bits(packer_pkg::window_read_t)-1:0] read_upset;
   logic [2:0]                     reset_upset;
@@ -936,7 +938,7 @@ module tb_packer #(
     count_before = mismatch_count[0];
     @(negedge clk);
     upset = dut.state_all[1];
-    upset[packer_pkg::PRIO_STATE_W + 5] = !upset[packer_pkg::PRIO_STATE_W + 5];
+    upset[5] = !upset[5];
     upset[packer_pkg::STATE_W-3] = !upset[packer_pkg::STATE_W-3];
     flags_upset = dut.flags_all[2];
     flags_upset[3] = !flags_upset[3];
@@ -1142,8 +1144,9 @@ module tb_packer #(
     check_all_done("priority flush", first, req_count);
   endtask
 
-  // The voted priority state of one copy (entries, reserve count, rate tokens, admission flags and the round's
-  // priority flag) is upset for a cycle while priority searches are waiting and flying. The vote must mask it.
+  // Each bit of the voted priority state of one copy (entries, reserve count, rate tokens, admission flags and
+  // the round's priority flags of the decision and the window read) is upset for a cycle while priority searches
+  // are waiting and flying. The vote must mask it and the other copies must count it.
 `ifndef __ICARUS__
   task automatic prio_upset_test();
     int ids [2];
@@ -1154,7 +1157,7 @@ module tb_packer #(
     admit_limit = 8'd40;
     hold_limit = 8'd20;
     send_budget = -1;
-    for (int round = 0; round < packer_pkg::PRIO_STATE_W; round++) begin
+    for (int round = 0; round < $bits(packer_pkg::prio_state_t) + $bits(packer_pkg::prio_read_t); round++) begin
       idle(80);
       ids[0] = prio_new(round % 9, round % 2);
       ids[1] = shape_new(round % 9, 0);
@@ -1163,11 +1166,13 @@ module tb_packer #(
       idle(round % 7);
       count_before = mismatch_count[0];
       @(negedge clk);
-      upset = dut.state_all[2];
-      upset[round] = !upset[round];
-      force dut.state_all[2] = upset;
+      {prio_upset, pread_upset} = {dut.prio_all[2], dut.pread_all[2]} ^
+                                  ($bits(prio_upset) + $bits(pread_upset))'(1) << round;
+      force dut.prio_all[2] = prio_upset;
+      force dut.pread_all[2] = pread_upset;
       @(negedge clk);
-      release dut.state_all[2];
+      release dut.prio_all[2];
+      release dut.pread_all[2];
       idle(3);
       check(mismatch_count[0] != count_before, $sformatf("priority state bit %0d upset counted", round));
     end
