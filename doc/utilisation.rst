@@ -226,3 +226,44 @@ The design falls from 63,967 to 59,504 LUT4 and from 37,828 to 35,795 flip-flops
 DP16KD and 431 DPR16X4 (489). The copies of the three big units shrink by 581 (allocator), 946 (packer) and 361
 (tracker) LUT sites each, and their wrappers grow by 134 to 1,498 LUT sites to hold the data words and decoders,
 so the three big units take 4,417 LUT sites less than before, of which 3,282 leave the copies.
+
+Priority class
+--------------
+
+The priority class is built with ``PRIORITY_CLASS=1``. The image of this release is still synthesized with
+``PRIORITY_CLASS=0``, which gives the netlist of release 1.1 in function: the packer, each allocator and the parser
+built with 0 were proved equivalent to those of 75c3666 (yosys ``equiv_make`` and ``equiv_induct`` on each
+flattened unit, every equivalence point proven). Synthesis maps them a little differently, so the design takes
+59,783 LUT4s with 0 against 59,504 on 75c3666, with the same 35,795 flip-flops.
+
+The table compares the two settings on the RTL of commit c249fc8 (``make synth PRIORITY_CLASS=0`` and ``=1`` in two
+build folders, then ``make unit-usage UNIT_USAGE_BEFORE=<netlist with 0>``). A unit's LUT sites are its three copies
+and its shared logic.
+
+.. table:: LUT sites of the units that the priority class changes, PRIORITY_CLASS 0 / 1 (RTL of commit c249fc8)
+
+   ==================================================  ============  =============  ===============  ======
+   Unit                                                Voted, copy   Copy 0         Unit             Growth
+   ==================================================  ============  =============  ===============  ======
+   u_packer (packer)                                   218 / 265     2,427 / 2,788  8,882 / 10,382   16.9%
+   g_link[0].u_req_core.u_alloc (ctx_alloc)            468 / 485     2,201 / 2,433  6,760 / 7,477    10.6%
+   g_link[1].u_req_core.u_alloc (ctx_alloc)            468 / 485     2,213 / 2,462  6,783 / 7,574    11.7%
+   Request parser and context allocator, both links                                 24,698 / 26,134  5.8%
+   ==================================================  ============  =============  ===============  ======
+
+The whole design goes from 59,783 to 62,495 LUT4s, from 3,567 to 3,657 CCU2Cs and from 35,795 to 36,309 flip-flops.
+
+The requirements allow the packer and each allocator to grow by less than a tenth. The packer misses that by a wide
+margin and each allocator by a little, while the allocator row of the requirements' estimate grows by 5.8%. We
+synthesized the packer alone on the RTL of c0db87e with one part of the priority class taken out at a time, which
+puts its growth here:
+
+- the shared logic (433 LUT sites) holds the two priority entries' slot and database codewords and puts the one of
+  a priority round into the window in place of the bank before the first normal entry;
+- in each copy, voting and comparing the 47 bits of priority state takes about 155 LUT sites, the two rate tokens
+  about 58, the tracking of priority commands until they leave the pins about 48, the flush report of a priority
+  entry about 31 and the retire counts behind a priority entry about 19.
+
+In each allocator copy the growth is the priority flags along the context pipeline and the admission queue, the
+permutation of the queue's data entries that lets a priority entry leave from behind a waiting head, and that
+entry's leaving with its pack request or its BUSY result.
