@@ -11,8 +11,8 @@ FAULTS = {
     ]),
     # priority admissions without the rate tokens
     "no_rate_limit": ("rtl/core/packer_copy.sv", [
-        ("prio_ok   = state_own.prio_pending < 2'd2 && (state_own.token[0] == 7'd0 || state_own.token[1] == 7'd0);",
-         "prio_ok   = state_own.prio_pending < 2'd2;"),
+        ("prio_ok   = prio_own.prio_pending < 2'd2 && (prio_own.token[0] == 7'd0 || prio_own.token[1] == 7'd0);",
+         "prio_ok   = prio_own.prio_pending < 2'd2;"),
     ]),
 }
 
