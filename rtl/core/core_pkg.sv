@@ -175,6 +175,23 @@ package core_pkg;
     logic                    sw_dirty;      // slot written since its read
   } alloc_state_t;
 
+  // ALLOCATOR STATE OF THE PRIORITY CLASS, ONE COPY
+  // Kept apart from the state above, which then has the same fields without the priority class
+  typedef struct packed {
+    logic [3:0]              op_prio;       // priority search in RD, RAM, COR, DEC
+    logic [ADM_DEPTH-1:0]    adm_prio;      // priority search in each admission queue place
+    logic [ADM_DEPTH-1:0][1:0] adm_home_x;  // data entry of each queue place, XOR the place
+    logic                    adm_jump;      // answered priority entry behind the head leaves first
+  } alloc_prio_t;
+
+  // Data entry of an admission queue place. The places keep their data entries as a permutation, so a granted
+  // priority entry can leave from behind a waiting head without moving data. Without the priority class each
+  // place is its own entry.
+  function automatic logic [1:0] adm_home(input logic [ADM_DEPTH-1:0][1:0] home_x, input logic [1:0] place,
+                                          input bit prio_class);
+    return prio_class ? place ^ home_x[place] : place;
+  endfunction
+
   // LINK MANAGER STATUS, ONE COPY
   typedef struct packed {
     logic                  flush;         // packet FIFO flushed this cycle
