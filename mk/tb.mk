@@ -1,7 +1,8 @@
 # TOP-LEVEL TESTBENCH
-# make -f mk/tb.mk tb-build | tb-loop | tb-short | tb-full | tb-icarus | tb-netlist | tb-coverage
+# make -f mk/tb.mk tb-build | tb-loop | tb-short | tb-full | tb-icarus | tb-netlist | tb-coverage | tb-priority
 # TEST=name SEED=n make -f mk/tb.mk tb-run runs one test, and FAULT=name TEST=name make -f mk/tb.mk tb-plant
-# runs it on a build with a planted RTL fault.
+# runs it on a build with a planted RTL fault. tb-prio-run and tb-priority-plant do the same on the build with
+# the priority class.
 
 SHELL         := /bin/bash
 ifeq ($(firstword $(MAKEFILE_LIST)),mk/tb.mk)
@@ -39,7 +40,8 @@ VL_JOBS  ?= 0
 VL_FLAGS := --binary --timing -j $(VL_JOBS) --timescale 1ns/1ps -Itb -Imodel/cpp -Wno-fatal -Wno-lint -Wno-style \
             -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module tb_top -CFLAGS -O1
 
-.PHONY: tb-build tb-loop tb-run tb-short tb-full tb-icarus tb-netlist tb-coverage tb-coverage-case tb-selftest tb-plant
+.PHONY: tb-build tb-loop tb-run tb-short tb-full tb-icarus tb-netlist tb-coverage tb-coverage-case tb-selftest tb-plant \
+        tb-prio-build tb-prio-run tb-priority tb-priority-plant
 
 # The main Makefile includes mk/cppmodel.mk, which has the library's own rule. Here the library is made again
 # whenever a model source changes, so a library built from older model sources is never linked.
@@ -59,6 +61,26 @@ $(TB_OUT)/vtop/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) $(KT_MODEL_LIB) rtl/files
 
 tb-build: $(TB_OUT)/vtop/tb_top
 
+# Priority class: kaimai_top with PRIORITY_CLASS = 1. The build has its own folder and its own copy of the model
+# library, so that it can run beside the short suite's build in CI.
+TB_PRIO_OUT     := $(BUILD)/tb_prio
+TB_PRIO_LIB     := $(TB_PRIO_OUT)/model/libktmodel.a
+TB_PRIO_JOBS    ?= 4
+TB_PRIO_VL_JOBS ?= 4
+TB_PRIO_FLAGS   := $(filter-out -j $(VL_JOBS),$(VL_FLAGS)) -j $(TB_PRIO_VL_JOBS) -DTB_DPI -DTB_PRIORITY
+
+$(TB_PRIO_LIB): $(wildcard model/cpp/*.cpp model/cpp/*.h)
+	$(MAKE) --no-print-directory -f mk/cppmodel.mk model-lib BUILD=$(TB_PRIO_OUT)
+
+$(TB_PRIO_OUT)/vtop/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) tb/tb_tests_priority.svh $(TB_PRIO_LIB) rtl/files.f
+	@mkdir -p $(TB_PRIO_OUT)
+	rm -f $@
+	$(VERILATOR) $(TB_PRIO_FLAGS) -Mdir $(TB_PRIO_OUT)/vtop -o tb_top $(TB_PRIMS) $(TB_RTL) $(TB_PKGS) $(TB_MODS) \
+	  $(TB_TOP) $(abspath $(TB_PRIO_LIB)) > $(TB_PRIO_OUT)/vtop.log 2>&1 \
+	  || (grep -E '%Error' $(TB_PRIO_OUT)/vtop.log | head -30; exit 1)
+
+tb-prio-build: $(TB_PRIO_OUT)/vtop/tb_top
+
 $(TB_OUT)/vloop/tb_loop: tb/tb_pkg.sv tb/link_sender.sv tb/link_receiver.sv tb/tb_loop.sv tb/tb_time.svh
 	@mkdir -p $(TB_OUT)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Itb -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
@@ -77,13 +99,26 @@ tb-loop: $(TB_OUT)/vloop/tb_loop
 tb-run: $(TB_OUT)/vtop/tb_top
 	$(TB_OUT)/vtop/tb_top +test=$(TEST) +seed=$(SEED) $(PLUSARGS)
 
+tb-prio-run: $(TB_PRIO_OUT)/vtop/tb_top
+	$(TB_PRIO_OUT)/vtop/tb_top +test=$(TEST) +seed=$(SEED) $(PLUSARGS)
+
+tb-priority: $(TB_PRIO_OUT)/vtop/tb_top
+	python3 tb/run_tests.py --list tests/cases/tb_priority.list --logs $(TB_PRIO_OUT)/short --jobs $(TB_PRIO_JOBS) \
+	  --seed $(SEED) --timeout 900 --known-misses tests/cases/tb_priority_misses.list -- $(TB_PRIO_OUT)/vtop/tb_top
+
 tb-short: $(TB_OUT)/vtop/tb_top tb-loop
 	python3 tb/run_tests.py --list tests/cases/tb_short.list --logs $(TB_OUT)/short --jobs $(TB_JOBS) \
 	  --seed $(SEED) --timeout 900 --known-misses tests/cases/tb_known_misses.list -- $(TB_OUT)/vtop/tb_top
 
-tb-full: $(TB_OUT)/vtop/tb_top
+# The full-length runs of the priority class use their own build, and both lists run whatever the first gives.
+tb-full: $(TB_OUT)/vtop/tb_top $(TB_PRIO_OUT)/vtop/tb_top
+	status=0; \
 	python3 tb/run_tests.py --list tests/cases/tb_full.list --logs $(TB_OUT)/full_s$(SEED) --jobs $(TB_JOBS) \
-	  --seed $(SEED) --timeout 10800 --plusarg +timeout_us=20000 -- $(TB_OUT)/vtop/tb_top
+	  --seed $(SEED) --timeout 10800 --plusarg +timeout_us=20000 -- $(TB_OUT)/vtop/tb_top || status=1; \
+	python3 tb/run_tests.py --list tests/cases/tb_priority_full.list --logs $(TB_PRIO_OUT)/full_s$(SEED) \
+	  --jobs $(TB_JOBS) --seed $(SEED) --timeout 10800 --plusarg +timeout_us=20000 -- $(TB_PRIO_OUT)/vtop/tb_top \
+	  || status=1; \
+	exit $$status
 
 # FOUR-STATE RUN
 # Icarus has no DPI-C, so the reference model is compiled out and a stand-in TCAM answers every lane.

@@ -54,6 +54,13 @@ module proc_model #(
   longint requests = 0;
   longint controls = 0;
 
+  // PRIORITY SEARCHES
+  // The class of the last request sent on each context, so that its result is booked to the right class
+  bit     ctx_prio [0:4095];
+  longint prio_sent = 0;
+  longint prio_status_count [0:15];
+  longint prio_max_device_ns = 0;
+
   // last result per context, for the directed cases
   logic [RES_BITS-1:0] last_result [0:4095];
   int                  ctx_results [0:4095];
@@ -91,10 +98,12 @@ module proc_model #(
   longint       tag_end_ps [0:65535];
   logic [15:0]  ctx_tag [0:4095];
   logic [15:0]  next_tag = 0;
+  bit           tag_prio [0:65535];
 `ifdef TB_DPI
   // one entry per lane in flight, oldest first, because a key value can repeat
   longint key_end_ps [logic [79:0]][$];
   longint key_adm_ps [logic [79:0]][$];
+  int     key_prio [logic [79:0]][$];    // 0 for a normal search, the packet tag plus one for a priority one
 `endif
   logic [15:0] adm_q[$];                 // searches and writes on the wire, in order, awaiting admission
   logic [23:0] tag_windex [0:65535];     // entry index of a table write
@@ -104,6 +113,7 @@ module proc_model #(
 
   initial begin
     for (int i = 0; i < 16; i++) status_count[i] = 0;
+    for (int i = 0; i < 16; i++) prio_status_count[i] = 0;
     for (int i = 0; i < 4096; i++) begin
       req_end_ps[i] = -1;
       ctx_results[i] = 0;
@@ -111,6 +121,7 @@ module proc_model #(
       ctx_released[i] = 0;
       ctx_released_ps[i] = -1;
       model_skip[i] = 0;
+      ctx_prio[i] = 0;
       last_result[i] = '0;
       ctx_open[i] = 1'b0;
       ctx_result_ps[i] = -1;
@@ -183,7 +194,12 @@ module proc_model #(
     tag_ctx[tag] = w[26:15];
     tag_kind[tag] = kind;
     tag_end_ps[tag] = -1;
-    if (kind != RQ_LINK) ctx_tag[w[26:15]] = tag;
+    tag_prio[tag] = kind == RQ_SEARCH && w[29];
+    if (tag_prio[tag]) prio_sent++;
+    if (kind != RQ_LINK) begin
+      ctx_tag[w[26:15]] = tag;
+      ctx_prio[w[26:15]] = tag_prio[tag];
+    end
     if (kind == RQ_WRITE) tag_windex[tag] = w[55:32];
     tag_nkeys[tag] = 0;
     if (kind == RQ_SEARCH && len == search_words(nseg)) begin
@@ -208,7 +224,10 @@ module proc_model #(
       last_end_ps = t;
       if (tag_kind[tag] == RQ_SEARCH || tag_kind[tag] == RQ_WRITE) adm_q.push_back(tag);
 `ifdef TB_DPI
-      for (int s = 0; s < int'(tag_nkeys[tag]); s++) key_end_ps[tag_keys[tag][319 - 80 * s -: 80]].push_back(t);
+      for (int s = 0; s < int'(tag_nkeys[tag]); s++) begin
+        key_end_ps[tag_keys[tag][319 - 80 * s -: 80]].push_back(t);
+        key_prio[tag_keys[tag][319 - 80 * s -: 80]].push_back(tag_prio[tag] ? int'(tag) + 1 : 0);
+      end
 `endif
     end
   end
@@ -270,6 +289,7 @@ module proc_model #(
         for (int i = 0; i < key_end_ps[k].size(); i++)
           if (key_end_ps[k][i] == tag_end_ps[tag]) begin
             key_end_ps[k].delete(i);
+            if (key_prio.exists(k) && i < key_prio[k].size()) key_prio[k].delete(i);
             if (key_adm_ps.exists(k) && i < key_adm_ps[k].size()) key_adm_ps[k].delete(i);
             break;
           end
@@ -330,6 +350,7 @@ module proc_model #(
       results++;
       status_count[pw[5:2]]++;
       ctx = pw[17:6];
+      if (ctx_prio[ctx] && kind == RES_SEARCH) prio_status_count[pw[5:2]]++;
       last_result[ctx] = pw;
       if (!result_has_segments(int'(pw[5:2]))) forget_keys(ctx_tag[ctx]);
       if (!result_has_segments(int'(pw[5:2]))) drop_unadmitted(ctx, pw[5:2] == 4'(ST_DUP) || pw[5:2] == 4'(ST_BAD));
@@ -345,6 +366,7 @@ module proc_model #(
       if (req_end_ps[ctx] >= 0 && pw[5:2] != 4'(ST_RELEASED)) begin
         dev_ns = (t_first - req_end_ps[ctx]) / 1000 - tcam_ns;
         if (dev_ns > max_device_ns) max_device_ns = dev_ns;
+        if (ctx_prio[ctx] && dev_ns > prio_max_device_ns) prio_max_device_ns = dev_ns;
         sum_device_ns += dev_ns;
         timed_results++;
         if (window_from_ps >= 0 && req_end_ps[ctx] >= window_from_ps) begin

@@ -21,6 +21,11 @@
 `define P_PACKER_CORR      u_dut.packer_store_corr
 `define P_PACKER_UNCORR    u_dut.packer_store_uncorr
 `define P_CORE_EVENTS(l)   u_dut.g_link[l].u_req_core.event_count
+`define P_PACKER_CHARGE    u_dut.u_packer.state_v.charge
+`define P_PACKER_PENDING   u_dut.u_packer.state_v.pending
+`define P_PACKER_UNCREDITED u_dut.u_packer.u_copy0.uncredited
+`define P_ALLOC_BUSY(l)    u_dut.g_link[l].u_req_core.out.events[core_pkg::EV_BUSY]
+`define P_ALLOC_WAIT_LEFT(l) u_dut.g_link[l].u_req_core.state.wait_left
 // Icarus 13 cannot force a variable that a port drives, so the upset cases are Verilator only.
 `ifndef __ICARUS__
 `define TB_HAS_FORCE

@@ -34,6 +34,7 @@ endtask
 
 // BRING-UP
 int profiles [0:1][0:15];
+int prio_share_ppm = 0;                  // generated searches sent with the priority bit
 
 task automatic program_profiles();
   int n;
@@ -95,6 +96,10 @@ task automatic bring_up(input int traffic);
 `ifdef TB_DPI
   h = kt_create(seed, traffic);
   kt_tcam_set_latency(h, tcam_latency);
+`ifdef TB_PRIORITY
+  kt_set_priority_class(h, 1);
+  kt_set_priority_share(h, -1, prio_share_ppm);
+`endif
 `endif
   u_tcam.latency = tcam_latency;
   u_proc_a.tcam_ns = 10 * tcam_latency;
@@ -281,6 +286,34 @@ longint key_wait_over = 0;
 real    key_wait_bound_ns = 1000.0;
 bit     admission_probe = 0;
 
+// Keys of priority searches are timed apart, against their own bound.
+longint prio_wait_max_ns = 0;
+longint prio_pin_wait_max_ns = 0;
+longint prio_wait_sum_ns = 0;
+longint prio_wait_count = 0;
+longint prio_wait_over = 0;
+real    prio_wait_bound_ns = 713.0;      // the specification's bound, with table writes ahead
+
+// Each priority search is counted once at the pins when its first key leaves, known by its link and the time
+// its packet ended at the processor's pins.
+bit     prio_at_pins_seen [longint];
+longint prio_at_pins_ps[$];
+
+function automatic void prio_key_waits(input longint packet, input longint t_ps, input longint w, input longint from_pins);
+  if (!prio_at_pins_seen.exists(packet)) begin
+    prio_at_pins_seen[packet] = 1;
+    prio_at_pins_ps.push_back(t_ps);
+  end
+  prio_wait_count++;
+  prio_wait_sum_ns += w;
+  if (w > prio_wait_max_ns) prio_wait_max_ns = w;
+  if (from_pins > prio_pin_wait_max_ns) prio_pin_wait_max_ns = from_pins;
+  if (real'(w) > prio_wait_bound_ns) begin
+    prio_wait_over++;
+    if (prio_wait_over <= 5) $display("[%0t] priority key reached beat 0 %0d ns after admission", $realtime, w);
+  end
+endfunction
+
 `ifdef TB_HAS_PROBES
 // A request is timed from the admission request that the packer granted. A refused request asks again while it
 // waits, and answers come in the order of the requests, so each answer takes the oldest request time and a grant
@@ -354,6 +387,8 @@ initial begin : key_waits
   longint e;
   longint a;
   longint w;
+  int prio_tag;
+  int prio_link;
   forever begin
     while (u_tcam.lane_q.size() == 0) @(u_tcam.lane_ev);
     rec = u_tcam.lane_q.pop_front();
@@ -361,6 +396,8 @@ initial begin : key_waits
     t = longint'(rec[127:80]);
     e = -1;
     a = -1;
+    prio_tag = 0;
+    prio_link = 0;
 `ifdef TB_DPI
     // Where both links have the key in flight, the older admission is taken, as the packer issues
     // oldest first.
@@ -373,15 +410,21 @@ initial begin : key_waits
       take_b = in_b && (!in_a || u_proc_b.key_end_ps[k][0] < u_proc_a.key_end_ps[k][0]);
       if (in_a && !take_b) begin
         e = u_proc_a.key_end_ps[k].pop_front();
+        prio_tag = u_proc_a.key_prio[k].pop_front();
         if (u_proc_a.key_adm_ps.exists(k) && u_proc_a.key_adm_ps[k].size() > 0) a = u_proc_a.key_adm_ps[k].pop_front();
       end else if (take_b) begin
         e = u_proc_b.key_end_ps[k].pop_front();
+        prio_tag = u_proc_b.key_prio[k].pop_front();
+        prio_link = 1;
         if (u_proc_b.key_adm_ps.exists(k) && u_proc_b.key_adm_ps[k].size() > 0) a = u_proc_b.key_adm_ps[k].pop_front();
       end
     end
 `endif
     if (e < 0 || (admission_probe && a < 0)) key_wait_unmatched++;
-    else begin
+    else if (prio_tag != 0) begin
+      w = (t - (admission_probe ? a : e)) / 1000;
+      prio_key_waits(2 * e + prio_link, t, w, (t - e) / 1000);
+    end else begin
       w = (t - (admission_probe ? a : e)) / 1000;
       if ((t - e) / 1000 > key_pin_wait_max_ns) key_pin_wait_max_ns = (t - e) / 1000;
       key_wait_count++;
@@ -463,6 +506,23 @@ endtask
 
 // DIRECTED PACKETS
 int ctx_next [0:1];
+
+// With directed_prio set, the directed searches of the shared tests carry the priority bit.
+bit directed_prio = 0;
+
+function automatic logic [PKT_BITS-1:0] with_priority(input logic [PKT_BITS-1:0] w);
+  logic [PKT_BITS-1:0] r;
+  r = w;
+  r[29] = 1'b1;
+  return add_crc(r, request_len(r[31:0]) - 1);
+endfunction
+
+function automatic logic [PKT_BITS-1:0] directed_search(input int ctx, input int profile, input int nseg,
+                                                        input logic [319:0] keys);
+  logic [PKT_BITS-1:0] w;
+  w = build_search(ctx, profile, nseg, keys);
+  return directed_prio ? with_priority(w) : w;
+endfunction
 
 function automatic int new_ctx(input int l);
   ctx_next[l] = (ctx_next[l] + 1) % 4096;
@@ -1376,6 +1436,9 @@ endtask
 `include "tb_tests_sweep.svh"
 `include "tb_tests_clocks.svh"
 `include "tb_tests_voted.svh"
+`ifdef TB_PRIORITY
+`include "tb_tests_priority.svh"
+`endif
 
 // TESTS
 `TB_TEST("encoders", test_encoders())

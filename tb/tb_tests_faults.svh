@@ -260,7 +260,7 @@ task automatic test_rx_reset_enable();
     p1 = profile_with(l, 1);
     check(p1 >= 0, $sformatf("rx reset: link %0d has a profile of one segment", l));
     push_control(l);
-    push_on(l, build_search(c, p1 < 0 ? 0 : p1, 1, {rnd(), rnd(), rnd(), 224'd0}), 5);
+    push_on(l, directed_search(c, p1 < 0 ? 0 : p1, 1, {rnd(), rnd(), rnd(), 224'd0}), 5);
     #4000;
     check(results_on(l, c) == r0 + 1 && result_of(l, c)[5:2] == 4'(ST_OK),
           $sformatf("rx reset: search sent as link %0d came up is answered OK (%0d results, header %h)", l,
@@ -327,7 +327,7 @@ task automatic test_tx_reset_isolation();
     p2 = profile_with(l, 2);
     check(p1 >= 0 && p2 >= 0, $sformatf("tx reset: link %0d has profiles of one and two segments (%0d, %0d)", l,
                                         p1, p2));
-    push_on(l, build_search(c, p1 < 0 ? 0 : p1, 1, {rnd(), rnd(), rnd(), 224'd0}), 5);
+    push_on(l, directed_search(c, p1 < 0 ? 0 : p1, 1, {rnd(), rnd(), rnd(), 224'd0}), 5);
     run_ns(3000.0);
     reg_read(r_link(l, L_DROPS), d1);
     check(d1[15:0] > d0[15:0], $sformatf("tx reset: link %0d counts results dropped in reset (%0d to %0d)", l,
@@ -350,7 +350,7 @@ task automatic test_tx_reset_isolation();
     // The same context at once. Its earlier result was dropped, and a different segment count keeps the model
     // from taking this result for the earlier request.
     r0 = results_on(l, c);
-    push_on(l, build_search(c, p2 < 0 ? 0 : p2, 2, {rnd(), rnd(), rnd(), rnd(), rnd(), 160'd0}), 7);
+    push_on(l, directed_search(c, p2 < 0 ? 0 : p2, 2, {rnd(), rnd(), rnd(), rnd(), rnd(), 160'd0}), 7);
     #4000;
     check(results_on(l, c) == r0 + 1 && result_of(l, c)[5:2] == 4'(ST_OK),
           $sformatf("tx reset: context %0d of link %0d, whose result was dropped, is admitted again (header %h)", c, l,
@@ -441,6 +441,15 @@ task automatic device_reset_common(input bit by_pll);
   u_proc_b.tx_disturbed = 0;
   check_first_credit(0, 0, "device reset");
   check_first_credit(1, 0, "device reset");
+  // With directed_prio the first request of each link after the reset is a priority search
+  if (directed_prio) begin
+    for (int l = 0; l < 2; l++) begin
+      int c;
+      c = spare_ctx(l);
+      push_on(l, directed_search(c, profile_with(l, 1), 1, {rnd(), rnd(), rnd(), 224'd0}), 5);
+    end
+    #4000;
+  end
   // The device reset pulls tcam_rst_n low at once, while the command pins, registered on tcam_clk, still show
   // the command in flight for up to two edges. Only beats after those are counted.
   check(u_tcam.valid_after_cut == valid0,

@@ -34,7 +34,11 @@ module tb_top;
   logic        spi_miso;
   logic        alarm;
 
+`ifdef TB_PRIORITY
+  kaimai_top #(.PRIORITY_CLASS(1'b1)) u_dut (
+`else
   kaimai_top u_dut (
+`endif
     .ref_clk(ref_clk), .rst_n(rst_n),
     .lka_rx_clk(lka_rx_clk), .lka_rx_frm(lka_rx_frm), .lka_rx_d(lka_rx_d),
     .lka_tx_clk(lka_tx_clk), .lka_tx_frm(lka_tx_frm), .lka_tx_d(lka_tx_d),
