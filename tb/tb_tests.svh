@@ -136,6 +136,7 @@ task automatic wind_down();
   real t0;
   logic [PKT_BITS-1:0] w;
   int n;
+  prio_background = 0;
 `ifdef TB_DPI
   kt_set_rate(h, 0, 0.0);
   kt_set_rate(h, 1, 0.0);
@@ -507,8 +508,10 @@ endtask
 // DIRECTED PACKETS
 int ctx_next [0:1];
 
-// With directed_prio set, the directed searches of the shared tests carry the priority bit.
+// With directed_prio set, the directed searches of the shared tests carry the priority bit, and with
+// prio_background a process of the priority tests sends priority searches of its own while traffic is on.
 bit directed_prio = 0;
+bit prio_background = 0;
 
 function automatic logic [PKT_BITS-1:0] with_priority(input logic [PKT_BITS-1:0] w);
   logic [PKT_BITS-1:0] r;

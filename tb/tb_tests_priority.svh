@@ -102,6 +102,8 @@ task automatic prio_summary(input string what);
   $display("%s: normal BUSY A %0d, B %0d; priority keys at beat 0 %0d, wait max %0d ns, mean %0d ns, from the pins max %0d ns",
            what, normal_busy(0), normal_busy(1), prio_wait_count, prio_wait_max_ns,
            prio_wait_count == 0 ? 0 : prio_wait_sum_ns / prio_wait_count, prio_pin_wait_max_ns);
+  $display("%s: %0d priority admissions past a waiting normal head, %0d waiting heads BUSY with budget left, %0d of them after a priority admission",
+           what, heads_passed, heads_busy_budget_left, heads_made_busy);
 endtask
 
 task automatic check_prio_waits(input string what);
@@ -168,13 +170,15 @@ bit     credits_watch = 0;
 bit     charge_watch = 0;
 longint charge_at_limit = 0;
 int     charge_highest = 0;
-bit     head_watch = 0;
+bit     head_watch = 1;
 longint heads_passed = 0;
 longint heads_made_busy = 0;
 longint heads_busy_budget_left = 0;
 bit     head_waiting [0:1] = '{0, 0};
 bit     head_passed [0:1] = '{0, 0};
 int     prio_busy_due [0:1] = '{0, 0};
+longint head_wait_cycle [0:1] = '{-100, -100};  // last cycle with a normal head waiting
+longint budget_spent_elsewhere = 0;             // budget cycles spent with no normal head waiting
 
 `ifdef TB_HAS_PROBES
 bit ask_prio_a[$];
@@ -265,6 +269,7 @@ initial begin : prio_admission_monitor
       prio_grants = 0;
       head_waiting = '{0, 0};
       prio_busy_due = '{0, 0};
+      head_wait_cycle = '{-100, -100};
       continue;
     end
     for (int l = 0; l < 2; l++) begin
@@ -289,7 +294,20 @@ initial begin : prio_admission_monitor
           head_passed[l] = 0;
         end
       end
-      wait_before[l] = l == 0 ? int'(`P_ALLOC_WAIT_LEFT(0)) : int'(`P_ALLOC_WAIT_LEFT(1));
+      // The budget is spent a cycle or two after the refusal is seen here, and for a cycle after the grant. A
+      // flush empties it at once, which is no spending.
+      if (head_waiting[l]) head_wait_cycle[l] = prio_cycle;
+      begin
+        int wait_now;
+        wait_now = l == 0 ? int'(`P_ALLOC_WAIT_LEFT(0)) : int'(`P_ALLOC_WAIT_LEFT(1));
+        if (wait_now == wait_before[l] - 1 && prio_cycle - head_wait_cycle[l] > 3) begin
+          budget_spent_elsewhere++;
+          if (budget_spent_elsewhere <= 5)
+            $display("[%0t] link %0d: admission wait budget spent (%0d to %0d) with no normal head waiting", $realtime,
+                     l, wait_before[l], wait_now);
+        end
+        wait_before[l] = wait_now;
+      end
 
       if (`MAJORITY(u_dut.adm_req_all[l]) === 1'b1) begin
         bit is_prio;
@@ -305,6 +323,9 @@ end
 `endif
 
 task automatic check_prio_refusals(input string what);
+  report(budget_spent_elsewhere == 0,
+         $sformatf("%s: no admission wait budget spent while no normal head waited (%0d cycles were)", what,
+                   budget_spent_elsewhere));
   report(prio_refusals_unexplained == 0,
          $sformatf("%s: every priority refusal found two tokens taken, the reserve spent or the packer full (%0d of %0d did not)",
                    what, prio_refusals_unexplained, prio_refusals));
@@ -540,7 +561,6 @@ task automatic test_prio_one_segment_overload();
   mark_rates();
   traffic(1);
   run_ns(3000.0);
-  head_watch = 1;
   n = run_us > 0.0 ? int'(run_us / 2.0) : 12;
   for (int i = 0; i < n; i++) begin
     push_search(i % 2, 1 + int'(rnd() % 4), 1'b1, c);
@@ -548,7 +568,6 @@ task automatic test_prio_one_segment_overload();
     #(rnd_range(1500.0, 2500.0));
   end
   run_ns(2000.0);
-  head_watch = 0;
   wind_down();
   prio_summary("one-segment overload");
   $display("one-segment overload: normal BUSY A %0d of %0d, B %0d of %0d; %0d priority admissions past a waiting head",
@@ -586,12 +605,12 @@ task automatic test_prio_reserve_spent();
   u_tcam.record_lanes = 1;
   bring_up(0);
   prio_keep_pool();
-`ifdef TB_DPI
-  kt_set_rate(h, 0, 4.0);
-  kt_set_rate(h, 1, 4.0);
-`endif
   mark_rates();
   traffic(1);
+  // The rate changes only once the generator has started, whose schedule begins at the first request
+  run_ns(500.0);
+  set_sending(0, 4.0);
+  set_sending(1, 4.0);
   run_ns(2000.0);
   normal_busy0 = normal_busy(0) + normal_busy(1);
 
@@ -622,6 +641,9 @@ task automatic test_prio_reserve_spent();
   report(normal_busy(0) + normal_busy(1) == normal_busy0,
          $sformatf("reserve spent: no normal request got BUSY during the bursts (%0d)",
                    normal_busy(0) + normal_busy(1) - normal_busy0));
+  report(heads_made_busy == 0,
+         $sformatf("reserve spent: no waiting normal head got BUSY by a priority admission behind it (%0d did, %0d heads passed)",
+                   heads_made_busy, heads_passed));
   check_prio_waits("reserve spent, bursts");
   check_key_waits("reserve spent, bursts, normal keys");
 
@@ -771,10 +793,27 @@ task automatic test_prio_link_loss_flush();
 endtask
 
 // RESETS
-// The shared reset tests with 5% of the generated searches and every directed search of the priority class.
+// The shared reset tests with every directed search of the priority class and priority searches of their own
+// beside the reference load. Those come 1.2 to 2 us apart, alternating links, so they hold one token and one
+// reserve slot at most and a directed priority search always finds its own free.
 task automatic prio_reset_setup();
-  prio_share_ppm = 50000;
+  u_tcam.record_lanes = 1;
   directed_prio = 1;
+  prio_background = 1;
+  fork
+    begin
+      int c;
+      int k;
+      k = 0;
+      while (prio_background) begin
+        #(rnd_range(1200.0, 2000.0));
+        if (prio_background && u_proc_a.gen_on) begin
+          push_search(k % 2, 1 + int'(rnd() % 4), 1'b1, c);
+          k++;
+        end
+      end
+    end
+  join_none
 endtask
 
 
@@ -851,6 +890,15 @@ function automatic bit alloc_copies_agree(input int l);
          u_dut.g_link[1].u_req_core.u_alloc.u_copy1.state_q == u_dut.g_link[1].u_req_core.u_alloc.u_copy2.state_q;
 endfunction
 `endif
+
+task automatic prio_reset_close(input string what);
+  prio_summary(what);
+  check(u_proc_a.prio_sent > 4 && u_proc_b.prio_sent > 4 && prio_status(0, ST_OK) > 0 && prio_status(1, ST_OK) > 0,
+        $sformatf("%s: priority searches sent on both links (%0d, %0d) and answered OK (%0d, %0d)", what,
+                  u_proc_a.prio_sent, u_proc_b.prio_sent, prio_status(0, ST_OK), prio_status(1, ST_OK)));
+  check_prio_refusals(what);
+  check_prio_waits(what);
+endtask
 
 // UPSETS OF THE PRIORITY STATE
 // One bit of the priority state of one copy of the packer or of an allocator is flipped at a time, at a falling
@@ -938,7 +986,7 @@ endtask
 `TB_TEST("prio_reserve_spent", test_prio_reserve_spent())
 `TB_TEST("prio_wait_bound", test_prio_wait_bound())
 `TB_TEST("prio_link_loss_flush", test_prio_link_loss_flush())
-`TB_TEST("prio_reset_device", begin prio_reset_setup(); device_reset_common(1'b0); end)
-`TB_TEST("prio_reset_rx", begin prio_reset_setup(); test_rx_reset_enable(); end)
-`TB_TEST("prio_reset_tx", begin prio_reset_setup(); test_tx_reset_isolation(); end)
+`TB_TEST("prio_reset_device", begin prio_reset_setup(); device_reset_common(1'b0); prio_reset_close("priority device reset"); end)
+`TB_TEST("prio_reset_rx", begin prio_reset_setup(); test_rx_reset_enable(); prio_reset_close("priority rx reset"); end)
+`TB_TEST("prio_reset_tx", begin prio_reset_setup(); test_tx_reset_isolation(); prio_reset_close("priority tx reset"); end)
 `TB_TEST("prio_upsets", test_prio_upsets(240))
