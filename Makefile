@@ -367,8 +367,10 @@ lpf-check:
 # Every chain starts at once and runs its checks in order, and the chains are listed from the longest down. The
 # top-level testbench links the model library that model-test builds, pack, cdc-check and boundary-check read the
 # netlist of synth, and cdc-selftest and voted-selftest share their case folder. The allocator's planted testbench faults
-# (core-selftest, about 14 minutes on one core) run only under core-test.
+# (core-selftest, about 14 minutes on one core) run only under core-test. The priority class has its own testbench
+# build and model library, so its chain starts at once.
 CI_CHECKS ?= model-test,tb-short \
+  tb-priority,tb-priority-plant \
   tcam-test \
   synth,pack,cdc-check,boundary-check \
   packer-test \

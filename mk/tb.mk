@@ -64,7 +64,7 @@ tb-build: $(TB_OUT)/vtop/tb_top
 # Priority class: kaimai_top with PRIORITY_CLASS = 1. The build has its own folder and its own copy of the model
 # library, so that it can run beside the short suite's build in CI.
 TB_PRIO_OUT     := $(BUILD)/tb_prio
-TB_PRIO_LIB     := $(TB_PRIO_OUT)/model/libktmodel.a
+TB_PRIO_LIB     ?= $(TB_PRIO_OUT)/model/libktmodel.a
 TB_PRIO_JOBS    ?= 4
 TB_PRIO_VL_JOBS ?= 4
 TB_PRIO_FLAGS   := $(filter-out -j $(VL_JOBS),$(VL_FLAGS)) -j $(TB_PRIO_VL_JOBS) -DTB_DPI -DTB_PRIORITY
@@ -105,6 +105,31 @@ tb-prio-run: $(TB_PRIO_OUT)/vtop/tb_top
 tb-priority: $(TB_PRIO_OUT)/vtop/tb_top
 	python3 tb/run_tests.py --list tests/cases/tb_priority.list --logs $(TB_PRIO_OUT)/short --jobs $(TB_PRIO_JOBS) \
 	  --seed $(SEED) --timeout 900 --known-misses tests/cases/tb_priority_misses.list -- $(TB_PRIO_OUT)/vtop/tb_top
+
+# Each fault of tests/cases/tb_priority_planted.list is planted in its own copy of the RTL, which must change, and
+# its test must fail on that build. The faults build one after the other.
+TB_PRIO_PLANT_OUT := $(TB_PRIO_OUT)/plant
+
+tb-priority-plant: $(TB_PRIO_LIB)
+	@mkdir -p $(TB_PRIO_PLANT_OUT)
+	status=0; caught=0; \
+	while read -r fault file expression test plusargs; do \
+	  case "$$fault" in ''|\#*) continue;; esac; \
+	  out=$(TB_PRIO_PLANT_OUT)/$$fault; rm -rf $$out; mkdir -p $$out; cp -r rtl $$out/rtl; \
+	  perl -pi -e "$$expression" $$out/$$file; \
+	  if cmp -s $$file $$out/$$file; then echo "FAIL $$fault: the substitution changed nothing in $$file"; \
+	    status=1; continue; fi; \
+	  rtl=$$(for f in $(TB_RTL); do echo $$out/$$f; done | tr '\n' ' '); \
+	  if ! $(MAKE) --no-print-directory -f mk/tb.mk tb-prio-build BUILD=$$out TB_RTL="$$rtl" \
+	      TB_PRIO_LIB=$(abspath $(TB_PRIO_LIB)) > $$out/build.log 2>&1; then \
+	    tail -20 $$out/build.log; echo "FAIL $$fault: the planted build failed"; status=1; continue; fi; \
+	  echo "$$test $$plusargs" > $$out/list; \
+	  if python3 tb/run_tests.py --list $$out/list --logs $$out/logs --jobs 1 --seed $(SEED) --timeout 1800 \
+	      --expect-fail -- $$out/tb_prio/vtop/tb_top; then echo "caught $$fault by $$test"; caught=$$((caught + 1)); \
+	  else echo "FAIL $$fault: $$test did not fail"; status=1; fi; \
+	done < tests/cases/tb_priority_planted.list; \
+	echo "$$caught planted faults of the priority class caught"; \
+	test $$caught -gt 0 && exit $$status
 
 tb-short: $(TB_OUT)/vtop/tb_top tb-loop
 	python3 tb/run_tests.py --list tests/cases/tb_short.list --logs $(TB_OUT)/short --jobs $(TB_JOBS) \

@@ -169,7 +169,8 @@ int     uncredited_max = 0;
 bit     credits_watch = 0;
 bit     charge_watch = 0;
 longint charge_at_limit = 0;
-int     charge_highest = 0;
+int     charge_highest = 0;                // pending charge with a newly admitted normal request, quarter slots
+int     entries_highest = 0;               // packer requests with it
 bit     head_watch = 1;
 longint heads_passed = 0;
 longint heads_made_busy = 0;
@@ -238,6 +239,8 @@ task automatic prio_answer(input int l, input bit good, input bit grant);
     end
   end else if (grant) begin
     head_waiting[l] = 0;
+    if (int'(`P_PACKER_PENDING) - int'(`P_PACKER_PRIO_PENDING) > entries_highest)
+      entries_highest = int'(`P_PACKER_PENDING) - int'(`P_PACKER_PRIO_PENDING);
     if (charge_watch) begin
       int charge;
       charge = int'(`P_PACKER_CHARGE) + 4 * int'(`P_PACKER_UNCREDITED);
@@ -528,8 +531,11 @@ task automatic test_prio_burst_behind_normal();
   charge_watch = 0;
   wind_down();
   prio_summary("priority burst");
-  report(charge_at_limit > 0, $sformatf("priority burst: %0d normal admissions left the charge within a slot of the normal limit (highest %0d quarter slots)",
-                                        charge_at_limit, charge_highest));
+  report(charge_at_limit > 0 && charge_highest <= 44,
+         $sformatf("priority burst: %0d normal admissions left the charge within a slot of the normal limit of 44 quarter slots and none above it (highest %0d)",
+                   charge_at_limit, charge_highest));
+  report(entries_highest <= 14, $sformatf("priority burst: normal admissions kept the packer's normal requests within 14 (%0d at most)",
+                                          entries_highest));
   report(prio_grants_in_window_max == 2,
          $sformatf("priority burst: two priority searches admitted in some 75 core cycles and never more (%0d at most, %0d admitted)",
                    prio_grants_in_window_max, prio_grants));
@@ -576,6 +582,8 @@ task automatic test_prio_one_segment_overload();
          prio_status(0, ST_OK) + prio_status(1, ST_OK) == longint'(n),
          $sformatf("one-segment overload: %0d priority searches with their reserve and tokens free all admitted (%0d OK, %0d BUSY)",
                    n, prio_status(0, ST_OK) + prio_status(1, ST_OK), prio_status(0, ST_BUSY) + prio_status(1, ST_BUSY)));
+  report(entries_highest == 14, $sformatf("one-segment overload: normal admissions filled the packer's normal requests to 14 and no further (%0d at most)",
+                                          entries_highest));
   report(heads_made_busy == 0,
          $sformatf("one-segment overload: no waiting normal head got BUSY by a priority admission behind it (%0d did, %0d heads passed, %0d normal BUSY with budget left)",
                    heads_made_busy, heads_passed, heads_busy_budget_left));
@@ -614,12 +622,14 @@ task automatic test_prio_reserve_spent();
   run_ns(2000.0);
   normal_busy0 = normal_busy(0) + normal_busy(1);
 
-  // token bursts: six on link A, then three on each link at once
+  // Token bursts: six on link A, or three on each link, back to back or 150 ns apart. Spread over 750 ns, the
+  // later ones come after the first two have left the pins, so only the tokens refuse them.
   bad_rounds = 0;
-  for (int round = 0; round < 6; round++) begin
+  for (int round = 0; round < 8; round++) begin
     for (int i = 0; i < 6; i++) begin
       l[i] = round % 2 == 0 ? 0 : i % 2;
       push_search(l[i], 1 + int'(rnd() % 4), 1'b1, c[i]);
+      if (round >= 4) #150;
     end
     #4000;
     ok = 0;
@@ -636,7 +646,7 @@ task automatic test_prio_reserve_spent();
       $display("[%0t] burst %0d: %0d admitted and %0d BUSY of six priority searches", $realtime, round, ok, busy);
     end
   end
-  report(bad_rounds == 0, $sformatf("reserve spent: exactly two of six priority searches admitted in each of 6 bursts (%0d bursts differ)",
+  report(bad_rounds == 0, $sformatf("reserve spent: exactly two of six priority searches admitted in each of 8 bursts (%0d bursts differ)",
                                     bad_rounds));
   report(normal_busy(0) + normal_busy(1) == normal_busy0,
          $sformatf("reserve spent: no normal request got BUSY during the bursts (%0d)",
