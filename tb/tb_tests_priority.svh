@@ -550,11 +550,17 @@ endtask
 // ONE-SEGMENT OVERLOAD
 // One-segment searches at line rate on both links fill the packer's normal entries long before the charge, and
 // the wait budgets never refill. A priority search every 1.5 to 2.5 us, alternating links, finds its reserve and
-// tokens free, so each must be admitted. No normal head that waits when a priority search of its link is admitted
-// may get BUSY before its own budget is spent.
+// tokens free, so each must be admitted. Then, with the lines quiet and the TCAM held, four-segment searches fill
+// the charge on one link, the next one waits at the head of its link with a full budget, and a priority search
+// sent right behind it asks past it. That priority search must be admitted, and the waiting head must not get
+// BUSY before its own budget is spent. The hold breaks every wait bound, so the waits are judged before it.
 task automatic test_prio_one_segment_overload();
   int c;
   int n;
+  int sent;
+  int passed0;
+  int rounds_passed;
+  int prio_ok;
   need_probes("priority under one-segment overload");
   need_model("priority under one-segment overload");
   default_lines();
@@ -568,28 +574,57 @@ task automatic test_prio_one_segment_overload();
   traffic(1);
   run_ns(3000.0);
   n = run_us > 0.0 ? int'(run_us / 2.0) : 12;
+  sent = 0;
   for (int i = 0; i < n; i++) begin
     push_search(i % 2, 1 + int'(rnd() % 4), 1'b1, c);
-    check(c >= 0, $sformatf("overload: priority search %0d sent", i));
+    if (c >= 0) sent++;
     #(rnd_range(1500.0, 2500.0));
   end
   run_ns(2000.0);
-  wind_down();
-  prio_summary("one-segment overload");
-  $display("one-segment overload: normal BUSY A %0d of %0d, B %0d of %0d; %0d priority admissions past a waiting head",
-           normal_busy(0), u_proc_a.results, normal_busy(1), u_proc_b.results, heads_passed);
-  report(prio_status(0, ST_BUSY) + prio_status(1, ST_BUSY) == 0 &&
+  set_sending(0, 0.0);
+  set_sending(1, 0.0);
+  wait_quiet(10.0);
+  report(sent == n && prio_status(0, ST_BUSY) + prio_status(1, ST_BUSY) == 0 &&
          prio_status(0, ST_OK) + prio_status(1, ST_OK) == longint'(n),
-         $sformatf("one-segment overload: %0d priority searches with their reserve and tokens free all admitted (%0d OK, %0d BUSY)",
-                   n, prio_status(0, ST_OK) + prio_status(1, ST_OK), prio_status(0, ST_BUSY) + prio_status(1, ST_BUSY)));
+         $sformatf("one-segment overload: %0d priority searches with their reserve and tokens free all admitted (%0d sent, %0d OK, %0d BUSY)",
+                   n, sent, prio_status(0, ST_OK) + prio_status(1, ST_OK), prio_status(0, ST_BUSY) + prio_status(1, ST_BUSY)));
   report(entries_highest == 14, $sformatf("one-segment overload: normal admissions filled the packer's normal requests to 14 and no further (%0d at most)",
                                           entries_highest));
+  $display("one-segment overload: normal BUSY A %0d of %0d, B %0d of %0d", normal_busy(0), u_proc_a.results,
+           normal_busy(1), u_proc_b.results);
+  check_prio_waits("one-segment overload");
+  check_key_waits("one-segment overload, normal keys");
+
+  // a priority search behind a waiting head
+  rounds_passed = 0;
+  prio_ok = 0;
+  for (int round = 0; round < 4; round++) begin
+    int l;
+    int cp;
+    l = round % 2;
+    #2000;
+    reg_write(R_CONTROL, 32'h7);
+    #300;
+    passed0 = int'(heads_passed);
+    for (int i = 0; i < 13; i++) push_search(l, 4, 1'b0, c);
+    push_search(l, 1 + int'(rnd() % 4), 1'b1, cp);
+    wait_sender_empty(l);
+    #1500;
+    if (int'(heads_passed) > passed0) rounds_passed++;
+    reg_write(R_CONTROL, 32'h6);
+    wait_quiet(10.0);
+    if (cp >= 0 && result_of(l, cp)[5:2] == 4'(ST_OK)) prio_ok++;
+  end
+  report(rounds_passed == 4 && prio_ok == 4,
+         $sformatf("waiting heads: a priority search asked past a waiting head and was admitted in %0d and %0d of 4 rounds",
+                   rounds_passed, prio_ok));
   report(heads_made_busy == 0,
-         $sformatf("one-segment overload: no waiting normal head got BUSY by a priority admission behind it (%0d did, %0d heads passed, %0d normal BUSY with budget left)",
+         $sformatf("waiting heads: no waiting normal head got BUSY by a priority admission behind it (%0d did, %0d priority admissions past a waiting head, %0d heads BUSY with budget left)",
                    heads_made_busy, heads_passed, heads_busy_budget_left));
+  wind_down();
+  prio_summary("one-segment overload");
   check_prio_refusals("one-segment overload");
   check_prio_asked_once("one-segment overload");
-  check_prio_waits("one-segment overload");
   final_checks();
 endtask
 
