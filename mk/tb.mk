@@ -106,16 +106,26 @@ tb-priority: $(TB_PRIO_OUT)/vtop/tb_top
 	python3 tb/run_tests.py --list tests/cases/tb_priority.list --logs $(TB_PRIO_OUT)/short --jobs $(TB_PRIO_JOBS) \
 	  --seed $(SEED) --timeout 900 --known-misses tests/cases/tb_priority_misses.list -- $(TB_PRIO_OUT)/vtop/tb_top
 
-# Each fault of tests/cases/tb_priority_planted.list is planted in its own copy of the RTL, which must change, and
-# its test must fail on that build. The faults build one after the other.
-TB_PRIO_PLANT_OUT := $(TB_PRIO_OUT)/plant
+# Each fault of TB_PRIO_PLANT_LIST (tests/cases/tb_priority_planted.list) is planted in its own copy of the RTL,
+# which must change, and its test must fail on that build. The faults build one after the other. A fault with no
+# file is planted in the testbench by its plusargs and runs on the build of the class.
+TB_PRIO_PLANT_OUT  := $(TB_PRIO_OUT)/plant
+TB_PRIO_PLANT_LIST ?= tests/cases/tb_priority_planted.list
 
-tb-priority-plant: $(TB_PRIO_LIB)
+tb-priority-plant: $(TB_PRIO_LIB) $(TB_PRIO_OUT)/vtop/tb_top
 	@mkdir -p $(TB_PRIO_PLANT_OUT)
 	status=0; caught=0; \
 	while read -r fault file expression test plusargs; do \
 	  case "$$fault" in ''|\#*) continue;; esac; \
-	  out=$(TB_PRIO_PLANT_OUT)/$$fault; rm -rf $$out; mkdir -p $$out; cp -r rtl $$out/rtl; \
+	  out=$(TB_PRIO_PLANT_OUT)/$$fault; rm -rf $$out; mkdir -p $$out; \
+	  if [ "$$file" = - ]; then \
+	    echo "$$test $$plusargs" > $$out/list; \
+	    if python3 tb/run_tests.py --list $$out/list --logs $$out/logs --jobs 1 --seed $(SEED) --timeout 1800 \
+	        --expect-fail -- $(TB_PRIO_OUT)/vtop/tb_top; then echo "caught $$fault by $$test"; caught=$$((caught + 1)); \
+	    else echo "FAIL $$fault: $$test did not fail"; status=1; fi; \
+	    continue; \
+	  fi; \
+	  cp -r rtl $$out/rtl; \
 	  perl -pi -e "$$expression" $$out/$$file; \
 	  if cmp -s $$file $$out/$$file; then echo "FAIL $$fault: the substitution changed nothing in $$file"; \
 	    status=1; continue; fi; \
@@ -127,7 +137,7 @@ tb-priority-plant: $(TB_PRIO_LIB)
 	  if python3 tb/run_tests.py --list $$out/list --logs $$out/logs --jobs 1 --seed $(SEED) --timeout 1800 \
 	      --expect-fail -- $$out/tb_prio/vtop/tb_top; then echo "caught $$fault by $$test"; caught=$$((caught + 1)); \
 	  else echo "FAIL $$fault: $$test did not fail"; status=1; fi; \
-	done < tests/cases/tb_priority_planted.list; \
+	done < $(TB_PRIO_PLANT_LIST); \
 	echo "$$caught planted faults of the priority class caught"; \
 	test $$caught -gt 0 && exit $$status
 

@@ -173,6 +173,8 @@ int     charge_highest = 0;                // pending charge with a newly admitt
 int     entries_highest = 0;               // packer requests with it
 bit     head_watch = 1;
 longint heads_passed = 0;
+longint heads_passed_budget = 0;                // with budget left in the link's last cycle
+int     budget_seen [0:1] = '{0, 0};
 longint heads_made_busy = 0;
 longint heads_busy_budget_left = 0;
 bit     head_waiting [0:1] = '{0, 0};
@@ -217,6 +219,7 @@ task automatic prio_answer(input int l, input bit good, input bit grant);
       uncredited_at_grant_max = int'(`P_PACKER_UNCREDITED);
     if (head_watch && head_waiting[l]) begin
       heads_passed++;
+      if (budget_seen[l] > 0) heads_passed_budget++;
       head_passed[l] = 1;
     end
   end else if (is_prio) begin
@@ -284,7 +287,7 @@ initial begin : prio_admission_monitor
       if ((l == 0 ? `P_ALLOC_BUSY(0) : `P_ALLOC_BUSY(1)) === 1'b1) begin
         if (prio_busy_due[l] > 0) prio_busy_due[l]--;
         else if (head_waiting[l]) begin
-          if (wait_before[l] != 0) begin
+          if (wait_before[l] != 0 || planted("head_budget")) begin
             heads_busy_budget_left++;
             if (head_passed[l]) begin
               heads_made_busy++;
@@ -310,6 +313,7 @@ initial begin : prio_admission_monitor
                      l, wait_before[l], wait_now);
         end
         wait_before[l] = wait_now;
+        budget_seen[l] = wait_now;
       end
 
       if (`MAJORITY(u_dut.adm_req_all[l]) === 1'b1) begin
@@ -605,18 +609,20 @@ task automatic test_prio_one_segment_overload();
     #2000;
     reg_write(R_CONTROL, 32'h7);
     #300;
-    passed0 = int'(heads_passed);
-    for (int i = 0; i < 13; i++) push_search(l, 4, 1'b0, c);
+    passed0 = int'(heads_passed_budget);
+    // Six commands wait at the held pins (24 quarter slots) and five more requests fill the normal limit of 44,
+    // so the twelfth waits at the head with the priority search right behind it.
+    for (int i = 0; i < 12; i++) push_search(l, 4, 1'b0, c);
     push_search(l, 1 + int'(rnd() % 4), 1'b1, cp);
     wait_sender_empty(l);
     #1500;
-    if (int'(heads_passed) > passed0) rounds_passed++;
+    if (int'(heads_passed_budget) > passed0) rounds_passed++;
     reg_write(R_CONTROL, 32'h6);
     wait_quiet(10.0);
     if (cp >= 0 && result_of(l, cp)[5:2] == 4'(ST_OK)) prio_ok++;
   end
   report(rounds_passed == 4 && prio_ok == 4,
-         $sformatf("waiting heads: a priority search asked past a waiting head and was admitted in %0d and %0d of 4 rounds",
+         $sformatf("waiting heads: a priority search asked past a head that waited with budget left, and was admitted, in %0d and %0d of 4 rounds",
                    rounds_passed, prio_ok));
   report(heads_made_busy == 0,
          $sformatf("waiting heads: no waiting normal head got BUSY by a priority admission behind it (%0d did, %0d priority admissions past a waiting head, %0d heads BUSY with budget left)",
