@@ -377,9 +377,10 @@ lpf-check:
 # top-level testbench links the model library that model-test builds, pack, cdc-check and boundary-check read the
 # netlist of synth, and cdc-selftest and voted-selftest share their case folder. The allocator's planted testbench faults
 # (core-selftest, about 14 minutes on one core) run only under core-test. The priority class has its own testbench
-# build and model library, so its chain starts at once.
+# build and model library, so its chain starts at once. Its planted faults (tb-priority-plant, three builds, about
+# 15 minutes) run outside CI like upsets-planted.
 CI_CHECKS ?= model-test,tb-short \
-  tb-priority,tb-priority-plant \
+  tb-priority \
   tcam-test \
   synth,pack,cdc-check,boundary-check \
   packer-test \
