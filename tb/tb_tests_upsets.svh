@@ -433,9 +433,43 @@ logic [UP_MASK_W-1:0] copy_expect;
       ->upset_done; \
     end
 
-`UPSET_COPY(0, u_dut.u_packer.u_copy0, state_own)
-`UPSET_COPY(1, u_dut.u_packer.u_copy1, state_own)
-`UPSET_COPY(2, u_dut.u_packer.u_copy2, state_own)
+// Without the priority class the priority fields of the packer and the allocators, the lowest bits of their
+// state, are held at zero and left out of the compare, so their upsets pick a bit above them.
+`ifdef TB_PRIORITY
+localparam int PACKER_STATE_SKIP = 0;
+`else
+localparam int PACKER_STATE_SKIP = packer_pkg::PRIO_STATE_W;
+`endif
+
+`define UPSET_PACKER_STATE(N, Q) \
+  always @(negedge Q.clk) \
+    if (copy_go == N) begin \
+      copy_expect = UP_MASK_W'(Q.state_own) ^ (UP_MASK_W'(1) << (PACKER_STATE_SKIP + \
+                    copy_pick % ($bits(Q.state_own) - PACKER_STATE_SKIP))); \
+      Q.state_own <= copy_expect[$bits(Q.state_own)-1:0]; \
+      copy_go = -1; \
+      ->upset_done; \
+    end
+
+`ifdef TB_PRIORITY
+localparam int ALLOC_STATE_SKIP = 0;
+`else
+localparam int ALLOC_STATE_SKIP = core_pkg::PRIO_STATE_BITS;
+`endif
+
+`define UPSET_ALLOC_STATE(N, Q) \
+  always @(negedge Q.clk) \
+    if (copy_go == N) begin \
+      copy_expect = UP_MASK_W'(Q.state_q) ^ (UP_MASK_W'(1) << (ALLOC_STATE_SKIP + \
+                    copy_pick % ($bits(Q.state_q) - ALLOC_STATE_SKIP))); \
+      Q.state_q <= copy_expect[$bits(Q.state_q)-1:0]; \
+      copy_go = -1; \
+      ->upset_done; \
+    end
+
+`UPSET_PACKER_STATE(0, u_dut.u_packer.u_copy0)
+`UPSET_PACKER_STATE(1, u_dut.u_packer.u_copy1)
+`UPSET_PACKER_STATE(2, u_dut.u_packer.u_copy2)
 `UPSET_COPY(3, u_dut.u_packer.u_copy0, flags_own)
 `UPSET_COPY(4, u_dut.u_packer.u_copy1, flags_own)
 `UPSET_COPY(5, u_dut.u_packer.u_copy2, flags_own)
@@ -445,12 +479,12 @@ logic [UP_MASK_W-1:0] copy_expect;
 `UPSET_COPY_ENTRY(9, u_dut.u_packer.u_copy0, store)
 `UPSET_COPY_ENTRY(10, u_dut.u_packer.u_copy1, store)
 `UPSET_COPY_ENTRY(11, u_dut.u_packer.u_copy2, store)
-`UPSET_COPY(12, u_dut.g_link[0].u_req_core.u_alloc.u_copy0, state_q)
-`UPSET_COPY(13, u_dut.g_link[0].u_req_core.u_alloc.u_copy1, state_q)
-`UPSET_COPY(14, u_dut.g_link[0].u_req_core.u_alloc.u_copy2, state_q)
-`UPSET_COPY(15, u_dut.g_link[1].u_req_core.u_alloc.u_copy0, state_q)
-`UPSET_COPY(16, u_dut.g_link[1].u_req_core.u_alloc.u_copy1, state_q)
-`UPSET_COPY(17, u_dut.g_link[1].u_req_core.u_alloc.u_copy2, state_q)
+`UPSET_ALLOC_STATE(12, u_dut.g_link[0].u_req_core.u_alloc.u_copy0)
+`UPSET_ALLOC_STATE(13, u_dut.g_link[0].u_req_core.u_alloc.u_copy1)
+`UPSET_ALLOC_STATE(14, u_dut.g_link[0].u_req_core.u_alloc.u_copy2)
+`UPSET_ALLOC_STATE(15, u_dut.g_link[1].u_req_core.u_alloc.u_copy0)
+`UPSET_ALLOC_STATE(16, u_dut.g_link[1].u_req_core.u_alloc.u_copy1)
+`UPSET_ALLOC_STATE(17, u_dut.g_link[1].u_req_core.u_alloc.u_copy2)
 `UPSET_COPY(18, u_dut.g_link[0].u_req_core.u_alloc.u_copy0, out_q)
 `UPSET_COPY(19, u_dut.g_link[0].u_req_core.u_alloc.u_copy1, out_q)
 `UPSET_COPY(20, u_dut.g_link[0].u_req_core.u_alloc.u_copy2, out_q)
