@@ -279,26 +279,32 @@ Router1, arcs left against routing time (about 280,000 arcs):
 | 4,800 s | 114,702 | 120,326 | about 9,000 |
 | end | 113,744 at 5,371 s, stopped | 117,038 at 5,343 s, stopped | routed at 5,402 s |
 
-The routed seed misses every clock but the transmit clock of link A:
+Seeds 1 and 3 of the same flow routed too (5,067 and 5,798 s). Every routed seed passes the domain check with both
+self-tests and has no hold violation, and each misses every clock but the transmit clock of link A:
 
-| clock | target MHz | seed 4 |
-|---|---|---|
-| core_clk | 75 | 43.58 |
-| tcam_clk | 100 | 81.85 |
-| receive A / B | 125 | 69.08 / 70.02 |
-| transmit A / B | 125 | 137.76 / 121.76 |
+| clock | target MHz | seed 1 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk | 75 | 61.12 | 57.07 | 43.58 |
+| tcam_clk | 100 | 79.11 | 82.86 | 81.85 |
+| receive A / B | 125 | 65.91 / 78.58 | 51.27 / 68.92 | 69.08 / 70.02 |
+| transmit A / B | 125 | 130.60 / 122.46 | 127.71 / 114.35 | 137.76 / 121.76 |
+| routed crossings within bound | | 165 of 165 | 110 of 165 | 165 of 165 |
 
-Hold is met (0 violations) and every routed crossing is within its bound. The worst voted paths
+The bitstream of seed 1 packs (`ecppack`, 1,662,294 bytes, not committed). The worst voted paths
 (`flow/voted_paths.py`) show where the time goes:
 
-| unit | worst voted path | period |
-|---|---|---|
-| link manager A | 22.40 ns | 13.33 ns |
-| link credit A | 15.54 ns | 13.33 ns |
-| allocator A / B | 14.64 / 14.90 ns | 13.33 ns |
-| packer | 13.48 ns | 13.33 ns |
-| receive state machine A / B | 13.11 / 13.37 ns | 8.00 ns |
-| tag tracker | 9.66 ns | 10.00 ns |
+| unit | period | seed 1 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| link manager A / B | 13.33 ns | 13.35 / 15.22 ns | 15.17 / 12.57 ns | 22.40 / 12.44 ns |
+| link credit A / B | 13.33 ns | 13.47 / 12.65 ns | 15.54 / 15.27 ns | 15.54 / 12.55 ns |
+| allocator A / B | 13.33 ns | 13.44 / 13.25 ns | 14.26 / 13.29 ns | 14.64 / 14.90 ns |
+| packer | 13.33 ns | 12.59 ns | 13.02 ns | 13.48 ns |
+| receive state machine A / B | 8.00 ns | 14.35 / 11.67 ns | 17.88 / 13.18 ns | 13.11 / 13.37 ns |
+| tag tracker | 10.00 ns | 10.36 ns | 9.84 ns | 9.66 ns |
+| register port | 13.33 ns | 9.20 ns | 8.92 ns | 9.51 ns |
+
+The big units come within about 1.5 ns of their periods, and the packer meets its period on seeds 1 and 3. The
+small units and the shared logic set the clocks.
 
 The small triplicated units (link credit, link manager and receive state machine of each link, register port)
 were held to their domain only, and a domain is four blocks that can lie across the die, so their copies were
@@ -307,3 +313,25 @@ the splitter's voted write pointer, whose cells belong to no copy and were sprea
 by the copies packed round them. The picture shows every copy packed against its corner:
 
 ![full size, blocks sized to the units, demand-term refinement, seed 4](placement_spread_seed4.png)
+
+The worst core_clk path of seed 1 (16.36 ns) runs from the alarm logic of the register port through LUTs at X11/Y78
+and X95/Y61 to `u_regport.lookup_pair`: cells of no copy, drawn apart by the copies packed round them. The worst
+tcam_clk path of seed 4 is the splitter's voted write pointer, spread the same way.
+
+## Small units on a corner
+
+The next run holds each small triplicated unit's copies to the three blocks of one interior corner
+(`flow/domains.py`, 5230160): the corner nearest the I/O cells its logic reaches within six nets, or for a unit
+that reaches none, that of a unit of its own link. Link A's units take the packer's corner (2, 1), link B's
+allocator B's corner (2, 3) and the register port the tracker's corner (1, 3):
+
+```
+domains: small unit g_link[0].u_link_rx.u_fabric.u_fsm held to corner (2, 1), 9 I/O cells reached at 0, 74
+domains: small unit g_link[1].u_link_credit held to corner (2, 3), 0 I/O cells reached at 126, 77
+domains: small unit u_regport held to corner (1, 3), 1 I/O cells reached at 126, 11
+```
+
+The placed estimates of the receive clocks rose from 62.81 / 64.52 MHz (seed 4 above) to 119.16 / 121.21 MHz and
+core_clk from 46.01 to 57.67 MHz (seed 1), while tcam_clk fell from 73.69 to 65.78 MHz. Seeds 1 to 4
+(`make pnr PNR_METHOD=spread`, netlist of 6d6975d) route more slowly than the seeds above, on a machine that also
+ran a CI dry run: about 160,000 arcs were left after 1,100 s against 88,200 at 1,200 s on seed 4.
