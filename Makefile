@@ -102,7 +102,7 @@ pack-check-selftest: flow/pack_check.py doc/pin_bank_table.rst doc/clock_reset_p
 # in a folder of its own, to time the RTL apart from the floorplan; its domain check fails, as it must.
 # PNR_METHOD=repair and preplace are the per-unit zone flows of flow/zones.py, kept to repeat the recorded runs. A
 # stage runs again when the content of its inputs changes.
-PNR_METHOD   ?= domains
+PNR_METHOD   ?= spread
 export KT_DOMAIN_LAYOUT ?= blocks   # blocks sized to the units, or checker for the earlier checkerboard
 PNR_BASE     := $(BUILD)/pnr_$(PNR_METHOD)$(if $(filter checker,$(KT_DOMAIN_LAYOUT)),_checker)
 PNR_DIR      := $(PNR_BASE)/seed$(SEED)

@@ -716,8 +716,9 @@ which is built behind the parameter ``PRIORITY_CLASS`` and left off (0) in the i
        at most 10 slots ahead plus two overtaking commands, 976 ns as before, and the in-device table keeps its
        2.90 us.
      - Specification, priority searches and latency table. Top-level test ``prio_burst_behind_normal``
-       (``make tb-priority``) and the packer model run with 1% priority searches (``runs/packer_model/``), both
-       planned and not yet run. Open.
+       (``make tb-priority``) passes on seed 1 and fails on seed 2 (a wait budget spent with no head seen waiting,
+       not traced). The packer model run with 1% priority searches (``runs/packer_model/``) gives a worst normal
+       wait of 747 ns. Open, because the class is not in the image.
    * - E2
      - One-segment searches at line rate on both links fill the packer's 16 entries while the charge is at 40 of
        52 quarter slots, and the wait budget never refills under that overload, so a priority search is refused
@@ -729,8 +730,9 @@ which is built behind the parameter ``PRIORITY_CLASS`` and left off (0) in the i
        not grow. A priority search skips the wait budget, gets BUSY at once when refused, and may ask past a
        waiting normal head without making it BUSY.
      - Top-level test ``prio_one_segment_overload``, the packer model run with 1% priority searches at cap 14
-       (``runs/packer_model/``) and the priority admission check of the request lifecycle Murphi model, all
-       planned and not yet run. Open.
+       (``runs/packer_model/``) and the priority admission check of the request lifecycle Murphi model pass. The
+       lifecycle model also shows that a cap of 14 that counts priority entries lets a priority admission take a
+       normal request's place, and the RTL counts them. Open.
    * - E3
      - When a priority search is decided, up to six commands stand between the packer and the pins, so its wait is
        several command times rather than one round and a credit (about 560 ns by a count of those six). Ordered
@@ -741,7 +743,9 @@ which is built behind the parameter ``PRIORITY_CLASS`` and left off (0) in the i
        commands, the round under way, the other reserve search and the later start of a write behind a search:
        713 ns, 633 ns with no write ahead (specification, priority wait).
      - Top-level tests ``prio_after_write_ack`` and ``prio_wait_bound``, and the priority wait in the packer model
-       run with 1% priority searches (``runs/packer_model/``), all planned and not yet run. Open.
+       run with 1% priority searches (``runs/packer_model/``, worst 503 ns) pass; the full-length top-level run
+       saw at most 515 ns. In ``prio_after_write_ack`` every search sent before the acknowledgement saw the old
+       entry, which is allowed, so the other outcome was not seen. Open, because the class is not in the image.
    * - E4
      - Blocks round one corner per unit cannot hold the copies of the third round. The packed copies take about
        3,609 (packer), 2,835 (allocator) and 2,376 (tracker) LUT sites, so with a private 2 by 2 corner per unit the

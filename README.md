@@ -7,11 +7,13 @@ sends each result back to the processor that asked. The packer, both context all
 link state machines, the credit counters and the configuration registers are triplicated with voters, and every
 RAM carries SECDED and a scrubber.
 
-Release 1.1 is in progress. The RTL of 6d6975d cuts the copies of the big triplicated units to control state and
-registers every transfer between triplicated units, passes the short suite, the full-length runs and every upset
-campaign with the same figures as release 1.0 (e82b3af), and without domains meets every clock with hold on seed
-2 of two. The domain layout, blocks sized to the units, is built into the flow, but no full-size run of it has
-routed yet, so the requirement that the copies sit in separate regions with every clock met is still open. The
+Release 1.1 is in progress. The RTL cuts the copies of the big triplicated units to control state and registers
+every transfer between triplicated units (6d6975d), and without domains meets every clock with hold on seed 2 of
+two. The layout of blocks sized to the units now routes at full size with the routing-demand refinement
+(`PNR_METHOD=spread`, three seeds of the netlist of 6d6975d), with every copy in its block, the domain check
+passing and hold met, but it misses core_clk (at best 61.12 MHz against 75), tcam_clk (82.86 against 100) and the
+receive clocks, so the requirement that the copies sit in separate regions with every clock met is still open.
+The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image. The
 status and the known issues below give each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
@@ -43,7 +45,7 @@ Targets run outside CI:
 
 | target | what it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design on the domain checkerboard (static placer with the three domain regions and their escape lattice, the annealing legalisation with the routing demand term `flow/domain_anneal.py`, `flow/domain_legalise.py` for carry chains and LUT RAMs, the refinement `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=greedy` is the earlier flow (every stray to the legaliser), `PNR_METHOD=swap` places without the regions and leaves the move to the legaliser, `PNR_METHOD=unzoned` places without domains, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
+| `make pnr SEED=n` | place and route of the whole design on the blocks sized to the units (static placer with the block regions, `flow/domain_legalise.py`, the refinement against wire length and routing demand `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=domains` skips the refinement, `PNR_METHOD=anchor` fixes the voted registers at the block corners first, `PNR_METHOD=unzoned` places without domains, `KT_DOMAIN_LAYOUT=checker` gives the earlier checkerboard, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
 | `make domain-fill` | fill of every domain on the packed netlist against the 65% rule; `python3 flow/domains.py --placed RUN/routed.json` adds the window fill over each big unit |
 | `make clock-exposure RUN=dir` | clock network configuration bits whose upset stops two copies of a unit, per clock (`flow/clock_exposure.py`) |
 | `make pnr-seeds` | seeds 1 to 4 side by side and one table of all four |
@@ -84,15 +86,17 @@ Targets run outside CI:
 
 The RTL of 6d6975d cuts the copies of the packer, both allocators and the tag tracker to control state, holds the
 data words they used to carry three times once with SECDED in each unit's wrapper, and wires every transfer
-between triplicated units from a register of each source copy to a vote inside each sink copy. It also retimes
-the tag tracker's retire loop, adds the soft error detection block as a build option and corrects the alarm
-compare after short device resets. The short suite, the full-length runs, the upset campaigns (now with every
-word held once) and the unit suites pass as on e82b3af, with the same figures at the reference load. The design
-falls from 63,967 to 59,504 LUT4. The layout of blocks sized to the units is built into the flow and was run at
-full size on the netlist of e82b3af, where no seed routed (router1 left about 230,000 of 303,000 arcs after 4,400
-to 7,000 s), because each copy is packed solid into its block on a netlist that fills 91.5% of the LUT sites. On
-the restructured netlist the fullest block falls from 64.9% to 51.8%. The committed seed of `make pnr` is seed 1.
-Every figure names the run and the commit it comes from; figures of e82b3af stand where the run was not repeated.
+between triplicated units from a register of each source copy to a vote inside each sink copy. The short suite,
+the full-length runs, the upset campaigns (now with every word held once) and the unit suites pass as on e82b3af,
+with the same figures at the reference load, and the design falls from 63,967 to 59,504 LUT4. On its netlist the
+blocks sized to the units route at full size once the legalised placement is refined against routing demand
+(`make pnr`, whose default is now `PNR_METHOD=spread`): seeds 1, 3 and 4 routed in 5,067 to 5,798 s, where no seed
+of the plain legaliser routed (about 114,000 of 280,000 arcs left after 5,400 s). The committed seed of `make pnr`
+is seed 1. The priority class (header bit 29) is built in the RTL, the models and the tests behind `PRIORITY_CLASS`,
+which the image keeps at 0; with 0 the packer, allocator and parser are proved equivalent to 6d6975d, though
+synthesis maps the whole design to 59,783 LUT4 instead of 59,504, so the place and route figures below are of the
+6d6975d netlist. Every figure names the run and the commit it comes from; figures of e82b3af stand where the run
+was not repeated.
 
 | item | state | source |
 |---|---|---|
@@ -114,11 +118,16 @@ Every figure names the run and the commit it comes from; figures of e82b3af stan
 | Line coverage of the RTL by the short suite | 92.7% (2,648 of 2,858 lines with coverage points fully covered, 107 partly), target 90%; the coverage build passes the short suite, where it failed 52 tests before the command builder's workaround for a Verilator fault (92.4% on ec86187) | `make -f mk/tb.mk tb-coverage` on 6d6975d (testbench of 72773a9), `runs/coverage/` |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
-| Place and route on the blocks sized to the units | netlist of e82b3af, seeds 1 to 4: the static placer with the block regions and the legaliser put every big copy in its block (the domain check passes on the placement of seed 2), but router1 left 230,473 and 231,659 of about 303,000 arcs after 4,385 and 7,054 s on seeds 1 and 2, and seeds 3 and 4 (also with the demand-term refinement) gained about 20,000 arcs more; none routed. Restructured netlist: block table with the fullest block at 51.8%, seeds 1 and 2 routing with 165,586 and 173,251 of 280,000 arcs left after about 1,400 s (e82b3af: about 245,000 of 303,000 at 1,200 s), placed estimates core_clk 55.02 / 59.71 MHz and tcam_clk 69.63 / 71.76 MHz, stopped before they routed | `make pnr-seeds` on 72093a4 and a57e254; `make pnr` on 17bd119 (RTL of 6d6975d); `runs/blocks/` |
+| Place and route on the blocks sized to the units, restructured netlist | `make pnr PNR_METHOD=spread` seeds 1 / 3 / 4 route (5,067 / 5,798 / 5,402 s) with the domain check and its self-tests passing and hold met; core_clk 61.12 / 57.07 / 43.58 MHz of 75, tcam_clk 79.11 / 82.86 / 81.85 of 100, receive A 65.91 / 51.27 / 69.08 and B 78.58 / 68.92 / 70.02 of 125, transmit A 130.60 / 127.71 / 137.76 and B 122.46 / 114.35 / 121.76 of 125; routed crossings within bound 165 / 110 / 165 of 165; the bitstream of seed 1 packs (not committed). Seed 2 was still routing when this was written. Without the refinement (`PNR_METHOD=domains`) seeds 1 and 2 left 113,744 and 117,038 of 280,000 arcs after about 5,360 s, and with the voted registers fixed at the corners (`PNR_METHOD=anchor`) routing was slower still | `make pnr` on dff8015 (netlist of 6d6975d), `runs/blocks/` |
+| Place and route on the blocks sized to the units, netlist of e82b3af | seeds 1 to 4: router1 left 230,473 and 231,659 of about 303,000 arcs after 4,385 and 7,054 s on seeds 1 and 2, and seeds 3 and 4 (with the refinement) gained about 20,000 arcs more; none routed | `make pnr-seeds` on 72093a4 and a57e254, `runs/blocks/` |
+| Out of context on the blocks, restructured RTL | request core core_clk 92.70 / 95.11 / 92.00 MHz against 100 and tcam_clk 137.16 / 140.73 / 143.70 against 133 (routed in 160 s on seed 1, against 3,641 s on e82b3af); tag tracker 120.71 / 119.85 / 120.26 MHz against 133; packer 104.74 / 104.28 / 104.77 MHz against 100 (met); every copy in its own block | `core-timing-seed-N`, `tcam-tracker-timing`, `packer-ooc-blocks` on 75c3666 (`runs/blocks/`) |
 | Place and route without domains, restructured RTL | seeds 1 / 2: core_clk 83.07 / 80.91 MHz of 75, tcam_clk **93.47** / 103.64 of 100, receive A 149.90 / 148.99 and B 134.08 / 151.06, transmit A 130.99 / 135.46 and B 140.13 / 128.42 of 125, hold 0, every voted path within its period and 165 of 165 routed crossings met on both; 71,786 of 83,640 `TRELLIS_COMB` placed (85.8%); seed 2 meets every clock and its bitstream packs (`make bit`, not committed); seed 1 misses tcam_clk inside the command builder (`runs/restructure/`) | `make pnr PNR_METHOD=unzoned` on 6d6975d |
 | Place and route without domains, RTL of e82b3af | seeds 1 / 2: core_clk 86.70 / 78.76 MHz of 75, tcam_clk 104.85 / 106.84 of 100, receive A 141.26 / 133.85 and B 128.11 / 148.13 of 125, transmit A 140.23 / 132.89 and B 125.71 / 133.99 of 125, hold 0; every voted path within its period and every routed crossing within its bound on both seeds | `make pnr PNR_METHOD=unzoned` on 8c676d4 (same netlist), `runs/full_final/` |
 | Place and route on the checkerboard of small blocks, RTL of e82b3af | `make pnr` seeds 1 / 2 / 3 / 4 of 49ddbd7 route with the domain check passing, hold 0 and 165 of 165 crossings met; core_clk 58.61 / 56.55 / 56.31 / 56.79 MHz of 75, tcam_clk 57.01 / 65.53 / 61.64 / 64.03 of 100; the voted loops of both allocators and the tracker over their period. Best variant core_clk 56.72, tcam_clk 73.71 MHz | `runs/domains/` (this layout is now `KT_DOMAIN_LAYOUT=checker`) |
 | Packer model at the reference load | 0.074% BUSY over three 20 ms runs with the admission wait (0.107% without), worst wait 807 ns | `runs/packer_busy/`, commit 89459f2 |
+| Priority class (`PRIORITY_CLASS` = 1, not in the image) | RTL of the parser, allocators and packer with the reserve of two, the lowered normal limit and cap, two 75-cycle rate tokens and priority-first rounds; with 0 the packer, `ctx_alloc` and `req_parser` are proved equivalent to 75c3666 (yosys `equiv_induct`, run by hand, not a target); unit suites pass with 0 and 1 (packer 510,990 checks, allocator 5,994 with 1); planted faults `reserve_spent` and `no_rate_limit` caught by the packer suite and by the top-level tests | `make ci` on c249fc8 of its branch (23 passed, 0 failed); `make -f mk/packer.mk packer-selftest-prio` |
+| Priority class, top-level tests | `make tb-priority` (in CI): 11 passed on seed 1; on seed 2 `prio_upsets` and `prio_burst_behind_normal` fail (known issues); `prio_reference_load_full` on seeds 1 and 2: every result correct, priority wait at most 471 / 515 ns against 713, normal keys at most 688 / 715 ns, normal rates 12.1 to 12.3 M/s, but 29 / 39 normal BUSY results and on seed 2 a budget check failure; 4 planted faults caught (`make -f mk/tb.mk tb-priority-plant`) | branch of 6f6e767 |
+| Priority class, models | reference model and DPI take priority searches (227 model checks pass); packer model with 1% priority searches: priority wait 321 ns mean, 503 ns worst, normal 373 / 747 ns, normal BUSY 0.226% at the lowered limit (0.075% at the 1.1 limits) and 0.233% with the priority traffic, priority BUSY 2.35%, almost all for rate tokens; Murphi lifecycle model with priority admission 21 passed, 0 failed | `make -f mk/cppmodel.mk model-test`, `make packer-model` options, `make model` on 3c39d52 (`runs/packer_model/`) |
 | Link start-up | `rx_clock_restart`, `tx_clock_restart`, `tx_edge_clock_stop` and `ref_clock_stop` pass against dividers that lose their phase when their clock stops; `tx_edge_clock_stop` fails with planted fault `no_tx_restart` | short suite on 6d6975d, `tb-plant` and `make link-test` on fa7910f |
 | Pins, standards and clock constraints of the packed design | 160 pins and 21 clock constraints as the pin and bank plan and the clock plan give them; planted fault 5 (an LPF `IOBUF` line dropped) is caught by the pack check | `make pack` in CI, `make pack-check-selftest`, `make mutants` on 7de3ef5 |
 | Hold and output register checks | the timing summary fails on a case with a known hold violation and refuses damaged logs; the output register check fails on each planted register fault | `make hold-selftest`, `make output-selftest` (both in CI) |
@@ -128,11 +137,20 @@ Every figure names the run and the commit it comes from; figures of e82b3af stan
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. On the blocks sized to the units (`make pnr`) the netlist of e82b3af did not route on any of four seeds: router1 still had about 230,000 of 303,000 arcs after 4,400 to 7,000 s, because the legaliser packs every copy solid into its block (87.9% of the tiles holding LUTs have all 8 used, against 73.3% unzoned), on a netlist that fills 91.5% of the LUT sites. Out of context the blocks gain 21 to 24 MHz on the request core over the checkerboard and the packer meets 100 MHz, but the core (87.52 to 87.96 MHz against 100) and the tracker (122.85 to 128.92 against 133) miss, because the placer puts a copy's voted registers anywhere in its block, so a voted bit can cross a whole block (`runs/blocks/`). On the earlier checkerboard of small blocks (`KT_DOMAIN_LAYOUT=checker`) the
-  netlist of e82b3af routes on four seeds with the domain check passing and hold met, but reaches at best core_clk
-  58.61 MHz against 75 and tcam_clk 73.71 MHz against 100, because a copy spreads over several blocks that meet only
-  at corners; three legalisation methods were run to the end on it (`runs/domains/`). The restructured RTL has not
-  been placed on the domain layout yet.
+  clock met is open. On the blocks sized to the units the restructured netlist routes with the routing-demand
+  refinement on seeds 1, 3 and 4 (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
+  75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Four
+  well-founded methods were run to the end or to a clear verdict on this layout: the plain legaliser (no route on
+  e82b3af or on the restructured netlist), the voted registers fixed at their block corners (worse on every
+  measure), HeAP's region-clamped solve (out of context only, slower to route and slower), and the refinement
+  against routing demand (routes, misses the clocks). The causes seen in the routed seeds are the small
+  triplicated units, whose copies could lie anywhere in their domain's four blocks (receive state machine up to
+  17.88 ns against 8 ns), the cells of no copy that the copies packed round them draw apart (register port lookup,
+  splitter pointer), and the voted loops of the allocators that cross the diagonal of their corner (13.25 to
+  14.90 ns against 13.33). Holding the small units to one corner each raised the receive clocks' placed estimate
+  from about 63 to about 120 MHz; its four seeds were still routing at the end of this work. No step after the
+  static placer weighs timing. On the earlier checkerboard the netlist of e82b3af reached at best core_clk 58.61
+  MHz and tcam_clk 73.71 MHz (`runs/domains/`).
 - Five unit pairs still have a combinational path into another unit's copies (`make boundary-check
   BOUNDARY_KNOWN=` on 6d6975d, 114 copy input bits): each allocator into the packer (36 bits, the pack request's
   slot from the allocator's shared decoder and its parity added in `req_core`), the packer into each allocator
@@ -227,14 +245,27 @@ Every figure names the run and the commit it comes from; figures of e82b3af stan
   are exercised only against the behavioural models in `sim/ecp5/`.
 - The reference model takes the writes lost around one receiver loss as one run per link, so two separate outages
   on one link that each lose a write are not modelled.
-- The priority class of the later release is not built: the header bit is reserved and the packer's priority input
-  is tied off. TCAM_LATENCY is kept for software and the testbench; the device does not use it.
+- The priority class is built but not in the image (`PRIORITY_CLASS` = 0), because the layout of release 1.1 is
+  not closed. It grows the packer by 16.9% and allocators A and B by 10.6% and 11.7% of their LUT sites (`make
+  unit-usage` with `PRIORITY_CLASS` = 0 and 1 on c249fc8), over the tenth that the plan allows; the packer's growth
+  is in the shared entry store and window substitution (about 433 sites) and in voting the 47 priority bits in
+  each copy. The normal cap of 14 counts pending priority entries too, which the lifecycle model shows can let a
+  priority admission take a normal request's place; only the entry directly behind a waiting head asks past it;
+  and a priority round carries no normal keys when the oldest normal entry is part issued. On seed 2, `prio_upsets`
+  finds the packer copies still disagreeing five core cycles after an upset of a priority flag (results stay
+  correct), and `prio_burst_behind_normal` and `prio_reference_load_full` see a link's wait budget spent while the
+  monitor sees no normal head waiting; neither was traced. At the lowered normal limit the full-length priority run
+  gives 29 and 39 normal BUSY results on seeds 1 and 2. The out-of-context packer with the class reaches 80.17 to
+  86.65 MHz against 100 (unzoned, 67.71 to 80.14 with 0, whose netlist maps differently from main's). No priority
+  closure run was made. TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - The planted-fault draw almost never picks a flow setting outside the LPF; fault 5 (an LPF `IOBUF` line dropped)
   is caught by the pack check, and the planted-fault chain of CI takes about 8 minutes.
-- Release runs not made on the final commit: the bitstream of the committed seed of a domain layout, the routed
-  interface figures of that seed (the specification's interface budgets give those of the unzoned seeds of
-  8c676d4) and the clock network exposure on a routed domain layout. The block layout runs of the restructured
-  netlist were stopped before they routed.
+- Release runs not made on the final commit: its netlist maps to 59,783 LUT4 against the 59,504 of 6d6975d that
+  the block runs used, and no run met timing, so there is no committed seed that closes. The bitstream of block
+  seed 1 packs, but the routed interface figures of a domain seed are not in the interface budgets (they give the
+  unzoned seeds of 8c676d4). The clock network exposure count fails on the routed block seed 1: the routed taps of
+  link A's receive clock (rows 58, 82, 85) disagree with the reach model (rows 50, 86), and the model was not
+  corrected.
 - The first CI dry run of the merged tree failed its planted-fault chain: with about 30 processes on the 15-core
   machine the pack of the unmutated design took longer than the chain's 1,200 s time-out. The second dry run, of
   2f23c55, passed with 23 of 23 checks in 1,390 s.
