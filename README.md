@@ -10,7 +10,7 @@ RAM carries SECDED and a scrubber.
 Release 1.1 is in progress. The RTL cuts the copies of the big triplicated units to control state and registers
 every transfer between triplicated units (6d6975d), and without domains meets every clock with hold on seed 2 of
 two. The layout of blocks sized to the units now routes at full size with the routing-demand refinement
-(`PNR_METHOD=spread`, three seeds of the netlist of 6d6975d), with every copy in its block, the domain check
+(`PNR_METHOD=spread`, four seeds of the netlist of 6d6975d), with every copy in its block, the domain check
 passing and hold met, but it misses core_clk (at best 61.12 MHz against 75), tcam_clk (82.86 against 100) and the
 receive clocks, so the requirement that the copies sit in separate regions with every clock met is still open.
 The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image. The
@@ -90,7 +90,7 @@ between triplicated units from a register of each source copy to a vote inside e
 the full-length runs, the upset campaigns (now with every word held once) and the unit suites pass as on e82b3af,
 with the same figures at the reference load, and the design falls from 63,967 to 59,504 LUT4. On its netlist the
 blocks sized to the units route at full size once the legalised placement is refined against routing demand
-(`make pnr`, whose default is now `PNR_METHOD=spread`): seeds 1, 3 and 4 routed in 5,067 to 5,798 s, where no seed
+(`make pnr`, whose default is now `PNR_METHOD=spread`): all four seeds routed in 5,067 to 7,049 s, where no seed
 of the plain legaliser routed (about 114,000 of 280,000 arcs left after 5,400 s). The committed seed of `make pnr`
 is seed 1. The priority class (header bit 29) is built in the RTL, the models and the tests behind `PRIORITY_CLASS`,
 which the image keeps at 0; with 0 the packer, allocator and parser are proved equivalent to 6d6975d, though
@@ -118,7 +118,7 @@ was not repeated.
 | Line coverage of the RTL by the short suite | 92.7% (2,648 of 2,858 lines with coverage points fully covered, 107 partly), target 90%; the coverage build passes the short suite, where it failed 52 tests before the command builder's workaround for a Verilator fault (92.4% on ec86187) | `make -f mk/tb.mk tb-coverage` on 6d6975d (testbench of 72773a9), `runs/coverage/` |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
-| Place and route on the blocks sized to the units, restructured netlist | `make pnr PNR_METHOD=spread` seeds 1 / 3 / 4 route (5,067 / 5,798 / 5,402 s) with the domain check and its self-tests passing and hold met; core_clk 61.12 / 57.07 / 43.58 MHz of 75, tcam_clk 79.11 / 82.86 / 81.85 of 100, receive A 65.91 / 51.27 / 69.08 and B 78.58 / 68.92 / 70.02 of 125, transmit A 130.60 / 127.71 / 137.76 and B 122.46 / 114.35 / 121.76 of 125; routed crossings within bound 165 / 110 / 165 of 165; the bitstream of seed 1 packs (not committed). Seed 2 was still routing when this was written. Without the refinement (`PNR_METHOD=domains`) seeds 1 and 2 left 113,744 and 117,038 of 280,000 arcs after about 5,360 s, and with the voted registers fixed at the corners (`PNR_METHOD=anchor`) routing was slower still | `make pnr` on dff8015 (netlist of 6d6975d), `runs/blocks/` |
+| Place and route on the blocks sized to the units, restructured netlist | `make pnr PNR_METHOD=spread` seeds 1 / 2 / 3 / 4 route (5,067 / 7,049 / 5,798 / 5,402 s) with the domain check and its self-tests passing and hold met; core_clk 61.12 / 55.74 / 57.07 / 43.58 MHz of 75, tcam_clk 79.11 / 80.74 / 82.86 / 81.85 of 100, receive A 65.91 / 67.25 / 51.27 / 69.08 and B 78.58 / 60.05 / 68.92 / 70.02 of 125, transmit A 130.60 / 132.33 / 127.71 / 137.76 and B 122.46 / 124.32 / 114.35 / 121.76 of 125; routed crossings within bound 165 / 110 / 110 / 165 of 165; the bitstream of seed 1 packs (not committed). Without the refinement (`PNR_METHOD=domains`) seeds 1 and 2 left 113,744 and 117,038 of 280,000 arcs after about 5,360 s, and with the voted registers fixed at the corners (`PNR_METHOD=anchor`) routing was slower still | `make pnr` on dff8015 (netlist of 6d6975d), `runs/blocks/` |
 | Place and route on the blocks sized to the units, netlist of e82b3af | seeds 1 to 4: router1 left 230,473 and 231,659 of about 303,000 arcs after 4,385 and 7,054 s on seeds 1 and 2, and seeds 3 and 4 (with the refinement) gained about 20,000 arcs more; none routed | `make pnr-seeds` on 72093a4 and a57e254, `runs/blocks/` |
 | Out of context on the blocks, restructured RTL | request core core_clk 92.70 / 95.11 / 92.00 MHz against 100 and tcam_clk 137.16 / 140.73 / 143.70 against 133 (routed in 160 s on seed 1, against 3,641 s on e82b3af); tag tracker 120.71 / 119.85 / 120.26 MHz against 133; packer 104.74 / 104.28 / 104.77 MHz against 100 (met); every copy in its own block | `core-timing-seed-N`, `tcam-tracker-timing`, `packer-ooc-blocks` on 75c3666 (`runs/blocks/`) |
 | Place and route without domains, restructured RTL | seeds 1 / 2: core_clk 83.07 / 80.91 MHz of 75, tcam_clk **93.47** / 103.64 of 100, receive A 149.90 / 148.99 and B 134.08 / 151.06, transmit A 130.99 / 135.46 and B 140.13 / 128.42 of 125, hold 0, every voted path within its period and 165 of 165 routed crossings met on both; 71,786 of 83,640 `TRELLIS_COMB` placed (85.8%); seed 2 meets every clock and its bitstream packs (`make bit`, not committed); seed 1 misses tcam_clk inside the command builder (`runs/restructure/`) | `make pnr PNR_METHOD=unzoned` on 6d6975d |
@@ -138,7 +138,7 @@ was not repeated.
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
   clock met is open. On the blocks sized to the units the restructured netlist routes with the routing-demand
-  refinement on seeds 1, 3 and 4 (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
+  refinement on all four seeds (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
   75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Four
   well-founded methods were run to the end or to a clear verdict on this layout: the plain legaliser (no route on
   e82b3af or on the restructured netlist), the voted registers fixed at their block corners (worse on every

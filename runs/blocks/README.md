@@ -279,31 +279,31 @@ Router1, arcs left against routing time (about 280,000 arcs):
 | 4,800 s | 114,702 | 120,326 | about 9,000 |
 | end | 113,744 at 5,371 s, stopped | 117,038 at 5,343 s, stopped | routed at 5,402 s |
 
-Seeds 1 and 3 of the same flow routed too (5,067 and 5,798 s). Every routed seed passes the domain check with both
+Seeds 1, 2 and 3 of the same flow routed too (5,067, 7,049 and 5,798 s). Every routed seed passes the domain check with both
 self-tests and has no hold violation, and each misses every clock but the transmit clock of link A:
 
-| clock | target MHz | seed 1 | seed 3 | seed 4 |
-|---|---|---|---|---|
-| core_clk | 75 | 61.12 | 57.07 | 43.58 |
-| tcam_clk | 100 | 79.11 | 82.86 | 81.85 |
-| receive A / B | 125 | 65.91 / 78.58 | 51.27 / 68.92 | 69.08 / 70.02 |
-| transmit A / B | 125 | 130.60 / 122.46 | 127.71 / 114.35 | 137.76 / 121.76 |
-| routed crossings within bound | | 165 of 165 | 110 of 165 | 165 of 165 |
+| clock | target MHz | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 75 | 61.12 | 55.74 | 57.07 | 43.58 |
+| tcam_clk | 100 | 79.11 | 80.74 | 82.86 | 81.85 |
+| receive A / B | 125 | 65.91 / 78.58 | 67.25 / 60.05 | 51.27 / 68.92 | 69.08 / 70.02 |
+| transmit A / B | 125 | 130.60 / 122.46 | 132.33 / 124.32 | 127.71 / 114.35 | 137.76 / 121.76 |
+| routed crossings within bound | | 165 of 165 | 110 of 165 | 110 of 165 | 165 of 165 |
 
 The bitstream of seed 1 packs (`ecppack`, 1,662,294 bytes, not committed). The worst voted paths
 (`flow/voted_paths.py`) show where the time goes:
 
-| unit | period | seed 1 | seed 3 | seed 4 |
-|---|---|---|---|---|
-| link manager A / B | 13.33 ns | 13.35 / 15.22 ns | 15.17 / 12.57 ns | 22.40 / 12.44 ns |
-| link credit A / B | 13.33 ns | 13.47 / 12.65 ns | 15.54 / 15.27 ns | 15.54 / 12.55 ns |
-| allocator A / B | 13.33 ns | 13.44 / 13.25 ns | 14.26 / 13.29 ns | 14.64 / 14.90 ns |
-| packer | 13.33 ns | 12.59 ns | 13.02 ns | 13.48 ns |
-| receive state machine A / B | 8.00 ns | 14.35 / 11.67 ns | 17.88 / 13.18 ns | 13.11 / 13.37 ns |
-| tag tracker | 10.00 ns | 10.36 ns | 9.84 ns | 9.66 ns |
-| register port | 13.33 ns | 9.20 ns | 8.92 ns | 9.51 ns |
+| unit | period | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|
+| link manager A / B | 13.33 ns | 13.35 / 15.22 ns | 12.33 / 12.70 ns | 15.17 / 12.57 ns | 22.40 / 12.44 ns |
+| link credit A / B | 13.33 ns | 13.47 / 12.65 ns | 15.31 / 14.81 ns | 15.54 / 15.27 ns | 15.54 / 12.55 ns |
+| allocator A / B | 13.33 ns | 13.44 / 13.25 ns | 13.91 / 13.36 ns | 14.26 / 13.29 ns | 14.64 / 14.90 ns |
+| packer | 13.33 ns | 12.59 ns | 12.63 ns | 13.02 ns | 13.48 ns |
+| receive state machine A / B | 8.00 ns | 14.35 / 11.67 ns | 13.81 / 13.88 ns | 17.88 / 13.18 ns | 13.11 / 13.37 ns |
+| tag tracker | 10.00 ns | 10.36 ns | 9.26 ns | 9.84 ns | 9.66 ns |
+| register port | 13.33 ns | 9.20 ns | 8.69 ns | 8.92 ns | 9.51 ns |
 
-The big units come within about 1.5 ns of their periods, and the packer meets its period on seeds 1 and 3. The
+The big units come within about 1.5 ns of their periods, and the packer meets its period on seeds 1 to 3. The
 small units and the shared logic set the clocks.
 
 The small triplicated units (link credit, link manager and receive state machine of each link, register port)
