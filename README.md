@@ -139,7 +139,9 @@ was not repeated.
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
   clock met is open. On the blocks sized to the units the restructured netlist routes with the routing-demand
   refinement on all four seeds (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
-  75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Four
+  75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Routed clock
+  crossings are all within their bounds on seeds 1 and 4 but only 110 of 165 on seeds 2 and 3; those misses were
+  not examined. Four
   well-founded methods were run to the end or to a clear verdict on this layout: the plain legaliser (no route on
   e82b3af or on the restructured netlist), the voted registers fixed at their block corners (worse on every
   measure), HeAP's region-clamped solve (out of context only, slower to route and slower), and the refinement
