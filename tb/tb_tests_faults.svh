@@ -1333,10 +1333,8 @@ task automatic reset_alarm_round(input string what, input real width_ns, input r
   logic [31:0] d;
 `ifdef TB_HAS_PROBES
   @(negedge `P_CORE_CLK);
-  // The lowest state bits that every build compares, above the priority fields
-  u_dut.u_packer.u_copy0.state_own[packer_pkg::PRIO_STATE_W] <= ~u_dut.u_packer.u_copy0.state_own[packer_pkg::PRIO_STATE_W];
-  u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q[core_pkg::PRIO_STATE_BITS] <=
-    ~u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q[core_pkg::PRIO_STATE_BITS];
+  u_dut.u_packer.u_copy0.state_own[0] <= ~u_dut.u_packer.u_copy0.state_own[0];
+  u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q[0] <= ~u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q[0];
   @(negedge u_dut.tcam_core_clk);
   u_dut.u_tcam_unit.u_tracker.u_copy2.state_q[0] <= ~u_dut.u_tcam_unit.u_tracker.u_copy2.state_q[0];
   #2000;

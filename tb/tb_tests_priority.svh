@@ -869,27 +869,28 @@ endtask
 
 
 `ifdef TB_HAS_FORCE
-// The priority fields sit last in the state of a packer copy and of an allocator copy, and first in the window
-// read, so one bit of them is picked by its place.
-localparam int PU_PACKER_BITS = packer_pkg::PRIO_STATE_W + packer_pkg::PRIO_READ_W;
-localparam int PU_ALLOC_BITS  = core_pkg::PRIO_STATE_BITS;
+// The priority state of a packer copy and of an allocator copy is a register of its own, and the packer's window
+// read carries the priority fields in a register beside it, so one bit of them is picked by its place.
+localparam int PU_PACKER_STATE = $bits(packer_pkg::prio_state_t);
+localparam int PU_PACKER_BITS  = PU_PACKER_STATE + $bits(packer_pkg::prio_read_t);
+localparam int PU_ALLOC_BITS   = $bits(core_pkg::alloc_prio_t);
 
-function automatic packer_pkg::state_t packer_state_mask(input int b);
-  packer_pkg::state_t m;
+function automatic packer_pkg::prio_state_t packer_state_mask(input int b);
+  packer_pkg::prio_state_t m;
   m = '0;
-  if (b < packer_pkg::PRIO_STATE_W) m[b] = 1'b1;
+  if (b < PU_PACKER_STATE) m[b] = 1'b1;
   return m;
 endfunction
 
-function automatic packer_pkg::window_read_t packer_read_mask(input int b);
-  packer_pkg::window_read_t m;
+function automatic packer_pkg::prio_read_t packer_read_mask(input int b);
+  packer_pkg::prio_read_t m;
   m = '0;
-  if (b >= packer_pkg::PRIO_STATE_W) m[$bits(m) - 1 - (b - packer_pkg::PRIO_STATE_W)] = 1'b1;
+  if (b >= PU_PACKER_STATE) m[b - PU_PACKER_STATE] = 1'b1;
   return m;
 endfunction
 
-function automatic core_pkg::alloc_state_t alloc_state_mask(input int b);
-  core_pkg::alloc_state_t m;
+function automatic core_pkg::alloc_prio_t alloc_state_mask(input int b);
+  core_pkg::alloc_prio_t m;
   m = '0;
   m[b] = 1'b1;
   return m;
@@ -902,8 +903,8 @@ event        pu_done;
 `define PRIO_UPSET_PACKER(N, Q) \
   always @(negedge Q.clk) \
     if (pu_go == (N)) begin \
-      Q.state_own <= Q.state_own ^ packer_state_mask(pu_bit); \
-      Q.read_own <= Q.read_own ^ packer_read_mask(pu_bit); \
+      Q.prio_own <= Q.prio_own ^ packer_state_mask(pu_bit); \
+      Q.pread_own <= Q.pread_own ^ packer_read_mask(pu_bit); \
       pu_go = -1; \
       ->pu_done; \
     end
@@ -911,7 +912,7 @@ event        pu_done;
 `define PRIO_UPSET_ALLOC(N, Q) \
   always @(negedge Q.clk) \
     if (pu_go == (N)) begin \
-      Q.state_q <= Q.state_q ^ alloc_state_mask(pu_bit); \
+      Q.prio_q <= Q.prio_q ^ alloc_state_mask(pu_bit); \
       pu_go = -1; \
       ->pu_done; \
     end
@@ -930,15 +931,23 @@ function automatic bit packer_copies_agree();
   return u_dut.u_packer.u_copy0.state_own == u_dut.u_packer.u_copy1.state_own &&
          u_dut.u_packer.u_copy1.state_own == u_dut.u_packer.u_copy2.state_own &&
          u_dut.u_packer.u_copy0.read_own == u_dut.u_packer.u_copy1.read_own &&
-         u_dut.u_packer.u_copy1.read_own == u_dut.u_packer.u_copy2.read_own;
+         u_dut.u_packer.u_copy1.read_own == u_dut.u_packer.u_copy2.read_own &&
+         u_dut.u_packer.u_copy0.prio_own == u_dut.u_packer.u_copy1.prio_own &&
+         u_dut.u_packer.u_copy1.prio_own == u_dut.u_packer.u_copy2.prio_own &&
+         u_dut.u_packer.u_copy0.pread_own == u_dut.u_packer.u_copy1.pread_own &&
+         u_dut.u_packer.u_copy1.pread_own == u_dut.u_packer.u_copy2.pread_own;
 endfunction
 
 function automatic bit alloc_copies_agree(input int l);
   if (l == 0)
     return u_dut.g_link[0].u_req_core.u_alloc.u_copy0.state_q == u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q &&
-           u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q == u_dut.g_link[0].u_req_core.u_alloc.u_copy2.state_q;
+           u_dut.g_link[0].u_req_core.u_alloc.u_copy1.state_q == u_dut.g_link[0].u_req_core.u_alloc.u_copy2.state_q &&
+           u_dut.g_link[0].u_req_core.u_alloc.u_copy0.prio_q == u_dut.g_link[0].u_req_core.u_alloc.u_copy1.prio_q &&
+           u_dut.g_link[0].u_req_core.u_alloc.u_copy1.prio_q == u_dut.g_link[0].u_req_core.u_alloc.u_copy2.prio_q;
   return u_dut.g_link[1].u_req_core.u_alloc.u_copy0.state_q == u_dut.g_link[1].u_req_core.u_alloc.u_copy1.state_q &&
-         u_dut.g_link[1].u_req_core.u_alloc.u_copy1.state_q == u_dut.g_link[1].u_req_core.u_alloc.u_copy2.state_q;
+         u_dut.g_link[1].u_req_core.u_alloc.u_copy1.state_q == u_dut.g_link[1].u_req_core.u_alloc.u_copy2.state_q &&
+         u_dut.g_link[1].u_req_core.u_alloc.u_copy0.prio_q == u_dut.g_link[1].u_req_core.u_alloc.u_copy1.prio_q &&
+         u_dut.g_link[1].u_req_core.u_alloc.u_copy1.prio_q == u_dut.g_link[1].u_req_core.u_alloc.u_copy2.prio_q;
 endfunction
 `endif
 

@@ -433,13 +433,7 @@ logic [UP_MASK_W-1:0] copy_expect;
       ->upset_done; \
     end
 
-// Without the priority class the priority fields of the packer and the allocators, the lowest bits of their
-// state, are held at zero and left out of the compare, so their upsets pick a bit above them.
-`ifdef TB_PRIORITY
 localparam int PACKER_STATE_SKIP = 0;
-`else
-localparam int PACKER_STATE_SKIP = packer_pkg::PRIO_STATE_W;
-`endif
 
 `define UPSET_PACKER_STATE(N, Q) \
   always @(negedge Q.clk) \
@@ -451,11 +445,7 @@ localparam int PACKER_STATE_SKIP = packer_pkg::PRIO_STATE_W;
       ->upset_done; \
     end
 
-`ifdef TB_PRIORITY
 localparam int ALLOC_STATE_SKIP = 0;
-`else
-localparam int ALLOC_STATE_SKIP = core_pkg::PRIO_STATE_BITS;
-`endif
 
 `define UPSET_ALLOC_STATE(N, Q) \
   always @(negedge Q.clk) \
