@@ -24,7 +24,7 @@
 `define P_PACKER_CHARGE    u_dut.u_packer.state_v.charge
 `define P_PACKER_PENDING   u_dut.u_packer.state_v.pending
 `define P_PACKER_UNCREDITED u_dut.u_packer.u_copy0.uncredited
-`define P_PACKER_PRIO_PENDING u_dut.u_packer.state_v.prio_pending
+`define P_PACKER_PRIO_PENDING u_dut.u_packer.prio_state_v.prio_pending
 `define P_ALLOC_BUSY(l)    u_dut.g_link[l].u_req_core.out.events[core_pkg::EV_BUSY]
 `define P_ALLOC_WAIT_LEFT(l) u_dut.g_link[l].u_req_core.state.wait_left
 // Icarus 13 cannot force a variable that a port drives, so the upset cases are Verilator only.
