@@ -66,6 +66,7 @@ Targets run outside CI:
 | `make -f mk/core.mk -k -j3 core-timing-seeds`, `make -f mk/tcam.mk tcam-tracker-timing` | request core and tag tracker out of context on the device's domain checkerboard (static placer with the domain regions, `flow/domain_legalise.py`, then the domain check with its self-test), seeds 1 to 3 side by side; `CORE_PLACER=heap` and `TCAM_PLACER=heap` place with HeAP |
 | `make -f mk/core.mk core-timing-alloc` | the triplicated allocator alone out of context, without domains |
 | `make -f mk/core.mk -k core-timing-seeds-unzoned`, `make -f mk/tcam.mk tcam-tracker-timing-unzoned`, `make -f mk/packer.mk packer-timing` | the request core, the tag tracker and the packer out of context without domains, seeds 1 to 3, the reference for changes to them |
+| `make tb-priority` | top-level testbench built with `PRIORITY_CLASS` = 1 and the priority tests of `tests/cases/tb_priority.list` (in CI); `make -f mk/tb.mk tb-priority-plant` runs the planted faults of the class, `make -f mk/packer.mk packer-selftest-prio` those of the packer suite, `make synth PRIORITY_CLASS=1` synthesizes with the class |
 | `make boundary-check` | combinational paths into the copies of a triplicated unit from another unit (`flow/boundary_check.py`, in CI against `tests/cases/boundary/known_violations.list`; `BOUNDARY_KNOWN=` checks without the list) |
 
 ## Layout
