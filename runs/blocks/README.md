@@ -334,4 +334,8 @@ domains: small unit u_regport held to corner (1, 3), 1 I/O cells reached at 126,
 The placed estimates of the receive clocks rose from 62.81 / 64.52 MHz (seed 4 above) to 119.16 / 121.21 MHz and
 core_clk from 46.01 to 57.67 MHz (seed 1), while tcam_clk fell from 73.69 to 65.78 MHz. Seeds 1 to 4
 (`make pnr PNR_METHOD=spread`, netlist of 6d6975d) route more slowly than the seeds above, on a machine that also
-ran a CI dry run: about 160,000 arcs were left after 1,100 s against 88,200 at 1,200 s on seed 4.
+ran two CI dry runs: about 160,000 arcs were left after 1,100 s against 88,200 at 1,200 s on seed 4. When this
+work stopped they had 71,788, 66,213, 52,125 and 51,520 arcs left after 5,524, 5,394, 5,401 and 5,546 s of
+routing (seeds 1 to 4), where the seeds without the corner rule had routed in 5,067 to 7,049 s, so no clock figure
+of this variant exists. Gathering the small units' copies at the big units' corners adds their voter nets to the
+busiest tiles of the die, which is the likely cause, and was not examined further.
