@@ -143,7 +143,7 @@ PNR_BLOCK_INPUT = $(if $(filter checker,$(KT_DOMAIN_LAYOUT))$(filter unzoned,$(P
 
 $(PNR_DIR)/inputs.sha: $(PNR_NETLIST) $(PNR_BLOCK_INPUT) FORCE
 	@mkdir -p $(@D)
-	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(KT_DOMAIN_LAYOUT) $(KT_PLACER_REGIONS) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT) $(KT_ANNEAL_OPTIONS) / $(KT_REFINE_OPTIONS) anchors $(KT_ANCHOR_PAIRS)"; sha256sum $(PNR_NETLIST) \
+	@(nextpnr-ecp5 --version 2>&1; echo "$(PNR_RUN) $(PNR_METHOD) $(KT_DOMAIN_LAYOUT) $(KT_PLACER_REGIONS) $(PNR_ROUTER) lattice $(KT_DOMAIN_LATTICE) $(KT_DOMAIN_LATTICE_TILES) refine $(KT_REFINE_UNIT) $(KT_ANNEAL_OPTIONS) / $(KT_REFINE_OPTIONS) anchors $(KT_ANCHOR_PAIRS) small corners $(KT_SMALL_CORNERS)"; sha256sum $(PNR_NETLIST) \
 	  $(LPF) flow/zones.py flow/preplace.py flow/zone_repair.py flow/domains.py flow/domain_legalise.py \
 	  flow/domain_refine.py flow/domain_refine.cpp flow/domain_anneal.py flow/placement_load.py flow/block_anchor.py \
 	  $(PNR_PLACEMENT) \

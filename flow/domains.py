@@ -479,7 +479,7 @@ def cell_domains(ctx, layout=None):
             if unit not in placement:
                 raise RuntimeError(f"domains: the block table places no copy of {unit}")
             wanted[name] = layout.block_code(placement[unit][wanted[name]])
-        if os.environ.get("KT_SMALL_CORNERS", "1") == "1":
+        if os.environ.get("KT_SMALL_CORNERS", "0") == "1":
             corners = small_unit_corners(ctx, layout, wanted, big)
             for name, want in list(wanted.items()):
                 if name in big or want >= 3:
@@ -493,7 +493,7 @@ def cell_domains(ctx, layout=None):
     return wanted, added
 
 
-# SMALL UNITS ON A CORNER
+# SMALL UNITS ON A CORNER (KT_SMALL_CORNERS=1)
 # The copies of a small triplicated unit would otherwise lie anywhere in their domain, whose four blocks can be the
 # whole die apart, and its voted loop then crosses the die. Each small unit's copies are held to the three blocks of
 # one interior block corner, the corner nearest the I/O cells that its logic reaches. Only I/O cells count, because

@@ -321,7 +321,7 @@ tcam_clk path of seed 4 is the splitter's voted write pointer, spread the same w
 ## Small units on a corner
 
 The next run holds each small triplicated unit's copies to the three blocks of one interior corner
-(`flow/domains.py`, 5230160): the corner nearest the I/O cells its logic reaches within six nets, or for a unit
+(`KT_SMALL_CORNERS=1`, `flow/domains.py`; off by default, so that `make pnr` repeats the routed seeds above): the corner nearest the I/O cells its logic reaches within six nets, or for a unit
 that reaches none, that of a unit of its own link. Link A's units take the packer's corner (2, 1), link B's
 allocator B's corner (2, 3) and the register port the tracker's corner (1, 3):
 
@@ -333,7 +333,7 @@ domains: small unit u_regport held to corner (1, 3), 1 I/O cells reached at 126,
 
 The placed estimates of the receive clocks rose from 62.81 / 64.52 MHz (seed 4 above) to 119.16 / 121.21 MHz and
 core_clk from 46.01 to 57.67 MHz (seed 1), while tcam_clk fell from 73.69 to 65.78 MHz. Seeds 1 to 4
-(`make pnr PNR_METHOD=spread`, netlist of 6d6975d) route more slowly than the seeds above, on a machine that also
+(`make pnr KT_SMALL_CORNERS=1`, netlist of 6d6975d) route more slowly than the seeds above, on a machine that also
 ran two CI dry runs: about 160,000 arcs were left after 1,100 s against 88,200 at 1,200 s on seed 4. When this
 work stopped they had 71,788, 66,213, 52,125 and 51,520 arcs left after 5,524, 5,394, 5,401 and 5,546 s of
 routing (seeds 1 to 4), where the seeds without the corner rule had routed in 5,067 to 7,049 s, so no clock figure
