@@ -150,7 +150,7 @@ was not repeated.
   triplicated units, whose copies could lie anywhere in their domain's four blocks (receive state machine up to
   17.88 ns against 8 ns), the cells of no copy that the copies packed round them draw apart (register port lookup,
   splitter pointer), and the voted loops of the allocators that cross the diagonal of their corner (13.25 to
-  14.90 ns against 13.33). Holding the small units to one corner each raised the receive clocks' placed estimate
+  14.90 ns against 13.33). Holding the small units to one corner each (`KT_SMALL_CORNERS=1`) raised the receive clocks' placed estimate
   from about 63 to about 120 MHz, but its four seeds route more slowly and still had 51,520 to 71,788 arcs
   left after about 5,500 s when this work stopped. No step after the
   static placer weighs timing. On the earlier checkerboard the netlist of e82b3af reached at best core_clk 58.61
