@@ -133,7 +133,7 @@ export KT_ANNEAL_OPTIONS ?= $(ANNEAL_OPTIONS_$(PNR_METHOD))
 export KT_REFINE_OPTIONS ?= $(REFINE_OPTIONS_$(PNR_METHOD))
 PNR_CHECK    := $(if $(filter repair preplace,$(PNR_METHOD)),flow/zone_check.py,flow/domain_check.py)
 
-.PHONY: pnr pnr-seeds hold-selftest pnr-watch-selftest domain-fill refine-selftest FORCE
+.PHONY: pnr pnr-seeds release-rule-selftest hold-selftest pnr-watch-selftest domain-fill refine-selftest FORCE
 
 FORCE:
 
@@ -204,9 +204,12 @@ $(BLOCK_TABLE): $(PNR_NETLIST)
 	@$(MAKE) --no-print-directory domain-fill KT_DOMAIN_LAYOUT=blocks
 	@test -s $@ && touch $@
 
-# Every report runs before the verdict, so a failed run still leaves its zone check, picture and paths
+# Every report runs before the verdict, so a failed run still leaves its zone check, picture and paths. The verdict
+# file names each check with its result and the routed design it judged, and the seed table reads it.
+PNR_CHECKS := zone-check placement-png voted-paths cdc-routed clock-paths-core_clk clock-paths-tcam_clk output-skew \
+              timing nextpnr-exit
 pnr: $(PNR_DIR)/routed.json
-	@failed=""; \
+	@rm -f $(PNR_DIR)/verdict.txt; failed=""; \
 	python3 $(PNR_CHECK) $< --self-test > $(PNR_DIR)/zone_check.txt || failed="$$failed zone-check"; \
 	tail -16 $(PNR_DIR)/zone_check.txt; \
 	python3 flow/placement_png.py $< $(PNR_DIR)/placement.png || failed="$$failed placement-png"; \
@@ -217,10 +220,14 @@ pnr: $(PNR_DIR)/routed.json
 	python3 flow/output_skew.py $(PNR_DIR) > $(PNR_DIR)/output_skew.txt || failed="$$failed output-skew"; \
 	tail -6 $(PNR_DIR)/output_skew.txt; \
 	python3 flow/timing_summary.py $(PNR_DIR) --worst 5 --require-met || failed="$$failed timing"; \
-	test "$$(cat $(PNR_DIR)/nextpnr.status)" = 0 || failed="$$failed nextpnr-exit-$$(cat $(PNR_DIR)/nextpnr.status)"; \
-	test -z "$$failed" || (echo "pnr SEED=$(SEED) failed:$$failed"; exit 1)
+	test "$$(cat $(PNR_DIR)/nextpnr.status)" = 0 || failed="$$failed nextpnr-exit"; \
+	for check in $(PNR_CHECKS); do case " $$failed " in *" $$check "*) echo "$$check fail";; *) echo "$$check pass";; \
+	  esac; done > $(PNR_DIR)/verdict.txt; \
+	echo "routed $$(sha256sum < $< | cut -d' ' -f1)" >> $(PNR_DIR)/verdict.txt; \
+	test -z "$$failed" || (echo "pnr SEED=$(SEED) failed:$$failed (nextpnr exit $$(cat $(PNR_DIR)/nextpnr.status))"; exit 1)
 
-# Seeds side by side; the release needs the committed seed and one other to pass
+# Seeds side by side; the release needs the committed seed and one other to pass every check of make pnr, which
+# the table reads from each seed's verdict file rather than from the exit status dropped here
 pnr-seeds:
 	-$(MAKE) -k -j$(words $(PNR_SEEDS)) $(addprefix pnr-seed-,$(PNR_SEEDS))
 	python3 flow/timing_summary.py --seeds $(foreach s,$(PNR_SEEDS),$(PNR_BASE)/seed$(s)) \
@@ -253,6 +260,37 @@ hold-selftest: tests/cases/hold/hold_case.sv tests/cases/hold/hold_case.lpf flow
 	  && grep -q '^hold violations reported: 0$$' $(HOLD_CASE)/no_hold.out \
 	  || (cat $(HOLD_CASE)/no_hold.out; echo "hold self-test: a complete log without hold lines was not read as 0"; exit 1)
 	@echo "hold self-test: violation reported, 2 damaged logs refused, a log without hold lines counts 0"
+
+# RELEASE RULE SELF-TEST
+# A small case that meets its clock is routed once and copied into seeds with hand-written verdicts. A seed with
+# every check passed counts; one whose routed crossing check failed, one without a verdict and one whose verdict
+# judged another routed design must each keep the release rule from being met.
+RELEASE_CASE := $(BUILD)/release_rule
+release-rule-selftest: tests/cases/release_rule/pass_case.sv tests/cases/release_rule/pass_case.lpf \
+                       flow/timing_summary.py
+	@rm -rf $(RELEASE_CASE); mkdir -p $(RELEASE_CASE)/run
+	yosys -q -p "read_slang tests/cases/release_rule/pass_case.sv --top pass_case; \
+	  synth_ecp5 -top pass_case -json $(RELEASE_CASE)/pass_case.json" > /dev/null
+	nextpnr-ecp5 $(PNR_DEVICE) --json $(RELEASE_CASE)/pass_case.json --lpf tests/cases/release_rule/pass_case.lpf \
+	  --seed 1 --write $(RELEASE_CASE)/run/routed.json --report $(RELEASE_CASE)/run/report.json \
+	  > $(RELEASE_CASE)/run/nextpnr.log 2>&1; echo $$? > $(RELEASE_CASE)/run/nextpnr.status
+	@test "$$(cat $(RELEASE_CASE)/run/nextpnr.status)" = 0 || (echo "release rule self-test: the case failed to route"; exit 1)
+	@echo "domain check: 0 cells outside their domain" > $(RELEASE_CASE)/run/zone_check.txt
+	@cd $(RELEASE_CASE); routed=$$(sha256sum < run/routed.json | cut -d' ' -f1); \
+	  for seed in seed1 seed2 cdc_fail no_verdict stale; do cp -r run $$seed; done; \
+	  for seed in seed1 seed2 stale; do for check in $(PNR_CHECKS); do echo "$$check pass"; done > $$seed/verdict.txt; done; \
+	  for check in $(PNR_CHECKS); do test $$check = cdc-routed && echo "$$check fail" || echo "$$check pass"; \
+	    done > cdc_fail/verdict.txt; \
+	  for seed in seed1 seed2 cdc_fail; do echo "routed $$routed" >> $$seed/verdict.txt; done; \
+	  echo "routed $$(echo other | sha256sum | cut -d' ' -f1)" >> stale/verdict.txt
+	python3 flow/timing_summary.py --seeds $(RELEASE_CASE)/seed1 $(RELEASE_CASE)/seed2 > $(RELEASE_CASE)/good.out \
+	  || (cat $(RELEASE_CASE)/good.out; echo "release rule self-test: two passing seeds were refused"; exit 1)
+	@for pair in "seed1 cdc_fail" "cdc_fail seed1 seed2" "seed1 no_verdict" "seed1 stale"; do \
+	  python3 flow/timing_summary.py --seeds $$(for seed in $$pair; do echo $(RELEASE_CASE)/$$seed; done) \
+	    > $(RELEASE_CASE)/bad.out; \
+	  test $$? = 1 && grep -q 'release rule .*: NOT met' $(RELEASE_CASE)/bad.out \
+	    || (cat $(RELEASE_CASE)/bad.out; echo "release rule self-test: seeds $$pair were accepted"; exit 1); done
+	@echo "release rule self-test: passing seeds accepted; a failed crossing check, a missing verdict and a stale one refused"
 
 # DOMAIN REFINEMENT SELF-TEST
 # The case is placed on the domains, refined and routed, and must pass the domain check, whose self-test must catch a
@@ -390,7 +428,7 @@ CI_CHECKS ?= model-test,tb-short \
   core-test-ci \
   link-test,regport-test \
   mutants \
-  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,output-selftest,pnr-watch-selftest,boundary-selftest \
+  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,output-selftest,pnr-watch-selftest,boundary-selftest \
   refine-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)

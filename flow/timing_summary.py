@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -14,6 +15,11 @@ CRITICAL = re.compile(r"^Info: Critical path report for clock '([^']+)'")
 HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations \(showing \d+ worst paths\):$")
 HOLD_PATH = re.compile(r"^(?:Info|ERROR|Warning): Hold/min time violation for (?:path '([^']+)' -> '([^']+)'|"
                        r"clock '([^']+)')")
+
+
+# Every check that make pnr runs on a seed, as named in its verdict file
+PNR_CHECKS = ("zone-check", "placement-png", "voted-paths", "cdc-routed", "clock-paths-core_clk",
+              "clock-paths-tcam_clk", "output-skew", "timing", "nextpnr-exit")
 
 
 class Incomplete(Exception):
@@ -139,8 +145,33 @@ def summarize(run_dir, worst=0):
     return lines, clocks, setup_misses, hold_total
 
 
+def read_verdict(run_dir):
+    """Failed checks of the seed's make pnr verdict; raises Incomplete unless it covers this routed design."""
+    verdict_file = run_dir / "verdict.txt"
+    if not verdict_file.is_file():
+        raise Incomplete("no verdict of make pnr")
+    results = {}
+    routed = None
+    for line in verdict_file.read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "routed":
+            routed = fields[1]
+        elif len(fields) == 2 and fields[0] in PNR_CHECKS and fields[1] in ("pass", "fail"):
+            if fields[0] in results:
+                raise Incomplete(f"verdict names {fields[0]} twice")
+            results[fields[0]] = fields[1]
+        else:
+            raise Incomplete(f"unparsed verdict line: {line}")
+    missing = [name for name in PNR_CHECKS if name not in results]
+    if missing:
+        raise Incomplete("verdict lacks " + ", ".join(missing))
+    if routed != hashlib.sha256((run_dir / "routed.json").read_bytes()).hexdigest():
+        raise Incomplete("verdict is of another routed design")
+    return [name for name in PNR_CHECKS if results[name] != "pass"]
+
+
 def seed_table(run_dirs):
-    """One table of several seeds; passes when the first run and at least one other meet every check."""
+    """One table of several seeds; passes when the first run and at least one other pass every check of make pnr."""
     columns = []
     for run_dir in run_dirs:
         entry = {"name": run_dir.name, "clocks": {}, "state": "no run"}
@@ -151,8 +182,11 @@ def seed_table(run_dirs):
             entry.update(clocks=clocks, misses=misses, holds=holds)
             zone = zone_file.read_text().strip().splitlines()[-1] if zone_file.is_file() else "zone check not run"
             status = status_file.read_text().strip() if status_file.is_file() else "?"
-            passed = misses == 0 and holds == 0 and status == "0" and zone.startswith("zone check: 0 misplaced cells, 0")
-            entry.update(zone=zone, status=status, state="pass" if passed else "fail")
+            entry.update(zone=zone, status=status)
+            failed = read_verdict(run_dir)
+            entry["checks"] = "failed: " + " ".join(failed) if failed else "all pass"
+            passed = not failed and misses == 0 and holds == 0 and status == "0"
+            entry["state"] = "pass" if passed else "fail"
         except (OSError, ValueError, KeyError, TypeError, Incomplete) as error:
             entry["state"] = f"incomplete ({error})"
         columns.append(entry)
@@ -166,12 +200,12 @@ def seed_table(run_dirs):
             cells.append(f"{figures[0]:.2f} of {figures[1]:.2f}{'' if figures[2] else ' FAIL'}" if figures else "")
         lines.append(f"| {clock} | " + " | ".join(cells) + " |")
     for label, key in (("hold violations", "holds"), ("setup misses", "misses"), ("nextpnr exit status", "status"),
-                       ("zone check", "zone"), ("verdict", "state")):
+                       ("zone check", "zone"), ("checks of make pnr", "checks"), ("verdict", "state")):
         lines.append(f"| {label} | " + " | ".join(str(entry.get(key, "")) for entry in columns) + " |")
     passed = [entry["state"] == "pass" for entry in columns]
     release = bool(passed) and passed[0] and any(passed[1:])
     lines.append("")
-    lines.append(f"release rule (first seed and one other pass): {'met' if release else 'NOT met'}")
+    lines.append(f"release rule (first seed and one other pass every check): {'met' if release else 'NOT met'}")
     return lines, release
 
 
