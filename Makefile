@@ -428,7 +428,7 @@ CI_CHECKS ?= model-test,tb-short \
   core-test-ci \
   link-test,regport-test \
   mutants \
-  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,output-selftest,pnr-watch-selftest,boundary-selftest \
+  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,tb-runner-selftest,output-selftest,pnr-watch-selftest,boundary-selftest \
   refine-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)

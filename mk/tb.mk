@@ -40,7 +40,7 @@ VL_JOBS  ?= 0
 VL_FLAGS := --binary --timing -j $(VL_JOBS) --timescale 1ns/1ps -Itb -Imodel/cpp -Wno-fatal -Wno-lint -Wno-style \
             -Wno-ZERODLY -Wno-MULTIDRIVEN --top-module tb_top -CFLAGS -O1
 
-.PHONY: tb-build tb-loop tb-run tb-short tb-full tb-icarus tb-netlist tb-coverage tb-coverage-case tb-selftest tb-plant \
+.PHONY: tb-build tb-loop tb-run tb-short tb-full tb-icarus tb-netlist tb-coverage tb-coverage-case tb-selftest tb-runner-selftest tb-plant \
         tb-prio-build tb-prio-run tb-priority tb-priority-plant
 
 # The main Makefile includes mk/cppmodel.mk, which has the library's own rule. Here the library is made again
@@ -243,6 +243,26 @@ tb-plant:
 	echo $(TEST) > $(PLANT_OUT)/list
 	python3 tb/run_tests.py --list $(PLANT_OUT)/list --logs $(PLANT_OUT)/logs --jobs 1 --seed $(SEED) \
 	  --timeout 3600 --expect-fail --plusarg +timeout_us=5000 -- $(PLANT_OUT)/tb/vtop/tb_top
+
+# SELF-TEST OF THE KNOWN-MISS RULE
+# A listed test that fails only its named check is a miss; one that also fails another check, or does not close
+# its run, must fail the runner.
+RUNNER_CASES := tests/cases/runner
+tb-runner-selftest: tb/run_tests.py $(RUNNER_CASES)/fake_test.py $(RUNNER_CASES)/known_misses.list
+	@mkdir -p $(TB_OUT)/runner
+	@echo named_only > $(TB_OUT)/runner/named.list
+	@grep '^named_only ' $(RUNNER_CASES)/known_misses.list > $(TB_OUT)/runner/named_misses.list
+	python3 tb/run_tests.py --list $(TB_OUT)/runner/named.list --logs $(TB_OUT)/runner --jobs 1 \
+	  --known-misses $(TB_OUT)/runner/named_misses.list -- $(RUNNER_CASES)/fake_test.py > $(TB_OUT)/runner/named.out \
+	  && grep -q '^MISS named_only' $(TB_OUT)/runner/named.out \
+	  || (cat $(TB_OUT)/runner/named.out; echo "runner self-test: the named failure alone was not a miss"; exit 1)
+	@printf 'named_only\nother_failure\nno_close\n' > $(TB_OUT)/runner/all.list
+	status=0; python3 tb/run_tests.py --list $(TB_OUT)/runner/all.list --logs $(TB_OUT)/runner --jobs 1 \
+	  --known-misses $(RUNNER_CASES)/known_misses.list -- $(RUNNER_CASES)/fake_test.py > $(TB_OUT)/runner/all.out \
+	  || status=$$?; test $$status = 1 && grep -q '^MISS named_only' $(TB_OUT)/runner/all.out \
+	  && grep -q '^FAIL other_failure' $(TB_OUT)/runner/all.out && grep -q '^FAIL no_close' $(TB_OUT)/runner/all.out \
+	  || (cat $(TB_OUT)/runner/all.out; echo "runner self-test: a listed test with another failure was excused"; exit 1)
+	@echo "runner self-test: named failure excused, another failure and an unclosed run each fail the runner"
 
 # SELF-TEST OF THE CHECKS
 # Every run of this list plants a fault and must fail.

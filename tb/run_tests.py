@@ -9,6 +9,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 FINAL = re.compile(r"^(\d+) passed, (\d+) failed$")
+CHECKS = re.compile(r"^test \S+ seed \d+: (\d+) checks passed, (\d+) failed$")
 
 
 def run_one(args, entry, seed):
@@ -33,7 +34,23 @@ def run_one(args, entry, seed):
     # A test passes only with exit code 0 and its own closing line saying so.
     if code == 0 and finals and finals[-1].group(2) == "0" and finals[-1].group(1) != "0":
         passed = True
-    fails = [l for l in lines if "FAIL" in l][:3]
+    all_fails = [l for l in lines if "FAIL" in l]
+    fails = all_fails[:3]
+    if args.known and name in args.known and not passed:
+        # A known miss excuses only the failures that it names: the run must close normally, and every failed
+        # check of it must be a named one.
+        counts = [m for m in (CHECKS.match(l.strip()) for l in lines) if m]
+        failed_count = int(counts[-1].group(2)) if counts else -1
+        other = [l for l in all_fails if not any(p.search(l) for p, _ in args.known[name])]
+        named = len(all_fails) - len(other)
+        if code == "timeout" or not finals or not counts:
+            fails = [f"run did not close normally (exit {code}), so the known miss does not excuse it"] + fails
+        elif other or named == 0:
+            fails = ["failures other than the known miss:"] + (other or ["none of the failures is the named one"])
+        elif named != failed_count:
+            fails = [f"{failed_count} checks failed but {named} failure lines were printed"]
+        else:
+            return tag, seed, "miss", code, wall, log, fails[:1]
     if args.expect_fail:
         # A planted fault must be caught: the run fails cleanly, with its closing line and a FAIL message.
         passed = code not in (0, "timeout") and bool(finals) and finals[-1].group(2) != "0" and bool(fails)
@@ -66,8 +83,10 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # Known misses: a listed test that fails does not fail the run, and one that passes does, so the list
-    # cannot go stale. A missing or malformed list file fails the run.
+    # Known misses: a listed test whose only failed checks are the one named does not fail the run, any other
+    # failure of it does, and so does a pass, so the list cannot go stale. A missing or malformed list file fails
+    # the run. Each line holds the test name, a regular expression of the failure line it excuses, and the
+    # reason, separated by " | "; a test can have several lines.
     known = {}
     if args.known_misses:
         try:
@@ -76,12 +95,17 @@ def main():
                     line = line.strip()
                     if not line or line.startswith("#"):
                         continue
-                    fields = line.split(None, 1)
-                    if len(fields) < 2:
-                        print(f"{args.known_misses}:{number}: no reason given for {fields[0]}")
+                    fields = [field.strip() for field in line.split(" | ", 2)]
+                    if len(fields) < 3 or not all(fields):
+                        print(f"{args.known_misses}:{number}: a line needs a name, the failure it excuses and a reason")
                         print("0 passed, 1 failed")
                         return 1
-                    known[fields[0]] = fields[1]
+                    try:
+                        known.setdefault(fields[0], []).append((re.compile(fields[1]), fields[2]))
+                    except re.error as err:
+                        print(f"{args.known_misses}:{number}: bad failure pattern: {err}")
+                        print("0 passed, 1 failed")
+                        return 1
         except OSError as err:
             print(f"known-miss list unreadable: {err}")
             print("0 passed, 1 failed")
@@ -93,6 +117,7 @@ def main():
                 print("0 passed, 1 failed")
                 return 1
 
+    args.known = known
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda t: run_one(args, t, args.seed), tests))
 
@@ -101,13 +126,13 @@ def main():
     misses = []
     for (name, seed, passed, code, wall, log, fails), entry in zip(results, tests):
         base = entry[0]
-        if base in known and not passed:
+        if passed == "miss":
             verdict = "MISS"
             misses.append(base)
-        elif base in known:
+        elif base in known and passed:
             verdict = "FAIL"
             n_fail += 1
-            fails = [f"passes but is listed as a known miss ({known[base]})"]
+            fails = [f"passes but is listed as a known miss ({known[base][0][1]})"]
         elif passed:
             verdict = "PASS"
             n_pass += 1
@@ -120,7 +145,7 @@ def main():
     print(f"{n_pass} passed, {n_fail} failed")
     if misses:
         print(f"{len(misses)} known miss{'es' if len(misses) > 1 else ''}: " + ", ".join(
-            f"{m} ({known[m]})" for m in misses))
+            f"{m} ({'; '.join(reason for _, reason in known[m])})" for m in misses))
     return 0 if n_fail == 0 else 1
 
 

@@ -1079,6 +1079,7 @@ endtask
 task automatic test_burst_at_limit();
   longint busy0;
   int c;
+  real t0;
   need_probes("burst at the admission limit");
   need_model("burst at the admission limit");
   fault_setup();
@@ -1105,7 +1106,17 @@ task automatic test_burst_at_limit();
       #(rnd_range(60.0, 160.0));
       if (round == 1 && i == 8) release `F_TX_ECLK(0);
     end
-    wait_quiet(20.0);
+    if (round == 0) begin
+      wait_quiet(20.0);
+    end else begin
+      // Link A's results that drain during the stop are dropped, so its check is kept apart from link B's
+      t0 = now_ns();
+      while (kt_count(h, -1, KT_CNT_OUTSTANDING) > 0 && now_ns() - t0 < 20000.0) #100;
+      check(kt_count(h, 1, KT_CNT_OUTSTANDING) == 0, "burst round 1: every link B request answered within 20 us");
+      check(kt_count(h, 0, KT_CNT_OUTSTANDING) == 0,
+            $sformatf("burst round 1: every link A request answered within 20 us (%0d unanswered)",
+                      kt_count(h, 0, KT_CNT_OUTSTANDING)));
+    end
     if (round == 1) begin
       #3000;
       kt_link_event(h, 0, KT_EV_TX_UP);
