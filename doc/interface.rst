@@ -93,9 +93,8 @@ time.
   ends with 0, so the frame pair's 0-to-1 transition marks the word boundary.
 - During idle words every data pair carries ``1010`` (receive word ``0xAAAAAAAA``, transmit word ``0xAAAAA``).
   The receiver trains its delay lines on this pattern, and only on runs of at least three idle words, so the
-  sender must send idle words whenever it has no packet. A link that carries packets with gaps of fewer than three
-  idle words cannot relock. A receiver that has not locked within 2\ :sup:`17` core cycles (1.75 ms) is reset
-  and starts its training again.
+  sender must send idle words whenever it has no packet. Without such runs, locking is not guaranteed. A receiver
+  that has not locked within 2\ :sup:`17` core cycles (1.75 ms) is reset and starts its training again.
 - A packet is a run of words that begins with a ``1110`` word and continues with ``1100`` words. It ends at the
   next idle or first word. The last word of a request packet is its CRC word.
 
@@ -155,8 +154,10 @@ second header word and then its data and mask segments. A link control packet ha
      - 2
 
 The receiver computes the length from the header word. A packet whose CRC fails, whose length differs from that
-value, or which does not fit in the receiver's packet FIFO is dropped and counted. A dropped packet takes no key
-store slot and gets no result. Its credit comes back through the next link control packet.
+value, or which does not fit in the receiver's packet FIFO is dropped and counted. A packet with both a bad CRC and
+a wrong length counts once, in ``CRC_ERRORS``. A packet longer than its header gives counts as a length mismatch in
+``FRAMING_ERRORS`` bits 15:0, however long it is. A dropped packet takes no key store slot and gets no result. Its
+credit comes back through the next link control packet.
 
 Table write
 ~~~~~~~~~~~
@@ -356,7 +357,8 @@ its lane status is OK or TCAM_ERROR, and zero otherwise.
      - 1
 
 A write acknowledgement has status OK or LANE_ERROR and ``nseg_minus1`` = 0. A refused or flushed table write is
-answered with type 1, the status and the write's own segment count field, without fields.
+answered with type 1, the status and the write's own segment count field, without fields. A packet of type 3 is
+answered as a search result (type 0) with status BAD_REQUEST and its own segment count field.
 
 A RELEASED result always has type 0 and ``nseg_minus1`` = 0, whatever the request was, because the device no longer
 knows it. It comes from the device's sweep, which releases a context that a request has held for over a whole
@@ -484,8 +486,15 @@ The device treats the responses as follows:
 - The device expects every valid lane in order. Before it accepts a beat, it gives TIMEOUT to every lane that
   should have come earlier, including earlier lanes of the same command.
 - A beat for a lane that is already complete or timed out (late or duplicate) is discarded and counted.
-- A lane that has no beat ``TCAM_TIMEOUT`` cycles after its command's beat 0 gets TIMEOUT, and so do the lanes
-  after it in that command.
+- A lane completes when the device samples its beat within ``TCAM_TIMEOUT`` - 8 cycles after its command's beat 0
+  (32 cycles at ``TCAM_TIMEOUT`` = 40), or in the cycle after the beat of the lane before it in the same command
+  when that lane completed. A first lane sampled later always gets TIMEOUT, a further lane sampled later may, and
+  the lanes after a timed-out lane get TIMEOUT too. ``TCAM_TIMEOUT`` is therefore at least ``TCAM_LATENCY`` + 8.
+- Beats wait for the tracker in a queue of eight. The tracker takes a beat answered in time in one cycle and
+  discards an extra beat (duplicate, late or stray) in three. A beat that finds the queue full is discarded and
+  counted, and its lane times out. At the full rate of four lanes per command, no beat answered in time is lost
+  while extra beats come at most once per two commands (8.3 M/s). A burst of extra beats that raises the bus to
+  one beat per cycle for about fifteen cycles loses beats answered in time.
 
 Example (checked against the reference model's encoder): a search with tag 0x14, lane 0 key
 ``0x0123456789ABCDEF0123`` in database 5 and lane 1 key ``0xFEDCBA9876543210FEDC`` in database 9 gives the beats
@@ -507,7 +516,9 @@ Register port
 
 The register port is an SPI slave in mode 0 (``spi_sclk`` idles low, both sides sample on the rising edge and
 change on the falling edge), with ``spi_sclk`` up to 10 MHz. The device oversamples the port on the 75 MHz core
-clock, so ``spi_sclk`` must stay high and low for at least 45 ns each.
+clock, so ``spi_sclk`` must stay high and low for at least 45 ns each, and ``spi_cs_n`` high for at least 45 ns
+between frames. A frame whose ``spi_cs_n`` falls less than 100 ns after ``rst_n`` rises may be ignored whole,
+because the port is still in reset then.
 
 A frame starts when ``spi_cs_n`` goes low and is 56 bits long:
 
@@ -600,18 +611,22 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - ``RSP_LATE``
      - R
      - 0
-     - TCAM response beats discarded as late or duplicate
+     - TCAM response beats discarded as late or duplicate. A beat is late when its tag less the oldest
+       outstanding tag (the next tag when no command is outstanding), modulo 256, is 128 or more. It is a
+       duplicate when its lane is already complete or timed out.
    * - 0x000A
      - ``LANE_TIMEOUTS``
      - R
      - 0
-     - Lanes completed with TIMEOUT
+     - Lanes that the tag tracker completed with TIMEOUT. The OK half of a pair that takes its other half's
+       TIMEOUT is not counted.
    * - 0x000B
      - ``RSP_DISCARDS``
      - R
      - 0
      - Bits 15:0 response beats discarded because the tracker's beat queue was full. Bits 31:16 beats whose tag
-       belongs to no outstanding command, and tag map entries dropped as uncorrectable.
+       is ahead of every issued command with that difference (see ``RSP_LATE``) below 128, and tag map entries
+       dropped as uncorrectable.
    * - 0x000C
      - ``COMMANDS``
      - R
@@ -697,7 +712,8 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - Bits 28:0 profile entry *p* of link B
 
 Note 1: the reset values of ``HOLD_LIMIT`` and ``ADMIT_LIMIT`` come from the packer model run at the reference
-load: ``HOLD_LIMIT`` = 20 core cycles, ``ADMIT_LIMIT`` = 13 slots. ``HOLD_LIMIT`` values above 124 act as 124.
+load: ``HOLD_LIMIT`` = 20 core cycles, ``ADMIT_LIMIT`` = 13 slots. ``HOLD_LIMIT`` values above 124 are stored as
+written and act as 124.
 
 .. list-table:: RAM numbers *k* (link B adds 8 to link A's number)
    :header-rows: 1
@@ -789,10 +805,15 @@ configuration. A count that stays at zero means that the bitstream does not enab
 Link loss, relock and resets
 ----------------------------
 
-Each link has a 3-bit epoch, visible in ``LINK_STATUS``, that advances by one on every loss of that link. A
-request records the epoch at admission. When link A is lost (lock loss, or ``link_a_enable`` cleared):
+Each link has a 3-bit epoch, visible in ``LINK_STATUS``. It is 0 after the device reset and advances by one only
+when a link that was up is lost. A request records the epoch at admission. When link A is lost (lock loss, or
+``link_a_enable`` cleared):
 
 - link A's receiver is held in reset until it relocks, and packets in flight on the wire are lost,
+- a packet cut by the loss counts once in ``CRC_ERRORS`` or as a length mismatch in ``FRAMING_ERRORS``, or not at
+  all,
+- packets still in link A's packet FIFO are discarded without a result, and their credits come back through the
+  next link control packet,
 - every link A request with no segment sent to the TCAM yet is removed and answered FLUSH without fields,
 - every link A request with some segment sent completes normally, and all its lanes report FLUSH,
 - link A's transmitter keeps running, so these results and the credit words reach processor A,
