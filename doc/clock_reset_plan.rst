@@ -209,8 +209,9 @@ Reset of one domain alone
      - Framing loss, clock-alive failure (no receive clock edge for 1 us), ``link_*_enable`` cleared, or a failed
        training (2^17 core cycles)
      - The receiver loses its alignment, framing and the packet in assembly, and frozen packet FIFO pointers drop
-       every unpublished packet. The core flushes the packets already published, the link's epoch advances, and
-       its requests end with FLUSH. The other link, the TCAM side and this link's transmitter run on.
+       every unpublished packet. The core flushes the packets already published, the link's epoch advances if the
+       link was up, and its requests end with FLUSH. The other link, the TCAM side and this link's transmitter run
+       on.
    * - Transmitter of one link
      - Lock loss of PLL_L or PLL_R, or its divided clock stopping for more than 160 ns with the PLL locked
      - The word being sent, the output buffer and the credit word timers are cleared and the crossing FIFO read

@@ -1996,11 +1996,11 @@ Admission
 
 Admission counts quarter slots. The allocator asks the packer for admission with the request's charge (a lane per
 key and one more per 160-bit pair, 1 to 6) or a write flag, and the packer answers one request per cycle with grant
-or refusal. The charge of the pending set is the sum of its requests' charges, ten per pending table write, plus
-four per command between the packer and the pins (at most 6). A request is admitted if the charge with it included
-is at most 4 x ``ADMIT_LIMIT``. The charge of a request lasts until its last command leaves the pins. A request is
-also refused while the packer holds 16 requests. With the priority class built in, normal requests have a lower
-limit and two entries fewer (see priority searches below).
+or refusal. The charge of the pending set is the sum of its requests' charges (ten per table write), each counted
+until the request's last command leaves the packer, plus four per command between the packer and the pins (at
+most 6), counted until the command's beat 0 leaves them. A request is admitted if the charge with it included is
+at most 4 x ``ADMIT_LIMIT``. A request is also refused while the packer holds 16 requests. With the priority class
+built in, normal requests have a lower limit and two entries fewer (see priority searches below).
 
 A refused request is not answered yet. It stays at the head of its link's admission queue, not admitted, and asks
 again as soon as its previous answer is in, until it is granted or its link's wait budget is spent. Only then does
@@ -2084,16 +2084,20 @@ word, which carries the lanes' valid bits and database numbers, while the keys a
 cycles (110 ns): 15 cycles were measured at the top level before beat 0 left from the FIFO word, that change saves
 five, and the builder's registered read ports add one. The command builder's unit test measures 78 ns to its
 output registers. The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple of
-four cycles and treats values above 124 as 124. With ``ADMIT_LIMIT`` = 13 the bound is 93 + 720 + 53 + 110 = 976 ns
+four cycles, up to the register map's cap. With ``ADMIT_LIMIT`` = 13 the bound is 93 + 720 + 53 + 110 = 976 ns
 for any ``HOLD_LIMIT`` up to 52 cycles. Larger values break the bound (1,003 ns for 53 to 56), and so does
 ``ADMIT_LIMIT`` = 14 (1,036 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
-every command it covers, writes and the command before each write included, takes at most 60 ns of port time per
-slot charged.
+every command that the charge in the packer covers, writes and the command before each write included, takes at
+most 60 ns of port time per slot charged. A write between the packer and the pins counts only four quarter slots,
+yet with the command before it can take 140 ns of the port, 20 ns more than the eight quarter slots of the two. At
+most three of the six commands between the packer and the pins are writes that follow a search, and they leave
+back to back with the commands around them. The request's own command then follows the last command ahead of it
+by 60 ns instead of t_decide + t_build (163 ns), and the 103 ns between the two cover the 3 x 20 ns.
 
-Measured from the request's last word at the receiver pins, the same bound is 168 ns longer (1.14 us), because the
-receiver, the packet FIFO crossing and the parser come before admission, and up to 427 ns more when the request
-waited for admission (below). A test that times keys from the pins must use that figure, or take the admission time
-from a probe.
+Measured from the request's last word at the receiver pins, the bound is 1.27 us, because the receiver, the packet
+FIFO crossing and the parser come before admission (first row of the latency budget table), and up to 427 ns more
+when the request waited for admission (below). A test that times keys from the pins must use that figure, or take
+the admission time from a probe.
 
 The bound rests on the issue rule above. A partly filled command waits for the hold only when it holds every
 pending key, so hold waiting and draining never add up. With a rule that held any command short of four lanes, a
@@ -2219,8 +2223,8 @@ held. At most two priority commands therefore overtake R, at one 60 ns slot each
     93 + max(267, (13 - 3 + 2) x 60) + 53 + 110 = 976 ns,
 
 the same as without the class. A steady priority stream passes R at most twice, because a third priority search
-would need a token back within 75 core cycles of the first. The 3 us in-device bound keeps its 2.90 us (latency
-budgets below). The completions that can queue ahead of R's result on its link are at most 44 one-segment normal
+would need a token back within 75 core cycles of the first. The in-device total of the latency budgets below
+holds as well. The completions that can queue ahead of R's result on its link are at most 44 one-segment normal
 results (fewer while priority searches are pending) and the two priority results that overtake it, 8 words each,
 192 words against the 208 of the queue figure, so the 900 ns queue figure stands.
 
@@ -2251,7 +2255,7 @@ finds the port free, so it leaves t_build after its issue (20 ns more for a writ
 by *a*. Rounds are 53 ns apart, so at most two commands were issued between C and *a*, and with the round's and the
 other priority search's at most four come between C and P, two of them writes after a search:
 93 + 130 + 5 x 60 + 2 x 20 = 563 ns. A C issued after *a* has fewer commands behind it. The priority search thus
-meets the 1 us packer bound too, and its in-device bound is 2.64 us (latency budgets below).
+meets the 1 us packer bound too, and its in-device bound is the priority column of the latency budgets below.
 
 The packer model at the reference load with 1% priority searches (three 20 ms runs, ``runs/packer_model/``) gives a
 priority wait of 321 ns mean and 503 ns worst from admission to beat 0, within the 713 ns bound, and a normal wait
@@ -2282,8 +2286,8 @@ its request (see uncorrectable errors).
 - Before accepting a beat, the tracker writes TIMEOUT for every expected lane before it, in the same command or
   in older ones.
 - A beat behind the expected position (late or duplicate) is discarded and counted.
-- The oldest lane times out ``TCAM_TIMEOUT`` cycles after its command's beat 0, and so does the rest of that
-  command.
+- The oldest lane times out when its age at the tracker, counted from its command's beat 0 at the pins, reaches
+  ``TCAM_TIMEOUT``, and so does the rest of that command. The interface note gives the rule at the pins.
 
 Each accepted beat or timeout writes the response buffer row ``{link, context}`` of bank ``segment``: generation,
 lane status, hit and index. When the marked lane is written, the tracker sends a completion to the splitter. The
@@ -2414,8 +2418,9 @@ commands in order). The acknowledgement carries the written index in its segment
 Link loss, flush and relock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The link manager declares link A lost on a framing loss, on a clock-alive failure (no receive clock edge seen for
-1 us) or when ``link_a_enable`` is cleared. It then holds the receiver in reset and advances the link's epoch.
+The link manager declares link A lost when, while the link is up, it sees a framing loss or a clock-alive failure
+(no receive clock edge seen for 1 us), or ``link_a_enable`` is cleared. It then holds the receiver in reset and
+advances the link's epoch.
 
 - The packer removes every link A request with no segment issued, in one idle cycle, and gives back its charge.
   The allocator releases its slot, retires its context and sends FLUSH without fields.
@@ -2447,7 +2452,7 @@ SYNC, so the receive gearbox sequence runs before each retrain, including the fi
      - Reset requested. Leaves once the receiver's in-reset flag has crossed and 4 more cycles have passed.
      - about 7
    * - FLUSH (1)
-     - Packet FIFO and link flush, epoch advances.
+     - Packet FIFO and link flush. The epoch advances by one only when the state before RESET was UP.
      - 1
    * - HOLD (2)
      - Held in reset. Leaves when the link is enabled and the clock-alive check sees the receive clock.
@@ -2598,12 +2603,10 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
    * - Step
      - Normal request
      - Priority search
-   * - Deserializer, alignment, CRC and length check, packet commit
-     - 56 ns
-     - 56 ns
-   * - Packet FIFO crossing and parser to admission
-     - 141 ns
-     - 141 ns
+   * - Deserializer, alignment, CRC and length check, packet commit, packet FIFO crossing and parser, to the
+       packer's grant (measured on a lone one-segment search on an idle link, at every ``HOLD_LIMIT``)
+     - 290 ns
+     - 290 ns
    * - Admission wait of the link's busy period, ``ADMIT_WAIT`` and one answer
      - 427 ns
      - 427 ns
@@ -2628,17 +2631,17 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 88 ns
      - 88 ns
    * - Total
-     - 2.90 us
-     - 2.64 us
+     - 2.99 us
+     - 2.73 us
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
 puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter,
 which sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the
-last result waits 900 ns behind the others. The 3 us bound therefore holds with 99 ns to spare for a burst that
+last result waits 900 ns behind the others. The 3 us bound therefore holds with 6 ns to spare for a burst that
 finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is
-2.47 us, and the wait's 427 ns were taken from that margin of 530 ns. The step figures are counted from the
-register stages of the RTL.
+2.57 us, so the wait's 427 ns take all but 6 ns of that margin of 433 ns. The first step is measured at the top
+level, and the others are counted from the register stages of the RTL.
 
 A priority search never waits for admission itself. It may ask past a waiting normal head, but not past the normal
 requests queued behind that head, so it can sit in its link's packet FIFO, parser or admission queue behind them and
