@@ -488,8 +488,9 @@ The device treats the responses as follows:
 - A beat for a lane that is already complete or timed out (late or duplicate) is discarded and counted.
 - A lane completes when the device samples its beat within ``TCAM_TIMEOUT`` - 8 cycles after its command's beat 0
   (32 cycles at ``TCAM_TIMEOUT`` = 40), or in the cycle after the beat of the lane before it in the same command
-  when that lane completed. A first lane sampled later always gets TIMEOUT, a further lane sampled later may, and
-  the lanes after a timed-out lane get TIMEOUT too. ``TCAM_TIMEOUT`` is therefore at least ``TCAM_LATENCY`` + 8.
+  when that lane completed. A command's first lane sampled later gets TIMEOUT, a further lane sampled later may,
+  and the lanes after a timed-out lane get TIMEOUT too. ``TCAM_TIMEOUT`` is therefore at least
+  ``TCAM_LATENCY`` + 8.
 - Beats wait for the tracker in a queue of eight. The tracker takes a beat answered in time in one cycle and
   discards an extra beat (duplicate, late or stray) in three. A beat that finds the queue full is discarded and
   counted, and its lane times out. At the full rate of four lanes per command, no beat answered in time is lost
@@ -625,7 +626,7 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - R
      - 0
      - Bits 15:0 response beats discarded because the tracker's beat queue was full. Bits 31:16 beats whose tag
-       is ahead of every issued command with that difference (see ``RSP_LATE``) below 128, and tag map entries
+       is ahead of every issued command (the difference defined under ``RSP_LATE`` below 128), and tag map entries
        dropped as uncorrectable.
    * - 0x000C
      - ``COMMANDS``

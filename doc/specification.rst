@@ -2084,15 +2084,16 @@ word, which carries the lanes' valid bits and database numbers, while the keys a
 cycles (110 ns): 15 cycles were measured at the top level before beat 0 left from the FIFO word, that change saves
 five, and the builder's registered read ports add one. The command builder's unit test measures 78 ns to its
 output registers. The packer keeps ages in units of one decision round, so it rounds ``HOLD_LIMIT`` up to a multiple of
-four cycles, up to the register map's cap. With ``ADMIT_LIMIT`` = 13 the bound is 93 + 720 + 53 + 110 = 976 ns
-for any ``HOLD_LIMIT`` up to 52 cycles. Larger values break the bound (1,003 ns for 53 to 56), and so does
-``ADMIT_LIMIT`` = 14 (1,036 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in quarter slots because
-every command that the charge in the packer covers, writes and the command before each write included, takes at
-most 60 ns of port time per slot charged. A write between the packer and the pins counts only four quarter slots,
-yet with the command before it can take 140 ns of the port, 20 ns more than the eight quarter slots of the two. At
-most three of the six commands between the packer and the pins are writes that follow a search, and they leave
-back to back with the commands around them. The request's own command then follows the last command ahead of it
-by 60 ns instead of t_decide + t_build (163 ns), and the 103 ns between the two cover the 3 x 20 ns.
+four cycles, up to a cap (interface note, register map). With ``ADMIT_LIMIT`` = 13 the bound is
+93 + 720 + 53 + 110 = 976 ns for any ``HOLD_LIMIT`` up to 52 cycles. Larger values break the bound (1,003 ns for
+53 to 56), and so does ``ADMIT_LIMIT`` = 14 (1,036 ns). The (``ADMIT_LIMIT`` - 1) x 60 ns term holds for a charge in
+quarter slots because every command that the charge in the packer covers, writes and the command before each write
+included, takes at most 60 ns of port time per slot charged. A write between the packer and the pins counts only
+four quarter slots, yet with the command before it can take 140 ns of the port, 20 ns more than the eight quarter
+slots of the two. At most three of the six commands between the packer and the pins are writes that follow a search.
+They were issued before the request was admitted, so the port works through them while the request's own command
+is decided and built, and that command then leaves 60 ns after the last command ahead of it instead of
+t_decide + t_build (163 ns) after it. The 103 ns between the two cover the 3 x 20 ns.
 
 Measured from the request's last word at the receiver pins, the bound is 1.27 us, because the receiver, the packet
 FIFO crossing and the parser come before admission (first row of the latency budget table), and up to 427 ns more
@@ -2287,7 +2288,8 @@ its request (see uncorrectable errors).
   in older ones.
 - A beat behind the expected position (late or duplicate) is discarded and counted.
 - The oldest lane times out when its age at the tracker, counted from its command's beat 0 at the pins, reaches
-  ``TCAM_TIMEOUT``, and so does the rest of that command. The interface note gives the rule at the pins.
+  ``TCAM_TIMEOUT``, and so does the rest of that command (the rule at the pins is in the interface note, TCAM
+  port).
 
 Each accepted beat or timeout writes the response buffer row ``{link, context}`` of bank ``segment``: generation,
 lane status, hit and index. When the marked lane is written, the tracker sends a completion to the splitter. The
