@@ -740,18 +740,25 @@ module packer_copy
   logic [2:0] sent_count;
   logic [2:0] uncredited;
 
-  assign sent_count = {status.sent_gray[2], ^status.sent_gray[2:1], ^status.sent_gray[2:0]};
-  assign uncredited = state_own.issued - sent_count;
+  logic [2:0] issued_after;            // once this cycle's apply is done
+  logic [2:0] uncredited_after;
+
+  assign sent_count       = {status.sent_gray[2], ^status.sent_gray[2:1], ^status.sent_gray[2:0]};
+  assign uncredited       = state_own.issued - sent_count;
+  assign issued_after     = state_own.issued + 3'(state_own.phase == 2'd3 && state_own.decision.effective &&
+                                                  state_own.decision.issue);
+  assign uncredited_after = issued_after - sent_count;
 
   // The charge is kept in quarter slots. Keys are taken in order while they fit, so a closed command leaves
   // a lane empty only when the key that did not fit is a pair with three lanes taken. A key therefore costs
   // one lane, and a pair one lane more, of four per command. The limit is four per slot, less four per
-  // uncredited command and the pending request's own need.
+  // uncredited command and the pending request's own need. The threshold is registered for the next cycle, so it
+  // counts the command that this cycle's apply issues.
   logic signed [9:0] limit_lanes;
   logic [4:0]        uncredited_lanes;
 
   assign limit_lanes      = $signed(10'({limit, 2'b00}));
-  assign uncredited_lanes = {uncredited, 2'b00};
+  assign uncredited_lanes = {uncredited_after, 2'b00};
 
   // DECISION ROUND
   // First half: remaining lanes of each window entry and their running sums. Entries whose sum stays within four
@@ -857,6 +864,11 @@ module packer_copy
   logic [7:0]      freed_if_issue;
   logic [7:0]      freed_now;
   logic [7:0]      freed;
+  logic [3:0]      issue_term;       // lanes and pairs of the command, or a write's charge
+  logic [5:0]      issue_ahead;      // flushed charge freed with the command
+  logic signed [8:0] slack_if_issue;
+  logic signed [8:0] slack_now;
+  logic signed [8:0] slack;          // freed charge less four per issued command, in the apply cycle only
 
   always_comb begin
     flushed_sum = 6'd0;
@@ -872,14 +884,16 @@ module packer_copy
     pairs_taken = 2'd0;
     for (int k = 0; k < 16; k++) pairs_taken = pairs_taken + 2'(key_pair_next[k]);
     // A priority entry frees its whole slot. The sum stays below 64 quarter slots.
+    issue_term  = ((mid_took & win_write) != 4'b0000) ? WRITE_CHARGE : {1'b0, mid_lanes} + {2'd0, pairs_taken};
+    issue_ahead = PRIORITY_CLASS ? mid_freed_ahead[retire_if_issue] : mid_flushed_ahead[retire_if_issue];
     if (PRIORITY_CLASS)
-      freed_if_issue = {2'd0, 6'(mid_freed_ahead[retire_if_issue] +
-                       (((mid_took & win_write) != 4'b0000) ? 6'(WRITE_CHARGE) :
-                        6'(mid_lanes) + 6'(pairs_taken)))};
+      freed_if_issue = {2'd0, 6'(issue_ahead + {2'd0, issue_term})};
     else
-      freed_if_issue = {2'd0, mid_flushed_ahead[retire_if_issue]} +
-                       (((mid_took & win_write) != 4'b0000) ? {4'd0, WRITE_CHARGE} : {5'd0, mid_lanes} + {6'd0, pairs_taken});
+      freed_if_issue = {2'd0, issue_ahead} + {4'd0, issue_term};
     freed_now      = issue_now ? freed_if_issue : head_flushed ? {2'd0, mid_flushed_ahead[freed_index]} : 8'd0;
+    // The same less the issued command's four quarter slots, formed beside it rather than from it
+    slack_if_issue = $signed({3'd0, issue_ahead}) + $signed({5'd0, issue_term}) - 9'sd4;
+    slack_now      = issue_now ? slack_if_issue : head_flushed ? $signed({3'd0, mid_flushed_ahead[freed_index]}) : 9'sd0;
   end
 
   // NEXT STATE
@@ -894,6 +908,7 @@ module packer_copy
   logic            pick;
   logic            admit;
   logic [3:0]      need;
+  logic [7:0]      admit_change;      // charge added by an admission, less the freed charge of an apply
   logic [1:0]      adm_parity_ok;
   logic            kill_now;
   logic            kill_own;
@@ -909,7 +924,6 @@ module packer_copy
   logic [2:0]      first_next_n;
   logic [7:0]      charge_n;
   logic [2:0]      issued_n;
-  logic            applied_n;
   logic [1:0]      kill_pending_n;
   logic [1:0]      adm_pending_n, adm_bad_n, ack_n, grant_n;
   logic [1:0][3:0] adm_need_n;
@@ -938,7 +952,6 @@ module packer_copy
   logic            arrive_b;
   logic            push_n;
   logic            push_wait_n;
-  logic            applied;
   logic [1:0]      ack;
   logic [1:0]      grant;
   logic            push;
@@ -1080,16 +1093,16 @@ module packer_copy
   always_comb begin
 
     // ADMISSION
-    // One latched request is answered per cycle. The thresholds are one cycle old, so no request is answered in
-    // the apply cycle or the cycle after it, while the uncredited count they were built from is changing. A full
-    // buffer refuses in those cycles too, since that answer needs no threshold, so a refusal never waits a round.
+    // One latched request is answered per cycle. In the apply cycle the request is checked against the charge
+    // and the uncredited count that the round leaves, through the round's slack, and is added to the charge
+    // with the round's freed charge taken off.
     // A priority search is admitted on its reserve, its rate tokens and the whole buffer, a normal request on
     // the charge and the entries left to it. A priority report that may be taken holds admission for a cycle,
-    // because both change the charge.
-    blocked = apply_own || applied || (PRIORITY_CLASS && prio_offered);
+    // because both change the charge. A full buffer refuses in that cycle too.
+    blocked = PRIORITY_CLASS && prio_offered;
     pick    = adm_pending_own[state_own.round_robin] ? state_own.round_robin : !state_own.round_robin;
     need    = adm_need_own[pick];
-    for (int l = 0; l < 2; l++) fits[l] = $signed({2'b00, state_own.charge}) <= threshold[l];
+    for (int l = 0; l < 2; l++) fits[l] = $signed({2'b00, state_own.charge}) <= threshold[l] + $signed({slack[8], slack});
     pick_prio = PRIORITY_CLASS && adm_prio_own[pick];
     prio_ok   = prio_own.prio_pending < 2'd2 && (prio_own.token[0] == 7'd0 || prio_own.token[1] == 7'd0);
     room_ok   = pick_prio ? (state_own.pending < (AW+1)'(DEPTH)) && prio_ok
@@ -1171,7 +1184,6 @@ module packer_copy
     issued_n     = v.issued;
     push_wait_n  = 1'b0;
     push_n       = v.push_wait;
-    applied_n    = 1'b0;
     // A link loss drops the round: the apply cycle reads the window again and applies nothing
     phase_n = kill_now ? 2'd3 : v.phase + 2'd1;
 
@@ -1201,12 +1213,12 @@ module packer_copy
       first_next_n = state_own.decision.next_seg;
       issued_n     = v.issued + 3'(state_own.decision.issue);
       push_wait_n  = state_own.decision.issue;
-      applied_n    = 1'b1;
     end
-    // Admission, the apply cycle and a taken priority report never meet
-    prio_drop = PRIORITY_CLASS && prio_offered && flush_ready_q[prio_offer_link];
-    charge_n  = admit ? v.charge + 8'(need) : apply_own ? v.charge - freed :
-                prio_drop ? v.charge - 8'(PRIO_CHARGE) : v.charge;
+    // Admission and a taken priority report never meet, and neither does the apply cycle and a report
+    prio_drop    = PRIORITY_CLASS && prio_offered && flush_ready_q[prio_offer_link];
+    admit_change = 8'(need) - (apply_own ? freed : 8'd0);
+    charge_n     = admit ? v.charge + admit_change : apply_own ? v.charge - freed :
+                   prio_drop ? v.charge - 8'(PRIO_CHARGE) : v.charge;
 
     // RETIRE BEHIND THE WINDOW
     // Entries between head and scan are finished. A flushed one leaves only when its link takes the report,
@@ -1321,14 +1333,13 @@ module packer_copy
   end
 
   // REGISTERS
-  // Acknowledgements, the push and the applied flag are formed again every cycle from voted state, so they are
+  // Acknowledgements and the push are formed again every cycle from voted state, so they are
   // kept as local registers and reach the pins through the output vote.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_own <= '0;
       prio_own  <= '0;
       flags_own <= '0;
-      applied   <= 1'b0;
       ack       <= '0;
       grant     <= '0;
       push      <= 1'b0;
@@ -1336,7 +1347,6 @@ module packer_copy
       state_own <= n;
       prio_own  <= pn;
       flags_own <= flags_n;
-      applied   <= applied_n;
       ack       <= ack_n;
       grant     <= grant_n;
       push      <= push_n;
@@ -1375,6 +1385,7 @@ module packer_copy
       mid_flushed_ahead <= '0;
       mid_freed_ahead   <= '0;
       freed        <= '0;
+      slack        <= '0;
       expired      <= 1'b0;
       credit_ok    <= 1'b0;
       desc         <= '0;
@@ -1424,6 +1435,7 @@ module packer_copy
       if (state_own.phase == 2'd2) begin
         freed        <= freed_now;
       end
+      slack <= (state_own.phase == 2'd2) ? slack_now : 9'sd0;
       if (state_own.phase == 2'd0) begin
         desc    <= desc_next;
       end

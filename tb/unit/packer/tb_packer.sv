@@ -7,7 +7,7 @@ module tb_packer #(
   import kt_pkg::*;
 
   // CLOCKS AND DUT
-  localparam int MAX_REQ = 8192;
+  localparam int MAX_REQ = 16384;
 
   logic                       clk = 1'b0;
   logic                       tcam_clk = 1'b0;
@@ -696,6 +696,119 @@ module tb_packer #(
     check_all_done("charge", first, req_count);
   endtask
 
+  // ANSWER RATE
+  // One-segment searches arrive on both links at line rate, one every three core cycles each, and each link has
+  // up to two admission requests outstanding, as the allocators do. A refusal is final, as it is once a link has
+  // spent its wait budget. The allocators' own loop leaves no spare cycle at line rate, so at every admission
+  // and hold limit the packer must answer each request within ASK_BOUND cycles of asking: its input register,
+  // its pending state, an answer to the other link and its answer register. Each request must also be
+  // answered within RATE_BOUND cycles of its arrival.
+  localparam int ASK_BOUND  = 4;
+  localparam int RATE_BOUND = 12;
+  int  rate_worst [2];
+  int  ask_worst [2];
+  longint rate_asked [MAX_REQ];
+  int  rate_answered [2];
+  int  rate_refused [2];
+  int  rate_offered [2];
+  longint rate_arrived [MAX_REQ];
+
+  task automatic rate_link(input int l, input int cycles);
+    int     waiting [$];          // arrived, not asked
+    int     asked [$];            // asked, answered in order
+    int     to_push [$];
+    longint push_cycle [$];
+    int     id;
+    pack_req_t request;
+    rate_worst[l] = 0;
+    ask_worst[l] = 0;
+    rate_answered[l] = 0;
+    rate_refused[l] = 0;
+    rate_offered[l] = 0;
+    for (int c = 0; c < cycles || waiting.size() != 0 || asked.size() != 0 || to_push.size() != 0; c++) begin
+      @(negedge clk);
+      if (c < cycles && c % 3 == l) begin
+        id = new_request(l, 1, 1'b0, 1'b0, 1'b0);
+        rate_arrived[id] = cycle;
+        waiting.push_back(id);
+        rate_offered[l]++;
+      end
+      if (adm_ack[l] && asked.size() != 0) begin
+        id = asked.pop_front();
+        rate_answered[l]++;
+        if (int'(cycle - rate_arrived[id]) > rate_worst[l]) rate_worst[l] = int'(cycle - rate_arrived[id]);
+        if (int'(cycle - rate_asked[id]) > ask_worst[l]) ask_worst[l] = int'(cycle - rate_asked[id]);
+        r_granted[id] = adm_grant[l];
+        if (adm_grant[l]) begin
+          to_push.push_back(id);
+          push_cycle.push_back(cycle + 2);
+        end else begin
+          rate_refused[l]++;
+        end
+      end
+      pack_valid[l] = 1'b0;
+      pack_par[l]   = 1'b0;
+      pack_db[l]    = '0;
+      if (l == 0) pack_req[0] = '0;
+      else        pack_req[1] = '0;
+      if (to_push.size() != 0 && push_cycle[0] <= cycle) begin
+        id = to_push.pop_front();
+        void'(push_cycle.pop_front());
+        request          = '0;
+        request.link     = 1'(l);
+        request.slot     = 9'(r_slot[id]);
+        request.seg_mask = 4'b0001;
+        if (l == 0) pack_req[0] = request;
+        else        pack_req[1] = request;
+        pack_valid[l] = 1'b1;
+        pack_par[l]   = ^{1'b1, request};
+        pack_db[l]    = r_db[id];
+      end
+      adm_req[l]   = 1'b0;
+      adm_lanes[l] = 3'd0;
+      adm_par[l]   = 1'b0;
+      if (asked.size() < 2 && waiting.size() != 0) begin
+        id = waiting.pop_front();
+        asked.push_back(id);
+        rate_asked[id] = cycle;
+        adm_req[l]   = 1'b1;
+        adm_lanes[l] = 3'd1;
+        adm_par[l]   = ^{1'b1, 3'd1, 1'b0};
+      end
+    end
+    @(negedge clk);
+    pack_valid[l] = 1'b0;
+    pack_par[l]   = 1'b0;
+    pack_db[l]    = '0;
+    if (l == 0) pack_req[0] = '0;
+    else        pack_req[1] = '0;
+  endtask
+
+  task automatic answer_rate_test(input int limit, input int hold);
+    int first;
+    first = req_count;
+    admit_limit = 8'(limit);
+    hold_limit = 8'(hold);
+    send_budget = -1;
+    idle(20);
+    fork
+      rate_link(0, 900);
+      rate_link(1, 900);
+    join
+    idle(300);
+    for (int l = 0; l < 2; l++)
+      check(ask_worst[l] <= ASK_BOUND && rate_worst[l] <= RATE_BOUND && rate_answered[l] == rate_offered[l],
+            $sformatf("answer rate, limit %0d hold %0d: link %0d answered %0d of %0d (%0d refused), worst %0d cycles from asking (bound %0d) and %0d from arrival (bound %0d)",
+                      limit, hold, l, rate_answered[l], rate_offered[l], rate_refused[l], ask_worst[l], ASK_BOUND,
+                      rate_worst[l], RATE_BOUND));
+    $display("answer rate, limit %0d hold %0d: worst %0d and %0d cycles from asking, %0d and %0d from arrival, refused %0d and %0d of %0d",
+             limit, hold, ask_worst[0], ask_worst[1], rate_worst[0], rate_worst[1], rate_refused[0], rate_refused[1],
+             rate_offered[0]);
+    check(stat_charge == 8'd0 && stat_entries == '0, $sformatf("answer rate, limit %0d: charge %0d and entries %0d return to zero",
+                                                                limit, stat_charge, stat_entries));
+    check_all_done("answer rate", first, req_count);
+  endtask
+
   // LINK LOSS
   // Link A loses framing with one request part issued and others pending. Only the unissued ones of link A are
   // removed and reported, the part-issued one completes, and link B is untouched.
@@ -1284,6 +1397,13 @@ module tb_packer #(
     write_order_test();
     $display("%0t: random_load", $time);
     random_load(400, 5);
+    $display("%0t: answer_rate_test", $time);
+    answer_rate_test(1, 20);
+    answer_rate_test(2, 20);
+    answer_rate_test(3, 20);
+    answer_rate_test(13, 20);
+    answer_rate_test(2, 1);
+    answer_rate_test(13, 124);
     if (PRIORITY_CLASS) begin
       $display("%0t: priority tests", $time);
       prio_overtake_test();
@@ -1302,7 +1422,7 @@ module tb_packer #(
     check(stat_errors == 16'd0, "no parity errors counted");
     parity_test();
 
-    $display("packer: %0d commands, %0d search lanes", commands_seen, search_lanes_seen);
+    $display("packer: %0d commands, %0d search lanes, %0d requests", commands_seen, search_lanes_seen, req_count);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
