@@ -230,6 +230,7 @@ class Model {
     return entry.nseg + (opt_.quarter ? int(entry.pair01) + int(entry.pair23) : 0);
   }
   void grant_priority(int64_t cycle, int link, int64_t id);
+  int round_freed() const;
 
   Options opt_;
   Stats stats_;
@@ -262,7 +263,6 @@ class Model {
   int threshold_u_ = 0;           // uncredited commands as seen by the registered thresholds
   int now_ = 0;                   // 8-bit time stamp counter
   int phase_ = 0;                 // 0 idle, 1 first half, 2 second half, 3 apply
-  bool applied_ = false;
   int round_robin_ = 0;
   int retired_head_ = 0;          // entries between the retire pointer and the window
   bool retired_last_ = false;
@@ -362,18 +362,20 @@ void Model::admission_side(int64_t cycle) {
     }
   }
 
-  // GRANT: one latched request per cycle, none in an effective apply cycle or the cycle after it
-  bool blocked = (phase_ == 3 && decision_.effective) || applied_;
+  // GRANT: one latched request per cycle. In an effective apply cycle the request is checked against the
+  // charge and uncredited count that the apply leaves.
+  int scale = opt_.quarter ? 4 : 3;
+  int slack = 0;
+  if (phase_ == 3 && decision_.effective) slack = round_freed() - (decision_.issue ? scale : 0);
   int pick = !latched_[round_robin_].empty() ? round_robin_ : (round_robin_ ^ 1);
-  if (!blocked && !latched_[pick].empty() && priority(latched_[pick].front())) {
+  if (!latched_[pick].empty() && priority(latched_[pick].front())) {
     int64_t id = latched_[pick].front();
     latched_[pick].pop_front();
     round_robin_ = pick ^ 1;
     ack_due_.push_back({cycle + 2, pick});
     grant_priority(cycle, pick, id);
-  } else if (!blocked && !latched_[pick].empty()) {
+  } else if (!latched_[pick].empty()) {
     int64_t id = latched_[pick].front();
-    int scale = opt_.quarter ? 4 : 3;
     int need = charge_of(spec_[id]);
 
     // With the class the normal limit and cap leave the priority reserve free
@@ -381,7 +383,7 @@ void Model::admission_side(int64_t cycle) {
     int limit = std::min(opt_.admit_limit, 63) - (spend_reserve ? 0 : 2);
     int entries = opt_.normal_cap_all ? pending_ : normal_entries_;
     int cap = spend_reserve ? opt_.depth : opt_.normal_cap;
-    bool grant = charge_ + need <= scale * limit - scale * threshold_u_ && entries < cap && pending_ < opt_.depth;
+    bool grant = charge_ + need <= scale * limit - scale * threshold_u_ + slack && entries < cap && pending_ < opt_.depth;
     latched_[pick].pop_front();
     round_robin_ = pick ^ 1;
     // acknowledgement seen one cycle later, pack request one cycle after that from the allocator's register
@@ -486,6 +488,40 @@ void Model::grant_priority(int64_t cycle, int link, int64_t id) {
   track_[id].keys_left = 0;
 }
 
+// Charge that the apply of the current decision frees, as the apply cycle below computes it
+int Model::round_freed() const {
+  Window selected[6] = {prio_[0], prio_[1], window_[0], window_[1], window_[2], window_[3]};
+  int freed = 0;
+  for (int j = 0; j < decision_.retire; j++) {
+    const Entry& e = window_[j].entry;
+    if (e.void_entry)
+      freed += e.write ? write_charge() : e.nseg + (opt_.quarter ? int(e.pair01) + int(e.pair23) : 0);
+  }
+  if (!decision_.issue) return freed;
+  bool took[6];
+  bool write = false;
+  for (int j = 0; j < 6; j++) {
+    took[j] = j < 2 ? decision_.prio_took[j] : decision_.took[j - 2];
+    if (j >= 2 && took[j] && selected[j].entry.write) write = true;
+  }
+  if (write) return freed + write_charge();
+  for (int j = 0; j < 6; j++) {
+    if (!took[j]) continue;
+    int before = selected[j].entry.next_seg;
+    int after = j < 2 ? decision_.prio_after[j] : decision_.after[j - 2];
+    if (j < 2) {
+      if (after == selected[j].entry.nseg) freed += charge_of(selected[j].entry);
+      continue;
+    }
+    for (int seg = before; seg < after;) {
+      int width = key_width(selected[j].entry, seg);
+      freed += width + (opt_.quarter && width == 2 ? 1 : 0);
+      seg += width;
+    }
+  }
+  return freed;
+}
+
 void Model::packer_cycle(int64_t cycle) {
   // REGISTERED THRESHOLDS see last cycle's uncredited count
   int uncredited = (issued_ - sent_seen_) & 7;
@@ -506,7 +542,6 @@ void Model::packer_cycle(int64_t cycle) {
 
   // DECISION ROUND
   int next_phase = phase_;
-  bool next_applied = false;
   bool read_window = false;
   switch (phase_) {
     case 0: {
@@ -581,7 +616,6 @@ void Model::packer_cycle(int64_t cycle) {
       next_phase = 0;
       read_window = true;
       if (!decision_.effective) break;
-      next_applied = true;
       // selection order: priority entries, then the window
       Window selected[6] = {prio_[0], prio_[1], window_[0], window_[1], window_[2], window_[3]};
       int before[6], after[6];
@@ -705,9 +739,9 @@ void Model::packer_cycle(int64_t cycle) {
   }
 
   phase_ = next_phase;
-  applied_ = next_applied;
   now_ = (now_ + 1) & 1023;
-  threshold_u_ = uncredited;
+  // the thresholds of the next cycle count the command that this cycle's apply issued
+  threshold_u_ = (issued_ - sent_seen_) & 7;
   stats_.max_entries = std::max(stats_.max_entries, count_);
 }
 
