@@ -1397,6 +1397,9 @@ module tb_packer #(
     write_order_test();
     $display("%0t: random_load", $time);
     random_load(400, 5);
+    // Icarus 13 stops with a segmentation fault in the two forked allocator models, so these cases are
+    // Verilator only
+`ifndef __ICARUS__
     $display("%0t: answer_rate_test", $time);
     answer_rate_test(1, 20);
     answer_rate_test(2, 20);
@@ -1404,6 +1407,7 @@ module tb_packer #(
     answer_rate_test(13, 20);
     answer_rate_test(2, 1);
     answer_rate_test(13, 124);
+`endif
     if (PRIORITY_CLASS) begin
       $display("%0t: priority tests", $time);
       prio_overtake_test();
