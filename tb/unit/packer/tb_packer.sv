@@ -705,55 +705,64 @@ module tb_packer #(
   // answered within RATE_BOUND cycles of its arrival.
   localparam int ASK_BOUND  = 4;
   localparam int RATE_BOUND = 12;
-  int  rate_worst [2];
-  int  ask_worst [2];
-  longint rate_asked [MAX_REQ];
-  int  rate_answered [2];
-  int  rate_refused [2];
-  int  rate_offered [2];
-  longint rate_arrived [MAX_REQ];
+  localparam int RATE_MAX   = 1024;   // requests of one link in one case
+  int     rate_worst [2];
+  int     ask_worst [2];
+  int     rate_answered [2];
+  int     rate_refused [2];
+  int     rate_offered [2];
+  int     rate_cycles = 0;
+  bit [1:0] rate_go = 2'b00;
+  // Requests of each link in arrival order, which is also the order of asking, answering and pushing
+  int     rate_id [2][RATE_MAX];
+  longint rate_arrived [2][RATE_MAX];
+  longint rate_asked [2][RATE_MAX];
+  longint rate_push_at [2][RATE_MAX];
+  bit     rate_granted [2][RATE_MAX];
 
   task automatic rate_link(input int l, input int cycles);
-    int     waiting [$];          // arrived, not asked
-    int     asked [$];            // asked, answered in order
-    int     to_push [$];
-    longint push_cycle [$];
-    int     id;
+    int next_ask;
+    int next_answer;
+    int next_push;
+    int id;
+    int k;
     pack_req_t request;
     rate_worst[l] = 0;
     ask_worst[l] = 0;
     rate_answered[l] = 0;
     rate_refused[l] = 0;
     rate_offered[l] = 0;
-    for (int c = 0; c < cycles || waiting.size() != 0 || asked.size() != 0 || to_push.size() != 0; c++) begin
+    next_ask = 0;
+    next_answer = 0;
+    next_push = 0;
+    for (int c = 0; c < cycles || next_push < rate_offered[l]; c++) begin
       @(negedge clk);
       if (c < cycles && c % 3 == l) begin
-        id = new_request(l, 1, 1'b0, 1'b0, 1'b0);
-        rate_arrived[id] = cycle;
-        waiting.push_back(id);
+        k = rate_offered[l];
+        rate_id[l][k] = new_request(l, 1, 1'b0, 1'b0, 1'b0);
+        rate_arrived[l][k] = cycle;
         rate_offered[l]++;
       end
-      if (adm_ack[l] && asked.size() != 0) begin
-        id = asked.pop_front();
+      if (adm_ack[l] && next_answer < next_ask) begin
+        k = next_answer;
+        next_answer++;
         rate_answered[l]++;
-        if (int'(cycle - rate_arrived[id]) > rate_worst[l]) rate_worst[l] = int'(cycle - rate_arrived[id]);
-        if (int'(cycle - rate_asked[id]) > ask_worst[l]) ask_worst[l] = int'(cycle - rate_asked[id]);
-        r_granted[id] = adm_grant[l];
-        if (adm_grant[l]) begin
-          to_push.push_back(id);
-          push_cycle.push_back(cycle + 2);
-        end else begin
-          rate_refused[l]++;
-        end
+        if (int'(cycle - rate_arrived[l][k]) > rate_worst[l]) rate_worst[l] = int'(cycle - rate_arrived[l][k]);
+        if (int'(cycle - rate_asked[l][k]) > ask_worst[l]) ask_worst[l] = int'(cycle - rate_asked[l][k]);
+        r_granted[rate_id[l][k]] = adm_grant[l];
+        rate_granted[l][k] = adm_grant[l];
+        rate_push_at[l][k] = cycle + 2;
+        if (!adm_grant[l]) rate_refused[l]++;
       end
       pack_valid[l] = 1'b0;
       pack_par[l]   = 1'b0;
       pack_db[l]    = '0;
       if (l == 0) pack_req[0] = '0;
       else        pack_req[1] = '0;
-      if (to_push.size() != 0 && push_cycle[0] <= cycle) begin
-        id = to_push.pop_front();
-        void'(push_cycle.pop_front());
+      while (next_push < next_answer && !rate_granted[l][next_push]) next_push++;
+      if (next_push < next_answer && rate_push_at[l][next_push] <= cycle) begin
+        id = rate_id[l][next_push];
+        next_push++;
         request          = '0;
         request.link     = 1'(l);
         request.slot     = 9'(r_slot[id]);
@@ -767,10 +776,9 @@ module tb_packer #(
       adm_req[l]   = 1'b0;
       adm_lanes[l] = 3'd0;
       adm_par[l]   = 1'b0;
-      if (asked.size() < 2 && waiting.size() != 0) begin
-        id = waiting.pop_front();
-        asked.push_back(id);
-        rate_asked[id] = cycle;
+      if (next_ask - next_answer < 2 && next_ask < rate_offered[l]) begin
+        rate_asked[l][next_ask] = cycle;
+        next_ask++;
         adm_req[l]   = 1'b1;
         adm_lanes[l] = 3'd1;
         adm_par[l]   = ^{1'b1, 3'd1, 1'b0};
@@ -784,6 +792,18 @@ module tb_packer #(
     else        pack_req[1] = '0;
   endtask
 
+  initial forever begin
+    wait (rate_go[0]);
+    rate_link(0, rate_cycles);
+    rate_go[0] = 1'b0;
+  end
+
+  initial forever begin
+    wait (rate_go[1]);
+    rate_link(1, rate_cycles);
+    rate_go[1] = 1'b0;
+  end
+
   task automatic answer_rate_test(input int limit, input int hold);
     int first;
     first = req_count;
@@ -791,10 +811,9 @@ module tb_packer #(
     hold_limit = 8'(hold);
     send_budget = -1;
     idle(20);
-    fork
-      rate_link(0, 900);
-      rate_link(1, 900);
-    join
+    rate_cycles = 900;
+    rate_go = 2'b11;
+    wait (rate_go == 2'b00);
     idle(300);
     for (int l = 0; l < 2; l++)
       check(ask_worst[l] <= ASK_BOUND && rate_worst[l] <= RATE_BOUND && rate_answered[l] == rate_offered[l],
@@ -1397,9 +1416,6 @@ module tb_packer #(
     write_order_test();
     $display("%0t: random_load", $time);
     random_load(400, 5);
-    // Icarus 13 stops with a segmentation fault in the two forked allocator models, so these cases are
-    // Verilator only
-`ifndef __ICARUS__
     $display("%0t: answer_rate_test", $time);
     answer_rate_test(1, 20);
     answer_rate_test(2, 20);
@@ -1407,7 +1423,6 @@ module tb_packer #(
     answer_rate_test(13, 20);
     answer_rate_test(2, 1);
     answer_rate_test(13, 124);
-`endif
     if (PRIORITY_CLASS) begin
       $display("%0t: priority tests", $time);
       prio_overtake_test();
