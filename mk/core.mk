@@ -12,7 +12,7 @@ CORE_RTL    := rtl/core/core_pkg.sv rtl/core/fifo_stage.sv rtl/core/alloc_copy.s
                rtl/core/slot_free_list.sv rtl/core/req_core.sv
 CORE_TB     := tb/unit/core/tb_req_core.sv
 CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted refused_write_flag flush_write_flag \
-               first_copy_only no_age_mark no_admission_wait wait_past_link_loss room_ahead slot_ahead
+               first_copy_only no_age_mark no_admission_wait wait_past_link_loss room_ahead slot_ahead cut_checked
 CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 
 .PHONY: core-lint core-test core-test-verilator core-test-late core-test-icarus core-selftest core-timing \

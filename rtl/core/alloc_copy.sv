@@ -427,7 +427,10 @@ module alloc_copy
 
     // Data fields follow the head or the flush sequence whether or not anything leaves, and only the
     // strobes wait for the decision, which keeps the packer's answer off the data registers.
-    if (head.disp == DISP_ADMIT) head_status = head.cut ? ST_FLUSH : head.error ? ST_BAD : ST_BUSY;
+    // A packet cut by a flush gets FLUSH whatever its disposition, because its checks at DEC may have read a
+    // profile from the stage that the flush cleared.
+    if (head.cut) head_status = ST_FLUSH;
+    else if (head.disp == DISP_ADMIT) head_status = head.error ? ST_BAD : ST_BUSY;
     else if (head.disp == DISP_BAD) head_status = ST_BAD;
     else if (head.disp == DISP_DUP) head_status = ST_DUPLICATE;
     else head_status = ST_BUSY;

@@ -72,6 +72,11 @@ FAULTS = {
         ("n.slot_ready = claim ? (v.ready_count + 2'(fill_valid) != 2'd1) || n.pool_empty",
          "n.slot_ready = claim ? (v.ready_count != 2'd0) || n.pool_empty"),
     ]),
+    # a request cut by a link flush keeps the status of its checks, which may have read a cleared profile stage
+    "cut_checked": ("rtl/core/alloc_copy.sv", [
+        ("if (head.cut) head_status = ST_FLUSH;\n    else if (head.disp == DISP_ADMIT) head_status = head.error ? ST_BAD : ST_BUSY;",
+         "if (head.disp == DISP_ADMIT) head_status = head.cut ? ST_FLUSH : head.error ? ST_BAD : ST_BUSY;"),
+    ]),
     # transmit sequence run on PLL lock alone, so a stopped transmit clock comes back in an unknown divider phase
     "no_tx_restart": ("rtl/link/link_mgr_copy.sv", [
         ("else if (tx_start == '0)                     tx_start_next = START_BITS'(tx_alive);",

@@ -780,6 +780,28 @@ module tb_req_core #(
     end
   end
 
+  // Flushes the link in the cycle in which the header of context ctx is taken while the last entry of the
+  // packet ahead is still first in the stage. The stage then stands still, so the profile of the cut request
+  // is looked up from that entry. The packet FIFO is emptied with it.
+  task automatic flush_at_header(input int ctx, output bit seen);
+    seen = 1'b0;
+    for (int i = 0; i < 400 && !seen; i++) begin
+      @(posedge core_clk);
+      #1;
+      if (dut.u_alloc.u_copy0.header_ok && int'(dut.u_alloc.u_copy0.hdr_ctx) == ctx) begin
+        seen = dut.u_alloc.u_copy0.v.rx_pending;
+        if (!seen) i = 400;
+      end
+    end
+    if (seen) begin
+      link_flush = 1'b1;
+      rx_queue.delete();
+      @(posedge core_clk);
+      #1;
+      link_flush = 1'b0;
+    end
+  endtask
+
   task automatic wait_marks_clear();
     wait_refused_at = -1;
     wait_spent_at   = -1;
@@ -975,6 +997,8 @@ module tb_req_core #(
   int         held_slot;
   expect_t    last_expect;
   int         cut_entries;
+  bit         cut_seen;
+  logic [64:0] cut_word;
   int         scrub_target;
   int         stress_sent;
   int         stress_rels;
@@ -1369,6 +1393,35 @@ module tb_req_core #(
     check_outcomes("link flush in mid-packet");
     retire_all();
     check_credit("after link flush");
+
+    // LINK FLUSH AS A HEADER IS TAKEN
+    // The flush lands as the header of a two-segment search is taken right behind the last entry of the search
+    // ahead, whose bits in the profile field name an invalid profile. The cut search gets FLUSH whatever that
+    // lookup returns, and so does a cut table write whose segment count would fail the request checks.
+    settle();
+    for (int w = 0; w < 2; w++) begin
+      send_search(3102 + 2 * w, 2, 2);
+      cut_word        = rx_queue[rx_queue.size() - 1];
+      cut_word[46:43] = 4'hF;
+      rx_queue[rx_queue.size() - 1] = cut_word;
+      last_expect = expects.pop_back();
+      last_expect.keys[1][46:43] = 4'hF;
+      expects.push_back(last_expect);
+      if (w == 0) send_search(3103, 2, 2);
+      else        send_write(3105, 1, 3, 24'h000777);
+      last_expect      = expects.pop_back();
+      last_expect.kind = ST_FLUSH;
+      expects.push_back(last_expect);
+      ctx_busy[3103 + 2 * w] = 1'b0;
+      if (w == 0) free_slots++;
+      else        expected_credit--;
+      expected_credit++;
+      flush_at_header(3103 + 2 * w, cut_seen);
+      check(cut_seen, "flush lands as a header is taken behind the last entry of a packet");
+      check_outcomes(w == 0 ? "search cut as its header is taken" : "table write cut as its header is taken");
+      retire_all();
+      check_credit("after a cut at the header");
+    end
 
     // RANDOM TRAFFIC ON FEW CONTEXTS
     // Requests of every shape on eight contexts, with FIFO stalls, random packer answers and retires
