@@ -18,3 +18,5 @@ lint_off -rule PINMISSING -file "*rtl/tcam/*" -match "*missing pin: '*corr_event
 // The behavioural gearbox models watch their reset on both edges as well as in their clocked process
 lint_off -rule SYNCASYNCNET -file "*rtl/link/link_rx.sv" -match "*gearbox_reset*"
 lint_off -rule SYNCASYNCNET -file "*rtl/link/link_tx.sv" -match "*gearbox_reset*"
+// The link FIFOs leave the read level unconnected
+lint_off -rule PINMISSING -file "*rtl/link/*" -match "*missing pin: 'rlevel'*"

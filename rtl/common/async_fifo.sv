@@ -21,6 +21,7 @@ module async_fifo #(
   input  logic          re,
   output logic [DW-1:0] rdata,
   output logic          empty,
+  output logic [AW:0]   rlevel,          // words published and not yet taken, the show-ahead word included
   output logic          rerr,
   output logic          rcorr_event,     // a word with one corrected bit entered the output register
   output logic          runcorr_event,   // an uncorrectable word entered the output register
@@ -219,6 +220,8 @@ module async_fifo #(
   assign load_code = STAGED ? rs.ram_valid && (!rs.code_valid || advance) : advance;
   assign fetch     = !r_block && (rs.rptr_gray != wptr_gray_r) && (!rs.ram_valid || load_code);
   assign empty     = !rs.out_valid;
+  assign rlevel    = wptr_r - rs.rptr + (AW + 1)'(rs.ram_valid) + (AW + 1)'(STAGED && rs.code_valid)
+                     + (AW + 1)'(rs.out_valid);
 
   always_ff @(posedge rclk) begin
     if (fetch) ram_code <= mem[rs.rptr[AW-1:0]];

@@ -292,7 +292,7 @@ module req_core
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(out.imm_we), .wdata(imm_word),
     .wcommit(out.imm_we), .full(imm_full), .wlevel(imm_wlevel), .w_flush(1'b0),
     .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(imm_re), .rdata(imm_rdata),
-    .empty(imm_empty), .rerr(imm_rerr), .rcorr_event(imm_corr), .runcorr_event(imm_uncorr), .r_flush(1'b0)
+    .empty(imm_empty), .rlevel(), .rerr(imm_rerr), .rcorr_event(imm_corr), .runcorr_event(imm_uncorr), .r_flush(1'b0)
   );
 
   always_comb begin
@@ -334,7 +334,7 @@ module req_core
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we_q), .wdata({ret_code, ret_code}),
     .wcommit(ret_we_q), .full(ret_fifo_full), .wlevel(ret_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(ret_re), .rdata(ret_rdata),
-    .empty(ret_empty), .rerr(ret_rerr), .rcorr_event(fifo_corr[0]), .runcorr_event(fifo_uncorr[0]),
+    .empty(ret_empty), .rlevel(), .rerr(ret_rerr), .rcorr_event(fifo_corr[0]), .runcorr_event(fifo_uncorr[0]),
     .r_flush(1'b0)
   );
 
@@ -342,7 +342,7 @@ module req_core
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we), .wdata({rel_code, rel_code}),
     .wcommit(rel_we), .full(rel_full), .wlevel(rel_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(rel_re), .rdata(rel_rdata),
-    .empty(rel_empty), .rerr(rel_rerr), .rcorr_event(fifo_corr[1]), .runcorr_event(fifo_uncorr[1]),
+    .empty(rel_empty), .rlevel(), .rerr(rel_rerr), .rcorr_event(fifo_corr[1]), .runcorr_event(fifo_uncorr[1]),
     .r_flush(1'b0)
   );
 

@@ -1,7 +1,7 @@
 // Triplicated link manager: link up and down, epoch, receiver reset and packet FIFO flush.
 module link_mgr #(
   parameter int ALIVE_CYCLES = 75,
-  parameter int HOLD_CYCLES  = 16,
+  parameter int HOLD_CYCLES  = 128,
   parameter int SETTLE       = 4,
   parameter int TRAIN_BITS   = 17,
   parameter int SYNC_STEP    = 4,

@@ -2,7 +2,7 @@
 (* keep_hierarchy *)
 module link_mgr_copy #(
   parameter int ALIVE_CYCLES = 75,       // 1 us of core_clk without a receive clock toggle
-  parameter int HOLD_CYCLES  = 16,
+  parameter int HOLD_CYCLES  = 128,      // also spaces the epoch steps at least 2.1 us apart
   parameter int SETTLE       = 4,
   parameter int TRAIN_BITS   = 17,       // training gives up after 2^17 core cycles
   parameter int SYNC_STEP    = 4,        // core cycles per step of the gearbox sequence

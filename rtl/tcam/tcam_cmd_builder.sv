@@ -15,6 +15,10 @@ module tcam_cmd_builder
   input  logic                 desc_empty,
   input  logic                 desc_rerr,
   output logic                 desc_re,
+  input  logic [3:0]           desc_level = '0, // words in the FIFO, the show-ahead word included
+
+  // LINK EPOCHS, SYNCHRONIZED
+  input  logic [1:0][EPOCH_BITS-1:0] epoch = '0,
 
   // DESCRIPTOR RAMS AND KEY STORES, PORT B OF EACH LINK
   output logic [1:0]           dram_re,
@@ -191,6 +195,7 @@ module tcam_cmd_builder
     logic       desc_read;
     logic       release_slot;
     logic       is_write;
+    logic       mark;                     // waited through a loss of its link
     logic [TAG_BITS-1:0]  tag;            // of a search
     logic [TIME_BITS-1:0] stamp;          // time beat 0 of a search reaches the pins
   } read_t;
@@ -212,6 +217,103 @@ module tcam_cmd_builder
   assign cur_lane_valid = cur.lane_valid;
   assign lane_now       = lane_t'(cur.is_write ? cur_lanes[0] : cur_lanes[k_now]);
 
+  // LOSS MARKS
+  // A lane's epoch shows a lost link only until the link's epoch comes round again, and while the TCAM hold
+  // stops every frame a request can wait through any number of losses. Each loss therefore marks the commands
+  // waiting then (the FIFO level and cur) and, by its slot, the request that the packer split across a frame
+  // already read. A marked lane leaves with the epoch before the link's present one. The link manager spaces
+  // the epoch steps, so no lane sees seven of them between its read and its result.
+  logic [1:0][EPOCH_BITS-1:0] seen;         // epochs of the cycle before
+  logic [1:0][3:0]            left;         // commands that were waiting at the link's loss and have not started
+  logic [1:0]                 frame_mark;   // the frame being read was waiting at a loss of the link
+  logic                       open;         // a request with keys read and keys left in later commands
+  logic                       open_link;
+  logic [8:0]                 open_slot;
+  logic                       open_mark;
+  logic [1:0][EPOCH_BITS-1:0] seen_next;
+  logic [1:0][3:0]            left_next;
+  logic [1:0]                 frame_next;
+  logic                       open_next;
+  logic                       open_link_next;
+  logic [8:0]                 open_slot_next;
+  logic                       open_mark_next;
+  logic [1:0]                 step;
+  logic                       cur_waiting;
+  logic                       cur_leaves;
+  logic [3:0]                 waiting;
+  logic                       split;
+  logic                       split_link;
+  logic [8:0]                 split_slot;
+  logic                       open_ends;
+
+  assign cur_waiting = cur_valid && !(f >= 3'd1 && f <= 3'd3);
+  assign cur_leaves  = start || drop_cur;
+  assign waiting     = desc_level + 4'(cur_waiting);
+  assign step        = {epoch[1] != seen[1], epoch[0] != seen[0]};
+
+  // The packer splits only its oldest entry, so a command leaves at most one request open
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    lane_t lane_k;                       // the segment number is not needed here
+    lane_t lane_j;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic  closed;
+    split      = 1'b0;
+    split_link = 1'b0;
+    split_slot = '0;
+    open_ends  = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      lane_k = lane_t'(cur_lanes[k]);
+      closed = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        lane_j = lane_t'(cur_lanes[j]);
+        if (cur_lane_valid[j] && lane_j.last && lane_j.link == lane_k.link && lane_j.slot == lane_k.slot) closed = 1'b1;
+      end
+      if (!cur.is_write && cur_lane_valid[k] && !lane_k.last && !closed) begin
+        split      = 1'b1;
+        split_link = lane_k.link;
+        split_slot = lane_k.slot;
+      end
+      if (!cur.is_write && cur_lane_valid[k] && lane_k.last && lane_k.link == open_link && lane_k.slot == open_slot)
+        open_ends = 1'b1;
+    end
+  end
+
+  always_comb begin
+    seen_next      = epoch;
+    left_next      = left;
+    frame_next     = frame_mark;
+    open_next      = open;
+    open_link_next = open_link;
+    open_slot_next = open_slot;
+    open_mark_next = open_mark;
+    for (int l = 0; l < 2; l++) begin
+      if (step[l])                           left_next[l] = waiting - 4'(cur_leaves);
+      else if (cur_leaves && left[l] != 4'd0) left_next[l] = left[l] - 4'd1;
+      if (start) frame_next[l] = left[l] != 4'd0;
+    end
+    if (start && split) begin
+      open_next      = 1'b1;
+      open_link_next = split_link;
+      open_slot_next = split_slot;
+      open_mark_next = left[split_link] != 4'd0 || (open && open_mark && open_link == split_link && open_slot == split_slot);
+    end else if (start && open_ends) begin
+      open_next = 1'b0;
+    end
+    if (open && step[open_link]) open_mark_next = 1'b1;
+    if (rst) begin
+      left_next  = '0;
+      frame_next = '0;
+      open_next  = 1'b0;
+    end
+  end
+
+  tmr_reg #(.W(2 * EPOCH_BITS + 8 + 2 + 12)) u_marks (
+    .clk(clk), .rst(1'b0),
+    .d({seen_next, left_next, frame_next, open_next, open_link_next, open_slot_next, open_mark_next}),
+    .q({seen, left, frame_mark, open, open_link, open_slot, open_mark}), .cells()
+  );
+
   // A write reads all four key words, because its wide bit arrives too late to skip the last two
   always_comb begin
     rd_now              = '0;
@@ -223,6 +325,8 @@ module tcam_cmd_builder
     rd_now.seg          = cur.is_write ? k_now : lane_now.seg;
     rd_now.last         = cur.is_write ? 1'b1 : lane_now.last;
     rd_now.is_write     = cur.is_write;
+    rd_now.mark         = (start ? left[lane_now.link] != 4'd0 : frame_mark[lane_now.link])
+                          || (open && open_mark && open_link == lane_now.link && open_slot == lane_now.slot);
     rd_now.tag          = start ? next_tag : fh_tag;
     rd_now.stamp        = start ? now + TIME_BITS'(KS_LATENCY + 1) : fh_time;
     rd_now.key_read     = rd_now.valid;
@@ -275,6 +379,7 @@ module tcam_cmd_builder
   logic [3:0]                 lane_link;
   logic [3:0][1:0]            lane_seg;
   logic [3:0]                 lane_last;
+  logic [3:0]                 lane_mark;
   desc_t [3:0]                lane_desc;
   logic                       drop_lane;
 
@@ -302,6 +407,7 @@ module tcam_cmd_builder
       lane_link[rd_desc.k] <= rd_desc.link;
       lane_seg[rd_desc.k]  <= rd_desc.seg;
       lane_last[rd_desc.k] <= rd_desc.last;
+      lane_mark[rd_desc.k] <= rd_desc.mark;
       if (rd_desc.desc_read) lane_desc[rd_desc.k] <= dram_rdata[rd_desc.link];
     end
   end
@@ -461,7 +567,7 @@ module tcam_cmd_builder
     assign entry_new[k].info.context_id = lane_desc[k].context_id;
     assign entry_new[k].info.seg        = rd_done.is_write ? 2'd0 : lane_seg[k];
     assign entry_new[k].info.gen        = lane_desc[k].gen;
-    assign entry_new[k].info.epoch      = lane_desc[k].epoch;
+    assign entry_new[k].info.epoch      = lane_mark[k] ? epoch[lane_link[k]] - 1'b1 : lane_desc[k].epoch;
     assign entry_new[k].info.last       = rd_done.is_write ? 1'b1 : lane_last[k];
     assign entry_new[k].info.is_write   = rd_done.is_write;
     assign entry_new[k].nseg_minus1     = rd_done.is_write ? 2'd0 : lane_desc[k].nseg_minus1;

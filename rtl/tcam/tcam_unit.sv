@@ -90,6 +90,7 @@ module tcam_unit
   logic        desc_empty;
   logic        desc_rerr;
   logic        desc_re;
+  logic [3:0]  desc_level;
 
   // Deep enough for every command the packer may hold uncredited (six), since it never looks at full. The
   // lane databases travel in a FIFO of their own beside the descriptor, because one SECDED word over all
@@ -99,7 +100,7 @@ module tcam_unit
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata({cmd_wdata[83], cmd_wdata[58:0]}),
     .wcommit(cmd_we), .full(cmd_full), .wlevel(), .w_flush(1'b0),
     .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata({desc_rdata[83], desc_rdata[58:0]}),
-    .empty(desc_empty_part[0]), .rerr(desc_rerr_part[0]), .rcorr_event(desc_corr_part[0]),
+    .empty(desc_empty_part[0]), .rlevel(desc_level), .rerr(desc_rerr_part[0]), .rcorr_event(desc_corr_part[0]),
     .runcorr_event(desc_uncorr_part[0]), .r_flush(1'b0)
   );
 
@@ -107,7 +108,7 @@ module tcam_unit
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(cmd_we), .wdata(cmd_wdata[82:59]),
     .wcommit(cmd_we), .full(), .wlevel(), .w_flush(1'b0),
     .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(desc_re), .rdata(desc_rdata[82:59]),
-    .empty(desc_empty_part[1]), .rerr(desc_rerr_part[1]), .rcorr_event(desc_corr_part[1]),
+    .empty(desc_empty_part[1]), .rlevel(), .rerr(desc_rerr_part[1]), .rcorr_event(desc_corr_part[1]),
     .runcorr_event(desc_uncorr_part[1]), .r_flush(1'b0)
   );
 
@@ -197,6 +198,7 @@ module tcam_unit
   tcam_cmd_builder #(.KS_READ_LATENCY(KS_READ_LATENCY), .DR_READ_LATENCY(DR_READ_LATENCY)) u_builder (
     .clk(tcam_clk), .rst(tcam_rst), .hold(tcam_hold),
     .desc_rdata(desc_rdata), .desc_empty(desc_empty), .desc_rerr(desc_rerr), .desc_re(desc_re),
+    .desc_level(desc_level), .epoch(epoch),
     .dram_re(dr_re), .dram_addr(dr_raddr), .dram_rdata(dr_rdata), .dram_runcorr(dr_runcorr),
     .dram_rlost(dr_rlost),
     .ks_re(ks_re), .ks_addr(ks_raddr), .ks_rdata(ks_rdata), .ks_runcorr(ks_runcorr),

@@ -181,6 +181,7 @@ module tb_tcam_unit #(
   int          r_issued [RN];
   logic        r_done   [RN];
   logic        r_wait   [RN];
+  logic        r_lost   [RN];      // its link was lost after its admission
   int          r_count = 0;
   logic        ctx_gen  [2][4096];
   int          ctx_owner [2][4096];
@@ -216,6 +217,7 @@ module tb_tcam_unit #(
     r_issued[r] = 0;
     r_done[r] = 1'b0;
     r_wait[r] = 1'b1;
+    r_lost[r] = 1'b0;
     r_index[r] = 24'($urandom);
     ctx_owner[l][ctx] = r;
     for (int s = 0; s < 4; s++) begin
@@ -344,7 +346,7 @@ module tb_tcam_unit #(
     logic        stale;
     nf = r_write[r] ? 1 : r_nseg[r];
     any = 1'b0;
-    stale = r_epoch[r] != epoch_core[r_link[r]];
+    stale = r_lost[r] || r_epoch[r] != epoch_core[r_link[r]];
     for (int s = 0; s < nf; s++) begin
       int          flt;
       logic [2:0]  ls;
@@ -471,6 +473,14 @@ module tb_tcam_unit #(
       end
     end
   end
+
+  // A loss of link l: its epoch steps and every request of the link still waiting has lost it
+  task automatic lose_link(input int l);
+    @(posedge core_clk);
+    epoch_core[l] <= epoch_core[l] + 3'd1;
+    for (int r = 0; r < r_count; r++) if (r_link[r] == l && r_wait[r]) r_lost[r] = 1'b1;
+    repeat (20) @(posedge core_clk);
+  endtask
 
   task automatic wait_done(input int r, input int limit);
     int t;
@@ -956,6 +966,44 @@ module tb_tcam_unit #(
       tcam_hold <= 1'b0;
       wait_all(3000);
     end
+    // EIGHT LOSSES OF LINK 0 WHILE ITS REQUESTS WAIT FOR THE PINS
+    // The epoch comes round to its value at admission, so only the marks keep those requests stale: the rest of
+    // a request whose first part left before the hold, a command waiting in the FIFO, and the rest of a request
+    // split over that command and the next. Link 0 requests admitted after the losses and link 1's requests
+    // complete normally.
+    for (int w = 0; w < 2; w++) begin
+      int p;
+      int q;
+      int s;
+      int v;
+      if (w == 0) begin
+        new_request(0, 1400, 2, 1'b0, 1'b0, 1'b0, 1'b0, s);
+        new_request(1, 1401, 1, 1'b0, 1'b0, 1'b0, 1'b0, q);
+        lanes(s, 0, q, 0, -1, 0, -1, 0);
+        send_search();
+        repeat (200) @(posedge tcam_clk);
+        tcam_hold <= 1'b1;
+        repeat (40) @(posedge tcam_clk);
+        p = s;
+      end else begin
+        tcam_hold <= 1'b1;
+        repeat (40) @(posedge tcam_clk);
+        new_request(0, 1402, 2, 1'b0, 1'b0, 1'b0, 1'b0, p);
+        new_request(0, 1403, 2, 1'b0, 1'b0, 1'b0, 1'b0, s);
+        new_request(1, 1404, 1, 1'b0, 1'b0, 1'b0, 1'b0, q);
+        lanes(p, 0, p, 1, q, 0, s, 0);
+        send_search();
+      end
+      for (int i = 0; i < 8; i++) lose_link(0);
+      check(epoch_core[0] == r_epoch[p], "epoch back at its value on admission");
+      new_request(0, 1405 + w, 1, 1'b0, 1'b0, 1'b0, 1'b0, v);
+      lanes(s, 1, v, 0, -1, 0, -1, 0);
+      send_search();
+      repeat (40) @(posedge tcam_clk);
+      tcam_hold <= 1'b0;
+      wait_all(4000);
+    end
+
     // RELEASES HELD BACK BY THE ALLOCATOR
     // With link 0's release FIFO full, every release waits in the skid queue, and frames must stop while a start
     // could still overflow it. The six descriptors fit the descriptor FIFO, and a release lost to an overflow
