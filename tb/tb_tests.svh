@@ -1439,6 +1439,7 @@ endtask
 `include "tb_tests_sweep.svh"
 `include "tb_tests_clocks.svh"
 `include "tb_tests_voted.svh"
+`include "tb_tests_tcam_defects.svh"
 `ifdef TB_PRIORITY
 `include "tb_tests_priority.svh"
 `endif
