@@ -393,8 +393,8 @@ endtask
 // REQUESTS HELD THROUGH LINK LOSSES
 // HOLD_LIMIT 124 and the TCAM held while 34 requests arrive on link A, so that commands wait for the pins and
 // requests wait in the packer. Link A is then lost and relocked by its enable, each loss from the up state, and
-// the TCAM let go. Every admitted request must end FLUSH, without fields or on every lane, after one loss and
-// after eight.
+// the TCAM let go. Every admitted request must end FLUSH, without fields or on every lane. A relock takes about
+// 150 us, so eight losses make the longest run of the short suite.
 task automatic wait_link_state(input int l, input bit up, input real limit_us);
   logic [31:0] s;
   real t0;
@@ -468,7 +468,7 @@ task automatic epoch_round(input int losses, input int p1, input int p2);
   #2000;
 endtask
 
-task automatic test_epoch_many_losses();
+task automatic test_epoch_losses(input int losses);
   int p1;
   int p2;
   need_model("requests held through link losses");
@@ -479,8 +479,7 @@ task automatic test_epoch_many_losses();
   p2 = profile_with(0, 2);
   check(p1 >= 0 && p2 >= 0, "link losses: link A has profiles of one and two segments");
   reg_write(R_HOLD_LIMIT, 32'd124);
-  epoch_round(1, p1 < 0 ? 0 : p1, p2 < 0 ? 0 : p2);
-  epoch_round(8, p1 < 0 ? 0 : p1, p2 < 0 ? 0 : p2);
+  epoch_round(losses, p1 < 0 ? 0 : p1, p2 < 0 ? 0 : p2);
   reg_write(R_HOLD_LIMIT, 32'd20);
 `endif
   wind_down();
@@ -495,4 +494,5 @@ endtask
 `TB_TEST("one_lane_default_limit", test_one_lane_default_limit())
 `TB_TEST("tcam_release_gap", test_tcam_release_gap())
 `TB_TEST("response_fields", test_response_fields())
-`TB_TEST("epoch_many_losses", test_epoch_many_losses())
+`TB_TEST("epoch_one_loss", test_epoch_losses(1))
+`TB_TEST("epoch_many_losses", test_epoch_losses(8))
