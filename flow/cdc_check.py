@@ -49,6 +49,9 @@ FIFO_STORAGE = ("async_fifo", "ram_code")
 HANDSHAKES = [("link_tx_fabric", ("count_tx", "have_count", "bad_snapshot"), "snapshot")]
 DUAL_CLOCK_RAM_MODULES = ("ecc_ram", "async_fifo")
 
+# Launch kinds that change at no edge of a clock
+ASYNC_KINDS = {"pin", "async", "undriven", "aset"}
+
 IO_CAPTURE_TYPES = ("IDDRX1F", "IDDRX2F", "DELAYF")
 PASS_TYPES = ("LUT4", "CCU2C")
 CLOCK_TYPES = ("EHXPLLL", "CLKDIVF", "ECLKSYNCB")
@@ -390,6 +393,9 @@ class Analysis:
         self.source_memo = {}
         self.clock_nets = set()
         self.find_clocks()
+        self.set_flops = {}
+        self.forced_memo = {}
+        self.find_set_flops()
 
     def find_clocks(self):
         for cell in self.netlist.cells:
@@ -407,7 +413,106 @@ class Analysis:
             if clocks:
                 self.cell_clock[cell["name"]] = clocks
 
-    # Launch sources of a net: a set of (kind, clock source) with kind ff, ram, pin, async
+    # ASYNCHRONOUSLY SET FLOPS
+    # A flip-flop with an asynchronous set or reset changes when its LSR asserts, at no edge of its own clock. Its
+    # output is a launch of kind "aset", named by its LSR net, into every capture pin that it reaches. Two kinds
+    # of assertion are left out at a capture. A device reset, which sets a flop of every clock that has one, starts
+    # every domain again and clears every register that matters. An assertion that fixes the capture's next value
+    # throws its old value away, whatever it took at the edge. The assertions that reach one capture are taken
+    # together, because the copies of a voted reset assert together.
+    def find_set_flops(self):
+        for cell in self.netlist.cells:
+            if cell["type"] != "TRELLIS_FF" or str(cell["params"].get("SRMODE", "LSR_OVER_CE")).strip() != "ASYNC":
+                continue
+            lsr = cell["conns"].get("LSR", ["0"])[0]
+            if lsr in CONSTANTS:
+                continue
+            self.set_flops[cell["name"]] = (lsr, self.lsr_active(cell), self.set_value(cell))
+        self.set_clocks = {self.cell_clock[name]["CLK"].source for name in self.set_flops}
+
+    @staticmethod
+    def lsr_active(cell):
+        return 0 if str(cell["params"].get("LSRMUX", "LSR")).strip() == "INV" else 1
+
+    @staticmethod
+    def set_value(cell):
+        return 1 if str(cell["params"].get("REGSET", "RESET")).strip() == "SET" else 0
+
+    def asserted(self, events):
+        """Value of every net that the assertions fix: the flops they set at once, and the logic they decide."""
+        if events in self.forced_memo:
+            return self.forced_memo[events]
+        fixed = dict(events)
+        # Flops set by a flop that the assertion sets are set as well, so repeat until nothing changes
+        changed = True
+        while changed:
+            changed = False
+            values = dict(fixed)
+            for name, (lsr, lsr_level, value) in self.set_flops.items():
+                q = self.netlist.by_name[name]["conns"]["Q"][0]
+                if q not in fixed and self.evaluate(lsr, values) == lsr_level:
+                    fixed[q] = value
+                    changed = True
+        self.forced_memo[events] = dict(fixed)
+        return self.forced_memo[events]
+
+    def device_wide(self, event):
+        if ("device", event) not in self.forced_memo:
+            values = self.asserted(frozenset([event]))
+            clocks = {self.cell_clock[name]["CLK"].source for name in self.set_flops
+                      if self.netlist.by_name[name]["conns"]["Q"][0] in values}
+            self.forced_memo[("device", event)] = clocks >= self.set_clocks
+        return self.forced_memo[("device", event)]
+
+    def checked_events(self, cell, events):
+        """The assertions among events that a capture must see through a synchronizer."""
+        events = frozenset(event for event in events if not self.device_wide(event))
+        if events and self.forced(cell, events):
+            return frozenset()
+        return events
+
+    def evaluate(self, net, values, depth=0):
+        """Value of a net from the fixed values through LUTs, or None when it still depends on other nets."""
+        if net == "0":
+            return 0
+        if net == "1":
+            return 1
+        if net in CONSTANTS:
+            return None
+        if net in values:
+            return values[net]
+        entry = self.netlist.driver.get(net)
+        result = None
+        if entry is not None and depth < 64:
+            cell, port, _ = entry
+            if cell["type"] == "$const":
+                result = 1 if str(cell["value"]) == "1" else 0 if str(cell["value"]) == "0" else None
+            elif cell["type"] == "LUT4" and port == "Z":
+                init = as_int(cell["params"].get("INIT", 0))
+                inputs = [self.evaluate(cell["conns"][p][0], values, depth + 1) if p in cell["conns"] else 0
+                          for p in ("A", "B", "C", "D")]
+                outputs = set()
+                for index in range(16):
+                    if all(known is None or (index >> i) & 1 == known for i, known in enumerate(inputs)):
+                        outputs.add((init >> index) & 1)
+                result = outputs.pop() if len(outputs) == 1 else None
+        values[net] = result
+        return result
+
+    def forced(self, cell, events):
+        """Whether the assertions fix the next value of a capture flop, so that its own state is thrown away."""
+        if cell["type"] != "TRELLIS_FF":
+            return False
+        values = self.asserted(events)
+        lsr = cell["conns"].get("LSR", ["0"])[0]
+        if self.evaluate(lsr, values) == self.lsr_active(cell):
+            return True
+        cemux = str(cell["params"].get("CEMUX", "1")).strip()
+        enabled = cemux == "1" or (cemux in ("CE", "INV") and
+                                   self.evaluate(cell["conns"].get("CE", ["1"])[0], values) == (cemux == "CE"))
+        return enabled and self.evaluate(cell["conns"]["DI"][0], values) is not None
+
+    # Launch sources of a net: a set of (kind, clock source) with kind ff, ram, pin, async, aset
     def sources(self, net):
         if net in CONSTANTS:
             return frozenset()
@@ -467,6 +572,9 @@ class Analysis:
         kind = cell["type"]
         clocks = self.cell_clock.get(cell["name"], {})
         if kind == "TRELLIS_FF" and port == "Q":
+            if cell["name"] in self.set_flops:
+                lsr, active, _ = self.set_flops[cell["name"]]
+                return {("ff", clocks["CLK"].source), ("aset", (lsr, active))}
             return {("ff", clocks["CLK"].source)}
         if kind == "DP16KD" and port.startswith("DO"):
             return {("ram", clocks[dp16kd_port_clock(cell, port)].source)}
@@ -517,7 +625,7 @@ class Analysis:
         kind, source = item
         if kind in ("ff", "ram"):
             return source != capture_source
-        return kind in ("pin", "async", "undriven")
+        return kind in ("pin", "async", "undriven", "aset")
 
     def endpoints(self):
         """Every capture pin whose fan-in holds a launch in another clock domain or an asynchronous input."""
@@ -532,10 +640,15 @@ class Analysis:
                 for bit, net in enumerate(cell["conns"][pin]):
                     if net in CONSTANTS or net in self.clock_nets:
                         continue
-                    foreign = [s for s in self.sources(net) if self.foreign(s, clock.source)]
+                    sources = self.sources(net)
+                    checked = self.checked_events(cell, {s[1] for s in sources if s[0] == "aset"})
+                    foreign = [s for s in sources if self.foreign(s, clock.source)
+                               and (s[0] != "aset" or s[1] in checked)]
                     if foreign:
+                        launch = {key: depth for key, depth in self.launches(net, clock.source).items()
+                                  if key[0] != "aset" or key[1] in checked}
                         result.append({"cell": cell, "pin": pin, "bit": bit, "net": net, "clock": clock,
-                                       "launch": self.launches(net, clock.source)})
+                                       "launch": launch})
         return result
 
     def ram_crossings(self):
@@ -636,7 +749,15 @@ def classify(netlist, tracer, endpoint):
         if module == RESET_MODULE and re.fullmatch(r"chain(_TRELLIS_FF\w*)?", local) and pin == "LSR":
             return "reset_sync", scope
 
-    if kinds & {"pin", "async", "undriven"}:
+    # The sent pointer of a deep async_fifo changes in one bit an edge at most, so an asynchronous hold leaves it
+    # at the old or the new pointer, and the far side takes it through its Gray synchronizers
+    if kinds == {"aset"} and pin in ("DI", "CE"):
+        for scope, local, index in registers:
+            fifo = sent_pointer_hold(netlist, scope, local, index)
+            if fifo:
+                return "async_fifo sent pointer hold", fifo
+
+    if kinds & ASYNC_KINDS:
         return None, None
 
     for scope, local, index in registers:
@@ -657,6 +778,18 @@ def classify(netlist, tracer, endpoint):
                 if same_pll and all(launch_register(netlist, key[2]) == (scope, source) for key in launch):
                     return "fixed-phase stage", scope
     return None, None
+
+
+SENT_HOLD = re.compile(r"(.*)\.g_write_stage\.u_write_stage\.g_cell\[[012]\]\.u_cell")
+
+
+def sent_pointer_hold(netlist, scope, local, index):
+    """The async_fifo whose staged sent pointer this flop holds, or None. The pointer is the low field of the stage."""
+    match = SENT_HOLD.fullmatch(scope)
+    if not match or local != "q" or netlist.scope_module(match.group(1)) != "async_fifo":
+        return None
+    width = netlist.net_width.get(f"{match.group(1)}.wlevel")
+    return match.group(1) if width and index < width else None
 
 
 def stage_number(netlist, scope, local, index):
@@ -747,12 +880,14 @@ def analyse(netlist, lpf_freqs):
         clock = endpoint["clock"]
         structure, scope = classify(netlist, tracer, endpoint)
         kinds = {key[0] for key in endpoint["launch"]}
-        asynchronous = bool(kinds & {"pin", "async", "undriven"})
+        asynchronous = bool(kinds & ASYNC_KINDS)
         if structure is None:
             failures.append(endpoint)
             continue
         for kind, source, cell_name, port in endpoint["launch"]:
-            if kind in ("pin", "async", "undriven"):
+            if kind in ASYNC_KINDS:
+                if kind == "aset":
+                    source = set_flop_label(netlist, cell_name)
                 key = (source, structure, scope)
                 entry = inputs.setdefault(key, {"source": source, "structure": structure, "scope": scope,
                                                 "clock": clock, "bits": set()})
@@ -765,7 +900,7 @@ def analyse(netlist, lpf_freqs):
             point = (endpoint["cell"]["name"], endpoint["pin"], endpoint["bit"])
             entry["endpoints"].setdefault(point, set()).add(cell_name)
             entry["logic"] = max(entry["logic"], endpoint["launch"][(kind, source, cell_name, port)])
-        if asynchronous and not kinds - {"pin", "async", "undriven"}:
+        if asynchronous and not kinds - ASYNC_KINDS:
             continue
 
     for entry in list(crossings.values()) + list(inputs.values()):
@@ -827,6 +962,8 @@ def group_failures(netlist, tracer, failures):
             if kind in ("ff", "ram"):
                 label = register_label(netlist, cell_name, with_bit=False)
                 entry["sources"].add(f"{label} ({tracer.clocks[source].name})")
+            elif kind == "aset":
+                entry["sources"].add(set_flop_label(netlist, cell_name))
             else:
                 entry["sources"].add(f"{source} ({kind} input)")
     lines = []
@@ -836,6 +973,10 @@ def group_failures(netlist, tracer, failures):
         shown = ", ".join(sources[:6]) + (f" and {len(sources) - 6} more" if len(sources) > 6 else "")
         lines.append((f"{where} <- {shown}", len(entry["bits"])))
     return lines
+
+
+def set_flop_label(netlist, cell_name):
+    return f"{register_label(netlist, cell_name, with_bit=False)} (asynchronously set)"
 
 
 def crossing_rows(crossings):

@@ -14,7 +14,8 @@ NETLIST     ?= $(BUILD)/synth/$(TOP).json
 RUN         ?= $(BUILD)/pnr/seed1
 CDC_OUT     ?= $(CDC_BUILD)/$(notdir $(abspath $(RUN)))
 
-# Test case: one of each crossing structure, built clean and with a raw crossing
+# Test case: one of each crossing structure, built clean, with a raw crossing and with a kept count that takes a
+# one-sided reset as it asserts
 CDC_CASE_RTL := rtl/common/kt_pkg.sv rtl/common/tmr_vote.sv rtl/common/tmr_cell.sv rtl/common/tmr_reg.sv \
                 rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
                 rtl/common/secded_enc.sv rtl/common/secded_dec.sv rtl/common/ecc_ram.sv \
@@ -49,10 +50,11 @@ clock-paths: $(NETLIST)
 	  --clock $(CLOCK) --work $(CDC_OUT) --out $(RUN)/paths_$(CLOCK).md
 
 # SELF-TEST
-$(CDC_CASE)/clean.json $(CDC_CASE)/raw.json: $(CDC_CASE)/%.json: $(CDC_CASE_RTL)
+$(CDC_CASE)/clean.json $(CDC_CASE)/raw.json $(CDC_CASE)/aset.json: $(CDC_CASE)/%.json: $(CDC_CASE_RTL)
 	@mkdir -p $(CDC_CASE)
 	$(YOSYS) -q -l $(CDC_CASE)/$*.yosys.log -p "read_slang --keep-hierarchy $(CDC_CASE_RTL) --top cdc_case \
-	  -G RAW_CROSSING=$(if $(filter raw,$*),1,0); hierarchy -check -top cdc_case; \
+	  -G RAW_CROSSING=$(if $(filter raw,$*),1,0) -G ASET_CROSSING=$(if $(filter aset,$*),1,0); \
+	  hierarchy -check -top cdc_case; \
 	  synth_ecp5 -top cdc_case -nowidelut -nodsp -abc9 -json $@" > /dev/null
 
 $(CDC_CASE)/pnr/routed.json: $(CDC_CASE)/clean.json $(CDC_CASE_LPF)
@@ -71,15 +73,17 @@ endef
 
 CDC_CASE_CHECK = python3 flow/cdc_check.py --lpf $(CDC_CASE_LPF) --device "$(PNR_DEVICE)" --work $(CDC_CASE)
 
-cdc-selftest: $(CDC_CASE)/clean.json $(CDC_CASE)/raw.json $(CDC_CASE)/pnr/routed.json
+cdc-selftest: $(CDC_CASE)/clean.json $(CDC_CASE)/raw.json $(CDC_CASE)/aset.json $(CDC_CASE)/pnr/routed.json
 	$(CDC_CASE_CHECK) --netlist $(CDC_CASE)/clean.json --out $(CDC_CASE)/clean.md
 	$(call cdc_expect_fail,raw,$(CDC_CASE_CHECK) --netlist $(CDC_CASE)/raw.json,unsynchronized crossing: raw_b )
+	$(call cdc_expect_fail,aset,$(CDC_CASE_CHECK) --netlist $(CDC_CASE)/aset.json,\
+	  unsynchronized crossing: kept .*<- u_rst_side_a.* (asynchronously set))
 	$(call cdc_expect_fail,bypass,$(CDC_CASE_CHECK) --netlist $(CDC_CASE)/clean.json --bypass-sync u_level,\
 	  unsynchronized crossing: raw_b )
 	$(CDC_CASE_CHECK) --netlist $(CDC_CASE)/clean.json --run $(CDC_CASE)/pnr --out $(CDC_CASE)/routed.md
 	$(call cdc_expect_fail,tight,$(CDC_CASE_CHECK) --netlist $(CDC_CASE)/clean.json --run $(CDC_CASE)/pnr \
 	  --bound-scale 0.05,ns against)
-	@echo "cdc self-test: 3 bad inputs caught, clean case passes"
+	@echo "cdc self-test: 4 bad inputs caught, clean case passes"
 
 # The voted case with VOTE=0 keeps its three copies apart, so no voted path exists and the report must fail
 $(CDC_CASE)/voted.json $(CDC_CASE)/unvoted.json: $(CDC_CASE)/%.json: $(VOTED_RTL)

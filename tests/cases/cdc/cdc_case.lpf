@@ -8,3 +8,5 @@ LOCATE COMP "rst_n" SITE "C23";
 IOBUF PORT "rst_n" IO_TYPE=LVCMOS25;
 LOCATE COMP "observe" SITE "C24";
 IOBUF PORT "observe" IO_TYPE=LVCMOS25;
+LOCATE COMP "kept_a" SITE "C25";
+IOBUF PORT "kept_a" IO_TYPE=LVCMOS25;

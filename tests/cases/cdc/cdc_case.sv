@@ -1,11 +1,13 @@
 // Two-clock design with one of each crossing structure, for the crossing check.
 module cdc_case #(
-  parameter bit RAW_CROSSING = 1'b0
+  parameter bit RAW_CROSSING = 1'b0,
+  parameter bit ASET_CROSSING = 1'b0     // the kept count takes the reset as it is asserted
 ) (
   input  logic        clk_a,
   input  logic        clk_b,
   input  logic        rst_n,
-  output logic        observe
+  output logic        observe,
+  output logic        kept_a
 );
 
   logic [7:0]  dout;
@@ -97,7 +99,23 @@ module cdc_case #(
 
   assign raw_q = raw_b;
 
+  // FREEZE OF A KEPT COUNT
+  // Side A alone is reset on a request from side B. The count keeps its value over that reset, so it takes the
+  // reset from a synchronizer on its own clock.
+  logic       request_b;
+  logic       rst_side_a;
+  logic       freeze_a;
+  logic [3:0] kept;
+
+  always_ff @(posedge clk_b) request_b <= lfsr_b[11] && lfsr_b[3];
+
+  reset_sync u_rst_side_a (.clk(clk_a), .arst(arst || request_b), .rst(rst_side_a));
+  sync_2ff u_freeze (.clk(clk_a), .d(rst_side_a), .q(freeze_a));
+
+  always_ff @(posedge clk_a) if (!(ASET_CROSSING ? rst_side_a : freeze_a) && push) kept <= kept + 1'b1;
+
   // OUTPUT
   always_ff @(posedge clk_b) observe <= ^{dout, empty, status, config_b, ram_q, raw_q};
+  always_ff @(posedge clk_a) kept_a <= ^kept;
 
 endmodule
