@@ -7,7 +7,11 @@ module async_fifo #(
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
-  input  logic          w_frozen,
+  input  logic          w_frozen,        // writer frozen, registered on wclk
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          w_hold = 1'b0,   // asynchronous, stops the sent pointer at once (deep FIFO)
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          w_discard = 1'b0,  // drops the unpublished writes, registered on wclk
   input  logic          we,
   input  logic [DW-1:0] wdata,
   input  logic          wcommit,
@@ -17,7 +21,7 @@ module async_fifo #(
 
   input  logic          rclk,
   input  logic          rrst_dev,
-  input  logic          r_frozen,
+  input  logic          r_frozen,        // reader frozen, registered on rclk
   input  logic          re,
   output logic [DW-1:0] rdata,
   output logic          empty,
@@ -48,6 +52,8 @@ module async_fifo #(
     logic [AW:0] wptr;
     logic [AW:0] pub;
     logic [AW:0] pub_gray;
+    logic [AW:0] sent;          // deep FIFO: follows pub one entry a cycle
+    logic [AW:0] sent_gray;
     logic [AW:0] rptr;          // synchronized read pointer, converted and registered
     logic [AW:0] rptr_less;     // rptr - 1, so the level after a push needs no adder of its own
     logic [AW:0] level;
@@ -59,8 +65,9 @@ module async_fifo #(
   typedef struct packed {
     logic          mem_we;
     logic [AW-1:0] mem_waddr;
-    logic [AW:0]   sent_gray;   // published with the word it exposes
     logic [AW:0]   rptr_bin;
+    logic [AW:0]   sent;        // sent_gray in binary, a cycle late
+    logic [AW:0]   sent_gray;   // published after the word it exposes, in the low bits for the crossing check
   } write_stage_t;
 
   typedef struct packed {
@@ -94,6 +101,7 @@ module async_fifo #(
   logic [WRITE_NEXTS-1:0][WS_BITS-1:0] ws_next;
   logic [2:0][WS_BITS-1:0] ws_cells;
   logic [AW:0]           rptr_far;     // voted read pointer, converted to binary for this cycle's load
+  logic [AW:0]           sent_far;     // pointer sent to the reader, where a frozen writer returns
   logic [2:0][AW:0]      rptr_gray_sync;
   logic [AW:0]           rptr_gray_w;
   logic                  w_push;
@@ -125,8 +133,9 @@ module async_fifo #(
   // from a vote of its own, so that each cell's flip-flops can sit with the logic that loads them and the loop
   // crosses the route between the cells only once.
   for (genvar k = 0; k < WRITE_NEXTS; k++) begin : g_write_next
-    async_fifo_write_next #(.AW(AW), .SETTLE(SETTLE)) u_next (
-      .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen, .we, .wcommit, .rptr_far, .d(ws_next[k])
+    async_fifo_write_next #(.AW(AW), .SETTLE(SETTLE), .STEPPED(STAGED)) u_next (
+      .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen, .w_discard, .we, .wcommit, .rptr_far, .sent_far,
+      .d(ws_next[k])
     );
   end
 
@@ -139,11 +148,15 @@ module async_fifo #(
   assign w_push   = we && !full;
   assign wptr_pub = ws.pub;
 
-  // A deep FIFO registers the encoded word, its address and the published pointer once more, so the
-  // encoder is not in series with the block RAM's input setup. The pointer goes out with the word, so the
+  // A deep FIFO registers the encoded word, its address and the sent pointer once more, so the encoder is
+  // not in series with the block RAM's input setup. The pointer goes out a cycle after the word, so the
   // reader never sees an entry before it is written. It also converts the synchronized read pointer in a
   // stage of its own, because the Gray conversion is a chain of XORs and would otherwise feed the decrement
   // in the same cycle.
+  // The sent pointer follows the published one an entry a cycle, so it changes in one bit per edge. The
+  // asynchronous hold can therefore stop it on any edge without splitting it, which stops a packet that was
+  // committed at the last edge before the write clock stopped from being sent when the clock returns. The
+  // write state takes the freeze two edges later and returns to the held pointer.
   if (STAGED) begin : g_write_stage
     /* verilator lint_off UNUSEDSIGNAL */
     write_stage_t            stage;      // the sent pointer leaves from each cell, not from the vote
@@ -153,8 +166,9 @@ module async_fifo #(
 
     assign stage_next.mem_we    = w_push;
     assign stage_next.mem_waddr = ws.wptr[AW-1:0];
-    assign stage_next.sent_gray = ws.pub_gray;
     assign stage_next.rptr_bin  = to_bin(rptr_gray_w);
+    assign stage_next.sent      = to_bin(stage.sent_gray);
+    assign stage_next.sent_gray = w_hold ? stage.sent_gray : ws.sent_gray;
 
     tmr_reg #(.W(WG_BITS)) u_write_stage (.clk(wclk), .rst(1'b0), .d(stage_next), .q(stage), .cells(stage_cells));
 
@@ -163,6 +177,7 @@ module async_fifo #(
     assign mem_we    = stage.mem_we;
     assign mem_waddr = stage.mem_waddr;
     assign rptr_far  = stage.rptr_bin;
+    assign sent_far  = stage.sent;
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_stage_t own;
@@ -175,6 +190,7 @@ module async_fifo #(
     assign mem_waddr = ws.wptr[AW-1:0];
     assign mem_wcode = wcode;
     assign rptr_far  = to_bin(rptr_gray_w);
+    assign sent_far  = ws.pub;
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_state_t own;

@@ -5,15 +5,18 @@
 module async_fifo_write_next #(
   parameter int  AW      = 4,
   parameter int  SETTLE  = 4,
-  localparam int WS_BITS = 6 * (AW + 1) + 5
+  parameter bit  STEPPED = 1'b0,         // the sent pointer follows the published one a step at a time
+  localparam int WS_BITS = 8 * (AW + 1) + 5
 ) (
   input  logic [2:0][WS_BITS-1:0] cells,
   input  logic                    wrst_dev,
   input  logic                    w_flush,
   input  logic                    w_frozen,
+  input  logic                    w_discard,
   input  logic                    we,
   input  logic                    wcommit,
   input  logic [AW:0]             rptr_far,
+  input  logic [AW:0]             sent_far,  // pointer that the far side was sent, where a frozen writer returns
   output logic [WS_BITS-1:0]      d
 );
 
@@ -26,6 +29,8 @@ module async_fifo_write_next #(
     logic [AW:0] wptr;
     logic [AW:0] pub;
     logic [AW:0] pub_gray;
+    logic [AW:0] sent;
+    logic [AW:0] sent_gray;
     logic [AW:0] rptr;
     logic [AW:0] rptr_less;
     logic [AW:0] level;
@@ -43,6 +48,7 @@ module async_fifo_write_next #(
   logic [AW:0]  wgray_next;
   logic [AW:0]  level_now;
   logic [AW:0]  level_inc;
+  logic [AW:0]  sent_inc;
 
   tmr_vote #(.W($bits(write_state_t))) u_vote (.a(cells[0]), .b(cells[1]), .c(cells[2]), .y(ws), .mismatch());
 
@@ -55,45 +61,68 @@ module async_fifo_write_next #(
   assign wgray_next = w_push ? gray_of(wptr_inc) : gray_of(ws.wptr);
   assign level_now  = ws.wptr - ws.rptr;
   assign level_inc  = ws.wptr - ws.rptr_less;
+  assign sent_inc   = ws.sent + 1'b1;
 
-  // The pointers see only the device reset: a reset of this side alone freezes them
+  // The pointers see only the device reset: a reset of this side alone freezes them. The freeze and the discard
+  // come from registers of this clock, so every cell takes the same branch.
   always_comb begin
     ws_next           = ws;
     ws_next.rptr      = rptr_far;
     ws_next.rptr_less = rptr_far - 1'b1;
     if (wrst_dev) begin
-      ws_next.wptr     = '0;
-      ws_next.pub      = '0;
-      ws_next.pub_gray = '0;
-      ws_next.level    = '0;
-      ws_next.full     = 1'b0;
-      ws_next.settle   = '0;
-      ws_next.settling = 1'b0;
+      ws_next.wptr      = '0;
+      ws_next.pub       = '0;
+      ws_next.pub_gray  = '0;
+      ws_next.sent      = '0;
+      ws_next.sent_gray = '0;
+      ws_next.level     = '0;
+      ws_next.full      = 1'b0;
+      ws_next.settle    = '0;
+      ws_next.settling  = 1'b0;
     end else if (w_flush) begin
-      ws_next.wptr     = ws.rptr;
-      ws_next.pub      = ws.rptr;
-      ws_next.pub_gray = gray_of(ws.rptr);
-      ws_next.level    = '0;
-      ws_next.full     = 1'b0;
-      ws_next.settle   = 3'(SETTLE);
-      ws_next.settling = 1'b1;
+      ws_next.wptr      = ws.rptr;
+      ws_next.pub       = ws.rptr;
+      ws_next.pub_gray  = gray_of(ws.rptr);
+      ws_next.sent      = ws.rptr;
+      ws_next.sent_gray = gray_of(ws.rptr);
+      ws_next.level     = '0;
+      ws_next.full      = 1'b0;
+      ws_next.settle    = 3'(SETTLE);
+      ws_next.settling  = 1'b1;
     end else if (w_frozen) begin
-      ws_next.wptr     = ws.pub;
-      ws_next.settle   = 3'(SETTLE);
-      ws_next.settling = 1'b1;
+      // Words committed but not yet sent are dropped with the unpublished ones
+      ws_next.wptr      = sent_far;
+      ws_next.pub       = sent_far;
+      ws_next.pub_gray  = gray_of(sent_far);
+      ws_next.sent      = sent_far;
+      ws_next.sent_gray = gray_of(sent_far);
+      ws_next.settle    = 3'(SETTLE);
+      ws_next.settling  = 1'b1;
     end else begin
       if (ws.settle != 0) ws_next.settle = ws.settle - 1'b1;
       ws_next.settling = ws.settle > 3'd1;
-      ws_next.wptr     = wptr_next;
+      // A discard returns to the published pointer at once, since the far side never saw its words
+      ws_next.wptr     = w_discard ? ws.pub : wptr_next;
       // The level never exceeds the depth, so full compares the pointers for a level of exactly the depth,
       // or one less with a push, and needs no subtractor
       ws_next.level    = w_push ? level_inc : level_now;
       ws_next.full     = ws.wptr == {~ws.rptr[AW], ws.rptr[AW-1:0]}
                          || (w_push && ws.wptr == {~ws.rptr_less[AW], ws.rptr_less[AW-1:0]});
-      if (wcommit) begin
+      if (wcommit && !w_discard) begin
         ws_next.pub      = wptr_next;
         ws_next.pub_gray = wgray_next;
       end
+      if (ws.sent != ws.pub) begin
+        ws_next.sent      = sent_inc;
+        ws_next.sent_gray = gray_of(sent_inc);
+      end
+    end
+    // Only the pointer that leaves the write state is kept
+    if (STEPPED) begin
+      ws_next.pub_gray  = '0;
+    end else begin
+      ws_next.sent      = '0;
+      ws_next.sent_gray = '0;
     end
   end
 

@@ -3,7 +3,7 @@ module link_rx_packet (
   input  logic        clk,
   input  logic        rst,               // receive domain reset, link or device
   input  logic        rst_dev,           // device reset in the receive domain
-  input  logic        rst_freeze,        // the same reset as rst from its own synchronizer, used asynchronously
+  input  logic        rst_freeze,        // the same reset as rst from its own synchronizer, asserted asynchronously
   input  logic        active,            // framing locked
   input  logic [3:0]  symbol,
   input  logic [31:0] word,
@@ -91,11 +91,11 @@ module link_rx_packet (
   logic        fifo_we;
   logic        fifo_commit;
   logic        fifo_frozen;
+  logic        fifo_discard;
   logic        fifo_full;
   logic [9:0]  fifo_level;
   logic        full_late;
   logic        room_late;
-  logic [1:0]  discard_hold;
   logic [63:0] fifo_wdata;
 
   // LENGTH FROM THE HEADER, CRC WORD EXCLUDED
@@ -262,10 +262,10 @@ module link_rx_packet (
   end
 
   // WRITE QUEUE
-  // A discard rewinds the FIFO's write pointer and blocks writes for a few cycles after it,
-  // so entries wait here instead of being lost. The FIFO's full flag and level are taken a
-  // cycle late to keep its pointer arithmetic off this path, so a write is let go only with
-  // room for two more in flight, and not in the cycles before the late flag shows a discard.
+  // Entries wait here while the FIFO is full. The FIFO's full flag and level are taken a cycle
+  // late to keep its pointer arithmetic off this path, so a write is let go only with room for
+  // two more in flight. A discard rewinds the FIFO's write pointer in its own cycle and blocks
+  // no write after it.
   assign queue_used = queue_wr - queue_rd;
   assign head_valid = queue_wr != queue_rd;
 
@@ -277,18 +277,15 @@ module link_rx_packet (
     room_data <= queue_used <= 5'(QUEUE_DEPTH - 4);
   end
   assign head       = queue[queue_rd[3:0]];
-  assign pop        = head_valid && (head.discard || !head.we || (!full_late && room_late && discard_hold == 0));
+  assign pop        = head_valid && (head.discard || !head.we || (!full_late && room_late));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      full_late    <= 1'b1;
-      room_late    <= 1'b0;
-      discard_hold <= '0;
+      full_late <= 1'b1;
+      room_late <= 1'b0;
     end else begin
       full_late <= fifo_full;
       room_late <= fifo_level < 10'd510;
-      if (pop && head.discard)  discard_hold <= 2'd3;
-      else if (discard_hold != 0) discard_hold <= discard_hold - 1'b1;
     end
   end
 
@@ -326,27 +323,29 @@ module link_rx_packet (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_we     <= 1'b0;
-      fifo_commit <= 1'b0;
+      fifo_we      <= 1'b0;
+      fifo_commit  <= 1'b0;
+      fifo_discard <= 1'b0;
     end else begin
-      fifo_we     <= pop && head.we;
-      fifo_commit <= pop && head.commit;
+      fifo_we      <= pop && head.we;
+      fifo_commit  <= pop && head.commit;
+      fifo_discard <= pop && head.discard;
     end
   end
 
-  // The FIFO is frozen by a discard and by the reset. The reset sets this flop directly, because
-  // the FIFO must stop at once even when the receive clock has stopped.
-  always_ff @(posedge clk or posedge rst_freeze) begin
-    if (rst_freeze) fifo_frozen <= 1'b1;
-    else     fifo_frozen <= pop && head.discard;
-  end
+  // FREEZE
+  // The reset stops the FIFO's sent pointer as it asserts, also while the receive clock is stopped. The
+  // write state keeps its pointers over the reset, so it takes the freeze from a synchronizer on this clock
+  // and never sees the assertion land on an edge.
+  sync_2ff #(.W(1)) u_freeze_sync (.clk(clk), .d(rst_freeze), .q(fifo_frozen));
 
   always_ff @(posedge clk) fifo_wdata <= head.entry;
 
   // PACKET FIFO
   // The write state loop runs at the link clock, so each of its cells forms its own next value
   async_fifo #(.DW(64), .AW(9), .WRITE_OWN_NEXT(1'b1)) u_fifo (
-    .wclk(clk), .wrst_dev(rst_dev), .w_frozen(fifo_frozen), .we(fifo_we),
+    .wclk(clk), .wrst_dev(rst_dev), .w_frozen(fifo_frozen), .w_hold(rst_freeze), .w_discard(fifo_discard),
+    .we(fifo_we),
     .wdata(fifo_wdata), .wcommit(fifo_commit), .full(fifo_full), .wlevel(fifo_level),
     .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(fifo_re), .rdata(fifo_rdata),

@@ -42,6 +42,7 @@ module link_tx_fabric #(
 
   logic        rst_dev;
   logic        rst;
+  logic        frozen;                        // rst from a synchronizer, for the crossing FIFO's read state
   logic [2:0]  alive_count;
 
   logic [STORE_AW:0]   store_wr;
@@ -224,11 +225,16 @@ module link_tx_fabric #(
   // pointer stands still and the tcam side flushes by taking it (res_w_flush). Words the FIFO had
   // already fetched towards its output before the reset are still delivered after it, so the first
   // word written after a flush is marked and the transmit side drops every word before the mark.
+  // The read state keeps its pointers over the reset, so it takes the freeze from a synchronizer and
+  // never sees the assertion land on an edge. Reads in the two cycles before the freeze shows move the
+  // pointer that the tcam side follows while it flushes, and their words come before the mark.
+  sync_2ff #(.W(1)) u_freeze_sync (.clk(tx_clk), .d(rst), .q(frozen));
+
   async_fifo #(.DW(44), .AW(5)) u_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(cross_we),
     .wdata({mark_next, store_rerr, expect_first, store_rdata[40:0]}), .wcommit(cross_we && store_rdata[41]),
     .full(cross_full), .wlevel(cross_level), .w_flush(res_w_flush),
-    .rclk(tx_clk), .rrst_dev(rst_dev), .r_frozen(rst), .re(fifo_pop), .rdata(fifo_head),
+    .rclk(tx_clk), .rrst_dev(rst_dev), .r_frozen(frozen), .re(fifo_pop), .rdata(fifo_head),
     .empty(fifo_empty), .rerr(fifo_rerr),
     .rcorr_event(cross_corr), .runcorr_event(cross_uncorr), .r_flush(1'b0)
   );

@@ -6,6 +6,7 @@ module tb_link_rx #(
 
   // SETTINGS
   int unsigned seed        = 1;
+  int          bad_runs [3] = '{5, 20, 300};
   int          packets     = 300;
   int          corrupt_good = -1;     // corrupt this good packet on the wire but still expect it
   real         skip_wait_ns;          // twice the first training, plus margin
@@ -164,17 +165,20 @@ module tb_link_rx #(
   int          bad_sent = 0;
   int          good_sent = 0;
   bit          clock_run = 1'b1;
+  realtime     last_word_start;       // the last queued word started to leave
   bit          frame_garble = 1'b0;
 
-  task automatic send_packet(input bit bad, input bit corrupt_expected);
+  // A one-segment search, whose bad copy has a wrong CRC word, when search is set
+  task automatic send_packet(input bit bad, input bit corrupt_expected, input bit search = 1'b0);
     logic [31:0] words [16];
     logic [31:0] crc;
     int          n;
     int          kind;
-    kind = $urandom_range(0, 9);
+    kind = search ? 0 : $urandom_range(0, 9);
     words[0] = $urandom;
     words[0][10:0] = '0;
-    if (kind < 6)      words[0][31:30] = 2'd0;
+    if (search)        words[0][31:27] = 5'd0;
+    else if (kind < 6) words[0][31:30] = 2'd0;
     else if (kind < 8) begin
       words[0][31:30] = 2'd1;
       words[0][28:27] = $urandom_range(0, 1) ? 2'd1 : 2'd3;
@@ -195,7 +199,7 @@ module tb_link_rx #(
     end
     if (bad || corrupt_expected) begin
       int which;
-      which = $urandom_range(0, n);
+      which = search ? n : $urandom_range(0, n);
       words[which] = words[which] ^ (32'd1 << $urandom_range(0, 31));
     end
     for (int i = 0; i <= n; i++) wire_queue.push_back({(i == 0) ? 4'b1110 : 4'b1100, words[i]});
@@ -231,8 +235,12 @@ module tb_link_rx #(
       int  b;
       b = 3 - int'(bit_count % 4);
       if (b == 3) begin
-        if (wire_queue.size() != 0) current = wire_queue.pop_front();
-        else                        current = {4'b1000, 32'hAAAAAAAA};
+        if (wire_queue.size() != 0) begin
+          current = wire_queue.pop_front();
+          if (wire_queue.size() == 0) last_word_start = $realtime;
+        end else begin
+          current = {4'b1000, 32'hAAAAAAAA};
+        end
         if (frame_garble) current[35:32] = 4'($urandom_range(0, 15));
       end
       ppm         = ppm_peak * $sin(2.0 * 3.14159265 * real'(bit_count) / 40000.0);
@@ -271,11 +279,13 @@ module tb_link_rx #(
 
   bit          reader_hold = 1'b0;
   int          flushed_words = 0;
+  int          flushes = 0;
 
   assign fifo_re = !fifo_empty && !reader_hold;
 
   always @(posedge core_clk) begin
     if (link_flush) begin
+      flushes++;
       rx_words_left = 0;
       rx_words.delete();
       flushed_words += expected.size();
@@ -423,6 +433,27 @@ module tb_link_rx #(
     check(int'(crc_errors) == bad_sent, $sformatf("CRC error count %0d, sent %0d bad", crc_errors, bad_sent));
     check(dropped_packets == 0, "no packet dropped");
 
+    // BAD PACKETS BACK TO BACK
+    // Runs of one-segment searches with a wrong CRC word at line rate, each followed by three good ones.
+    // Every bad packet is discarded, and the discards must leave room for the good packets behind them.
+    foreach (bad_runs[r]) begin
+      int dropped_before;
+      int crc_errors_before;
+      dropped_before    = dropped_packets;
+      crc_errors_before = crc_errors;
+      while (wire_queue.size() != 0) #100;
+      #500;
+      for (int i = 0; i < bad_runs[r] + 3; i++) begin
+        send_packet(i < bad_runs[r], 1'b0, 1'b1);
+        while (wire_queue.size() > 64) #20;
+      end
+      wait_drained($sformatf("three good searches delivered behind %0d bad ones", bad_runs[r]));
+      #2000;
+      check(dropped_packets == dropped_before && int'(crc_errors) == crc_errors_before + bad_runs[r],
+            $sformatf("%0d bad searches discarded and none of the good dropped (%0d dropped, %0d CRC errors)",
+                      bad_runs[r], dropped_packets - dropped_before, crc_errors - crc_errors_before));
+    end
+
     // FRAMING LOSS AND RELOCK WITH PACKETS QUEUED
     // The reader stalls so that packets wait in the FIFO when framing is lost. The flush
     // must remove them, and none may be read after the relock.
@@ -457,6 +488,36 @@ module tb_link_rx #(
     check(epoch == epoch_before + 3'd1, "epoch advanced once by the clock loss");
     traffic(packets / 2, 0);
     wait_drained("packets delivered after clock loss");
+
+    // RECEIVE CLOCK LOSS AFTER A PACKET
+    // The clock stops at a range of times after the last word of a one-segment search has left, so the
+    // receiver commits the packet in its last cycles. The search is either read before the core flushes
+    // the link or dropped with it, and never read after the flush.
+    for (int stop_ns = 40; stop_ns <= 124; stop_ns += 6) begin
+      int packets_before;
+      int flushes_before;
+      int late;
+      epoch_before = epoch;
+      while (wire_queue.size() != 0) #100;
+      #500;
+      send_packet(1'b0, 1'b0, 1'b1);
+      wait (wire_queue.size() == 0);
+      #(last_word_start + 8.0 + real'(stop_ns) - $realtime);
+      flushes_before = flushes;
+      clock_run = 1'b0;
+      wait (flushes > flushes_before);
+      @(negedge link_flush);
+      flushes_before = flushes;
+      packets_before = rx_packets;
+      #3000;
+      clock_run = 1'b1;
+      wait_link_up(400, $sformatf("link up after the clock stopped %0d ns after a packet", stop_ns));
+      #2000;
+      late = rx_packets - packets_before;
+      check(late == 0 && flushes == flushes_before && epoch == epoch_before + 3'd1,
+            $sformatf("clock stopped %0d ns after a packet: %0d packets read after the flush", stop_ns, late));
+      expected.delete();
+    end
 
     // UPSETS IN ONE COPY
     // One copy's state, reset synchronizer and status synchronizer flops are flipped in
