@@ -66,7 +66,6 @@ module async_fifo #(
     logic          mem_we;
     logic [AW-1:0] mem_waddr;
     logic [AW:0]   rptr_bin;
-    logic [AW:0]   sent;        // sent_gray in binary, a cycle late
     logic [AW:0]   sent_gray;   // published after the word it exposes, in the low bits for the crossing check
   } write_stage_t;
 
@@ -156,7 +155,8 @@ module async_fifo #(
   // The sent pointer follows the published one an entry a cycle, so it changes in one bit per edge. The
   // asynchronous hold can therefore stop it on any edge without splitting it, which stops a packet that was
   // committed at the last edge before the write clock stopped from being sent when the clock returns. The
-  // write state takes the freeze two edges later and returns to the held pointer.
+  // write state takes the freeze two edges later and returns to the held pointer, which the freeze holds as
+  // well, so the sent pointer never steps back.
   if (STAGED) begin : g_write_stage
     /* verilator lint_off UNUSEDSIGNAL */
     write_stage_t            stage;      // the sent pointer leaves from each cell, not from the vote
@@ -167,8 +167,7 @@ module async_fifo #(
     assign stage_next.mem_we    = w_push;
     assign stage_next.mem_waddr = ws.wptr[AW-1:0];
     assign stage_next.rptr_bin  = to_bin(rptr_gray_w);
-    assign stage_next.sent      = to_bin(stage.sent_gray);
-    assign stage_next.sent_gray = w_hold ? stage.sent_gray : ws.sent_gray;
+    assign stage_next.sent_gray = w_hold || w_frozen ? stage.sent_gray : ws.sent_gray;
 
     tmr_reg #(.W(WG_BITS)) u_write_stage (.clk(wclk), .rst(1'b0), .d(stage_next), .q(stage), .cells(stage_cells));
 
@@ -177,7 +176,7 @@ module async_fifo #(
     assign mem_we    = stage.mem_we;
     assign mem_waddr = stage.mem_waddr;
     assign rptr_far  = stage.rptr_bin;
-    assign sent_far  = stage.sent;
+    assign sent_far  = to_bin(stage.sent_gray);
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_stage_t own;
