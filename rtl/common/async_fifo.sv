@@ -51,9 +51,12 @@ module async_fifo #(
   typedef struct packed {
     logic [AW:0] wptr;
     logic [AW:0] pub;
+    logic [AW:0] pub_less;      // pub - 1
     logic [AW:0] pub_gray;
     logic [AW:0] sent;          // deep FIFO: follows pub one entry a cycle
     logic [AW:0] sent_gray;
+    logic        behind;        // sent steps in the next cycle
+    logic        fresh;         // words pushed since the last commit
     logic [AW:0] rptr;          // synchronized read pointer, converted and registered
     logic [AW:0] rptr_less;     // rptr - 1, so the level after a push needs no adder of its own
     logic [AW:0] level;
@@ -66,6 +69,10 @@ module async_fifo #(
     logic          mem_we;
     logic [AW-1:0] mem_waddr;
     logic [AW:0]   rptr_bin;
+    logic [AW:0]   sent_part;   // sent_gray in binary, XOR within groups of four bits
+    logic [AW:0]   sent_bin;    // and across the groups, two cycles after sent_gray
+    logic          frozen_late; // w_frozen a cycle late
+    logic          frozen_back; // and two cycles late, where the write state returns to sent_bin
     logic [AW:0]   sent_gray;   // published after the word it exposes, in the low bits for the crossing check
   } write_stage_t;
 
@@ -101,6 +108,7 @@ module async_fifo #(
   logic [2:0][WS_BITS-1:0] ws_cells;
   logic [AW:0]           rptr_far;     // voted read pointer, converted to binary for this cycle's load
   logic [AW:0]           sent_far;     // pointer sent to the reader, where a frozen writer returns
+  logic                  w_return;     // the write state returns to it
   logic [2:0][AW:0]      rptr_gray_sync;
   logic [AW:0]           rptr_gray_w;
   logic                  w_push;
@@ -133,7 +141,7 @@ module async_fifo #(
   // crosses the route between the cells only once.
   for (genvar k = 0; k < WRITE_NEXTS; k++) begin : g_write_next
     async_fifo_write_next #(.AW(AW), .SETTLE(SETTLE), .STEPPED(STAGED)) u_next (
-      .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen, .w_discard, .we, .wcommit, .rptr_far, .sent_far,
+      .cells(ws_cells), .wrst_dev, .w_flush, .w_frozen(w_return), .w_discard, .we, .wcommit, .rptr_far, .sent_far,
       .d(ws_next[k])
     );
   end
@@ -142,7 +150,7 @@ module async_fifo #(
     .clk(wclk), .rst(1'b0), .d(ws_next), .q(ws), .cells(ws_cells)
   );
 
-  assign full     = ws.full || w_frozen || ws.settling;
+  assign full     = ws.full || w_return || ws.settling;
   assign wlevel   = ws.level;
   assign w_push   = we && !full;
   assign wptr_pub = ws.pub;
@@ -155,8 +163,8 @@ module async_fifo #(
   // The sent pointer follows the published one an entry a cycle, so it changes in one bit per edge. The
   // asynchronous hold can therefore stop it on any edge without splitting it, which stops a packet that was
   // committed at the last edge before the write clock stopped from being sent when the clock returns. The
-  // write state takes the freeze two edges later and returns to the held pointer, which the freeze holds as
-  // well, so the sent pointer never steps back.
+  // freeze holds it too, and the write state returns to it two cycles after the freeze, once the stage has
+  // converted the held pointer to binary in two steps of one LUT each, so the sent pointer never steps back.
   if (STAGED) begin : g_write_stage
     /* verilator lint_off UNUSEDSIGNAL */
     write_stage_t            stage;      // the sent pointer leaves from each cell, not from the vote
@@ -167,7 +175,23 @@ module async_fifo #(
     assign stage_next.mem_we    = w_push;
     assign stage_next.mem_waddr = ws.wptr[AW-1:0];
     assign stage_next.rptr_bin  = to_bin(rptr_gray_w);
-    assign stage_next.sent_gray = w_hold || w_frozen ? stage.sent_gray : ws.sent_gray;
+    assign stage_next.frozen_late = w_frozen;
+    assign stage_next.frozen_back = stage.frozen_late;
+    assign stage_next.sent_gray   = w_hold || w_frozen || stage.frozen_late || stage.frozen_back ? stage.sent_gray
+                                                                                                : ws.sent_gray;
+    for (genvar i = 0; i <= AW; i++) begin : g_sent_bin
+      localparam int TOP = (i / 4) * 4 + 3 < AW ? (i / 4) * 4 + 3 : AW;
+      assign stage_next.sent_part[i] = ^stage.sent_gray[TOP:i];
+      if (TOP < AW) begin : g_above
+        logic [AW:0] block_bits;
+        for (genvar j = 0; j <= AW; j++) begin : g_pick
+          assign block_bits[j] = j > TOP && j % 4 == 0 ? stage.sent_part[j] : 1'b0;
+        end
+        assign stage_next.sent_bin[i] = stage.sent_part[i] ^ (^block_bits);
+      end else begin : g_top
+        assign stage_next.sent_bin[i] = stage.sent_part[i];
+      end
+    end
 
     tmr_reg #(.W(WG_BITS)) u_write_stage (.clk(wclk), .rst(1'b0), .d(stage_next), .q(stage), .cells(stage_cells));
 
@@ -176,7 +200,8 @@ module async_fifo #(
     assign mem_we    = stage.mem_we;
     assign mem_waddr = stage.mem_waddr;
     assign rptr_far  = stage.rptr_bin;
-    assign sent_far  = to_bin(stage.sent_gray);
+    assign sent_far  = stage.sent_bin;
+    assign w_return  = stage.frozen_back;
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_stage_t own;
@@ -184,12 +209,14 @@ module async_fifo #(
       assign own               = stage_cells[k];
       assign sent_gray_cell[k] = own.sent_gray;
     end
+
   end else begin : g_write_direct
     assign mem_we    = w_push;
     assign mem_waddr = ws.wptr[AW-1:0];
     assign mem_wcode = wcode;
     assign rptr_far  = to_bin(rptr_gray_w);
     assign sent_far  = ws.pub;
+    assign w_return  = w_frozen;
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_state_t own;

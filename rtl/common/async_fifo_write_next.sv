@@ -6,7 +6,7 @@ module async_fifo_write_next #(
   parameter int  AW      = 4,
   parameter int  SETTLE  = 4,
   parameter bit  STEPPED = 1'b0,         // the sent pointer follows the published one a step at a time
-  localparam int WS_BITS = 8 * (AW + 1) + 5
+  localparam int WS_BITS = 9 * (AW + 1) + 7
 ) (
   input  logic [2:0][WS_BITS-1:0] cells,
   input  logic                    wrst_dev,
@@ -28,9 +28,12 @@ module async_fifo_write_next #(
   typedef struct packed {
     logic [AW:0] wptr;
     logic [AW:0] pub;
+    logic [AW:0] pub_less;
     logic [AW:0] pub_gray;
     logic [AW:0] sent;
     logic [AW:0] sent_gray;
+    logic        behind;
+    logic        fresh;
     logic [AW:0] rptr;
     logic [AW:0] rptr_less;
     logic [AW:0] level;
@@ -49,6 +52,7 @@ module async_fifo_write_next #(
   logic [AW:0]  level_now;
   logic [AW:0]  level_inc;
   logic [AW:0]  sent_inc;
+  logic [AW:0]  wptr_less;
 
   tmr_vote #(.W($bits(write_state_t))) u_vote (.a(cells[0]), .b(cells[1]), .c(cells[2]), .y(ws), .mismatch());
 
@@ -62,6 +66,7 @@ module async_fifo_write_next #(
   assign level_now  = ws.wptr - ws.rptr;
   assign level_inc  = ws.wptr - ws.rptr_less;
   assign sent_inc   = ws.sent + 1'b1;
+  assign wptr_less  = ws.wptr - 1'b1;
 
   // The pointers see only the device reset: a reset of this side alone freezes them. The freeze and the discard
   // come from registers of this clock, so every cell takes the same branch.
@@ -72,9 +77,12 @@ module async_fifo_write_next #(
     if (wrst_dev) begin
       ws_next.wptr      = '0;
       ws_next.pub       = '0;
+      ws_next.pub_less  = '1;
       ws_next.pub_gray  = '0;
       ws_next.sent      = '0;
       ws_next.sent_gray = '0;
+      ws_next.behind    = 1'b0;
+      ws_next.fresh     = 1'b0;
       ws_next.level     = '0;
       ws_next.full      = 1'b0;
       ws_next.settle    = '0;
@@ -85,6 +93,8 @@ module async_fifo_write_next #(
       ws_next.pub_gray  = gray_of(ws.rptr);
       ws_next.sent      = ws.rptr;
       ws_next.sent_gray = gray_of(ws.rptr);
+      ws_next.behind    = 1'b0;
+      ws_next.fresh     = 1'b0;
       ws_next.level     = '0;
       ws_next.full      = 1'b0;
       ws_next.settle    = 3'(SETTLE);
@@ -96,6 +106,8 @@ module async_fifo_write_next #(
       ws_next.pub_gray  = gray_of(sent_far);
       ws_next.sent      = sent_far;
       ws_next.sent_gray = gray_of(sent_far);
+      ws_next.behind    = 1'b0;
+      ws_next.fresh     = 1'b0;
       ws_next.settle    = 3'(SETTLE);
       ws_next.settling  = 1'b1;
     end else begin
@@ -108,21 +120,33 @@ module async_fifo_write_next #(
       ws_next.level    = w_push ? level_inc : level_now;
       ws_next.full     = ws.wptr == {~ws.rptr[AW], ws.rptr[AW-1:0]}
                          || (w_push && ws.wptr == {~ws.rptr_less[AW], ws.rptr_less[AW-1:0]});
+      ws_next.fresh    = !w_discard && (ws.fresh || w_push);
       if (wcommit && !w_discard) begin
         ws_next.pub      = wptr_next;
+        ws_next.pub_less = w_push ? ws.wptr : wptr_less;
         ws_next.pub_gray = wgray_next;
+        ws_next.fresh    = 1'b0;
       end
-      if (ws.sent != ws.pub) begin
+
+      // The sent pointer steps while it is behind. The flag is formed a cycle ahead, so the step waits on no
+      // comparison: a commit of new words sets it, and a step clears it when it reaches the published pointer.
+      if (ws.behind) begin
         ws_next.sent      = sent_inc;
         ws_next.sent_gray = gray_of(sent_inc);
       end
+      if (wcommit && !w_discard && (ws.fresh || w_push)) ws_next.behind = 1'b1;
+      else if (ws.behind)                                ws_next.behind = ws.sent != ws.pub_less;
     end
-    // Only the pointer that leaves the write state is kept
+    // Only the pointer that leaves the write state is kept. The one less than the published pointer is read only
+    // while the sent pointer is behind, which a commit starts and which sets it, so a flush or freeze leaves it.
     if (STEPPED) begin
       ws_next.pub_gray  = '0;
     end else begin
+      ws_next.pub_less  = '0;
       ws_next.sent      = '0;
       ws_next.sent_gray = '0;
+      ws_next.behind    = 1'b0;
+      ws_next.fresh     = 1'b0;
     end
   end
 

@@ -223,6 +223,10 @@ module tb_common;
   logic [63:0] f9_wdata = 0;
   logic        f9_commit = 0;
   logic        f9_wfrozen = 0;
+  logic        f9_hold = 0;
+  logic        f9_discard = 0;
+  logic        f9_wclk_run = 1;
+  logic        f9_wclk;
   logic        f9_re = 0;
   logic        f9_rfrozen = 0;
   logic        f9_rflush = 0;
@@ -241,12 +245,31 @@ module tb_common;
     if (f9_uncorr_event) f9_uncorr_seen++;
   end
 
+  // The write clock is stopped only while wclk is low, so no short pulse reaches the FIFO
+  assign f9_wclk = wclk && f9_wclk_run;
+
   async_fifo #(.DW(64), .AW(9)) u_f9 (
-    .wclk(wclk), .wrst_dev(wrst), .w_frozen(f9_wfrozen), .we(f9_we), .wdata(f9_wdata), .wcommit(f9_commit),
+    .wclk(f9_wclk), .wrst_dev(wrst), .w_frozen(f9_wfrozen), .w_hold(f9_hold), .w_discard(f9_discard),
+    .we(f9_we), .wdata(f9_wdata), .wcommit(f9_commit),
     .full(f9_full), .wlevel(f9_wlevel), .w_flush(1'b0),
     .rclk(rclk), .rrst_dev(rrst), .r_frozen(f9_rfrozen), .re(f9_re), .rdata(f9_rdata), .empty(f9_empty),
     .rerr(f9_rerr), .rcorr_event(f9_corr_event), .runcorr_event(f9_uncorr_event), .r_flush(f9_rflush)
   );
+
+  // The sent pointer of each cell changes in one bit an edge at most, outside the device reset
+  int f9_sent_jumps = 0;
+
+  logic [29:0] f9_sent_before;
+  logic [29:0] f9_sent_change;
+
+  always @(posedge f9_wclk) begin
+    f9_sent_before = u_f9.sent_gray_cell;
+    #1;
+    f9_sent_change = f9_sent_before ^ u_f9.sent_gray_cell;
+    if (!wrst && ($countones(f9_sent_change[9:0]) > 1 || $countones(f9_sent_change[19:10]) > 1 ||
+                  $countones(f9_sent_change[29:20]) > 1))
+      f9_sent_jumps++;
+  end
 
   function automatic logic [63:0] f9_word(input int n);
     return {32'(n), ~32'(n * 3)};
@@ -401,6 +424,78 @@ module tb_common;
     f9_write(5004, 1'b1);
     f9_read(word, err, got);
     check(got && word == f9_word(5004), "deep fifo delivers the first word after a reader flush");
+
+    // A discard returns the writer to its published pointer at once and reports no full after it
+    f9_write(6000, 1'b1);
+    f9_write(6001, 1'b0);
+    f9_write(6002, 1'b0);
+    @(posedge wclk);
+    #1;
+    f9_discard = 1'b1;
+    @(posedge wclk);
+    #1;
+    f9_discard = 1'b0;
+    full_seen = 1'b0;
+    repeat (6) begin
+      if (f9_full) full_seen = 1'b1;
+      @(posedge wclk);
+      #1;
+    end
+    check(!full_seen, "deep fifo reports no full after a discard");
+    f9_write(6003, 1'b1);
+    f9_read(word, err, got);
+    check(got && word == f9_word(6000), "deep fifo keeps the published word over a discard");
+    f9_read(word, err, got);
+    check(got && word == f9_word(6003), "deep fifo drops the discarded words");
+
+    // The write clock stops at the edge that commits two words. The hold asserts without a clock and the
+    // reader flushes. When the clock returns, the freeze follows two edges later as from a synchronizer, and
+    // the reader must see neither word.
+    @(posedge wclk);
+    #1;
+    f9_we     = 1'b1;
+    f9_wdata  = f9_word(7000);
+    f9_commit = 1'b0;
+    @(posedge wclk);
+    #1;
+    f9_wdata  = f9_word(7001);
+    f9_commit = 1'b1;
+    @(posedge wclk);
+    #1;
+    f9_wclk_run = 1'b0;
+    f9_we       = 1'b0;
+    f9_commit   = 1'b0;
+    #20;
+    f9_hold = 1'b1;
+    repeat (4) @(posedge rclk);
+    #1;
+    f9_rflush = 1'b1;
+    @(posedge rclk);
+    #1;
+    f9_rflush = 1'b0;
+    @(negedge wclk);
+    f9_wclk_run = 1'b1;
+    repeat (2) @(posedge f9_wclk);
+    #1;
+    f9_wfrozen = 1'b1;
+    repeat (6) @(posedge f9_wclk);
+    #1;
+    f9_hold = 1'b0;
+    repeat (2) @(posedge f9_wclk);
+    #1;
+    f9_wfrozen = 1'b0;
+    got = 1'b0;
+    repeat (30) begin
+      @(posedge rclk);
+      #1;
+      if (!f9_empty) got = 1'b1;
+    end
+    check(!got, "deep fifo sends nothing committed at the last edge before its clock stopped");
+    f9_write(7002, 1'b1);
+    f9_read(word, err, got);
+    check(got && word == f9_word(7002), "deep fifo delivers the first word after the freeze");
+    check(f9_sent_jumps == 0, $sformatf("deep fifo sent pointer changes in one bit an edge (%0d jumps)",
+                                        f9_sent_jumps));
   endtask
 
   // ECC RAM WITH SCRUBBER
