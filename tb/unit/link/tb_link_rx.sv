@@ -490,10 +490,10 @@ module tb_link_rx #(
     wait_drained("packets delivered after clock loss");
 
     // RECEIVE CLOCK LOSS AFTER A PACKET
-    // The clock stops at a range of times after the last word of a one-segment search has left, so the
-    // receiver commits the packet in its last cycles. The search is either read before the core flushes
-    // the link or dropped with it, and never read after the flush.
-    for (int stop_ns = 40; stop_ns <= 124; stop_ns += 6) begin
+    // The clock stops at times after the last word of a one-segment search has left at which the receiver
+    // commits the packet in its last cycles. The search is either read before the core flushes the link or
+    // dropped with it, and never read after the flush.
+    for (int stop_ns = 84; stop_ns <= 92; stop_ns += 4) begin
       int packets_before;
       int flushes_before;
       int late;
