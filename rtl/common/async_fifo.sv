@@ -102,7 +102,7 @@ module async_fifo #(
 
   /* verilator lint_off UNUSEDSIGNAL */
   write_state_t          ws;           // only the outputs are read here, the next value is formed apart
-  logic [AW:0]           wptr_pub;     // published write pointer, voted, for the testbench
+  logic [AW:0]           wptr_pub;     // write pointer published to the reader, voted, for the testbench
   /* verilator lint_on UNUSEDSIGNAL */
   logic [WRITE_NEXTS-1:0][WS_BITS-1:0] ws_next;
   logic [2:0][WS_BITS-1:0] ws_cells;
@@ -153,7 +153,6 @@ module async_fifo #(
   assign full     = ws.full || w_return || ws.settling;
   assign wlevel   = ws.level;
   assign w_push   = we && !full;
-  assign wptr_pub = ws.pub;
 
   // A deep FIFO registers the encoded word, its address and the sent pointer once more, so the encoder is
   // not in series with the block RAM's input setup. The pointer goes out a cycle after the word, so the
@@ -202,6 +201,7 @@ module async_fifo #(
     assign rptr_far  = stage.rptr_bin;
     assign sent_far  = stage.sent_bin;
     assign w_return  = stage.frozen_back;
+    assign wptr_pub  = to_bin(stage.sent_gray);
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_stage_t own;
@@ -217,6 +217,7 @@ module async_fifo #(
     assign rptr_far  = to_bin(rptr_gray_w);
     assign sent_far  = ws.pub;
     assign w_return  = w_frozen;
+    assign wptr_pub  = ws.pub;
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */
       write_state_t own;
