@@ -30,7 +30,7 @@ TB_PRIMS := $(wildcard sim/ecp5/*.sv)
 TB_PKGS  := tb/tb_pkg.sv tb/tb_model_pkg.sv
 TB_MODS  := tb/link_sender.sv tb/link_receiver.sv tb/proc_model.sv tb/tcam_model.sv tb/spi_master.sv
 TB_TOP   := tb/tb_top.sv
-TB_INCS  := tb/tb_time.svh tb/tb_tests.svh tb/tb_tests_faults.svh tb/tb_tests_upsets.svh tb/tb_tests_sweep.svh tb/tb_tests_clocks.svh tb/tb_tests_voted.svh \
+TB_INCS  := tb/tb_time.svh tb/tb_tests.svh tb/tb_tests_faults.svh tb/tb_tests_upsets.svh tb/tb_tests_sweep.svh tb/tb_tests_clocks.svh tb/tb_tests_voted.svh tb/tb_tests_link_defects.svh \
             tb/tb_probes.svh
 TB_ALL   := $(TB_PKGS) $(TB_MODS) $(TB_TOP) $(TB_INCS)
 

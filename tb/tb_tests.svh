@@ -35,6 +35,7 @@ endtask
 // BRING-UP
 int profiles [0:1][0:15];
 int prio_share_ppm = 0;                  // generated searches sent with the priority bit
+logic [15:0] profiles_used = '1;         // the model takes every other profile as invalid
 
 task automatic program_profiles();
   int n;
@@ -42,6 +43,7 @@ task automatic program_profiles();
   for (int l = 0; l < 2; l++)
     for (int k = 0; k < 16; k++) begin
 `ifdef TB_DPI
+      if (!profiles_used[k]) kt_set_profile_entry(h, l, k, 0);
       profiles[l][k] = kt_profile_entry(h, l, k);
 `else
       profiles[l][k] = (k == 0) ? int'(profile_entry(1, 1'b0, 1'b0, 1, 0, 0, 0)) : 0;
@@ -1439,6 +1441,7 @@ endtask
 `include "tb_tests_sweep.svh"
 `include "tb_tests_clocks.svh"
 `include "tb_tests_voted.svh"
+`include "tb_tests_link_defects.svh"
 `ifdef TB_PRIORITY
 `include "tb_tests_priority.svh"
 `endif
