@@ -76,6 +76,8 @@ module link_rx_fabric #(
   // GEARBOX REGISTERS
   always_ff @(posedge rx_clk) sample_q <= sample;
 
+  initial sample_q = '0;
+
   // ALIGNMENT
   link_rx_align #(.HALF_BIT(HALF_BIT), .SETTLE(SETTLE), .SAMPLES(SAMPLES), .FRAME_TARGET(FRAME_TARGET)) u_align (
     .clk(rx_clk), .rst(rst_align), .start(align_run), .sample(sample_q),
@@ -93,8 +95,15 @@ module link_rx_fabric #(
     align_broke <= align_fail && align_run;
   end
 
+  initial begin
+    illegal     = 1'b0;
+    align_run   = 1'b0;
+    align_ended = 1'b0;
+    align_broke = 1'b0;
+  end
+
   link_rx_fsm u_fsm (
-    .clk(rx_clk), .dev_arst(dev_arst), .link_arst_copy(link_arst_copy), .align_done(align_ended),
+    .clk(rx_clk), .rst_status(rst), .dev_arst(dev_arst), .link_arst_copy(link_arst_copy), .align_done(align_ended),
     .align_fail(align_broke),
     .illegal(illegal), .align_start(align_start), .locked(locked), .lost(lost), .state(rx_state),
     .mismatches(mismatch_rx)
@@ -105,6 +114,8 @@ module link_rx_fabric #(
 
   for (genvar k = 0; k < 3; k++) begin : g_mismatch
     always_ff @(posedge rx_clk) mismatch_gray[k] <= mismatch_rx[k] ^ (mismatch_rx[k] >> 1);
+
+    initial mismatch_gray[k] = '0;
 
     for (genvar i = 0; i < 16; i++) begin : g_bit
       assign fsm_mismatches[k][i] = ^mismatch_gray_core[k][15:i];
@@ -134,10 +145,24 @@ module link_rx_fabric #(
   // The reset flag comes straight from its synchronizer so that it rises without a clock
   assign rx_in_reset = rst;
 
-  always_ff @(posedge rx_clk) begin
-    rx_alive    <= alive_count[2];
-    rx_locked   <= locked && !rst;
-    rx_lost     <= lost && !rst;
+  always_ff @(posedge rx_clk) rx_alive <= alive_count[2];
+
+  // The receiver reset clears lock and loss at once, since a stopped receive clock would otherwise leave
+  // them at their last value
+  always_ff @(posedge rx_clk or posedge rst) begin
+    if (rst) begin
+      rx_locked <= 1'b0;
+      rx_lost   <= 1'b0;
+    end else begin
+      rx_locked <= locked;
+      rx_lost   <= lost;
+    end
+  end
+
+  initial begin
+    rx_alive  = 1'b0;
+    rx_locked = 1'b0;
+    rx_lost   = 1'b0;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Triplicated receive link state machine: align, lock, locked and lost.
 module link_rx_fsm (
   input  logic       clk,
+  input  logic       rst_status,           // receiver reset, synchronized, asserts without a clock
   input  logic       dev_arst,
   input  logic       link_arst_copy [3],   // receiver reset request of each link manager copy
   input  logic       align_done,
@@ -48,9 +49,11 @@ module link_rx_fsm (
   );
 
   // The code is registered because it leaves for the core clock through a synchronizer, which must see a
-  // flip-flop and no logic. It is reloaded every cycle, so an upset in it lasts one cycle.
-  always_ff @(posedge clk) begin
-    if (flags[0])      state <= 3'd4;
+  // flip-flop and no logic. It is reloaded every cycle, so an upset in it lasts one cycle. The receiver reset
+  // sets it to retry, the state the copies take on reset, also while the receive clock is stopped.
+  always_ff @(posedge clk or posedge rst_status) begin
+    if (rst_status)    state <= 3'd1;
+    else if (flags[0]) state <= 3'd4;
     else if (flags[1]) state <= 3'd3;
     else if (flags[2]) state <= 3'd2;
     else if (flags[3]) state <= 3'd1;

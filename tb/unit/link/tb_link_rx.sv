@@ -84,6 +84,14 @@ module tb_link_rx #(
     .state(mgr_state), .mismatches(mgr_mismatches)
   );
 
+  // STATUS AS THE REGISTER PORT SEES IT
+  // The same crossings as the top level's LINK_STATUS, receiver lock in bit 0 and state in bits 10:8
+  logic       status_locked;
+  logic [2:0] status_state;
+
+  sync_2ff u_locked_sync (.clk(core_clk), .d(rx_locked), .q(status_locked));
+  cdc_static #(.W(3)) u_state_sync (.dst_clk(core_clk), .src_bus(rx_state), .dst_bus(status_state));
+
   // SCOREBOARD
   int passed = 0;
   int failed = 0;
@@ -449,9 +457,15 @@ module tb_link_rx #(
 
     // RECEIVE CLOCK LOSS
     epoch_before = epoch;
+    check(status_locked && status_state == 3'd3, "receiver shown locked before the clock stops");
     clock_run = 1'b0;
-    #3000;
+    #4000;
     check(!link_up, "link down after clock loss");
+    check(rx_in_reset && !rx_locked && !rx_lost && rx_state != 3'd3 && rx_state != 3'd4,
+          $sformatf("receiver reset clears lock, loss and state without a clock: locked %b lost %b state %0d",
+                    rx_locked, rx_lost, rx_state));
+    check(!status_locked && status_state != 3'd3,
+          $sformatf("status shows the stopped receiver not locked: bit 0 %b state %0d", status_locked, status_state));
     clock_run = 1'b1;
     wait_link_up(400, "link up after clock returns");
     check(epoch == epoch_before + 3'd1, "epoch advanced once by the clock loss");
