@@ -332,6 +332,13 @@ unit-common: $(COMMON_RTL) tb/unit/common/tb_common.sv
 	  -Mdir $(BUILD)/unit/common/obj $(COMMON_RTL) tb/unit/common/tb_common.sv -o tb_common > $(BUILD)/unit/common/build.log 2>&1 \
 	  || (tail -20 $(BUILD)/unit/common/build.log; exit 1)
 	$(BUILD)/unit/common/obj/tb_common | tee $(BUILD)/unit/common/run.log | tail -3
+	@for seed in 1 2 3 4; do \
+	  $(BUILD)/unit/common/obj/tb_common +powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(BUILD)/unit/common/run_powerup_$$seed.log 2>&1; \
+	  echo "power-up seed $$seed: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/unit/common/run_powerup_$$seed.log)"; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/common/run_powerup_$$seed.log || \
+	    { echo "tb_common failed from random start values with seed $$seed"; exit 1; }; \
+	done
 	iverilog -g2012 -o $(BUILD)/unit/common/tb_icarus $(COMMON_RTL) tb/unit/common/tb_common.sv
 	vvp -n $(BUILD)/unit/common/tb_icarus > $(BUILD)/unit/common/run_icarus.log
 	grep -E '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/common/run_icarus.log
@@ -349,6 +356,21 @@ unit-common: $(COMMON_RTL) tb/unit/common/tb_common.sv
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/unit/common/mutant/run_$$m.log || \
 	    { echo "tb_common did not fail with the $$m scrub write-back mutant"; exit 1; }; \
 	done
+	@sed "/^    wb_pending = 1'b0;$$/,/^    wb_dropped = 1'b0;$$/d" rtl/common/ecc_ram.sv \
+	  > $(BUILD)/unit/common/mutant/ecc_ram_wb_start.sv
+	@! cmp -s rtl/common/ecc_ram.sv $(BUILD)/unit/common/mutant/ecc_ram_wb_start.sv || \
+	  { echo "the write-back start value mutant did not change ecc_ram"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_common \
+	  -Mdir $(BUILD)/unit/common/mutant/obj_wb_start \
+	  $(subst rtl/common/ecc_ram.sv,$(BUILD)/unit/common/mutant/ecc_ram_wb_start.sv,$(COMMON_RTL)) \
+	  tb/unit/common/tb_common.sv -o tb_common > $(BUILD)/unit/common/mutant/build_wb_start.log 2>&1 || \
+	  { echo "the write-back start value mutant did not build"; exit 1; }
+	@for seed in 1 2 3 4; do \
+	  $(BUILD)/unit/common/mutant/obj_wb_start/tb_common +powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(BUILD)/unit/common/mutant/run_wb_start_$$seed.log 2>&1; \
+	done; \
+	cat $(BUILD)/unit/common/mutant/run_wb_start_*.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+	  { echo "tb_common did not fail with the write-back registers started from random values"; exit 1; }
 	@sed "s/\.b(cells\[1\]), \.c(cells\[2\])/.b(cells[0]), .c(cells[0])/" rtl/common/tmr_reg.sv \
 	  > $(BUILD)/unit/common/mutant/tmr_reg_novote.sv
 	@sed "s/\.b(wptr_gray_sync\[1\]), \.c(wptr_gray_sync\[2\])/.b(wptr_gray_sync[0]), .c(wptr_gray_sync[0])/" \

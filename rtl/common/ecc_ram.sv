@@ -105,7 +105,11 @@ module ecc_ram #(
       $fatal(1, "ecc_ram: WRITE_REGISTER needs SCRUB_WRITEBACK off");
     end
 
-    initial mem_we = 1'b0;
+    initial begin
+      mem_we   = 1'b0;
+      mem_addr = '0;
+      mem_code = '0;
+    end
 
     always_ff @(posedge clk_a) begin
       mem_we   <= port_a_we;
@@ -146,7 +150,10 @@ module ecc_ram #(
       $fatal(1, "ecc_ram: READ_REQUEST_REGISTER needs READ_LATENCY 4");
     end
 
-    initial user_re = 1'b0;
+    initial begin
+      user_re   = 1'b0;
+      user_addr = '0;
+    end
 
     always_ff @(posedge clk_b) begin
       user_re   <= re_b;
@@ -177,9 +184,11 @@ module ecc_ram #(
 
   if (READ_LATENCY == 4 && !READ_REQUEST_REGISTER) begin : g_addr_stage
     initial begin
-      ram_re     = 1'b0;
-      user_rd    = 1'b0;
-      scrub_rd_q = 1'b0;
+      ram_re       = 1'b0;
+      ram_addr     = '0;
+      user_rd      = 1'b0;
+      scrub_rd_q   = 1'b0;
+      scrub_addr_q = '0;
     end
 
     always_ff @(posedge clk_b) begin
@@ -203,6 +212,8 @@ module ecc_ram #(
     if (ram_re || READ_REQUEST_REGISTER) q_b <= mem[ram_addr];
   end
 
+  initial q_b = '0;
+
   // LATENCY STAGE
   // A deep RAM's output mux follows the block RAM's clock-to-output time, so it gets a cycle of its own.
   if (READ_LATENCY >= 3) begin : g_late
@@ -212,6 +223,14 @@ module ecc_ram #(
       scrub_late      <= scrub_pipe;
       scrub_addr_late <= scrub_addr_d1;
       scrub_check_late <= scrub_check_d1;
+    end
+
+    initial begin
+      q_dec            = '0;
+      user_late        = 1'b0;
+      scrub_late       = 1'b0;
+      scrub_addr_late  = '0;
+      scrub_check_late = 1'b0;
     end
   end else begin : g_early
     assign q_dec           = q_b;
@@ -296,7 +315,19 @@ module ecc_ram #(
                        || (READ_LATENCY >= 3 && last2_we && last2_waddr == scrub_addr_late) || history_bad;
     assign fix_next  = !rst_a && scrub_late && dec_corr && !wb_cancel;
 
-    initial fix_valid = 1'b0;
+    initial begin
+      last_we     = 1'b0;
+      last_waddr  = '0;
+      last_check  = 1'b0;
+      last2_we    = 1'b0;
+      last2_waddr = '0;
+      last2_check = 1'b0;
+      fix_valid   = 1'b0;
+      fix_addr    = '0;
+      fix_check   = 1'b0;
+      fix_data    = '0;
+      fix_twin    = '0;
+    end
 
     always_ff @(posedge clk_a) begin
       last_we     <= we_a;
@@ -357,6 +388,15 @@ module ecc_ram #(
     end
   end
 
+  // The reset is synchronous, so a pending write-back at the first clock edge would reach the RAM before it
+  initial begin
+    wb_pending = 1'b0;
+    wb_addr    = '0;
+    wb_code    = '0;
+    wb_check   = 1'b0;
+    wb_dropped = 1'b0;
+  end
+
   // ERROR EVENTS INTO THE WRITE-SIDE COUNTERS
   // The events are taken from the registered decoder flags, a cycle after the read data, so the decoder ends at
   // registers beside the RAM and not at the event logic. Gray counters step at most once per read cycle, so the
@@ -383,12 +423,20 @@ module ecc_ram #(
     rcorr_b      = 1'b0;
     runcorr_b    = 1'b0;
     scrub_late_q = 1'b0;
+    rvalid_b     = 1'b0;
+    rdata_b      = '0;
+    dec_corr_q   = 1'b0;
+    dec_uncorr_q = 1'b0;
+    corr_seen    = '0;
+    uncorr_seen  = '0;
     user_pipe   = '0;
     scrub_pipe  = '0;
     scrub_due   = 1'b0;
     scrub_taken = 1'b0;
     scrub_timer = '0;
     scrub_addr  = '0;
+    scrub_addr_d1  = '0;
+    scrub_check_d1 = 1'b0;
   end
 
   sync_2ff #(.W(8)) u_event_sync (.clk(clk_a), .d({corr_gray, uncorr_gray}), .q({corr_gray_a, uncorr_gray_a}));

@@ -499,6 +499,85 @@ module tb_common;
     .corr_count(), .uncorr_count()
   );
 
+  // POWER-UP
+  // RAMs of every build that are never written, scrubbed at interval 1 from a reset of two cycles. Run with
+  // +powerup and +verilator+rand+reset+2, every register starts from an arbitrary value unless the RTL gives it
+  // one. No count, no read result and no unknown output may appear after the reset.
+  localparam int POWERUP_RAMS = 5;
+
+  logic                         powerup_rst = 1;
+  logic [POWERUP_RAMS-1:0]      powerup_rvalid;
+  logic [POWERUP_RAMS-1:0]      powerup_rcorr;
+  logic [POWERUP_RAMS-1:0]      powerup_runcorr;
+  logic [POWERUP_RAMS-1:0][15:0] powerup_corr_count;
+  logic [POWERUP_RAMS-1:0][15:0] powerup_uncorr_count;
+  int                           powerup_events = 0;
+  int                           powerup_unknown = 0;
+
+  initial begin
+    repeat (2) @(posedge wclk);
+    #1 powerup_rst = 0;
+  end
+
+  ecc_ram #(.DW(29), .AW(6)) u_powerup2 (
+    .clk_a(wclk), .rst_a(powerup_rst), .we_a(1'b0), .addr_a(6'd0), .wdata_a(29'd0),
+    .clk_b(wclk), .re_b(1'b0), .addr_b(6'd0), .rdata_b(), .rvalid_b(powerup_rvalid[0]),
+    .rcorr_b(powerup_rcorr[0]), .runcorr_b(powerup_runcorr[0]), .scrub_interval(24'd1),
+    .corr_count(powerup_corr_count[0]), .uncorr_count(powerup_uncorr_count[0])
+  );
+
+  ecc_ram #(.DW(29), .AW(6), .READ_LATENCY(3)) u_powerup3 (
+    .clk_a(wclk), .rst_a(powerup_rst), .we_a(1'b0), .addr_a(6'd0), .wdata_a(29'd0),
+    .clk_b(wclk), .re_b(1'b0), .addr_b(6'd0), .rdata_b(), .rvalid_b(powerup_rvalid[1]),
+    .rcorr_b(powerup_rcorr[1]), .runcorr_b(powerup_runcorr[1]), .scrub_interval(24'd1),
+    .corr_count(powerup_corr_count[1]), .uncorr_count(powerup_uncorr_count[1])
+  );
+
+  ecc_ram #(.DW(29), .AW(6), .READ_LATENCY(4)) u_powerup4 (
+    .clk_a(wclk), .rst_a(powerup_rst), .we_a(1'b0), .addr_a(6'd0), .wdata_a(29'd0),
+    .clk_b(wclk), .re_b(1'b0), .addr_b(6'd0), .rdata_b(), .rvalid_b(powerup_rvalid[2]),
+    .rcorr_b(powerup_rcorr[2]), .runcorr_b(powerup_runcorr[2]), .scrub_interval(24'd1),
+    .corr_count(powerup_corr_count[2]), .uncorr_count(powerup_uncorr_count[2])
+  );
+
+  ecc_ram #(.DW(29), .AW(6), .READ_LATENCY(4), .READ_REQUEST_REGISTER(1'b1)) u_powerup4r (
+    .clk_a(wclk), .rst_a(powerup_rst), .we_a(1'b0), .addr_a(6'd0), .wdata_a(29'd0),
+    .clk_b(wclk), .re_b(1'b0), .addr_b(6'd0), .rdata_b(), .rvalid_b(powerup_rvalid[3]),
+    .rcorr_b(powerup_rcorr[3]), .runcorr_b(powerup_runcorr[3]), .scrub_interval(24'd1),
+    .corr_count(powerup_corr_count[3]), .uncorr_count(powerup_uncorr_count[3])
+  );
+
+  // The response buffer's build: registered write of a finished codeword, no write-back
+  ecc_ram #(.DW(29), .AW(6), .READ_LATENCY(3), .SCRUB_WRITEBACK(1'b0), .WRITE_REGISTER(1'b1),
+            .ENCODED_WRITE(1'b1)) u_powerupw (
+    .clk_a(wclk), .rst_a(powerup_rst), .we_a(1'b0), .addr_a(6'd0), .wdata_a('0),
+    .clk_b(wclk), .re_b(1'b0), .addr_b(6'd0), .rdata_b(), .rvalid_b(powerup_rvalid[4]),
+    .rcorr_b(powerup_rcorr[4]), .runcorr_b(powerup_runcorr[4]), .scrub_interval(24'd1),
+    .corr_count(powerup_corr_count[4]), .uncorr_count(powerup_uncorr_count[4])
+  );
+
+  always @(posedge wclk) begin
+    if (powerup_rst === 1'b0) begin
+      if ((^{powerup_rvalid, powerup_rcorr, powerup_runcorr, powerup_corr_count, powerup_uncorr_count}) === 1'bx)
+        powerup_unknown++;
+      else if (powerup_rvalid != '0 || powerup_rcorr != '0 || powerup_runcorr != '0)
+        powerup_events++;
+    end
+  end
+
+  task automatic powerup_tests();
+    wait (powerup_rst === 1'b0);
+    repeat (2000) @(posedge wclk);
+    #1;
+    for (int k = 0; k < POWERUP_RAMS; k++)
+      check(powerup_corr_count[k] === 16'd0 && powerup_uncorr_count[k] === 16'd0,
+            $sformatf("power-up RAM %0d counts no error in words never written (%0d corrected, %0d uncorrectable)",
+                      k, powerup_corr_count[k], powerup_uncorr_count[k]));
+    check(powerup_events == 0 && powerup_unknown == 0,
+          $sformatf("power-up RAMs give no read result and no unknown output (%0d results, %0d unknown cycles)",
+                    powerup_events, powerup_unknown));
+  endtask
+
   // A write lands a cycle after the edge that takes its enable. Inputs change 1 ns after an edge.
   task automatic write_register_tests();
     logic [28:0] old_word;
@@ -885,6 +964,12 @@ module tb_common;
   endtask
 
   initial begin
+    if ($test$plusargs("powerup")) begin
+      powerup_tests();
+      $display("%0d passed, %0d failed", passed, failed);
+      if (failed != 0) $fatal(1, "power-up tests failed");
+      $finish;
+    end
     secded_tests();
     crc_tests();
     #50;
@@ -898,6 +983,7 @@ module tb_common;
     guard_tests();
     fifo9_tests();
     error_count_tests();
+    powerup_tests();
     #20000;
     // With the FIFO empty, a flipped bit in one copy of the synchronized write pointer must expose no word
     for (int b = 0; b < 5; b++) begin
