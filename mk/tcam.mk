@@ -14,7 +14,7 @@ TCAM_TOPS   := tcam_cmd_builder tcam_resp_buffer tcam_splitter tcam_tracker tcam
 TCAM_TESTS  := tb_cmd_builder:tb_cmd_builder:2:2 tb_cmd_builder_l3:tb_cmd_builder:3:3 \
                tb_cmd_builder_l23:tb_cmd_builder:2:3 tb_cmd_builder_l32:tb_cmd_builder:3:2 \
                tb_splitter:tb_splitter:-:- tb_tcam_unit:tb_tcam_unit:2:2 tb_tcam_unit_l3:tb_tcam_unit:3:3 \
-               tb_tcam_io:tb_tcam_io:-:- tb_small_fifo:tb_small_fifo:-:-
+               tb_tcam_io:tb_tcam_io:-:- tb_small_fifo:tb_small_fifo:-:- tb_resp_buffer:tb_resp_buffer:-:-
 TCAM_NAMES  := $(foreach t,$(TCAM_TESTS),$(word 1,$(subst :, ,$(t))))
 
 VERILATOR   ?= verilator
@@ -22,7 +22,8 @@ VL_JOBS     ?= 2
 IVERILOG    ?= iverilog
 VVP         ?= vvp
 
-.PHONY: tcam-lint tcam-test tcam-test-verilator tcam-test-icarus tcam-selftest tcam-timing tcam-tracker-timing \
+.PHONY: tcam-lint tcam-test tcam-test-verilator tcam-test-icarus tcam-test-powerup tcam-selftest tcam-timing \
+        tcam-tracker-timing \
         tcam-tracker-timing-unzoned \
         tcam-unit-timing
 
@@ -34,7 +35,7 @@ tcam-lint:
 	  $(VERILATOR) --lint-only -Wall tb/unit/tcam/lint.vlt $(TCAM_COMMON) $(TCAM_RTL) --top-module $$top || exit 1; \
 	done
 
-tcam-test: tcam-lint tcam-test-verilator tcam-test-icarus tcam-selftest
+tcam-test: tcam-lint tcam-test-verilator tcam-test-icarus tcam-selftest tcam-test-powerup
 	@cat $(foreach t,$(TCAM_NAMES),$(TCAM_BUILD)/$(t).verilator.log $(TCAM_BUILD)/$(t).icarus.log) | \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' | \
 	  awk '{ p += $$1; f += $$3 } END { printf "%d passed, %d failed\n", p, f; exit (NR != 2 * $(words $(TCAM_NAMES)) || f != 0) }'
@@ -66,7 +67,15 @@ tcam-test-icarus:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.icarus.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$' || exit 1; \
 	done
 
-# Every testbench must report a failure when its planted fault is switched on
+# The response buffer from random start values, as far as the RTL gives none
+tcam-test-powerup: tcam-test-verilator
+	@for seed in 1 2 3 4; do \
+	  $(TCAM_BUILD)/obj_tb_resp_buffer/tb_resp_buffer +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(TCAM_BUILD)/tb_resp_buffer.powerup$$seed.log 2>&1; \
+	  echo "tb_resp_buffer power-up seed $$seed: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_resp_buffer.powerup$$seed.log)"; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(TCAM_BUILD)/tb_resp_buffer.powerup$$seed.log || exit 1; \
+	done
+
 tcam-selftest:
 	@for t in $(TCAM_NAMES); do \
 	  $(TCAM_BUILD)/obj_$$t/$$t +verilator+quiet +plant=1 > $(TCAM_BUILD)/$$t.plant.log 2>&1; \

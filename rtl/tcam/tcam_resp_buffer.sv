@@ -57,6 +57,15 @@ module tcam_resp_buffer
     stage_code <= wcode;
   end
 
+  // The bank writes come from these registers, so their start value keeps the first cycles, ahead of the
+  // reset, from writing the RAMs
+  initial begin
+    stage_sel  = '0;
+    stage_sum  = '0;
+    stage_addr = '0;
+    stage_code = '0;
+  end
+
   assign stage_ok  = ^stage_sum == 1'b0;
   assign write_bad = stage_sel != 4'b0000 && !stage_ok;
 
