@@ -52,6 +52,8 @@ module fifo_stage #(
     tmr_reg #(.W(3 * W)) u_held (.clk(clk), .rst(1'b0), .d(held_next), .q(held), .cells());
   end else begin : g_single
     always_ff @(posedge clk) held <= held_next;
+
+    initial held = '0;
   end
 
 endmodule

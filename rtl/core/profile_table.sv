@@ -86,6 +86,12 @@ module profile_table
     wdata_q <= wdata;
   end
 
+  initial begin
+    we_q    = 1'b0;
+    waddr_q = '0;
+    wdata_q = '0;
+  end
+
   // READ PORT
   // The parser has the port. A register read waits for a free cycle.
   always_ff @(posedge clk) begin

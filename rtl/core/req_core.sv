@@ -259,6 +259,15 @@ module req_core
     desc_q     <= desc;
   end
 
+  initial begin
+    ks_we_q    = 1'b0;
+    dw_we_q    = 1'b0;
+    ks_addr_q  = '0;
+    ks_wdata_q = '0;
+    dw_slot_q  = '0;
+    desc_q     = '0;
+  end
+
   key_store #(.READ_LATENCY(KS_READ_LATENCY)) u_keys (
     .core_clk, .core_rst, .we(ks_we_q), .waddr(ks_addr_q), .wdata(ks_wdata_q),
     .tcam_clk, .re(ks_re), .raddr(ks_raddr), .rdata(ks_rdata), .rvalid(ks_rvalid),
@@ -323,6 +332,12 @@ module req_core
     else          ret_we_q <= ret_we && !ret_full;
     ret_ctx_q        <= ret_ctx;
     ret_level_high_q <= ret_wlevel >= (RET_AW + 1)'(2**RET_AW - 2);
+  end
+
+  initial begin
+    ret_we_q         = 1'b0;
+    ret_ctx_q        = '0;
+    ret_level_high_q = 1'b0;
   end
 
   assign ret_full = ret_fifo_full || (ret_we_q && ret_level_high_q);

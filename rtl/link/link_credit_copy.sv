@@ -79,6 +79,8 @@ module link_credit_copy (
   // The flag is registered first to keep the wide OR off the counter's enable.
   always_ff @(posedge clk) mismatch_seen <= mismatch;
 
+  initial mismatch_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (rst_voted)                              mismatches <= '0;
     else if (mismatch_seen && mismatches != '1) mismatches <= mismatches + 1'b1;

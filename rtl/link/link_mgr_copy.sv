@@ -237,6 +237,8 @@ module link_mgr_copy #(
     flags_own <= {link_flush_next, link_up_next, !link_up_next,
                   !rst_voted && ^{link_flush_next, link_up_next, next.epoch}};
 
+  initial flags_own = '0;
+
   assign {link_flush_own, link_up_own, link_down_own, status_parity_own} = flags_own;
 
   // TRANSMIT SEQUENCE
@@ -284,6 +286,8 @@ module link_mgr_copy #(
   // VOTER MISMATCH COUNT
   // The flag is registered first to keep the wide OR off the counter's enable.
   always_ff @(posedge clk) mismatch_seen <= mismatch || tx_start_mismatch;
+
+  initial mismatch_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst_voted)                              mismatches <= '0;

@@ -70,6 +70,11 @@ module link_rx_align #(
     oldest <= older;
   end
 
+  initial begin
+    older  = '0;
+    oldest = '0;
+  end
+
   always_comb
     for (int p = 0; p < 9; p++) window[p] = {oldest[p], older[p], sample[p]};
 
@@ -125,6 +130,12 @@ module link_rx_align #(
     eye_target  <= (pair == 4'd8) ? 7'(FRAME_TARGET) : tap[8];
   end
 
+  initial begin
+    eye_qualify = 1'b0;
+    eye_value   = '0;
+    eye_target  = '0;
+  end
+
   link_rx_eye #(.HALF_BIT(HALF_BIT), .SETTLE(SETTLE + 2), .SAMPLES(SAMPLES)) u_eye (
     .clk(clk), .rst(rst), .start(eye_start), .qualify(eye_qualify), .value(eye_value),
     .target(eye_target), .dly_loadn(eye_loadn), .dly_move(eye_move), .dly_dir(eye_dir),
@@ -137,6 +148,12 @@ module link_rx_align #(
       dly_move[p]  <= pair == 4'(p) && eye_start && eye_move;
       dly_dir[p]   <= eye_dir;
     end
+  end
+
+  initial begin
+    dly_loadn = '0;
+    dly_move  = '0;
+    dly_dir   = '0;
   end
 
   // The tap of the pair under search follows the searcher, and every data pair keeps its tap and
@@ -161,6 +178,11 @@ module link_rx_align #(
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) pair_later[p] <= tap[p] > tap[8];
     pairs_bad <= |(~pair_true & ~pair_inverse);
+  end
+
+  initial begin
+    pair_later = '0;
+    pairs_bad  = 1'b0;
   end
 
   // SEQUENCE
@@ -235,6 +257,11 @@ module link_rx_align #(
   always_ff @(posedge clk) begin
     symbol <= frame_now;
     for (int p = 0; p < 8; p++) word[4*p +: 4] <= data_now[p];
+  end
+
+  initial begin
+    symbol = '0;
+    word   = '0;
   end
 
 endmodule

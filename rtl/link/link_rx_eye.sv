@@ -72,6 +72,13 @@ module link_rx_eye #(
     same_base  <= first_value == base;
   end
 
+  initial begin
+    tap_top    = 1'b0;
+    at_goal    = 1'b0;
+    above_goal = 1'b0;
+    same_base  = 1'b0;
+  end
+
   // NEAREST EYE CENTRE
   // Centres lie at odd multiples of half a bit from the edge. The four candidates are taken one
   // at a time over four cycles each, since this runs once per search and need not be fast.

@@ -74,6 +74,12 @@ module link_rx_fsm_copy (
     align_fail_own <= align_fail;
   end
 
+  initial begin
+    illegal_own    = 1'b0;
+    align_done_own = 1'b0;
+    align_fail_own = 1'b0;
+  end
+
   // STATE VOTE
   tmr_vote #(.W(34)) u_vote (.a(state_own), .b(state_b), .c(state_c), .y(voted), .mismatch(mismatch));
 
@@ -135,6 +141,8 @@ module link_rx_fsm_copy (
   // VOTER MISMATCH COUNT
   // The flag is registered first to keep the wide OR off the counter's enable.
   always_ff @(posedge clk) mismatch_seen <= mismatch;
+
+  initial mismatch_seen = 1'b0;
 
   // The count survives receiver resets, so it has a device reset of its own.
   reset_sync u_rst_count (.clk(clk), .arst(dev_arst), .rst(rst_count));

@@ -152,6 +152,8 @@ module tcam_small_fifo #(
       if (load) code <= head_code;
     end
 
+    initial code = '0;
+
     always_comb begin
       out_next = out_voted;
       if (advance) begin

@@ -193,6 +193,8 @@ module tcam_splitter
     rb_raddr <= {cq_head[slot_link].link, cq_head[slot_link].context_id};
   end
 
+  initial rb_raddr = '0;
+
   // RETIRE
   // The row is read a cycle later, and the processor cannot reuse the context before it has the result
   assign ret_we    = cq_re;
@@ -216,6 +218,8 @@ module tcam_splitter
   always_ff @(posedge clk) begin
     rd_stale <= sel_pipe[RB_READ_LATENCY].cmp.epoch != epoch[sel_pipe[RB_READ_LATENCY].link];
   end
+
+  initial rd_stale = 1'b0;
 
   // LANE STATUS
   typedef struct packed {
@@ -353,6 +357,13 @@ module tcam_splitter
     packed_words <= pkt_words;
   end
 
+  initial begin
+    packed_valid = 1'b0;
+    packed_link  = 1'b0;
+    packed_bits  = '0;
+    packed_words = '0;
+  end
+
   // EMITTERS
   // Each emitter writes two words per cycle, so one link's results can leave at 200 M words/s
 
@@ -379,6 +390,8 @@ module tcam_splitter
     // Room is judged a cycle early against the largest packet, to keep the level compare off the load path
     always_ff @(posedge clk) room <= !tx_down[l] && !res_full[l] && res_wlevel[l] <= 12'(RES_LIMIT);
 
+    initial room = 1'b0;
+
     assign take  = !stage_empty && em_left <= 3'd1;
     assign unreserve[l] = take || (built.valid && built.drop && built.link == 1'(l));
     assign abort = em_left != 3'd0 && res_full[l];
@@ -390,6 +403,8 @@ module tcam_splitter
       if (take && room) em_bits <= stage_bits;
       else              em_bits <= {em_bits[119:0], 40'd0};
     end
+
+    initial em_bits = '0;
 
     always_ff @(posedge clk) begin
       if (rst) begin

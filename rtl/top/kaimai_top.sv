@@ -619,6 +619,17 @@ module kaimai_top
     mismatch_changed <= (|mismatch_moved || |credit_moved) && !core_rst;
   end
 
+  initial begin
+    uncorr_last      = '0;
+    mismatch_last    = '0;
+    credit_last      = '0;
+    uncorr_changed   = 1'b0;
+    mismatch_changed = 1'b0;
+    uncorr_moved     = '0;
+    mismatch_moved   = '0;
+    credit_moved     = '0;
+  end
+
   for (genvar k = 0; k < 32; k++) begin : g_uncorr_moved
     always_ff @(posedge core_clk) uncorr_moved[k] <= uncorr_now[k] != uncorr_last[k] && uncorr_now[k] != '0;
   end

@@ -326,6 +326,11 @@ module regport #(
     lookup_word    <= lookup_pair[address[0]];
   end
 
+  initial begin
+    lookup_pair = '0;
+    lookup_word = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || idle) begin
       read_word     <= '0;
