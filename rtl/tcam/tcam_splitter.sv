@@ -429,6 +429,13 @@ module tcam_splitter
       end
     end
 
+    // The count drives the result store's write, so it starts at zero to keep the first clock edge from writing
+    initial begin
+      em_left  = '0;
+      em_odd   = 1'b0;
+      em_first = 1'b0;
+    end
+
     assign res_we[l]      = em_left != 3'd0 && !res_full[l];
     assign res_wdata[l]   = {em_first, !(em_left == 3'd1 && em_odd), em_bits[159:140], em_bits[139:120]};
     assign res_wcommit[l] = em_left == 3'd1 && !res_full[l];
