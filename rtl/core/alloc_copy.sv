@@ -1050,6 +1050,13 @@ module alloc_copy
   // every output pulse is low.
   always_ff @(posedge clk) out_q <= o;
 
+  // Zero as after configuration, so no write strobe fires at the first edge before the reset acts
+  initial begin
+    state_q = '0;
+    prio_q  = '0;
+    out_q   = '0;
+  end
+
   // MISMATCH COUNT
   // Counted per copy with its own reset, so an upset in one copy's counter stays in that copy.
 
