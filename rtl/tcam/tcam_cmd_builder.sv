@@ -334,6 +334,7 @@ module tcam_cmd_builder
   logic                write_send;
   logic                write_sent;       // from the decision to the frame's assembly
   logic [TAG_BITS-1:0] write_tag;
+  logic [TIME_BITS-1:0] write_time;      // time its beat 0 reaches the pins
   logic                write_local;
   logic                write_done;
   logic                write_go;
@@ -360,7 +361,10 @@ module tcam_cmd_builder
       if (write_send)      write_sent <= 1'b1;
       else if (write_done) write_sent <= 1'b0;
     end
-    if (write_send) write_tag <= next_tag;
+    if (write_send) begin
+      write_tag  <= next_tag;
+      write_time <= now + TIME_BITS'(2);
+    end
     if (start && !cur.is_write)
       beat0_q <= search_beat0;
     else if (write_send)
@@ -468,7 +472,7 @@ module tcam_cmd_builder
     assign entry_new[k].pairs           = rd_done.is_write ? 2'b00 : {lane_desc[k].pair23, lane_desc[k].pair01};
     assign entry_new[k].ecc_mark        = rd_done.is_write ? !write_sent : lane_kerr[k] || lane_unc[k];
     assign entry_new[k].no_response     = rd_done.is_write && !write_sent;
-    assign entry_new[k].issue_time      = rd_done.is_write ? now : rd_done.stamp;
+    assign entry_new[k].issue_time      = !rd_done.is_write ? rd_done.stamp : write_sent ? write_time : now;
     assign entry_new[k].write_index     = lane_desc[k].info[23:0];
   end
 

@@ -548,19 +548,24 @@ module tcam_tracker_copy
 
   // A store word with two bits in error is outside the single-upset model. Its lane still ends, with
   // ECC_ERROR status for lane data and TCAM_ERROR status for beat data.
+  logic lane_bad;
+  logic beat_bad_data;
+  logic answer;         // a search lane with status OK
+  logic written;        // a write lane with status OK or TCAM_ERROR
+
+  assign lane_bad      = d.ecc_mark || lane_uncorr || out_no_response;
+  assign beat_bad_data = bd.error || beat_uncorr || bd.write != d.is_write;
+  assign answer        = !lane_bad && out_take_beat && !beat_bad_data && !d.is_write;
+  assign written       = !lane_bad && out_take_beat && d.is_write;
+
   always_comb begin
     word.gen   = d.gen;
-    word.hit   = 1'b0;
-    word.index = d.is_write ? d.write_index : '0;
-    if (d.ecc_mark || lane_uncorr || out_no_response) begin
-      word.lane_status = LS_ECC_ERROR;
-    end else if (out_take_beat) begin
-      word.lane_status = (bd.error || beat_uncorr || bd.write != d.is_write) ? LS_TCAM_ERROR : LS_OK;
-      word.hit = d.is_write ? 1'b0 : bd.hit;
-      if (!d.is_write) word.index = bd.index;
-    end else begin
-      word.lane_status = LS_TIMEOUT;
-    end
+    word.hit   = answer && bd.hit;
+    word.index = answer ? bd.index : written ? d.write_index : '0;
+    if (lane_bad)            word.lane_status = LS_ECC_ERROR;
+    else if (!out_take_beat) word.lane_status = LS_TIMEOUT;
+    else if (beat_bad_data)  word.lane_status = LS_TCAM_ERROR;
+    else                     word.lane_status = LS_OK;
   end
 
   // OUTPUTS
