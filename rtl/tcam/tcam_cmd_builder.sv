@@ -90,16 +90,24 @@ module tcam_cmd_builder
 
   // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
   // The release room is registered here, by the frame start, and not by the release FIFOs.
-  logic hold_q;
-  logic room_q;
+  // The hold ends for frame starts RELEASE_WAIT cycles after the bit falls, because beat 0 of a search leaves
+  // KS_LATENCY cycles after its start and must reach the pins at least seven cycles after tcam_rst_n rises.
+  localparam int PIN_TO_BEAT0  = 7;
+  localparam int RELEASE_WAIT  = PIN_TO_BEAT0 - KS_LATENCY > 2 ? PIN_TO_BEAT0 - KS_LATENCY : 2;
+
+  logic [RELEASE_WAIT-2:0] hold_line;       // the bit of the cycles before
+  logic                    hold_q;
+  logic                    room_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_q <= 1'b1;
-      room_q <= 1'b0;
+      hold_line <= '1;
+      hold_q    <= 1'b1;
+      room_q    <= 1'b0;
     end else begin
-      hold_q <= hold;
-      room_q <= &release_room;
+      hold_line <= (RELEASE_WAIT-1)'({hold_line, hold});
+      hold_q    <= hold || hold_line != '0;
+      room_q    <= &release_room;
     end
   end
 
