@@ -9,6 +9,7 @@ package tcam_pkg;
   localparam int BQ_DEPTH    = 8;    // beats waiting for their lanes
   localparam int WIN_DEPTH   = 8;    // lanes read ahead from the tag map
   localparam int TM_LATENCY  = 5;    // read decision to tag map data: issue, request, RAM, decode, output
+  localparam int TIMEOUT_SLACK = 3;  // cycles a lane's timeout waits beyond TCAM_TIMEOUT, for the response path
 
   // TAG MAP ENTRY, ONE PER ISSUED LANE
   typedef struct packed {
@@ -42,7 +43,8 @@ package tcam_pkg;
     logic                 check;         // waits for its beat
     logic                 local_done;    // completes without a beat (nothing was sent)
     logic                 bad;           // both tag map words were uncorrectable
-  } lane_ctl_t;                          // 14 bits, all zero in a free slot 0
+    logic                 missing;       // timed out, or passed by a later beat
+  } lane_ctl_t;                          // 15 bits, all zero in a free slot
 
   typedef struct packed {
     logic [TAG_BITS-1:0]  tag;
@@ -83,9 +85,7 @@ package tcam_pkg;
     logic                 go_ready;      // head lane completes once the splitter has room
     logic                 take_ready;    // head lane takes the head beat once the splitter has room
     logic                 drop_ready;    // head beat is late or unexpected and leaves now
-    logic [1:0]           stable;        // cycles the head lane has been the head, up to 3
-    logic                 expired;
-    logic                 give_up;       // skip or expired, for the decision
+    logic                 give_up;       // head lane missing or skipped, for the decision
     logic [2:0]           credit;        // Gray, kept in the low bits
   } trk_state_t;
 
@@ -100,8 +100,7 @@ package tcam_pkg;
     logic [2:0]           win_occ_q;     // occupancy of the cycle before
     logic [2:0]           bq_occ_q;
     cls_stage_t           cls_stage;
-    logic [TIME_BITS-1:0] age;           // of the head lane, a cycle behind
-    logic                 age_ok;
+    logic [WIN_DEPTH-1:0] past_beat;     // lane slot holds the head beat's lane or a later one
   } trk_local_t;
 
   // LANE AND BEAT DATA, HELD ONCE WITH CHECK BITS

@@ -73,6 +73,7 @@ module tcam_tracker
   logic [2:0][5:0]           c_events;
   logic [2:0]                c_beat_we;
   logic [2:0][2:0]           c_beat_slot;
+  logic [2:0][2:0]           c_scan_slot;
 
   logic [TIME_CODE_BITS-1:0] time_code;
   logic [LANE_CODE_BITS-1:0] lane_code;
@@ -88,7 +89,7 @@ module tcam_tracker
     .tm_name_last(tm_name.info.last), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp), .cmp_ready(cmp_ready),
     .time_code(time_code), .lane_code(lane_code), .beat_code(beat_code),
-    .beat_we(c_beat_we[0]), .beat_slot(c_beat_slot[0]),
+    .beat_we(c_beat_we[0]), .beat_slot(c_beat_slot[0]), .scan_slot(c_scan_slot[0]),
     .tm_wp(c_wp[0]), .next_tag(c_next_tag[0]), .now(c_now[0]), .issue_room(c_room[0]),
     .credit_gray(c_credit[0]), .tm_re(c_tm_re[0]), .tm_raddr(c_tm_raddr[0]),
     .rb_we(c_rb_we[0]), .rb_wdata(c_rb_wdata[0]), .rb_parity(c_rb_parity[0]),
@@ -106,7 +107,7 @@ module tcam_tracker
     .tm_name_last(tm_name.info.last), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp), .cmp_ready(cmp_ready),
     .time_code(time_code), .lane_code(lane_code), .beat_code(beat_code),
-    .beat_we(c_beat_we[1]), .beat_slot(c_beat_slot[1]),
+    .beat_we(c_beat_we[1]), .beat_slot(c_beat_slot[1]), .scan_slot(c_scan_slot[1]),
     .tm_wp(c_wp[1]), .next_tag(c_next_tag[1]), .now(c_now[1]), .issue_room(c_room[1]),
     .credit_gray(c_credit[1]), .tm_re(c_tm_re[1]), .tm_raddr(c_tm_raddr[1]),
     .rb_we(c_rb_we[1]), .rb_wdata(c_rb_wdata[1]), .rb_parity(c_rb_parity[1]),
@@ -124,7 +125,7 @@ module tcam_tracker
     .tm_name_last(tm_name.info.last), .tm_name_uncorr(tm_name_uncorr),
     .rsp(rsp), .cmp_ready(cmp_ready),
     .time_code(time_code), .lane_code(lane_code), .beat_code(beat_code),
-    .beat_we(c_beat_we[2]), .beat_slot(c_beat_slot[2]),
+    .beat_we(c_beat_we[2]), .beat_slot(c_beat_slot[2]), .scan_slot(c_scan_slot[2]),
     .tm_wp(c_wp[2]), .next_tag(c_next_tag[2]), .now(c_now[2]), .issue_room(c_room[2]),
     .credit_gray(c_credit[2]), .tm_re(c_tm_re[2]), .tm_raddr(c_tm_raddr[2]),
     .rb_we(c_rb_we[2]), .rb_wdata(c_rb_wdata[2]), .rb_parity(c_rb_parity[2]),
@@ -146,8 +147,9 @@ module tcam_tracker
   // LANE AND BEAT STORES
   // Lane data, issue times and beat data are held once, as SECDED code words formed before the first
   // register that holds them. Slots and enables come from the copies' registers, voted here. The words at
-  // the heads are read in the cycle of the decision into a register in each copy, which corrects them where
-  // it uses them, so an upset in a store word or a read register is corrected and never encoded again.
+  // the heads, and the issue time of the lane the copies scan for its timeout, are read into a register in
+  // each copy, which corrects them where it uses them, so an upset in a store word or a read register is
+  // corrected and never encoded again.
   trk_state_t [2:0] copy_state;
   logic [2:0][9:0]  store_ctl;
   logic [9:0]       store_ctl_voted;
@@ -157,6 +159,7 @@ module tcam_tracker
   logic [2:0]       beat_head;
   logic [2:0][3:0]  beat_ctl;
   logic [3:0]       beat_ctl_voted;
+  logic [2:0]       scan_slot;
 
   for (genvar k = 0; k < 3; k++) begin : g_store_ctl
     assign copy_state[k] = trk_state_t'(state[k]);
@@ -168,6 +171,8 @@ module tcam_tracker
   tmr_vote #(.W(10)) u_store_vote (.a(store_ctl[0]), .b(store_ctl[1]), .c(store_ctl[2]), .y(store_ctl_voted),
                                    .mismatch());
   tmr_vote #(.W(4)) u_beat_vote (.a(beat_ctl[0]), .b(beat_ctl[1]), .c(beat_ctl[2]), .y(beat_ctl_voted),
+                                 .mismatch());
+  tmr_vote #(.W(3)) u_scan_vote (.a(c_scan_slot[0]), .b(c_scan_slot[1]), .c(c_scan_slot[2]), .y(scan_slot),
                                  .mismatch());
 
   assign {lane_we, lane_tail, lane_head, beat_head} = store_ctl_voted;
@@ -206,7 +211,7 @@ module tcam_tracker
   end
 
   assign lane_code = lane_store[lane_head];
-  assign time_code = time_store[lane_head];
+  assign time_code = time_store[scan_slot];
 
   // A beat's code word follows its key through the copies' intake and push registers. It is written a cycle
   // after the push and read no earlier than the second cycle after that.

@@ -29,6 +29,7 @@ module tcam_tracker_copy
   input  logic [BEAT_CODE_BITS-1:0] beat_code,
   output logic                 beat_we,         // registered push into the beat store
   output logic [2:0]           beat_slot,
+  output logic [2:0]           scan_slot,       // lane slot whose issue time is read
 
   // TO THE COMMAND BUILDER
   output logic [TAGMAP_AW-1:0] tm_wp,
@@ -216,13 +217,15 @@ module tcam_tracker_copy
   assign name_only  = tm_runcorr && !tm_name_uncorr;
   assign arrive_key = arrive ? {tm_tag, tm_lane, entry_good ? tm_last : name_only && tm_name_last,
                                 entry_good && !tm_no_response, !entry_good || tm_no_response,
-                                !entry_good && !name_only} : '0;
+                                !entry_good && !name_only, 1'b0} : '0;
 
   // HEADS
   // Lanes and beats shift towards slot 0, so the head pair is read without a multiplexer
   lane_ctl_t [WIN_DEPTH-1:0] win;
   beat_ctl_t [BQ_DEPTH-1:0]  bq;
-  lane_ctl_t e;
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_ctl_t e;         // its mark reaches the decision through give_up
+  /* verilator lint_on UNUSEDSIGNAL */
   logic      have_e;
   logic      have_b;
   logic      h_chk;     // the head lane waits for its beat
@@ -261,10 +264,10 @@ module tcam_tracker_copy
   assign cls_next = loc.cls_stage.valid ? cls_now : 3'b000;
 
   // DECISION
-  // One action per cycle on the oldest expected lane: it takes its own beat, it is skipped because a
-  // later beat arrived, or it times out. Beats behind the expected lane are late or duplicates. Which of
-  // these the head pair allows was worked out a cycle ahead (go_ready, take_ready, drop_ready), so only the
-  // splitter's room is left for this cycle.
+  // One action per cycle on the oldest expected lane: it takes its own beat, or it leaves with TIMEOUT
+  // because it is marked missing or a later beat is at the head. Beats behind the expected lane are late or
+  // duplicates. Which of these the head pair allows was worked out a cycle ahead (go_ready, take_ready,
+  // drop_ready), so only the splitter's room is left for this cycle.
   logic go_on;
   logic take_beat;
   logic write_lane;
@@ -329,6 +332,30 @@ module tcam_tracker_copy
     end
   end
 
+  // MISSING LANES
+  // A lane is marked missing when the timeout scan below finds its command expired, or when the classifier
+  // finds the head beat ahead of the head lane, which passes every lane in front of the beat's own. The marks
+  // enter the next state only, so a marked lane can retire from the cycle after.
+  logic [WIN_DEPTH-1:0]      skip_mark;
+  logic [WIN_DEPTH-1:0]      scan_mark;
+  logic [WIN_DEPTH-1:0]      mark;
+  lane_ctl_t [WIN_DEPTH-1:0] win_marked;
+  logic                      scan_expired;           // the scanned command expired, a cycle ago
+  logic [WIN_DEPTH-1:0]      scan_hit;               // lane slots of its tag, a cycle ago
+  logic [WIN_DEPTH-1:0]      scan_hit_shift;         // the same after a lane pop
+
+  assign scan_hit_shift = {1'b0, scan_hit[WIN_DEPTH-1:1]};
+
+  for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_mark
+    assign skip_mark[i]  = cls_next[0] && loc.past_beat[i:0] == '0;
+    assign scan_mark[i]  = scan_expired && (loc.pop_lane_q ? scan_hit_shift[i] : scan_hit[i]);
+    assign mark[i]       = own.win_occ[i] && (skip_mark[i] || scan_mark[i]);
+    always_comb begin
+      win_marked[i]         = win[i];
+      win_marked[i].missing = win[i].missing || mark[i];
+    end
+  end
+
   // Free slots take the arriving lane or beat, and only the first free one is then counted
   lane_ctl_t [WIN_DEPTH-1:0] win_next;
   beat_ctl_t [BQ_DEPTH-1:0]  bq_next;
@@ -340,13 +367,11 @@ module tcam_tracker_copy
   assign occ_stay      = v.win_occ[0] || arrive;
 
   for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_shift_lane
-    if (i == 0) begin : g_head
-      assign win_next[i] = pop_entry ? head_after[1] : head_after[0];
-    end else if (i < WIN_DEPTH - 1) begin : g_inner
-      assign win_next[i] = pop_entry ? (v.win_occ[i+1] ? win[i+1] : arrive_key)
-                                     : (v.win_occ[i] ? win[i] : arrive_key);
+    if (i < WIN_DEPTH - 1) begin : g_inner
+      assign win_next[i] = pop_entry ? (v.win_occ[i+1] ? win_marked[i+1] : arrive_key)
+                                     : (v.win_occ[i] ? win_marked[i] : arrive_key);
     end else begin : g_last
-      assign win_next[i] = (!pop_entry && v.win_occ[i]) ? win[i] : arrive_key;
+      assign win_next[i] = (!pop_entry && v.win_occ[i]) ? win_marked[i] : arrive_key;
     end
   end
 
@@ -363,24 +388,20 @@ module tcam_tracker_copy
   // The flags of the next cycle are formed for each of the four pop outcomes from this cycle's state and
   // picked by the pops, so they follow the pops by one multiplexer and not by the whole decision.
   logic            pending_next;
-  logic            expired_base;
   (* keep *) logic [1:0][1:0] give_up_after;
   (* keep *) logic [1:0][1:0] go_after;
   (* keep *) logic [1:0][1:0] take_after;
   (* keep *) logic            drop_after;   // with no pop, the only case in which the pair stays put
 
   assign pending_next = tm_decide || v.rd_pipe[TM_LATENCY-2:0] != '0 || ev_entry || v.rp != v.wp;
-  assign expired_base = loc.age_ok && loc.age >= timeout;
   assign steady_base  = have_b && !(arrive && !have_e);
 
   for (genvar pe = 0; pe < 2; pe++) begin : g_flag_lane
     for (genvar pb = 0; pb < 2; pb++) begin : g_flag_beat
       if (pe == 0 && pb == 0) begin : g_stay
-        assign give_up_after[pe][pb] = (steady_base && cls_next[0]) || expired_base;
-      end else if (pe == 0) begin : g_beat_pop
-        assign give_up_after[pe][pb] = expired_base;
-      end else begin : g_lane_pop
-        assign give_up_after[pe][pb] = 1'b0;
+        assign give_up_after[pe][pb] = head_after[pe].missing || (steady_base && cls_next[0]);
+      end else begin : g_pop
+        assign give_up_after[pe][pb] = head_after[pe].missing;
       end
       assign go_after[pe][pb]   = head_after[pe].local_done ||
                                   (head_after[pe].check && (match_after[pe][pb] || give_up_after[pe][pb]));
@@ -393,7 +414,7 @@ module tcam_tracker_copy
 
   // HEAD CODE WORDS
   // The words at the store heads are registered here in the cycle of the decision, so the corrections run
-  // from this copy's own registers.
+  // from this copy's own registers. The time word is that of the lane being scanned.
   logic [TIME_CODE_BITS-1:0] time_word;
   logic [LANE_CODE_BITS-1:0] lane_word;
   logic [BEAT_CODE_BITS-1:0] beat_word;
@@ -404,15 +425,72 @@ module tcam_tracker_copy
     beat_word <= beat_code;
   end
 
-  // HEAD LANE AGE
-  // The issue time of the head lane is corrected here. Its age is taken from the third cycle as the head on
-  // and compared a cycle later.
+  // TIMEOUT SCAN
+  // The oldest lane that waits for its beat and is not marked missing is looked up in the time store every
+  // cycle. Every lane of a command carries the time its beat 0 reached the pins, so once that lane has
+  // expired the whole command is marked by its tag, and the next command is scanned. A lane that left or was
+  // replaced meanwhile can only bring a later issue time, which never marks too early.
+  logic [2:0]           scan_index;
+  logic                 scan_found;
+  logic [3:1]           scan_valid;
+  logic [TAG_BITS-1:0]  scan_tag [1:3];
   logic [TIME_BITS-1:0] time_data;
-  logic [TIME_BITS-1:0] head_time;
+  logic [TIME_BITS-1:0] head_time;          // issue time of the scanned lane
+  logic [TIME_BITS-1:0] threshold;          // latest issue time that has expired
+  logic                 expired_now;
+
+  logic [WIN_DEPTH-1:0] scan_candidate;
+  logic [TAG_BITS-1:0]  slot_tag [WIN_DEPTH];
+  logic [WIN_DEPTH-1:0] tag_hit;
+  logic [WIN_DEPTH-1:0] past_beat_now;
+
+  for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_slot
+    assign scan_candidate[i] = own.win_occ[i] && own.win[i].check && !own.win[i].missing;
+    assign slot_tag[i]       = own.win[i].tag;
+    assign tag_hit[i]        = own.win_occ[i] && own.win[i].tag == scan_tag[3];
+    assign past_beat_now[i]  = (own.win[i].tag == own.bq[0].tag && own.win[i].lane >= own.bq[0].lane) ||
+                               (own.win[i].tag - own.bq[0].tag != '0 &&
+                                own.win[i].tag - own.bq[0].tag <= TAG_BITS'(LATE_WINDOW));
+  end
+
+  always_comb begin
+    scan_found = 1'b0;
+    scan_index = '0;
+    for (int i = WIN_DEPTH - 1; i >= 0; i--)
+      if (scan_candidate[i]) begin
+        scan_found = 1'b1;
+        scan_index = 3'(i);
+      end
+  end
 
   secded_dec #(.DW(TIME_BITS)) u_time_dec (.code(time_word), .data(time_data), .corrected(), .uncorrectable());
 
-  always_ff @(posedge clk) head_time <= time_data;
+  // The threshold runs TIMEOUT_SLACK cycles behind, because the lanes of a command are marked together and
+  // the beat of lane 3 reaches the tracker three cycles after that of lane 0
+  always_ff @(posedge clk) begin
+    scan_slot    <= own.win_head + scan_index;
+    scan_tag[1]  <= slot_tag[scan_index];
+    scan_tag[2]  <= scan_tag[1];
+    scan_tag[3]  <= scan_tag[2];
+    head_time    <= time_data;
+    threshold    <= v.now - timeout - TIME_BITS'(TIMEOUT_SLACK);
+  end
+
+  logic [TIME_BITS-1:0] margin;
+
+  assign margin      = threshold - head_time;
+  assign expired_now = scan_valid[3] && !margin[TIME_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_valid   <= '0;
+      scan_expired <= 1'b0;
+    end else begin
+      scan_valid   <= {scan_valid[2:1], scan_found};
+      scan_expired <= expired_now;
+    end
+    scan_hit <= tag_hit;
+  end
 
   // NEXT STATE
   function automatic logic [2:0] gray_step(input logic [2:0] g);
@@ -460,8 +538,6 @@ module tcam_tracker_copy
     n.cls    = cls_next;
     n.cls_ok = steady;
 
-    n.stable  = (pop_entry || !have_e) ? 2'd0 : v.stable + 2'(v.stable != 2'd3);
-    n.expired = expired_base && !pop_entry;
     n.give_up = pop_entry ? (pop_beat ? give_up_after[1][1] : give_up_after[1][0])
                         : (pop_beat ? give_up_after[0][1] : give_up_after[0][0]);
   end
@@ -474,8 +550,7 @@ module tcam_tracker_copy
     loc_next.bq_occ_q   = v.bq_occ[2:0];
     loc_next.cls_stage  = {steady, have_e, bq[0].lane > e.lane, dtag == '0, dtag[TAG_BITS-1], dtag < span,
                            dnew[TAG_BITS-1]};
-    loc_next.age        = v.now - head_time;
-    loc_next.age_ok     = have_e && !pop_entry && v.stable >= 2'd2;
+    loc_next.past_beat  = past_beat_now;
   end
 
   always_ff @(posedge clk) begin
