@@ -9,7 +9,7 @@ package tcam_pkg;
   localparam int BQ_DEPTH    = 8;    // beats waiting for their lanes
   localparam int WIN_DEPTH   = 8;    // lanes read ahead from the tag map
   localparam int TM_LATENCY  = 5;    // read decision to tag map data: issue, request, RAM, decode, output
-  localparam int TIMEOUT_SLACK = 3;  // cycles a lane's timeout waits beyond TCAM_TIMEOUT, for the response path
+  localparam int TIMEOUT_SLACK = 2;  // cycles a lane's timeout waits beyond TCAM_TIMEOUT, for the response path
 
   // TAG MAP ENTRY, ONE PER ISSUED LANE
   typedef struct packed {
@@ -43,7 +43,7 @@ package tcam_pkg;
     logic                 check;         // waits for its beat
     logic                 local_done;    // completes without a beat (nothing was sent)
     logic                 bad;           // both tag map words were uncorrectable
-    logic                 missing;       // timed out, or passed by a later beat
+    logic                 leave;         // may leave without a beat: local_done, timed out or passed by a later beat
   } lane_ctl_t;                          // 15 bits, all zero in a free slot
 
   typedef struct packed {

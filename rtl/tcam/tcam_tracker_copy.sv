@@ -17,6 +17,7 @@ module tcam_tracker_copy
   input  logic [1:0]           tm_lane,
   input  logic                 tm_last,
   input  logic                 tm_no_response,
+  input  logic [TIME_BITS-1:0] tm_issue_time,
   input  logic                 tm_runcorr,
   input  logic                 tm_name_last,
   input  logic                 tm_name_uncorr,
@@ -217,14 +218,14 @@ module tcam_tracker_copy
   assign name_only  = tm_runcorr && !tm_name_uncorr;
   assign arrive_key = arrive ? {tm_tag, tm_lane, entry_good ? tm_last : name_only && tm_name_last,
                                 entry_good && !tm_no_response, !entry_good || tm_no_response,
-                                !entry_good && !name_only, 1'b0} : '0;
+                                !entry_good && !name_only, !entry_good || tm_no_response} : '0;
 
   // HEADS
   // Lanes and beats shift towards slot 0, so the head pair is read without a multiplexer
   lane_ctl_t [WIN_DEPTH-1:0] win;
   beat_ctl_t [BQ_DEPTH-1:0]  bq;
   /* verilator lint_off UNUSEDSIGNAL */
-  lane_ctl_t e;         // its mark reaches the decision through give_up
+  lane_ctl_t e;         // its leave flag reaches the decision a cycle ahead
   /* verilator lint_on UNUSEDSIGNAL */
   logic      have_e;
   logic      have_b;
@@ -333,26 +334,30 @@ module tcam_tracker_copy
   end
 
   // MISSING LANES
-  // A lane is marked missing when the timeout scan below finds its command expired, or when the classifier
-  // finds the head beat ahead of the head lane, which passes every lane in front of the beat's own. The marks
-  // enter the next state only, so a marked lane can retire from the cycle after.
+  // A lane may leave without a beat when the timeout scan below finds its command expired, or when the
+  // classifier finds the head beat ahead of the head lane, which passes every lane in front of the beat's own.
+  // The lane slots to mark are registered and moved on by that cycle's lane pop, and the marks enter the next
+  // state only, so the marking stays two LUTs from registers and a marked lane retires two cycles later.
   logic [WIN_DEPTH-1:0]      skip_mark;
   logic [WIN_DEPTH-1:0]      scan_mark;
+  logic [WIN_DEPTH-1:0]      mark_q;                 // lane slots to mark, a cycle ago
+  logic [WIN_DEPTH-1:0]      mark_shift;             // the same after a lane pop
   logic [WIN_DEPTH-1:0]      mark;
   lane_ctl_t [WIN_DEPTH-1:0] win_marked;
   logic                      scan_expired;           // the scanned command expired, a cycle ago
   logic [WIN_DEPTH-1:0]      scan_hit;               // lane slots of its tag, a cycle ago
-  logic [WIN_DEPTH-1:0]      scan_hit_shift;         // the same after a lane pop
+  logic [WIN_DEPTH-1:0]      scan_hit_shift;
 
+  assign mark_shift     = {1'b0, mark_q[WIN_DEPTH-1:1]};
   assign scan_hit_shift = {1'b0, scan_hit[WIN_DEPTH-1:1]};
 
   for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_mark
     assign skip_mark[i]  = cls_next[0] && loc.past_beat[i:0] == '0;
     assign scan_mark[i]  = scan_expired && (loc.pop_lane_q ? scan_hit_shift[i] : scan_hit[i]);
-    assign mark[i]       = own.win_occ[i] && (skip_mark[i] || scan_mark[i]);
+    assign mark[i]       = own.win_occ[i] && (loc.pop_lane_q ? mark_shift[i] : mark_q[i]);
     always_comb begin
       win_marked[i]         = win[i];
-      win_marked[i].missing = win[i].missing || mark[i];
+      win_marked[i].leave   = win[i].leave || mark[i];
     end
   end
 
@@ -398,13 +403,15 @@ module tcam_tracker_copy
 
   for (genvar pe = 0; pe < 2; pe++) begin : g_flag_lane
     for (genvar pb = 0; pb < 2; pb++) begin : g_flag_beat
+      // A lane that waits for no beat has its leave flag set on arrival, so a marked lane goes the same way
       if (pe == 0 && pb == 0) begin : g_stay
-        assign give_up_after[pe][pb] = head_after[pe].missing || (steady_base && cls_next[0]);
+        assign give_up_after[pe][pb] = head_after[pe].leave || (steady_base && cls_next[0]);
+        assign go_after[pe][pb]      = head_after[pe].leave ||
+                                       (head_after[pe].check && (match_after[pe][pb] || (steady_base && cls_next[0])));
       end else begin : g_pop
-        assign give_up_after[pe][pb] = head_after[pe].missing;
+        assign give_up_after[pe][pb] = head_after[pe].leave;
+        assign go_after[pe][pb]      = head_after[pe].leave || (head_after[pe].check && match_after[pe][pb]);
       end
-      assign go_after[pe][pb]   = head_after[pe].local_done ||
-                                  (head_after[pe].check && (match_after[pe][pb] || give_up_after[pe][pb]));
       assign take_after[pe][pb] = head_after[pe].check && match_after[pe][pb];
     end
   end
@@ -426,7 +433,7 @@ module tcam_tracker_copy
   end
 
   // TIMEOUT SCAN
-  // The oldest lane that waits for its beat and is not marked missing is looked up in the time store every
+  // The oldest lane that waits for its beat and is not yet marked is looked up in the time store every
   // cycle. Every lane of a command carries the time its beat 0 reached the pins, so once that lane has
   // expired the whole command is marked by its tag, and the next command is scanned. A lane that left or was
   // replaced meanwhile can only bring a later issue time, which never marks too early.
@@ -441,16 +448,35 @@ module tcam_tracker_copy
 
   logic [WIN_DEPTH-1:0] scan_candidate;
   logic [TAG_BITS-1:0]  slot_tag [WIN_DEPTH];
+  logic [WIN_DEPTH-1:0] arrive_slot;                // first free lane slot
+  logic [WIN_DEPTH-1:0] arrive_mark;
+  logic [TIME_BITS-1:0] arrive_threshold;
+  logic [TIME_BITS-1:0] arrive_margin;
+  logic                 arrive_expired;
   logic [WIN_DEPTH-1:0] tag_hit;
   logic [WIN_DEPTH-1:0] past_beat_now;
+  logic [TAG_BITS-1:0]  tag_ahead [WIN_DEPTH];    // lane tag - head beat tag
+
+  // A lane that arrives after its command has expired is marked like a scanned one, because the window fills
+  // only as lanes leave it and the scan would otherwise fall behind a run of expired commands. Its threshold
+  // is the scan's, moved so that both mark a lane in the same cycle.
+  always_ff @(posedge clk) arrive_threshold <= v.now - timeout - TIME_BITS'(TIMEOUT_SLACK + 1);
+
+  assign arrive_margin  = arrive_threshold - tm_issue_time;
+  assign arrive_expired = arrive && entry_good && !tm_no_response && !arrive_margin[TIME_BITS-1];
+  assign arrive_mark    = arrive_expired ? arrive_slot : '0;
 
   for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_slot
-    assign scan_candidate[i] = own.win_occ[i] && own.win[i].check && !own.win[i].missing;
+    if (i == 0) begin : g_first
+      assign arrive_slot[i] = !own.win_occ[i];
+    end else begin : g_next
+      assign arrive_slot[i] = !own.win_occ[i] && own.win_occ[i-1];
+    end
+    assign scan_candidate[i] = own.win_occ[i] && own.win[i].check && !own.win[i].leave;
     assign slot_tag[i]       = own.win[i].tag;
     assign tag_hit[i]        = own.win_occ[i] && own.win[i].tag == scan_tag[3];
-    assign past_beat_now[i]  = (own.win[i].tag == own.bq[0].tag && own.win[i].lane >= own.bq[0].lane) ||
-                               (own.win[i].tag - own.bq[0].tag != '0 &&
-                                own.win[i].tag - own.bq[0].tag <= TAG_BITS'(LATE_WINDOW));
+    assign tag_ahead[i]      = own.win[i].tag - own.bq[0].tag;
+    assign past_beat_now[i]  = tag_ahead[i] == '0 ? own.win[i].lane >= own.bq[0].lane : !tag_ahead[i][TAG_BITS-1];
   end
 
   always_comb begin
@@ -485,9 +511,11 @@ module tcam_tracker_copy
     if (rst) begin
       scan_valid   <= '0;
       scan_expired <= 1'b0;
+      mark_q       <= '0;
     end else begin
       scan_valid   <= {scan_valid[2:1], scan_found};
       scan_expired <= expired_now;
+      mark_q       <= skip_mark | scan_mark | arrive_mark;
     end
     scan_hit <= tag_hit;
   end
