@@ -162,7 +162,7 @@ module tb_tcam_unit #(
   end
 
   // REQUESTS
-  localparam int RN = 1024;
+  localparam int RN = 2048;
   int          r_link   [RN];
   int          r_ctx    [RN];
   logic        r_gen    [RN];
@@ -364,7 +364,8 @@ module tb_tcam_unit #(
       else if (flt == 5)               ls = LS_TCAM_ERROR;
       else if (flt == 6)               ls = LS_ECC_ERROR;
       else                             ls = LS_OK;
-      if (stale || (!r_write[r] && (ls == LS_TIMEOUT || ls == LS_ECC_ERROR))) hx = '0;
+      // A search lane carries hit and index only when OK, a write acknowledgement its index when OK or TCAM_ERROR
+      if (stale || (!r_write[r] && ls != LS_OK) || (r_write[r] && ls != LS_OK && ls != LS_TCAM_ERROR)) hx = '0;
       f[s] = {ls, hx};
     end
     // Both halves of a 160-bit key carry the failed half's status and no hit
@@ -389,6 +390,7 @@ module tb_tcam_unit #(
   int           got_words [2];
   int           results = 0;
   int           result_cycle [RN];
+  logic [27:0]  r_field [RN][4];
 
   // Four-state check: no control output may be unknown once the domain is out of reset
   int unknown_cycles = 0;
@@ -463,6 +465,7 @@ module tb_tcam_unit #(
               r_wait[r] = 1'b0;
               r_done[r] = 1'b1;
               result_cycle[r] = cycle;
+              for (int s = 0; s < 4; s++) r_field[r][s] = got_bits[l][139 - 28*s -: 28];
               ctx_owner[l][r_ctx[r]] = -1;
             end
             results++;
@@ -532,6 +535,76 @@ module tb_tcam_unit #(
       if (cycle - last_first < min_spacing) min_spacing = cycle - last_first;
       last_first = cycle;
     end
+  end
+
+  // BEAT 0 OF EVERY COMMAND AND EVERY TIMEOUT WRITE
+  int beat0_at [4096];
+  int beat0_seen = 0;
+  int timeout_at [$];
+
+  always @(posedge tcam_clk) begin
+    if (tcam_valid && tcam_first) begin
+      beat0_at[beat0_seen % 4096] = cycle;
+      beat0_seen++;
+    end
+    if (!tcam_rst && dut.rb_we && dut.rb_wdata.word.lane_status == LS_TIMEOUT) timeout_at.push_back(cycle);
+  end
+
+  // ISSUE TIMES
+  // Every lane sent to the TCAM, a write's as well as a search's, carries the tracker's time of the cycle in
+  // which its command's beat 0 leaves the unit. A write's entry may be written a cycle before that, and a tag
+  // comes back into use only 256 commands later, so the record of the tag half the range away is cleared.
+  int         beat0_now [256];
+  bit         beat0_known [256];
+  logic [7:0] entry_tag [$];
+  int         entry_time [$];
+  int         stamp_errors = 0;
+  int         stamps_checked = 0;
+
+  initial for (int t = 0; t < 256; t++) beat0_known[t] = 1'b0;
+
+  always @(posedge tcam_clk) begin
+    if (!tcam_rst) begin
+      if (tcam_valid && tcam_first) begin
+        beat0_now[tcam_cmd[67:60]] = int'(dut.now);
+        beat0_known[tcam_cmd[67:60]] = 1'b1;
+        beat0_known[8'(tcam_cmd[67:60] + 8'd128)] = 1'b0;
+      end
+      if (dut.tm_we && !dut.tm_wdata.no_response) begin
+        entry_tag.push_back(dut.tm_wdata.tag);
+        entry_time.push_back(int'(dut.tm_wdata.issue_time));
+      end
+      while (entry_tag.size() != 0 && beat0_known[entry_tag[0]]) begin
+        if (entry_time[0] != beat0_now[entry_tag[0]]) begin
+          if (stamp_errors < 3)
+            $display("  tag %h issue time %0d, beat 0 left at %0d", entry_tag[0], entry_time[0], beat0_now[entry_tag[0]]);
+          stamp_errors++;
+        end
+        stamps_checked++;
+        void'(entry_tag.pop_front());
+        void'(entry_time.pop_front());
+      end
+    end
+  end
+
+  // FIRST BEAT 0 AFTER EVERY RISE OF THE RESET PIN
+  // The pin and the command outputs each pass one more register on their way to the pins, so the distance
+  // measured here is the distance at the pins.
+  int   release_gaps [$];
+  int   rise_cycle = 0;
+  bit   rise_open = 1'b0;
+  logic rst_n_before = 1'b0;
+
+  always @(posedge tcam_clk) begin
+    if (tcam_rst_n && !rst_n_before) begin
+      rise_cycle = cycle;
+      rise_open = 1'b1;
+    end
+    if (rise_open && tcam_valid && tcam_first) begin
+      release_gaps.push_back(cycle - rise_cycle);
+      rise_open = 1'b0;
+    end
+    rst_n_before = tcam_rst_n;
   end
 
   // TCAM RESET PIN
@@ -978,6 +1051,248 @@ module tb_tcam_unit #(
       @(posedge tcam_clk) #1ns rel_full = 2'b00;
       wait_all(3000);
     end
+
+    // LANE FIELDS OF FAILED LANES
+    // A search lane whose beat has the error bit reports no hit and index 0, even when the beat carries a hit,
+    // and a write acknowledgement keeps its index only with status OK or TCAM_ERROR
+    begin
+      int q;
+      int w [2];
+      new_request(0, 1600, 1, 1'b0, 1'b0, 1'b0, 1'b0, q);
+      r_key[q][0][3:0] = 4'h0;
+      write_key(0, r_slot[q] * 4, r_key[q][0]);
+      lanes(q, 0, -1, 0, -1, 0, -1, 0);
+      fl[0] = 5;
+      send_search();
+      wait_done(q, 2000);
+      check(u_tcam.lookup(r_db[q][0], {r_key[q][0], 80'd0}) >> 24 == 25'd1, "error beat carries a hit");
+      check(r_field[q][0] == {LS_TCAM_ERROR, 25'd0}, $sformatf("search lane with the error bit: field %h", r_field[q][0]));
+
+      tcam_timeout <= 16'd40;
+      repeat (300) @(posedge tcam_clk);
+      new_request(1, 1601, 0, 1'b0, 1'b0, 1'b1, 1'b0, w[0]);
+      send_write(w[0], 1);
+      new_request(0, 1602, 0, 1'b0, 1'b0, 1'b1, 1'b1, w[1]);
+      send_write(w[1], 5);
+      wait_all(2000);
+      check(r_field[w[0]][0] == {LS_TIMEOUT, 25'd0}, $sformatf("lost write: field %h", r_field[w[0]][0]));
+      check(r_field[w[1]][0] == {LS_TCAM_ERROR, 1'b0, r_index[w[1]]},
+            $sformatf("write with the error bit: field %h", r_field[w[1]][0]));
+    end
+
+    // TCAM_TIMEOUT AT ITS LOWEST, TCAM_LATENCY + 8
+    // A write ages from its beat 0 like a search, so a four-lane search and a write answered after the latency
+    // both complete OK. The unit sees a beat four cycles sooner than the device pins would, so the second
+    // round, with 37 cycles, stands for a latency of 32 at the pins with a cycle to spare.
+    for (int round = 0; round < 2; round++) begin
+      int q [5];
+      u_tcam.latency = round == 0 ? 32 : 37;
+      for (int i = 0; i < 4; i++) new_request(i % 2, 1610 + 8 * round + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      new_request(1, 1614 + 8 * round, 0, 1'b0, 1'b0, 1'b1, 1'b0, q[4]);
+      lanes(q[0], 0, q[1], 0, q[2], 0, q[3], 0);
+      send_search();
+      send_write(q[4], 0);
+      wait_all(2000);
+      for (int i = 0; i < 5; i++)
+        check(r_field[q[i]][0][27:25] == LS_OK, $sformatf("latency %0d, TCAM_TIMEOUT 40: request %0d lane status %0d",
+                                                          u_tcam.latency, i, r_field[q[i]][0][27:25]));
+    end
+    u_tcam.latency = 16;
+
+    // TIMEOUT RULE
+    // A lone lane and a four-lane command without beats, TCAM_TIMEOUT 40. The tracker's write of TIMEOUT for the
+    // first lane leaves it 50 cycles after beat 0 left the unit, and each further lane of the command one cycle
+    // later.
+    begin
+      int q [5];
+      int first_write;
+      for (int c = 0; c < 2; c++) begin
+        int base;
+        for (int i = c; i < (c == 0 ? 1 : 5); i++) new_request(i % 2, 1630 + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+        if (c == 0) lanes(q[0], 0, -1, 0, -1, 0, -1, 0);
+        else        lanes(q[1], 0, q[2], 0, q[3], 0, q[4], 0);
+        fl[0] = 1; fl[1] = 1; fl[2] = 1; fl[3] = 1;
+        timeout_at.delete();
+        base = beat0_seen;
+        send_search();
+        wait_all(2000);
+        check(timeout_at.size() == (c == 0 ? 1 : 4), $sformatf("%0d timeout writes", timeout_at.size()));
+        for (int k = 0; k < timeout_at.size(); k++) begin
+          $display("timeout rule: lane %0d of %0d written %0d cycles after beat 0", k, c == 0 ? 1 : 4,
+                   timeout_at[k] - beat0_at[base % 4096]);
+          check(timeout_at[k] - beat0_at[base % 4096] == 50 + k,
+                $sformatf("TIMEOUT of lane %0d %0d cycles after beat 0, want %0d", k,
+                          timeout_at[k] - beat0_at[base % 4096], 50 + k));
+        end
+      end
+    end
+    tcam_timeout <= 16'd256;
+    repeat (300) @(posedge tcam_clk);
+
+    // FIRST COMMAND AFTER CONTROL.tcam_reset IS CLEARED
+    // Three searches wait through the hold, and the bit is cleared at every phase of the frame logic
+    for (int offset = 0; offset < 8; offset++) begin
+      int q [3];
+      int gaps_before;
+      tcam_hold <= 1'b1;
+      for (int i = 0; i < 3; i++) new_request(i % 2, 1640 + 4 * offset + i, 1, 1'b0, 1'b0, 1'b0, 1'b0, q[i]);
+      repeat (40) @(posedge tcam_clk);
+      for (int i = 0; i < 3; i++) begin
+        lanes(q[i], 0, -1, 0, -1, 0, -1, 0);
+        send_search();
+      end
+      repeat (10 + offset) @(posedge tcam_clk);
+      check(!tcam_rst_n, "reset pin asserted under the hold");
+      gaps_before = release_gaps.size();
+      tcam_hold <= 1'b0;
+      wait_all(3000);
+      check(release_gaps.size() == gaps_before + 1 && release_gaps[gaps_before] >= 7,
+            $sformatf("first beat 0 %0d cycles after the reset pin rose, want 7 or more",
+                      release_gaps.size() > gaps_before ? release_gaps[gaps_before] : -1));
+    end
+
+    // COMMANDS LOST AT FULL RATE
+    // Two of sixty four-lane commands lose all their beats, as when the TCAM drops a command with bad command
+    // parity. Only their lanes time out, and no beat that came in time is discarded.
+    begin
+      int x [60];
+      int y [60];
+      int timeouts_before;
+      int overflow_before;
+      for (int i = 0; i < 60; i++) begin
+        new_request(i % 2, 2000 + i, 2, 1'b0, 1'b0, 1'b0, 1'b0, x[i]);
+        new_request((i + 1) % 2, 2100 + i, 2, 1'b1, 1'b0, 1'b0, 1'b0, y[i]);
+      end
+      timeouts_before = timeout_count;
+      overflow_before = overflow_count;
+      for (int i = 0; i < 60; i++) begin
+        lanes(y[i], 0, y[i], 1, x[i], 0, x[i], 1);
+        if (i == 10 || i == 30) begin
+          fl[0] = 1; fl[1] = 1; fl[2] = 1; fl[3] = 1;
+        end
+        send_search();
+      end
+      wait_all(8000);
+      check(overflow_count == 16'(overflow_before), $sformatf("%0d beats discarded from the full beat queue",
+                                                             overflow_count - overflow_before));
+      check(timeout_count == 16'(timeouts_before + 8), $sformatf("%0d lanes timed out, want 8",
+                                                                timeout_count - timeouts_before));
+    end
+
+    // DUPLICATE BEATS AT FULL RATE
+    // Every other four-lane command brings one duplicate beat, one extra beat per twelve cycles
+    begin
+      int x [60];
+      int y [60];
+      int late_before;
+      int overflow_before;
+      for (int i = 0; i < 60; i++) begin
+        new_request(i % 2, 2400 + i, 2, 1'b0, 1'b0, 1'b0, 1'b0, x[i]);
+        new_request((i + 1) % 2, 2500 + i, 2, 1'b1, 1'b0, 1'b0, 1'b0, y[i]);
+      end
+      late_before = late_count;
+      overflow_before = overflow_count;
+      for (int i = 0; i < 60; i++) begin
+        lanes(y[i], 0, y[i], 1, x[i], 0, x[i], 1);
+        if (i % 2 == 0) fl[(i / 2) % 4] = 3;
+        send_search();
+      end
+      wait_all(8000);
+      repeat (100) @(posedge tcam_clk);
+      check(overflow_count == 16'(overflow_before), $sformatf("%0d beats discarded from the full beat queue",
+                                                             overflow_count - overflow_before));
+      check(late_count == 16'(late_before + 30), $sformatf("%0d duplicates counted, want 30", late_count - late_before));
+    end
+
+    // EVERY BEAT LOST FOR 3.6 us AT FULL RATE
+    // The lanes must time out as fast as their commands were issued, so every result leaves soon after
+    // TCAM_TIMEOUT
+    tcam_timeout <= 16'd100;
+    repeat (300) @(posedge tcam_clk);
+    begin
+      int x [60];
+      int y [60];
+      int base;
+      int worst;
+      for (int i = 0; i < 60; i++) begin
+        new_request(i % 2, 2200 + i, 2, 1'b0, 1'b0, 1'b0, 1'b0, x[i]);
+        new_request((i + 1) % 2, 2300 + i, 2, 1'b1, 1'b0, 1'b0, 1'b0, y[i]);
+      end
+      timeout_at.delete();
+      base = beat0_seen;
+      for (int i = 0; i < 60; i++) begin
+        lanes(y[i], 0, y[i], 1, x[i], 0, x[i], 1);
+        fl[0] = 1; fl[1] = 1; fl[2] = 1; fl[3] = 1;
+        send_search();
+      end
+      wait_all(8000);
+      // Each lane's TIMEOUT leaves the tracker within eight cycles of the rule above, however many commands
+      // came before
+      worst = 0;
+      for (int k = 0; k < timeout_at.size(); k++)
+        if (timeout_at[k] - beat0_at[(base + k / 4) % 4096] - (k % 4) > worst)
+          worst = timeout_at[k] - beat0_at[(base + k / 4) % 4096] - (k % 4);
+      $display("every beat lost: latest TIMEOUT write %0d cycles after its beat 0 less its lane number", worst);
+      check(timeout_at.size() == 240 && worst >= 110 && worst <= 118,
+            $sformatf("%0d TIMEOUT writes, the latest %0d cycles after beat 0 less the lane, want 240 and 110 to 118",
+                      timeout_at.size(), worst));
+      worst = 0;
+      for (int i = 0; i < 60; i++) begin
+        int issued;
+        issued = beat0_at[r_cmd[x[i]][0] % 4096];
+        if (result_cycle[x[i]] - issued > worst) worst = result_cycle[x[i]] - issued;
+        if (result_cycle[y[i]] - issued > worst) worst = result_cycle[y[i]] - issued;
+      end
+      $display("every beat lost: latest result %0d cycles after its beat 0, TCAM_TIMEOUT 100", worst);
+      check(worst <= 140, $sformatf("result %0d cycles after its beat 0 with TCAM_TIMEOUT 100", worst));
+    end
+
+    // HOLD ENDING AS THE LANES IT LEFT TIME OUT
+    // Latency 64, TCAM_TIMEOUT 720. Thirty commands get no beats, as the TCAM held in reset loses them, and the
+    // first beats after the hold come as the last of their lanes time out. Every later lane is answered.
+    u_tcam.latency = 64;
+    tcam_timeout <= 16'd720;
+    repeat (300) @(posedge tcam_clk);
+    begin
+      int x [70];
+      int y [70];
+      int last;
+      int timeouts_before;
+      int overflow_before;
+      for (int i = 0; i < 70; i++) begin
+        new_request(i % 2, 2600 + i, 2, 1'b0, 1'b0, 1'b0, 1'b0, x[i]);
+        new_request((i + 1) % 2, 2700 + i, 2, 1'b1, 1'b0, 1'b0, 1'b0, y[i]);
+      end
+      timeouts_before = timeout_count;
+      overflow_before = overflow_count;
+      for (int i = 0; i < 30; i++) begin
+        lanes(y[i], 0, y[i], 1, x[i], 0, x[i], 1);
+        fl[0] = 1; fl[1] = 1; fl[2] = 1; fl[3] = 1;
+        send_search();
+      end
+      while (beat0_seen != cmd_count) @(posedge tcam_clk);
+      last = beat0_at[(cmd_count - 1) % 4096];
+      tcam_hold <= 1'b1;
+      while (cycle < last + 720 - 64 - 8) @(posedge tcam_clk);
+      tcam_hold <= 1'b0;
+      for (int i = 30; i < 70; i++) begin
+        lanes(y[i], 0, y[i], 1, x[i], 0, x[i], 1);
+        send_search();
+      end
+      wait_all(8000);
+      check(overflow_count == 16'(overflow_before), $sformatf("%0d beats discarded from the full beat queue",
+                                                             overflow_count - overflow_before));
+      check(timeout_count == 16'(timeouts_before + 120), $sformatf("%0d lanes timed out, want 120",
+                                                                  timeout_count - timeouts_before));
+    end
+    u_tcam.latency = 16;
+    tcam_timeout <= 16'd256;
+    repeat (300) @(posedge tcam_clk);
+
+    check(stamp_errors == 0 && stamps_checked > 1000,
+          $sformatf("%0d of %0d lanes carry an issue time other than their beat 0", stamp_errors, stamps_checked));
+    foreach (release_gaps[i])
+      check(release_gaps[i] >= 7, $sformatf("first beat 0 %0d cycles after a rise of the reset pin", release_gaps[i]));
 
     check(beats_in_reset == 0, $sformatf("%0d command beats left with the reset pin asserted", beats_in_reset));
     check(cut_commands == 0, $sformatf("%0d commands left cut short", cut_commands));
