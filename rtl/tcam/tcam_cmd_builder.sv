@@ -94,16 +94,24 @@ module tcam_cmd_builder
 
   // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
   // The release room is registered here, by the frame start, and not by the release FIFOs.
-  logic hold_q;
-  logic room_q;
+  // The hold ends for frame starts RELEASE_WAIT cycles after the bit falls, because beat 0 of a search leaves
+  // KS_LATENCY cycles after its start and must reach the pins at least seven cycles after tcam_rst_n rises.
+  localparam int PIN_TO_BEAT0  = 7;
+  localparam int RELEASE_WAIT  = PIN_TO_BEAT0 - KS_LATENCY > 2 ? PIN_TO_BEAT0 - KS_LATENCY : 2;
+
+  logic [RELEASE_WAIT-2:0] hold_line;       // the bit of the cycles before
+  logic                    hold_q;
+  logic                    room_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_q <= 1'b1;
-      room_q <= 1'b0;
+      hold_line <= '1;
+      hold_q    <= 1'b1;
+      room_q    <= 1'b0;
     end else begin
-      hold_q <= hold;
-      room_q <= &release_room;
+      hold_line <= (RELEASE_WAIT-1)'({hold_line, hold});
+      hold_q    <= hold || hold_line != '0;
+      room_q    <= &release_room;
     end
   end
 
@@ -440,6 +448,7 @@ module tcam_cmd_builder
   logic                write_send;
   logic                write_sent;       // from the decision to the frame's assembly
   logic [TAG_BITS-1:0] write_tag;
+  logic [TIME_BITS-1:0] write_time;      // time its beat 0 reaches the pins
   logic                write_local;
   logic                write_done;
   logic                write_go;
@@ -466,7 +475,10 @@ module tcam_cmd_builder
       if (write_send)      write_sent <= 1'b1;
       else if (write_done) write_sent <= 1'b0;
     end
-    if (write_send) write_tag <= next_tag;
+    if (write_send) begin
+      write_tag  <= next_tag;
+      write_time <= now + TIME_BITS'(2);
+    end
     if (start && !cur.is_write)
       beat0_q <= search_beat0;
     else if (write_send)
@@ -574,7 +586,7 @@ module tcam_cmd_builder
     assign entry_new[k].pairs           = rd_done.is_write ? 2'b00 : {lane_desc[k].pair23, lane_desc[k].pair01};
     assign entry_new[k].ecc_mark        = rd_done.is_write ? !write_sent : lane_kerr[k] || lane_unc[k];
     assign entry_new[k].no_response     = rd_done.is_write && !write_sent;
-    assign entry_new[k].issue_time      = rd_done.is_write ? now : rd_done.stamp;
+    assign entry_new[k].issue_time      = !rd_done.is_write ? rd_done.stamp : write_sent ? write_time : now;
     assign entry_new[k].write_index     = lane_desc[k].info[23:0];
   end
 

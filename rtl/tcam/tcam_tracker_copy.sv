@@ -17,6 +17,7 @@ module tcam_tracker_copy
   input  logic [1:0]           tm_lane,
   input  logic                 tm_last,
   input  logic                 tm_no_response,
+  input  logic [TIME_BITS-1:0] tm_issue_time,
   input  logic                 tm_runcorr,
   input  logic                 tm_name_last,
   input  logic                 tm_name_uncorr,
@@ -29,6 +30,7 @@ module tcam_tracker_copy
   input  logic [BEAT_CODE_BITS-1:0] beat_code,
   output logic                 beat_we,         // registered push into the beat store
   output logic [2:0]           beat_slot,
+  output logic [2:0]           scan_slot,       // lane slot whose issue time is read
 
   // TO THE COMMAND BUILDER
   output logic [TAGMAP_AW-1:0] tm_wp,
@@ -216,13 +218,15 @@ module tcam_tracker_copy
   assign name_only  = tm_runcorr && !tm_name_uncorr;
   assign arrive_key = arrive ? {tm_tag, tm_lane, entry_good ? tm_last : name_only && tm_name_last,
                                 entry_good && !tm_no_response, !entry_good || tm_no_response,
-                                !entry_good && !name_only} : '0;
+                                !entry_good && !name_only, !entry_good || tm_no_response} : '0;
 
   // HEADS
   // Lanes and beats shift towards slot 0, so the head pair is read without a multiplexer
   lane_ctl_t [WIN_DEPTH-1:0] win;
   beat_ctl_t [BQ_DEPTH-1:0]  bq;
-  lane_ctl_t e;
+  /* verilator lint_off UNUSEDSIGNAL */
+  lane_ctl_t e;         // its leave flag reaches the decision a cycle ahead
+  /* verilator lint_on UNUSEDSIGNAL */
   logic      have_e;
   logic      have_b;
   logic      h_chk;     // the head lane waits for its beat
@@ -261,10 +265,10 @@ module tcam_tracker_copy
   assign cls_next = loc.cls_stage.valid ? cls_now : 3'b000;
 
   // DECISION
-  // One action per cycle on the oldest expected lane: it takes its own beat, it is skipped because a
-  // later beat arrived, or it times out. Beats behind the expected lane are late or duplicates. Which of
-  // these the head pair allows was worked out a cycle ahead (go_ready, take_ready, drop_ready), so only the
-  // splitter's room is left for this cycle.
+  // One action per cycle on the oldest expected lane: it takes its own beat, or it leaves with TIMEOUT
+  // because it is marked missing or a later beat is at the head. Beats behind the expected lane are late or
+  // duplicates. Which of these the head pair allows was worked out a cycle ahead (go_ready, take_ready,
+  // drop_ready), so only the splitter's room is left for this cycle.
   logic go_on;
   logic take_beat;
   logic write_lane;
@@ -329,6 +333,34 @@ module tcam_tracker_copy
     end
   end
 
+  // MISSING LANES
+  // A lane may leave without a beat when the timeout scan below finds its command expired, or when the
+  // classifier finds the head beat ahead of the head lane, which passes every lane in front of the beat's own.
+  // The lane slots to mark are registered and moved on by that cycle's lane pop, and the marks enter the next
+  // state only, so the marking stays two LUTs from registers and a marked lane retires two cycles later.
+  logic [WIN_DEPTH-1:0]      skip_mark;
+  logic [WIN_DEPTH-1:0]      scan_mark;
+  logic [WIN_DEPTH-1:0]      mark_q;                 // lane slots to mark, a cycle ago
+  logic [WIN_DEPTH-1:0]      mark_shift;             // the same after a lane pop
+  logic [WIN_DEPTH-1:0]      mark;
+  lane_ctl_t [WIN_DEPTH-1:0] win_marked;
+  logic                      scan_expired;           // the scanned command expired, a cycle ago
+  logic [WIN_DEPTH-1:0]      scan_hit;               // lane slots of its tag, a cycle ago
+  logic [WIN_DEPTH-1:0]      scan_hit_shift;
+
+  assign mark_shift     = {1'b0, mark_q[WIN_DEPTH-1:1]};
+  assign scan_hit_shift = {1'b0, scan_hit[WIN_DEPTH-1:1]};
+
+  for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_mark
+    assign skip_mark[i]  = cls_next[0] && loc.past_beat[i:0] == '0;
+    assign scan_mark[i]  = scan_expired && (loc.pop_lane_q ? scan_hit_shift[i] : scan_hit[i]);
+    assign mark[i]       = own.win_occ[i] && (loc.pop_lane_q ? mark_shift[i] : mark_q[i]);
+    always_comb begin
+      win_marked[i]         = win[i];
+      win_marked[i].leave   = win[i].leave || mark[i];
+    end
+  end
+
   // Free slots take the arriving lane or beat, and only the first free one is then counted
   lane_ctl_t [WIN_DEPTH-1:0] win_next;
   beat_ctl_t [BQ_DEPTH-1:0]  bq_next;
@@ -340,13 +372,11 @@ module tcam_tracker_copy
   assign occ_stay      = v.win_occ[0] || arrive;
 
   for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_shift_lane
-    if (i == 0) begin : g_head
-      assign win_next[i] = pop_entry ? head_after[1] : head_after[0];
-    end else if (i < WIN_DEPTH - 1) begin : g_inner
-      assign win_next[i] = pop_entry ? (v.win_occ[i+1] ? win[i+1] : arrive_key)
-                                     : (v.win_occ[i] ? win[i] : arrive_key);
+    if (i < WIN_DEPTH - 1) begin : g_inner
+      assign win_next[i] = pop_entry ? (v.win_occ[i+1] ? win_marked[i+1] : arrive_key)
+                                     : (v.win_occ[i] ? win_marked[i] : arrive_key);
     end else begin : g_last
-      assign win_next[i] = (!pop_entry && v.win_occ[i]) ? win[i] : arrive_key;
+      assign win_next[i] = (!pop_entry && v.win_occ[i]) ? win_marked[i] : arrive_key;
     end
   end
 
@@ -363,27 +393,25 @@ module tcam_tracker_copy
   // The flags of the next cycle are formed for each of the four pop outcomes from this cycle's state and
   // picked by the pops, so they follow the pops by one multiplexer and not by the whole decision.
   logic            pending_next;
-  logic            expired_base;
   (* keep *) logic [1:0][1:0] give_up_after;
   (* keep *) logic [1:0][1:0] go_after;
   (* keep *) logic [1:0][1:0] take_after;
   (* keep *) logic            drop_after;   // with no pop, the only case in which the pair stays put
 
   assign pending_next = tm_decide || v.rd_pipe[TM_LATENCY-2:0] != '0 || ev_entry || v.rp != v.wp;
-  assign expired_base = loc.age_ok && loc.age >= timeout;
   assign steady_base  = have_b && !(arrive && !have_e);
 
   for (genvar pe = 0; pe < 2; pe++) begin : g_flag_lane
     for (genvar pb = 0; pb < 2; pb++) begin : g_flag_beat
+      // A lane that waits for no beat has its leave flag set on arrival, so a marked lane goes the same way
       if (pe == 0 && pb == 0) begin : g_stay
-        assign give_up_after[pe][pb] = (steady_base && cls_next[0]) || expired_base;
-      end else if (pe == 0) begin : g_beat_pop
-        assign give_up_after[pe][pb] = expired_base;
-      end else begin : g_lane_pop
-        assign give_up_after[pe][pb] = 1'b0;
+        assign give_up_after[pe][pb] = head_after[pe].leave || (steady_base && cls_next[0]);
+        assign go_after[pe][pb]      = head_after[pe].leave ||
+                                       (head_after[pe].check && (match_after[pe][pb] || (steady_base && cls_next[0])));
+      end else begin : g_pop
+        assign give_up_after[pe][pb] = head_after[pe].leave;
+        assign go_after[pe][pb]      = head_after[pe].leave || (head_after[pe].check && match_after[pe][pb]);
       end
-      assign go_after[pe][pb]   = head_after[pe].local_done ||
-                                  (head_after[pe].check && (match_after[pe][pb] || give_up_after[pe][pb]));
       assign take_after[pe][pb] = head_after[pe].check && match_after[pe][pb];
     end
   end
@@ -393,7 +421,7 @@ module tcam_tracker_copy
 
   // HEAD CODE WORDS
   // The words at the store heads are registered here in the cycle of the decision, so the corrections run
-  // from this copy's own registers.
+  // from this copy's own registers. The time word is that of the lane being scanned.
   logic [TIME_CODE_BITS-1:0] time_word;
   logic [LANE_CODE_BITS-1:0] lane_word;
   logic [BEAT_CODE_BITS-1:0] beat_word;
@@ -404,15 +432,93 @@ module tcam_tracker_copy
     beat_word <= beat_code;
   end
 
-  // HEAD LANE AGE
-  // The issue time of the head lane is corrected here. Its age is taken from the third cycle as the head on
-  // and compared a cycle later.
+  // TIMEOUT SCAN
+  // The oldest lane that waits for its beat and is not yet marked is looked up in the time store every
+  // cycle. Every lane of a command carries the time its beat 0 reached the pins, so once that lane has
+  // expired the whole command is marked by its tag, and the next command is scanned. A lane that left or was
+  // replaced meanwhile can only bring a later issue time, which never marks too early.
+  logic [2:0]           scan_index;
+  logic                 scan_found;
+  logic [3:1]           scan_valid;
+  logic [TAG_BITS-1:0]  scan_tag [1:3];
   logic [TIME_BITS-1:0] time_data;
-  logic [TIME_BITS-1:0] head_time;
+  logic [TIME_BITS-1:0] head_time;          // issue time of the scanned lane
+  logic [TIME_BITS-1:0] threshold;          // latest issue time that has expired
+  logic                 expired_now;
+
+  logic [WIN_DEPTH-1:0] scan_candidate;
+  logic [TAG_BITS-1:0]  slot_tag [WIN_DEPTH];
+  logic [WIN_DEPTH-1:0] arrive_slot;                // first free lane slot
+  logic [WIN_DEPTH-1:0] arrive_mark;
+  logic [TIME_BITS-1:0] arrive_threshold;
+  logic [TIME_BITS-1:0] arrive_margin;
+  logic                 arrive_expired;
+  logic [WIN_DEPTH-1:0] tag_hit;
+  logic [WIN_DEPTH-1:0] past_beat_now;
+  logic [TAG_BITS-1:0]  tag_ahead [WIN_DEPTH];    // lane tag - head beat tag
+
+  // A lane that arrives after its command has expired is marked like a scanned one, because the window fills
+  // only as lanes leave it and the scan would otherwise fall behind a run of expired commands. Its threshold
+  // is the scan's, moved so that both mark a lane in the same cycle.
+  always_ff @(posedge clk) arrive_threshold <= v.now - timeout - TIME_BITS'(TIMEOUT_SLACK + 1);
+
+  assign arrive_margin  = arrive_threshold - tm_issue_time;
+  assign arrive_expired = arrive && entry_good && !tm_no_response && !arrive_margin[TIME_BITS-1];
+  assign arrive_mark    = arrive_expired ? arrive_slot : '0;
+
+  for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_slot
+    if (i == 0) begin : g_first
+      assign arrive_slot[i] = !own.win_occ[i];
+    end else begin : g_next
+      assign arrive_slot[i] = !own.win_occ[i] && own.win_occ[i-1];
+    end
+    assign scan_candidate[i] = own.win_occ[i] && own.win[i].check && !own.win[i].leave;
+    assign slot_tag[i]       = own.win[i].tag;
+    assign tag_hit[i]        = own.win_occ[i] && own.win[i].tag == scan_tag[3];
+    assign tag_ahead[i]      = own.win[i].tag - own.bq[0].tag;
+    assign past_beat_now[i]  = tag_ahead[i] == '0 ? own.win[i].lane >= own.bq[0].lane : !tag_ahead[i][TAG_BITS-1];
+  end
+
+  always_comb begin
+    scan_found = 1'b0;
+    scan_index = '0;
+    for (int i = WIN_DEPTH - 1; i >= 0; i--)
+      if (scan_candidate[i]) begin
+        scan_found = 1'b1;
+        scan_index = 3'(i);
+      end
+  end
 
   secded_dec #(.DW(TIME_BITS)) u_time_dec (.code(time_word), .data(time_data), .corrected(), .uncorrectable());
 
-  always_ff @(posedge clk) head_time <= time_data;
+  // The threshold runs TIMEOUT_SLACK cycles behind, because the lanes of a command are marked together and
+  // the beat of lane 3 reaches the tracker three cycles after that of lane 0
+  always_ff @(posedge clk) begin
+    scan_slot    <= own.win_head + scan_index;
+    scan_tag[1]  <= slot_tag[scan_index];
+    scan_tag[2]  <= scan_tag[1];
+    scan_tag[3]  <= scan_tag[2];
+    head_time    <= time_data;
+    threshold    <= v.now - timeout - TIME_BITS'(TIMEOUT_SLACK);
+  end
+
+  logic [TIME_BITS-1:0] margin;
+
+  assign margin      = threshold - head_time;
+  assign expired_now = scan_valid[3] && !margin[TIME_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_valid   <= '0;
+      scan_expired <= 1'b0;
+      mark_q       <= '0;
+    end else begin
+      scan_valid   <= {scan_valid[2:1], scan_found};
+      scan_expired <= expired_now;
+      mark_q       <= skip_mark | scan_mark | arrive_mark;
+    end
+    scan_hit <= tag_hit;
+  end
 
   // NEXT STATE
   function automatic logic [2:0] gray_step(input logic [2:0] g);
@@ -460,8 +566,6 @@ module tcam_tracker_copy
     n.cls    = cls_next;
     n.cls_ok = steady;
 
-    n.stable  = (pop_entry || !have_e) ? 2'd0 : v.stable + 2'(v.stable != 2'd3);
-    n.expired = expired_base && !pop_entry;
     n.give_up = pop_entry ? (pop_beat ? give_up_after[1][1] : give_up_after[1][0])
                         : (pop_beat ? give_up_after[0][1] : give_up_after[0][0]);
   end
@@ -474,8 +578,7 @@ module tcam_tracker_copy
     loc_next.bq_occ_q   = v.bq_occ[2:0];
     loc_next.cls_stage  = {steady, have_e, bq[0].lane > e.lane, dtag == '0, dtag[TAG_BITS-1], dtag < span,
                            dnew[TAG_BITS-1]};
-    loc_next.age        = v.now - head_time;
-    loc_next.age_ok     = have_e && !pop_entry && v.stable >= 2'd2;
+    loc_next.past_beat  = past_beat_now;
   end
 
   always_ff @(posedge clk) begin
@@ -548,19 +651,24 @@ module tcam_tracker_copy
 
   // A store word with two bits in error is outside the single-upset model. Its lane still ends, with
   // ECC_ERROR status for lane data and TCAM_ERROR status for beat data.
+  logic lane_bad;
+  logic beat_bad_data;
+  logic answer;         // a search lane with status OK
+  logic written;        // a write lane with status OK or TCAM_ERROR
+
+  assign lane_bad      = d.ecc_mark || lane_uncorr || out_no_response;
+  assign beat_bad_data = bd.error || beat_uncorr || bd.write != d.is_write;
+  assign answer        = !lane_bad && out_take_beat && !beat_bad_data && !d.is_write;
+  assign written       = !lane_bad && out_take_beat && d.is_write;
+
   always_comb begin
     word.gen   = d.gen;
-    word.hit   = 1'b0;
-    word.index = d.is_write ? d.write_index : '0;
-    if (d.ecc_mark || lane_uncorr || out_no_response) begin
-      word.lane_status = LS_ECC_ERROR;
-    end else if (out_take_beat) begin
-      word.lane_status = (bd.error || beat_uncorr || bd.write != d.is_write) ? LS_TCAM_ERROR : LS_OK;
-      word.hit = d.is_write ? 1'b0 : bd.hit;
-      if (!d.is_write) word.index = bd.index;
-    end else begin
-      word.lane_status = LS_TIMEOUT;
-    end
+    word.hit   = answer && bd.hit;
+    word.index = answer ? bd.index : written ? d.write_index : '0;
+    if (lane_bad)            word.lane_status = LS_ECC_ERROR;
+    else if (!out_take_beat) word.lane_status = LS_TIMEOUT;
+    else if (beat_bad_data)  word.lane_status = LS_TCAM_ERROR;
+    else                     word.lane_status = LS_OK;
   end
 
   // OUTPUTS
