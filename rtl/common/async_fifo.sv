@@ -197,6 +197,8 @@ module async_fifo #(
 
     always_ff @(posedge wclk) mem_wcode <= wcode;
 
+    initial mem_wcode = '0;
+
     assign mem_we    = stage.mem_we;
     assign mem_waddr = stage.mem_waddr;
     assign rptr_far  = stage.rptr_bin;
@@ -270,10 +272,17 @@ module async_fifo #(
     if (fetch) ram_code <= mem[rs.rptr[AW-1:0]];
   end
 
+  initial begin
+    ram_code = '0;
+    for (int i = 0; i < DEPTH; i++) mem[i] = '0;
+  end
+
   if (STAGED) begin : g_read_stage
     always_ff @(posedge rclk) begin
       if (load_code) dec_code <= ram_code;
     end
+
+    initial dec_code = '0;
   end else begin : g_read_direct
     assign dec_code = ram_code;
   end
@@ -286,6 +295,12 @@ module async_fifo #(
       rerr     <= ram_uncorr;
       out_corr <= ram_corr;
     end
+  end
+
+  initial begin
+    rdata    = '0;
+    rerr     = 1'b0;
+    out_corr = 1'b0;
   end
 
   always_comb begin

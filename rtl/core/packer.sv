@@ -526,4 +526,11 @@ module packer
     end
   end
 
+  // Zero as after configuration
+  initial begin
+    arrival_code = '0;
+    stage_code   = '0;
+    window_code  = '0;
+  end
+
 endmodule

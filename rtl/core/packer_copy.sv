@@ -1510,4 +1510,16 @@ module packer_copy
     out.charge      = state_own.charge;
   end
 
+  // Zero as after configuration
+  initial begin
+    entry_done      = '0;
+    key_pair        = '0;
+    key_single      = '0;
+    sel_hot         = '0;
+    sel_last_hot    = '0;
+    sel_pair        = '0;
+    sel_pairs       = '0;
+    sel_write_entry = '0;
+  end
+
 endmodule

@@ -97,4 +97,14 @@ module req_parser
     desc.info        = desc_info;
   end
 
+  // Zero as after configuration
+  initial begin
+    buffer   = '0;
+    cor_info = '0;
+    dec_info = '0;
+    ram_info = '0;
+    desc     = '0;
+    ks_wdata = '0;
+  end
+
 endmodule

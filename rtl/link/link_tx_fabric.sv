@@ -425,4 +425,10 @@ module link_tx_fabric #(
   link_event_counter u_cross_uncorr_count (.clk(tx_clk), .rst(rst_dev), .event_in(cross_uncorr), .core_clk(core_clk),
                                            .count(cross_uncorr_count));
 
+  // Zero as after configuration
+  initial begin
+    count_changed = '0;
+    tx_alive      = '0;
+  end
+
 endmodule

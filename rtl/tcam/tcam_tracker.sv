@@ -273,4 +273,14 @@ module tcam_tracker
   assign overflow_count    = counts[4];
   assign event_error_count = counts[5];
 
+  // Zero as after configuration
+  initial begin
+    beat_code_pushed = '0;
+    beat_code_taken  = '0;
+    beat_ctl         = '0;
+    beat_store       = '0;
+    lane_store       = '0;
+    time_store       = '0;
+  end
+
 endmodule

@@ -747,4 +747,50 @@ module tcam_tracker_copy
       mismatch_count <= mismatch_count + 1'b1;
   end
 
+  // Zero as after configuration
+  initial begin
+    scan_slot = '0;
+    tm_raddr = '0;
+    issue_room = '0;
+    rb_wdata = '0;
+    rb_parity = '0;
+    cmp_data = '0;
+    cmp_pairs = '0;
+    cmp_parity = '0;
+    arrive_threshold = '0;
+    bd               = '0;
+    beat_bad         = '0;
+    beat_key         = '0;
+    beat_take        = '0;
+    beat_uncorr      = '0;
+    beat_word        = '0;
+    chunk_mismatch_q = '0;
+    d                = '0;
+    dec_no_response  = '0;
+    dec_take_beat    = '0;
+    entry_q          = '0;
+    event_q          = '0;
+    have_e_q         = '0;
+    head_tag_q       = '0;
+    head_time        = '0;
+    lane_uncorr      = '0;
+    lane_word        = '0;
+    mismatch_seen    = '0;
+    next_tag_q       = '0;
+    out_no_response  = '0;
+    out_take_beat    = '0;
+    outstanding_q    = '0;
+    ready            = '0;
+    rp_q             = '0;
+    rst_mismatch_q   = '0;
+    scan_hit         = '0;
+    tags_out_q       = '0;
+    threshold        = '0;
+    time_word        = '0;
+    tm_many_q        = '0;
+    tm_one_q         = '0;
+    window_q         = '0;
+    wp_q             = '0;
+  end
+
 endmodule

@@ -388,4 +388,10 @@ module tcam_unit
     return sum > 19'h0FFFF ? 16'hFFFF : sum[15:0];
   endfunction
 
+  // Zero as after configuration
+  initial begin
+    tm_name_wdata = '0;
+    tm_wdata      = '0;
+  end
+
 endmodule

@@ -700,4 +700,9 @@ module kaimai_top
     .voter_mismatch(voter_mismatch)
   );
 
+  // Zero as after configuration
+  initial begin
+    dr_raddr = '0;
+  end
+
 endmodule
