@@ -187,7 +187,7 @@ After configuration, or after ``rst_n`` rises with PLL_C locked, the domains lea
 #. Each allocator writes every context idle and refills the slot free list (4,096 core cycles, 55 us) before it
    takes the first packet.
 #. Each link manager holds its receiver in reset, waits for the receiver's in-reset flag and four more core
-   cycles, flushes the packet FIFO reader once and keeps the receiver in reset for at least 16 more cycles. It
+   cycles, flushes the packet FIFO reader once and keeps the receiver in reset for at least 128 more cycles. It
    then releases the receiver once the link is enabled (``CONTROL``) and the clock-alive check sees the receive
    clock. The receiver trains and locks, and the link is up.
 
@@ -209,9 +209,9 @@ Reset of one domain alone
      - Framing loss, clock-alive failure (no receive clock edge for 1 us), ``link_*_enable`` cleared, or a failed
        training (2^17 core cycles)
      - The receiver loses its alignment, framing and the packet in assembly, and frozen packet FIFO pointers drop
-       every unpublished packet. The core flushes the packets already published, the link's epoch advances if the
-       link was up, and its requests end with FLUSH. The other link, the TCAM side and this link's transmitter run
-       on.
+       every packet not yet sent across the FIFO. The core flushes the packets already sent, the link's epoch
+       advances if the link was up, and its requests end with FLUSH. The other link, the TCAM side and this link's
+       transmitter run on.
    * - Transmitter of one link
      - Lock loss of PLL_L or PLL_R, or its divided clock stopping for more than 160 ns with the PLL locked
      - The word being sent, the output buffer and the credit word timers are cleared and the crossing FIFO read

@@ -397,7 +397,8 @@ Found while closing the full-size build
        between the word register and the block RAM. ``core_clk`` reached 63.88 of 75 MHz and link A's receive
        clock 108.85 of 125 MHz in the first full-size build.
      - High
-     - FIFOs deeper than 16 words register both sides of the block RAM and publish the pointer with its word.
+     - FIFOs deeper than 16 words register both sides of the block RAM and publish the pointer a cycle after its
+       word, one entry per cycle.
        Balanced XOR trees in the encoder and the syndrome. ECC RAM error events and scrub write-back registered.
      - ``runs/link_ooc/`` (receiver 181 to 188 MHz against 167 on three seeds), 512-word FIFO test in
        ``tb_common``.
@@ -523,9 +524,11 @@ Found while closing the full-size build
        packet FIFO grew by about 3 entries per microsecond to 124, and results stayed up to 3,811 ns in the
        device.
      - Medium
-     - A refusal because the packer holds 16 requests needs no threshold, so it is given in those cycles too. The
-       reference load keeps the same BUSY count with it.
-     - Test ``one_lane_both_long`` in the short suite (in-device time at most 2,149 and 1,826 ns on seeds 1 and 2), ``packer-test``.
+     - The packer answers one request in every cycle. Its thresholds count the command that the current cycle's
+       apply issues, and in the apply cycle a request is checked against the charge that the round leaves.
+       ``ADMIT_LIMIT`` of 1 to 3 breaks the 3 us bound under this load (open).
+     - Test ``one_lane_both_long`` in the short suite (in-device time at most 1,999, 2,322 and 1,871 ns on seeds 1
+       to 3 at 6bbcd74, ``runs/packer_busy/answer_rate.md``), answer rate cases of ``packer-test``.
    * - C16
      - The release skid FIFOs and completion queues kept their entries in LUT RAM without SECDED and their
        pointers in plain registers. One upset in an entry frees the wrong slot, and one in a pointer replays or
@@ -684,7 +687,7 @@ records of the per-unit zones. Findings D1 to D5.
        about 530 ns to spare.
      - Medium
      - A refused request waits at the head of its admission queue for up to 24 core cycles per busy period of
-       its link before BUSY (427 ns in the latency table, 2.90 us in all). The no-BUSY check stays and fails.
+       its link before BUSY (413 ns in the latency table, 2.99 us in all). The no-BUSY check stays and fails.
      - Packer model 0.107% to 0.074% BUSY (``runs/packer_busy/``); ``full_reference`` on seeds 1 and 2; unit
        tests with planted faults ``no_admission_wait`` and ``wait_past_link_loss``.
 

@@ -224,7 +224,8 @@ Request checks
 ~~~~~~~~~~~~~~
 
 A good packet is answered at once without taking a slot when any of these holds. The checks are made in this
-order, and the first that holds gives the status.
+order, and the first that holds gives the status. A packet cut by a link loss is not checked. It is answered FLUSH
+without fields, even when its header was taken before the loss.
 
 #. BAD_REQUEST: the type is 3, or a table write's segment count field is 0 or 2, or a search's profile entry is not
    valid, or its segment count differs from the profile's, or a pair flag of the profile names a segment beyond the
@@ -328,7 +329,7 @@ segment count field. A segment field is ``{lane_status[27:25], hit[24], index[23
      - The response beat had its error bit set
    * - 3
      - FLUSH
-     - The request was admitted before the link's last loss (stale epoch)
+     - The request's link was lost after its admission
    * - 4
      - ECC_ERROR
      - Uncorrectable error in the key store or the response buffer word of this lane
@@ -486,16 +487,22 @@ The device treats the responses as follows:
 - The device expects every valid lane in order. Before it accepts a beat, it gives TIMEOUT to every lane that
   should have come earlier, including earlier lanes of the same command.
 - A beat for a lane that is already complete or timed out (late or duplicate) is discarded and counted.
-- A lane completes when the device samples its beat within ``TCAM_TIMEOUT`` - 8 cycles after its command's beat 0
-  (32 cycles at ``TCAM_TIMEOUT`` = 40), or in the cycle after the beat of the lane before it in the same command
-  when that lane completed. A command's first lane sampled later gets TIMEOUT, a further lane sampled later may,
-  and the lanes after a timed-out lane get TIMEOUT too. ``TCAM_TIMEOUT`` is therefore at least
-  ``TCAM_LATENCY`` + 8.
+- Every lane of a command ages from the command's beat 0 at the pins, for searches and table writes alike. Once
+  ``TCAM_TIMEOUT`` + 2 cycles have passed since beat 0, the lanes still without a beat are marked missing and get
+  TIMEOUT, and a beat sampled after the mark is late. A beat sampled within ``TCAM_TIMEOUT`` - 4 cycles after beat 0
+  is always taken. The last lane of a four-lane command is sampled ``TCAM_LATENCY`` + 3 cycles after beat 0, so
+  ``TCAM_TIMEOUT`` is at least ``TCAM_LATENCY`` + 8, which leaves one cycle to spare.
+- The TIMEOUT write of lane *k* of a command without beats leaves the tag tracker ``TCAM_TIMEOUT`` + 9 + *k*
+  cycles after beat 0 at the pins (49 to 52 cycles at ``TCAM_TIMEOUT`` = 40). When the lanes of many commands time
+  out together, each write leaves within 8 cycles of that time.
 - Beats wait for the tracker in a queue of eight. The tracker takes a beat answered in time in one cycle and
-  discards an extra beat (duplicate, late or stray) in three. A beat that finds the queue full is discarded and
-  counted, and its lane times out. At the full rate of four lanes per command, no beat answered in time is lost
-  while extra beats come at most once per two commands (8.3 M/s). A burst of extra beats that raises the bus to
-  one beat per cycle for about fifteen cycles loses beats answered in time.
+  discards an extra beat (duplicate, late or stray) in three. Lanes marked missing take no room in the queue and
+  leave one per cycle. A beat that finds the queue full is discarded and counted, and its lane times out. At the
+  full rate of four lanes per command, no beat answered in time is lost while extra beats stay below one per 9
+  tcam cycles (11.1 M/s) on average. This figure is derived, and the TCAM unit test runs one extra beat per 12
+  cycles without a loss. When beats resume after an outage longer than the timeout window, up to about
+  (``TCAM_TIMEOUT`` - ``TCAM_LATENCY``) x 2/3 lanes are still waiting. They leave at about one per cycle, and
+  beats beyond the eight queue entries are discarded.
 
 Example (checked against the reference model's encoder): a search with tag 0x14, lane 0 key
 ``0x0123456789ABCDEF0123`` in database 5 and lane 1 key ``0xFEDCBA9876543210FEDC`` in database 9 gives the beats
@@ -575,7 +582,9 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - 13, note 1
      - Bits 5:0. Admission limit in command slots. With ``PRIORITY_CLASS`` = 1 normal requests are admitted up
        to ``ADMIT_LIMIT`` - 2 slots, so values of 2 or less refuse every normal request, and priority searches
-       are admitted by their own rules. Values above 13 break the 1 us packer bound of the specification.
+       are admitted by their own rules. Values above 13 break the 1 us packer bound of the specification, and
+       values of 1 to 3 do not hold its 3 us bound under one-segment searches at line rate on both links (a
+       known issue).
    * - 0x0004
      - ``TCAM_LATENCY``
      - RW
@@ -651,7 +660,8 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - Bit 0 receiver locked, bit 1 link up (link manager), bit 2 transmit PLL locked, bit 3 enabled, bits 6:4
        epoch, bits 10:8 receiver state (0 eye and word alignment, 1 retry, 2 counting legal symbols, 3 locked,
        4 lost), bits 14:12 link manager state (0 reset, 1 flush, 2 hold, 3 training, 4 up, 5 gearbox
-       sequence), bits 27:16 ``freed_count``
+       sequence), bits 27:16 ``freed_count``. While the receiver is held in reset, bit 0 reads 0 and bits
+       10:8 read 1 (retry), also when its receive clock has stopped.
    * - 0x0011, 0x0019
      - ``CRC_ERRORS`` A, B
      - R
@@ -816,7 +826,8 @@ when a link that was up is lost. A request records the epoch at admission. When 
 - packets still in link A's packet FIFO are discarded without a result, and their credits come back through the
   next link control packet,
 - every link A request with no segment sent to the TCAM yet is removed and answered FLUSH without fields,
-- every link A request with some segment sent completes normally, and all its lanes report FLUSH,
+- every link A request with some segment sent completes with FLUSH on every lane, after any number of losses of
+  its link and however long it waits (for example while ``CONTROL.tcam_reset`` holds the TCAM),
 - link A's transmitter keeps running, so these results and the credit words reach processor A,
 - link B is not affected.
 
@@ -922,8 +933,9 @@ Where requests meet
        1). Priority admission does not depend on ``ADMIT_LIMIT``.
    * - ``TCAM_TIMEOUT`` written under traffic
      - The new value crosses to ``tcam_clk`` as a whole and applies to every outstanding lane from then on,
-       including lanes already waiting, whose age is compared with it every cycle. A lowered value can time out
-       a lane whose beat was still on its way.
+       including lanes already waiting. The oldest waiting command is compared with it every cycle, and each
+       lane also as it enters the tracker. A lane already marked leaves with TIMEOUT even if the value is raised
+       meanwhile. A lowered value can time out a lane whose beat was still on its way.
    * - ``SCRUB_INTERVAL`` written under traffic
      - Each scrubber takes the new interval for its next scrub read. Results are not affected.
    * - ``CONTROL.tcam_reset`` set under traffic

@@ -344,6 +344,11 @@ write pointer that exposes it crosses through a synchronizer.
      - ``reset_sync`` (receiver and its three state machine copies)
      - Receiver reset request of the link manager
      - 8 ns
+   * - Receiver reset request (``u_rst_freeze``)
+     - ``rx_a_clk``, ``rx_b_clk``
+     - Asynchronous hold of the packet FIFO sent pointer, one Gray bit per edge
+     - Packet FIFO sent pointer
+     - asynchronous
    * - ``core_clk``
      - ``tcam_clk``
      - LUT ``async_fifo``, three voted Gray pointers each way
@@ -449,9 +454,10 @@ reset reads as empty or full, and the result splitter drops results for a transm
    * - Link receiver (rx)
      - Lock loss, ``link_*_enable`` cleared, or a retrain request of the link manager, held until the receive
        gearbox sequence has ended
-     - Eye and word alignment, framing, the packet being assembled and any packet not yet published, the
-       IDDRX2F words and the divider phase
-     - The packet FIFO pointers (frozen), published packets, which the core side discards
+     - Eye and word alignment, framing, the packet being assembled and any packet not yet sent across the
+       packet FIFO, the IDDRX2F words and the divider phase. The lock and loss flags and the receiver state shown
+       in ``LINK_STATUS`` clear asynchronously, so also with the receive clock stopped.
+     - The packet FIFO pointers (frozen), packets already sent across the FIFO, which the core side discards
    * - Link transmitter (tx)
      - PLL_L or PLL_R losing lock, or its divided clock stopping while the PLL stays locked, held until the
        transmit gearbox sequence after the clock returns has ended
@@ -481,9 +487,10 @@ elsewhere. The five response stages from the input register to the tracker have 
 before a PLL_C relock has left them before the tracker takes beats again.
 
 Registers without a reset (synchronizer stages, response capture stages, transmit gearbox words), the link event
-counters, whose reset waits for the link clock, and the contents of every RAM start at zero after configuration,
-and the RTL gives them that initial value. A zero RAM word is a valid SECDED codeword, so a scrubber reading a
-word that was never written counts nothing.
+counters, whose reset waits for the link clock, and the contents of every RAM start at zero after configuration, and
+the RTL gives them that initial value. So do registers with a synchronous reset that enable a RAM write, so no RAM
+is written at the first clock edge before the reset acts. A zero RAM word is a valid SECDED codeword, so a scrubber
+reading a word that was never written counts nothing.
 
 A context table, free list or other RAM does not clear on a reset signal. After the device reset the allocator
 writes every context idle and refills the slot free list (4,096 core cycles, 55 us) before it takes the first
@@ -496,14 +503,18 @@ Crossing FIFOs
 Every crossing FIFO is an ``async_fifo``: Gray pointers through ``sync_2ff``, SECDED on every stored word, LUT RAM
 up to 16 words and block RAM above. On the write side the synchronized read pointer is converted and registered
 before use, and ``full`` and the level are registered. The level is therefore one cycle late and ``full`` is
-conservative, never late. The output is show-ahead.
+conservative, never late. The output is show-ahead. The read side gives a level of its own (``rlevel``, the
+published words not yet taken, the output word included), which the command builder reads on the descriptor FIFO.
 
-A FIFO deeper than 16 words (the packet FIFO and the result crossing FIFO) registers the encoded word, its address
-and the pointer to publish before the RAM write, registers the RAM output before the decoder, and converts the read
-pointer in a stage of its own, so neither the encoder nor the decoder shares a cycle with the block RAM. A word
-reaches the output one write and one read cycle later than in a shallow FIFO, and ``full`` and the level are one more
-write cycle conservative. Both sides still move one word per cycle. The encoder and the syndrome are built from
-balanced trees of four-input XOR groups, and the decoder's error flags come from a table of the syndrome.
+A FIFO deeper than 16 words (the packet FIFO and the result crossing FIFO) registers the encoded word and its
+address before the RAM write, registers the RAM output before the decoder, and converts the read pointer in a stage
+of its own, so neither the encoder nor the decoder shares a cycle with the block RAM. Its sent pointer follows the
+published pointer one entry per write cycle and is registered once more before it crosses, so it changes in one bit
+per write cycle even when a commit publishes several entries. The first entry of a commit reaches the output two
+write cycles and one read cycle later than in a shallow FIFO, and each further entry one write cycle after the one
+before. ``full`` and the level are one more write cycle conservative. Both sides still move one word per cycle. The
+encoder and the syndrome are built from balanced trees of four-input XOR groups, and the decoder's error flags come
+from a table of the syndrome.
 
 The control state of both sides is held in voted registers (``u_write_state``, ``u_read_state`` and, in a FIFO
 deeper than 16 words, ``g_write_stage.u_write_stage``), listed under voted registers. Each side sends the Gray pointer of each of its three cells through a synchronizer of its
@@ -513,17 +524,23 @@ happens, and no word is replayed, skipped or overwritten. The stored words, the 
 and the output register stay single, because each holds one word under its SECDED code or one word on its way
 out.
 
-A Gray pointer never jumps, because a pointer is never reset on one side alone. For the two FIFOs whose one side
-can be reset alone (the packet FIFO, whose writer is the receiver, and the result crossing FIFO, whose reader is the
+A Gray pointer never jumps, because a pointer is never reset on one side alone. For the two FIFOs whose one side can
+be reset alone (the packet FIFO, whose writer is the receiver, and the result crossing FIFO, whose reader is the
 transmitter), that side's pointers see only the device reset of their own domain and the configuration (their
 initial values). During a reset of that side alone its pointer is frozen, and a frozen writer also drops its
-unpublished writes.
+unpublished writes. The kept pointer state takes the freeze from a ``sync_2ff`` on its own clock (``u_freeze_sync``
+in ``link_rx_packet`` and in ``link_tx_fabric``), so a reset asserted on a clock edge cannot split it. Only the sent
+pointer of the packet FIFO is held by the receiver reset as it asserts, also while the receive clock is stopped, and
+the writer returns to that held pointer, which is the pointer the core flushes to. Entries committed but not yet
+sent are dropped with the unpublished ones, so a packet committed in the last receive cycles before the clock stops
+is dropped with the link.
+
 The other side then flushes by taking the frozen pointer, after the synchronized "far side in reset" flag has been
 seen:
 
 - Packet FIFO: the link manager requests the receiver reset, waits until the receiver's in-reset flag has crossed
-  and four more core cycles, flushes the reader once (the core discards every packet that the receiver published
-  before its reset) and keeps the receiver in reset for at least 16 more cycles. The reader and the stage behind it
+  and four more core cycles, flushes the reader once (the core discards every packet that the receiver sent
+  before its reset) and keeps the receiver in reset for at least 128 more cycles. The reader and the stage behind it
   are cleared in the flush cycle, and each allocator copy registers the flush and acts on it one core cycle
   (13.3 ns) later, to keep the route from the link manager off the allocator's voted loop. A word that the
   allocator takes from the stage in that cycle was read before the flush, so its packet is treated like any
@@ -535,7 +552,8 @@ seen:
   that link are dropped and counted.
 
 After a flush or a freeze, that side reports full (writer) or empty (reader) for four more cycles while the
-synchronizers settle. A packet writer publishes its pointer only at a good packet end. FIFOs between ``core_clk``
+synchronizers settle. A packet writer publishes its pointer only at a good packet end. A discarded packet returns
+the writer to its published pointer in one cycle, with no freeze and no settle cycles. FIFOs between ``core_clk``
 and ``tcam_clk`` are reset on both sides together by the device reset. After the device reset the link manager runs
 the same flush sequence before the link is used, so the pointers agree even if the receive clock was absent during
 the device reset.
@@ -792,7 +810,7 @@ units' out-of-context netlists where marked.
      - 3,367 to 3,392 / 2,400 to 2,416
      - 1,331 / 1,062
    * - Tag tracker
-     - 331 / 293
+     - 331 / 298
      - 0
      - 2,314 / 1,955
      - 1,406 / 737
@@ -850,7 +868,7 @@ waiting lane.
    * - ``u_tracker.time_store``, 8 slots
      - 8 x 22
      - the tag map entry's issue time
-     - each copy's decoder, before the age
+     - each copy's decoder, for the timeout scan
    * - ``u_tracker.beat_store``, 8 slots, and ``beat_code_taken``, ``beat_code_pushed``
      - 8 x 34, 2 x 34
      - the response beat, in the cycle its parity is checked
@@ -863,12 +881,12 @@ life of its request, so two upsets in one word lie outside the single-upset mode
 allocator's head words and of the packer's window are shared by the three copies, so an upset in their
 configuration reaches all three; the upset model treats them as shared logic.
 
-The tracker's retire loop was six LUTs deep. The flags that say whether the head lane may retire, whether it
-takes the head beat and whether the head beat is dropped are now voted state, formed in the cycle before for each
-of the four pop outcomes and picked by the pops, so a pop is the vote and one LUT. The tracker corrects its lane
-and beat words into registers and forms the response word a cycle later, and the TCAM unit's register behind the
-tracker, which held the voted write under parity alone, is gone, so the response buffer write lands in the same
-cycle as before.
+The flags that say whether the tracker's head lane may retire, whether it takes the head beat and whether the head
+beat is dropped are voted state, formed in the cycle before for each of the four pop outcomes and picked by the
+pops, so a pop is the vote and one LUT. Timeouts and skipped lanes enter the decision as a leave flag of each lane,
+like a lane that waits for no beat. The tracker corrects its lane and beat words into registers and forms the
+response word a cycle later, and the response buffer write leaves from the tracker's output register with no
+register of the TCAM unit behind it.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -952,8 +970,10 @@ outvoted at once and gone after the next edge, so it never reaches the logic beh
      - Voted registers
    * - Every ``async_fifo``, write side
      - Pointer, published pointer and its Gray code, the registered far pointer (binary, and less one), level,
-       full, settle count and flag. In a FIFO deeper than 16 words also the RAM write enable and address, the Gray
-       pointer sent with them and the converted far pointer.
+       full, settle count and flag. In a FIFO deeper than 16 words also the sent pointer (binary and Gray, in
+       place of the published Gray code), one less than the published pointer, the step and new-word flags, the
+       RAM write enable and address, the sent Gray pointer registered after them, its two conversion steps, the
+       two delayed freeze flags and the converted far pointer.
    * - Every ``async_fifo``, read side
      - Pointer and its Gray code, settle count, and the valid flags of the RAM output, codeword and output
        registers
@@ -1780,10 +1800,11 @@ meet the rule above.
      - 2 to 17 rx cycles, longer while the packet FIFO is full
      - One word of one packet is wrong (the packet FIFO encodes what it is given). A flipped commit or discard
        flag splits or drops one packet, and the tail of a split packet is parsed as a packet of its own.
-   * - Packet FIFO freeze flag of the receiver
+   * - Packet FIFO freeze synchronizer and discard flag of the receiver
      - one rx cycle, reloaded every cycle
      - The words of the packet being written so far are dropped, and its tail is published and parsed as a
-       packet of its own
+       packet of its own. A flipped freeze stage also drops the entries committed but not yet sent, at most the
+       rest of one packet, whose head is then parsed with the next packet.
    * - Receive stage entries of each allocator (``fifo_stage`` held words, not its count)
      - until the allocator takes the word
      - One packet word is wrong
@@ -2022,11 +2043,10 @@ pipeline and the packet FIFO.
 The budget and the entries' wait flags are part of the allocator state, which is triplicated and voted. A budget
 changed in all copies could only lengthen or shorten the waits of one busy period, since the next refill sets it.
 
-The thresholds are one cycle old, so no request is granted in the apply cycle of a decision round or the cycle
-after it. A refusal because the packer holds 16 requests needs no threshold and is given in those cycles too, so
-the packer answers one request in every cycle under overload. Without that, it answered about 47 M requests/s
-against the 50 M/s of one-segment searches at line rate on both links, and each packet FIFO grew by about 3
-entries per microsecond.
+The thresholds are registered a cycle ahead and count the command that the current cycle's apply issues. In the
+apply cycle a request is checked against its threshold plus the round's freed charge less four quarter slots per
+issued command, and an admission in that cycle adds its charge less the freed charge. The packer answers one
+request every cycle, except, with the priority class, in a cycle in which it offers a priority flush report.
 
 The packer may have at most six commands between itself and the pins. Its credit returns when beat 0 leaves the
 pins, through a 3-bit Gray count that each packer copy synchronizes. With the loop from issue to beat 0 and back,
@@ -2096,7 +2116,7 @@ is decided and built, and that command then leaves 60 ns after the last command 
 t_decide + t_build (163 ns) after it. The 103 ns between the two cover the 3 x 20 ns.
 
 Measured from the request's last word at the receiver pins, the bound is 1.27 us, because the receiver, the packet
-FIFO crossing and the parser come before admission (first row of the latency budget table), and up to 427 ns more
+FIFO crossing and the parser come before admission (first row of the latency budget table), and up to 413 ns more
 when the request waited for admission (below). A test that times keys from the pins must use that figure, or take
 the admission time from a probe.
 
@@ -2114,13 +2134,13 @@ over three 20 ms runs with the admission wait, and 0.107% without it, with a wor
 at 15 or 16 entries in the model, and 32 entries change BUSY by one or two requests in 20 ms.
 
 The admission wait is not part of the 1 us bound, which starts at admission, but it is part of the 3 us in-device
-budget. A request asks again as soon as its answer is in, and an answer arrives at most 8 core cycles (107 ns) after
-its request: the allocator's output register, the packer's input register and pending state, up to two cycles in
-which the packer answers nothing, one for an answer to the other link, its answer register and the allocator's
-register of the answer. A wait therefore
-ends at most 24 cycles and one answer after the first refusal. Because the budget covers a whole busy period of the
-link, every request of that period, including those held in the packet FIFO behind a waiting head, is delayed by
-at most 320 + 107 = 427 ns in all, and the latency table below counts that once.
+budget. A request asks again as soon as its answer is in, and an answer arrives at most 6 core cycles (80 ns) after
+its request: the allocator's output register, the packer's input register and pending state, one cycle for an
+answer to the other link, the packer's answer register and the allocator's register of the answer. With the
+priority class a cycle in which the packer offers a priority flush report adds one, 7 cycles (93 ns). A wait
+therefore ends at most 24 cycles and one answer after the first refusal. Because the budget covers a whole busy
+period of the link, every request of that period, including those held in the packet FIFO behind a waiting head,
+is delayed by at most 320 + 93 = 413 ns in all, and the latency table below counts that once.
 
 The queueing at the reference load, from the packer model (three 20 ms runs, 1,461,909 requests):
 
@@ -2136,14 +2156,17 @@ Letting an admitted search go ahead of a waiting one would save most of the 687.
 (0.055%), but the two swapped entries of the admission ring and its data cost about 3,600 LUT4s (60,415 against
 56,821 for the whole design), so the swap was not kept.
 
-While a head waits, its link keeps sending. At line rate 427 ns brings about 53 words, 27 of the packet FIFO's 512
+While a head waits, its link keeps sending. At line rate 413 ns brings about 52 words, 26 of the packet FIFO's 512
 entries. A request in the packet FIFO holds no key store slot yet, so the processor's credits only come back up to
-427 ns later.
+413 ns later.
 
-The 427 ns assume, like the rest of the latency table, that a link's packet FIFO drains when no head waits. Under
-one-segment searches at line rate on both links, about twice what the packer can take, that does not hold, and the
-worst in-device time of ``one_lane_both_long`` rose from 1,700 to 2,099 ns without the wait to 2,211 to 2,506 ns
-with it on seeds 1 to 3, the worse link of each seed (``runs/packer_busy/admission_wait.md``).
+The 413 ns assume, like the rest of the latency table, that a link's packet FIFO drains when no head waits. Under
+one-segment searches at line rate on both links, about twice what the packer can take, that does not hold. There the
+worst in-device time of ``one_lane_both_long`` at ``ADMIT_LIMIT`` = 13 is 1,999, 2,322 and 1,871 ns on seeds 1 to 3,
+the worse link of each seed (``TEST=one_lane_both_long SEED=n make -f mk/tb.mk tb-run`` on commit 6bbcd74,
+``runs/packer_busy/answer_rate.md``). ``ADMIT_LIMIT`` values of 1 to 3 do not hold the 3 us bound under that load
+(up to 3.8 us), because two refused requests of a link take 7 core cycles of the allocator's ask loop, and two
+requests arrive every 6 core cycles at line rate.
 
 Priority searches
 ~~~~~~~~~~~~~~~~~
@@ -2186,7 +2209,7 @@ lowered by the same two.
   class allows or the packer is full, so it gets BUSY at once.
 - A priority search may ask for admission past a normal head of its link that is waiting. Its grant never makes that
   head BUSY, and the head goes on waiting on its own budget. When the head and a priority search of its link ask in
-  the same cycle, the packer answers the head first, so the head's answers keep their 107 ns bound. Only the
+  the same cycle, the packer answers the head first, so the head's answers keep their 93 ns bound. Only the
   entry directly behind the head asks past it. A priority search further back waits behind the head, for at most
   the head's 24-cycle budget.
 - The cap of 14 counts every request in the packer, priority searches included, so a pending priority search
@@ -2284,12 +2307,14 @@ what a completion needs, so a lane whose entry is uncorrectable can still be wri
 its request (see uncorrectable errors).
 
 - A beat with bad parity is discarded and counted.
-- Before accepting a beat, the tracker writes TIMEOUT for every expected lane before it, in the same command or
-  in older ones.
 - A beat behind the expected position (late or duplicate) is discarded and counted.
-- The oldest lane times out when its age at the tracker, counted from its command's beat 0 at the pins, reaches
-  ``TCAM_TIMEOUT``, and so does the rest of that command (the rule at the pins is in the interface note, TCAM
-  port).
+- A timeout scan reads the issue time of the oldest unmarked lane every cycle and marks its whole command missing
+  once ``TCAM_TIMEOUT`` + 3 cycles have passed since its beat 0 left the TCAM unit, a cycle before the pins. Search
+  and table write lanes both age from their command's beat 0. A lane that arrives from the tag map after its command
+  expired is marked at once. The rule at the pins is in the interface note (TCAM port).
+- A beat at the head of the queue that is classified ahead of the head lane marks every window lane in front of
+  it at once.
+- Marked lanes retire one per cycle with TIMEOUT.
 
 Each accepted beat or timeout writes the response buffer row ``{link, context}`` of bank ``segment``: generation,
 lane status, hit and index. When the marked lane is written, the tracker sends a completion to the splitter. The
@@ -2427,10 +2452,16 @@ advances the link's epoch.
 - The packer removes every link A request with no segment issued, in one idle cycle, and gives back its charge.
   The allocator releases its slot, retires its context and sends FLUSH without fields.
 - Requests with some segment issued stay. Their remaining segments issue normally, so their marked beat still
-  arrives, and they complete with FLUSH on every lane through the stale epoch. This frees their charge and
-  context, which would otherwise be stranded and block admission for both links.
+  arrives, and they complete with FLUSH on every lane through the stale epoch, or through the command builder's
+  loss mark when they waited through more losses than the epoch counts. This frees their charge and context, which
+  would otherwise be stranded and block admission for both links.
 - Link B is not affected. The splitter never waits on link A, and admission for link B only sees link A's charge
   fall.
+
+At each epoch step of a link the command builder counts the commands waiting in the descriptor FIFO (its read
+level) and in its current-command register, and marks that link's lanes of that many commands as they start. A
+request split across a command already read is followed by its slot until its last lane starts. A marked lane
+enters the tag map with the epoch before the link's present one.
 
 The packer registers each allocator's ``flush_ready``, and a flushed head retires when its report meets the
 ``flush_ready`` of the cycle before. Each allocator copy registers the report and takes it a cycle later, with its
@@ -2457,8 +2488,9 @@ SYNC, so the receive gearbox sequence runs before each retrain, including the fi
      - Packet FIFO and link flush. The epoch advances by one only when the state before RESET was UP.
      - 1
    * - HOLD (2)
-     - Held in reset. Leaves when the link is enabled and the clock-alive check sees the receive clock.
-     - at least 17
+     - Held in reset. Leaves when the link is enabled, the clock-alive check sees the receive clock and 128
+       cycles have passed since FLUSH.
+     - at least 129
    * - SYNC (5)
      - Held in reset while the receive gearbox sequence runs.
      - 24
@@ -2470,10 +2502,12 @@ SYNC, so the receive gearbox sequence runs before each retrain, including the fi
      - Locked. Back to RESET on any loss.
      -
 
-The gearbox sequence adds 24 core cycles (320 ns) to every relock and to the first lock. After a transmit PLL lock
-loss, the transmit hold drops 25 core cycles after the returning lock has passed its synchronizers (two core
-cycles), or 26 core cycles after the first change of the transmitter's clock-alive toggle has passed them if the
-clock comes back later than the lock. The transmitter's reset synchronizer releases three transmit cycles later.
+The hold spaces a link's epoch steps at least 2.1 us apart, so a lane sees at most six of them between its
+descriptor read and its result (3 us plus ``TCAM_TIMEOUT``). The gearbox sequence adds 24 core cycles (320 ns) to
+every relock and to the first lock. After a transmit PLL lock loss, the transmit hold drops 25 core cycles after the
+returning lock has passed its synchronizers (two core cycles), or 26 core cycles after the first change of the
+transmitter's clock-alive toggle has passed them if the clock comes back later than the lock. The transmitter's
+reset synchronizer releases three transmit cycles later.
 
 After the link relocks, the processor's next link control packet restores the credits of the packets lost on the
 wire. The link resumes without a device reset.
@@ -2610,8 +2644,8 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 290 ns
      - 290 ns
    * - Admission wait of the link's busy period, ``ADMIT_WAIT`` and one answer
-     - 427 ns
-     - 427 ns
+     - 413 ns
+     - 413 ns
    * - Admission to beat 0 at the pins (bounds above)
      - 976 ns
      - 713 ns
@@ -2623,9 +2657,9 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 110 ns
      - 110 ns
    * - Result store read after the packet's last entry (up to 4 entries at read latency 3), crossing FIFO
-       publish, synchronizer, its three read stages and the output buffer
-     - 158 ns
-     - 158 ns
+       publish, the sent pointer's first step, synchronizer, its three read stages and the output buffer
+     - 168 ns
+     - 168 ns
    * - Queue behind other results of the link
      - 900 ns
      - 900 ns
@@ -2633,21 +2667,21 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 88 ns
      - 88 ns
    * - Total
-     - 2.99 us
-     - 2.73 us
+     - 2,990 ns
+     - 2,727 ns
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
-puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter,
-which sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the
-last result waits 900 ns behind the others. The 3 us bound therefore holds with 6 ns to spare for a burst that
-finds the queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is
-2.57 us, so the wait's 427 ns take all but 6 ns of that margin of 433 ns. The first step is measured at the top
-level, and the others are counted from the register stages of the RTL.
+puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter, which
+sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the last
+result waits 900 ns behind the others. The 3 us bound therefore holds with 10 ns to spare for a burst that finds the
+queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is 2,577 ns,
+so the wait's 413 ns take all but 10 ns of that margin of 423 ns. The first step is measured at the top level, and
+the others are counted from the register stages of the RTL.
 
 A priority search never waits for admission itself. It may ask past a waiting normal head, but not past the normal
 requests queued behind that head, so it can sit in its link's packet FIFO, parser or admission queue behind them and
-keeps the 427 ns of its link's busy period. Its wait to beat 0 is the 713 ns of the priority
+keeps the 413 ns of its link's busy period. Its wait to beat 0 is the 713 ns of the priority
 section, and its result queues behind the same burst as a normal result. The normal column holds with the priority
 class built in, as shown in the priority section.
 
