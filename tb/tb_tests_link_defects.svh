@@ -17,12 +17,12 @@ task automatic lean_bring_up();
   bring_up(0);
 endtask
 
-function automatic logic [319:0] random_keys();
+function automatic logic [319:0] link_random_keys();
   return {rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
 endfunction
 
-task automatic push_search(input int l, input int c, input int profile, input int nseg);
-  push_on(l, build_search(c, profile, nseg, random_keys()), search_words(nseg));
+task automatic link_push_search(input int l, input int c, input int profile, input int nseg);
+  push_on(l, build_search(c, profile, nseg, link_random_keys()), search_words(nseg));
 endtask
 
 function automatic longint end_of(input int l, input int c);
@@ -52,13 +52,13 @@ task automatic test_bad_crc_run();
     reg_read(r_link(0, L_CRC), crc0);
     reg_read(r_link(0, L_FRAME), frame0);
     for (int i = 0; i < runs[r]; i++) begin
-      w = build_search(spare_ctx(0), LD_ONE, 1, random_keys());
+      w = build_search(spare_ctx(0), LD_ONE, 1, link_random_keys());
       w[32 * (search_words(1) - 1) +: 32] ^= 32'h0000_0001;
       push_on(0, w, search_words(1));
     end
     foreach (good[g]) begin
       good[g] = spare_ctx(0);
-      push_search(0, good[g], LD_ONE, 1);
+      link_push_search(0, good[g], LD_ONE, 1);
     end
     wait_sender_empty(0);
     #4000;
@@ -170,9 +170,9 @@ task automatic push_to_end(input int l, input real end_ns, input int target, inp
   end
   #(tw / 2.0);
   if (one) begin
-    for (int i = 0; i < (m - 1) / search_words(1) - 1; i++) push_search(l, spare_ctx(l), LD_ONE, 1);
-    push_search(l, target, LD_ONE, 1);
-    for (int i = 0; i < trailing; i++) push_search(l, spare_ctx(l), LD_ONE, 1);
+    for (int i = 0; i < (m - 1) / search_words(1) - 1; i++) link_push_search(l, spare_ctx(l), LD_ONE, 1);
+    link_push_search(l, target, LD_ONE, 1);
+    for (int i = 0; i < trailing; i++) link_push_search(l, spare_ctx(l), LD_ONE, 1);
   end else begin
     lead = m - 1 - search_words(2);
     four = 0;
@@ -181,17 +181,17 @@ task automatic push_to_end(input int l, input real end_ns, input int target, inp
     turn = 0;
     while (two + four > 0) begin
       if (four > 0 && (turn || two == 0)) begin
-        push_search(l, spare_ctx(l), LD_FOUR, 4);
+        link_push_search(l, spare_ctx(l), LD_FOUR, 4);
         four--;
       end else begin
-        push_search(l, spare_ctx(l), LD_TWO, 2);
+        link_push_search(l, spare_ctx(l), LD_TWO, 2);
         two--;
       end
       turn = !turn;
     end
-    push_search(l, target, LD_TWO, 2);
+    link_push_search(l, target, LD_TWO, 2);
     for (int i = 0; i < trailing; i++)
-      push_search(l, spare_ctx(l), i % 2 == 0 ? LD_FOUR : LD_TWO, i % 2 == 0 ? 4 : 2);
+      link_push_search(l, spare_ctx(l), i % 2 == 0 ? LD_FOUR : LD_TWO, i % 2 == 0 ? 4 : 2);
   end
 endtask
 
@@ -312,7 +312,7 @@ endtask
 // stop_ns on link A and stop_b_ns on link B (plusargs, 84 ns and 8 ns more by default). The clocks stay stopped for
 // 20 us. The search is answered within 3 us of its end or not at all.
 task automatic stop_after_search(input int l, input int c, input real after_ns);
-  push_search(l, c, LD_ONE, 1);
+  link_push_search(l, c, LD_ONE, 1);
   while (end_of(l, c) < 0) begin
     if (l == 0) @(u_proc_a.u_send.word_done);
     else        @(u_proc_b.u_send.word_done);

@@ -528,7 +528,6 @@ module packer
 
   // Zero as after configuration
   initial begin
-    arrival_code = '0;
     stage_code   = '0;
     window_code  = '0;
   end

@@ -355,20 +355,16 @@ module link_rx_packet (
 
   // Zero as after configuration
   initial begin
-    crc_good        = '0;
     end_half        = '0;
     end_high        = '0;
     end_length_good = '0;
     end_overflow    = '0;
     end_pushed      = '0;
     fifo_wdata      = '0;
-    is_first        = '0;
-    is_next         = '0;
     push_op_q       = '0;
     room_data       = '0;
     room_end        = '0;
     word_in         = '0;
-    word_term       = '0;
   end
 
 endmodule

@@ -668,10 +668,8 @@ module tcam_cmd_builder
   initial begin
     beat0_q    = '0;
     entry_buf  = '0;
-    entry_new  = '0;
     fh_tag     = '0;
     fh_time    = '0;
-    key_stream = '0;
     lane_desc  = '0;
     lane_key   = '0;
     lane_last  = '0;

@@ -277,7 +277,6 @@ module tcam_tracker
   initial begin
     beat_code_pushed = '0;
     beat_code_taken  = '0;
-    beat_ctl         = '0;
     beat_store       = '0;
     lane_store       = '0;
     time_store       = '0;

@@ -750,7 +750,6 @@ module tcam_tracker_copy
   // Zero as after configuration
   initial begin
     scan_slot = '0;
-    tm_raddr = '0;
     issue_room = '0;
     rb_wdata = '0;
     rb_parity = '0;

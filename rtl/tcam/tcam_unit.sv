@@ -390,7 +390,6 @@ module tcam_unit
 
   // Zero as after configuration
   initial begin
-    tm_name_wdata = '0;
     tm_wdata      = '0;
   end
 
