@@ -390,7 +390,6 @@ module tcam_unit
 
   // Zero as after configuration
   initial begin
-    tm_wdata      = '0;
   end
 
 endmodule

@@ -700,9 +700,4 @@ module kaimai_top
     .voter_mismatch(voter_mismatch)
   );
 
-  // Zero as after configuration
-  initial begin
-    dr_raddr = '0;
-  end
-
 endmodule
