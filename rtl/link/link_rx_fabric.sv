@@ -58,6 +58,7 @@ module link_rx_fabric #(
   logic            framing_error;
   logic            dropped;
   logic [2:0]      alive_count;
+  logic            packet_active;           // lock flag of the packet logic, without the asynchronous clear
   logic [2:0][15:0] mismatch_rx;
   logic [2:0][15:0] mismatch_gray;
   logic [2:0][15:0] mismatch_gray_core;
@@ -124,7 +125,7 @@ module link_rx_fabric #(
 
   // PACKETS
   link_rx_packet u_packet (
-    .clk(rx_clk), .rst(rst_packet), .rst_dev(rst_dev), .rst_freeze(rst_freeze), .active(rx_locked), .symbol(symbol), .word(word),
+    .clk(rx_clk), .rst(rst_packet), .rst_dev(rst_dev), .rst_freeze(rst_freeze), .active(packet_active), .symbol(symbol), .word(word),
     .core_clk(core_clk), .core_rst(core_rst), .fifo_re(fifo_re), .fifo_rdata(fifo_rdata),
     .fifo_empty(fifo_empty), .fifo_rerr(fifo_rerr), .fifo_corr(fifo_corr), .fifo_uncorr(fifo_uncorr),
     .fifo_flush(fifo_flush), .crc_error(crc_error), .framing_error(framing_error), .dropped(dropped)
@@ -147,8 +148,12 @@ module link_rx_fabric #(
 
   always_ff @(posedge rx_clk) rx_alive <= alive_count[2];
 
+  // The packet logic takes its own lock flag, so the asynchronous clear of the status flags below reaches
+  // no receive-clock flop
+  always_ff @(posedge rx_clk) packet_active <= locked;
+
   // The receiver reset clears lock and loss at once, since a stopped receive clock would otherwise leave
-  // them at their last value
+  // them at their last value. They go only to the status synchronizers.
   always_ff @(posedge rx_clk or posedge rst) begin
     if (rst) begin
       rx_locked <= 1'b0;
@@ -160,7 +165,8 @@ module link_rx_fabric #(
   end
 
   initial begin
-    rx_alive  = 1'b0;
+    rx_alive      = 1'b0;
+    packet_active = 1'b0;
     rx_locked = 1'b0;
     rx_lost   = 1'b0;
   end
