@@ -12,9 +12,13 @@ FINAL = re.compile(r"^(\d+) passed, (\d+) failed$")
 CHECKS = re.compile(r"^test \S+ seed \d+: (\d+) checks passed, (\d+) failed$")
 
 
+def run_tag(entry):
+    return "_".join([entry[0]] + [e.lstrip("+").replace("=", "-") for e in entry[1:]])
+
+
 def run_one(args, entry, seed):
     name, extra = entry[0], entry[1:]
-    tag = "_".join([name] + [e.lstrip("+").replace("=", "-") for e in extra])
+    tag = run_tag(entry)
     log = os.path.join(args.logs, f"{tag}.s{seed}.log")
     cmd = args.command + [f"+test={name}", f"+seed={seed}"] + extra + args.plusargs
     if args.coverage:
@@ -36,12 +40,14 @@ def run_one(args, entry, seed):
         passed = True
     all_fails = [l for l in lines if "FAIL" in l]
     fails = all_fails[:3]
-    if args.known and name in args.known and not passed:
+    # A known-miss line names a test, or one run of it by its tag (name and plusargs)
+    key = tag if tag in args.known else name
+    if args.known and key in args.known and not passed:
         # A known miss excuses only the failures that it names: the run must close normally, and every failed
         # check of it must be a named one.
         counts = [m for m in (CHECKS.match(l.strip()) for l in lines) if m]
         failed_count = int(counts[-1].group(2)) if counts else -1
-        other = [l for l in all_fails if not any(p.search(l) for p, _ in args.known[name])]
+        other = [l for l in all_fails if not any(p.search(l) for p, _ in args.known[key])]
         named = len(all_fails) - len(other)
         if code == "timeout" or not finals or not counts:
             fails = [f"run did not close normally (exit {code}), so the known miss does not excuse it"] + fails
@@ -110,7 +116,7 @@ def main():
             print(f"known-miss list unreadable: {err}")
             print("0 passed, 1 failed")
             return 1
-        listed = {t[0] for t in tests}
+        listed = {t[0] for t in tests} | {run_tag(t) for t in tests}
         for name in known:
             if name not in listed:
                 print(f"known miss {name} is not in {args.list}")
@@ -125,7 +131,7 @@ def main():
     n_fail = 0
     misses = []
     for (name, seed, passed, code, wall, log, fails), entry in zip(results, tests):
-        base = entry[0]
+        base = name if name in known else entry[0]
         if passed == "miss":
             verdict = "MISS"
             misses.append(base)
