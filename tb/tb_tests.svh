@@ -131,6 +131,11 @@ task automatic run_ns(input real ns);
   #(ns);
 endtask
 
+// With directed_prio set, the directed searches of the shared tests carry the priority bit, and with
+// prio_background a process of the priority tests sends priority searches of its own while traffic is on.
+bit directed_prio = 0;
+bit prio_background = 0;
+
 // END OF TEST
 // Traffic stops, every result drains, and a final link control packet on each link lets the freed
 // count catch up with every packet sent.
@@ -299,12 +304,16 @@ real    prio_wait_bound_ns = 713.0;      // the specification's bound, with tabl
 
 // Each priority search is counted once at the pins when its first key leaves, known by its link and the time
 // its packet ended at the processor's pins.
-bit     prio_at_pins_seen [longint];
+// A queue searched in full, because Icarus has no associative array with a longint index
+longint prio_at_pins_seen[$];
 longint prio_at_pins_ps[$];
 
 function automatic void prio_key_waits(input longint packet, input longint t_ps, input longint w, input longint from_pins);
-  if (!prio_at_pins_seen.exists(packet)) begin
-    prio_at_pins_seen[packet] = 1;
+  bit seen;
+  seen = 0;
+  foreach (prio_at_pins_seen[i]) if (prio_at_pins_seen[i] == packet) seen = 1;
+  if (!seen) begin
+    prio_at_pins_seen.push_back(packet);
     prio_at_pins_ps.push_back(t_ps);
   end
   prio_wait_count++;
@@ -510,10 +519,6 @@ endtask
 // DIRECTED PACKETS
 int ctx_next [0:1];
 
-// With directed_prio set, the directed searches of the shared tests carry the priority bit, and with
-// prio_background a process of the priority tests sends priority searches of its own while traffic is on.
-bit directed_prio = 0;
-bit prio_background = 0;
 
 function automatic logic [PKT_BITS-1:0] with_priority(input logic [PKT_BITS-1:0] w);
   logic [PKT_BITS-1:0] r;

@@ -46,6 +46,7 @@ task automatic test_bad_crc_run();
   int good [3];
   int answered;
   string outcome;
+  logic [RES_BITS-1:0] result;
   need_model("bad CRC run");
   lean_bring_up();
   foreach (runs[r]) begin
@@ -65,7 +66,8 @@ task automatic test_bad_crc_run();
     answered = 0;
     outcome = "";
     foreach (good[g]) begin
-      if (results_on(0, good[g]) == 1 && result_of(0, good[g])[5:2] == 4'(ST_OK)) answered++;
+      result = result_of(0, good[g]);
+      if (results_on(0, good[g]) == 1 && result[5:2] == 4'(ST_OK)) answered++;
       outcome = {outcome, $sformatf(" %0d", results_on(0, good[g]))};
     end
     reg_read(r_link(0, L_CRC), crc1);

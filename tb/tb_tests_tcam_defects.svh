@@ -273,6 +273,7 @@ end
 
 task automatic test_tcam_release_gap();
   int ctx [0:2];
+  logic [RES_BITS-1:0] held;
   int n0;
   int worst;
   int short_gaps;
@@ -310,8 +311,10 @@ task automatic test_tcam_release_gap();
     end
     wait_quiet(10.0);
     answered = 1;
-    for (int i = 0; i < 3; i++)
-      if (results_on(0, ctx[i]) == 0 || result_of(0, ctx[i])[5:2] != 4'(ST_OK)) answered = 0;
+    for (int i = 0; i < 3; i++) begin
+      held = result_of(0, ctx[i]);
+      if (results_on(0, ctx[i]) == 0 || held[5:2] != 4'(ST_OK)) answered = 0;
+    end
     check(answered, $sformatf("release round %0d: the three searches held over the release are answered OK", round));
   end
   report(short_gaps == 0, $sformatf("TCAM release: beat 0 of the first command at least 7 cycles after tcam_rst_n rises in %0d of 6 releases (fewest %0d)",
@@ -377,9 +380,9 @@ task automatic test_response_fields();
     w = build_write(c, 0, 1'b0, DB_N1, 24'h002000 + i, d, {160{1'b1}});
     push_on(0, w, request_len(w[31:0]));
     wait_quiet(10.0);
-    report(results_on(0, s) == 1 && result_of(0, s)[5:2] == 4'(ST_OK),
-           $sformatf("search ahead of a write, case %0d: status %0d, lanes %s", i, result_of(0, s)[5:2],
-                     lanes_text(result_of(0, s), 4)));
+    r = result_of(0, s);
+    report(results_on(0, s) == 1 && r[5:2] == 4'(ST_OK),
+           $sformatf("search ahead of a write, case %0d: status %0d, lanes %s", i, r[5:2], lanes_text(r, 4)));
     r = result_of(0, c);
     report(results_on(0, c) == 1 && r[5:2] == 4'(ST_OK) && first_field(0, c) == {4'd0, 24'h002000 + 24'(i)},
            $sformatf("write behind a search, case %0d: status %0d, field %h, expected OK with %h", i, r[5:2],
@@ -430,11 +433,15 @@ task automatic epoch_round(input int losses, input int p1, input int p2);
   for (int k = 0; k < losses; k++) begin
     wait_link_state(0, 1'b1, 300.0);
     reg_write(R_CONTROL, 32'h5);
+`ifdef TB_DPI
     kt_link_event(h, 0, KT_EV_RX_DOWN);
+`endif
     wait_link_state(0, 1'b0, 20.0);
     reg_write(R_CONTROL, 32'h7);
     wait_link_state(0, 1'b1, 300.0);
+`ifdef TB_DPI
     kt_link_event(h, 0, KT_EV_RX_UP);
+`endif
     $display("[%0t] link A lost and relocked, %0d of %0d", $realtime, k + 1, losses);
   end
   reg_read(r_link(0, L_STATUS), s1);

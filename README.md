@@ -35,9 +35,11 @@ every pin, I/O standard and clock constraint of the packed design checked agains
 clock plan), the clock-crossing check of the synthesized netlist and the unit boundary check; the packer
 testbenches; the allocator's (`core-test-ci`); the links', then the register port's; the planted-fault check; and
 the LPF against its generator, Verilator lint of the whole RTL, the common library testbench and the self-tests of
-the pack, crossing, voted-path, hold, output register and unit boundary checks; and the self-test of the domain
-refinement on a small triplicated case. A failed check fails the rest of its chain, and a check that passes against
-a list of known failures names them under its verdict. The run closes with its wall time and a line
+the pack, crossing, voted-path, hold, release rule, known-miss rule, output register and unit boundary checks; and
+the self-test of the domain refinement on a small triplicated case. A failed check fails the rest of its chain, and
+a check that passes against a list of known failures names them under its verdict. A listed miss of the top-level
+suites names the failure lines it excuses (`tests/cases/tb_known_misses.list`), so any other failure of the same
+test fails the run. The run closes with its wall time and a line
 `N passed, N failed`. Each top-level test runs from its own initial block, so the testbench builds at -O1 in about
 two minutes.
 
@@ -45,10 +47,10 @@ Targets run outside CI:
 
 | target | what it does |
 |---|---|
-| `make pnr SEED=n` | place and route of the whole design on the blocks sized to the units (static placer with the block regions, `flow/domain_legalise.py`, the refinement against wire length and routing demand `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass. `PNR_METHOD=domains` skips the refinement, `PNR_METHOD=anchor` fixes the voted registers at the block corners first, `PNR_METHOD=unzoned` places without domains, `KT_DOMAIN_LAYOUT=checker` gives the earlier checkerboard, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
+| `make pnr SEED=n` | place and route of the whole design on the blocks sized to the units (static placer with the block regions, `flow/domain_legalise.py`, the refinement against wire length and routing demand `flow/domain_refine.py`, router1), then the domain check with its self-test, placement picture, voted paths, routed crossings, output skew and the timing summary with hold; fails unless all pass, and writes `verdict.txt` naming each check with its result and the routed design it judged. `PNR_METHOD=domains` skips the refinement, `PNR_METHOD=anchor` fixes the voted registers at the block corners first, `PNR_METHOD=unzoned` places without domains, `KT_DOMAIN_LAYOUT=checker` gives the earlier checkerboard, `PNR_METHOD=load PNR_PLACEMENT=file` refines and routes a placement written by `flow/placement_dump.py` |
 | `make domain-fill` | fill of every domain on the packed netlist against the 65% rule; `python3 flow/domains.py --placed RUN/routed.json` adds the window fill over each big unit |
 | `make clock-exposure RUN=dir` | clock network configuration bits whose upset stops two copies of a unit, per clock (`flow/clock_exposure.py`) |
-| `make pnr-seeds` | seeds 1 to 4 side by side and one table of all four |
+| `make pnr-seeds` | seeds 1 to 4 side by side and one table of all four; a seed counts for the release only when every check of `make pnr` passed on it (`flow/timing_summary.py --seeds` reads each verdict file) |
 | `make bit SEED=n` | bitstream of that run (never committed) |
 | `make synth SED_BLOCK=1` | the variant of the netlist with the ECP5 soft error detection block, which nextpnr 0.11.1 packs and places but cannot write into a bitstream |
 | `make cdc-routed RUN=dir`, `make voted-paths RUN=dir` | routed delay of every clock crossing against its bound, worst voted path of every triplicated unit |
@@ -184,19 +186,46 @@ was not repeated.
   detection period in the specification (two passes, 487 ms) rests on an assumed read width of one bit per SED
   clock and an assumed SED clock of 62.0 MHz, because no ECP5 document that gives them was found here. The error
   synchronizer and the pass count are single registers.
-- `burst_at_limit` is a listed miss of the short suite. Its second round stops link A's transmit edge clock for 1 us
-  with the PLL locked, during the drain of a burst. The transmit clock-alive check of the link manager holds the
-  transmitter in reset and reruns the start-up sequence when the clock returns, so link A answers a new search
-  afterwards (without the rerun, planted fault `no_tx_restart`, it does not). The 40 link A results that drain
-  during the stop are dropped with the transmitter in reset, as during a PLL lock loss, but the round waits for
-  every request to be answered, so it still fails on seeds 1 and 2.
+- `burst_at_limit` is a listed miss of the short suite for one check. Its second round stops link A's transmit edge
+  clock for 1 us with the PLL locked, during the drain of a burst. The transmit clock-alive check of the link manager
+  holds the transmitter in reset and reruns the start-up sequence when the clock returns, so link A answers a new
+  search afterwards (without the rerun, planted fault `no_tx_restart`, it does not). The 40 link A results that
+  drain during the stop are dropped with the transmitter in reset, so the check that every link A request of the
+  round is answered fails on seeds 1 and 2; link B's requests and the test's other 32 checks pass and can fail CI.
 - BUSY results at the reference load: 2 + 4 of 12,308 and 8 + 9 of 12,162 requests (0.05% and 0.14%) in the 500 us
   runs of seeds 1 and 2 of 8c676d4 (the same as on f951c1b) with the admission wait, and 0.074% in the packer model. Most remaining BUSY go to
   heads that give way because the request behind them was admitted first. Letting a search overtake a waiting one
   cut the model's share to 0.055% but cost about 3,600 LUT4s, so it was taken back.
-- Under one-segment searches at line rate on both links the admission wait raised the worst in-device time of
-  `one_lane_both_long` to 2,211 to 2,637 ns (1,700 to 2,099 ns without it), more than the 427 ns that the
-  specification's argument allows for; the cause was not traced.
+- Under one-segment searches at line rate on both links, `ADMIT_LIMIT` 1 to 3 still break the 3 us bound: over
+  40 us, results reach 3,359 ns at `ADMIT_LIMIT` 1 and 3,554 ns at 2 (seed 1, listed misses of the short suite).
+  The packer now answers admission in every cycle, which brought the default limits to 1,871 to 2,322 ns (seeds 1
+  to 3, against 2,745 to 2,842 ns) and the 20 us runs of `one_lane_small_limit` within the bound, but the
+  allocator's ask loop takes 7 core cycles for two refused requests against 6 at line rate, so the packet FIFOs
+  still grow when most requests are refused. Answering from the packer's input register when a link has nothing
+  pending, and letting the entry behind a head that will get BUSY ask at once, would give 5 cycles; neither was
+  built (`runs/defects/`, `runs/packer_busy/answer_rate.md`). The latency budget holds with 10 ns to spare
+  (specification, latency budgets), with the first step measured before these mends.
+- After an outage of TCAM responses longer than the timeout window, the lanes still waiting when beats resume pass
+  the tag tracker at about one per cycle, so beats beyond the 8-entry beat queue are discarded and their lanes
+  answered TIMEOUT: 4 of about 1,560 lanes in `timeout_hold_release` and 269 lanes in `lost_beats_long` (seed 1,
+  listed misses naming those failures). Missing lanes otherwise time out at the command rate, and every result of
+  `lost_beats_long` leaves within 3 us plus `TCAM_TIMEOUT`.
+- The tag tracker's timeout scan made its copies larger (2,017 LUT4, 140 CCU2C and 812 flip-flops per copy, against
+  1,770, 84 and 737), and out of context without domains it reaches 130.50 / 132.89 / 131.15 MHz against 133
+  (139.57 / 138.68 / 137.10 before; `make -f mk/tcam.mk tcam-tracker-timing-unzoned` on c386452). The link
+  receiver out of context reaches 156.42 MHz against 167 on seed 1 with the packet FIFO mends (147.49 before).
+- A search cut by a link loss was answered BAD_REQUEST when its header was taken in the flush cycle; the unit test
+  of the request core shows it and its mend (`tb_req_core`), but the top-level `cut_by_loss` runs did not reproduce
+  it at any of the enable write times tried (34.8 to 87.6 ns after the search's end). `epoch_many_losses` (eight
+  relocks, about 1.4 ms simulated, 568 s) runs with the full-length tests, not in CI.
+- Start values are not complete. A yosys inventory of the elaborated design of bc1423d (proc, opt_dff, run by hand,
+  not a target and not in CI) still finds flip-flops without a reset or a start value, among them the local reset
+  registers of the packer and tag tracker copies and of the tracker wrapper, the packet receiver's CRC and word
+  step registers (`word_term_in`, `is_first_in`, `is_next_in`, `crc_match`), the packer's `db_code_q`, and
+  registers behind the request core's descriptor and key store address and the tag map write data, 30 names in all
+  against 273 before the start-value changes. `power_up_scrub` passes from
+  random start values, but the specification's rule that every such register has a zero start value in the RTL is
+  not yet met. A configured device starts them at zero.
 - FLUSH results after a link loss have a thin margin: the worst left 2,880 ns after its request's end against 3 us
   (`flush_timing`, seed 1 of 9258f4c). A flush queue in each allocator brought it to about 1.7 us but cost about
   3,000 LUT4s, so it was not taken.
