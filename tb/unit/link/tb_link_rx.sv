@@ -515,12 +515,12 @@ module tb_link_rx #(
       while (wire_queue.size() != 0) #100;
       #500;
       send_packet(1'b0, 1'b0, 1'b1);
-      wait (wire_queue.size() == 0);
+      while (wire_queue.size() != 0) #1;
       #(last_word_start + 8.0 + real'(stop_ns) - $realtime);
       flushes_before = flushes;
       clock_run = 1'b0;
       wait (flushes > flushes_before);
-      @(negedge link_flush);
+      wait (!link_flush);
       flushes_before = flushes;
       packets_before = rx_packets;
       #3000;
