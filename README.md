@@ -7,14 +7,17 @@ sends each result back to the processor that asked. The packer, both context all
 link state machines, the credit counters and the configuration registers are triplicated with voters, and every
 RAM carries SECDED and a scrubber.
 
-Release 1.1 is in progress. The RTL cuts the copies of the big triplicated units to control state and registers
-every transfer between triplicated units (6d6975d), and without domains meets every clock with hold on seed 2 of
-two. The layout of blocks sized to the units now routes at full size with the routing-demand refinement
-(`PNR_METHOD=spread`, four seeds of the netlist of 6d6975d), with every copy in its block, the domain check
-passing and hold met, but it misses core_clk (at best 61.12 MHz against 75), tcam_clk (82.86 against 100) and the
-receive clocks, so the requirement that the copies sit in separate regions with every clock met is still open.
-The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image. The
-status and the known issues below give each figure with its run and commit.
+Release 1.1 is in progress. Twelve defects found in the laid-out design are mended in the RTL and the flow of
+de062be (packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts, TCAM release
+gap, result fields, admission answers, receiver status, start values, the release rule and the known-miss rule),
+each with a test that failed before its mend (`runs/defects/`). Two stay partly open: `ADMIT_LIMIT` 1 to 3 still
+break the 3 us bound over 40 us, and beats that arrive as responses resume after a long outage can still be
+discarded. The new layout of the mended netlist (bc1423d) was started on the blocks sized to the units and had not
+finished routing when this work stopped, so the place and route figures below remain those of the 6d6975d netlist,
+which misses core_clk (at best 61.12 MHz against 75), tcam_clk (82.86 against 100) and the receive clocks; the
+requirement that the copies sit in separate regions with every clock met is still open. The priority class of
+release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image. The status and the known
+issues below give each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review of the plan with the test that covers each finding in `doc/design_review.rst`. The hand-off notes are the
@@ -103,6 +106,9 @@ was not repeated.
 
 | item | state | source |
 |---|---|---|
+| Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest` and `tb-runner-selftest`; `timeout_hold_release`, `lost_beats_long` and `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 stay listed misses naming their failures | `runs/defects/` |
+| Synthesis of the mended RTL | 61,648 LUT4, 3,845 CCU2C, 37,081 FF, 114 DP16KD, 431 DPR16X4; 11 triplicated units with three distinct copies; crossing check 173 crossings, all synchronized; boundary check passes against its list | `make synth`, `make cdc-check`, `make boundary-check` on bc1423d |
+| Place and route of the mended netlist | `make pnr-seeds` started on bc1423d, seeds 1 to 4: legalised and refined on the blocks (wire length -11.8 to -13.3%, 76,074 to 76,140 of 83,640 LUT and flip-flop pairs in use), placer's estimate before legalising core_clk 44.42 to 58.88 MHz of 75 and receive A 84.23 to 108.90 of 125; router1 still had 123,119 to 140,836 arcs left after about 2,420 s when this work stopped, so there are no routed figures | `runs/defects/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
@@ -116,7 +122,7 @@ was not repeated.
 | Murphi models | 17 passed, 0 failed | `make model` on 960f873 (allocator branch); from a clean clone of 8c676d4 (`runs/model/`) |
 | Soft error detection | `SEDGA` with its error flag in `ALARM` bit 3 and `CONFIG_CHECK`, a behavioural model and the `config_check` test (planted fault `no_sed_alarm` caught); the image is built without it (`SED_BLOCK=0`) because nextpnr 0.11.1 stops its bitstream writer at the cell | `make synth SED_BLOCK=1`, `make pack`, short suite on e24ee0a (`runs/config_check/`) |
 | Alarm compare after a short reset | the four-state run with two short device resets (15 and 28 ns) under standing mismatch counts, `reset_alarm` and `reset_runt` pass; before the fix the four-state run failed 7 checks | `make -f mk/tb.mk tb-icarus` and the short suite on e24ee0a |
-| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on 6d6975d |
+| Four-state Icarus run | 1 passed, 0 failed (32 checks); it did not build between the priority tests' arrival and c53c4e2 | `make -f mk/tb.mk tb-icarus` on c53c4e2 (mended RTL) |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 6d6975d |
 | Line coverage of the RTL by the short suite | 92.7% (2,648 of 2,858 lines with coverage points fully covered, 107 partly), target 90%; the coverage build passes the short suite, where it failed 52 tests before the command builder's workaround for a Verilator fault (92.4% on ec86187) | `make -f mk/tb.mk tb-coverage` on 6d6975d (testbench of 72773a9), `runs/coverage/` |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
@@ -140,7 +146,10 @@ was not repeated.
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. On the blocks sized to the units the restructured netlist routes with the routing-demand
+  clock met is open. The mended netlist of bc1423d was placed on the blocks on four seeds, but none had routed
+  when this work stopped (123,119 to 140,836 arcs left after about 2,420 s), so the defect mends have not been
+  through place and route, the routed crossing bounds and the release rule, and their sign-off is still to run
+  (`make release` from a clean checkout). On the blocks sized to the units the restructured netlist routes with the routing-demand
   refinement on all four seeds (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
   75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Routed clock
   crossings are all within their bounds on seeds 1 and 4 but only 110 of 165 on seeds 2 and 3; those misses were

@@ -75,3 +75,37 @@ in the table before their misses were listed).
 - The tag tracker out of context without domains reaches 130.50 / 132.89 / 131.15 MHz against 133 (139.57 /
   138.68 / 137.10 before), from the larger copies (2,017 LUT4, 140 CCU2C, 812 FF per copy against 1,770, 84, 737).
 - The receiver out of context reaches 156.42 MHz against 167 (147.49 before the FIFO mend).
+- Start values: a yosys inventory of bc1423d (proc, opt_dff, by hand) still finds 30 register names without a
+  reset or a start value (reset pipelines of the packer and tracker copies, the receiver's CRC step registers, the
+  packer's `db_code_q` and registers behind port aliases), against 273 before the start-value commits.
+
+## Layout of the mended netlist
+
+`make pnr-seeds` on bc1423d (61,648 LUT4, `PNR_METHOD=spread`), four seeds side by side with `make full` sharing
+the machine. Every seed legalised and refined on the blocks; none had finished routing when this work stopped, so
+the domain check, voted paths, routed crossings, timing summary and verdict files were not produced and the
+release rule was not evaluated on them.
+
+| seed | placer estimate core_clk / rx A (MHz) | refinement wire length | arcs left at about 2,420 s of routing |
+|---|---|---|---|
+| 1 | 58.88 / 85.81 | 726,417 to 640,966 (-11.8%) | 138,169 |
+| 2 | 44.42 / 92.54 | 720,386 to 631,595 (-12.3%) | 140,836 |
+| 3 | 57.29 / 84.23 | 736,323 to 638,272 (-13.3%) | 123,119 |
+| 4 | 58.00 / 108.90 | 727,394 to 634,555 (-12.8%) | 131,793 |
+
+```
+domain legalise: 5612 cells moved, 76151 tiles in all (13.57 tiles a cell), 70 s
+domain refine: bins of 3 tiles above capacity 724.4: 280 to 88, excess 41401 to 1877
+Info:     358000 |    95434     262230 |  254   744 |    138169|       5.19    2422.04|
+```
+
+The routed seeds of the 6d6975d netlist took 5,067 to 7,049 s, so these runs need about two hours more.
+
+## Testbench fixes found on the way
+
+- The four-state testbench had not elaborated under Icarus since the priority tests came in (bit select of a
+  function result, an associative array with a longint index, a flag declared after its use); it passes again on
+  c53c4e2 (32 checks).
+- The receive link testbench's new clock-stop phase waited on `wire_queue.size()`, and with that wait anywhere in
+  the test Icarus 13 made no progress after the framing loss; a loop on the queue fixes it (de062be, 670 passed
+  with 40 packets).
