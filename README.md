@@ -123,7 +123,7 @@ was not repeated.
 | Soft error detection | `SEDGA` with its error flag in `ALARM` bit 3 and `CONFIG_CHECK`, a behavioural model and the `config_check` test (planted fault `no_sed_alarm` caught); the image is built without it (`SED_BLOCK=0`) because nextpnr 0.11.1 stops its bitstream writer at the cell | `make synth SED_BLOCK=1`, `make pack`, short suite on e24ee0a (`runs/config_check/`) |
 | Alarm compare after a short reset | the four-state run with two short device resets (15 and 28 ns) under standing mismatch counts, `reset_alarm` and `reset_runt` pass; before the fix the four-state run failed 7 checks | `make -f mk/tb.mk tb-icarus` and the short suite on e24ee0a |
 | Four-state Icarus run | 1 passed, 0 failed (32 checks); it did not build between the priority tests' arrival and c53c4e2 | `make -f mk/tb.mk tb-icarus` on c53c4e2 (mended RTL) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 6d6975d |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 0c40e6c (netlist of bc1423d); the line coverage and full-length runs of `make full` were stopped unfinished |
 | Line coverage of the RTL by the short suite | 92.7% (2,648 of 2,858 lines with coverage points fully covered, 107 partly), target 90%; the coverage build passes the short suite, where it failed 52 tests before the command builder's workaround for a Verilator fault (92.4% on ec86187) | `make -f mk/tb.mk tb-coverage` on 6d6975d (testbench of 72773a9), `runs/coverage/` |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
