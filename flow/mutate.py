@@ -23,7 +23,6 @@ STATES = ("live", "equivalent")
 UNIT_CHECKS = [
     ("regport-test-icarus", ["REGPORT_RTL"], ["tb/unit/regport/*.sv"], 8),
     ("unit-common", ["COMMON_RTL"], ["tb/unit/common/*.sv"], 43),
-    ("tcam-test-icarus", ["TCAM_COMMON", "TCAM_RTL"], ["tb/unit/tcam/*.sv"], 53),
     ("packer-test-verilator", ["PACKER_RTL"], ["tb/unit/packer/*.sv"], 79),
     ("regport-test-verilator", ["REGPORT_RTL"], ["tb/unit/regport/*.sv"], 82),
     ("link-test-icarus", ["LINK_COMMON", "LINK_RTL"], ["tb/unit/link/*.sv"], 83),
@@ -32,6 +31,7 @@ UNIT_CHECKS = [
     ("link-test-verilator", ["LINK_COMMON", "LINK_RTL"], ["tb/unit/link/*.sv"], 126),
     ("packer-test-icarus", ["PACKER_RTL"], ["tb/unit/packer/*.sv"], 131),
     ("tcam-test-verilator", ["TCAM_COMMON", "TCAM_RTL"], ["tb/unit/tcam/*.sv"], 153),
+    ("tcam-test-icarus", ["TCAM_COMMON", "TCAM_RTL"], ["tb/unit/tcam/*.sv"], 1200),
 ]
 SMOKE_CHECK = "mutants-smoke"
 LPF = "constraints/kaimai_top.lpf"
