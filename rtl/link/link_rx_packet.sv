@@ -355,16 +355,22 @@ module link_rx_packet (
 
   // Zero as after configuration
   initial begin
+    crc_match       = '0;
     end_half        = '0;
     end_high        = '0;
     end_length_good = '0;
     end_overflow    = '0;
     end_pushed      = '0;
     fifo_wdata      = '0;
+    is_first_in     = '0;
+    is_next_in      = '0;
     push_op_q       = '0;
+    push_q          = '0;
     room_data       = '0;
     room_end        = '0;
     word_in         = '0;
+    word_term_in    = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] = '0;
   end
 
 endmodule

@@ -427,6 +427,8 @@ module link_tx_fabric #(
 
   // Zero as after configuration
   initial begin
+    buffer[0]     = '0;
+    buffer[1]     = '0;
     count_changed = '0;
     tx_alive      = '0;
   end
