@@ -94,8 +94,7 @@ module link_rx_packet (
   logic        fifo_discard;
   logic        fifo_full;
   logic [9:0]  fifo_level;
-  logic        full_late;
-  logic        room_late;
+  logic        write_room;             // FIFO neither full nor above 509 words, a cycle late
   logic [63:0] fifo_wdata;
 
   // LENGTH FROM THE HEADER, CRC WORD EXCLUDED
@@ -277,16 +276,11 @@ module link_rx_packet (
     room_data <= queue_used <= 5'(QUEUE_DEPTH - 4);
   end
   assign head       = queue[queue_rd[3:0]];
-  assign pop        = head_valid && (head.discard || !head.we || (!full_late && room_late));
+  assign pop        = head_valid && (head.discard || !head.we || write_room);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      full_late <= 1'b1;
-      room_late <= 1'b0;
-    end else begin
-      full_late <= fifo_full;
-      room_late <= fifo_level < 10'd510;
-    end
+    if (rst) write_room <= 1'b0;
+    else     write_room <= !fifo_full && fifo_level < 10'd510;
   end
 
   // PACKET COMMIT
