@@ -20,7 +20,9 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --json link_tx_
 
 ## Result
 
-Every clock meets its target on all three seeds.
+At 009e831 every clock met its target on all three seeds. The packet FIFO mends that followed put the receiver
+below its rx_clk target on every seed (see "Receiver after the packet FIFO mends" below), and the figures in
+this section are those of 009e831.
 
 | seed | rx_clk MHz | core_clk MHz (receiver) | tx_clk MHz | tcam_clk MHz | core_clk MHz (transmitter) |
 |---|---|---|---|---|---|
@@ -94,6 +96,65 @@ transmitter, tcam_clk reached 130.82 MHz, from the result store's decoder into i
 | 2b92c51 and 4d60c31 | 1, 2, 3 | 188.75, 187.23, 193.91 | 145.20, 146.28, 148.90 |
 | 009e831 | 1, 2, 3 | 189.21, 186.01, 178.51 | 152.65, 148.90, 145.20 |
 
+## Receiver after the packet FIFO mends
+
+The receiver misses 167 MHz on rx_clk on every seed of the current tree. Each run below is the zoned receiver
+run of `make -f mk/link.mk link-ooc`, one synthesis shared by the seeds:
+
+```
+make -f mk/link.mk LINK_BUILD=build/base build/base/ooc/link_rx_fabric.json
+# copied to build/base/seedN/ooc/, then for N = 1 2 3 side by side:
+make -f mk/link.mk LINK_BUILD=build/base/seedN LINK_SEED=N build/base/seedN/ooc_zoned/link_rx_fabric.rx_fsm_a.timing
+```
+
+The stand-in runs set `LINK_COMMON` to the list of `LINK_STANDIN` (the register-only `async_fifo` of
+`tb/unit/link`), so they time the link logic without the FIFO.
+
+| tree | FIFO | seeds | rx_clk MHz | core_clk MHz | worst rx path |
+|---|---|---|---|---|---|
+| d9335fe | real | 1, 2, 3 | 150.13, 153.56, 145.58 | 136.86, 139.14, 132.52 | FIFO write stage and write state (below) |
+| 1b76f9d | stand-in | 1, 2, 3 | 167.42, 171.76, 167.08 | 856.16, 771.60, 754.15 | write queue pointer loop (1, 2), state machine vote across the gap (3) |
+| 2640514 | stand-in | 1, 2, 3 | 171.53, 179.44, 168.44 | 757.58, 762.78, 769.82 | write queue pointer loop (1), state machine vote across the gap (2, 3) |
+| 2640514 | real | 1, 2, 3 | 161.21, 140.96, 140.57 | 135.04, 138.01, 134.84 | FIFO write state (1, 2), write queue pointer loop (3) |
+
+Every worst path of d9335fe lies in the FIFO (`async_fifo`), not in the link RTL:
+
+- Seed 1 (6.66 ns): the synchronized read pointer goes through its vote and a Gray to binary conversion that the
+  synthesis chained six LUTs deep into the write stage register.
+- Seeds 2 and 3 (6.51 and 6.87 ns): the stage's voted return flag (`w_return`, 1.42 ns of route from its cell)
+  goes into one write state copy's next value, through full and the push into the published pointer.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_packet.u_fifo.g_write_stage.u_write_stage.g_cell[0].u_cell.q_TRELLIS_FF_Q_9.Q
+Info:    routing  1.42  1.88 Net u_packet.u_fifo.g_write_stage.stage_cells[10] (10,19) -> (10,7)
+...
+Info: 1.71 ns logic, 4.80 ns routing
+```
+
+With the register-only stand-in the link logic meets 167 MHz on all three seeds, by a small margin. Its worst
+path is the write queue's pointer loop: the voted read pointer addresses the LUT RAM, the head entry's flags
+and the FIFO's room decide the pop, and the pop selects the next pointer. The FIFO's full flag and room flag
+were registered apart and combined in that loop. Since 2640514 they are one registered flag (`write_room`),
+loaded from the same outputs in the same cycle and cleared by the same reset, so the queue pops in the same
+cycles as before.
+
+With the real FIFO the seeds scatter by 20 MHz around the FIFO's write state, and on seed 3 the queue loop ran
+7.11 ns, 5.61 ns of it route, with the LUT RAM placed 15 columns from its pointers.
+
+Three changes to the FIFO were built on 07aaabe, timed and left out. The first two change `async_fifo`, which the
+request core, the TCAM unit and the transmitter share. The third gives the packet FIFO's write state one next value
+again, the form whose write state path ran 11.56 ns in the whole device before each cell formed its own:
+
+| change | seeds | rx_clk MHz | worst rx path |
+|---|---|---|---|
+| read pointer converted through kept groups of four, each write state copy takes its own stage cell's return flag | 1, 2 | 156.01, 154.01 | full and settle vote to the push, five LUTs to the pointer (1), pointer increment carry into the published pointer (2) |
+| the same, next state formed for both values of the push | 1, 2 | 151.06, 152.39 | pointer increment carry into the kept outcome |
+| one next value for the packet FIFO (`WRITE_OWN_NEXT` 0) | 1, 2 | 157.11, 162.28 | voted return flag to the push |
+
+None meets 167 MHz. What remains is the write state's loop itself: each copy votes 97 bits and forms its next
+value in about 350 cells, which the placer spreads over 10 to 15 columns, so 4.1 to 5.4 ns of each 6.2 to 7.1 ns
+path is route.
+
 ## ECC RAM users
 
 The ECC RAM keeps its read latencies, so its users were not changed. Its error events and its scrub write-back
@@ -159,6 +220,15 @@ its three bad inputs. The first netlist after the state machine change failed cd
 reached the status synchronizer through logic; 4d60c31 registers it.
 
 ## Not checked
+
+- The receiver after the packet FIFO mends meets rx_clk only with the FIFO stood in. The FIFO changes in its
+  section were timed on two seeds and not simulated.
+- The merged room flag was simulated (`make -f mk/link.mk link-test`, and `crc_errors`, `relock_while_sending`,
+  `bad_crc_run`, the four `commit_before_stop` runs and `status_without_clock` of the short suite, seed 1, all
+  passing), but no test fills the packet FIFO to its room limit. A bounded yosys comparison of the receiver
+  before and after, with the stand-in FIFO and every register starting at zero, found no difference in 10 cycles
+  after a reset; its induction did not close, so it is no proof.
+- `make cdc-check` was not run, since neither change touches a crossing.
 
 - The link manager and credit counter were timed with the 2-tile zones on seed 1 only (above).
 - Hold time is not reported out of context.
