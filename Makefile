@@ -26,6 +26,8 @@ help:
 	@echo "make pnr SEED=n  place and route on the domain checkerboard, domain check, timing with hold, placement picture, voted paths, crossings"
 	@echo "make pnr-seeds seeds 1 to 4 side by side and one table of all four"
 	@echo "make hold-selftest the timing summary must report the hold violation of a small case"
+	@echo "make init-check every flip-flop has a reset or a start value, and every RAM a start value"
+	@echo "make init-selftest the start value check must refuse a planted register and RAM and pass their fixed copy"
 	@echo "make bit       ecppack of the routed design"
 	@echo "make model     Murphi models"
 	@echo "make full      full-length simulation runs at the reference load"
@@ -424,6 +426,36 @@ unit-common: $(COMMON_RTL) tb/unit/common/tb_common.sv
 	    { echo "tb_common did not fail with the $$m mutant"; exit 1; }; \
 	done
 
+# START VALUES
+# The design is elaborated as synthesis reads it, so a register that synthesis removes is not listed
+.PHONY: init-check init-selftest
+INIT_CHECK ?= flow/init_check.py
+init-check: $(RTL_FILES) rtl/files.f flow/init_check.py flow/init_check.ys flow/cells_bb_extra.v
+	python3 $(INIT_CHECK) --filelist rtl/files.f --top $(TOP) -G SED_BLOCK=$(SED_BLOCK) -G PRIORITY_CLASS=$(PRIORITY_CLASS) \
+	  --work $(BUILD)/init_check
+
+# The planted register must be listed alone, its fixed copy must pass, and the fixed copy without the RAM's
+# start value must list the RAM
+INIT_CASE := $(BUILD)/init_selftest
+init-selftest: flow/init_check.py flow/init_check.ys tests/cases/init/init_case.sv
+	@rm -rf $(INIT_CASE); mkdir -p $(INIT_CASE)
+	@sed "s/^  always_ff @(posedge clk) tally /  initial tally = '0;\n&/" tests/cases/init/init_case.sv \
+	  > $(INIT_CASE)/init_fixed.sv
+	@sed "/^  initial for (int i = 0; i < 16; i++) mem\[i\] = '0;$$/d" $(INIT_CASE)/init_fixed.sv > $(INIT_CASE)/init_ram.sv
+	@! cmp -s tests/cases/init/init_case.sv $(INIT_CASE)/init_fixed.sv && ! cmp -s $(INIT_CASE)/init_fixed.sv \
+	  $(INIT_CASE)/init_ram.sv || (echo "init self-test: a copy of the case did not change"; exit 1)
+	python3 $(INIT_CHECK) --top init_case --work $(INIT_CASE)/planted tests/cases/init/init_case.sv \
+	  > $(INIT_CASE)/planted.out; test $$? = 1 && grep -q '^  tally: flip-flop with neither' $(INIT_CASE)/planted.out \
+	  && test "$$(grep -c '^  ' $(INIT_CASE)/planted.out)" = 1 \
+	  || (cat $(INIT_CASE)/planted.out; echo "init self-test: the planted register was not listed alone"; exit 1)
+	python3 $(INIT_CHECK) --top init_case --work $(INIT_CASE)/fixed $(INIT_CASE)/init_fixed.sv > $(INIT_CASE)/fixed.out \
+	  || (cat $(INIT_CASE)/fixed.out; echo "init self-test: the fixed copy was refused"; exit 1)
+	python3 $(INIT_CHECK) --top init_case --work $(INIT_CASE)/ram $(INIT_CASE)/init_ram.sv > $(INIT_CASE)/ram.out; \
+	  test $$? = 1 && grep -q '^  mem: RAM with no start value' $(INIT_CASE)/ram.out \
+	  && test "$$(grep -c '^  ' $(INIT_CASE)/ram.out)" = 1 \
+	  || (cat $(INIT_CASE)/ram.out; echo "init self-test: the RAM without a start value was not listed alone"; exit 1)
+	@echo "init self-test: planted register and RAM listed, fixed copy passed"
+
 # CONSTRAINTS MATCH THEIR GENERATOR
 lpf-check:
 	@mkdir -p $(BUILD)/lpf_check
@@ -441,7 +473,8 @@ lpf-check:
 # netlist of synth, and cdc-selftest and voted-selftest share their case folder. The allocator's planted testbench faults
 # (core-selftest, about 14 minutes on one core) run only under core-test. The priority class has its own testbench
 # build and model library, so its chain starts at once. Its planted faults (tb-priority-plant, three builds, about
-# 15 minutes) run outside CI like upsets-planted.
+# 15 minutes) run outside CI like upsets-planted. The start value check ends the short chain, so its failure stops
+# no other check.
 CI_CHECKS ?= model-test,tb-short \
   tb-priority \
   tcam-test \
@@ -450,7 +483,7 @@ CI_CHECKS ?= model-test,tb-short \
   core-test-ci \
   link-test,regport-test \
   mutants \
-  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,tb-runner-selftest,output-selftest,pnr-watch-selftest,boundary-selftest \
+  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,tb-runner-selftest,output-selftest,pnr-watch-selftest,boundary-selftest,init-selftest,init-check \
   refine-selftest
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
