@@ -363,6 +363,11 @@ module tcam_cmd_builder
     end
   end
 
+  initial begin
+    dram_addr = '0;
+    ks_addr   = '0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 1; i <= LAST_LATENCY + 1; i++) rd_pipe[i] <= '0;
