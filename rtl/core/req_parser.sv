@@ -103,8 +103,10 @@ module req_parser
     cor_info = '0;
     dec_info = '0;
     ram_info = '0;
-    desc     = '0;
     ks_wdata = '0;
+    desc_info  = '0;
+    desc_epoch = '0;
+    for (int i = 0; i < ADM_DEPTH; i++) queue_info[i] = '0;
   end
 
 endmodule
