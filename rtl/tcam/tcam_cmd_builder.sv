@@ -667,12 +667,16 @@ module tcam_cmd_builder
   // Zero as after configuration
   initial begin
     beat0_q    = '0;
+    dram_addr  = '0;
     entry_buf  = '0;
+    entry_head = '0;
     fh_tag     = '0;
     fh_time    = '0;
     lane_desc  = '0;
+    ks_addr    = '0;
     lane_key   = '0;
     lane_last  = '0;
+    lane_link  = '0;
     lane_mark  = '0;
     lane_seg   = '0;
     write_tag  = '0;

@@ -277,6 +277,7 @@ module tcam_tracker
   initial begin
     beat_code_pushed = '0;
     beat_code_taken  = '0;
+    rst              = '0;
     beat_store       = '0;
     lane_store       = '0;
     time_store       = '0;

@@ -749,7 +749,13 @@ module tcam_tracker_copy
 
   // Zero as after configuration
   initial begin
-    scan_slot = '0;
+    beat_slot     = '0;
+    raddr_q       = '0;
+    rst           = '0;
+    scan_slot     = '0;
+    scan_tag[1]   = '0;
+    scan_tag[2]   = '0;
+    scan_tag[3]   = '0;
     issue_room = '0;
     rb_wdata = '0;
     rb_parity = '0;

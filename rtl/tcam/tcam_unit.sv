@@ -388,8 +388,4 @@ module tcam_unit
     return sum > 19'h0FFFF ? 16'hFFFF : sum[15:0];
   endfunction
 
-  // Zero as after configuration
-  initial begin
-  end
-
 endmodule
