@@ -74,15 +74,30 @@ module tcam_tracker
   logic [2:0]                c_beat_we;
   logic [2:0][2:0]           c_beat_slot;
   logic [2:0][2:0]           c_scan_slot;
+  logic [2:0][WIN_DEPTH-1:0] c_lane_slot_we;
 
   logic [TIME_CODE_BITS-1:0] time_code;
   logic [LANE_CODE_BITS-1:0] lane_code;
   logic [BEAT_CODE_BITS-1:0] beat_code;
 
+  // BEAT OVERFLOW QUEUE OF THE COPIES
+  // 512 entries hold every beat of the at most LATE_WINDOW tags that can be outstanding
+  localparam int OVF_AW            = 9;
+  localparam int EXT_BITS          = 2 * (OVF_AW + 1) + 4 + BQ_DEPTH + 4;
+  localparam int OVF_KEY_CODE_BITS = secded_cw($bits(beat_ctl_t));
+
+  logic [2:0][EXT_BITS-1:0]     ext_state;      // overflow queue and split pop flags of each copy
+  logic [2:0]                   c_beat_from_ovf;
+  logic [2:0]                   c_ovf_we;
+  logic [2:0][OVF_AW-1:0]       c_ovf_waddr;
+  logic [2:0][OVF_AW-1:0]       c_ovf_raddr;
+  logic [OVF_KEY_CODE_BITS-1:0] ovf_key_code;
+
   (* keep_hierarchy *)
-  tcam_tracker_copy u_copy0 (
+  tcam_tracker_copy #(.OVF_AW(OVF_AW)) u_copy0 (
     .clk(clk), .arst(arst), .rst_sync(rst_sync[0]), .rst_other({rst_sync[2], rst_sync[1]}),
     .state_q(state[0]), .state_other0(state[1]), .state_other1(state[2]),
+    .ext_state_q(ext_state[0]), .ext_other0(ext_state[1]), .ext_other1(ext_state[2]),
     .timeout(timeout), .issue_event(issue_event),
     .tm_tag(tm_rdata.tag), .tm_lane(tm_rdata.lane), .tm_last(tm_rdata.info.last),
     .tm_no_response(tm_rdata.no_response), .tm_issue_time(tm_rdata.issue_time), .tm_runcorr(tm_runcorr),
@@ -90,6 +105,8 @@ module tcam_tracker
     .rsp(rsp), .cmp_ready(cmp_ready),
     .time_code(time_code), .lane_code(lane_code), .beat_code(beat_code),
     .beat_we(c_beat_we[0]), .beat_slot(c_beat_slot[0]), .scan_slot(c_scan_slot[0]),
+    .beat_from_ovf(c_beat_from_ovf[0]), .ovf_we(c_ovf_we[0]), .ovf_waddr(c_ovf_waddr[0]),
+    .ovf_raddr(c_ovf_raddr[0]), .ovf_key_code(ovf_key_code), .lane_slot_we(c_lane_slot_we[0]),
     .tm_wp(c_wp[0]), .next_tag(c_next_tag[0]), .now(c_now[0]), .issue_room(c_room[0]),
     .credit_gray(c_credit[0]), .tm_re(c_tm_re[0]), .tm_raddr(c_tm_raddr[0]),
     .rb_we(c_rb_we[0]), .rb_wdata(c_rb_wdata[0]), .rb_parity(c_rb_parity[0]),
@@ -98,9 +115,10 @@ module tcam_tracker
   );
 
   (* keep_hierarchy *)
-  tcam_tracker_copy u_copy1 (
+  tcam_tracker_copy #(.OVF_AW(OVF_AW)) u_copy1 (
     .clk(clk), .arst(arst), .rst_sync(rst_sync[1]), .rst_other({rst_sync[0], rst_sync[2]}),
     .state_q(state[1]), .state_other0(state[2]), .state_other1(state[0]),
+    .ext_state_q(ext_state[1]), .ext_other0(ext_state[2]), .ext_other1(ext_state[0]),
     .timeout(timeout), .issue_event(issue_event),
     .tm_tag(tm_rdata.tag), .tm_lane(tm_rdata.lane), .tm_last(tm_rdata.info.last),
     .tm_no_response(tm_rdata.no_response), .tm_issue_time(tm_rdata.issue_time), .tm_runcorr(tm_runcorr),
@@ -108,6 +126,8 @@ module tcam_tracker
     .rsp(rsp), .cmp_ready(cmp_ready),
     .time_code(time_code), .lane_code(lane_code), .beat_code(beat_code),
     .beat_we(c_beat_we[1]), .beat_slot(c_beat_slot[1]), .scan_slot(c_scan_slot[1]),
+    .beat_from_ovf(c_beat_from_ovf[1]), .ovf_we(c_ovf_we[1]), .ovf_waddr(c_ovf_waddr[1]),
+    .ovf_raddr(c_ovf_raddr[1]), .ovf_key_code(ovf_key_code), .lane_slot_we(c_lane_slot_we[1]),
     .tm_wp(c_wp[1]), .next_tag(c_next_tag[1]), .now(c_now[1]), .issue_room(c_room[1]),
     .credit_gray(c_credit[1]), .tm_re(c_tm_re[1]), .tm_raddr(c_tm_raddr[1]),
     .rb_we(c_rb_we[1]), .rb_wdata(c_rb_wdata[1]), .rb_parity(c_rb_parity[1]),
@@ -116,9 +136,10 @@ module tcam_tracker
   );
 
   (* keep_hierarchy *)
-  tcam_tracker_copy u_copy2 (
+  tcam_tracker_copy #(.OVF_AW(OVF_AW)) u_copy2 (
     .clk(clk), .arst(arst), .rst_sync(rst_sync[2]), .rst_other({rst_sync[1], rst_sync[0]}),
     .state_q(state[2]), .state_other0(state[0]), .state_other1(state[1]),
+    .ext_state_q(ext_state[2]), .ext_other0(ext_state[0]), .ext_other1(ext_state[1]),
     .timeout(timeout), .issue_event(issue_event),
     .tm_tag(tm_rdata.tag), .tm_lane(tm_rdata.lane), .tm_last(tm_rdata.info.last),
     .tm_no_response(tm_rdata.no_response), .tm_issue_time(tm_rdata.issue_time), .tm_runcorr(tm_runcorr),
@@ -126,6 +147,8 @@ module tcam_tracker
     .rsp(rsp), .cmp_ready(cmp_ready),
     .time_code(time_code), .lane_code(lane_code), .beat_code(beat_code),
     .beat_we(c_beat_we[2]), .beat_slot(c_beat_slot[2]), .scan_slot(c_scan_slot[2]),
+    .beat_from_ovf(c_beat_from_ovf[2]), .ovf_we(c_ovf_we[2]), .ovf_waddr(c_ovf_waddr[2]),
+    .ovf_raddr(c_ovf_raddr[2]), .ovf_key_code(ovf_key_code), .lane_slot_we(c_lane_slot_we[2]),
     .tm_wp(c_wp[2]), .next_tag(c_next_tag[2]), .now(c_now[2]), .issue_room(c_room[2]),
     .credit_gray(c_credit[2]), .tm_re(c_tm_re[2]), .tm_raddr(c_tm_raddr[2]),
     .rb_we(c_rb_we[2]), .rb_wdata(c_rb_wdata[2]), .rb_parity(c_rb_parity[2]),
@@ -151,31 +174,48 @@ module tcam_tracker
   // each copy, which corrects them where it uses them, so an upset in a store word or a read register is
   // corrected and never encoded again.
   trk_state_t [2:0] copy_state;
-  logic [2:0][9:0]  store_ctl;
-  logic [9:0]       store_ctl_voted;
-  logic             lane_we;
-  logic [2:0]       lane_tail;
+  logic [2:0][5:0]  store_ctl;
+  logic [5:0]       store_ctl_voted;
+  logic [WIN_DEPTH-1:0]      lane_slot_we;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic                      lane_we;        // the write and its slot, for the testbench
+  logic [2:0]                lane_tail;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]       lane_head;
   logic [2:0]       beat_head;
-  logic [2:0][3:0]  beat_ctl;
-  logic [3:0]       beat_ctl_voted;
+  logic [2:0][4:0]  beat_ctl;
+  logic [4:0]       beat_ctl_voted;
+  logic [2:0][2*OVF_AW:0] ovf_ctl;
+  logic [2*OVF_AW:0]      ovf_ctl_voted;
   logic [2:0]       scan_slot;
 
   for (genvar k = 0; k < 3; k++) begin : g_store_ctl
     assign copy_state[k] = trk_state_t'(state[k]);
-    assign store_ctl[k]  = {copy_state[k].rd_pipe[TM_LATENCY-1], copy_state[k].win_tail, copy_state[k].win_head,
-                            copy_state[k].bq_head};
-    assign beat_ctl[k]   = {c_beat_we[k], c_beat_slot[k]};
+    assign store_ctl[k]  = {copy_state[k].win_head, copy_state[k].bq_head};
+    assign beat_ctl[k]   = {c_beat_we[k], c_beat_from_ovf[k], c_beat_slot[k]};
+    assign ovf_ctl[k]    = {c_ovf_we[k], c_ovf_waddr[k], c_ovf_raddr[k]};
   end
 
-  tmr_vote #(.W(10)) u_store_vote (.a(store_ctl[0]), .b(store_ctl[1]), .c(store_ctl[2]), .y(store_ctl_voted),
+  tmr_vote #(.W(6)) u_store_vote (.a(store_ctl[0]), .b(store_ctl[1]), .c(store_ctl[2]), .y(store_ctl_voted),
                                    .mismatch());
-  tmr_vote #(.W(4)) u_beat_vote (.a(beat_ctl[0]), .b(beat_ctl[1]), .c(beat_ctl[2]), .y(beat_ctl_voted),
+  tmr_vote #(.W(5)) u_beat_vote (.a(beat_ctl[0]), .b(beat_ctl[1]), .c(beat_ctl[2]), .y(beat_ctl_voted),
                                  .mismatch());
+  tmr_vote #(.W(2*OVF_AW+1)) u_ovf_vote (.a(ovf_ctl[0]), .b(ovf_ctl[1]), .c(ovf_ctl[2]), .y(ovf_ctl_voted),
+                                         .mismatch());
   tmr_vote #(.W(3)) u_scan_vote (.a(c_scan_slot[0]), .b(c_scan_slot[1]), .c(c_scan_slot[2]), .y(scan_slot),
                                  .mismatch());
 
-  assign {lane_we, lane_tail, lane_head, beat_head} = store_ctl_voted;
+  assign {lane_head, beat_head} = store_ctl_voted;
+
+  tmr_vote #(.W(WIN_DEPTH)) u_lane_we_vote (.a(c_lane_slot_we[0]), .b(c_lane_slot_we[1]), .c(c_lane_slot_we[2]),
+                                            .y(lane_slot_we), .mismatch());
+
+  always_comb begin
+    lane_we   = lane_slot_we != '0;
+    lane_tail = '0;
+    for (int i = 0; i < WIN_DEPTH; i++)
+      if (lane_slot_we[i]) lane_tail = 3'(i);
+  end
 
   // A lane is written in the cycle it arrives, so its slot can be read in the next cycle, the first in which
   // it can retire. A lane whose entry is uncorrectable takes its data from the name word.
@@ -204,17 +244,20 @@ module tcam_tracker
   secded_enc #(.DW(TIME_BITS))          u_time_enc (.data(tm_rdata.issue_time), .code(arrive_time_code));
 
   always_ff @(posedge clk) begin
-    if (lane_we) begin
-      lane_store[lane_tail] <= arrive_code;
-      time_store[lane_tail] <= arrive_time_code;
-    end
+    for (int i = 0; i < WIN_DEPTH; i++)
+      if (lane_slot_we[i]) begin
+        lane_store[i] <= arrive_code;
+        time_store[i] <= arrive_time_code;
+      end
   end
 
   assign lane_code = lane_store[lane_head];
   assign time_code = time_store[scan_slot];
 
   // A beat's code word follows its key through the copies' intake and push registers. It is written a cycle
-  // after the push and read no earlier than the second cycle after that.
+  // after the push and read no earlier than the second cycle after that. A beat that has to wait goes into the
+  // overflow queue with its key word instead, and its code word is written into the beat store a cycle after
+  // the copies push its key.
   /* verilator lint_off UNUSEDSIGNAL */
   beat_t                     beat;         // key and parity are read by the copies
   /* verilator lint_on UNUSEDSIGNAL */
@@ -224,19 +267,45 @@ module tcam_tracker
   logic [BEAT_CODE_BITS-1:0] beat_code_pushed;
   logic [BQ_DEPTH-1:0][BEAT_CODE_BITS-1:0] beat_store;
   logic                      beat_we;
+  logic                      beat_from_ovf;
   logic [2:0]                beat_slot;
+
+  logic [OVF_KEY_CODE_BITS-1:0] key_code_in;
+  logic [OVF_KEY_CODE_BITS-1:0] key_code_taken;
+  logic [OVF_KEY_CODE_BITS-1:0] key_code_pushed;
+  logic                         ovf_we;
+  logic [OVF_AW-1:0]            ovf_waddr;
+  logic [OVF_AW-1:0]            ovf_raddr;
+  logic [OVF_KEY_CODE_BITS+BEAT_CODE_BITS-1:0] ovf_ram [2**OVF_AW];
+  logic [OVF_KEY_CODE_BITS+BEAT_CODE_BITS-1:0] ovf_rdata;
+  logic [3:1][BEAT_CODE_BITS-1:0]              ovf_code;
 
   assign beat      = beat_t'(rsp);
   assign beat_data = {beat.hit, beat.index, beat.error, beat.write};
-  assign {beat_we, beat_slot} = beat_ctl_voted;
+  assign {beat_we, beat_from_ovf, beat_slot} = beat_ctl_voted;
+  assign {ovf_we, ovf_waddr, ovf_raddr}      = ovf_ctl_voted;
 
   secded_enc #(.DW($bits(beat_data_t))) u_beat_enc (.data(beat_data), .code(beat_code_in));
+  secded_enc #(.DW($bits(beat_ctl_t)))  u_key_enc (.data({beat.tag, beat.lane}), .code(key_code_in));
 
   always_ff @(posedge clk) begin
     beat_code_taken  <= beat_code_in;
     beat_code_pushed <= beat_code_taken;
-    if (beat_we) beat_store[beat_slot] <= beat_code_pushed;
+    key_code_taken   <= key_code_in;
+    key_code_pushed  <= key_code_taken;
+    if (beat_we) beat_store[beat_slot] <= beat_from_ovf ? ovf_code[3] : beat_code_pushed;
   end
+
+  // Block RAM with a registered read. The read data has no start value, so it stays in the RAM's output
+  // register, and nothing reads it before it is written.
+  always_ff @(posedge clk) begin
+    if (ovf_we) ovf_ram[ovf_waddr] <= {key_code_pushed, beat_code_pushed};
+    ovf_rdata <= ovf_ram[ovf_raddr];
+  end
+
+  always_ff @(posedge clk) ovf_code <= {ovf_code[2:1], ovf_rdata[BEAT_CODE_BITS-1:0]};
+
+  assign ovf_key_code = ovf_rdata[OVF_KEY_CODE_BITS+BEAT_CODE_BITS-1:BEAT_CODE_BITS];
 
   assign beat_code = beat_store[beat_head];
 
@@ -277,6 +346,9 @@ module tcam_tracker
   initial begin
     beat_code_pushed = '0;
     beat_code_taken  = '0;
+    key_code_pushed  = '0;
+    key_code_taken   = '0;
+    ovf_code         = '0;
     rst              = '0;
     beat_store       = '0;
     lane_store       = '0;

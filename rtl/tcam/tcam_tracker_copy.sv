@@ -2,7 +2,11 @@
 module tcam_tracker_copy
   import kt_pkg::*;
   import tcam_pkg::*;
-(
+#(
+  parameter int OVF_AW   = 9,
+  parameter int EXT_BITS = 2 * (OVF_AW + 1) + 4 + BQ_DEPTH + 4,
+  parameter int OVF_KEY_CODE_BITS = secded_cw($bits(beat_ctl_t))
+) (
   input  logic                 clk,
   input  logic                 arst,
   output logic                 rst_sync,        // this copy's synchronized reset
@@ -10,6 +14,9 @@ module tcam_tracker_copy
   output logic [TRK_BITS-1:0]  state_q,
   input  logic [TRK_BITS-1:0]  state_other0,
   input  logic [TRK_BITS-1:0]  state_other1,
+  output logic [EXT_BITS-1:0]  ext_state_q,     // overflow queue and split pop flags, voted like the state
+  input  logic [EXT_BITS-1:0]  ext_other0,
+  input  logic [EXT_BITS-1:0]  ext_other1,
 
   input  logic [15:0]          timeout,
   input  logic [4:0]           issue_event,     // {parity, entry, tag, credit[1:0]}
@@ -30,7 +37,13 @@ module tcam_tracker_copy
   input  logic [BEAT_CODE_BITS-1:0] beat_code,
   output logic                 beat_we,         // registered push into the beat store
   output logic [2:0]           beat_slot,
+  output logic                 beat_from_ovf,   // the pushed word comes from the overflow queue
+  output logic                 ovf_we,          // registered write into the overflow queue
+  output logic [OVF_AW-1:0]    ovf_waddr,
+  output logic [OVF_AW-1:0]    ovf_raddr,
+  input  logic [OVF_KEY_CODE_BITS-1:0] ovf_key_code,   // key word read from the overflow queue
   output logic [2:0]           scan_slot,       // lane slot whose issue time is read
+  output logic [WIN_DEPTH-1:0] lane_slot_we,    // lane store slot written, one-hot
 
   // TO THE COMMAND BUILDER
   output logic [TAGMAP_AW-1:0] tm_wp,
@@ -148,8 +161,6 @@ module tcam_tracker_copy
     beat_key  <= {beat.tag, beat.lane};
   end
 
-  assign beat_push = beat_take && !v.bq_occ[BQ_DEPTH-1];
-
   // TAG MAP READ AHEAD
   // A read is decided here and issued from a register a cycle later, and the tag map registers it once more
   // ahead of its scrub arbitration, so the read enable crosses to the block RAMs from registers. Eight window
@@ -264,11 +275,44 @@ module tcam_tracker_copy
 
   assign cls_next = loc.cls_stage.valid ? cls_now : 3'b000;
 
+  // EXTENSION STATE
+  localparam int OVF_LATENCY = 4;   // overflow queue read decision to beat queue push
+
+  // Voted like the state. The head lane's go and take flags are kept apart by its last flag, so that a pop
+  // waits for the splitter's room in one LUT after the vote.
+  typedef struct packed {
+    logic                   go_free;     // head lane leaves now, it is not the last of its request
+    logic                   go_last;     // head lane leaves once the splitter has room
+    logic                   take_free;   // the same, taking the head beat
+    logic                   take_last;
+    logic [OVF_AW:0]        wp;          // overflow queue
+    logic [OVF_AW:0]        rp;
+    logic [OVF_LATENCY-1:0] rd_pipe;
+    logic [BQ_DEPTH-1:0]    bq_used;     // thermometer of beats queued plus overflow reads in flight
+  } ext_t;
+
+  ext_t                ex;
+  /* verilator lint_off UNUSEDSIGNAL */
+  ext_t                ex_own;
+  /* verilator lint_on UNUSEDSIGNAL */
+  ext_t                ex_next;
+  logic [EXT_BITS-1:0] ex_bits;
+  logic                ex_mismatch;
+  logic                ex_mismatch_q;
+
+  tmr_vote #(.W(EXT_BITS)) u_ext_vote (.a(ext_state_q), .b(ext_other0), .c(ext_other1), .y(ex_bits),
+                                       .mismatch(ex_mismatch));
+
+  always_ff @(posedge clk) ex_mismatch_q <= ex_mismatch;
+
+  assign ex     = ext_t'(ex_bits);
+  assign ex_own = ext_t'(ext_state_q);
+
   // DECISION
   // One action per cycle on the oldest expected lane: it takes its own beat, or it leaves with TIMEOUT
   // because it is marked missing or a later beat is at the head. Beats behind the expected lane are late or
-  // duplicates. Which of these the head pair allows was worked out a cycle ahead (go_ready, take_ready,
-  // drop_ready), so only the splitter's room is left for this cycle.
+  // duplicates. Which of these the head pair allows was worked out a cycle ahead (the go and take flags
+  // and drop_ready), so only the splitter's room is left for this cycle.
   logic go_on;
   logic take_beat;
   logic write_lane;
@@ -291,10 +335,10 @@ module tcam_tracker_copy
   always_ff @(posedge clk) ready <= cmp_ready;
 
   assign go_on        = !e.last || ready;
-  assign pop_entry    = v.go_ready && go_on;
-  assign pop_beat     = (v.take_ready && go_on) || v.drop_ready;
+  assign pop_entry    = ex.go_free || (ex.go_last && ready);
+  assign pop_beat     = ex.take_free || (ex.take_last && ready) || v.drop_ready;
   assign write_lane   = pop_entry;
-  assign take_beat    = v.take_ready;
+  assign take_beat    = ex.take_free || ex.take_last;
   assign drop_entry   = e.bad && write_lane;
 
   // Events only, registered before they are counted
@@ -303,6 +347,66 @@ module tcam_tracker_copy
   assign a_late       = stray && cls[1];
   assign a_unexpected = stray && cls[2];
   assign a_timeout    = h_chk && !v.match && v.give_up && go_on;
+
+  // BEAT OVERFLOW QUEUE
+  // After a response outage the lanes ahead of the first beat leave one per cycle while beats come at up to
+  // two in three cycles, so the beats wait in a block RAM queue ahead of the beat queue. A beat goes straight
+  // into the beat queue only when the overflow queue is empty and has no read in flight, which keeps the issue
+  // order. Reads reserve their beat queue slot when they are decided and land OVF_LATENCY cycles later.
+  // The levels are a cycle old, so the busy flag also counts the last cycle's write and reads, and the full
+  // flag leaves room for one more write
+  logic                ovf_busy_q;
+  logic                ovf_many_q;
+  logic                ovf_one_q;
+  logic                ovf_full_q;
+  logic                ovf_avail;
+  logic                ovf_read;
+  logic                beat_direct;
+  logic                beat_stash;
+  logic                beat_land;
+  beat_ctl_t           land_key;
+  beat_ctl_t           push_key;
+  logic [OVF_AW:0]     ovf_level;
+  logic [OVF_KEY_CODE_BITS-1:0] ovf_key_word;
+  beat_ctl_t           ovf_key_data;
+
+  assign ovf_level   = ex_own.wp - ex_own.rp;
+  assign beat_land   = ex.rd_pipe[OVF_LATENCY-1];
+  assign beat_direct = beat_take && !ovf_busy_q && !ex.bq_used[BQ_DEPTH-1];
+  assign beat_stash  = beat_take && !beat_direct && !ovf_full_q;
+  assign beat_push   = beat_direct || beat_land;
+  assign ovf_avail   = ovf_many_q || (ovf_one_q && !ex.rd_pipe[0]);
+  assign ovf_read    = !rst && ovf_avail && !ex.bq_used[BQ_DEPTH-1];
+  assign push_key    = beat_land ? land_key : beat_key;
+
+  always_ff @(posedge clk) begin
+    ovf_busy_q <= ovf_level != '0 || beat_stash || ovf_read || ex_own.rd_pipe[OVF_LATENCY-2:0] != '0;
+    ovf_many_q <= ovf_level >= (OVF_AW+1)'(2);
+    ovf_one_q  <= ovf_level == (OVF_AW+1)'(1);
+    ovf_full_q <= ovf_level >= (OVF_AW+1)'(2**OVF_AW - 2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ext_state_q <= '0;
+      ovf_we      <= 1'b0;
+    end else begin
+      ext_state_q <= ex_next;
+      ovf_we      <= beat_stash;
+    end
+    ovf_waddr     <= ex.wp[OVF_AW-1:0];
+    ovf_raddr     <= ex.rp[OVF_AW-1:0];
+    beat_from_ovf <= beat_land;
+  end
+
+  // The key word read from the queue is corrected into a register a cycle before its beat lands
+  secded_dec #(.DW($bits(beat_ctl_t))) u_ovf_dec (.code(ovf_key_word), .data(ovf_key_data), .corrected(),
+                                                  .uncorrectable());
+
+  always_ff @(posedge clk) begin
+    ovf_key_word <= ovf_key_code;
+    land_key     <= ovf_key_data;
+  end
 
   // NEXT HEAD PAIR
   // The keys of the first three lane and beat slots are compared pairwise into registers. The head pair
@@ -382,10 +486,10 @@ module tcam_tracker_copy
 
   for (genvar i = 0; i < BQ_DEPTH; i++) begin : g_shift_beat
     if (i < BQ_DEPTH - 1) begin : g_inner
-      assign bq_next[i] = pop_beat ? (v.bq_occ[i+1] ? bq[i+1] : beat_key)
-                                   : (v.bq_occ[i] ? bq[i] : beat_key);
+      assign bq_next[i] = pop_beat ? (v.bq_occ[i+1] ? bq[i+1] : push_key)
+                                   : (v.bq_occ[i] ? bq[i] : push_key);
     end else begin : g_last
-      assign bq_next[i] = (!pop_beat && v.bq_occ[i]) ? bq[i] : beat_key;
+      assign bq_next[i] = (!pop_beat && v.bq_occ[i]) ? bq[i] : push_key;
     end
   end
 
@@ -398,7 +502,15 @@ module tcam_tracker_copy
   (* keep *) logic [1:0][1:0] take_after;
   (* keep *) logic            drop_after;   // with no pop, the only case in which the pair stays put
 
-  assign pending_next = tm_decide || v.rd_pipe[TM_LATENCY-2:0] != '0 || ev_entry || v.rp != v.wp;
+  // The tag map level comes from the registers of the read decision. A level that a read emptied in the
+  // cycle before still counts through rd_pipe[0], and a read is decided only from a level or an entry counted
+  // here, so the flag is the same as from the voted pointers. A beat without a lane is dropped only when
+  // neither the flag of the cycle before nor an entry word now says a lane may come, which covers the flag
+  // itself and keeps the read decision off the drop.
+  logic pending_soon;
+
+  assign pending_next = v.rd_pipe[TM_LATENCY-2:0] != '0 || ev_entry || tm_many_q || tm_one_q || entry_q;
+  assign pending_soon = v.pending || event_q[3];
   assign steady_base  = have_b && !(arrive && !have_e);
 
   for (genvar pe = 0; pe < 2; pe++) begin : g_flag_lane
@@ -416,7 +528,7 @@ module tcam_tracker_copy
     end
   end
 
-  assign drop_after = ((head_after[0].check && !match_after[0][0]) || (!occ_stay && !pending_next)) &&
+  assign drop_after = ((head_after[0].check && !match_after[0][0]) || (!occ_stay && !pending_soon)) &&
                       steady_base && (cls_next[1] || cls_next[2]);
 
   // HEAD CODE WORDS
@@ -437,7 +549,6 @@ module tcam_tracker_copy
   // cycle. Every lane of a command carries the time its beat 0 reached the pins, so once that lane has
   // expired the whole command is marked by its tag, and the next command is scanned. A lane that left or was
   // replaced meanwhile can only bring a later issue time, which never marks too early.
-  logic [2:0]           scan_index;
   logic                 scan_found;
   logic [3:1]           scan_valid;
   logic [TAG_BITS-1:0]  scan_tag [1:3];
@@ -455,7 +566,7 @@ module tcam_tracker_copy
   logic                 arrive_expired;
   logic [WIN_DEPTH-1:0] tag_hit;
   logic [WIN_DEPTH-1:0] past_beat_now;
-  logic [TAG_BITS-1:0]  tag_ahead [WIN_DEPTH];    // lane tag - head beat tag
+  logic [TAG_BITS+1:0]  tag_ahead [WIN_DEPTH];    // lane - head beat, as {tag, lane}
 
   // A lane that arrives after its command has expired is marked like a scanned one, because the window fills
   // only as lanes leave it and the scan would otherwise fall behind a run of expired commands. Its threshold
@@ -464,7 +575,28 @@ module tcam_tracker_copy
 
   assign arrive_margin  = arrive_threshold - tm_issue_time;
   assign arrive_expired = arrive && entry_good && !tm_no_response && !arrive_margin[TIME_BITS-1];
-  assign arrive_mark    = arrive_expired ? arrive_slot : '0;
+
+  // While the head beat stays ahead of the head lane, every lane that arrives in front of it is marked as
+  // well, so a long run of missing lanes leaves one per cycle and not one window at a time. The order is
+  // registered with the lane's slot and the mark follows a cycle later, which keeps the compare off the marks.
+  logic [TAG_BITS+1:0]  arrive_ahead;       // arriving lane - head beat, as {tag, lane}
+  logic                 arrive_before;
+  logic                 skip_on;            // the head beat was found ahead of the head lane
+  logic                 before_q;           // the lane that arrived in the cycle before came before the head beat
+  logic [WIN_DEPTH-1:0] before_slot_q;
+  logic [WIN_DEPTH-1:0] arrive_skip_mark;
+
+  // Tags in flight span less than half the tag range, so the sign of the difference orders the lanes
+  assign arrive_ahead     = {tm_tag, tm_lane} - {own.bq[0].tag, own.bq[0].lane};
+  assign arrive_before    = arrive && arrive_ahead[TAG_BITS+1];
+  assign arrive_mark      = arrive_expired ? arrive_slot : '0;
+  assign arrive_skip_mark = before_q && skip_on ?
+                            (loc.pop_lane_q ? {1'b0, before_slot_q[WIN_DEPTH-1:1]} : before_slot_q) : '0;
+
+  always_ff @(posedge clk) begin
+    before_q      <= arrive_before;
+    before_slot_q <= arrive_slot;
+  end
 
   for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_slot
     if (i == 0) begin : g_first
@@ -475,27 +607,42 @@ module tcam_tracker_copy
     assign scan_candidate[i] = own.win_occ[i] && own.win[i].check && !own.win[i].leave;
     assign slot_tag[i]       = own.win[i].tag;
     assign tag_hit[i]        = own.win_occ[i] && own.win[i].tag == scan_tag[3];
-    assign tag_ahead[i]      = own.win[i].tag - own.bq[0].tag;
-    assign past_beat_now[i]  = tag_ahead[i] == '0 ? own.win[i].lane >= own.bq[0].lane : !tag_ahead[i][TAG_BITS-1];
+    assign tag_ahead[i]      = {own.win[i].tag, own.win[i].lane} - {own.bq[0].tag, own.bq[0].lane};
+    assign past_beat_now[i]  = own.win_occ[i] ? !tag_ahead[i][TAG_BITS+1] : !(arrive_slot[i] && arrive_before);
+  end
+
+  // The oldest candidate is picked as a one-hot word, so its slot and tag are AND-OR selects and not a
+  // priority encoder followed by a multiplexer
+  logic [WIN_DEPTH-1:0] scan_first;
+  logic [2:0]           first_slot;
+  logic [TAG_BITS-1:0]  first_tag;
+
+  for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_first
+    if (i == 0) begin : g_oldest
+      assign scan_first[i] = scan_candidate[i];
+    end else begin : g_later
+      assign scan_first[i] = scan_candidate[i] && scan_candidate[i-1:0] == '0;
+    end
   end
 
   always_comb begin
-    scan_found = 1'b0;
-    scan_index = '0;
-    for (int i = WIN_DEPTH - 1; i >= 0; i--)
-      if (scan_candidate[i]) begin
-        scan_found = 1'b1;
-        scan_index = 3'(i);
-      end
+    first_slot = '0;
+    first_tag  = '0;
+    for (int i = 0; i < WIN_DEPTH; i++) begin
+      first_slot = first_slot | (scan_first[i] ? own.win_head + 3'(i) : 3'd0);
+      first_tag  = first_tag | (scan_first[i] ? slot_tag[i] : '0);
+    end
   end
+
+  assign scan_found = scan_candidate != '0;
 
   secded_dec #(.DW(TIME_BITS)) u_time_dec (.code(time_word), .data(time_data), .corrected(), .uncorrectable());
 
   // The threshold runs TIMEOUT_SLACK cycles behind, because the lanes of a command are marked together and
   // the beat of lane 3 reaches the tracker three cycles after that of lane 0
   always_ff @(posedge clk) begin
-    scan_slot    <= own.win_head + scan_index;
-    scan_tag[1]  <= slot_tag[scan_index];
+    scan_slot    <= first_slot;
+    scan_tag[1]  <= first_tag;
     scan_tag[2]  <= scan_tag[1];
     scan_tag[3]  <= scan_tag[2];
     head_time    <= time_data;
@@ -512,10 +659,12 @@ module tcam_tracker_copy
       scan_valid   <= '0;
       scan_expired <= 1'b0;
       mark_q       <= '0;
+      skip_on      <= 1'b0;
     end else begin
       scan_valid   <= {scan_valid[2:1], scan_found};
       scan_expired <= expired_now;
-      mark_q       <= skip_mark | scan_mark | arrive_mark;
+      mark_q       <= skip_mark | scan_mark | arrive_mark | arrive_skip_mark;
+      skip_on      <= (skip_on || cls_next[0]) && !pop_beat;
     end
     scan_hit <= tag_hit;
   end
@@ -555,10 +704,8 @@ module tcam_tracker_copy
     n.bq_occ     = occ_step(v.bq_occ, beat_push, pop_beat);
     n.match      = pop_entry ? (pop_beat ? match_after[1][1] : match_after[1][0])
                            : (pop_beat ? match_after[0][1] : match_after[0][0]);
-    n.go_ready   = pop_entry ? (pop_beat ? go_after[1][1] : go_after[1][0])
-                           : (pop_beat ? go_after[0][1] : go_after[0][0]);
-    n.take_ready = pop_entry ? (pop_beat ? take_after[1][1] : take_after[1][0])
-                           : (pop_beat ? take_after[0][1] : take_after[0][0]);
+    n.go_ready   = 1'b0;      // kept in the extension state
+    n.take_ready = 1'b0;
     n.drop_ready = !pop_entry && !pop_beat && drop_after;
 
     // The heads stay put when nothing pops and no lane arrives into an empty window
@@ -568,6 +715,37 @@ module tcam_tracker_copy
 
     n.give_up = pop_entry ? (pop_beat ? give_up_after[1][1] : give_up_after[1][0])
                         : (pop_beat ? give_up_after[0][1] : give_up_after[0][0]);
+  end
+
+  // The go and take flags of the next head lane, split by its last flag
+  logic [1:0][1:0] go_free_after;
+  logic [1:0][1:0] go_last_after;
+  logic [1:0][1:0] take_free_after;
+  logic [1:0][1:0] take_last_after;
+
+  for (genvar pe = 0; pe < 2; pe++) begin : g_split_lane
+    for (genvar pb = 0; pb < 2; pb++) begin : g_split_beat
+      assign go_free_after[pe][pb]   = go_after[pe][pb] && !head_after[pe].last;
+      assign go_last_after[pe][pb]   = go_after[pe][pb] && head_after[pe].last;
+      assign take_free_after[pe][pb] = take_after[pe][pb] && !head_after[pe].last;
+      assign take_last_after[pe][pb] = take_after[pe][pb] && head_after[pe].last;
+    end
+  end
+
+  always_comb begin
+    ex_next           = ex;
+    ex_next.go_free   = pop_entry ? (pop_beat ? go_free_after[1][1] : go_free_after[1][0])
+                                 : (pop_beat ? go_free_after[0][1] : go_free_after[0][0]);
+    ex_next.go_last   = pop_entry ? (pop_beat ? go_last_after[1][1] : go_last_after[1][0])
+                                 : (pop_beat ? go_last_after[0][1] : go_last_after[0][0]);
+    ex_next.take_free = pop_entry ? (pop_beat ? take_free_after[1][1] : take_free_after[1][0])
+                                 : (pop_beat ? take_free_after[0][1] : take_free_after[0][0]);
+    ex_next.take_last = pop_entry ? (pop_beat ? take_last_after[1][1] : take_last_after[1][0])
+                                 : (pop_beat ? take_last_after[0][1] : take_last_after[0][0]);
+    ex_next.wp        = ex.wp + (OVF_AW+1)'(beat_stash);
+    ex_next.rp        = ex.rp + (OVF_AW+1)'(ovf_read);
+    ex_next.rd_pipe   = {ex.rd_pipe[OVF_LATENCY-2:0], ovf_read};
+    ex_next.bq_used   = occ_step(ex.bq_used, beat_direct || ovf_read, pop_beat);
   end
 
   always_comb begin
@@ -589,6 +767,14 @@ module tcam_tracker_copy
       state_q <= n;
       loc     <= loc_next;
     end
+  end
+
+  // LANE STORE WRITE
+  // The slot of the lane that arrives in the next cycle is registered one-hot, so the store's enables are a
+  // vote from registers
+  always_ff @(posedge clk) begin
+    if (rst) lane_slot_we <= '0;
+    else     lane_slot_we <= v.rd_pipe[TM_LATENCY-2] ? WIN_DEPTH'(1) << (v.win_tail + 3'(arrive)) : '0;
   end
 
   // BEAT STORE WRITE
@@ -710,7 +896,8 @@ module tcam_tracker_copy
     end else begin
       rb_we     <= out_write;
       cmp_valid <= out_last;
-      events    <= {!ev_ok, beat_take && !beat_push, a_unexpected || drop_entry, a_timeout, a_late, beat_bad};
+      events    <= {!ev_ok, beat_take && !beat_direct && !beat_stash, a_unexpected || drop_entry, a_timeout, a_late,
+                    beat_bad};
     end
     rb_wdata.link        <= d.link;
     rb_wdata.context_id  <= d.context_id;
@@ -738,7 +925,7 @@ module tcam_tracker_copy
 
   always_ff @(posedge clk) begin
     rst_mismatch_q <= rst_mismatch;
-    mismatch_seen  <= chunk_mismatch_q != '0 || rst_mismatch_q;
+    mismatch_seen  <= chunk_mismatch_q != '0 || rst_mismatch_q || ex_mismatch_q;
   end
 
   always_ff @(posedge clk) begin
@@ -749,7 +936,19 @@ module tcam_tracker_copy
 
   // Zero as after configuration
   initial begin
+    before_q      = '0;
+    before_slot_q = '0;
+    beat_from_ovf = '0;
     beat_slot     = '0;
+    land_key      = '0;
+    ex_mismatch_q = '0;
+    ovf_busy_q    = '0;
+    ovf_full_q    = '0;
+    ovf_key_word  = '0;
+    ovf_many_q    = '0;
+    ovf_one_q     = '0;
+    ovf_raddr     = '0;
+    ovf_waddr     = '0;
     raddr_q       = '0;
     rst           = '0;
     scan_slot     = '0;
