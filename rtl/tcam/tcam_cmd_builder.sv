@@ -363,11 +363,6 @@ module tcam_cmd_builder
     end
   end
 
-  initial begin
-    dram_addr = '0;
-    ks_addr   = '0;
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 1; i <= LAST_LATENCY + 1; i++) rd_pipe[i] <= '0;
@@ -672,6 +667,7 @@ module tcam_cmd_builder
   // Zero as after configuration
   initial begin
     beat0_q    = '0;
+    for (int i = 1; i <= LAST_LATENCY + 1; i++) rd_pipe[i] = '0;
     dram_addr  = '0;
     entry_buf  = '0;
     entry_head = '0;
