@@ -1055,6 +1055,7 @@ module alloc_copy
     state_q = '0;
     prio_q  = '0;
     out_q   = '0;
+    for (int k = 0; k < 3; k++) interval_in[k] = '0;
   end
 
   // MISMATCH COUNT

@@ -253,6 +253,11 @@ module packer
         else if (prio_stage_we[1] && prio_stage_index[1] == 1'(e)) prio_code[e] <= stage_code[1];
       end
     end
+
+    initial begin
+      prio_code[0] = '0;
+      prio_code[1] = '0;
+    end
   end else begin : g_no_prio_store
     assign prio_stage_we    = 2'b00;
     assign prio_stage_index = 2'b00;
@@ -528,6 +533,7 @@ module packer
 
   // Zero as after configuration
   initial begin
+    db_code_q    = '0;
     stage_code   = '0;
     window_code  = '0;
   end

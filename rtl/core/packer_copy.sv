@@ -1512,13 +1512,20 @@ module packer_copy
 
   // Zero as after configuration
   initial begin
+    rst             = 1'b0;
+    hold_ticks      = '0;
+    limit           = '0;
+    prio_own        = '0;
     entry_done      = '0;
     key_pair        = '0;
     key_single      = '0;
+    write_cmd       = 1'b0;
+    write_entry     = '0;
     sel_hot         = '0;
     sel_last_hot    = '0;
     sel_pair        = '0;
     sel_pairs       = '0;
+    sel_write       = 1'b0;
     sel_write_entry = '0;
   end
 
