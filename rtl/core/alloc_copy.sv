@@ -422,8 +422,11 @@ module alloc_copy
     // one-segment searches at line rate are admitted in time. Answers come in order. Nothing behind a waiting
     // head asks, so its own repeated requests are the only ones of the link.
     // A priority entry behind the head asks past a head that waits, but not in the cycle the head asks again.
+    // Behind a refused head that may not wait, and so gets BUSY, the entry asks at once rather than after the
+    // head has left, which keeps two refusals of a link within the line rate.
     second_asks = second_valid && head.asked && second.keys_done && !second.asked && second.disp == DISP_ADMIT
-                  && !second.error && !second.cut && !head_refused && (!head.waited || second_prio);
+                  && !second.error && !second.cut
+                  && (head_refused ? !may_wait : (!head.waited || second_prio));
 
     // Data fields follow the head or the flush sequence whether or not anything leaves, and only the
     // strobes wait for the decision, which keeps the packer's answer off the data registers.

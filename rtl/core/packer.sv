@@ -524,7 +524,9 @@ module packer
           stat_lanes <= stat_lanes + 32'(out.cmd_ctrl.lane_valid[0]) + 32'(out.cmd_ctrl.lane_valid[1])
                                    + 32'(out.cmd_ctrl.lane_valid[2]) + 32'(out.cmd_ctrl.lane_valid[3]);
       end
-      if ((out.adm_ack & ~out.adm_grant) != 2'b00 && stat_busy != 16'hFFFF) stat_busy <= stat_busy + 16'd1;
+      // Both links can be refused in one cycle
+      if ((out.adm_ack & ~out.adm_grant) == 2'b11 && stat_busy < 16'hFFFE) stat_busy <= stat_busy + 16'd2;
+      else if ((out.adm_ack & ~out.adm_grant) != 2'b00 && stat_busy != 16'hFFFF) stat_busy <= stat_busy + 16'd1;
       if ((out.pack_error || out.adm_error) && stat_errors != 16'hFFFF) stat_errors <= stat_errors + 16'd1;
       stat_entries <= out.entries;
       stat_charge  <= out.charge;

@@ -537,6 +537,7 @@ module packer_copy
   logic                       credit_ok;
   cmd_ctrl_t                  desc;
   logic signed [9:0]          threshold [2];    // per link, for its pending request
+  logic signed [9:0]          headroom;         // the limit less the uncredited commands
   logic [DEPTH-1:0]           kill_mask;
 
   // LANE ASSIGNMENT
@@ -914,6 +915,12 @@ module packer_copy
   logic            kill_own;
   logic            apply_own;
   logic [1:0]      fits;
+  logic [1:0]      asking;            // a latched request, or an input request with nothing latched
+  logic            direct;            // the picked request is answered from the input register
+  logic            pick_bad;
+  logic            other_prio;        // the request of the link not picked
+  logic            other_bad;
+  logic signed [10:0] room;           // quarter slots left under the limit for an input request
   logic [1:0][3:0] need_next;         // charge of the request pending next cycle
 
   logic [DEPTH-1:0] flushed_n;
@@ -927,7 +934,7 @@ module packer_copy
   logic [1:0]      kill_pending_n;
   logic [1:0]      adm_pending_n, adm_bad_n, ack_n, grant_n;
   logic [1:0][3:0] adm_need_n;
-  logic [1:0]      adm_queued_n, adm_qbad_n, in_valid, in_bad;
+  logic [1:0]      adm_queued_n, adm_qbad_n, in_valid, in_bad, in_held;
   logic [1:0][3:0] adm_qneed_n, in_need;
   logic            round_robin_n;
   decision_t       decision_n;
@@ -1092,34 +1099,61 @@ module packer_copy
 
   always_comb begin
 
+    // INPUT REQUESTS
+    for (int l = 0; l < 2; l++) begin
+      // A priority search asks as a write with lanes
+      in_prio[l]  = PRIORITY_CLASS && adm_write_q[l] && adm_lanes_q[l] != 3'd0;
+      in_valid[l] = adm_req_q[l] || !adm_parity_ok[l];
+      in_bad[l]   = !adm_parity_ok[l] || (!adm_write_q[l] && (adm_lanes_q[l] == 3'd0 || adm_lanes_q[l] > 3'd6)) ||
+                    (in_prio[l] && adm_lanes_q[l] == 3'd7);
+      in_need[l]  = in_prio[l] ? PRIO_CHARGE : adm_write_q[l] ? WRITE_CHARGE : {1'b0, adm_lanes_q[l]};
+    end
+
     // ADMISSION
-    // One latched request is answered per cycle. In the apply cycle the request is checked against the charge
-    // and the uncredited count that the round leaves, through the round's slack, and is added to the charge
-    // with the round's freed charge taken off.
+    // One request is answered per cycle, a latched one, or the input of a link with nothing latched. In the
+    // apply cycle the request is checked against the charge and the uncredited count that the round leaves,
+    // through the round's slack, and is added to the charge with the round's freed charge taken off. The other
+    // link's request is refused in the same cycle when it would be refused whatever the first answer, because
+    // a refusal changes no count and both links' asks at line rate would otherwise queue for the one answer.
     // A priority search is admitted on its reserve, its rate tokens and the whole buffer, a normal request on
     // the charge and the entries left to it. A priority report that may be taken holds admission for a cycle,
     // because both change the charge. A full buffer refuses in that cycle too.
+    // An input request has no threshold of its own, so its need is compared with the room left under the limit.
+    room    = $signed({headroom[9], headroom}) + $signed({{2{slack[8]}}, slack}) - $signed({3'b000, state_own.charge});
+    for (int l = 0; l < 2; l++) begin
+      asking[l] = adm_pending_own[l] || in_valid[l];
+      fits[l]   = adm_pending_own[l] ? $signed({2'b00, state_own.charge}) <= threshold[l] + $signed({slack[8], slack})
+                                     : room >= $signed({7'd0, in_need[l]});
+    end
     blocked = PRIORITY_CLASS && prio_offered;
-    pick    = adm_pending_own[state_own.round_robin] ? state_own.round_robin : !state_own.round_robin;
-    need    = adm_need_own[pick];
-    for (int l = 0; l < 2; l++) fits[l] = $signed({2'b00, state_own.charge}) <= threshold[l] + $signed({slack[8], slack});
-    pick_prio = PRIORITY_CLASS && adm_prio_own[pick];
+    pick    = asking[state_own.round_robin] ? state_own.round_robin : !state_own.round_robin;
+    direct  = !adm_pending_own[pick];
+    need    = direct ? in_need[pick] : adm_need_own[pick];
+    pick_prio = PRIORITY_CLASS && (direct ? in_prio[pick] : adm_prio_own[pick]);
+    pick_bad  = direct ? in_bad[pick] : adm_bad_own[pick];
     prio_ok   = prio_own.prio_pending < 2'd2 && (prio_own.token[0] == 7'd0 || prio_own.token[1] == 7'd0);
     room_ok   = pick_prio ? (state_own.pending < (AW+1)'(DEPTH)) && prio_ok
                           : (state_own.pending < (AW+1)'(PRIORITY_CLASS ? NORMAL_CAP : DEPTH)) && fits[pick];
-    admit   = !blocked && adm_pending_own[pick] && !adm_bad_own[pick] && room_ok;
+    admit   = !blocked && asking[pick] && !pick_bad && room_ok;
     ack_n         = 2'b00;
     grant_n       = 2'b00;
     round_robin_n = v.round_robin;
     if ((!blocked || state_own.pending >= (AW+1)'(pick_prio || !PRIORITY_CLASS ? DEPTH : NORMAL_CAP))
-        && adm_pending_own[pick]) begin
+        && asking[pick]) begin
       ack_n[pick]         = 1'b1;
       grant_n[pick]       = admit;
       round_robin_n       = !pick;
     end
+    other_prio = PRIORITY_CLASS && (adm_pending_own[!pick] ? adm_prio_own[!pick] : in_prio[!pick]);
+    other_bad  = adm_pending_own[!pick] ? adm_bad_own[!pick] : in_bad[!pick];
+    if (!blocked && asking[!pick] && (other_bad || (!other_prio && (!fits[!pick]
+        || state_own.pending >= (AW+1)'(PRIORITY_CLASS ? NORMAL_CAP : DEPTH))))) begin
+      ack_n[!pick] = 1'b1;
+    end
 
     // A link may have two requests outstanding, because one at a time cannot keep up with one-segment
-    // searches at line rate. The second waits behind the pending one and moves up when that is answered.
+    // searches at line rate. The second waits behind the pending one and moves up when that is answered. An
+    // input answered at once is not held.
     adm_pending_n = v.adm_pending;
     adm_bad_n     = v.adm_bad;
     adm_need_n    = v.adm_need;
@@ -1129,27 +1163,22 @@ module packer_copy
     adm_prio_n    = pv.adm_prio;
     adm_qprio_n   = adm_qprio_v;
     for (int l = 0; l < 2; l++) begin
-      // A priority search asks as a write with lanes
-      in_prio[l]  = PRIORITY_CLASS && adm_write_q[l] && adm_lanes_q[l] != 3'd0;
-      in_valid[l] = adm_req_q[l] || !adm_parity_ok[l];
-      in_bad[l]   = !adm_parity_ok[l] || (!adm_write_q[l] && (adm_lanes_q[l] == 3'd0 || adm_lanes_q[l] > 3'd6)) ||
-                    (in_prio[l] && adm_lanes_q[l] == 3'd7);
-      in_need[l]  = in_prio[l] ? PRIO_CHARGE : adm_write_q[l] ? WRITE_CHARGE : {1'b0, adm_lanes_q[l]};
+      in_held[l] = in_valid[l] && !(ack_n[l] && !adm_pending_own[l]);
       if (ack_n[l]) begin
-        adm_pending_n[l] = adm_queued_v[l] || in_valid[l];
+        adm_pending_n[l] = adm_queued_v[l] || in_held[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];
         adm_need_n[l]    = adm_queued_v[l] ? adm_qneed_v[l] : in_need[l];
         adm_prio_n[l]    = adm_queued_v[l] ? adm_qprio_v[l] : in_prio[l];
-        adm_queued_n[l]  = adm_queued_v[l] && in_valid[l];
+        adm_queued_n[l]  = adm_queued_v[l] && in_held[l];
         adm_qbad_n[l]    = in_bad[l];
         adm_qneed_n[l]   = in_need[l];
         adm_qprio_n[l]   = in_prio[l];
-      end else if (in_valid[l] && !adm_pending_v[l]) begin
+      end else if (in_held[l] && !adm_pending_v[l]) begin
         adm_pending_n[l] = 1'b1;
         adm_bad_n[l]     = in_bad[l];
         adm_need_n[l]    = in_need[l];
         adm_prio_n[l]    = in_prio[l];
-      end else if (in_valid[l] && !adm_queued_v[l]) begin
+      end else if (in_held[l] && !adm_queued_v[l]) begin
         adm_queued_n[l]  = 1'b1;
         adm_qbad_n[l]    = in_bad[l];
         adm_qneed_n[l]   = in_need[l];
@@ -1391,9 +1420,11 @@ module packer_copy
       desc         <= '0;
       threshold[0] <= '0;
       threshold[1] <= '0;
+      headroom     <= '0;
     end else begin
       for (int l = 0; l < 2; l++)
         threshold[l] <= limit_lanes - $signed(10'(uncredited_lanes) + 10'(need_next[l]));
+      headroom <= limit_lanes - $signed(10'(uncredited_lanes));
       if (state_own.phase == 2'd0) begin
         win_valid <= wn_valid;
         win_more  <= read_count > (AW+1)'(4);

@@ -974,12 +974,44 @@ module tb_req_core #(
     ->prio_done;
   end
 
+  // ASK LOOP RATE
+  // One-segment searches wait back to back in the packet FIFO and are refused with the wait budget spent, as at a
+  // small ADMIT_LIMIT under overload. Two of them arrive every 6 core cycles at line rate, and the loop of asks
+  // and answers must keep up: two refusals take at most the packer's answer delay and 3 cycles, 5 when the packer
+  // answers from its input register and 6 when it answers from its pending state.
+  int busy_at [$];
+  bit busy_probe = 1'b0;
+
+  always @(posedge core_clk)
+    if (!core_rst && busy_probe && dut.out.imm_we && dut.out.imm.status == ST_BUSY) busy_at.push_back(core_cycle);
+
+  task automatic ask_rate_case();
+    int span;
+    for (int delay = 2; delay <= 3; delay++) begin
+      ack_delay  = delay;
+      refuse_all = 1'b1;
+      busy_at.delete();
+      busy_probe = 1'b1;
+      for (int i = 0; i < 34; i++) send_search(3600 + 40 * delay + i, 0, 1, 1'b1);
+      check_outcomes($sformatf("refusals at line rate, answer delay %0d", delay));
+      busy_probe = 1'b0;
+      refuse_all = 1'b0;
+      // The first request waits out the budget, so the rate is taken over the last 30
+      span = (busy_at.size() == 34) ? busy_at[33] - busy_at[3] : -1;
+      $display("INFO: answer delay %0d: 30 refusals in %0d cycles", delay, span);
+      check(span > 0 && span <= 15 * (delay + 3),
+            $sformatf("answer delay %0d: 30 refusals in %0d cycles, at most %0d", delay, span, 15 * (delay + 3)));
+    end
+    ack_delay = 1;
+  endtask
+
   event wait_go;
   event wait_done;
 
   initial forever begin
     @(wait_go);
     admission_wait_case();
+    ask_rate_case();
     ->wait_done;
   end
 

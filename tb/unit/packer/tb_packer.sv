@@ -185,6 +185,9 @@ module tb_packer #(
 
   // ALLOCATOR SIDE
   // Admission pulse, wait for the acknowledgement, then the pack request two cycles later as the allocator does.
+  // Cycles from the last request's ask to its answer
+  int admit_wait = 0;
+
   task automatic admit(input int id, output bit granted);
     int l;
     pack_req_t request;
@@ -199,7 +202,11 @@ module tb_packer #(
     adm_lanes[l] = 3'd0;
     adm_write[l] = 1'b0;
     adm_par[l]   = 1'b0;
-    while (!adm_ack[l]) @(negedge clk);
+    admit_wait   = 1;
+    while (!adm_ack[l]) begin
+      @(negedge clk);
+      admit_wait++;
+    end
     granted = adm_grant[l];
     r_granted[id] = granted;
     if (granted) begin
@@ -643,11 +650,12 @@ module tb_packer #(
   // ADMISSION CHARGE
   // No command leaves the pins, so the charge only grows. Requests are spaced so every count has settled, and each
   // answer must follow ceil(pending search lanes / 3) + 2 x pending writes + uncredited commands <= limit, with
-  // at most DEPTH requests held.
+  // at most DEPTH requests held. A request alone is answered from the input register, 2 cycles after it asked.
   task automatic charge_test(input int limit, input int seed);
     int id;
     bit granted;
     bit expect_grant;
+    int slow;
     int lanes_pending;
     int writes_pending;
     int held;
@@ -659,6 +667,7 @@ module tb_packer #(
     block_credits(packer_pkg::CREDITS);
     first = req_count;
     rnd = seed;
+    slow = 0;
     for (int k = 0; k < 70; k++) begin
       rnd = (rnd * 1103515245 + 12345) & 32'h7fffffff;
       shape = (rnd >> 8) % 10;
@@ -684,11 +693,14 @@ module tb_packer #(
                        limit - 2 * PRIORITY_CLASS;
       expect_grant = expect_grant && held < packer_pkg::DEPTH - 2 * PRIORITY_CLASS;
       admit(id, granted);
+      if (admit_wait != 2) slow++;
       check(granted == expect_grant,
             $sformatf("charge limit %0d: request %0d (%0d quarter slots, write %0d) with %0d quarter slots, %0d writes, %0d uncredited, %0d held: grant %0d expected %0d",
                       limit, id, units_of(id), r_write[id], lanes_pending, writes_pending, pushed - sent, held,
                       granted, expect_grant));
     end
+    check(slow == 0, $sformatf("charge limit %0d: %0d of 70 lone requests answered later than 2 cycles after asking",
+                               limit, slow));
     send_budget = -1;
     idle(400);
     check(stat_charge == 8'd0 && stat_entries == '0, $sformatf("charge %0d and entries %0d return to zero",
@@ -701,13 +713,16 @@ module tb_packer #(
   // up to two admission requests outstanding, as the allocators do. A refusal is final, as it is once a link has
   // spent its wait budget. The allocators' own loop leaves no spare cycle at line rate, so at every admission
   // and hold limit the packer must answer each request within ASK_BOUND cycles of asking: its input register,
-  // its pending state, an answer to the other link and its answer register. Each request must also be
-  // answered within RATE_BOUND cycles of its arrival.
+  // its pending state, an answer to the other link and its answer register. A request of a link with nothing
+  // latched is answered from the input register, so the mean must stay within ASK_MEAN. Each request must also
+  // be answered within RATE_BOUND cycles of its arrival.
   localparam int ASK_BOUND  = 4;
+  localparam real ASK_MEAN  = 2.5;
   localparam int RATE_BOUND = 12;
   localparam int RATE_MAX   = 1024;   // requests of one link in one case
   int     rate_worst [2];
   int     ask_worst [2];
+  int     ask_sum [2];
   int     rate_answered [2];
   int     rate_refused [2];
   int     rate_offered [2];
@@ -729,6 +744,7 @@ module tb_packer #(
     pack_req_t request;
     rate_worst[l] = 0;
     ask_worst[l] = 0;
+    ask_sum[l] = 0;
     rate_answered[l] = 0;
     rate_refused[l] = 0;
     rate_offered[l] = 0;
@@ -749,6 +765,7 @@ module tb_packer #(
         rate_answered[l]++;
         if (int'(cycle - rate_arrived[l][k]) > rate_worst[l]) rate_worst[l] = int'(cycle - rate_arrived[l][k]);
         if (int'(cycle - rate_asked[l][k]) > ask_worst[l]) ask_worst[l] = int'(cycle - rate_asked[l][k]);
+        ask_sum[l] += int'(cycle - rate_asked[l][k]);
         r_granted[rate_id[l][k]] = adm_grant[l];
         rate_granted[l][k] = adm_grant[l];
         rate_push_at[l][k] = cycle + 2;
@@ -816,12 +833,17 @@ module tb_packer #(
     wait (rate_go == 2'b00);
     idle(300);
     for (int l = 0; l < 2; l++)
+      check(real'(ask_sum[l]) <= ASK_MEAN * rate_answered[l],
+            $sformatf("answer rate, limit %0d hold %0d: link %0d mean of %0.2f cycles from asking (bound %0.1f)",
+                      limit, hold, l, real'(ask_sum[l]) / rate_answered[l], ASK_MEAN));
+    for (int l = 0; l < 2; l++)
       check(ask_worst[l] <= ASK_BOUND && rate_worst[l] <= RATE_BOUND && rate_answered[l] == rate_offered[l],
             $sformatf("answer rate, limit %0d hold %0d: link %0d answered %0d of %0d (%0d refused), worst %0d cycles from asking (bound %0d) and %0d from arrival (bound %0d)",
                       limit, hold, l, rate_answered[l], rate_offered[l], rate_refused[l], ask_worst[l], ASK_BOUND,
                       rate_worst[l], RATE_BOUND));
-    $display("answer rate, limit %0d hold %0d: worst %0d and %0d cycles from asking, %0d and %0d from arrival, refused %0d and %0d of %0d",
-             limit, hold, ask_worst[0], ask_worst[1], rate_worst[0], rate_worst[1], rate_refused[0], rate_refused[1],
+    $display("answer rate, limit %0d hold %0d: worst %0d and %0d cycles from asking (mean %0.2f and %0.2f), %0d and %0d from arrival, refused %0d and %0d of %0d",
+             limit, hold, ask_worst[0], ask_worst[1], real'(ask_sum[0]) / rate_answered[0],
+             real'(ask_sum[1]) / rate_answered[1], rate_worst[0], rate_worst[1], rate_refused[0], rate_refused[1],
              rate_offered[0]);
     check(stat_charge == 8'd0 && stat_entries == '0, $sformatf("answer rate, limit %0d: charge %0d and entries %0d return to zero",
                                                                 limit, stat_charge, stat_entries));
