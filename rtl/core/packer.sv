@@ -253,6 +253,11 @@ module packer
         else if (prio_stage_we[1] && prio_stage_index[1] == 1'(e)) prio_code[e] <= stage_code[1];
       end
     end
+
+    initial begin
+      prio_code[0] = '0;
+      prio_code[1] = '0;
+    end
   end else begin : g_no_prio_store
     assign prio_stage_we    = 2'b00;
     assign prio_stage_index = 2'b00;
@@ -519,7 +524,9 @@ module packer
           stat_lanes <= stat_lanes + 32'(out.cmd_ctrl.lane_valid[0]) + 32'(out.cmd_ctrl.lane_valid[1])
                                    + 32'(out.cmd_ctrl.lane_valid[2]) + 32'(out.cmd_ctrl.lane_valid[3]);
       end
-      if ((out.adm_ack & ~out.adm_grant) != 2'b00 && stat_busy != 16'hFFFF) stat_busy <= stat_busy + 16'd1;
+      // Both links can be refused in one cycle
+      if ((out.adm_ack & ~out.adm_grant) == 2'b11 && stat_busy < 16'hFFFE) stat_busy <= stat_busy + 16'd2;
+      else if ((out.adm_ack & ~out.adm_grant) != 2'b00 && stat_busy != 16'hFFFF) stat_busy <= stat_busy + 16'd1;
       if ((out.pack_error || out.adm_error) && stat_errors != 16'hFFFF) stat_errors <= stat_errors + 16'd1;
       stat_entries <= out.entries;
       stat_charge  <= out.charge;
@@ -528,6 +535,7 @@ module packer
 
   // Zero as after configuration
   initial begin
+    db_code_q    = '0;
     stage_code   = '0;
     window_code  = '0;
   end
