@@ -1058,7 +1058,10 @@ module alloc_copy
     state_q = '0;
     prio_q  = '0;
     out_q   = '0;
-    for (int k = 0; k < 3; k++) interval_in[k] = '0;
+    for (int k = 0; k < 3; k++) begin
+      interval_in[k]   = '0;
+      offer_slot_in[k] = '0;
+    end
   end
 
   // MISMATCH COUNT

@@ -286,6 +286,8 @@ module packer
     end
 
     assign bank_rdata[b] = mem[bank_raddr[b]];
+
+    initial for (int i = 0; i < DEPTH/4; i++) mem[i] = '0;
   end
 
   always_ff @(posedge clk) begin
@@ -538,6 +540,11 @@ module packer
     db_code_q    = '0;
     stage_code   = '0;
     window_code  = '0;
+    for (int k = 0; k < 3; k++) pack_cq[k] = '0;
+    for (int i = 0; i < DEPTH/2; i++) begin
+      head_even[i] = '0;
+      head_odd[i]  = '0;
+    end
   end
 
 endmodule

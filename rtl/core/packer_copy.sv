@@ -1558,6 +1558,14 @@ module packer_copy
     sel_pairs       = '0;
     sel_write       = 1'b0;
     sel_write_entry = '0;
+    threshold[0]    = '0;
+    threshold[1]    = '0;
+    for (int k = 0; k < 3; k++) begin
+      pack_cq[k]        = '0;
+      adm_cq[k]         = '0;
+      flush_ready_cq[k] = '0;
+    end
+    for (int i = 0; i < DEPTH; i++) store[i] = '0;
   end
 
 endmodule

@@ -353,6 +353,8 @@ module tcam_tracker
     beat_store       = '0;
     lane_store       = '0;
     time_store       = '0;
+    ovf_rdata        = '0;
+    for (int i = 0; i < 2**OVF_AW; i++) ovf_ram[i] = '0;
   end
 
 endmodule

@@ -937,6 +937,8 @@ module tcam_tracker_copy
   // Zero as after configuration
   initial begin
     before_q      = '0;
+    loc           = '0;
+    state_q       = '0;
     before_slot_q = '0;
     beat_from_ovf = '0;
     beat_slot     = '0;
