@@ -495,14 +495,16 @@ The device treats the responses as follows:
 - The TIMEOUT write of lane *k* of a command without beats leaves the tag tracker ``TCAM_TIMEOUT`` + 9 + *k*
   cycles after beat 0 at the pins (49 to 52 cycles at ``TCAM_TIMEOUT`` = 40). When the lanes of many commands time
   out together, each write leaves within 8 cycles of that time.
-- Beats wait for the tracker in a queue of eight. The tracker takes a beat answered in time in one cycle and
-  discards an extra beat (duplicate, late or stray) in three. Lanes marked missing take no room in the queue and
-  leave one per cycle. A beat that finds the queue full is discarded and counted, and its lane times out. At the
-  full rate of four lanes per command, no beat answered in time is lost while extra beats stay below one per 9
-  tcam cycles (11.1 M/s) on average. This figure is derived, and the TCAM unit test runs one extra beat per 12
-  cycles without a loss. When beats resume after an outage longer than the timeout window, up to about
-  (``TCAM_TIMEOUT`` - ``TCAM_LATENCY``) x 2/3 lanes are still waiting. They leave at about one per cycle, and
-  beats beyond the eight queue entries are discarded.
+- Beats wait for the tracker in a queue of eight, backed by an overflow queue of 512 beats in block RAM. A beat
+  goes to the overflow queue while the queue of eight is full or the overflow queue holds beats, so beats stay in
+  issue order. The tracker takes a beat answered in time in one cycle and discards an extra beat (duplicate, late
+  or stray) in three. Lanes marked missing take no room in the queues and leave one per cycle. A beat that finds
+  both queues full is discarded and counted, and its lane times out. Every waiting beat belongs to an outstanding
+  lane and fewer than 120 tags are outstanding, so no beat answered in time is lost to a full queue.
+- When beats resume after an outage longer than the timeout window, up to about (``TCAM_TIMEOUT`` -
+  ``TCAM_LATENCY``) x 2/3 lanes are still waiting. While the head beat is ahead of the head lane, each lane in
+  front of it is marked missing as it enters the tracker, so these lanes leave one per cycle and the beats behind
+  them wait in the overflow queue.
 
 Example (checked against the reference model's encoder): a search with tag 0x14, lane 0 key
 ``0x0123456789ABCDEF0123`` in database 5 and lane 1 key ``0xFEDCBA9876543210FEDC`` in database 9 gives the beats
@@ -582,9 +584,7 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - 13, note 1
      - Bits 5:0. Admission limit in command slots. With ``PRIORITY_CLASS`` = 1 normal requests are admitted up
        to ``ADMIT_LIMIT`` - 2 slots, so values of 2 or less refuse every normal request, and priority searches
-       are admitted by their own rules. Values above 13 break the 1 us packer bound of the specification, and
-       values of 1 to 3 do not hold its 3 us bound under one-segment searches at line rate on both links (a
-       known issue).
+       are admitted by their own rules. Values above 13 break the 1 us packer bound of the specification.
    * - 0x0004
      - ``TCAM_LATENCY``
      - RW

@@ -2033,6 +2033,7 @@ pipeline and the packet FIFO.
 
 - Nothing behind a waiting head asks, so its repeated requests are the only ones of its link and the answers keep
   their order.
+- A refused head that may not wait gets BUSY, and the entry behind it asks in the same cycle.
 - A head refused while the entry behind it had already asked waits for that answer before it asks again. If that
   entry was admitted, the head gets BUSY at once, because the requests of a link enter the packer in the order of
   their admission.
@@ -2046,7 +2047,11 @@ changed in all copies could only lengthen or shorten the waits of one busy perio
 The thresholds are registered a cycle ahead and count the command that the current cycle's apply issues. In the
 apply cycle a request is checked against its threshold plus the round's freed charge less four quarter slots per
 issued command, and an admission in that cycle adds its charge less the freed charge. The packer answers one
-request every cycle, except, with the priority class, in a cycle in which it offers a priority flush report.
+request every cycle, except, with the priority class, in a cycle in which it offers a priority flush report. A
+request of a link with nothing latched in the packer is answered from the packer's input register, a cycle
+earlier than a latched one, against the limit less the uncredited commands, the round's slack and the charge. In
+the same cycle the packer also refuses the other link's request when it is bad, over its threshold or finds the
+buffer full, because that refusal would follow whatever the first answer and changes no count.
 
 The packer may have at most six commands between itself and the pins. Its credit returns when beat 0 leaves the
 pins, through a 3-bit Gray count that each packer copy synchronizes. With the loop from issue to beat 0 and back,
@@ -2162,11 +2167,11 @@ entries. A request in the packet FIFO holds no key store slot yet, so the proces
 
 The 413 ns assume, like the rest of the latency table, that a link's packet FIFO drains when no head waits. Under
 one-segment searches at line rate on both links, about twice what the packer can take, that does not hold. There the
-worst in-device time of ``one_lane_both_long`` at ``ADMIT_LIMIT`` = 13 is 1,999, 2,322 and 1,871 ns on seeds 1 to 3,
-the worse link of each seed (``TEST=one_lane_both_long SEED=n make -f mk/tb.mk tb-run`` on commit 6bbcd74,
-``runs/packer_busy/answer_rate.md``). ``ADMIT_LIMIT`` values of 1 to 3 do not hold the 3 us bound under that load
-(up to 3.8 us), because two refused requests of a link take 7 core cycles of the allocator's ask loop, and two
-requests arrive every 6 core cycles at line rate.
+worst in-device time of ``one_lane_both_long`` (40 us of traffic) is 1,386, 1,532, 1,322 and 1,265 ns at
+``ADMIT_LIMIT`` = 1, 2, 3 and 13 on seed 1, and 1,370, 1,386 and 1,278 ns at 1, 2 and 13 on seed 2, the worse link
+of each run. 120 us at ``ADMIT_LIMIT`` = 2 reach 1,882 ns (``TEST=one_lane_both_long SEED=n make -f mk/tb.mk
+tb-run`` with ``+admit_limit``, commit ad55acd). Two refusals of a link take 5 core cycles, and two requests arrive
+every 6 core cycles at line rate.
 
 Priority searches
 ~~~~~~~~~~~~~~~~~
@@ -2313,8 +2318,10 @@ its request (see uncorrectable errors).
   and table write lanes both age from their command's beat 0. A lane that arrives from the tag map after its command
   expired is marked at once. The rule at the pins is in the interface note (TCAM port).
 - A beat at the head of the queue that is classified ahead of the head lane marks every window lane in front of
-  it at once.
-- Marked lanes retire one per cycle with TIMEOUT.
+  it at once, and while it stays ahead, every lane that enters the window in front of it is marked on arrival.
+- Marked lanes retire one per cycle with TIMEOUT. The beats behind them wait in a queue of eight, backed by an
+  overflow queue of 512 beats in block RAM whose key words carry SECDED and whose pointers are voted with the
+  tracker state.
 
 Each accepted beat or timeout writes the response buffer row ``{link, context}`` of bank ``segment``: generation,
 lane status, hit and index. When the marked lane is written, the tracker sends a completion to the splitter. The
