@@ -38,8 +38,10 @@ every pin, I/O standard and clock constraint of the packed design checked agains
 clock plan), the clock-crossing check of the synthesized netlist and the unit boundary check; the packer
 testbenches; the allocator's (`core-test-ci`); the links', then the register port's; the planted-fault check; and
 the LPF against its generator, Verilator lint of the whole RTL, the common library testbench and the self-tests of
-the pack, crossing, voted-path, hold, release rule, known-miss rule, output register and unit boundary checks; and
-the self-test of the domain refinement on a small triplicated case. A failed check fails the rest of its chain, and
+the pack, crossing, voted-path, hold, release rule, known-miss rule, output register and unit boundary checks,
+then the self-test of the start value check and the check itself (`make init-check`: every flip-flop of the design
+as synthesis elaborates it has a reset or a start value, and every RAM a start value); and the self-test of the
+domain refinement on a small triplicated case. A failed check fails the rest of its chain, and
 a check that passes against a list of known failures names them under its verdict. A listed miss of the top-level
 suites names the failure lines it excuses (`tests/cases/tb_known_misses.list`), so any other failure of the same
 test fails the run. The run closes with its wall time and a line
@@ -106,8 +108,9 @@ was not repeated.
 
 | item | state | source |
 |---|---|---|
-| Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest` and `tb-runner-selftest`; `timeout_hold_release`, `lost_beats_long` and `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 stay listed misses naming their failures | `runs/defects/` |
-| Synthesis of the mended RTL | 61,648 LUT4, 3,845 CCU2C, 37,081 FF, 114 DP16KD, 431 DPR16X4; 11 triplicated units with three distinct copies; crossing check 173 crossings, all synchronized; boundary check passes against its list | `make synth`, `make cdc-check`, `make boundary-check` on bc1423d |
+| Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
+| Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
+| Synthesis of the mended RTL | 62,349 LUT4, 4,031 CCU2C, 37,650 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 431 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,575 to 2,596 (2,290 to 2,297 on d9335fe), packer 2,557 to 2,559 (2,484 to 2,485), allocators 2,183 to 2,195 (2,199 to 2,212) | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<d9335fe netlist>` on 7146935 |
 | Place and route of the mended netlist | `make pnr-seeds` started on bc1423d, seeds 1 to 4: legalised and refined on the blocks (wire length -11.8 to -13.3%, 76,074 to 76,140 of 83,640 LUT and flip-flop pairs in use), placer's estimate before legalising core_clk 44.42 to 58.88 MHz of 75 and receive A 84.23 to 108.90 of 125; router1 still had 123,119 to 140,836 arcs left after about 2,420 s when this work stopped, so there are no routed figures | `runs/defects/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
@@ -205,36 +208,18 @@ was not repeated.
   runs of seeds 1 and 2 of 8c676d4 (the same as on f951c1b) with the admission wait, and 0.074% in the packer model. Most remaining BUSY go to
   heads that give way because the request behind them was admitted first. Letting a search overtake a waiting one
   cut the model's share to 0.055% but cost about 3,600 LUT4s, so it was taken back.
-- Under one-segment searches at line rate on both links, `ADMIT_LIMIT` 1 to 3 still break the 3 us bound: over
-  40 us, results reach 3,359 ns at `ADMIT_LIMIT` 1 and 3,554 ns at 2 (seed 1, listed misses of the short suite).
-  The packer now answers admission in every cycle, which brought the default limits to 1,871 to 2,322 ns (seeds 1
-  to 3, against 2,745 to 2,842 ns) and the 20 us runs of `one_lane_small_limit` within the bound, but the
-  allocator's ask loop takes 7 core cycles for two refused requests against 6 at line rate, so the packet FIFOs
-  still grow when most requests are refused. Answering from the packer's input register when a link has nothing
-  pending, and letting the entry behind a head that will get BUSY ask at once, would give 5 cycles; neither was
-  built (`runs/defects/`, `runs/packer_busy/answer_rate.md`). The latency budget holds with 10 ns to spare
-  (specification, latency budgets), with the first step measured before these mends.
-- After an outage of TCAM responses longer than the timeout window, the lanes still waiting when beats resume pass
-  the tag tracker at about one per cycle, so beats beyond the 8-entry beat queue are discarded and their lanes
-  answered TIMEOUT: 4 of about 1,560 lanes in `timeout_hold_release` and 269 lanes in `lost_beats_long` (seed 1,
-  listed misses naming those failures). Missing lanes otherwise time out at the command rate, and every result of
-  `lost_beats_long` leaves within 3 us plus `TCAM_TIMEOUT`.
-- The tag tracker's timeout scan made its copies larger (2,017 LUT4, 140 CCU2C and 812 flip-flops per copy, against
-  1,770, 84 and 737), and out of context without domains it reaches 130.50 / 132.89 / 131.15 MHz against 133
-  (139.57 / 138.68 / 137.10 before; `make -f mk/tcam.mk tcam-tracker-timing-unzoned` on c386452). The link
-  receiver out of context reaches 156.42 MHz against 167 on seed 1 with the packet FIFO mends (147.49 before).
+- The tag tracker's timeout scan and beat overflow queue made its copies larger (2,223 to 2,244 LUT4, 176 CCU2C
+  and 913 flip-flops per copy, against 1,770, 84 and 737 before the scan), and out of context without domains it
+  reaches 137.55 / 121.30 / 132.36 MHz against 133 (`make -f mk/tcam.mk tcam-tracker-timing-unzoned` on b926854).
+  Seed 2's worst path runs from the window head into the shared lane store read multiplexer, 6.95 ns of its
+  8.24 ns in route; seed 3 misses by 0.6% on the pop path. The link receiver out of context reaches 150.13 /
+  153.56 / 145.58 MHz against 167 on d9335fe and 161.21 / 140.96 / 140.57 with the merged FIFO room flag of
+  2640514; with a register-only FIFO stand-in the link logic reaches 167.42 to 179.44 MHz, so what remains is the
+  packet FIFO's write state loop (`runs/link_ooc/`).
 - A search cut by a link loss was answered BAD_REQUEST when its header was taken in the flush cycle; the unit test
   of the request core shows it and its mend (`tb_req_core`), but the top-level `cut_by_loss` runs did not reproduce
   it at any of the enable write times tried (34.8 to 87.6 ns after the search's end). `epoch_many_losses` (eight
   relocks, about 1.4 ms simulated, 568 s) runs with the full-length tests, not in CI.
-- Start values are not complete. A yosys inventory of the elaborated design of bc1423d (proc, opt_dff, run by hand,
-  not a target and not in CI) still finds flip-flops without a reset or a start value, among them the local reset
-  registers of the packer and tag tracker copies and of the tracker wrapper, the packet receiver's CRC and word
-  step registers (`word_term_in`, `is_first_in`, `is_next_in`, `crc_match`), the packer's `db_code_q`, and
-  registers behind the request core's descriptor and key store address and the tag map write data, 30 names in all
-  against 273 before the start-value changes. `power_up_scrub` passes from
-  random start values, but the specification's rule that every such register has a zero start value in the RTL is
-  not yet met. A configured device starts them at zero.
 - FLUSH results after a link loss have a thin margin: the worst left 2,880 ns after its request's end against 3 us
   (`flush_timing`, seed 1 of 9258f4c). A flush queue in each allocator brought it to about 1.7 us but cost about
   3,000 LUT4s, so it was not taken.

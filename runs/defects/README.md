@@ -26,14 +26,29 @@ before figures are from the RTL of f0f0fd2, the after figures from the merged RT
   lane sees at most six epoch steps after its read.
 - **Tag tracker timeouts.** Missing lanes left at about one per five tcam cycles. A timeout scan now marks a whole
   expired command, a beat ahead of the head marks the lanes in front of it, and marked lanes retire one per cycle.
+  After an outage longer than the timeout window, up to (TCAM_TIMEOUT - TCAM_LATENCY) x 2/3 missing lanes are
+  still waiting when beats resume, and with one response buffer write port they clear at one per cycle while the
+  beats behind them pile up, about 200 at TCAM_TIMEOUT 256. No retire rate fits that into the 8-entry beat
+  queue, so a 512-entry overflow queue in block RAM (2 DP16KD, SECDED key words, voted pointers) now sits behind
+  it in issue order, and while the head beat is ahead of the head lane every lane arriving in front of it is
+  marked on arrival. Fewer than 120 tags are outstanding, so 510 entries hold every beat answered in time.
 - **Release gap, result fields, write ages.** Frame starts are held 7 - KS_LATENCY cycles after CONTROL.tcam_reset
   falls; failed lanes carry no hit or index, a TIMEOUT write acknowledgement no index; write lanes age from
   their beat 0 like search lanes.
-- **Admission answers.** The packer now answers in every cycle of a decision round.
+- **Admission answers.** The packer now answers in every cycle of a decision round. At `ADMIT_LIMIT` 1 and 2 most
+  one-segment searches are refused, and a link's two refusals took 7 core cycles against 6 between two arrivals.
+  A link with nothing latched is now answered from the packer's input register a cycle earlier, the other link's
+  request is refused in the same cycle when it would be refused whatever the first answer, and the entry behind a
+  head that gets BUSY asks at once. Two refusals now take 5 cycles. The same-cycle refusal was needed: without it
+  limit 2 passed at 40 us (2,794 ns) but reached 3,952 ns at 120 us. The allocator's part was not timed apart
+  from the rest at the top level.
 - **Receiver status without a clock.** Lock, loss and the receiver state code are cleared asynchronously by the
   receiver reset; the packet logic keeps a lock flag of its own without that clear.
-- **Start values.** Registers without a reset, the registers that enable a RAM write, and the crossing FIFOs' RAM
-  contents start at zero, as a configured device does.
+- **Start values.** Every flip-flop without a reset and every RAM now has a zero start value in the RTL, as a
+  configured device has. `make init-check` elaborates the design as synthesis does and fails on any `$dff`,
+  `$dffe`, `$ff` or `$dlatch` without an init value and any memory without a defined INIT (planted case in
+  `tests/cases/init/`, `make init-selftest`). On d9335fe it listed 38 registers and 44 RAMs; on 7146935 it passes
+  (5,067 flip-flop cells, 2,964 with a reset, 2,103 with a start value, 93 RAMs).
 - **Release rule.** `make pnr` writes a verdict file per seed and the seed table counts a seed only when every check
   passed on that routed design (`release-rule-selftest`).
 - **Known misses.** A listed miss excuses only the failure lines it names (`tb-runner-selftest`).
@@ -51,12 +66,13 @@ before figures are from the RTL of f0f0fd2, the after figures from the merged RT
 | eight losses | `epoch_many_losses` (full-length list) | 18 requests complete OK | not rerun on the merged RTL |
 | eight losses | `tb_tcam_unit` eight losses in the hold | 3 failures | 775 passed, 0 failed |
 | tracker timeouts | `lost_beats_at_rate` | LANE_TIMEOUTS 128 for 8 lost lanes, RSP_DISCARDS 120 | passes |
-| tracker timeouts | `timeout_hold_release` | LANE_TIMEOUTS 1,988 for 99 lost lanes, 1,889 discards | 105 for 101, 4 discards (listed miss) |
-| tracker timeouts | `lost_beats_long` | 1,349 timeouts for 513 lost lanes, results up to 22.5 us | results within 3 us plus TCAM_TIMEOUT; 269 lanes time out after the outage (listed miss) |
+| tracker timeouts | `timeout_hold_release` | LANE_TIMEOUTS 1,988 for 99 lost lanes, 1,889 discards | 101 for 101, 0 discards, results at most 2,170 ns against 10,200 (b926854, seeds 1 and 2 pass) |
+| tracker timeouts | `lost_beats_long` | 1,349 timeouts for 513 lost lanes, results up to 22.5 us | 800 for 800, 0 discards, results at most 4,041 ns against 5,560 (b926854, seeds 1 and 2 pass) |
 | release gap | `tcam_release_gap` | 5 cycles on 6 of 6 releases | passes |
 | fields and write ages | `response_fields` | 5000013, 2001234, write TIMEOUT at latency 32 | passes |
 | admission | `one_lane_small_limit` (20 us per limit) | 3,222 / 4,395 / 4,121 ns at `ADMIT_LIMIT` 1 / 2 / 3 | 2,310 / 2,350 / 2,393 ns, passes |
-| admission | `one_lane_both_long` 40 us, `ADMIT_LIMIT` 1 and 2 | 5,306 and 7,887 ns | 3,359 and 3,554 ns (listed misses) |
+| admission | `one_lane_both_long` 40 us, `ADMIT_LIMIT` 1 and 2 | 5,306 and 7,887 ns | 1,386 and 1,532 ns, passes (ad55acd; 1,370 and 1,386 on seed 2) |
+| admission | `tb_packer` lone request answered within 2 cycles, answer rate at most 2.5 cycles | 70 of 70 late, mean 3.00 cycles (d9335fe) | 2.00 cycles, passes |
 | status without clock | `status_without_clock` | LINK_STATUS 0000231d (locked, state 3) | passes |
 | start values | `power_up_scrub` with random start values | RAM_ERRORS in 16 RAMs, ALARM 1 | passes |
 
