@@ -1,12 +1,13 @@
 Kaimai search co-processor: utilisation
 =======================================
 
-The design synthesizes to 63,967 LUT4s, 3,540 CCU2Cs, 37,828 flip-flops, 114 DP16KD block RAMs and 489
-TRELLIS_DPR16X4 distributed RAMs, with no multiplier. After placement, nextpnr fills 76,531 of the 83,640
-TRELLIS_COMB sites (91.5%, seed 1) and 114 of the 208 block RAMs (55%). The requirements estimated 45,600 LUTs and 122
-block RAMs. We use 56% more LUTs and 8 fewer block RAMs than that estimate.
+The design synthesizes to 62,349 LUT4s, 4,031 CCU2Cs, 37,650 flip-flops, 116 DP16KD block RAMs and 431
+TRELLIS_DPR16X4 distributed RAMs, with no multiplier (``make synth`` on commit 7146935). That is 70,411 LUT sites
+and 116 of the 208 block RAMs (56%). The requirements estimated 45,600 LUTs and 122 block RAMs, so we use 54% more
+LUT sites and 6 fewer block RAMs than that estimate. The mends of the last section below added 2,845 LUT4s and
+2 block RAMs to the restructured netlist of 6d6975d.
 
-The table comes from ``make synth`` on the RTL of commit 8c676d4 and ``make unit-usage`` (``flow/unit_usage.py``),
+The per-unit table below is older. It comes from ``make synth`` on the RTL of commit 8c676d4 and ``make unit-usage`` (``flow/unit_usage.py``),
 and the packed fill from the unzoned place and route of that RTL (``runs/full_final/``). The breakdown of the
 units above their estimate was taken on the RTL of 7de3ef5 (56,473 LUT4s). Since then the voted registers of every
 FIFO pointer, stage count and crossing synchronizer, the sweep with its slot state tables and the admission wait
@@ -226,6 +227,30 @@ The design falls from 63,967 to 59,504 LUT4 and from 37,828 to 35,795 flip-flops
 DP16KD and 431 DPR16X4 (489). The copies of the three big units shrink by 581 (allocator), 946 (packer) and 361
 (tracker) LUT sites each, and their wrappers grow by 134 to 1,498 LUT sites to hold the data words and decoders,
 so the three big units take 4,417 LUT sites less than before, of which 3,282 leave the copies.
+
+Defect mends
+------------
+
+The mends of the receive path, admission, tag tracker and start values (``runs/defects/``) took the netlist from
+59,783 LUT4s (6d6975d with ``PRIORITY_CLASS=0``) to 61,648 (bc1423d) and then to 62,349 (7146935). The last step
+gave the tag tracker a 512-entry beat overflow queue in two DP16KD and shorter decision paths, the packer a direct
+answer from its input register, and every register and RAM without a reset a start value. The table compares the
+copies of the big units on d9335fe (same RTL as bc1423d) and 7146935 (``make unit-usage
+UNIT_USAGE_BEFORE=<netlist of d9335fe>``).
+
+.. table:: Copy 0 of each big unit, d9335fe / 7146935
+
+   ==========================================  =============  =============  ============  ===========
+   Unit                                        LUT4           CCU2C          LUT sites     Flip-flops
+   ==========================================  =============  =============  ============  ===========
+   g_link[0].u_req_core.u_alloc (ctx_alloc)    2,108 / 2,079  52 / 52        2,212 / 2,183  700 / 700
+   g_link[1].u_req_core.u_alloc (ctx_alloc)    2,095 / 2,091  52 / 52        2,199 / 2,195  700 / 700
+   u_packer (packer)                           2,215 / 2,237  135 / 161      2,485 / 2,559  1,069 / 1,076
+   u_tcam_unit.u_tracker (tcam_tracker)        2,010 / 2,244  140 / 176      2,290 / 2,596  812 / 913
+   ==========================================  =============  =============  ============  ===========
+
+The tracker's shared logic grows from 1,110 to 1,244 LUT sites and from 1,035 to 1,282 flip-flops with the overflow
+queue's pointers, key words and read stage.
 
 Priority class
 --------------
