@@ -4,8 +4,8 @@ Kaimai search co-processor: utilisation
 The design synthesizes to 62,349 LUT4s, 4,031 CCU2Cs, 37,650 flip-flops, 116 DP16KD block RAMs and 431
 TRELLIS_DPR16X4 distributed RAMs, with no multiplier (``make synth`` on commit 7146935). That is 70,411 LUT sites
 and 116 of the 208 block RAMs (56%). The requirements estimated 45,600 LUTs and 122 block RAMs, so we use 54% more
-LUT sites and 6 fewer block RAMs than that estimate. The mends of the last section below added 2,845 LUT4s and
-2 block RAMs to the restructured netlist of 6d6975d.
+LUT sites and 6 fewer block RAMs than that estimate. The defect mends below added 2,566 LUT4s and 2 block RAMs
+to the 59,783 LUT4s of f0f0fd2.
 
 The per-unit table below is older. It comes from ``make synth`` on the RTL of commit 8c676d4 and ``make unit-usage`` (``flow/unit_usage.py``),
 and the packed fill from the unzoned place and route of that RTL (``runs/full_final/``). The breakdown of the
@@ -232,7 +232,7 @@ Defect mends
 ------------
 
 The mends of the receive path, admission, tag tracker and start values (``runs/defects/``) took the netlist from
-59,783 LUT4s (6d6975d with ``PRIORITY_CLASS=0``) to 61,648 (bc1423d) and then to 62,349 (7146935). The last step
+59,783 LUT4s (f0f0fd2) to 61,648 (bc1423d) and then to 62,349 (7146935). The last step
 gave the tag tracker a 512-entry beat overflow queue in two DP16KD and shorter decision paths, the packer a direct
 answer from its input register, and every register and RAM without a reset a start value. The table compares the
 copies of the big units on d9335fe (same RTL as bc1423d) and 7146935 (``make unit-usage
