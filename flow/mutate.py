@@ -39,7 +39,8 @@ SYNTH_SCRIPT = "flow/synth.tcl"
 # The pack check compares the packed design with the plan, so an LPF fault is caught by what it breaks before
 # the generator diff is tried.
 FLOW_CHECKS = {LPF: "pack lpf-check", SYNTH_SCRIPT: "synth pack", "Makefile": "pack"}
-CHECK_TIMEOUT = 1200
+# Whole-design synthesis for the pack takes about 11 minutes alone and over 20 with the other CI chains beside it
+CHECK_TIMEOUT = 2700
 
 
 # TABLE
