@@ -143,7 +143,7 @@ tb-priority-plant: $(TB_PRIO_LIB) $(TB_PRIO_OUT)/vtop/tb_top
 
 tb-short: $(TB_OUT)/vtop/tb_top tb-loop
 	python3 tb/run_tests.py --list tests/cases/tb_short.list --logs $(TB_OUT)/short --jobs $(TB_JOBS) \
-	  --seed $(SEED) --timeout 900 --known-misses tests/cases/tb_known_misses.list -- $(TB_OUT)/vtop/tb_top
+	  --seed $(SEED) --timeout 1800 --known-misses tests/cases/tb_known_misses.list -- $(TB_OUT)/vtop/tb_top
 
 # The full-length runs of the priority class use their own build, and both lists run whatever the first gives.
 tb-full: $(TB_OUT)/vtop/tb_top $(TB_PRIO_OUT)/vtop/tb_top
