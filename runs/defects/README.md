@@ -95,6 +95,22 @@ in the table before their misses were listed).
   reset or a start value (reset pipelines of the packer and tracker copies, the receiver's CRC step registers, the
   packer's `db_code_q` and registers behind port aliases), against 273 before the start-value commits.
 
+## Out of context after the last mends
+
+The packer's direct answer costs it its timing target. `make -f mk/packer.mk packer-ooc-blocks` with the block
+table of the final netlist (`make domain-fill` on 7146935), seeds 1 to 3 side by side:
+
+| packer RTL | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| d9335fe | 105.69 MHz | 107.30 MHz | 106.67 MHz |
+| 7146935 (direct answer) | 79.61 MHz | 77.98 MHz | 83.79 MHz |
+
+The worst path of every seed runs from the round's slack register through the two carry chains that form the room
+left under the limit (headroom plus slack less the charge), its compare with the input request's need, and the
+admission decision into the next state. The three operands are registers, so the room can be registered a cycle
+ahead from their next values, as the thresholds already are; that was not built. The tag tracker and link
+receiver figures are in the README's known issues.
+
 ## Layout of the mended netlist
 
 `make pnr-seeds` on bc1423d (61,648 LUT4, `PNR_METHOD=spread`), four seeds side by side with `make full` sharing
