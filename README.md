@@ -216,6 +216,17 @@ was not repeated.
   153.56 / 145.58 MHz against 167 on d9335fe and 161.21 / 140.96 / 140.57 with the merged FIFO room flag of
   2640514; with a register-only FIFO stand-in the link logic reaches 167.42 to 179.44 MHz, so what remains is the
   packet FIFO's write state loop (`runs/link_ooc/`).
+- The packer's direct answer to a link with nothing latched, which keeps admission at line rate at `ADMIT_LIMIT` 1
+  and 2, takes the packer out of context on the blocks from 105.69 / 107.30 / 106.67 MHz (d9335fe) to 79.61 /
+  77.98 / 83.79 MHz against 100 (7146935, `make -f mk/packer.mk packer-ooc-blocks`). The path runs from the round's
+  slack register through the two carry chains of the room under the limit and its compare into the admission
+  decision. Registering the room a cycle ahead was not built, because the layout of this netlist was already
+  running (`runs/defects/`).
+- With the priority class built in (`PRIORITY_CLASS` = 1, not in the image), `prio_one_segment_overload` and
+  `prio_reset_device` fail one check each since the packer's direct answer: the testbench sees a link's admission
+  wait budget fall for 4 and 1 cycles with no normal head waiting in its count (seed 1 of 7146935). The failures
+  are the same with the allocator's earlier ask rule; whether the count or the budget is wrong was not traced.
+  Both are listed misses of `make tb-priority` naming that line.
 - A search cut by a link loss was answered BAD_REQUEST when its header was taken in the flush cycle; the unit test
   of the request core shows it and its mend (`tb_req_core`), but the top-level `cut_by_loss` runs did not reproduce
   it at any of the enable write times tried (34.8 to 87.6 ns after the search's end). `epoch_many_losses` (eight
