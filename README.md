@@ -60,7 +60,7 @@ Targets run outside CI:
 | `make synth SED_BLOCK=1` | the variant of the netlist with the ECP5 soft error detection block, which nextpnr 0.11.1 packs and places but cannot write into a bitstream |
 | `make cdc-routed RUN=dir`, `make voted-paths RUN=dir` | routed delay of every clock crossing against its bound, worst voted path of every triplicated unit |
 | `make unit-usage` | cells of the synthesized netlist by unit against the requirements' estimate, then the voted bits, LUT sites and flip-flops of every copy and shared logic of each triplicated unit (`flow/unit_usage.py`); `UNIT_USAGE_BEFORE=netlist` prints an earlier netlist's copies beside them |
-| `make model` | Murphi models of the request lifecycle and the context table pipeline (installs rumur; `MODEL_THREADS=n`) |
+| `make model` | Murphi models of the request lifecycle and the context table pipeline (needs rumur from Debian, `apt-get install rumur`, and fails without it; `MODEL_THREADS=n`) |
 | `make tb-full` | full-length Verilator runs at the reference load (500 us), the upset campaign and the top-level sweep tests |
 | `make upsets-planted` | top-level testbench built from a copy of the RTL with the vote or correction of one register per protected class taken out; fails unless every run of `tests/cases/upsets_planted.list` fails |
 | `make tb-icarus`, `make tb-netlist`, `make tb-coverage` | four-state run, netlist smoke test, line coverage |
