@@ -220,8 +220,9 @@ was not repeated.
   and 2, takes the packer out of context on the blocks from 105.69 / 107.30 / 106.67 MHz (d9335fe) to 79.61 /
   77.98 / 83.79 MHz against 100 (7146935, `make -f mk/packer.mk packer-ooc-blocks`). The path runs from the round's
   slack register through the two carry chains of the room under the limit and its compare into the admission
-  decision. Registering the room a cycle ahead was not built, because the layout of this netlist was already
-  running (`runs/defects/`).
+  decision. Forming the sums side by side gave 83.86 to 85.42 MHz on a branch, not merged; the mend that remains
+  is a compare for every possible need formed from registers (`runs/defects/`). The layout of this netlist was
+  already running, so neither went into the RTL.
 - With the priority class built in (`PRIORITY_CLASS` = 1, not in the image), `prio_one_segment_overload` and
   `prio_reset_device` fail one check each since the packer's direct answer: the testbench sees a link's admission
   wait budget fall for 4 and 1 cycles with no normal head waiting in its count (seed 1 of 7146935). The failures

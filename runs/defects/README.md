@@ -107,8 +107,11 @@ table of the final netlist (`make domain-fill` on 7146935), seeds 1 to 3 side by
 
 The worst path of every seed runs from the round's slack register through the two carry chains that form the room
 left under the limit (headroom plus slack less the charge), its compare with the input request's need, and the
-admission decision into the next state. The three operands are registers, so the room can be registered a cycle
-ahead from their next values, as the thresholds already are; that was not built. The tag tracker and link
+admission decision into the next state. Forming the two sums side by side, headroom plus slack against the charge plus
+the need (tried on a branch of 2263414, not merged), gives 85.42 / 84.88 / 83.86 MHz; its worst path then starts at
+the copy input registers and runs through their vote and the need decode into the charge sum. A mend would form
+the compare for every possible need from registers and select it after the vote; that was not built, because the
+layout of 7146935 was already running. The tag tracker and link
 receiver figures are in the README's known issues.
 
 ## Layout of the mended netlist
