@@ -112,6 +112,7 @@ was not repeated.
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
 | Synthesis of the mended RTL | 62,349 LUT4, 4,031 CCU2C, 37,650 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 431 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,575 to 2,596 (2,290 to 2,297 on d9335fe), packer 2,557 to 2,559 (2,484 to 2,485), allocators 2,183 to 2,195 (2,199 to 2,212) | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<d9335fe netlist>` on 7146935 |
 | Place and route of the mended netlist | `make pnr-seeds` started on bc1423d, seeds 1 to 4: legalised and refined on the blocks (wire length -11.8 to -13.3%, 76,074 to 76,140 of 83,640 LUT and flip-flop pairs in use), placer's estimate before legalising core_clk 44.42 to 58.88 MHz of 75 and receive A 84.23 to 108.90 of 125; router1 still had 123,119 to 140,836 arcs left after about 2,420 s when this work stopped, so there are no routed figures | `runs/defects/` |
+| Place and route without domains, mended netlist | seed 1: core_clk **72.73** MHz of 75, tcam_clk **81.78** of 100 (worst paths in the packer's thresholds and the command builder's loss marks), receive A / B 157.65 / 157.83, transmit A / B 132.82 / 125.71 of 125, hold 0, every voted path within its period, 165 of 165 routed crossings met, 90.8% of `TRELLIS_COMB` | `make pnr PNR_METHOD=unzoned SEED=1` on 7146935, `runs/defects/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |

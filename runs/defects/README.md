@@ -114,6 +114,31 @@ the compare for every possible need from registers and select it after the vote;
 layout of 7146935 was already running. The tag tracker and link
 receiver figures are in the README's known issues.
 
+## Reference without domains
+
+`make pnr PNR_METHOD=unzoned SEED=1` on the netlist of 7146935 (static placer, router1 585 s, 30 minutes in all,
+beside the four block seeds) routes with hold met, every voted path within its period and 165 of 165 routed
+crossings within bound, but misses core_clk and tcam_clk. Its domain check fails, as it must without domains.
+75,927 of 83,640 `TRELLIS_COMB` sites are used (90.8%). Placement picture: `placement_unzoned_seed1.png`.
+
+| clock | target MHz | 7146935 seed 1 | 6d6975d seeds 1 / 2 |
+|---|---|---|---|
+| core_clk | 75 | 72.73 | 83.07 / 80.91 |
+| tcam_clk | 100 | 81.78 | 93.47 / 103.64 |
+| receive A / B | 125 | 157.65 / 157.83 | 149.90 / 148.99, 134.08 / 151.06 |
+| transmit A / B | 125 | 132.82 / 125.71 | 130.99 / 135.46, 140.13 / 128.42 |
+
+```
+latest endpoints of posedge $glbnet$core_clk:
+     13.75 ns  u_packer.u_copy1.threshold[0]_TRELLIS_FF_Q_17.DI
+latest endpoints of posedge $glbnet$tcam_core_clk:
+     11.95 ns  u_tcam_unit.u_builder.u_marks.g_cell[1].u_cell.q_TRELLIS_FF_Q_20.M
+     11.90 ns  u_tcam_unit.u_splitter.g_cq[1].u_cq.mem.0.7$DPRAM_COMB3.WRE
+```
+
+core_clk ends in the packer's thresholds, behind the direct answer above. tcam_clk ends in the command builder's
+loss marks and a splitter completion queue write enable; those paths were not examined further.
+
 ## Layout of the mended netlist
 
 `make pnr-seeds` on bc1423d (61,648 LUT4, `PNR_METHOD=spread`), four seeds side by side with `make full` sharing
