@@ -177,6 +177,9 @@ was not repeated.
   registers), and the tag tracker back into its own copies through the command builder (6 bits, the issue room
   into the builder's issue event). CI checks the netlist against this list. The response timeout reaches the
   tracker copies from the register port's vote through one `cdc_static` register.
+- Without domains the mended netlist of 7146935 misses core_clk (72.73 MHz against 75, in the packer's thresholds
+  behind its direct answer) and tcam_clk (81.78 against 100, in the command builder's loss marks and a splitter
+  completion queue) on seed 1, the only seed run (`runs/defects/`).
 - Without domains the RTL of e82b3af meets every clock, but thinly in places: link B's transmit and receive clocks on
   seed 1 (125.71 and 128.11 MHz of 125) and core_clk on seed 2 (78.76 of 75). A registered packer answer in each
   allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed
