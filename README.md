@@ -118,16 +118,16 @@ was not repeated.
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
 | Short top-level suite against the C++ reference model | 84 passed, 1 failed (`scrub_period` over the 900 s limit of that run on the loaded machine; the limit is now 1,800 s, d33a83c), 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 86 runs; `flush_timing` worst 2,880 ns on e82b3af | CI dry run of 7146935 |
 | CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of 7146935 beside four place-and-route runs, 3,434 s: 25 passed, 3 failed. The models, synthesis, pack, crossing, boundary and start value checks, lint, every self-test and the link, register port, packer (490,226 + 518,793 + 507,125 checks), allocator (6,057 / 6,032 / 6,057 / 6,088 / 6,088) and TCAM (86,372) suites pass; the short suite failed on `scrub_period`'s time limit; the planted-fault chain caught its 4 faults but its base pack run passed the 1,200 s check limit (now 2,700 s, fd9a079); the priority suite failed `prio_one_segment_overload` and `prio_reset_device` (now listed misses, known issues). The limits and lists were changed after that run; the dry run of the final commit is in the closing record of this README | dry run of 7146935 |
-| Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 781 ns from admission (1,095 ns from the pins), in-device time at most 1,503 / 1,531 ns, BUSY 2 + 4 of 12,308; seed 2: 12.23 / 11.83 M/s, 801 ns, 1,606 / 1,578 ns, BUSY 8 + 9 of 12,162; the same as on e82b3af. Every other full-length test passes (8 of 9); only the no-BUSY check fails | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on 6d6975d (testbench of 72773a9) |
+| Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on the RTL of 7146935 (testbench of d33a83c) |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
 | Upset campaigns of the earlier classes | `upsets_full` and `voted_upsets_full` (voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on seeds 1 and 2 | as above; nine planted faults, one per class, caught on f951c1b (`runs/upsets/`) |
 | Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (stranded context released 626.1 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7, seed 1 of 8c676d4); planted faults `no_age_mark` and `no_sweep` caught on f951c1b | `tb-full` on 6d6975d (testbench of 72773a9), `runs/sweep_top/` |
 | Unit suites | allocator 5,952 / 5,927 / 5,952 passed (Verilator, late, Icarus) and 13 planted faults caught; packer 474,980 passed and its planted faults caught; TCAM unit 83,746 passed; link 4,290 + 2,136 + 2,367 + 9 passed; register port 580 passed | each unit's branch before the merge (960f873, 28f341f, c4e817b, 8f089ef, dcf0fd1); in CI on the merged main |
-| Murphi models | 17 passed, 0 failed | `make model` on 960f873 (allocator branch); from a clean clone of 8c676d4 (`runs/model/`) |
+| Murphi models | 21 passed, 0 failed | `make model` on d33a83c (RTL of 7146935); 17 on 8c676d4 before the priority models (`runs/model/`) |
 | Soft error detection | `SEDGA` with its error flag in `ALARM` bit 3 and `CONFIG_CHECK`, a behavioural model and the `config_check` test (planted fault `no_sed_alarm` caught); the image is built without it (`SED_BLOCK=0`) because nextpnr 0.11.1 stops its bitstream writer at the cell | `make synth SED_BLOCK=1`, `make pack`, short suite on e24ee0a (`runs/config_check/`) |
 | Alarm compare after a short reset | the four-state run with two short device resets (15 and 28 ns) under standing mismatch counts, `reset_alarm` and `reset_runt` pass; before the fix the four-state run failed 7 checks | `make -f mk/tb.mk tb-icarus` and the short suite on e24ee0a |
-| Four-state Icarus run | 1 passed, 0 failed (32 checks); it did not build between the priority tests' arrival and c53c4e2 | `make -f mk/tb.mk tb-icarus` on c53c4e2 (mended RTL) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 0c40e6c (netlist of bc1423d); the line coverage and full-length runs of `make full` were stopped unfinished |
+| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on d33a83c (RTL of 7146935) |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on d33a83c (netlist of 7146935) |
 | Line coverage of the RTL by the short suite | 92.7% (2,648 of 2,858 lines with coverage points fully covered, 107 partly), target 90%; the coverage build passes the short suite, where it failed 52 tests before the command builder's workaround for a Verilator fault (92.4% on ec86187) | `make -f mk/tb.mk tb-coverage` on 6d6975d (testbench of 72773a9), `runs/coverage/` |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
