@@ -7,17 +7,18 @@ sends each result back to the processor that asked. The packer, both context all
 link state machines, the credit counters and the configuration registers are triplicated with voters, and every
 RAM carries SECDED and a scrubber.
 
-Release 1.1 is in progress. Twelve defects found in the laid-out design are mended in the RTL and the flow of
-de062be (packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts, TCAM release
-gap, result fields, admission answers, receiver status, start values, the release rule and the known-miss rule),
-each with a test that failed before its mend (`runs/defects/`). Two stay partly open: `ADMIT_LIMIT` 1 to 3 still
-break the 3 us bound over 40 us, and beats that arrive as responses resume after a long outage can still be
-discarded. The new layout of the mended netlist (bc1423d) was started on the blocks sized to the units and had not
-finished routing when this work stopped, so the place and route figures below remain those of the 6d6975d netlist,
-which misses core_clk (at best 61.12 MHz against 75), tcam_clk (82.86 against 100) and the receive clocks; the
-requirement that the copies sit in separate regions with every clock met is still open. The priority class of
-release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image. The status and the known
-issues below give each figure with its run and commit.
+Release 1.1 is in progress. Fourteen defects found in the laid-out design are mended in the RTL and the flow of
+7146935 (packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts and its beat
+overflow queue, TCAM release gap, result fields, admission answers at every legal `ADMIT_LIMIT`, receiver status,
+start values with their own check, the release rule and the known-miss rule), each with a test that failed before
+its mend (`runs/defects/`). Without domains the mended netlist misses core_clk (72.73 MHz against 75) and tcam_clk
+(81.78 against 100) on seed 1. On the blocks sized to the units the mended netlist was placed, legalised and refined on
+four seeds, but had not finished routing when this work stopped (111,665 to 122,651 arcs left after about 3,400 s),
+so the domain layout's routed figures remain those of the 6d6975d netlist, which misses core_clk (at best 61.12
+MHz against 75), tcam_clk and the receive clocks. The requirement that the copies sit in separate
+regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter
+`PRIORITY_CLASS` and is off in the image. The status and the known issues below give each figure with its run and
+commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review of the plan with the test that covers each finding in `doc/design_review.rst`. The hand-off notes are the
