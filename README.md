@@ -118,7 +118,7 @@ was not repeated.
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
 | Short top-level suite against the C++ reference model | 84 passed, 1 failed (`scrub_period` over the 900 s limit of that run on the loaded machine; the limit is now 1,800 s, d33a83c), 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 86 runs; `flush_timing` worst 2,880 ns on e82b3af | CI dry run of 7146935 |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of 7146935 beside four place-and-route runs, 3,434 s: 25 passed, 3 failed. The models, synthesis, pack, crossing, boundary and start value checks, lint, every self-test and the link, register port, packer (490,226 + 518,793 + 507,125 checks), allocator (6,057 / 6,032 / 6,057 / 6,088 / 6,088) and TCAM (86,372) suites pass; the short suite failed on `scrub_period`'s time limit; the planted-fault chain caught its 4 faults but its base pack run passed the 1,200 s check limit (now 2,700 s, fd9a079); the priority suite failed `prio_one_segment_overload` and `prio_reset_device` (now listed misses, known issues). The limits and lists were changed after that run; the dry run of the final commit is in the closing record of this README | dry run of 7146935 |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of 990038f (later commits change documents only) beside the four place-and-route runs and the full-length runs: 28 passed, 0 failed, 3,386 s; the longest chains are the allocator suite (3,386 s), the TCAM suite (3,196 s) and the packer suite (2,740 s). The dry run of 7146935 before it failed three checks on time limits and on the two priority-class failures, which led to the changed limits and the listed misses | dry runs of 990038f and 7146935 |
 | Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on the RTL of 7146935 (testbench of d33a83c) |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
 | Upset campaigns of the earlier classes | `upsets_full` and `voted_upsets_full` (voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on seeds 1 and 2 | as above; nine planted faults, one per class, caught on f951c1b (`runs/upsets/`) |
