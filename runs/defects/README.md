@@ -76,24 +76,22 @@ before figures are from the RTL of f0f0fd2, the after figures from the merged RT
 | status without clock | `status_without_clock` | LINK_STATUS 0000231d (locked, state 3) | passes |
 | start values | `power_up_scrub` with random start values | RAM_ERRORS in 16 RAMs, ALARM 1 | passes |
 
-The suite figures are of `make ci` on 610f546 (80 passed, 3 failed, 1 known miss while four place-and-route runs
-shared the machine: `scrub_period` timed out at 900 s, and `timeout_hold_release` and `lost_beats_long` failed as
-in the table before their misses were listed).
+The suite figures of the first mends are of `make ci` on 610f546. On the final tree the CI dry run of 990038f
+passes every check (28 passed, 0 failed, 3,386 s beside four place-and-route runs), and its short suite gives 85
+passed with one known miss (`burst_at_limit`).
 
 ## What is still open
 
-- At `ADMIT_LIMIT` 1 to 3 the 40 us run still exceeds 3 us: the allocator's ask loop takes 7 core cycles for two
-  refused requests against 6 at line rate, so the packet FIFOs still grow. Two further mends were found and not
-  built: answering a request straight from the packer's input register when its link has nothing pending, and
-  letting the entry behind a head that will get BUSY ask at once.
-- After an outage longer than the timeout window, the lanes still waiting when beats resume pass the tracker at
-  about one per cycle and beats beyond the 8-entry queue are discarded.
-- The tag tracker out of context without domains reaches 130.50 / 132.89 / 131.15 MHz against 133 (139.57 /
-  138.68 / 137.10 before), from the larger copies (2,017 LUT4, 140 CCU2C, 812 FF per copy against 1,770, 84, 737).
-- The receiver out of context reaches 156.42 MHz against 167 (147.49 before the FIFO mend).
-- Start values: a yosys inventory of bc1423d (proc, opt_dff, by hand) still finds 30 register names without a
-  reset or a start value (reset pipelines of the packer and tracker copies, the receiver's CRC step registers, the
-  packer's `db_code_q` and registers behind port aliases), against 273 before the start-value commits.
+- The layout of the mended netlist on the blocks did not finish routing (below), so the routed checks and the
+  release rule have not been run on it.
+- Without domains the mended netlist misses core_clk and tcam_clk (reference run below).
+- The packer's direct answer costs it its out-of-context target (below).
+- The tag tracker out of context without domains reaches 137.55 / 121.30 / 132.36 MHz against 133 (b926854), with
+  copies of 2,223 to 2,244 LUT4, 176 CCU2C and 913 FF.
+- The receiver out of context reaches 140.57 to 161.21 MHz against 167, limited by the packet FIFO's write state
+  loop (`runs/link_ooc/`).
+- With the priority class built in, two tests fail a wait budget count since the packer's direct answer (listed
+  misses of the priority suite, not traced).
 
 ## Out of context after the last mends
 
@@ -141,25 +139,36 @@ loss marks and a splitter completion queue write enable; those paths were not ex
 
 ## Layout of the mended netlist
 
-`make pnr-seeds` on bc1423d (61,648 LUT4, `PNR_METHOD=spread`), four seeds side by side with `make full` sharing
-the machine. Every seed legalised and refined on the blocks; none had finished routing when this work stopped, so
-the domain check, voted paths, routed crossings, timing summary and verdict files were not produced and the
-release rule was not evaluated on them.
+`make pnr-seeds` on 7146935 (62,349 LUT4, `PNR_METHOD=spread`, block table of `make domain-fill` on that netlist,
+corners allocator A 2,1, allocator B 1,1, packer 1,3, tag tracker 2,3, worst copy fill 54.5%), four seeds side by
+side, with the CI dry runs, the full-length runs and an unzoned reference sharing the machine. Every seed was
+placed, legalised and refined on the blocks. None had finished routing when this work stopped, so the domain
+check, voted paths, routed crossings, timing summary and verdict files of the domain layout were not produced and
+the release rule was not evaluated on this netlist.
 
-| seed | placer estimate core_clk / rx A (MHz) | refinement wire length | arcs left at about 2,420 s of routing |
-|---|---|---|---|
-| 1 | 58.88 / 85.81 | 726,417 to 640,966 (-11.8%) | 138,169 |
-| 2 | 44.42 / 92.54 | 720,386 to 631,595 (-12.3%) | 140,836 |
-| 3 | 57.29 / 84.23 | 736,323 to 638,272 (-13.3%) | 123,119 |
-| 4 | 58.00 / 108.90 | 727,394 to 634,555 (-12.8%) | 131,793 |
+| seed | placer estimate core_clk / tcam_clk / rx A (MHz) | LUT and flip-flop pairs in use of 83,640 | refinement wire length | arcs left at the stop |
+|---|---|---|---|---|
+| 1 | 58.24 / 50.27 / 75.64 | 76,895 | 732,539 to 637,399 (-13.0%) | 68,958 at 6,851 s |
+| 2 | 55.86 / 49.56 / 87.96 | 76,973 | 727,453 to 636,230 (-12.5%) | 68,806 at 6,728 s |
+| 3 | 52.38 / 48.37 / 90.17 | 77,030 | 721,264 to 635,714 (-11.9%) | 52,428 at 6,865 s |
+| 4 | 53.78 / 50.09 / 95.04 | 76,962 | 711,881 to 625,644 (-12.1%) | 72,028 at 6,908 s |
 
-```
-domain legalise: 5612 cells moved, 76151 tiles in all (13.57 tiles a cell), 70 s
-domain refine: bins of 3 tiles above capacity 724.4: 280 to 88, excess 41401 to 1877
-Info:     358000 |    95434     262230 |  254   744 |    138169|       5.19    2422.04|
-```
+Router1, arcs left of 294,862:
 
-The routed seeds of the 6d6975d netlist took 5,067 to 7,049 s, so these runs need about two hours more.
+| routing time | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| 1,200 s | 181,911 | 188,592 | 189,085 | 181,487 |
+| 2,400 s | 138,461 | 137,458 | 139,792 | 141,358 |
+| 3,600 s | 108,531 | 112,848 | 107,798 | 118,406 |
+| 4,800 s | 91,834 | 95,331 | 85,981 | 98,302 |
+| 6,000 s | 76,300 | 80,879 | 65,498 | 84,387 |
+
+The runs before it went the same way. The netlist of bc1423d (61,648 LUT4, the same RTL as d9335fe) had 123,119
+to 140,836 arcs left after about 2,420 s when the previous work stopped, and a new run of d9335fe at the start of
+this work had 103,415 to 123,714 arcs left after about 4,500 s, when it was stopped for the final netlist. The routed
+seeds of the 6d6975d netlist (59,504 LUT4) routed in 5,067 to 7,049 s, its seed 4 with 53,571 arcs left at 2,400 s,
+so the mended netlists route at about half that pace on the same blocks. The cause was not isolated; the netlist is 4.8%
+larger and fills 76,895 to 77,030 of 83,640 LUT and flip-flop pairs.
 
 ## Testbench fixes found on the way
 
