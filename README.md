@@ -13,7 +13,7 @@ overflow queue, TCAM release gap, result fields, admission answers at every lega
 start values with their own check, the release rule and the known-miss rule), each with a test that failed before
 its mend (`runs/defects/`). Without domains the mended netlist misses core_clk (72.73 MHz against 75) and tcam_clk
 (81.78 against 100) on seed 1. On the blocks sized to the units the mended netlist was placed, legalised and refined on
-four seeds, but had not finished routing when this work stopped (111,665 to 122,651 arcs left after about 3,400 s),
+four seeds, but had not finished routing when this work stopped (50,839 to 71,644 arcs left after about 6,900 s),
 so the domain layout's routed figures remain those of the 6d6975d netlist, which misses core_clk (at best 61.12
 MHz against 75), tcam_clk and the receive clocks. The requirement that the copies sit in separate
 regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter
@@ -112,12 +112,12 @@ was not repeated.
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
 | Synthesis of the mended RTL | 62,349 LUT4, 4,031 CCU2C, 37,650 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 431 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,575 to 2,596 (2,290 to 2,297 on d9335fe), packer 2,557 to 2,559 (2,484 to 2,485), allocators 2,183 to 2,195 (2,199 to 2,212) | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<d9335fe netlist>` on 7146935 |
-| Place and route of the mended netlist | `make pnr-seeds` started on bc1423d, seeds 1 to 4: legalised and refined on the blocks (wire length -11.8 to -13.3%, 76,074 to 76,140 of 83,640 LUT and flip-flop pairs in use), placer's estimate before legalising core_clk 44.42 to 58.88 MHz of 75 and receive A 84.23 to 108.90 of 125; router1 still had 123,119 to 140,836 arcs left after about 2,420 s when this work stopped, so there are no routed figures | `runs/defects/` |
+| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 7146935, seeds 1 to 4: placed, legalised and refined on the blocks (wire length -11.9 to -13.0%, 76,895 to 77,030 of 83,640 LUT and flip-flop pairs in use), placer's estimate before legalising core_clk 52.38 to 58.24 MHz of 75 and tcam_clk 48.37 to 50.27 of 100; router1 had 50,839 to 71,644 arcs left after about 6,900 s when this work stopped, so there are no routed figures | `runs/defects/` |
 | Place and route without domains, mended netlist | seed 1: core_clk **72.73** MHz of 75, tcam_clk **81.78** of 100 (worst paths in the packer's thresholds and the command builder's loss marks), receive A / B 157.65 / 157.83, transmit A / B 132.82 / 125.71 of 125, hold 0, every voted path within its period, 165 of 165 routed crossings met, 90.8% of `TRELLIS_COMB` | `make pnr PNR_METHOD=unzoned SEED=1` on 7146935, `runs/defects/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
-| Short top-level suite against the C++ reference model | 84 passed, 1 failed (`scrub_period` over the 900 s limit of that run on the loaded machine; the limit is now 1,800 s, d33a83c), 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 86 runs; `flush_timing` worst 2,880 ns on e82b3af | CI dry run of 7146935 |
+| Short top-level suite against the C++ reference model | 85 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 86 runs; priority suite 9 passed, 2 known misses; `flush_timing` worst 2,880 ns on e82b3af | CI dry run of 990038f |
 | CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of 990038f (later commits change documents only) beside the four place-and-route runs and the full-length runs: 28 passed, 0 failed, 3,386 s; the longest chains are the allocator suite (3,386 s), the TCAM suite (3,196 s) and the packer suite (2,740 s). The dry run of 7146935 before it failed three checks on time limits and on the two priority-class failures, which led to the changed limits and the listed misses | dry runs of 990038f and 7146935 |
 | Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on the RTL of 7146935 (testbench of d33a83c) |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
@@ -151,10 +151,10 @@ was not repeated.
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. The mended netlist of bc1423d was placed on the blocks on four seeds, but none had routed
-  when this work stopped (123,119 to 140,836 arcs left after about 2,420 s), so the defect mends have not been
-  through place and route, the routed crossing bounds and the release rule, and their sign-off is still to run
-  (`make release` from a clean checkout). On the blocks sized to the units the restructured netlist routes with the routing-demand
+  clock met is open. The mended netlist of 7146935 was placed, legalised and refined on the blocks on four seeds,
+  but none had routed when this work stopped (50,839 to 71,644 arcs left after about 6,900 s), about half the pace of the 6d6975d
+  netlist, so the defect mends have not been through the routed domain checks, the routed crossing bounds and the
+  release rule on the blocks (`runs/defects/`); `make pnr-seeds` and `make bit` are the steps still to run. On the blocks sized to the units the restructured netlist routes with the routing-demand
   refinement on all four seeds (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
   75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Routed clock
   crossings are all within their bounds on seeds 1 and 4 but only 110 of 165 on seeds 2 and 3; those misses were
