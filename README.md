@@ -7,9 +7,9 @@ sends each result back to the processor that asked. The packer, both context all
 link state machines, the credit counters and the configuration registers are triplicated with voters, and every
 RAM carries SECDED and a scrubber.
 
-Release 1.1 is in progress. Fourteen defects found in the laid-out design are mended in the RTL and the flow of
+Release 1.1 is in progress. Twelve defects found in the laid-out design are mended in the RTL and the flow of
 7146935 (packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts and its beat
-overflow queue, TCAM release gap, result fields, admission answers at every legal `ADMIT_LIMIT`, receiver status,
+overflow queue, TCAM release gap, result fields, admission answers down to `ADMIT_LIMIT` 1, receiver status,
 start values with their own check, the release rule and the known-miss rule), each with a test that failed before
 its mend (`runs/defects/`). Without domains the mended netlist misses core_clk (72.73 MHz against 75) and tcam_clk
 (81.78 against 100) on seed 1. On the blocks sized to the units the mended netlist was placed, legalised and refined on
