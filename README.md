@@ -12,10 +12,10 @@ Release 1.1 is in progress. Twelve defects found in the laid-out design are mend
 overflow queue, TCAM release gap, result fields, admission answers down to `ADMIT_LIMIT` 1, receiver status,
 start values with their own check, the release rule and the known-miss rule), each with a test that failed before
 its mend (`runs/defects/`). Without domains the mended netlist misses core_clk (72.73 MHz against 75) and tcam_clk
-(81.78 against 100) on seed 1. On the blocks sized to the units the mended netlist was placed, legalised and refined on
-four seeds, but had not finished routing when this work stopped (50,839 to 71,644 arcs left after about 6,900 s),
-so the domain layout's routed figures remain those of the 6d6975d netlist, which misses core_clk (at best 61.12
-MHz against 75), tcam_clk and the receive clocks. The requirement that the copies sit in separate
+(81.78 against 100) on seed 1. On the blocks sized to the units, seed 3 of the mended netlist routed (9,581 s of router1) with the
+domain check passing and hold met, but misses every clock but the TCAM capture clock (core_clk 63.48 MHz against
+75, tcam_clk 67.24 against 100), six voted paths and one routed crossing; seeds 1, 2 and 4 were still routing when
+this work stopped, so the release rule is not met. The requirement that the copies sit in separate
 regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter
 `PRIORITY_CLASS` and is off in the image. The status and the known issues below give each figure with its run and
 commit.
@@ -104,7 +104,7 @@ of the plain legaliser routed (about 114,000 of 280,000 arcs left after 5,400 s)
 is seed 1. The priority class (header bit 29) is built in the RTL, the models and the tests behind `PRIORITY_CLASS`,
 which the image keeps at 0; with 0 the packer, allocator and parser are proved equivalent to 6d6975d, though
 synthesis maps the whole design to 59,783 LUT4 instead of 59,504, so the place and route figures below are of the
-6d6975d netlist. Every figure names the run and the commit it comes from; figures of e82b3af stand where the run
+6d6975d netlist, except the two rows of the mended netlist (7146935). Every figure names the run and the commit it comes from; figures of e82b3af stand where the run
 was not repeated.
 
 | item | state | source |
@@ -112,7 +112,7 @@ was not repeated.
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
 | Synthesis of the mended RTL | 62,349 LUT4, 4,031 CCU2C, 37,650 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 431 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,575 to 2,596 (2,290 to 2,297 on d9335fe), packer 2,557 to 2,559 (2,484 to 2,485), allocators 2,183 to 2,195 (2,199 to 2,212) | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<d9335fe netlist>` on 7146935 |
-| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 7146935, seeds 1 to 4: placed, legalised and refined on the blocks (wire length -11.9 to -13.0%, 76,895 to 77,030 of 83,640 LUT and flip-flop pairs in use), placer's estimate before legalising core_clk 52.38 to 58.24 MHz of 75 and tcam_clk 48.37 to 50.27 of 100; router1 had 50,839 to 71,644 arcs left after about 6,900 s when this work stopped, so there are no routed figures | `runs/defects/` |
+| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 7146935: seed 3 routed in 9,581 s; domain check with both self-tests, placement picture, clock paths and output registers pass, hold 0; core_clk 63.48 MHz of 75, tcam_clk 67.24 of 100, receive A / B 74.83 / 104.34 and transmit A / B 77.11 / 118.91 of 125; 164 of 165 routed crossings within bound (link B's transmit handshake 8.364 ns against 8.000); six voted paths over their period; its configuration packs (`ecppack`, not committed). Seeds 1, 2 and 4 had 31,099 to 38,566 arcs left after about 9,800 s when this work stopped, so the release rule is not met | `runs/defects/` |
 | Place and route without domains, mended netlist | seed 1: core_clk **72.73** MHz of 75, tcam_clk **81.78** of 100 (worst paths in the packer's thresholds and the command builder's loss marks), receive A / B 157.65 / 157.83, transmit A / B 132.82 / 125.71 of 125, hold 0, every voted path within its period, 165 of 165 routed crossings met, 90.8% of `TRELLIS_COMB` | `make pnr PNR_METHOD=unzoned SEED=1` on 7146935, `runs/defects/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
@@ -151,10 +151,12 @@ was not repeated.
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. The mended netlist of 7146935 was placed, legalised and refined on the blocks on four seeds,
-  but none had routed when this work stopped (50,839 to 71,644 arcs left after about 6,900 s), about half the pace of the 6d6975d
-  netlist, so the defect mends have not been through the routed domain checks, the routed crossing bounds and the
-  release rule on the blocks (`runs/defects/`); `make pnr-seeds` and `make bit` are the steps still to run. On the blocks sized to the units the restructured netlist routes with the routing-demand
+  clock met is open. On the mended netlist of 7146935 seed 3 routed on the blocks (9,581 s) with the domain check
+  passing and hold met, but reaches core_clk 63.48 MHz against 75, tcam_clk 67.24 against 100 and the receive
+  clocks 74.83 / 104.34 against 125, with six voted paths over their period and link B's transmit handshake
+  crossing 0.364 ns over its bound; seeds 1, 2 and 4 had not routed when this work stopped, so the release rule
+  (the committed seed and one other passing every check of `make pnr`) is not met (`runs/defects/`).
+  On the blocks sized to the units the restructured netlist routes with the routing-demand
   refinement on all four seeds (domain check passing, hold met), but reaches at best core_clk 61.12 MHz against
   75, tcam_clk 82.86 against 100 and the receive clocks 69.08 / 78.58 against 125 (`runs/blocks/`). Routed clock
   crossings are all within their bounds on seeds 1 and 4 but only 110 of 165 on seeds 2 and 3; those misses were

@@ -142,16 +142,56 @@ loss marks and a splitter completion queue write enable; those paths were not ex
 `make pnr-seeds` on 7146935 (62,349 LUT4, `PNR_METHOD=spread`, block table of `make domain-fill` on that netlist,
 corners allocator A 2,1, allocator B 1,1, packer 1,3, tag tracker 2,3, worst copy fill 54.5%), four seeds side by
 side, with the CI dry runs, the full-length runs and an unzoned reference sharing the machine. Every seed was
-placed, legalised and refined on the blocks. None had finished routing when this work stopped, so the domain
-check, voted paths, routed crossings, timing summary and verdict files of the domain layout were not produced and
-the release rule was not evaluated on this netlist.
+placed, legalised and refined on the blocks. Seed 3 routed (router1 9,581 s) and `make pnr` ran every check on it;
+seeds 1, 2 and 4 were still routing when this work stopped, so the release rule (the committed seed and one other
+passing every check) is not met and `make bit` of seed 1 was not run. The configuration of seed 3 packs
+(`ecppack --compress`, the command of `make bit`, 1,706,171 bytes, not committed). Placement picture:
+`placement_spread_seed3.png`.
 
-| seed | placer estimate core_clk / tcam_clk / rx A (MHz) | LUT and flip-flop pairs in use of 83,640 | refinement wire length | arcs left at the stop |
+Seed 3's verdict file:
+
+```
+zone-check pass
+placement-png pass
+voted-paths fail
+cdc-routed fail
+clock-paths-core_clk pass
+clock-paths-tcam_clk pass
+output-skew pass
+timing fail
+nextpnr-exit fail
+```
+
+| clock | target MHz | seed 3 of 7146935 | best seed of 6d6975d |
+|---|---|---|---|
+| core_clk | 75 | 63.48 | 61.12 |
+| tcam_clk | 100 | 67.24 | 82.86 |
+| receive A / B | 125 | 74.83 / 104.34 | 69.08 / 78.58 |
+| transmit A / B | 125 | 77.11 / 118.91 | 137.76 / 124.32 |
+
+Hold is met and the domain check passes with both self-tests (0 cells outside their domain, 38,720 cells of the
+big units' copies in their blocks). 164 of 165 routed crossings are within bound; the miss is link B's transmit
+handshake from core_clk (8.364 ns against 8.000). Six voted paths exceed their period: receive state machine A
+12.320 ns and B 9.584 ns of 8, allocator A 13.427, credit counter B 14.626 and link manager B 14.147 ns of 13.333,
+and the tag tracker 10.528 of 10.
+
+```
+latest endpoints of posedge $glbnet$core_clk:
+     15.75 ns  u_packer.u_copy2.threshold[0]_TRELLIS_FF_Q_17.DI
+latest endpoints of posedge $glbnet$tcam_core_clk:
+     14.30 ns  u_tcam_unit.u_splitter.drop_count_TRELLIS_FF_Q_6.CE
+latest endpoints of posedge $glbnet$g_link[0].u_link_rx.rx_clk:
+     13.36 ns  g_link[0].u_link_rx.u_fabric.u_fsm.u_copy2.state_own_TRELLIS_FF_Q_13.DI
+```
+
+core_clk ends in the packer's thresholds, as without domains. The other worst paths were not examined.
+
+| seed | placer estimate core_clk / tcam_clk / rx A (MHz) | LUT and flip-flop pairs in use of 83,640 | refinement wire length | last router line (arcs left) |
 |---|---|---|---|---|
-| 1 | 58.24 / 50.27 / 75.64 | 76,895 | 732,539 to 637,399 (-13.0%) | 67,822 at 6,907 s |
-| 2 | 55.86 / 49.56 / 87.96 | 76,973 | 727,453 to 636,230 (-12.5%) | 68,394 at 6,774 s |
-| 3 | 52.38 / 48.37 / 90.17 | 77,030 | 721,264 to 635,714 (-11.9%) | 50,839 at 6,896 s |
-| 4 | 53.78 / 50.09 / 95.04 | 76,962 | 711,881 to 625,644 (-12.1%) | 71,644 at 6,934 s |
+| 1 | 58.24 / 50.27 / 75.64 | 76,895 | 732,539 to 637,399 (-13.0%) | 38,566 at 9,792 s |
+| 2 | 55.86 / 49.56 / 87.96 | 76,973 | 727,453 to 636,230 (-12.5%) | 31,099 at 9,674 s |
+| 3 | 52.38 / 48.37 / 90.17 | 77,030 | 721,264 to 635,714 (-11.9%) | 0 at 9,581 s |
+| 4 | 53.78 / 50.09 / 95.04 | 76,962 | 711,881 to 625,644 (-12.1%) | 32,481 at 9,848 s |
 
 Router1, arcs left of 294,862:
 
@@ -162,12 +202,15 @@ Router1, arcs left of 294,862:
 | 3,600 s | 108,531 | 112,848 | 107,798 | 118,406 |
 | 4,800 s | 91,834 | 95,331 | 85,981 | 98,302 |
 | 6,000 s | 76,300 | 80,879 | 65,498 | 84,387 |
+| 7,200 s | 64,743 | 62,896 | 46,965 | 64,153 |
+| 8,400 s | 50,678 | 47,774 | 26,509 | 53,002 |
+| 9,600 s | 40,362 | 31,051 |  | 37,110 |
 
 The runs before it went the same way. The netlist of bc1423d (61,648 LUT4, the same RTL as d9335fe) had 123,119
 to 140,836 arcs left after about 2,420 s when the previous work stopped, and a new run of d9335fe at the start of
 this work had 103,415 to 123,714 arcs left after about 4,500 s, when it was stopped for the final netlist. The routed
 seeds of the 6d6975d netlist (59,504 LUT4) routed in 5,067 to 7,049 s, its seed 4 with 53,571 arcs left at 2,400 s,
-so the mended netlists route at about half that pace on the same blocks. The cause was not isolated; the netlist is 4.8%
+so the mended netlists route more slowly on the same blocks (seed 3 here in 9,581 s). The cause was not isolated; the netlist is 4.8%
 larger and fills 76,895 to 77,030 of 83,640 LUT and flip-flop pairs.
 
 ## Testbench fixes found on the way
