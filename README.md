@@ -112,7 +112,7 @@ was not repeated.
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
 | Synthesis of the mended RTL | 62,349 LUT4, 4,031 CCU2C, 37,650 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 431 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,575 to 2,596 (2,290 to 2,297 on d9335fe), packer 2,557 to 2,559 (2,484 to 2,485), allocators 2,183 to 2,195 (2,199 to 2,212) | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<d9335fe netlist>` on 7146935 |
-| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 7146935: seed 3 routed in 9,581 s; domain check with both self-tests, placement picture, clock paths and output registers pass, hold 0; core_clk 63.48 MHz of 75, tcam_clk 67.24 of 100, receive A / B 74.83 / 104.34 and transmit A / B 77.11 / 118.91 of 125; 164 of 165 routed crossings within bound (link B's transmit handshake 8.364 ns against 8.000); six voted paths over their period; its configuration packs (`ecppack`, not committed). Seeds 1, 2 and 4 had 11,762 to 25,171 arcs left after about 10,700 s when this work stopped, so the release rule is not met | `runs/defects/` |
+| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 7146935: seed 3 routed in 9,581 s; domain check with both self-tests, placement picture, clock paths and output registers pass, hold 0; core_clk 63.48 MHz of 75, tcam_clk 67.24 of 100, receive A / B 74.83 / 104.34 and transmit A / B 77.11 / 118.91 of 125; 164 of 165 routed crossings within bound (link B's transmit handshake 8.364 ns against 8.000); six voted paths over their period; its configuration packs (`ecppack`, not committed). Seeds 1, 2 and 4 had 11,313 to 25,171 arcs left after about 10,700 s when this work stopped, so the release rule is not met | `runs/defects/` |
 | Place and route without domains, mended netlist | seed 1: core_clk **72.73** MHz of 75, tcam_clk **81.78** of 100 (worst paths in the packer's thresholds and the command builder's loss marks), receive A / B 157.65 / 157.83, transmit A / B 132.82 / 125.71 of 125, hold 0, every voted path within its period, 165 of 165 routed crossings met, 90.8% of `TRELLIS_COMB` | `make pnr PNR_METHOD=unzoned SEED=1` on 7146935, `runs/defects/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
