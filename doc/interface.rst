@@ -490,7 +490,7 @@ The device treats the responses as follows:
 - Every lane of a command ages from the command's beat 0 at the pins, for searches and table writes alike. Once
   ``TCAM_TIMEOUT`` + 2 cycles have passed since beat 0, the lanes still without a beat are marked missing and get
   TIMEOUT, and a beat sampled after the mark is late. A beat sampled within ``TCAM_TIMEOUT`` - 4 cycles after beat 0
-  is always taken. The last lane of a four-lane command is sampled ``TCAM_LATENCY`` + 3 cycles after beat 0, so
+  is always taken while extra beats stay within the limits given below. The last lane of a four-lane command is sampled ``TCAM_LATENCY`` + 3 cycles after beat 0, so
   ``TCAM_TIMEOUT`` is at least ``TCAM_LATENCY`` + 8, which leaves one cycle to spare.
 - The TIMEOUT write of lane *k* of a command without beats leaves the tag tracker ``TCAM_TIMEOUT`` + 9 + *k*
   cycles after beat 0 at the pins (49 to 52 cycles at ``TCAM_TIMEOUT`` = 40). When the lanes of many commands time
@@ -499,8 +499,15 @@ The device treats the responses as follows:
   goes to the overflow queue while the queue of eight is full or the overflow queue holds beats, so beats stay in
   issue order. The tracker takes a beat answered in time in one cycle and discards an extra beat (duplicate, late
   or stray) in three. Lanes marked missing take no room in the queues and leave one per cycle. A beat that finds
-  both queues full is discarded and counted, and its lane times out. Every waiting beat belongs to an outstanding
-  lane and fewer than 120 tags are outstanding, so no beat answered in time is lost to a full queue.
+  both queues full is discarded and counted, and its lane times out.
+- Extra beats wait in the same queues as the beats answered in time. At the full command rate of one command every
+  six cycles, the beats answered in time take four of every six tracker cycles, so the tracker keeps up while extra
+  beats average fewer than one per nine cycles. A burst above that rate leaves three cycles of work per extra beat,
+  and no beat answered in time is lost while that backlog, less the two free cycles in every six, stays below
+  ``TCAM_TIMEOUT`` - ``TCAM_LATENCY`` - 7 cycles. That is about 77 extra beats at once at the default
+  ``TCAM_TIMEOUT`` of 256 and a TCAM latency of 16 (derived from these figures, not simulated). Beyond it, beats
+  answered in time wait past the timeout scan, their lanes are reported TIMEOUT, and results can leave later than
+  the 3 us bound.
 - When beats resume after an outage longer than the timeout window, up to about (``TCAM_TIMEOUT`` -
   ``TCAM_LATENCY``) x 2/3 lanes are still waiting. While the head beat is ahead of the head lane, each lane in
   front of it is marked missing as it enters the tracker, so these lanes leave one per cycle and the beats behind

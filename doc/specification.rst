@@ -2684,7 +2684,9 @@ sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two cre
 result waits 900 ns behind the others. The 3 us bound therefore holds with 10 ns to spare for a burst that finds the
 queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is 2,577 ns,
 so the wait's 413 ns take all but 10 ns of that margin of 423 ns. The first step is measured at the top level, and
-the others are counted from the register stages of the RTL.
+the others are counted from the register stages of the RTL. The tag tracker row counts no extra beat (duplicate,
+late or stray). An extra beat ahead of a beat answered in time holds it up to three tracker cycles, 30 ns, which is
+more than the 10 ns to spare, so the 3 us bound holds only while the TCAM sends no extra beat.
 
 A priority search never waits for admission itself. It may ask past a waiting normal head, but not past the normal
 requests queued behind that head, so it can sit in its link's packet FIFO, parser or admission queue behind them and
