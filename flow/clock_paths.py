@@ -111,7 +111,7 @@ def main():
     def clock_of(cell, pin):
         clocks = analysis.cell_clock.get(cell)
         if clocks is None:
-            base = re.sub(r"\$CCU2_COMB[01]$", "", cell)
+            base = re.sub(r"\$(CCU2_COMB[01]|DPRAM_COMB\d|RAMW_SLICE)$", "", cell)
             clocks = analysis.cell_clock.get(base)
         if not clocks:
             return None
