@@ -154,6 +154,7 @@ module packer_copy
   logic [1:0]       adm_queued_v;
   logic [1:0]       adm_qbad_v;
   logic [1:0][3:0]  adm_qneed_v;
+  logic [1:0][3:0]  adm_need_v;
   logic [1:0]       adm_pending_own;
   logic [1:0]       adm_prio_own;
   logic [1:0]       adm_qprio_v;
@@ -168,6 +169,7 @@ module packer_copy
   assign adm_queued_v    = v.adm_queued;
   assign adm_qbad_v      = v.adm_qbad;
   assign adm_qneed_v     = v.adm_qneed;
+  assign adm_need_v      = v.adm_need;
   // Priority entries as separate words and their flags as plain vectors, and the rate tokens as a plain
   // array, for the same reason
   localparam int ENTRY_W = $bits(prio_entry_t);
@@ -921,7 +923,13 @@ module packer_copy
   logic            other_prio;        // the request of the link not picked
   logic            other_bad;
   logic signed [10:0] room;           // quarter slots left under the limit for an input request
-  logic [1:0][3:0] need_next;         // charge of the request pending next cycle
+  logic [1:0]      need_from_queue;   // the request pending next cycle comes from the second slot
+  logic [1:0]      need_from_input;   // or from the input register
+  logic [15:0]     room_fits;         // room for a need of each value
+  logic            room_low_fits;
+  logic signed [9:0] threshold_hold [2];
+  logic signed [9:0] threshold_queued [2];
+  logic signed [9:0] threshold_input [2];
 
   logic [DEPTH-1:0] flushed_n;
   logic [DEPTH-1:0] old_n;
@@ -1119,11 +1127,19 @@ module packer_copy
     // the charge and the entries left to it. A priority report that may be taken holds admission for a cycle,
     // because both change the charge. A full buffer refuses in that cycle too.
     // An input request has no threshold of its own, so its need is compared with the room left under the limit.
-    room    = $signed({headroom[9], headroom}) + $signed({{2{slack[8]}}, slack}) - $signed({3'b000, state_own.charge});
+    // The room is compared with every need it could meet before the input vote picks one, so the vote and
+    // the need decode do not wait for the sum.
+    room    = $signed({headroom[9], headroom}) - $signed({3'b000, state_own.charge}) + $signed({{2{slack[8]}}, slack});
+    for (int value = 0; value < 16; value++) begin
+      room_low_fits = 1'b0;
+      for (int x = value; x < 16; x++)
+        if (room[3:0] == 4'(x)) room_low_fits = 1'b1;
+      room_fits[value] = !room[10] && (room[9:4] != 6'd0 || room_low_fits);
+    end
     for (int l = 0; l < 2; l++) begin
       asking[l] = adm_pending_own[l] || in_valid[l];
       fits[l]   = adm_pending_own[l] ? $signed({2'b00, state_own.charge}) <= threshold[l] + $signed({slack[8], slack})
-                                     : room >= $signed({7'd0, in_need[l]});
+                                     : room_fits[in_need[l]];
     end
     blocked = PRIORITY_CLASS && prio_offered;
     pick    = asking[state_own.round_robin] ? state_own.round_robin : !state_own.round_robin;
@@ -1156,7 +1172,7 @@ module packer_copy
     // input answered at once is not held.
     adm_pending_n = v.adm_pending;
     adm_bad_n     = v.adm_bad;
-    adm_need_n    = v.adm_need;
+    adm_need_n    = adm_need_v;
     adm_queued_n  = v.adm_queued;
     adm_qbad_n    = v.adm_qbad;
     adm_qneed_n   = v.adm_qneed;
@@ -1164,7 +1180,11 @@ module packer_copy
     adm_qprio_n   = adm_qprio_v;
     for (int l = 0; l < 2; l++) begin
       in_held[l] = in_valid[l] && !(ack_n[l] && !adm_pending_own[l]);
+      need_from_queue[l] = 1'b0;
+      need_from_input[l] = 1'b0;
       if (ack_n[l]) begin
+        need_from_queue[l] = adm_queued_v[l];
+        need_from_input[l] = !adm_queued_v[l];
         adm_pending_n[l] = adm_queued_v[l] || in_held[l];
         adm_bad_n[l]     = adm_queued_v[l] ? adm_qbad_v[l] : in_bad[l];
         adm_need_n[l]    = adm_queued_v[l] ? adm_qneed_v[l] : in_need[l];
@@ -1174,6 +1194,7 @@ module packer_copy
         adm_qneed_n[l]   = in_need[l];
         adm_qprio_n[l]   = in_prio[l];
       end else if (in_held[l] && !adm_pending_v[l]) begin
+        need_from_input[l] = 1'b1;
         adm_pending_n[l] = 1'b1;
         adm_bad_n[l]     = in_bad[l];
         adm_need_n[l]    = in_need[l];
@@ -1184,7 +1205,6 @@ module packer_copy
         adm_qneed_n[l]   = in_need[l];
         adm_qprio_n[l]   = in_prio[l];
       end
-      need_next[l] = adm_need_n[l];
     end
 
     // ENTRY FLAGS
@@ -1301,6 +1321,16 @@ module packer_copy
     if (prio_admit) begin
       if (token_v[0] == 7'd0) token_n[0] = 7'(RATE_WINDOW);
       else                    token_n[1] = 7'(RATE_WINDOW);
+    end
+  end
+
+  // NEXT THRESHOLDS
+  // One for each place the pending request can come from, so the answer only selects among them
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      threshold_hold[l]   = limit_lanes - $signed(10'(uncredited_lanes) + 10'(adm_need_v[l]));
+      threshold_queued[l] = limit_lanes - $signed(10'(uncredited_lanes) + 10'(adm_qneed_v[l]));
+      threshold_input[l]  = limit_lanes - $signed(10'(uncredited_lanes) + 10'(in_need[l]));
     end
   end
 
@@ -1423,7 +1453,8 @@ module packer_copy
       headroom     <= '0;
     end else begin
       for (int l = 0; l < 2; l++)
-        threshold[l] <= limit_lanes - $signed(10'(uncredited_lanes) + 10'(need_next[l]));
+        threshold[l] <= need_from_input[l] ? threshold_input[l] : need_from_queue[l] ? threshold_queued[l] :
+                        threshold_hold[l];
       headroom <= limit_lanes - $signed(10'(uncredited_lanes));
       if (state_own.phase == 2'd0) begin
         win_valid <= wn_valid;

@@ -240,6 +240,8 @@ module tcam_cmd_builder
   logic                       open_mark;
   logic [1:0][EPOCH_BITS-1:0] seen_next;
   logic [1:0][3:0]            left_next;
+  logic [1:0][3:0]            left_stay;    // if no command leaves this cycle
+  logic [1:0][3:0]            left_go;      // if one does
   logic [1:0]                 frame_next;
   logic                       open_next;
   logic                       open_link_next;
@@ -295,9 +297,11 @@ module tcam_cmd_builder
     open_link_next = open_link;
     open_slot_next = open_slot;
     open_mark_next = open_mark;
+    // Both counts are formed before the frame start is known, then one is chosen
     for (int l = 0; l < 2; l++) begin
-      if (step[l])                           left_next[l] = waiting - 4'(cur_leaves);
-      else if (cur_leaves && left[l] != 4'd0) left_next[l] = left[l] - 4'd1;
+      left_stay[l]  = step[l] ? waiting : left[l];
+      left_go[l]    = step[l] ? waiting - 4'd1 : (left[l] != 4'd0) ? left[l] - 4'd1 : 4'd0;
+      left_next[l]  = cur_leaves ? left_go[l] : left_stay[l];
       if (start) frame_next[l] = left[l] != 4'd0;
     end
     if (start && split) begin

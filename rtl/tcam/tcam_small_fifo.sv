@@ -3,7 +3,8 @@ module tcam_small_fifo #(
   parameter int DW              = 20,
   parameter int AW              = 3,
   parameter bit OUTPUT_REGISTER = 1'b1,  // head from registers, two more cycles from write to read
-  parameter bit ECC             = 1'b1   // 0 where a check further on covers the data, pointers still voted
+  parameter bit ECC             = 1'b1,  // 0 where a check further on covers the data, pointers still voted
+  parameter bit PARITY          = 1'b0   // entries carry even parity over {1, data}, checked on the way out
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -154,10 +155,16 @@ module tcam_small_fifo #(
 
     initial code = '0;
 
+    // A word that fails its parity is dropped like an uncorrectable one. The writer counts it, because the
+    // check is kept off the write so that the pointers do not wait for it.
+    logic parity_ok;
+
+    assign parity_ok = !PARITY || (^{1'b1, dec_data}) == 1'b0;
+
     always_comb begin
       out_next = out_voted;
       if (advance) begin
-        out_next[DW+1]   = !dec_uncorr;
+        out_next[DW+1]   = !dec_uncorr && parity_ok;
         out_next[DW-1:0] = dec_data;
       end else if (re) begin
         out_next[DW+1] = 1'b0;

@@ -62,19 +62,24 @@ module tcam_splitter
   completion_t [1:0]       cq_head;
   logic [1:0][1:0]         cq_pairs;
   logic [1:0][CQ_AW:0]     cq_level;
-  logic                    cmp_good;
   logic                    cmp_bad;
 
-  assign cmp_good = cmp_valid && (^{cmp_valid, cmp_data, cmp_pairs, cmp_parity}) == 1'b0;
-  assign cmp_bad  = cmp_valid && !cmp_good;
+  // A completion with bad parity is written with its parity and dropped on its way to the queue's head, so
+  // the parity tree stays off the pointer updates. It is counted from a register.
+  always_ff @(posedge clk) begin
+    if (rst) cmp_bad <= 1'b0;
+    else     cmp_bad <= cmp_valid && (^{cmp_valid, cmp_data, cmp_pairs, cmp_parity}) != 1'b0;
+  end
 
   for (genvar l = 0; l < 2; l++) begin : g_cq
-    logic [21:0] head_bits;
-    tcam_small_fifo #(.DW(22), .AW(CQ_AW)) u_cq (
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [22:0] head_bits;            // the parity bit is checked inside the queue
+    /* verilator lint_on UNUSEDSIGNAL */
+    tcam_small_fifo #(.DW(23), .AW(CQ_AW), .PARITY(1'b1)) u_cq (
       .clk   (clk),
       .rst   (rst),
-      .we    (cmp_good && cmp_data.link == 1'(l)),
-      .wdata ({cmp_pairs, cmp_data}),
+      .we    (cmp_valid && cmp_data.link == 1'(l)),
+      .wdata ({cmp_parity, cmp_pairs, cmp_data}),
       .re    (cq_re[l]),
       .rdata (head_bits),
       .empty (cq_empty[l]),

@@ -147,9 +147,14 @@ module tcam_unit
   tmr_vote #(.W(2)) u_tx_vote (.a(tx_down_sync[0]), .b(tx_down_sync[1]), .c(tx_down_sync[2]), .y(tx_down),
                                .mismatch());
 
+  // Decoded into voted registers, so the builder sees one vote instead of the synchronizer vote and the decode
+  logic [1:0][EPOCH_BITS-1:0] epoch_decoded;
+
   for (genvar l = 0; l < 2; l++) begin : g_epoch
-    assign epoch[l] = {epoch_gray_tcam[l][2], ^epoch_gray_tcam[l][2:1], ^epoch_gray_tcam[l][2:0]};
+    assign epoch_decoded[l] = {epoch_gray_tcam[l][2], ^epoch_gray_tcam[l][2:1], ^epoch_gray_tcam[l][2:0]};
   end
+
+  tmr_reg #(.W(2 * EPOCH_BITS)) u_epoch (.clk(tcam_clk), .rst(1'b0), .d(epoch_decoded), .q(epoch), .cells());
 
   assign res_w_flush = tx_down;
 
