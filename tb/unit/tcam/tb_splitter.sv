@@ -25,6 +25,7 @@ module tb_splitter;
   completion_t            cmp_data = '0;
   logic [1:0]             cmp_pairs = 2'b00;
   logic                   cmp_parity = 1'b0;
+  int                     parity_drops [2] = '{0, 0};   // bad completions that may leave one grant on an empty queue
   logic                   cmp_ready;
   immediate_t [1:0]       imm_rdata;
   logic [1:0]             imm_empty;
@@ -200,7 +201,11 @@ module tb_splitter;
         end
 
         // Registered grants
-        if (dut.grant_cq[l] && dut.cq_empty[l]) check(0, $sformatf("link %0d completion granted from an empty queue", l));
+        // A completion with bad parity is dropped inside the queue after the grant may have counted it
+        if (dut.grant_cq[l] && dut.cq_empty[l]) begin
+          if (parity_drops[l] > 0) parity_drops[l]--;
+          else check(0, $sformatf("link %0d completion granted from an empty queue", l));
+        end
         if ((dut.grant_cq[l] || dut.grant_imm[l]) && (dut.phase != 1'(l) || dut.inflight[l] >= 3'd5))
           check(0, $sformatf("link %0d granted outside its slot or with five packets in flight", l));
         if (res_we[l]) begin
@@ -265,6 +270,7 @@ module tb_splitter;
     cmp_data <= c;
     cmp_pairs <= req_pairs;
     cmp_parity <= ^{1'b1, c, req_pairs} ^ bad_parity;
+    if (bad_parity) parity_drops[c.link]++;
     @(posedge clk);
     cmp_valid <= 1'b0;
   endtask
@@ -498,6 +504,7 @@ module tb_splitter;
     end
     drain();
     check(input_error_count == 16'd1, "completion parity error counted");
+    parity_drops = '{0, 0};
 
     // BOTH LINKS STREAMING
     for (int i = 0; i < 60; i++)
