@@ -1578,10 +1578,13 @@ with no user read. The interval reaches the read clock through a ``cdc_static``.
   the right word with one error, which the next read corrects.
 
 The TCAM unit's small FIFOs keep their entries in LUT RAM: the release skid FIFOs (16 x 9), the completion queues
-(64 x 22) and the emitter stages (4 x 164). Skid and queue entries carry SECDED. Their pointers and output register
+(64 x 23, a completion with its parity bit) and the emitter stages (4 x 164). Skid and queue entries carry SECDED. Their pointers and output register
 are held in three separate cells, each loaded from the vote every cycle, so an upset in one copy is outvoted at once
 and gone after the next edge. The head is read into a codeword register and decoded into the voted output register,
-two cycles after the write. An uncorrectable entry is dropped inside the FIFO, so no reader sees it. The emitter
+two cycles after the write. An uncorrectable entry is dropped inside the FIFO, so no reader sees it. A completion
+queue checks each completion's parity in the same place and drops a bad one the same way, which keeps the parity
+tree off its pointer updates, and the splitter counts it from a register. The grant for the next slot can
+then find the queue empty, and that slot goes unused. The emitter
 stages have no SECDED and no output register, because their packets carry the CRC-16 that the processor checks, but
 their pointers are voted. These LUT RAMs have no scrubber: an entry lives for a bounded time, from the write to its
 read. The release skids and completion queues count corrected and uncorrectable entries together in one
@@ -2051,7 +2054,10 @@ request every cycle, except, with the priority class, in a cycle in which it off
 request of a link with nothing latched in the packer is answered from the packer's input register, a cycle
 earlier than a latched one, against the limit less the uncredited commands, the round's slack and the charge. In
 the same cycle the packer also refuses the other link's request when it is bad, over its threshold or finds the
-buffer full, because that refusal would follow whatever the first answer and changes no count.
+buffer full, because that refusal would follow whatever the first answer and changes no count. The next
+threshold is formed for each request that the link can hold next, and the answer only chooses among them, and the
+room under the limit is compared with every possible need before the input vote picks one, so neither adder
+follows the answer.
 
 The packer may have at most six commands between itself and the pins. Its credit returns when beat 0 leaves the
 pins, through a 3-bit Gray count that each packer copy synchronizes. With the loop from issue to beat 0 and back,
