@@ -15,7 +15,8 @@ CORE_FAULTS := no_bypass short_history gearbox scrub_guard reserved_uncounted re
                first_copy_only no_age_mark no_admission_wait wait_past_link_loss room_ahead slot_ahead cut_checked
 CORE_PASS   := grep -E '^[0-9]+ passed, [0-9]+ failed$$'
 
-.PHONY: core-lint core-test core-test-verilator core-test-late core-test-icarus core-selftest core-timing \
+.PHONY: core-lint core-test core-test-ci core-test-icarus-full core-test-verilator core-test-late core-test-icarus \
+        core-selftest core-timing \
         core-test-prio core-test-prio-icarus \
         core-timing-seeds core-timing-seeds-unzoned core-timing-alloc
 
@@ -23,17 +24,29 @@ core-lint:
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core
 	verilator --lint-only -Wall rtl/core/lint.vlt $(CORE_COMMON) $(CORE_RTL) --top-module req_core -GPRIORITY_CLASS=1
 
-core-test: core-test-ci core-selftest
-core-test-ci: core-lint core-test-verilator core-test-late core-test-icarus core-test-prio core-test-prio-icarus
+# CI runs the lint and the three Verilator builds side by side. The Icarus runs take five to six minutes each
+# and run in make full (core-test-icarus-full).
+CORE_JOBS ?= 4
+CORE_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -Otarget
+
+core-test: core-test-ci core-test-icarus-full core-selftest
+
+core-test-ci:
+	@$(CORE_MAKE) -j$(CORE_JOBS) core-lint core-test-verilator core-test-late core-test-prio
+
+core-test-icarus-full:
+	@$(CORE_MAKE) -j2 core-test-icarus core-test-prio-icarus
 
 # Each run must end with "N passed, 0 failed". Verilator 5.046 splits the testbench's main sequence into C++
-# functions apart from the fork state that they share, which does not compile, so functions are not split.
-CORE_VERILATOR_SPLIT := --output-split-cfuncs 0
+# functions apart from the fork state that they share, which does not compile, so functions are not split. That
+# one function takes about eight minutes to compile optimised and the run takes seconds, so the C++ is built at
+# -O0, which builds in about a minute and runs in about 25 s.
+CORE_VERILATOR_OPTIONS := --output-split-cfuncs 0 -CFLAGS -O0 -j 2
 
 core-test-verilator:
 	@mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
-	  $(CORE_VERILATOR_SPLIT) -Mdir $(CORE_BUILD)/obj_tb_req_core $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  $(CORE_VERILATOR_OPTIONS) -Mdir $(CORE_BUILD)/obj_tb_req_core $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
 	  > $(CORE_BUILD)/verilator.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator.build.log; exit 1; }
 	$(CORE_BUILD)/obj_tb_req_core/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator.log | grep -E 'FAIL|INFO|passed'
 	$(CORE_PASS) $(CORE_BUILD)/verilator.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
@@ -42,7 +55,7 @@ core-test-verilator:
 core-test-late:
 	@mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
-	  -GREAD_LATENCY=3 $(CORE_VERILATOR_SPLIT) -Mdir $(CORE_BUILD)/obj_tb_req_core_late $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  -GREAD_LATENCY=3 $(CORE_VERILATOR_OPTIONS) -Mdir $(CORE_BUILD)/obj_tb_req_core_late $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
 	  > $(CORE_BUILD)/verilator_late.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator_late.build.log; exit 1; }
 	$(CORE_BUILD)/obj_tb_req_core_late/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator_late.log \
 	  | grep -E 'FAIL|INFO|passed'
@@ -52,7 +65,7 @@ core-test-late:
 core-test-prio:
 	@mkdir -p $(CORE_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_req_core \
-	  -GPRIORITY_CLASS=1 $(CORE_VERILATOR_SPLIT) -Mdir $(CORE_BUILD)/obj_tb_req_core_prio $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
+	  -GPRIORITY_CLASS=1 $(CORE_VERILATOR_OPTIONS) -Mdir $(CORE_BUILD)/obj_tb_req_core_prio $(CORE_COMMON) $(CORE_RTL) $(CORE_TB) -o tb_req_core \
 	  > $(CORE_BUILD)/verilator_prio.build.log 2>&1 || { tail -30 $(CORE_BUILD)/verilator_prio.build.log; exit 1; }
 	$(CORE_BUILD)/obj_tb_req_core_prio/tb_req_core +verilator+quiet | tee $(CORE_BUILD)/verilator_prio.log \
 	  | grep -E 'FAIL|INFO|passed'
