@@ -18,11 +18,13 @@ TCAM_TESTS  := tb_cmd_builder:tb_cmd_builder:2:2 tb_cmd_builder_l3:tb_cmd_builde
 TCAM_NAMES  := $(foreach t,$(TCAM_TESTS),$(word 1,$(subst :, ,$(t))))
 
 VERILATOR   ?= verilator
-VL_JOBS     ?= 2
 IVERILOG    ?= iverilog
 VVP         ?= vvp
 
-.PHONY: tcam-lint tcam-test tcam-test-verilator tcam-test-icarus tcam-test-powerup tcam-selftest tcam-timing \
+.PHONY: tcam-lint tcam-test tcam-test-verilator tcam-test-icarus tcam-test-icarus-full tcam-test-powerup tcam-selftest \
+        tcam-plant-verilator tcam-plant-icarus-unknown tcam-plant-icarus-race tcam-mutant-lane tcam-mutant-name \
+        tcam-mutant-pair tcam-mutant-fifo \
+        tcam-timing \
         tcam-tracker-timing \
         tcam-tracker-timing-unzoned \
         tcam-unit-timing
@@ -35,40 +37,66 @@ tcam-lint:
 	  $(VERILATOR) --lint-only -Wall tb/unit/tcam/lint.vlt $(TCAM_COMMON) $(TCAM_RTL) --top-module $$top || exit 1; \
 	done
 
-tcam-test: tcam-lint tcam-test-verilator tcam-test-icarus tcam-selftest tcam-test-powerup
-	@cat $(foreach t,$(TCAM_NAMES),$(TCAM_BUILD)/$(t).verilator.log $(TCAM_BUILD)/$(t).icarus.log) | \
-	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' | \
-	  awk '{ p += $$1; f += $$3 } END { printf "%d passed, %d failed\n", p, f; exit (NR != 2 * $(words $(TCAM_NAMES)) || f != 0) }'
+# The builds, runs and planted faults run side by side. The Icarus run of tb_small_fifo takes about eight minutes
+# and runs in make full (tcam-test-icarus-full).
+TCAM_JOBS        ?= 6
+TCAM_VL_JOBS     ?= 2
+TCAM_ICARUS_FULL := tb_small_fifo
+TCAM_ICARUS_CI   := $(filter-out $(TCAM_ICARUS_FULL),$(TCAM_NAMES))
+TCAM_VERILATOR   := $(TCAM_NAMES:%=tcam-verilator-%)
+TCAM_ICARUS      := $(TCAM_ICARUS_CI:%=tcam-icarus-%)
+TCAM_SELFTESTS   := tcam-plant-verilator tcam-plant-icarus-unknown tcam-plant-icarus-race tcam-mutant-lane \
+                    tcam-mutant-name tcam-mutant-pair tcam-mutant-fifo
+TCAM_ICARUS_FIRST := tcam-icarus-tb_tcam_unit tcam-icarus-tb_tcam_unit_l3   # the longest, started first
+TCAM_MAKE         = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(TCAM_JOBS) -Otarget
+tcam_spec         = $(subst :, ,$(filter $(1):%,$(TCAM_TESTS)))
 
-# Each run must close with its own "N passed, 0 failed" line
+tcam-test:
+	@$(TCAM_MAKE) $(TCAM_ICARUS_FIRST) tcam-lint $(TCAM_VERILATOR) $(filter-out $(TCAM_ICARUS_FIRST),$(TCAM_ICARUS)) \
+	  $(TCAM_SELFTESTS) tcam-test-powerup
+	@cat $(foreach t,$(TCAM_NAMES),$(TCAM_BUILD)/$(t).verilator.log) \
+	  $(foreach t,$(TCAM_ICARUS_CI),$(TCAM_BUILD)/$(t).icarus.log) | \
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' | \
+	  awk '{ p += $$1; f += $$3 } END { printf "%d passed, %d failed\n", p, f; \
+	    exit (NR != $(words $(TCAM_NAMES) $(TCAM_ICARUS_CI)) || f != 0) }'
+
 tcam-test-verilator:
+	@$(TCAM_MAKE) $(TCAM_VERILATOR)
+
+tcam-test-icarus:
+	@$(TCAM_MAKE) $(TCAM_ICARUS)
+
+tcam-test-icarus-full:
+	@$(TCAM_MAKE) $(TCAM_ICARUS_FULL:%=tcam-icarus-%)
+
+# Each run must close with its own "N passed, 0 failed" line. The runs take seconds, so the C++ is built at -O0,
+# which halves the build.
+tcam-verilator-%:
 	@mkdir -p $(TCAM_BUILD)
-	@for spec in $(TCAM_TESTS); do \
-	  set -- $$(echo $$spec | tr : " "); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
+	@set -- $(call tcam_spec,$*); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
+	  test -n "$$top" || { echo "no TCAM test $*"; exit 1; }; \
 	  [ "$$ks" = "-" ] || gen="-GKS_LATENCY=$$ks -GDR_LATENCY=$$dr"; \
-	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VL_JOBS) --Mdir $(TCAM_BUILD)/obj_$$t \
-	    --top-module $$top $$gen $(TCAM_COMMON) $(TCAM_RTL) $(TCAM_PINS) \
+	  $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O0 -j $(TCAM_VL_JOBS) \
+	    --Mdir $(TCAM_BUILD)/obj_$$t --top-module $$top $$gen $(TCAM_COMMON) $(TCAM_RTL) $(TCAM_PINS) \
 	    tb/unit/tcam/tcam_responder.sv tb/unit/tcam/$$top.sv -o $$t > $(TCAM_BUILD)/$$t.build.log 2>&1 \
 	    || { cat $(TCAM_BUILD)/$$t.build.log; exit 1; }; \
 	  echo "$$t"; \
 	  $(TCAM_BUILD)/obj_$$t/$$t +verilator+quiet | tee $(TCAM_BUILD)/$$t.verilator.log; \
-	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.verilator.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$' || exit 1; \
-	done
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.verilator.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
-tcam-test-icarus:
+tcam-icarus-%:
 	@mkdir -p $(TCAM_BUILD)
-	@for spec in $(TCAM_TESTS); do \
-	  set -- $$(echo $$spec | tr : " "); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
+	@set -- $(call tcam_spec,$*); t=$$1; top=$$2; ks=$$3; dr=$$4; gen=""; \
+	  test -n "$$top" || { echo "no TCAM test $*"; exit 1; }; \
 	  [ "$$ks" = "-" ] || gen="-P$$top.KS_LATENCY=$$ks -P$$top.DR_LATENCY=$$dr"; \
 	  $(IVERILOG) -g2012 -o $(TCAM_BUILD)/$$t.vvp -s $$top $$gen \
 	    $(TCAM_COMMON) $(TCAM_RTL) $(TCAM_PINS) tb/unit/tcam/tcam_responder.sv tb/unit/tcam/$$top.sv || exit 1; \
 	  echo "$$t"; \
 	  $(VVP) -n $(TCAM_BUILD)/$$t.vvp | tee $(TCAM_BUILD)/$$t.icarus.log; \
-	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.icarus.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$' || exit 1; \
-	done
+	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.icarus.log | tail -n 1 | grep -Eq '^[0-9]+ passed, 0 failed$$'
 
 # The response buffer from random start values, as far as the RTL gives none
-tcam-test-powerup: tcam-test-verilator
+tcam-test-powerup: tcam-verilator-tb_resp_buffer
 	@for seed in 1 2 3 4; do \
 	  $(TCAM_BUILD)/obj_tb_resp_buffer/tb_resp_buffer +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$seed \
 	    > $(TCAM_BUILD)/tb_resp_buffer.powerup$$seed.log 2>&1; \
@@ -76,7 +104,10 @@ tcam-test-powerup: tcam-test-verilator
 	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(TCAM_BUILD)/tb_resp_buffer.powerup$$seed.log || exit 1; \
 	done
 
-tcam-selftest:
+# PLANTED FAULTS
+tcam-selftest: $(TCAM_SELFTESTS)
+
+tcam-plant-verilator: $(TCAM_VERILATOR)
 	@for t in $(TCAM_NAMES); do \
 	  $(TCAM_BUILD)/obj_$$t/$$t +verilator+quiet +plant=1 > $(TCAM_BUILD)/$$t.plant.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/$$t.plant.log | tail -n 1; \
@@ -87,37 +118,51 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_splitter.plant2.log | tail -n 1; \
 	  grep -q 'refused by the full retire FIFO' $(TCAM_BUILD)/tb_splitter.plant2.log || \
 	    { echo "tb_splitter did not catch a retire word refused by the full retire FIFO"; exit 1; }
+
+tcam-plant-icarus-unknown: tcam-icarus-tb_tcam_unit
 	@$(VVP) -n $(TCAM_BUILD)/tb_tcam_unit.vvp +plant=2 > $(TCAM_BUILD)/tb_tcam_unit.plant2.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant2.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant2.log > /dev/null || \
 	    { echo "tb_tcam_unit did not report an unknown output"; exit 1; }
+
+tcam-plant-icarus-race: tcam-icarus-tb_tcam_unit
 	@$(VVP) -n $(TCAM_BUILD)/tb_tcam_unit.vvp +plant=3 > $(TCAM_BUILD)/tb_tcam_unit.plant3.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant3.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/tb_tcam_unit.plant3.log > /dev/null || \
 	    { echo "tb_tcam_unit did not report a response buffer read racing its write"; exit 1; }
+
+# Each RTL mutant is written to a file of its own, so the mutants can build side by side. The tracker mutants stop
+# at their first failure, because the name word mutant otherwise runs about ten minutes.
+tcam-mutant-lane:
 	@mkdir -p $(TCAM_BUILD)/mutant
 	@sed "s/lane_ahead ? 3'b001 : 3'b010/lane_ahead ? 3'b010 : 3'b001/" rtl/tcam/tcam_tracker_copy.sv \
-	  > $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv
-	@! cmp -s rtl/tcam/tcam_tracker_copy.sv $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv || \
+	  > $(TCAM_BUILD)/mutant/tcam_tracker_copy_lane.sv
+	@! cmp -s rtl/tcam/tcam_tracker_copy.sv $(TCAM_BUILD)/mutant/tcam_tracker_copy_lane.sv || \
 	  { echo "the tracker mutant did not change the classifier"; exit 1; }
 	@$(IVERILOG) -g2012 -o $(TCAM_BUILD)/mutant/tb_tcam_unit.vvp -s tb_tcam_unit $(TCAM_COMMON) \
-	  $(subst rtl/tcam/tcam_tracker_copy.sv,$(TCAM_BUILD)/mutant/tcam_tracker_copy.sv,$(TCAM_RTL)) \
+	  $(subst rtl/tcam/tcam_tracker_copy.sv,$(TCAM_BUILD)/mutant/tcam_tracker_copy_lane.sv,$(TCAM_RTL)) \
 	  tb/unit/tcam/tcam_responder.sv tb/unit/tcam/tb_tcam_unit.sv 2> /dev/null || { echo "tracker mutant did not build"; exit 1; }
-	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_tcam_unit.vvp > $(TCAM_BUILD)/mutant/tb_tcam_unit.log 2>&1; \
+	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_tcam_unit.vvp +first_fail > $(TCAM_BUILD)/mutant/tb_tcam_unit.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit.log > /dev/null || \
 	    { echo "tb_tcam_unit did not fail with a late beat inside a tag taken as a skip"; exit 1; }
+
+tcam-mutant-name:
+	@mkdir -p $(TCAM_BUILD)/mutant
 	@sed "s/assign name_only  = tm_runcorr \&\& !tm_name_uncorr;/assign name_only  = 1'b0;/" rtl/tcam/tcam_tracker_copy.sv \
-	  > $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv
-	@! cmp -s rtl/tcam/tcam_tracker_copy.sv $(TCAM_BUILD)/mutant/tcam_tracker_copy.sv || \
+	  > $(TCAM_BUILD)/mutant/tcam_tracker_copy_name.sv
+	@! cmp -s rtl/tcam/tcam_tracker_copy.sv $(TCAM_BUILD)/mutant/tcam_tracker_copy_name.sv || \
 	  { echo "the name word mutant did not change the tracker"; exit 1; }
 	@$(IVERILOG) -g2012 -o $(TCAM_BUILD)/mutant/tb_tcam_unit_name.vvp -s tb_tcam_unit $(TCAM_COMMON) \
-	  $(subst rtl/tcam/tcam_tracker_copy.sv,$(TCAM_BUILD)/mutant/tcam_tracker_copy.sv,$(TCAM_RTL)) \
+	  $(subst rtl/tcam/tcam_tracker_copy.sv,$(TCAM_BUILD)/mutant/tcam_tracker_copy_name.sv,$(TCAM_RTL)) \
 	  tb/unit/tcam/tcam_responder.sv tb/unit/tcam/tb_tcam_unit.sv 2> /dev/null || { echo "name word mutant did not build"; exit 1; }
-	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_tcam_unit_name.vvp > $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log 2>&1; \
+	@$(VVP) -n $(TCAM_BUILD)/mutant/tb_tcam_unit_name.vvp +first_fail > $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log 2>&1; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_tcam_unit_name.log > /dev/null || \
 	    { echo "tb_tcam_unit did not fail with the tag map name word ignored"; exit 1; }
+
+tcam-mutant-pair:
+	@mkdir -p $(TCAM_BUILD)/mutant
 	@sed "s/    paired  = rd_stage.cmp.is_write ? 4'b0000 :/    paired  = 4'b0000; if (1'b0) paired =/" rtl/tcam/tcam_splitter.sv \
 	  > $(TCAM_BUILD)/mutant/tcam_splitter.sv
 	@! cmp -s rtl/tcam/tcam_splitter.sv $(TCAM_BUILD)/mutant/tcam_splitter.sv || \
@@ -129,11 +174,14 @@ tcam-selftest:
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(TCAM_BUILD)/mutant/tb_splitter_pair.log | tail -n 1; \
 	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(TCAM_BUILD)/mutant/tb_splitter_pair.log > /dev/null || \
 	    { echo "tb_splitter did not fail with the halves of a 160-bit key reported apart"; exit 1; }
+
+tcam-mutant-fifo:
+	@mkdir -p $(TCAM_BUILD)/mutant
 	@sed "s/.c(rptr_copy\[2\]), .y(rptr)/.c(rptr_copy[0]), .y(rptr)/" rtl/tcam/tcam_small_fifo.sv \
 	  > $(TCAM_BUILD)/mutant/tcam_small_fifo.sv
 	@! cmp -s rtl/tcam/tcam_small_fifo.sv $(TCAM_BUILD)/mutant/tcam_small_fifo.sv || \
 	  { echo "the pointer vote mutant did not change the FIFO"; exit 1; }
-	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VL_JOBS) \
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -CFLAGS -O0 -j $(TCAM_VL_JOBS) \
 	  --Mdir $(TCAM_BUILD)/mutant/obj_tb_small_fifo --top-module tb_small_fifo $(TCAM_COMMON) \
 	  $(subst rtl/tcam/tcam_small_fifo.sv,$(TCAM_BUILD)/mutant/tcam_small_fifo.sv,$(TCAM_RTL)) \
 	  tb/unit/tcam/tb_small_fifo.sv -o tb_small_fifo > $(TCAM_BUILD)/mutant/tb_small_fifo.build.log 2>&1 || \

@@ -21,6 +21,9 @@ module tb_tcam_unit #(
   int failed = 0;
   int plant  = 0;
   int cycle  = 0;
+  bit first_fail = 1'b0;  // +first_fail ends the run at the first failure, for the planted-fault runs
+
+  initial first_fail = $test$plusargs("first_fail");
 
   always @(posedge tcam_clk) cycle <= cycle + 1;
 
@@ -29,6 +32,10 @@ module tb_tcam_unit #(
     else begin
       failed++;
       $display("FAIL %0t %s", $time, what);
+      if (first_fail) begin
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish(0);
+      end
     end
   endtask
 
