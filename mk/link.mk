@@ -29,7 +29,8 @@ LINK_BAD    := rx:tb_link_rx::+packets=60+corrupt_good=20 tx:tb_link_tx::+packet
                pll:tb_ecp5_pll::+bad_scale rx:tb_link_rx::+packets=60+keep_sequence=1 \
                tx:tb_link_tx::+packets=100+keep_sequence=1
 
-.PHONY: link-lint link-test link-test-verilator link-test-icarus link-selftest link-timing link-timing-fabric \
+.PHONY: link-lint link-test link-test-verilator link-test-icarus link-test-icarus-full link-selftest link-timing \
+        link-timing-fabric \
         link-timing-zoned
 
 link-lint:
@@ -39,7 +40,26 @@ link-lint:
 	    $(LINK_RTL) --top-module $$top || exit 1; \
 	done
 
-link-test: link-lint link-test-verilator link-test-icarus link-selftest
+# The builds and runs go side by side. The Icarus runs of the receiver take about three minutes each and run in
+# make full (link-test-icarus-full).
+LINK_JOBS        ?= 4
+LINK_ICARUS_FULL := rx rx_edge
+LINK_NAMES       := $(foreach run,$(LINK_RUNS),$(firstword $(subst :, ,$(run))))
+LINK_MAKE         = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j$(LINK_JOBS) -Otarget
+link_run          = $(filter $(1):%,$(LINK_RUNS))
+
+link-test:
+	@$(LINK_MAKE) link-lint $(LINK_NAMES:%=link-verilator-%) \
+	  $(filter-out $(LINK_ICARUS_FULL:%=link-icarus-%),$(LINK_NAMES:%=link-icarus-%)) link-selftest
+
+link-test-verilator:
+	@$(LINK_MAKE) $(LINK_NAMES:%=link-verilator-%)
+
+link-test-icarus:
+	@$(LINK_MAKE) $(filter-out $(LINK_ICARUS_FULL:%=link-icarus-%),$(LINK_NAMES:%=link-icarus-%))
+
+link-test-icarus-full:
+	@$(LINK_MAKE) $(LINK_ICARUS_FULL:%=link-icarus-%)
 
 # Each run must close with its own "N passed, 0 failed" line
 define link_verilator_build
@@ -49,38 +69,36 @@ define link_verilator_build
 	  || { cat $(LINK_BUILD)/$(1).build.log; exit 1; }
 endef
 
-link-test-verilator:
+link-verilator-%:
 	@mkdir -p $(LINK_BUILD)
-	@set -e; for run in $(LINK_RUNS); do \
-	  IFS=: read name top param args <<< "$$run"; \
+	@test -n "$(call link_run,$*)" || { echo "no link run $*"; exit 1; }
+	@IFS=: read name top param args <<< "$(call link_run,$*)"; \
 	  $(MAKE) -s -f mk/link.mk LINK_NAME=$$name LINK_TOP=$$top LINK_PARAM=$$param link-verilator-build; \
 	  $(LINK_BUILD)/obj_$$name/$$name +verilator+quiet $${args//+/ +} | tee $(LINK_BUILD)/$$name.verilator.log; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(LINK_BUILD)/$$name.verilator.log | tail -n 1 \
-	    | grep -Eq '^[0-9]+ passed, 0 failed$$' || { echo "$$name failed"; exit 1; }; \
-	done
+	    | grep -Eq '^[0-9]+ passed, 0 failed$$' || { echo "$$name failed"; exit 1; }
 
 link-verilator-build:
 	$(call link_verilator_build,$(LINK_NAME),$(LINK_TOP),$(LINK_PARAM))
 
 # Icarus runs the same tests four-state; the timescale file gives the RTL a time unit
-link-test-icarus:
+link-icarus-%:
 	@mkdir -p $(LINK_BUILD)/icarus
-	@echo '`timescale 1ns / 1ps' > $(LINK_BUILD)/icarus/timescale.v
-	@set -e; for run in $(LINK_RUNS); do \
-	  IFS=: read name top param args <<< "$$run"; \
+	@test -n "$(call link_run,$*)" || { echo "no link run $*"; exit 1; }
+	@echo '`timescale 1ns / 1ps' > $(LINK_BUILD)/icarus/timescale_$*.v
+	@IFS=: read name top param args <<< "$(call link_run,$*)"; \
 	  $(IVERILOG) -g2012 $${param:+-P$$top.$$param} -s $$top -o $(LINK_BUILD)/icarus/$$name.vvp \
-	    $(LINK_BUILD)/icarus/timescale.v $(LINK_PRIMS) $(LINK_COMMON) $(LINK_RTL) tb/unit/link/$$top.sv \
+	    $(LINK_BUILD)/icarus/timescale_$*.v $(LINK_PRIMS) $(LINK_COMMON) $(LINK_RTL) tb/unit/link/$$top.sv \
 	    > $(LINK_BUILD)/icarus/$$name.build.log 2>&1 || { cat $(LINK_BUILD)/icarus/$$name.build.log; exit 1; }; \
 	  $(VVP) -n -l $(LINK_BUILD)/icarus/$$name.log $(LINK_BUILD)/icarus/$$name.vvp $${args//+/ +} > /dev/null 2>&1 || true; \
 	  tail -n 3 $(LINK_BUILD)/icarus/$$name.log; \
 	  grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(LINK_BUILD)/icarus/$$name.log | tail -n 1 \
-	    | grep -Eq '^[0-9]+ passed, 0 failed$$' || { echo "$$name failed under Icarus"; exit 1; }; \
-	done
+	    | grep -Eq '^[0-9]+ passed, 0 failed$$' || { echo "$$name failed under Icarus"; exit 1; }
 
 # The checks must catch a corrupted packet that is still expected, a credit word whose CRC-6
 # check is inverted, and a gearbox sequence run where the testbench means to skip it. A bad run
 # that passes, or that cannot run, fails this target.
-link-selftest: link-test-verilator
+link-selftest: $(LINK_NAMES:%=link-verilator-%)
 	@set -e; count=0; for run in $(LINK_BAD); do \
 	  IFS=: read name top param args <<< "$$run"; \
 	  count=$$((count + 1)); \

@@ -23,7 +23,8 @@ CXX       ?= g++
 PACKER_PASS = tail -n 20 $(1) | grep -E '^[1-9][0-9]* passed, 0 failed$$' > /dev/null || \
               { echo "packer test failed: $(1)"; tail -n 20 $(1); exit 1; }
 
-.PHONY: packer-lint packer-test packer-test-verilator packer-test-icarus packer-selftest packer-model \
+.PHONY: packer-lint packer-test packer-test-verilator packer-test-icarus packer-test-icarus-full packer-selftest \
+        packer-model \
         packer-test-prio-verilator packer-test-prio-icarus packer-selftest-prio \
         packer-ooc packer-ooc-blocks packer-zone-selftest desc-ram-test packer-timing
 
@@ -68,8 +69,16 @@ packer-test-prio-icarus: $(PACKER_RTL) $(PACKER_TB)
 	@$(call PACKER_PASS,$(PACKER_BUILD)/icarus_prio/run.log)
 	@grep -E 'passed, [0-9]+ failed' $(PACKER_BUILD)/icarus_prio/run.log | tail -n 1
 
-packer-test: packer-lint packer-test-verilator packer-test-icarus packer-test-prio-verilator packer-test-prio-icarus \
-             desc-ram-test
+# The lint, the builds and the descriptor RAM test run side by side. The Icarus runs of the packer testbench take
+# about ten minutes each and run in make full (packer-test-icarus-full).
+PACKER_JOBS ?= 4
+PACKER_MAKE  = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -Otarget
+
+packer-test:
+	@$(PACKER_MAKE) -j$(PACKER_JOBS) packer-lint packer-test-verilator packer-test-prio-verilator desc-ram-test
+
+packer-test-icarus-full:
+	@$(PACKER_MAKE) -j2 packer-test-icarus packer-test-prio-icarus
 
 # DESCRIPTOR RAM
 $(PACKER_BUILD)/desc_ram/tb_desc_ram: $(DESC_RAM_RTL) $(DESC_RAM_TB)
