@@ -41,6 +41,11 @@ SYNTH_SCRIPT = "flow/synth.tcl"
 FLOW_CHECKS = {LPF: "pack lpf-check", SYNTH_SCRIPT: "synth pack", "Makefile": "pack"}
 # Whole-design synthesis for the pack takes about 11 minutes alone and over 20 with the other CI chains beside it
 CHECK_TIMEOUT = 2700
+# Checks that read the whole-design netlist. A copy for such a check gets the netlist of the working tree, when make
+# finds it current there, instead of synthesizing its own. A fault in an input of synthesis is newer than that
+# netlist, so make synthesizes again in the copy. The Makefile and mk/ hold the synthesis recipe itself, so a copy
+# with a fault there is never given the netlist.
+NETLIST_CHECKS = ("pack",)
 
 
 # TABLE
@@ -676,21 +681,53 @@ def run_check(tree, check, log):
     return (f"{status} at {step}" if step and step != check else status), round(time.time() - start)
 
 
-def run_baseline(work, files, check):
+def current_netlist(netlist):
+    """The netlist path if make finds it current in the working tree, else None."""
+    if not netlist:
+        return None
+    path = Path(netlist)
+    target = path.resolve().relative_to(ROOT) if path.is_absolute() else path
+    if not (ROOT / target).is_file():
+        print(f"note: no netlist {target}, so each copy synthesizes its own", flush=True)
+        return None
+    result = subprocess.run(["make", "--no-print-directory", "-q", str(target)], cwd=ROOT, env=clean_env(),
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        print(f"note: {target} is not current, so each copy synthesizes its own", flush=True)
+        return None
+    return target
+
+
+def seed_netlist(tree, netlist, checks, fault_file=None):
+    """Copies the netlist and its stamps into the copy's build folder, keeping their times."""
+    if not netlist or not any(check in NETLIST_CHECKS for check in checks):
+        return
+    if fault_file and (fault_file == "Makefile" or fault_file.startswith("mk/")):
+        return
+    source = ROOT / netlist.parent
+    destination = tree / "build" / "synth"
+    destination.mkdir(parents=True, exist_ok=True)
+    for path in [ROOT / netlist] + sorted(source.glob("sed_block.*")) + sorted(source.glob("prio_class.*")):
+        shutil.copy2(path, destination / path.name)
+
+
+def run_baseline(work, files, check, netlist=None):
     tree = work / f"base_{check}"
     copy_tree(tree, files)
+    seed_netlist(tree, netlist, [check])
     status, seconds = run_check(tree, check, work / f"base_{check}.log")
     if status == "pass":
         shutil.rmtree(tree, ignore_errors=True)
     return check, status, seconds
 
 
-def run_row(work, files, row, baseline_errors, start_baseline):
+def run_row(work, files, row, baseline_errors, start_baseline, netlist=None):
     tree = work / f"m{row['id']}"
     copy_tree(tree, files)
     error = apply_row(row, tree)
     if error:
         return {"outcome": "cannot apply", "detail": error}
+    seed_netlist(tree, netlist, row["checks"].split(), row["file"])
     if row["file"].endswith(".sv") and baseline_errors is not None:
         new = elaboration_errors(tree) - baseline_errors
         if new:
@@ -734,6 +771,7 @@ def run(args):
         shutil.rmtree(work)
     work.mkdir(parents=True)
     files = tree_files(args.commit, work)
+    netlist = None if args.commit else current_netlist(args.netlist)
     base_tree = work / "base_rtl"
     copy_tree(base_tree, files)
     baseline_errors = elaboration_errors(base_tree) if any(r["file"].endswith(".sv") for r in live) else None
@@ -753,9 +791,10 @@ def run(args):
         def start_baseline(check):
             with lock:
                 if check not in baseline_jobs:
-                    baseline_jobs[check] = pool.submit(run_baseline, work, files, check)
+                    baseline_jobs[check] = pool.submit(run_baseline, work, files, check, netlist)
 
-        row_jobs = {pool.submit(run_row, work, files, r, baseline_errors, start_baseline): r["id"] for r in live}
+        row_jobs = {pool.submit(run_row, work, files, r, baseline_errors, start_baseline, netlist): r["id"]
+                    for r in live}
         for future in concurrent.futures.as_completed(row_jobs):
             key = row_jobs[future]
             try:
@@ -895,6 +934,8 @@ def main():
     run_parser.add_argument("--table", default=str(TABLE))
     run_parser.add_argument("--only", default="")
     run_parser.add_argument("--commit", default="", help="copy this commit instead of the working tree")
+    run_parser.add_argument("--netlist", default="", help="current whole-design netlist of the working tree, which "
+                            "the copies reuse when their fault lies outside the synthesis inputs")
     run_parser.add_argument("--work", default=argparse.SUPPRESS)
     run_parser.add_argument("--jobs", type=int, default=argparse.SUPPRESS)
     args = parser.parse_args()
