@@ -6,7 +6,8 @@ concrete cases through it and reported the faults they could show. Findings R1 t
 cases S1 to S5 from a second review of the plan. Findings P1 to P4 came up while the formats and pins were fixed,
 and B1 to B12 while the design was built, each of which changed the plan. Each fix is described in the
 specification. Testbench tests are named as in ``tb/tb_tests.svh`` (run with ``+test=NAME``, the CI list is
-``tests/cases/tb_short.list``). A test marked "planned" does not exist yet, and a fix marked "open" is not in the
+``tests/cases/tb_short.list``, and the short-suite tests of 400 us or more simulated run outside CI from
+``tests/cases/tb_long.list``). A test marked "planned" does not exist yet, and a fix marked "open" is not in the
 RTL yet.
 
 First review

@@ -10,7 +10,7 @@ ifeq ($(firstword $(MAKEFILE_LIST)),mk/tb.mk)
 endif
 BUILD         ?= build
 TB_OUT        := $(BUILD)/tb
-TB_JOBS       ?= 12
+TB_JOBS       ?= 15
 SEED          ?= 1
 TEST          ?= smoke
 VERILATOR     ?= verilator
@@ -65,8 +65,8 @@ tb-build: $(TB_OUT)/vtop/tb_top
 # library, so that it can run beside the short suite's build in CI.
 TB_PRIO_OUT     := $(BUILD)/tb_prio
 TB_PRIO_LIB     ?= $(TB_PRIO_OUT)/model/libktmodel.a
-TB_PRIO_JOBS    ?= 4
-TB_PRIO_VL_JOBS ?= 4
+TB_PRIO_JOBS    ?= 9   # every test of tests/cases/tb_priority.list at once
+TB_PRIO_VL_JOBS ?= 8
 TB_PRIO_FLAGS   := $(filter-out -j $(VL_JOBS),$(VL_FLAGS)) -j $(TB_PRIO_VL_JOBS) -DTB_DPI -DTB_PRIORITY
 
 $(TB_PRIO_LIB): $(wildcard model/cpp/*.cpp model/cpp/*.h)
@@ -145,10 +145,12 @@ tb-short: $(TB_OUT)/vtop/tb_top tb-loop
 	python3 tb/run_tests.py --list tests/cases/tb_short.list --logs $(TB_OUT)/short --jobs $(TB_JOBS) \
 	  --seed $(SEED) --timeout 1800 --known-misses tests/cases/tb_known_misses.list -- $(TB_OUT)/vtop/tb_top
 
-# The full-length runs of the priority class use their own build, and both lists run whatever the first gives.
+# The full-length runs of the priority class use their own build, and both lists run whatever the first gives. The
+# short-suite tests of tb_long.list run with the full-length ones.
 tb-full: $(TB_OUT)/vtop/tb_top $(TB_PRIO_OUT)/vtop/tb_top
 	status=0; \
-	python3 tb/run_tests.py --list tests/cases/tb_full.list --logs $(TB_OUT)/full_s$(SEED) --jobs $(TB_JOBS) \
+	python3 tb/run_tests.py --list tests/cases/tb_full.list --list tests/cases/tb_long.list \
+	  --logs $(TB_OUT)/full_s$(SEED) --jobs $(TB_JOBS) \
 	  --seed $(SEED) --timeout 10800 --plusarg +timeout_us=20000 -- $(TB_OUT)/vtop/tb_top || status=1; \
 	python3 tb/run_tests.py --list tests/cases/tb_priority_full.list --logs $(TB_PRIO_OUT)/full_s$(SEED) \
 	  --jobs $(TB_JOBS) --seed $(SEED) --timeout 10800 --plusarg +timeout_us=20000 -- $(TB_PRIO_OUT)/vtop/tb_top \
@@ -188,7 +190,7 @@ tb-netlist: $(TB_OUT)/vnet/tb_top
 	  grep -qx '1 passed, 0 failed' $(TB_OUT)/netlist.log && test $$status -eq 0
 
 # LINE COVERAGE
-TB_COVERAGE_LIST   ?= tests/cases/tb_short.list
+TB_COVERAGE_LIST   ?= tests/cases/tb_short.list tests/cases/tb_long.list
 TB_COVERAGE_MISSES ?= tests/cases/tb_known_misses.list
 
 $(TB_OUT)/vcov/tb_top: $(TB_RTL) $(TB_PRIMS) $(TB_ALL) tb/tb_cov.cpp $(KT_MODEL_LIB) rtl/files.f
@@ -221,7 +223,7 @@ tb-coverage-case: tests/cases/coverage_select/select_case.sv
 # leaves its lines uncovered or covered by the wrong path.
 tb-coverage: $(TB_OUT)/vcov/tb_top tb-coverage-case
 	rm -rf $(TB_OUT)/coverage
-	python3 tb/run_tests.py --list $(TB_COVERAGE_LIST) --logs $(TB_OUT)/coverage --jobs $(TB_JOBS) \
+	python3 tb/run_tests.py $(addprefix --list ,$(TB_COVERAGE_LIST)) --logs $(TB_OUT)/coverage --jobs $(TB_JOBS) \
 	  --seed $(SEED) --timeout 1800 --known-misses $(TB_COVERAGE_MISSES) --coverage \
 	  -- $(TB_OUT)/vcov/tb_top
 	verilator_coverage --write $(TB_OUT)/coverage/merged.dat $(TB_OUT)/coverage/*.dat

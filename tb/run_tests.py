@@ -65,7 +65,8 @@ def run_one(args, entry, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--list", required=True, help="file with one test name per line")
+    parser.add_argument("--list", required=True, action="append", help="file with one test name per line; the "
+                        "runs of every list given run together")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--seed", type=int, default=1)
@@ -79,11 +80,12 @@ def main():
 
     os.makedirs(args.logs, exist_ok=True)
     tests = []
-    with open(args.list) as f:
-        for line in f:
-            line = line.split("#", 1)[0].strip()
-            if line:
-                tests.append(line.split())
+    for name in args.list:
+        with open(name) as f:
+            for line in f:
+                line = line.split("#", 1)[0].strip()
+                if line:
+                    tests.append(line.split())
     if not tests:
         print("no tests listed")
         print("0 passed, 1 failed")
@@ -119,7 +121,7 @@ def main():
         listed = {t[0] for t in tests} | {run_tag(t) for t in tests}
         for name in known:
             if name not in listed:
-                print(f"known miss {name} is not in {args.list}")
+                print(f"known miss {name} is not in {' '.join(args.list)}")
                 print("0 passed, 1 failed")
                 return 1
 
