@@ -30,7 +30,7 @@ help:
 	@echo "make init-selftest the start value check must refuse a planted register and RAM and pass their fixed copy"
 	@echo "make bit       ecppack of the routed design"
 	@echo "make model     Murphi models"
-	@echo "make full      full-length simulation runs at the reference load"
+	@echo "make full      full-length simulation runs at the reference load and the long unit runs"
 	@echo "make release   everything a release needs, from a clean checkout"
 
 # LINT
@@ -366,65 +366,85 @@ $(PNR_DIR)/$(TOP).bit: $(PNR_DIR)/routed.json
 
 # UNIT TESTS OF THE COMMON LIBRARY
 COMMON_RTL := $(filter rtl/common/%,$(RTL_FILES))
-unit-common: $(COMMON_RTL) tb/unit/common/tb_common.sv
-	@mkdir -p $(BUILD)/unit/common
+COMMON_OUT := $(BUILD)/unit/common
+COMMON_RUNS := common-verilator common-icarus common-mutant-unchecked common-mutant-history common-mutant-wb-start \
+               common-mutant-tmr_reg_novote common-mutant-async_fifo_onesync
+.PHONY: $(COMMON_RUNS)
+
+# The builds, runs and planted faults run side by side
+unit-common:
+	@$(MAKE) --no-print-directory -j4 -Otarget $(COMMON_RUNS)
+
+common-verilator: $(COMMON_RTL) tb/unit/common/tb_common.sv
+	@mkdir -p $(COMMON_OUT)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_common \
-	  -Mdir $(BUILD)/unit/common/obj $(COMMON_RTL) tb/unit/common/tb_common.sv -o tb_common > $(BUILD)/unit/common/build.log 2>&1 \
-	  || (tail -20 $(BUILD)/unit/common/build.log; exit 1)
-	$(BUILD)/unit/common/obj/tb_common | tee $(BUILD)/unit/common/run.log | tail -3
+	  -Mdir $(COMMON_OUT)/obj $(COMMON_RTL) tb/unit/common/tb_common.sv -o tb_common > $(COMMON_OUT)/build.log 2>&1 \
+	  || (tail -20 $(COMMON_OUT)/build.log; exit 1)
+	$(COMMON_OUT)/obj/tb_common | tee $(COMMON_OUT)/run.log | tail -3
 	@for seed in 1 2 3 4; do \
-	  $(BUILD)/unit/common/obj/tb_common +powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
-	    > $(BUILD)/unit/common/run_powerup_$$seed.log 2>&1; \
-	  echo "power-up seed $$seed: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/unit/common/run_powerup_$$seed.log)"; \
-	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/common/run_powerup_$$seed.log || \
+	  $(COMMON_OUT)/obj/tb_common +powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(COMMON_OUT)/run_powerup_$$seed.log 2>&1; \
+	  echo "power-up seed $$seed: $$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(COMMON_OUT)/run_powerup_$$seed.log)"; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(COMMON_OUT)/run_powerup_$$seed.log || \
 	    { echo "tb_common failed from random start values with seed $$seed"; exit 1; }; \
 	done
-	iverilog -g2012 -o $(BUILD)/unit/common/tb_icarus $(COMMON_RTL) tb/unit/common/tb_common.sv
-	vvp -n $(BUILD)/unit/common/tb_icarus > $(BUILD)/unit/common/run_icarus.log
-	grep -E '^[0-9]+ passed, 0 failed$$' $(BUILD)/unit/common/run_icarus.log
-	@mkdir -p $(BUILD)/unit/common/mutant
-	@sed "s/wb_pending \&\& wb_intact \&\& !we_a/wb_pending \&\& !we_a/" rtl/common/ecc_ram.sv \
-	  > $(BUILD)/unit/common/mutant/ecc_ram_unchecked.sv
-	@sed "s/ || history_bad;/;/" rtl/common/ecc_ram.sv > $(BUILD)/unit/common/mutant/ecc_ram_history.sv
-	@for m in unchecked history; do \
-	  ! cmp -s rtl/common/ecc_ram.sv $(BUILD)/unit/common/mutant/ecc_ram_$$m.sv || \
-	    { echo "the $$m mutant did not change ecc_ram"; exit 1; }; \
-	  iverilog -g2012 -o $(BUILD)/unit/common/mutant/tb_$$m \
-	    $(subst rtl/common/ecc_ram.sv,$(BUILD)/unit/common/mutant/ecc_ram_$$m.sv,$(COMMON_RTL)) \
-	    tb/unit/common/tb_common.sv || { echo "the $$m mutant did not build"; exit 1; }; \
-	  vvp -n $(BUILD)/unit/common/mutant/tb_$$m > $(BUILD)/unit/common/mutant/run_$$m.log 2>&1; \
-	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/unit/common/mutant/run_$$m.log || \
-	    { echo "tb_common did not fail with the $$m scrub write-back mutant"; exit 1; }; \
-	done
+
+common-icarus: $(COMMON_RTL) tb/unit/common/tb_common.sv
+	@mkdir -p $(COMMON_OUT)
+	iverilog -g2012 -o $(COMMON_OUT)/tb_icarus $(COMMON_RTL) tb/unit/common/tb_common.sv
+	vvp -n $(COMMON_OUT)/tb_icarus > $(COMMON_OUT)/run_icarus.log
+	grep -E '^[0-9]+ passed, 0 failed$$' $(COMMON_OUT)/run_icarus.log
+
+# Scrub write-back faults in ecc_ram
+COMMON_MUTANT_unchecked := s/wb_pending \&\& wb_intact \&\& !we_a/wb_pending \&\& !we_a/
+COMMON_MUTANT_history   := s/ || history_bad;/;/
+
+common-mutant-unchecked common-mutant-history: common-mutant-%: $(COMMON_RTL) tb/unit/common/tb_common.sv
+	@mkdir -p $(COMMON_OUT)/mutant
+	@sed "$(COMMON_MUTANT_$*)" rtl/common/ecc_ram.sv > $(COMMON_OUT)/mutant/ecc_ram_$*.sv
+	@! cmp -s rtl/common/ecc_ram.sv $(COMMON_OUT)/mutant/ecc_ram_$*.sv || \
+	  { echo "the $* mutant did not change ecc_ram"; exit 1; }
+	@iverilog -g2012 -o $(COMMON_OUT)/mutant/tb_$* \
+	  $(subst rtl/common/ecc_ram.sv,$(COMMON_OUT)/mutant/ecc_ram_$*.sv,$(COMMON_RTL)) \
+	  tb/unit/common/tb_common.sv || { echo "the $* mutant did not build"; exit 1; }
+	@vvp -n $(COMMON_OUT)/mutant/tb_$* > $(COMMON_OUT)/mutant/run_$*.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(COMMON_OUT)/mutant/run_$*.log || \
+	    { echo "tb_common did not fail with the $* scrub write-back mutant"; exit 1; }
+
+common-mutant-wb-start: $(COMMON_RTL) tb/unit/common/tb_common.sv
+	@mkdir -p $(COMMON_OUT)/mutant
 	@sed "/^    wb_pending = 1'b0;$$/,/^    wb_dropped = 1'b0;$$/d" rtl/common/ecc_ram.sv \
-	  > $(BUILD)/unit/common/mutant/ecc_ram_wb_start.sv
-	@! cmp -s rtl/common/ecc_ram.sv $(BUILD)/unit/common/mutant/ecc_ram_wb_start.sv || \
+	  > $(COMMON_OUT)/mutant/ecc_ram_wb_start.sv
+	@! cmp -s rtl/common/ecc_ram.sv $(COMMON_OUT)/mutant/ecc_ram_wb_start.sv || \
 	  { echo "the write-back start value mutant did not change ecc_ram"; exit 1; }
 	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_common \
-	  -Mdir $(BUILD)/unit/common/mutant/obj_wb_start \
-	  $(subst rtl/common/ecc_ram.sv,$(BUILD)/unit/common/mutant/ecc_ram_wb_start.sv,$(COMMON_RTL)) \
-	  tb/unit/common/tb_common.sv -o tb_common > $(BUILD)/unit/common/mutant/build_wb_start.log 2>&1 || \
+	  -Mdir $(COMMON_OUT)/mutant/obj_wb_start \
+	  $(subst rtl/common/ecc_ram.sv,$(COMMON_OUT)/mutant/ecc_ram_wb_start.sv,$(COMMON_RTL)) \
+	  tb/unit/common/tb_common.sv -o tb_common > $(COMMON_OUT)/mutant/build_wb_start.log 2>&1 || \
 	  { echo "the write-back start value mutant did not build"; exit 1; }
 	@for seed in 1 2 3 4; do \
-	  $(BUILD)/unit/common/mutant/obj_wb_start/tb_common +powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
-	    > $(BUILD)/unit/common/mutant/run_wb_start_$$seed.log 2>&1; \
+	  $(COMMON_OUT)/mutant/obj_wb_start/tb_common +powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $(COMMON_OUT)/mutant/run_wb_start_$$seed.log 2>&1; \
 	done; \
-	cat $(BUILD)/unit/common/mutant/run_wb_start_*.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
+	cat $(COMMON_OUT)/mutant/run_wb_start_*.log | grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' || \
 	  { echo "tb_common did not fail with the write-back registers started from random values"; exit 1; }
-	@sed "s/\.b(cells\[1\]), \.c(cells\[2\])/.b(cells[0]), .c(cells[0])/" rtl/common/tmr_reg.sv \
-	  > $(BUILD)/unit/common/mutant/tmr_reg_novote.sv
-	@sed "s/\.b(wptr_gray_sync\[1\]), \.c(wptr_gray_sync\[2\])/.b(wptr_gray_sync[0]), .c(wptr_gray_sync[0])/" \
-	  rtl/common/async_fifo.sv > $(BUILD)/unit/common/mutant/async_fifo_onesync.sv
-	@for m in tmr_reg_novote async_fifo_onesync; do \
-	  original=rtl/common/$$(echo $$m | sed 's/_[a-z]*$$//').sv; \
-	  ! cmp -s $$original $(BUILD)/unit/common/mutant/$$m.sv || { echo "the $$m mutant changed nothing"; exit 1; }; \
-	  iverilog -g2012 -o $(BUILD)/unit/common/mutant/tb_$$m \
-	    $$(echo $(COMMON_RTL) | sed "s#$$original#$(BUILD)/unit/common/mutant/$$m.sv#") tb/unit/common/tb_common.sv \
-	    > $(BUILD)/unit/common/mutant/build_$$m.log 2>&1 || { echo "the $$m mutant did not build"; exit 1; }; \
-	  vvp -n $(BUILD)/unit/common/mutant/tb_$$m > $(BUILD)/unit/common/mutant/run_$$m.log 2>&1; \
-	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(BUILD)/unit/common/mutant/run_$$m.log || \
-	    { echo "tb_common did not fail with the $$m mutant"; exit 1; }; \
-	done
+
+# A vote that takes one copy, and a crossing with one synchronizer copy
+COMMON_FILE_tmr_reg_novote       := rtl/common/tmr_reg.sv
+COMMON_MUTANT_tmr_reg_novote     := s/\.b(cells\[1\]), \.c(cells\[2\])/.b(cells[0]), .c(cells[0])/
+COMMON_FILE_async_fifo_onesync   := rtl/common/async_fifo.sv
+COMMON_MUTANT_async_fifo_onesync := s/\.b(wptr_gray_sync\[1\]), \.c(wptr_gray_sync\[2\])/.b(wptr_gray_sync[0]), .c(wptr_gray_sync[0])/
+
+common-mutant-tmr_reg_novote common-mutant-async_fifo_onesync: common-mutant-%: $(COMMON_RTL) tb/unit/common/tb_common.sv
+	@mkdir -p $(COMMON_OUT)/mutant
+	@sed "$(COMMON_MUTANT_$*)" $(COMMON_FILE_$*) > $(COMMON_OUT)/mutant/$*.sv
+	@! cmp -s $(COMMON_FILE_$*) $(COMMON_OUT)/mutant/$*.sv || { echo "the $* mutant changed nothing"; exit 1; }
+	@iverilog -g2012 -o $(COMMON_OUT)/mutant/tb_$* \
+	  $(subst $(COMMON_FILE_$*),$(COMMON_OUT)/mutant/$*.sv,$(COMMON_RTL)) tb/unit/common/tb_common.sv \
+	  > $(COMMON_OUT)/mutant/build_$*.log 2>&1 || { echo "the $* mutant did not build"; exit 1; }
+	@vvp -n $(COMMON_OUT)/mutant/tb_$* > $(COMMON_OUT)/mutant/run_$*.log 2>&1; \
+	  grep -E '^[0-9]+ passed, [1-9][0-9]* failed$$' $(COMMON_OUT)/mutant/run_$*.log || \
+	    { echo "tb_common did not fail with the $* mutant"; exit 1; }
 
 # START VALUES
 # The design is elaborated as synthesis reads it, so a register that synthesis removes is not listed
@@ -468,23 +488,20 @@ lpf-check:
 -include mk/*.mk
 
 # CI SUITE
-# Every chain starts at once and runs its checks in order, and the chains are listed from the longest down. The
-# top-level testbench links the model library that model-test builds, pack, cdc-check and boundary-check read the
-# netlist of synth, and cdc-selftest and voted-selftest share their case folder. The allocator's planted testbench faults
-# (core-selftest, about 14 minutes on one core) run only under core-test. The priority class has its own testbench
-# build and model library, so its chain starts at once. Its planted faults (tb-priority-plant, three builds, about
-# 15 minutes) run outside CI like upsets-planted. The start value check ends the short chain, so its failure stops
-# no other check.
-CI_CHECKS ?= model-test,tb-short \
-  tb-priority \
+# Every chain starts at once and runs its checks in order, and the chains are listed from the longest down. Pack,
+# cdc-check, boundary-check and the planted-fault check read the netlist of synth, and the copies of the planted-fault
+# check reuse it. The top-level testbench links the model library that model-test builds, and cdc-selftest and
+# voted-selftest share their case folder. The priority class has its own testbench build and model library, so its
+# chain starts at once. The unit suites run their builds and runs side by side inside each check. The runs kept out
+# of CI for their length run in make full (unit-full and tb-full). The start value check ends the short chain, so
+# its failure stops no other check.
+CI_CHECKS ?= synth,pack,cdc-check,boundary-check,mutants \
+  model-test,tb-short \
   tcam-test \
-  synth,pack,cdc-check,boundary-check \
-  packer-test \
-  core-test-ci \
-  link-test,regport-test \
-  mutants \
-  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,tb-runner-selftest,output-selftest,pnr-watch-selftest,boundary-selftest,init-selftest,init-check \
-  refine-selftest
+  tb-priority \
+  core-test-ci,packer-test \
+  link-test,regport-test,refine-selftest \
+  lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,tb-runner-selftest,output-selftest,pnr-watch-selftest,boundary-selftest,init-selftest,init-check
 ci:
 	flow/run_checks.sh $(CI_CHECKS)
 
@@ -507,10 +524,18 @@ output-selftest:
 	python3 flow/output_skew.py --self-test
 
 # RELEASE
-# Full-length simulation on two seeds, four-state run, netlist smoke test and line coverage
+# Unit runs kept out of CI for their length: the Icarus runs of the allocator, the packer, the TCAM side FIFO and
+# the link receiver
+UNIT_FULL := core-test-icarus-full packer-test-icarus-full tcam-test-icarus-full link-test-icarus-full
+.PHONY: unit-full
+unit-full:
+	@failed=""; for step in $(UNIT_FULL); do $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	  test -z "$$failed" || (echo "unit-full failed:$$failed"; exit 1)
+
+# Full-length simulation on two seeds, four-state run, netlist smoke test, line coverage and the long unit runs
 TB_FULL_SEEDS ?= 1 2
 full:
-	@failed=""; for step in tb-icarus tb-netlist tb-coverage; do \
+	@failed=""; for step in tb-icarus tb-netlist tb-coverage unit-full; do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	  for seed in $(TB_FULL_SEEDS); do \
 	  $(MAKE) --no-print-directory tb-full SEED=$$seed || failed="$$failed tb-full-seed-$$seed"; done; \

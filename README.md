@@ -31,23 +31,32 @@ utilisation by unit (`doc/utilisation.rst`).
 make ci
 ```
 
-`.ci/run` installs what it needs and calls it. `make ci` starts nine chains of checks at once
-(`flow/run_checks.sh`), longest first, and each chain runs its checks in order: the C++ model tests, then the short
-top-level testbench against the reference model; the TCAM side unit testbenches; whole-design synthesis with Yosys
+`.ci/run` installs what it needs and calls it. `make ci` starts seven chains of checks at once
+(`flow/run_checks.sh`), longest first, and each chain runs its checks in order: whole-design synthesis with Yosys
 (with the check that every triplicated unit keeps three distinct copies), nextpnr packing for the device (with
 every pin, I/O standard and clock constraint of the packed design checked against the pin and bank plan and the
-clock plan), the clock-crossing check of the synthesized netlist and the unit boundary check; the packer
-testbenches; the allocator's (`core-test-ci`); the links', then the register port's; the planted-fault check; and
-the LPF against its generator, Verilator lint of the whole RTL, the common library testbench and the self-tests of
-the pack, crossing, voted-path, hold, release rule, known-miss rule, output register and unit boundary checks,
-then the self-test of the start value check and the check itself (`make init-check`: every flip-flop of the design
-as synthesis elaborates it has a reset or a start value, and every RAM a start value); and the self-test of the
-domain refinement on a small triplicated case. A failed check fails the rest of its chain, and
-a check that passes against a list of known failures names them under its verdict. A listed miss of the top-level
-suites names the failure lines it excuses (`tests/cases/tb_known_misses.list`), so any other failure of the same
-test fails the run. The run closes with its wall time and a line
-`N passed, N failed`. Each top-level test runs from its own initial block, so the testbench builds at -O1 in about
-two minutes.
+clock plan), the clock-crossing check of the synthesized netlist, the unit boundary check and the planted-fault
+check, whose copies reuse that netlist where their fault leaves synthesis unchanged; the C++ model tests, then the
+short top-level testbench against the reference model (`tests/cases/tb_short.list`); the TCAM side unit
+testbenches; the top-level tests of the priority class (`tests/cases/tb_priority.list`); the allocator's
+(`core-test-ci`), then the packer's testbenches; the links', the register port's and the self-test of the domain
+refinement on a small triplicated case; and the LPF against its generator, Verilator lint of the whole RTL, the
+common library testbench and the self-tests of the pack, crossing, voted-path, hold, release rule, known-miss rule,
+output register and unit boundary checks, then the self-test of the start value check and the check itself
+(`make init-check`: every flip-flop of the design as synthesis elaborates it has a reset or a start value, and
+every RAM a start value). Each unit suite builds and runs its testbenches and planted faults side by side within
+its check. A failed check fails the rest of its chain, and a check that passes against a list of known failures
+names them under its verdict. A listed miss of the top-level suites names the failure lines it excuses
+(`tests/cases/tb_known_misses.list`), so any other failure of the same test fails the run. The run closes with its
+wall time and a line `N passed, N failed`. Each top-level test runs from its own initial block, so the testbench
+builds at -O1 in about two minutes.
+
+Runs that take too long for CI are made by `make full`. The top-level tests of 400 us or more simulated run in
+`make tb-full`: those of the short suite from `tests/cases/tb_long.list` (all but `rx_reset`, which stays with the
+reset tests of CI) and those of the priority class at the end of `tests/cases/tb_priority_full.list`. The Icarus
+runs of the allocator, packer, TCAM side FIFO and link receiver testbenches take three to ten minutes each and run
+in `make unit-full`, while the Verilator runs of the same testbenches, the shorter Icarus runs and every planted
+testbench fault that CI ran before stay in CI.
 
 Targets run outside CI:
 
@@ -62,19 +71,20 @@ Targets run outside CI:
 | `make cdc-routed RUN=dir`, `make voted-paths RUN=dir` | routed delay of every clock crossing against its bound, worst voted path of every triplicated unit |
 | `make unit-usage` | cells of the synthesized netlist by unit against the requirements' estimate, then the voted bits, LUT sites and flip-flops of every copy and shared logic of each triplicated unit (`flow/unit_usage.py`); `UNIT_USAGE_BEFORE=netlist` prints an earlier netlist's copies beside them |
 | `make model` | Murphi models of the request lifecycle and the context table pipeline (needs rumur from Debian, `apt-get install rumur`, and fails without it; `MODEL_THREADS=n`) |
-| `make tb-full` | full-length Verilator runs at the reference load (500 us), the upset campaign and the top-level sweep tests |
+| `make tb-full` | full-length Verilator runs at the reference load (500 us), the upset campaign, the top-level sweep tests and the short-suite and priority tests of 400 us or more simulated |
 | `make upsets-planted` | top-level testbench built from a copy of the RTL with the vote or correction of one register per protected class taken out; fails unless every run of `tests/cases/upsets_planted.list` fails |
-| `make tb-icarus`, `make tb-netlist`, `make tb-coverage` | four-state run, netlist smoke test, line coverage |
-| `make full` | `tb-icarus`, `tb-netlist`, `tb-coverage` and `tb-full` on seeds 1 and 2 (`TB_FULL_SEEDS`), every step run and the failed ones named |
+| `make tb-icarus`, `make tb-netlist`, `make tb-coverage` | four-state run, netlist smoke test, line coverage of the short suite with `tests/cases/tb_long.list` |
+| `make unit-full` | Icarus runs of the allocator and packer testbenches with and without the priority class, of the TCAM side FIFO testbench and of the link receiver testbench on both frame targets, kept out of CI for their length |
+| `make full` | `tb-icarus`, `tb-netlist`, `tb-coverage`, `unit-full` and `tb-full` on seeds 1 and 2 (`TB_FULL_SEEDS`), every step run and the failed ones named |
 | `make release` | CI, `pnr-seeds`, the bitstream of the committed seed, `full` and the Murphi models, from the committed files; every step runs and the failed ones are named |
 | `make packer-model` | packer model at the reference load |
-| `make core-test` | allocator suite with its planted testbench faults (`core-selftest`, kept out of CI) |
+| `make core-test` | allocator suite with its Icarus runs and its planted testbench faults (`core-selftest`), both kept out of CI |
 | `FAULT=name TEST=name make -f mk/tb.mk tb-plant` | one top-level test on its own build with a planted allocator fault, which it must fail |
 | `make -f mk/link.mk link-ooc` | link units out of context with their zones, seeds side by side |
 | `make -f mk/core.mk -k -j3 core-timing-seeds`, `make -f mk/tcam.mk tcam-tracker-timing` | request core and tag tracker out of context on the device's domain checkerboard (static placer with the domain regions, `flow/domain_legalise.py`, then the domain check with its self-test), seeds 1 to 3 side by side; `CORE_PLACER=heap` and `TCAM_PLACER=heap` place with HeAP |
 | `make -f mk/core.mk core-timing-alloc` | the triplicated allocator alone out of context, without domains |
 | `make -f mk/core.mk -k core-timing-seeds-unzoned`, `make -f mk/tcam.mk tcam-tracker-timing-unzoned`, `make -f mk/packer.mk packer-timing` | the request core, the tag tracker and the packer out of context without domains, seeds 1 to 3, the reference for changes to them |
-| `make tb-priority` | top-level testbench built with `PRIORITY_CLASS` = 1 and the priority tests of `tests/cases/tb_priority.list` (in CI); `make -f mk/tb.mk tb-priority-plant` runs the planted faults of the class, `make -f mk/packer.mk packer-selftest-prio` those of the packer suite, `make synth PRIORITY_CLASS=1` synthesizes with the class |
+| `make tb-priority` | top-level testbench built with `PRIORITY_CLASS` = 1 and the priority tests of `tests/cases/tb_priority.list` (in CI, the longer ones in `make tb-full`); `make -f mk/tb.mk tb-priority-plant` runs the planted faults of the class, `make -f mk/packer.mk packer-selftest-prio` those of the packer suite, `make synth PRIORITY_CLASS=1` synthesizes with the class |
 | `make boundary-check` | combinational paths into the copies of a triplicated unit from another unit (`flow/boundary_check.py`, in CI against `tests/cases/boundary/known_violations.list`; `BOUNDARY_KNOWN=` checks without the list) |
 
 ## Layout
