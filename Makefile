@@ -494,7 +494,10 @@ lpf-check:
 # voted-selftest share their case folder. The priority class has its own testbench build and model library, so its
 # chain starts at once. The unit suites run their builds and runs side by side inside each check. The runs kept out
 # of CI for their length run in make full (unit-full and tb-full). The start value check ends the short chain, so
-# its failure stops no other check.
+# its failure stops no other check. Every chain but the first runs at nice CI_NICE, because the many threads of the
+# other chains would otherwise hold the single-threaded synthesis, which leads the longest chain, to a fraction of
+# a core.
+CI_NICE ?= 5
 CI_CHECKS ?= synth,pack,cdc-check,boundary-check,mutants \
   model-test,tb-short \
   tcam-test \
@@ -503,7 +506,7 @@ CI_CHECKS ?= synth,pack,cdc-check,boundary-check,mutants \
   link-test,regport-test,refine-selftest \
   lpf-check,pack-check-selftest,lint,unit-common,cdc-selftest,voted-selftest,hold-selftest,release-rule-selftest,tb-runner-selftest,output-selftest,pnr-watch-selftest,boundary-selftest,init-selftest,init-check
 ci:
-	flow/run_checks.sh $(CI_CHECKS)
+	CHECK_NICE=$(CI_NICE) flow/run_checks.sh $(CI_CHECKS)
 
 # STALL WATCHDOG SELF-TEST
 # A log whose spreading never reaches legalisation must be stopped with status 3, and a converging one must pass

@@ -2,9 +2,11 @@
 # Runs make targets as checks and closes with the pass and fail counts. Checks between two "--"
 # separators run side by side, and each group waits for the one before it. Checks joined by commas
 # (synth,pack) run one after the other in their own slot, and the first failure there fails the rest
-# of that chain without running them.
+# of that chain without running them. With CHECK_NICE set, every chain but the first of its group runs
+# at that nice level, so the first chain gets a core whenever it needs one.
 set -u
 build=${BUILD:-build}
+check_nice=${CHECK_NICE:-0}
 began=$(date +%s)
 mkdir -p "$build/checks"
 passed=0
@@ -13,6 +15,7 @@ failed_names=()
 
 run_chain() {
   local chain=$1
+  local level=$2
   local blocked=""
   local target start
   for target in ${chain//,/ }; do
@@ -22,7 +25,7 @@ run_chain() {
       continue
     fi
     start=$(date +%s)
-    if make --no-print-directory "$target" > "$build/checks/$target.log" 2>&1; then
+    if nice -n "$level" make --no-print-directory "$target" > "$build/checks/$target.log" 2>&1; then
       echo "pass $(( $(date +%s) - start ))" > "$build/checks/$target.result"
     else
       echo "FAIL $(( $(date +%s) - start ))" > "$build/checks/$target.result"
@@ -35,12 +38,14 @@ run_group() {
   local chains=("$@")
   local pids=()
   local chain target verdict seconds
+  local level=0
   for chain in "${chains[@]}"; do
     for target in ${chain//,/ }; do
       rm -f "$build/checks/$target.result"
     done
-    run_chain "$chain" &
+    run_chain "$chain" "$level" &
     pids+=($!)
+    level=$check_nice
   done
   for pid in "${pids[@]}"; do wait "$pid"; done
   for chain in "${chains[@]}"; do
