@@ -32,7 +32,8 @@ make ci
 ```
 
 `.ci/run` installs what it needs and calls it. `make ci` starts seven chains of checks at once
-(`flow/run_checks.sh`), longest first, and each chain runs its checks in order: whole-design synthesis with Yosys
+(`flow/run_checks.sh`), longest first and all but the first at nice 5, so that synthesis keeps a core of its own,
+and each chain runs its checks in order: whole-design synthesis with Yosys
 (with the check that every triplicated unit keeps three distinct copies), nextpnr packing for the device (with
 every pin, I/O standard and clock constraint of the packed design checked against the pin and bank plan and the
 clock plan), the clock-crossing check of the synthesized netlist, the unit boundary check and the planted-fault
