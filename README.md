@@ -33,24 +33,23 @@ make ci
 
 `.ci/run` installs what it needs and calls it. `make ci` starts seven chains of checks at once
 (`flow/run_checks.sh`), longest first and all but the first at nice 5, so that synthesis keeps a core of its own,
-and each chain runs its checks in order: whole-design synthesis with Yosys
-(with the check that every triplicated unit keeps three distinct copies), nextpnr packing for the device (with
-every pin, I/O standard and clock constraint of the packed design checked against the pin and bank plan and the
-clock plan), the clock-crossing check of the synthesized netlist, the unit boundary check and the planted-fault
-check, whose copies reuse that netlist where their fault leaves synthesis unchanged; the C++ model tests, then the
-short top-level testbench against the reference model (`tests/cases/tb_short.list`); the TCAM side unit
-testbenches; the top-level tests of the priority class (`tests/cases/tb_priority.list`); the allocator's
-(`core-test-ci`), then the packer's testbenches; the links', the register port's and the self-test of the domain
-refinement on a small triplicated case; and the LPF against its generator, Verilator lint of the whole RTL, the
-common library testbench and the self-tests of the pack, crossing, voted-path, hold, release rule, known-miss rule,
-output register and unit boundary checks, then the self-test of the start value check and the check itself
-(`make init-check`: every flip-flop of the design as synthesis elaborates it has a reset or a start value, and
-every RAM a start value). Each unit suite builds and runs its testbenches and planted faults side by side within
-its check. A failed check fails the rest of its chain, and a check that passes against a list of known failures
-names them under its verdict. A listed miss of the top-level suites names the failure lines it excuses
-(`tests/cases/tb_known_misses.list`), so any other failure of the same test fails the run. The run closes with its
-wall time and a line `N passed, N failed`. Each top-level test runs from its own initial block, so the testbench
-builds at -O1 in about two minutes.
+and each chain runs its checks in order: whole-design synthesis with Yosys (with the check that every triplicated
+unit keeps three distinct copies), nextpnr packing for the device (with every pin, I/O standard and clock constraint
+of the packed design checked against the pin and bank plan and the clock plan), the clock-crossing check of the
+synthesized netlist, the unit boundary check and the planted-fault check, whose copies reuse that netlist where
+their fault leaves synthesis unchanged; the C++ model tests, then the short top-level testbench against the
+reference model (`tests/cases/tb_short.list`); the TCAM side unit testbenches; the top-level tests of the priority
+class (`tests/cases/tb_priority.list`); the allocator's (`core-test-ci`), then the packer's testbenches; the links',
+the register port's and the self-test of the domain refinement on a small triplicated case; and the LPF against its
+generator, Verilator lint of the whole RTL, the common library testbench and the self-tests of the pack, crossing,
+voted-path, hold, release rule, known-miss rule, output register and unit boundary checks, then the self-test of the
+start value check and the check itself (`make init-check`: every flip-flop of the design as synthesis elaborates it
+has a reset or a start value, and every RAM a start value). Each unit suite builds and runs its testbenches and
+planted faults side by side within its check. A failed check fails the rest of its chain, and a check that passes
+against a list of known failures names them under its verdict. A listed miss of the top-level suites names the
+failure lines it excuses (`tests/cases/tb_known_misses.list`), so any other failure of the same test fails the run.
+The run closes with its wall time and a line `N passed, N failed`. Each top-level test runs from its own initial
+block, so the testbench builds at -O1 in about two minutes.
 
 Runs that take too long for CI are made by `make full`. The top-level tests of 400 us or more simulated run in
 `make tb-full`: those of the short suite from `tests/cases/tb_long.list` (all but `rx_reset`, which stays with the
