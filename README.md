@@ -7,18 +7,20 @@ sends each result back to the processor that asked. The packer, both context all
 link state machines, the credit counters and the configuration registers are triplicated with voters, and every
 RAM carries SECDED and a scrubber.
 
-Release 1.1 is in progress. Twelve defects found in the laid-out design are mended in the RTL and the flow of
-7146935 (packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts and its beat
-overflow queue, TCAM release gap, result fields, admission answers down to `ADMIT_LIMIT` 1, receiver status,
-start values with their own check, the release rule and the known-miss rule), each with a test that failed before
-its mend (`runs/defects/`). Without domains the mended netlist misses core_clk (72.73 MHz against 75) and tcam_clk
-(81.78 against 100) on seed 1. On the blocks sized to the units, seed 3 of the mended netlist routed (9,581 s of router1) with the
-domain check passing and hold met, but misses every clock but the TCAM capture clock (core_clk 63.48 MHz against
-75, tcam_clk 67.24 against 100), six voted paths and one routed crossing; seeds 1, 2 and 4 were still routing when
-this work stopped, so the release rule is not met. The requirement that the copies sit in separate
-regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter
-`PRIORITY_CLASS` and is off in the image. The status and the known issues below give each figure with its run and
-commit.
+Release 1.1 is in progress. Twelve defects found in the laid-out design are mended in the RTL and the flow
+(packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts and its beat overflow
+queue, TCAM release gap, result fields, admission answers down to `ADMIT_LIMIT` 1, receiver status, start values
+with their own check, the release rule and the known-miss rule), each with a test that failed before its mend
+(`runs/defects/`). The mends slowed core_clk and tcam_clk, and the RTL of 8dc0384 restructures the paths they
+added: the packer's admission thresholds and room compare, the command builder's loss marks, the epochs into the
+builder and the completion queues' parity check (`runs/recovery/`). Without domains its netlist reaches tcam_clk
+95.53 MHz on seed 1 (81.78 before the restructure, 94.21 before the mends) but core_clk only 74.53 MHz against 75
+and transmit A 124.12 against 125, so the reference run's timing check still fails, and seeds 2 to 4 miss more.
+On the blocks sized to the units none of the four seeds of that netlist routed: router1 still had 82,139 to
+110,697 arcs left after about 9,200 s, and the runs were stopped so that the work could land. The release rule is
+therefore not met, and the requirement that the copies sit in separate regions with every clock met is still
+open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
+The status and the known issues below give each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
 review of the plan with the test that covers each finding in `doc/design_review.rst`. The hand-off notes are the
@@ -121,25 +123,25 @@ was not repeated.
 |---|---|---|
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
-| Synthesis of the mended RTL | 62,349 LUT4, 4,031 CCU2C, 37,650 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 431 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,575 to 2,596 (2,290 to 2,297 on d9335fe), packer 2,557 to 2,559 (2,484 to 2,485), allocators 2,183 to 2,195 (2,199 to 2,212) | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<d9335fe netlist>` on 7146935 |
-| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 7146935: seed 3 routed in 9,581 s; domain check with both self-tests, placement picture, clock paths and output registers pass, hold 0; core_clk 63.48 MHz of 75, tcam_clk 67.24 of 100, receive A / B 74.83 / 104.34 and transmit A / B 77.11 / 118.91 of 125; 164 of 165 routed crossings within bound (link B's transmit handshake 8.364 ns against 8.000); six voted paths over their period; its configuration packs (`ecppack`, not committed). Seeds 1, 2 and 4 had 11,313 to 25,171 arcs left after about 10,700 s when this work stopped, so the release rule is not met | `runs/defects/` |
-| Place and route without domains, mended netlist | seed 1: core_clk **72.73** MHz of 75, tcam_clk **81.78** of 100 (worst paths in the packer's thresholds and the command builder's loss marks), receive A / B 157.65 / 157.83, transmit A / B 132.82 / 125.71 of 125, hold 0, every voted path within its period, 165 of 165 routed crossings met, 90.8% of `TRELLIS_COMB` | `make pnr PNR_METHOD=unzoned SEED=1` on 7146935, `runs/defects/` |
+| Synthesis of the mended RTL | 62,706 LUT4, 4,043 CCU2C, 37,676 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,588 to 2,595, packer 2,647 (2,557 to 2,559 on 7146935, before the restructure of its admission paths), allocators 2,192 to 2,194 | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<7146935 netlist>` on 8dc0384 |
+| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
+| Place and route without domains, mended netlist | 8dc0384, seeds 1 / 2 / 3 / 4: core_clk **74.53 / 69.63 / 73.29 / 73.65** MHz of 75, tcam_clk **95.53 / 94.21 / 96.09 / 91.17** of 100, receive A 148.04 / 147.84 / 151.61 / 159.36 and B 163.80 / **110.88** / 159.41 / 160.31, transmit A **124.12** / 131.15 / 133.82 / 131.32 and B 136.89 / **116.16** / 130.89 / **120.05** of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met, 91.3% of `TRELLIS_COMB` on seed 1. On 7146935 seed 1 gave core_clk 72.73 and tcam_clk 81.78 | `make pnr PNR_METHOD=unzoned SEED=n` on 8dc0384, `runs/recovery/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
-| Short top-level suite against the C++ reference model | 85 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 86 runs; priority suite 9 passed, 2 known misses; `flush_timing` worst 2,880 ns on e82b3af | CI dry run of 990038f |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of 990038f (later commits change documents only) beside the four place-and-route runs and the full-length runs: 28 passed, 0 failed, 3,386 s; the longest chains are the allocator suite (3,386 s), the TCAM suite (3,196 s) and the packer suite (2,740 s). The dry run of 7146935 before it failed three checks on time limits and on the two priority-class failures, which led to the changed limits and the listed misses | dry runs of 990038f and 7146935 |
-| Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on the RTL of 7146935 (testbench of d33a83c) |
+| Short top-level suite against the C++ reference model | 70 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 71 runs; the 15 runs of 400 us or more simulated are in `tests/cases/tb_long.list` with the full-length runs, and passed in the short suite on 298d75d (85 passed, 1 known miss, 86 runs) | CI dry run of e0c211b; `make -f mk/tb.mk tb-short` on 298d75d |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of e0c211b: 28 passed, 0 failed, 1,549 s wall and 244 CPU-minutes, beside two reference place-and-route runs, a full-length run and priority runs (load average 2 to 28); the longest checks were the short suite (1,424 s), the priority suite (981 s) and synthesis (683 s). Before the CI chains were rebalanced the dry run of 990038f took 3,386 s and about 427 CPU-minutes | dry runs of e0c211b and 990038f |
+| Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make tb-full SEED=1` and `SEED=2` on 4fd630b (RTL of 8dc0384), the same figures as on 7146935; the priority part is in the priority rows |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
 | Upset campaigns of the earlier classes | `upsets_full` and `voted_upsets_full` (voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on seeds 1 and 2 | as above; nine planted faults, one per class, caught on f951c1b (`runs/upsets/`) |
 | Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (stranded context released 626.1 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7, seed 1 of 8c676d4); planted faults `no_age_mark` and `no_sweep` caught on f951c1b | `tb-full` on 6d6975d (testbench of 72773a9), `runs/sweep_top/` |
 | Unit suites | allocator 5,952 / 5,927 / 5,952 passed (Verilator, late, Icarus) and 13 planted faults caught; packer 474,980 passed and its planted faults caught; TCAM unit 83,746 passed; link 4,290 + 2,136 + 2,367 + 9 passed; register port 580 passed | each unit's branch before the merge (960f873, 28f341f, c4e817b, 8f089ef, dcf0fd1); in CI on the merged main |
-| Murphi models | 21 passed, 0 failed | `make model` on d33a83c (RTL of 7146935); 17 on 8c676d4 before the priority models (`runs/model/`) |
+| Murphi models | 21 passed, 0 failed | `make model` on 4fd630b (RTL of 8dc0384); 17 on 8c676d4 before the priority models (`runs/model/`) |
 | Soft error detection | `SEDGA` with its error flag in `ALARM` bit 3 and `CONFIG_CHECK`, a behavioural model and the `config_check` test (planted fault `no_sed_alarm` caught); the image is built without it (`SED_BLOCK=0`) because nextpnr 0.11.1 stops its bitstream writer at the cell | `make synth SED_BLOCK=1`, `make pack`, short suite on e24ee0a (`runs/config_check/`) |
 | Alarm compare after a short reset | the four-state run with two short device resets (15 and 28 ns) under standing mismatch counts, `reset_alarm` and `reset_runt` pass; before the fix the four-state run failed 7 checks | `make -f mk/tb.mk tb-icarus` and the short suite on e24ee0a |
-| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on d33a83c (RTL of 7146935) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on d33a83c (netlist of 7146935) |
-| Line coverage of the RTL by the short suite | 91.1% (3,204 of 3,518 lines with coverage points fully covered, 177 partly), target 90%; 92.7% on 6d6975d | `make -f mk/tb.mk tb-coverage` on d33a83c (RTL of 7146935), `runs/coverage/` for the method |
+| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on 4fd630b (RTL of 8dc0384) |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 4fd630b (netlist of 8dc0384) |
+| Line coverage of the RTL by the short suite | 91.1% (3,223 of 3,537 lines with coverage points fully covered, 177 partly), target 90%, from 85 of the 86 runs of the short suite as it then stood (the listed miss `burst_at_limit` included): `scrub_period` timed out at 1,800 s under coverage on the loaded machine and left no data, so the target failed and its merge and report were run by hand. 92.7% on 6d6975d | `make -f mk/tb.mk tb-coverage` on 4fd630b (RTL of 8dc0384), `runs/coverage/` for the method |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
 | Place and route on the blocks sized to the units, restructured netlist | `make pnr PNR_METHOD=spread` seeds 1 / 2 / 3 / 4 route (5,067 / 7,049 / 5,798 / 5,402 s) with the domain check and its self-tests passing and hold met; core_clk 61.12 / 55.74 / 57.07 / 43.58 MHz of 75, tcam_clk 79.11 / 80.74 / 82.86 / 81.85 of 100, receive A 65.91 / 67.25 / 51.27 / 69.08 and B 78.58 / 60.05 / 68.92 / 70.02 of 125, transmit A 130.60 / 132.33 / 127.71 / 137.76 and B 122.46 / 124.32 / 114.35 / 121.76 of 125; routed crossings within bound 165 / 110 / 110 / 165 of 165; the bitstream of seed 1 packs (not committed). Without the refinement (`PNR_METHOD=domains`) seeds 1 and 2 left 113,744 and 117,038 of 280,000 arcs after about 5,360 s, and with the voted registers fixed at the corners (`PNR_METHOD=anchor`) routing was slower still | `make pnr` on dff8015 (netlist of 6d6975d), `runs/blocks/` |
@@ -161,7 +163,10 @@ was not repeated.
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. On the mended netlist of 7146935 seed 3 routed on the blocks (9,581 s) with the domain check
+  clock met is open. On the netlist of 8dc0384 no seed routed on the blocks: router1 had 82,139 to 110,697 of about
+  295,500 arcs left after about 9,220 s, about half the pace of 7146935's routing on a busier machine, and the
+  runs were stopped so that the work could land (`runs/recovery/`). A layout needs the machine to itself for at
+  least three hours of routing. On the mended netlist of 7146935 seed 3 routed on the blocks (9,581 s) with the domain check
   passing and hold met, but reaches core_clk 63.48 MHz against 75, tcam_clk 67.24 against 100 and the receive
   clocks 74.83 / 104.34 against 125, with six voted paths over their period and link B's transmit handshake
   crossing 0.364 ns over its bound; seeds 1, 2 and 4 had not routed when this work stopped, so the release rule
@@ -190,9 +195,17 @@ was not repeated.
   registers), and the tag tracker back into its own copies through the command builder (6 bits, the issue room
   into the builder's issue event). CI checks the netlist against this list. The response timeout reaches the
   tracker copies from the register port's vote through one `cdc_static` register.
-- Without domains the mended netlist of 7146935 misses core_clk (72.73 MHz against 75, in the packer's thresholds
-  behind its direct answer) and tcam_clk (81.78 against 100, in the command builder's loss marks and a splitter
-  completion queue) on seed 1, the only seed run (`runs/defects/`).
+- Without domains the netlist of 8dc0384 misses core_clk on all four seeds (74.53 / 69.63 / 73.29 / 73.65 MHz
+  against 75) and tcam_clk (91.17 to 96.09 against 100), and transmit B on seeds 2 and 4 and transmit A on seed 1
+  (116.16 to 124.12 against 125) and receive B on seed 2 (110.88), so the reference run's timing check fails.
+  The restructure of the packer, the builder's start and the completion queues took those paths off the top; what
+  limits each clock now is a path it did not touch. core_clk and the transmit clocks end in the read state of the
+  crossing FIFOs (`async_fifo`: the reader's pop, the output stages' advance and load, the fetch and the pointer
+  step back into the voted state), on seed 2 behind the core reset register's 6.3 ns route, and on seed 1 in the
+  allocator's head context through its SECDED decoder and the immediate FIFO's encoder into a LUT RAM write port.
+  tcam_clk ends in the loss marks' split detection, which compares every lane of the current command with every
+  other before the open request's slot. None of these was restructured, because the block layout of 8dc0384 was
+  running (`runs/recovery/`).
 - Without domains the RTL of e82b3af meets every clock, but thinly in places: link B's transmit and receive clocks on
   seed 1 (125.71 and 128.11 MHz of 125) and core_clk on seed 2 (78.76 of 75). A registered packer answer in each
   allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed
@@ -227,19 +240,18 @@ was not repeated.
   cut the model's share to 0.055% but cost about 3,600 LUT4s, so it was taken back.
 - The tag tracker's timeout scan and beat overflow queue made its copies larger (2,223 to 2,244 LUT4, 176 CCU2C
   and 913 flip-flops per copy, against 1,770, 84 and 737 before the scan), and out of context without domains it
-  reaches 137.55 / 121.30 / 132.36 MHz against 133 (`make -f mk/tcam.mk tcam-tracker-timing-unzoned` on b926854).
+  reaches 137.55 / 121.30 / 132.36 MHz against 133 (`make -f mk/tcam.mk tcam-tracker-timing-unzoned` on b926854)
+  and 134.68 / 134.37 / 131.11 MHz on 8dc0384, where the tracker did not change.
   Seed 2's worst path runs from the window head into the shared lane store read multiplexer, 6.95 ns of its
   8.24 ns in route; seed 3 misses by 0.6% on the pop path. The link receiver out of context reaches 150.13 /
   153.56 / 145.58 MHz against 167 on d9335fe and 161.21 / 140.96 / 140.57 with the merged FIFO room flag of
   2640514; with a register-only FIFO stand-in the link logic reaches 167.42 to 179.44 MHz, so what remains is the
   packet FIFO's write state loop (`runs/link_ooc/`).
-- The packer's direct answer to a link with nothing latched, which keeps admission at line rate at `ADMIT_LIMIT` 1
-  and 2, takes the packer out of context on the blocks from 105.69 / 107.30 / 106.67 MHz (d9335fe) to 79.61 /
-  77.98 / 83.79 MHz against 100 (7146935, `make -f mk/packer.mk packer-ooc-blocks`). The path runs from the round's
-  slack register through the two carry chains of the room under the limit and its compare into the admission
-  decision. Forming the sums side by side gave 83.86 to 85.42 MHz on a branch, not merged; the mend that remains
-  is a compare for every possible need formed from registers (`runs/defects/`). The layout of this netlist was
-  already running, so neither went into the RTL.
+- The packer out of context on the blocks reaches 96.02 / 97.92 / 96.29 MHz against 100 on 8dc0384 (79.61 /
+  77.98 / 83.79 on 7146935, 105.69 to 107.30 before its direct answer), with the next threshold formed for every
+  place the pending request can come from and the room compared with every need before the input vote. Its worst
+  path still runs from the round's slack register through the two carry chains of the room sum and the answer
+  into the threshold select (`make -f mk/packer.mk packer-ooc-blocks`, `runs/recovery/`).
 - With the priority class built in (`PRIORITY_CLASS` = 1, not in the image), `prio_one_segment_overload` and
   `prio_reset_device` fail one check each since the packer's direct answer: the testbench sees a link's admission
   wait budget fall for 4 and 1 cycles with no normal head waiting in its count (seed 1 of 7146935). The failures
@@ -325,6 +337,13 @@ was not repeated.
 - The first CI dry run of the merged tree failed its planted-fault chain: with about 30 processes on the 15-core
   machine the pack of the unmutated design took longer than the chain's 1,200 s time-out. The second dry run, of
   2f23c55, passed with 23 of 23 checks in 1,390 s.
+- CI aims at twenty minutes and is not shown to meet it. The dry run of e0c211b took 1,549 s on a machine loaded
+  by other runs (load average 2 to 28), with 244 CPU-minutes; the time on an otherwise idle machine was not
+  measured, and the CPU time spread over 15 cores puts it at about 1,050 to 1,250 s at best. The chain of
+  synthesis, packing, the two netlist checks and the planted-fault check takes about 950 s alone, and the short
+  suite spends most of each test's 200 us in bring-up (profile writes over the serial port and link lock). The
+  runs moved out of CI for time run in `make tb-full` (`tests/cases/tb_long.list`, two priority tests) and
+  `make unit-full` (the long Icarus runs of the allocator, packer, TCAM and link suites), which `make full` calls.
 - `rtl/core/packer_credit.sv` is listed in `rtl/files.f` but never instantiated.
 - Verilator 5.046 with `--coverage-line` computes the word offset of a select of a word wider than 64 bits before
   a function call in its index, from that call's previous result (`tests/cases/coverage_select/`). The command
