@@ -149,9 +149,11 @@ endtask
 // ADMISSION MONITOR OF THE CLASS
 // Asks and answers are watched at the allocators' and packer's registers, as the copies see them after their
 // votes. A priority search asks as a table write with lanes, and the answers of a link come in the order of its
-// asks. The monitor keeps its own count of the priority searches pending, from their grants to the first beat 0
-// of their keys at the TCAM pins, and judges every priority refusal against it. The packer learns of a beat 0
-// through the credit count, some core cycles after the pins, so a search counts as pending for PRIO_LAG_NS more.
+// asks. A normal request that has asked stays in its link's line until it is granted or gets BUSY, so a request
+// refused while it stood behind the head counts as waiting once the head leaves. The monitor keeps its own count
+// of the priority searches pending, from their grants to the first beat 0 of their keys at the TCAM pins, and
+// judges every priority refusal against it. The packer learns of a beat 0 through the credit count, some core
+// cycles after the pins, so a search counts as pending for PRIO_LAG_NS more.
 localparam int  PRIO_WINDOW = 75;        // core cycles of a rate token
 localparam real PRIO_LAG_NS = 150.0;
 
@@ -177,15 +179,68 @@ longint heads_passed_budget = 0;                // with budget left in the link'
 int     budget_seen [0:1] = '{0, 0};
 longint heads_made_busy = 0;
 longint heads_busy_budget_left = 0;
-bit     head_waiting [0:1] = '{0, 0};
+bit     head_waiting [0:1] = '{0, 0};             // a refused normal request of the line waits
 bit     head_passed [0:1] = '{0, 0};
 int     prio_busy_due [0:1] = '{0, 0};
 longint head_wait_cycle [0:1] = '{-100, -100};  // last cycle with a normal head waiting
 longint budget_spent_elsewhere = 0;             // budget cycles spent with no normal head waiting
 
 `ifdef TB_HAS_PROBES
-bit ask_prio_a[$];
-bit ask_prio_b[$];
+// Normal requests of a link that asked and were neither granted nor made BUSY, oldest first. A refused one
+// asks again only from the head, and only once its previous answer is in.
+typedef struct packed {
+  int id;
+  bit refused;
+  bit asking;                                    // an ask of it not answered yet
+} normal_ask_t;
+
+normal_ask_t normal_line [0:1][$];
+int          asks [0:1][$];                      // owner of each ask not answered yet, -1 for a priority search
+int          normal_ids = 0;
+
+function automatic void line_changed(input int l);
+  bit any;
+  any = 0;
+  foreach (normal_line[l][i]) any |= normal_line[l][i].refused;
+  if (any && !head_waiting[l]) head_passed[l] = 0;
+  head_waiting[l] = any;
+endfunction
+
+function automatic int normal_ask(input int l);
+  normal_ask_t entry;
+  if (normal_line[l].size() > 0 && normal_line[l][0].refused && !normal_line[l][0].asking) begin
+    normal_line[l][0].asking = 1;
+    return normal_line[l][0].id;
+  end
+  entry = '{id: normal_ids, refused: 0, asking: 1};
+  normal_ids++;
+  normal_line[l].push_back(entry);
+  return entry.id;
+endfunction
+
+// Place of the answer's request in the line, -1 when it has left. A head that may not wait can get BUSY after
+// the request behind it has asked, and that ask is then taken for the head's own. Its answer belongs to the
+// request that is head by then.
+function automatic int line_place(input int l, input int id);
+  foreach (normal_line[l][i]) if (normal_line[l][i].id == id) return i;
+  return -1;
+endfunction
+
+function automatic void normal_answer(input int l, input int id, input bit grant);
+  int i;
+  i = line_place(l, id);
+  if (grant) begin
+    if (i >= 0) normal_line[l].delete(i);
+  end else if (i >= 0) begin
+    normal_line[l][i].refused = 1;
+    normal_line[l][i].asking  = 0;
+  end else begin
+    normal_ask_t entry;
+    entry = '{id: id, refused: 1, asking: 0};
+    normal_line[l].push_front(entry);
+  end
+  line_changed(l);
+endfunction
 
 function automatic int prio_pending_at(input longint t_ps);
   int at_pins;
@@ -205,8 +260,10 @@ int packer_pending_recent [0:3];
 
 task automatic prio_answer(input int l, input bit good, input bit grant);
   bit is_prio;
-  if (l == 0 ? ask_prio_a.size() == 0 : ask_prio_b.size() == 0) return;
-  is_prio = l == 0 ? ask_prio_a.pop_front() : ask_prio_b.pop_front();
+  int owner;
+  if (asks[l].size() == 0) return;
+  owner = asks[l].pop_front();
+  is_prio = owner < 0;
   if (!good) return;
   if (is_prio && grant) begin
     prio_grants++;
@@ -241,7 +298,7 @@ task automatic prio_answer(input int l, input bit good, input bit grant);
                  prio_pending_at(longint'(now_ps())), packer_pending_recent[0]);
     end
   end else if (grant) begin
-    head_waiting[l] = 0;
+    normal_answer(l, owner, 1'b1);
     if (int'(`P_PACKER_PENDING) - int'(`P_PACKER_PRIO_PENDING) > entries_highest)
       entries_highest = int'(`P_PACKER_PENDING) - int'(`P_PACKER_PRIO_PENDING);
     if (charge_watch) begin
@@ -251,8 +308,7 @@ task automatic prio_answer(input int l, input bit good, input bit grant);
       if (charge >= 40) charge_at_limit++;
     end
   end else begin
-    if (!head_waiting[l]) head_passed[l] = 0;
-    head_waiting[l] = 1;
+    normal_answer(l, owner, 1'b0);
   end
 endtask
 
@@ -267,8 +323,10 @@ initial begin : prio_admission_monitor
     packer_pending_recent[0] = int'(`P_PACKER_PENDING);
     if (credits_watch && int'(`P_PACKER_UNCREDITED) > uncredited_max) uncredited_max = int'(`P_PACKER_UNCREDITED);
     if (`P_CORE_RST === 1'b1) begin
-      ask_prio_a.delete();
-      ask_prio_b.delete();
+      for (int l = 0; l < 2; l++) begin
+        asks[l].delete();
+        normal_line[l].delete();
+      end
       prio_grant_cycle.delete();
       prio_grant_ps.delete();
       prio_at_pins_ps.delete();
@@ -279,14 +337,10 @@ initial begin : prio_admission_monitor
       continue;
     end
     for (int l = 0; l < 2; l++) begin
-      ack = `MAJORITY_BIT(u_dut.adm_ack_copy, l);
-      grant = `MAJORITY_BIT(u_dut.adm_grant_copy, l);
-      if (ack === 1'b1) prio_answer(l, 1'b1, grant);
-
       // BUSY given by the allocator: a refused priority search first, then a waiting normal head
       if ((l == 0 ? `P_ALLOC_BUSY(0) : `P_ALLOC_BUSY(1)) === 1'b1) begin
         if (prio_busy_due[l] > 0) prio_busy_due[l]--;
-        else if (head_waiting[l]) begin
+        else if (normal_line[l].size() > 0 && normal_line[l][0].refused) begin
           if (wait_before[l] != 0 || planted("head_budget")) begin
             heads_busy_budget_left++;
             if (head_passed[l]) begin
@@ -296,10 +350,29 @@ initial begin : prio_admission_monitor
                          $realtime, l, wait_before[l]);
             end
           end
-          head_waiting[l] = 0;
+          void'(normal_line[l].pop_front());
+          line_changed(l);
           head_passed[l] = 0;
         end
       end
+      if (`MAJORITY(u_dut.adm_req_all[l]) === 1'b1) begin
+        bit is_prio;
+        is_prio = `MAJORITY(u_dut.adm_write_all[l]) && (`MAJORITY_BIT(u_dut.adm_lanes_all[l], 0) ||
+                  `MAJORITY_BIT(u_dut.adm_lanes_all[l], 1) || `MAJORITY_BIT(u_dut.adm_lanes_all[l], 2));
+        if (is_prio) begin
+          prio_asks++;
+          asks[l].push_back(-1);
+        end else begin
+          asks[l].push_back(normal_ask(l));
+        end
+      end
+
+      // Every ask and BUSY seen with an answer was decided before the allocator had that answer, so the
+      // answer is taken last. A head asks again, or gets BUSY, at least two cycles after its refusal is seen.
+      ack = `MAJORITY_BIT(u_dut.adm_ack_copy, l);
+      grant = `MAJORITY_BIT(u_dut.adm_grant_copy, l);
+      if (ack === 1'b1) prio_answer(l, 1'b1, grant);
+
       // The budget is spent a cycle or two after the refusal is seen here, and for a cycle after the grant. A
       // flush empties it at once, which is no spending.
       if (head_waiting[l]) head_wait_cycle[l] = prio_cycle;
@@ -314,15 +387,6 @@ initial begin : prio_admission_monitor
         end
         wait_before[l] = wait_now;
         budget_seen[l] = wait_now;
-      end
-
-      if (`MAJORITY(u_dut.adm_req_all[l]) === 1'b1) begin
-        bit is_prio;
-        is_prio = `MAJORITY(u_dut.adm_write_all[l]) && (`MAJORITY_BIT(u_dut.adm_lanes_all[l], 0) ||
-                  `MAJORITY_BIT(u_dut.adm_lanes_all[l], 1) || `MAJORITY_BIT(u_dut.adm_lanes_all[l], 2));
-        if (is_prio) prio_asks++;
-        if (l == 0) ask_prio_a.push_back(is_prio);
-        else        ask_prio_b.push_back(is_prio);
       end
     end
   end
