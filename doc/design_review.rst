@@ -719,8 +719,9 @@ which is built behind the parameter ``PRIORITY_CLASS`` and left off (0) in the i
        at most 10 slots ahead plus two overtaking commands, 976 ns as before, and the in-device table keeps its
        2.90 us.
      - Specification, priority searches and latency table. Top-level test ``prio_burst_behind_normal``
-       (``make tb-priority``) passes on seed 1 and fails on seed 2 (a wait budget spent with no head seen waiting,
-       not traced). The packer model run with 1% priority searches (``runs/packer_model/``) gives a worst normal
+       (``make tb-priority``) passes on seeds 1 and 2. Seed 2 failed the wait budget check by one cycle until the
+       testbench counted a request refused behind the head as waiting once the head left, and that cycle was not
+       traced. The packer model run with 1% priority searches (``runs/packer_model/``) gives a worst normal
        wait of 747 ns. Open, because the class is not in the image.
    * - E2
      - One-segment searches at line rate on both links fill the packer's 16 entries while the charge is at 40 of

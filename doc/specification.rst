@@ -2037,6 +2037,8 @@ pipeline and the packet FIFO.
 - A head refused while the entry behind it had already asked waits for that answer before it asks again. If that
   entry was admitted, the head gets BUSY at once, because the requests of a link enter the packer in the order of
   their admission.
+- An entry refused while it stood behind the head becomes a waiting head as soon as the head leaves. It spends the
+  link's budget from that cycle and asks again like any refused head.
 - An answer with bad parity is final, and that request gets BUSY without waiting.
 - The link manager's flush empties the budget, so a head that waits when its link is lost gets BUSY with its next
   answer.

@@ -140,7 +140,7 @@ was not repeated.
 | Place and route on the checkerboard of small blocks, RTL of e82b3af | `make pnr` seeds 1 / 2 / 3 / 4 of 49ddbd7 route with the domain check passing, hold 0 and 165 of 165 crossings met; core_clk 58.61 / 56.55 / 56.31 / 56.79 MHz of 75, tcam_clk 57.01 / 65.53 / 61.64 / 64.03 of 100; the voted loops of both allocators and the tracker over their period. Best variant core_clk 56.72, tcam_clk 73.71 MHz | `runs/domains/` (this layout is now `KT_DOMAIN_LAYOUT=checker`) |
 | Packer model at the reference load | 0.074% BUSY over three 20 ms runs with the admission wait (0.107% without), worst wait 807 ns | `runs/packer_busy/`, commit 89459f2 |
 | Priority class (`PRIORITY_CLASS` = 1, not in the image) | RTL of the parser, allocators and packer with the reserve of two, the lowered normal limit and cap, two 75-cycle rate tokens and priority-first rounds; with 0 the packer, `ctx_alloc` and `req_parser` are proved equivalent to 75c3666 (yosys `equiv_induct`, run by hand, not a target); unit suites pass with 0 and 1 (packer 510,990 checks, allocator 5,994 with 1); planted faults `reserve_spent` and `no_rate_limit` caught by the packer suite and by the top-level tests | `make ci` on c249fc8 of its branch (23 passed, 0 failed); `make -f mk/packer.mk packer-selftest-prio` |
-| Priority class, top-level tests | `make tb-priority` (in CI): 11 passed on seed 1; on seed 2 9 passed, `prio_upsets` and `prio_burst_behind_normal` fail (known issues); with the class off the short suite gives 62 passed, 1 known miss; `prio_reference_load_full` (on the branch's earlier RTL, de767e9) on seeds 1 and 2: every result correct, priority wait at most 471 / 515 ns against 713, normal keys at most 688 / 715 ns, normal rates 12.1 to 12.3 M/s, but 29 / 39 normal BUSY results and on seed 2 a budget check failure (on the RTL of 7146935: 31 / 35 normal BUSY and the budget check failing on both seeds, 12 / 6 cycles); 4 planted faults caught (`make -f mk/tb.mk tb-priority-plant`, same earlier RTL) | `make tb-priority` and `make -f mk/tb.mk tb-short` on 5d38462; full-length and planted runs on 6f6e767 |
+| Priority class, top-level tests | `make tb-priority` (in CI): 11 passed on seed 1, no known misses; on seed 2 10 passed, `prio_upsets` fails (known issue), both on the RTL of 8dc0384 with the monitor's mend (`runs/prio_budget_count/`); with the class off the short suite gives 62 passed, 1 known miss; `prio_reference_load_full` (on the branch's earlier RTL, de767e9) on seeds 1 and 2: every result correct, priority wait at most 471 / 515 ns against 713, normal keys at most 688 / 715 ns, normal rates 12.1 to 12.3 M/s, but 29 / 39 normal BUSY results and on seed 2 a budget check failure (on the RTL of 7146935: 31 / 35 normal BUSY and the budget check failing on both seeds, 12 / 6 cycles); 4 planted faults caught on the earlier RTL | `make tb-priority` seeds 1 and 2 and `make -f mk/tb.mk tb-priority-plant` on 8dc0384 with the monitor's mend (5 planted faults caught); `make -f mk/tb.mk tb-short` on 5d38462; full-length runs on 6f6e767 |
 | Priority class, models | reference model and DPI take priority searches (227 model checks pass); packer model with 1% priority searches: priority wait 321 ns mean, 503 ns worst, normal 373 / 747 ns, normal BUSY 0.226% at the lowered limit (0.075% at the 1.1 limits) and 0.233% with the priority traffic, priority BUSY 2.35%, almost all for rate tokens; Murphi lifecycle model with priority admission 21 passed, 0 failed | `make -f mk/cppmodel.mk model-test`, `make packer-model` options, `make model` on 3c39d52 (`runs/packer_model/`) |
 | Link start-up | `rx_clock_restart`, `tx_clock_restart`, `tx_edge_clock_stop` and `ref_clock_stop` pass against dividers that lose their phase when their clock stops; `tx_edge_clock_stop` fails with planted fault `no_tx_restart` | short suite on 6d6975d, `tb-plant` and `make link-test` on fa7910f |
 | Pins, standards and clock constraints of the packed design | 160 pins and 21 clock constraints as the pin and bank plan and the clock plan give them; planted fault 5 (an LPF `IOBUF` line dropped) is caught by the pack check | `make pack` in CI, `make pack-check-selftest`, `make mutants` on 7de3ef5 |
@@ -230,11 +230,6 @@ was not repeated.
   decision. Forming the sums side by side gave 83.86 to 85.42 MHz on a branch, not merged; the mend that remains
   is a compare for every possible need formed from registers (`runs/defects/`). The layout of this netlist was
   already running, so neither went into the RTL.
-- With the priority class built in (`PRIORITY_CLASS` = 1, not in the image), `prio_one_segment_overload` and
-  `prio_reset_device` fail one check each since the packer's direct answer: the testbench sees a link's admission
-  wait budget fall for 4 and 1 cycles with no normal head waiting in its count (seed 1 of 7146935). The failures
-  are the same with the allocator's earlier ask rule; whether the count or the budget is wrong was not traced.
-  Both are listed misses of `make tb-priority` naming that line.
 - A search cut by a link loss was answered BAD_REQUEST when its header was taken in the flush cycle; the unit test
   of the request core shows it and its mend (`tb_req_core`), but the top-level `cut_by_loss` runs did not reproduce
   it at any of the enable write times tried (34.8 to 87.6 ns after the search's end). `epoch_many_losses` (eight
@@ -299,9 +294,10 @@ was not repeated.
   priority admission take a normal request's place; only the entry directly behind a waiting head asks past it;
   and a priority round carries no normal keys when the oldest normal entry is part issued. On seed 2, `prio_upsets`
   finds the packer copies still disagreeing five core cycles after an upset of a priority flag (results stay
-  correct), and `prio_burst_behind_normal` and `prio_reference_load_full` see a link's wait budget spent while the
-  monitor sees no normal head waiting; neither was traced. At the lowered normal limit the full-length priority run
-  gives 29 and 39 normal BUSY results on seeds 1 and 2. The out-of-context packer with the class reaches 80.17 to
+  correct). `prio_reference_load_full` saw a link's wait budget spent while the monitor saw no normal head waiting,
+  before the monitor counted a request refused behind the head as waiting (`runs/prio_budget_count/`), and it was
+  not run again since. At the lowered normal limit the full-length priority run gives 29 and 39 normal BUSY
+  results on seeds 1 and 2. The out-of-context packer with the class reaches 80.17 to
   86.65 MHz against 100 (unzoned, 67.71 to 80.14 with 0, whose netlist maps differently from main's). No priority
   closure run was made. TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - The planted-fault draw almost never picks a flow setting outside the LPF; fault 5 (an LPF `IOBUF` line dropped)

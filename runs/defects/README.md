@@ -90,8 +90,8 @@ passed with one known miss (`burst_at_limit`).
   copies of 2,223 to 2,244 LUT4, 176 CCU2C and 913 FF.
 - The receiver out of context reaches 140.57 to 161.21 MHz against 167, limited by the packet FIFO's write state
   loop (`runs/link_ooc/`).
-- With the priority class built in, two tests fail a wait budget count since the packer's direct answer (listed
-  misses of the priority suite, not traced).
+- With the priority class built in, two tests failed a wait budget count since the packer's direct answer. The
+  count was later found to be the testbench's, and both tests pass with its mend (`runs/prio_budget_count/`).
 
 ## Out of context after the last mends
 
