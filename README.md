@@ -116,8 +116,9 @@ of the plain legaliser routed (about 114,000 of 280,000 arcs left after 5,400 s)
 is seed 1. The priority class (header bit 29) is built in the RTL, the models and the tests behind `PRIORITY_CLASS`,
 which the image keeps at 0; with 0 the packer, allocator and parser are proved equivalent to 6d6975d, though
 synthesis maps the whole design to 59,783 LUT4 instead of 59,504, so the place and route figures below are of the
-6d6975d netlist, except the two rows of the mended netlist (7146935). Every figure names the run and the commit it comes from; figures of e82b3af stand where the run
-was not repeated.
+6d6975d netlist, except the rows of the mended netlist. The RTL of this tree is that of 8dc0384, whose rows are
+marked; later commits change the testbench, the lists, the flow's reports and the documents only. Every figure
+names the run and the commit it comes from; figures of e82b3af stand where the run was not repeated.
 
 | item | state | source |
 |---|---|---|
