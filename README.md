@@ -339,6 +339,10 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   suite spends most of each test's 200 us in bring-up (profile writes over the serial port and link lock). The
   runs moved out of CI for time run in `make tb-full` (`tests/cases/tb_long.list`, two priority tests) and
   `make unit-full` (the long Icarus runs of the allocator, packer, TCAM and link suites), which `make full` calls.
+- `make tb-coverage` failed its last run (4fd630b, RTL of 8dc0384): `scrub_period` timed out at 1,800 s in the
+  coverage build on a loaded machine and left no data. The merge and the line report of the other 85 runs were run
+  by hand and give 91.1% against 90%. The coverage target now also runs `tests/cases/tb_long.list`, and it was not
+  run again in that form.
 - `rtl/core/packer_credit.sv` is listed in `rtl/files.f` but never instantiated.
 - Verilator 5.046 with `--coverage-line` computes the word offset of a select of a word wider than 64 bits before
   a function call in its index, from that call's previous result (`tests/cases/coverage_select/`). The command
