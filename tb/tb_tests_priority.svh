@@ -187,11 +187,14 @@ longint budget_spent_elsewhere = 0;             // budget cycles spent with no n
 
 `ifdef TB_HAS_PROBES
 // Normal requests of a link that asked and were neither granted nor made BUSY, oldest first. A refused one
-// asks again only from the head, and only once its previous answer is in.
+// asks again only from the head, and only once its previous answer is in. The allocator acts on a refusal from
+// its registered answer, so an ask or a BUSY result seen in the cycle of a refusal or in the next was decided
+// without it, and a refused head asks again or gets BUSY two cycles after its refusal at the earliest.
 typedef struct packed {
-  int id;
-  bit refused;
-  bit asking;                                    // an ask of it not answered yet
+  int     id;
+  bit     refused;
+  bit     asking;                                // an ask of it not answered yet
+  longint refused_cycle;
 } normal_ask_t;
 
 normal_ask_t normal_line [0:1][$];
@@ -206,13 +209,17 @@ function automatic void line_changed(input int l);
   head_waiting[l] = any;
 endfunction
 
+function automatic bit head_refusal_known(input int l);
+  return normal_line[l].size() > 0 && normal_line[l][0].refused && prio_cycle - normal_line[l][0].refused_cycle >= 2;
+endfunction
+
 function automatic int normal_ask(input int l);
   normal_ask_t entry;
-  if (normal_line[l].size() > 0 && normal_line[l][0].refused && !normal_line[l][0].asking) begin
+  if (head_refusal_known(l) && !normal_line[l][0].asking) begin
     normal_line[l][0].asking = 1;
     return normal_line[l][0].id;
   end
-  entry = '{id: normal_ids, refused: 0, asking: 1};
+  entry = '{id: normal_ids, refused: 0, asking: 1, refused_cycle: 0};
   normal_ids++;
   normal_line[l].push_back(entry);
   return entry.id;
@@ -232,11 +239,12 @@ function automatic void normal_answer(input int l, input int id, input bit grant
   if (grant) begin
     if (i >= 0) normal_line[l].delete(i);
   end else if (i >= 0) begin
-    normal_line[l][i].refused = 1;
-    normal_line[l][i].asking  = 0;
+    normal_line[l][i].refused       = 1;
+    normal_line[l][i].asking        = 0;
+    normal_line[l][i].refused_cycle = prio_cycle;
   end else begin
     normal_ask_t entry;
-    entry = '{id: id, refused: 1, asking: 0};
+    entry = '{id: id, refused: 1, asking: 0, refused_cycle: prio_cycle};
     normal_line[l].push_front(entry);
   end
   line_changed(l);
@@ -340,7 +348,7 @@ initial begin : prio_admission_monitor
       // BUSY given by the allocator: a refused priority search first, then a waiting normal head
       if ((l == 0 ? `P_ALLOC_BUSY(0) : `P_ALLOC_BUSY(1)) === 1'b1) begin
         if (prio_busy_due[l] > 0) prio_busy_due[l]--;
-        else if (normal_line[l].size() > 0 && normal_line[l][0].refused) begin
+        else if (head_refusal_known(l)) begin
           if (wait_before[l] != 0 || planted("head_budget")) begin
             heads_busy_budget_left++;
             if (head_passed[l]) begin
@@ -367,8 +375,7 @@ initial begin : prio_admission_monitor
         end
       end
 
-      // Every ask and BUSY seen with an answer was decided before the allocator had that answer, so the
-      // answer is taken last. A head asks again, or gets BUSY, at least two cycles after its refusal is seen.
+      // Asks and BUSY results seen with an answer were decided without it, so the answer is taken last
       ack = `MAJORITY_BIT(u_dut.adm_ack_copy, l);
       grant = `MAJORITY_BIT(u_dut.adm_grant_copy, l);
       if (ack === 1'b1) prio_answer(l, 1'b1, grant);

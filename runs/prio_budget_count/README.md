@@ -35,16 +35,20 @@ same steps.
 
 The monitor now keeps every normal request that has asked in a line per link until the request is granted or gets
 BUSY, and pairs each answer with its own request. A link's head waits while any request in its line is refused.
-The first form of this mend still failed at the same cycles. There, the entry's first ask reached the monitor in
-the same cycle as the head's refusal and was taken for the head's second ask. Asks and BUSY results are now taken
-before the answer of the same cycle, because the allocator decided them before it had that answer. A head asks
-again, or gets BUSY, two cycles after its refusal is seen at the earliest.
+
+Two earlier forms of this mend still failed, because they took the entry's first ask for the head's second one.
+That ask reached the monitor in the same cycle as the head's refusal in the overload test, and in the cycle after
+it in `prio_reference_load_full` (seed 2, link B, cycles 32950 to 32961, 2 cycles counted). The allocator acts on
+a refusal from its registered answer, so a refused head asks again or gets BUSY two cycles after the refusal is
+seen at the earliest. The monitor now gives an ask or a BUSY result to the refused head only from then on, and it
+takes the answer of a cycle after that cycle's asks and BUSY results.
 
 The specification's admission section now says that a refused entry behind the head waits once the head leaves.
 
 The summary count of waiting heads BUSY with budget left now includes heads that get BUSY because the entry behind
-them was admitted (3 on seed 1, 5 on seed 2 of the overload test). The old monitor had dropped those heads at the
-entry's grant. The checked count, heads made BUSY after a priority admission, stays 0.
+them was admitted. It is 3 and 5 in the overload test on seeds 1 and 2, and 16 and 19 in the full-length run. The
+old monitor had dropped those heads at the entry's grant. The checked count, heads made BUSY after a priority
+admission, stays 0.
 
 ## Runs
 
@@ -57,6 +61,7 @@ entry's grant. The checked count, heads made BUSY after a priority admission, st
 | `prio_burst_behind_normal`, seed 2 | fails, 1 cycle (not traced) | passes, 0 |
 | `make tb-priority`, seed 1 | not run | 11 passed, 0 failed, no known misses |
 | `make tb-priority`, seed 2 | not run | 10 passed, `prio_upsets` fails its copy agreement check (known issue) |
+| `prio_reference_load_full`, seeds 1 and 2 | fails, 12 and 6 cycles (`make tb-full` on 4fd630b, RTL of 8dc0384) | budget check passes, 0 cycles on both; `no BUSY result to a normal request` fails (31 and 35 normal BUSY, known issue of the lowered normal limit) |
 | planted `budget_no_wait` | | caught, 144 cycles counted |
 
 The new planted fault `budget_no_wait` spends the budget in every cycle that a normal head is at the queue,
@@ -67,6 +72,5 @@ by `prio_reserve_spent`.
 
 ## Not checked
 
-- `prio_reference_load_full` was not run again.
 - No run showed an answer whose request had already left the line. That happens when a head that may not wait gets
   BUSY after the entry behind it has asked, and the monitor then gives the answer to the entry.
