@@ -153,7 +153,7 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 | Place and route on the checkerboard of small blocks, RTL of e82b3af | `make pnr` seeds 1 / 2 / 3 / 4 of 49ddbd7 route with the domain check passing, hold 0 and 165 of 165 crossings met; core_clk 58.61 / 56.55 / 56.31 / 56.79 MHz of 75, tcam_clk 57.01 / 65.53 / 61.64 / 64.03 of 100; the voted loops of both allocators and the tracker over their period. Best variant core_clk 56.72, tcam_clk 73.71 MHz | `runs/domains/` (this layout is now `KT_DOMAIN_LAYOUT=checker`) |
 | Packer model at the reference load | 0.074% BUSY over three 20 ms runs with the admission wait (0.107% without), worst wait 807 ns | `runs/packer_busy/`, commit 89459f2 |
 | Priority class (`PRIORITY_CLASS` = 1, not in the image) | RTL of the parser, allocators and packer with the reserve of two, the lowered normal limit and cap, two 75-cycle rate tokens and priority-first rounds; with 0 the packer, `ctx_alloc` and `req_parser` are proved equivalent to 75c3666 (yosys `equiv_induct`, run by hand, not a target); unit suites pass with 0 and 1 (packer 510,990 checks, allocator 5,994 with 1); planted faults `reserve_spent` and `no_rate_limit` caught by the packer suite and by the top-level tests | `make ci` on c249fc8 of its branch (23 passed, 0 failed); `make -f mk/packer.mk packer-selftest-prio` |
-| Priority class, top-level tests | `make tb-priority` (in CI, 9 tests since two moved to the full-length runs): 9 passed, 0 failed, no known misses on 2132d57; before the move 11 passed on seed 1, and on seed 2 10 passed with `prio_upsets` failing (known issue), both on the RTL of 8dc0384 with the monitor's mend (`runs/prio_budget_count/`); with the class off the short suite gives 62 passed, 1 known miss; `prio_reference_load_full` (on the branch's earlier RTL, de767e9) on seeds 1 and 2: every result correct, priority wait at most 471 / 515 ns against 713, normal keys at most 688 / 715 ns, normal rates 12.1 to 12.3 M/s, but 29 / 39 normal BUSY results and on seed 2 a budget check failure (on the RTL of 7146935: 31 / 35 normal BUSY and the budget check failing on both seeds, 12 / 6 cycles; on 8dc0384 with the monitor's mend 31 / 35 normal BUSY and the budget check passing on both); 4 planted faults caught on the earlier RTL | `make tb-priority` seeds 1 and 2 and `make -f mk/tb.mk tb-priority-plant` on 8dc0384 with the monitor's mend (5 planted faults caught); `make -f mk/tb.mk tb-short` on 5d38462; full-length runs on 6f6e767 and on 8dc0384 with the mend |
+| Priority class, top-level tests | `make tb-priority` (in CI, 9 tests since two moved to the full-length runs): 9 passed, 0 failed, no known misses on 2132d57 and on 38d7aae; before the move 11 passed on seed 1, and on seed 2 10 passed with `prio_upsets` failing (known issue), both on the RTL of 8dc0384 with the monitor's mend (`runs/prio_budget_count/`); with the class off the short suite gives 62 passed, 1 known miss; `prio_reference_load_full` (on the branch's earlier RTL, de767e9) on seeds 1 and 2: every result correct, priority wait at most 471 / 515 ns against 713, normal keys at most 688 / 715 ns, normal rates 12.1 to 12.3 M/s, but 29 / 39 normal BUSY results and on seed 2 a budget check failure (on the RTL of 7146935: 31 / 35 normal BUSY and the budget check failing on both seeds, 12 / 6 cycles; on 8dc0384 with the monitor's mend 31 / 35 normal BUSY and the budget check passing on both); 4 planted faults caught on the earlier RTL | `make tb-priority` seeds 1 and 2 and `make -f mk/tb.mk tb-priority-plant` on 8dc0384 with the monitor's mend (5 planted faults caught); `make -f mk/tb.mk tb-short` on 5d38462; full-length runs on 6f6e767 and on 8dc0384 with the mend |
 | Priority class, models | reference model and DPI take priority searches (227 model checks pass); packer model with 1% priority searches: priority wait 321 ns mean, 503 ns worst, normal 373 / 747 ns, normal BUSY 0.226% at the lowered limit (0.075% at the 1.1 limits) and 0.233% with the priority traffic, priority BUSY 2.35%, almost all for rate tokens; Murphi lifecycle model with priority admission 21 passed, 0 failed | `make -f mk/cppmodel.mk model-test`, `make packer-model` options, `make model` on 3c39d52 (`runs/packer_model/`) |
 | Link start-up | `rx_clock_restart`, `tx_clock_restart`, `tx_edge_clock_stop` and `ref_clock_stop` pass against dividers that lose their phase when their clock stops; `tx_edge_clock_stop` fails with planted fault `no_tx_restart` | short suite on 6d6975d, `tb-plant` and `make link-test` on fa7910f |
 | Pins, standards and clock constraints of the packed design | 160 pins and 21 clock constraints as the pin and bank plan and the clock plan give them; planted fault 5 (an LPF `IOBUF` line dropped) is caught by the pack check | `make pack` in CI, `make pack-check-selftest`, `make mutants` on 7de3ef5 |
