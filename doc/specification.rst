@@ -506,18 +506,19 @@ before use, and ``full`` and the level are registered. The level is therefore on
 conservative, never late. The output is show-ahead. The read side gives a level of its own (``rlevel``, the
 published words not yet taken, the output word included), which the command builder reads on the descriptor FIFO.
 
-A FIFO deeper than 16 words (the packet FIFO and the result crossing FIFO) registers the encoded word and its
+A staged FIFO (every FIFO deeper than 16 words, the packet FIFO and the result crossing FIFO, and the immediate
+result FIFOs, whose words take the head context through its decoder) registers the encoded word and its
 address before the RAM write, registers the RAM output before the decoder, and converts the read pointer in a stage
-of its own, so neither the encoder nor the decoder shares a cycle with the block RAM. Its sent pointer follows the
+of its own, so neither the encoder nor the decoder shares a cycle with the RAM. Its sent pointer follows the
 published pointer one entry per write cycle and is registered once more before it crosses, so it changes in one bit
 per write cycle even when a commit publishes several entries. The first entry of a commit reaches the output two
-write cycles and one read cycle later than in a shallow FIFO, and each further entry one write cycle after the one
+write cycles and one read cycle later than in an unstaged FIFO, and each further entry one write cycle after the one
 before. ``full`` and the level are one more write cycle conservative. Both sides still move one word per cycle. The
 encoder and the syndrome are built from balanced trees of four-input XOR groups, and the decoder's error flags come
 from a table of the syndrome.
 
-The control state of both sides is held in voted registers (``u_write_state``, ``u_read_state`` and, in a FIFO
-deeper than 16 words, ``g_write_stage.u_write_stage``), listed under voted registers. Each side sends the Gray pointer of each of its three cells through a synchronizer of its
+The control state of both sides is held in voted registers (``u_write_state``, ``u_read_state`` and, in a staged
+FIFO, ``g_write_stage.u_write_stage``), listed under voted registers. Each side sends the Gray pointer of each of its three cells through a synchronizer of its
 own, and the far side votes the three synchronized pointers before it converts or compares them. A single upset in
 a pointer cell, a synchronizer stage, the settle count or a valid flag is therefore outvoted in the cycle it
 happens, and no word is replayed, skipped or overwritten. The stored words, the RAM output and codeword registers
@@ -970,7 +971,7 @@ outvoted at once and gone after the next edge, so it never reaches the logic beh
      - Voted registers
    * - Every ``async_fifo``, write side
      - Pointer, published pointer and its Gray code, the registered far pointer (binary, and less one), level,
-       full, settle count and flag. In a FIFO deeper than 16 words also the sent pointer (binary and Gray, in
+       full, settle count and flag. In a staged FIFO also the sent pointer (binary and Gray, in
        place of the published Gray code), one less than the published pointer, the step and new-word flags, the
        RAM write enable and address, the sent Gray pointer registered after them, its two conversion steps, the
        two delayed freeze flags and the converted far pointer.

@@ -3,13 +3,14 @@ module async_fifo #(
   parameter int DW = 32,
   parameter int AW = 4,
   parameter bit STRICT_DECODE = 1'b0,  // an uncorrectable word is passed on as read
-  parameter bit WRITE_OWN_NEXT = 1'b0  // each write state cell forms its own next value, for a fast write clock
+  parameter bit WRITE_OWN_NEXT = 1'b0,  // each write state cell forms its own next value, for a fast write clock
+  parameter bit STAGED = AW > 4         // registered encoder output and decoder input
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
   input  logic          w_frozen,        // writer frozen, registered on wclk
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic          w_hold = 1'b0,   // asynchronous, stops the sent pointer at once (deep FIFO)
+  input  logic          w_hold = 1'b0,   // asynchronous, stops the sent pointer at once (staged FIFO)
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic          w_discard = 1'b0,  // drops the unpublished writes, registered on wclk
   input  logic          we,
@@ -35,7 +36,6 @@ module async_fifo #(
   localparam int CW    = kt_pkg::secded_cw(DW);
   localparam int DEPTH = 2**AW;
   localparam int SETTLE = 4;
-  localparam bit STAGED = AW > 4;  // deep FIFOs: registered encoder output and decoder input
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] b);
     return b ^ (b >> 1);
@@ -54,7 +54,7 @@ module async_fifo #(
     logic [AW:0] pub;
     logic [AW:0] pub_less;      // pub - 1
     logic [AW:0] pub_gray;
-    logic [AW:0] sent;          // deep FIFO: follows pub one entry a cycle
+    logic [AW:0] sent;          // staged FIFO: follows pub one entry a cycle
     logic [AW:0] sent_gray;
     logic        behind;        // sent steps in the next cycle
     logic        fresh;         // words pushed since the last commit
@@ -122,6 +122,10 @@ module async_fifo #(
   logic [AW:0]           wptr_r;
   logic                  r_block;
   logic                  fetch;
+  logic                  r_fetchable;  // a published word is waiting and the reader is not blocked
+  logic                  stage_free;   // a read stage is empty without the pop
+  logic [AW:0]           rptr_step;
+  logic [AW:0]           rptr_step_gray;
   logic                  advance;
   logic                  pop;
   logic                  load_code;
@@ -133,7 +137,7 @@ module async_fifo #(
 
   // WRITE SIDE
   // The synchronized read pointer is converted and registered first, and full and the level are registered,
-  // so the read pointer looks one cycle older than it is (two in a deep FIFO). That only makes full
+  // so the read pointer looks one cycle older than it is (two in a staged FIFO). That only makes full
   // conservative.
   secded_enc #(.DW(DW)) u_enc (.data(wdata), .code(wcode));
 
@@ -155,7 +159,7 @@ module async_fifo #(
   assign wlevel   = ws.level;
   assign w_push   = we && !full;
 
-  // A deep FIFO registers the encoded word, its address and the sent pointer once more, so the encoder is
+  // A staged FIFO registers the encoded word, its address and the sent pointer once more, so the encoder is
   // not in series with the block RAM's input setup. The pointer goes out a cycle after the word, so the
   // reader never sees an entry before it is written. It also converts the synchronized read pointer in a
   // stage of its own, because the Gray conversion is a chain of XORs and would otherwise feed the decrement
@@ -254,16 +258,22 @@ module async_fifo #(
 
   // READ SIDE
   // The RAM output register feeds the decoder, and the corrected word is registered again as the show-ahead
-  // output. A deep FIFO takes the block RAM output into a plain register first, because the block RAM's
+  // output. A staged FIFO takes the block RAM output into a plain register first, because the block RAM's
   // clock-to-output time alone is about 5 ns. Every stage moves when the one after it is free or moving.
   tmr_reg #(.W(RS_BITS)) u_read_state (.clk(rclk), .rst(1'b0), .d(rs_next), .q(rs), .cells(rs_cells));
 
+  // The fetch is formed from the stage flags and the pop directly, not through the advance and load of each
+  // stage, so that the reader's pop crosses one LUT on its way to the pointer step
   assign wptr_r    = to_bin(wptr_gray_r);
   assign r_block   = r_frozen || rs.settle != 0;
   assign pop       = re && rs.out_valid && !r_frozen;
   assign advance   = (STAGED ? rs.code_valid : rs.ram_valid) && (!rs.out_valid || pop);
   assign load_code = STAGED ? rs.ram_valid && (!rs.code_valid || advance) : advance;
-  assign fetch     = !r_block && (rs.rptr_gray != wptr_gray_r) && (!rs.ram_valid || load_code);
+  assign r_fetchable = !r_block && rs.rptr_gray != wptr_gray_r;
+  assign stage_free  = !rs.ram_valid || !rs.out_valid || (STAGED && !rs.code_valid);
+  assign fetch       = r_fetchable && (stage_free || pop);
+  assign rptr_step   = rs.rptr + 1'b1;
+  assign rptr_step_gray = to_gray(rptr_step);
   assign empty     = !rs.out_valid;
   assign rlevel    = wptr_r - rs.rptr + (AW + 1)'(rs.ram_valid) + (AW + 1)'(STAGED && rs.code_valid)
                      + (AW + 1)'(rs.out_valid);
@@ -318,8 +328,8 @@ module async_fifo #(
       if (r_frozen) rs_next.settle = 3'(SETTLE);
       else if (rs.settle != 0) rs_next.settle = rs.settle - 1'b1;
       if (fetch) begin
-        rs_next.rptr      = rs.rptr + 1'b1;
-        rs_next.rptr_gray = to_gray(rs.rptr + 1'b1);
+        rs_next.rptr      = rptr_step;
+        rs_next.rptr_gray = rptr_step_gray;
       end
       if (fetch) rs_next.ram_valid = 1'b1;
       else if (load_code) rs_next.ram_valid = 1'b0;

@@ -24,8 +24,10 @@ module fifo_stage #(
   // from a register and never crosses the reader's logic twice in one cycle. The third entry keeps the
   // stage full at one word per cycle with a fill decision on the count alone.
   // The read is not held off by clear, which arrives late from the link manager. The FIFO is flushed in the
-  // same cycle and ignores the read, and the word is dropped here with the rest.
-  assign src_re = !src_empty && count != 2'd3 && !rst;
+  // same cycle and ignores the read, and the word is dropped here with the rest. Nor is it held off by rst,
+  // whose route from the core reset register is long: every source FIFO resets its read side with the same
+  // rst, which overrides the read.
+  assign src_re = !src_empty && count != 2'd3;
   assign first  = held[0];
   assign second = held[1];
   assign take   = pop && count != 2'd0;

@@ -297,7 +297,8 @@ module req_core
   // CROSSINGS WITH THE TCAM DOMAIN
   // core_clk and tcam_clk come from one PLL and are reset together, so no side is frozen or flushed.
 
-  async_fifo #(.DW($bits(immediate_t)), .AW(IMM_AW)) u_imm_fifo (
+  // Staged, so that the head context's decoder and the encoder end at a register and not at the LUT RAM
+  async_fifo #(.DW($bits(immediate_t)), .AW(IMM_AW), .STAGED(1'b1)) u_imm_fifo (
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(out.imm_we), .wdata(imm_word),
     .wcommit(out.imm_we), .full(imm_full), .wlevel(imm_wlevel), .w_flush(1'b0),
     .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(imm_re), .rdata(imm_rdata),
