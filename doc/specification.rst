@@ -517,6 +517,11 @@ before. ``full`` and the level are one more write cycle conservative. Both sides
 encoder and the syndrome are built from balanced trees of four-input XOR groups, and the decoder's error flags come
 from a table of the syndrome.
 
+The result crossing FIFO, whose reader runs at 125 MHz, registers its read pointer compare in the read state
+against the write pointer of the cycle before, so the compare is not in the loop of the read pointer. Its first word
+after an idle spell is fetched one read cycle later than in the other FIFOs. The write pointer never moves back, so
+the older pointer never lets a fetch pass the writer.
+
 The control state of both sides is held in voted registers (``u_write_state``, ``u_read_state`` and, in a staged
 FIFO, ``g_write_stage.u_write_stage``), listed under voted registers. Each side sends the Gray pointer of each of its three cells through a synchronizer of its
 own, and the far side votes the three synchronized pointers before it converts or compares them. A single upset in
@@ -2673,9 +2678,10 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 110 ns
      - 110 ns
    * - Result store read after the packet's last entry (up to 4 entries at read latency 3), crossing FIFO
-       publish, the sent pointer's first step, synchronizer, its three read stages and the output buffer
-     - 168 ns
-     - 168 ns
+       publish, the sent pointer's first step, synchronizer, the registered pointer compare, its three read stages
+       and the output buffer
+     - 176 ns
+     - 176 ns
    * - Queue behind other results of the link
      - 900 ns
      - 900 ns
@@ -2683,19 +2689,19 @@ TCAM, counted from beat 0 of a command to the last response beat of that command
      - 88 ns
      - 88 ns
    * - Total
-     - 2,990 ns
-     - 2,727 ns
+     - 2,998 ns
+     - 2,735 ns
 
 The queue figure covers the worst burst of completions on one link. At most ``ADMIT_LIMIT`` = 13 commands are
 charged, which is at most 52 one-segment requests. They complete at up to four per 60 ns, over 780 ns. The writer
 puts two words per tcam cycle into the result store, 200 M words/s, so the queue forms behind the transmitter, which
 sends 125 M words/s. The 208 words of the burst take 1,664 ns, and up to two credit words add 16 ns, so the last
-result waits 900 ns behind the others. The 3 us bound therefore holds with 10 ns to spare for a burst that finds the
-queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is 2,577 ns,
-so the wait's 413 ns take all but 10 ns of that margin of 423 ns. The first step is measured at the top level, and
+result waits 900 ns behind the others. The 3 us bound therefore holds with 2 ns to spare for a burst that finds the
+queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is 2,585 ns,
+so the wait's 413 ns take all but 2 ns of that margin of 415 ns. The first step is measured at the top level, and
 the others are counted from the register stages of the RTL. The tag tracker row counts no extra beat (duplicate,
 late or stray). An extra beat ahead of a beat answered in time holds it up to three tracker cycles, 30 ns, which is
-more than the 10 ns to spare, so the 3 us bound holds only while the TCAM sends no extra beat.
+more than the 2 ns to spare, so the 3 us bound holds only while the TCAM sends no extra beat.
 
 A priority search never waits for admission itself. It may ask past a waiting normal head, but not past the normal
 requests queued behind that head, so it can sit in its link's packet FIFO, parser or admission queue behind them and

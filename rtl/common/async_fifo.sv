@@ -4,7 +4,8 @@ module async_fifo #(
   parameter int AW = 4,
   parameter bit STRICT_DECODE = 1'b0,  // an uncorrectable word is passed on as read
   parameter bit WRITE_OWN_NEXT = 1'b0,  // each write state cell forms its own next value, for a fast write clock
-  parameter bit STAGED = AW > 4         // registered encoder output and decoder input
+  parameter bit STAGED = AW > 4,        // registered encoder output and decoder input
+  parameter bit COMPARE_STAGE = 1'b0   // registered pointer compare for a fast read clock, a fetch a cycle later
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
@@ -84,6 +85,7 @@ module async_fifo #(
     logic        code_valid;
     logic        out_valid;
     logic [2:0]  settle;
+    logic        ahead;         // with COMPARE_STAGE: the write pointer of the cycle before was ahead of rptr
   } read_state_t;
 
   localparam int WS_BITS = $bits(write_state_t);
@@ -122,7 +124,6 @@ module async_fifo #(
   logic [AW:0]           wptr_r;
   logic                  r_block;
   logic                  fetch;
-  logic                  r_fetchable;  // a published word is waiting and the reader is not blocked
   logic                  stage_free;   // a read stage is empty without the pop
   logic [AW:0]           rptr_step;
   logic [AW:0]           rptr_step_gray;
@@ -262,17 +263,18 @@ module async_fifo #(
   // clock-to-output time alone is about 5 ns. Every stage moves when the one after it is free or moving.
   tmr_reg #(.W(RS_BITS)) u_read_state (.clk(rclk), .rst(1'b0), .d(rs_next), .q(rs), .cells(rs_cells));
 
-  // The fetch is formed from the stage flags and the pop directly, not through the advance and load of each
-  // stage, so that the reader's pop crosses one LUT on its way to the pointer step
+  // The fetch is formed from the stage flags and the pop directly, so the reader's pop crosses one LUT on its
+  // way to the pointer step. With COMPARE_STAGE the pointer compare is registered in the read state, against
+  // the write pointer of the cycle before, and leaves the read loop. The write pointer only moves on, so the
+  // older pointer delays a fetch by one cycle at most and never lets one pass the writer.
   assign wptr_r    = to_bin(wptr_gray_r);
   assign r_block   = r_frozen || rs.settle != 0;
   assign pop       = re && rs.out_valid && !r_frozen;
   assign advance   = (STAGED ? rs.code_valid : rs.ram_valid) && (!rs.out_valid || pop);
   assign load_code = STAGED ? rs.ram_valid && (!rs.code_valid || advance) : advance;
-  assign r_fetchable = !r_block && rs.rptr_gray != wptr_gray_r;
-  assign stage_free  = !rs.ram_valid || !rs.out_valid || (STAGED && !rs.code_valid);
-  assign fetch       = r_fetchable && (stage_free || pop);
-  assign rptr_step   = rs.rptr + 1'b1;
+  assign stage_free     = !rs.ram_valid || !rs.out_valid || (STAGED && !rs.code_valid);
+  assign fetch          = !r_block && (COMPARE_STAGE ? rs.ahead : rs.rptr_gray != wptr_gray_r) && (stage_free || pop);
+  assign rptr_step      = rs.rptr + 1'b1;
   assign rptr_step_gray = to_gray(rptr_step);
   assign empty     = !rs.out_valid;
   assign rlevel    = wptr_r - rs.rptr + (AW + 1)'(rs.ram_valid) + (AW + 1)'(STAGED && rs.code_valid)
@@ -324,7 +326,9 @@ module async_fifo #(
       rs_next.code_valid = 1'b0;
       rs_next.out_valid  = 1'b0;
       rs_next.settle     = 3'(SETTLE);
+      rs_next.ahead      = 1'b0;
     end else begin
+      rs_next.ahead = COMPARE_STAGE && (fetch ? wptr_gray_r != rptr_step_gray : wptr_gray_r != rs.rptr_gray);
       if (r_frozen) rs_next.settle = 3'(SETTLE);
       else if (rs.settle != 0) rs_next.settle = rs.settle - 1'b1;
       if (fetch) begin

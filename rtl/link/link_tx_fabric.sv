@@ -230,7 +230,7 @@ module link_tx_fabric #(
   // pointer that the tcam side follows while it flushes, and their words come before the mark.
   sync_2ff #(.W(1)) u_freeze_sync (.clk(tx_clk), .d(rst), .q(frozen));
 
-  async_fifo #(.DW(44), .AW(5)) u_fifo (
+  async_fifo #(.DW(44), .AW(5), .COMPARE_STAGE(1'b1)) u_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(cross_we),
     .wdata({mark_next, store_rerr, expect_first, store_rdata[40:0]}), .wcommit(cross_we && store_rdata[41]),
     .full(cross_full), .wlevel(cross_level), .w_flush(res_w_flush),
