@@ -318,17 +318,23 @@ module regport #(
   // The status words come from all over the die, so the multiplexer is also split at the last address bit.
   // In the cycle before the address is complete the header holds all of it but that bit, one place lower,
   // and both words that it can name are registered. The last bit then only selects between the two.
+  // The multiplexer reads a copy of the address taken a cycle earlier, so the header's route is not in its
+  // cycle. An SCLK rise is detected from a low sample and a high one, so two shifts are at least two cycles
+  // apart and the copy equals the header whenever the pair is used.
   logic [1:0][31:0] lookup_pair;
+  logic [14:0]      lookup_address;
 
   always_ff @(posedge clk) begin
-    lookup_pair[0] <= lookup_at({address[14:0], 1'b0});
-    lookup_pair[1] <= lookup_at({address[14:0], 1'b1});
+    lookup_address <= address[14:0];
+    lookup_pair[0] <= lookup_at({lookup_address, 1'b0});
+    lookup_pair[1] <= lookup_at({lookup_address, 1'b1});
     lookup_word    <= lookup_pair[address[0]];
   end
 
   initial begin
-    lookup_pair = '0;
-    lookup_word = '0;
+    lookup_address = '0;
+    lookup_pair    = '0;
+    lookup_word    = '0;
   end
 
   always_ff @(posedge clk) begin
