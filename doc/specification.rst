@@ -506,8 +506,9 @@ before use, and ``full`` and the level are registered. The level is therefore on
 conservative, never late. The output is show-ahead. The read side gives a level of its own (``rlevel``, the
 published words not yet taken, the output word included), which the command builder reads on the descriptor FIFO.
 
-A staged FIFO (every FIFO deeper than 16 words, the packet FIFO and the result crossing FIFO, and the immediate
-result FIFOs, whose words take the head context through its decoder) registers the encoded word and its
+A staged FIFO (every FIFO deeper than 16 words, the packet FIFO and the result crossing FIFO, the immediate
+result FIFOs, whose words take the head context through its decoder, and the retire and release FIFOs, whose words
+are encoded on their own first) registers the encoded word and its
 address before the RAM write, registers the RAM output before the decoder, and converts the read pointer in a stage
 of its own, so neither the encoder nor the decoder shares a cycle with the RAM. Its sent pointer follows the
 published pointer one entry per write cycle and is registered once more before it crosses, so it changes in one bit

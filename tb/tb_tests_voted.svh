@@ -20,7 +20,7 @@ localparam int VC_ALLOC_CODE    = 14;
 localparam int VC_TRACKER_COPY  = 15;
 localparam int VC_CLASSES       = 16;
 
-localparam int VT_TARGETS = 104;
+localparam int VT_TARGETS = 108;
 localparam int SE_AGENTS  = 16;
 
 string vc_name [VC_CLASSES] = '{"splitter", "stage", "store", "fifo_pointer", "fifo_sync", "epoch_tx_down",
@@ -201,6 +201,10 @@ int                   vt_edges;
 `UPSET_TRACKER_COPY(101, "tracker_beat_data", bd)
 `UPSET_VOTED(102, VC_FIFO_POINTER, "imm_a_write_stage", u_dut.g_link[0].u_req_core.u_imm_fifo.g_write_stage.u_write_stage)
 `UPSET_VOTED(103, VC_FIFO_POINTER, "imm_b_write_stage", u_dut.g_link[1].u_req_core.u_imm_fifo.g_write_stage.u_write_stage)
+`UPSET_VOTED(104, VC_FIFO_POINTER, "retire_a_write_stage", u_dut.g_link[0].u_req_core.u_ret_fifo.g_write_stage.u_write_stage)
+`UPSET_VOTED(105, VC_FIFO_POINTER, "retire_b_write_stage", u_dut.g_link[1].u_req_core.u_ret_fifo.g_write_stage.u_write_stage)
+`UPSET_VOTED(106, VC_FIFO_POINTER, "release_a_write_stage", u_dut.g_link[0].u_req_core.u_rel_fifo.g_write_stage.u_write_stage)
+`UPSET_VOTED(107, VC_FIFO_POINTER, "release_b_write_stage", u_dut.g_link[1].u_req_core.u_rel_fifo.g_write_stage.u_write_stage)
 
 // FIFO ENTRIES
 // The next entry written is upset at the falling edge after its write, before any read can take it, and then

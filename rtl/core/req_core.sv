@@ -346,7 +346,8 @@ module req_core
   secded_enc #(.DW(CONTEXT_BITS)) u_ret_enc (.data(ret_ctx_q), .code(ret_code));
   secded_enc #(.DW(SLOT_BITS))    u_rel_enc (.data(rel_slot), .code(rel_code));
 
-  async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1)) u_ret_fifo (
+  // Both are staged, so that the word's own encoder and the FIFO's end at a register and not at the LUT RAM
+  async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1)) u_ret_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we_q), .wdata({ret_code, ret_code}),
     .wcommit(ret_we_q), .full(ret_fifo_full), .wlevel(ret_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(ret_re), .rdata(ret_rdata),
@@ -354,7 +355,7 @@ module req_core
     .r_flush(1'b0)
   );
 
-  async_fifo #(.DW(2 * REL_CW), .AW(REL_AW), .STRICT_DECODE(1'b1)) u_rel_fifo (
+  async_fifo #(.DW(2 * REL_CW), .AW(REL_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1)) u_rel_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we), .wdata({rel_code, rel_code}),
     .wcommit(rel_we), .full(rel_full), .wlevel(rel_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(rel_re), .rdata(rel_rdata),

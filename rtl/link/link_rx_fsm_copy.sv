@@ -147,9 +147,17 @@ module link_rx_fsm_copy (
   // The count survives receiver resets, so it has a device reset of its own.
   reset_sync u_rst_count (.clk(clk), .arst(dev_arst), .rst(rst_count));
 
+  // The count stops at its top value, which a flag of its own marks, so the compare is not in the enable
+  logic mismatches_full;
+
   always_ff @(posedge clk) begin
-    if (rst_count)                              mismatches <= '0;
-    else if (mismatch_seen && mismatches != '1) mismatches <= mismatches + 1'b1;
+    if (rst_count) begin
+      mismatches      <= '0;
+      mismatches_full <= 1'b0;
+    end else if (mismatch_seen && !mismatches_full) begin
+      mismatches      <= mismatches + 1'b1;
+      mismatches_full <= mismatches == 16'hFFFE;
+    end
   end
 
 endmodule

@@ -20,6 +20,17 @@ module tcam_small_fifo #(
 );
 
   localparam int          CW   = ECC ? kt_pkg::secded_cw(DW) : DW;
+  localparam int          CHECK_BITS = kt_pkg::secded_p(DW);
+
+  // Syndromes at which the decoder flips a data bit
+  function automatic logic [2**CHECK_BITS-1:0] data_syndromes();
+    logic [2**CHECK_BITS-1:0] table_bits;
+    table_bits = '0;
+    for (int b = 0; b < DW; b++) table_bits[kt_pkg::secded_pos(b)] = 1'b1;
+    return table_bits;
+  endfunction
+
+  localparam logic [2**CHECK_BITS-1:0] DATA_SYNDROME = data_syndromes();
 
   // The read is asynchronous, and a block RAM would put its 5 ns output ahead of the reader's logic
   (* ram_style = "distributed" *)
@@ -156,10 +167,29 @@ module tcam_small_fifo #(
     initial code = '0;
 
     // A word that fails its parity is dropped like an uncorrectable one. The writer counts it, because the
-    // check is kept off the write so that the pointers do not wait for it.
+    // check is kept off the write so that the pointers do not wait for it. The parity is taken over the stored
+    // data bits beside the decoder and turned by the syndrome where the decoder flips a data bit, so its tree
+    // does not follow the correction.
     logic parity_ok;
+    logic data_flip;
 
-    assign parity_ok = !PARITY || (^{1'b1, dec_data}) == 1'b0;
+    if (ECC && PARITY) begin : g_parity_syndrome
+      localparam int P = CHECK_BITS;
+
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [CW-1:0] recoded;                 // the check bits are read
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [P-1:0]  syndrome;
+
+      secded_enc #(.DW(DW), .OVERALL(1'b0)) u_recode (.data(code[DW-1:0]), .code(recoded));
+
+      assign syndrome  = code[DW+P-1:DW] ^ recoded[DW+P-1:DW];
+      assign data_flip = DATA_SYNDROME[syndrome];
+    end else begin : g_parity_plain
+      assign data_flip = 1'b0;
+    end
+
+    assign parity_ok = !PARITY || (^{1'b1, code[DW-1:0]} ^ data_flip) == 1'b0;
 
     always_comb begin
       out_next = out_voted;
