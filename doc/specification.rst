@@ -983,6 +983,10 @@ outvoted at once and gone after the next edge, so it never reaches the logic beh
      - Write and read pointers
    * - ``tcam_small_fifo`` (release skids, completion queues, emitter stages)
      - Pointers, full flag, and the output register with its two valid flags
+   * - Command builder
+     - Loss marks: the link epochs and their steps, the descriptor FIFO level and whether the current command
+       stayed waiting, all of the cycle before, the marked-command count of each link, the marks of the frame being
+       read, and the open request with its link, slot and mark
    * - Result splitter
      - Grants of each link and source, in-flight count of each link, slot phase, round robin of each link
    * - Result store of each link (``link_tx_fabric``, tcam domain)
@@ -1825,6 +1829,12 @@ meet the rule above.
    * - Command builder read addresses, beats and the I/O output registers
      - 7 to 13 tcam cycles
      - ``tcam_par`` mismatch at the TCAM, or one wrong key
+   * - Command builder current command (``cur``), with its lane databases, read decode, bad flag, and the open
+       request's lane and the last lanes found as it was loaded
+     - until its frame starts, longer while ``CONTROL.tcam_reset`` holds the frames
+     - One command is read or sent wrong. A flipped slot or link field reads another slot's key and descriptor, and
+       on a request's last lane releases that slot, which may still be in use. A flipped open-request flag or
+       slot can make the loss marks follow another request. This row does not meet the rule above.
    * - Response input registers and the tag tracker's data path
      - 2 to 4 tcam cycles
      - Parity check discards the beat, the lane times out

@@ -88,9 +88,19 @@ module tcam_cmd_builder
   logic [1:0] writes_open;          // started and not yet past the point where a search may follow
   logic [7:0] cur_desc_read;        // bit {k, l}: read of lane k goes to the descriptor RAM of link l
   logic [7:0] cur_key_read;         // and to the key store of link l
+  logic       cur_split;            // a search lane leaves its request open
+  logic       cur_split_link;
+  logic [8:0] cur_split_slot;
+  logic [3:0] cur_ends;             // valid last lanes of a search
   cmd_desc_t  desc_next;
   logic [7:0] desc_read_next;
   logic [7:0] key_read_next;
+  logic       split_next;
+  logic       split_link_next;
+  logic [8:0] split_slot_next;
+  logic [3:0] ends_next;
+  logic [3:0][12:0] desc_lanes;
+  logic [3:0] desc_lane_valid;
 
   // The hold is registered to keep it off the read issue path. The TCAM reset pin waits a cycle longer for it.
   // The release room is registered here, by the frame start, and not by the release FIFOs.
@@ -135,26 +145,66 @@ module tcam_cmd_builder
     assign lane_link = desc_next.is_write ? desc_next.lane[0].link : desc_next.lane[k].link;
 
     for (genvar l = 0; l < 2; l++) begin : g_link
-      assign key_read_next[2*k+l]  = (desc_next.is_write || desc_next.lane_valid[k]) && lane_link == 1'(l);
+      assign key_read_next[2*k+l]  = (desc_next.is_write || desc_lane_valid[k]) && lane_link == 1'(l);
       assign desc_read_next[2*k+l] = key_read_next[2*k+l] && (!desc_next.is_write || k == 0);
+    end
+  end
+
+  assign desc_lanes      = desc_next.lane;
+  assign desc_lane_valid = desc_next.lane_valid;
+
+  // The lane that a search leaves open, and its last lanes, are found as the descriptor is taken, so that the
+  // loss marks see them from registers. The packer splits only its oldest entry, so a command leaves at most
+  // one request open.
+  always_comb begin
+    /* verilator lint_off UNUSEDSIGNAL */
+    lane_t lane_k;                       // the segment number is not needed here
+    lane_t lane_j;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic  closed;
+    split_next      = 1'b0;
+    split_link_next = 1'b0;
+    split_slot_next = '0;
+    for (int k = 0; k < 4; k++) begin
+      lane_k = lane_t'(desc_lanes[k]);
+      closed = 1'b0;
+      for (int j = 0; j < 4; j++) begin
+        lane_j = lane_t'(desc_lanes[j]);
+        if (desc_lane_valid[j] && lane_j.last && lane_j.link == lane_k.link && lane_j.slot == lane_k.slot)
+          closed = 1'b1;
+      end
+      ends_next[k] = !desc_next.is_write && desc_lane_valid[k] && lane_k.last;
+      if (!desc_next.is_write && desc_lane_valid[k] && !lane_k.last && !closed) begin
+        split_next      = 1'b1;
+        split_link_next = lane_k.link;
+        split_slot_next = lane_k.slot;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cur_valid     <= 1'b0;
-      cur_bad       <= 1'b0;
-      cur           <= '0;
-      cur_db        <= '0;
-      cur_desc_read <= '0;
-      cur_key_read  <= '0;
+      cur_valid      <= 1'b0;
+      cur_bad        <= 1'b0;
+      cur            <= '0;
+      cur_db         <= '0;
+      cur_desc_read  <= '0;
+      cur_key_read   <= '0;
+      cur_split      <= 1'b0;
+      cur_split_link <= 1'b0;
+      cur_split_slot <= '0;
+      cur_ends       <= '0;
     end else if (desc_re) begin
-      cur_valid     <= 1'b1;
-      cur           <= desc_next;
-      cur_db        <= desc_rdata[82:59];
-      cur_bad       <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
-      cur_desc_read <= desc_read_next;
-      cur_key_read  <= key_read_next;
+      cur_valid      <= 1'b1;
+      cur            <= desc_next;
+      cur_db         <= desc_rdata[82:59];
+      cur_bad        <= desc_rerr || (^{1'b1, desc_rdata}) != 1'b0;
+      cur_desc_read  <= desc_read_next;
+      cur_key_read   <= key_read_next;
+      cur_split      <= split_next;
+      cur_split_link <= split_link_next;
+      cur_split_slot <= split_slot_next;
+      cur_ends       <= ends_next;
     end else if (cur_consumed) begin
       cur_valid <= 1'b0;
     end
@@ -231,99 +281,106 @@ module tcam_cmd_builder
   // waiting then (the FIFO level and cur) and, by its slot, the request that the packer split across a frame
   // already read. A marked lane leaves with the epoch before the link's present one. The link manager spaces
   // the epoch steps, so no lane sees seven of them between its read and its result.
+  // The level and cur's state are registered every cycle and a step is counted from them in the cycle after,
+  // so neither the level arithmetic nor the frame start reaches the count in one cycle. The count in effect is
+  // formed again from those registers, so every cycle sees the count that a load at the step would have left.
+  typedef struct packed {
+    logic                 cur_stayed;       // cur waited and did not leave
+    logic [1:0][3:0]      left_kept;        // count left after the cycle, unless it saw a step
+    logic [1:0]           frame;            // the frame being read was waiting at a loss of the link
+    logic                 open;             // a request with keys read and keys left in later commands
+    logic                 link;
+    logic [8:0]           slot;
+    logic                 mark;
+  } marks_t;
+
   logic [1:0][EPOCH_BITS-1:0] seen;         // epochs of the cycle before
-  logic [1:0][3:0]            left;         // commands that were waiting at the link's loss and have not started
-  logic [1:0]                 frame_mark;   // the frame being read was waiting at a loss of the link
-  logic                       open;         // a request with keys read and keys left in later commands
-  logic                       open_link;
-  logic [8:0]                 open_slot;
-  logic                       open_mark;
-  logic [1:0][EPOCH_BITS-1:0] seen_next;
-  logic [1:0][3:0]            left_next;
-  logic [1:0][3:0]            left_stay;    // if no command leaves this cycle
-  logic [1:0][3:0]            left_go;      // if one does
-  logic [1:0]                 frame_next;
-  logic                       open_next;
-  logic                       open_link_next;
-  logic [8:0]                 open_slot_next;
-  logic                       open_mark_next;
+  logic [1:0]                 stepped;      // epoch steps of the cycle before
+  logic [3:0]                 level_seen;   // FIFO level of the cycle before
+  marks_t                     marks;
+  (* keep *) marks_t          marks_stay;   // if no frame starts this cycle
+  (* keep *) marks_t          marks_go;     // if one does
+  marks_t                     marks_next;
+  logic [1:0]                 frame_mark;   // marks.frame, for a select by lane that Icarus can take
+  (* keep *) logic [1:0][3:0] left;         // commands that were waiting at the link's loss and have not started
+  (* keep *) logic [1:0][3:0] left_less;    // one less, not below zero
+  (* keep *) logic [1:0]      left_any;
   logic [1:0]                 step;
   logic                       cur_waiting;
-  logic                       cur_leaves;
-  logic [3:0]                 waiting;
-  logic                       split;
-  logic                       split_link;
-  logic [8:0]                 split_slot;
   logic                       open_ends;
+  logic                       open_stepped;
+  logic                       split_marked;
 
+  assign frame_mark  = marks.frame;
   assign cur_waiting = cur_valid && !(f >= 3'd1 && f <= 3'd3);
-  assign cur_leaves  = start || drop_cur;
-  assign waiting     = desc_level + 4'(cur_waiting);
   assign step        = {epoch[1] != seen[1], epoch[0] != seen[0]};
 
-  // The packer splits only its oldest entry, so a command leaves at most one request open
+  function automatic logic [3:0] less_one(input logic [3:0] count);
+    less_one = count != 4'd0 ? count - 4'd1 : 4'd0;
+  endfunction
+
+  // A command leaves only from cur while it waits, so the waiting count after a step is the level plus cur when
+  // it stayed. The count, the count less one and whether it is zero are each formed from the registers and kept
+  // apart through synthesis, so that none of them follows another. The level never exceeds 10 (eight words and
+  // two output stages), so the sum never wraps.
+  for (genvar l = 0; l < 2; l++) begin : g_left
+    assign left[l]      = stepped[l] ? level_seen + 4'(marks.cur_stayed) : marks.left_kept[l];
+    assign left_less[l] = stepped[l] ? (marks.cur_stayed ? level_seen : less_one(level_seen))
+                                     : less_one(marks.left_kept[l]);
+    assign left_any[l]  = stepped[l] ? level_seen != 4'd0 || marks.cur_stayed : marks.left_kept[l] != 4'd0;
+  end
+
   always_comb begin
     /* verilator lint_off UNUSEDSIGNAL */
-    lane_t lane_k;                       // the segment number is not needed here
-    lane_t lane_j;
+    lane_t lane_k;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic  closed;
-    split      = 1'b0;
-    split_link = 1'b0;
-    split_slot = '0;
-    open_ends  = 1'b0;
+    open_ends = 1'b0;
     for (int k = 0; k < 4; k++) begin
       lane_k = lane_t'(cur_lanes[k]);
-      closed = 1'b0;
-      for (int j = 0; j < 4; j++) begin
-        lane_j = lane_t'(cur_lanes[j]);
-        if (cur_lane_valid[j] && lane_j.last && lane_j.link == lane_k.link && lane_j.slot == lane_k.slot) closed = 1'b1;
-      end
-      if (!cur.is_write && cur_lane_valid[k] && !lane_k.last && !closed) begin
-        split      = 1'b1;
-        split_link = lane_k.link;
-        split_slot = lane_k.slot;
-      end
-      if (!cur.is_write && cur_lane_valid[k] && lane_k.last && lane_k.link == open_link && lane_k.slot == open_slot)
-        open_ends = 1'b1;
+      if (cur_ends[k] && lane_k.link == marks.link && lane_k.slot == marks.slot) open_ends = 1'b1;
+    end
+  end
+
+  assign open_stepped = marks.open && step[marks.link];
+  assign split_marked = left_any[cur_split_link] ||
+                        (marks.open && marks.mark && marks.link == cur_split_link && marks.slot == cur_split_slot);
+
+  // Both next values are formed before the frame start is known, and the start chooses one last. The keeps hold
+  // that order through synthesis, which otherwise merges the start into the count and open request logic.
+  always_comb begin
+    marks_stay            = marks;
+    marks_stay.cur_stayed = cur_waiting && !drop_cur;
+    marks_stay.left_kept  = drop_cur ? left_less : left;
+    marks_stay.mark       = marks.mark || open_stepped;
+
+    marks_go              = marks_stay;
+    marks_go.cur_stayed   = 1'b0;
+    marks_go.left_kept    = left_less;
+    marks_go.frame        = left_any;
+    if (cur_split) begin
+      marks_go.open = 1'b1;
+      marks_go.link = cur_split_link;
+      marks_go.slot = cur_split_slot;
+      marks_go.mark = split_marked || open_stepped;
+    end else if (open_ends) begin
+      marks_go.open = 1'b0;
     end
   end
 
   always_comb begin
-    seen_next      = epoch;
-    left_next      = left;
-    frame_next     = frame_mark;
-    open_next      = open;
-    open_link_next = open_link;
-    open_slot_next = open_slot;
-    open_mark_next = open_mark;
-    // Both counts are formed before the frame start is known, then one is chosen
-    for (int l = 0; l < 2; l++) begin
-      left_stay[l]  = step[l] ? waiting : left[l];
-      left_go[l]    = step[l] ? waiting - 4'd1 : (left[l] != 4'd0) ? left[l] - 4'd1 : 4'd0;
-      left_next[l]  = cur_leaves ? left_go[l] : left_stay[l];
-      if (start) frame_next[l] = left[l] != 4'd0;
-    end
-    if (start && split) begin
-      open_next      = 1'b1;
-      open_link_next = split_link;
-      open_slot_next = split_slot;
-      open_mark_next = left[split_link] != 4'd0 || (open && open_mark && open_link == split_link && open_slot == split_slot);
-    end else if (start && open_ends) begin
-      open_next = 1'b0;
-    end
-    if (open && step[open_link]) open_mark_next = 1'b1;
+    marks_next = start ? marks_go : marks_stay;
     if (rst) begin
-      left_next  = '0;
-      frame_next = '0;
-      open_next  = 1'b0;
+      marks_next.left_kept = '0;
+      marks_next.frame     = '0;
+      marks_next.open      = 1'b0;
     end
   end
 
-  tmr_reg #(.W(2 * EPOCH_BITS + 8 + 2 + 12)) u_marks (
+  tmr_reg #(.W(2 * EPOCH_BITS + 2 + 4 + $bits(marks_t))) u_marks (
     .clk(clk), .rst(1'b0),
-    .d({seen_next, left_next, frame_next, open_next, open_link_next, open_slot_next, open_mark_next}),
-    .q({seen, left, frame_mark, open, open_link, open_slot, open_mark}), .cells()
+    .d({epoch, rst ? 2'b00 : step, desc_level, marks_next}),
+    .q({seen, stepped, level_seen, marks}),
+    .cells()
   );
 
   // A write reads all four key words, because its wide bit arrives too late to skip the last two
@@ -337,8 +394,8 @@ module tcam_cmd_builder
     rd_now.seg          = cur.is_write ? k_now : lane_now.seg;
     rd_now.last         = cur.is_write ? 1'b1 : lane_now.last;
     rd_now.is_write     = cur.is_write;
-    rd_now.mark         = (start ? left[lane_now.link] != 4'd0 : frame_mark[lane_now.link])
-                          || (open && open_mark && open_link == lane_now.link && open_slot == lane_now.slot);
+    rd_now.mark         = (start ? left_any[lane_now.link] : frame_mark[lane_now.link])
+                          || (marks.open && marks.mark && marks.link == lane_now.link && marks.slot == lane_now.slot);
     rd_now.tag          = start ? next_tag : fh_tag;
     rd_now.stamp        = start ? now + TIME_BITS'(KS_LATENCY + 1) : fh_time;
     rd_now.key_read     = rd_now.valid;
