@@ -5,7 +5,9 @@ module async_fifo #(
   parameter bit STRICT_DECODE = 1'b0,  // an uncorrectable word is passed on as read
   parameter bit WRITE_OWN_NEXT = 1'b0,  // each write state cell forms its own next value, for a fast write clock
   parameter bit STAGED = AW > 4,        // registered encoder output and decoder input
-  parameter bit COMPARE_STAGE = 1'b0   // registered pointer compare for a fast read clock, a fetch a cycle later
+  parameter bit COMPARE_STAGE = 1'b0,  // registered pointer compare for a fast read clock, a fetch a cycle later
+  parameter bit WRITE_FREEZE = 1'b1    // 0 where w_frozen and w_hold are tied low, so a staged FIFO drops its
+                                       // delayed freeze flags from the write loop
 ) (
   input  logic          wclk,
   input  logic          wrst_dev,
@@ -180,10 +182,10 @@ module async_fifo #(
     assign stage_next.mem_we    = w_push;
     assign stage_next.mem_waddr = ws.wptr[AW-1:0];
     assign stage_next.rptr_bin  = to_bin(rptr_gray_w);
-    assign stage_next.frozen_late = w_frozen;
-    assign stage_next.frozen_back = stage.frozen_late;
-    assign stage_next.sent_gray   = w_hold || w_frozen || stage.frozen_late || stage.frozen_back ? stage.sent_gray
-                                                                                                : ws.sent_gray;
+    assign stage_next.frozen_late = WRITE_FREEZE && w_frozen;
+    assign stage_next.frozen_back = WRITE_FREEZE && stage.frozen_late;
+    assign stage_next.sent_gray   = WRITE_FREEZE && (w_hold || w_frozen || stage.frozen_late || stage.frozen_back)
+                                    ? stage.sent_gray : ws.sent_gray;
     for (genvar i = 0; i <= AW; i++) begin : g_sent_bin
       localparam int TOP = (i / 4) * 4 + 3 < AW ? (i / 4) * 4 + 3 : AW;
       assign stage_next.sent_part[i] = ^stage.sent_gray[TOP:i];
@@ -208,7 +210,7 @@ module async_fifo #(
     assign mem_waddr = stage.mem_waddr;
     assign rptr_far  = stage.rptr_bin;
     assign sent_far  = stage.sent_bin;
-    assign w_return  = stage.frozen_back;
+    assign w_return  = WRITE_FREEZE && stage.frozen_back;
     assign wptr_pub  = to_bin(stage.sent_gray);
     for (genvar k = 0; k < 3; k++) begin : g_sent
       /* verilator lint_off UNUSEDSIGNAL */

@@ -298,7 +298,7 @@ module req_core
   // core_clk and tcam_clk come from one PLL and are reset together, so no side is frozen or flushed.
 
   // Staged, so that the head context's decoder and the encoder end at a register and not at the LUT RAM
-  async_fifo #(.DW($bits(immediate_t)), .AW(IMM_AW), .STAGED(1'b1)) u_imm_fifo (
+  async_fifo #(.DW($bits(immediate_t)), .AW(IMM_AW), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_imm_fifo (
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(out.imm_we), .wdata(imm_word),
     .wcommit(out.imm_we), .full(imm_full), .wlevel(imm_wlevel), .w_flush(1'b0),
     .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(imm_re), .rdata(imm_rdata),
@@ -347,7 +347,7 @@ module req_core
   secded_enc #(.DW(SLOT_BITS))    u_rel_enc (.data(rel_slot), .code(rel_code));
 
   // Both are staged, so that the word's own encoder and the FIFO's end at a register and not at the LUT RAM
-  async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1)) u_ret_fifo (
+  async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_ret_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we_q), .wdata({ret_code, ret_code}),
     .wcommit(ret_we_q), .full(ret_fifo_full), .wlevel(ret_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(ret_re), .rdata(ret_rdata),
@@ -355,7 +355,7 @@ module req_core
     .r_flush(1'b0)
   );
 
-  async_fifo #(.DW(2 * REL_CW), .AW(REL_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1)) u_rel_fifo (
+  async_fifo #(.DW(2 * REL_CW), .AW(REL_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_rel_fifo (
     .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we), .wdata({rel_code, rel_code}),
     .wcommit(rel_we), .full(rel_full), .wlevel(rel_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(rel_re), .rdata(rel_rdata),
