@@ -982,8 +982,8 @@ outvoted at once and gone after the next edge, so it never reaches the logic beh
        RAM write enable and address, the sent Gray pointer registered after them, its two conversion steps, the
        two delayed freeze flags and the converted far pointer.
    * - Every ``async_fifo``, read side
-     - Pointer and its Gray code, settle count, and the valid flags of the RAM output, codeword and output
-       registers
+     - Pointer and its Gray code, settle count, the valid flags of the RAM output, codeword and output
+       registers, and in the result crossing FIFO the registered pointer compare
    * - ``fifo_stage`` (receive, retire and release stages of each allocator)
      - Entry count. Held entries of the retire and release stages.
    * - Receiver write queue of each link (``link_rx_packet``)
@@ -1002,7 +1002,7 @@ outvoted at once and gone after the next edge, so it never reaches the logic beh
    * - Transmit output buffer of each link
      - The flag that drops words left from before a transmitter reset
    * - TCAM unit
-     - Epoch Gray code of each link, ahead of its synchronizers
+     - Epoch Gray code of each link, ahead of its synchronizers, and the decoded epochs behind them (``u_epoch``)
 
 The data registers beside them stay single: the stored and registered FIFO words, which carry SECDED or a later
 check, and the held entries of the receive stage, each one packet word. They are listed under unprotected
