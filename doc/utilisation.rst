@@ -1,11 +1,11 @@
 Kaimai search co-processor: utilisation
 =======================================
 
-The design synthesizes to 62,706 LUT4s, 4,043 CCU2Cs, 37,676 flip-flops, 116 DP16KD block RAMs and 439
-TRELLIS_DPR16X4 distributed RAMs, with no multiplier (``make synth`` on commit 8dc0384). That is 70,792 LUT sites
-and 116 of the 208 block RAMs (56%). The requirements estimated 45,600 LUTs and 122 block RAMs, so we use 55% more
-LUT sites and 6 fewer block RAMs than that estimate. The defect mends below and the restructure of their paths
-added 2,923 LUT4s and 2 block RAMs to the 59,783 LUT4s of f0f0fd2.
+The design synthesizes to 63,304 LUT4s, 4,079 CCU2Cs, 38,577 flip-flops, 116 DP16KD block RAMs and 439
+TRELLIS_DPR16X4 distributed RAMs, with no multiplier (``make synth`` on commit 974d4f5). That is 71,462 LUT sites
+and 116 of the 208 block RAMs (56%). The requirements estimated 45,600 LUTs and 122 block RAMs, so we use 57% more
+LUT sites and 6 fewer block RAMs than that estimate. The defect mends below and the restructures of their paths
+added 3,521 LUT4s and 2 block RAMs to the 59,783 LUT4s of f0f0fd2.
 
 The per-unit table below is older. It comes from ``make synth`` on the RTL of commit 8c676d4 and ``make unit-usage`` (``flow/unit_usage.py``),
 and the packed fill from the unzoned place and route of that RTL (``runs/full_final/``). The breakdown of the
@@ -255,6 +255,10 @@ queue's pointers, key words and read stage.
 The restructure of 8dc0384 (``runs/recovery/``) adds 357 LUT4s. Each packer copy grows from 2,557 to 2,647 LUT
 sites with the thresholds formed for every place of the pending request and the room compared with every need,
 and the completion queues take 8 more DPR16X4 for the parity bit they now keep.
+
+The closure of the reference layout (``runs/closure/``, 974d4f5) adds 598 LUT4s and 901 flip-flops, mostly in the
+write and read stages of the staged immediate, retire and release FIFOs and in the command builder's registered
+loss-mark inputs. The copies of the triplicated units keep their size.
 
 Priority class
 --------------

@@ -11,13 +11,15 @@ Release 1.1 is in progress. Twelve defects found in the laid-out design are mend
 (packet FIFO discards, freeze and publish, cut requests, link epochs, tag tracker timeouts and its beat overflow
 queue, TCAM release gap, result fields, admission answers down to `ADMIT_LIMIT` 1, receiver status, start values
 with their own check, the release rule and the known-miss rule), each with a test that failed before its mend
-(`runs/defects/`). The mends slowed core_clk and tcam_clk, and the RTL of 8dc0384 restructures the paths they
-added: the packer's admission thresholds and room compare, the command builder's loss marks, the epochs into the
-builder and the completion queues' parity check (`runs/recovery/`). Without domains its netlist reaches tcam_clk
-95.53 MHz on seed 1 (81.78 before the restructure, 94.21 before the mends) but core_clk only 74.53 MHz against 75
-and transmit A 124.12 against 125, so the reference run's timing check still fails, and seeds 2 to 4 miss more.
-On the blocks sized to the units none of the four seeds of that netlist routed: router1 still had 82,139 to
-110,697 arcs left after about 9,200 s, and the runs were stopped so that the work could land. The release rule is
+(`runs/defects/`). The mends slowed core_clk and tcam_clk. The RTL of 8dc0384 restructured the paths they
+added (`runs/recovery/`), and the RTL of 974d4f5 restructures the paths that limited each clock after that: the
+crossing FIFOs' read loops, the core reset into the stage reads, the writes of the immediate, retire and release
+FIFOs, the register port lookup, the command builder's loss marks and the splitter queues' parity
+(`runs/closure/`). Without domains its netlist meets core_clk on all four seeds (77.39 to 81.53 MHz against 75,
+69.63 to 74.53 on 8dc0384) and both receive and both transmit clocks on all four, but tcam_clk still misses on all
+four (80.69 / 93.83 / 98.75 / 92.66 MHz against 100), in the release FIFO's write loop, the transmitters' tcam-side
+reset and the builder's frame start, so the reference run's timing check still fails. No block layout of that
+netlist was made; on 8dc0384 none of the four block seeds had routed after about 9,200 s. The release rule is
 therefore not met, and the requirement that the copies sit in separate regions with every clock met is still
 open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
 The status and the known issues below give each figure with its run and commit.
@@ -116,32 +118,32 @@ of the plain legaliser routed (about 114,000 of 280,000 arcs left after 5,400 s)
 is seed 1. The priority class (header bit 29) is built in the RTL, the models and the tests behind `PRIORITY_CLASS`,
 which the image keeps at 0; with 0 the packer, allocator and parser are proved equivalent to 6d6975d, though
 synthesis maps the whole design to 59,783 LUT4 instead of 59,504, so the place and route figures below are of the
-6d6975d netlist, except the rows of the mended netlist. The RTL of this tree is that of 8dc0384, whose rows are
-marked; later commits change the testbench, the lists, the flow's reports and the documents only. Every figure
+6d6975d netlist, except the rows of the mended netlist. The RTL of this tree is that of 974d4f5, the closure of
+the reference layout; later commits change the documents and the run records only. Rows of earlier RTL name it. Every figure
 names the run and the commit it comes from; figures of e82b3af stand where the run was not repeated.
 
 | item | state | source |
 |---|---|---|
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
-| Synthesis of the mended RTL | 62,706 LUT4, 4,043 CCU2C, 37,676 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,588 to 2,595, packer 2,647 (2,557 to 2,559 on 7146935, before the restructure of its admission paths), allocators 2,192 to 2,194 | `make synth`, `make unit-usage UNIT_USAGE_BEFORE=<7146935 netlist>` on 8dc0384 |
+| Synthesis of the mended RTL | 63,304 LUT4, 4,079 CCU2C, 38,577 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy as on 8dc0384: tracker 2,588 to 2,595, packer 2,647 (2,557 to 2,559 on 7146935, before the restructure of its admission paths), allocators 2,185; 62,706 LUT4 and 37,676 FF on 8dc0384 | `make synth`, `make unit-usage` on 974d4f5; `doc/utilisation.rst` |
 | Place and route of the mended netlist on the blocks | `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
-| Place and route without domains, mended netlist | 8dc0384, seeds 1 / 2 / 3 / 4: core_clk **74.53 / 69.63 / 73.29 / 73.65** MHz of 75, tcam_clk **95.53 / 94.21 / 96.09 / 91.17** of 100, receive A 148.04 / 147.84 / 151.61 / 159.36 and B 163.80 / **110.88** / 159.41 / 160.31, transmit A **124.12** / 131.15 / 133.82 / 131.32 and B 136.89 / **116.16** / 130.89 / **120.05** of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met, 91.3% of `TRELLIS_COMB` on seed 1. On 7146935 seed 1 gave core_clk 72.73 and tcam_clk 81.78 | `make pnr PNR_METHOD=unzoned SEED=n` on 8dc0384, `runs/recovery/` |
+| Place and route without domains, mended netlist | 974d4f5, seeds 1 / 2 / 3 / 4: core_clk 77.39 / 78.86 / 81.53 / 78.68 MHz of 75, tcam_clk **80.69 / 93.83 / 98.75 / 92.66** of 100, receive A 152.98 / 143.39 / 147.67 / 155.71 and B 153.66 / 154.66 / 137.23 / 146.05, transmit A 135.01 / 140.10 / 129.27 / 141.18 and B 136.80 / 132.31 / 145.86 / 143.35 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met. On 8dc0384 core_clk 74.53 / 69.63 / 73.29 / 73.65 and tcam_clk 95.53 / 94.21 / 96.09 / 91.17, with transmit misses on seeds 1, 2 and 4 and receive B on seed 2 | `make pnr PNR_METHOD=unzoned SEED=n` on 974d4f5 and 8dc0384, `runs/closure/`, `runs/recovery/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
-| Short top-level suite against the C++ reference model | 70 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 71 runs; the 15 runs of 400 us or more simulated are in `tests/cases/tb_long.list` with the full-length runs, and passed in the short suite on 298d75d (85 passed, 1 known miss, 86 runs) | CI dry run of e0c211b; `make -f mk/tb.mk tb-short` on 298d75d |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | dry run of e0c211b: 28 passed, 0 failed, 1,549 s wall and 244 CPU-minutes, beside two reference place-and-route runs, a full-length run and priority runs (load average 2 to 28); the longest checks were the short suite (1,424 s), the priority suite (981 s) and synthesis (683 s). Before the CI chains were rebalanced the dry run of 990038f took 3,386 s and about 427 CPU-minutes | dry runs of e0c211b and 990038f |
+| Short top-level suite against the C++ reference model | 70 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 71 runs; the 15 runs of 400 us or more simulated are in `tests/cases/tb_long.list` with the full-length runs, and passed in the short suite on 298d75d (85 passed, 1 known miss, 86 runs) | CI run of 974d4f5 (also `make -f mk/tb.mk tb-short` on f1568b1); `make -f mk/tb.mk tb-short` on 298d75d |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | landing CI of 8b53c45: passed in 1,283 s on this machine with nothing else running; `make ci` of 974d4f5 in a clean worktree: 28 passed, 0 failed, 1,517 s wall and 265 CPU-minutes beside four reference place-and-route runs (synthesis 704 s, short suite 1,425 s, priority suite 727 s) | CI record of 8b53c45; `make ci` on 974d4f5 |
 | Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make tb-full SEED=1` and `SEED=2` on 4fd630b (RTL of 8dc0384), the same figures as on 7146935; the priority part is in the priority rows |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
 | Upset campaigns of the earlier classes | `upsets_full` and `voted_upsets_full` (voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on seeds 1 and 2 | as above; nine planted faults, one per class, caught on f951c1b (`runs/upsets/`) |
 | Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (stranded context released 626.1 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7, seed 1 of 8c676d4); planted faults `no_age_mark` and `no_sweep` caught on f951c1b | `tb-full` on 6d6975d (testbench of 72773a9), `runs/sweep_top/` |
-| Unit suites | allocator 5,952 / 5,927 / 5,952 passed (Verilator, late, Icarus) and 13 planted faults caught; packer 474,980 passed and its planted faults caught; TCAM unit 83,746 passed; link 4,290 + 2,136 + 2,367 + 9 passed; register port 580 passed | each unit's branch before the merge (960f873, 28f341f, c4e817b, 8f089ef, dcf0fd1); in CI on the merged main |
+| Unit suites | allocator 5,952 / 5,927 / 5,952 passed (Verilator, late, Icarus) and 13 planted faults caught; packer 474,980 passed and its planted faults caught; TCAM unit 83,746 passed; link 4,290 + 2,136 + 2,367 + 9 passed; register port 580 passed | each unit's branch before the merge (960f873, 28f341f, c4e817b, 8f089ef, dcf0fd1); in CI on 974d4f5 (TCAM unit 82,008, register port 589) |
 | Murphi models | 21 passed, 0 failed | `make model` on 4fd630b (RTL of 8dc0384); 17 on 8c676d4 before the priority models (`runs/model/`) |
 | Soft error detection | `SEDGA` with its error flag in `ALARM` bit 3 and `CONFIG_CHECK`, a behavioural model and the `config_check` test (planted fault `no_sed_alarm` caught); the image is built without it (`SED_BLOCK=0`) because nextpnr 0.11.1 stops its bitstream writer at the cell | `make synth SED_BLOCK=1`, `make pack`, short suite on e24ee0a (`runs/config_check/`) |
 | Alarm compare after a short reset | the four-state run with two short device resets (15 and 28 ns) under standing mismatch counts, `reset_alarm` and `reset_runt` pass; before the fix the four-state run failed 7 checks | `make -f mk/tb.mk tb-icarus` and the short suite on e24ee0a |
-| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on 4fd630b (RTL of 8dc0384) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 4fd630b (netlist of 8dc0384) |
+| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on 974d4f5 |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 974d4f5 |
 | Line coverage of the RTL by the short suite | 91.1% (3,223 of 3,537 lines with coverage points fully covered, 177 partly), target 90%, from 85 of the 86 runs of the short suite as it then stood (the listed miss `burst_at_limit` included): `scrub_period` timed out at 1,800 s under coverage on the loaded machine and left no data, so the target failed and its merge and report were run by hand. 92.7% on 6d6975d | `make -f mk/tb.mk tb-coverage` on 4fd630b (RTL of 8dc0384), `runs/coverage/` for the method |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
@@ -164,7 +166,8 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. On the netlist of 8dc0384 no seed routed on the blocks: router1 had 82,139 to 110,697 of about
+  clock met is open. No block layout of the netlist of 974d4f5 was made: one needs the machine to itself for about
+  four hours, and this work spent its time on the reference runs of each closure step (`runs/closure/`). On the netlist of 8dc0384 no seed routed on the blocks: router1 had 82,139 to 110,697 of about
   295,500 arcs left after about 9,220 s, about half the pace of 7146935's routing on a busier machine, and the
   runs were stopped so that the work could land (`runs/recovery/`). A layout needs the machine to itself for at
   least three hours of routing. On the mended netlist of 7146935 seed 3 routed on the blocks (9,581 s) with the domain check
@@ -196,17 +199,17 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   registers), and the tag tracker back into its own copies through the command builder (6 bits, the issue room
   into the builder's issue event). CI checks the netlist against this list. The response timeout reaches the
   tracker copies from the register port's vote through one `cdc_static` register.
-- Without domains the netlist of 8dc0384 misses core_clk on all four seeds (74.53 / 69.63 / 73.29 / 73.65 MHz
-  against 75) and tcam_clk (91.17 to 96.09 against 100), and transmit B on seeds 2 and 4 and transmit A on seed 1
-  (116.16 to 124.12 against 125) and receive B on seed 2 (110.88), so the reference run's timing check fails.
-  The restructure of the packer, the builder's start and the completion queues took those paths off the top; what
-  limits each clock now is a path it did not touch. core_clk and the transmit clocks end in the read state of the
-  crossing FIFOs (`async_fifo`: the reader's pop, the output stages' advance and load, the fetch and the pointer
-  step back into the voted state), on seed 2 behind the core reset register's 6.3 ns route, and on seed 1 in the
-  allocator's head context through its SECDED decoder and the immediate FIFO's encoder into a LUT RAM write port.
-  tcam_clk ends in the loss marks' split detection, which compares every lane of the current command with every
-  other before the open request's slot. None of these was restructured, because the block layout of 8dc0384 was
-  running (`runs/recovery/`).
+- Without domains the netlist of 974d4f5 misses tcam_clk on all four seeds (80.69 / 93.83 / 98.75 / 92.66 MHz
+  against 100), so the reference run's timing check fails; every other clock is met on every seed. On seeds 1 and 2
+  the worst path is the release FIFO's write loop, whose push LUT sits by the source of the write enable, far from
+  the write state (2.2 to 2.6 ns of route each way); on seeds 1 and 4 it is the route from a transmitter's tcam-side
+  reset register into the result FIFO's write state; on seed 3 the builder's release room register through the
+  frame start into a tracker copy's event register. Registering the release write ahead of its FIFO, a reset
+  register by each result FIFO and a registered frame start decision were not built (`runs/closure/`). tcam_clk on
+  seed 1 is below that of 8dc0384 (95.53 MHz), so a clock is slower on that seed than before the closure, while it
+  is faster on seeds 3 and 4. The staging of the release FIFO put its write loop in this place: its delayed freeze
+  flags were taken out (974d4f5), but the loop remains. On f1568b1 seed 1 did not place at all (block RAM overlap
+  17.2% after 3,017 iterations of the static placer).
 - Without domains the RTL of e82b3af meets every clock, but thinly in places: link B's transmit and receive clocks on
   seed 1 (125.71 and 128.11 MHz of 125) and core_clk on seed 2 (78.76 of 75). A registered packer answer in each
   allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed
@@ -323,21 +326,33 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   closure run was made. TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - The planted-fault draw almost never picks a flow setting outside the LPF; fault 5 (an LPF `IOBUF` line dropped)
   is caught by the pack check, and the planted-fault chain of CI takes about 8 minutes.
-- Release runs not made on the final commit: its netlist maps to 59,783 LUT4 against the 59,504 of 6d6975d that
-  the block runs used, and no run met timing, so there is no committed seed that closes. The bitstream of block
-  seed 1 packs, but the routed interface figures of a domain seed are not in the interface budgets (they give the
+- Release runs not made on the final commit: no run of its netlist (63,304 LUT4) met timing, so there is no
+  committed seed that closes, and no bitstream of it was made. The bitstream of block seed 1 of 6d6975d packs, but the routed interface figures of a domain seed are not in the interface budgets (they give the
   unzoned seeds of 8c676d4). The clock network exposure count fails on the routed block seed 1: the routed taps of
   link A's receive clock (rows 58, 82, 85) disagree with the reach model (rows 50, 86), and the model was not
   corrected.
 - The first CI dry run of the merged tree failed its planted-fault chain: with about 30 processes on the 15-core
   machine the pack of the unmutated design took longer than the chain's 1,200 s time-out. The second dry run, of
   2f23c55, passed with 23 of 23 checks in 1,390 s.
-- CI aims at twenty minutes and is not shown to meet it. The dry run of e0c211b took 1,549 s on a machine loaded
-  by other runs (load average 2 to 28), with 244 CPU-minutes; the time on an otherwise idle machine was not
-  measured, and the CPU time spread over 15 cores puts it at about 1,050 to 1,250 s at best. The chain of
-  synthesis, packing, the two netlist checks and the planted-fault check takes about 950 s alone, and the short
-  suite spends most of each test's 200 us in bring-up (profile writes over the serial port and link lock). The
-  runs moved out of CI for time run in `make tb-full` (`tests/cases/tb_long.list`, two priority tests) and
+- The command builder's current command (`cur`) and the slot fields of its read pipeline are single registers. An
+  upset in a slot or link field reads another slot's key and descriptor and, on a request's last lane, releases
+  that slot to its allocator while it may still be in use, which the allocator does not check (specification,
+  unprotected registers). The builder's frame counter `f`, `writes_open`, `entry_pending` and `send_next` are
+  single registers too, though they outlive the item passing through. Neither was changed.
+- The result crossing FIFO's registered pointer compare costs its first word after an idle spell one transmit
+  cycle, so the latency budget's total is 2,998 ns against the 3 us bound, 2 ns to spare (10 ns before).
+  `tb_common` does not build a FIFO with `COMPARE_STAGE` or with `WRITE_FREEZE` = 0; the link suites and the
+  top-level tests exercise them in the result, immediate, retire and release FIFOs.
+- The full-length runs (`make tb-full`), line coverage (`make tb-coverage`), the planted upset runs and the Murphi
+  models were not run on the RTL of 974d4f5; their rows give 8dc0384 or earlier. The closure changes the crossing
+  FIFOs' read timing by up to a read cycle, the staging of four FIFOs and the builder's loss-mark registers, which
+  the short suite, the unit suites and the four-state run exercise (all pass on 974d4f5), but the reference-load
+  latency figures and the campaign counts were not measured again.
+- CI misses its aim of twenty minutes by a little. The landing CI of 8b53c45 took 1,283 s on this machine, which
+  ran nothing else then, 83 s over. The chain of synthesis, packing, the two netlist checks and the planted-fault
+  check takes about 950 s alone, and the short suite spends most of each test's 200 us in bring-up (profile writes
+  over the serial port and link lock). The CI run of 974d4f5 on a machine loaded by four place-and-route runs took
+  1,517 s. The runs moved out of CI for time run in `make tb-full` (`tests/cases/tb_long.list`, two priority tests) and
   `make unit-full` (the long Icarus runs of the allocator, packer, TCAM and link suites), which `make full` calls.
 - `make tb-coverage` failed its last run (4fd630b, RTL of 8dc0384): `scrub_period` timed out at 1,800 s in the
   coverage build on a loaded machine and left no data. The merge and the line report of the other 85 runs were run
