@@ -497,17 +497,22 @@ The device treats the responses as follows:
   out together, each write leaves within 8 cycles of that time.
 - Beats wait for the tracker in a queue of eight, backed by an overflow queue of 512 beats in block RAM. A beat
   goes to the overflow queue while the queue of eight is full or the overflow queue holds beats, so beats stay in
-  issue order. The tracker takes a beat answered in time in one cycle and discards an extra beat (duplicate, late
-  or stray) in three. Lanes marked missing take no room in the queues and leave one per cycle. A beat that finds
-  both queues full is discarded and counted, and its lane times out.
-- Extra beats wait in the same queues as the beats answered in time. At the full command rate of one command every
-  six cycles, the beats answered in time take four of every six tracker cycles, so the tracker keeps up while extra
-  beats average fewer than one per nine cycles. A burst above that rate leaves three cycles of work per extra beat,
-  and no beat answered in time is lost while that backlog, less the two free cycles in every six, stays below
-  ``TCAM_TIMEOUT`` - ``TCAM_LATENCY`` - 7 cycles. That is about 77 extra beats at once at the default
-  ``TCAM_TIMEOUT`` of 256 and a TCAM latency of 16 (derived from these figures, not simulated). Beyond it, beats
-  answered in time wait past the timeout scan, their lanes are reported TIMEOUT, and results can leave later than
-  the 3 us bound.
+  issue order. Lanes marked missing take no room in the queues and leave one per cycle. A beat that finds both
+  queues full is discarded and counted, and its lane times out.
+- A beat is the answer of the last command issued with its tag before the beat was sampled, and never of a
+  command issued later, however long it waits in the queues. The tracker takes a beat answered in time in one
+  cycle. A beat that comes before the oldest waiting lane (a duplicate, a late beat, or a stray whose tag had no
+  recent command) is discarded in one cycle, the cycle it reaches the head of the queue, beside whatever that lane
+  does. A beat after the oldest waiting lane is classified in three cycles and then passes the lanes in front of
+  it, as described below.
+- Extra beats wait in the same queues as the beats answered in time. The bus carries at most one beat per cycle
+  and the tracker removes one per cycle, so extra beats alone never build a backlog. A backlog forms behind lost
+  beats and while the splitter holds the tracker. While it lasts longer than ``TCAM_TIMEOUT`` - ``TCAM_LATENCY``
+  - 7 cycles, beats answered in time reach the tracker after the timeout scan, their lanes are reported TIMEOUT,
+  and results can leave later than the 3 us bound. At the full command rate of one command every six cycles the
+  beats answered in time take four of every six tracker cycles, so the queues drain by a beat every three cycles.
+  Their 520 beats therefore empty within 1,560 cycles, and from at most 1,560 + ``TCAM_TIMEOUT`` cycles after the
+  last extra beat every lane answered in time completes OK again (18.2 us at the default ``TCAM_TIMEOUT`` of 256).
 - When beats resume after an outage longer than the timeout window, up to about (``TCAM_TIMEOUT`` -
   ``TCAM_LATENCY``) x 2/3 lanes are still waiting. While the head beat is ahead of the head lane, each lane in
   front of it is marked missing as it enters the tracker, so these lanes leave one per cycle and the beats behind
@@ -628,9 +633,9 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - ``RSP_LATE``
      - R
      - 0
-     - TCAM response beats discarded as late or duplicate. A beat is late when its tag less the oldest
-       outstanding tag (the next tag when no command is outstanding), modulo 256, is 128 or more. It is a
-       duplicate when its lane is already complete or timed out.
+     - TCAM response beats discarded as late or duplicate. A beat belongs to the last command issued with its
+       tag before the beat was sampled. It is late when no lane of that command waits for it any more, and a
+       duplicate when its own lane is already complete or timed out.
    * - 0x000A
      - ``LANE_TIMEOUTS``
      - R
@@ -642,8 +647,8 @@ and are cleared only by the device reset. A counter read returns a value that wa
      - R
      - 0
      - Bits 15:0 response beats discarded because the tracker's beat queue was full. Bits 31:16 beats whose tag
-       is ahead of every issued command (the difference defined under ``RSP_LATE`` below 128), and tag map entries
-       dropped as uncorrectable.
+       no command of the last 128 had when the beat was sampled (the tag less the next tag, modulo 256, below 128),
+       and tag map entries dropped as uncorrectable.
    * - 0x000C
      - ``COMMANDS``
      - R

@@ -2337,7 +2337,9 @@ what a completion needs, so a lane whose entry is uncorrectable can still be wri
 its request (see uncorrectable errors).
 
 - A beat with bad parity is discarded and counted.
-- A beat behind the expected position (late or duplicate) is discarded and counted.
+- A beat behind the expected position (late or duplicate) is discarded and counted. It leaves in the cycle it
+  reaches the head of the queue, beside the head lane's own action, so beats whose lanes have already left never
+  hold the tracker.
 - A timeout scan reads the issue time of the oldest unmarked lane every cycle and marks its whole command missing
   once ``TCAM_TIMEOUT`` + 3 cycles have passed since its beat 0 left the TCAM unit, a cycle before the pins. Search
   and table write lanes both age from their command's beat 0. A lane that arrives from the tag map after its command
@@ -2375,10 +2377,27 @@ the queues are sized such that one link never holds the other. ``ADMIT_LIMIT`` =
 are at most 52 one-segment requests, and their 52 completions stay below the threshold even with that link's
 writer stopped.
 
-Tags are 8 bits. The tracker tells a late beat from an early one by its tag distance from the oldest
-outstanding tag, which it accepts up to 120, so at most 120 commands may be outstanding. A command leaves at most
-every 60 ns, so ``TCAM_TIMEOUT`` is limited to 720 cycles (7.2 us). A tag comes back into use only after 15.4 us,
-so a late beat can never match a newer command with the same tag.
+Tags are 8 bits at the pins. Inside the tracker a tag carries two more bits, its round, which counts the wraps
+of the tag counter. A lane takes the round in which the command builder gave out its tag, and the tag map keeps it.
+A beat takes the round of the last command issued with its tag before the beat was sampled. The tag steps when a
+command starts, ahead of its beat 0, so a beat whose tag equals the next tag belongs to the round before. Lanes
+and beats are matched and ordered by tag and round, so a beat never completes a lane of a command issued after it
+was sampled, however long it waited in the queues. The overflow queue keeps each copy's round of a beat beside its
+key word, and the copies vote it when the beat is read back.
+
+Tag and round tell apart commands less than 1,024 apart. A beat is at most 128 commands behind the next tag when it
+is sampled. The 520 beats of the queues leave the head in at most three cycles each, apart from the splitter's
+holds, and the lanes in front of a beat that is ahead of the head lane (at most 480) leave one per cycle, so a beat
+waits at most about 2,040 cycles, 340 commands at the full rate. At most 120 more can be outstanding, so a beat and
+a lane are always less than 600 commands apart, and a beat never matches a later command with its tag. The fast
+path that drops a beat behind the head lane orders by the 8-bit tag alone, which agrees for a beat within 128
+commands of the lane. An older beat leaves through the three-cycle classifier, which orders by the sign of the
+difference of tag and round. That is right within 512 commands. A beat older than that is seen ahead of the next
+tag and discarded as unexpected instead of late. A beat whose tag no command of the last 128 had when it was
+sampled is discarded on intake and counted as unexpected.
+
+The tracker accepts up to 120 outstanding tags, so at most 120 commands may be outstanding. A command leaves at
+most every 60 ns, so ``TCAM_TIMEOUT`` is limited to 720 cycles (7.2 us).
 
 A context can be reused as soon as the processor has its result. The retirement reaches the context table within
 one tcam cycle and 8 core cycles (117 ns) of the result being committed to the result store. The tcam cycle is a
@@ -2649,8 +2668,9 @@ What the models settled:
   timeout, before the marked beat completes the request. A 1-bit generation wraps every second request, so the
   tracker's per-lane expectation is the real guard.
 - The slot is freed at the key store read of the marked lane, and no key of the request is pending then.
-- A beat never comes back after its tag has been reused, because tags repeat only every 15.4 us. The RTL relies
-  on this, and ``TCAM_TIMEOUT`` is limited to keep it so.
+- The model takes every beat to come back before its tag is reused. The RTL does not rely on this, because a beat
+  is matched by its tag and round (tags section), so a beat that outlives the reuse of its tag is discarded as
+  late.
 - All returns of a context to idle, including a BUSY refusal after the context was marked, a flush on link
   loss and a sweep release, go through the pipeline as a release. Nothing else writes the table.
 
@@ -2711,8 +2731,8 @@ result waits 900 ns behind the others. The 3 us bound therefore holds with 2 ns 
 queue empty, and the 1 us packer bound holds with 24 ns to spare. Without the admission wait the total is 2,585 ns,
 so the wait's 413 ns take all but 2 ns of that margin of 415 ns. The first step is measured at the top level, and
 the others are counted from the register stages of the RTL. The tag tracker row counts no extra beat (duplicate,
-late or stray). An extra beat ahead of a beat answered in time holds it up to three tracker cycles, 30 ns, which is
-more than the 2 ns to spare, so the 3 us bound holds only while the TCAM sends no extra beat.
+late or stray). An extra beat ahead of a beat answered in time holds it one tracker cycle, 10 ns, which is more
+than the 2 ns to spare, so the 3 us bound holds only while the TCAM sends no extra beat.
 
 A priority search never waits for admission itself. It may ask past a waiting normal head, but not past the normal
 requests queued behind that head, so it can sit in its link's packet FIFO, parser or admission queue behind them and

@@ -38,7 +38,7 @@ module tcam_cmd_builder
 
   // TAG TRACKER
   input  logic [TAGMAP_AW-1:0] tm_wp,
-  input  logic [TAG_BITS-1:0]  next_tag,
+  input  logic [TAG_SEQ_BITS-1:0] next_tag,   // with its round, which the tag map keeps and the pins do not
   input  logic [TIME_BITS-1:0] now,
   input  logic                 issue_room,
   output logic                 tm_we,
@@ -230,7 +230,7 @@ module tcam_cmd_builder
   // FRAME HEADER
   // A search takes its tag at the start and stamps its lanes with the time beat 0 reaches the pins. Both
   // travel with the frame's reads, because a write may start before the frame ahead is assembled.
-  logic [TAG_BITS-1:0]  fh_tag;
+  logic [TAG_SEQ_BITS-1:0] fh_tag;
   logic [TIME_BITS-1:0] fh_time;
 
   always_ff @(posedge clk) begin
@@ -254,7 +254,7 @@ module tcam_cmd_builder
     logic       release_slot;
     logic       is_write;
     logic       mark;                     // waited through a loss of its link
-    logic [TAG_BITS-1:0]  tag;            // of a search
+    logic [TAG_SEQ_BITS-1:0] tag;         // of a search
     logic [TIME_BITS-1:0] stamp;          // time beat 0 of a search reaches the pins
   } read_t;
 
@@ -494,7 +494,7 @@ module tcam_cmd_builder
   logic [3:0]  cur_lanes_on;
 
   assign cur_lanes_on = cur.is_write ? 4'b0000 : cur.lane_valid;
-  assign search_beat0 = {OP_SEARCH, next_tag, cur_lanes_on, cur.pair01, cur.pair23,
+  assign search_beat0 = {OP_SEARCH, next_tag[TAG_BITS-1:0], cur_lanes_on, cur.pair01, cur.pair23,
                          cur_lanes_on[3] ? cur_db[3] : 6'd0, cur_lanes_on[2] ? cur_db[2] : 6'd0,
                          cur_lanes_on[1] ? cur_db[1] : 6'd0, cur_lanes_on[0] ? cur_db[0] : 6'd0, 30'b0};
 
@@ -508,7 +508,7 @@ module tcam_cmd_builder
   logic                write_check;
   logic                write_send;
   logic                write_sent;       // from the decision to the frame's assembly
-  logic [TAG_BITS-1:0] write_tag;
+  logic [TAG_SEQ_BITS-1:0] write_tag;
   logic [TIME_BITS-1:0] write_time;      // time its beat 0 reaches the pins
   logic                write_local;
   logic                write_done;
@@ -543,7 +543,7 @@ module tcam_cmd_builder
     if (start && !cur.is_write)
       beat0_q <= search_beat0;
     else if (write_send)
-      beat0_q <= {OP_WRITE, next_tag, 4'b0001, write_wide, 1'b0, lane_desc[0].info, 24'b0};
+      beat0_q <= {OP_WRITE, next_tag[TAG_BITS-1:0], 4'b0001, write_wide, 1'b0, lane_desc[0].info, 24'b0};
   end
 
   // SEND SEQUENCE AND OUTPUT REGISTERS

@@ -11,9 +11,15 @@ package tcam_pkg;
   localparam int TM_LATENCY  = 5;    // read decision to tag map data: issue, request, RAM, decode, output
   localparam int TIMEOUT_SLACK = 2;  // cycles a lane's timeout waits beyond TCAM_TIMEOUT, for the response path
 
+  // Inside the tracker a tag carries two more bits, its round (wraps of the tag counter). A lane gets the round
+  // in which its tag was given out, and a beat that of the last command with its tag issued before the beat was
+  // sampled, so a queued beat never matches a command issued after it.
+  localparam int ROUND_BITS   = 2;
+  localparam int TAG_SEQ_BITS = TAG_BITS + ROUND_BITS;
+
   // TAG MAP ENTRY, ONE PER ISSUED LANE
   typedef struct packed {
-    logic [TAG_BITS-1:0]   tag;
+    logic [TAG_SEQ_BITS-1:0] tag;
     logic [1:0]            lane;
     tag_lane_t             info;
     logic [1:0]            nseg_minus1;
@@ -22,7 +28,7 @@ package tcam_pkg;
     logic                  no_response;  // nothing was sent, complete without a beat
     logic [TIME_BITS-1:0]  issue_time;
     logic [INDEX_BITS-1:0] write_index;
-  } tag_entry_t;                         // 78 bits
+  } tag_entry_t;                         // 80 bits
 
   // TAG MAP NAME WORD
   // A second codeword per lane that repeats what the completion needs, so a lane whose entry is
@@ -37,17 +43,17 @@ package tcam_pkg;
   // Only what decides is kept in the copies. Lane and beat data and issue times are held once, in the
   // tracker's lane and beat stores.
   typedef struct packed {
-    logic [TAG_BITS-1:0]  tag;
+    logic [TAG_SEQ_BITS-1:0] tag;
     logic [1:0]           lane;
     logic                 last;
     logic                 check;         // waits for its beat
     logic                 local_done;    // completes without a beat (nothing was sent)
     logic                 bad;           // both tag map words were uncorrectable
     logic                 leave;         // may leave without a beat: local_done, timed out or passed by a later beat
-  } lane_ctl_t;                          // 15 bits, all zero in a free slot
+  } lane_ctl_t;                          // 17 bits, all zero in a free slot
 
   typedef struct packed {
-    logic [TAG_BITS-1:0]  tag;
+    logic [TAG_SEQ_BITS-1:0] tag;
     logic [1:0]           lane;
   } beat_ctl_t;
 
@@ -58,7 +64,6 @@ package tcam_pkg;
     logic                 same_tag;      // beat tag equals head lane tag
     logic                 behind;        // beat tag is behind the head lane tag
     logic                 in_span;       // beat tag - head lane tag < next tag - head lane tag
-    logic                 new_behind;    // beat tag is behind the next tag
   } cls_stage_t;
 
   // Voted every cycle
@@ -66,7 +71,7 @@ package tcam_pkg;
     logic [TIME_BITS-1:0] now;
     logic [TAGMAP_AW-1:0] wp;
     logic [TAGMAP_AW-1:0] rp;
-    logic [TAG_BITS-1:0]  next_tag;
+    logic [TAG_SEQ_BITS-1:0] next_tag;
     logic [1:0]           credit_owed;
     logic [TM_LATENCY-1:0] rd_pipe;
     logic                 pending;
@@ -95,6 +100,7 @@ package tcam_pkg;
   // its own and an upset lasts a cycle in one copy
   typedef struct packed {
     logic [2:0][2:0]      pair_eq;       // lane slot i and beat slot j of the cycle before held one key
+    logic [2:0][2:0]      pair_behind;   // the beat in slot j was behind the lane in slot i
     logic                 pop_lane_q;    // pops of the cycle before
     logic                 pop_beat_q;
     logic [2:0]           win_occ_q;     // occupancy of the cycle before

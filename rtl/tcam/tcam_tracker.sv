@@ -10,7 +10,7 @@ module tcam_tracker
   // COMMAND BUILDER
   input  logic [4:0]           issue_event,
   output logic [TAGMAP_AW-1:0] tm_wp,
-  output logic [TAG_BITS-1:0]  next_tag,
+  output logic [TAG_SEQ_BITS-1:0] next_tag,
   output logic [TIME_BITS-1:0] now,
   output logic                 issue_room,
 
@@ -48,8 +48,8 @@ module tcam_tracker
   output logic [2:0][15:0]     mismatch_count
 );
 
-  localparam int OUT_BITS = TAGMAP_AW + TAG_BITS + TIME_BITS + 1 + 1 + TAGMAP_AW
-                            + 1 + $bits(rb_write_t) + 1 + 1 + $bits(completion_t) + 2 + 1 + 6;
+  localparam int OUT_BITS = TAGMAP_AW + TAG_SEQ_BITS + TIME_BITS + 1 + 1 + TAGMAP_AW
+                            + 1 + $bits(rb_write_t) + 1 + 1 + $bits(completion_t) + 2 + 1 + 7;
 
   logic [2:0]               rst_sync;
   logic [2:0][TRK_BITS-1:0] state;
@@ -57,7 +57,7 @@ module tcam_tracker
 
   // COPIES
   logic [2:0][TAGMAP_AW-1:0] c_wp;
-  logic [2:0][TAG_BITS-1:0]  c_next_tag;
+  logic [2:0][TAG_SEQ_BITS-1:0] c_next_tag;
   logic [2:0][TIME_BITS-1:0] c_now;
   logic [2:0]                c_room;
   logic [2:0][2:0]           c_credit;
@@ -70,7 +70,7 @@ module tcam_tracker
   completion_t [2:0]         c_cmp_data;
   logic [2:0][1:0]           c_cmp_pairs;
   logic [2:0]                c_cmp_parity;
-  logic [2:0][5:0]           c_events;
+  logic [2:0][6:0]           c_events;
   logic [2:0]                c_beat_we;
   logic [2:0][2:0]           c_beat_slot;
   logic [2:0][2:0]           c_scan_slot;
@@ -83,8 +83,8 @@ module tcam_tracker
   // BEAT OVERFLOW QUEUE OF THE COPIES
   // 512 entries hold every beat of the at most LATE_WINDOW tags that can be outstanding
   localparam int OVF_AW            = 9;
-  localparam int EXT_BITS          = 2 * (OVF_AW + 1) + 4 + BQ_DEPTH + 4;
-  localparam int OVF_KEY_CODE_BITS = secded_cw($bits(beat_ctl_t));
+  localparam int EXT_BITS          = 2 * (OVF_AW + 1) + 5 + BQ_DEPTH + 4;
+  localparam int OVF_KEY_CODE_BITS = secded_cw(TAG_BITS + 2);
 
   logic [2:0][EXT_BITS-1:0]     ext_state;      // overflow queue and split pop flags of each copy
   logic [2:0]                   c_beat_from_ovf;
@@ -92,6 +92,8 @@ module tcam_tracker
   logic [2:0][OVF_AW-1:0]       c_ovf_waddr;
   logic [2:0][OVF_AW-1:0]       c_ovf_raddr;
   logic [OVF_KEY_CODE_BITS-1:0] ovf_key_code;
+  logic [2:0][ROUND_BITS-1:0]   c_ovf_round;
+  logic [3*ROUND_BITS-1:0]      ovf_rounds;
 
   (* keep_hierarchy *)
   tcam_tracker_copy #(.OVF_AW(OVF_AW)) u_copy0 (
@@ -107,6 +109,7 @@ module tcam_tracker
     .beat_we(c_beat_we[0]), .beat_slot(c_beat_slot[0]), .scan_slot(c_scan_slot[0]),
     .beat_from_ovf(c_beat_from_ovf[0]), .ovf_we(c_ovf_we[0]), .ovf_waddr(c_ovf_waddr[0]),
     .ovf_raddr(c_ovf_raddr[0]), .ovf_key_code(ovf_key_code), .lane_slot_we(c_lane_slot_we[0]),
+    .ovf_round(c_ovf_round[0]), .ovf_rounds(ovf_rounds),
     .tm_wp(c_wp[0]), .next_tag(c_next_tag[0]), .now(c_now[0]), .issue_room(c_room[0]),
     .credit_gray(c_credit[0]), .tm_re(c_tm_re[0]), .tm_raddr(c_tm_raddr[0]),
     .rb_we(c_rb_we[0]), .rb_wdata(c_rb_wdata[0]), .rb_parity(c_rb_parity[0]),
@@ -128,6 +131,7 @@ module tcam_tracker
     .beat_we(c_beat_we[1]), .beat_slot(c_beat_slot[1]), .scan_slot(c_scan_slot[1]),
     .beat_from_ovf(c_beat_from_ovf[1]), .ovf_we(c_ovf_we[1]), .ovf_waddr(c_ovf_waddr[1]),
     .ovf_raddr(c_ovf_raddr[1]), .ovf_key_code(ovf_key_code), .lane_slot_we(c_lane_slot_we[1]),
+    .ovf_round(c_ovf_round[1]), .ovf_rounds(ovf_rounds),
     .tm_wp(c_wp[1]), .next_tag(c_next_tag[1]), .now(c_now[1]), .issue_room(c_room[1]),
     .credit_gray(c_credit[1]), .tm_re(c_tm_re[1]), .tm_raddr(c_tm_raddr[1]),
     .rb_we(c_rb_we[1]), .rb_wdata(c_rb_wdata[1]), .rb_parity(c_rb_parity[1]),
@@ -149,6 +153,7 @@ module tcam_tracker
     .beat_we(c_beat_we[2]), .beat_slot(c_beat_slot[2]), .scan_slot(c_scan_slot[2]),
     .beat_from_ovf(c_beat_from_ovf[2]), .ovf_we(c_ovf_we[2]), .ovf_waddr(c_ovf_waddr[2]),
     .ovf_raddr(c_ovf_raddr[2]), .ovf_key_code(ovf_key_code), .lane_slot_we(c_lane_slot_we[2]),
+    .ovf_round(c_ovf_round[2]), .ovf_rounds(ovf_rounds),
     .tm_wp(c_wp[2]), .next_tag(c_next_tag[2]), .now(c_now[2]), .issue_room(c_room[2]),
     .credit_gray(c_credit[2]), .tm_re(c_tm_re[2]), .tm_raddr(c_tm_raddr[2]),
     .rb_we(c_rb_we[2]), .rb_wdata(c_rb_wdata[2]), .rb_parity(c_rb_parity[2]),
@@ -257,7 +262,8 @@ module tcam_tracker
   // A beat's code word follows its key through the copies' intake and push registers. It is written a cycle
   // after the push and read no earlier than the second cycle after that. A beat that has to wait goes into the
   // overflow queue with its key word instead, and its code word is written into the beat store a cycle after
-  // the copies push its key.
+  // the copies push its key. The key word holds the tag and lane from the pins. Each copy's round of the beat is
+  // written beside it, and the copies vote the three when they read the beat back.
   /* verilator lint_off UNUSEDSIGNAL */
   beat_t                     beat;         // key and parity are read by the copies
   /* verilator lint_on UNUSEDSIGNAL */
@@ -276,8 +282,10 @@ module tcam_tracker
   logic                         ovf_we;
   logic [OVF_AW-1:0]            ovf_waddr;
   logic [OVF_AW-1:0]            ovf_raddr;
-  logic [OVF_KEY_CODE_BITS+BEAT_CODE_BITS-1:0] ovf_ram [2**OVF_AW];
-  logic [OVF_KEY_CODE_BITS+BEAT_CODE_BITS-1:0] ovf_rdata;
+  localparam int OVF_WORD_BITS = 3 * ROUND_BITS + OVF_KEY_CODE_BITS + BEAT_CODE_BITS;
+
+  logic [OVF_WORD_BITS-1:0]                    ovf_ram [2**OVF_AW];
+  logic [OVF_WORD_BITS-1:0]                    ovf_rdata;
   logic [3:1][BEAT_CODE_BITS-1:0]              ovf_code;
 
   assign beat      = beat_t'(rsp);
@@ -286,7 +294,7 @@ module tcam_tracker
   assign {ovf_we, ovf_waddr, ovf_raddr}      = ovf_ctl_voted;
 
   secded_enc #(.DW($bits(beat_data_t))) u_beat_enc (.data(beat_data), .code(beat_code_in));
-  secded_enc #(.DW($bits(beat_ctl_t)))  u_key_enc (.data({beat.tag, beat.lane}), .code(key_code_in));
+  secded_enc #(.DW(TAG_BITS + 2))        u_key_enc (.data({beat.tag, beat.lane}), .code(key_code_in));
 
   always_ff @(posedge clk) begin
     beat_code_taken  <= beat_code_in;
@@ -299,19 +307,20 @@ module tcam_tracker
   // Block RAM with a registered read. The read data has no start value, so it stays in the RAM's output
   // register, and nothing reads it before it is written.
   always_ff @(posedge clk) begin
-    if (ovf_we) ovf_ram[ovf_waddr] <= {key_code_pushed, beat_code_pushed};
+    if (ovf_we) ovf_ram[ovf_waddr] <= {c_ovf_round, key_code_pushed, beat_code_pushed};
     ovf_rdata <= ovf_ram[ovf_raddr];
   end
 
   always_ff @(posedge clk) ovf_code <= {ovf_code[2:1], ovf_rdata[BEAT_CODE_BITS-1:0]};
 
   assign ovf_key_code = ovf_rdata[OVF_KEY_CODE_BITS+BEAT_CODE_BITS-1:BEAT_CODE_BITS];
+  assign ovf_rounds   = ovf_rdata[OVF_WORD_BITS-1 -: 3*ROUND_BITS];
 
   assign beat_code = beat_store[beat_head];
 
   // FINAL VOTE
   logic [OUT_BITS-1:0] voted;
-  logic [5:0]          events;
+  logic [6:0]          events;
 
   tmr_vote #(.W(OUT_BITS)) u_out_vote (.a(out[0]), .b(out[1]), .c(out[2]), .y(voted), .mismatch());
 
@@ -328,10 +337,18 @@ module tcam_tracker
 
   always_ff @(posedge clk) rst <= rst_voted;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++) begin
-      if (rst) counts[i] <= '0;
-      else if (events[i] && counts[i] != 16'hFFFF) counts[i] <= counts[i] + 1'b1;
+  // Beats discarded on intake as strays count with the unexpected beats, which can give two in one cycle
+  for (genvar i = 0; i < 6; i++) begin : g_count
+    logic [1:0]  step;
+    logic [16:0] sum;
+
+    assign step = 2'(events[i]) + ((i == 3) ? 2'(events[6]) : 2'd0);
+    assign sum  = {1'b0, counts[i]} + 17'(step);
+
+    always_ff @(posedge clk) begin
+      if (rst)          counts[i] <= '0;
+      else if (sum[16]) counts[i] <= 16'hFFFF;
+      else              counts[i] <= sum[15:0];
     end
   end
 

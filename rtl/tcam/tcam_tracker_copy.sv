@@ -4,8 +4,8 @@ module tcam_tracker_copy
   import tcam_pkg::*;
 #(
   parameter int OVF_AW   = 9,
-  parameter int EXT_BITS = 2 * (OVF_AW + 1) + 4 + BQ_DEPTH + 4,
-  parameter int OVF_KEY_CODE_BITS = secded_cw($bits(beat_ctl_t))
+  parameter int EXT_BITS = 2 * (OVF_AW + 1) + 5 + BQ_DEPTH + 4,
+  parameter int OVF_KEY_CODE_BITS = secded_cw(TAG_BITS + 2)
 ) (
   input  logic                 clk,
   input  logic                 arst,
@@ -20,7 +20,7 @@ module tcam_tracker_copy
 
   input  logic [15:0]          timeout,
   input  logic [4:0]           issue_event,     // {parity, entry, tag, credit[1:0]}
-  input  logic [TAG_BITS-1:0]  tm_tag,          // key and flags of the tag map entry read
+  input  logic [TAG_SEQ_BITS-1:0] tm_tag,       // key and flags of the tag map entry read
   input  logic [1:0]           tm_lane,
   input  logic                 tm_last,
   input  logic                 tm_no_response,
@@ -42,12 +42,14 @@ module tcam_tracker_copy
   output logic [OVF_AW-1:0]    ovf_waddr,
   output logic [OVF_AW-1:0]    ovf_raddr,
   input  logic [OVF_KEY_CODE_BITS-1:0] ovf_key_code,   // key word read from the overflow queue
+  output logic [ROUND_BITS-1:0] ovf_round,      // round of the beat written, beside the key word
+  input  logic [3*ROUND_BITS-1:0] ovf_rounds,   // the copies' rounds of the beat read
   output logic [2:0]           scan_slot,       // lane slot whose issue time is read
   output logic [WIN_DEPTH-1:0] lane_slot_we,    // lane store slot written, one-hot
 
   // TO THE COMMAND BUILDER
   output logic [TAGMAP_AW-1:0] tm_wp,
-  output logic [TAG_BITS-1:0]  next_tag,
+  output logic [TAG_SEQ_BITS-1:0] next_tag,
   output logic [TIME_BITS-1:0] now,
   output logic                 issue_room,
   output logic [2:0]           credit_gray,
@@ -65,7 +67,7 @@ module tcam_tracker_copy
   output logic [1:0]           cmp_pairs,
   output logic                 cmp_parity,
 
-  output logic [5:0]           events,          // bad parity, late, timeout, unexpected, overflow, event error
+  output logic [6:0]           events,          // bad parity, late, timeout, unexpected, overflow, event error, stray
   output logic [15:0]          mismatch_count
 );
 
@@ -147,18 +149,33 @@ module tcam_tracker_copy
   // RESPONSE BEAT INTAKE
   // Each copy registers the beat's key and its parity check itself, so the check stays off the queue
   // logic. The beat's data goes to the beat store in the shared logic.
-  beat_t      beat;
-  logic       beat_take;
-  logic       beat_bad;
-  logic       beat_push;
-  beat_ctl_t  beat_key;
+  beat_t                   beat;
+  logic                    beat_take;
+  logic                    beat_bad;
+  logic                    beat_stray;
+  logic                    beat_push;
+  beat_ctl_t               beat_key;
+  logic [TAG_SEQ_BITS-1:0] issued_q;         // next tag of the cycle before
+  logic [ROUND_BITS-1:0]   beat_round;
+  logic [TAG_BITS-1:0]     beat_lead;        // beat tag - next tag
+  logic [ROUND_BITS-1:0]   key_round;        // round of the registered beat
 
   assign beat = beat_t'(rsp);
 
+  // A beat takes the round of the last command issued with its tag. The tag steps when a command starts, well
+  // ahead of its beat 0, so a beat whose tag equals the next tag belongs to the round before. A beat whose tag is
+  // up to 127 ahead of the next tag had no command for longer than any tag can be outstanding, so it is
+  // discarded here and counted as unexpected.
+  assign beat_round = issued_q[TAG_SEQ_BITS-1 -: ROUND_BITS] - ROUND_BITS'(beat.tag >= issued_q[TAG_BITS-1:0]);
+  assign beat_lead  = beat.tag - issued_q[TAG_BITS-1:0];
+
   always_ff @(posedge clk) begin
-    beat_bad  <= beat.valid && (^beat) != 1'b0;
-    beat_take <= beat.valid && (^beat) == 1'b0;
-    beat_key  <= {beat.tag, beat.lane};
+    issued_q  <= own.next_tag;
+    beat_bad   <= beat.valid && (^beat) != 1'b0;
+    beat_take  <= beat.valid && (^beat) == 1'b0 && beat_lead[TAG_BITS-1];
+    beat_stray <= beat.valid && (^beat) == 1'b0 && !beat_lead[TAG_BITS-1];
+    beat_key   <= {beat_round, beat.tag, beat.lane};
+    key_round  <= beat_round;
   end
 
   // TAG MAP READ AHEAD
@@ -257,16 +274,14 @@ module tcam_tracker_copy
   logic                steady_base;
   logic [2:0]          cls_now;
   logic [2:0]          cls_next;
-  logic [TAG_BITS-1:0] dtag;      // beat tag - head lane tag
-  logic [TAG_BITS-1:0] span;      // next tag - head lane tag
-  logic [TAG_BITS-1:0] dnew;      // beat tag - next tag
+  logic [TAG_SEQ_BITS-1:0] dtag;  // beat tag - head lane tag
+  logic [TAG_SEQ_BITS-1:0] span;  // next tag - head lane tag
 
   assign dtag = own.bq[0].tag - own.win[0].tag;
   assign span = own.next_tag - own.win[0].tag;
-  assign dnew = own.bq[0].tag - own.next_tag;
 
   always_comb begin
-    if (!loc.cls_stage.have_lane)      cls_now = loc.cls_stage.new_behind ? 3'b010 : 3'b100;
+    if (!loc.cls_stage.have_lane)      cls_now = 3'b010;
     else if (loc.cls_stage.same_tag)   cls_now = loc.cls_stage.lane_ahead ? 3'b001 : 3'b010;
     else if (loc.cls_stage.behind)     cls_now = 3'b010;
     else if (loc.cls_stage.in_span)    cls_now = 3'b001;
@@ -285,6 +300,7 @@ module tcam_tracker_copy
     logic                   go_last;     // head lane leaves once the splitter has room
     logic                   take_free;   // the same, taking the head beat
     logic                   take_last;
+    logic                   beat_free;   // head beat leaves now, taken by a lane that is not a last or behind the head lane
     logic [OVF_AW:0]        wp;          // overflow queue
     logic [OVF_AW:0]        rp;
     logic [OVF_LATENCY-1:0] rd_pipe;
@@ -311,8 +327,9 @@ module tcam_tracker_copy
   // DECISION
   // One action per cycle on the oldest expected lane: it takes its own beat, or it leaves with TIMEOUT
   // because it is marked missing or a later beat is at the head. Beats behind the expected lane are late or
-  // duplicates. Which of these the head pair allows was worked out a cycle ahead (the go and take flags
-  // and drop_ready), so only the splitter's room is left for this cycle.
+  // duplicates and leave in the same cycle, whatever the lane does. Which of these the head pair allows was
+  // worked out a cycle ahead (the go, take and beat_free flags and drop_ready), so only the splitter's room is
+  // left for this cycle.
   logic go_on;
   logic take_beat;
   logic write_lane;
@@ -336,7 +353,7 @@ module tcam_tracker_copy
 
   assign go_on        = !e.last || ready;
   assign pop_entry    = ex.go_free || (ex.go_last && ready);
-  assign pop_beat     = ex.take_free || (ex.take_last && ready) || v.drop_ready;
+  assign pop_beat     = ex.beat_free || (ex.take_last && ready) || v.drop_ready;
   assign write_lane   = pop_entry;
   assign take_beat    = ex.take_free || ex.take_last;
   assign drop_entry   = e.bad && write_lane;
@@ -344,7 +361,7 @@ module tcam_tracker_copy
   // Events only, registered before they are counted
   assign cls          = v.cls_ok ? v.cls[2:1] : 2'b00;
   assign stray        = (h_chk && !v.match) || (!have_e && !v.pending);
-  assign a_late       = stray && cls[1];
+  assign a_late       = (stray && cls[1]) || (ex.beat_free && !ex.take_free);
   assign a_unexpected = stray && cls[2];
   assign a_timeout    = h_chk && !v.match && v.give_up && go_on;
 
@@ -368,7 +385,9 @@ module tcam_tracker_copy
   beat_ctl_t           push_key;
   logic [OVF_AW:0]     ovf_level;
   logic [OVF_KEY_CODE_BITS-1:0] ovf_key_word;
-  beat_ctl_t           ovf_key_data;
+  logic [TAG_BITS+1:0] ovf_key_data;
+  logic [3*ROUND_BITS-1:0] ovf_round_word;
+  logic [ROUND_BITS-1:0] ovf_round_data;
 
   assign ovf_level   = ex_own.wp - ex_own.rp;
   assign beat_land   = ex.rd_pipe[OVF_LATENCY-1];
@@ -395,17 +414,24 @@ module tcam_tracker_copy
       ovf_we      <= beat_stash;
     end
     ovf_waddr     <= ex.wp[OVF_AW-1:0];
+    ovf_round     <= key_round;
     ovf_raddr     <= ex.rp[OVF_AW-1:0];
     beat_from_ovf <= beat_land;
   end
 
-  // The key word read from the queue is corrected into a register a cycle before its beat lands
-  secded_dec #(.DW($bits(beat_ctl_t))) u_ovf_dec (.code(ovf_key_word), .data(ovf_key_data), .corrected(),
-                                                  .uncorrectable());
+  // The key word read from the queue is corrected into a register a cycle before its beat lands. The round is
+  // kept beside it as each copy's own value and voted here.
+  secded_dec #(.DW(TAG_BITS + 2)) u_ovf_dec (.code(ovf_key_word), .data(ovf_key_data), .corrected(),
+                                             .uncorrectable());
+  tmr_vote #(.W(ROUND_BITS)) u_round_vote (.a(ovf_round_word[0 +: ROUND_BITS]),
+                                           .b(ovf_round_word[ROUND_BITS +: ROUND_BITS]),
+                                           .c(ovf_round_word[2*ROUND_BITS +: ROUND_BITS]),
+                                           .y(ovf_round_data), .mismatch());
 
   always_ff @(posedge clk) begin
-    ovf_key_word <= ovf_key_code;
-    land_key     <= ovf_key_data;
+    ovf_key_word   <= ovf_key_code;
+    ovf_round_word <= ovf_rounds;
+    land_key       <= {ovf_round_data, ovf_key_data};
   end
 
   // NEXT HEAD PAIR
@@ -413,27 +439,39 @@ module tcam_tracker_copy
   // of the next cycle was in slots (pops of the cycle before + pops now) then, so its match is picked
   // from those registers. A lane or beat becomes matchable two cycles after it entered its queue, which
   // is no later than the classifier could act on it.
+  // The beat is behind the lane, so late or a duplicate, when its key orders before the lane's. The order is
+  // taken without the rounds, which is right for a beat within 128 commands of the lane. An older beat is not
+  // seen behind here and leaves through the classifier, which orders by tag and round.
   logic [2:0][2:0] eq_now;
+  logic [2:0][2:0] behind_now;
   (* keep *) logic [1:0][1:0] match_after;    // by lane pop, then beat pop
+  (* keep *) logic [1:0][1:0] behind_after;
 
   for (genvar i = 0; i < 3; i++) begin : g_eq_lane
     for (genvar j = 0; j < 3; j++) begin : g_eq_beat
-      assign eq_now[i][j] = {own.win[i].tag, own.win[i].lane} == {own.bq[j].tag, own.bq[j].lane};
+      logic [TAG_BITS+1:0] order;
+      assign order            = {own.bq[j].tag[TAG_BITS-1:0], own.bq[j].lane} - {own.win[i].tag[TAG_BITS-1:0], own.win[i].lane};
+      assign eq_now[i][j]     = {own.win[i].tag, own.win[i].lane} == {own.bq[j].tag, own.bq[j].lane};
+      assign behind_now[i][j] = order[TAG_BITS+1];
     end
   end
 
   logic [2:0][2:0] held;         // both slots were occupied and held one key
+  logic [2:0][2:0] held_behind;  // both slots were occupied and the beat was behind
 
   for (genvar i = 0; i < 3; i++) begin : g_held_lane
     for (genvar j = 0; j < 3; j++) begin : g_held_beat
-      assign held[i][j] = loc.win_occ_q[i] && loc.bq_occ_q[j] && loc.pair_eq[i][j];
+      assign held[i][j]        = loc.win_occ_q[i] && loc.bq_occ_q[j] && loc.pair_eq[i][j];
+      assign held_behind[i][j] = loc.win_occ_q[i] && loc.bq_occ_q[j] && loc.pair_behind[i][j];
     end
   end
 
   for (genvar pe = 0; pe < 2; pe++) begin : g_after_lane
     for (genvar pb = 0; pb < 2; pb++) begin : g_after_beat
-      assign match_after[pe][pb] = loc.pop_lane_q ? (loc.pop_beat_q ? held[pe+1][pb+1] : held[pe+1][pb])
-                                                  : (loc.pop_beat_q ? held[pe][pb+1] : held[pe][pb]);
+      assign match_after[pe][pb]  = loc.pop_lane_q ? (loc.pop_beat_q ? held[pe+1][pb+1] : held[pe+1][pb])
+                                                   : (loc.pop_beat_q ? held[pe][pb+1] : held[pe][pb]);
+      assign behind_after[pe][pb] = loc.pop_lane_q ? (loc.pop_beat_q ? held_behind[pe+1][pb+1] : held_behind[pe+1][pb])
+                                                   : (loc.pop_beat_q ? held_behind[pe][pb+1] : held_behind[pe][pb]);
     end
   end
 
@@ -586,8 +624,9 @@ module tcam_tracker_copy
   logic [WIN_DEPTH-1:0] before_slot_q;
   logic [WIN_DEPTH-1:0] arrive_skip_mark;
 
-  // Tags in flight span less than half the tag range, so the sign of the difference orders the lanes
-  assign arrive_ahead     = {tm_tag, tm_lane} - {own.bq[0].tag, own.bq[0].lane};
+  // Tags in flight span less than half the tag range, and the marks count only while the head beat is between
+  // the head lane and the next tag, so the sign of the difference without the rounds orders the lanes
+  assign arrive_ahead     = {tm_tag[TAG_BITS-1:0], tm_lane} - {own.bq[0].tag[TAG_BITS-1:0], own.bq[0].lane};
   assign arrive_before    = arrive && arrive_ahead[TAG_BITS+1];
   assign arrive_mark      = arrive_expired ? arrive_slot : '0;
   assign arrive_skip_mark = before_q && skip_on ?
@@ -605,9 +644,9 @@ module tcam_tracker_copy
       assign arrive_slot[i] = !own.win_occ[i] && own.win_occ[i-1];
     end
     assign scan_candidate[i] = own.win_occ[i] && own.win[i].check && !own.win[i].leave;
-    assign slot_tag[i]       = own.win[i].tag;
-    assign tag_hit[i]        = own.win_occ[i] && own.win[i].tag == scan_tag[3];
-    assign tag_ahead[i]      = {own.win[i].tag, own.win[i].lane} - {own.bq[0].tag, own.bq[0].lane};
+    assign slot_tag[i]       = own.win[i].tag[TAG_BITS-1:0];
+    assign tag_hit[i]        = own.win_occ[i] && slot_tag[i] == scan_tag[3];
+    assign tag_ahead[i]      = {slot_tag[i], own.win[i].lane} - {own.bq[0].tag[TAG_BITS-1:0], own.bq[0].lane};
     assign past_beat_now[i]  = own.win_occ[i] ? !tag_ahead[i][TAG_BITS+1] : !(arrive_slot[i] && arrive_before);
   end
 
@@ -681,7 +720,7 @@ module tcam_tracker_copy
     n.now      = v.now + 1'b1;
     n.wp       = v.wp + TAGMAP_AW'(ev_entry);
     n.rp       = v.rp + TAGMAP_AW'(tm_decide);
-    n.next_tag = v.next_tag + TAG_BITS'(ev_tag);
+    n.next_tag = v.next_tag + TAG_SEQ_BITS'(ev_tag);
     n.rd_pipe  = {v.rd_pipe[TM_LATENCY-2:0], tm_decide};
     n.pending  = pending_next;
 
@@ -722,6 +761,7 @@ module tcam_tracker_copy
   logic [1:0][1:0] go_last_after;
   logic [1:0][1:0] take_free_after;
   logic [1:0][1:0] take_last_after;
+  logic [1:0][1:0] beat_free_after;
 
   for (genvar pe = 0; pe < 2; pe++) begin : g_split_lane
     for (genvar pb = 0; pb < 2; pb++) begin : g_split_beat
@@ -729,6 +769,7 @@ module tcam_tracker_copy
       assign go_last_after[pe][pb]   = go_after[pe][pb] && head_after[pe].last;
       assign take_free_after[pe][pb] = take_after[pe][pb] && !head_after[pe].last;
       assign take_last_after[pe][pb] = take_after[pe][pb] && head_after[pe].last;
+      assign beat_free_after[pe][pb] = take_free_after[pe][pb] || behind_after[pe][pb];
     end
   end
 
@@ -742,6 +783,8 @@ module tcam_tracker_copy
                                  : (pop_beat ? take_free_after[0][1] : take_free_after[0][0]);
     ex_next.take_last = pop_entry ? (pop_beat ? take_last_after[1][1] : take_last_after[1][0])
                                  : (pop_beat ? take_last_after[0][1] : take_last_after[0][0]);
+    ex_next.beat_free = pop_entry ? (pop_beat ? beat_free_after[1][1] : beat_free_after[1][0])
+                                 : (pop_beat ? beat_free_after[0][1] : beat_free_after[0][0]);
     ex_next.wp        = ex.wp + (OVF_AW+1)'(beat_stash);
     ex_next.rp        = ex.rp + (OVF_AW+1)'(ovf_read);
     ex_next.rd_pipe   = {ex.rd_pipe[OVF_LATENCY-2:0], ovf_read};
@@ -750,12 +793,12 @@ module tcam_tracker_copy
 
   always_comb begin
     loc_next.pair_eq    = eq_now;
+    loc_next.pair_behind = behind_now;
     loc_next.pop_lane_q = pop_entry;
     loc_next.pop_beat_q = pop_beat;
     loc_next.win_occ_q  = v.win_occ[2:0];
     loc_next.bq_occ_q   = v.bq_occ[2:0];
-    loc_next.cls_stage  = {steady, have_e, bq[0].lane > e.lane, dtag == '0, dtag[TAG_BITS-1], dtag < span,
-                           dnew[TAG_BITS-1]};
+    loc_next.cls_stage  = {steady, have_e, bq[0].lane > e.lane, dtag == '0, dtag[TAG_SEQ_BITS-1], dtag < span};
     loc_next.past_beat  = past_beat_now;
   end
 
@@ -859,7 +902,7 @@ module tcam_tracker_copy
 
   // OUTPUTS
   assign tm_wp       = v.wp + TAGMAP_AW'(ev_entry);
-  assign next_tag    = v.next_tag + TAG_BITS'(ev_tag);
+  assign next_tag    = v.next_tag + TAG_SEQ_BITS'(ev_tag);
   assign now         = v.now;
   assign credit_gray = state_q[2:0];
 
@@ -881,8 +924,8 @@ module tcam_tracker_copy
     rp_q          <= own.rp;
     window_q      <= win_count + ones(8'(own.rd_pipe));
     have_e_q      <= own.win_occ[0];
-    next_tag_q    <= own.next_tag;
-    head_tag_q    <= e.tag;
+    next_tag_q    <= own.next_tag[TAG_BITS-1:0];
+    head_tag_q    <= e.tag[TAG_BITS-1:0];
     outstanding_q <= wp_q - rp_q + TAGMAP_AW'(window_q);
     tags_out_q    <= have_e_q ? next_tag_q - head_tag_q : TAG_BITS'(wp_q - rp_q + TAGMAP_AW'(window_q));
     issue_room    <= !rst && outstanding_q < TAGMAP_AW'(2**TAGMAP_AW - 16) && tags_out_q < TAG_BITS'(LATE_WINDOW);
@@ -896,7 +939,7 @@ module tcam_tracker_copy
     end else begin
       rb_we     <= out_write;
       cmp_valid <= out_last;
-      events    <= {!ev_ok, beat_take && !beat_direct && !beat_stash, a_unexpected || drop_entry, a_timeout, a_late,
+      events    <= {beat_stray, !ev_ok, beat_take && !beat_direct && !beat_stash, a_unexpected || drop_entry, a_timeout, a_late,
                     beat_bad};
     end
     rb_wdata.link        <= d.link;
@@ -947,6 +990,11 @@ module tcam_tracker_copy
     ovf_busy_q    = '0;
     ovf_full_q    = '0;
     ovf_key_word  = '0;
+    ovf_round_word = '0;
+    ovf_round     = '0;
+    beat_stray    = '0;
+    issued_q      = '0;
+    key_round     = '0;
     ovf_many_q    = '0;
     ovf_one_q     = '0;
     ovf_raddr     = '0;

@@ -189,7 +189,7 @@ module tcam_unit
 
   // COMMAND BUILDER
   logic [TAGMAP_AW-1:0] tm_wp;
-  logic [TAG_BITS-1:0]  next_tag;
+  logic [TAG_SEQ_BITS-1:0] next_tag;
   logic [TIME_BITS-1:0] now;
   logic                 issue_room;
   logic                 tm_we;

@@ -104,7 +104,7 @@ module tb_cmd_builder #(
 
   // TRACKER STAND-IN
   logic [TAGMAP_AW-1:0] tm_wp = '0;
-  logic [7:0]           next_tag = '0;
+  logic [TAG_SEQ_BITS-1:0] next_tag = '0;
   logic [15:0]          now = '0;
   logic                 issue_room;
   logic                 hold = 1'b0;
@@ -332,7 +332,7 @@ module tb_cmd_builder #(
         tag_entry_t te;
         dd = ds[k];
         te = '0;
-        te.tag             = 8'(sent_tag);
+        te.tag             = TAG_SEQ_BITS'(sent_tag);
         te.lane            = 2'(k);
         te.info.valid      = 1'b1;
         te.info.link       = 1'(link[k]);
@@ -350,7 +350,7 @@ module tb_cmd_builder #(
     end
     release_expected += exp_releases[q_tail];
     if (sent != 0) begin
-      sent_tag = (sent_tag + 1) % 256;
+      sent_tag = (sent_tag + 1) % (1 << TAG_SEQ_BITS);
       sent_expected++;
     end
     q_tail = (q_tail + 1) % QN;
@@ -409,7 +409,7 @@ module tb_cmd_builder #(
     exp_lanes[q_tail] = desc_fault == 2 ? 4'b0000 : 4'b0001;
     exp_releases[q_tail] = 1;
     te = '0;
-    te.tag             = 8'(sent_tag);
+    te.tag             = TAG_SEQ_BITS'(sent_tag);
     te.info.valid      = 1'b1;
     te.info.link       = 1'(l);
     te.info.context_id = ds.context_id;
@@ -423,7 +423,7 @@ module tb_cmd_builder #(
     exp_entry[q_tail][0] = te;
     release_expected += 1;
     if (key_fault_bits != 2 && desc_fault == 0) begin
-      sent_tag = (sent_tag + 1) % 256;
+      sent_tag = (sent_tag + 1) % (1 << TAG_SEQ_BITS);
       sent_expected++;
     end
     q_tail = (q_tail + 1) % QN;

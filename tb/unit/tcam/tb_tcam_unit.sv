@@ -588,7 +588,7 @@ module tb_tcam_unit #(
         beat0_known[8'(tcam_cmd[67:60] + 8'd128)] = 1'b0;
       end
       if (dut.tm_we && !dut.tm_wdata.no_response) begin
-        entry_tag.push_back(dut.tm_wdata.tag);
+        entry_tag.push_back(dut.tm_wdata.tag[7:0]);
         entry_time.push_back(int'(dut.tm_wdata.issue_time));
       end
       while (entry_tag.size() != 0 && beat0_known[entry_tag[0]]) begin
