@@ -313,11 +313,21 @@ module tcam_tracker_copy
   /* verilator lint_on UNUSEDSIGNAL */
   ext_t                ex_next;
   logic [EXT_BITS-1:0] ex_bits;
-  logic                ex_mismatch;
-  logic                ex_mismatch_q;
 
-  tmr_vote #(.W(EXT_BITS)) u_ext_vote (.a(ext_state_q), .b(ext_other0), .c(ext_other1), .y(ex_bits),
-                                       .mismatch(ex_mismatch));
+  // Voted in chunks like the state, so the disagreement flags are registered before they are combined
+  localparam int EXT_CHUNKS = (EXT_BITS + CHUNK - 1) / CHUNK;
+
+  logic [EXT_CHUNKS-1:0] ex_mismatch;
+  logic [EXT_CHUNKS-1:0] ex_mismatch_q;
+
+  for (genvar c = 0; c < EXT_CHUNKS; c++) begin : g_ext_vote
+    localparam int LO = c * CHUNK;
+    localparam int W  = (EXT_BITS - LO < CHUNK) ? EXT_BITS - LO : CHUNK;
+    tmr_vote #(.W(W)) u_vote (
+      .a(ext_state_q[LO +: W]), .b(ext_other0[LO +: W]), .c(ext_other1[LO +: W]),
+      .y(ex_bits[LO +: W]), .mismatch(ex_mismatch[c])
+    );
+  end
 
   always_ff @(posedge clk) ex_mismatch_q <= ex_mismatch;
 
@@ -650,30 +660,32 @@ module tcam_tracker_copy
     assign past_beat_now[i]  = own.win_occ[i] ? !tag_ahead[i][TAG_BITS+1] : !(arrive_slot[i] && arrive_before);
   end
 
-  // The oldest candidate is picked as a one-hot word, so its slot and tag are AND-OR selects and not a
-  // priority encoder followed by a multiplexer
-  logic [WIN_DEPTH-1:0] scan_first;
-  logic [2:0]           first_slot;
-  logic [TAG_BITS-1:0]  first_tag;
+  // The oldest candidate is picked by a tree of two-way selects, the lower slot first, so its slot and tag pass
+  // three select levels after the candidate flags. With no candidate they are don't-care.
+  logic [3:0]                pick_any;
+  logic [3:0][2:0]           pick_slot;
+  logic [3:0][TAG_BITS-1:0]  pick_tag;
+  logic [1:0]                pair_any;
+  logic [1:0][2:0]           pair_slot;
+  logic [1:0][TAG_BITS-1:0]  pair_tag;
+  logic [2:0]                first_slot;
+  logic [TAG_BITS-1:0]       first_tag;
 
-  for (genvar i = 0; i < WIN_DEPTH; i++) begin : g_first
-    if (i == 0) begin : g_oldest
-      assign scan_first[i] = scan_candidate[i];
-    end else begin : g_later
-      assign scan_first[i] = scan_candidate[i] && scan_candidate[i-1:0] == '0;
-    end
+  for (genvar p = 0; p < 4; p++) begin : g_pick
+    assign pick_any[p]  = scan_candidate[2*p] || scan_candidate[2*p+1];
+    assign pick_slot[p] = scan_candidate[2*p] ? own.win_head + 3'(2*p) : own.win_head + 3'(2*p+1);
+    assign pick_tag[p]  = scan_candidate[2*p] ? slot_tag[2*p] : slot_tag[2*p+1];
   end
 
-  always_comb begin
-    first_slot = '0;
-    first_tag  = '0;
-    for (int i = 0; i < WIN_DEPTH; i++) begin
-      first_slot = first_slot | (scan_first[i] ? own.win_head + 3'(i) : 3'd0);
-      first_tag  = first_tag | (scan_first[i] ? slot_tag[i] : '0);
-    end
+  for (genvar q = 0; q < 2; q++) begin : g_pair
+    assign pair_any[q]  = pick_any[2*q] || pick_any[2*q+1];
+    assign pair_slot[q] = pick_any[2*q] ? pick_slot[2*q] : pick_slot[2*q+1];
+    assign pair_tag[q]  = pick_any[2*q] ? pick_tag[2*q] : pick_tag[2*q+1];
   end
 
-  assign scan_found = scan_candidate != '0;
+  assign first_slot = pair_any[0] ? pair_slot[0] : pair_slot[1];
+  assign first_tag  = pair_any[0] ? pair_tag[0] : pair_tag[1];
+  assign scan_found = pair_any[0] || pair_any[1];
 
   secded_dec #(.DW(TIME_BITS)) u_time_dec (.code(time_word), .data(time_data), .corrected(), .uncorrectable());
 
@@ -968,7 +980,7 @@ module tcam_tracker_copy
 
   always_ff @(posedge clk) begin
     rst_mismatch_q <= rst_mismatch;
-    mismatch_seen  <= chunk_mismatch_q != '0 || rst_mismatch_q || ex_mismatch_q;
+    mismatch_seen  <= chunk_mismatch_q != '0 || rst_mismatch_q || ex_mismatch_q != '0;
   end
 
   always_ff @(posedge clk) begin
