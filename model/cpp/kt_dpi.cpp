@@ -118,6 +118,10 @@ void kt_set_rate(void* model, int link, double requests_per_us) {
   cast(model)->generator.set_search_rate(link, requests_per_us);
 }
 
+void kt_set_write_rate(void* model, int link, double writes_per_us) {
+  cast(model)->generator.set_write_rate(link, writes_per_us);
+}
+
 void kt_set_context_pool(void* model, int link, int first, int count, int stride) {
   cast(model)->generator.set_context_pool(link, first, count, stride);
 }

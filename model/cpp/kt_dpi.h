@@ -67,6 +67,7 @@ void*       kt_create(int seed, int traffic);
 void        kt_destroy(void* model);
 void        kt_reset(void* model);
 void        kt_set_rate(void* model, int link, double requests_per_us);
+void        kt_set_write_rate(void* model, int link, double writes_per_us);
 void        kt_set_error_rates(void* model, int dup_per_million, int bad_per_million, int crc_per_million);
 void        kt_set_context_pool(void* model, int link, int first, int count, int stride);
 void        kt_link_event(void* model, int link, int kind);

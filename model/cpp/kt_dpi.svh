@@ -55,6 +55,7 @@ import "DPI-C" function chandle kt_create(input int seed, input int traffic);
 import "DPI-C" function void    kt_destroy(input chandle model);
 import "DPI-C" function void    kt_reset(input chandle model);
 import "DPI-C" function void    kt_set_rate(input chandle model, input int link, input real requests_per_us);
+import "DPI-C" function void    kt_set_write_rate(input chandle model, input int link, input real writes_per_us);
 import "DPI-C" function void    kt_set_context_pool(input chandle model, input int link, input int first,
                                                     input int count, input int stride);
 import "DPI-C" function void    kt_set_error_rates(input chandle model, input int dup_per_million,

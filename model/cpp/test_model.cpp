@@ -902,6 +902,15 @@ void test_generator() {
     check(shape, std::to_string(want) + "-lane burst shape");
   }
 
+  // Four-lane line rate without writes, kept through a change of the search rate
+  TrafficGenerator searches_only(traffic_config(Traffic::FourLane), 4);
+  searches_only.set_write_rate(0, 0);
+  searches_only.set_write_rate(1, 0);
+  searches_only.set_search_rate(0, -1);
+  int stray_writes = 0;
+  for (int i = 0; i < 20000; i++) stray_writes += searches_only.next_arrival().is_write;
+  check(stray_writes == 0, "four-lane line rate with the write rate set to zero sends no write");
+
   // Split
   TrafficGenerator split(traffic_config(Traffic::Split), 5);
   int split_count[2] = {};

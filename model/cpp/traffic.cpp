@@ -181,6 +181,14 @@ void TrafficGenerator::set_search_rate(int link, double per_us) {
   config_.write_per_us[link] = per_us == 0 ? 0 : base_write_per_us_[link];
 }
 
+// Kept as the base rate, so that a later change of the search rate keeps it
+void TrafficGenerator::set_write_rate(int link, double per_us) {
+  link &= 1;
+  base_write_per_us_[link] = std::max(per_us, 0.0);
+  bool active = config_.line_rate[link] || config_.search_per_us[link] > 0;
+  config_.write_per_us[link] = active ? base_write_per_us_[link] : 0;
+}
+
 void TrafficGenerator::set_error_rates(int dup_per_million, int bad_per_million, int crc_error_per_million) {
   config_.dup_per_million = dup_per_million;
   config_.bad_per_million = bad_per_million;

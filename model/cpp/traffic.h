@@ -69,6 +69,7 @@ class TrafficGenerator {
 
   const TrafficConfig& config() const { return config_; }
   void set_search_rate(int link, double per_us);
+  void set_write_rate(int link, double per_us);
   void set_error_rates(int dup_per_million, int bad_per_million, int crc_error_per_million);
   void set_priority_share(int link, double share) { config_.priority_share[link & 1] = share; }
   uint32_t profile_value(int link, int profile) const { return profiles_[link & 1][profile & 15]; }
