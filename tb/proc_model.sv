@@ -97,6 +97,7 @@ module proc_model #(
   int           tag_kind [0:65535];
   longint       tag_end_ps [0:65535];
   logic [15:0]  ctx_tag [0:4095];
+  logic [3:0]   tag_profile [0:65535];
   logic [15:0]  next_tag = 0;
   bit           tag_prio [0:65535];
 `ifdef TB_DPI
@@ -201,6 +202,7 @@ module proc_model #(
       ctx_prio[w[26:15]] = tag_prio[tag];
     end
     if (kind == RQ_WRITE) tag_windex[tag] = w[55:32];
+    tag_profile[tag] = w[14:11];
     tag_nkeys[tag] = 0;
     if (kind == RQ_SEARCH && len == search_words(nseg)) begin
       for (int j = 0; j < 10; j++) tag_keys[tag][319 - 32 * j -: 32] = w[32 * (j + 1) +: 32];
@@ -297,6 +299,96 @@ module proc_model #(
 `endif
   endtask
 
+`ifdef TB_DPI
+  // LANE JUDGE
+  // With judge_lanes set, each lane of a search result is compared with the TCAM table's answer to that lane's own
+  // key, and counted in the phase in which its request ended at the pins. Phase i starts at phase_from_ps[i].
+  bit     judge_lanes = 0;
+  longint phase_from_ps [0:3] = '{0, -1, -1, -1};
+  longint lanes_right [0:3] = '{0, 0, 0, 0};
+  longint lanes_wrong [0:3] = '{0, 0, 0, 0};       // OK, but not with the lane's own hit and index
+  longint lanes_timeout [0:3] = '{0, 0, 0, 0};
+  longint lanes_other [0:3] = '{0, 0, 0, 0};
+  longint last_bad_end_ps = -1;                    // latest request end of a lane not counted right
+  longint judge_excused = 0;                       // model failures on lanes that the judge already counts
+  int     wrong_shown = 0;
+
+  function automatic int judge_phase(input longint end_ps);
+    int p;
+    p = 0;
+    for (int i = 1; i < 4; i++) if (phase_from_ps[i] >= 0 && end_ps >= phase_from_ps[i]) p = i;
+    return p;
+  endfunction
+
+  // Returns a mask of the segments not OK with their own answer
+  function automatic logic [3:0] judge_result(input logic [RES_BITS-1:0] pw);
+    logic [11:0]  ctx;
+    logic [15:0]  tag;
+    logic [28:0]  entry;
+    logic [159:0] key;
+    logic [27:0]  got;
+    logic [27:0]  want;
+    bit           paired;
+    bit           any_error;
+    int           nseg;
+    int           even;
+    int           found;
+    int           index;
+    int           p;
+    logic [3:0]   bad;
+    ctx = pw[17:6];
+    tag = ctx_tag[ctx];
+    nseg = result_segments(pw[19:0]);
+    entry = 29'(kt_profile_entry(h, LINK, int'(tag_profile[tag])));
+    p = judge_phase(req_end_ps[ctx]);
+    bad = '0;
+    any_error = 0;
+    if (nseg != int'(tag_nkeys[tag]))
+      check(0, $sformatf("link %0d: context %0d result has %0d segment fields, its request %0d keys", LINK, ctx, nseg,
+                         tag_nkeys[tag]));
+    for (int s = 0; s < nseg && s < int'(tag_nkeys[tag]); s++) begin
+      paired = (s < 2 && entry[25]) || (s >= 2 && entry[24]);
+      even = paired ? (s & ~1) : s;
+      key = paired ? {tag_keys[tag][319 - 80 * even -: 80], tag_keys[tag][239 - 80 * even -: 80]}
+                   : {80'd0, tag_keys[tag][319 - 80 * s -: 80]};
+      found = kt_tcam_search(h, int'(entry[6 * even +: 6]), int'(paired), key, index);
+      if (found < 0)      want = {3'(LS_TCAM), 25'd0};
+      else if (found > 0) want = {3'(LS_OK), 1'b1, index[23:0]};
+      else                want = {3'(LS_OK), 25'd0};
+      got = result_field(pw, s);
+      any_error |= got[27:25] != 3'(LS_OK);
+      if (got == want) begin
+        lanes_right[p]++;
+        continue;
+      end
+      bad[s] = 1'b1;
+      if (got == {3'(LS_TIMEOUT), 25'd0}) lanes_timeout[p]++;
+      else if (got[27:25] == 3'(LS_OK) && want[27:25] == 3'(LS_OK)) begin
+        lanes_wrong[p]++;
+        if (wrong_shown++ < 8)
+          $display("[%0t] link %0d context %0d segment %0d: OK hit %0d index %h, its own answer hit %0d index %h (phase %0d)",
+                   $realtime, LINK, ctx, s, got[24], got[23:0], want[24], want[23:0], p);
+      end else lanes_other[p]++;
+    end
+    if (any_error != (pw[5:2] == 4'(ST_LANE)))
+      check(0, $sformatf("link %0d: context %0d header status %0d does not agree with its lane statuses", LINK, ctx,
+                         pw[5:2]));
+    if (bad != 0 && req_end_ps[ctx] > last_bad_end_ps) last_bad_end_ps = req_end_ps[ctx];
+    return bad;
+  endfunction
+
+  // The reference model names the lane it rejects as "segment N:", and -1 stands for a reason of another kind
+  function automatic int reason_segment(input string reason);
+    byte digit;
+    for (int i = 0; i + 10 <= reason.len(); i++) begin
+      digit = reason.getc(i + 8);
+      if (reason.substr(i, i + 7) == "segment " && digit >= 8'h30 && digit <= 8'h33 && reason.getc(i + 9) == 8'h3A)
+        return int'(digit) - 8'h30;
+    end
+    return -1;
+  endfunction
+`endif
+
   // RESULT FRAMING
   task automatic finish_result(input logic [RES_BITS-1:0] pw, input int plen, input longint t_first);
     int st;
@@ -306,6 +398,8 @@ module proc_model #(
     int outstanding;
     logic [11:0] ctx;
     longint dev_ns;
+    logic [3:0] judged_bad;
+    int failed_segment;
     if (fault_result_bit && plen > 1) pw[32 + 7] = ~pw[32 + 7];
     st = result_crc_status(pw, plen);
     len = result_len(pw[19:0]);
@@ -378,9 +472,15 @@ module proc_model #(
 
 `ifdef TB_DPI
     if (kind != RES_CREDIT && (pw[5:2] == 4'(ST_RELEASED) || model_skip[pw[17:6]])) return;
+    judged_bad = '0;
+    if (judge_lanes && h != null && kind == RES_SEARCH && result_has_segments(int'(pw[5:2])))
+      judged_bad = judge_result(pw);
     if (h != null && kt_check_result(h, LINK, pw, plen, longint'(now_ps())) != 0) begin
       model_failures++;
-      check(0, $sformatf("link %0d: %s (packet %h, %0d words)", LINK, kt_last_reason(h), pw[159:0], plen));
+      // A lane that the judge counts as wrong or TIMEOUT is left to the test's checks of those counts
+      failed_segment = reason_segment(kt_last_reason(h));
+      if (failed_segment >= 0 && judged_bad[failed_segment]) judge_excused++;
+      else check(0, $sformatf("link %0d: %s (packet %h, %0d words)", LINK, kt_last_reason(h), pw[159:0], plen));
     end
 `endif
   endtask

@@ -493,6 +493,125 @@ task automatic test_epoch_losses(input int losses);
   final_checks();
 endtask
 
+// EXTRA BEATS PAST THE LIMIT
+// Four-segment searches at line rate on both links, without table writes, fill four of every six response
+// cycles. The TCAM then sends the beats of 32 commands twice, each copy in a free response cycle, which leaves the
+// tracker more extra beats than it can take without losing beats answered in time. Until the queues have emptied
+// a lane may time out, but never come back OK with another command's hit and index. After that every lane must be
+// OK with its own answer, through 100 us of the same load and 20 us more once the device has been idle.
+
+// Recovery bound of the interfaces note, TCAM port section: both beat queues (520 beats) discarded at three
+// cycles each, then one TCAM_TIMEOUT, 1,560 + 256 cycles at 100 MHz.
+localparam real EXTRA_RECOVERY_NS = 18200.0;
+
+function automatic string extra_phase_name(input int p);
+  case (p)
+    0: return "steady load";
+    1: return "copies and recovery window";
+    2: return "after recovery";
+    default: return "after idle";
+  endcase
+endfunction
+
+`ifdef TB_DPI
+task automatic set_extra_phase(input int p, input real from_ns);
+  u_proc_a.phase_from_ps[p] = longint'(from_ns * 1000.0);
+  u_proc_b.phase_from_ps[p] = longint'(from_ns * 1000.0);
+endtask
+`endif
+
+task automatic test_extra_beats_past_limit();
+  int  copies;
+  real t_armed;
+  real t_copied;
+  real t_restart;
+  int  parity0, late0, timeouts0, discards0;
+  int  parity1, late1, timeouts1, discards1;
+  int  full;
+  int  ahead;
+  longint right;
+  longint wrong;
+  longint timeout;
+  longint other;
+  longint last_bad;
+  longint discarded;
+  need_model("extra beats past the limit");
+  if (!$value$plusargs("copies=%d", copies)) copies = 128;
+  profiles_used = 16'h0020;   // profile 5 alone: four 80-bit keys, one lane each
+  default_lines();
+  bring_up(3);
+`ifdef TB_DPI
+  kt_set_write_rate(h, 0, 0.0);
+  kt_set_write_rate(h, 1, 0.0);
+  u_proc_a.judge_lanes = 1;
+  u_proc_b.judge_lanes = 1;
+  mark_rates();
+  traffic(1);
+  run_ns(6000.0);
+
+  // Copies of the beats of 32 commands
+  count_registers(parity0, late0, timeouts0);
+  read_reg_field(R_RSP_DISCARDS, discards0);
+  t_armed = now_ns();
+  // A request that ended 4 us before the copies start has its result by then (3 us bound plus the TCAM's time).
+  set_extra_phase(1, t_armed - 4000.0);
+  u_tcam.copy_beats = copies;
+  while (u_tcam.copies_sent < copies && now_ns() - t_armed < 20000.0) #100;
+  t_copied = u_tcam.copies_sent > 0 ? u_tcam.last_copy_ns : now_ns();
+  report(u_tcam.copies_sent == copies,
+         $sformatf("extra beats: %0d of %0d copies sent, the last %.0f ns after the first copied beat", u_tcam.copies_sent,
+                   copies, t_copied - t_armed));
+  set_extra_phase(2, t_copied + EXTRA_RECOVERY_NS);
+
+  // The same load for 100 us after the last copy, then again from idle
+  run_ns(t_copied + 100000.0 - now_ns());
+  pause_traffic(40.0);
+  t_restart = now_ns();
+  set_extra_phase(3, t_restart);
+  traffic(1);
+  run_ns(20000.0);
+  pause_traffic(40.0);
+  // Beats of lanes that have already timed out can still wait in the queues, and a counter read may be 1 us old
+  run_ns(EXTRA_RECOVERY_NS + 1000.0);
+  count_registers(parity1, late1, timeouts1);
+  read_reg_field(R_RSP_DISCARDS, discards1);
+
+  // Lanes by phase
+  for (int p = 0; p < 4; p++) begin
+    right = u_proc_a.lanes_right[p] + u_proc_b.lanes_right[p];
+    wrong = u_proc_a.lanes_wrong[p] + u_proc_b.lanes_wrong[p];
+    timeout = u_proc_a.lanes_timeout[p] + u_proc_b.lanes_timeout[p];
+    other = u_proc_a.lanes_other[p] + u_proc_b.lanes_other[p];
+    if (p == 1)
+      report(wrong == 0 && other == 0,
+             $sformatf("extra beats, %s: %0d lanes OK with their own answer, %0d OK with another answer, %0d TIMEOUT, %0d otherwise",
+                       extra_phase_name(p), right, wrong, timeout, other));
+    else
+      report(right > 0 && wrong == 0 && timeout == 0 && other == 0,
+             $sformatf("extra beats, %s: %0d lanes OK with their own answer, %0d OK with another answer, %0d TIMEOUT, %0d otherwise",
+                       extra_phase_name(p), right, wrong, timeout, other));
+  end
+  last_bad = u_proc_a.last_bad_end_ps > u_proc_b.last_bad_end_ps ? u_proc_a.last_bad_end_ps : u_proc_b.last_bad_end_ps;
+  if (last_bad >= 0)
+    $display("extra beats: the last lane not OK with its own answer came from a request that ended %.1f us after the last copy (recovery bound %.1f us)",
+             (real'(last_bad) / 1000.0 - t_copied) / 1000.0, EXTRA_RECOVERY_NS / 1000.0);
+  $display("extra beats: %0d results whose lanes the reference model also rejected", u_proc_a.judge_excused + u_proc_b.judge_excused);
+
+  // Every beat that no lane takes is discarded and counted once, so the discards must equal the copies plus the
+  // lanes that timed out. RSP_LATE alone equals the copies only when no beat answered in time comes late.
+  full = (discards1 & 32'hFFFF) - (discards0 & 32'hFFFF);
+  ahead = (discards1 >> 16) - (discards0 >> 16);
+  discarded = longint'(parity1 - parity0) + longint'(late1 - late0) + longint'(full) + longint'(ahead);
+  report(discarded == longint'(u_tcam.copies_sent) + longint'(timeouts1 - timeouts0),
+         $sformatf("extra beats: RSP_LATE rose by %0d, RSP_DISCARDS by %0d (queue full) and %0d (ahead), RSP_PARITY_ERRORS by %0d, against %0d copies plus %0d lane timeouts",
+                   late1 - late0, full, ahead, parity1 - parity0, u_tcam.copies_sent, timeouts1 - timeouts0));
+  u_proc_a.judge_lanes = 0;
+  u_proc_b.judge_lanes = 0;
+`endif
+  wind_down();
+  final_checks();
+endtask
+
 // TESTS
 `TB_TEST("lost_beats_at_rate", test_lost_beats_at_rate())
 `TB_TEST("timeout_hold_release", test_timeout_hold_release())
@@ -503,3 +622,4 @@ endtask
 `TB_TEST("response_fields", test_response_fields())
 `TB_TEST("epoch_one_loss", test_epoch_losses(1))
 `TB_TEST("epoch_many_losses", test_epoch_losses(8))
+`TB_TEST("extra_beats_past_limit", test_extra_beats_past_limit())

@@ -22,6 +22,15 @@ module tcam_model (
   int  latency = 16;
   bit  fault_index = 0;                  // self-test: flip an index bit of every hit, parity kept even
 
+  // EXTRA COPIES
+  // From the next lane-0 beat on, each of the next copy_beats beats is sent once more. A copy waits in copy_q for
+  // a response cycle that no beat answered in time takes, so the beats in time keep their cycles.
+  int          copy_beats = 0;
+  bit          copying = 0;
+  logic [39:0] copy_q[$];
+  longint      copies_sent = 0;
+  real         last_copy_ns = -1.0;
+
   longint cycles = 0;
   longint commands = 0;
   longint search_commands = 0;
@@ -182,6 +191,18 @@ module tcam_model (
     r = standin_cycle();
     take_beat();
 `endif
+    if (tcam_rst_n !== 1'b1) begin
+      copy_q.delete();
+      copying = 0;
+    end else if (r[39] && copy_beats > 0 && (copying || r[30:29] == 2'd0)) begin
+      copy_q.push_back(r);
+      copy_beats--;
+      copying = copy_beats > 0;
+    end else if (!r[39] && copy_q.size() > 0) begin
+      r = copy_q.pop_front();
+      copies_sent++;
+      last_copy_ns = now_ns();
+    end
     if (fault_index && r[39] && r[28]) begin
       r[4] = ~r[4];
       r[0] = rsp_parity(r);
