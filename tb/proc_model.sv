@@ -302,7 +302,8 @@ module proc_model #(
 `ifdef TB_DPI
   // LANE JUDGE
   // With judge_lanes set, each lane of a search result is compared with the TCAM table's answer to that lane's own
-  // key, and counted in the phase in which its request ended at the pins. Phase i starts at phase_from_ps[i].
+  // key, and counted in the phase in which its request ended at the pins. Phase i starts at phase_from_ps[i]. The
+  // answer is looked up when the result comes in, so a test that judges lanes must send no table writes.
   bit     judge_lanes = 0;
   longint phase_from_ps [0:3] = '{0, -1, -1, -1};
   longint lanes_right [0:3] = '{0, 0, 0, 0};
