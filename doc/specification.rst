@@ -518,6 +518,12 @@ before. ``full`` and the level are one more write cycle conservative. Both sides
 encoder and the syndrome are built from balanced trees of four-input XOR groups, and the decoder's error flags come
 from a table of the syndrome.
 
+The retire and release words are registered ahead of their FIFOs, so each reaches its FIFO one ``tcam_clk`` cycle
+after the splitter or the release skid gives it. Neither word is on the result path of the latency budgets. The
+release FIFO's full flag is a register of its own, decided two cycles ahead of the write that it admits from the
+level and the word in flight, and raised at a level of 15 of 16. The skid's read and the FIFO's write state
+therefore never meet in one cycle, and a word accepted on a clear flag always finds the FIFO not full.
+
 The result crossing FIFO, whose reader runs at 125 MHz, registers its read pointer compare in the read state
 against the write pointer of the cycle before, so the compare is not in the loop of the read pointer. Its first word
 after an idle spell is fetched one read cycle later than in the other FIFOs. The write pointer never moves back, so

@@ -142,9 +142,9 @@ module req_core
   logic                    rel_flagged;
   logic [1:0]              fifo_errors;
   logic [RET_AW:0]         ret_wlevel;
+  logic [REL_AW:0]         rel_wlevel;
   logic [IMM_AW:0]         imm_wlevel;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [REL_AW:0]         rel_wlevel;     // the command builder watches full only
   logic                    imm_full;       // the allocator checks the level with margin instead
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    imm_room;
@@ -344,7 +344,37 @@ module req_core
   assign ret_full = ret_fifo_full || (ret_we_q && ret_level_high_q);
 
   secded_enc #(.DW(CONTEXT_BITS)) u_ret_enc (.data(ret_ctx_q), .code(ret_code));
-  secded_enc #(.DW(SLOT_BITS))    u_rel_enc (.data(rel_slot), .code(rel_code));
+
+  // The release word is encoded and registered before the FIFO, and full is a register of its own, so the
+  // builder's skid queue and the FIFO's write state never meet in one cycle. Full is decided two cycles ahead
+  // of the write that it admits, so it is raised at a level of depth less one, counting the word in flight. The
+  // level rises by at most one word a cycle and the read pointer only lowers it, so a word accepted on a clear
+  // flag finds the FIFO at depth less one at most.
+  logic              rel_we_q;
+  logic [REL_CW-1:0] rel_code_q;
+  logic              rel_full_q;
+  logic              rel_fifo_full_unused;   // never set while rel_full_q is clear
+
+  always_ff @(posedge tcam_clk) begin
+    if (tcam_rst) begin
+      rel_we_q   <= 1'b0;
+      rel_full_q <= 1'b1;
+    end else begin
+      rel_we_q   <= rel_we && !rel_full_q;
+      rel_full_q <= rel_wlevel + (REL_AW + 1)'(rel_we_q) >= (REL_AW + 1)'(2**REL_AW - 1);
+    end
+    rel_code_q <= rel_code;
+  end
+
+  initial begin
+    rel_we_q   = 1'b0;
+    rel_code_q = '0;
+    rel_full_q = 1'b1;
+  end
+
+  assign rel_full = rel_full_q;
+
+  secded_enc #(.DW(SLOT_BITS)) u_rel_enc (.data(rel_slot), .code(rel_code));
 
   // Both are staged, so that the word's own encoder and the FIFO's end at a register and not at the LUT RAM
   async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_ret_fifo (
@@ -356,8 +386,8 @@ module req_core
   );
 
   async_fifo #(.DW(2 * REL_CW), .AW(REL_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_rel_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we), .wdata({rel_code, rel_code}),
-    .wcommit(rel_we), .full(rel_full), .wlevel(rel_wlevel), .w_flush(1'b0),
+    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we_q), .wdata({rel_code_q, rel_code_q}),
+    .wcommit(rel_we_q), .full(rel_fifo_full_unused), .wlevel(rel_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(rel_re), .rdata(rel_rdata),
     .empty(rel_empty), .rlevel(), .rerr(rel_rerr), .rcorr_event(fifo_corr[1]), .runcorr_event(fifo_uncorr[1]),
     .r_flush(1'b0)

@@ -324,6 +324,8 @@ module tb_req_core #(
     rel_slot <= slot[SLOT_BITS-1:0];
     @(posedge tcam_clk);
     rel_we   <= 1'b0;
+    // The release word is registered ahead of the FIFO and lands a cycle later
+    @(posedge tcam_clk);
     #1;
     dut.u_rel_fifo.mem[4'(dut.u_rel_fifo.ws.wptr - 1'b1)] = dut.u_rel_fifo.mem[4'(dut.u_rel_fifo.ws.wptr - 1'b1)] ^ flips;
   endtask
@@ -701,11 +703,21 @@ module tb_req_core #(
 
   // A retire word is registered ahead of the FIFO, so full must already count it
   int ret_full_seen = 0;
+  int release_full_before;
 
   always @(posedge tcam_clk) begin
     if (dut.ret_we_q && dut.ret_fifo_full) check(1'b0, "registered retire word met a full FIFO");
     if (ret_we && ret_full) check(1'b0, "retire offered while the FIFO shows full");
     if (dut.ret_fifo_full) ret_full_seen++;
+  end
+
+  // A release word is registered ahead of the FIFO as well, and its full flag is a register decided two cycles
+  // ahead of the write
+  int rel_full_seen = 0;
+
+  always @(posedge tcam_clk) begin
+    if (dut.rel_we_q && dut.rel_fifo_full_unused) check(1'b0, "registered release word met a full FIFO");
+    if (rel_full && !tcam_rst) rel_full_seen++;
   end
 
   // Retires on every cycle that the FIFO allows, then the releases. Driven on the falling edge, so the full
@@ -729,12 +741,25 @@ module tb_req_core #(
     end
     ret_we = 1'b0;
     release dut.u_ret_stage.src_empty;
+    // The releases follow the same way, with the allocator held off the release FIFO until it has been full
+    force dut.u_rel_stage.src_empty = 1'b1;
+    release_full_before = rel_full_seen;
+    @(negedge tcam_clk);
     foreach (burst[i]) begin
-      release_slot(burst[i]);
+      while (rel_full) begin
+        rel_we = 1'b0;
+        @(negedge tcam_clk);
+        if (rel_full_seen > release_full_before + 20) release dut.u_rel_stage.src_empty;
+      end
+      rel_we   = 1'b1;
+      rel_slot = burst[i][SLOT_BITS-1:0];
+      @(negedge tcam_clk);
       ctx_busy[slot_ctx[burst[i]]] = 1'b0;
       free_slots++;
       expected_credit++;
     end
+    rel_we = 1'b0;
+    release dut.u_rel_stage.src_empty;
     settle();
   endtask
 
@@ -746,6 +771,7 @@ module tb_req_core #(
     full_before = ret_full_seen;
     retire_burst();
     check(ret_full_seen > full_before, "retire burst filled the FIFO");
+    check(rel_full_seen > release_full_before, "release burst filled the FIFO");
     for (int i = 0; i < 40; i++) send_search(700 + i, 0, 1);
     check_outcomes("every context back after a retire burst");
     retire_all();
