@@ -438,6 +438,10 @@ A triplicated unit has one synchronizer per copy, and each copy uses the vote of
 a synchronous reset. No port accepts a transfer while the logic behind it is in reset: a FIFO whose far side is in
 reset reads as empty or full, and the result splitter drops results for a transmitter in reset rather than wait.
 
+Each transmitter registers the ``tcam_clk`` reset once more in three voted cells beside its result store, because
+one synchronizer cannot sit near both transmitters. The result store and the write side of the result crossing
+FIFO leave reset one ``tcam_clk`` cycle after the splitter, and the store shows full until they do.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 24 32 28

@@ -125,6 +125,14 @@ module link_tx_fabric #(
     (* keep_hierarchy *) reset_sync u_rst_flag (.clk(tx_clk), .arst(dev_arst || tx_arst), .rst(tx_in_reset[k]));
   end
 
+  // TCAM-SIDE RESET
+  // The device reset of the tcam domain is registered again here, in three voted cells, because one
+  // synchronizer cannot sit by both transmitters' write state. The store and the crossing FIFO's write
+  // side therefore leave reset a cycle after the splitter, and full is held until they do.
+  logic tcam_rst_local;
+
+  tmr_reg #(.W(1)) u_tcam_rst (.clk(tcam_clk), .rst(1'b0), .d(tcam_rst), .q(tcam_rst_local), .cells());
+
   // RESULT STORE
   // The deep store is written and read on tcam_clk, and a 32-entry FIFO carries whole packets into
   // the transmit domain. A block RAM read on tx_clk would not close, because its output alone takes
@@ -135,7 +143,7 @@ module link_tx_fabric #(
   // commits it. A flush (transmitter in reset) drops the store's contents and every read in flight.
   assign store_push = res_we && !res_full;
   assign written_first_unused = res_wdata[41];
-  assign res_full   = store_full || res_w_flush;
+  assign res_full   = store_full || res_w_flush || tcam_rst_local;
   assign store_used = store_wr - store_rd;
 
   // The store's control state is voted, because a pointer upset would replay or skip results until the
@@ -174,10 +182,10 @@ module link_tx_fabric #(
 
   always_comb begin
     store_next = store;
-    if (tcam_rst || res_w_flush) begin
-      store_next.wr           = tcam_rst ? '0 : store_rd;
-      store_next.pub          = tcam_rst ? '0 : store_rd;
-      store_next.rd           = tcam_rst ? '0 : store_rd;
+    if (tcam_rst_local || res_w_flush) begin
+      store_next.wr           = tcam_rst_local ? '0 : store_rd;
+      store_next.pub          = tcam_rst_local ? '0 : store_rd;
+      store_next.rd           = tcam_rst_local ? '0 : store_rd;
       store_next.level        = '0;
       store_next.full         = 1'b0;
       store_next.read         = 1'b0;
@@ -231,7 +239,7 @@ module link_tx_fabric #(
   sync_2ff #(.W(1)) u_freeze_sync (.clk(tx_clk), .d(rst), .q(frozen));
 
   async_fifo #(.DW(44), .AW(5), .COMPARE_STAGE(1'b1)) u_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(cross_we),
+    .wclk(tcam_clk), .wrst_dev(tcam_rst_local), .w_frozen(1'b0), .we(cross_we),
     .wdata({mark_next, store_rerr, expect_first, store_rdata[40:0]}), .wcommit(cross_we && store_rdata[41]),
     .full(cross_full), .wlevel(cross_level), .w_flush(res_w_flush),
     .rclk(tx_clk), .rrst_dev(rst_dev), .r_frozen(frozen), .re(fifo_pop), .rdata(fifo_head),
