@@ -1611,6 +1611,10 @@ their pointers are voted. These LUT RAMs have no scrubber: an entry lives for a 
 read. The release skids and completion queues count corrected and uncorrectable entries together in one
 ``RAM_ERRORS`` register (RAM 24 in the table below).
 
+The command builder starts a frame only while both release skids hold at most five entries. The flag is registered
+at each skid and again in the builder, so a start may meet six releases of earlier frames not yet counted and its
+own four, and eleven free entries of sixteen cover them.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 13 13 9 10 13 20

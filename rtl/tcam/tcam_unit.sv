@@ -167,13 +167,15 @@ module tcam_unit
   logic [1:0]     skid_corr;
   logic [1:0]     skid_uncorr;
 
-  // The builder registers the room flag, which keeps the level adder off the frame start. Judged that late, a
-  // start may meet up to five releases of earlier frames not yet counted, plus its own four, so room means at
-  // least ten free entries of sixteen.
+  // The room flag is registered here by each skid and again in the builder, which keeps the level adder off the
+  // frame start and lets the builder's register sit by the start. Judged two cycles late, a start may meet up
+  // to six releases of earlier frames not yet counted, plus its own four, so room means at least eleven free
+  // entries of sixteen.
   for (genvar l = 0; l < 2; l++) begin : g_release
     logic [4:0] level;
     logic       empty;
     logic [8:0] head;
+    logic       skid_room;
 
     tcam_small_fifo #(.DW(9), .AW(4)) u_skid (
       .clk(tcam_clk), .rst(tcam_rst), .we(release_we[l]), .wdata(release_wdata),
@@ -184,7 +186,14 @@ module tcam_unit
     assign rel_we[l]       = !empty && !rel_full[l];
     assign rel_slot[l]     = head;
 
-    assign release_room[l] = level <= 5'd6;
+    always_ff @(posedge tcam_clk) begin
+      if (tcam_rst) skid_room <= 1'b0;
+      else          skid_room <= level <= 5'd5;
+    end
+
+    initial skid_room = 1'b0;
+
+    assign release_room[l] = skid_room;
   end
 
   // COMMAND BUILDER
