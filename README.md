@@ -15,12 +15,12 @@ with their own check, the release rule and the known-miss rule), each with a tes
 added (`runs/recovery/`), and the RTL of 974d4f5 restructures the paths that limited each clock after that: the
 crossing FIFOs' read loops, the core reset into the stage reads, the writes of the immediate, retire and release
 FIFOs, the register port lookup, the command builder's loss marks and the splitter queues' parity
-(`runs/closure/`). Without domains its netlist meets core_clk on all four seeds (77.39 to 81.53 MHz against 75,
-69.63 to 74.53 on 8dc0384) and both receive and both transmit clocks on all four, but tcam_clk still misses on all
-four (80.69 / 93.83 / 98.75 / 92.66 MHz against 100), in the release FIFO's write loop, the transmitters' tcam-side
-reset and the builder's frame start, so the reference run's timing check still fails. No block layout of that
-netlist was made; on 8dc0384 none of the four block seeds had routed after about 9,200 s. The release rule is
-therefore not met, and the requirement that the copies sit in separate regions with every clock met is still
+(`runs/closure/`). Without domains its netlist met core_clk and the link clocks on all four seeds but missed
+tcam_clk on all four (80.69 / 93.83 / 98.75 / 92.66 MHz against 100). The RTL of 6b62cc8 registers the release
+FIFO's write and full flag, the transmitters' tcam-side reset and the release room (`runs/tcam_clk/`), and without
+domains its netlist meets every clock on all four seeds (tcam_clk 107.83 / 107.99 / 103.89 / 107.87 MHz, core_clk
+79.60 to 83.86 MHz), with hold met. No block layout of these netlists was made; on 8dc0384 none of the four
+block seeds had routed after about 9,200 s. The release rule is therefore not met, and the requirement that the copies sit in separate regions with every clock met is still
 open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
 The status and the known issues below give each figure with its run and commit.
 
@@ -128,6 +128,7 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
 | Synthesis of the mended RTL | 63,304 LUT4, 4,079 CCU2C, 38,577 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy as on 8dc0384: tracker 2,588 to 2,595, packer 2,647 (2,557 to 2,559 on 7146935, before the restructure of its admission paths), allocators 2,185; 62,706 LUT4 and 37,676 FF on 8dc0384 | `make synth`, `make unit-usage` on 974d4f5; `doc/utilisation.rst` |
 | Place and route of the mended netlist on the blocks | `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
+| Place and route without domains, tcam_clk paths registered | 6b62cc8, seeds 1 / 2 / 3 / 4: core_clk 80.00 / 81.29 / 79.60 / 83.86 MHz of 75, tcam_clk **107.83 / 107.99 / 103.89 / 107.87** of 100, receive A 156.64 / 149.70 / 161.42 / 147.47 and B 163.67 / 160.08 / 140.79 / 137.74, transmit A 132.33 / 138.95 / 136.09 / 145.01 and B 137.12 / 130.65 / 135.56 / 143.20 of 125; every seed has nextpnr exit 0, hold met, every voted path within its period and 165 of 165 routed crossings met; the domain check fails on this method as it must | `make pnr PNR_METHOD=unzoned SEED=n` on 6b62cc8, `runs/tcam_clk/` |
 | Place and route without domains, mended netlist | 974d4f5, seeds 1 / 2 / 3 / 4: core_clk 77.39 / 78.86 / 81.53 / 78.68 MHz of 75, tcam_clk **80.69 / 93.83 / 98.75 / 92.66** of 100, receive A 152.98 / 143.39 / 147.67 / 155.71 and B 153.66 / 154.66 / 137.23 / 146.05, transmit A 135.01 / 140.10 / 129.27 / 141.18 and B 136.80 / 132.31 / 145.86 / 143.35 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met. On 8dc0384 core_clk 74.53 / 69.63 / 73.29 / 73.65 and tcam_clk 95.53 / 94.21 / 96.09 / 91.17, with transmit misses on seeds 1, 2 and 4 and receive B on seed 2 | `make pnr PNR_METHOD=unzoned SEED=n` on 974d4f5 and 8dc0384, `runs/closure/`, `runs/recovery/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
@@ -199,17 +200,14 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   registers), and the tag tracker back into its own copies through the command builder (6 bits, the issue room
   into the builder's issue event). CI checks the netlist against this list. The response timeout reaches the
   tracker copies from the register port's vote through one `cdc_static` register.
-- Without domains the netlist of 974d4f5 misses tcam_clk on all four seeds (80.69 / 93.83 / 98.75 / 92.66 MHz
-  against 100), so the reference run's timing check fails; every other clock is met on every seed. On seeds 1 and 2
-  the worst path is the release FIFO's write loop, whose push LUT sits by the source of the write enable, far from
-  the write state (2.2 to 2.6 ns of route each way); on seeds 1 and 4 it is the route from a transmitter's tcam-side
-  reset register into the result FIFO's write state; on seed 3 the builder's release room register through the
-  frame start into a tracker copy's event register. Registering the release write ahead of its FIFO, a reset
-  register by each result FIFO and a registered frame start decision were not built (`runs/closure/`). tcam_clk on
-  seed 1 is below that of 8dc0384 (95.53 MHz), so a clock is slower on that seed than before the closure, while it
-  is faster on seeds 3 and 4. The staging of the release FIFO put its write loop in this place: its delayed freeze
-  flags were taken out (974d4f5), but the loop remains. On f1568b1 seed 1 did not place at all (block RAM overlap
-  17.2% after 3,017 iterations of the static placer).
+- Without domains the netlist of 6b62cc8 meets tcam_clk on all four seeds, with 0.37 to 0.74 ns to spare. The
+  worst groups are the builder's frame counter through the descriptor database FIFO's read enable into its read
+  state (seeds 3 and 4, 7.7 ns of route), the transmitter-down synchronizer through the emitter room into the
+  splitter's drop count (seed 1) and the splitter's packing (seed 2). On 974d4f5 tcam_clk missed on all four seeds
+  (80.69 / 93.83 / 98.75 / 92.66 MHz) in the release FIFO's write loop, the transmitters' tcam-side reset and the
+  builder's release room, which 6b62cc8 registers (`runs/tcam_clk/`). core_clk of seed 3 fell from 81.53 to
+  79.60 MHz with it. On f1568b1 seed 1 did not place at all (block RAM overlap 17.2% after 3,017 iterations of the
+  static placer).
 - Without domains the RTL of e82b3af meets every clock, but thinly in places: link B's transmit and receive clocks on
   seed 1 (125.71 and 128.11 MHz of 125) and core_clk on seed 2 (78.76 of 75). A registered packer answer in each
   allocator copy (8693290) gave core_clk more room but added a core cycle to every admission round trip and pushed
