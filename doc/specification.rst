@@ -438,6 +438,10 @@ A triplicated unit has one synchronizer per copy, and each copy uses the vote of
 a synchronous reset. No port accepts a transfer while the logic behind it is in reset: a FIFO whose far side is in
 reset reads as empty or full, and the result splitter drops results for a transmitter in reset rather than wait.
 
+Each transmitter registers the ``tcam_clk`` reset once more in three voted cells beside its result store, because
+one synchronizer cannot sit near both transmitters. The result store and the write side of the result crossing
+FIFO leave reset one ``tcam_clk`` cycle after the splitter, and the store shows full until they do.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 24 32 28
@@ -517,6 +521,12 @@ write cycles and one read cycle later than in an unstaged FIFO, and each further
 before. ``full`` and the level are one more write cycle conservative. Both sides still move one word per cycle. The
 encoder and the syndrome are built from balanced trees of four-input XOR groups, and the decoder's error flags come
 from a table of the syndrome.
+
+The retire and release words are registered ahead of their FIFOs, so each reaches its FIFO one ``tcam_clk`` cycle
+after the splitter or the release skid gives it. Neither word is on the result path of the latency budgets. The
+release FIFO's full flag is a register of its own, decided two cycles ahead of the write that it admits from the
+level and the word in flight, and raised at a level of 15 of 16. The skid's read and the FIFO's write state
+therefore never meet in one cycle, and a word accepted on a clear flag always finds the FIFO not full.
 
 The result crossing FIFO, whose reader runs at 125 MHz, registers its read pointer compare in the read state
 against the write pointer of the cycle before, so the compare is not in the loop of the read pointer. Its first word
@@ -1600,6 +1610,10 @@ stages have no SECDED and no output register, because their packets carry the CR
 their pointers are voted. These LUT RAMs have no scrubber: an entry lives for a bounded time, from the write to its
 read. The release skids and completion queues count corrected and uncorrectable entries together in one
 ``RAM_ERRORS`` register (RAM 24 in the table below).
+
+The command builder starts a frame only while both release skids hold at most five entries. The flag is registered
+at each skid and again in the builder, so a start may meet six releases of earlier frames not yet counted and its
+own four, and eleven free entries of sixteen cover them.
 
 .. list-table::
    :header-rows: 1
