@@ -1,11 +1,11 @@
 Kaimai search co-processor: utilisation
 =======================================
 
-The design synthesizes to 63,304 LUT4s, 4,079 CCU2Cs, 38,577 flip-flops, 116 DP16KD block RAMs and 439
-TRELLIS_DPR16X4 distributed RAMs, with no multiplier (``make synth`` on commit 974d4f5). That is 71,462 LUT sites
-and 116 of the 208 block RAMs (56%). The requirements estimated 45,600 LUTs and 122 block RAMs, so we use 57% more
+The design synthesizes to 63,930 LUT4s, 4,245 CCU2Cs, 38,844 flip-flops, 116 DP16KD block RAMs and 439
+TRELLIS_DPR16X4 distributed RAMs, with no multiplier (``make synth`` on commit aea0c33). That is 72,420 LUT sites
+and 116 of the 208 block RAMs (56%). The requirements estimated 45,600 LUTs and 122 block RAMs, so we use 59% more
 LUT sites and 6 fewer block RAMs than that estimate. The defect mends below and the restructures of their paths
-added 3,521 LUT4s and 2 block RAMs to the 59,783 LUT4s of f0f0fd2.
+added 4,147 LUT4s and 2 block RAMs to the 59,783 LUT4s of f0f0fd2.
 
 The per-unit table below is older. It comes from ``make synth`` on the RTL of commit 8c676d4 and ``make unit-usage`` (``flow/unit_usage.py``),
 and the packed fill from the unzoned place and route of that RTL (``runs/full_final/``). The breakdown of the
@@ -259,6 +259,10 @@ and the completion queues take 8 more DPR16X4 for the parity bit they now keep.
 The closure of the reference layout (``runs/closure/``, 974d4f5) adds 598 LUT4s and 901 flip-flops, mostly in the
 write and read stages of the staged immediate, retire and release FIFOs and in the command builder's registered
 loss-mark inputs. The copies of the triplicated units keep their size.
+
+The tag tracker's rounds and its one-cycle discard of late beats (``runs/tracker_rounds/``) and the registered
+tcam_clk paths of 6b62cc8 (``runs/tcam_clk/``) add 626 LUT4s and 267 flip-flops on aea0c33. Each tracker copy
+grows from 2,595 to 2,843 LUT sites and votes 370 bits of state.
 
 Priority class
 --------------

@@ -126,7 +126,7 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 |---|---|---|
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
-| Synthesis of the mended RTL | 63,304 LUT4, 4,079 CCU2C, 38,577 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy as on 8dc0384: tracker 2,588 to 2,595, packer 2,647 (2,557 to 2,559 on 7146935, before the restructure of its admission paths), allocators 2,185; 62,706 LUT4 and 37,676 FF on 8dc0384 | `make synth`, `make unit-usage` on 974d4f5; `doc/utilisation.rst` |
+| Synthesis of the mended RTL | 63,930 LUT4, 4,245 CCU2C, 38,844 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,842 to 2,843 (2,588 to 2,595 on 974d4f5, before its rounds), packer 2,647, allocators 2,185; 63,304 LUT4 and 38,577 FF on 974d4f5 | `make synth`, `flow/unit_usage.py --copies` on aea0c33; `doc/utilisation.rst` |
 | Place and route of the mended netlist on the blocks | `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
 | Place and route without domains, tcam_clk paths registered | 6b62cc8, seeds 1 / 2 / 3 / 4: core_clk 80.00 / 81.29 / 79.60 / 83.86 MHz of 75, tcam_clk **107.83 / 107.99 / 103.89 / 107.87** of 100, receive A 156.64 / 149.70 / 161.42 / 147.47 and B 163.67 / 160.08 / 140.79 / 137.74, transmit A 132.33 / 138.95 / 136.09 / 145.01 and B 137.12 / 130.65 / 135.56 / 143.20 of 125; every seed has nextpnr exit 0, hold met, every voted path within its period and 165 of 165 routed crossings met; the domain check fails on this method as it must | `make pnr PNR_METHOD=unzoned SEED=n` on 6b62cc8, `runs/tcam_clk/` |
 | Place and route without domains, mended netlist | 974d4f5, seeds 1 / 2 / 3 / 4: core_clk 77.39 / 78.86 / 81.53 / 78.68 MHz of 75, tcam_clk **80.69 / 93.83 / 98.75 / 92.66** of 100, receive A 152.98 / 143.39 / 147.67 / 155.71 and B 153.66 / 154.66 / 137.23 / 146.05, transmit A 135.01 / 140.10 / 129.27 / 141.18 and B 136.80 / 132.31 / 145.86 / 143.35 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met. On 8dc0384 core_clk 74.53 / 69.63 / 73.29 / 73.65 and tcam_clk 95.53 / 94.21 / 96.09 / 91.17, with transmit misses on seeds 1, 2 and 4 and receive B on seed 2 | `make pnr PNR_METHOD=unzoned SEED=n` on 974d4f5 and 8dc0384, `runs/closure/`, `runs/recovery/` |
@@ -240,12 +240,14 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   runs of seeds 1 and 2 of 8c676d4 (the same as on f951c1b) with the admission wait, and 0.074% in the packer model. Most remaining BUSY go to
   heads that give way because the request behind them was admitted first. Letting a search overtake a waiting one
   cut the model's share to 0.055% but cost about 3,600 LUT4s, so it was taken back.
-- The tag tracker's timeout scan and beat overflow queue made its copies larger (2,223 to 2,244 LUT4, 176 CCU2C
-  and 913 flip-flops per copy, against 1,770, 84 and 737 before the scan), and out of context without domains it
-  reaches 137.55 / 121.30 / 132.36 MHz against 133 (`make -f mk/tcam.mk tcam-tracker-timing-unzoned` on b926854)
-  and 134.68 / 134.37 / 131.11 MHz on 8dc0384, where the tracker did not change.
-  Seed 2's worst path runs from the window head into the shared lane store read multiplexer, 6.95 ns of its
-  8.24 ns in route; seed 3 misses by 0.6% on the pop path. The link receiver out of context reaches 150.13 /
+- The tag tracker's rounds and its one-cycle discard of late beats made its copies larger again (2,388 to 2,400
+  LUT4, 225 CCU2C and 976 flip-flops per copy, against 2,225, 176 and 913 on a2a0fba).
+  Out of context without domains it reaches 136.41 / 131.22 / 136.84 / 134.03 / 135.92 / 129.45 MHz against 133 on
+  seeds 1 to 6 (mean 134.0), against 134.68 / 134.37 / 131.11 / 137.74 / 133.53 / 131.41 (mean 133.8) on a2a0fba
+  with the same tools (`make -f mk/tcam.mk tcam-tracker-timing-unzoned TCAM_TRACKER_SEEDS="1 2 3 4 5 6"` on
+  4513359, `runs/tracker_rounds/`). Seeds 2 and 6 miss 133 MHz, on the shared lane word's decoder and on the beat
+  pop into the overflow queue read, with about 6 ns of route in 7.6 ns. The 137.10 to 139.57 MHz of c16a01a were
+  not reached by a2a0fba either on these tools. The link receiver out of context reaches 150.13 /
   153.56 / 145.58 MHz against 167 on d9335fe and 161.21 / 140.96 / 140.57 with the merged FIFO room flag of
   2640514; with a register-only FIFO stand-in the link logic reaches 167.42 to 179.44 MHz, so what remains is the
   packet FIFO's write state loop (`runs/link_ooc/`).
