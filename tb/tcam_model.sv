@@ -31,6 +31,30 @@ module tcam_model (
   longint      copies_sent = 0;
   real         last_copy_ns = -1.0;
 
+  // LATE COPIES
+  // From the next lane-0 beat on, the four beats of every late_stride-th command, late_commands commands in all,
+  // are sent once more in the first free response cycle after the next command with the same tag has left the
+  // pins. Under load a tag cycle varies by about the TCAM latency, so a fixed delay would miss that window.
+  // A nonzero late_delay sends each copy that many cycles after its original instead. A copy that leaves after
+  // the next command with its tag and before that command's first beat is counted in its window.
+  int           late_commands = 0;
+  int           late_stride = 2;
+  int           late_delay = 0;
+  int           late_skip = 0;
+  int           late_lanes = 0;                 // beats of the command being copied still to take
+  logic [103:0] late_q[$];                      // {due cycle, original cycle, beat}
+  longint       tag_beat0_cycle [0:255];        // latest beat 0 at the pins of each tag
+  longint       tag_first_rsp_cycle [0:255];    // latest first beat sent in time of each tag
+  longint       late_sent = 0;
+  longint       late_in_window = 0;
+  longint       late_before_reuse = 0;          // no newer command with the tag had left the pins
+  longint       late_after_answer = 0;          // the newer command's first beat had already been sent
+  longint       late_delay_min = -1;
+  longint       late_delay_max = -1;
+  longint       late_margin_min = -1;           // cycles from the newer beat 0 to the copy, least and most
+  longint       late_margin_max = -1;
+  real          last_late_ns = -1.0;
+
   longint cycles = 0;
   longint commands = 0;
   longint search_commands = 0;
@@ -63,7 +87,13 @@ module tcam_model (
   real         last_edge = -100.0;
   bit          armed = 0;
 
-  initial tcam_rsp = '0;
+  initial begin
+    tcam_rsp = '0;
+    for (int t = 0; t < 256; t++) begin
+      tag_beat0_cycle[t] = -1;
+      tag_first_rsp_cycle[t] = -1;
+    end
+  end
 
   // INPUT TIMING
   always @(tcam_cmd or tcam_valid or tcam_first or tcam_par) begin
@@ -102,7 +132,10 @@ module tcam_model (
       beat = tcam_first ? 0 : beat;
     end
     beats[beat] = tcam_cmd;
-    if (beat == 0) last_beat0 = now_ps();
+    if (beat == 0) begin
+      last_beat0 = now_ps();
+      tag_beat0_cycle[tcam_cmd[67:60]] = cycles;
+    end
     if (beat == 5) begin
       decode();
       beat = 0;
@@ -173,6 +206,56 @@ module tcam_model (
   endfunction
 `endif
 
+  // Takes the beats to copy from r, or puts a due copy into a free cycle of r
+  task automatic late_cycle(inout logic [39:0] r);
+    logic [103:0] entry;
+    longint       due;
+    longint       original;
+    longint       reuse;
+    logic [7:0]   tag;
+    if (tcam_rst_n !== 1'b1) begin
+      late_q.delete();
+      late_lanes = 0;
+      return;
+    end
+    if (r[39]) begin
+      if (r[30:29] == 2'd0) tag_first_rsp_cycle[r[38:31]] = cycles;
+      if (r[30:29] == 2'd0 && late_lanes == 0 && late_commands > 0) begin
+        if (late_skip == 0) begin
+          late_lanes = 4;
+          late_commands--;
+        end
+        late_skip = late_skip == 0 ? late_stride - 1 : late_skip - 1;
+      end
+      if (late_lanes > 0) begin
+        due = late_delay > 0 ? cycles + late_delay : longint'(32'hFFFFFFFF);
+        late_q.push_back({due[31:0], cycles[31:0], r});
+        late_lanes--;
+      end
+      return;
+    end
+    if (late_q.size() == 0) return;
+    entry = late_q[0];
+    due = longint'(entry[103:72]);
+    original = longint'(entry[71:40]);
+    tag = entry[38:31];
+    reuse = tag_beat0_cycle[tag];
+    if (due == longint'(32'hFFFFFFFF) ? reuse < original : cycles < due) return;
+    void'(late_q.pop_front());
+    r = entry[39:0];
+    if (reuse < original) late_before_reuse++;
+    else if (tag_first_rsp_cycle[tag] > reuse) late_after_answer++;
+    else begin
+      late_in_window++;
+      if (late_margin_min < 0 || cycles - reuse < late_margin_min) late_margin_min = cycles - reuse;
+      if (cycles - reuse > late_margin_max) late_margin_max = cycles - reuse;
+    end
+    if (late_delay_min < 0 || cycles - original < late_delay_min) late_delay_min = cycles - original;
+    if (cycles - original > late_delay_max) late_delay_max = cycles - original;
+    late_sent++;
+    last_late_ns = now_ns();
+  endtask
+
   always @(posedge tcam_clk) begin
     logic [39:0] r;
     logic [71:0] cmd_sampled;
@@ -203,6 +286,7 @@ module tcam_model (
       copies_sent++;
       last_copy_ns = now_ns();
     end
+    late_cycle(r);
     if (fault_index && r[39] && r[28]) begin
       r[4] = ~r[4];
       r[0] = rsp_parity(r);
