@@ -612,6 +612,105 @@ task automatic test_extra_beats_past_limit();
   final_checks();
 endtask
 
+// LATE BEATS AFTER TAG REUSE
+// The same load as above. The TCAM sends each beat of 32 commands, every other command, once more about one tag
+// cycle late, after the next command with the same tag has left the pins and before that command's own first beat
+// comes back. A late copy must never complete a lane of the newer command, so every lane stays OK with its own
+// answer in every phase, and every copy is discarded and counted as late.
+task automatic test_late_beats_after_tag_reuse();
+  int     commands;
+  int     delay;
+  longint cycles0;
+  longint commands0;
+  real    spacing;
+  real    t_armed;
+  real    t_copied;
+  real    t_restart;
+  int     parity0, late0, timeouts0, discards0;
+  int     parity1, late1, timeouts1, discards1;
+  longint right;
+  longint wrong;
+  longint timeout;
+  longint other;
+  need_model("late beats after tag reuse");
+  if (!$value$plusargs("late_commands=%d", commands)) commands = 32;
+  profiles_used = 16'h0020;   // profile 5 alone: four 80-bit keys, one lane each
+  default_lines();
+  bring_up(3);
+`ifdef TB_DPI
+  kt_set_write_rate(h, 0, 0.0);
+  kt_set_write_rate(h, 1, 0.0);
+  u_proc_a.judge_lanes = 1;
+  u_proc_b.judge_lanes = 1;
+  mark_rates();
+  traffic(1);
+  run_ns(6000.0);
+
+  // Command spacing under load
+  cycles0 = u_tcam.cycles;
+  commands0 = u_tcam.commands;
+  run_ns(4000.0);
+  spacing = real'(u_tcam.cycles - cycles0) / real'(u_tcam.commands - commands0);
+  // Without a fixed delay each copy follows the next command with its tag
+  if (!$value$plusargs("late_delay=%d", delay)) delay = 0;
+  $display("late beats: %.2f cycles per command (a tag cycle of %.0f), copies %s", spacing, 256.0 * spacing,
+           delay > 0 ? $sformatf("%0d cycles after their original", delay) : "after the next command with their tag");
+
+  // Late copies of the beats of every other command
+  count_registers(parity0, late0, timeouts0);
+  read_reg_field(R_RSP_DISCARDS, discards0);
+  t_armed = now_ns();
+  set_extra_phase(1, t_armed - 4000.0);
+  u_tcam.late_delay = delay;
+  u_tcam.late_stride = 2;
+  u_tcam.late_commands = commands;
+  while (u_tcam.late_sent < 4 * commands && now_ns() - t_armed < 40000.0) #100;
+  t_copied = u_tcam.late_sent > 0 ? u_tcam.last_late_ns : now_ns();
+  report(u_tcam.late_sent == 4 * commands && u_tcam.late_in_window == u_tcam.late_sent,
+         $sformatf("late beats: %0d of %0d copies sent, %0d after the next command with their tag and before its first beat, %0d before that command, %0d after its first beat",
+                   u_tcam.late_sent, 4 * commands, u_tcam.late_in_window, u_tcam.late_before_reuse,
+                   u_tcam.late_after_answer));
+  $display("late beats: copies %0d to %0d cycles after their original, %0d to %0d cycles after the newer beat 0 (TCAM_LATENCY %0d)",
+           u_tcam.late_delay_min, u_tcam.late_delay_max, u_tcam.late_margin_min, u_tcam.late_margin_max,
+           tcam_latency);
+  set_extra_phase(2, t_copied + 4000.0);
+
+  // The same load for 40 us after the last copy, then again from idle
+  run_ns(t_copied + 40000.0 - now_ns());
+  pause_traffic(40.0);
+  t_restart = now_ns();
+  set_extra_phase(3, t_restart);
+  traffic(1);
+  run_ns(20000.0);
+  pause_traffic(40.0);
+  run_ns(1000.0);
+  count_registers(parity1, late1, timeouts1);
+  read_reg_field(R_RSP_DISCARDS, discards1);
+
+  // Lanes by phase
+  for (int p = 0; p < 4; p++) begin
+    right = u_proc_a.lanes_right[p] + u_proc_b.lanes_right[p];
+    wrong = u_proc_a.lanes_wrong[p] + u_proc_b.lanes_wrong[p];
+    timeout = u_proc_a.lanes_timeout[p] + u_proc_b.lanes_timeout[p];
+    other = u_proc_a.lanes_other[p] + u_proc_b.lanes_other[p];
+    report(right > 0 && wrong == 0 && timeout == 0 && other == 0,
+           $sformatf("late beats, %s: %0d lanes OK with their own answer, %0d OK with another answer, %0d TIMEOUT, %0d otherwise",
+                     p == 1 ? "original beats and late copies" : extra_phase_name(p), right, wrong, timeout, other));
+  end
+  $display("late beats: %0d results whose lanes the reference model also rejected", u_proc_a.judge_excused + u_proc_b.judge_excused);
+
+  // Port counts
+  report(late1 - late0 == int'(u_tcam.late_sent) && timeouts1 == timeouts0 && parity1 == parity0 && discards1 == discards0,
+         $sformatf("late beats: RSP_LATE rose by %0d against %0d copies, LANE_TIMEOUTS by %0d, RSP_DISCARDS by %0d (queue full) and %0d (ahead), RSP_PARITY_ERRORS by %0d",
+                   late1 - late0, u_tcam.late_sent, timeouts1 - timeouts0, (discards1 & 32'hFFFF) - (discards0 & 32'hFFFF),
+                   (discards1 >> 16) - (discards0 >> 16), parity1 - parity0));
+  u_proc_a.judge_lanes = 0;
+  u_proc_b.judge_lanes = 0;
+`endif
+  wind_down();
+  final_checks();
+endtask
+
 // TESTS
 `TB_TEST("lost_beats_at_rate", test_lost_beats_at_rate())
 `TB_TEST("timeout_hold_release", test_timeout_hold_release())
@@ -623,3 +722,4 @@ endtask
 `TB_TEST("epoch_one_loss", test_epoch_losses(1))
 `TB_TEST("epoch_many_losses", test_epoch_losses(8))
 `TB_TEST("extra_beats_past_limit", test_extra_beats_past_limit())
+`TB_TEST("late_beats_after_tag_reuse", test_late_beats_after_tag_reuse())
