@@ -499,12 +499,13 @@ The device treats the responses as follows:
   goes to the overflow queue while the queue of eight is full or the overflow queue holds beats, so beats stay in
   issue order. Lanes marked missing take no room in the queues and leave one per cycle. A beat that finds both
   queues full is discarded and counted, and its lane times out.
-- A beat is the answer of the last command issued with its tag before the beat was sampled, and never of a
-  command issued later, however long it waits in the queues. The tracker takes a beat answered in time in one
-  cycle. A beat that comes before the oldest waiting lane (a duplicate, a late beat, or a stray whose tag had no
-  recent command) is discarded in one cycle, the cycle it reaches the head of the queue, beside whatever that lane
-  does. A beat after the oldest waiting lane is classified in three cycles and then passes the lanes in front of
-  it, as described below.
+- A beat is the answer of the last command issued with its tag before the beat was sampled, and never of a command
+  issued later, however long it waits in the queues. The device does not check the TCAM latency, so a beat of an old
+  command that comes after the next command with its tag has been issued is taken as that command's answer. The
+  tracker takes a beat answered in time in one cycle. A beat that comes before the oldest waiting lane (a duplicate,
+  a late beat, or a stray whose tag had no recent command) is discarded in one cycle, the cycle it reaches the head
+  of the queue, beside whatever that lane does. A beat after the oldest waiting lane is classified in three cycles
+  and then passes the lanes in front of it, as described below.
 - Extra beats wait in the same queues as the beats answered in time. The bus carries at most one beat per cycle
   and the tracker removes one per cycle, so extra beats alone never build a backlog. A backlog forms behind lost
   beats and while the splitter holds the tracker. While it lasts longer than ``TCAM_TIMEOUT`` - ``TCAM_LATENCY``
