@@ -440,9 +440,7 @@ reset reads as empty or full, and the result splitter drops results for a transm
 
 Each transmitter registers the ``tcam_clk`` reset once more in three voted cells beside its result store, because
 one synchronizer cannot sit near both transmitters. The result store and the write side of the result crossing
-FIFO leave reset one ``tcam_clk`` cycle after the splitter, and the store shows full until they do. Each request
-core does the same for the tcam sides of its crossing FIFOs. The immediate FIFO reads as empty, and the retire and
-release FIFOs show full, until their sides leave reset a cycle after the rest of the domain.
+FIFO leave reset one ``tcam_clk`` cycle after the splitter, and the store shows full until they do.
 
 .. list-table::
    :header-rows: 1
@@ -2418,8 +2416,8 @@ most every 60 ns, so ``TCAM_TIMEOUT`` is limited to 720 cycles (7.2 us).
 A context can be reused as soon as the processor has its result. The retirement reaches the context table within
 one tcam cycle and 8 core cycles (117 ns) of the result being committed to the result store. The tcam cycle is a
 register that holds the retired context number ahead of the retire FIFO's two encoders. The splitter sees the
-retire FIFO as full while it is full, in the cycle after the device reset, and also while a word is in that
-register and the FIFO held 14 words or more a cycle earlier. That level compare is registered, so it stays off the splitter's grant. The FIFO level
+retire FIFO as full while it is full, and also while a word is in that register and the FIFO held 14 words or
+more a cycle earlier. That level compare is registered, so it stays off the splitter's grant. The FIFO level
 rises by at most one word per cycle, so a word accepted at a level of 13 a cycle earlier meets at most 15 words
 when it is written, and a word in the register always finds room. The quickest round trip is longer: the
 store read, the crossing into the transmit domain and the shortest result (over 100 ns), the shortest request
