@@ -297,19 +297,11 @@ module req_core
   // CROSSINGS WITH THE TCAM DOMAIN
   // core_clk and tcam_clk come from one PLL and are reset together, so no side is frozen or flushed.
 
-  // The device reset of the tcam domain is registered again here, in three voted cells, so that the route from
-  // its one synchronizer across the die stays off the FIFOs' tcam-side state. Those sides leave reset a cycle
-  // after the rest of the domain. The immediate FIFO reads as empty and the retire and release writes are held
-  // off through that cycle.
-  logic tcam_rst_local;
-
-  tmr_reg #(.W(1)) u_tcam_rst (.clk(tcam_clk), .rst(1'b0), .d(tcam_rst), .q(tcam_rst_local), .cells());
-
   // Staged, so that the head context's decoder and the encoder end at a register and not at the LUT RAM
   async_fifo #(.DW($bits(immediate_t)), .AW(IMM_AW), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_imm_fifo (
     .wclk(core_clk), .wrst_dev(core_rst), .w_frozen(1'b0), .we(out.imm_we), .wdata(imm_word),
     .wcommit(out.imm_we), .full(imm_full), .wlevel(imm_wlevel), .w_flush(1'b0),
-    .rclk(tcam_clk), .rrst_dev(tcam_rst_local), .r_frozen(1'b0), .re(imm_re), .rdata(imm_rdata),
+    .rclk(tcam_clk), .rrst_dev(tcam_rst), .r_frozen(1'b0), .re(imm_re), .rdata(imm_rdata),
     .empty(imm_empty), .rlevel(), .rerr(imm_rerr), .rcorr_event(imm_corr), .runcorr_event(imm_uncorr), .r_flush(1'b0)
   );
 
@@ -333,27 +325,23 @@ module req_core
   // registered a cycle earlier, so the compare stays off the splitter's grant. The level rises by at most one
   // word a cycle and the read pointer only lowers it, so a level of depth less three a cycle ago, plus the word
   // in flight and the word accepted now, leaves the FIFO at depth less one at most when that word arrives. The
-  // write side is never frozen or flushed, so a word accepted here always finds the FIFO not full. The hold
-  // flag covers the cycle in which the write side is still in reset, and an upset in it only stalls a cycle.
+  // write side is never frozen or flushed, so a word accepted here always finds the FIFO not full.
   logic ret_level_high_q;
-  logic ret_hold_q;
 
   always_ff @(posedge tcam_clk) begin
-    if (tcam_rst_local) ret_we_q <= 1'b0;
-    else                ret_we_q <= ret_we && !ret_full;
+    if (tcam_rst) ret_we_q <= 1'b0;
+    else          ret_we_q <= ret_we && !ret_full;
     ret_ctx_q        <= ret_ctx;
     ret_level_high_q <= ret_wlevel >= (RET_AW + 1)'(2**RET_AW - 2);
-    ret_hold_q       <= tcam_rst;
   end
 
   initial begin
     ret_we_q         = 1'b0;
     ret_ctx_q        = '0;
     ret_level_high_q = 1'b0;
-    ret_hold_q       = 1'b1;
   end
 
-  assign ret_full = ret_fifo_full || (ret_we_q && ret_level_high_q) || ret_hold_q;
+  assign ret_full = ret_fifo_full || (ret_we_q && ret_level_high_q);
 
   secded_enc #(.DW(CONTEXT_BITS)) u_ret_enc (.data(ret_ctx_q), .code(ret_code));
 
@@ -368,7 +356,7 @@ module req_core
   logic              rel_fifo_full_unused;   // never set while rel_full_q is clear
 
   always_ff @(posedge tcam_clk) begin
-    if (tcam_rst_local) begin
+    if (tcam_rst) begin
       rel_we_q   <= 1'b0;
       rel_full_q <= 1'b1;
     end else begin
@@ -390,7 +378,7 @@ module req_core
 
   // Both are staged, so that the word's own encoder and the FIFO's end at a register and not at the LUT RAM
   async_fifo #(.DW(2 * RET_CW), .AW(RET_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_ret_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst_local), .w_frozen(1'b0), .we(ret_we_q), .wdata({ret_code, ret_code}),
+    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(ret_we_q), .wdata({ret_code, ret_code}),
     .wcommit(ret_we_q), .full(ret_fifo_full), .wlevel(ret_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(ret_re), .rdata(ret_rdata),
     .empty(ret_empty), .rlevel(), .rerr(ret_rerr), .rcorr_event(fifo_corr[0]), .runcorr_event(fifo_uncorr[0]),
@@ -398,7 +386,7 @@ module req_core
   );
 
   async_fifo #(.DW(2 * REL_CW), .AW(REL_AW), .STRICT_DECODE(1'b1), .STAGED(1'b1), .WRITE_FREEZE(1'b0)) u_rel_fifo (
-    .wclk(tcam_clk), .wrst_dev(tcam_rst_local), .w_frozen(1'b0), .we(rel_we_q), .wdata({rel_code_q, rel_code_q}),
+    .wclk(tcam_clk), .wrst_dev(tcam_rst), .w_frozen(1'b0), .we(rel_we_q), .wdata({rel_code_q, rel_code_q}),
     .wcommit(rel_we_q), .full(rel_fifo_full_unused), .wlevel(rel_wlevel), .w_flush(1'b0),
     .rclk(core_clk), .rrst_dev(core_rst), .r_frozen(1'b0), .re(rel_re), .rdata(rel_rdata),
     .empty(rel_empty), .rlevel(), .rerr(rel_rerr), .rcorr_event(fifo_corr[1]), .runcorr_event(fifo_uncorr[1]),
