@@ -311,7 +311,9 @@ module tb_req_core #(
     ret_ctx <= ctx[CONTEXT_BITS-1:0];
     @(posedge tcam_clk);
     ret_we  <= 1'b0;
-    // The retire word is registered ahead of the FIFO and lands a cycle later
+    // The retire word is registered ahead of the FIFO, and the staged FIFO writes its RAM a cycle after the
+    // pointer steps, so the word is damaged two cycles later
+    @(posedge tcam_clk);
     @(posedge tcam_clk);
     #1;
     dut.u_ret_fifo.mem[4'(dut.u_ret_fifo.ws.wptr - 1'b1)] = dut.u_ret_fifo.mem[4'(dut.u_ret_fifo.ws.wptr - 1'b1)] ^ flips;
@@ -324,7 +326,9 @@ module tb_req_core #(
     rel_slot <= slot[SLOT_BITS-1:0];
     @(posedge tcam_clk);
     rel_we   <= 1'b0;
-    // The release word is registered ahead of the FIFO and lands a cycle later
+    // The release word is registered ahead of the FIFO, and the staged FIFO writes its RAM a cycle after the
+    // pointer steps, so the word is damaged two cycles later
+    @(posedge tcam_clk);
     @(posedge tcam_clk);
     #1;
     dut.u_rel_fifo.mem[4'(dut.u_rel_fifo.ws.wptr - 1'b1)] = dut.u_rel_fifo.mem[4'(dut.u_rel_fifo.ws.wptr - 1'b1)] ^ flips;
@@ -752,7 +756,7 @@ module tb_req_core #(
         if (rel_full_seen > release_full_before + 20) release dut.u_rel_stage.src_empty;
       end
       rel_we   = 1'b1;
-      rel_slot = burst[i][SLOT_BITS-1:0];
+      rel_slot = SLOT_BITS'(burst[i]);
       @(negedge tcam_clk);
       ctx_busy[slot_ctx[burst[i]]] = 1'b0;
       free_slots++;
