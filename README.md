@@ -17,11 +17,13 @@ crossing FIFOs' read loops, the core reset into the stage reads, the writes of t
 FIFOs, the register port lookup, the command builder's loss marks and the splitter queues' parity
 (`runs/closure/`). Without domains its netlist met core_clk and the link clocks on all four seeds but missed
 tcam_clk on all four (80.69 / 93.83 / 98.75 / 92.66 MHz against 100). The RTL of 6b62cc8 registers the release
-FIFO's write and full flag, the transmitters' tcam-side reset and the release room (`runs/tcam_clk/`), and without
-domains its netlist meets every clock on all four seeds (tcam_clk 107.83 / 107.99 / 103.89 / 107.87 MHz, core_clk
-79.60 to 83.86 MHz), with hold met. No block layout of these netlists was made; on 8dc0384 none of the four
-block seeds had routed after about 9,200 s. The release rule is therefore not met, and the requirement that the copies sit in separate regions with every clock met is still
-open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
+FIFO's write and full flag, the transmitters' tcam-side reset and the release room (`runs/tcam_clk/`). The RTL of
+aea0c33, the RTL of this tree, also gives the tag tracker's beats the round of their tag and discards a beat behind
+the head lane in one cycle, so that past the extra-beat limit no lane is answered with another command's hit and
+index and the tracker recovers under load (`runs/tracker_rounds/`). Without domains its netlist meets every clock
+with hold on seeds 1, 2 and 4 (tcam_clk 104.70 / 105.12 / 102.98 MHz, core_clk 79.01 to 83.88 MHz) and misses
+tcam_clk on seed 3 by 0.2% (99.80 MHz), and the bitstream of seed 1 packs (`runs/release_layout/`). BLOCKS_STATUS
+The requirement that the copies sit in separate regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
 The status and the known issues below give each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
@@ -118,34 +120,39 @@ of the plain legaliser routed (about 114,000 of 280,000 arcs left after 5,400 s)
 is seed 1. The priority class (header bit 29) is built in the RTL, the models and the tests behind `PRIORITY_CLASS`,
 which the image keeps at 0; with 0 the packer, allocator and parser are proved equivalent to 6d6975d, though
 synthesis maps the whole design to 59,783 LUT4 instead of 59,504, so the place and route figures below are of the
-6d6975d netlist, except the rows of the mended netlist. The RTL of this tree is that of 974d4f5, the closure of
-the reference layout; later commits change the documents and the run records only. Rows of earlier RTL name it. Every figure
+6d6975d netlist, except the rows of the mended netlist. The RTL of this tree is that of aea0c33, the tag tracker's
+rounds merged with the registered tcam_clk paths; later commits change the tests, the documents and the run records,
+and revert one RTL change (9d06b49). Rows of earlier RTL name it. Every figure
 names the run and the commit it comes from; figures of e82b3af stand where the run was not repeated.
 
 | item | state | source |
 |---|---|---|
+| Tag tracker past the extra-beat limit | beats carry the round of their tag and a beat behind the head lane leaves in one cycle beside the lane's own action; `extra_beats_past_limit` (port saturated, 128 duplicated beats in the free bus cycles, 100 us of the same load and 20 us after an idle spell, every search lane judged against its own key's answer) gave 2,715 lanes OK with another command's answer and 5,239 TIMEOUT on a2a0fba, and 0 and 0 on seeds 1 and 2 with 128 copies and seed 1 with 400, RSP_LATE equal to the copies | `build/tb/vtop/tb_top +test=extra_beats_past_limit` on 772765b and a2a0fba, `runs/tracker_rounds/`; in the short suite |
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
-| Synthesis of the mended RTL | 63,930 LUT4, 4,245 CCU2C, 38,844 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,842 to 2,843 (2,588 to 2,595 on 974d4f5, before its rounds), packer 2,647, allocators 2,185; 63,304 LUT4 and 38,577 FF on 974d4f5 | `make synth`, `flow/unit_usage.py --copies` on aea0c33; `doc/utilisation.rst` |
+| Synthesis of the mended RTL | 63,815 LUT4, 4,245 CCU2C, 38,851 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,842 to 2,843 (2,588 to 2,595 on 974d4f5, before its rounds), packer 2,647, allocators 2,185; 63,304 LUT4 and 38,577 FF on 974d4f5 | `make synth`, `flow/unit_usage.py --copies` on 9d06b49; `doc/utilisation.rst` |
 | Place and route of the mended netlist on the blocks | `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
+| Place and route without domains, release netlist | aea0c33, seeds 1 / 2 / 3 / 4: core_clk 83.88 / 79.01 / 81.45 / 79.47 MHz of 75, tcam_clk **104.70 / 105.12** / 99.80 / **102.98** of 100, receive A 148.88 / 153.78 / 146.82 / 157.63 and B 158.00 / 154.08 / 158.88 / 147.65, transmit A 129.52 / 127.23 / 125.33 / 134.50 and B 136.93 / 142.92 / 133.80 / 133.00 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met; seeds 1, 2 and 4 pass every check of `make pnr` but the domain check, which fails on this method as it must; seed 3 misses tcam_clk by 0.02 ns; the bitstream of seed 1 packs (`make bit PNR_METHOD=unzoned SEED=1`, not committed) | `make pnr PNR_METHOD=unzoned SEED=n` on aea0c33, `runs/release_layout/` |
 | Place and route without domains, tcam_clk paths registered | 6b62cc8, seeds 1 / 2 / 3 / 4: core_clk 80.00 / 81.29 / 79.60 / 83.86 MHz of 75, tcam_clk **107.83 / 107.99 / 103.89 / 107.87** of 100, receive A 156.64 / 149.70 / 161.42 / 147.47 and B 163.67 / 160.08 / 140.79 / 137.74, transmit A 132.33 / 138.95 / 136.09 / 145.01 and B 137.12 / 130.65 / 135.56 / 143.20 of 125; every seed has nextpnr exit 0, hold met, every voted path within its period and 165 of 165 routed crossings met; the domain check fails on this method as it must | `make pnr PNR_METHOD=unzoned SEED=n` on 6b62cc8, `runs/tcam_clk/` |
 | Place and route without domains, mended netlist | 974d4f5, seeds 1 / 2 / 3 / 4: core_clk 77.39 / 78.86 / 81.53 / 78.68 MHz of 75, tcam_clk **80.69 / 93.83 / 98.75 / 92.66** of 100, receive A 152.98 / 143.39 / 147.67 / 155.71 and B 153.66 / 154.66 / 137.23 / 146.05, transmit A 135.01 / 140.10 / 129.27 / 141.18 and B 136.80 / 132.31 / 145.86 / 143.35 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met. On 8dc0384 core_clk 74.53 / 69.63 / 73.29 / 73.65 and tcam_clk 95.53 / 94.21 / 96.09 / 91.17, with transmit misses on seeds 1, 2 and 4 and receive B on seed 2 | `make pnr PNR_METHOD=unzoned SEED=n` on 974d4f5 and 8dc0384, `runs/closure/`, `runs/recovery/` |
 | Synthesis | 59,504 LUT4, 3,567 CCU2C, 35,795 FF, 114 DP16KD, 431 DPR16X4, no multiplier, 11 triplicated units with three distinct copies each (e82b3af: 63,967 LUT4, 3,540 CCU2C, 37,828 FF, 489 DPR16X4) | `make synth` on 6d6975d |
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
 | Short top-level suite against the C++ reference model | 70 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 71 runs; the 15 runs of 400 us or more simulated are in `tests/cases/tb_long.list` with the full-length runs, and passed in the short suite on 298d75d (85 passed, 1 known miss, 86 runs) | CI run of 974d4f5 (also `make -f mk/tb.mk tb-short` on f1568b1); `make -f mk/tb.mk tb-short` on 298d75d |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | landing CI of 8b53c45: passed in 1,283 s on this machine with nothing else running; `make ci` of 974d4f5 in a clean worktree: 28 passed, 0 failed, 1,517 s wall and 265 CPU-minutes beside four reference place-and-route runs (synthesis 704 s, short suite 1,425 s, priority suite 727 s) | CI record of 8b53c45; `make ci` on 974d4f5 |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | landing CI of a2a0fba: passed in 1,250 s; `make ci` of c8211e7 (RTL of aea0c33 with the extra-beat test): 28 passed, 0 failed, 810 s wall beside eight place-and-route runs (synthesis 483 s, short suite 766 s, priority suite 448 s) | CI record of a2a0fba; `make ci` on c8211e7 |
+| Full-length runs on the release RTL, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 728 ns from admission (1,125 ns from the pins), in-device time at most 1,505 / 1,603 ns, BUSY 2 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 748 ns (1,122 ns), 1,520 / 1,554 ns, BUSY 7 + 6 of 12,162; 24 of 25 full-length and long tests pass on each seed (the upset campaigns, sweeps, `epoch_many_losses` and the reset tests among them), and only the no-BUSY check of `full_reference` fails; of the priority class 2 of 3 pass, and `prio_reference_load_full` fails only its no-BUSY check (normal BUSY 12 + 16 and 25 + 20, priority wait at most 458 / 471 ns) | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on a966b7c (RTL of aea0c33) |
 | Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make tb-full SEED=1` and `SEED=2` on 4fd630b (RTL of 8dc0384), the same figures as on 7146935; the priority part is in the priority rows |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
 | Upset campaigns of the earlier classes | `upsets_full` and `voted_upsets_full` (voted registers, synchronizers and FIFO entries over nine classes, each masked within its bound) pass on seeds 1 and 2 | as above; nine planted faults, one per class, caught on f951c1b (`runs/upsets/`) |
 | Sweep of stranded contexts and slots, top level | `sweep_context`, `sweep_context_word`, `sweep_slot` and `sweep_live` pass on seeds 1 and 2 (stranded context released 626.1 us after the upset against a bound of 876.8 us at `SCRUB_INTERVAL` 7, seed 1 of 8c676d4); planted faults `no_age_mark` and `no_sweep` caught on f951c1b | `tb-full` on 6d6975d (testbench of 72773a9), `runs/sweep_top/` |
+| Long unit runs (`make unit-full`) | request core Icarus 6,058 and 6,089 (priority) passed after d67111b; packer Icarus 490,226 and 507,125, TCAM small FIFO 4,364, link 2,171 and 4,304 passed | `make unit-full` on a966b7c, `make -f mk/core.mk core-test-icarus-full` on d67111b |
 | Unit suites | allocator 5,952 / 5,927 / 5,952 passed (Verilator, late, Icarus) and 13 planted faults caught; packer 474,980 passed and its planted faults caught; TCAM unit 83,746 passed; link 4,290 + 2,136 + 2,367 + 9 passed; register port 580 passed | each unit's branch before the merge (960f873, 28f341f, c4e817b, 8f089ef, dcf0fd1); in CI on 974d4f5 (TCAM unit 82,008, register port 589) |
 | Murphi models | 21 passed, 0 failed | `make model` on 4fd630b (RTL of 8dc0384); 17 on 8c676d4 before the priority models (`runs/model/`) |
 | Soft error detection | `SEDGA` with its error flag in `ALARM` bit 3 and `CONFIG_CHECK`, a behavioural model and the `config_check` test (planted fault `no_sed_alarm` caught); the image is built without it (`SED_BLOCK=0`) because nextpnr 0.11.1 stops its bitstream writer at the cell | `make synth SED_BLOCK=1`, `make pack`, short suite on e24ee0a (`runs/config_check/`) |
 | Alarm compare after a short reset | the four-state run with two short device resets (15 and 28 ns) under standing mismatch counts, `reset_alarm` and `reset_runt` pass; before the fix the four-state run failed 7 checks | `make -f mk/tb.mk tb-icarus` and the short suite on e24ee0a |
-| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on 974d4f5 |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on 974d4f5 |
-| Line coverage of the RTL by the short suite | 91.1% (3,223 of 3,537 lines with coverage points fully covered, 177 partly), target 90%, from 85 of the 86 runs of the short suite as it then stood (the listed miss `burst_at_limit` included): `scrub_period` timed out at 1,800 s under coverage on the loaded machine and left no data, so the target failed and its merge and report were run by hand. 92.7% on 6d6975d | `make -f mk/tb.mk tb-coverage` on 4fd630b (RTL of 8dc0384), `runs/coverage/` for the method |
+| Four-state Icarus run | 1 passed, 0 failed (32 checks) | `make -f mk/tb.mk tb-icarus` on a966b7c (RTL of aea0c33) |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (22 checks) | `make -f mk/tb.mk tb-netlist` on aea0c33 |
+| Line coverage of the RTL by the short and long suites | 91.0% (3,275 of 3,599 lines with coverage points fully covered, 181 partly), target 90%, from the 88 runs of `tests/cases/tb_short.list` and `tests/cases/tb_long.list` (86 passed, 2 known misses); on 4fd630b 91.1% from 85 of the short suite's runs, merged by hand after `scrub_period` timed out | `make -f mk/tb.mk tb-coverage` on a966b7c (RTL of aea0c33); `runs/coverage/` for the method |
 | Out of context without domains, restructured RTL | tag tracker 139.57 / 138.68 / 137.10 MHz against 133 (124.13 / 118.18 / 125.68 before); request core core_clk 98.18 / 98.51 / 100.44 MHz against 100 (99.75 / 94.65 / 95.16) and its tcam_clk 140.75 / 138.35 / 130.67 against 133; allocator alone 99.73 / 103.08 / 100.30 MHz; packer 92.33 / 75.59 / 96.46 MHz against 100 (90.48 / 86.98 / 91.31); TCAM unit 95.98 / 99.01 / 104.10 MHz against 133 (88.98 / 95.49 / 90.29) | seeds 1 / 2 / 3 of `tcam-tracker-timing-unzoned` (c16a01a), `core-timing-seeds-unzoned` and `core-timing-alloc` (960f873), `packer-timing` (28f341f), `tcam-unit-timing` (9516c74); `runs/tcam_ooc/`, `runs/core_ooc/`, `runs/packer_ooc/` |
 | Out of context on the blocks sized to the units, RTL of e82b3af | request core core_clk 87.96 / 87.52 MHz against 100 (63.90 to 66.57 on the checkerboard), tcam_clk 130.45 / 138.24 against 133 (seeds 1 / 2); tag tracker 128.92 / 128.42 / 122.85 MHz against 133 (87.04 to 94.98 on the checkerboard); packer 107.55 / 110.88 / 109.84 MHz against 100 (met); every copy in its own block | `core-timing-seeds`, `tcam-tracker-timing`, `packer-ooc-blocks` on 72093a4 and 4fb6a8e (`runs/blocks/`) |
 | Place and route on the blocks sized to the units, restructured netlist | `make pnr PNR_METHOD=spread` seeds 1 / 2 / 3 / 4 route (5,067 / 7,049 / 5,798 / 5,402 s) with the domain check and its self-tests passing and hold met; core_clk 61.12 / 55.74 / 57.07 / 43.58 MHz of 75, tcam_clk 79.11 / 80.74 / 82.86 / 81.85 of 100, receive A 65.91 / 67.25 / 51.27 / 69.08 and B 78.58 / 60.05 / 68.92 / 70.02 of 125, transmit A 130.60 / 132.33 / 127.71 / 137.76 and B 122.46 / 124.32 / 114.35 / 121.76 of 125; routed crossings within bound 165 / 110 / 110 / 165 of 165; the bitstream of seed 1 packs (not committed). Without the refinement (`PNR_METHOD=domains`) seeds 1 and 2 left 113,744 and 117,038 of 280,000 arcs after about 5,360 s, and with the voted registers fixed at the corners (`PNR_METHOD=anchor`) routing was slower still | `make pnr` on dff8015 (netlist of 6d6975d), `runs/blocks/` |
@@ -200,6 +207,13 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   registers), and the tag tracker back into its own copies through the command builder (6 bits, the issue room
   into the builder's issue event). CI checks the netlist against this list. The response timeout reaches the
   tracker copies from the register port's vote through one `cdc_static` register.
+- Without domains the release netlist of aea0c33 misses tcam_clk on seed 3 by 0.02 ns (99.80 MHz): the device
+  reset's one synchronizer reaches link A's release FIFO write state through 6.40 ns of route, the cause that
+  6b62cc8 mended for the transmitters' result stores. The same voted reset cells in each request core (9d06b49)
+  made `pll_c_loss` fail, because cells clocked by tcam_clk cannot take the reset while PLL_C is lost and the clock
+  stands, and were reverted; a mend needs the reset's asynchronous assert in the request core. The transmitters'
+  cells of 6b62cc8 have the same property, and `pll_c_loss` and the reset tests pass with them. The other seeds'
+  worst tcam_clk endpoints are at 9.51 to 9.71 ns (`runs/release_layout/`).
 - Without domains the netlist of 6b62cc8 meets tcam_clk on all four seeds, with 0.37 to 0.74 ns to spare. The
   worst groups are the builder's frame counter through the descriptor database FIFO's read enable into its read
   state (seeds 3 and 4, 7.7 ns of route), the transmitter-down synchronizer through the emitter room into the
@@ -230,6 +244,14 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   detection period in the specification (two passes, 487 ms) rests on an assumed read width of one bit per SED
   clock and an assumed SED clock of 62.0 MHz, because no ECP5 document that gives them was found here. The error
   synchronizer and the pass count are single registers.
+- `late_beats_after_tag_reuse` is a listed miss of the short suite for two checks. It sends copies of 128 beats
+  after the next command with their tag has left the pins and before that command's first beat. The tracker gives
+  a beat the round of the last command issued with its tag before the beat was sampled and does not check the
+  TCAM latency, so it takes those copies as the newer commands' answers: 122 and 123 lanes OK with another
+  command's answer and 132 TIMEOUT on seeds 1 and 2, after which every lane is right again. A check of each beat
+  against its command's beat 0 plus `TCAM_LATENCY` would catch them and was not built. No test drives a beat
+  across the reuse of its tag, which needs a backlog of about 768 cycles that extra beats alone no longer build,
+  so the rounds themselves are exercised only by the unit suites' wider tag map.
 - `burst_at_limit` is a listed miss of the short suite for one check. Its second round stops link A's transmit edge
   clock for 1 us with the PLL locked, during the drain of a burst. The transmit clock-alive check of the link manager
   holds the transmitter in reset and reruns the start-up sequence when the clock returns, so link A answers a new
@@ -343,21 +365,17 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   cycle, so the latency budget's total is 2,998 ns against the 3 us bound, 2 ns to spare (10 ns before).
   `tb_common` does not build a FIFO with `COMPARE_STAGE` or with `WRITE_FREEZE` = 0; the link suites and the
   top-level tests exercise them in the result, immediate, retire and release FIFOs.
-- The full-length runs (`make tb-full`), line coverage (`make tb-coverage`), the planted upset runs and the Murphi
-  models were not run on the RTL of 974d4f5; their rows give 8dc0384 or earlier. The closure changes the crossing
-  FIFOs' read timing by up to a read cycle, the staging of four FIFOs and the builder's loss-mark registers, which
-  the short suite, the unit suites and the four-state run exercise (all pass on 974d4f5), but the reference-load
-  latency figures and the campaign counts were not measured again.
-- CI misses its aim of twenty minutes by a little. The landing CI of 8b53c45 took 1,283 s on this machine, which
-  ran nothing else then, 83 s over. The chain of synthesis, packing, the two netlist checks and the planted-fault
-  check takes about 950 s alone, and the short suite spends most of each test's 200 us in bring-up (profile writes
-  over the serial port and link lock). The CI run of 974d4f5 on a machine loaded by four place-and-route runs took
+- The planted upset runs (`make upsets-planted`) and the Murphi models were not run on the RTL of aea0c33; their
+  rows give 0a401fa and 4fd630b. The models did not change. The full-length runs, the four-state run, the netlist
+  smoke test and the long unit runs were made on it. The Icarus run of the request core's suite (in `make
+  unit-full`) failed 9 checks on a2a0fba and on aea0c33 until its damage tasks waited for the staged FIFOs' RAM
+  write (d67111b): every planted retire and release word damage had been overwritten since the FIFOs were staged.
+- CI misses its aim of twenty minutes by a little. The landing CI of a2a0fba took 1,250 s, 50 s over, and that of
+  8b53c45 1,283 s; `make ci` of c8211e7 took 810 s on this machine. The landing runs include the package
+  installs. The short suite spends most of each test's 200 us in bring-up (profile writes over the serial port and
+  link lock), and it gained two tests of about 400 and 310 us. The CI run of 974d4f5 on a machine loaded by four place-and-route runs took
   1,517 s. The runs moved out of CI for time run in `make tb-full` (`tests/cases/tb_long.list`, two priority tests) and
   `make unit-full` (the long Icarus runs of the allocator, packer, TCAM and link suites), which `make full` calls.
-- `make tb-coverage` failed its last run (4fd630b, RTL of 8dc0384): `scrub_period` timed out at 1,800 s in the
-  coverage build on a loaded machine and left no data. The merge and the line report of the other 85 runs were run
-  by hand and give 91.1% against 90%. The coverage target now also runs `tests/cases/tb_long.list`, and it was not
-  run again in that form.
 - `rtl/core/packer_credit.sv` is listed in `rtl/files.f` but never instantiated.
 - Verilator 5.046 with `--coverage-line` computes the word offset of a select of a word wider than 64 bits before
   a function call in its index, from that call's previous result (`tests/cases/coverage_select/`). The command
