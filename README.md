@@ -22,8 +22,12 @@ aea0c33, the RTL of this tree, also gives the tag tracker's beats the round of t
 the head lane in one cycle, so that past the extra-beat limit no lane is answered with another command's hit and
 index and the tracker recovers under load (`runs/tracker_rounds/`). Without domains its netlist meets every clock
 with hold on seeds 1, 2 and 4 (tcam_clk 104.70 / 105.12 / 102.98 MHz, core_clk 79.01 to 83.88 MHz) and misses
-tcam_clk on seed 3 by 0.2% (99.80 MHz), and the bitstream of seed 1 packs (`runs/release_layout/`). BLOCKS_STATUS
-The requirement that the copies sit in separate regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
+tcam_clk on seed 3 by 0.2% (99.80 MHz), and the bitstream of seed 1 packs (`runs/release_layout/`). Its four
+block seeds (`make pnr-seeds`) were placed and refined, but router1 still had 110,687 to 128,424 of 303,291 arcs
+left after about 3,900 s of routing when this work stopped to land, so no block seed of it routed, no check of
+`make pnr` ran on them and the release rule was not evaluated. The last block layout that finished routing is
+seed 3 of the netlist of 7146935, and the last with all four seeds routed is of the netlist of 6d6975d. The
+requirement that the copies sit in separate regions with every clock met is still open. The priority class of release 2.0 is built behind the parameter `PRIORITY_CLASS` and is off in the image.
 The status and the known issues below give each figure with its run and commit.
 
 The design is described in `doc/specification.rst`, its ports and registers in `doc/interface.rst`, and the
@@ -131,7 +135,7 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
 | Synthesis of the mended RTL | 63,815 LUT4, 4,245 CCU2C, 38,851 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,842 to 2,843 (2,588 to 2,595 on 974d4f5, before its rounds), packer 2,647, allocators 2,185; 63,304 LUT4 and 38,577 FF on 974d4f5 | `make synth`, `flow/unit_usage.py --copies` on 9d06b49; `doc/utilisation.rst` |
-| Place and route of the mended netlist on the blocks | `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
+| Place and route of the mended netlist on the blocks | `make pnr-seeds` on aea0c33: all four seeds placed and refined (placer estimates core_clk 54.59 to 61.24 MHz, tcam_clk 52.14 to 55.24), router1 had 110,687 to 128,424 of 303,291 arcs left after about 3,900 s when the runs were stopped, so no seed routed (`runs/release_layout/`). `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
 | Place and route without domains, release netlist | aea0c33, seeds 1 / 2 / 3 / 4: core_clk 83.88 / 79.01 / 81.45 / 79.47 MHz of 75, tcam_clk **104.70 / 105.12** / 99.80 / **102.98** of 100, receive A 148.88 / 153.78 / 146.82 / 157.63 and B 158.00 / 154.08 / 158.88 / 147.65, transmit A 129.52 / 127.23 / 125.33 / 134.50 and B 136.93 / 142.92 / 133.80 / 133.00 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met; seeds 1, 2 and 4 pass every check of `make pnr` but the domain check, which fails on this method as it must; seed 3 misses tcam_clk by 0.02 ns; the bitstream of seed 1 packs (`make bit PNR_METHOD=unzoned SEED=1`, not committed) | `make pnr PNR_METHOD=unzoned SEED=n` on aea0c33, `runs/release_layout/` |
 | Place and route without domains, tcam_clk paths registered | 6b62cc8, seeds 1 / 2 / 3 / 4: core_clk 80.00 / 81.29 / 79.60 / 83.86 MHz of 75, tcam_clk **107.83 / 107.99 / 103.89 / 107.87** of 100, receive A 156.64 / 149.70 / 161.42 / 147.47 and B 163.67 / 160.08 / 140.79 / 137.74, transmit A 132.33 / 138.95 / 136.09 / 145.01 and B 137.12 / 130.65 / 135.56 / 143.20 of 125; every seed has nextpnr exit 0, hold met, every voted path within its period and 165 of 165 routed crossings met; the domain check fails on this method as it must | `make pnr PNR_METHOD=unzoned SEED=n` on 6b62cc8, `runs/tcam_clk/` |
 | Place and route without domains, mended netlist | 974d4f5, seeds 1 / 2 / 3 / 4: core_clk 77.39 / 78.86 / 81.53 / 78.68 MHz of 75, tcam_clk **80.69 / 93.83 / 98.75 / 92.66** of 100, receive A 152.98 / 143.39 / 147.67 / 155.71 and B 153.66 / 154.66 / 137.23 / 146.05, transmit A 135.01 / 140.10 / 129.27 / 141.18 and B 136.80 / 132.31 / 145.86 / 143.35 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met. On 8dc0384 core_clk 74.53 / 69.63 / 73.29 / 73.65 and tcam_clk 95.53 / 94.21 / 96.09 / 91.17, with transmit misses on seeds 1, 2 and 4 and receive B on seed 2 | `make pnr PNR_METHOD=unzoned SEED=n` on 974d4f5 and 8dc0384, `runs/closure/`, `runs/recovery/` |
@@ -174,8 +178,10 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 ## Known issues
 
 - The domain layout misses its clocks, so the requirement that the copies sit in separate regions with every
-  clock met is open. No block layout of the netlist of 974d4f5 was made: one needs the machine to itself for about
-  four hours, and this work spent its time on the reference runs of each closure step (`runs/closure/`). On the netlist of 8dc0384 no seed routed on the blocks: router1 had 82,139 to 110,697 of about
+  clock met is open. On the release netlist of aea0c33 the four block seeds placed and refined, with placer
+  estimates of core_clk 54.59 to 61.24 MHz and tcam_clk 52.14 to 55.24 MHz, and router1 had 111,131 to 128,436
+  of 303,291 arcs left after about 3,900 s of routing, beside the full-length and coverage runs, when they were
+  stopped so that the work could land (`runs/release_layout/`). No block layout of 974d4f5 was made. On the netlist of 8dc0384 no seed routed on the blocks: router1 had 82,139 to 110,697 of about
   295,500 arcs left after about 9,220 s, about half the pace of 7146935's routing on a busier machine, and the
   runs were stopped so that the work could land (`runs/recovery/`). A layout needs the machine to itself for at
   least three hours of routing. On the mended netlist of 7146935 seed 3 routed on the blocks (9,581 s) with the domain check
@@ -348,8 +354,10 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   closure run was made. TCAM_LATENCY is kept for software and the testbench; the device does not use it.
 - The planted-fault draw almost never picks a flow setting outside the LPF; fault 5 (an LPF `IOBUF` line dropped)
   is caught by the pack check, and the planted-fault chain of CI takes about 8 minutes.
-- Release runs not made on the final commit: no run of its netlist (63,304 LUT4) met timing, so there is no
-  committed seed that closes, and no bitstream of it was made. The bitstream of block seed 1 of 6d6975d packs, but the routed interface figures of a domain seed are not in the interface budgets (they give the
+- The release rule is not evaluated on the release netlist, because none of its block seeds routed (known issue
+  above). Its reference layout without domains closes on the committed seed 1 and on seeds 2 and 4, and the
+  bitstream of unzoned seed 1 packs, but that layout fails the domain check by its method. The bitstream of block
+  seed 1 of 6d6975d packs, but the routed interface figures of a domain seed are not in the interface budgets (they give the
   unzoned seeds of 8c676d4). The clock network exposure count fails on the routed block seed 1: the routed taps of
   link A's receive clock (rows 58, 82, 85) disagree with the reach model (rows 50, 86), and the model was not
   corrected.

@@ -55,7 +55,24 @@ buffer's decoder (seed 1, 9.55 ns), the builder's frame counter into the descrip
 9.51 ns) and a transmitter's result store state (seed 4, 9.71 ns). The tracker's event counters, whose count of
 unexpected beats now adds the strays discarded on intake, reach 9.41 ns on seed 2.
 
-## Not run or not met
+## Layout on the blocks
 
-The layout with domains (`make pnr-seeds`) of this netlist was started after these runs; its outcome is in the
-README. The domain check cannot pass on this method.
+`make pnr-seeds` on the same netlist (`PNR_METHOD=spread`, the blocks sized to the units) placed, legalised and
+refined all four seeds. The placer estimated core_clk at 54.59 / 57.76 / 61.24 / 60.75 MHz and tcam_clk at 52.53 /
+54.10 / 55.24 / 52.14 MHz on seeds 1 to 4. router1 then had these arcs of 303,291 left when the runs were stopped
+so that the work could land, with the full-length, coverage and CI runs on the same machine:
+
+| seed | arcs left | routing time |
+|---|---|---|
+| 1 | 117,025 | 3,938 s |
+| 2 | 110,687 | 3,918 s |
+| 3 | 128,424 | 3,976 s |
+| 4 | 123,805 | 3,900 s |
+
+Between about 860 s and 3,900 s of routing the remaining arcs fell from 193,000 to 211,000 to these figures, by
+a few arcs per second at the end. No seed routed, so no check of `make pnr` ran on them, no bitstream of a
+block seed was made and the release rule was not evaluated.
+
+## Not met
+
+The domain check cannot pass without domains, and no block seed of this netlist routed.
