@@ -134,7 +134,7 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 | Tag tracker past the extra-beat limit | beats carry the round of their tag and a beat behind the head lane leaves in one cycle beside the lane's own action; `extra_beats_past_limit` (port saturated, 128 duplicated beats in the free bus cycles, 100 us of the same load and 20 us after an idle spell, every search lane judged against its own key's answer) gave 2,715 lanes OK with another command's answer and 5,239 TIMEOUT on a2a0fba, and 0 and 0 on seeds 1 and 2 with 128 copies and seed 1 with 400, RSP_LATE equal to the copies | `build/tb/vtop/tb_top +test=extra_beats_past_limit` on 772765b and a2a0fba, `runs/tracker_rounds/`; in the short suite |
 | Defect mends | twelve mends with a test each that failed before: `bad_crc_run`, `commit_before_stop`, `cut_by_loss` and `tb_req_core`, `epoch_one_loss`, `epoch_many_losses` and `tb_tcam_unit`, `lost_beats_at_rate`, `timeout_hold_release`, `lost_beats_long`, `tcam_release_gap`, `response_fields`, `one_lane_small_limit`, `one_lane_both_long` at `ADMIT_LIMIT` 1 and 2 and `tb_packer`, `status_without_clock`, `power_up_scrub`, the crossing check's planted case `aset`, `release-rule-selftest`, `tb-runner-selftest` and `init-selftest`; `one_lane_both_long` at `ADMIT_LIMIT` 1 / 2 gives 1,386 / 1,532 ns (5,306 / 7,887 before the mends), `lost_beats_long` 0 beats discarded (269 lanes lost before the overflow queue) | `runs/defects/`, branch commits ad55acd and b926854 |
 | Start values | `make init-check` (in CI): every one of 5,067 flip-flop cells of the design as synthesis elaborates it has a reset (2,964) or a start value (2,103), and every one of 93 RAMs a start value; on d9335fe it listed 38 registers and 44 RAMs without one | `make init-check` on 7146935, `make init-selftest` |
-| Synthesis of the mended RTL | 63,815 LUT4, 4,245 CCU2C, 38,851 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,842 to 2,843 (2,588 to 2,595 on 974d4f5, before its rounds), packer 2,647, allocators 2,185; 63,304 LUT4 and 38,577 FF on 974d4f5 | `make synth`, `flow/unit_usage.py --copies` on 9d06b49; `doc/utilisation.rst` |
+| Synthesis of the mended RTL | 63,930 LUT4, 4,245 CCU2C, 38,844 FF, 116 DP16KD (two for the tag tracker's beat overflow queue), 439 DPR16X4; 11 triplicated units with three distinct copies; LUT sites per copy: tracker 2,842 to 2,843 (2,588 to 2,595 on 974d4f5, before its rounds), packer 2,647, allocators 2,185; 63,304 LUT4 and 38,577 FF on 974d4f5 | `make synth`, `flow/unit_usage.py --copies` on aea0c33; `doc/utilisation.rst` |
 | Place and route of the mended netlist on the blocks | `make pnr-seeds` on aea0c33: all four seeds placed and refined (placer estimates core_clk 54.59 to 61.24 MHz, tcam_clk 52.14 to 55.24), router1 had 110,687 to 128,424 of 303,291 arcs left after about 3,900 s when the runs were stopped, so no seed routed (`runs/release_layout/`). `make pnr-seeds` on 8dc0384: all four seeds placed, legalised and refined, placer estimates core_clk 54.35 to 58.64 MHz and tcam_clk 57.71 to 64.55; router1 had 82,139 to 110,697 of about 295,500 arcs left after about 9,220 s, when the runs were stopped, so no seed routed, no check of `make pnr` ran and the release rule was not evaluated. On 7146935 seed 3 had routed (core_clk 63.48, tcam_clk 67.24, six voted paths and one routed crossing over, domain check and hold passing) and seeds 1, 2 and 4 had not | `runs/recovery/`, `runs/defects/` |
 | Place and route without domains, release netlist | aea0c33, seeds 1 / 2 / 3 / 4: core_clk 83.88 / 79.01 / 81.45 / 79.47 MHz of 75, tcam_clk **104.70 / 105.12** / 99.80 / **102.98** of 100, receive A 148.88 / 153.78 / 146.82 / 157.63 and B 158.00 / 154.08 / 158.88 / 147.65, transmit A 129.52 / 127.23 / 125.33 / 134.50 and B 136.93 / 142.92 / 133.80 / 133.00 of 125; every seed has hold met, every voted path within its period and 165 of 165 routed crossings met; seeds 1, 2 and 4 pass every check of `make pnr` but the domain check, which fails on this method as it must; seed 3 misses tcam_clk by 0.02 ns; the bitstream of seed 1 packs (`make bit PNR_METHOD=unzoned SEED=1`, not committed) | `make pnr PNR_METHOD=unzoned SEED=n` on aea0c33, `runs/release_layout/` |
 | Place and route without domains, tcam_clk paths registered | 6b62cc8, seeds 1 / 2 / 3 / 4: core_clk 80.00 / 81.29 / 79.60 / 83.86 MHz of 75, tcam_clk **107.83 / 107.99 / 103.89 / 107.87** of 100, receive A 156.64 / 149.70 / 161.42 / 147.47 and B 163.67 / 160.08 / 140.79 / 137.74, transmit A 132.33 / 138.95 / 136.09 / 145.01 and B 137.12 / 130.65 / 135.56 / 143.20 of 125; every seed has nextpnr exit 0, hold met, every voted path within its period and 165 of 165 routed crossings met; the domain check fails on this method as it must | `make pnr PNR_METHOD=unzoned SEED=n` on 6b62cc8, `runs/tcam_clk/` |
