@@ -235,8 +235,8 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
   give the same room without the cycle, and was not built.
   The restructured RTL of 6d6975d without domains meets every clock on seed 2 but misses tcam_clk on seed 1 (93.47 MHz against 104.85 on e82b3af): the path lies inside the command builder, from its issue-room register to the enables of the beat-0 register, with 1.71 ns of logic and 8.99 ns of routing. The builder's logic did not change; the tracker's wrapper, which now holds the data words, makes the TCAM side larger. Only two seeds were run (`runs/restructure/`).
 - Not every unit reaches a third above its clock out of context without domains. The tag tracker reaches 129.45 to
-  136.84 MHz against 133 on seeds 1 to 6 (4513359; 137.10 to 139.57 on c16a01a, after its retire loop was retimed,
-  with earlier tools), and the allocator alone reaches 99.73 to 103.08 MHz,
+  136.84 MHz against 133 on seeds 1 to 6 (4513359; 137.10 to 139.57 on the RTL of c16a01a, after its retire loop
+  was retimed), and the allocator alone reaches 99.73 to 103.08 MHz,
   but the request core misses 100 MHz on seeds 1 and 2 (98.18, 98.51) and its tcam_clk misses 133 MHz on seed 3
   (130.67), the packer reaches 75.59 to 96.46 MHz against 100 (its worst paths now start at the per-copy input
   registers, whose bits each feed twelve flip-flops), and the TCAM unit 95.98 to 104.10 MHz against 133 (its
