@@ -143,7 +143,7 @@ names the run and the commit it comes from; figures of e82b3af stand where the r
 | Copies of the big units | voted state bits per copy 444 (allocator, 626 before), 150 (packer, 150) and 293 (tracker, 331), plus 24 and 68 input bits voted in each allocator and packer copy; LUT sites per copy 2,184 / 2,423 / 1,953 (2,765 / 3,369 / 2,314 before), flip-flops 699 / 1,062 / 737 (878 / 1,331 / 1,406) | `make unit-usage UNIT_USAGE_BEFORE=<e82b3af netlist>` on 6d6975d, `doc/utilisation.rst` |
 | Unit boundaries | 5 unit pairs and 114 copy input bits with a combinational path into another unit's copies, against 19 pairs and 717 bits on e82b3af; CI passes against that list | `make boundary-check BOUNDARY_KNOWN=` on 6d6975d |
 | Short top-level suite against the C++ reference model | 70 passed, 0 failed, 1 known miss (`burst_at_limit`, naming its failure line), seed 1, 71 runs; the 15 runs of 400 us or more simulated are in `tests/cases/tb_long.list` with the full-length runs, and passed in the short suite on 298d75d (85 passed, 1 known miss, 86 runs) | CI run of 974d4f5 (also `make -f mk/tb.mk tb-short` on f1568b1); `make -f mk/tb.mk tb-short` on 298d75d |
-| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | landing CI of a2a0fba: passed in 1,250 s; `make ci` of 2234be7 (RTL of aea0c33, both extra-beat tests): 28 passed, 0 failed, 843 s wall beside four block place-and-route runs and the coverage run; of c8211e7: 28 passed, 810 s (synthesis 483 s, short suite 766 s, priority suite 448 s) | CI record of a2a0fba; `make ci` on 2234be7 and c8211e7 |
+| CI (`make ci` from a clean clone, `.ci/run` with an empty HOME) | landing CI of a2a0fba: passed in 1,250 s; `make ci` of 2234be7 (RTL of aea0c33, both extra-beat tests): 28 passed, 0 failed, 843 s wall beside four block place-and-route runs; of c8211e7: 28 passed, 810 s (synthesis 483 s, short suite 766 s, priority suite 448 s) | CI record of a2a0fba; `make ci` on 2234be7 and c8211e7 |
 | Full-length runs on the release RTL, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 728 ns from admission (1,125 ns from the pins), in-device time at most 1,505 / 1,603 ns, BUSY 2 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 748 ns (1,122 ns), 1,520 / 1,554 ns, BUSY 7 + 6 of 12,162; 24 of 25 full-length and long tests pass on each seed (the upset campaigns, sweeps, `epoch_many_losses` and the reset tests among them), and only the no-BUSY check of `full_reference` fails; of the priority class 2 of 3 pass, and `prio_reference_load_full` fails only its no-BUSY check (normal BUSY 12 + 16 and 25 + 20, priority wait at most 458 / 471 ns) | `make -f mk/tb.mk tb-full SEED=1` and `SEED=2` on a966b7c (RTL of aea0c33) |
 | Full-length run at the reference load, 500 us, seeds 1 and 2 | seed 1: 12.23 / 12.11 M results/s on links A / B, worst key wait 735 ns from admission (1,025 ns from the pins), in-device time at most 1,463 / 1,452 ns, BUSY 4 + 2 of 12,308; seed 2: 12.23 / 11.83 M/s, 751 ns (1,136 ns), 1,568 / 1,518 ns, BUSY 6 + 7 of 12,162. Every other full-length test passes on both seeds (9 of 10, now with `epoch_many_losses`: 521 / 489 s); only the no-BUSY check fails | `make tb-full SEED=1` and `SEED=2` on 4fd630b (RTL of 8dc0384), the same figures as on 7146935; the priority part is in the priority rows |
 | Words held once, upset campaign | `word_upsets_full`: 3,072 upsets on each seed into every store slot and code register of the packer, the allocators and the tracker, in data and check bits, just after the write and just before the read, all corrected with results unchanged and the packer's corrected count moving by exactly the commands that loaded a corrected word; `word_upsets_flush_full` upsets every live packer head word as a link goes down; `voted_upsets_full` draws from the words too (5,400 upsets). Three planted decoders that pass stored data through (tracker lane store, packer window slot, allocator head slot) are caught, 12 of 12 planted runs failing | `tb-full` on 6d6975d (testbench of 72773a9): packer corrected count 1,054 / 1,026 on seeds 1 / 2, head words 114 / 121 upset in 12 link losses; `make upsets-planted` on 0a401fa |
